@@ -1,0 +1,706 @@
+jinghu-dsp specification
+========================
+
+jinghu-dsp is one DSP tile of the radio-unit baseband SoC. It runs modulo-scheduled loops (recursive filters,
+channel filters, equalizers) over interleaved channels on four identical execution clusters. A loop sequencer
+fetches one 128-bit instruction per cycle from its own SRAM, a decompressor turns it into one operation per
+cluster, and a banked shared memory behind a ten-port crossbar connects the clusters to the sample streams.
+The organization follows *ACT: A Coprocessor for Data Context Switching* (section 2 and figure 2), and the
+retimed filter mapping follows its section 4.
+
+The tile is built in ASAP7 at 900 MHz as one hardened cluster partition, ``dsp_cluster``, placed four times
+(``u_cluster0`` to ``u_cluster3``) under the top ``jinghu_dsp``. Floorplan and clocking are described in
+:doc:`floorplan`, the shared-memory pipeline and its stall protocol in :doc:`shared_memory`, and everything seen
+at the ports and registers in :doc:`interface`.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional
+     - scan shift
+     - notes
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - core clock, enters at the south-west corner
+   * - ``reg_clk``
+     - 5.0 ns (200 MHz)
+     - 10 ns
+     - register port, asynchronous to ``clk``
+
+The modes are ``func`` and ``shift`` (``scan_en`` = 1). Both resets are active low, asserted asynchronously at
+the pin and released through a two-stage synchronizer (``sync_2ff``) in their own domain. Every other flop uses
+a synchronous reset from that synchronizer, because the scan flops of the kit have no asynchronous reset. The
+synchronizers are left out of the scan chains.
+
+* ``rst_n`` resets the core domain. The clusters take their ``rst_n`` from a top register, so they leave reset
+  two ``clk`` edges after the top.
+* ``reg_rst_n`` resets the register port logic in the ``reg_clk`` domain only.
+* While either reset is active, every clock gate that the stall controls is forced open, so that every
+  scheduled register sees clocked reset edges whatever the stall state was.
+
+A reset of one domain alone is described in :doc:`interface`.
+
+Cluster
+-------
+
+Each cluster has three 32-bit ALUs with result registers ``alu0_q`` to ``alu2_q``, one three-stage 16x16
+multiply-shift unit with result register ``mul_q``, two 32-entry register files (``rf0``, ``rf1``), two
+single-port 256x32 SRAMs (``u_hist`` for sample history and spilled state, ``u_coef`` for coefficients and
+channel state), and three address generators (``agu_hist``, ``agu_coef``, ``agu_shm``).
+
+Cluster ports
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from a top register
+   * - ``op_in``
+     - in
+     - 97
+     - operation for this slot (see below)
+   * - ``stall``
+     - in
+     - 1
+     - freeze every scheduled register on the following edges
+   * - ``link_in``, ``link_out``
+     - in, out
+     - 33
+     - bit 32 valid, bits 31:0 word, from and to the next cluster
+   * - ``shm_rd_req``, ``shm_rd_addr``
+     - out
+     - 1, 11
+     - shared-memory read request
+   * - ``shm_wr_req``, ``shm_wr_addr``, ``shm_wr_data``
+     - out
+     - 1, 11, 32
+     - shared-memory write request
+   * - ``shm_rd_data``, ``shm_rd_valid``
+     - in
+     - 32, 1
+     - shared-memory read return
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 12, 32
+     - configuration access, ``cfg_req`` held until ``cfg_ack``
+   * - ``cfg_ack``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - configuration acknowledge and read data
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan
+
+Every cluster port except ``clk`` and ``scan_en`` is registered inside the cluster. ``stall`` is registered
+into the cluster's local stall copy, which closes the cluster's clock gates on the following edge.
+
+Pipeline and latencies
+~~~~~~~~~~~~~~~~~~~~~~
+
+An operation enters the cluster's op port register on edge *d* and then passes four stages, each one slot
+(one advancing ``clk`` edge) long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slot
+     - work
+   * - D
+     - *d*
+     - decode, register-file index and circular-window arithmetic, local SRAM access (the macro captures
+       address, data and enable on edge *d+1*), shared read request into the port register on *d+1*
+   * - R
+     - *d+1*
+     - register-file read and local SRAM read data, captured in the operand registers on *d+2*
+   * - E
+     - *d+2*
+     - 6:1 operand muxes and units; ALU results in ``alu*_q`` on *d+3*, multiplier stages on *d+3*, *d+4*,
+       ``mul_q`` on *d+5*
+   * - W
+     - *d+3*
+     - 5:1 muxes read the source registers; register-file write, ``link_out``, local write-data register
+       and shared write request are captured on *d+4*
+
+A stall freezes every one of these registers on the same edges, so the schedule below counts slots, not
+cycles. In this table, operation *k* is the *k*-th operation issued to the cluster, and the value is available
+to operation *j* at the earliest *j* given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - producer in operation *k*
+     - seen by operation *j* as
+     - earliest *j*
+   * - ALU result
+     - ``alu*_q`` at its E stage
+     - *k+1*
+   * - multiply result
+     - ``mul_q`` at its E stage
+     - *k+3*
+   * - register-file write (W)
+     - register-file read
+     - *k+3*
+   * - local SRAM read (D)
+     - ``hist`` or ``coef`` source at its E stage
+     - *k* itself
+   * - register-file read (D)
+     - ``rf0`` or ``rf1`` source at its E stage
+     - *k* itself
+   * - local write-data register (W)
+     - local SRAM write (D)
+     - *k+4*
+   * - ``link_out`` (W)
+     - ``link`` source in the next cluster
+     - *k+3*
+   * - shared-memory write (W)
+     - shared-memory read (D)
+     - *k+4*
+   * - shared-memory read (D)
+     - ``shm`` source at its E stage
+     - *k+5*
+
+Each source register keeps its value until it is next written. ``alu*_q`` and ``mul_q`` are written only by an
+operation whose unit enable is set. The ``hist`` and ``coef`` operand registers are written only in the slot
+after a read of that SRAM, ``shm`` only when ``shm_rd_valid`` is high, and ``link`` only when the incoming
+valid bit is high. The register-file operand registers are written by every operation. The W-stage muxes see
+the source registers as they stand in slot *d+3*, so an ALU result is written back by the operation that made
+it, and a multiply result two operations later.
+
+Operation word
+~~~~~~~~~~~~~~
+
+``op_in`` is 97 bits. All-zero is a no-operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 3:0, 14:11, 25:22
+     - ``aluN_op``
+     - ALU operation of ALU0, ALU1, ALU2
+   * - 6:4, 17:15, 28:26
+     - ``aluN_a``
+     - operand A select
+   * - 9:7, 20:18, 31:29
+     - ``aluN_b``
+     - operand B select
+   * - 10, 21, 32
+     - ``aluN_en``
+     - write ``aluN_q``
+   * - 35:33, 38:36
+     - ``mul_a``, ``mul_b``
+     - multiplier operand selects
+   * - 39, 40
+     - ``mul_a_hi``, ``mul_b_hi``
+     - use bits 31:16 (1) or 15:0 (0) of the operand
+   * - 44:41
+     - ``mul_shift``
+     - arithmetic right shift of the 32-bit product, 0 to 15
+   * - 45
+     - ``mul_en``
+     - start a multiply (``mul_q`` is written three slots later)
+   * - 50:46, 67:63
+     - ``rfN_raddr``
+     - read index
+   * - 51, 68
+     - ``rfN_rcirc``
+     - read index is relative to the circular window
+   * - 56:52, 73:69
+     - ``rfN_waddr``
+     - write index
+   * - 57, 74
+     - ``rfN_wcirc``
+     - write index is relative to the circular window
+   * - 60:58, 77:75
+     - ``rfN_wsel``
+     - write-data select (5:1)
+   * - 61, 78
+     - ``rfN_we``
+     - write enable
+   * - 62, 79
+     - ``rfN_rot``
+     - advance the window pointer after this operation's D stage
+   * - 80, 81
+     - ``hist_rd``, ``hist_wr``
+     - read or write ``u_hist`` at the ``agu_hist`` address
+   * - 82, 83
+     - ``coef_rd``, ``coef_wr``
+     - read or write ``u_coef`` at the ``agu_coef`` address
+   * - 86:84, 87
+     - ``lwd_sel``, ``lwd_ld``
+     - load the local write-data register (5:1)
+   * - 90:88, 91
+     - ``link_sel``, ``link_valid``
+     - ``link_out`` word select (5:1) and valid bit
+   * - 92
+     - ``shm_rd``
+     - shared-memory read at the ``agu_shm`` read address
+   * - 93, 96:94
+     - ``shm_wr``, ``shm_wsel``
+     - shared-memory write at the ``agu_shm`` write address, data select (5:1)
+
+Setting both ``hist_rd`` and ``hist_wr`` (or both ``coef`` bits) performs the write only. Each SRAM has one port,
+so a configuration access and an operation never use it in the same slot (configuration writes take effect only
+while the tile is stopped).
+
+Operand sources
+~~~~~~~~~~~~~~~
+
+The ten sources are the register-file read registers (RF0, RF1), the result registers (A0, A1, A2 for
+``alu0_q`` to ``alu2_q``, M for ``mul_q``), the local SRAM read registers (H for ``u_hist``, C for ``u_coef``),
+the shared-memory return (S) and the link input (L). Each 6:1 mux selects with a 3-bit code from its own list.
+Codes 6 and 7 give zero, so an accumulation can start from zero.
+
+.. list-table:: Level 0 (6:1) source lists
+   :header-rows: 1
+
+   * - input
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - ALU0 A
+     - RF0
+     - A0
+     - A1
+     - M
+     - L
+     - S
+   * - ALU0 B
+     - RF1
+     - A0
+     - A2
+     - M
+     - C
+     - H
+   * - ALU1 A
+     - RF0
+     - A1
+     - A2
+     - M
+     - L
+     - H
+   * - ALU1 B
+     - RF1
+     - A1
+     - A0
+     - M
+     - S
+     - C
+   * - ALU2 A
+     - RF0
+     - A2
+     - A0
+     - M
+     - L
+     - C
+   * - ALU2 B
+     - RF1
+     - A2
+     - A1
+     - M
+     - S
+     - H
+   * - MUL A
+     - RF0
+     - RF1
+     - H
+     - S
+     - L
+     - A0
+   * - MUL B
+     - C
+     - RF1
+     - RF0
+     - S
+     - A1
+     - A2
+
+The 5:1 muxes select with a 3-bit code; codes 5 to 7 give zero.
+
+.. list-table:: Level 1 (5:1) source lists
+   :header-rows: 1
+
+   * - target
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - RF0 write
+     - A0
+     - A1
+     - M
+     - S
+     - L
+   * - RF1 write
+     - A1
+     - A2
+     - M
+     - S
+     - H
+   * - ``link_out``
+     - A0
+     - A1
+     - A2
+     - M
+     - L
+   * - shared write data
+     - A0
+     - A1
+     - A2
+     - M
+     - RF0
+   * - local write data
+     - A0
+     - A2
+     - M
+     - S
+     - RF1
+
+ALU operations
+~~~~~~~~~~~~~~
+
+Operands are 32-bit two's complement. ``sat16(x)`` clamps *x* to -32768 to 32767, and ``sat32`` clamps the
+exact sum to the 32-bit range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - name
+     - result
+   * - 0
+     - ``pass``
+     - A
+   * - 1
+     - ``add``
+     - A + B (modulo 2^32)
+   * - 2
+     - ``sub``
+     - A - B (modulo 2^32)
+   * - 3
+     - ``and``
+     - A & B
+   * - 4
+     - ``or``
+     - A | B
+   * - 5
+     - ``xor``
+     - A ^ B
+   * - 6
+     - ``shl``
+     - A << B[4:0]
+   * - 7
+     - ``shr``
+     - A >> B[4:0], logical
+   * - 8
+     - ``sra``
+     - A >> B[4:0], arithmetic
+   * - 9
+     - ``min``
+     - signed minimum
+   * - 10
+     - ``max``
+     - signed maximum
+   * - 11
+     - ``slt``
+     - 1 if A < B (signed), else 0
+   * - 12
+     - ``adds``
+     - sat32(A + B)
+   * - 13
+     - ``subs``
+     - sat32(A - B)
+   * - 14
+     - ``sat16``
+     - sat16(A)
+   * - 15
+     - ``pack``
+     - {sat16(A)[15:0], sat16(B)[15:0]}
+
+Multiply-shift unit
+~~~~~~~~~~~~~~~~~~~
+
+The unit multiplies two signed 16-bit values, each taken from bits 31:16 or 15:0 of its 32-bit operand, and
+shifts the 32-bit product right arithmetically by ``mul_shift``. The product of -32768 and -32768 is 2^30 and
+fits. ``mul_q`` receives the result in slot *d+5*, so three operations later.
+
+Register files
+~~~~~~~~~~~~~~
+
+Each register file has 32 entries of 32 bits, one read and one write port. The circular window of a file is
+set by ``BASE`` (0 to 31), ``LEN`` (1 to 32) and a rotating pointer ``PTR`` (0 to ``LEN``-1). A flat index is
+used as it is. A circular offset *o* is turned into an entry in the D stage, with the pointer as it stands in
+that slot::
+
+    i = PTR + o
+    if i >= LEN: i = i - LEN
+    entry = (BASE + i) mod 32
+
+The offset should be below ``LEN``; the formula above is the result in every case. ``rfN_rot`` advances the
+pointer (``PTR`` + 1, wrapping to 0 at ``LEN``) on the edge that ends the D stage, so the next operation sees
+the new pointer. A read and a write of the same entry in one slot read the old word. Writing ``BASE``,
+``LEN`` or ``PTR`` over the configuration port sets the window and the pointer.
+
+Address generators
+~~~~~~~~~~~~~~~~~~
+
+A cluster has four address streams: ``agu_hist``, ``agu_coef``, and the read and write streams of
+``agu_shm``. The top has two more, WI and RO. Each stream follows a two-level pattern set by ``BASE``,
+``STRIDE1``, ``COUNT1``, ``STRIDE2`` and ``COUNT2``::
+
+    address = BASE + i * STRIDE1 + j * STRIDE2     (i < COUNT1, j < COUNT2)
+
+The address is taken modulo the memory size (256 words for the local SRAMs, 2048 for shared memory), and the
+strides are two's complement in the address width. The stream starts at *i* = *j* = 0. Each access advances
+*i*; when *i* reaches ``COUNT1`` it returns to 0 and *j* advances; when *j* reaches ``COUNT2`` both return to 0.
+A count of 0 acts as 1. Writing any pattern register restarts its stream at ``BASE``.
+
+Link
+~~~~
+
+``link_out`` of ``u_clusterK`` feeds ``link_in`` of ``u_cluster((K+1) mod 4)``. The word leaves the sender's
+out-port register and is captured by the receiver's in-port register, which loads only when bit 32 is high,
+so the ``link`` source keeps the last valid word.
+
+Local SRAMs
+~~~~~~~~~~~
+
+``u_hist`` and ``u_coef`` are clocked through ``clock_gate`` cells that only an access opens, and that the
+local stall copy keeps closed on frozen edges. A read is captured in the operand register on the edge after
+it. When a freeze falls between a read and that edge, the read data is kept in a hold register, so that a
+configuration access while the tile is stopped cannot replace it.
+
+Top
+---
+
+Instruction word and decompression
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_imem`` holds 256 instructions of 128 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 96:0
+     - ``op``
+     - operation broadcast to all four clusters
+   * - 98:97
+     - ``variant``
+     - per-cluster variant, 0 to 3
+   * - 99
+     - ``wi``
+     - write the next input-FIFO word to shared memory at the WI address
+   * - 100
+     - ``ro``
+     - read shared memory at the RO address into the output FIFO
+   * - 101
+     - ``halt``
+     - last instruction of the program
+   * - 127:102
+     - reserved
+     - written as 0, ignored
+
+The decompressor gives cluster *K* the operation ``op XOR VARIANT[K][variant]``. ``VARIANT[K][0]`` is zero;
+entries 1 to 3 of each cluster are 97-bit registers loaded over the register port. A program thus runs one
+schedule on all four clusters and still lets, for example, cluster 0 start its sum from zero while the others
+start from ``link``. Decoded operations reach every cluster's op port register on the same edge.
+
+WI and RO requests of an instruction enter the central request station on the same edge as the shared reads
+of the same instruction's cluster operations (edge 2 of the shared-memory pipeline).
+
+Sequencer and loops
+~~~~~~~~~~~~~~~~~~~
+
+The sequencer fetches one instruction per slot. It has three hardware loops, each with ``START``, ``END`` (8 bits)
+and ``COUNT`` (16 bits); a count of 0 disables the loop. When the instruction at address *pc* is fetched, the next
+address is::
+
+    next = pc + 1
+    for k in 0, 1, 2:                  # loop 0 is the innermost
+        if COUNT[k] != 0 and pc == END[k]:
+            if REMAINING[k] != 0:
+                REMAINING[k] -= 1
+                next = START[k]
+                stop
+            REMAINING[k] = COUNT[k] - 1
+
+``REMAINING[k]`` is loaded with ``COUNT[k]`` - 1 when the program starts, so the body of loop *k* runs
+``COUNT[k]`` times each time it is entered.
+
+The sequencer is idle after reset. Writing 1 to ``CTRL.start`` while idle or done starts the program at
+``PC_START`` and reloads the loop counters. The instruction with ``halt`` set is the last one issued; after it
+the sequencer issues no-operations, and ``done`` rises 16 slots after the halt instruction reached the
+clusters, once every result has landed. ``CTRL.pause`` = 1 is a stall cause taken at a slot boundary; the tile
+reports ``stopped`` once the stall holds and the bank stage has nothing deferred or waiting. ``CTRL.pause`` = 0
+resumes. The tile is *stopped* when it is idle, done, or paused with ``stopped`` reported.
+
+Shared memory and streams
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight banks ``u_bank0`` to ``u_bank7`` of 256x32 hold 2048 words, low-order interleaved: bank = address bits 2:0,
+row = bits 10:3. There are ten ports: R0 to R3 and W0 to W3 (a read and a write port per cluster), WI (input
+stream writes) and RO (output stream reads). Latency from a cluster's shared address register to data at its
+operand muxes is 7 slots for every bank and every cluster. Within one slot a bank serves reads before writes,
+and writes in port order W0, W1, W2, W3, WI, so reads return the old word and the last writer wins. Several
+requests to one bank in one slot are served over frozen edges, invisibly to the program.
+:doc:`shared_memory` gives the pipeline, the conflict freeze and the stream credits.
+
+``s_in_data`` and ``s_out_data`` carry I in bits 31:16 and Q in bits 15:0. Each WI operation takes one word
+from the input FIFO in arrival order, and each RO operation delivers one word to the output FIFO in issue
+order. A WI with no word available, or an RO with no room, stalls the tile until the word or the room is
+there; the program's results do not change.
+
+Register port
+-------------
+
+A transfer is held on ``reg_req`` with its fields until ``reg_ack`` is high for one ``reg_clk`` cycle, with
+``reg_rdata`` valid in that cycle. ``reg_addr`` is a word address. The ``reg_clk`` domain answers its own
+registers directly; every other target is in the core domain and is reached through a four-phase handshake.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - meaning
+   * - 0x0000
+     - ``ID``
+     - R
+     - 0x4A480001
+   * - 0x0001
+     - ``PORT_STATUS``
+     - R
+     - bit 0 core in reset; bits 4:1 copies of ``STATUS`` bits 3:0 (synchronized, may lag)
+   * - 0x0002
+     - ``SCRATCH``
+     - RW
+     - free 32-bit register in the ``reg_clk`` domain
+   * - 0x0010
+     - ``CTRL``
+     - W
+     - bit 0 start, bit 1 pause (level), bit 2 clear error
+   * - 0x0011
+     - ``STATUS``
+     - R
+     - bit 0 running, bit 1 stopped, bit 2 done, bit 3 error (sticky)
+   * - 0x0012
+     - ``PC_START``
+     - RW
+     - 8 bits
+   * - 0x0013
+     - ``PC``
+     - R
+     - address of the last instruction fetched
+   * - 0x0014 + 4k
+     - ``LOOPk_START``
+     - RW
+     - k = 0, 1, 2
+   * - 0x0015 + 4k
+     - ``LOOPk_END``
+     - RW
+     -
+   * - 0x0016 + 4k
+     - ``LOOPk_COUNT``
+     - RW
+     - 16 bits
+   * - 0x0020 to 0x0024
+     - ``WI_BASE``, ``WI_STRIDE1``, ``WI_COUNT1``, ``WI_STRIDE2``, ``WI_COUNT2``
+     - RW
+     - WI pattern (11, 11, 8, 11, 8 bits)
+   * - 0x0028 to 0x002C
+     - ``RO_*``
+     - RW
+     - RO pattern, same layout
+   * - 0x0030
+     - ``STALL_COUNT``
+     - R
+     - frozen edges since start (saturating 32-bit)
+   * - 0x0031
+     - ``CONFLICT_COUNT``
+     - R
+     - frozen edges owed to bank conflicts since start
+   * - 0x0100 + 16K + 4V + w
+     - ``VARIANT``
+     - RW
+     - word *w* (0 to 3) of entry *V* (1 to 3) of cluster *K*; word 3 holds bit 96 only
+   * - 0x1000 + 4a + w
+     - ``IMEM``
+     - RW
+     - word *w* of instruction *a*; writes of words 0 to 2 are staged, a write of word 3 writes all 128 bits
+   * - 0x2000 + a
+     - ``SHM``
+     - RW
+     - shared-memory word *a* (0 to 2047)
+   * - 0x4000 + 0x1000K + c
+     - cluster *K*
+     - RW
+     - cluster configuration address *c* (below)
+
+.. list-table:: Cluster configuration map (``cfg_addr``)
+   :header-rows: 1
+
+   * - address
+     - target
+   * - 0x000 to 0x0FF
+     - ``u_hist`` words
+   * - 0x100 to 0x1FF
+     - ``u_coef`` words
+   * - 0x200 to 0x21F, 0x220 to 0x23F
+     - ``rf0``, ``rf1`` entries
+   * - 0x240, 0x241, 0x242
+     - ``rf0`` ``BASE``, ``LEN``, ``PTR``
+   * - 0x244, 0x245, 0x246
+     - ``rf1`` ``BASE``, ``LEN``, ``PTR``
+   * - 0x250 to 0x254
+     - ``agu_hist`` pattern (``BASE``, ``STRIDE1``, ``COUNT1``, ``STRIDE2``, ``COUNT2``)
+   * - 0x258 to 0x25C
+     - ``agu_coef`` pattern
+   * - 0x260 to 0x264
+     - ``agu_shm`` read pattern
+   * - 0x268 to 0x26C
+     - ``agu_shm`` write pattern
+
+Unmapped addresses read as 0 and ignore writes. Pattern registers read back as written; they are 8 bits wide
+for the local streams and 11 bits for the shared ones, upper bits 0.
+
+Access rules
+~~~~~~~~~~~~
+
+* Writes to ``IMEM``, ``SHM``, cluster SRAMs, register-file entries, windows, patterns, loop registers,
+  ``PC_START`` and ``VARIANT`` take effect only while the tile is stopped. Otherwise the transfer completes
+  without effect and sets ``STATUS.error``.
+* Reads of ``IMEM``, ``SHM``, cluster SRAMs and register-file entries while the tile is not stopped return 0
+  and set ``STATUS.error``, because those arrays have one port and the program owns it. Reads of other
+  registers are always served.
+* ``CTRL`` is always written, so a pause can be requested at any time.
+* A configuration access while paused clocks the SRAM it touches. Read data that the frozen pipeline still
+  needs is kept in hold registers (``u_hist``, ``u_coef``, ``u_imem`` and the shared banks), so accesses to
+  other words during a pause do not change the program's results.
