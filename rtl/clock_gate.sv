@@ -1,0 +1,17 @@
+// Integrated clock gate, the kit's latch-and-AND cell.
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // The kit cell is instantiated so that synthesis keeps one glitch-free gate per enable.
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
