@@ -290,7 +290,8 @@ of :doc:`spec`. The map leaves the following points open, and they are settled h
    * - ``PORT_STATUS``
      - bit 0 rises within three ``reg_clk`` edges after ``rst_n`` falls and falls within three ``reg_clk``
        edges after the clusters have left reset. Bits 4:1 follow ``STATUS`` with the same lag, so during a
-       core reset they show its reset value.
+       core reset they show its reset value. Each bit is synchronized on its own, so a read close to a change
+       can show some bits old and some new, and the host takes decisions from ``STATUS``.
    * - ``STALL_COUNT``, ``CONFLICT_COUNT``
      - cleared by a start, count only while ``running`` is 1, and saturate at 0xFFFFFFFF
    * - ``IMEM`` words 0 to 2
@@ -446,6 +447,8 @@ Scan
 * There are 16 chains. Chain 4\ *K* + *c* passes through chain *c* of ``u_clusterK`` and a share of the top's
   own flops. The layout flow stitches the chains, orders and balances them, and writes the chain order with the
   netlist, from which the scan shift simulation takes it.
+* A chain passes between ``reg_clk`` flops and ``clk`` flops only through a lockup latch, because the two clock
+  trees are not balanced against each other.
 * The reset synchronizers are not on the chains, and shift does not depend on ``rst_n`` or ``reg_rst_n``.
 * During shift the stream and register-port outputs carry no meaning and the SRAM contents are lost. A core
   reset and a register-port reset come before functional use.

@@ -1,0 +1,236 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work by readers who had no part in it and worked only
+from the requirements and the plan. Every finding came with a concrete failing case, and the plan was changed
+as the table says. No requirement was eased. A second reading of the changed plan found five more cases (R1
+to R5), and specifying the ports and registers brought up the last rows (P1 to P6).
+
+The last column names the test or run that covers each row. Where it does not exist yet, the row says so and
+names what will cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Slot A has R0 and R1 on bank 3 and the next slot B has R2 and R3 on bank 5. With the freeze placed a
+       fixed two edges after evaluation, B's extra edge falls while B is still in the bank-side station, and
+       R3 is lost or late. A slot held in the central station over a freeze is counted twice or not at all.
+     - serious
+     - Each slot carries its conflict count through the stations and keeps it while frozen. The controller
+       keeps the frozen edges still owed and places a slot's edges right after that slot's own bank edge. A
+       held slot is counted once.
+     - not run yet: the stall-pipeline model with back-to-back conflicts (``make model``), and a bench run with
+       conflicting slots in a row
+   * - D2
+     - The stall register is set at edge 3 and the local copies at edge 4, so the first gated edge is 5, one
+       after the bank edge. The bank-side station has already loaded the next slot, and the deferred request
+       of the conflicting slot is held nowhere.
+     - serious
+     - A deferral register per port in the bank-side station, served during frozen edges (about 440 flops,
+       counted in the top's size).
+     - not run yet: the stall-pipeline model, and a bench run with all ten ports on one bank
+   * - D3
+     - With ``s_out_ready`` low and the output FIFO one short of full, a slot judged not full overflows it when
+       earlier RO reads land. On the input, WI writes in two slots in a row with one word in the FIFO pop an
+       empty FIFO, and every later sample lands one address off.
+     - serious
+     - Stream causes are judged when the WI or RO operation issues, against credits that count the accesses
+       in flight. WI data leaves the FIFO when its request is formed. The output FIFO holds the RO reads in
+       flight plus the stall latency.
+     - not run yet: bench runs with gaps in ``s_in_valid`` and with ``s_out_ready`` held low near full, at one
+       word per cycle, and the stall-pipeline model
+   * - D4
+     - A program write over the register port lands on a fetch or replaces an instruction held in a frozen
+       cycle. Pattern, loop and local-memory writes mid-loop do the same, a core cycle early or late across
+       the crossing. Holding back ``reg_ack`` instead blocks the write that would stop the sequencer.
+     - serious
+     - These writes, and shared-bank access, take effect only while the tile is stopped. Otherwise the
+       transfer completes without effect and sets ``STATUS.error``.
+     - not run yet: a bench run that writes each protected target while running and checks the error bit and
+       the unchanged state
+   * - D5
+     - A stop mid-loop leaves shared reads, multiplies and link words landing with no consumer, and the next
+       operations read stale operands. A stop while frozen on an empty input FIFO leaves W and WI writes that
+       land after the host's bank writes.
+     - serious
+     - Pause is a stall cause taken at a slot boundary. ``stopped`` is reported only when the stall holds and
+       the bank stage has nothing deferred or waiting, and the host reaches the banks only then.
+     - not run yet: a bench run that pauses and resumes mid-loop and compares with an uninterrupted run, and
+       one that reloads after a stop taken on an empty input FIFO
+   * - D6
+     - Nothing drives ``shm_wr_data``, so cluster 3's finished sum stays in ``alu0_q`` and the output stream
+       is idle. ``u_hist`` can only be written over ``cfg_*``, and keeping the filter history there needs 24
+       reads and 8 writes per 24-cycle frame on one port.
+     - serious
+     - 5:1 muxes also feed the shared-memory and local write data. Streaming history lives in a register
+       file's circular window (24 of 32 entries), refilled from the shared return.
+     - not run yet: the workload, IIR and equalizer runs, compared sample by sample with the reference model
+   * - D7
+     - With ``s_out_ready`` captured at the pin, ready of cycle *t* reaches the tile at edge *t+1*, too late to
+       load the next word. The output repeats a word or drops valid every other cycle, and the equalizer's
+       one word per cycle falls to half.
+     - serious
+     - ``s_out_ready`` drives the load enable of the ``s_out`` registers directly. The input keeps registered
+       pins and a two-entry skid buffer.
+     - not run yet: a bench run with random ``s_out_ready`` at full rate, and func-mode port timing at sign-off
+   * - D8
+     - The 265 x 177 um outline came from total area and the ratio. With the bank row upright (8.36 x 42 um
+       macros) the spine is at least 46 um tall, the clusters become 122 x 65.5 um, and 20.7 um is left for
+       the west column, the channel and the output strip, less than ``u_imem`` (16.72 x 84 um) needs with its
+       halos.
+     - serious
+     - The outline is derived from widths and heights with halos stated, and only then locked as
+       ``die_area_um2``.
+     - not run yet: the floorplan run and the floorplan target script
+   * - D9
+     - Over the clusters the top has only vertical M7, so at least 800 west-east top nets had to cross an
+       upright bank row with about 913 horizontal tracks, 88% full before the grid's vias.
+     - serious
+     - A vertical spine with two columns of four banks facing a central station column, a horizontal plain
+       channel between the north and south pairs, and the decompressor in the spine so that only the 128-bit
+       instruction word crosses the channel.
+     - not run yet: global route of the top with no overflow, and its congestion map in the run record
+   * - D10
+     - With the program counter held on a frozen edge, ``u_imem`` still reads, its output moves from
+       instruction *P-1* to *P*, and *P-1* is lost while *P* issues twice. Dropping the macro enable instead
+       gives X in the kit model.
+     - minor
+     - ``u_imem``, ``u_hist`` and ``u_coef`` are clocked through ``clock_gate`` cells that the local stall copy
+       closes, and each read is captured on the next edge.
+     - not run yet: bench runs with stalls inside loops
+   * - D11
+     - The kit's SRAM models OR each write into the old word and drive X after an idle edge, so every second
+       pass over a circular buffer fails.
+     - minor
+     - The project simulates the macros with its own model of the same module and pins, with a plain write
+       and read data valid only in the cycle after a read.
+     - not run yet: the workload run, which rewrites its buffers, on RTL and netlists
+   * - D12
+     - The clusters leave reset two edges after the top. A transfer that waited through a core reset can
+       reach a cluster port register still in reset, a one-cycle ``cfg_req`` is lost, and ``reg_ack`` never
+       comes.
+     - minor
+     - ``cfg_req`` is a level held until ``cfg_ack``.
+     - not run yet: a bench access to a cluster in the first cycle after the core reset ends
+   * - D13
+     - A synchronously reset ``s_in_ready`` stays high until the next edge after ``rst_n`` falls, so a word is
+       taken into a FIFO that is in reset.
+     - minor
+     - The stream and register-port handshake outputs fall asynchronously with their domain's reset.
+     - not run yet: a bench run that asserts ``rst_n`` with ``s_in_valid`` high and checks that no word is
+       taken
+   * - D14
+     - A scan flop at the ``scan_en`` pin loads chain data during shift, so the rest of the tile sees
+       ``scan_en`` change under it.
+     - minor
+     - ``clk`` and ``scan_en`` are exempt from the pin-register rule.
+     - not run yet: the scan shift simulation through every chain
+   * - D15
+     - Cluster 0 seeding its sum from ``link_in`` adds cluster 3's running sum, which arrives outside a seed
+       cycle, into the next sample.
+     - minor
+     - An accumulation can start from zero.
+     - not run yet: the workload run against the reference model
+   * - D16
+     - Frames lengthened by stalls were still counted as 24 cycles, and "sample" was not defined for 32-bit
+       I/Q words, so the throughput figures could not show a shortfall.
+     - minor
+     - The figures divide by elapsed ``clk`` cycles, stalls included. A sample is one 16-bit value and a
+       channel one real sequence, the zero-coefficient slot is stated, and the multiplier takes either half of
+       its operand.
+     - not run yet: the workload run, and a run with stalls that prints a lower figure
+   * - D17
+     - Two link hops crossed the spine through strips with no tracks planned, and the link had no top
+       register to time against.
+     - minor
+     - Link pins sit at each cluster's corner nearest the die centre, and the link is stated as the one
+       cluster-to-cluster flop-to-flop path.
+     - not run yet: top placement, and the link paths in flat timing
+   * - R1
+     - A register-port access during a pause clocks an SRAM and replaces read data that the frozen pipeline
+       still needs, in ``u_coef``, in ``u_imem``, or in a shared bank whose read is waiting for return station
+       1. The program resumes on the host's word.
+     - serious
+     - Hold registers keep pending read data, and the macros are clocked for configuration accesses while the
+       tile is stopped.
+     - not run yet: a bench run that reads and writes other words of each memory during a pause and compares
+       with an uninterrupted run
+   * - R2
+     - The input stalls while its FIFO holds no more words than the WI writes in flight, so the last word of a
+       burst never satisfies it and the tile hangs until a word arrives that no operation needs.
+     - serious
+     - The latched input cause is released when the FIFO holds at least as many words as the issued WI
+       operations whose words have not left it, and no WI request formed before the freeze takes effect.
+     - not run yet: the stall-pipeline model, and a bench run that ends an input burst on a WI stall
+   * - R3
+     - A register-port read of a memory that the running program owns had no defined result, and a read that
+       waited for the port could keep the pause write from being issued.
+     - serious
+     - Reads of single-port arrays while the tile is not stopped return 0 and set the sticky error.
+     - not run yet: a bench run that reads each such array while running
+   * - R4
+     - A synchronous reset does not reach registers whose clock the stall has closed, so a core reset during
+       a freeze leaves operations in flight.
+     - serious
+     - The clock gates that the stall controls are forced open during reset, and reset clears every
+       operation in flight.
+     - not run yet: a bench run that asserts ``rst_n`` during a conflict freeze and during a stream stall
+   * - R5
+     - The top's IR-drop analysis had no load for the four clusters, so it checked the top grid against the
+       top's own cells and macros only.
+     - serious
+     - The top's analysis carries each cluster's own workload power, SRAMs included, which the sign-off
+       command takes from the cluster's own run by default.
+     - not run yet: the top grid and its IR analysis come with the first full layout pass
+   * - P1
+     - The host sees ``reg_ack`` at edge *e* and lowers ``reg_req``, but the pin register captured
+       ``reg_req`` still high at *e*. A port that acts on every registered request starts the same transfer
+       again and acknowledges it, and the host takes that acknowledge as the answer to its next request.
+     - minor
+     - The port ignores the registered request in the cycle after its ``reg_ack``, and a request held past
+       that cycle is a new transfer, as :doc:`interface` states.
+     - not run yet: bench runs with single and back-to-back register transfers
+   * - P2
+     - Read as "the pause has been reported", ``STATUS.stopped`` is 0 while the tile is idle or done, so a host
+       that checks it before loading a program waits forever.
+     - minor
+     - ``stopped`` is 1 whenever the tile is stopped in the sense of the access rules (idle, done, or paused
+       with the pause reported).
+     - not run yet: bench reads of ``STATUS`` after reset, after ``done`` and during a pause
+   * - P3
+     - The pause is a level set by every ``CTRL`` write. A host that pauses, loads, and clears an error with a
+       write of 4 also clears the pause, the tile resumes, and the rest of the load is rejected.
+     - minor
+     - No change to the register, which keeps the pause one level the host always knows. :doc:`interface`
+       states that every ``CTRL`` write sets it.
+     - not run yet: a bench run that clears the error while paused with bit 1 set and checks that the tile
+       stays stopped
+   * - P4
+     - The host writes words 0 to 2 of an instruction and then word 3, and ``rst_n`` falls while word 3
+       crosses. The waiting transfer is carried out after the reset on a cleared staging register, and the
+       instruction keeps zeros in bits 95:0. A start caught the same way starts the program after the reset.
+     - minor
+     - None in the hardware, because transfers that wait through a core reset must complete after it.
+       :doc:`interface` states the outcome, and the host writes whole instructions again after a core reset.
+     - not run yet: a bench run that asserts ``rst_n`` during an ``IMEM`` load and reads the instructions back
+   * - P5
+     - ``STATUS`` changes from running (0x1) to stopped and done (0x6), and ``PORT_STATUS`` bits 4:1 pass four
+       separate synchronizers, so a read at that moment can show 0x0 or 0x7.
+     - minor
+     - None in the hardware, because these bits are only a view from the port's side. :doc:`interface`
+       states that they can mix and that decisions come from ``STATUS``.
+     - not run yet: a bench read of ``PORT_STATUS`` during a core reset, compared with the reset value
+   * - P6
+     - A scan chain that passes from ``reg_clk`` flops to ``clk`` flops in shift mode launches from the small
+       ``reg_clk`` tree well before the capturing ``clk`` edge, which can arrive up to the core insertion delay
+       later, and shift fails hold.
+     - minor
+     - A chain changes clock only through a lockup latch.
+     - not run yet: hold in shift mode at sign-off, and the scan shift simulation on the netlist
