@@ -1,0 +1,92 @@
+BUILD := build
+LEVELS := dsp_cluster jinghu_dsp
+PARTITIONS := dsp_cluster
+
+.PHONY: all synth eqcheck lint model $(addprefix synth-,$(LEVELS)) $(addprefix eqcheck-,$(LEVELS)) \
+	$(addprefix lint-,$(LEVELS))
+all: synth
+
+# BUILD FOLDER
+# build/ is a link into a cache on the team's machines and a plain folder in a fresh clone.
+$(shell if [ -L $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; else mkdir -p $(BUILD); fi)
+
+# TOOLS
+include tools/tools.mk
+
+# LAYOUT
+
+# SOURCES
+# A level reads the files that its design description lists, or all of rtl/ before that exists.
+design_files = $(if $(wildcard designs/$(1).json),$(shell python3 -c \
+	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json),$(sort $(wildcard rtl/*.sv)))
+RTL_dsp_cluster = $(call design_files,dsp_cluster)
+RTL_jinghu_dsp = $(call design_files,jinghu_dsp)
+BLACKBOXES_dsp_cluster :=
+BLACKBOXES_jinghu_dsp := $(PARTITIONS)
+MODELS := $(wildcard tb/models/*.sv)
+
+# CONTENT STAMPS
+# A stamp holds the sha256 of a stage's input files and settings. It is rewritten only when that content
+# changes, so a stage reruns on new content and never on a touched or freshly checked-out file.
+write_stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } > $@.next && \
+	if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+
+FORCE:
+
+# SYNTHESIS
+# Netlists for layout: build/<level>/synth/<level>.v
+define synthesis_rules
+$(BUILD)/$(1)/synth/inputs.sha256: FORCE
+	@$$(call write_stamp,$$(RTL_$(1)) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk,\
+		$$(TOOL_VERSIONS) $$(SLOW_LIBS) $$(SYNTH_LEFS) $$(BLACKBOXES_$(1)))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
+	@rm -f $$@
+	@echo "synthesis of $(1): $(BUILD)/$(1)/synth/synth.log"
+	@$$(call synthesize,$(1),$(BUILD)/$(1)/synth,constraints/$(1).func.sdc,$$(RTL_$(1)),$$(BLACKBOXES_$(1))) \
+		|| { tail -n 20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+	@cat $(BUILD)/$(1)/synth/results.rpt $(BUILD)/$(1)/synth/vt.rpt
+
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+
+synth: $(addprefix synth-,$(LEVELS))
+
+# EQUIVALENCE
+# The netlist to prove is a variable, so that the same target proves the layout's scan netlist:
+# make eqcheck-dsp_cluster NETLIST_dsp_cluster=build/dsp_cluster/<stage>/dsp_cluster.v
+define equivalence_rules
+NETLIST_$(1) ?= $(BUILD)/$(1)/synth/$(1).v
+HINTS_$(1) ?= $(BUILD)/$(1)/synth/stages
+
+$(BUILD)/$(1)/eqcheck/inputs.sha256: FORCE $$(NETLIST_$(1))
+	@$$(call write_stamp,$$(NETLIST_$(1)) $$(RTL_$(1)) tools/eqcheck/$(1).yaml.in tools/eqcheck/drop_outputs.py tools/tools.mk,\
+		$$(TOOL_VERSIONS) $$(SLOW_LIBS) $$(BLACKBOXES_$(1)))
+
+$(BUILD)/$(1)/eqcheck/passed: $(BUILD)/$(1)/eqcheck/inputs.sha256
+	@rm -f $$@
+	@echo "equivalence of $(1): $$(NETLIST_$(1)) against its RTL"
+	@$$(call prove_equal,$(1),$(BUILD)/$(1)/eqcheck/run,$$(NETLIST_$(1)),$$(HINTS_$(1)),$$(RTL_$(1)),$$(BLACKBOXES_$(1))) \
+		|| { tail -n 5 $(BUILD)/$(1)/eqcheck/run/ref.log $(BUILD)/$(1)/eqcheck/run/eqcheck.out 2>/dev/null; exit 1; }
+	@tail -n 1 $(BUILD)/$(1)/eqcheck/run/eqcheck.out
+	@echo '$$(NETLIST_$(1))' > $$@
+
+eqcheck-$(1): $(BUILD)/$(1)/eqcheck/passed
+endef
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
+
+eqcheck: $(addprefix eqcheck-,$(LEVELS))
+
+# LINT
+define lint_rules
+lint-$(1):
+	@$$(call lint_rtl,$(1),$$(RTL_$(1)),$$(MODELS))
+endef
+$(foreach level,$(LEVELS),$(eval $(call lint_rules,$(level))))
+
+lint: $(addprefix lint-,$(LEVELS))
+
+# PROTOCOL MODELS
+model:
+	$(MAKE) -C model/murphi

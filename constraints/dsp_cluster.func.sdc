@@ -1,0 +1,48 @@
+# CLOCK
+create_clock -name clk -period 1111 [get_ports clk]
+set_clock_uncertainty -setup 33 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so its delays carry a 10% derate at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+
+# MODE
+# Functional mode: the scan enable is held low, so every flop takes its functional input.
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+# Timing views are written with sdc_timing_views set, because a driving cell would be counted into every arc of the view.
+if {![info exists ::sdc_timing_views]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# PORTS BY INTERFACE
+set operation_inputs [get_ports {rst_n stall op_in[*]}]
+set link_inputs [get_ports {link_in[*]}]
+set link_outputs [get_ports {link_out[*]}]
+set shared_inputs [get_ports {shm_rd_valid shm_rd_data[*]}]
+set shared_outputs [get_ports {shm_rd_req shm_rd_addr[*] shm_wr_req shm_wr_addr[*] shm_wr_data[*]}]
+set config_inputs [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set config_outputs [get_ports {cfg_ack cfg_rdata[*]}]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+# PARTITION BUDGET ON clk
+# Every port but clk and scan_en has a register on both sides of the boundary. The top gets 778 ps of the
+# period and the cluster keeps 300 ps after uncertainty.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set inputs [concat $operation_inputs $link_inputs $shared_inputs $config_inputs $scan_inputs]
+set outputs [concat $link_outputs $shared_outputs $config_outputs $scan_outputs]
+set_input_delay {*}$outside -max 778 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 778 $outputs
+set_output_delay {*}$outside -min 0 $outputs
