@@ -1,0 +1,111 @@
+# LAYOUT
+# Stages per level, each from the database of the one before:
+#   build/<level>/layout/1_floorplan  outline, macros, pins, taps, scan flops
+#   build/<level>/layout/2_pdn        power grid
+#   build/<level>/layout/3_place      placement, scan chains, repair, hand-off checks, congestion
+# Each stage saves an .odb for the next stage and a .def for pictures and sign-off. A stage reruns when the
+# content of its inputs changes (see CONTENT STAMPS in the Makefile).
+include tools/layout.mk
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_VT := RVT LVT SLVT
+LAYOUT_CORNER := SS
+VIEW_CORNERS := SS FF TT
+
+# LEVELS
+LAYOUT_THREADS_dsp_cluster := 8
+LAYOUT_THREADS_jinghu_dsp := 8
+MACRO_LEF_dsp_cluster := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+MACRO_LIB_dsp_cluster := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+VIEWS := $(BUILD)/dsp_cluster/views
+MACRO_LEF_jinghu_dsp := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	$(VIEWS)/dsp_cluster.lef
+MACRO_LIB_jinghu_dsp := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+	$(VIEWS)/dsp_cluster_$(LAYOUT_CORNER).lib
+
+layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_LEVEL=$(1) LAYOUT_OUT=$(BUILD)/$(1)/layout \
+	LAYOUT_THREADS=$(LAYOUT_THREADS_$(1)) LAYOUT_VT='$(LAYOUT_VT)' LAYOUT_CORNER=$(2) \
+	LAYOUT_NETLIST=$(BUILD)/$(1)/synth/$(1).v LAYOUT_SDC=constraints/$(1).func.sdc \
+	LAYOUT_MACRO_LEF='$(MACRO_LEF_$(1))' LAYOUT_MACRO_LIB='$(MACRO_LIB_$(1))'
+layout_settings = $(PNR_VERSION) $(PLATFORM_DIR) $(LAYOUT_VT) $(LAYOUT_CORNER) $(LAYOUT_THREADS_$(1))
+
+define layout_rules
+LAYOUT_$(1) := $(BUILD)/$(1)/layout
+
+$$(LAYOUT_$(1))/floorplan.sha256: FORCE $(BUILD)/$(1)/synth/$(1).v $$(MACRO_LEF_$(1)) $$(MACRO_LIB_$(1))
+	@$$(call write_stamp,$(BUILD)/$(1)/synth/$(1).v $$(MACRO_LEF_$(1)) $$(MACRO_LIB_$(1)) constraints/$(1).func.sdc \
+		flow/setup.tcl flow/floorplan.tcl flow/scan_insert.tcl flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl \
+		flow/layout.mk tools/layout.mk,$$(call layout_settings,$(1)))
+
+$$(LAYOUT_$(1))/1_floorplan.odb: $$(LAYOUT_$(1))/floorplan.sha256
+	@echo "floorplan of $(1): $$(LAYOUT_$(1))/floorplan.log"
+	@$$(call layout_env,$(1),$(LAYOUT_CORNER)) $$(call place_and_route,flow/floorplan.tcl,$$(LAYOUT_$(1))/floorplan.log) \
+		|| { tail -n 20 $$(LAYOUT_$(1))/floorplan.log; exit 1; }
+
+$$(LAYOUT_$(1))/pdn.sha256: FORCE $$(LAYOUT_$(1))/1_floorplan.odb
+	@$$(call write_stamp,$$(LAYOUT_$(1))/1_floorplan.odb flow/setup.tcl flow/pdn.tcl flow/$(1)/settings.tcl \
+		flow/$(1)/pdn.tcl,$$(call layout_settings,$(1)))
+
+$$(LAYOUT_$(1))/2_pdn.odb: $$(LAYOUT_$(1))/pdn.sha256
+	@echo "power grid of $(1): $$(LAYOUT_$(1))/pdn.log"
+	@$$(call layout_env,$(1),$(LAYOUT_CORNER)) $$(call place_and_route,flow/pdn.tcl,$$(LAYOUT_$(1))/pdn.log) \
+		|| { tail -n 20 $$(LAYOUT_$(1))/pdn.log; exit 1; }
+
+$$(LAYOUT_$(1))/place.sha256: FORCE $$(LAYOUT_$(1))/2_pdn.odb
+	@$$(call write_stamp,$$(LAYOUT_$(1))/2_pdn.odb constraints/$(1).func.sdc flow/setup.tcl flow/place.tcl \
+		flow/scan_stitch.tcl flow/place_checks.tcl flow/$(1)/settings.tcl,$$(call layout_settings,$(1)))
+
+$$(LAYOUT_$(1))/3_place.odb: $$(LAYOUT_$(1))/place.sha256
+	@echo "placement of $(1): $$(LAYOUT_$(1))/place.log"
+	@$$(call layout_env,$(1),$(LAYOUT_CORNER)) $$(call place_and_route,flow/place.tcl,$$(LAYOUT_$(1))/place.log) \
+		|| { tail -n 20 $$(LAYOUT_$(1))/place.log; exit 1; }
+	@grep -E '^(Design area|worst slack|tns)|GRT-9011|^hand-off' $$(LAYOUT_$(1))/place.log
+
+$$(LAYOUT_$(1))/floorplan_check.passed: $$(LAYOUT_$(1))/3_place.odb scripts/check_floorplan.tcl
+	@rm -f $$@
+	@$$(call layout_env,$(1),$(LAYOUT_CORNER)) openroad -exit -no_init scripts/check_floorplan.tcl \
+		> $$(LAYOUT_$(1))/floorplan_check.log 2>&1 || { cat $$(LAYOUT_$(1))/floorplan_check.log; exit 1; }
+	@tail -n 1 $$(LAYOUT_$(1))/floorplan_check.log
+	@touch $$@
+
+floorplan-$(1): $$(LAYOUT_$(1))/1_floorplan.odb
+pdn-$(1): $$(LAYOUT_$(1))/2_pdn.odb
+place-$(1): $$(LAYOUT_$(1))/3_place.odb
+check-floorplan-$(1): $$(LAYOUT_$(1))/floorplan_check.passed
+.PHONY: floorplan-$(1) pdn-$(1) place-$(1) check-floorplan-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
+
+# PARTITION VIEWS
+# The top reads the cluster as a block: its abstract, and a timing model for each corner, each written in a
+# session of its own so that no corner's delays leak into another's. They come from the placed cluster for
+# now, so every figure that rests on them is an estimate.
+$(VIEWS)/views.sha256: FORCE $(LAYOUT_dsp_cluster)/3_place.odb
+	@$(call write_stamp,$(LAYOUT_dsp_cluster)/3_place.odb constraints/dsp_cluster.func.sdc flow/setup.tcl \
+		flow/views.tcl,$(call layout_settings,dsp_cluster) $(VIEW_CORNERS))
+
+$(VIEWS)/dsp_cluster.lef: $(VIEWS)/views.sha256
+	@mkdir -p $(VIEWS)
+	@echo "views of dsp_cluster: $(VIEWS)"
+	@for corner in $(VIEW_CORNERS); do \
+		$(call layout_env,dsp_cluster,$$corner) LAYOUT_VIEWS=$(VIEWS) \
+			$(call place_and_route,flow/views.tcl,$(VIEWS)/views_$$corner.log) \
+			|| { tail -n 20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+
+$(VIEWS)/dsp_cluster_$(LAYOUT_CORNER).lib: $(VIEWS)/dsp_cluster.lef
+
+views-dsp_cluster: $(VIEWS)/dsp_cluster.lef
+layout: place-dsp_cluster place-jinghu_dsp
+.PHONY: views-dsp_cluster layout
+
+# CHECK ON A BAD FLOORPLAN
+# The floorplan check must fail on this hand-made cluster, with exactly the listed findings.
+check-floorplan-bad:
+	@mkdir -p $(BUILD)/dsp_cluster/layout
+	@if $(call layout_env,dsp_cluster,$(LAYOUT_CORNER)) CHECK_DEF=tests/cases/floorplan_bad/dsp_cluster.def \
+		openroad -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/dsp_cluster/layout/floorplan_bad.log 2>&1; \
+		then echo "floorplan check passed a bad floorplan"; exit 1; fi
+	@grep '^FAIL' $(BUILD)/dsp_cluster/layout/floorplan_bad.log | diff tests/cases/floorplan_bad/expected.txt - \
+		&& echo "floorplan check fails the bad floorplan as expected"
+.PHONY: check-floorplan-bad

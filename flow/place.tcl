@@ -1,0 +1,56 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# CONSTRAINTS THAT MATCH NOTHING
+# Every object query of the SDC that finds nothing, without -quiet, is recorded and stops the stage
+# after the placement checks.
+set unmatched {}
+foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename ::sta::$query ::sta::${query}_as_written
+  proc ::sta::$query {args} [string map [list QUERY $query] {
+    set found [uplevel 1 [list ::sta::QUERY_as_written {*}$args]]
+    if {$found eq "" && [lsearch -exact $args -quiet] < 0} {
+      lappend ::unmatched "QUERY $args"
+    }
+    return $found
+  }]
+  catch {rename ::$query {}}
+  interp alias {} ::$query {} ::sta::$query
+}
+
+load_stage 2_pdn
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+
+# FIRST PLACEMENT
+global_placement -density $place_density
+
+# SCAN CHAINS
+source $flow_dir/scan_stitch.tcl
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+save_stage 3_place
+
+# REPORTS
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew capacitance fanout} > $out/3_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $out/3_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/3_place_limits.rpt
+
+# HAND-OFF CHECKS
+source $flow_dir/place_checks.tcl
+
+# CONGESTION
+global_route -allow_congestion -verbose -skip_large_fanout_nets 1000 \
+  -congestion_report_file $out/3_place_congestion.rpt

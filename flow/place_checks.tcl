@@ -1,0 +1,65 @@
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set failures {}
+
+# CONSTRAINTS
+foreach query $unmatched {
+  lappend failures "constraint matches nothing: $query"
+}
+check_setup -unconstrained_endpoints -verbose > $out/3_place_unconstrained.rpt
+if {[file size $out/3_place_unconstrained.rpt] > 0} {
+  lappend failures "unconstrained endpoints, see 3_place_unconstrained.rpt"
+}
+
+# MACROS
+set die [$block getDieArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach macro $macros {
+  set name [$macro getName]
+  set box [$macro getBBox]
+  if {![$macro isFixed]} {
+    lappend failures "macro $name is not fixed"
+  }
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend failures "macro $name lies outside the die"
+  }
+  foreach edge [list [$box xMin] [$box yMin]] {
+    if {$edge % [$tech getManufacturingGrid] != 0} {
+      lappend failures "macro $name is off the manufacturing grid"
+    }
+  }
+  foreach other $macros {
+    set near [$other getBBox]
+    if {$other ne $macro && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax]
+        && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+      lappend failures "macro $name overlaps [$other getName]"
+    }
+  }
+}
+
+# SUPPLIES
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    lappend failures "supply net $net is not connected: $message"
+  }
+}
+
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+if {[llength $failures] > 0} {
+  error "[llength $failures] hand-off checks failed"
+}
+puts "hand-off checks: constraints, macros and supplies pass"

@@ -1,0 +1,339 @@
+# FLOORPLAN AND SCAN TARGETS
+# Targets of each level. Pin sides list every port by pattern; the first match decides.
+set targets {
+  dsp_cluster {
+    utilization 54
+    top_layer M6
+    scan_chains 4
+    macros {*u_hist* {fakeram7_256x32 MY} *u_coef* {fakeram7_256x32 MY}}
+    pins {
+      clk east rst_n east stall east op_in* east link_* east shm_* east cfg_* east
+      scan_* south
+    }
+  }
+  jinghu_dsp {
+    top_layer M7
+    scan_chains 8
+    channel 12
+    macros {
+      *u_imem* {fakeram_256x128 MY}
+      *u_bank0* {fakeram7_256x32 MY} *u_bank1* {fakeram7_256x32 MY}
+      *u_bank2* {fakeram7_256x32 MY} *u_bank3* {fakeram7_256x32 MY}
+      *u_bank4* {fakeram7_256x32 R0} *u_bank5* {fakeram7_256x32 R0}
+      *u_bank6* {fakeram7_256x32 R0} *u_bank7* {fakeram7_256x32 R0}
+      u_cluster0 {dsp_cluster MX} u_cluster1 {dsp_cluster R0}
+      u_cluster2 {dsp_cluster MY} u_cluster3 {dsp_cluster R180}
+    }
+    pins {
+      clk southwest rst_n southwest
+      s_in_* west reg_* west s_out_* east scan_* south
+    }
+  }
+}
+
+set level $::env(LAYOUT_LEVEL)
+set platform $::env(PLATFORM_DIR)
+set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$::env(LAYOUT_OUT)/3_place.def"}]
+source [file join [file dirname [info script]] .. flow $level settings.tcl]
+set target [dict get $targets $level]
+set failures {}
+proc fail {message} {
+  lappend ::failures $message
+  puts "FAIL $message"
+}
+
+# DESIGN
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach tag {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+foreach lef $::env(LAYOUT_MACRO_LEF) {
+  read_lef $lef
+}
+read_def $def
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+proc um {value} {
+  return [expr {$value / $::micron}]
+}
+
+# UTILIZATION
+# Cells, taps and macros over the core. A DEF gives no core, so it is the die less the flow's margin.
+set margin [expr {int($core_margin * $micron)}]
+set core [odb::Rect]
+$core init [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  }
+  set box [$inst getBBox]
+  set left [expr {max([$box xMin], [$core xMin])}]
+  set right [expr {min([$box xMax], [$core xMax])}]
+  set bottom [expr {max([$box yMin], [$core yMin])}]
+  set top [expr {min([$box yMax], [$core yMax])}]
+  if {$right > $left && $top > $bottom} {
+    set used [expr {$used + [um [expr {$right - $left}]] * [um [expr {$top - $bottom}]]}]
+  }
+}
+set utilization [expr {100.0 * $used / $core_area}]
+puts [format "utilization %.1f%% of a %.1f um2 core, die %.3f x %.3f um" $utilization $core_area \
+  [um [$die dx]] [um [$die dy]]]
+if {[dict exists $target utilization] && $utilization > [dict get $target utilization]} {
+  fail [format "utilization %.1f%% is above %s%%" $utilization [dict get $target utilization]]
+}
+
+# MACROS, ORIENTATION AND KEEP-OUTS
+dict for {pattern expected} [dict get $target macros] {
+  lassign $expected master orientation
+  set found 0
+  foreach macro $macros {
+    if {![string match $pattern [$macro getName]]} {
+      continue
+    }
+    incr found
+    if {[[$macro getMaster] getName] ne $master} {
+      fail "[$macro getName] is a [[$macro getMaster] getName], not a $master"
+    }
+    if {[$macro getOrient] ne $orientation} {
+      fail "[$macro getName] is placed [$macro getOrient], not $orientation"
+    }
+  }
+  if {$found != 1} {
+    fail "$found macros match $pattern, not one"
+  }
+}
+if {!($macro_halo > 0)} {
+  fail "the flow sets no macro halo"
+}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set keep_out [expr {int($macro_halo * $micron) - 1}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    if {[$cell xMax] > [$box xMin] - $keep_out && [$cell xMin] < [$box xMax] + $keep_out
+        && [$cell yMax] > [$box yMin] - $keep_out && [$cell yMin] < [$box yMax] + $keep_out} {
+      fail "[$inst getName] lies within the $macro_halo um halo of [$macro getName]"
+      break
+    }
+  }
+}
+
+# PIN SIDES
+set pin_rules [dict get $target pins]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set side ""
+  foreach {pattern edge} $pin_rules {
+    if {[string match $pattern $name]} {
+      set side $edge
+      break
+    }
+  }
+  if {$side eq ""} {
+    fail "port $name has no side in the plan"
+    continue
+  }
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    fail "port $name has no pin"
+    continue
+  }
+  set box [[lindex $pins 0] getBBox]
+  set on_west [expr {[$box xMin] <= [$die xMin]}]
+  set on_east [expr {[$box xMax] >= [$die xMax]}]
+  set on_south [expr {[$box yMin] <= [$die yMin]}]
+  set on_north [expr {[$box yMax] >= [$die yMax]}]
+  set corner_reach [expr {10 * $micron}]
+  switch $side {
+    west { set ok $on_west }
+    east { set ok $on_east }
+    south { set ok $on_south }
+    north { set ok $on_north }
+    southwest {
+      set ok [expr {($on_west || $on_south) && [$box xMin] - [$die xMin] <= $corner_reach
+                    && [$box yMin] - [$die yMin] <= $corner_reach}]
+    }
+  }
+  if {!$ok} {
+    fail "port $name is not on the $side edge"
+  }
+}
+
+# ROUTING LAYERS
+set top_layer_target [dict get $target top_layer]
+if {$top_layer ne $top_layer_target || [lindex [split $signal_layers -] end] ne $top_layer_target
+    || [lindex [split $clock_layers -] end] ne $top_layer_target} {
+  fail "the flow routes up to $top_layer ($signal_layers, clocks $clock_layers), not $top_layer_target"
+}
+set top_routing_level [[[$block getTech] findLayer $top_layer_target] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_routing_level && [$bterm getSigType] ni {POWER GROUND}} {
+        fail "port [$bterm getName] has a pin on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+
+# CHANNEL
+if {[dict exists $target channel]} {
+  foreach {north south} {u_cluster1 u_cluster0 u_cluster2 u_cluster3} {
+    set upper [$block findInst $north]
+    set lower [$block findInst $south]
+    if {$upper eq "NULL" || $lower eq "NULL"} {
+      fail "cluster $north or $south is missing"
+      continue
+    }
+    set gap [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
+    if {$gap < 0 || $gap > [dict get $target channel]} {
+      fail [format "the channel between %s and %s is %.2f um wide" $north $south $gap]
+    }
+  }
+}
+
+# SCAN CHAINS
+# A chain runs from scan_in[k] to scan_out[k] through the SI pins of scan flops and the chains of
+# hardened blocks; buffers and inverters may stand between stages.
+if {$scan_chains != [dict get $target scan_chains]} {
+  fail "the flow stitches $scan_chains chains, not [dict get $target scan_chains]"
+}
+
+proc scan_successors {net} {
+  set found {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    if {[dict exists $seen $current]} {
+      continue
+    }
+    dict set seen $current 1
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* $master] && $pin eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+        lappend found [list block $inst $index]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set on_chain {}
+set blocks_on_chain {}
+for {set chain 0} {$chain < [dict get $target scan_chains]} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail "scan_in\[$chain\] is missing or open"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  while 1 {
+    set next [scan_successors $net]
+    if {[llength $next] != 1} {
+      fail "chain $chain forks or stops after $length stages ([llength $next] successors)"
+      break
+    }
+    lassign [lindex $next 0] kind object index
+    if {$kind eq "port"} {
+      if {$object ne "scan_out\[$chain\]"} {
+        fail "chain $chain ends at $object"
+      }
+      break
+    }
+    if {[dict exists $on_chain $object] || [dict exists $blocks_on_chain "$object $index"]} {
+      fail "chain $chain meets a stage twice"
+      break
+    }
+    incr length
+    if {$kind eq "flop"} {
+      dict set on_chain $object $chain
+      set net [[$object findITerm QN] getNet]
+    } else {
+      dict set blocks_on_chain "$object $index" $chain
+      set net [[$object findITerm "scan_out\[$index\]"] getNet]
+    }
+    if {$net eq "NULL"} {
+      fail "chain $chain stops at an open output"
+      break
+    }
+  }
+  puts "scan chain $chain: $length stages"
+}
+
+# Every scan flop is on a chain, and its enable comes from scan_en.
+set scan_flops 0
+set enabled {}
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    } else {
+      dict set enabled $inst 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr scan_flops
+  if {![dict exists $on_chain $inst]} {
+    fail "scan flop [$inst getName] is on no chain"
+  }
+  if {![dict exists $enabled $inst]} {
+    fail "scan flop [$inst getName] takes its enable from elsewhere"
+  }
+}
+foreach macro $macros {
+  if {[[$macro getMaster] findMTerm "scan_in\[0\]"] ne "NULL"} {
+    foreach mterm [[$macro getMaster] getMTerms] {
+      if {[regexp {^scan_in\[(\d+)\]$} [$mterm getName] -> index] && ![dict exists $blocks_on_chain "$macro $index"]} {
+        fail "chain $index of [$macro getName] is on no top chain"
+      }
+    }
+  }
+}
+puts "scan flops: $scan_flops, on chains: [dict size $on_chain]"
+
+# VERDICT
+if {[llength $failures] > 0} {
+  puts "floorplan check of $level: [llength $failures] failures"
+  exit 1
+}
+puts "floorplan check of $level: pass"
