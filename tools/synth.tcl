@@ -44,9 +44,11 @@ read_sdc -read_dir /opt/signoff $sdc_file
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 
 # SYNTHESIS
+# Synthesis spends every spare ps on area, so it aims 5% past the layout's derate to leave the layout some room.
+set_layout_estimate -figures {derate 0.05}
 file mkdir $out_dir
 file delete -force $out_dir/stages
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 write_netlist $out_dir/$top.v
 
 # REPORTS
