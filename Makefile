@@ -16,11 +16,12 @@ include tools/tools.mk
 # LAYOUT
 
 # SOURCES
-# A level reads the files that its design description lists, or all of rtl/ before that exists.
+# A level reads the files that its design description lists, or its own modules and wrappers before that exists.
 design_files = $(if $(wildcard designs/$(1).json),$(shell python3 -c \
-	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json),$(sort $(wildcard rtl/*.sv)))
-RTL_dsp_cluster = $(call design_files,dsp_cluster)
-RTL_jinghu_dsp = $(call design_files,jinghu_dsp)
+	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json),$(2))
+WRAPPERS := rtl/sram_256x32.sv rtl/sram_256x128.sv rtl/clock_gate.sv rtl/sync_2ff.sv
+RTL_dsp_cluster = $(call design_files,dsp_cluster,$(WRAPPERS) $(wildcard rtl/cluster_*.sv) rtl/dsp_cluster.sv)
+RTL_jinghu_dsp = $(call design_files,jinghu_dsp,$(sort $(wildcard rtl/*.sv)))
 BLACKBOXES_dsp_cluster :=
 BLACKBOXES_jinghu_dsp := $(PARTITIONS)
 MODELS := $(wildcard tb/models/*.sv)
