@@ -46,8 +46,8 @@ module cluster_window (
   end
 
   // ENTRY ARITHMETIC
-  assign read_entry  = read_circular ? place(read_index) : read_index;
-  assign write_entry = write_circular ? place(write_index) : write_index;
+  assign read_entry  = read_circular ? place(read_index, base_q, length_q, pointer_q) : read_index;
+  assign write_entry = write_circular ? place(write_index, base_q, length_q, pointer_q) : write_index;
 
   always_comb begin
     case (cfg_field)
@@ -58,12 +58,13 @@ module cluster_window (
     endcase
   end
 
-  function automatic logic [4:0] place(input logic [4:0] offset);
+  function automatic logic [4:0] place(input logic [4:0] offset, input logic [4:0] base, input logic [5:0] length,
+                                       input logic [4:0] pointer);
     logic [5:0] position;
-    position = {1'b0, pointer_q} + {1'b0, offset};
-    if (position >= length_q)
-      position = position - length_q;
-    return base_q + position[4:0];
+    position = {1'b0, pointer} + {1'b0, offset};
+    if (position >= length)
+      position = position - length;
+    return base + position[4:0];
   endfunction
 
 endmodule
