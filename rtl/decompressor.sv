@@ -29,7 +29,6 @@ module decompressor (
 
   logic [96:0]      pick [4];
   logic [1:0]       entry;
-  logic [1:0]       entry_index;
 
   // LOCAL STALL COPY
   always_ff @(posedge clk) begin
@@ -53,12 +52,16 @@ module decompressor (
 
   // DECOMPRESSION
   // Entry 0 of every cluster is zero, so only entries 1 to 3 are stored.
-  assign entry       = word_q[98:97];
-  assign entry_index = entry - 2'd1;
+  assign entry = word_q[98:97];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      pick[k] = (entry == 2'd0) ? '0 : variant_q[k][entry_index];
+      case (entry)
+        2'd1: pick[k] = variant_q[k][0];
+        2'd2: pick[k] = variant_q[k][1];
+        2'd3: pick[k] = variant_q[k][2];
+        default: pick[k] = '0;
+      endcase
     end
   end
 

@@ -56,7 +56,15 @@ module stream_out #(
   assign read_next   = (read_ptr_q == LAST) ? '0 : read_ptr_q + 1'b1;
   assign free_kept   = free_q - 5'(out_push);
   assign free_popped = free_q + 5'd1 - 5'(out_push);
-  assign head        = entry_q[read_ptr_q];
+
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_ptr_q == PTR_BITS'(i)) begin
+        head = entry_q[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
