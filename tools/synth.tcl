@@ -35,6 +35,10 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# MACROS
+# Every SRAM and hardened block stays, read or not, because the floorplan places each of them.
+set_design_rules -keep_macros
+
 # DESIGN
 foreach module $blackboxes {
     read_rtl -blackbox $module

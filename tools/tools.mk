@@ -34,7 +34,7 @@ synthesize = $(GATESYN) tools/synth.tcl -top $(1) -out $(2) -sdc $(3) -threads $
 # eqcheck refuses links and inputs in its own folder, so it runs in the real folder with its inputs in in/.
 # Scan outputs carry the chain in a stitched netlist and a constant in the RTL, so both sides drop them.
 prove_equal = work=$$(realpath -m $(2)) && rm -rf $$work && mkdir -p $$work/in && \
-	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --blackbox ,$(6)) --remove-port scan_out \
+	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --blackbox ,$(6)) --all-boxes --remove-port scan_out \
 		--findings $$work/in/ref.findings -o $$work/in/ref.v $(5) > $$work/ref.log 2>&1 && \
 	python3 tools/eqcheck/drop_outputs.py $(3) $$work/in/netlist.v $(1) scan_out && \
 	cp -rL $(4) $$work/in/stages && \
