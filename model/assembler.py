@@ -182,8 +182,9 @@ class Setup:
 def fold(timeline, period):
     """Pack a slot-by-slot instruction list into IMEM words and loops.
 
-    The timeline is cut into blocks of `period` instructions; a run of identical blocks becomes one hardware
-    loop. At most three runs may repeat, since the sequencer has three loops.
+    The timeline is cut into blocks of `period` instructions, and a run of identical blocks can become one
+    hardware loop. The sequencer has three loops, so the three runs that save the most words are looped and
+    the others are written out.
     """
     blocks = [tuple(timeline[start:start + period]) for start in range(0, len(timeline), period)]
     runs = []
@@ -192,16 +193,47 @@ def fold(timeline, period):
             runs[-1][1] += 1
         else:
             runs.append([block, 1])
+    saving = sorted(range(len(runs)), key=lambda n: -(runs[n][1] - 1) * len(runs[n][0]))
+    looped = {n for n in saving[:3] if runs[n][1] > 1}
     words = []
     loops = []
-    for block, count in runs:
-        if count > 1:
-            if len(loops) == 3:
-                raise ValueError("more than three repeated blocks")
+    for n, (block, count) in enumerate(runs):
+        if n in looped:
             loops.append((len(words), len(words) + len(block) - 1, count))
             words.extend(block)
         else:
-            words.extend(block)
+            words.extend(block * count)
     if len(words) > 256:
         raise ValueError("program of %d words does not fit the instruction memory" % len(words))
     return words, loops
+
+
+class Variants:
+    """Allocates VARIANT entries so that an instruction can carry a different operation to each cluster.
+
+    The broadcast operation is the one most clusters need, and the entry holds each cluster's difference
+    from it. A cluster that needs the broadcast operation has a zero mask, so a field that is clear in the
+    broadcast operation is never set by accident in another slot.
+    """
+
+    def __init__(self):
+        self.entries = []
+
+    def instruction(self, ops, **streams):
+        words = [op.word if isinstance(op, Op) else op for op in ops]
+        base = max(words, key=words.count)
+        masks = tuple(word ^ base for word in words)
+        index = 0
+        if any(masks):
+            if masks not in self.entries:
+                if len(self.entries) == 3:
+                    raise ValueError("more than three cluster variants")
+                self.entries.append(masks)
+            index = self.entries.index(masks) + 1
+        return instruction(base, index, **streams)
+
+    def load(self, setup):
+        for index, masks in enumerate(self.entries, 1):
+            for cluster, mask in enumerate(masks):
+                if mask:
+                    setup.variant(cluster, index, mask)

@@ -11,7 +11,7 @@ Shared memory holds two rings of 1024 words with a stride of 2: input words on t
 reads in one slot fall on four different banks.
 """
 
-from assembler import Op, Setup, bit, code_change, fold, instruction, CONFLICT_COUNT
+from assembler import CONFLICT_COUNT, Op, Setup, Variants, fold
 from case import Case
 from tile import signed16
 
@@ -26,45 +26,44 @@ PROLOGUE_PERIODS = 7
 HISTORY_WORDS = 48
 RING = (2, 128, 256, 8)
 
-SEED_ZERO = code_change("alu0_a", "alu0_a", "L", "0")
-NO_WRITE = bit("shm_wr")
 
-
-def kernel(i):
+def cluster_ops(t, first_write):
+    i = t % PERIOD
     j = i % 3
-    even = i < 3
-    op = Op().mul("RF0", "C", a_hi=int(even), shift=15).rf_read(0, (0, 16, 8)[j], circular=True)
-    op.set(coef_rd=1)
-    variant = 0
-    if j == 0:
-        op.alu(0, "add", "L", "M").rf_write(0, 1, "S", circular=True)
-    else:
-        op.alu(0, "add", "A0", "M")
-    if j == 2:
-        op.rot(0).link("A0")
-    if i == 0:
-        op.alu(2, "pass", "A0")
-        variant = 2
-    if i == 3:
-        op.alu(1, "pack", "A2", "A0").shm_write("A1").set(shm_rd=1)
-        variant = 1
-    return op, variant
-
-
-def timeline(words):
-    last = PERIOD * (words + PROLOGUE_PERIODS - 1) + 1
-    slots = []
-    for t in range(last + 1):
-        period, i = divmod(t, PERIOD)
-        op, variant = kernel(i)
+    ops = []
+    for cluster in range(4):
+        op = Op().mul("RF0", "C", a_hi=int(i < 3), shift=15).rf_read(0, (0, 16, 8)[j], circular=True)
+        op.set(coef_rd=1)
+        if j == 0:
+            op.alu(0, "add", "0" if cluster == 0 else "L", "M").rf_write(0, 1, "S", circular=True)
+        else:
+            op.alu(0, "add", "A0", "M")
+        if j == 2:
+            op.rot(0).link("A0")
+        if i == 0:
+            op.alu(2, "pass", "A0")
+        if i == 3:
+            op.alu(1, "pack", "A2", "A0").set(shm_rd=1)
+            if cluster == 3 and t >= first_write:
+                op.shm_write("A1")
 
         # The shared return is not valid before slot 10, so the first rf0 refills are left out.
         if t + 3 < 10:
             op.set(rf0_we=0)
-        slots.append(instruction(op, variant,
-                                 wi=int(i == 2 and period < words),
-                                 ro=int(i == 1 and PROLOGUE_PERIODS <= period < words + PROLOGUE_PERIODS),
-                                 halt=int(t == last)))
+        ops.append(op)
+    return ops
+
+
+def timeline(words, variants, first_write=0):
+    last = PERIOD * (words + PROLOGUE_PERIODS - 1) + 1
+    slots = []
+    for t in range(last + 1):
+        period, i = divmod(t, PERIOD)
+        slots.append(variants.instruction(
+            cluster_ops(t, first_write),
+            wi=int(i == 2 and period < words),
+            ro=int(i == 1 and PROLOGUE_PERIODS <= period < words + PROLOGUE_PERIODS),
+            halt=int(t == last)))
     return slots
 
 
@@ -92,7 +91,8 @@ def build(rng):
     taps = [rng.randint(-12000, 12000) for _ in range(TAPS)]
     inputs = [rng.getrandbits(32) for _ in range(WORDS)]
 
-    words, loops = fold(timeline(WORDS), PERIOD)
+    variants = Variants()
+    words, loops = fold(timeline(WORDS, variants), PERIOD)
     setup = Setup()
     setup.program(words)
     for k, (start, end, count) in enumerate(loops):
@@ -114,10 +114,7 @@ def build(rng):
     for w in range(-HISTORY_WORDS, 0):
         setup.shm((INPUT_BASE + 2 * w) % 2048, 0)
 
-    setup.variant(0, 1, SEED_ZERO | NO_WRITE)
-    setup.variant(1, 1, NO_WRITE)
-    setup.variant(2, 1, NO_WRITE)
-    setup.variant(0, 2, SEED_ZERO)
+    variants.load(setup)
 
     return Case(
         name=NAME,
