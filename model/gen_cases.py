@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from tile import Tile  # noqa: E402
 
-PROGRAMS = ("fir11", "iir")
+PROGRAMS = ("fir11", "iir", "eq")
 SEED = 20240611
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
