@@ -2,8 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_verilog $::env(LAYOUT_NETLIST)
 link_design $level
-read_sdc $::env(LAYOUT_SDC)
-source $platform/setRC.tcl
+set_wire_values
 
 # OUTLINE
 initialize_floorplan -site asap7sc7p5t \

@@ -17,8 +17,8 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   interp alias {} ::$query {} ::sta::$query
 }
 
-load_stage 2_pdn
-set_wire_rc -clock -layer M5
+read_db $out/2_pdn.odb
+set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 
@@ -26,7 +26,9 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 global_placement -density $place_density
 
 # SCAN CHAINS
+# The constraints are read once the chains stand, so that queries for registers find the lockup latches.
 source $flow_dir/scan_stitch.tcl
+read_sdc $::env(LAYOUT_SDC)
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $place_density
@@ -35,6 +37,7 @@ repair_design
 repair_timing -setup
 detailed_placement
 check_placement
+global_connect
 estimate_parasitics -placement
 
 save_stage 3_place

@@ -1,8 +1,12 @@
 # SCAN CHAINS BY LOCATION
-# The scan flops are cut into equal bands across the die, one chain a band. Each chain runs north
-# through the west half of its band and back south through the east half, in serpentine stripes, so
-# it starts and ends near the scan pins on the south edge. Hardened blocks bring their own chains,
-# which join the top chain named in scan_block_segments.
+# The scan flops of the core clock are cut into equal bands across the die, one chain a band. Each
+# chain runs north through the west half of its band and back south through the east half, in
+# serpentine stripes, so it starts and ends near the scan pins on the south edge. Hardened blocks
+# bring their own chains, which join the top chain named in scan_block_segments.
+#
+# Flops of another clock form one run in the middle of the chain that passes nearest to them, behind
+# a lockup latch at each change of clock. The scan ports are timed on the core clock, so no chain
+# starts or ends on such a flop.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set stripe_height 2160
@@ -107,11 +111,59 @@ proc drive_output {port net} {
   }
 }
 
-# SCAN FLOPS
+# Follows a clock pin back through buffers and clock gates to its port.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+# Inserts a latch, open while the launching clock is low, between a stage and the next.
+proc lockup {stage} {
+  set flop [lindex $stage 2]
+  set name "scan_lockup_[$flop getName]"
+  set latch [odb::dbInst_create $::block [$::db findMaster DLLx1_ASAP7_75t_$::vt_tag] $name]
+  [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+  return [list [$latch findITerm D] [$latch findITerm Q] $latch]
+}
+
+# SCAN FLOPS BY CLOCK
+set main_clock clk
 set flops {}
+set other_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [$inst findITerm CLK]]
+  if {$root eq ""} {
+    error "scan flop [$inst getName] has no clock port"
+  }
+  if {$root eq $main_clock} {
     lappend flops $inst
+  } else {
+    dict lappend other_flops $root $inst
   }
 }
 set keyed {}
@@ -125,14 +177,47 @@ foreach item [lsort -integer -index 0 $keyed] {
 
 # CHAINS
 set total [llength $flops]
+set chains [dict create]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set band [lrange $flops [expr {$chain * $total / $scan_chains}] [expr {($chain + 1) * $total / $scan_chains - 1}]]
   set half [expr {[llength $band] / 2}]
   set stages {}
   foreach flop [concat [serpentine [lrange $band 0 [expr {$half - 1}]] north] \
                        [serpentine [lrange $band $half end] south]] {
-    lappend stages [list [$flop findITerm SI] [$flop findITerm QN]]
+    lappend stages [list [$flop findITerm SI] [$flop findITerm QN] $flop]
   }
+  dict set chains $chain $stages
+}
+
+# OTHER CLOCKS
+# Each run goes after the stage nearest its first flop, away from both ends of the chain.
+dict for {root run} $other_flops {
+  set run [serpentine $run north]
+  lassign [centre [lindex $run 0]] run_x run_y
+  set best ""
+  dict for {chain stages} $chains {
+    for {set index 1} {$index < [llength $stages] - 1} {incr index} {
+      lassign [centre [lindex $stages $index 2]] x y
+      set distance [expr {abs($x - $run_x) + abs($y - $run_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $chain $index]
+      }
+    }
+  }
+  lassign $best distance chain index
+  set stages [dict get $chains $chain]
+  set inserted [list [lockup [lindex $stages $index]]]
+  foreach flop $run {
+    lappend inserted [list [$flop findITerm SI] [$flop findITerm QN] $flop]
+  }
+  lappend inserted [lockup [lindex $inserted end]]
+  dict set chains $chain [concat [lrange $stages 0 $index] $inserted [lrange $stages [expr {$index + 1}] end]]
+  puts "scan: [llength $run] flops on $root join chain $chain after stage $index"
+}
+
+# STITCHING
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set stages [dict get $chains $chain]
   if {[info exists scan_block_segments] && [dict exists $scan_block_segments $chain]} {
     foreach {name index} [dict get $scan_block_segments $chain] {
       set inst [$block findInst $name]

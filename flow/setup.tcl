@@ -33,10 +33,20 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 source $flow_dir/$level/settings.tcl
 
+# WIRE VALUES
+# The platform gives M8 and M9 no resistance, which the grid analysis needs, and prices clock wires at
+# an average layer; the tree will run on M5 and above.
+proc set_wire_values {} {
+  source $::platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+  set_wire_rc -clock -layer M5
+}
+
 proc load_stage {name} {
   read_db $::out/$name.odb
   read_sdc $::env(LAYOUT_SDC)
-  source $::platform/setRC.tcl
+  set_wire_values
 }
 
 proc save_stage {name} {

@@ -205,7 +205,7 @@ if {[dict exists $target channel]} {
 
 # SCAN CHAINS
 # A chain runs from scan_in[k] to scan_out[k] through the SI pins of scan flops and the chains of
-# hardened blocks; buffers and inverters may stand between stages.
+# hardened blocks; buffers, inverters and lockup latches may stand between stages.
 if {$scan_chains != [dict get $target scan_chains]} {
   fail "the flow stitches $scan_chains chains, not [dict get $target scan_chains]"
 }
@@ -238,6 +238,11 @@ proc scan_successors {net} {
         lappend found [list block $inst $index]
       } elseif {[regexp {^(BUF|INV|HB)} $master]} {
         set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[string match DLL* $master] && $pin eq "D"} {
+        set output [[$inst findITerm Q] getNet]
         if {$output ne "NULL"} {
           lappend pending $output
         }

@@ -1,5 +1,5 @@
 # OUTLINE
-set die_width 84.672
+set die_width 72.576
 set die_height 90.720
 set core_margin 1.080
 

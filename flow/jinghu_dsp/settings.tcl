@@ -1,0 +1,42 @@
+# OUTLINE
+# 1.5 x 192.24 um: two cluster rows of 90.72 um and the channel, read from the bottom up.
+set die_width 288.360
+set die_height 192.240
+set core_margin 1.080
+
+# COLUMNS, WEST TO EAST
+set west_column 34.560
+set cluster_width 72.576
+set cluster_height 90.720
+set spine_west [expr {$west_column + $cluster_width}]
+set spine_east 197.784
+set cluster_gap 4.0
+
+# ROWS, SOUTH TO NORTH
+# Mirrored clusters stand 0.024 um off the 0.048 um grid, so that their pins land on the tracks.
+set south_row 0.024
+set north_row 101.040
+
+# MACROS
+set macro_master fakeram7_256x32
+set macro_halo 2.0
+set hold_room 4.0
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_layer M7
+
+# SCAN
+# Each top chain runs through two chains of one cluster after its own flops.
+set scan_chains 8
+set scan_exclude {*_sync.*}
+set scan_block_segments {
+  0 {u_cluster0 0 u_cluster0 1} 1 {u_cluster0 2 u_cluster0 3}
+  2 {u_cluster1 0 u_cluster1 1} 3 {u_cluster1 2 u_cluster1 3}
+  4 {u_cluster2 0 u_cluster2 1} 5 {u_cluster2 2 u_cluster2 3}
+  6 {u_cluster3 0 u_cluster3 1} 7 {u_cluster3 2 u_cluster3 3}
+}
+
+# PLACEMENT
+set place_density 0.5
