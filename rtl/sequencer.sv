@@ -51,6 +51,9 @@ module sequencer (
   logic [15:0]  loop_count_q [3];
   logic [15:0]  remaining_q [3];
   logic [15:0]  remaining_d [3];
+  logic [2:0]   last_q;                   // REMAINING is zero
+  logic [2:0]   last_d;
+  logic [2:0]   at_end;
 
   logic [7:0]   fetch_addr_q;
   logic [7:0]   read_addr_q;
@@ -81,18 +84,28 @@ module sequencer (
   assign read_now = (state_q == RUN) && advance;
 
   // NEXT FETCH ADDRESS
+  // The zero test of each REMAINING is kept in last_q, so the loop decision waits only for the end compare.
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      at_end[k] = loop_count_q[k] != 16'd0 && fetch_addr_q == loop_end_q[k];
+    end
+  end
+
   always_comb begin
     next_addr   = fetch_addr_q + 8'd1;
     remaining_d = remaining_q;
+    last_d      = last_q;
     loop_taken  = 1'b0;
     for (int k = 0; k < 3; k++) begin
-      if (!loop_taken && loop_count_q[k] != 16'd0 && fetch_addr_q == loop_end_q[k]) begin
-        if (remaining_q[k] != 16'd0) begin
+      if (!loop_taken && at_end[k]) begin
+        if (!last_q[k]) begin
           remaining_d[k] = remaining_q[k] - 16'd1;
+          last_d[k]      = remaining_q[k] == 16'd1;
           next_addr      = loop_start_q[k];
           loop_taken     = 1'b1;
         end else begin
           remaining_d[k] = loop_count_q[k] - 16'd1;
+          last_d[k]      = loop_count_q[k] == 16'd1;
         end
       end
     end
@@ -104,6 +117,7 @@ module sequencer (
       state_q      <= IDLE;
       drain_q      <= '0;
       fetch_addr_q <= '0;
+      last_q       <= '0;
       for (int k = 0; k < 3; k++) begin
         remaining_q[k] <= '0;
       end
@@ -112,11 +126,13 @@ module sequencer (
       fetch_addr_q <= pc_start_q;
       for (int k = 0; k < 3; k++) begin
         remaining_q[k] <= loop_count_q[k] - 16'd1;
+        last_q[k]      <= loop_count_q[k] == 16'd1;
       end
     end else if (advance) begin
       if (read_now) begin
         fetch_addr_q <= next_addr;
         remaining_q  <= remaining_d;
+        last_q       <= last_d;
       end
       case (state_q)
         RUN: begin
