@@ -232,5 +232,6 @@ names what will cover it.
        ``reg_clk`` tree well before the capturing ``clk`` edge, which can arrive up to the core insertion delay
        later, and shift fails hold.
      - minor
-     - A chain changes clock only through a lockup latch.
+     - The ``reg_clk`` flops form one run in the middle of one chain, with a lockup latch at each change of
+       clock.
      - not run yet: hold in shift mode at sign-off, and the scan shift simulation on the netlist

@@ -125,13 +125,13 @@ Ports
      - 1 selects scan shift
    * - ``scan_in``
      - in
-     - 16
+     - 8
      - ``clk``, ``reg_clk`` in shift
      - first flop of each chain
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 16
+     - 8
      - ``clk``, ``reg_clk`` in shift
      - last flop of each chain
      - scan chain outputs
@@ -142,31 +142,7 @@ one word every cycle. No output follows an input combinationally. The only paths
 do not pass a register are the resets: ``rst_n`` forces ``s_in_ready`` and ``s_out_valid`` low, and
 ``reg_rst_n`` forces ``reg_ack`` low, as soon as they are asserted.
 
-Port timing
-~~~~~~~~~~~
-
-The budgets below are the time taken outside the tile, for inputs and outputs alike, counted from the mean
-clock arrival at the port registers. Hold is checked against zero outside delay.
-
-.. list-table::
-   :header-rows: 1
-
-   * - interface
-     - ports
-     - clock
-     - outside budget
-   * - sample input
-     - ``s_in_valid``, ``s_in_data``, ``s_in_ready``
-     - ``clk``
-     - 450 ps
-   * - sample output
-     - ``s_out_valid``, ``s_out_data``, ``s_out_ready``
-     - ``clk``
-     - 500 ps
-   * - register port
-     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
-     - ``reg_clk``
-     - 2.2 ns
+The external budgets of every port, in both modes, are in *Top budgets* of :doc:`constraints`.
 
 Sample streams
 --------------
@@ -444,11 +420,12 @@ Scan
 * ``scan_en`` = 1 selects shift. ``scan_en`` has no pin register, every scan flop shifts, and every clock gate
   is held open by its test enable.
 * In shift mode ``clk`` and ``reg_clk`` are both driven with the shift period, in phase.
-* There are 16 chains. Chain 4\ *K* + *c* passes through chain *c* of ``u_clusterK`` and a share of the top's
-  own flops. The layout flow stitches the chains, orders and balances them, and writes the chain order with the
-  netlist, from which the scan shift simulation takes it.
-* A chain passes between ``reg_clk`` flops and ``clk`` flops only through a lockup latch, because the two clock
-  trees are not balanced against each other.
+* There are eight chains. Each starts and ends on ``clk`` flops, runs through a band of the top's own flops
+  and then through two of the four chains of one cluster, so chains 2\ *K* and 2\ *K* + 1 end in
+  ``u_clusterK``. The layout flow stitches and orders them and writes the order with the netlist, from which
+  the scan shift simulation takes it.
+* The ``reg_clk`` flops form one run in the middle of one chain, with a lockup latch at each change of clock,
+  because the two clock trees are not balanced against each other.
 * The reset synchronizers are not on the chains, and shift does not depend on ``rst_n`` or ``reg_rst_n``.
 * During shift the stream and register-port outputs carry no meaning and the SRAM contents are lost. A core
   reset and a register-port reset come before functional use.
