@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from tile import Tile  # noqa: E402
 
-PROGRAMS = ("fir11", "iir", "eq")
+PROGRAMS = ("fir11", "iir", "eq", "conflict_b2b", "conflict_all", "paths")
 SEED = 20240611
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -99,9 +99,9 @@ def main():
             raise CaseError("%s: the program touches a spare address" % case.name)
         write_case(case, tile, os.path.join(args.out, case.name))
         result = figures(case, tile)
-        line = "%-14s %5d words in, %5d out, %6d slots, %4d conflict edges" % (
+        line = "%-14s %5d words in, %5d out, %6d slots, %4d frozen edges owed" % (
             case.name, len(case.inputs), len(case.expect), tile.done_slot, tile.conflict_count)
-        if result:
+        if result and case.ideal:
             line += "  FIGURE mac_per_cycle %.3f  FIGURE cycles_per_sample %.3f (%d words, %d cycles)" % (
                 result["mac_per_cycle"], result["cycles_per_sample"], result["window_words"],
                 result["window_cycles"])
