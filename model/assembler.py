@@ -1,5 +1,3 @@
-"""Operation and instruction builders, and the register-port writes that load a program."""
-
 from tile import ALU_CODES, INSTR_FIELDS, LEVEL0, LEVEL1, MASK32, OP_BITS, OP_FIELDS
 
 ZERO = "0"

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Generate tests/cases/<case>/ from the programs, checked against their plain references."""
-
 import argparse
 import importlib
 import os
@@ -85,7 +83,7 @@ def check_spares(case):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Write the program cases into tests/cases.")
     parser.add_argument("programs", nargs="*", default=PROGRAMS)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     args = parser.parse_args()

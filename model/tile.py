@@ -1,10 +1,3 @@
-"""Slot-accurate reference model of the jinghu-dsp tile.
-
-Values are 32-bit unsigned integers, or None for a word that was never written (reset contents of the arrays
-and pipeline registers). None propagates through every unit, so a program that relies on reset contents shows
-None in its output stream instead of a plausible number.
-"""
-
 import collections
 
 MASK32 = 0xFFFFFFFF
@@ -13,6 +6,9 @@ LOCAL_WORDS = 256
 DONE_DELAY = 16
 
 
+# Values are 32-bit unsigned integers, or None for a word that was never written (reset contents of the arrays
+# and pipeline registers). None propagates through every unit, so a program that relies on reset contents shows
+# None in its output stream instead of a plausible number.
 class ModelError(Exception):
     pass
 

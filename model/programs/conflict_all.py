@@ -1,11 +1,3 @@
-"""All ten shared-memory ports on one bank in one slot, and the order within a slot.
-
-On bank edge 7 the four clusters write word A, read it, and WI writes it and RO reads it: ten requests to
-one bank. The reads return the word from before the slot and WI, the last writer, wins. On edge 8 the four
-clusters write word B while RO reads it: RO returns the old word and W3 wins. Each cluster then copies what
-it read on edge 7 into a word of its own.
-"""
-
 from assembler import CONFLICT_COUNT, Op, Setup, instruction, shm_address
 from case import Case
 
@@ -15,6 +7,12 @@ WORD_B = 205
 COPIES = 300
 
 
+# All ten shared-memory ports on one bank in one slot, and the order within a slot.
+#
+# On bank edge 7 the four clusters write word A, read it, and WI writes it and RO reads it: ten requests to
+# one bank. The reads return the word from before the slot and WI, the last writer, wins. On edge 8 the four
+# clusters write word B while RO reads it: RO returns the old word and W3 wins. Each cluster then copies what
+# it read on edge 7 into a word of its own.
 def build(rng):
     values = [rng.getrandbits(32) for _ in range(4)]
     old_a, old_b, incoming = (rng.getrandbits(32) for _ in range(3))

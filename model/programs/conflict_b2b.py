@@ -1,11 +1,3 @@
-"""Bank conflicts in every slot, back to back.
-
-All four clusters read in every slot. In even slots R0 and R1 meet on bank 3 while R2 and R3 use banks 4 and
-6; in odd slots R2 and R3 meet on bank 5 while R0 and R1 use banks 0 and 1. Each cluster writes every word it
-read into a copy region, on banks that the reads of the same bank edge leave free, so each of these edges owes
-exactly one frozen edge. RO then reads the whole copy region, filler words included.
-"""
-
 from assembler import CONFLICT_COUNT, Op, Setup, fold, instruction, shm_address
 from case import Case
 
@@ -19,6 +11,12 @@ DELAY = 5
 GAP = 3
 
 
+# Bank conflicts in every slot, back to back.
+#
+# All four clusters read in every slot. In even slots R0 and R1 meet on bank 3 while R2 and R3 use banks 4 and
+# 6; in odd slots R2 and R3 meet on bank 5 while R0 and R1 use banks 0 and 1. Each cluster writes every word it
+# read into a copy region, on banks that the reads of the same bank edge leave free, so each of these edges owes
+# exactly one frozen edge. RO then reads the whole copy region, filler words included.
 def addresses(base, stride1, count):
     return [base + (n % 2) * stride1 + (n // 2) * PAIR for n in range(count)]
 

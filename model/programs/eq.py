@@ -1,20 +1,3 @@
-"""Complex equalizer, one output word per cycle.
-
-Word n of stream s = n mod 4 is multiplied by the complex coefficient (cI[s], cQ[s]):
-
-    yI = sat16((xI * cI >> 15) - (xQ * cQ >> 15))
-    yQ = sat16((xI * cQ >> 15) + (xQ * cI >> 15))
-
-The even clusters read x from shared memory and multiply its I half, cluster 0 by cQ and cluster 2 by cI.
-Each sends {product, xQ} on the link, so the odd cluster behind it multiplies the Q half without a shared
-read of its own: cluster 1 forms the full yQ and writes it to shared memory, and cluster 3 forms the full yI,
-reads yQ back and writes the packed word. A coefficient of -32768 is excluded, so that a product fits the
-16-bit half of the link word.
-
-Input words, yQ and output words share one 2048-word ring at offsets 0, -98 and -199, chosen so that the
-seven accesses of every slot (WI, R0, R2, W1, R3, W3, RO) fall on seven different banks.
-"""
-
 from assembler import CONFLICT_COUNT, Op, Setup, Variants, fold
 from case import Case
 from tile import signed16
@@ -35,6 +18,21 @@ WRITE_OUTPUT = -26
 FIRST_STREAM = (2, 3, 1, 2)
 
 
+# Complex equalizer, one output word per cycle.
+#
+# Word n of stream s = n mod 4 is multiplied by the complex coefficient (cI[s], cQ[s]):
+#
+#     yI = sat16((xI * cI >> 15) - (xQ * cQ >> 15))
+#     yQ = sat16((xI * cQ >> 15) + (xQ * cI >> 15))
+#
+# The even clusters read x from shared memory and multiply its I half, cluster 0 by cQ and cluster 2 by cI.
+# Each sends {product, xQ} on the link, so the odd cluster behind it multiplies the Q half without a shared
+# read of its own: cluster 1 forms the full yQ and writes it to shared memory, and cluster 3 forms the full yI,
+# reads yQ back and writes the packed word. A coefficient of -32768 is excluded, so that a product fits the
+# 16-bit half of the link word.
+#
+# Input words, yQ and output words share one 2048-word ring at offsets 0, -98 and -199, chosen so that the
+# seven accesses of every slot (WI, R0, R2, W1, R3, W3, RO) fall on seven different banks.
 def cluster_ops(t):
     ops = []
     for cluster in range(4):

@@ -1,16 +1,3 @@
-"""Eleven-tap filter over eight interleaved channels, the sustained workload.
-
-Time is counted in steps of three slots. In step g cluster K works on the interleaved sample sequence
-x[n] (n = 8 * frame + channel, channel 2s is I and 2s+1 is Q of stream s) at n = g - 26K: it multiplies
-x[n], x[n-8] and x[n-16] by taps 3K, 3K+1 and 3K+2. Each hop of the link adds two steps of retiming and
-three frames of history, hence 26. The history of a cluster is the last 24 samples of the sequence in
-its rf0 window, one new sample per step, taken from the input ring in shared memory.
-
-Shared memory holds two rings of 1024 words with a stride of 2: input words on the even addresses
-(banks 0, 2, 4, 6) and output words on the odd ones. The four clusters read input words 13 apart, so their
-reads in one slot fall on four different banks.
-"""
-
 from assembler import CONFLICT_COUNT, Op, Setup, Variants, fold
 from case import Case
 from tile import signed16
@@ -27,6 +14,17 @@ HISTORY_WORDS = 48
 RING = (2, 128, 256, 8)
 
 
+# Eleven-tap filter over eight interleaved channels, the sustained workload.
+#
+# Time is counted in steps of three slots. In step g cluster K works on the interleaved sample sequence
+# x[n] (n = 8 * frame + channel, channel 2s is I and 2s+1 is Q of stream s) at n = g - 26K: it multiplies
+# x[n], x[n-8] and x[n-16] by taps 3K, 3K+1 and 3K+2. Each hop of the link adds two steps of retiming and
+# three frames of history, hence 26. The history of a cluster is the last 24 samples of the sequence in
+# its rf0 window, one new sample per step, taken from the input ring in shared memory.
+#
+# Shared memory holds two rings of 1024 words with a stride of 2: input words on the even addresses
+# (banks 0, 2, 4, 6) and output words on the odd ones. The four clusters read input words 13 apart, so their
+# reads in one slot fall on four different banks.
 def cluster_ops(t, first_write):
     i = t % PERIOD
     j = i % 3

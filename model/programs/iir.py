@@ -1,14 +1,3 @@
-"""Recursive filter over eight interleaved channels, retimed across the four clusters.
-
-Each channel follows y[n] = sat16(sum of b[k] x[n-k] >> 15 for k < 3, plus c[k] y[n-k] >> 15 for 1 <= k <= 9).
-The schedule is the one of fir11: cluster 0 takes the feed-forward taps on the input ring, and clusters 1 to 3
-take the feedback taps on the output ring, which holds the saturated outputs packed two to a word. Cluster 3
-uses the newest outputs, y[n-1] to y[n-3], so the recursion closes through shared memory with two slots to
-spare: an output word is written on bank edge 3g-8 and read on edge 3g-5 by the step g that needs it.
-Cluster 3 writes nothing before the first valid output, so the output ring below word 0 stays zero and serves
-as the initial state.
-"""
-
 from assembler import CONFLICT_COUNT, Setup, Variants, fold
 from case import Case
 from programs import fir11
@@ -22,6 +11,15 @@ FEEDBACK = 9
 NEWEST = (0, -58, -36, -14)
 
 
+# Recursive filter over eight interleaved channels, retimed across the four clusters.
+#
+# Each channel follows y[n] = sat16(sum of b[k] x[n-k] >> 15 for k < 3, plus c[k] y[n-k] >> 15 for 1 <= k <= 9).
+# The schedule is the one of fir11: cluster 0 takes the feed-forward taps on the input ring, and clusters 1 to 3
+# take the feedback taps on the output ring, which holds the saturated outputs packed two to a word. Cluster 3
+# uses the newest outputs, y[n-1] to y[n-3], so the recursion closes through shared memory with two slots to
+# spare: an output word is written on bank edge 3g-8 and read on edge 3g-5 by the step g that needs it.
+# Cluster 3 writes nothing before the first valid output, so the output ring below word 0 stays zero and serves
+# as the initial state.
 def reference(words, forward, feedback):
     outputs = [[[], []] for _ in range(4)]
     inputs = [[[], []] for _ in range(4)]

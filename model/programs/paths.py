@@ -1,13 +1,3 @@
-"""Local SRAM write paths, the link hold, the rf1 window and the ALU operations not used by the filters.
-
-Every cluster takes each input word x[n] and gives one output word. In period n it loads x[n] into the local
-write-data register, writes it to u_hist, whose address stream interleaves writes and reads over five words so
-that each read returns x[n-2], and writes it to u_coef and reads it straight back. x[n-2] goes from the hist
-register into a three-entry rf1 window, which gives x[n-3] back. Each cluster sends x[n] ^ k on the link in
-one slot only, and the next cluster uses the held word seven slots later. Twelve ALU operations are spread
-over the clusters, and each cluster multiplies the I halves with its own shift.
-"""
-
 from assembler import CONFLICT_COUNT, Op, Setup, Variants, fold, shm_address
 from case import Case
 from tile import MASK32
@@ -22,6 +12,14 @@ OPERATIONS = (("add", "sub", "and"), ("or", "xor", "shl"), ("shr", "sra", "min")
 SHIFTS = (0, 5, 11, 15)
 
 
+# Local SRAM write paths, the link hold, the rf1 window and the ALU operations not used by the filters.
+#
+# Every cluster takes each input word x[n] and gives one output word. In period n it loads x[n] into the local
+# write-data register, writes it to u_hist, whose address stream interleaves writes and reads over five words so
+# that each read returns x[n-2], and writes it to u_coef and reads it straight back. x[n-2] goes from the hist
+# register into a three-entry rf1 window, which gives x[n-3] back. Each cluster sends x[n] ^ k on the link in
+# one slot only, and the next cluster uses the held word seven slots later. Twelve ALU operations are spread
+# over the clusters, and each cluster multiplies the I halves with its own shift.
 def cluster_ops(i):
     ops = []
     for cluster in range(4):
