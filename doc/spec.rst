@@ -452,7 +452,8 @@ Register files
 ~~~~~~~~~~~~~~
 
 Each register file has 32 entries of 32 bits, one read and one write port. The circular window of a file is
-set by ``BASE`` (0 to 31), ``LEN`` (1 to 32) and a rotating pointer ``PTR`` (0 to ``LEN``-1). A flat index is
+set by ``BASE`` (0 to 31), ``LEN`` (1 to 32) and a rotating pointer ``PTR`` (0 to ``LEN``-1). Each keeps
+bits 4:0 of the written value, and a written ``LEN`` of 0 stands for 32. A flat index is
 used as it is. A circular offset *o* is turned into an entry in the D stage, with the pointer as it stands in
 that slot::
 

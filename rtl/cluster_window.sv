@@ -37,7 +37,7 @@ module cluster_window (
       if (cfg_write && cfg_field == 2'd0)
         base_q <= cfg_data[4:0];
       if (cfg_write && cfg_field == 2'd1)
-        length_q <= cfg_data;
+        length_q <= (cfg_data[4:0] == 5'd0) ? 6'd32 : {1'b0, cfg_data[4:0]};
       if (cfg_write && cfg_field == 2'd2)
         pointer_q <= cfg_data[4:0];
       else if (advance && rotate)
