@@ -89,7 +89,6 @@ module jinghu_dsp_tb;
   logic        s_out_valid;
   logic [31:0] s_out_data;
   logic        s_out_ready;
-  logic [15:0] scan_out;
 
   jinghu_dsp dut (
     .clk         (clk),
@@ -109,8 +108,8 @@ module jinghu_dsp_tb;
     .reg_ack     (reg_ack),
     .reg_rdata   (reg_rdata),
     .scan_en     (1'b0),
-    .scan_in     (16'h0000),
-    .scan_out    (scan_out)
+    .scan_in     ('0),
+    .scan_out    ()
   );
 
   // CASE DATA
@@ -301,12 +300,24 @@ module jinghu_dsp_tb;
     end
   endtask
 
+  int missing_acks = 0;
+
+  // A port that stops answering would only repeat the same error until the watchdog.
+  task automatic count_missing_ack(input string message);
+    fail(message);
+    missing_acks++;
+    if (missing_acks >= 8) begin
+      fail("the register port stopped answering");
+      finish_bench();
+    end
+  endtask
+
   task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
     logic [31:0] rdata;
     bit          acked;
     reg_transfer(1'b1, addr, data, rdata, acked, 64);
     if (!acked) begin
-      fail($sformatf("no reg_ack for the write of 0x%08h to 0x%04h", data, addr));
+      count_missing_ack($sformatf("no reg_ack for the write of 0x%08h to 0x%04h", data, addr));
     end
   endtask
 
@@ -314,7 +325,7 @@ module jinghu_dsp_tb;
     bit acked;
     reg_transfer(1'b0, addr, 32'h0, data, acked, 64);
     if (!acked) begin
-      fail($sformatf("no reg_ack for the read of 0x%04h", addr));
+      count_missing_ack($sformatf("no reg_ack for the read of 0x%04h", addr));
       data = 'x;
     end
   endtask

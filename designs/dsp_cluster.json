@@ -1,0 +1,91 @@
+{
+  "top": "dsp_cluster",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/cluster_agu.sv",
+    "rtl/cluster_alu.sv",
+    "rtl/cluster_cfg.sv",
+    "rtl/cluster_mul.sv",
+    "rtl/cluster_regfile.sv",
+    "rtl/cluster_sram_port.sv",
+    "rtl/cluster_window.sv",
+    "rtl/dsp_cluster.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "jinghu_dsp_tb",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/sram_256x128.sv",
+      "rtl/reg_port.sv",
+      "rtl/reg_bridge.sv",
+      "rtl/core_regs.sv",
+      "rtl/cfg_router.sv",
+      "rtl/sequencer.sv",
+      "rtl/decompressor.sv",
+      "rtl/stream_in.sv",
+      "rtl/stream_out.sv",
+      "rtl/shm_system.sv",
+      "rtl/jinghu_dsp.sv",
+      "tb/stream_source.sv",
+      "tb/stream_sink.sv",
+      "tb/jinghu_dsp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_cluster0",
+    "plusargs": [
+      "+test=workload",
+      "+test=iir",
+      "+test=eq",
+      "+test=conflicts",
+      "+test=streams +seed=2",
+      "+test=regs",
+      "+test=pause +seed=3",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=smoke"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/tile.py",
+  "macros": [
+    {
+      "name": "fakeram7_256x32",
+      "model": "tb/models/fakeram7_256x32.sv"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dsp_cluster/settings.tcl",
+    "sdc": [
+      "constraints/dsp_cluster.func.sdc",
+      "constraints/dsp_cluster.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
