@@ -34,8 +34,7 @@ LAYOUT_$(1) := $(BUILD)/$(1)/layout
 
 $$(LAYOUT_$(1))/floorplan.sha256: FORCE $(BUILD)/$(1)/synth/$(1).v $$(MACRO_LEF_$(1)) $$(MACRO_LIB_$(1))
 	@$$(call write_stamp,$(BUILD)/$(1)/synth/$(1).v $$(MACRO_LEF_$(1)) $$(MACRO_LIB_$(1)) constraints/$(1).func.sdc \
-		flow/setup.tcl flow/floorplan.tcl flow/scan_insert.tcl flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl \
-		flow/layout.mk tools/layout.mk,$$(call layout_settings,$(1)))
+		flow/setup.tcl flow/floorplan.tcl flow/scan_insert.tcl flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl,$$(call layout_settings,$(1)))
 
 $$(LAYOUT_$(1))/1_floorplan.odb: $$(LAYOUT_$(1))/floorplan.sha256
 	@echo "floorplan of $(1): $$(LAYOUT_$(1))/floorplan.log"
@@ -59,7 +58,7 @@ $$(LAYOUT_$(1))/3_place.odb: $$(LAYOUT_$(1))/place.sha256
 	@echo "placement of $(1): $$(LAYOUT_$(1))/place.log"
 	@$$(call layout_env,$(1),$(LAYOUT_CORNER)) $$(call place_and_route,flow/place.tcl,$$(LAYOUT_$(1))/place.log) \
 		|| { tail -n 20 $$(LAYOUT_$(1))/place.log; exit 1; }
-	@grep -E '^(Design area|worst slack|tns)|GRT-9011|^hand-off' $$(LAYOUT_$(1))/place.log
+	@grep -E '^(Design area|worst slack|tns)|^Total |GRT-9011|^hand-off' $$(LAYOUT_$(1))/place.log
 
 $$(LAYOUT_$(1))/floorplan_check.passed: $$(LAYOUT_$(1))/3_place.odb scripts/check_floorplan.tcl
 	@rm -f $$@
@@ -109,3 +108,18 @@ check-floorplan-bad:
 	@grep '^FAIL' $(BUILD)/dsp_cluster/layout/floorplan_bad.log | diff tests/cases/floorplan_bad/expected.txt - \
 		&& echo "floorplan check fails the bad floorplan as expected"
 .PHONY: check-floorplan-bad
+
+# PICTURES
+# A picture of each placed level for runs/, drawn from its DEF and reduced to a palette.
+define picture_rules
+runs/$(1)_place.png: $$(LAYOUT_$(1))/3_place.odb scripts/layout_image.tcl
+	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_MACRO_LEF='$$(MACRO_LEF_$(1))' \
+		IMAGE_DEF=$$(LAYOUT_$(1))/3_place.def IMAGE_PNG=$$(LAYOUT_$(1))/3_place.png IMAGE_WIDTH=$(2) \
+		openroad -exit -no_init scripts/layout_image.tcl > $$(LAYOUT_$(1))/image.log 2>&1 \
+		|| { tail -n 5 $$(LAYOUT_$(1))/image.log; exit 1; }
+	@pngquant --force --quality 50-90 --output $$@ $$(LAYOUT_$(1))/3_place.png
+endef
+$(eval $(call picture_rules,dsp_cluster,700))
+$(eval $(call picture_rules,jinghu_dsp,1200))
+pictures: runs/dsp_cluster_place.png runs/jinghu_dsp_place.png
+.PHONY: pictures

@@ -45,7 +45,9 @@ save_stage 3_place
 # REPORTS
 report_design_area
 report_worst_slack -max
-report_tns
+report_tns -max
+report_worst_slack -min
+report_tns -min
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew capacitance fanout} > $out/3_place_setup.rpt
 report_checks -path_delay min -group_path_count 5 > $out/3_place_hold.rpt

@@ -17,3 +17,53 @@ uncertainty unless a row says otherwise. Each run that decided something has its
      - DRC
      - area (um2)
      - record
+   * - cluster-place-1
+     - ``dsp_cluster``
+     - placement and global route
+     - 69.6
+     - 0
+     - -8.8 (ideal clock, before hold repair)
+     - 0
+     - not routed
+     - 3,068 (cells and macros)
+     - :doc:`cluster-place-1`
+   * - top-place-1
+     - ``jinghu_dsp``
+     - placement
+     - -567.8
+     - -567.8
+     - not read
+     - not run
+     - not routed
+     - 33,005 (with the clusters)
+     - :doc:`top-place-1`
+   * - top-place-2
+     - ``jinghu_dsp``
+     - placement and global route
+     - -98.7
+     - -98.7
+     - not read
+     - 0
+     - not routed
+     - 33,001
+     - :doc:`top-place-1`
+   * - top-place-3
+     - ``jinghu_dsp``
+     - placement and global route
+     - 80.4
+     - 0
+     - not read
+     - 0
+     - not routed
+     - 33,077
+     - :doc:`top-place-1`
+   * - top-place-4
+     - ``jinghu_dsp``
+     - placement and global route
+     - 254.7
+     - 0
+     - -10.0 (ideal clock, before hold repair)
+     - 0
+     - not routed
+     - 33,066
+     - :doc:`top-place-1`

@@ -49,6 +49,15 @@ foreach inst [$block getInsts] {
 }
 place_macro -macro_name $imem -location [list $core_margin 53.904] -orientation MY -exact
 
+# PLAIN CHANNELS
+# The channels between the north and south clusters carry wires. Their blockages are soft, since the
+# rows through them keep their taps.
+foreach {west east} [list $west_column $spine_west $spine_east [expr {$spine_east + $cluster_width}]] {
+  set blockage [odb::dbBlockage_create $block [expr {round($west * 1000)}] [expr {round(($south_row + $cluster_height) * 1000)}] \
+    [expr {round($east * 1000)}] [expr {round($north_row * 1000)}]]
+  $blockage setSoft
+}
+
 # ROOM FOR HOLD BUFFERS
 # A low-density strip in front of each SRAM's pin edge, behind the end caps of the rows.
 foreach inst [$block getInsts] {

@@ -1,0 +1,258 @@
+Floorplan
+=========
+
+The tile is a 1.5:1 rectangle of 288.36 x 192.24 um (55,434 um2). Four copies of the hardened cluster sit in a
+2 x 2 arrangement around a vertical spine and a horizontal channel. The west column holds the instruction
+memory and the register port, the spine holds the eight shared banks and the station column between them, and
+a strip on the east edge holds the output FIFO. The outline follows from the widths and heights of these
+parts, not from total area, and each figure below names the run that gave it (see ``runs/README.rst``).
+
+.. image:: ../runs/jinghu_dsp_place.png
+   :width: 100%
+
+Cluster
+-------
+
+The cluster is placed as one block four times. In its own (R0) frame the east edge faces the spine, the
+south edge faces the channel and the south-east corner is the corner at the die centre.
+
+Size
+~~~~
+
+The cluster's height is set by the spine. Each half of the spine stacks two upright banks of 42 um with a
+4 um gap for their halos, and the cluster beside them is as tall as that half:
+
+* core height 88.56 um (328 rows), die height 90.72 um with 1.08 um margins;
+* the two local SRAMs (``u_hist`` over ``u_coef``) stand against the west edge in the same height.
+
+The width then follows from the utilization target of 54% (cells, taps and macros over the core):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+     - source
+   * - cells after the scan swap
+     - 2,276.7
+     - run cluster-place-1, first placement
+   * - tree and repair allowance, 15%
+     - 341.5
+     -
+   * - two ``fakeram7_256x32`` macros
+     - 702.2
+     - 8.36 x 42 um each
+   * - taps and end caps
+     - 31.6
+     - run cluster-place-1
+   * - core at 54%
+     - 6,207.6
+     - sum over 0.54
+
+A core of 6,207.6 um2 over 88.56 um is 70.1 um wide. We round the die up to 72.576 um, a multiple of
+0.432 um so that the rows and the pin tracks of M4 and M5 fall on the same grid in every orientation. The
+cluster is 72.576 x 90.72 um (6,584 um2), and placement reads 49.2% before the tree and repair.
+
+Macros and keep-outs
+~~~~~~~~~~~~~~~~~~~~
+
+Both SRAMs are mirrored (MY), so their pin edge (M4, all on one side) faces the datapath. Their bottom edges
+sit on the 0.048 um M4 track grid, which puts every macro pin on a track.
+
+* A halo of 2 um around each macro is kept free of rows.
+* Each SRAM input needs about five hold buffers at every corner, so a strip of 4 um in front of the pin edge
+  is held at 40% density. It starts 0.3 um past the halo, behind the end caps of the rows.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports, in order
+     - layer
+   * - east, from the south-east corner
+     - ``link_out``, ``link_in``, then ``shm_rd_data``, ``shm_rd_valid``, ``shm_rd_req``, ``shm_rd_addr``,
+       ``shm_wr_req``, ``shm_wr_addr``, ``shm_wr_data``
+     - M4
+   * - east, at mid-height
+     - ``stall``, ``clk``, ``rst_n``, then ``op_in`` and the ``cfg_*`` ports above them
+     - M4
+   * - south, at the middle
+     - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - M5
+
+The link pins sit at the corner that meets the die centre in every orientation, and the shared-memory ports
+follow them, nearest the central station. The clock pin is at the middle of the spine edge, so the four
+cluster clock pins stand symmetrically about the die centre.
+
+Datapath
+~~~~~~~~
+
+The clock-setting loop (result register, 6:1 mux, 32-bit adder) is left to the timing-driven placer. In run
+cluster-place-1 the result registers ``alu0_q`` to ``alu2_q`` lie within a box of 28 x 30 um, and the loop
+meets the 1.111 ns clock with 69.6 ps of setup slack at SS.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - across (west to east)
+     - um
+   * - west column
+     - 34.560
+   * - cluster
+     - 72.576
+   * - spine
+     - 90.648
+   * - cluster
+     - 72.576
+   * - east strip
+     - 18.000
+   * - width
+     - 288.360
+
+.. list-table::
+   :header-rows: 1
+
+   * - up (south to north)
+     - um
+   * - south cluster row, from 0.024
+     - 90.720
+   * - channel
+     - 10.296
+   * - north cluster row
+     - 90.720
+   * - margin at the north edge
+     - 0.480
+   * - height
+     - 192.240
+
+The height is the two cluster rows and the channel, and the width is 1.5 times the height. The clusters take
+145.15 um of the width, and the rest goes to the spine, the west column and the east strip. These are wider
+than the top's own logic needs (1,906 um2 of cells at the first placement), because the banks fix the height
+and the ratio fixes the width.
+
+Mirrored clusters stand 0.024 um off the 0.048 um grid (the south row starts at 0.024 um and the east
+column at 197.784 um), so that every cluster pin lands on a top routing track.
+
+Placement
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - place
+     - orientation
+   * - ``u_cluster1``
+     - north-west
+     - R0
+   * - ``u_cluster2``
+     - north-east
+     - MY
+   * - ``u_cluster0``
+     - south-west
+     - MX
+   * - ``u_cluster3``
+     - south-east
+     - R180
+   * - ``u_bank0`` to ``u_bank3``
+     - west bank column, north to south, 4 um from the clusters
+     - MY
+   * - ``u_bank4`` to ``u_bank7``
+     - east bank column, north to south, 4 um from the clusters
+     - R0
+   * - ``u_imem``
+     - west column, upright, centred on the channel
+     - MY
+
+Every cluster's spine edge faces the spine and every link corner meets at the die centre, so each hop of the
+link ring crosses either the channel or the spine once. Every bank's pin edge faces the station column. The
+4 um gap between a bank column and its clusters is where the top's wires drop from M6 to the cluster pins on
+M4, since the banks block M1 to M4.
+
+* SRAM halos and hold-buffer strips are as in the cluster.
+* The two channels between the north and south clusters carry wires only. A soft placement blockage keeps
+  cells out of them; the rows through them keep their taps. The widest channel is 10.296 um, under the
+  limit of 12 um.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+   * - west, at the south-west corner
+     - ``clk``, ``rst_n``
+     - M4
+   * - west, from 20 um
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+     - M4
+   * - west, at the channel
+     - ``s_in_valid``, ``s_in_ready``, ``s_in_data``
+     - M4
+   * - east, at the channel
+     - ``s_out_valid``, ``s_out_ready``, ``s_out_data``
+     - M4
+   * - south, at the middle
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - M5
+
+Clock
+-----
+
+``clk`` enters at the south-west corner. The top trunk runs north up the west column to the channel and east
+along the channel to the die centre (152.46, 95.89 um). From there an H-tree reaches the four cluster clock
+pins, which stand at (107.14, 146.40), (197.78, 146.40), (107.14, 45.38) and (197.78, 45.38) um, 45.3 um
+across and 50.5 um up or down from the centre in every case. Branches to the top's own register groups are
+balanced to the cluster pin delay plus the cluster's own insertion. ``reg_clk`` has a small tree of its own
+in the west column.
+
+The tree is not built yet: every figure here is taken with ideal clocks.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layers
+     - connection
+   * - cluster
+     - M1 and M2 rails, M5 straps (0.12 um every 5.4 um), M6 straps (0.288 um every 5.4 um) to the edge
+     - M6 straps are the block's supply pins; the SRAMs' M4 bars join the M5 straps
+   * - top
+     - the cluster's rails and straps for the top's own cells, M7 straps (0.544 um every 10.8 um), M8 and M9
+       straps (1.6 um every 21.6 um)
+     - M7 drops onto the clusters' M6 pins; V6 cuts at 0.078 um and V8 cuts at 0.114 um pitch keep the
+       deck's spacing
+
+Static IR drop is shared out as 1.0% inside the cluster and 2.0% in the top. The flow gives M8 and M9 the
+extraction rules' resistance (8.4 and 8.9 mohm a square), which the platform leaves out. The grid's
+connectivity is checked at every stage; its drop is not analysed yet.
+
+Scan
+----
+
+The flow swaps every plain flop (DFFHQN) for the scan flop of the same drive (SDFH) after the floorplan. Both
+keep the inverted state on QN, so the functional path is unchanged and every scan stage inverts. Flops with an
+asynchronous clear, which are exactly the synchronizers, are left out of the chains.
+
+After a first placement the chains are stitched by location. The core-clock flops are cut into equal bands
+across the die, and each chain runs north through one half of its band and back south through the other, so
+that it starts and ends near the scan pins. The cluster has four chains. The top has eight, and each runs
+through its share of the top's flops and then two chains of one cluster. The register port's flops form one
+run in the middle of a chain, behind a lockup latch (DLLx1) at each change of clock, so no chain starts or
+ends on them. ``scan_en`` is buffered as a tree by the placement repair.
