@@ -24,9 +24,10 @@ SYNTH_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
 	$(ASAP7_LEF_DIR)/fakeram7_256x32.lef $(ASAP7_LEF_DIR)/fakeram_256x128.lef
 
 # SYNTHESIS
-# $(call synthesize,LEVEL,OUT_DIR,SDC,RTL,BLACKBOXES)
+# $(call synthesize,LEVEL,OUT_DIR,SDC,RTL,BLACKBOXES,BLACKBOX_VIEWS)
+# A black box with a slow view is timed at its pins by the view; the view's cell takes the place of its RTL.
 synthesize = $(GATESYN) tools/synth.tcl -top $(1) -out $(2) -sdc $(3) -threads $(SYNTH_THREADS) \
-	$(addprefix -lib ,$(SLOW_LIBS)) $(addprefix -lef ,$(SYNTH_LEFS)) \
+	$(addprefix -lib ,$(SLOW_LIBS) $(6)) $(addprefix -lef ,$(SYNTH_LEFS)) \
 	$(addprefix -blackbox ,$(5)) $(addprefix -rtl ,$(4)) > $(2)/synth.log 2>&1
 
 # EQUIVALENCE
