@@ -24,6 +24,10 @@ RTL_dsp_cluster = $(call design_files,dsp_cluster,$(WRAPPERS) $(wildcard rtl/clu
 RTL_jinghu_dsp = $(call design_files,jinghu_dsp,$(sort $(wildcard rtl/*.sv)))
 BLACKBOXES_dsp_cluster :=
 BLACKBOXES_jinghu_dsp := $(PARTITIONS)
+
+# The top is timed at the cluster pins by the cluster's slow view once the layout has written it.
+BLACKBOX_VIEWS_dsp_cluster :=
+BLACKBOX_VIEWS_jinghu_dsp = $(wildcard $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/views/$(block)_SS.lib))
 MODELS := $(wildcard tb/models/*.sv)
 
 # CONTENT STAMPS
@@ -38,13 +42,13 @@ FORCE:
 # Netlists for layout: build/<level>/synth/<level>.v
 define synthesis_rules
 $(BUILD)/$(1)/synth/inputs.sha256: FORCE
-	@$$(call write_stamp,$$(RTL_$(1)) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk,\
+	@$$(call write_stamp,$$(RTL_$(1)) $$(BLACKBOX_VIEWS_$(1)) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk,\
 		$$(TOOL_VERSIONS) $$(SLOW_LIBS) $$(SYNTH_LEFS) $$(BLACKBOXES_$(1)))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
 	@rm -f $$@
 	@echo "synthesis of $(1): $(BUILD)/$(1)/synth/synth.log"
-	@$$(call synthesize,$(1),$(BUILD)/$(1)/synth,constraints/$(1).func.sdc,$$(RTL_$(1)),$$(BLACKBOXES_$(1))) \
+	@$$(call synthesize,$(1),$(BUILD)/$(1)/synth,constraints/$(1).func.sdc,$$(RTL_$(1)),$$(BLACKBOXES_$(1)),$$(BLACKBOX_VIEWS_$(1))) \
 		|| { tail -n 20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
 	@cat $(BUILD)/$(1)/synth/results.rpt $(BUILD)/$(1)/synth/vt.rpt
 
