@@ -11,7 +11,8 @@ datapath meets the clock before the tree is built.
 Outline
 -------
 
-The first try used a width of 84.672 um, from the plan's estimate, and placed at 42.3%. The flow's own
+A trial on an earlier netlist of the same RTL (12,317 cells) used a width of 84.672 um and placed at
+42.3%. The flow's own
 figure for the cells after the scan swap (2,276.7 um2 at the first placement) gives a core of 6,207.6 um2 at
 54% with 15% for the tree and repair (see :doc:`../doc/floorplan`), so the die became 72.576 x 90.72 um.
 
@@ -48,5 +49,7 @@ Results
 Not checked
 -----------
 
-Routing, the clock tree, hold repair and IR drop are not run. ``signoff run --early`` stopped before its
-checks because the design description ``designs/dsp_cluster.json`` did not exist yet.
+Routing, the clock tree, hold repair and IR drop are not run. ``signoff run signoff/dsp_cluster.toml --early``
+on the placed DEF passed lock, placement (taps, 12,762 of 12,762 cells), exceptions and constrained, and
+failed sdc, because the sign-off configuration gives no ``[[timing.port]]`` budget, driver or load for the
+cluster's ports yet.

@@ -26,11 +26,11 @@ after a fix, at the SS corner.
    * - top-place-3
      - constraints read after stitching
      - 80.4
-     - inside the crossbar
+     - not read
    * - top-place-4
      - soft blockages over the two plain channels
      - 254.7
-     - inside the crossbar
+     - ``u_stream_out.valid_q`` to ``s_out_valid`` (500 ps outside)
 
 Scan chains across clocks
 -------------------------
@@ -61,7 +61,11 @@ column, and the worst slack rose to 254.7 ps (top-place-4).
 Results of top-place-4
 ----------------------
 
-* Setup at SS: WNS 254.7 ps, TNS 0. Hold with ideal clocks reads -10.0 ps (TNS -22.4 ps), at scan inputs
+* Setup at SS: WNS 254.7 ps, TNS 0. The next worst paths run from ``u_cluster3`` to ``scan_out[7]``
+  (261.9 ps) and from the register bridge to the decompressor's read data (265.1 ps).
+* The four link hops, from each cluster's ``link_out`` to the next cluster's ``link_in``, have 614 to 730 ps
+  of setup slack on the cluster model; the longest (``u_cluster3`` to ``u_cluster0``) crosses the spine.
+* Hold with ideal clocks reads -10.0 ps (TNS -22.4 ps), at scan inputs
   with no minimum delay and at ``s_in_valid``, before any hold repair.
 * Global route (M2 to M7, clock nets left out): no overflow; 8.2% of the resources used; the fullest gcell
   (at the west bank column beside the channel) is at 97% of what detailed routing can fill.
