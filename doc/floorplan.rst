@@ -234,14 +234,43 @@ Power
      - M1 and M2 rails, M5 straps (0.12 um every 5.4 um), M6 straps (0.288 um every 5.4 um) to the edge
      - M6 straps are the block's supply pins; the SRAMs' M4 bars join the M5 straps
    * - top
-     - the cluster's rails and straps for the top's own cells, M7 straps (0.544 um every 10.8 um), M8 and M9
-       straps (1.6 um every 21.6 um)
+     - the cluster's rails and straps for the top's own cells, M7 straps (0.544 um every 5.4 um), M8 and M9
+       straps (1.6 um every 10.8 um)
      - M7 drops onto the clusters' M6 pins; V6 cuts at 0.078 um and V8 cuts at 0.114 um pitch keep the
        deck's spacing
 
 Static IR drop is shared out as 1.0% inside the cluster and 2.0% in the top. The flow gives M8 and M9 the
-extraction rules' resistance (8.4 and 8.9 mohm a square), which the platform leaves out. The grid's
-connectivity is checked at every stage; its drop is not analysed yet.
+extraction rules' resistance (8.4 and 8.9 mohm a square), which the platform leaves out, and the place stage
+reports the static drop at 0.63 V with default activity. The cluster is fed over its M6 pins, the top from
+16 um bumps every 50 um on M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid
+     - power (mW)
+     - worst drop on VDD
+     - run
+   * - cluster
+     - as above
+     - 9.4
+     - 0.37%
+     - cluster-place-2
+   * - top
+     - M7 every 10.8 um, M8 and M9 every 21.6 um
+     - 22.3
+     - 2.30%
+     - top-place-4
+   * - top
+     - M7 every 5.4 um, M8 and M9 every 10.8 um
+     - 22.6
+     - 1.27%
+     - top-place-5
+
+The worst drop at the top was in the station column beside the channel, where the crossbar is densest.
+The top's figure leaves out the clusters' own current, since their timing model carries no power, so the
+top's share is not shown to hold yet.
 
 Scan
 ----

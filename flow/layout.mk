@@ -58,7 +58,7 @@ $$(LAYOUT_$(1))/3_place.odb: $$(LAYOUT_$(1))/place.sha256
 	@echo "placement of $(1): $$(LAYOUT_$(1))/place.log"
 	@$$(call layout_env,$(1),$(LAYOUT_CORNER)) $$(call place_and_route,flow/place.tcl,$$(LAYOUT_$(1))/place.log) \
 		|| { tail -n 20 $$(LAYOUT_$(1))/place.log; exit 1; }
-	@grep -E '^(Design area|worst slack|tns)|^Total |GRT-9011|^hand-off' $$(LAYOUT_$(1))/place.log
+	@grep -E '^(Design area|worst slack|tns)|^Net  |^Percentage drop|^Total |GRT-9011|^hand-off' $$(LAYOUT_$(1))/place.log
 
 $$(LAYOUT_$(1))/floorplan_check.passed: $$(LAYOUT_$(1))/3_place.odb scripts/check_floorplan.tcl
 	@rm -f $$@

@@ -53,6 +53,16 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 5 > $out/3_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/3_place_limits.rpt
 
+# SUPPLY DROP
+# Static drop at the SS supply with default activity. The cluster is fed over its M6 pins, the top from
+# bumps every 50 um on M9. A cluster's timing model carries no power, so the top's figure leaves out the
+# clusters' current.
+set_pdnsim_net_voltage -net VDD -voltage 0.63
+set_pdnsim_source_settings -bump_dx 50 -bump_dy 50 -bump_size 16 -bump_interval 1
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -source_type $supply_feed
+}
+
 # HAND-OFF CHECKS
 source $flow_dir/place_checks.tcl
 

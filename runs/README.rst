@@ -67,3 +67,23 @@ uncertainty unless a row says otherwise. Each run that decided something has its
      - not routed
      - 33,066
      - :doc:`top-place-1`
+   * - cluster-place-2
+     - ``dsp_cluster``
+     - placement and global route
+     - 87.6
+     - 0
+     - -9.0 (ideal clock, before hold repair)
+     - 0
+     - not routed
+     - 3,074 (cells and macros)
+     - :doc:`top-place-5`
+   * - top-place-5
+     - ``jinghu_dsp``
+     - placement and global route
+     - 239.1
+     - 0
+     - -4.7 (ideal clock, before hold repair)
+     - 0
+     - not routed
+     - 33,084
+     - :doc:`top-place-5`

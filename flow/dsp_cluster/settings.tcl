@@ -8,6 +8,9 @@ set macro_master fakeram7_256x32
 set macro_halo 2.0
 set hold_room 4.0
 
+# SUPPLY
+set supply_feed FULL
+
 # ROUTING
 set signal_layers M2-M6
 set clock_layers M4-M6

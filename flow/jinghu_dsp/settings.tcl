@@ -22,6 +22,9 @@ set macro_master fakeram7_256x32
 set macro_halo 2.0
 set hold_room 4.0
 
+# SUPPLY
+set supply_feed BUMPS
+
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
