@@ -124,8 +124,9 @@ $(eval $(call picture_rules,jinghu_dsp,1200))
 pictures: runs/dsp_cluster_place.png runs/jinghu_dsp_place.png
 .PHONY: pictures
 
-# CHECKS AT PLACEMENT ON BAD CONSTRAINTS
-# The place stage must stop on constraints that leave endpoints open and name what the design lacks.
+# CHECKS AT PLACEMENT ON BAD INPUTS
+# The place stage must stop on constraints that leave endpoints open and name what the design lacks, and its
+# checks on overlapping, unfixed macros and an open supply pin.
 check-place-bad: $(LAYOUT_dsp_cluster)/2_pdn.odb
 	@rm -rf $(LAYOUT_dsp_cluster)/place_bad && mkdir -p $(LAYOUT_dsp_cluster)/place_bad
 	@cp $(LAYOUT_dsp_cluster)/2_pdn.odb $(LAYOUT_dsp_cluster)/place_bad/
@@ -133,6 +134,10 @@ check-place-bad: $(LAYOUT_dsp_cluster)/2_pdn.odb
 		LAYOUT_SDC=tests/cases/place_checks_bad/dsp_cluster.sdc \
 		$(call place_and_route,flow/place.tcl,$(LAYOUT_dsp_cluster)/place_bad/place.log); \
 		then echo "the place stage passed bad constraints"; exit 1; fi
-	@grep '^FAIL' $(LAYOUT_dsp_cluster)/place_bad/place.log | diff tests/cases/place_checks_bad/expected.txt - \
-		&& echo "the place stage stops on bad constraints as expected"
+	@if $(call layout_env,dsp_cluster,$(LAYOUT_CORNER)) LAYOUT_OUT=$(LAYOUT_dsp_cluster)/place_bad \
+		$(call place_and_route,tests/cases/place_checks_bad/macros_and_supplies.tcl,$(LAYOUT_dsp_cluster)/place_bad/macros.log); \
+		then echo "the place checks passed overlapping macros and an open supply"; exit 1; fi
+	@grep -h '^FAIL' $(LAYOUT_dsp_cluster)/place_bad/place.log $(LAYOUT_dsp_cluster)/place_bad/macros.log \
+		| diff tests/cases/place_checks_bad/expected.txt - \
+		&& echo "the place stage stops on bad constraints, macros and supplies as expected"
 .PHONY: check-place-bad

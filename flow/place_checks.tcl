@@ -51,8 +51,8 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
-    lappend failures "supply net $net is not connected: $message"
+  if {[catch {check_power_grid -net $net -error_file $out/3_place_grid_$net.rpt}]} {
+    lappend failures "supply net $net is not connected, see 3_place_grid_$net.rpt"
   }
 }
 
