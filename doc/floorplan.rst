@@ -285,3 +285,37 @@ that it starts and ends near the scan pins. The cluster has four chains. The top
 through its share of the top's flops and then two chains of one cluster. The register port's flops form one
 run in the middle of a chain, behind a lockup latch (DLLx1) at each change of clock, so no chain starts or
 ends on them. ``scan_en`` is buffered as a tree by the placement repair.
+
+Flow and checks
+---------------
+
+The layout stages are make targets (``flow/layout.mk``), one script a stage, each saving a database and a
+DEF under ``build/<level>/layout``. A stage runs again only when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``floorplan-<level>``
+     - outline, macros, keep-outs, pins, taps and the scan flop swap (``flow/floorplan.tcl``)
+   * - ``pdn-<level>``
+     - power grid and its connectivity (``flow/pdn.tcl``)
+   * - ``place-<level>``
+     - first placement, scan chains, timing-driven placement, repair, reports, static drop, the hand-off
+       checks and a global route for congestion (``flow/place.tcl``)
+   * - ``views-dsp_cluster``
+     - the cluster's abstract and its SS, FF and TT timing models, one session a corner
+   * - ``check-floorplan-<level>``
+     - holds the placed DEF and the flow's settings to the targets below (``scripts/check_floorplan.tcl``)
+
+The place stage stops on a constraint that matches nothing, an unconstrained endpoint, a macro that is not
+fixed, lies outside the die or off the manufacturing grid or overlaps another, and a supply pin or grid that
+is not connected. The floorplan check holds the cluster to 54% utilization, every macro to its master and
+orientation, every port to its edge, the routing to M6 (cluster) or M7 (top), the channels to 12 um, and the
+chains to their count, with every scan flop on a chain and enabled from ``scan_en``.
+
+Both are seen to fail on bad inputs kept in ``tests/cases``: ``make check-floorplan-bad`` runs the floorplan
+check on a hand-made cluster, and ``make check-place-bad`` runs the place stage on constraints with an
+unmatched name and open endpoints, and its checks on a cluster with overlapping SRAMs and an open supply pin.
+Each target passes only if every expected finding is reported.

@@ -46,6 +46,9 @@ The stitcher now traces each scan flop's clock back to its port. The 167 ``reg_c
 placed after the stage of a core-clock chain nearest to them, with a lockup latch (DLLx1, open while the
 launching clock is low) at each change of clock. No chain starts or ends on them.
 
+The first try of top-place-2 stopped at the place stage's supply check, since the new latches and the scan
+output buffer had no supply connections; the stage now runs ``global_connect`` after the repairs.
+
 In top-place-2 the lockup latch into the ``reg_clk`` run was still timed as an unrelated crossing. The mode
 constraints bound that crossing with ``set_max_delay`` between ``all_registers -clock`` sets, but the SDC had
 been read before the latches existed. The place stage now reads the constraints only after stitching, and
