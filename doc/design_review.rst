@@ -6,8 +6,9 @@ from the requirements and the plan. Every finding came with a concrete failing c
 as the table says. No requirement was eased. A second reading of the changed plan found five more cases (R1
 to R5), and specifying the ports and registers brought up the last rows (P1 to P6).
 
-The last column names the test or run that covers each row. Where it does not exist yet, the row says so and
-names what will cover it.
+The last column names the test or run that covers each row. The bench runs are those of the top-level
+testbench (``tb/README.rst``). They are written but have not yet run on the complete RTL, so every row that
+rests on them says "not run yet".
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +27,8 @@ names what will cover it.
      - Each slot carries its conflict count through the stations and keeps it while frozen. The controller
        keeps the frozen edges still owed and places a slot's edges right after that slot's own bank edge. A
        held slot is counted once.
-     - not run yet: the stall-pipeline model with back-to-back conflicts (``make model``), and a bench run with
-       conflicting slots in a row
+     - not run yet: ``test=conflicts`` (case conflict_b2b), and the stall-pipeline model with back-to-back
+       conflicts (``make model``)
    * - D2
      - The stall register is set at edge 3 and the local copies at edge 4, so the first gated edge is 5, one
        after the bank edge. The bank-side station has already loaded the next slot, and the deferred request
@@ -35,7 +36,8 @@ names what will cover it.
      - serious
      - A deferral register per port in the bank-side station, served during frozen edges (about 440 flops,
        counted in the top's size).
-     - not run yet: the stall-pipeline model, and a bench run with all ten ports on one bank
+     - not run yet: ``test=conflicts`` (case conflict_all, all ten ports on one bank), and the stall-pipeline
+       model
    * - D3
      - With ``s_out_ready`` low and the output FIFO one short of full, a slot judged not full overflows it when
        earlier RO reads land. On the input, WI writes in two slots in a row with one word in the FIFO pop an
@@ -44,8 +46,8 @@ names what will cover it.
      - Stream causes are judged when the WI or RO operation issues, against credits that count the accesses
        in flight. WI data leaves the FIFO when its request is formed. The output FIFO holds the RO reads in
        flight plus the stall latency.
-     - not run yet: bench runs with gaps in ``s_in_valid`` and with ``s_out_ready`` held low near full, at one
-       word per cycle, and the stall-pipeline model
+     - not run yet: ``test=streams`` (input gaps, ``s_out_ready`` held low near full), and the stall-pipeline
+       model
    * - D4
      - A program write over the register port lands on a fetch or replaces an instruction held in a frozen
        cycle. Pattern, loop and local-memory writes mid-loop do the same, a core cycle early or late across
@@ -53,8 +55,7 @@ names what will cover it.
      - serious
      - These writes, and shared-bank access, take effect only while the tile is stopped. Otherwise the
        transfer completes without effect and sets ``STATUS.error``.
-     - not run yet: a bench run that writes each protected target while running and checks the error bit and
-       the unchanged state
+     - not run yet: ``test=regs`` (each protected target written while the program runs)
    * - D5
      - A stop mid-loop leaves shared reads, multiplies and link words landing with no consumer, and the next
        operations read stale operands. A stop while frozen on an empty input FIFO leaves W and WI writes that
@@ -62,8 +63,8 @@ names what will cover it.
      - serious
      - Pause is a stall cause taken at a slot boundary. ``stopped`` is reported only when the stall holds and
        the bank stage has nothing deferred or waiting, and the host reaches the banks only then.
-     - not run yet: a bench run that pauses and resumes mid-loop and compares with an uninterrupted run, and
-       one that reloads after a stop taken on an empty input FIFO
+     - not run yet: ``test=pause`` (pauses mid-loop compared with an uninterrupted run, and a reload after a
+       stop taken on an empty input FIFO)
    * - D6
      - Nothing drives ``shm_wr_data``, so cluster 3's finished sum stays in ``alu0_q`` and the output stream
        is idle. ``u_hist`` can only be written over ``cfg_*``, and keeping the filter history there needs 24
@@ -71,7 +72,8 @@ names what will cover it.
      - serious
      - 5:1 muxes also feed the shared-memory and local write data. Streaming history lives in a register
        file's circular window (24 of 32 entries), refilled from the shared return.
-     - not run yet: the workload, IIR and equalizer runs, compared sample by sample with the reference model
+     - not run yet: ``test=workload``, ``test=iir``, ``test=eq`` and ``test=paths``, word by word against
+       the reference model
    * - D7
      - With ``s_out_ready`` captured at the pin, ready of cycle *t* reaches the tile at edge *t+1*, too late to
        load the next word. The output repeats a word or drops valid every other cycle, and the equalizer's
@@ -79,7 +81,8 @@ names what will cover it.
      - serious
      - ``s_out_ready`` drives the load enable of the ``s_out`` registers directly. The input keeps registered
        pins and a two-entry skid buffer.
-     - not run yet: a bench run with random ``s_out_ready`` at full rate, and func-mode port timing at sign-off
+     - not run yet: ``test=eq`` (full rate, then random ``s_out_ready``), and func-mode port timing at
+       sign-off
    * - D8
      - The 265 x 177 um outline came from total area and the ratio. With the bank row upright (8.36 x 42 um
        macros) the spine is at least 46 um tall, the clusters become 122 x 65.5 um, and 20.7 um is left for
@@ -88,7 +91,8 @@ names what will cover it.
      - serious
      - The outline is derived from widths and heights with halos stated, and only then locked as
        ``die_area_um2``.
-     - not run yet: the floorplan run and the floorplan target script
+     - the outline in :doc:`floorplan` is derived from widths and heights, and the floorplan check passes on
+       run top-place-4. The ``die_area_um2`` goal is set at RTL freeze.
    * - D9
      - Over the clusters the top has only vertical M7, so at least 800 west-east top nets had to cross an
        upright bank row with about 913 horizontal tracks, 88% full before the grid's vias.
@@ -96,7 +100,9 @@ names what will cover it.
      - A vertical spine with two columns of four banks facing a central station column, a horizontal plain
        channel between the north and south pairs, and the decompressor in the spine so that only the 128-bit
        instruction word crosses the channel.
-     - not run yet: global route of the top with no overflow, and its congestion map in the run record
+     - not covered yet. The top's global route in runs top-place-4 and top-place-5 has no overflow, but its
+       netlist still lacks the shared-memory crossbar and so most of the west-east nets. The global route of
+       a netlist with the crossbar, with its congestion map in the run record, will cover it.
    * - D10
      - With the program counter held on a frozen edge, ``u_imem`` still reads, its output moves from
        instruction *P-1* to *P*, and *P-1* is lost while *P* issues twice. Dropping the macro enable instead
@@ -104,28 +110,28 @@ names what will cover it.
      - minor
      - ``u_imem``, ``u_hist`` and ``u_coef`` are clocked through ``clock_gate`` cells that the local stall copy
        closes, and each read is captured on the next edge.
-     - not run yet: bench runs with stalls inside loops
+     - not run yet: ``test=conflicts``, ``test=streams`` and ``test=pause``, which stall inside loops
    * - D11
      - The kit's SRAM models OR each write into the old word and drive X after an idle edge, so every second
        pass over a circular buffer fails.
      - minor
      - The project simulates the macros with its own model of the same module and pins, with a plain write
        and read data valid only in the cycle after a read.
-     - not run yet: the workload run, which rewrites its buffers, on RTL and netlists
+     - not run yet: ``test=workload``, which rewrites its buffers, on RTL and netlists
    * - D12
      - The clusters leave reset two edges after the top. A transfer that waited through a core reset can
        reach a cluster port register still in reset, a one-cycle ``cfg_req`` is lost, and ``reg_ack`` never
        comes.
      - minor
      - ``cfg_req`` is a level held until ``cfg_ack``.
-     - not run yet: a bench access to a cluster in the first cycle after the core reset ends
+     - not run yet: ``test=core_reset`` (a cluster write in the first ``reg_clk`` cycle after the reset)
    * - D13
      - A synchronously reset ``s_in_ready`` stays high until the next edge after ``rst_n`` falls, so a word is
        taken into a FIFO that is in reset.
      - minor
      - The stream and register-port handshake outputs fall asynchronously with their domain's reset.
-     - not run yet: a bench run that asserts ``rst_n`` with ``s_in_valid`` high and checks that no word is
-       taken
+     - not run yet: ``test=core_reset`` (``rst_n`` with ``s_in_valid`` high), and ``test=reg_reset`` for
+       ``reg_ack``
    * - D14
      - A scan flop at the ``scan_en`` pin loads chain data during shift, so the rest of the tile sees
        ``scan_en`` change under it.
@@ -137,7 +143,7 @@ names what will cover it.
        cycle, into the next sample.
      - minor
      - An accumulation can start from zero.
-     - not run yet: the workload run against the reference model
+     - not run yet: ``test=workload`` against the reference model
    * - D16
      - Frames lengthened by stalls were still counted as 24 cycles, and "sample" was not defined for 32-bit
        I/Q words, so the throughput figures could not show a shortfall.
@@ -145,14 +151,16 @@ names what will cover it.
      - The figures divide by elapsed ``clk`` cycles, stalls included. A sample is one 16-bit value and a
        channel one real sequence, the zero-coefficient slot is stated, and the multiplier takes either half of
        its operand.
-     - not run yet: the workload run, and a run with stalls that prints a lower figure
+     - not run yet: ``test=workload``, and ``test=streams`` for the lower figure
    * - D17
      - Two link hops crossed the spine through strips with no tracks planned, and the link had no top
        register to time against.
      - minor
      - Link pins sit at each cluster's corner nearest the die centre, and the link is stated as the one
        cluster-to-cluster flop-to-flop path.
-     - not run yet: top placement, and the link paths in flat timing
+     - placement only. Run top-place-4 gives the four link hops 614 to 730 ps of setup slack on the
+       cluster's placed model with an ideal clock, an estimate. Flat timing of the link paths with extracted
+       parasitics is not run yet.
    * - R1
      - A register-port access during a pause clocks an SRAM and replaces read data that the frozen pipeline
        still needs, in ``u_coef``, in ``u_imem``, or in a shared bank whose read is waiting for return station
@@ -160,35 +168,37 @@ names what will cover it.
      - serious
      - Hold registers keep pending read data, and the macros are clocked for configuration accesses while the
        tile is stopped.
-     - not run yet: a bench run that reads and writes other words of each memory during a pause and compares
-       with an uninterrupted run
+     - not run yet: ``test=pause`` (reads of used words and writes of spare words during mid-loop pauses)
    * - R2
      - The input stalls while its FIFO holds no more words than the WI writes in flight, so the last word of a
        burst never satisfies it and the tile hangs until a word arrives that no operation needs.
      - serious
      - The latched input cause is released when the FIFO holds at least as many words as the issued WI
        operations whose words have not left it, and no WI request formed before the freeze takes effect.
-     - not run yet: the stall-pipeline model, and a bench run that ends an input burst on a WI stall
+     - not run yet: the stall-pipeline model, ``test=pause`` (a stop on an empty input FIFO) and
+       ``test=streams``
    * - R3
      - A register-port read of a memory that the running program owns had no defined result, and a read that
        waited for the port could keep the pause write from being issued.
      - serious
      - Reads of single-port arrays while the tile is not stopped return 0 and set the sticky error.
-     - not run yet: a bench run that reads each such array while running
+     - not run yet: ``test=regs`` (each array read while the program runs)
    * - R4
      - A synchronous reset does not reach registers whose clock the stall has closed, so a core reset during
        a freeze leaves operations in flight.
      - serious
      - The clock gates that the stall controls are forced open during reset, and reset clears every
        operation in flight.
-     - not run yet: a bench run that asserts ``rst_n`` during a conflict freeze and during a stream stall
+     - not run yet: ``test=core_reset`` (resets during a pause, an output stall and conflict freezes)
    * - R5
      - The top's IR-drop analysis had no load for the four clusters, so it checked the top grid against the
        top's own cells and macros only.
      - serious
      - The top's analysis carries each cluster's own workload power, SRAMs included, which the sign-off
        command takes from the cluster's own run by default.
-     - not run yet: the top grid and its IR analysis come with the first full layout pass
+     - not run yet. Run top-place-5 reports the top's drop at placement without the clusters' current, and its
+       record says so. The top grid and its IR analysis with the clusters' power come with the first full
+       layout pass.
    * - P1
      - The host sees ``reg_ack`` at edge *e* and lowers ``reg_req``, but the pin register captured
        ``reg_req`` still high at *e*. A port that acts on every registered request starts the same transfer
@@ -196,22 +206,21 @@ names what will cover it.
      - minor
      - The port ignores the registered request in the cycle after its ``reg_ack``, and a request held past
        that cycle is a new transfer, as :doc:`interface` states.
-     - not run yet: bench runs with single and back-to-back register transfers
+     - not run yet: ``test=regs`` (single and back-to-back transfers in both domains)
    * - P2
      - Read as "the pause has been reported", ``STATUS.stopped`` is 0 while the tile is idle or done, so a host
        that checks it before loading a program waits forever.
      - minor
      - ``stopped`` is 1 whenever the tile is stopped in the sense of the access rules (idle, done, or paused
        with the pause reported).
-     - not run yet: bench reads of ``STATUS`` after reset, after ``done`` and during a pause
+     - not run yet: ``test=regs``, and ``STATUS`` reads during pauses in ``test=pause``
    * - P3
      - The pause is a level set by every ``CTRL`` write. A host that pauses, loads, and clears an error with a
        write of 4 also clears the pause, the tile resumes, and the rest of the load is rejected.
      - minor
      - No change to the register, which keeps the pause one level the host always knows. :doc:`interface`
        states that every ``CTRL`` write sets it.
-     - not run yet: a bench run that clears the error while paused with bit 1 set and checks that the tile
-       stays stopped
+     - not run yet: ``test=pause`` (a clear of the error with the pause kept)
    * - P4
      - The host writes words 0 to 2 of an instruction and then word 3, and ``rst_n`` falls while word 3
        crosses. The waiting transfer is carried out after the reset on a cleared staging register, and the
@@ -219,14 +228,14 @@ names what will cover it.
      - minor
      - None in the hardware, because transfers that wait through a core reset must complete after it.
        :doc:`interface` states the outcome, and the host writes whole instructions again after a core reset.
-     - not run yet: a bench run that asserts ``rst_n`` during an ``IMEM`` load and reads the instructions back
+     - not run yet: ``test=core_reset`` (an ``IMEM`` load cut by the reset)
    * - P5
      - ``STATUS`` changes from running (0x1) to stopped and done (0x6), and ``PORT_STATUS`` bits 4:1 pass four
        separate synchronizers, so a read at that moment can show 0x0 or 0x7.
      - minor
      - None in the hardware, because these bits are only a view from the port's side. :doc:`interface`
        states that they can mix and that decisions come from ``STATUS``.
-     - not run yet: a bench read of ``PORT_STATUS`` during a core reset, compared with the reset value
+     - not run yet: ``test=core_reset`` (the port's own words read during the reset)
    * - P6
      - A scan chain that passes from ``reg_clk`` flops to ``clk`` flops in shift mode launches from the small
        ``reg_clk`` tree well before the capturing ``clk`` edge, which can arrive up to the core insertion delay
@@ -234,4 +243,6 @@ names what will cover it.
      - minor
      - The ``reg_clk`` flops form one run in the middle of one chain, with a lockup latch at each change of
        clock.
-     - not run yet: hold in shift mode at sign-off, and the scan shift simulation on the netlist
+     - run top-place-1 failed on a chain that crossed clocks (``scan_in[0]`` into a ``reg_clk`` flop,
+       -567.8 ps), and runs top-place-2 and top-place-3 place the run behind lockup latches. Hold in shift
+       mode and the scan shift simulation are not run yet.
