@@ -2,7 +2,8 @@
 # Stages per level, each from the database of the one before:
 #   build/<level>/layout/1_floorplan  outline, macros, pins, taps, scan flops
 #   build/<level>/layout/2_pdn        power grid
-#   build/<level>/layout/3_place      placement, scan chains, repair, hand-off checks, congestion
+#   build/<level>/layout/3_place      placement, scan chains, repair, hand-off checks, congestion, and the
+#                                     stitched netlist 3_place.v for the equivalence check
 # Each stage saves an .odb for the next stage and a .def for pictures and sign-off. A stage reruns when the
 # content of its inputs changes (see CONTENT STAMPS in the Makefile).
 include tools/layout.mk
@@ -59,6 +60,8 @@ $$(LAYOUT_$(1))/3_place.odb: $$(LAYOUT_$(1))/place.sha256
 	@$$(call layout_env,$(1),$(LAYOUT_CORNER)) $$(call place_and_route,flow/place.tcl,$$(LAYOUT_$(1))/place.log) \
 		|| { tail -n 20 $$(LAYOUT_$(1))/place.log; exit 1; }
 	@grep -E '^(Design area|worst slack|tns)|^Net  |^Percentage drop|^Total |GRT-9011|^hand-off' $$(LAYOUT_$(1))/place.log
+
+$$(LAYOUT_$(1))/3_place.v: $$(LAYOUT_$(1))/3_place.odb
 
 $$(LAYOUT_$(1))/floorplan_check.passed: $$(LAYOUT_$(1))/3_place.odb scripts/check_floorplan.tcl
 	@rm -f $$@

@@ -41,6 +41,7 @@ global_connect
 estimate_parasitics -placement
 
 save_stage 3_place
+write_verilog $out/3_place.v
 
 # REPORTS
 report_design_area
