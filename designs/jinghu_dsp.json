@@ -65,6 +65,7 @@
     "plusargs": [
       "+test=workload",
       "+test=iir",
+      "+test=paths",
       "+test=eq",
       "+test=conflicts",
       "+test=streams +seed=2",

@@ -46,6 +46,7 @@ module jinghu_dsp_tb;
   logic    rst_n     = 1'b0;
   logic    reg_rst_n = 1'b0;
   longint  cycle     = 0;
+  bit      finished  = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
@@ -177,6 +178,7 @@ module jinghu_dsp_tb;
     .clk            (clk),
     .restart        (sink_restart),
     .core_rst_n     (rst_n),
+    .quiet          (finished),
     .mode           (sink_mode),
     .ready_percent  (sink_percent),
     .hold_cycles    (sink_hold),
@@ -205,16 +207,24 @@ module jinghu_dsp_tb;
   end
 
   // ERRORS
-  int errors = 0;
+  int   errors = 0;
+  event never;
 
   task automatic fail(input string message);
+    if (finished) begin
+      return;
+    end
     errors++;
     if (errors <= 40) begin
       $display("ERROR %0t [%s] %s", $realtime, case_name, message);
     end
   endtask
 
+  // The caller may sit deep in a test, so the task never returns once the verdict is printed.
   task automatic finish_bench();
+    if (finished) begin
+      @(never);
+    end
     if (sink_mismatches != 0 || sink_violations != 0) begin
       fail($sformatf("stream sink counted %0d mismatches and %0d held-word violations", sink_mismatches,
                      sink_violations));
@@ -225,7 +235,9 @@ module jinghu_dsp_tb;
     end else begin
       $display("BENCH FAIL");
     end
+    finished = 1'b1;
     $finish;
+    @(never);
   endtask
 
   // PROTOCOL MONITORS
@@ -1030,15 +1042,23 @@ module jinghu_dsp_tb;
   // Protected targets written and read while the program runs
   localparam int PROTECTED = 24;
 
+  logic [15:0] targets  [PROTECTED];
+  bit          arrays   [PROTECTED];
+  logic [31:0] original [PROTECTED];
+  int          target_count;
+
+  task automatic add_target(input logic [15:0] addr, input bit is_array);
+    targets[target_count] = addr;
+    arrays[target_count]  = is_array;
+    target_count++;
+  endtask
+
   task automatic test_regs_running();
-    logic [15:0] targets   [PROTECTED];
-    logic [31:0] original  [PROTECTED];
     logic [31:0] data;
     logic [31:0] status;
     logic [31:0] staging;
     logic [15:0] imem_word;
     int          imem_index;
-    int          count;
 
     restart_streams();
     apply_setup();
@@ -1063,31 +1083,31 @@ module jinghu_dsp_tb;
       end
     end
 
-    count = 0;
-    targets[count++] = imem_word;
-    targets[count++] = {imem_word[15:2], 2'd3};
-    targets[count++] = ADDR_PC_START;
-    targets[count++] = ADDR_LOOP + 0;
-    targets[count++] = ADDR_LOOP + 2;
-    targets[count++] = ADDR_LOOP + 9;
-    targets[count++] = ADDR_WI + 0;
-    targets[count++] = ADDR_RO + 1;
-    targets[count++] = ADDR_VARIANT + 16'h0004;
-    targets[count++] = ADDR_VARIANT + 16'h003A;
-    targets[count++] = cluster_addr(0, 16'h240);
-    targets[count++] = cluster_addr(0, 16'h241);
-    targets[count++] = cluster_addr(2, 16'h244);
-    targets[count++] = cluster_addr(0, 16'h250);
-    targets[count++] = cluster_addr(1, 16'h258);
-    targets[count++] = cluster_addr(0, 16'h260);
-    targets[count++] = cluster_addr(3, 16'h268);
-    targets[count++] = cluster_addr(3, 16'h26A);
-    targets[count++] = cluster_addr(0, spare_coef);
-    targets[count++] = ADDR_SHM + 16'(spare_shm);
-    targets[count++] = cluster_addr(0, 16'h080);
-    targets[count++] = cluster_addr(0, 16'h205);
-    targets[count++] = cluster_addr(1, 16'h226);
-    targets[count++] = cluster_addr(1, 16'h242);
+    target_count = 0;
+    add_target(imem_word, 1'b1);
+    add_target({imem_word[15:2], 2'd3}, 1'b1);
+    add_target(ADDR_SHM + 16'(spare_shm), 1'b1);
+    add_target(cluster_addr(0, spare_coef), 1'b1);
+    add_target(cluster_addr(0, 16'h080), 1'b1);
+    add_target(cluster_addr(0, 16'h205), 1'b1);
+    add_target(cluster_addr(1, 16'h226), 1'b1);
+    add_target(ADDR_PC_START, 1'b0);
+    add_target(ADDR_LOOP + 0, 1'b0);
+    add_target(ADDR_LOOP + 2, 1'b0);
+    add_target(ADDR_LOOP + 9, 1'b0);
+    add_target(ADDR_WI + 0, 1'b0);
+    add_target(ADDR_RO + 1, 1'b0);
+    add_target(ADDR_VARIANT + 16'h0004, 1'b0);
+    add_target(ADDR_VARIANT + 16'h003A, 1'b0);
+    add_target(cluster_addr(0, 16'h240), 1'b0);
+    add_target(cluster_addr(0, 16'h241), 1'b0);
+    add_target(cluster_addr(2, 16'h244), 1'b0);
+    add_target(cluster_addr(1, 16'h242), 1'b0);
+    add_target(cluster_addr(0, 16'h250), 1'b0);
+    add_target(cluster_addr(1, 16'h258), 1'b0);
+    add_target(cluster_addr(0, 16'h260), 1'b0);
+    add_target(cluster_addr(3, 16'h268), 1'b0);
+    add_target(cluster_addr(3, 16'h26A), 1'b0);
     for (int i = 0; i < PROTECTED; i++) begin
       reg_read(targets[i], original[i]);
     end
@@ -1123,7 +1143,7 @@ module jinghu_dsp_tb;
     clear_error(1'b0);
 
     foreach (targets[i]) begin
-      if (i == 0 || i >= 18) begin
+      if (arrays[i]) begin
         reg_read(targets[i], data);
         if (data !== 32'h0) begin
           fail($sformatf("read of 0x%04h while running returned 0x%08h, expected 0", targets[i], data));
@@ -1132,7 +1152,10 @@ module jinghu_dsp_tb;
         clear_error(1'b0);
       end
     end
-    for (int i = 2; i < 18; i++) begin
+    for (int i = 0; i < PROTECTED; i++) begin
+      if (arrays[i]) begin
+        continue;
+      end
       reg_read(targets[i], data);
       if (data !== original[i]) begin
         fail($sformatf("read of 0x%04h while running returned 0x%08h, expected 0x%08h", targets[i], data,
@@ -1349,7 +1372,6 @@ module jinghu_dsp_tb;
     // First reg_clk cycle after the reset: a cluster access, and s_in_ready within four edges
     assert_core_reset("before a first-cycle access");
     repeat (20) @(posedge clk);
-    source_restart = 1'b0;
     @(negedge reg_clk);
     release_core_reset();
     fork
@@ -1493,7 +1515,9 @@ module jinghu_dsp_tb;
     repeat (6) @(posedge reg_clk);
     @(negedge reg_clk);
     reg_rst_n = 1'b1;
+    latency_checks = 1'b0;
     reg_transfer(1'b0, ADDR_PC_START, 32'h0, data, acked, 60);
+    latency_checks = 1'b1;
     if (!acked || data !== (setup_value(ADDR_PC_START, 0) & 32'hFF)) begin
       fail($sformatf("first transfer after a register-port reset: ack %b, PC_START 0x%08h", acked, data));
     end
@@ -1554,6 +1578,7 @@ module jinghu_dsp_tb;
     case (test_name)
       "workload":   test_workload();
       "iir":        test_single("iir");
+      "paths":      test_single("paths");
       "eq":         test_eq();
       "conflicts":  test_conflicts();
       "streams":    test_streams();

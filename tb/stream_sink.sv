@@ -2,6 +2,7 @@ module stream_sink (
   input  logic        clk,
   input  logic        restart,
   input  logic        core_rst_n,
+  input  logic        quiet,
   input  logic [1:0]  mode,
   input  logic [6:0]  ready_percent,
   input  logic [15:0] hold_cycles,
@@ -92,13 +93,13 @@ module stream_sink (
         end
         if (received >= expected_count) begin
           mismatches <= mismatches + 1;
-          if (mismatches < 8) begin
+          if (mismatches < 8 && !quiet) begin
             $display("ERROR %0t s_out word %0d 0x%08h beyond the %0d expected", $realtime, received, s_out_data,
                      expected_count);
           end
         end else if (s_out_data !== expected_word) begin
           mismatches <= mismatches + 1;
-          if (mismatches < 8) begin
+          if (mismatches < 8 && !quiet) begin
             $display("ERROR %0t s_out word %0d is 0x%08h, expected 0x%08h", $realtime, received, s_out_data,
                      expected_word);
           end
@@ -111,7 +112,7 @@ module stream_sink (
       if (last_rst_n && core_rst_n && last_valid && !last_ready) begin
         if (!s_out_valid || s_out_data !== last_data) begin
           violations <= violations + 1;
-          if (violations < 8) begin
+          if (violations < 8 && !quiet) begin
             $display("ERROR %0t s_out word %0d withdrawn or changed while s_out_ready was low", $realtime, received);
           end
         end
