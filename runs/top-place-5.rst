@@ -62,6 +62,12 @@ Results
      - 60.5% with the clusters
      - 1.27%
 
+The cluster's placed and stitched netlist (``build/dsp_cluster/layout/3_place.v``, with its repairs) was
+proved equivalent to the RTL with ``scan_en`` held at 0 and the scan outputs left out::
+
+    make eqcheck-dsp_cluster NETLIST_dsp_cluster=build/dsp_cluster/layout/3_place.v
+    Verdict: EQUIVALENT (exit 0)
+
 Not checked
 -----------
 
