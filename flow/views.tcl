@@ -1,12 +1,24 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $out/3_place.odb
+# The placed cluster serves until a routed one is named, with its parasitics.
+if {[info exists ::env(LAYOUT_VIEW_DB)]} {
+  read_db $::env(LAYOUT_VIEW_DB)
+} else {
+  read_db $out/3_place.odb
+}
 
 # The views leave out the driving cell of the inputs, which the top's own drivers replace.
 set ::sdc_timing_views 1
 read_sdc $::env(LAYOUT_SDC)
 set_wire_values
-estimate_parasitics -placement
+if {[info exists ::env(LAYOUT_VIEW_SPEF)]} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(LAYOUT_VIEW_SPEF)
+  set source "routed, with its clock tree and extracted parasitics"
+} else {
+  estimate_parasitics -placement
+  set source "placed, before its clock tree and routing; an estimate"
+}
 
 set views $::env(LAYOUT_VIEWS)
 if {$corner eq "SS"} {
@@ -14,11 +26,11 @@ if {$corner eq "SS"} {
 }
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 
-# The model comes from a placed cluster with an ideal clock, so the file says that it is an estimate.
+# The model's first line says which layout it comes from.
 set file [open $views/${level}_$corner.lib]
 set model [read $file]
 close $file
 set file [open $views/${level}_$corner.lib w]
-puts $file "/* Estimate: $level placed, before its clock tree and routing, at corner $corner. */"
+puts $file "/* $level $source, at corner $corner. */"
 puts -nonewline $file $model
 close $file
