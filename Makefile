@@ -14,6 +14,8 @@ $(shell if [ -L $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; else mkdir -p
 include tools/tools.mk
 
 # LAYOUT
+include flow/layout.mk
+include flow/backend.mk
 
 # SOURCES
 # A level reads the files that its design description lists, or its own modules and wrappers before that exists.
@@ -95,3 +97,8 @@ lint: $(addprefix lint-,$(LEVELS))
 # PROTOCOL MODELS
 model:
 	$(MAKE) -C model/murphi
+
+# CONTINUOUS INTEGRATION
+ci:
+	scripts/ci.sh
+.PHONY: ci

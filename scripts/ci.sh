@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Runs each check of a landing in turn and keeps going after a failure, so that one run shows every miss.
+set -u
+cd "$(dirname "$0")/.."
+log=build/ci
+mkdir -p "$log"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "== $name"
+    if "$@" > "$log/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAILED in $((SECONDS - start)) s; last lines of $log/$name.log:"
+        tail -n 25 "$log/$name.log" | sed 's/^/   /'
+    fi
+}
+
+# MODEL
+step model python3 -m pytest -q model/tests
+
+# FUNCTION
+step bench_dsp_cluster signoff run signoff/dsp_cluster.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_dsp_cluster
+step bench_jinghu_dsp signoff run signoff/jinghu_dsp.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_jinghu_dsp
+
+# CLUSTER THROUGH PLACEMENT
+step place_dsp_cluster make place-dsp_cluster
+step floorplan_dsp_cluster make check-floorplan-dsp_cluster
+step floorplan_bad make check-floorplan-bad
+step eqcheck_dsp_cluster make eqcheck-dsp_cluster NETLIST_dsp_cluster=build/dsp_cluster/layout/3_place.v
+
+# EARLY SIGN-OFF
+step early_dsp_cluster signoff run signoff/dsp_cluster.toml --early build/dsp_cluster/layout/3_place.def --out build/ci/early_dsp_cluster
+step views_dsp_cluster make views-dsp_cluster
+step synth_jinghu_dsp make synth-jinghu_dsp
+step early_jinghu_dsp signoff run signoff/jinghu_dsp.toml --early build/jinghu_dsp/synth/jinghu_dsp.v --out build/ci/early_jinghu_dsp
+
+echo
+if [ "$failed" -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
