@@ -17,6 +17,9 @@ include tools/tools.mk
 include flow/layout.mk
 include flow/backend.mk
 
+# OWN CHECKS
+include scripts/checks.mk
+
 # SOURCES
 # A level reads the files that its design description lists, or its own modules and wrappers before that exists.
 design_files = $(if $(wildcard designs/$(1).json),$(shell python3 -c \

@@ -1,0 +1,107 @@
+# OWN CHECKS
+# The targets that the sign-off command does not measure. Each check prints its figures and one verdict line,
+# and fails when it cannot run. Each has a case in tests/cases that it must fail.
+include tools/checks.mk
+
+CHECKS_DIR := $(BUILD)/checks
+
+# NETLISTS
+# CHECK_STAGE names the netlists judged: synth, place (the stitched netlist) or final (the routed one).
+CHECK_STAGE ?= place
+stage_netlist = $(BUILD)/$(1)/$(if $(filter synth,$(2)),synth/$(1).v,$(if $(filter final,$(2)),backend/6_final.v,layout/3_place.v))
+stage_netlists_dsp_cluster = $(call stage_netlist,dsp_cluster,$(1))
+stage_netlists_jinghu_dsp = $(call stage_netlist,jinghu_dsp,$(1)) $(call stage_netlist,dsp_cluster,$(1))
+require_files = for file in $(1); do test -f $$file || { echo "$(2) FAIL: $$file is missing"; exit 1; }; done
+
+# CELL MODELS
+# The kit has functional models for its RVT cells only. The LVT and SLVT cells have the same functions, so
+# their models are copies under the other names, made in the build folder.
+KIT_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+KIT_MODELS := $(addprefix $(KIT_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
+MACRO_MODELS := tb/models/fakeram7_256x32.sv tb/models/fakeram_256x128.sv
+
+$(CELL_MODELS): $(KIT_MODELS)
+	@mkdir -p $(@D)
+	@for vt in R L SL; do \
+		for file in $(KIT_MODELS); do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file || exit 1; done; \
+	done > $@.next && mv -f $@.next $@
+
+# SCAN SHIFT
+# $(call scan_shift,LEVEL,WORK_DIR,NETLISTS) traces each chain's length, then flushes a pattern through it.
+# SCAN_NETLISTS_<level> names other netlists, the top's first.
+scan_shift = rm -rf $(2) && mkdir -p $(2) && $(call require_files,$(3),scan shift) && \
+	{ python3 scripts/scan_chains.py $(1) $(2)/chains.svh $(3) > $(2)/trace.log || { cat $(2)/trace.log; exit 1; }; } && \
+	{ $(call simulate_netlist,check_scan_shift,$(2),LEVEL_$(1),$(CELL_MODELS) $(MACRO_MODELS) $(3) \
+		scripts/check_scan_shift.sv,$(2)/shift.log); \
+	grep -E '^(chain [0-9]+: |SCAN SHIFT )' $(2)/shift.log || tail -n 20 $(2)/shift.log; \
+	grep -q '^SCAN SHIFT PASS' $(2)/shift.log; }
+
+define scan_shift_rules
+scan_netlists_$(1) = $$(or $$(SCAN_NETLISTS_$(1)),$$(call stage_netlists_$(1),$$(CHECK_STAGE)))
+
+check-scan-shift-$(1): $(CELL_MODELS)
+	@echo "scan shift of $(1): $$(scan_netlists_$(1))"
+	@$$(call scan_shift,$(1),$(CHECKS_DIR)/scan_shift_$(1),$$(scan_netlists_$(1)))
+.PHONY: check-scan-shift-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_shift_rules,$(level))))
+
+# The check must fail on a cluster netlist with two chains crossed and a third broken.
+check-scan-shift-bad: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/scan_shift_bad
+	@$(call require_files,$(call stage_netlist,dsp_cluster,$(CHECK_STAGE)),scan shift)
+	@python3 tests/cases/scan_shift_bad/break_chains.py $(call stage_netlist,dsp_cluster,$(CHECK_STAGE)) \
+		$(CHECKS_DIR)/scan_shift_bad.v > /dev/null
+	@if $(call scan_shift,dsp_cluster,$(CHECKS_DIR)/scan_shift_bad,$(CHECKS_DIR)/scan_shift_bad.v) > /dev/null; \
+		then echo "the scan shift check passed a broken netlist"; exit 1; fi
+	@grep -oE '^chain [0-9]+: .*(pass|FAIL)$$' $(CHECKS_DIR)/scan_shift_bad/shift.log | sed -E 's/^(chain [0-9]+):.* /\1 /' \
+		| diff tests/cases/scan_shift_bad/expected.txt - && echo "the scan shift check fails the broken netlist as expected"
+.PHONY: check-scan-shift-bad
+
+# FOUR-STATE RESET
+# The RTL and the netlists of RESET_STAGES, each started unknown, reset and left idle.
+RESET_STAGES ?= synth $(CHECK_STAGE)
+reset_x_rtl = $(call simulate_rtl,check_reset_x,$(2),LEVEL_$(1),$(3) $(MODELS) scripts/check_reset_x.sv,$(2)/rtl.log); \
+	grep -E 'unknown|^RESET X ' $(2)/rtl.log || tail -n 20 $(2)/rtl.log; grep -q '^RESET X PASS' $(2)/rtl.log
+
+define reset_x_rules
+check-reset-x-$(1): $(CELL_MODELS)
+	@rm -rf $(CHECKS_DIR)/reset_x_$(1) && mkdir -p $(CHECKS_DIR)/reset_x_$(1)
+	@echo "four-state reset of $(1), RTL: $(CHECKS_DIR)/reset_x_$(1)/rtl.log"
+	@$$(call reset_x_rtl,$(1),$(CHECKS_DIR)/reset_x_$(1),$$(RTL_$(1)))
+	@for stage in $(RESET_STAGES); do \
+		case $$$$stage in \
+			synth) netlists="$$(call stage_netlists_$(1),synth)";; \
+			place) netlists="$$(call stage_netlists_$(1),place)";; \
+			final) netlists="$$(call stage_netlists_$(1),final)";; \
+			*) echo "four-state reset FAIL: no stage $$$$stage"; exit 1;; \
+		esac; \
+		log=$(CHECKS_DIR)/reset_x_$(1)/$$$$stage.log; \
+		echo "four-state reset of $(1), $$$$stage netlist: $$$$log"; \
+		$$(call require_files,$$$$netlists,four-state reset); \
+		$$(call simulate_netlist,check_reset_x,$(CHECKS_DIR)/reset_x_$(1),LEVEL_$(1),$(CELL_MODELS) $(MACRO_MODELS) \
+			$$$$netlists scripts/check_reset_x.sv,$$$$log); \
+		grep -E 'unknown|^RESET X ' $$$$log || tail -n 20 $$$$log; \
+		grep -q '^RESET X PASS' $$$$log || exit 1; \
+	done
+.PHONY: check-reset-x-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call reset_x_rules,$(level))))
+
+# The check must fail on a copy of the RTL in which the output valid register has no reset.
+RESET_BAD := $(CHECKS_DIR)/reset_x_bad
+check-reset-x-bad:
+	@rm -rf $(RESET_BAD) && mkdir -p $(RESET_BAD) && cp -r rtl $(RESET_BAD)/
+	@patch -s -d $(RESET_BAD) -p1 < tests/cases/reset_x_bad/stream_out_valid.patch
+	@if $(call reset_x_rtl,jinghu_dsp,$(RESET_BAD),$(addprefix $(RESET_BAD)/,$(RTL_jinghu_dsp))) > /dev/null; \
+		then echo "the four-state reset check passed a register without reset"; exit 1; fi
+	@grep -oE '[^ ]+ is unknown$$' $(RESET_BAD)/rtl.log | diff tests/cases/reset_x_bad/expected.txt - \
+		&& echo "the four-state reset check fails the register without reset as expected"
+.PHONY: check-reset-x-bad
+
+# ALL CHECKS
+checks: $(foreach level,$(LEVELS),check-scan-shift-$(level) check-reset-x-$(level)) \
+	check-scan-shift-bad check-reset-x-bad
+.PHONY: checks
