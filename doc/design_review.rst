@@ -137,7 +137,8 @@ rests on them says "not run yet".
        ``scan_en`` change under it.
      - minor
      - ``clk`` and ``scan_en`` are exempt from the pin-register rule.
-     - not run yet: the scan shift simulation through every chain
+     - the scan shift simulation passes on the placed netlists of both levels (all eight top chains and the
+       four cluster chains, shifted at 10 ns). It is not run yet on the routed netlists.
    * - D15
      - Cluster 0 seeding its sum from ``link_in`` adds cluster 3's running sum, which arrives outside a seed
        cycle, into the next sample.
