@@ -71,6 +71,10 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     lappend macros $inst
   }
+  # Fillers are left out, so that the final layout is measured as the placement is.
+  if {[string match FILLER* [$master getName]]} {
+    continue
+  }
   set box [$inst getBBox]
   set left [expr {max([$box xMin], [$core xMin])}]
   set right [expr {min([$box xMax], [$core xMax])}]
@@ -197,6 +201,7 @@ if {[dict exists $target channel]} {
       continue
     }
     set gap [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
+    puts [format "channel between %s and %s: %.3f um" $north $south $gap]
     if {$gap < 0 || $gap > [dict get $target channel]} {
       fail [format "the channel between %s and %s is %.2f um wide" $north $south $gap]
     }

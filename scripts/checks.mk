@@ -101,7 +101,63 @@ check-reset-x-bad:
 		&& echo "the four-state reset check fails the register without reset as expected"
 .PHONY: check-reset-x-bad
 
+# SLVT SHARE
+# The synthesized netlist and the layout of CHECK_STAGE, taps and fillers left out.
+SLVT_MAX_PCT := 28
+stage_def = $(BUILD)/$(1)/$(if $(filter final,$(2)),backend/6_final.def,layout/3_place.def)
+
+define vt_share_rules
+check-vt-share-$(1):
+	@python3 scripts/check_vt_share.py $(SLVT_MAX_PCT) $(BUILD)/$(1)/synth/$(1).v $$(call stage_def,$(1),$$(CHECK_STAGE))
+.PHONY: check-vt-share-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call vt_share_rules,$(level))))
+
+check-vt-share-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if python3 scripts/check_vt_share.py $(SLVT_MAX_PCT) tests/cases/vt_share_bad/netlist.v > $(CHECKS_DIR)/vt_share_bad.log; \
+		then echo "the SLVT share check passed a netlist with 30% SLVT"; exit 1; fi
+	@grep -q ': 10 cells, .* SLVT 3 (30.0%): FAIL$$' $(CHECKS_DIR)/vt_share_bad.log \
+		&& echo "the SLVT share check fails the netlist with 30% SLVT as expected"
+.PHONY: check-vt-share-bad
+
+# UTILIZATION AND CHANNELS
+# The floorplan check of the layout, run on the DEF of CHECK_STAGE. It holds the cluster to its utilization
+# target and the top's channels to their width. FLOORPLAN_DEF_<level> names another DEF.
+floorplan_check = $(call layout_env,$(1),$(LAYOUT_CORNER)) CHECK_DEF=$(2) openroad -exit -no_init \
+	scripts/check_floorplan.tcl > $(3) 2>&1; status=$$?; \
+	grep -E '^(utilization|channel|FAIL|floorplan check)' $(3) || tail -n 20 $(3); exit $$status
+
+define utilization_rules
+floorplan_def_$(1) = $$(or $$(FLOORPLAN_DEF_$(1)),$$(call stage_def,$(1),$$(CHECK_STAGE)))
+
+check-utilization-$(1):
+	@mkdir -p $(CHECKS_DIR)
+	@echo "utilization and channels of $(1): $$(floorplan_def_$(1))"
+	@$$(call require_files,$$(floorplan_def_$(1)),utilization)
+	@$$(call floorplan_check,$(1),$$(floorplan_def_$(1)),$(CHECKS_DIR)/utilization_$(1).log)
+.PHONY: check-utilization-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call utilization_rules,$(level))))
+
+# The check must fail on a cluster with its logic cells doubled and on a top with one channel widened.
+UTILIZATION_BAD := $(CHECKS_DIR)/utilization_bad
+check-utilization-bad:
+	@rm -rf $(UTILIZATION_BAD) && mkdir -p $(UTILIZATION_BAD)
+	@$(call require_files,$(call stage_def,dsp_cluster,place) $(call stage_def,jinghu_dsp,place),utilization)
+	@awk -f tests/cases/utilization_bad/double_cells.awk $(call stage_def,dsp_cluster,place) $(call stage_def,dsp_cluster,place) > $(UTILIZATION_BAD)/dsp_cluster.def
+	@awk -f tests/cases/utilization_bad/open_channel.awk $(call stage_def,jinghu_dsp,place) > $(UTILIZATION_BAD)/jinghu_dsp.def
+	@if ($(call floorplan_check,dsp_cluster,$(UTILIZATION_BAD)/dsp_cluster.def,$(UTILIZATION_BAD)/dsp_cluster.log)) > /dev/null; \
+		then echo "the utilization check passed a cluster at too high a utilization"; exit 1; fi
+	@if ($(call floorplan_check,jinghu_dsp,$(UTILIZATION_BAD)/jinghu_dsp.def,$(UTILIZATION_BAD)/jinghu_dsp.log)) > /dev/null; \
+		then echo "the channel check passed a top with a channel too wide"; exit 1; fi
+	@cat $(UTILIZATION_BAD)/dsp_cluster.log $(UTILIZATION_BAD)/jinghu_dsp.log \
+		| grep -oE '^FAIL (utilization|the channel between [a-z0-9_]+ and [a-z0-9_]+)' \
+		| diff tests/cases/utilization_bad/expected.txt - \
+		&& echo "the utilization and channel checks fail the doubled cluster and the widened channel as expected"
+.PHONY: check-utilization-bad
+
 # ALL CHECKS
-checks: $(foreach level,$(LEVELS),check-scan-shift-$(level) check-reset-x-$(level)) \
-	check-scan-shift-bad check-reset-x-bad
+checks: $(foreach level,$(LEVELS),check-scan-shift-$(level) check-reset-x-$(level) check-vt-share-$(level) \
+	check-utilization-$(level)) check-scan-shift-bad check-reset-x-bad check-vt-share-bad check-utilization-bad
 .PHONY: checks
