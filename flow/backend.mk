@@ -1,0 +1,89 @@
+# BACK END
+# Stages per level after placement, each from the database of the one before, in build/<level>/backend:
+#   4_cts      clock tree, setup repair, hold repair at SS and FF
+#   5_route    global route, repair on its wires, detailed route
+#   6_final    fill, final checks, netlist and a SPEF for each view corner
+#   6_final.gds  the final DEF streamed with the kit's cells, and at the top the cluster's GDS
+# Each stage saves an .odb and a .def, and reruns when the content of its inputs changes (see CONTENT
+# STAMPS in the Makefile).
+BACKEND_THREADS := 6
+BACKEND_CORNERS := SS FF
+CELL_GDS := $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+CELL_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+BLOCK_GDS_dsp_cluster :=
+BLOCK_GDS_jinghu_dsp := $(BUILD)/dsp_cluster/backend/6_final.gds
+
+backend_env = $(call layout_env,$(1),SS) LAYOUT_OUT=$(BUILD)/$(1)/backend LAYOUT_THREADS=$(BACKEND_THREADS) \
+	LAYOUT_PLACED=$(BUILD)/$(1)/layout/3_place.odb
+backend_settings = $(PNR_VERSION) $(PLATFORM_DIR) $(LAYOUT_VT) $(BACKEND_CORNERS) $(BACKEND_THREADS)
+# The fast views are found from the slow ones by name.
+backend_views = $(MACRO_LEF_$(1)) $(MACRO_LIB_$(1)) $(subst _SS.,_FF.,$(MACRO_LIB_$(1)))
+stage_summary = grep -E '^(Design area|corner|clk |mean clock|tns)|GRT-9011|DRT-0199|DPL-0001|^global route' $(1) | tail -n 24
+
+define backend_rules
+BACKEND_$(1) := $(BUILD)/$(1)/backend
+
+$$(BACKEND_$(1))/cts.sha256: FORCE $$(LAYOUT_$(1))/3_place.odb $$(call backend_views,$(1))
+	@$$(call write_stamp,$$(LAYOUT_$(1))/3_place.odb $$(call backend_views,$(1)) constraints/$(1).func.sdc \
+		flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/$(1)/settings.tcl flow/$(1)/cts.tcl,$$(call backend_settings,$(1)))
+
+$$(BACKEND_$(1))/4_cts.odb: $$(BACKEND_$(1))/cts.sha256
+	@echo "clock tree of $(1): $$(BACKEND_$(1))/cts.log"
+	@$$(call backend_env,$(1)) $$(call place_and_route,flow/cts.tcl,$$(BACKEND_$(1))/cts.log) \
+		|| { tail -n 20 $$(BACKEND_$(1))/cts.log; exit 1; }
+	@$$(call stage_summary,$$(BACKEND_$(1))/cts.log)
+
+$$(BACKEND_$(1))/route.sha256: FORCE $$(BACKEND_$(1))/4_cts.odb
+	@$$(call write_stamp,$$(BACKEND_$(1))/4_cts.odb constraints/$(1).func.sdc flow/setup.tcl flow/corners.tcl \
+		flow/route.tcl flow/$(1)/settings.tcl,$$(call backend_settings,$(1)))
+
+$$(BACKEND_$(1))/5_route.odb: $$(BACKEND_$(1))/route.sha256
+	@echo "routing of $(1): $$(BACKEND_$(1))/route.log"
+	@$$(call backend_env,$(1)) $$(call place_and_route,flow/route.tcl,$$(BACKEND_$(1))/route.log) \
+		|| { tail -n 20 $$(BACKEND_$(1))/route.log; exit 1; }
+	@$$(call stage_summary,$$(BACKEND_$(1))/route.log)
+
+$$(BACKEND_$(1))/finish.sha256: FORCE $$(BACKEND_$(1))/5_route.odb
+	@$$(call write_stamp,$$(BACKEND_$(1))/5_route.odb constraints/$(1).func.sdc flow/setup.tcl flow/corners.tcl \
+		flow/finish.tcl flow/$(1)/settings.tcl,$$(call backend_settings,$(1)))
+
+$$(BACKEND_$(1))/6_final.odb: $$(BACKEND_$(1))/finish.sha256
+	@echo "finishing of $(1): $$(BACKEND_$(1))/finish.log"
+	@$$(call backend_env,$(1)) $$(call place_and_route,flow/finish.tcl,$$(BACKEND_$(1))/finish.log) \
+		|| { tail -n 20 $$(BACKEND_$(1))/finish.log; exit 1; }
+	@$$(call stage_summary,$$(BACKEND_$(1))/finish.log)
+
+# The final stage writes its DEF, netlist and SPEF with the database, so rules name the database.
+$$(BACKEND_$(1))/6_final.gds: $$(BACKEND_$(1))/6_final.odb scripts/gds_merge.py $$(BLOCK_GDS_$(1))
+	@echo "GDS of $(1): $$(BACKEND_$(1))/gds.log"
+	@klayout -b -r scripts/gds_merge.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd layout_def=$$(BACKEND_$(1))/6_final.def \
+		-rd lefs="$(CELL_LEF) $$(MACRO_LEF_$(1))" -rd gds="$(CELL_GDS)" -rd blocks="$$(BLOCK_GDS_$(1))" \
+		-rd top=$(1) -rd out=$$@ > $$(BACKEND_$(1))/gds.log 2>&1 || { tail -n 20 $$(BACKEND_$(1))/gds.log; exit 1; }
+	@tail -n 1 $$(BACKEND_$(1))/gds.log
+
+runs/$(1)_route.png: $$(BACKEND_$(1))/6_final.odb scripts/layout_image.tcl
+	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_MACRO_LEF='$$(MACRO_LEF_$(1))' \
+		IMAGE_DEF=$$(BACKEND_$(1))/6_final.def IMAGE_PNG=$$(BACKEND_$(1))/6_final.png IMAGE_WIDTH=$(2) \
+		openroad -exit -no_init scripts/layout_image.tcl > $$(BACKEND_$(1))/image.log 2>&1 \
+		|| { tail -n 5 $$(BACKEND_$(1))/image.log; exit 1; }
+	@pngquant --force --quality 50-90 --output $$@ $$(BACKEND_$(1))/6_final.png
+
+cts-$(1): $$(BACKEND_$(1))/4_cts.odb
+route-$(1): $$(BACKEND_$(1))/5_route.odb
+finish-$(1): $$(BACKEND_$(1))/6_final.odb
+gds-$(1): $$(BACKEND_$(1))/6_final.gds
+.PHONY: cts-$(1) route-$(1) finish-$(1) gds-$(1)
+endef
+$(eval $(call backend_rules,dsp_cluster,700))
+$(eval $(call backend_rules,jinghu_dsp,1200))
+
+# ROUTED PARTITION VIEWS
+# The top reads the views of the routed cluster, with its tree and extracted parasitics, in place of the
+# placed cluster's estimate.
+$(VIEWS)/dsp_cluster.lef: $(BACKEND_dsp_cluster)/6_final.odb
+$(VIEWS)/dsp_cluster.lef: export LAYOUT_VIEW_DB := $(BACKEND_dsp_cluster)/6_final.odb
+$(VIEWS)/dsp_cluster.lef: export LAYOUT_VIEW_SPEF := $(BACKEND_dsp_cluster)/6_final_SS.spef
+
+gds: gds-dsp_cluster gds-jinghu_dsp
+.PHONY: gds

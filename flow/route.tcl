@@ -1,0 +1,74 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+set ::clock_tree_built 1
+load_stage 4_cts
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+if {[file exists $flow_dir/$level/route.tcl]} {
+  source $flow_dir/$level/route.tcl
+}
+
+# GLOBAL ROUTE
+# The router writes its congestion report only where overflow is left.
+set congestion $out/5_route_congestion.rpt
+file delete -force $congestion
+global_route -congestion_report_file $congestion -verbose
+estimate_parasitics -global_routing
+
+# REPAIR ON GLOBAL ROUTES
+repair_design
+repair_timing -setup -setup_margin 10
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+estimate_parasitics -global_routing
+report_stage 5_global
+
+# JUDGEMENT AT GLOBAL ROUTE
+# Detailed routing starts only without overflow and on a timing that is nearly met at both corners,
+# judged on the clocks' own path groups. Bounds set by exceptions are reported beside them.
+proc group_slacks {delay} {
+  set slacks {}
+  foreach corner {SS FF} {
+    with_output_to_variable text [list report_checks -corner $corner -path_delay $delay -format slack_only]
+    foreach {line group slack} [regexp -all -inline -line {^(\S.*?)\s+(-?[0-9.]+)$} $text] {
+      if {![dict exists $slacks $group] || $slack < [dict get $slacks $group]} {
+        dict set slacks $group $slack
+      }
+    }
+  }
+  return $slacks
+}
+set failures {}
+if {[file exists $congestion] && [file size $congestion] > 0} {
+  lappend failures "overflow is left, see $congestion"
+}
+foreach {delay bound} {max -20 min -5} {
+  dict for {group slack} [group_slacks $delay] {
+    puts "global route: $delay slack of $group $slack ps"
+    if {[llength [get_clocks -quiet $group]] > 0 && $slack < $bound} {
+      lappend failures "$delay slack of $group is $slack ps"
+    }
+  }
+}
+if {[llength $failures] > 0} {
+  write_db $out/5_global.odb
+  error "not routed in detail: [join $failures {, }]"
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $out/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
+  -verbose 1
+check_placement
+global_connect
+
+# The router's patches are lost in extraction, so the database is written first.
+save_stage 5_route
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/5_route.spef
+read_spef $out/5_route.spef
+report_stage 5_route
