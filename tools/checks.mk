@@ -13,3 +13,7 @@ simulate_netlist = timeout $(CHECK_TIMEOUT) $(POPPY) sim -nospecify --threads $(
 # Four states, every variable unknown at the start.
 simulate_rtl = timeout $(CHECK_TIMEOUT) $(POPPY) sim --threads $(CHECK_THREADS) --top $(1) -I $(2) \
 	$(addprefix +define+,$(3)) $(4) > $(5) 2>&1
+
+# $(call time_flat,SCRIPT,LOG) runs a timing script in the router's timer, which reads the flat design of both
+# levels far faster than sta.
+time_flat = timeout $(CHECK_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) -no_init -exit $(1) > $(2) 2>&1
