@@ -157,7 +157,45 @@ check-utilization-bad:
 		&& echo "the utilization and channel checks fail the doubled cluster and the widened channel as expected"
 .PHONY: check-utilization-bad
 
+# FLAT TIMING
+# Setup, hold, clock insertion and skew of the routed top with the routed cluster in each of its four places,
+# one session for each corner and mode. Insertion is judged at the slow corner.
+FLAT_CORNERS := SS FF
+FLAT_MODES := func shift
+FLAT_LATENCY_PS := 595
+FLAT_SKEW_PS := 100
+flat_env = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CORNER=$(1) FLAT_MODE=$(2) \
+	FLAT_TOP_NETLIST=$(BUILD)/jinghu_dsp/backend/6_final.v FLAT_BLOCK_NETLIST=$(BUILD)/dsp_cluster/backend/6_final.v \
+	FLAT_TOP_SPEF=$(BUILD)/jinghu_dsp/backend/6_final_$(1).spef FLAT_BLOCK_SPEF=$(BUILD)/dsp_cluster/backend/6_final_$(1).spef \
+	FLAT_LATENCY_PS=$(FLAT_LATENCY_PS) FLAT_SKEW_PS=$(FLAT_SKEW_PS) FLAT_LATENCY_CORNER=SS FLAT_EXTRA_SDC=$(3)
+flat_summary = grep -E '^(FAIL|FLAT TIMING|setup|hold|clock sinks|insertion|earliest|latest|skew|drivers)' $(1) \
+	|| tail -n 20 $(1)
+
+check-flat-timing:
+	@mkdir -p $(CHECKS_DIR)/flat_timing
+	@failed=0; \
+	for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+		log=$(CHECKS_DIR)/flat_timing/$${corner}_$$mode.log; \
+		echo "flat timing at $$corner in $$mode: $$log"; \
+		$(call flat_env,$$corner,$$mode,) $(call time_flat,scripts/flat_timing.tcl,$$log); \
+		$(call flat_summary,$$log); \
+		grep -q '^FLAT TIMING PASS' $$log || failed=1; \
+	done; done; exit $$failed
+.PHONY: check-flat-timing
+
+# The check must fail at the slow corner when the clock reaches the pin 700 ps late and setup loses a period.
+check-flat-timing-bad:
+	@mkdir -p $(CHECKS_DIR)/flat_timing
+	@if $(call flat_env,SS,func,tests/cases/flat_timing_bad/late_clock.sdc) \
+		$(call time_flat,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_timing/bad.log); \
+		then echo "the flat timing check passed a late clock"; exit 1; fi
+	@grep -oE '^FAIL (setup misses|insertion)' $(CHECKS_DIR)/flat_timing/bad.log \
+		| diff tests/cases/flat_timing_bad/expected.txt - \
+		&& echo "the flat timing check fails the late clock as expected"
+.PHONY: check-flat-timing-bad
+
 # ALL CHECKS
 checks: $(foreach level,$(LEVELS),check-scan-shift-$(level) check-reset-x-$(level) check-vt-share-$(level) \
-	check-utilization-$(level)) check-scan-shift-bad check-reset-x-bad check-vt-share-bad check-utilization-bad
+	check-utilization-$(level)) check-scan-shift-bad check-reset-x-bad check-vt-share-bad check-utilization-bad \
+	check-flat-timing check-flat-timing-bad
 .PHONY: checks
