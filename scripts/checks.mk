@@ -157,6 +157,33 @@ check-utilization-bad:
 		&& echo "the utilization and channel checks fail the doubled cluster and the widened channel as expected"
 .PHONY: check-utilization-bad
 
+# BANK AND LINK LATENCY
+# RTL simulation of the top running a generated program in which every cluster reads every bank once,
+# without contention, and passes each word on over the link.
+bank_latency = mkdir -p $(1) && python3 scripts/bank_latency_case.py $(1)/setup.hex && \
+	{ $(call simulate_rtl,check_bank_latency,$(1),,$(2) $(MODELS) scripts/check_bank_latency.sv \
+		+setup=$(1)/setup.hex,$(1)/latency.log); \
+	grep -E 'cycles|^cluster +bank|^ +[0-9]|FAIL|^BANK LATENCY ' $(1)/latency.log || tail -n 20 $(1)/latency.log; \
+	grep -q '^BANK LATENCY PASS' $(1)/latency.log; }
+
+check-bank-latency:
+	@rm -rf $(CHECKS_DIR)/bank_latency
+	@echo "bank and link latency: $(CHECKS_DIR)/bank_latency/latency.log"
+	@$(call bank_latency,$(CHECKS_DIR)/bank_latency,$(RTL_jinghu_dsp))
+.PHONY: check-bank-latency
+
+# The check must fail on a copy of the RTL with one more register in front of each cluster's shared-memory port
+# register and two more in front of its link port register.
+BANK_LATENCY_BAD := $(CHECKS_DIR)/bank_latency_bad
+check-bank-latency-bad:
+	@rm -rf $(BANK_LATENCY_BAD) && mkdir -p $(BANK_LATENCY_BAD) && cp -r rtl $(BANK_LATENCY_BAD)/
+	@patch -s -d $(BANK_LATENCY_BAD) -p1 < tests/cases/bank_latency_bad/late_ports.patch
+	@if ($(call bank_latency,$(BANK_LATENCY_BAD),$(addprefix $(BANK_LATENCY_BAD)/,$(RTL_jinghu_dsp)))) > /dev/null; \
+		then echo "the bank latency check passed late port registers"; exit 1; fi
+	@grep -E ': FAIL$$' $(BANK_LATENCY_BAD)/latency.log | diff tests/cases/bank_latency_bad/expected.txt - \
+		&& echo "the bank latency check fails the late port registers as expected"
+.PHONY: check-bank-latency-bad
+
 # FLAT TIMING
 # Setup, hold, clock insertion and skew of the routed top with the routed cluster in each of its four places,
 # one session for each corner and mode. Insertion is judged at the slow corner.
@@ -197,5 +224,5 @@ check-flat-timing-bad:
 # ALL CHECKS
 checks: $(foreach level,$(LEVELS),check-scan-shift-$(level) check-reset-x-$(level) check-vt-share-$(level) \
 	check-utilization-$(level)) check-scan-shift-bad check-reset-x-bad check-vt-share-bad check-utilization-bad \
-	check-flat-timing check-flat-timing-bad
+	check-bank-latency check-bank-latency-bad check-flat-timing check-flat-timing-bad
 .PHONY: checks
