@@ -87,3 +87,28 @@ uncertainty unless a row says otherwise. Each run that decided something has its
      - not routed
      - 33,084
      - :doc:`top-place-5`
+
+Own checks
+----------
+
+The checks that the sign-off command does not make (``scripts/checks.mk``, ``make checks``) keep their records
+here too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - check
+     - result
+   * - :doc:`scan-shift-1`
+     - scan shift through every chain
+     - cluster placed and final pass; top passes on a netlist written from its placed DEF
+   * - :doc:`reset-x-1`
+     - no unknown control output after reset
+     - RTL and every netlist pass
+   * - :doc:`bank-latency-1`
+     - bank and link latency
+     - 7 cycles for all 32 pairs, 2 cycles for every link hop
+   * - :doc:`vt-share-1`
+     - SLVT share, utilization, channels
+     - SLVT at most 3.0%, cluster 49.3% placed and 51.4% final, channels 10.296 um
