@@ -1,8 +1,9 @@
 bank-latency-1
 ==============
 
-First measurement of the shared-bank and link latencies, with ``make check-bank-latency`` at commit 893eef8 on
-the shared-memory RTL of the working tree, which was not committed yet. ``scripts/bank_latency_case.py`` writes
+First measurement of the shared-bank and link latencies, with ``make check-bank-latency`` at commit 661edf7,
+which holds the shared-memory RTL of commit 713916d. The top's file list was the working tree's
+``designs/jinghu_dsp.json``, which names the new shared-memory files and was not committed yet. ``scripts/bank_latency_case.py`` writes
 a program in which cluster *c* reads words 2\ *c* to 2\ *c* + 7 in eight consecutive slots, so that the four
 reads of a slot fall on four banks and nothing stalls, and ALU0 passes each returned word onto the link. The
 bench loads it over the register port and probes the clusters from inside.
@@ -76,5 +77,5 @@ Bad input
 Not checked
 -----------
 
-The figures are for RTL only and without contention. The run must be repeated once the shared-memory RTL is
-committed.
+The figures are for RTL only and without contention. Latency under bank conflicts, where a stall freezes the
+slot, is left to the testbench.

@@ -36,7 +36,7 @@ Results
      - pass (``6_final.v`` of 15:00)
 
 The reads returned ``ID`` = 0x4A480001 and ``STATUS`` = 0x00000002 (stopped) at every view. The top's RTL
-included the shared-memory RTL that was in the working tree and not yet committed.
+run was repeated at commit 661edf7 with the shared-memory RTL of commit 713916d, and passed again.
 
 Bad input
 ---------
