@@ -20,10 +20,6 @@ class Module:
         self.aliases = {}
 
 
-def clean(name):
-    return name.strip()
-
-
 def expand(expression, module):
     """Bits of a connection, most significant first."""
     expression = expression.strip()
@@ -38,7 +34,7 @@ def expand(expression, module):
         msb, lsb = module.widths[expression]
         step = -1 if msb >= lsb else 1
         return [f"{expression}[{index}]" for index in range(msb, lsb + step, step)]
-    return [clean(expression)]
+    return [expression.strip()]
 
 
 def read_netlists(paths):
@@ -57,7 +53,7 @@ def read_netlists(paths):
                 if declared:
                     kind, msb, lsb, names = declared.groups()
                     for name in names.split(","):
-                        name = clean(name)
+                        name = name.strip()
                         if msb is not None:
                             module.widths[name] = (int(msb), int(lsb))
                         if kind != "wire":
@@ -65,7 +61,7 @@ def read_netlists(paths):
                     continue
                 if statement.startswith("assign "):
                     left, right = statement[len("assign "):].split("=", 1)
-                    module.aliases[clean(right)] = clean(left)
+                    module.aliases[right.strip()] = left.strip()
                     continue
                 instance = INSTANCE.match(statement)
                 if not instance:
@@ -79,7 +75,7 @@ def read_netlists(paths):
                     else:
                         for index, bit in enumerate(reversed(bits)):
                             pins[f"{pin}[{index}]"] = bit
-                module.instances.append((master, clean(name), pins))
+                module.instances.append((master, name.strip(), pins))
             modules[module.name] = module
     return modules
 
@@ -141,7 +137,6 @@ def trace(module_name, chain, modules, cache):
     stages = 0
     parity = 0
     visited = set()
-    result = (0, 0, "open")
     while True:
         following = successors(net, module, loads, modules)
         if len(following) != 1:
