@@ -12,12 +12,13 @@ VARIANTS := shm_messages:PLAN_NO_DEFERRAL shm_messages:PLAN_NO_KEEP \
             shm_stall:PLAN_FIXED_FREEZE shm_stall:PLAN_INPUT_RULE shm_stall:PLAN_NO_KEEP
 
 .PHONY: all check counterexamples clean
+.SECONDARY:
 all: check
 
 check: $(MODELS:%=$(BUILD)/%.log)
 	@for m in $(MODELS); do \
 	  grep -q "No error found" $(BUILD)/$$m.log || { echo "$$m: FAILED"; exit 1; }; \
-	  echo "$$m: $$(grep -A1 'State Space Explored' $(BUILD)/$$m.log | tail -1 | tr -d '\t')"; \
+	  echo "$$m: $$(grep -E '[0-9]+ states,' $(BUILD)/$$m.log | tr -d '\t')"; \
 	done
 
 $(BUILD)/%.c: %.m | $(BUILD)
