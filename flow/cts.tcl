@@ -5,6 +5,12 @@ read_sdc $::env(LAYOUT_SDC)
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# PORT BUFFERS
+# Every switching port meets a buffer before any logic, as the sign-off's electrical check asks. Port
+# registers that the placement left straight on their pins get one too.
+buffer_ports -inputs -outputs
+detailed_placement
+
 # CLOCK GATES
 # Every gate is taken to SLVT, which shortens the insertion behind it. A gate in front of an SRAM drives
 # a macro clock pin of 25 fF, which takes a one-drive gate over 400 ps of slew at SS, so it gets four
