@@ -6,9 +6,10 @@ from the requirements and the plan. Every finding came with a concrete failing c
 as the table says. No requirement was eased. A second reading of the changed plan found five more cases (R1
 to R5), and specifying the ports and registers brought up the last rows (P1 to P6).
 
-The last column names the test or run that covers each row. The bench runs are those of the top-level
-testbench (``tb/README.rst``). They are written but have not yet run on the complete RTL, so every row that
-rests on them says "not run yet".
+The last column names the test or run that covers each row. The models are those described in
+:doc:`shared_memory`, and the layout and check runs are recorded in ``runs/``. The bench runs are those of the
+top-level testbench (``tb/README.rst``). They are written but have not yet run on the complete RTL, so every
+row that rests on them says "not run yet".
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +28,9 @@ rests on them says "not run yet".
      - Each slot carries its conflict count through the stations and keeps it while frozen. The controller
        keeps the frozen edges still owed and places a slot's edges right after that slot's own bank edge. A
        held slot is counted once.
-     - not run yet: ``test=conflicts`` (case conflict_b2b), and the stall-pipeline model with back-to-back
-       conflicts (``make model``)
+     - the stall-pipeline model (``make model``) runs without error, and the fixed freeze of the plan gives its
+       counterexample (*Model checking* in :doc:`shared_memory`). Not run yet: ``test=conflicts`` (case
+       conflict_b2b).
    * - D2
      - The stall register is set at edge 3 and the local copies at edge 4, so the first gated edge is 5, one
        after the bank edge. The bank-side station has already loaded the next slot, and the deferred request
@@ -36,8 +38,9 @@ rests on them says "not run yet".
      - serious
      - A deferral register per port in the bank-side station, served during frozen edges (about 440 flops,
        counted in the top's size).
-     - not run yet: ``test=conflicts`` (case conflict_all, all ten ports on one bank), and the stall-pipeline
-       model
+     - the message model runs without error, and the plan without deferral registers gives its counterexample.
+       Not run yet: ``test=conflicts`` (case conflict_all, all ten ports on one bank, which the models cover
+       only at three ports).
    * - D3
      - With ``s_out_ready`` low and the output FIFO one short of full, a slot judged not full overflows it when
        earlier RO reads land. On the input, WI writes in two slots in a row with one word in the FIFO pop an
@@ -46,8 +49,8 @@ rests on them says "not run yet".
      - Stream causes are judged when the WI or RO operation issues, against credits that count the accesses
        in flight. WI data leaves the FIFO when its request is formed. The output FIFO holds the RO reads in
        flight plus the stall latency.
-     - not run yet: ``test=streams`` (input gaps, ``s_out_ready`` held low near full), and the stall-pipeline
-       model
+     - the stall-pipeline model checks that no FIFO underflows or overflows and runs without error. Not run
+       yet: ``test=streams`` (input gaps, ``s_out_ready`` held low near full).
    * - D4
      - A program write over the register port lands on a fetch or replaces an instruction held in a frozen
        cycle. Pattern, loop and local-memory writes mid-loop do the same, a core cycle early or late across
@@ -63,8 +66,9 @@ rests on them says "not run yet".
      - serious
      - Pause is a stall cause taken at a slot boundary. ``stopped`` is reported only when the stall holds and
        the bank stage has nothing deferred or waiting, and the host reaches the banks only then.
-     - not run yet: ``test=pause`` (pauses mid-loop compared with an uninterrupted run, and a reload after a
-       stop taken on an empty input FIFO)
+     - the stall-pipeline model, which includes pauses with host accesses while stopped, runs without error.
+       Not run yet: ``test=pause`` (pauses mid-loop compared with an uninterrupted run, and a reload after a
+       stop taken on an empty input FIFO).
    * - D6
      - Nothing drives ``shm_wr_data``, so cluster 3's finished sum stays in ``alu0_q`` and the output stream
        is idle. ``u_hist`` can only be written over ``cfg_*``, and keeping the filter history there needs 24
@@ -137,8 +141,8 @@ rests on them says "not run yet".
        ``scan_en`` change under it.
      - minor
      - ``clk`` and ``scan_en`` are exempt from the pin-register rule.
-     - the scan shift simulation passes on the placed netlists of both levels (all eight top chains and the
-       four cluster chains, shifted at 10 ns). It is not run yet on the routed netlists.
+     - run scan-shift-1: the shift simulation passes on the placed netlists of both levels and on the
+       cluster's routed netlist. The top's routed netlist is not run yet.
    * - D15
      - Cluster 0 seeding its sum from ``link_in`` adds cluster 3's running sum, which arrives outside a seed
        cycle, into the next sample.
@@ -159,9 +163,9 @@ rests on them says "not run yet".
      - minor
      - Link pins sit at each cluster's corner nearest the die centre, and the link is stated as the one
        cluster-to-cluster flop-to-flop path.
-     - placement only. Run top-place-4 gives the four link hops 614 to 730 ps of setup slack on the
-       cluster's placed model with an ideal clock, an estimate. Flat timing of the link paths with extracted
-       parasitics is not run yet.
+     - run bank-latency-1 measures 2 cycles on every link hop in RTL. Run top-place-4 gives the four hops 614
+       to 730 ps of setup slack on the cluster's placed model with an ideal clock, an estimate. Flat timing
+       of the link paths with extracted parasitics is not run yet.
    * - R1
      - A register-port access during a pause clocks an SRAM and replaces read data that the frozen pipeline
        still needs, in ``u_coef``, in ``u_imem``, or in a shared bank whose read is waiting for return station
@@ -169,15 +173,17 @@ rests on them says "not run yet".
      - serious
      - Hold registers keep pending read data, and the macros are clocked for configuration accesses while the
        tile is stopped.
-     - not run yet: ``test=pause`` (reads of used words and writes of spare words during mid-loop pauses)
+     - for the shared banks, both models run without error and the plan without keep registers gives a
+       counterexample in each. Not run yet: ``test=pause`` (reads of used words and writes of spare words
+       during mid-loop pauses), which also covers ``u_coef`` and ``u_imem``.
    * - R2
      - The input stalls while its FIFO holds no more words than the WI writes in flight, so the last word of a
        burst never satisfies it and the tile hangs until a word arrives that no operation needs.
      - serious
      - The latched input cause is released when the FIFO holds at least as many words as the issued WI
        operations whose words have not left it, and no WI request formed before the freeze takes effect.
-     - not run yet: the stall-pipeline model, ``test=pause`` (a stop on an empty input FIFO) and
-       ``test=streams``
+     - the stall-pipeline model runs without error, and the plan's input rule gives its liveness
+       counterexample. Not run yet: ``test=pause`` (a stop on an empty input FIFO) and ``test=streams``.
    * - R3
      - A register-port read of a memory that the running program owns had no defined result, and a read that
        waited for the port could keep the pause write from being issued.
@@ -190,7 +196,9 @@ rests on them says "not run yet".
      - serious
      - The clock gates that the stall controls are forced open during reset, and reset clears every
        operation in flight.
-     - not run yet: ``test=core_reset`` (resets during a pause, an output stall and conflict freezes)
+     - partly. Run reset-x-1 resets the top from an all-unknown state, the stall included, and leaves no
+       control output unknown on RTL and the synthesized netlist. Not run yet: ``test=core_reset`` (resets
+       during a pause, an output stall and conflict freezes). The models leave reset out.
    * - R5
      - The top's IR-drop analysis had no load for the four clusters, so it checked the top grid against the
        top's own cells and macros only.

@@ -161,8 +161,11 @@ Input
 * ``s_in_ready`` comes from a register and never depends on ``s_in_valid`` in the same cycle. A two-entry skid
   buffer behind the pin registers takes the words that arrive before a falling ready reaches the source, so
   every word taken is kept.
-* ``s_in_ready`` is low only while the input FIFO, skid buffer included, is full, and while the core is in
-  reset. The FIFO keeps accepting words while the tile is idle, done or paused.
+* The input FIFO holds eight words and the output FIFO ten. ``s_in_ready`` is low only while the core is in
+  reset or while the words taken and not yet passed to shared memory fill the input FIFO, and it rises again
+  by the second edge after a WI operation takes a word. With no WI operation the tile takes exactly eight
+  words.
+* The input FIFO keeps accepting words while the tile is idle, done or paused.
 * Words are kept in arrival order, and each WI operation takes the oldest.
 
 Output
@@ -299,8 +302,9 @@ reported.
   writes to protected targets are rejected until the tile stops again.
 * A run that is paused and resumed leaves the same shared memory, local memories and register files, and
   delivers the same words at ``s_out``, as an uninterrupted run. Only the timing and ``STALL_COUNT`` differ.
-* A pause that meets a conflict or a stream stall waits for it. The tile is stopped once the deferred requests
-  are served and the stall holds, and a WI still waiting for a word keeps waiting after the resume.
+* A pause during a conflict freeze or a stream stall is reported once the deferred requests are served and the
+  stall holds, without waiting for the stream stall to end. A WI still waiting for a word keeps waiting after
+  the resume.
 * A pause cleared before ``stopped`` is reported has no effect on the results.
 * A pause level set while idle or done applies to the next start. The program then stops at a slot boundary
   close to its first instruction, and may issue a few slots before it does.
@@ -427,5 +431,5 @@ Scan
 * The ``reg_clk`` flops form one run in the middle of one chain, with a lockup latch at each change of clock,
   because the two clock trees are not balanced against each other.
 * The reset synchronizers are not on the chains, and shift does not depend on ``rst_n`` or ``reg_rst_n``.
-* During shift the stream and register-port outputs carry no meaning and the SRAM contents are lost. A core
+* During shift the stream and register-port outputs carry no meaning and the SRAM contents may change. A core
   reset and a register-port reset come before functional use.
