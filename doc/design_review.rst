@@ -8,8 +8,8 @@ to R5), and specifying the ports and registers brought up the last rows (P1 to P
 
 The last column names the test or run that covers each row. The models are those described in
 :doc:`shared_memory`, and the layout and check runs are recorded in ``runs/``. The bench runs are those of the
-top-level testbench (``tb/README.rst``). They are written but have not yet run on the complete RTL, so every
-row that rests on them says "not run yet".
+top-level testbench (``tb/README.rst``). None of them has yet been run to a pass on the RTL, so every row that
+rests on them says "not run yet".
 
 .. list-table::
    :header-rows: 1
