@@ -689,8 +689,10 @@ registers directly; every other target is in the core domain and is reached thro
    * - 0x268 to 0x26C
      - ``agu_shm`` write pattern
 
-Unmapped addresses read as 0 and ignore writes. Pattern registers read back as written; they are 8 bits wide
-for the local streams and 11 bits for the shared ones, upper bits 0.
+Unmapped addresses read as 0 and ignore writes. Pattern registers read back as written, upper bits 0. Every
+field of ``agu_hist`` and ``agu_coef`` is 8 bits wide, and every field of the two ``agu_shm`` streams is 11 bits
+wide. Register-file entries and SRAM words are not reset: they keep their contents through either reset and
+are unknown after power-up.
 
 Access rules
 ~~~~~~~~~~~~
