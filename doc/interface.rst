@@ -281,10 +281,10 @@ of :doc:`spec`. The map leaves the following points open, and they are settled h
      - ``BASE`` and ``PTR`` keep bits 4:0 of the written value. ``LEN`` keeps bits 4:0 with 0 standing for
        32, and reads back as 1 to 32.
 
-After a core reset every core-domain register reads 0, register-file entries included, except
-``STATUS`` (``stopped`` is 1) and the window lengths, which read 32. After a register-port reset ``SCRATCH``
-reads 0. Neither reset changes the contents of ``IMEM``, ``SHM`` or the local SRAMs, with the exception given
-under *Core reset* below.
+After a core reset every core-domain register reads 0, except ``STATUS`` (``stopped`` is 1) and the window
+lengths, which read 32. After a register-port reset ``SCRATCH`` reads 0. Neither reset changes the contents of
+the register files, ``IMEM``, ``SHM`` or the local SRAMs, with the exception given under *Core reset* below;
+after power-up they are unknown until written.
 
 Tile states, pause and resume
 -----------------------------
