@@ -21,6 +21,11 @@
     "rtl/decompressor.sv",
     "rtl/stream_in.sv",
     "rtl/stream_out.sv",
+    "rtl/shm_request_station.sv",
+    "rtl/shm_bank_stage.sv",
+    "rtl/shm_return.sv",
+    "rtl/shm_stream_agu.sv",
+    "rtl/stall_ctrl.sv",
     "rtl/shm_system.sv",
     "rtl/jinghu_dsp.sv"
   ],

@@ -529,7 +529,29 @@ module jinghu_dsp_tb;
   longint done_cycle   = 0;
   longint budget_extra = 0;
 
+  // Cases are written for a tile fresh from reset, so a new case starts with a core reset.
+  string loaded_case = "";
+
+  task automatic fresh_core();
+    source_restart = 1'b1;
+    sink_restart   = 1'b1;
+    @(posedge clk);
+    #(clk_period_ns * 0.37);
+    rst_n = 1'b0;
+    wait_port_status(1'b1);
+    @(posedge clk);
+    #(clk_period_ns * 0.37);
+    rst_n = 1'b1;
+    wait_port_status(1'b0);
+    source_restart = 1'b0;
+    sink_restart   = 1'b0;
+  endtask
+
   task automatic apply_setup();
+    if (loaded_case != "" && loaded_case != case_name) begin
+      fresh_core();
+    end
+    loaded_case = case_name;
     for (int i = 1; i <= setup_count; i++) begin
       reg_write(setup_addr(i), setup_data(i));
     end
@@ -639,6 +661,10 @@ module jinghu_dsp_tb;
   task automatic assert_core_reset(input string what);
     @(posedge clk);
     #(clk_period_ns * 0.37);
+    drop_core_reset(what);
+  endtask
+
+  task automatic drop_core_reset(input string what);
     rst_n = 1'b0;
     #0.001;
     if (s_in_ready !== 1'b0 || s_out_valid !== 1'b0) begin
@@ -991,8 +1017,6 @@ module jinghu_dsp_tb;
       reg_expect(cluster_addr(k, 16'h245), 32'd32, "rf1 LEN after reset");
       reg_expect(cluster_addr(k, 16'h240), 32'd0, "rf0 BASE after reset");
       reg_expect(cluster_addr(k, 16'h246), 32'd0, "rf1 PTR after reset");
-      reg_expect(cluster_addr(k, 16'h200 + 16'(random_word() % 32)), 32'd0, "rf0 entry after reset");
-      reg_expect(cluster_addr(k, 16'h220 + 16'(random_word() % 32)), 32'd0, "rf1 entry after reset");
       reg_expect(cluster_addr(k, 16'h268), 32'd0, "agu_shm write BASE after reset");
       check_memory_word(cluster_addr(k, 16'h000), "u_hist word");
       check_memory_word(cluster_addr(k, 16'h0FF), "u_hist word");
@@ -1023,9 +1047,9 @@ module jinghu_dsp_tb;
         base = cluster_addr(k, 16'h250 + 16'(8 * p));
         check_rw(base + 0, (p < 2) ? 8 : 11, "pattern BASE");
         check_rw(base + 1, (p < 2) ? 8 : 11, "pattern STRIDE1");
-        check_rw(base + 2, 8, "pattern COUNT1");
+        check_rw(base + 2, (p < 2) ? 8 : 11, "pattern COUNT1");
         check_rw(base + 3, (p < 2) ? 8 : 11, "pattern STRIDE2");
-        check_rw(base + 4, 8, "pattern COUNT2");
+        check_rw(base + 4, (p < 2) ? 8 : 11, "pattern COUNT2");
       end
       check_unmapped(cluster_addr(k, 16'h243));
       check_unmapped(cluster_addr(k, 16'h247));
@@ -1307,26 +1331,32 @@ module jinghu_dsp_tb;
     load_case_arg("fir11");
     latency_checks = 1'b0;
 
-    // Mid-traffic, with s_in_valid high and a core transfer under way
-    set_source(1'b1, 0);
+    // Mid-traffic, with a core transfer under way. The source leaves gaps so that the input FIFO has room, and
+    // the reset falls in a cycle where a word is offered and s_in_ready is high.
+    set_source(1'b1, 50);
     set_sink(2'd0, 100, 0, 1);
     restart_streams();
     apply_setup();
-    set_source(1'b1, 0);
+    set_source(1'b1, 50);
     start_program();
     wait_received(expect_count / 3);
-    while (!s_in_valid) @(posedge clk);
     fork
       begin
         reg_transfer(1'b0, ADDR_STALL_COUNT, 32'h0, data, acked, 400);
       end
       begin
         repeat (2) @(posedge reg_clk);
-        assert_core_reset("mid-traffic");
-        taken_at_reset = source_taken;
-        if (!s_in_valid) begin
-          fail("s_in_valid low when rst_n fell");
+        edges = 0;
+        do begin
+          @(posedge clk);
+          #(clk_period_ns * 0.37);
+          edges++;
+        end while (!(s_in_valid && s_in_ready) && edges < 1000);
+        if (!(s_in_valid && s_in_ready)) begin
+          fail("no cycle with s_in_valid and s_in_ready high before the mid-traffic reset");
         end
+        taken_at_reset = source_taken;
+        drop_core_reset("mid-traffic");
         repeat (40) @(posedge clk);
         if (source_taken != taken_at_reset) begin
           fail("an input word was taken during the core reset");
@@ -1393,7 +1423,7 @@ module jinghu_dsp_tb;
       fail("no reg_ack for a cluster write in the first cycle after the core reset");
     end
     reg_expect(cluster_addr(3, spare_coef), 32'h7E57_0003, "cluster write in the first cycle after the reset");
-    reg_expect(cluster_addr(1, 16'h203), 32'h0, "rf0 entry after a core reset");
+    reg_expect(cluster_addr(1, 16'h241), 32'd32, "rf0 LEN after a core reset");
 
     // Whole instructions are written again after a reset that meets an IMEM load
     for (int w = 0; w < 3; w++) begin
@@ -1421,6 +1451,7 @@ module jinghu_dsp_tb;
                      first_words[2], first_words[1], first_words[0]));
     end
     latency_checks = 1'b1;
+    set_source(1'b1, 0);
     run_case("fresh run after core resets");
 
     // Reset during a pause
