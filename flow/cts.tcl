@@ -13,8 +13,8 @@ detailed_placement
 
 # CLOCK GATES
 # Every gate is taken to SLVT, which shortens the insertion behind it. A gate in front of an SRAM drives
-# a macro clock pin of 25 fF, which takes a one-drive gate over 400 ps of slew at SS, so it gets four
-# times the drive.
+# a macro clock pin of 25 fF over some microns of wire, which takes a one-drive gate over 400 ps of slew
+# at SS and a four-drive gate still over 80 ps at the instruction memory, so it gets eight times the drive.
 set db [ord::get_db]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
@@ -24,7 +24,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set gate [regsub {_[RL]$} $master _SL]
   foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
     if {[[[$load getInst] getMaster] isBlock]} {
-      set gate ICGx4_ASAP7_75t_SL
+      set gate ICGx8DC_ASAP7_75t_SL
     }
   }
   $inst swapMaster [$db findMaster $gate]

@@ -87,6 +87,26 @@ uncertainty unless a row says otherwise. Each run that decided something has its
      - not routed
      - 33,084
      - :doc:`top-place-5`
+   * - cluster-route-1
+     - ``dsp_cluster``
+     - GDS, whole sign-off
+     - 26.8 (32.9 in sign-off)
+     - 0
+     - 7.1 FF (8.4 in sign-off)
+     - 0
+     - 0
+     - 3,192 (cells and macros)
+     - :doc:`cluster-route-1`
+   * - cluster-route-2
+     - ``dsp_cluster``
+     - GDS
+     - 49.7 (68.7 in sign-off)
+     - 0
+     - 8.6 FF (7.9 in sign-off)
+     - 0
+     - 0
+     - 3,200
+     - :doc:`cluster-route-1`
 
 Own checks
 ----------

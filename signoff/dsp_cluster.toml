@@ -3,6 +3,8 @@ design = "designs/dsp_cluster.json"
 
 [files]
 synth = "build/dsp_cluster/synth/dsp_cluster.v"
+def = "build/dsp_cluster/backend/6_final.def"
+gds = "build/dsp_cluster/backend/6_final.gds"
 
 [[mode]]
 name = "func"
