@@ -18,6 +18,11 @@ sdc = ["constraints/dsp_cluster.shift.sdc"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+# The cluster is tested where it stands, so the top's instruction memory is simulated too.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
