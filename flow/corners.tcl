@@ -12,6 +12,14 @@ source [file join [file dirname [info script]] setup.tcl]
 rename read_liberty {}
 rename read_liberty_at_corner read_liberty
 
+# FILLERS
+# A filler takes the threshold implant of its neighbours, so each flavour in use is offered.
+set fillers {}
+foreach vt $::env(LAYOUT_VT) {
+  set tag [string map {SLVT SL LVT L RVT R} $vt]
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+
 # STAGE REPORTS
 proc report_stage {stage} {
   report_design_area

@@ -5,13 +5,7 @@ load_stage 5_route
 set_propagated_clock [all_clocks]
 
 # FILL
-# Every gap in the rows is filled. A filler takes the threshold implant of its neighbours, so each flavour
-# in use is offered.
-set fillers {}
-foreach vt $::env(LAYOUT_VT) {
-  set tag [string map {SLVT SL LVT L RVT R} $vt]
-  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
-}
+# Every gap in the rows is filled.
 filler_placement $fillers
 global_connect
 
