@@ -107,6 +107,16 @@ uncertainty unless a row says otherwise. Each run that decided something has its
      - 0
      - 3,200
      - :doc:`cluster-route-1`
+   * - top-route-1
+     - ``jinghu_dsp``
+     - clock tree, global route (overflow)
+     - 42.5 (``clk``, global route)
+     - -156.8 (``rst_n`` bound)
+     - 7.7 (``reg_clk``)
+     - 2,546
+     - not routed
+     - 34,776
+     - :doc:`top-route-1`
 
 Own checks
 ----------
