@@ -32,7 +32,7 @@ model's clock tree paths (about 137 ps at SS).
      - 449
      - 521
    * - setup WNS of ``clk`` / ``reg_clk`` (ps)
-     - 99.5 / 2,360.9
+     - 102.5 / 2,323.6
      - 42.5 / 2,320.9
    * - hold WNS of ``clk`` / ``reg_clk``, worst corner (ps)
      - 10.0 / 10.1
@@ -81,7 +81,8 @@ cells after placement, 608 after the tree stage and 1,352 after repair on the gl
 buffers, although the plan keeps both channels for wires. Many of these nets run between the top of the
 west column and the spine: a net from a ``BUFx2`` at (31, 190) um to a ``BUFx16f`` at (127, 189) um
 cannot cross the north-west cluster, where the top has only M7, so it goes down to the channel and back
-up, about 190 um, and repair buffers it there. Only 129 nets join the west column to the rest of the die.
+up, about 190 um, and repair buffers it there. Only 129 nets join the west column to the spine and the
+east strip.
 
 Tries 2 and 5 made things worse and were taken back: the router's region adjustment cut the channels
 instead of freeing them, and the fillers filled the whole die before those outside the channels were
@@ -96,6 +97,6 @@ honour, such as rows cut at the channel with end caps at the new ends. A channel
 adds about a sixth to its tracks.
 
 The path from ``rst_n`` to ``s_out_valid`` misses its ``set_max_delay`` of 1111 ps by 157 ps on the
-global route: the input delay is counted from the mean clock arrival (434 ps at the tree stage) and the
-output keeps its 500 ps, which leaves about 180 ps to cross the die. That is a matter for the
+global route (by 100 ps at the tree stage): the input delay is counted from the mean clock arrival (434 ps
+in an earlier trial tree) and the output keeps its 500 ps, which leaves under 200 ps to cross the die. That is a matter for the
 constraints or the RTL.
