@@ -117,6 +117,16 @@ uncertainty unless a row says otherwise. Each run that decided something has its
      - not routed
      - 34,776
      - :doc:`top-route-1`
+   * - top-route-2
+     - ``jinghu_dsp``
+     - clock tree, global route (overflow)
+     - 110.9 (``clk``, global route)
+     - -129.1 (``rst_n`` bound)
+     - 7.1 (``reg_clk``)
+     - 2,403
+     - not routed
+     - 35,317
+     - :doc:`top-route-1`
 
 Own checks
 ----------

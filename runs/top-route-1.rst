@@ -38,10 +38,35 @@ model's clock tree paths (about 137 ps at SS).
      - 10.0 / 10.1
      - 10.1 / 7.7
 
-On the global route the trunk reaches the first cluster pin 307 ps after the corner pin, over the 300 ps
-that the plan gives it, and the latest cluster register is then about 460 ps from the corner pin (the
-model's late tree path added), under the 595 ps cap. The trunk will need larger buffers or shorter
-segments once the routes are final.
+On the global route the trunk reached the first cluster pin 307 ps after the corner pin, over the 300 ps
+that the plan gives it. A second run (top-route-2) spaced the trunk's buffers about 60 um apart instead
+of 30, which takes three buffers out of every path to a cluster pin:
+
+.. list-table:: At SS, same placement
+   :header-rows: 1
+
+   * - figure
+     - 30 um trunk
+     - 60 um trunk
+   * - cluster pins, early edge, tree stage / global route (ps)
+     - 246 / 307
+     - 215 / 296
+   * - mean clock arrival of the top registers, tree stage (ps)
+     - 387.7
+     - 353.5
+   * - setup WNS of ``clk`` at global route (ps)
+     - 42.5
+     - 110.9
+   * - hold WNS of ``clk``, worst corner, at global route (ps)
+     - 10.1
+     - 9.7
+   * - overflow (tracks)
+     - 2,546
+     - 2,403
+
+With the model's late tree path (153 ps) the latest cluster register is about 450 ps from the corner pin,
+under the 595 ps cap; the latest top register at global route is 507 ps. Skew across both levels is not
+measured until the top is routed and timed flat.
 
 Overflow
 --------

@@ -1,5 +1,5 @@
 # TRUNK AND H-TREE
-# The core clock is carried by hand-placed SLVT buffers, about 30 um apart: from the south-west corner pin
+# The core clock is carried by hand-placed SLVT buffers, about 60 um apart: from the south-west corner pin
 # north up the west column beside the instruction memory, east along the channel to the spine centre,
 # then north and south along the station column and out to the four cluster clock pins. Every cluster
 # pin sees the same buffers and the same wire lengths.
@@ -8,12 +8,9 @@ set clock_buffer BUFx16f_ASAP7_75t_SL
 set centre {152.46 95.89}
 set trunk {
   clk_trunk0 2.0 2.0
-  clk_trunk1 28.0 32.0
-  clk_trunk2 28.0 64.0
-  clk_trunk3 28.0 95.89
-  clk_trunk4 60.0 95.89
-  clk_trunk5 92.0 95.89
-  clk_trunk6 122.0 95.89
+  clk_trunk1 20.0 40.0
+  clk_trunk2 28.0 95.89
+  clk_trunk3 90.0 95.89
 }
 
 proc add_clock_buffer {name x y input} {
