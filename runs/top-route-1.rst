@@ -71,7 +71,9 @@ measured until the top is routed and timed flat.
 Overflow
 --------
 
-Every overflowing gcell edge lies in the west channel, on the horizontal layers:
+In try 4, every overflowing gcell edge lay in the west channel, on the horizontal layers. With the 60 um
+trunk (top-route-2), 1,366 of the 1,519 edges over are there and the rest mostly at the north edge of the
+west column and the mouths of the spine.
 
 .. list-table::
    :header-rows: 1
