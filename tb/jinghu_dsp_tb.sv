@@ -269,77 +269,107 @@ module jinghu_dsp_tb;
   end
 
   // REGISTER PORT
-  bit latency_checks = 1'b1;
-  int last_ack_edges;
+  // One process serves every transfer, so that the handshake exists once in the compiled bench. Fields change
+  // at a reg_clk edge and reg_ack is sampled at the edges, so the read data of the ack cycle is taken at the
+  // edge that closes it.
+  bit          latency_checks = 1'b1;
+  int          last_ack_edges;
+  int          missing_acks   = 0;
+  int          xfer_issued    = 0;
+  int          xfer_served    = 0;
+  logic        xfer_we;
+  logic [15:0] xfer_addr;
+  logic [31:0] xfer_wdata;
+  int          xfer_limit;
+  logic [31:0] xfer_rdata;
+  bit          xfer_acked;
+  bit          xfer_report;
 
-  // Fields change at a reg_clk edge and reg_ack is sampled at the edges, so the read data of the ack cycle is
-  // taken at the edge that closes it.
+  initial begin
+    int edges;
+    forever begin
+      wait (xfer_issued != xfer_served);
+      edges      = 0;
+      xfer_acked = 1'b0;
+      xfer_rdata = 'x;
+      @(posedge reg_clk);
+      reg_req   <= 1'b1;
+      reg_we    <= xfer_we;
+      reg_addr  <= xfer_addr;
+      reg_wdata <= xfer_wdata;
+      forever begin
+        @(posedge reg_clk);
+        edges++;
+        if (reg_ack && reg_rst_n) begin
+          xfer_rdata = reg_rdata;
+          xfer_acked = 1'b1;
+          break;
+        end
+        if (!reg_rst_n || edges >= xfer_limit) begin
+          break;
+        end
+      end
+      reg_req <= 1'b0;
+      last_ack_edges = edges;
+      if (xfer_acked && latency_checks && rst_n) begin
+        if (xfer_addr < ADDR_CTRL && edges > ACK_LOCAL_EDGES) begin
+          fail($sformatf("reg_ack for 0x%04h after %0d reg_clk edges, bound %0d", xfer_addr, edges,
+                         ACK_LOCAL_EDGES));
+        end
+        if (xfer_addr >= ADDR_CTRL && edges > ACK_CORE_EDGES) begin
+          fail($sformatf("reg_ack for 0x%04h after %0d reg_clk edges, bound %0d", xfer_addr, edges,
+                         ACK_CORE_EDGES));
+        end
+      end
+      if (xfer_acked && xfer_we && xfer_rdata !== 32'h0) begin
+        fail($sformatf("reg_rdata 0x%08h in the ack cycle of a write to 0x%04h", xfer_rdata, xfer_addr));
+      end
+
+      // A port that stops answering would only repeat the same error until the watchdog.
+      if (!xfer_acked && xfer_report) begin
+        fail($sformatf("no reg_ack for the %s 0x%04h", xfer_we ? "write to" : "read of", xfer_addr));
+        missing_acks++;
+        if (missing_acks >= 8) begin
+          fail("the register port stopped answering");
+          finish_bench();
+        end
+      end
+      xfer_served++;
+    end
+  end
+
   task automatic reg_transfer(input logic we, input logic [15:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit acked, input int limit);
-    int edges;
-    edges = 0;
-    acked = 1'b0;
-    rdata = 'x;
-    @(posedge reg_clk);
-    reg_req   <= 1'b1;
-    reg_we    <= we;
-    reg_addr  <= addr;
-    reg_wdata <= wdata;
-    forever begin
-      @(posedge reg_clk);
-      edges++;
-      if (reg_ack && reg_rst_n) begin
-        rdata = reg_rdata;
-        acked = 1'b1;
-        break;
-      end
-      if (!reg_rst_n || edges >= limit) begin
-        break;
-      end
-    end
-    reg_req <= 1'b0;
-    last_ack_edges = edges;
-    if (acked && latency_checks && rst_n) begin
-      if (addr < ADDR_CTRL && edges > ACK_LOCAL_EDGES) begin
-        fail($sformatf("reg_ack for 0x%04h after %0d reg_clk edges, bound %0d", addr, edges, ACK_LOCAL_EDGES));
-      end
-      if (addr >= ADDR_CTRL && edges > ACK_CORE_EDGES) begin
-        fail($sformatf("reg_ack for 0x%04h after %0d reg_clk edges, bound %0d", addr, edges, ACK_CORE_EDGES));
-      end
-    end
-    if (acked && we && rdata !== 32'h0) begin
-      fail($sformatf("reg_rdata 0x%08h in the ack cycle of a write to 0x%04h", rdata, addr));
-    end
-  endtask
-
-  int missing_acks = 0;
-
-  // A port that stops answering would only repeat the same error until the watchdog.
-  task automatic count_missing_ack(input string message);
-    fail(message);
-    missing_acks++;
-    if (missing_acks >= 8) begin
-      fail("the register port stopped answering");
-      finish_bench();
-    end
+    xfer_we     = we;
+    xfer_addr   = addr;
+    xfer_wdata  = wdata;
+    xfer_limit  = limit;
+    xfer_report = 1'b0;
+    xfer_issued++;
+    wait (xfer_served == xfer_issued);
+    rdata = xfer_rdata;
+    acked = xfer_acked;
   endtask
 
   task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
-    logic [31:0] rdata;
-    bit          acked;
-    reg_transfer(1'b1, addr, data, rdata, acked, 64);
-    if (!acked) begin
-      count_missing_ack($sformatf("no reg_ack for the write of 0x%08h to 0x%04h", data, addr));
-    end
+    xfer_we     = 1'b1;
+    xfer_addr   = addr;
+    xfer_wdata  = data;
+    xfer_limit  = 64;
+    xfer_report = 1'b1;
+    xfer_issued++;
+    wait (xfer_served == xfer_issued);
   endtask
 
   task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
-    bit acked;
-    reg_transfer(1'b0, addr, 32'h0, data, acked, 64);
-    if (!acked) begin
-      count_missing_ack($sformatf("no reg_ack for the read of 0x%04h", addr));
-      data = 'x;
-    end
+    xfer_we     = 1'b0;
+    xfer_addr   = addr;
+    xfer_wdata  = 32'h0;
+    xfer_limit  = 64;
+    xfer_report = 1'b1;
+    xfer_issued++;
+    wait (xfer_served == xfer_issued);
+    data = xfer_acked ? xfer_rdata : 'x;
   endtask
 
   task automatic reg_expect(input logic [15:0] addr, input logic [31:0] expected, input string what);
