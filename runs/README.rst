@@ -99,7 +99,7 @@ uncertainty unless a row says otherwise. Each run that decided something has its
      - :doc:`cluster-route-1`
    * - cluster-route-2
      - ``dsp_cluster``
-     - GDS
+     - GDS, whole sign-off
      - 49.7 (68.7 in sign-off)
      - 0
      - 8.6 FF (7.9 in sign-off)

@@ -154,12 +154,30 @@ clock gates are eight-drive, which the top's instruction memory needed. Route-2 
      - 160
      - 0
 
-The layout checks (routing, drc, lvs, grid, placement) have not been run again on route-2.
+A whole run with ``--record`` on route-2 (``build/signoff_dsp_cluster``), made after the instruction
+memory's model had been named in the cluster's configuration, ended::
+
+    PASS  lvs          7 of 7 items passed, 118 s
+    PASS  slack        36 of 36 items passed, 171 s
+    PASS  routing      5 of 5 items passed, 339 s
+    PASS  clocks       10 of 10 items passed, 620 s
+    FAIL  ir           2 of 3 items passed, 718 s
+            fail pending/run: nothing fails under the pending row dsp_cluster:ir:run: remove the row
+    PASS  drc          3 of 3 items passed, 889 s
+    FAIL  mutants      1 of 3 items passed, 974 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    SIGNOFF FAIL dsp_cluster (not signed off): 19 passed; failed: bench, coverage, mutants, gatesim,
+    power, ir, electrical, record
+
+Every failure but the mutants was a row of ``signoff/pending`` that no longer failed, and those rows are
+gone. The static IR drop is 0.23% (1.6 mV, limit 1.0%) at 8.89 mW, and the bench measures four
+multiply-accumulates per cycle. The run was made from a clean copy of the committed files, since an
+uncommitted second list of open items stood in the work tree, so its ``lock`` check read N/A; its figures
+are in ``runs/signoff.csv``.
 
 Not checked
 -----------
 
-bench, coverage, mutants, gatesim, power and ir did not run in either sign-off: the cluster's bench is
-the top's, whose instruction memory ``fakeram_256x128`` has no ``[[macro]]`` entry in the cluster's
-configuration, so the bench does not build. Static IR drop of the cluster is therefore not measured.
-These stand in ``signoff/pending``.
+In the first whole run bench, coverage, mutants, gatesim, power and ir could not run, because the
+cluster's bench is the top's and the instruction memory had no ``[[macro]]`` entry in the cluster's
+configuration. The mutant score of the second run stands in ``signoff/pending``.

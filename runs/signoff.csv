@@ -1,0 +1,22 @@
+name,figure,value
+dsp_cluster,bench_cycles,2486
+dsp_cluster,bench_cycles_per_sample,3
+dsp_cluster,bench_eq_words_per_cycle,1
+dsp_cluster,bench_mac_per_cycle,4
+dsp_cluster,bench_stall_edges,0
+dsp_cluster,bench_stalled_cycles_per_sample,4.414
+dsp_cluster,bench_stalled_mac_per_cycle,2.719
+dsp_cluster,bench_window_end_ns,16785.9
+dsp_cluster,bench_window_start_ns,14223.9
+dsp_cluster,cell_area_um2,2468.55
+dsp_cluster,core_area_um2,5317.85
+dsp_cluster,die_area_um2,6584.09
+dsp_cluster,excepted_endpoints,0
+dsp_cluster,exceptions,2
+dsp_cluster,hold_slack_ns,0.007927
+dsp_cluster,period_ns,1.111
+dsp_cluster,power_mw,8.89365
+dsp_cluster,setup_slack_ns,0.068661
+dsp_cluster,synth_cells,12057
+dsp_cluster,timed_endpoints,14964
+dsp_cluster,wire_length_um,94400.8
