@@ -99,6 +99,16 @@ the global route. It runs with ``scan_en`` left free, so that the shift paths of
 too. Utilization is 51% of the
 core in cells, before fill.
 
+The worst paths of route-2 at 6_final (``6_final_setup.rpt``, ``6_final_hold_FF.rpt``) are the ALU loop
+that the plan expects to set the clock, and a port register at FF::
+
+    Startpoint: alu_b_sel_e[5]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: alu0_q[31]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+                                     49.72   slack (MET)
+    Startpoint: link_in[1] (input port clocked by clk)
+    Endpoint: link_q[1]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk)
+               8.61   slack (MET)
+
 Sign-off
 --------
 
