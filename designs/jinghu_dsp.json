@@ -91,6 +91,9 @@
     {
       "name": "fakeram_256x128",
       "model": "tb/models/fakeram_256x128.sv"
+    },
+    {
+      "name": "dsp_cluster"
     }
   ],
   "platform": "asap7",
