@@ -58,8 +58,8 @@ set_output_delay {*}$port_outside -max 2200 $register_outputs
 set_output_delay {*}$port_outside -min 0 $register_outputs
 
 # RESETS
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$port_outside 0 [get_ports reg_rst_n]
+# Both resets are asynchronous at the pin and get no input delay against a clock, which behind the tree would
+# count the clock's insertion into the reset's own path. Each is bounded from its pin by set_max_delay alone.
 
 # rst_n is asserted asynchronously (it also clears s_in_ready and s_out_valid at once) and released through
 # a synchronizer, so it is bounded to one core period with no removal or hold check.
