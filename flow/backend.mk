@@ -6,7 +6,8 @@
 #   6_final.gds  the final DEF streamed with the kit's cells, and at the top the cluster's GDS
 # Each stage saves an .odb and a .def, and reruns when the content of its inputs changes (see CONTENT
 # STAMPS in the Makefile).
-BACKEND_THREADS := 6
+BACKEND_THREADS_dsp_cluster := 6
+BACKEND_THREADS_jinghu_dsp := 8
 BACKEND_CORNERS := SS FF
 CELL_GDS := $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 CELL_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -14,9 +15,9 @@ CELL_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 BLOCK_GDS_dsp_cluster :=
 BLOCK_GDS_jinghu_dsp := $(BUILD)/dsp_cluster/backend/6_final.gds
 
-backend_env = $(call layout_env,$(1),SS) LAYOUT_OUT=$(BUILD)/$(1)/backend LAYOUT_THREADS=$(BACKEND_THREADS) \
+backend_env = $(call layout_env,$(1),SS) LAYOUT_OUT=$(BUILD)/$(1)/backend LAYOUT_THREADS=$(BACKEND_THREADS_$(1)) \
 	LAYOUT_PLACED=$(BUILD)/$(1)/layout/3_place.odb
-backend_settings = $(PNR_VERSION) $(PLATFORM_DIR) $(LAYOUT_VT) $(BACKEND_CORNERS) $(BACKEND_THREADS)
+backend_settings = $(PNR_VERSION) $(PLATFORM_DIR) $(LAYOUT_VT) $(BACKEND_CORNERS) $(BACKEND_THREADS_$(1))
 # The fast views are found from the slow ones by name.
 backend_views = $(MACRO_LEF_$(1)) $(MACRO_LIB_$(1)) $(subst _SS.,_FF.,$(MACRO_LIB_$(1)))
 stage_summary = grep -E '^(Design area|corner|clk |mean clock|tns)|GRT-9011|DRT-0199|DPL-0001|^global route' $(1) | tail -n 24

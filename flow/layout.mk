@@ -44,7 +44,7 @@ $$(LAYOUT_$(1))/1_floorplan.odb: $$(LAYOUT_$(1))/floorplan.sha256
 
 $$(LAYOUT_$(1))/pdn.sha256: FORCE $$(LAYOUT_$(1))/1_floorplan.odb
 	@$$(call write_stamp,$$(LAYOUT_$(1))/1_floorplan.odb flow/setup.tcl flow/pdn.tcl flow/$(1)/settings.tcl \
-		flow/$(1)/pdn.tcl,$$(call layout_settings,$(1)))
+		flow/$(1)/pdn.tcl $$(wildcard flow/$(1)/regions.tcl),$$(call layout_settings,$(1)))
 
 $$(LAYOUT_$(1))/2_pdn.odb: $$(LAYOUT_$(1))/pdn.sha256
 	@echo "power grid of $(1): $$(LAYOUT_$(1))/pdn.log"

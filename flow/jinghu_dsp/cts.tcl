@@ -2,7 +2,8 @@
 # The core clock is carried by hand-placed SLVT buffers, about 60 um apart: from the south-west corner pin
 # north up the west column beside the instruction memory, east along the channel to the spine centre,
 # then north and south along the station column and out to the four cluster clock pins. Every cluster
-# pin sees the same buffers and the same wire lengths.
+# pin sees the same buffers and the same wire lengths. The channel has no rows, so the wire along it
+# runs from the west column to a buffer at the spine's west edge, 84 um.
 set block [ord::get_db_block]
 set clock_buffer BUFx16f_ASAP7_75t_SL
 set centre {152.46 95.89}
@@ -10,7 +11,7 @@ set trunk {
   clk_trunk0 2.0 2.0
   clk_trunk1 20.0 40.0
   clk_trunk2 28.0 95.89
-  clk_trunk3 90.0 95.89
+  clk_trunk3 112.0 95.89
 }
 
 proc add_clock_buffer {name x y input} {

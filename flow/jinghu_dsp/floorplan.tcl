@@ -50,12 +50,47 @@ foreach inst [$block getInsts] {
 place_macro -macro_name $imem -location [list $core_margin 53.904] -orientation MY -exact
 
 # PLAIN CHANNELS
-# The channels between the north and south clusters carry wires. Their blockages are soft, since the
-# rows through them keep their taps.
-foreach {west east} [list $west_column $spine_west $spine_east [expr {$spine_east + $cluster_width}]] {
-  set blockage [odb::dbBlockage_create $block [expr {round($west * 1000)}] [expr {round(($south_row + $cluster_height) * 1000)}] \
-    [expr {round($east * 1000)}] [expr {round($north_row * 1000)}]]
-  $blockage setSoft
+# The channels between the north and south clusters carry wires only, so the rows are cut at their edges
+# and the taps then end every cut row with an end cap. A soft blockage was not enough: repair and the
+# legalizer still filled the channel with buffers.
+set channel_bottom [expr {round(($south_row + $cluster_height) * 1000)}]
+set channel_top [expr {round($north_row * 1000)}]
+set channels [list [list $west_column $spine_west] [list $spine_east [expr {$spine_east + $cluster_width}]]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $channel_bottom || [$box yMin] >= $channel_top} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  lassign [$row getOrigin] row_x row_y
+  set row_end [$box xMax]
+  set pieces {}
+  set start $row_x
+  foreach channel $channels {
+    lassign $channel west east
+    set west [expr {round($west * 1000)}]
+    set east [expr {round($east * 1000)}]
+    set end [expr {$row_x + (($west - $row_x) / $site_width) * $site_width}]
+    if {$end > $start} {
+      lappend pieces $start $end
+    }
+    set start [expr {$row_x + (($east - $row_x + $site_width - 1) / $site_width) * $site_width}]
+  }
+  lappend pieces $start $row_end
+  set name [$row getName]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  odb::dbRow_destroy $row
+  set piece 0
+  foreach {x0 x1} $pieces {
+    if {$x1 - $x0 < $site_width} {
+      continue
+    }
+    odb::dbRow_create $block ${name}_$piece $site $x0 $row_y $orient $direction \
+      [expr {($x1 - $x0) / $site_width}] $site_width
+    incr piece
+  }
 }
 
 # ROOM FOR HOLD BUFFERS
@@ -89,4 +124,9 @@ place_pins_along west M4 93.6 0.144 [concat s_in_valid s_in_ready [bits s_in_dat
 place_pins_along east M4 93.6 0.144 [concat s_out_valid s_out_ready [bits s_out_data*]]
 
 # SOUTH EDGE
-place_pins_along south M5 [expr {$die_width / 2 - 2.0}] 0.240 [concat scan_en [bits scan_in*] [bits scan_out*]]
+# The chains take the flops in bands from the west, so the first two start in the west column, and their
+# scan inputs stand at its south edge. From the middle of the die they would have to go round the
+# south-west cluster through the channel.
+set scan_inputs [bits scan_in*]
+place_pins_along south M5 [expr {$west_column / 2}] 0.240 [lrange $scan_inputs 0 1]
+place_pins_along south M5 [expr {$die_width / 2 - 2.0}] 0.240 [concat scan_en [lrange $scan_inputs 2 end] [bits scan_out*]]

@@ -25,3 +25,7 @@ add_pdn_connect -grid cluster -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name sram -macro -cells {fakeram7_256x32 fakeram_256x128} -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# UNIT REGIONS
+# The regions are set with the grid, in the first stage after the scan swap, since the swap remakes every flop.
+source [file join [file dirname [info script]] regions.tcl]

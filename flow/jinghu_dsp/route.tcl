@@ -1,3 +1,6 @@
 # ROUTING CAPACITY
 # The upper layers, which are wide and little used over the spine, are derated less than the stock quarter.
+# The lower layers are derated by 15%: with a quarter, and then a fifth, repair left a dozen and then one or
+# two gcell edges a track over at the mouths of the west channel, each with free tracks still under it.
+set_global_routing_layer_adjustment M2-M4 0.15
 set_global_routing_layer_adjustment M5-M7 0.10
