@@ -1,11 +1,14 @@
 include = "signoff/jinghu_dsp.limits.toml"
 design = "designs/jinghu_dsp.json"
+patience = 3
 
 [vars]
 cluster_views = "build/dsp_cluster/views"
 
 [files]
 synth = "build/jinghu_dsp/synth/jinghu_dsp.v"
+def = "build/jinghu_dsp/backend/6_final.def"
+gds = "build/jinghu_dsp/backend/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -26,6 +29,8 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "dsp_cluster"
 lef = "$cluster_views/dsp_cluster.lef"
+gds = "build/dsp_cluster/backend/6_final.gds"
+report = "build/signoff_dsp_cluster/report.json"
 lib = { slow = "$cluster_views/dsp_cluster_SS.lib", typical = "$cluster_views/dsp_cluster_TT.lib", fast = "$cluster_views/dsp_cluster_FF.lib" }
 
 [[inserted]]
