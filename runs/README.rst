@@ -17,6 +17,16 @@ uncertainty unless a row says otherwise. Each run that decided something has its
      - DRC
      - area (um2)
      - record
+   * - synth-1
+     - both
+     - synthesis
+     - +13.4 (cluster), +2.2 (top), no wires
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 2,707 (cluster cells), 19,800 (top)
+     - :doc:`synth-1`
    * - cluster-place-1
      - ``dsp_cluster``
      - placement and global route
