@@ -6,10 +6,13 @@ from the requirements and the plan. Every finding came with a concrete failing c
 as the table says. No requirement was eased. A second reading of the changed plan found five more cases (R1
 to R5), and specifying the ports and registers brought up the last rows (P1 to P6).
 
-The last column names the test or run that covers each row. The models are those described in
+The last column names the test or run that covers each row and its result. The models are those described in
 :doc:`shared_memory`, and the layout and check runs are recorded in ``runs/``. The bench runs are those of the
-top-level testbench (``tb/README.rst``). None of them has yet been run to a pass on the RTL, so every row that
-rests on them says "not run yet".
+top-level testbench (``tb/README.rst``). All eleven pass on the RTL in the top's bench check
+(``signoff run signoff/jinghu_dsp.toml --only lock,design,bench``, 15 of 15 items) and in the cluster's whole
+sign-off run cluster-route-2, whose gate simulation also passes them on the cluster's synthesized and final
+netlists. The same run shows 5 of 30 mutants of the cluster surviving the bench, which ``signoff/pending``
+lists.
 
 .. list-table::
    :header-rows: 1
@@ -28,9 +31,9 @@ rests on them says "not run yet".
      - Each slot carries its conflict count through the stations and keeps it while frozen. The controller
        keeps the frozen edges still owed and places a slot's edges right after that slot's own bank edge. A
        held slot is counted once.
-     - the stall-pipeline model (``make model``) runs without error, and the fixed freeze of the plan gives its
-       counterexample (*Model checking* in :doc:`shared_memory`). Not run yet: ``test=conflicts`` (case
-       conflict_b2b).
+     - ``test=conflicts`` (conflict_b2b) passes on the RTL, and fails when a held slot's frozen edges are
+       taken from the central station. The stall-pipeline model (``make model``) runs without error, and the
+       fixed freeze of the plan gives its counterexample (*Model checking* in :doc:`shared_memory`).
    * - D2
      - The stall register is set at edge 3 and the local copies at edge 4, so the first gated edge is 5, one
        after the bank edge. The bank-side station has already loaded the next slot, and the deferred request
@@ -38,9 +41,9 @@ rests on them says "not run yet".
      - serious
      - A deferral register per port in the bank-side station, served during frozen edges (about 440 flops,
        counted in the top's size).
-     - the message model runs without error, and the plan without deferral registers gives its counterexample.
-       Not run yet: ``test=conflicts`` (case conflict_all, all ten ports on one bank, which the models cover
-       only at three ports).
+     - ``test=conflicts`` (conflict_all, all ten ports on one bank) passes on the RTL. The message model,
+       which covers three ports only, runs without error, and the plan without deferral registers gives its
+       counterexample.
    * - D3
      - With ``s_out_ready`` low and the output FIFO one short of full, a slot judged not full overflows it when
        earlier RO reads land. On the input, WI writes in two slots in a row with one word in the FIFO pop an
@@ -49,8 +52,8 @@ rests on them says "not run yet".
      - Stream causes are judged when the WI or RO operation issues, against credits that count the accesses
        in flight. WI data leaves the FIFO when its request is formed. The output FIFO holds the RO reads in
        flight plus the stall latency.
-     - the stall-pipeline model checks that no FIFO underflows or overflows and runs without error. Not run
-       yet: ``test=streams`` (input gaps, ``s_out_ready`` held low near full).
+     - ``test=streams`` (input gaps, ``s_out_ready`` low for 120 of every 200 cycles) passes on the RTL. The
+       stall-pipeline model checks that no FIFO underflows or overflows and runs without error.
    * - D4
      - A program write over the register port lands on a fetch or replaces an instruction held in a frozen
        cycle. Pattern, loop and local-memory writes mid-loop do the same, a core cycle early or late across
@@ -58,7 +61,8 @@ rests on them says "not run yet".
      - serious
      - These writes, and shared-bank access, take effect only while the tile is stopped. Otherwise the
        transfer completes without effect and sets ``STATUS.error``.
-     - not run yet: ``test=regs`` (each protected target written while the program runs)
+     - ``test=regs`` (each protected target written while the program runs) passes on the RTL, and fails
+       with the pattern writes left unprotected.
    * - D5
      - A stop mid-loop leaves shared reads, multiplies and link words landing with no consumer, and the next
        operations read stale operands. A stop while frozen on an empty input FIFO leaves W and WI writes that
@@ -66,9 +70,11 @@ rests on them says "not run yet".
      - serious
      - Pause is a stall cause taken at a slot boundary. ``stopped`` is reported only when the stall holds and
        the bank stage has nothing deferred or waiting, and the host reaches the banks only then.
-     - the stall-pipeline model, which includes pauses with host accesses while stopped, runs without error.
-       Not run yet: ``test=pause`` (pauses mid-loop compared with an uninterrupted run, and a reload after a
-       stop taken on an empty input FIFO).
+     - ``test=pause`` (pauses mid-loop compared with an uninterrupted run, and a reload after a stop taken
+       on an empty input FIFO) passes on the RTL. The stall-pipeline model, which includes pauses with host
+       accesses while stopped, runs without error. The bench cannot see ``stopped`` rise before the freeze
+       and the bank stage are complete, so that part rests on the model alone (``bench_pause_stopped`` in
+       ``signoff/pending``).
    * - D6
      - Nothing drives ``shm_wr_data``, so cluster 3's finished sum stays in ``alu0_q`` and the output stream
        is idle. ``u_hist`` can only be written over ``cfg_*``, and keeping the filter history there needs 24
@@ -76,8 +82,8 @@ rests on them says "not run yet".
      - serious
      - 5:1 muxes also feed the shared-memory and local write data. Streaming history lives in a register
        file's circular window (24 of 32 entries), refilled from the shared return.
-     - not run yet: ``test=workload``, ``test=iir``, ``test=eq`` and ``test=paths``, word by word against
-       the reference model
+     - ``test=workload``, ``test=iir``, ``test=eq`` and ``test=paths`` pass on the RTL, word by word
+       against the reference model.
    * - D7
      - With ``s_out_ready`` captured at the pin, ready of cycle *t* reaches the tile at edge *t+1*, too late to
        load the next word. The output repeats a word or drops valid every other cycle, and the equalizer's
@@ -85,8 +91,8 @@ rests on them says "not run yet".
      - serious
      - ``s_out_ready`` drives the load enable of the ``s_out`` registers directly. The input keeps registered
        pins and a two-entry skid buffer.
-     - not run yet: ``test=eq`` (full rate, then random ``s_out_ready``), and func-mode port timing at
-       sign-off
+     - ``test=eq`` (full rate, then random ``s_out_ready``) passes on the RTL, and fails with a registered
+       ``s_out_ready``. Func-mode port timing at sign-off is not run yet, since the top is not routed.
    * - D8
      - The 265 x 177 um outline came from total area and the ratio. With the bank row upright (8.36 x 42 um
        macros) the spine is at least 46 um tall, the clusters become 122 x 65.5 um, and 20.7 um is left for
@@ -96,7 +102,8 @@ rests on them says "not run yet".
      - The outline is derived from widths and heights with halos stated, and only then locked as
        ``die_area_um2``.
      - the outline in :doc:`floorplan` is derived from widths and heights, and the floorplan check passes on
-       run top-place-4. The ``die_area_um2`` goal is set at RTL freeze.
+       run top-place-4. The top's goal figure is ``bench_mac_per_cycle`` (``designs/jinghu_dsp.json``), so
+       the outline is not locked as ``die_area_um2``.
    * - D9
      - Over the clusters the top has only vertical M7, so at least 800 west-east top nets had to cross an
        upright bank row with about 913 horizontal tracks, 88% full before the grid's vias.
@@ -104,9 +111,9 @@ rests on them says "not run yet".
      - A vertical spine with two columns of four banks facing a central station column, a horizontal plain
        channel between the north and south pairs, and the decompressor in the spine so that only the 128-bit
        instruction word crosses the channel.
-     - not covered yet. The top's global route in runs top-place-4 and top-place-5 has no overflow, but its
-       netlist still lacks the shared-memory crossbar and so most of the west-east nets. The global route of
-       a netlist with the crossbar, with its congestion map in the run record, will cover it.
+     - not covered. The global route of the whole netlist, crossbar included, overflows by 2,403 tracks in
+       run top-route-2, with 1,366 of the 1,519 gcell edges over in the west channel. Nets between the top
+       of the west column and the spine detour through the channel, so the top is not routed in detail.
    * - D10
      - With the program counter held on a frozen edge, ``u_imem`` still reads, its output moves from
        instruction *P-1* to *P*, and *P-1* is lost while *P* issues twice. Dropping the macro enable instead
@@ -114,41 +121,46 @@ rests on them says "not run yet".
      - minor
      - ``u_imem``, ``u_hist`` and ``u_coef`` are clocked through ``clock_gate`` cells that the local stall copy
        closes, and each read is captured on the next edge.
-     - not run yet: ``test=conflicts``, ``test=streams`` and ``test=pause``, which stall inside loops
+     - ``test=conflicts``, ``test=streams`` and ``test=pause``, which stall inside loops, pass on the RTL.
    * - D11
      - The kit's SRAM models OR each write into the old word and drive X after an idle edge, so every second
        pass over a circular buffer fails.
      - minor
      - The project simulates the macros with its own model of the same module and pins, with a plain write
        and read data valid only in the cycle after a read.
-     - not run yet: ``test=workload``, which rewrites its buffers, on RTL and netlists
+     - ``test=workload``, which rewrites its buffers, passes on the RTL, and on the cluster's synthesized
+       and final netlists in run cluster-route-2. The top's netlists are not simulated yet.
    * - D12
      - The clusters leave reset two edges after the top. A transfer that waited through a core reset can
        reach a cluster port register still in reset, a one-cycle ``cfg_req`` is lost, and ``reg_ack`` never
        comes.
      - minor
      - ``cfg_req`` is a level held until ``cfg_ack``.
-     - not run yet: ``test=core_reset`` (a cluster write in the first ``reg_clk`` cycle after the reset)
+     - ``test=core_reset`` (a cluster write in the first ``reg_clk`` cycle after the reset) passes on the
+       RTL.
    * - D13
      - A synchronously reset ``s_in_ready`` stays high until the next edge after ``rst_n`` falls, so a word is
        taken into a FIFO that is in reset.
      - minor
      - The stream and register-port handshake outputs fall asynchronously with their domain's reset.
-     - not run yet: ``test=core_reset`` (``rst_n`` with ``s_in_valid`` high), and ``test=reg_reset`` for
-       ``reg_ack``
+     - ``test=core_reset`` (``rst_n`` with ``s_in_valid`` high) and ``test=reg_reset`` for ``reg_ack``
+       pass on the RTL, and fail when ``s_in_ready``, ``s_out_valid`` or ``reg_ack`` loses its asynchronous
+       reset term.
    * - D14
      - A scan flop at the ``scan_en`` pin loads chain data during shift, so the rest of the tile sees
        ``scan_en`` change under it.
      - minor
      - ``clk`` and ``scan_en`` are exempt from the pin-register rule.
      - run scan-shift-1: the shift simulation passes on the placed netlists of both levels and on the
-       cluster's routed netlist. The top's routed netlist is not run yet.
+       cluster's routed netlist. The top's placed netlist was written from its DEF, because the placement
+       wrote none, and the top's own check cannot run without it (``scan_shift`` in ``signoff/pending``).
+       The top's routed netlist is not run yet.
    * - D15
      - Cluster 0 seeding its sum from ``link_in`` adds cluster 3's running sum, which arrives outside a seed
        cycle, into the next sample.
      - minor
      - An accumulation can start from zero.
-     - not run yet: ``test=workload`` against the reference model
+     - ``test=workload`` passes on the RTL against the reference model.
    * - D16
      - Frames lengthened by stalls were still counted as 24 cycles, and "sample" was not defined for 32-bit
        I/Q words, so the throughput figures could not show a shortfall.
@@ -156,7 +168,9 @@ rests on them says "not run yet".
      - The figures divide by elapsed ``clk`` cycles, stalls included. A sample is one 16-bit value and a
        channel one real sequence, the zero-coefficient slot is stated, and the multiplier takes either half of
        its operand.
-     - not run yet: ``test=workload``, and ``test=streams`` for the lower figure
+     - ``test=workload`` passes with ``mac_per_cycle`` 4 and ``cycles_per_sample`` 3, and ``test=streams``
+       gives the lower ``stalled_mac_per_cycle`` of 2.719, in the top's bench check and in run
+       cluster-route-2.
    * - D17
      - Two link hops crossed the spine through strips with no tracks planned, and the link had no top
        register to time against.
@@ -165,7 +179,8 @@ rests on them says "not run yet".
        cluster-to-cluster flop-to-flop path.
      - run bank-latency-1 measures 2 cycles on every link hop in RTL. Run top-place-4 gives the four hops 614
        to 730 ps of setup slack on the cluster's placed model with an ideal clock, an estimate. Flat timing
-       of the link paths with extracted parasitics is not run yet.
+       of the link paths with extracted parasitics is not run yet, since the top is not routed
+       (``flat_timing`` in ``signoff/pending``).
    * - R1
      - A register-port access during a pause clocks an SRAM and replaces read data that the frozen pipeline
        still needs, in ``u_coef``, in ``u_imem``, or in a shared bank whose read is waiting for return station
@@ -173,41 +188,44 @@ rests on them says "not run yet".
      - serious
      - Hold registers keep pending read data, and the macros are clocked for configuration accesses while the
        tile is stopped.
-     - for the shared banks, both models run without error and the plan without keep registers gives a
-       counterexample in each. Not run yet: ``test=pause`` (reads of used words and writes of spare words
-       during mid-loop pauses), which also covers ``u_coef`` and ``u_imem``.
+     - ``test=pause`` (reads of used words and writes of spare words during mid-loop pauses) passes on the
+       RTL, for ``u_coef`` and ``u_imem`` too. For the shared banks, both models run without error and the
+       plan without keep registers gives a counterexample in each.
    * - R2
      - The input stalls while its FIFO holds no more words than the WI writes in flight, so the last word of a
        burst never satisfies it and the tile hangs until a word arrives that no operation needs.
      - serious
      - The latched input cause is released when the FIFO holds at least as many words as the issued WI
        operations whose words have not left it, and no WI request formed before the freeze takes effect.
-     - the stall-pipeline model runs without error, and the plan's input rule gives its liveness
-       counterexample. Not run yet: ``test=pause`` (a stop on an empty input FIFO) and ``test=streams``.
+     - ``test=pause`` (a stop on an empty input FIFO) and ``test=streams`` pass on the RTL. The
+       stall-pipeline model runs without error, and the plan's input rule gives its liveness counterexample.
    * - R3
      - A register-port read of a memory that the running program owns had no defined result, and a read that
        waited for the port could keep the pause write from being issued.
      - serious
      - Reads of single-port arrays while the tile is not stopped return 0 and set the sticky error.
-     - not run yet: ``test=regs`` (each array read while the program runs)
+     - ``test=regs`` (each array read while the program runs) passes on the RTL, and fails with the
+       shared-memory reads left unprotected.
    * - R4
      - A synchronous reset does not reach registers whose clock the stall has closed, so a core reset during
        a freeze leaves operations in flight.
      - serious
      - The clock gates that the stall controls are forced open during reset, and reset clears every
        operation in flight.
-     - partly. Run reset-x-1 resets the top from an all-unknown state, the stall included, and leaves no
-       control output unknown on RTL and the synthesized netlist. Not run yet: ``test=core_reset`` (resets
-       during a pause, an output stall and conflict freezes). The models leave reset out.
+     - ``test=core_reset`` (resets during a pause, an output stall and conflict freezes) passes on the RTL.
+       Run reset-x-1 resets the top from an all-unknown state, the stall included, and leaves no control
+       output unknown on the RTL, the synthesized netlist and a placed netlist written from the DEF. The
+       top's own check cannot run without its placed netlist (``reset_x`` in ``signoff/pending``), and the
+       routed top is not run yet. The models leave reset out.
    * - R5
      - The top's IR-drop analysis had no load for the four clusters, so it checked the top grid against the
        top's own cells and macros only.
      - serious
      - The top's analysis carries each cluster's own workload power, SRAMs included, which the sign-off
        command takes from the cluster's own run by default.
-     - not run yet. Run top-place-5 reports the top's drop at placement without the clusters' current, and its
-       record says so. The top grid and its IR analysis with the clusters' power come with the first full
-       layout pass.
+     - not run yet. The top is not routed, so its IR analysis with the clusters' power (8.89 mW and a drop
+       of 0.23% for one cluster in run cluster-route-2) has not been made. Run top-place-5 reports the
+       top's drop at placement without the clusters' current, and its record says so.
    * - P1
      - The host sees ``reg_ack`` at edge *e* and lowers ``reg_req``, but the pin register captured
        ``reg_req`` still high at *e*. A port that acts on every registered request starts the same transfer
@@ -215,21 +233,21 @@ rests on them says "not run yet".
      - minor
      - The port ignores the registered request in the cycle after its ``reg_ack``, and a request held past
        that cycle is a new transfer, as :doc:`interface` states.
-     - not run yet: ``test=regs`` (single and back-to-back transfers in both domains)
+     - ``test=regs`` (single and back-to-back transfers in both domains) passes on the RTL.
    * - P2
      - Read as "the pause has been reported", ``STATUS.stopped`` is 0 while the tile is idle or done, so a host
        that checks it before loading a program waits forever.
      - minor
      - ``stopped`` is 1 whenever the tile is stopped in the sense of the access rules (idle, done, or paused
        with the pause reported).
-     - not run yet: ``test=regs``, and ``STATUS`` reads during pauses in ``test=pause``
+     - ``test=regs``, and ``STATUS`` reads during pauses in ``test=pause``, pass on the RTL.
    * - P3
      - The pause is a level set by every ``CTRL`` write. A host that pauses, loads, and clears an error with a
        write of 4 also clears the pause, the tile resumes, and the rest of the load is rejected.
      - minor
      - No change to the register, which keeps the pause one level the host always knows. :doc:`interface`
        states that every ``CTRL`` write sets it.
-     - not run yet: ``test=pause`` (a clear of the error with the pause kept)
+     - ``test=pause`` (a clear of the error with the pause kept) passes on the RTL.
    * - P4
      - The host writes words 0 to 2 of an instruction and then word 3, and ``rst_n`` falls while word 3
        crosses. The waiting transfer is carried out after the reset on a cleared staging register, and the
@@ -237,14 +255,14 @@ rests on them says "not run yet".
      - minor
      - None in the hardware, because transfers that wait through a core reset must complete after it.
        :doc:`interface` states the outcome, and the host writes whole instructions again after a core reset.
-     - not run yet: ``test=core_reset`` (an ``IMEM`` load cut by the reset)
+     - ``test=core_reset`` (an ``IMEM`` load cut by the reset) passes on the RTL.
    * - P5
      - ``STATUS`` changes from running (0x1) to stopped and done (0x6), and ``PORT_STATUS`` bits 4:1 pass four
        separate synchronizers, so a read at that moment can show 0x0 or 0x7.
      - minor
      - None in the hardware, because these bits are only a view from the port's side. :doc:`interface`
        states that they can mix and that decisions come from ``STATUS``.
-     - not run yet: ``test=core_reset`` (the port's own words read during the reset)
+     - ``test=core_reset`` (the port's own words read during the reset) passes on the RTL.
    * - P6
      - A scan chain that passes from ``reg_clk`` flops to ``clk`` flops in shift mode launches from the small
        ``reg_clk`` tree well before the capturing ``clk`` edge, which can arrive up to the core insertion delay
@@ -253,5 +271,6 @@ rests on them says "not run yet".
      - The ``reg_clk`` flops form one run in the middle of one chain, with a lockup latch at each change of
        clock.
      - run top-place-1 failed on a chain that crossed clocks (``scan_in[0]`` into a ``reg_clk`` flop,
-       -567.8 ps), and runs top-place-2 and top-place-3 place the run behind lockup latches. Hold in shift
-       mode and the scan shift simulation are not run yet.
+       -567.8 ps), and runs top-place-2 and top-place-3 place the run behind lockup latches. Run
+       scan-shift-1 shifts all eight chains of the top's placed netlist through them with the two clocks in
+       phase. Hold in shift mode on the routed top is not measured yet, since the top is not routed.
