@@ -102,6 +102,55 @@ model:
 	$(MAKE) -C model/murphi
 
 # CONTINUOUS INTEGRATION
+# CI places the cluster but does not route it, so the top's early check reads views of the placed cluster,
+# written to a folder of their own.
+PLACED_VIEWS := $(BUILD)/dsp_cluster/views_placed
+$(PLACED_VIEWS)/dsp_cluster.lef: $(BUILD)/dsp_cluster/layout/3_place.odb flow/views.tcl
+	@mkdir -p $(PLACED_VIEWS)
+	@for corner in $(VIEW_CORNERS); do \
+		$(call layout_env,dsp_cluster,$$corner) LAYOUT_VIEWS=$(PLACED_VIEWS) \
+			$(call place_and_route,flow/views.tcl,$(PLACED_VIEWS)/views_$$corner.log) \
+			|| { tail -n 20 $(PLACED_VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+
+views-placed-dsp_cluster: $(PLACED_VIEWS)/dsp_cluster.lef
+
 ci:
 	scripts/ci.sh
-.PHONY: ci
+.PHONY: ci views-placed-dsp_cluster
+
+# SIGN-OFF
+# Every level from its RTL to GDS, the sign-off command on the cluster and then on the top (whose levels
+# check reads the cluster's report), and the project's own checks on the final layouts.
+SIGNOFF_OUT_dsp_cluster := $(BUILD)/signoff_dsp_cluster
+SIGNOFF_OUT_jinghu_dsp := $(BUILD)/signoff_jinghu_dsp
+
+signoff-dsp_cluster: gds-dsp_cluster
+	signoff run signoff/dsp_cluster.toml --out $(SIGNOFF_OUT_dsp_cluster)
+
+signoff-jinghu_dsp: gds-jinghu_dsp
+	signoff run signoff/jinghu_dsp.toml --out $(SIGNOFF_OUT_jinghu_dsp)
+
+signoff: gds
+	signoff run signoff/dsp_cluster.toml --out $(SIGNOFF_OUT_dsp_cluster)
+	signoff run signoff/jinghu_dsp.toml --out $(SIGNOFF_OUT_jinghu_dsp)
+	$(MAKE) checks CHECK_STAGE=final
+.PHONY: signoff signoff-dsp_cluster signoff-jinghu_dsp
+
+# HAND-OFF
+# The views that chip integration takes: each level's GDS, netlist, SPEF for each corner and mode SDCs, and
+# the cluster's abstract and timing views.
+HANDOFF := $(BUILD)/handoff
+handoff: gds views-dsp_cluster
+	@for level in $(LEVELS); do \
+		mkdir -p $(HANDOFF)/$$level; \
+		cp $(BUILD)/$$level/backend/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+		cp $(BUILD)/$$level/backend/6_final.v $(HANDOFF)/$$level/$$level.v; \
+		for corner in $(BACKEND_CORNERS); do \
+			cp $(BUILD)/$$level/backend/6_final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
+		done; \
+		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	done
+	@cp $(VIEWS)/dsp_cluster.lef $(VIEWS)/dsp_cluster_*.lib $(HANDOFF)/dsp_cluster/
+	@ls $(HANDOFF)/*
+.PHONY: handoff
