@@ -67,7 +67,8 @@
       "+test=pause +seed=3",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=smoke"
+      "+test=smoke",
+      "+test=patterns"
     ]
   },
   "spec": "doc/spec.rst",

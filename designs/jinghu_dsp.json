@@ -78,7 +78,8 @@
       "+test=pause +seed=3",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=smoke"
+      "+test=smoke",
+      "+test=patterns"
     ]
   },
   "spec": "doc/spec.rst",

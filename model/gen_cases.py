@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from tile import Tile  # noqa: E402
 
-PROGRAMS = ("fir11", "iir", "eq", "conflict_b2b", "conflict_all", "paths")
+PROGRAMS = ("fir11", "iir", "eq", "conflict_b2b", "conflict_all", "paths", "patterns")
 SEED = 20240611
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 

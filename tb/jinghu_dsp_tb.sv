@@ -781,6 +781,19 @@ module jinghu_dsp_tb;
     reg_expect(addr, value, what);
   endtask
 
+  // Every entry of both files is written before any is read back, so that each entry must hold its own word
+  // through 63 writes to the others.
+  task automatic check_register_files(input int k);
+    logic [31:0] values [64];
+    foreach (values[e]) begin
+      values[e] = random_word();
+      reg_write(cluster_addr(k, 16'h200 + 16'(e)), values[e]);
+    end
+    foreach (values[e]) begin
+      reg_expect(cluster_addr(k, 16'h200 + 16'(e)), values[e], "register-file entry after writes to all entries");
+    end
+  endtask
+
   // WORKLOAD
   task automatic test_workload();
     real         mac_per_cycle;
@@ -1058,6 +1071,7 @@ module jinghu_dsp_tb;
       check_memory_word(cluster_addr(k, 16'h21F), "rf0 entry");
       check_memory_word(cluster_addr(k, 16'h220), "rf1 entry");
       check_memory_word(cluster_addr(k, 16'h23F), "rf1 entry");
+      check_register_files(k);
       for (int f = 0; f < 2; f++) begin
         base = cluster_addr(k, 16'h240 + 16'(4 * f));
         reg_write(base + 0, 32'h3F);
@@ -1648,6 +1662,7 @@ module jinghu_dsp_tb;
       "core_reset": test_core_reset();
       "reg_reset":  test_reg_reset();
       "smoke":      test_single("smoke");
+      "patterns":   test_single("patterns");
       default:      fail({"unknown test ", test_name});
     endcase
     finish_bench();
