@@ -1013,7 +1013,14 @@ module jinghu_dsp_tb;
     check_unmapped(16'h8000);
     check_unmapped(16'hFFFF);
 
-    // Variant entries
+    // Variant entries, zero from the reset
+    for (int k = 0; k < 4; k++) begin
+      for (int v = 1; v < 4; v++) begin
+        for (int w = 0; w < 4; w++) begin
+          reg_expect(ADDR_VARIANT + 16'(16 * k + 4 * v + w), 32'h0, "VARIANT after reset");
+        end
+      end
+    end
     for (int k = 0; k < 4; k++) begin
       check_unmapped(ADDR_VARIANT + 16'(16 * k) + 16'(random_word() % 4));
       for (int v = 1; v < 4; v++) begin
@@ -1086,6 +1093,10 @@ module jinghu_dsp_tb;
         reg_expect(base + 1, 32'd32, "window LEN");
         reg_write(base + 2, 32'h23);
         reg_expect(base + 2, 32'h3, "window PTR");
+        reg_write(base + 2, 32'h14);
+        reg_expect(base + 2, 32'h14, "window PTR");
+        reg_write(base + 0, 32'h15);
+        reg_expect(base + 0, 32'h15, "window BASE");
       end
       for (int p = 0; p < 4; p++) begin
         base = cluster_addr(k, 16'h250 + 16'(8 * p));
