@@ -134,11 +134,14 @@ Exceptions
      - ``scan_en`` held at 1
      - every scan flop takes its scan input and every clock gate is open
    * - top, both modes
-     - ``rst_n``: ``set_max_delay 1111 -ignore_clock_latency`` from the port, no hold check
+     - ``rst_n``: no input delay, ``set_max_delay 1111 -ignore_clock_latency`` from the port, no hold check
      - asserted asynchronously (it also clears ``s_in_ready`` and ``s_out_valid`` at once) and released
-       through a synchronizer, so it needs a bound of one core period but no removal check
+       through a synchronizer, so it needs a bound of one core period but no removal check. It has no clock,
+       so an input delay from the mean clock arrival would count the tree's insertion (about 430 ps) into
+       the bound
    * - top, both modes
-     - ``reg_rst_n``: ``set_max_delay 5000 -ignore_clock_latency`` from the port, no hold check
+     - ``reg_rst_n``: no input delay, ``set_max_delay 5000 -ignore_clock_latency`` from the port, no hold
+       check
      - the same for the register port, with ``reg_ack`` and one ``reg_clk`` period
    * - top, ``func``
      - ``reg_clk`` registers to ``clk`` registers: ``set_max_delay 1111 -ignore_clock_latency``, no hold check

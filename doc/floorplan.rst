@@ -179,9 +179,38 @@ link ring crosses either the channel or the spine once. Every bank's pin edge fa
 M4, since the banks block M1 to M4.
 
 * SRAM halos and hold-buffer strips are as in the cluster.
-* The two channels between the north and south clusters carry wires only. A soft placement blockage keeps
-  cells out of them; the rows through them keep their taps. The widest channel is 10.296 um, under the
-  limit of 12 um.
+* The two channels between the north and south clusters carry wires only. The rows are cut at the channel
+  edges and every cut row ends in an end cap, so no stage can place a cell there. A soft blockage was not
+  enough, since repair and legalization ignore it. The widest channel is 10.296 um, under the limit of
+  12 um.
+
+Unit regions
+~~~~~~~~~~~~
+
+Over a cluster the top has only M7, which is vertical, so every net between the west column and the spine
+runs through the west channel, and a net from the north end of the west column goes down to the channel and
+back up. Each top unit is therefore held to the column where its data flow wants it
+(``flow/jinghu_dsp/regions.tcl``), and only the planned buses cross the channel: the 101-bit fetch word,
+the register access bus with its read data, and the input FIFO's output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - units
+   * - west column
+     - ``u_reg_port``, ``u_reg_bridge``, ``u_core_regs``, ``u_sequencer``, ``u_stream_in``,
+       ``u_imem_gate`` and the reset synchronizers
+   * - spine
+     - ``u_decompressor``, ``u_shm``, ``u_cfg_router``, the bank clock gates
+   * - east strip
+     - ``u_stream_out``
+
+Registers join a region by their unit's name. A logic cell joins it only when every register, macro and
+port in its fan-in and fan-out lies in that region, so logic between two units, such as a read mux, stays
+free and is placed beside its sources. A region is closed to all other cells, and the buffers of ports, the
+clock tree and repair join none. Each region therefore covers bands of four rows and leaves every fifth
+row free, and it leaves out the two mouths of the west channel and a 12 um square at the clock hub.
 
 Pins
 ~~~~
@@ -205,9 +234,16 @@ Pins
    * - east, at the channel
      - ``s_out_valid``, ``s_out_ready``, ``s_out_data``
      - M4
-   * - south, at the middle
-     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - south, at the middle of the west column
+     - ``scan_in[1:0]``
      - M5
+   * - south, at the middle
+     - ``scan_en``, ``scan_in[7:2]``, ``scan_out[7:0]``
+     - M5
+
+The chains take the flops in bands from the west, so the first two start in the west column. Their scan
+inputs stand at its south edge, because from the middle of the die the wire would have to go round the
+south-west cluster through the channel (285 ps of setup miss in the functional mode, run top-route-3).
 
 Clock
 -----
@@ -219,7 +255,22 @@ across and 50.5 um up or down from the centre in every case. Branches to the top
 balanced to the cluster pin delay plus the cluster's own insertion. ``reg_clk`` has a small tree of its own
 in the west column.
 
-The tree is not built yet: every figure here is taken with ideal clocks.
+The trunk's buffers stand about 60 um apart. The channel has no rows, so the buffer that carries the trunk
+along it stands at the spine's west edge (112.0, 95.89 um), 84 um from the last one in the west column.
+Flat timing of both routed levels (run top-route-3) gives these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - latest clock insertion from the corner pin (limit 595 ps)
+     - 457.6 ps
+     - 289.5 ps
+   * - skew of the mean arrivals over every sink of both levels (limit 100 ps)
+     - 27.5 ps
+     - 17.9 ps
 
 Power
 -----
