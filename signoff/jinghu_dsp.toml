@@ -69,3 +69,52 @@ name = ["reg_req", "reg_we", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*"]
 modes = ["shift"]
 input_ns = [0.0, 2.2]
 output_ns = [0.0, 2.2]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, one at each change of clock, open while the launching clock is low"
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asserted asynchronously at the pin and released through the two-stage synchronizer u_rst_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+reason = "asserted asynchronously at the pin and released through the two-stage synchronizer u_reg_rst_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.xfer_req_q", "u_reg_bridge.ack_q", "core_ready_q", "u_core_regs.error_q", "u_core_regs.stopped_q"]
+reason = "the four-phase request and acknowledge, the core's ready level and the sticky error and stopped bits, each one register into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.xfer_we_q", "u_reg_port.xfer_addr_q", "u_reg_port.xfer_wdata_q"]
+reason = "transfer fields held stable while the request is up, taken into the core after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.rdata_q"]
+reason = "read data held until the request falls, taken into the port after the synchronized acknowledge"
+
+# SUPPLY FEED
+# The top is fed from 16 um bumps every 50 um on M9, as in the place stage's drop analysis, on a grid centred
+# on the die (x = 19.18 + 50 i, y = 21.12 + 50 j um). Each bump is one point on the nearest M9 strap of its
+# net under it. Without sources the drop is read from the straps' ends at the north and south edges only.
+[power]
+sources.VDD = [
+  ["M9", 19.08, 21.12], ["M9", 73.08, 21.12], ["M9", 116.28, 21.12], ["M9", 170.28, 21.12], ["M9", 224.28, 21.12], ["M9", 267.48, 21.12],
+  ["M9", 19.08, 71.12], ["M9", 73.08, 71.12], ["M9", 116.28, 71.12], ["M9", 170.28, 71.12], ["M9", 224.28, 71.12], ["M9", 267.48, 71.12],
+  ["M9", 19.08, 121.12], ["M9", 73.08, 121.12], ["M9", 116.28, 121.12], ["M9", 170.28, 121.12], ["M9", 224.28, 121.12], ["M9", 267.48, 121.12],
+  ["M9", 19.08, 171.12], ["M9", 73.08, 171.12], ["M9", 116.28, 171.12], ["M9", 170.28, 171.12], ["M9", 224.28, 171.12], ["M9", 267.48, 171.12],
+]
+sources.VSS = [
+  ["M9", 15.88, 21.12], ["M9", 69.88, 21.12], ["M9", 123.88, 21.12], ["M9", 167.08, 21.12], ["M9", 221.08, 21.12], ["M9", 264.28, 21.12],
+  ["M9", 15.88, 71.12], ["M9", 69.88, 71.12], ["M9", 123.88, 71.12], ["M9", 167.08, 71.12], ["M9", 221.08, 71.12], ["M9", 264.28, 71.12],
+  ["M9", 15.88, 121.12], ["M9", 69.88, 121.12], ["M9", 123.88, 121.12], ["M9", 167.08, 121.12], ["M9", 221.08, 121.12], ["M9", 264.28, 121.12],
+  ["M9", 15.88, 171.12], ["M9", 69.88, 171.12], ["M9", 123.88, 171.12], ["M9", 167.08, 171.12], ["M9", 221.08, 171.12], ["M9", 264.28, 171.12],
+]
