@@ -67,6 +67,8 @@ module core_regs (
   logic        pause_q;
   logic        error_q;
   logic        stopped_q;
+  logic [3:0]  status_now;
+  logic [3:0]  status_q;      // source of the register port's status synchronizers
   logic        start_q;
   logic        seq_we_q;
   logic        variant_we_q;
@@ -118,7 +120,14 @@ module core_regs (
   assign protected_read  = is_imem || is_shm || is_cfg_array;
   assign blocked         = !stopped_q && (access_we ? protected_write : protected_read);
 
-  assign imem_word = imem_rdata[32 * access_addr[1:0] +: 32];
+  always_comb begin
+    case (access_addr[1:0])
+      2'd0:    imem_word = imem_rdata[31:0];
+      2'd1:    imem_word = imem_rdata[63:32];
+      2'd2:    imem_word = imem_rdata[95:64];
+      default: imem_word = imem_rdata[127:96];
+    endcase
+  end
 
   // STOPPED
   // Only a CTRL write can end a stop, and transfers are served one at a time, so the registered value is safe.
@@ -132,6 +141,19 @@ module core_regs (
 
   always_ff @(posedge clk) begin
     shm_reg_rdata_q <= shm_reg_rdata;
+  end
+
+  // STATUS FOR THE REGISTER PORT
+  // The register port synchronizes these bits, so each must come straight from a flop: a decode of the
+  // sequencer state could glitch while it is sampled.
+  assign status_now = {error_q, seq_done, stopped_q, seq_running};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_q <= 4'b0010;
+    end else begin
+      status_q <= status_now;
+    end
   end
 
   // ACCESS SEQUENCE
@@ -178,7 +200,7 @@ module core_regs (
               end
             end
           end else if (is_status) begin
-            result_q <= access_we ? '0 : {28'd0, status};
+            result_q <= access_we ? '0 : {28'd0, status_now};
           end else if (is_seq) begin
             seq_we_q <= access_we && is_seq_rw;
             result_q <= access_we ? '0 : {16'd0, seq_rdata};
@@ -190,7 +212,11 @@ module core_regs (
             result_q     <= access_we ? '0 : variant_rdata;
           end else if (is_imem) begin
             if (access_we && access_addr[1:0] != 2'd3) begin
-              stage_q[32 * access_addr[1:0] +: 32] <= access_wdata;
+              case (access_addr[1:0])
+                2'd0:    stage_q[31:0]  <= access_wdata;
+                2'd1:    stage_q[63:32] <= access_wdata;
+                default: stage_q[95:64] <= access_wdata;
+              endcase
             end else begin
               imem_req_q <= 1'b1;
               imem_we_q  <= access_we;
@@ -252,6 +278,6 @@ module core_regs (
   assign imem_wdata   = {access_wdata, stage_q};
   assign host_req     = host_req_q;
   assign cfg_start    = cfg_start_q;
-  assign status       = {error_q, seq_done, stopped_q, seq_running};
+  assign status       = status_q;
 
 endmodule

@@ -33,11 +33,13 @@ gds = "build/dsp_cluster/backend/6_final.gds"
 report = "build/signoff_dsp_cluster/report.json"
 lib = { slow = "$cluster_views/dsp_cluster_SS.lib", typical = "$cluster_views/dsp_cluster_TT.lib", fast = "$cluster_views/dsp_cluster_FF.lib" }
 
+# The clusters' scan inputs are tied low in the RTL and take the top's chains in layout; held low, the
+# netlist compares with the RTL in functional mode.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_cluster*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched in layout"
+reason = "scan chains are stitched in layout, through the clusters' scan inputs"
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
