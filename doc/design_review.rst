@@ -8,11 +8,11 @@ to R5), and specifying the ports and registers brought up the last rows (P1 to P
 
 The last column names the test or run that covers each row and its result. The models are those described in
 :doc:`shared_memory`, and the layout and check runs are recorded in ``runs/``. The bench runs are those of the
-top-level testbench (``tb/README.rst``). All eleven pass on the RTL in the top's bench check
-(``signoff run signoff/jinghu_dsp.toml --only lock,design,bench``, 15 of 15 items) and in the cluster's whole
-sign-off run cluster-route-2, whose gate simulation also passes them on the cluster's synthesized and final
-netlists. The same run shows 5 of 30 mutants of the cluster surviving the bench, which ``signoff/pending``
-lists.
+top-level testbench (``tb/README.rst``). All twelve pass on the RTL in the bench check of both levels, and
+the eleven that existed then passed in the cluster's whole sign-off run cluster-route-2, whose gate
+simulation also passes them on the cluster's synthesized and final netlists. With the twelfth run
+(``test=patterns``) the bench catches 29 of 30 drawn mutants of the cluster and 29 of 30 of the top, and 20 of
+20 control mutants at each level.
 
 .. list-table::
    :header-rows: 1
