@@ -69,7 +69,17 @@ foreach line [split $annotation "\n"] {
     continue
   }
   set pin [get_pins -quiet $name]
-  if {$pin ne "" && [get_nets -quiet -of_objects $pin] ne ""} {
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  # A net with no load, such as the unused carry of an adder kept as a wire, needs no parasitics either.
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+  if {$loads ne "" || $ports ne ""} {
     incr missing
   }
 }
