@@ -257,7 +257,7 @@ in the west column.
 
 The trunk's buffers stand about 60 um apart. The channel has no rows, so the buffer that carries the trunk
 along it stands at the spine's west edge (112.0, 95.89 um), 84 um from the last one in the west column.
-Flat timing of both routed levels (run top-route-3) gives these figures:
+Flat timing of both routed levels (run top-route-4) gives these figures:
 
 .. list-table::
    :header-rows: 1
@@ -266,11 +266,11 @@ Flat timing of both routed levels (run top-route-3) gives these figures:
      - SS
      - FF
    * - latest clock insertion from the corner pin (limit 595 ps)
-     - 457.6 ps
-     - 289.5 ps
+     - 501.0 ps
+     - 314.0 ps
    * - skew of the mean arrivals over every sink of both levels (limit 100 ps)
-     - 27.5 ps
-     - 17.9 ps
+     - 46.1 ps
+     - 29.1 ps
 
 Power
 -----
@@ -318,10 +318,17 @@ reports the static drop at 0.63 V with default activity. The cluster is fed over
      - 22.6
      - 1.27%
      - top-place-5
+   * - top, routed, with the clusters
+     - the same, read by the sign-off from the bumps
+     - 77.8
+     - 1.47%
+     - top-route-3
 
-The worst drop at the top was in the station column beside the channel, where the crossbar is densest.
-The top's figure leaves out the clusters' own current, since their timing model carries no power, so the
-top's share is not shown to hold yet.
+The worst drop at placement was in the station column beside the channel, where the crossbar is densest.
+That figure leaves out the clusters' own current, since their timing model carries no power. The sign-off
+counts each cluster with the power of its own run, and reads 1.47% on the routed top when the supply enters
+at the bumps. Fed only from the ends of the M9 straps at the north and south edges, which is what it
+assumes without sources, it read 2.45% at the instruction memory.
 
 Scan
 ----
