@@ -90,8 +90,8 @@ reason = "asserted asynchronously at the pin and released through the two-stage 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.xfer_req_q", "u_reg_bridge.ack_q", "core_ready_q", "u_core_regs.error_q", "u_core_regs.stopped_q"]
-reason = "the four-phase request and acknowledge, the core's ready level and the sticky error and stopped bits, each one register into a two-stage synchronizer"
+from = ["u_reg_port.xfer_req_q", "u_reg_bridge.ack_q", "core_ready_q", "u_core_regs.status_q"]
+reason = "the four-phase request and acknowledge, the core's ready level and the four status bits, each one register into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
