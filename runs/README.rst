@@ -137,6 +137,66 @@ uncertainty unless a row says otherwise. Each run that decided something has its
      - not routed
      - 35,317
      - :doc:`top-route-1`
+   * - top-route-3, try 2
+     - ``jinghu_dsp``
+     - placement (regions by nearest registers)
+     - -274.1 (``scan_in[0]``)
+     - -1,408.3
+     - -4.7 (ideal clock, before hold repair)
+     - 19,794 (placement check)
+     - not routed
+     - 35,077
+     - :doc:`top-route-3`
+   * - top-route-3, try 3
+     - ``jinghu_dsp``
+     - placement (regions by fan-in and fan-out)
+     - -285.6 (``scan_in[0]``)
+     - -362.7
+     - -5.4 (ideal clock, before hold repair)
+     - 176 (placement check)
+     - not routed
+     - 35,164
+     - :doc:`top-route-3`
+   * - top-route-3, try 4
+     - ``jinghu_dsp``
+     - clock tree, global route (overflow)
+     - 26.9 (``clk``, global route)
+     - 0
+     - 7.7
+     - 14
+     - not routed
+     - 34,936
+     - :doc:`top-route-3`
+   * - top-route-3, try 6
+     - ``jinghu_dsp``
+     - clock tree, global route (overflow)
+     - 43.7 (``clk``, global route)
+     - 0
+     - 12.6
+     - 1
+     - not routed
+     - 34,829
+     - :doc:`top-route-3`
+   * - top-route-3
+     - ``jinghu_dsp``
+     - GDS with the cluster's GDS, whole sign-off
+     - 61.1 (35.8 in sign-off)
+     - 0
+     - 12.0 FF (8.5 in sign-off)
+     - 0
+     - 0
+     - 35,397
+     - :doc:`top-route-3`
+   * - top-route-4
+     - ``jinghu_dsp``
+     - GDS with the cluster's GDS, whole sign-off (OPEN on levels only)
+     - 53.1 (63.1 in sign-off)
+     - 0
+     - 11.8 FF (8.1 in sign-off)
+     - 0
+     - 0
+     - 35,566
+     - :doc:`top-route-3`
 
 Own checks
 ----------
@@ -159,6 +219,9 @@ here too.
    * - :doc:`bank-latency-1`
      - bank and link latency
      - 7 cycles for all 32 pairs, 2 cycles for every link hop
+   * - :doc:`top-route-3`
+     - flat timing of both levels
+     - passes on top-route-4: setup 49.7 ps at SS, hold 8.2 ps at FF, insertion 501.0 ps, skew 46.1 ps
    * - :doc:`vt-share-1`
      - SLVT share, utilization, channels
      - SLVT at most 3.0%, cluster 49.3% placed and 51.4% final, channels 10.296 um

@@ -20,3 +20,25 @@ dsp_cluster,setup_slack_ns,0.068661
 dsp_cluster,synth_cells,12057
 dsp_cluster,timed_endpoints,14964
 dsp_cluster,wire_length_um,94400.8
+jinghu_dsp,bench_cycles,2486
+jinghu_dsp,bench_cycles_per_sample,3
+jinghu_dsp,bench_eq_words_per_cycle,1
+jinghu_dsp,bench_mac_per_cycle,4
+jinghu_dsp,bench_stall_edges,0
+jinghu_dsp,bench_stalled_cycles_per_sample,4.414
+jinghu_dsp,bench_stalled_mac_per_cycle,2.719
+jinghu_dsp,bench_window_end_ns,16785.9
+jinghu_dsp,bench_window_start_ns,14223.9
+jinghu_dsp,cell_area_um2,4866.6
+jinghu_dsp,core_area_um2,54400.9
+jinghu_dsp,die_area_um2,55434.3
+jinghu_dsp,excepted_endpoints,384
+jinghu_dsp,exceptions,18
+jinghu_dsp,hold_slack_ns,0.00809
+jinghu_dsp,max_delays_ns,6.111
+jinghu_dsp,period_ns,1.111
+jinghu_dsp,power_mw,77.7955
+jinghu_dsp,setup_slack_ns,0.06305
+jinghu_dsp,synth_cells,20561
+jinghu_dsp,timed_endpoints,23206
+jinghu_dsp,wire_length_um,430814
