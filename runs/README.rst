@@ -3,6 +3,7 @@ Runs
 
 One row per run that reached a stage worth recording. Times are at the SS corner with 5% OCV and the mode's
 uncertainty unless a row says otherwise. Each run that decided something has its own record in this folder.
+The RTL is frozen at commit 6699c7e (:doc:`rtl-freeze`).
 
 .. list-table::
    :header-rows: 1
