@@ -30,9 +30,9 @@ RTL_jinghu_dsp = $(call design_files,jinghu_dsp,$(sort $(wildcard rtl/*.sv)))
 BLACKBOXES_dsp_cluster :=
 BLACKBOXES_jinghu_dsp := $(PARTITIONS)
 
-# The top is timed at the cluster pins by the cluster's slow view once the layout has written it.
+# The top is timed at the cluster pins by the routed cluster's slow view, so the cluster is routed first.
 BLACKBOX_VIEWS_dsp_cluster :=
-BLACKBOX_VIEWS_jinghu_dsp = $(wildcard $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/views/$(block)_SS.lib))
+BLACKBOX_VIEWS_jinghu_dsp = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/views/$(block)_SS.lib)
 MODELS := $(wildcard tb/models/*.sv)
 
 # CONTENT STAMPS
@@ -46,7 +46,7 @@ FORCE:
 # SYNTHESIS
 # Netlists for layout: build/<level>/synth/<level>.v
 define synthesis_rules
-$(BUILD)/$(1)/synth/inputs.sha256: FORCE
+$(BUILD)/$(1)/synth/inputs.sha256: FORCE $$(BLACKBOX_VIEWS_$(1))
 	@$$(call write_stamp,$$(RTL_$(1)) $$(BLACKBOX_VIEWS_$(1)) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk,\
 		$$(TOOL_VERSIONS) $$(SLOW_LIBS) $$(SYNTH_LEFS) $$(BLACKBOXES_$(1)))
 
