@@ -102,22 +102,9 @@ model:
 	$(MAKE) -C model/murphi
 
 # CONTINUOUS INTEGRATION
-# CI places the cluster but does not route it, so the top's early check reads views of the placed cluster,
-# written to a folder of their own.
-PLACED_VIEWS := $(BUILD)/dsp_cluster/views_placed
-$(PLACED_VIEWS)/dsp_cluster.lef: $(BUILD)/dsp_cluster/layout/3_place.odb flow/views.tcl
-	@mkdir -p $(PLACED_VIEWS)
-	@for corner in $(VIEW_CORNERS); do \
-		$(call layout_env,dsp_cluster,$$corner) LAYOUT_VIEWS=$(PLACED_VIEWS) \
-			$(call place_and_route,flow/views.tcl,$(PLACED_VIEWS)/views_$$corner.log) \
-			|| { tail -n 20 $(PLACED_VIEWS)/views_$$corner.log; exit 1; }; \
-	done
-
-views-placed-dsp_cluster: $(PLACED_VIEWS)/dsp_cluster.lef
-
 ci:
 	scripts/ci.sh
-.PHONY: ci views-placed-dsp_cluster
+.PHONY: ci
 
 # SIGN-OFF
 # Every level from its RTL to GDS, the sign-off command on the cluster and then on the top (whose levels

@@ -39,11 +39,10 @@ step place_checks_bad make check-place-bad
 step eqcheck_dsp_cluster make eqcheck-dsp_cluster NETLIST_dsp_cluster=build/dsp_cluster/layout/3_place.v
 
 # EARLY SIGN-OFF
+# The top is synthesized against the routed cluster's timing view, so its synthesis routes the cluster.
 step early_dsp_cluster signoff run signoff/dsp_cluster.toml --early build/dsp_cluster/layout/3_place.def --out build/ci/early_dsp_cluster
-step views_dsp_cluster make views-placed-dsp_cluster
 step synth_jinghu_dsp make synth-jinghu_dsp
-step early_jinghu_dsp signoff run signoff/jinghu_dsp.toml --early build/jinghu_dsp/synth/jinghu_dsp.v \
-    -D cluster_views=build/dsp_cluster/views_placed --out build/ci/early_jinghu_dsp
+step early_jinghu_dsp signoff run signoff/jinghu_dsp.toml --early build/jinghu_dsp/synth/jinghu_dsp.v --out build/ci/early_jinghu_dsp
 
 echo
 if [ "$failed" -gt 0 ]; then
