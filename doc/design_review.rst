@@ -92,7 +92,8 @@ simulation also passes them on the cluster's synthesized and final netlists. Wit
      - ``s_out_ready`` drives the load enable of the ``s_out`` registers directly. The input keeps registered
        pins and a two-entry skid buffer.
      - ``test=eq`` (full rate, then random ``s_out_ready``) passes on the RTL, and fails with a registered
-       ``s_out_ready``. Func-mode port timing at sign-off is not run yet, since the top is not routed.
+       ``s_out_ready``. The top's whole sign-off top-route-4 meets the 500 ps output budget in ``func`` mode
+       (``slack`` and ``sdc`` pass).
    * - D8
      - The 265 x 177 um outline came from total area and the ratio. With the bank row upright (8.36 x 42 um
        macros) the spine is at least 46 um tall, the clusters become 122 x 65.5 um, and 20.7 um is left for
@@ -111,9 +112,10 @@ simulation also passes them on the cluster's synthesized and final netlists. Wit
      - A vertical spine with two columns of four banks facing a central station column, a horizontal plain
        channel between the north and south pairs, and the decompressor in the spine so that only the 128-bit
        instruction word crosses the channel.
-     - not covered. The global route of the whole netlist, crossbar included, overflows by 2,403 tracks in
-       run top-route-2, with 1,366 of the 1,519 gcell edges over in the west channel. Nets between the top
-       of the west column and the spine detour through the channel, so the top is not routed in detail.
+     - run top-route-2 overflowed by 2,403 tracks in the west channel, because the placer split units across
+       it. With the channel rows cut and each unit held to its column, run top-route-3 routes the whole
+       netlist with no overflow and no router violation, and its congestion and crossing counts are in its
+       record. The top's whole sign-off top-route-4 passes ``routing`` and ``drc``.
    * - D10
      - With the program counter held on a frozen edge, ``u_imem`` still reads, its output moves from
        instruction *P-1* to *P*, and *P-1* is lost while *P* issues twice. Dropping the macro enable instead
@@ -129,7 +131,8 @@ simulation also passes them on the cluster's synthesized and final netlists. Wit
      - The project simulates the macros with its own model of the same module and pins, with a plain write
        and read data valid only in the cycle after a read.
      - ``test=workload``, which rewrites its buffers, passes on the RTL, and on the cluster's synthesized
-       and final netlists in run cluster-route-2. The top's netlists are not simulated yet.
+       and final netlists in run cluster-route-2, and on the top's synthesized and final netlists in run
+       top-route-4 (``gatesim``).
    * - D12
      - The clusters leave reset two edges after the top. A transfer that waited through a core reset can
        reach a cluster port register still in reset, a one-cycle ``cfg_req`` is lost, and ``reg_ack`` never
@@ -151,10 +154,8 @@ simulation also passes them on the cluster's synthesized and final netlists. Wit
        ``scan_en`` change under it.
      - minor
      - ``clk`` and ``scan_en`` are exempt from the pin-register rule.
-     - run scan-shift-1: the shift simulation passes on the placed netlists of both levels and on the
-       cluster's routed netlist. The top's placed netlist was written from its DEF, because the placement
-       wrote none, and the top's own check cannot run without it (``scan_shift`` in ``signoff/pending``).
-       The top's routed netlist is not run yet.
+     - the shift simulation passes through every chain on the placed and routed netlists of both levels
+       (runs scan-shift-1 and top-route-3).
    * - D15
      - Cluster 0 seeding its sum from ``link_in`` adds cluster 3's running sum, which arrives outside a seed
        cycle, into the next sample.
@@ -177,9 +178,8 @@ simulation also passes them on the cluster's synthesized and final netlists. Wit
      - minor
      - Link pins sit at each cluster's corner nearest the die centre, and the link is stated as the one
        cluster-to-cluster flop-to-flop path.
-     - run bank-latency-1 measures 2 cycles on every link hop in RTL. Run top-place-4 gives the four hops 614
-       to 730 ps of setup slack on the cluster's placed model with an ideal clock, an estimate. Flat timing
-       of the link paths with extracted parasitics is not run yet, since the top is not routed
+     - run bank-latency-1 measures 2 cycles on every link hop in RTL. Flat timing of both levels with
+       extracted parasitics (flat-timing-1) meets setup and hold on every path, the link hops included.
        (``flat_timing`` in ``signoff/pending``).
    * - R1
      - A register-port access during a pause clocks an SRAM and replaces read data that the frozen pipeline
@@ -214,18 +214,17 @@ simulation also passes them on the cluster's synthesized and final netlists. Wit
        operation in flight.
      - ``test=core_reset`` (resets during a pause, an output stall and conflict freezes) passes on the RTL.
        Run reset-x-1 resets the top from an all-unknown state, the stall included, and leaves no control
-       output unknown on the RTL, the synthesized netlist and a placed netlist written from the DEF. The
-       top's own check cannot run without its placed netlist (``reset_x`` in ``signoff/pending``), and the
-       routed top is not run yet. The models leave reset out.
+       output unknown on the RTL and the synthesized, placed and routed netlists of both levels
+       (top-route-3). The models leave reset out.
    * - R5
      - The top's IR-drop analysis had no load for the four clusters, so it checked the top grid against the
        top's own cells and macros only.
      - serious
      - The top's analysis carries each cluster's own workload power, SRAMs included, which the sign-off
        command takes from the cluster's own run by default.
-     - not run yet. The top is not routed, so its IR analysis with the clusters' power (8.89 mW and a drop
-       of 0.23% for one cluster in run cluster-route-2) has not been made. Run top-place-5 reports the
-       top's drop at placement without the clusters' current, and its record says so.
+     - the top's whole sign-off top-route-4 reads a static drop of 1.47% (share 2.0%) with 77.8 mW, of
+       which 69.5 mW is macro power: each cluster's own workload power from its whole run (8.89 mW, SRAMs
+       included) and the top's SRAMs. The cluster's own drop is 0.23% (share 1.0%).
    * - P1
      - The host sees ``reg_ack`` at edge *e* and lowers ``reg_req``, but the pin register captured
        ``reg_req`` still high at *e*. A port that acts on every registered request starts the same transfer
@@ -273,4 +272,5 @@ simulation also passes them on the cluster's synthesized and final netlists. Wit
      - run top-place-1 failed on a chain that crossed clocks (``scan_in[0]`` into a ``reg_clk`` flop,
        -567.8 ps), and runs top-place-2 and top-place-3 place the run behind lockup latches. Run
        scan-shift-1 shifts all eight chains of the top's placed netlist through them with the two clocks in
-       phase. Hold in shift mode on the routed top is not measured yet, since the top is not routed.
+       phase. Shift-mode hold on the routed top is met in the whole sign-off top-route-4 and in flat timing
+       (flat-timing-1, 30.6 ps at SS and 8.2 ps at FF).
