@@ -198,6 +198,16 @@ The RTL is frozen at commit 6699c7e (:doc:`rtl-freeze`).
      - 0
      - 35,566
      - :doc:`top-route-3`
+   * - signoff-1
+     - both
+     - whole sign-off, PASS at both levels
+     - 68.7 (cluster), 63.1 (top)
+     - 0
+     - 7.9 (cluster), 8.1 (top), at FF
+     - 0
+     - 0
+     - 6,584 (cluster die), 55,434 (top die)
+     - :doc:`signoff-1`
 
 Own checks
 ----------
