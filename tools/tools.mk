@@ -41,7 +41,10 @@ prove_equal = work=$$(realpath -m $(2)) && rm -rf $$work && mkdir -p $$work/in &
 	cp -rL $(4) $$work/in/stages && \
 	sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,]|]|; s|@THREADS@|$(EQCHECK_THREADS)|" \
 		tools/eqcheck/$(1).yaml.in > $$work/job.yaml && \
-	(cd $$work && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1)
+	(cd $$work && $(EQCHECK) --config job.yaml > equiv.out 2>&1)
+
+# Files of the equivalence job that a level's stamp follows.
+equiv_inputs = tools/eqcheck/$(1).yaml.in tools/eqcheck/drop_outputs.py
 
 # LINT
 # The kit cells that the wrappers place are read from the simulation models, which lint does not judge.
