@@ -2,7 +2,7 @@ BUILD := build
 LEVELS := dsp_cluster jinghu_dsp
 PARTITIONS := dsp_cluster
 
-.PHONY: all synth eqcheck lint model $(addprefix synth-,$(LEVELS)) $(addprefix eqcheck-,$(LEVELS)) \
+.PHONY: all synth equiv lint model $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) \
 	$(addprefix lint-,$(LEVELS))
 all: synth
 
@@ -65,28 +65,28 @@ synth: $(addprefix synth-,$(LEVELS))
 
 # EQUIVALENCE
 # The netlist to prove is a variable, so that the same target proves the layout's scan netlist:
-# make eqcheck-dsp_cluster NETLIST_dsp_cluster=build/dsp_cluster/<stage>/dsp_cluster.v
+# make equiv-dsp_cluster NETLIST_dsp_cluster=build/dsp_cluster/<stage>/dsp_cluster.v
 define equivalence_rules
 NETLIST_$(1) ?= $(BUILD)/$(1)/synth/$(1).v
 HINTS_$(1) ?= $(BUILD)/$(1)/synth/stages
 
-$(BUILD)/$(1)/eqcheck/inputs.sha256: FORCE $$(NETLIST_$(1))
-	@$$(call write_stamp,$$(NETLIST_$(1)) $$(RTL_$(1)) tools/eqcheck/$(1).yaml.in tools/eqcheck/drop_outputs.py tools/tools.mk,\
+$(BUILD)/$(1)/equiv/inputs.sha256: FORCE $$(NETLIST_$(1))
+	@$$(call write_stamp,$$(NETLIST_$(1)) $$(RTL_$(1)) $$(call equiv_inputs,$(1)) tools/tools.mk,\
 		$$(TOOL_VERSIONS) $$(SLOW_LIBS) $$(BLACKBOXES_$(1)))
 
-$(BUILD)/$(1)/eqcheck/passed: $(BUILD)/$(1)/eqcheck/inputs.sha256
+$(BUILD)/$(1)/equiv/passed: $(BUILD)/$(1)/equiv/inputs.sha256
 	@rm -f $$@
 	@echo "equivalence of $(1): $$(NETLIST_$(1)) against its RTL"
-	@$$(call prove_equal,$(1),$(BUILD)/$(1)/eqcheck/run,$$(NETLIST_$(1)),$$(HINTS_$(1)),$$(RTL_$(1)),$$(BLACKBOXES_$(1))) \
-		|| { tail -n 5 $(BUILD)/$(1)/eqcheck/run/ref.log $(BUILD)/$(1)/eqcheck/run/eqcheck.out 2>/dev/null; exit 1; }
-	@tail -n 1 $(BUILD)/$(1)/eqcheck/run/eqcheck.out
+	@$$(call prove_equal,$(1),$(BUILD)/$(1)/equiv/run,$$(NETLIST_$(1)),$$(HINTS_$(1)),$$(RTL_$(1)),$$(BLACKBOXES_$(1))) \
+		|| { tail -n 5 $(BUILD)/$(1)/equiv/run/ref.log $(BUILD)/$(1)/equiv/run/equiv.out 2>/dev/null; exit 1; }
+	@tail -n 1 $(BUILD)/$(1)/equiv/run/equiv.out
 	@echo '$$(NETLIST_$(1))' > $$@
 
-eqcheck-$(1): $(BUILD)/$(1)/eqcheck/passed
+equiv-$(1): $(BUILD)/$(1)/equiv/passed
 endef
 $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
 
-eqcheck: $(addprefix eqcheck-,$(LEVELS))
+equiv: $(addprefix equiv-,$(LEVELS))
 
 # LINT
 define lint_rules

@@ -65,7 +65,7 @@ Results
 The cluster's placed and stitched netlist (``build/dsp_cluster/layout/3_place.v``, with its repairs) was
 proved equivalent to the RTL with ``scan_en`` held at 0 and the scan outputs left out::
 
-    make eqcheck-dsp_cluster NETLIST_dsp_cluster=build/dsp_cluster/layout/3_place.v
+    make equiv-dsp_cluster NETLIST_dsp_cluster=build/dsp_cluster/layout/3_place.v
     Verdict: EQUIVALENT (exit 0)
 
 Not checked

@@ -36,7 +36,7 @@ step place_dsp_cluster make place-dsp_cluster
 step floorplan_dsp_cluster make check-floorplan-dsp_cluster
 step floorplan_bad make check-floorplan-bad
 step place_checks_bad make check-place-bad
-step eqcheck_dsp_cluster make eqcheck-dsp_cluster NETLIST_dsp_cluster=build/dsp_cluster/layout/3_place.v
+step equiv_dsp_cluster make equiv-dsp_cluster NETLIST_dsp_cluster=build/dsp_cluster/layout/3_place.v
 
 # EARLY SIGN-OFF
 # The top is synthesized against the routed cluster's timing view, so its synthesis routes the cluster.
