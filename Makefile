@@ -118,9 +118,9 @@ signoff-dsp_cluster: gds-dsp_cluster
 signoff-jinghu_dsp: gds-jinghu_dsp
 	signoff run signoff/jinghu_dsp.toml --out $(SIGNOFF_OUT_jinghu_dsp)
 
-signoff: gds
-	signoff run signoff/dsp_cluster.toml --out $(SIGNOFF_OUT_dsp_cluster)
-	signoff run signoff/jinghu_dsp.toml --out $(SIGNOFF_OUT_jinghu_dsp)
+signoff:
+	$(MAKE) signoff-dsp_cluster
+	$(MAKE) signoff-jinghu_dsp
 	$(MAKE) checks CHECK_STAGE=final
 .PHONY: signoff signoff-dsp_cluster signoff-jinghu_dsp
 
