@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 54000
+cells = 24000
 
 [limits]
 ir_drop_pct = 1.0
@@ -22,3 +22,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+[[goal]]
+figure = "die_area_um2"
+max = 6400.0

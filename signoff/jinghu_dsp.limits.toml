@@ -60,3 +60,7 @@ min = 4.0
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 3.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 55435.0
