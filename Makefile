@@ -125,10 +125,95 @@ signoff:
 .PHONY: signoff signoff-dsp_cluster signoff-jinghu_dsp
 
 # HAND-OFF
-# The views that chip integration takes: each level's GDS, netlist, SPEF for each corner and mode SDCs, and
-# the cluster's abstract and timing views.
-HANDOFF := $(BUILD)/handoff
-handoff: gds views-dsp_cluster
+# The views that chip integration takes: each level's GDS, netlist, SPEF for each corner and stand-alone SDC
+# for each mode at each corner, and the cluster's abstract and timing views. The routed layouts and the
+# cluster's views are make variables, so that a kept set can be handed off too.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_BACKEND_dsp_cluster ?= $(BUILD)/dsp_cluster/backend
+HANDOFF_BACKEND_jinghu_dsp ?= $(BUILD)/jinghu_dsp/backend
+HANDOFF_VIEWS ?= $(VIEWS)
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_THREADS := 4
+HANDOFF_SETTINGS = $(PNR_VERSION) $(PLATFORM_DIR) $(LAYOUT_VT) $(HANDOFF_CORNERS) $(HANDOFF_MODES)
+
+# $(call handoff_env,LEVEL,CORNER) opens the routed level at one corner, the top with the cluster's view
+# of that corner.
+handoff_env = $(call layout_env,$(1),$(2)) LAYOUT_OUT=$(HANDOFF_WORK)/$(1) LAYOUT_THREADS=$(HANDOFF_THREADS) \
+	LAYOUT_MACRO_LEF='$(patsubst $(VIEWS)/%,$(HANDOFF_VIEWS)/%,$(MACRO_LEF_$(1)))' \
+	LAYOUT_MACRO_LIB='$(patsubst $(VIEWS)/%_$(LAYOUT_CORNER).lib,$(HANDOFF_VIEWS)/%_$(2).lib,$(MACRO_LIB_$(1)))' \
+	HANDOFF_DB=$(HANDOFF_BACKEND_$(1))/6_final.odb HANDOFF_SPEF=$(HANDOFF_BACKEND_$(1))/6_final_$(2).spef
+
+# The databases and the cluster's abstract are named as prerequisites, since their rules also write the SPEF,
+# netlist and models, and so are the SRAM views of the flow. Stamps follow the content of them all.
+handoff_blocks_dsp_cluster :=
+handoff_blocks_jinghu_dsp = $(HANDOFF_VIEWS)/dsp_cluster.lef
+handoff_macro_views = $(filter-out $(VIEWS)/%,$(MACRO_LIB_$(1)))
+handoff_layout = $(HANDOFF_BACKEND_$(1))/6_final.odb $(handoff_blocks_$(1)) $(handoff_macro_views)
+handoff_inputs = $(HANDOFF_BACKEND_$(1))/6_final.odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BACKEND_$(1))/6_final_$(corner).spef) \
+	$(handoff_macro_views) \
+	$(if $(handoff_blocks_$(1)),$(HANDOFF_VIEWS)/dsp_cluster.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/dsp_cluster_$(corner).lib))
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1).$(mode).$(corner).sdc))
+
+# STAND-ALONE CONSTRAINTS
+# Each mode's SDC at each corner, with its port delays resolved against the routed tree (flow/handoff_sdc.tcl).
+define handoff_sdc_stamp
+$(HANDOFF_WORK)/$(1)/sdc.sha256: FORCE $$(call handoff_layout,$(1))
+	@$$(call write_stamp,$$(call handoff_inputs,$(1)) $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) \
+		flow/setup.tcl flow/$(1)/settings.tcl flow/handoff_sdc.tcl,$(HANDOFF_SETTINGS))
+endef
+
+define handoff_sdc_rule
+$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: $(HANDOFF_WORK)/$(1)/sdc.sha256
+	@mkdir -p $$(@D)
+	@echo "stand-alone SDC of $(1) in $(2) at $(3): $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log"
+	@$$(call handoff_env,$(1),$(3)) HANDOFF_SOURCE_SDC=constraints/$(1).$(2).sdc HANDOFF_WRITTEN_SDC=$$@ \
+		$$(call place_and_route,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log) \
+		|| { rm -f $$@; tail -n 20 $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_sdc_stamp,$(level))) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+
+# SDC COMPARISON
+# Each written SDC times its routed level as the source does, with the same session, to the ps
+# (scripts/check_handoff_sdc.tcl).
+# $(call compare_sdc,LEVEL,MODE,CORNER,WRITTEN_SDC,WORK_DIR)
+compare_sdc = mkdir -p $(5) && \
+	$(call handoff_env,$(1),$(3)) HANDOFF_TIMED_SDC=constraints/$(1).$(2).sdc HANDOFF_FIGURES=$(5)/source_$(2)_$(3).tcl \
+		$(call place_and_route,scripts/check_handoff_sdc.tcl,$(5)/source_$(2)_$(3).log) \
+		|| { tail -n 20 $(5)/source_$(2)_$(3).log; exit 1; }; \
+	$(call handoff_env,$(1),$(3)) HANDOFF_TIMED_SDC=$(4) HANDOFF_FIGURES=$(5)/written_$(2)_$(3).tcl \
+		HANDOFF_SOURCE_FIGURES=$(5)/source_$(2)_$(3).tcl \
+		$(call place_and_route,scripts/check_handoff_sdc.tcl,$(5)/written_$(2)_$(3).log); \
+	grep -E '^(compare [a-z]+ [A-Z]+ (setup|hold) worst slack:|FAIL|HANDOFF SDC)' $(5)/written_$(2)_$(3).log \
+		|| tail -n 20 $(5)/written_$(2)_$(3).log; \
+	grep -q '^HANDOFF SDC PASS' $(5)/written_$(2)_$(3).log
+
+check-handoff-sdc: $(call handoff_sdcs,dsp_cluster) $(call handoff_sdcs,jinghu_dsp)
+	@failed=0; \
+	$(foreach level,$(LEVELS),echo "SDC comparison of $(level): $(HANDOFF_WORK)/$(level)/compare"; \
+		$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+			($(call compare_sdc,$(level),$(mode),$(corner),$(HANDOFF)/$(level)/$(level).$(mode).$(corner).sdc,$(HANDOFF_WORK)/$(level)/compare)) \
+			|| failed=1;)) \
+		{ echo "Generated by make check-handoff-sdc (scripts/check_handoff_sdc.tcl): $(level) timed with each source and written SDC."; \
+			cat $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(level)/compare/written_$(mode)_$(corner).log)) \
+			| grep -E '^(compare|HANDOFF SDC)'; } > $(HANDOFF)/$(level)/sdc_comparison.txt;) \
+	if [ $$failed != 0 ]; then rm -f $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/sdc_comparison.txt); fi; \
+	exit $$failed
+
+# The comparison must fail on the cluster's written func SDC at SS without its clock uncertainty.
+HANDOFF_BAD_SDC = $(HANDOFF_WORK)/bad_sdc
+check-handoff-sdc-bad: $(HANDOFF)/dsp_cluster/dsp_cluster.func.SS.sdc
+	@rm -rf $(HANDOFF_BAD_SDC) && mkdir -p $(HANDOFF_BAD_SDC)
+	@sed -f tests/cases/handoff_sdc_bad/drop_uncertainty.sed $< > $(HANDOFF_BAD_SDC)/dsp_cluster.func.SS.sdc
+	@if ($(call compare_sdc,dsp_cluster,func,SS,$(HANDOFF_BAD_SDC)/dsp_cluster.func.SS.sdc,$(HANDOFF_BAD_SDC))) > /dev/null; \
+		then echo "the SDC comparison passed an SDC without clock uncertainty"; exit 1; fi
+	@grep '^FAIL' $(HANDOFF_BAD_SDC)/written_func_SS.log | diff tests/cases/handoff_sdc_bad/expected.txt - \
+		&& echo "the SDC comparison fails the SDC without clock uncertainty as expected"
+
+# THE SET
+handoff: gds views-dsp_cluster $(foreach level,$(LEVELS),$(call handoff_sdcs,$(level)))
 	@for level in $(LEVELS); do \
 		mkdir -p $(HANDOFF)/$$level; \
 		cp $(BUILD)/$$level/backend/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
@@ -136,8 +221,7 @@ handoff: gds views-dsp_cluster
 		for corner in $(BACKEND_CORNERS); do \
 			cp $(BUILD)/$$level/backend/6_final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
 		done; \
-		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
 	done
 	@cp $(VIEWS)/dsp_cluster.lef $(VIEWS)/dsp_cluster_*.lib $(HANDOFF)/dsp_cluster/
 	@ls $(HANDOFF)/*
-.PHONY: handoff
+.PHONY: handoff check-handoff-sdc check-handoff-sdc-bad

@@ -158,3 +158,79 @@ Exceptions
 
 The crossings are bounded, not cut: there is no clock group and no false path for setup anywhere. The cluster
 has no exception besides ``scan_en``.
+
+Stand-alone constraints
+-----------------------
+
+The files in ``constraints/`` source the sign-off helper for ``at_mean_arrival``, which chip integration does
+not have. ``make handoff`` therefore writes each level's SDC for each mode at each corner as
+``build/handoff/<level>/<level>.<mode>.<corner>.sdc`` (``flow/handoff_sdc.tcl``). Each source file is read in a
+session of the routed level at that corner, with its SPEF and its built tree, and written again with these
+changes only:
+
+* The helper's ``source`` line goes. Each ``at_mean_arrival`` becomes a comment that names the register
+  nearest the mean clock arrival, as the helper picks it, with its early and late arrival at that corner.
+* Each input delay becomes a number counted from the clock's edge. For ``-max`` it is the budget plus the
+  register's late arrival, and for ``-min`` the budget plus its early arrival. That is all a reference pin
+  gives an input, so the number times the same.
+* Each output delay keeps the register as its ``-reference_pin``. An output delay with a reference pin also
+  earns the clock path that the register shares with the launching register, and loses the register's
+  arrival under ``set_max_delay -ignore_clock_latency``. No number does either.
+* The top's driving cell is put behind the ``sdc_timing_views`` guard that the cluster's files already have,
+  so that the tile's timing views leave it out as the cluster's do.
+
+Clocks, case analysis, drivers, loads, derates and every exception with its reason are copied as they stand.
+The files need no helper and no variable, and they name only ports, clocks and pins of the final netlist.
+
+We write one file for each mode and corner, because both the arrivals and the register differ by corner. At
+the top, ``clk`` reaches the chosen register at 418.1 and 486.1 ps (early and late) at SS, 315.9 and 365.2 ps at
+TT and 260.7 and 299.9 ps at FF, and the helper picks a different register at each corner. A single file for
+each mode would need a Tcl variable that names the corner, which integration's timers do not set.
+
+We first wrote the output delays as numbers too. On the routed layouts of runs top-route-4 and cluster-route-2,
+the top's worst setup slack in ``func`` at SS then fell from 53.1 to 39.7 ps. That is the path from
+``u_cluster3`` to ``scan_out[7]``, which lost its 38.4 ps of shared clock path and has 78.2 ps of slack with
+the source. In ``shift`` the bound from ``rst_n`` to ``s_out_valid`` gained 418 ps of slack (119.7 to
+537.8 ps), because a number is no clock latency that ``-ignore_clock_latency`` can drop. The outputs therefore
+keep the register. This ties them to the final netlist, since a timer that sees the tile only through its
+Liberty model has no such pin.
+
+``make check-handoff-sdc`` times each level with the source and with the written file of every mode and corner,
+in the same session setup (routed database, SPEF of the corner, built tree, propagated clocks), and fails
+unless the worst setup and hold slack, and the worst slack into outputs and from inputs, agree within 0.5 ps.
+On the routed layouts of runs top-route-4 and cluster-route-2 all 72 figures agreed within 0.001 ps. The
+worst slacks at SS were these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mode
+     - setup, source (ps)
+     - setup, written (ps)
+     - hold, source (ps)
+     - hold, written (ps)
+   * - ``dsp_cluster``, ``func``
+     - 49.721
+     - 49.721
+     - 24.538
+     - 24.538
+   * - ``dsp_cluster``, ``shift``
+     - 6743.924
+     - 6743.924
+     - 24.538
+     - 24.538
+   * - ``jinghu_dsp``, ``func``
+     - 53.105
+     - 53.105
+     - 37.209
+     - 37.210
+   * - ``jinghu_dsp``, ``shift``
+     - 119.704
+     - 119.704
+     - 37.209
+     - 37.210
+
+``make check-handoff-sdc-bad`` runs the comparison on the cluster's written ``func`` file at SS with its clock
+uncertainty removed, and passes only if all six figures are reported as different.
+
+A written file holds for the layout it was resolved against. Every new routed layout needs a new hand-off.
