@@ -126,17 +126,22 @@ signoff:
 
 # HAND-OFF
 # The views that chip integration takes: each level's GDS, netlist, SPEF for each corner and stand-alone SDC
-# for each mode at each corner, and the cluster's abstract and timing views. The routed layouts and the
-# cluster's views are make variables, so that a kept set can be handed off too.
+# for each mode at each corner, the cluster's abstract and timing views, and the tile's. The routed layouts,
+# the cluster's views and the flat timing logs are make variables, so that a kept set can be handed off too.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_BACKEND_dsp_cluster ?= $(BUILD)/dsp_cluster/backend
 HANDOFF_BACKEND_jinghu_dsp ?= $(BUILD)/jinghu_dsp/backend
 HANDOFF_VIEWS ?= $(VIEWS)
+HANDOFF_FLAT_TIMING ?= $(CHECKS_DIR)/flat_timing
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := 4
 HANDOFF_SETTINGS = $(PNR_VERSION) $(PLATFORM_DIR) $(LAYOUT_VT) $(HANDOFF_CORNERS) $(HANDOFF_MODES)
+
+# A path from the first port into its register and from the clock to the second is found at each corner.
+HANDOFF_PORTS_dsp_cluster := link_in[0] link_out[0]
+HANDOFF_PORTS_jinghu_dsp := s_in_data[0] s_out_data[0]
 
 # $(call handoff_env,LEVEL,CORNER) opens the routed level at one corner, the top with the cluster's view
 # of that corner.
@@ -174,6 +179,91 @@ $(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: $(HANDOFF_WORK)/$(1)/sdc.sha256
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_sdc_stamp,$(level))) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+
+# TILE VIEWS
+# The top's abstract and its model at each corner, each in a session of its own, from the func SDC of that
+# corner without its driving cell (flow/tile_views.tcl).
+TILE := $(HANDOFF)/jinghu_dsp
+$(HANDOFF_WORK)/jinghu_dsp/views.sha256: FORCE $(call handoff_layout,jinghu_dsp) $(filter %.func.SS.sdc %.func.TT.sdc %.func.FF.sdc,$(call handoff_sdcs,jinghu_dsp))
+	@$(call write_stamp,$(call handoff_inputs,jinghu_dsp) $(filter %.func.SS.sdc %.func.TT.sdc %.func.FF.sdc,$(call handoff_sdcs,jinghu_dsp)) \
+		flow/setup.tcl flow/jinghu_dsp/settings.tcl flow/tile_views.tcl,$(HANDOFF_SETTINGS))
+
+define tile_view_rule
+$(TILE)/jinghu_dsp_$(1).lib: $(HANDOFF_WORK)/jinghu_dsp/views.sha256
+	@echo "timing model of jinghu_dsp at $(1): $(HANDOFF_WORK)/jinghu_dsp/views_$(1).log"
+	@$$(call handoff_env,jinghu_dsp,$(1)) HANDOFF_VIEW_SDC=$(TILE)/jinghu_dsp.func.$(1).sdc HANDOFF_VIEWS_OUT=$(TILE) \
+		$$(call place_and_route,flow/tile_views.tcl,$(HANDOFF_WORK)/jinghu_dsp/views_$(1).log) \
+		|| { rm -f $$@; tail -n 20 $(HANDOFF_WORK)/jinghu_dsp/views_$(1).log; exit 1; }
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call tile_view_rule,$(corner))))
+$(TILE)/jinghu_dsp.lef: $(TILE)/jinghu_dsp_SS.lib
+TILE_VIEWS := $(TILE)/jinghu_dsp.lef $(foreach corner,$(HANDOFF_CORNERS),$(TILE)/jinghu_dsp_$(corner).lib)
+
+# COPIES
+# Files taken as they are, each as SOURCE:NAME. A copy is refreshed whenever its content differs.
+handoff_layout_copies = $(HANDOFF_BACKEND_$(1))/6_final.gds:$(1).gds $(HANDOFF_BACKEND_$(1))/6_final.v:$(1).v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BACKEND_$(1))/6_final_$(corner).spef:$(1)_$(corner).spef)
+handoff_copies_dsp_cluster = $(call handoff_layout_copies,dsp_cluster) $(HANDOFF_VIEWS)/dsp_cluster.lef:dsp_cluster.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/dsp_cluster_$(corner).lib:dsp_cluster_$(corner).lib)
+handoff_copies_jinghu_dsp = $(call handoff_layout_copies,jinghu_dsp) \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(HANDOFF_FLAT_TIMING)/$(corner)_$(mode).log:flat_timing_$(corner)_$(mode).log))
+handoff_written_dsp_cluster = $(notdir $(call handoff_sdcs,dsp_cluster)) readback.txt sdc_comparison.txt
+handoff_written_jinghu_dsp = $(notdir $(call handoff_sdcs,jinghu_dsp) $(TILE_VIEWS)) readback.txt sdc_comparison.txt
+
+# A flat timing log is taken only if it passed, read this set's netlists and SPEF, and is newer than each.
+flat_timing_files = $(HANDOFF_BACKEND_jinghu_dsp)/6_final.v $(HANDOFF_BACKEND_dsp_cluster)/6_final.v \
+	$(HANDOFF_BACKEND_jinghu_dsp)/6_final_$(1).spef $(HANDOFF_BACKEND_dsp_cluster)/6_final_$(1).spef
+check_flat_log = test -f $(1) || { echo "hand-off FAIL: $(1) is missing (make check-flat-timing)"; exit 1; }; \
+	grep -q '^FLAT TIMING PASS' $(1) || { echo "hand-off FAIL: $(1) does not pass"; exit 1; }; \
+	read=$$(sed -n 's/^read \([^ ]*\) generated-by.*/\1/p' $(1) | xargs -r realpath); \
+	for file in $(2); do \
+		echo "$$read" | grep -qxF "$$(realpath $$file)" || { echo "hand-off FAIL: $(1) did not read $$file"; exit 1; }; \
+		test $(1) -nt $$file || { echo "hand-off FAIL: $(1) is older than $$file"; exit 1; }; \
+	done
+
+handoff-files: $(foreach level,$(LEVELS),$(call handoff_layout,$(level)) $(HANDOFF_BACKEND_$(level))/6_final.gds \
+	$(call handoff_sdcs,$(level))) $(TILE_VIEWS)
+	@$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
+		$(call check_flat_log,$(HANDOFF_FLAT_TIMING)/$(corner)_$(mode).log,$(call flat_timing_files,$(corner)));))
+	@for level in $(LEVELS); do mkdir -p $(HANDOFF)/$$level $(HANDOFF_WORK)/$$level; \
+		: > $(HANDOFF_WORK)/$$level/copied.txt; done
+	@$(foreach level,$(LEVELS),for pair in $(handoff_copies_$(level)); do \
+		source=$${pair%%:*}; file=$(HANDOFF)/$(level)/$${pair##*:}; \
+		test -f $$source || { echo "hand-off FAIL: $$source is missing"; exit 1; }; \
+		cmp -s $$source $$file || cp $$source $$file || exit 1; \
+		echo "$${pair##*:} $$source" >> $(HANDOFF_WORK)/$(level)/copied.txt; \
+	done;)
+
+# READ-BACK
+# Each level's abstract is read with the technology LEF and its models at every corner in a wrapper, where a
+# path is found into the first register and out of the clock at each corner (scripts/check_handoff.tcl).
+# $(call read_back,LEVEL,FOLDER,LOG)
+read_back = mkdir -p $(dir $(3)) && PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_CHECK_LEVEL=$(1) HANDOFF_CHECK_DIR=$(2) \
+	HANDOFF_CHECK_CORNERS='$(HANDOFF_CORNERS)' HANDOFF_CHECK_INPUT='$(word 1,$(HANDOFF_PORTS_$(1)))' \
+	HANDOFF_CHECK_OUTPUT='$(word 2,$(HANDOFF_PORTS_$(1)))' HANDOFF_CHECK_WORK=$(dir $(3)) \
+	HANDOFF_CHECK_THREADS=$(HANDOFF_THREADS) $(call place_and_route,scripts/check_handoff.tcl,$(3)); \
+	grep -E '^(lef|liberty|path|FAIL|HANDOFF READ BACK)' $(3) || tail -n 20 $(3); grep -q '^HANDOFF READ BACK PASS' $(3)
+
+check-handoff: handoff-files
+	@failed=0; \
+	$(foreach level,$(LEVELS),echo "read-back of $(level): $(HANDOFF_WORK)/$(level)/readback.log"; \
+		if ($(call read_back,$(level),$(HANDOFF)/$(level),$(HANDOFF_WORK)/$(level)/readback.log)); \
+		then { echo "Generated by make check-handoff (scripts/check_handoff.tcl): the read-back of $(level)'s views."; \
+			grep -E '^(lef|liberty|path|HANDOFF READ BACK)' $(HANDOFF_WORK)/$(level)/readback.log; } > $(HANDOFF)/$(level)/readback.txt; \
+		else rm -f $(HANDOFF)/$(level)/readback.txt; failed=1; fi;) \
+	exit $$failed
+
+# The check must fail on views broken in three ways: a model cut short, a model of the wrong corner and an
+# abstract that lost a pin.
+HANDOFF_BAD_VIEWS = $(HANDOFF_WORK)/bad_views
+check-handoff-bad: handoff-files
+	@rm -rf $(HANDOFF_BAD_VIEWS) && mkdir -p $(HANDOFF_BAD_VIEWS)
+	@tests/cases/handoff_bad/break_views.sh $(HANDOFF) $(HANDOFF_BAD_VIEWS)
+	@$(foreach level,$(LEVELS),if ($(call read_back,$(level),$(HANDOFF_BAD_VIEWS)/$(level),$(HANDOFF_BAD_VIEWS)/$(level)/readback.log)) \
+		> /dev/null; then echo "the read-back passed broken views of $(level)"; exit 1; fi;)
+	@cat $(foreach level,$(LEVELS),$(HANDOFF_BAD_VIEWS)/$(level)/readback.log) | grep -oE '^FAIL [^:]+' \
+		| diff tests/cases/handoff_bad/expected.txt - \
+		&& echo "the read-back fails the broken views as expected"
 
 # SDC COMPARISON
 # Each written SDC times its routed level as the source does, with the same session, to the ps
@@ -224,4 +314,4 @@ handoff: gds views-dsp_cluster $(foreach level,$(LEVELS),$(call handoff_sdcs,$(l
 	done
 	@cp $(VIEWS)/dsp_cluster.lef $(VIEWS)/dsp_cluster_*.lib $(HANDOFF)/dsp_cluster/
 	@ls $(HANDOFF)/*
-.PHONY: handoff check-handoff-sdc check-handoff-sdc-bad
+.PHONY: handoff handoff-files check-handoff check-handoff-bad check-handoff-sdc check-handoff-sdc-bad
