@@ -125,15 +125,21 @@ signoff:
 .PHONY: signoff signoff-dsp_cluster signoff-jinghu_dsp
 
 # HAND-OFF
-# The views that chip integration takes: each level's GDS, netlist, SPEF for each corner and stand-alone SDC
-# for each mode at each corner, the cluster's abstract and timing views, and the tile's. The routed layouts,
-# the cluster's views and the flat timing logs are make variables, so that a kept set can be handed off too.
+# The set that chip integration takes, one folder a level in build/handoff: GDS, abstract, timing models at
+# SS, TT and FF, the final netlist, a SPEF for each corner, a stand-alone SDC for each mode at each corner,
+# the records of their checks, and at the top the flat timing of both levels. Each folder's manifest names
+# the run, which make is told, and gives every file's sha256 and commit:
+#   make handoff HANDOFF_RUN_dsp_cluster=cluster-route-3 HANDOFF_RUN_jinghu_dsp=top-route-5
+# The routed layouts, the cluster's views and the flat timing logs are make variables, so that a kept set
+# can be handed off too. HANDOFF_COMMIT_<level> names the commit that a layout was built at.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_BACKEND_dsp_cluster ?= $(BUILD)/dsp_cluster/backend
 HANDOFF_BACKEND_jinghu_dsp ?= $(BUILD)/jinghu_dsp/backend
 HANDOFF_VIEWS ?= $(VIEWS)
 HANDOFF_FLAT_TIMING ?= $(CHECKS_DIR)/flat_timing
+HANDOFF_COMMIT_dsp_cluster ?= HEAD
+HANDOFF_COMMIT_jinghu_dsp ?= HEAD
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := 4
@@ -303,15 +309,14 @@ check-handoff-sdc-bad: $(HANDOFF)/dsp_cluster/dsp_cluster.func.SS.sdc
 		&& echo "the SDC comparison fails the SDC without clock uncertainty as expected"
 
 # THE SET
-handoff: gds views-dsp_cluster $(foreach level,$(LEVELS),$(call handoff_sdcs,$(level)))
-	@for level in $(LEVELS); do \
-		mkdir -p $(HANDOFF)/$$level; \
-		cp $(BUILD)/$$level/backend/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-		cp $(BUILD)/$$level/backend/6_final.v $(HANDOFF)/$$level/$$level.v; \
-		for corner in $(BACKEND_CORNERS); do \
-			cp $(BUILD)/$$level/backend/6_final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
-		done; \
-	done
-	@cp $(VIEWS)/dsp_cluster.lef $(VIEWS)/dsp_cluster_*.lib $(HANDOFF)/dsp_cluster/
-	@ls $(HANDOFF)/*
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+$(foreach level,$(LEVELS),$(if $(HANDOFF_RUN_$(level)),,$(error make handoff needs HANDOFF_RUN_$(level), the run that made the layout of $(level))))
+endif
+
+handoff: check-handoff check-handoff-sdc check-handoff-bad check-handoff-sdc-bad
+	@$(foreach level,$(LEVELS),python3 scripts/handoff_manifest.py --folder $(HANDOFF)/$(level) --level $(level) \
+		--run '$(HANDOFF_RUN_$(level))' --layout-commit $(HANDOFF_COMMIT_$(level)) \
+		--copied $(HANDOFF_WORK)/$(level)/copied.txt --written $(handoff_written_$(level)) \
+		--stamps $(wildcard $(HANDOFF_BACKEND_$(level))/*.sha256 $(if $(handoff_blocks_$(level)),,$(HANDOFF_VIEWS)/views.sha256)) \
+		|| exit 1;)
 .PHONY: handoff handoff-files check-handoff check-handoff-bad check-handoff-sdc check-handoff-sdc-bad

@@ -366,6 +366,17 @@ DEF under ``build/<level>/layout``. A stage runs again only when the content of 
      - the cluster's abstract and its SS, FF and TT timing models, one session a corner
    * - ``check-floorplan-<level>``
      - holds the placed DEF and the flow's settings to the targets below (``scripts/check_floorplan.tcl``)
+   * - ``handoff``
+     - the hand-off set of each level in ``build/handoff/<level>``, with the tile's abstract and models at
+       SS, TT and FF (``flow/tile_views.tcl``), the stand-alone SDCs, the checks below and a manifest
+   * - ``check-handoff``
+     - reads each level's abstract with the technology LEF, and its models in a wrapper, where a path into
+       the first register and one out of the clock are found at each corner (``scripts/check_handoff.tcl``)
+   * - ``check-handoff-sdc``
+     - times each routed level with the source and the written SDC of every mode and corner, which must
+       agree to the ps (``scripts/check_handoff_sdc.tcl``)
+   * - ``check-handoff-bad``, ``check-handoff-sdc-bad``
+     - the two hand-off checks on broken views and on an SDC without clock uncertainty
 
 The place stage stops on a constraint that matches nothing, an unconstrained endpoint, a macro that is not
 fixed, lies outside the die or off the manufacturing grid or overlaps another, and a supply pin or grid that
@@ -377,3 +388,44 @@ Both are seen to fail on bad inputs kept in ``tests/cases``: ``make check-floorp
 check on a hand-made cluster, and ``make check-place-bad`` runs the place stage on constraints with an
 unmatched name and open endpoints, and its checks on a cluster with overlapping SRAMs and an open supply pin.
 Each target passes only if every expected finding is reported.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` takes the routed layouts from ``HANDOFF_BACKEND_<level>``, the cluster's views from
+``HANDOFF_VIEWS`` and the flat timing logs from ``HANDOFF_FLAT_TIMING``, which default to the build folders, and
+needs the run of each layout, for example ``HANDOFF_RUN_jinghu_dsp=top-route-5``. It takes a flat timing log
+only if it passed and read this set's netlists and SPEF after they were written, so ``make check-flat-timing``
+comes first. Each tile model is written in a session of its own, which links the cluster's model of the same
+corner and fails on any other. The manifest lists every file with its sha256, run and commit, and names the
+files of the repository whose content in the layout's stage stamps differs from that commit.
+
+The read-back fails when a file cannot be read, when a model's pins differ from the abstract's signal pins,
+when a path is not found, and when clock to output does not shorten from SS to TT to FF, which would show a
+model that holds another corner's delays. ``make check-handoff-bad`` breaks a copy of the set with
+``tests/cases/handoff_bad/break_views.sh``, cutting the cluster's SS model in half, taking a pin out of its
+abstract and putting the top's FF model in place of TT, and passes only if the read-back reports exactly those
+faults.
+
+On the routed layouts of runs top-route-4 and cluster-route-2 every check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - abstract
+     - path into the first register, setup at SS, TT, FF (ps)
+     - clock to output at SS, TT, FF (ps)
+   * - ``dsp_cluster``
+     - 72.576 x 90.720 um, 343 signal and 2 supply pins, obstructions on 12 layers
+     - ``link_in[0]``, 23.8, -2.5, -11.4
+     - ``link_out[0]``, 252.6, 184.4, 147.5
+   * - ``jinghu_dsp``
+     - 288.360 x 192.240 um, 172 signal and 2 supply pins, obstructions on 15 layers
+     - ``s_in_data[0]``, -164.5, -149.5, -139.1
+     - ``s_out_data[0]``, 599.7, 438.5, 350.6
+
+A model's setup at a pin counts from the clock at the block's pin, so the top's tree makes it negative. When
+the tile's models were written, the router warned that a model leaves out exceptions given with ``-to``. In the
+top's files those are the crossings between ``clk`` and ``reg_clk``, which run between registers inside the tile
+and have no arc in the model.
