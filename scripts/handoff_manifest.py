@@ -82,7 +82,8 @@ def main():
         f"level {arguments.level}, run {arguments.run}",
         f"layout commit {layout_commit[:12]} (HANDOFF_COMMIT_{arguments.level}): the layout's stage stamps name "
         f"{len(compared)} files of the repository, "
-        + (f"and {len(differing)} differ from that commit: {', '.join(differing)}" if differing
+        + (f"and {len(differing)} of them {'differs' if len(differing) == 1 else 'differ'} from that commit: "
+           f"{', '.join(differing)}" if differing
            else "all as in that commit"),
         f"hand-off commit {handoff_commit[:12]}"
         + (f", with local changes to {', '.join(changed)}" if changed else ", without local changes to its scripts"),
@@ -97,7 +98,7 @@ def main():
     with open(os.path.join(arguments.folder, "manifest.txt"), "w") as file:
         file.write("\n".join(lines) + "\n")
     print(f"manifest of {arguments.level}: {len(names)} files, run {arguments.run}, layout commit "
-          f"{layout_commit[:12]}, {len(differing)} stamped files differ from it")
+          f"{layout_commit[:12]}, stamped files differing from it: {len(differing)}")
 
 
 if __name__ == "__main__":
