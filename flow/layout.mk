@@ -13,15 +13,25 @@ LAYOUT_VT := RVT LVT SLVT
 LAYOUT_CORNER := SS
 VIEW_CORNERS := SS FF TT
 
+# SRAM VIEWS FOR THE FLOW
+# The kit's SRAM views do not mark the cell as a macro, so in the flow the SDC's mean clock arrival counted
+# the SRAM clock pins among the tree's registers and took one of them as the port reference, 13 ps before
+# the mean at FF, and hold repair padded every input port path for it. The flow reads copies marked as macros.
+FLOW_VIEWS := $(BUILD)/flow_views
+$(FLOW_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	@sed 's/^cell(\($*\)) {/cell(\1) {\n    is_macro_cell : true;/' $< > $@
+	@grep -q 'is_macro_cell : true' $@ || { echo "no cell $* in $<"; rm -f $@; exit 1; }
+
 # LEVELS
 LAYOUT_THREADS_dsp_cluster := 8
 LAYOUT_THREADS_jinghu_dsp := 8
 MACRO_LEF_dsp_cluster := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-MACRO_LIB_dsp_cluster := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+MACRO_LIB_dsp_cluster := $(FLOW_VIEWS)/fakeram7_256x32.lib
 VIEWS := $(BUILD)/dsp_cluster/views
 MACRO_LEF_jinghu_dsp := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	$(VIEWS)/dsp_cluster.lef
-MACRO_LIB_jinghu_dsp := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+MACRO_LIB_jinghu_dsp := $(FLOW_VIEWS)/fakeram7_256x32.lib $(FLOW_VIEWS)/fakeram_256x128.lib \
 	$(VIEWS)/dsp_cluster_$(LAYOUT_CORNER).lib
 
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_LEVEL=$(1) LAYOUT_OUT=$(BUILD)/$(1)/layout \
