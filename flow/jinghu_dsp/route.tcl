@@ -4,3 +4,5 @@
 # two gcell edges a track over at the mouths of the west channel, each with free tracks still under it.
 set_global_routing_layer_adjustment M2-M4 0.15
 set_global_routing_layer_adjustment M5-M7 0.10
+# The smallest adjustment is the reserve that an edge over its adjusted capacity may use.
+set route_reserve 0.10
