@@ -31,7 +31,8 @@ source $flow_dir/scan_stitch.tcl
 read_sdc $::env(LAYOUT_SDC)
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -density $place_density
+set routability [expr {$place_routability_driven ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability -density $place_density
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

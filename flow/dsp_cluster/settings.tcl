@@ -1,5 +1,5 @@
 # OUTLINE
-set die_width 72.576
+set die_width 69.120
 set die_height 90.720
 set core_margin 1.080
 
@@ -21,5 +21,8 @@ set scan_chains 4
 set scan_exclude {}
 
 # PLACEMENT
-set place_density 0.62
+# The operand muxes of the ALU loops pack tightly under timing-driven placement, and at 54% their gcells
+# overflowed the router at densities of 0.62 and 0.58.
+set place_routability_driven 1
+set place_density 0.52
 

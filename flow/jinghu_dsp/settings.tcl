@@ -6,10 +6,10 @@ set core_margin 1.080
 
 # COLUMNS, WEST TO EAST
 set west_column 34.560
-set cluster_width 72.576
+set cluster_width 69.120
 set cluster_height 90.720
 set spine_west [expr {$west_column + $cluster_width}]
-set spine_east 197.784
+set spine_east 201.240
 set cluster_gap 4.0
 
 # ROWS, SOUTH TO NORTH
@@ -42,4 +42,5 @@ set scan_block_segments {
 }
 
 # PLACEMENT
+set place_routability_driven 0
 set place_density 0.5
