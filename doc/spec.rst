@@ -13,6 +13,12 @@ The tile is built in ASAP7 at 900 MHz as one hardened cluster partition, ``dsp_c
 :doc:`floorplan`, the shared-memory pipeline and its stall protocol in :doc:`shared_memory`, and everything seen
 at the ports and registers in :doc:`interface`.
 
+The plan estimated about 27,000 cells for each cluster and about 125,000 for the tile. The first synthesis
+(run synth-1) gave 12,048 cells for the cluster and 20,549 for the top's own logic, 68,741 in all, with the
+register files at their largest accepted depth of 32 entries, so the estimate was high by a factor of about
+2.2. The corrected plan is therefore about 12,000 cells for each cluster and about 69,000 for the tile.
+Nothing was added to reach the first estimate and nothing was cut to meet the second.
+
 Clocks, resets and modes
 ------------------------
 
