@@ -3,6 +3,7 @@
 set targets {
   dsp_cluster {
     utilization 54
+    utilization_band 0.5
     top_layer M6
     scan_chains 4
     macros {*u_hist* {fakeram7_256x32 MY} *u_coef* {fakeram7_256x32 MY}}
@@ -85,10 +86,20 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $used / $core_area}]
-puts [format "utilization %.1f%% of a %.1f um2 core, die %.3f x %.3f um" $utilization $core_area \
+puts [format "utilization %.2f%% of a %.1f um2 core, die %.3f x %.3f um" $utilization $core_area \
   [um [$die dx]] [um [$die dy]]]
-if {[dict exists $target utilization] && $utilization > [dict get $target utilization]} {
-  fail [format "utilization %.1f%% is above %s%%" $utilization [dict get $target utilization]]
+# The placed layout is held to the target as a ceiling, since the tree and repair still add cells. The
+# routed layout is held to the target within its band.
+set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
+if {[dict exists $target utilization]} {
+  set goal [dict get $target utilization]
+  set band [expr {$routed ? [dict get $target utilization_band] : 0.0}]
+  if {$utilization > $goal + $band} {
+    fail [format "utilization %.2f%% is above %s%%" $utilization [expr {$goal + $band}]]
+  }
+  if {$routed && $utilization < $goal - $band} {
+    fail [format "utilization %.2f%% is below %s%%" $utilization [expr {$goal - $band}]]
+  }
 }
 
 # MACROS, ORIENTATION AND KEEP-OUTS
@@ -210,7 +221,8 @@ if {[dict exists $target channel]} {
 
 # SCAN CHAINS
 # A chain runs from scan_in[k] to scan_out[k] through the SI pins of scan flops and the chains of
-# hardened blocks; buffers, inverters and lockup latches may stand between stages.
+# hardened blocks; buffers, inverters (the clock inverters too, which repair may use) and lockup latches may
+# stand between stages.
 if {$scan_chains != [dict get $target scan_chains]} {
   fail "the flow stitches $scan_chains chains, not [dict get $target scan_chains]"
 }
@@ -241,7 +253,7 @@ proc scan_successors {net} {
         lappend found [list flop $inst]
       } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
         lappend found [list block $inst $index]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend pending $output

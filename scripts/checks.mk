@@ -124,7 +124,7 @@ check-vt-share-bad:
 # UTILIZATION AND CHANNELS
 # The floorplan check of the layout, run on the DEF of CHECK_STAGE. It holds the cluster to its utilization
 # target and the top's channels to their width. FLOORPLAN_DEF_<level> names another DEF.
-floorplan_check = $(call layout_env,$(1),$(LAYOUT_CORNER)) CHECK_DEF=$(2) openroad -exit -no_init \
+floorplan_check = $(call layout_env,$(1),$(LAYOUT_CORNER)) CHECK_DEF=$(2) CHECK_ROUTED=$(4) openroad -exit -no_init \
 	scripts/check_floorplan.tcl > $(3) 2>&1; status=$$?; \
 	grep -E '^(utilization|channel|FAIL|floorplan check)' $(3) || tail -n 20 $(3); exit $$status
 
@@ -135,26 +135,31 @@ check-utilization-$(1):
 	@mkdir -p $(CHECKS_DIR)
 	@echo "utilization and channels of $(1): $$(floorplan_def_$(1))"
 	@$$(call require_files,$$(floorplan_def_$(1)),utilization)
-	@$$(call floorplan_check,$(1),$$(floorplan_def_$(1)),$(CHECKS_DIR)/utilization_$(1).log)
+	@$$(call floorplan_check,$(1),$$(floorplan_def_$(1)),$(CHECKS_DIR)/utilization_$(1).log,$$(if $$(filter final,$$(CHECK_STAGE)),1,0))
 .PHONY: check-utilization-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call utilization_rules,$(level))))
 
-# The check must fail on a cluster with its logic cells doubled and on a top with one channel widened.
+# The check must fail on a routed cluster with its logic cells doubled or halved, and on a top with one
+# channel widened.
 UTILIZATION_BAD := $(CHECKS_DIR)/utilization_bad
 check-utilization-bad:
 	@rm -rf $(UTILIZATION_BAD) && mkdir -p $(UTILIZATION_BAD)
 	@$(call require_files,$(call stage_def,dsp_cluster,place) $(call stage_def,jinghu_dsp,place),utilization)
-	@awk -f tests/cases/utilization_bad/double_cells.awk $(call stage_def,dsp_cluster,place) $(call stage_def,dsp_cluster,place) > $(UTILIZATION_BAD)/dsp_cluster.def
+	@awk -f tests/cases/utilization_bad/double_cells.awk $(call stage_def,dsp_cluster,place) $(call stage_def,dsp_cluster,place) > $(UTILIZATION_BAD)/dsp_cluster_full.def
+	@awk -f tests/cases/utilization_bad/drop_cells.awk $(call stage_def,dsp_cluster,place) > $(UTILIZATION_BAD)/dsp_cluster_empty.def
 	@awk -f tests/cases/utilization_bad/open_channel.awk $(call stage_def,jinghu_dsp,place) > $(UTILIZATION_BAD)/jinghu_dsp.def
-	@if ($(call floorplan_check,dsp_cluster,$(UTILIZATION_BAD)/dsp_cluster.def,$(UTILIZATION_BAD)/dsp_cluster.log)) > /dev/null; \
+	@if ($(call floorplan_check,dsp_cluster,$(UTILIZATION_BAD)/dsp_cluster_full.def,$(UTILIZATION_BAD)/dsp_cluster_full.log,1)) > /dev/null; \
 		then echo "the utilization check passed a cluster at too high a utilization"; exit 1; fi
-	@if ($(call floorplan_check,jinghu_dsp,$(UTILIZATION_BAD)/jinghu_dsp.def,$(UTILIZATION_BAD)/jinghu_dsp.log)) > /dev/null; \
+	@if ($(call floorplan_check,dsp_cluster,$(UTILIZATION_BAD)/dsp_cluster_empty.def,$(UTILIZATION_BAD)/dsp_cluster_empty.log,1)) > /dev/null; \
+		then echo "the utilization check passed a cluster at too low a utilization"; exit 1; fi
+	@if ($(call floorplan_check,jinghu_dsp,$(UTILIZATION_BAD)/jinghu_dsp.def,$(UTILIZATION_BAD)/jinghu_dsp.log,1)) > /dev/null; \
 		then echo "the channel check passed a top with a channel too wide"; exit 1; fi
-	@cat $(UTILIZATION_BAD)/dsp_cluster.log $(UTILIZATION_BAD)/jinghu_dsp.log \
-		| grep -oE '^FAIL (utilization|the channel between [a-z0-9_]+ and [a-z0-9_]+)' \
+	@cat $(UTILIZATION_BAD)/dsp_cluster_full.log $(UTILIZATION_BAD)/dsp_cluster_empty.log $(UTILIZATION_BAD)/jinghu_dsp.log \
+		| grep -oE '^FAIL (utilization [0-9.]+% is (above|below)|the channel between [a-z0-9_]+ and [a-z0-9_]+)' \
+		| sed -E 's/utilization [0-9.]+% is/utilization is/' \
 		| diff tests/cases/utilization_bad/expected.txt - \
-		&& echo "the utilization and channel checks fail the doubled cluster and the widened channel as expected"
+		&& echo "the utilization and channel checks fail the doubled and the halved cluster and the widened channel as expected"
 .PHONY: check-utilization-bad
 
 # BANK AND LINK LATENCY
@@ -195,7 +200,7 @@ flat_env = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CORNER=$(1) FLAT_MODE=$(2) \
 	FLAT_TOP_NETLIST=$(BUILD)/jinghu_dsp/backend/6_final.v FLAT_BLOCK_NETLIST=$(BUILD)/dsp_cluster/backend/6_final.v \
 	FLAT_TOP_SPEF=$(BUILD)/jinghu_dsp/backend/6_final_$(1).spef FLAT_BLOCK_SPEF=$(BUILD)/dsp_cluster/backend/6_final_$(1).spef \
 	FLAT_LATENCY_PS=$(FLAT_LATENCY_PS) FLAT_SKEW_PS=$(FLAT_SKEW_PS) FLAT_LATENCY_CORNER=SS FLAT_EXTRA_SDC=$(3)
-flat_summary = grep -E '^(FAIL|FLAT TIMING|setup|hold|clock sinks|insertion|earliest|latest|skew|drivers)' $(1) \
+flat_summary = grep -E '^(FAIL|FLAT TIMING|setup|hold|clock sinks|insertion|earliest|latest|skew|derated|drivers)' $(1) \
 	|| tail -n 20 $(1)
 
 check-flat-timing:

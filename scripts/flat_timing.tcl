@@ -111,8 +111,10 @@ foreach delay {max min} {
 
 # CLOCK INSERTION AND SKEW
 # From the clk port to the clock pin of every rising-edge register of both levels. Insertion is the late
-# arrival, derate included; skew is the spread of the arrivals midway between early and late. SRAMs and
-# clock gates are no registers of the tree and are left out.
+# arrival, derate included; skew is the spread of the arrivals midway between early and late. The spread from
+# the earliest early to the latest late arrival is printed beside it, which is what a skew report with the
+# derates and without common-path credit shows. SRAMs and clock gates are no registers of the tree and are
+# left out.
 set latency_limit $::env(FLAT_LATENCY_PS)
 set skew_limit $::env(FLAT_SKEW_PS)
 set rise [lindex [[lindex [get_clocks clk] 0] waveform] 0]
@@ -130,10 +132,15 @@ foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pin
     continue
   }
   set middle [expr {($early + $late) / 2 - $rise}]
+  set early [expr {$early - $rise}]
   set late [expr {$late - $rise}]
   if {$sinks == 0 || $late > $latest} {
     set latest $late
     set late_pin [get_full_name $pin]
+  }
+  if {$sinks == 0 || $early < $earliest} {
+    set earliest $early
+    set early_pin [get_full_name $pin]
   }
   if {$sinks == 0 || $middle < $first} {
     set first $middle
@@ -155,6 +162,8 @@ puts [format "insertion %.1f ps at %s" $latest $late_pin]
 puts [format "earliest mean arrival %.1f ps at %s" $first $first_pin]
 puts [format "latest mean arrival %.1f ps at %s" $last $last_pin]
 puts [format "skew %.1f ps" $skew]
+puts [format "earliest early arrival %.1f ps at %s" $earliest $early_pin]
+puts [format "derated skew %.1f ps, from the earliest early to the latest late arrival" [expr {$latest - $earliest}]]
 if {$corner eq $::env(FLAT_LATENCY_CORNER) && $latest > $latency_limit} {
   fail [format "insertion %.1f ps is above %s ps" $latest $latency_limit]
 }

@@ -117,7 +117,7 @@ def successors(net, module, loads, modules):
             elif re.match(r"(BUF|HB)", master) and pin == "A" and "Y" in pins:
                 inversions[pins["Y"]] = parity
                 pending.append(pins["Y"])
-            elif master.startswith("INV") and pin == "A" and "Y" in pins:
+            elif re.match(r"(INV|CKINV)", master) and pin == "A" and "Y" in pins:
                 inversions[pins["Y"]] = parity ^ 1
                 pending.append(pins["Y"])
             elif master.startswith("DLL") and pin == "D" and "Q" in pins:
