@@ -24,6 +24,27 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
+
+# PORT BUFFERS
+# Repair can leave logic straight on an input port, which the sign-off's electrical check refuses, so such
+# a port gets a buffer ahead of all its loads again. The scan enable is held in every mode and never
+# switches, so it is left as it is.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "scan_en"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    puts "port buffer on [$bterm getName]"
+    insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net [$net getName] -buffer_name port_buffer
+  }
+}
 detailed_placement
 # The router leaves the first route's report in place when the second leaves no overflow, so only the
 # second one's report may be judged.
