@@ -51,8 +51,10 @@ if missing:
     sys.exit(f"{len(missing)} cells have no layout: {' '.join(missing)}")
 
 # OUTPUT
-# Only the design's own tree is written, with every cell kept as an instance.
+# Only the design's own tree is written, with every cell kept as an instance. The file carries no time stamp,
+# so that the same layout always gives the same bytes.
 save_options = pya.SaveLayoutOptions()
 save_options.select_cell(top_cell.cell_index())
+save_options.gds2_write_timestamps = False
 layout.write(output, save_options)
 print(f"wrote {output}: {design} with {len(used)} cells below it")
