@@ -112,11 +112,14 @@ ci:
 SIGNOFF_OUT_dsp_cluster := $(BUILD)/signoff_dsp_cluster
 SIGNOFF_OUT_jinghu_dsp := $(BUILD)/signoff_jinghu_dsp
 
+# SIGNOFF_ARGS=--record makes a run the record that later runs are compared with (runs/signoff.csv).
+SIGNOFF_ARGS ?=
+
 signoff-dsp_cluster: gds-dsp_cluster
-	signoff run signoff/dsp_cluster.toml --out $(SIGNOFF_OUT_dsp_cluster)
+	signoff run signoff/dsp_cluster.toml --out $(SIGNOFF_OUT_dsp_cluster) $(SIGNOFF_ARGS)
 
 signoff-jinghu_dsp: gds-jinghu_dsp
-	signoff run signoff/jinghu_dsp.toml --out $(SIGNOFF_OUT_jinghu_dsp)
+	signoff run signoff/jinghu_dsp.toml --out $(SIGNOFF_OUT_jinghu_dsp) $(SIGNOFF_ARGS)
 
 signoff:
 	$(MAKE) signoff-dsp_cluster
