@@ -4,7 +4,8 @@ Design review
 The architecture plan was reviewed before any design work by readers who had no part in it and worked only
 from the requirements and the plan. Every finding came with a concrete failing case, and the plan was changed
 as the table says. No requirement was eased. A second reading of the changed plan found five more cases (R1
-to R5), and specifying the ports and registers brought up the last rows (P1 to P6).
+to R5), and specifying the ports and registers brought up rows P1 to P6. The closure at the 54% outline and
+the hand-off to chip integration brought up P7 and P8.
 
 The last column names the test or run that covers each row and its result. The models are those described in
 :doc:`shared_memory`, and the layout and check runs are recorded in ``runs/``. The bench runs are those of the
@@ -274,3 +275,22 @@ simulation also passes them on the cluster's synthesized and final netlists. Wit
        scan-shift-1 shifts all eight chains of the top's placed netlist through them with the two clocks in
        phase. Shift-mode hold on the routed top is met in the whole sign-off top-route-4 and in flat timing
        (flat-timing-1, 30.6 ps at SS and 8.2 ps at FF).
+   * - P7
+     - In a row of abutted tiles the west edge meets the neighbour's east strip, so a pin on the west edge can
+       be reached only on the first tile of the row. The core clock and its reset enter on the west edge at
+       the south-west corner, and the register port and the sample input on the west edge.
+     - major
+     - Open. Brought in from the south edge at the corner, ``clk`` and ``rst_n`` changed the trunk's start
+       and tipped the east mouth of the west channel one track past the routing reserve, so they stay on the
+       west edge. The sample input meets the neighbour's sample output pin for pin. The register port, the
+       clock and the reset need a routing gap or a feedthrough in the SoC (:doc:`integration`).
+     - run top-route-10 (``runs/outline-54.rst``); the stream pins' positions are compared in
+       :doc:`integration`.
+   * - P8
+     - Under the router the SDC's mean clock arrival counted the SRAM clock pins as registers, since the kit's
+       SRAM views do not mark the cell as a macro, and took one of them as the port reference, 13 ps before
+       the mean at FF. Hold repair padded every input port path for it, and the cluster lost 48 ps of setup.
+     - minor
+     - The flow reads copies of the SRAM views marked as macros (``flow/layout.mk``).
+     - run cluster-route-5 (+20.4 ps of setup at sign-off) against cluster-route-8 (+63.5 ps), recorded in
+       ``runs/outline-54.rst``.

@@ -25,33 +25,34 @@ The cluster's height is set by the spine. Each half of the spine stacks two upri
 * core height 88.56 um (328 rows), die height 90.72 um with 1.08 um margins;
 * the two local SRAMs (``u_hist`` over ``u_coef``) stand against the west edge in the same height.
 
-The width then follows from the utilization target of 54% (cells, taps and macros over the core):
+The width then follows from the utilization target of 54% of the core, counting cells, taps and macros.
+The first outline took it from the placed cells with 15% allowed for the tree and repair, but the cells grew by
+about 8% from placement to routing (2,276.7 um2 placed, 2,468.6 um2 routed in run signoff-1), so that routed
+cluster, 72.576 um wide, measured 51.3%. The width is now derived from the routed area:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - area (um2)
+     - value
      - source
-   * - cells after the scan swap
-     - 2,276.7
-     - run cluster-place-1, first placement
-   * - tree and repair allowance, 15%
-     - 341.5
-     -
-   * - two ``fakeram7_256x32`` macros
-     - 702.2
-     - 8.36 x 42 um each
-   * - taps and end caps
-     - 31.6
-     - run cluster-place-1
+   * - cells, taps and macros inside the core of the routed cluster
+     - 3,199 um2
+     - run signoff-1, floorplan check (51.3% of 6,236.0 um2)
    * - core at 54%
-     - 6,207.6
-     - sum over 0.54
+     - 5,924 um2
+     - area over 0.54
+   * - core width over 88.56 um
+     - 66.89 um
+     -
+   * - die width with two margins of 1.08 um
+     - 69.05 um
+     -
 
-A core of 6,207.6 um2 over 88.56 um is 70.1 um wide. We round the die up to 72.576 um, a multiple of
-0.432 um so that the rows and the pin tracks of M4 and M5 fall on the same grid in every orientation. The
-cluster is 72.576 x 90.72 um (6,584 um2), and placement reads 49.2% before the tree and repair.
+We round the die up to 69.120 um, a multiple of 0.432 um so that the rows and the pin tracks of M4 and M5
+fall on the same grid in every orientation. The cluster is 69.120 x 90.720 um (6,270.6 um2, against the goal
+of at most 6,400 um2), and the routed cluster measures 54.32% (run signoff-2). The floorplan check holds
+the routed cluster to 54% within half a point.
 
 Macros and keep-outs
 ~~~~~~~~~~~~~~~~~~~~
@@ -108,11 +109,11 @@ Outline
    * - west column
      - 34.560
    * - cluster
-     - 72.576
+     - 69.120
    * - spine
-     - 90.648
+     - 97.560
    * - cluster
-     - 72.576
+     - 69.120
    * - east strip
      - 18.000
    * - width
@@ -135,12 +136,20 @@ Outline
      - 192.240
 
 The height is the two cluster rows and the channel, and the width is 1.5 times the height. The clusters take
-145.15 um of the width, and the rest goes to the spine, the west column and the east strip. These are wider
+138.24 um of the width, and the rest goes to the spine, the west column and the east strip. These are wider
 than the top's own logic needs (1,906 um2 of cells at the first placement), because the banks fix the height
 and the ratio fixes the width.
 
+When the cluster narrowed from 72.576 to 69.120 um, the 6.912 um that it freed went to the spine, which grew
+from 90.648 to 97.560 um. The bank columns moved outward with the clusters' spine edges, so the station column
+between them is 6.9 um wider, and the die centre, the clock hub and the west column stayed where they were.
+The spine is where the top routes most densely: the station column, and the two mouths of the west channel,
+where every wire between the west column and the spine turns. With the freed width in the west column and the
+east strip instead, which kept the spine and the cluster pins in place, global routing left overflow at both
+mouths of the channel (run top-route-5, see ``runs/outline-54.rst``).
+
 Mirrored clusters stand 0.024 um off the 0.048 um grid (the south row starts at 0.024 um and the east
-column at 197.784 um), so that every cluster pin lands on a top routing track.
+column at 201.240 um), so that every cluster pin lands on a top routing track.
 
 Placement
 ~~~~~~~~~
@@ -250,14 +259,14 @@ Clock
 
 ``clk`` enters at the south-west corner. The top trunk runs north up the west column to the channel and east
 along the channel to the die centre (152.46, 95.89 um). From there an H-tree reaches the four cluster clock
-pins, which stand at (107.14, 146.40), (197.78, 146.40), (107.14, 45.38) and (197.78, 45.38) um, 45.3 um
+pins, which stand at (103.68, 146.40), (201.24, 146.40), (103.68, 45.38) and (201.24, 45.38) um, 48.8 um
 across and 50.5 um up or down from the centre in every case. Branches to the top's own register groups are
 balanced to the cluster pin delay plus the cluster's own insertion. ``reg_clk`` has a small tree of its own
 in the west column.
 
 The trunk's buffers stand about 60 um apart. The channel has no rows, so the buffer that carries the trunk
-along it stands at the spine's west edge (112.0, 95.89 um), 84 um from the last one in the west column.
-Flat timing of both routed levels (run top-route-4) gives these figures:
+along it stands in the passage between the west bank stacks (112.0, 95.89 um), 84 um from the last one in the
+west column. Flat timing of both routed levels (run signoff-2) gives these figures:
 
 .. list-table::
    :header-rows: 1
@@ -266,11 +275,21 @@ Flat timing of both routed levels (run top-route-4) gives these figures:
      - SS
      - FF
    * - latest clock insertion from the corner pin (limit 595 ps)
-     - 501.0 ps
-     - 314.0 ps
-   * - skew of the mean arrivals over every sink of both levels (limit 100 ps)
-     - 46.1 ps
-     - 29.1 ps
+     - 448.4 ps
+     - 287.7 ps
+   * - skew of the mid arrivals over every sink of both levels (limit 100 ps)
+     - 24.5 ps
+     - 16.6 ps
+   * - spread from the earliest early to the latest late arrival, 5% derate
+     - 89.4 ps
+     - 56.1 ps
+
+We judge the 100 ps target on the spread of the mid arrivals, the point halfway between a register's early
+and late arrival. The 5% derate is a margin that every setup and hold check already applies to both clock
+paths, and the derated spread counts it again on the trunk and H-tree that all registers share, about 400 ps
+of the insertion, where no pair of registers sees a difference. A timer's skew report with derates and
+without common-path credit shows the derated spread, so it is printed beside the target and is held below
+100 ps as well.
 
 Power
 -----

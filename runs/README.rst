@@ -208,6 +208,126 @@ The RTL is frozen at commit 6699c7e (:doc:`rtl-freeze`).
      - 0
      - 6,584 (cluster die), 55,434 (top die)
      - :doc:`signoff-1`
+   * - cluster-route-3
+     - ``dsp_cluster``
+     - clock tree, global route (overflow)
+     - 32.7 (global route)
+     - 0
+     - 9.6 (global route)
+     - 4
+     - not routed
+     - 3,186 (after the tree)
+     - :doc:`outline-54`
+   * - cluster-route-4
+     - ``dsp_cluster``
+     - clock tree, global route (overflow)
+     - 26.1 (global route)
+     - 0
+     - 9.3 (global route)
+     - 1
+     - not routed
+     - 3,177 (after the tree)
+     - :doc:`outline-54`
+   * - cluster-route-5
+     - ``dsp_cluster``
+     - GDS, whole sign-off (FAIL on record only)
+     - 29.5 (20.4 in sign-off)
+     - 0
+     - 8.0 FF (9.8 in sign-off)
+     - 0
+     - 0
+     - 3,215
+     - :doc:`outline-54`
+   * - cluster-route-6
+     - ``dsp_cluster``
+     - clock tree, global route (overflow)
+     - 33.9 (global route)
+     - 0
+     - 9.6 (global route)
+     - 1
+     - not routed
+     - 3,198
+     - :doc:`outline-54`
+   * - cluster-route-7
+     - ``dsp_cluster``
+     - routed
+     - 48.3
+     - 0
+     - 10.3 FF
+     - 0
+     - 0
+     - 3,197
+     - :doc:`outline-54`
+   * - cluster-route-8
+     - ``dsp_cluster``
+     - GDS, whole sign-off
+     - 59.0 (63.5 in sign-off)
+     - 0
+     - 7.5 FF (4.9 in sign-off)
+     - 0
+     - 0
+     - 3,221
+     - :doc:`outline-54`
+   * - top-route-5
+     - ``jinghu_dsp``
+     - clock tree, global route (overflow)
+     - 58.3 (``clk``, global route)
+     - 0
+     - 11.4
+     - 24
+     - not routed
+     - 33,968
+     - :doc:`outline-54`
+   * - top-route-6
+     - ``jinghu_dsp``
+     - clock tree, global route (stopped on a stale report)
+     - 118.1 (``clk``, global route)
+     - 0
+     - 9.8
+     - 0
+     - not routed
+     - 34,223
+     - :doc:`outline-54`
+   * - top-route-7
+     - ``jinghu_dsp``
+     - clock tree, global route (overflow)
+     - 89.3 (``clk``, global route)
+     - 0
+     - 11.9
+     - 8
+     - not routed
+     - 33,692 (after the tree)
+     - :doc:`outline-54`
+   * - top-route-8
+     - ``jinghu_dsp``
+     - clock tree, global route (overflow)
+     - -368.0 (``clk``, global route)
+     - not read
+     - 7.7
+     - 328
+     - not routed
+     - 33,899 (after the tree)
+     - :doc:`outline-54`
+   * - top-route-9
+     - ``jinghu_dsp``
+     - GDS, whole sign-off (FAIL on one port buffer)
+     - 102.0 (109.0 in sign-off)
+     - 0
+     - 10.9 FF (9.0 in sign-off)
+     - 8 within the reserve
+     - 0
+     - 34,195
+     - :doc:`outline-54`
+   * - top-route-10
+     - ``jinghu_dsp``
+     - clock tree, global route (overflow)
+     - 71.7 (``clk``, global route)
+     - 0
+     - 11.6
+     - 1 beyond the reserve
+     - not routed
+     - 33,857 (after the tree)
+     - :doc:`outline-54`
 
 Own checks
 ----------
