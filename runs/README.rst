@@ -328,6 +328,26 @@ The RTL is frozen at commit 6699c7e (:doc:`rtl-freeze`).
      - not routed
      - 33,857 (after the tree)
      - :doc:`outline-54`
+   * - top-route-11
+     - ``jinghu_dsp``
+     - GDS with the cluster's GDS, whole sign-off (FAIL on levels only, after the cluster's GDS was rewritten)
+     - 102.0 (109.0 in sign-off)
+     - 0
+     - 10.9 FF (8.9 in sign-off)
+     - 8 within the reserve
+     - 0
+     - 34,195
+     - :doc:`outline-54`
+   * - signoff-2
+     - both
+     - release run from a clean clone, whole sign-off, PASS at both levels
+     - 63.5 (cluster), 109.0 (top)
+     - 0
+     - 4.9 (cluster), 8.9 (top), at FF
+     - 0
+     - 0
+     - 6,271 (cluster die), 55,434 (top die)
+     - :doc:`signoff-2`
 
 Own checks
 ----------
@@ -360,3 +380,8 @@ here too.
      - every own check on the final layouts (``make checks CHECK_STAGE=final``)
      - all pass at the frozen RTL: scan shift 4 and 8 chains, reset, bank latency, SLVT 3.1% and 6.2%,
        cluster utilization 51.3%, channels 10.296 um, flat timing; each bad case fails as expected
+   * - :doc:`signoff-2`
+     - every own check on the release run's final layouts (``make signoff``)
+     - all pass: scan shift 4 and 8 chains, reset, bank latency 7 cycles and link 2 cycles, SLVT 2.9% and
+       7.6%, cluster utilization 54.32%, channels 10.296 um, flat timing (setup 64.1 ps at SS, hold 8.7 ps at
+       FF, insertion 448.4 ps, skew 24.5 ps, 89.4 ps with the derate); each bad case fails as expected
