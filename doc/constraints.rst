@@ -198,8 +198,8 @@ Liberty model has no such pin.
 ``make check-handoff-sdc`` times each level with the source and with the written file of every mode and corner,
 in the same session setup (routed database, SPEF of the corner, built tree, propagated clocks), and fails
 unless the worst setup and hold slack, and the worst slack into outputs and from inputs, agree within 0.5 ps.
-On the routed layouts of runs top-route-4 and cluster-route-2 all 72 figures agreed within 0.001 ps. The
-worst slacks at SS were these:
+On the release layouts (run handoff-1) all 72 figures agreed within 0.001 ps, as they had on the layouts of
+runs top-route-4 and cluster-route-2. The worst slacks at SS of the release were these:
 
 .. list-table::
    :header-rows: 1
@@ -210,25 +210,25 @@ worst slacks at SS were these:
      - hold, source (ps)
      - hold, written (ps)
    * - ``dsp_cluster``, ``func``
-     - 49.721
-     - 49.721
-     - 24.538
-     - 24.538
+     - 61.187
+     - 61.187
+     - 31.450
+     - 31.450
    * - ``dsp_cluster``, ``shift``
-     - 6743.924
-     - 6743.924
-     - 24.538
-     - 24.538
+     - 6770.767
+     - 6770.767
+     - 31.450
+     - 31.450
    * - ``jinghu_dsp``, ``func``
-     - 53.105
-     - 53.105
-     - 37.209
-     - 37.210
+     - 101.949
+     - 101.949
+     - 38.309
+     - 38.309
    * - ``jinghu_dsp``, ``shift``
-     - 119.704
-     - 119.704
-     - 37.209
-     - 37.210
+     - 157.061
+     - 157.061
+     - 38.309
+     - 38.309
 
 ``make check-handoff-sdc-bad`` runs the comparison on the cluster's written ``func`` file at SS with its clock
 uncertainty removed, and passes only if all six figures are reported as different.

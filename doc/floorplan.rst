@@ -342,6 +342,11 @@ reports the static drop at 0.63 V with default activity. The cluster is fed over
      - 77.8
      - 1.47%
      - top-route-3
+   * - top, routed, with the clusters, in the 54% floorplan
+     - the same, read by the sign-off from the bumps
+     - 78.0
+     - 1.32%
+     - signoff-2
 
 The worst drop at placement was in the station column beside the channel, where the crossbar is densest.
 That figure leaves out the clusters' own current, since their timing model carries no power. The sign-off
@@ -426,7 +431,7 @@ model that holds another corner's delays. ``make check-handoff-bad`` breaks a co
 abstract and putting the top's FF model in place of TT, and passes only if the read-back reports exactly those
 faults.
 
-On the routed layouts of runs top-route-4 and cluster-route-2 every check passed:
+On the routed layouts of the release run (handoff-1, from signoff-2) every check passed:
 
 .. list-table::
    :header-rows: 1
@@ -436,13 +441,13 @@ On the routed layouts of runs top-route-4 and cluster-route-2 every check passed
      - path into the first register, setup at SS, TT, FF (ps)
      - clock to output at SS, TT, FF (ps)
    * - ``dsp_cluster``
-     - 72.576 x 90.720 um, 343 signal and 2 supply pins, obstructions on 12 layers
-     - ``link_in[0]``, 23.8, -2.5, -11.4
-     - ``link_out[0]``, 252.6, 184.4, 147.5
+     - 69.120 x 90.720 um, 343 signal and 2 supply pins, obstructions on 12 layers
+     - ``link_in[0]``, 17.2, -7.4, -15.6
+     - ``link_out[0]``, 256.5, 189.9, 153.5
    * - ``jinghu_dsp``
      - 288.360 x 192.240 um, 172 signal and 2 supply pins, obstructions on 15 layers
-     - ``s_in_data[0]``, -164.5, -149.5, -139.1
-     - ``s_out_data[0]``, 599.7, 438.5, 350.6
+     - ``s_in_data[0]``, -151.2, -142.3, -131.8
+     - ``s_out_data[0]``, 557.4, 410.9, 331.8
 
 A model's setup at a pin counts from the clock at the block's pin, so the top's tree makes it negative. When
 the tile's models were written, the router warned that a model leaves out exceptions given with ``-to``. In the

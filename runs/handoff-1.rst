@@ -32,7 +32,8 @@ Stand-alone SDCs
 ----------------
 
 Each written SDC times its routed level in the same session as its source SDC (``sdc_comparison.txt``). All
-24 comparisons of worst setup and hold slack agree to 0.001 ps:
+72 comparisons (worst setup and hold slack, and the worst slack into outputs and from inputs, for each mode
+and corner of both levels) agree to 0.001 ps. The worst slacks at SS and FF:
 
 .. list-table::
    :header-rows: 1
