@@ -182,10 +182,11 @@ changes only:
 Clocks, case analysis, drivers, loads, derates and every exception with its reason are copied as they stand.
 The files need no helper and no variable, and they name only ports, clocks and pins of the final netlist.
 
-We write one file for each mode and corner, because both the arrivals and the register differ by corner. At
-the top, ``clk`` reaches the chosen register at 418.1 and 486.1 ps (early and late) at SS, 315.9 and 365.2 ps at
-TT and 260.7 and 299.9 ps at FF, and the helper picks a different register at each corner. A single file for
-each mode would need a Tcl variable that names the corner, which integration's timers do not set.
+We write one file for each mode and corner, because both the arrivals and the register differ by corner. On
+the layouts of run top-route-4, ``clk`` reaches the top's chosen register at 418.1 and 486.1 ps (early and
+late) at SS, 315.9 and 365.2 ps at TT and 260.7 and 299.9 ps at FF, and the helper picks a different register
+at each corner. A single file for each mode would need a Tcl variable that names the corner, which
+integration's timers do not set.
 
 We first wrote the output delays as numbers too. On the routed layouts of runs top-route-4 and cluster-route-2,
 the top's worst setup slack in ``func`` at SS then fell from 53.1 to 39.7 ps. That is the path from
