@@ -1,15 +1,21 @@
 Chip integration
 ================
 
-``jinghu_dsp`` is a hard macro of 288.36 x 192.24 um. The SoC places the tiles in a row, all in R0, each
-abutting its neighbours with its west and east edges, so that samples pass from tile to tile on the stream
-ports while every tile takes its own core clock, register port, resets and scan. The figures below come from
-the layouts that run signoff-1 signed off, the top of top-route-4 with the cluster of cluster-route-2, at the
-RTL frozen in commit 6699c7e. Each figure names its run (``runs/README.rst``). Ports, registers and protocols
-are in :doc:`interface` and :doc:`spec`, and the budgets are derived in :doc:`constraints`.
+``jinghu_dsp`` is a hard macro of 288.36 x 192.24 um. The SoC places the tiles in a row, all in R0, so that
+samples pass from tile to tile on the stream ports of the west and east edges while every tile takes its own
+core clock, register port, resets and scan. The core clock, its reset and the register port also stand on the
+west edge, so the tiles of a row cannot simply abut (*What the SoC must route*).
 
-Outline and abutment
---------------------
+The figures below come from run signoff-2. It built both levels in a clean clone of commit b191c69, at the RTL
+frozen in commit 6699c7e, with ``make signoff SIGNOFF_ARGS=--record``, which signs off the cluster and then the
+top as a whole and runs every own check on the final layouts (``make checks CHECK_STAGE=final``). It then built
+the hand-off set with ``make handoff``. The flow is that of runs cluster-route-8 and top-route-11
+(``runs/outline-54.rst``). Each figure names its run, and the earlier runs are listed in ``runs/README.rst``.
+Ports, registers and protocols are in :doc:`interface` and :doc:`spec`, and the budgets are derived in
+:doc:`constraints`.
+
+Outline and neighbours
+----------------------
 
 .. list-table::
    :header-rows: 1
@@ -19,28 +25,36 @@ Outline and abutment
      - run
    * - die, origin at the south-west corner
      - 288.36 x 192.24 um (55,434.3 um2), 1.5:1
-     - signoff-1
+     - signoff-2
    * - placement grid
      - 5,340 sites of 0.054 um across, 712 rows of 0.27 um up
-     - signoff-1
+     - signoff-2
    * - cluster outline
-     - 72.576 x 90.72 um, four times
-     - signoff-1
-   * - west column, east strip
-     - 34.560 um, 18.000 um
-     - signoff-1
-   * - edges that abut a neighbour
-     - west and east
+     - 69.12 x 90.72 um (6,270.6 um2), four times
+     - signoff-2
+   * - cluster columns
+     - x 34.56 to 103.68 um (west) and 201.24 to 270.36 um (east)
+     - signoff-2
+   * - west column, spine, east strip
+     - 34.560 um, 97.560 um, 18.000 um
+     - signoff-2
+   * - edges that meet a neighbour
+     - west and east, across a routing gap
      -
    * - edges that face the SoC
      - north (no pins) and south (scan pins)
      -
 
+The cluster is 3.456 um narrower than in run signoff-1 (72.576 um), and the 6.912 um that the two cluster
+columns freed went to the spine, which grew from 90.648 um. The west column, the east strip and the die stayed
+as they were, and the cluster columns moved 3.456 um outward with their spine edges (*Top* in
+:doc:`floorplan`).
+
 Pins
 ~~~~
 
 Every signal pin is a fixed shape against its edge, 0.084 x 0.024 um on M4 or 0.024 x 0.084 um on M5. The
-positions below are the pin centres in the routed top DEF of signoff-1.
+positions below are the pin centres in the routed top DEF of signoff-2.
 
 .. list-table::
    :header-rows: 1
@@ -82,31 +96,39 @@ positions below are the pin centres in the routed top DEF of signoff-1.
      - 0.240
      - M5
    * - north and south
-     - ``VDD``, ``VSS`` at both ends of every M9 strap
+     - ``VDD``, ``VSS`` at both ends of every M7 and M9 strap
+     - see *Power*
+     - 5.4 (M7) and 10.8 (M9) for each net
+     - M7, M9
+   * - west and east
+     - ``VDD``, ``VSS`` at both ends of every M8 strap
      - see *Power*
      - 10.8 for each net
-     - M9
+     - M8
 
 The M4 pins sit on the M4 tracks, y = 0.012 + 0.048\ *k* um, every third track for the buses. The M5 pins
 sit on the M5 tracks, x = 0.012 + 0.048\ *k* um, every fifth track. Within 0.5 um of the west and east edges
-the routed DEF holds only the wires of these ports.
+the routed DEF holds only the wires of the 155 ports on these edges and the M8 supply straps, which run
+across the whole die.
 
-Stream pins of two abutting tiles
+Stream pins of neighbouring tiles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-They match. Each ``s_out`` pin on the east edge stands at the same y, on the same layer and with the same
-shape as the ``s_in`` pin of the same name on the west edge. ``s_out_valid`` and ``s_in_valid`` stand at
-93.612 um, ``s_out_ready`` and ``s_in_ready`` at 93.756 um, and ``s_out_data[k]`` and ``s_in_data[k]`` at
-93.900 + 0.144\ *k* um. An output always meets an input. Two tiles in R0 that abut therefore join their
-stream by the touching pin shapes, and the SoC routes only the ``s_in`` port of the first tile and the
+They line up. In the routed top DEF of signoff-2 each of the 34 ``s_out`` pins on the east edge stands at the
+same y, on the same layer and with the same shape as the ``s_in`` pin of the same name on the west edge.
+``s_out_valid`` and ``s_in_valid`` stand at 93.612 um, ``s_out_ready`` and ``s_in_ready`` at 93.756 um, and
+``s_out_data[k]`` and ``s_in_data[k]`` at 93.900 + 0.144\ *k* um. An output always faces an input. Two tiles in
+R0 side by side therefore join their stream by straight M4 wires at these heights across the routing gap
+between them (*What the SoC must route*). The SoC also routes the ``s_in`` port of the first tile and the
 ``s_out`` port of the last.
 
-The budgets alone do not close the abutted hop. A tile promises its stream outputs 1,078 - 500 = 578 ps (or
-628 ps for ``s_in_ready``) after its reference clock arrival, while its neighbour's input budget allows 450 ps
-(or 500 ps for ``s_out_ready``), so the two budgets overlap by 128 ps. The routed tile's margins cover this.
-Adding the slack of each side from signoff-1 and taking off the overlap gives the margins below, for two
-tiles at the same corner whose corner pins see the same edge. The skew between the two corner pins and the
-variation between the two clock trees come off them. We have not timed or checked two abutted tiles.
+The budgets alone do not close the hop between two tiles. A tile promises its stream outputs 1,078 - 500 =
+578 ps (or 628 ps for ``s_in_ready``) after its reference clock arrival, while its neighbour's input budget
+allows 450 ps (or 500 ps for ``s_out_ready``), so the two budgets overlap by 128 ps. The routed tile's margins
+cover this. Adding the slack of each side from signoff-2 and taking off the overlap gives the margins below,
+for two tiles at the same corner whose corner pins see the same edge, with no wire between the pins. The wire
+across the gap, the skew between the two corner pins and the variation between the two clock trees come off
+them. We have not timed or checked two neighbouring tiles.
 
 .. list-table::
    :header-rows: 1
@@ -116,24 +138,41 @@ variation between the two clock trees come off them. We have not timed or checke
      - hold at FF (ps)
      - run
    * - ``s_out_data``, ``s_out_valid`` into ``s_in_data``, ``s_in_valid``
-     - 367.1 + 274.9 - 128 = 514.0
-     - 63.0 + 34.5 + 8 = 105.5
-     - signoff-1
+     - at least 190.3 + 298.5 - 128 = 360.8
+     - 58.2 + 28.9 + 8 = 95.1
+     - signoff-2
    * - ``s_in_ready`` into ``s_out_ready``
-     - at least 193.1 + 63.6 - 128 = 128.7
-     - 162.9 + 45.4 + 8 = 216.3
-     - signoff-1
+     - 310.5 + 109.0 - 128 = 291.5
+     - 120.3 + 39.8 + 8 = 168.1
+     - signoff-2
 
 What the SoC must route
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``clk``, ``rst_n`` and the whole register port stand on the west edge, below the stream pins, and the east edge
-has no pins at their heights. In an abutted row these pins of every tile but the first face the neighbour's
-east strip, which holds the neighbour's cells, wires and straps on M1 to M7. The SoC could then reach them
-only from above, down through the tile's own M5 to M7, which an abstract blocked over the whole outline (as
-the cluster's is) closes. The SoC therefore has to leave a routing gap between the tiles, across which the
-stream pins still line up and straight M4 wires join them. Otherwise these pins have to move to the south
-edge, or the tile's abstract has to leave a way down to each of them.
+has no pins at their heights. If the tiles abutted, these pins of every tile but the first would lie under the
+west neighbour's east strip, which holds that tile's cells, wires and straps on M1 to M8, and the tile's own
+abstract blocks M1 to M9 over its whole outline, so no wire could reach them. We tried to bring ``clk`` and
+``rst_n`` in from the south edge at the corner instead (run top-route-10). That moved the start of the trunk
+and left the east mouth of the west channel one track beyond the routing reserve, so both pins stay on the
+west edge, and row P7 of :doc:`design_review` stays open.
+
+The SoC therefore has to do the following for every tile but the first of a row.
+
+* Leave a routing gap between the tile's west edge and its neighbour's east edge. We have not sized it. It
+  has to hold the wires that reach the 87 pins of ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n`` and the
+  register port, which stand between y = 1.212 and 32.076 um.
+* Route ``clk`` and ``rst_n`` from the south edge of the row through the gap, and end each on M4 at its pin's
+  y. Both pins are within 1.5 um of the tile's south edge.
+* Route ``reg_clk``, ``reg_rst_n`` and the register port through the gap in the same way, on M4 at each
+  pin's y.
+* Join the stream pins across the gap with straight M4 wires. Each ``s_out`` pin of the west neighbour faces
+  the ``s_in`` pin of the same name at the same y (*Stream pins of neighbouring tiles*).
+* Time each stream hop with these wires, which the margins in *Stream pins of neighbouring tiles* leave out.
+
+The first tile of a row takes the same pins from the SoC's routing at its west edge. A later tile could
+instead abut its neighbour only if these pins moved off the west edge or its abstract left a way down to each
+of them, and the tile offers neither today.
 
 The tile's width is a whole number of M3 tracks (0.036 um) but not of the other vertical layers. A continued
 track grid therefore falls 0.024 um off the M5 tracks of every second tile and 0.040 um off its M7 and M9
@@ -143,11 +182,12 @@ router takes each tile's tracks from that tile.
 Clock
 -----
 
-``clk`` enters at the south-west corner pin (0.042, 1.212 um), whose only load is the first trunk buffer, a
-``BUFx16f_ASAP7_75t_SL`` beside the corner. The trunk runs north up the west column and east along the channel to
-the die centre, and an H-tree reaches the four cluster clock pins (*Clock* in :doc:`floorplan`). The top's own
-registers are balanced to the clusters' registers. ``reg_clk`` enters at (0.042, 19.980 um) and has a tree of its
-own in the west column.
+``clk`` enters at the pin at the south-west corner (0.042, 1.212 um), whose only load is the first trunk
+buffer, a ``BUFx16f_ASAP7_75t_SL`` at (2.052, 2.160 um). The trunk runs north up the west column and east along
+the channel to the hub at the die centre, and an H-tree reaches the four cluster clock pins. These stand on the
+clusters' spine edges, at x = 103.68 and 201.24 um and y = 45.372 and 146.412 um (pin centres in the routed
+DEF of signoff-2, *Clock* in :doc:`floorplan`). The top's own registers are balanced to the clusters'
+registers. ``reg_clk`` enters at (0.042, 19.980 um) and has a tree of its own in the west column.
 
 .. list-table::
    :header-rows: 1
@@ -159,64 +199,81 @@ own in the west column.
      - limit
      - run
    * - mean clock arrival of the top's registers (``clk``)
-     - 461.6 ps
-     - 350.4 ps
-     - 289.8 ps
+     - 416.2 ps
+     - 318.5 ps
+     - 265.4 ps
      -
-     - signoff-1
+     - signoff-2
    * - mean clock arrival of the register port (``reg_clk``)
-     - 67.2 ps
-     - 49.6 ps
-     - 40.3 ps
+     - 64.9 ps
+     - 48.3 ps
+     - 39.5 ps
      -
-     - signoff-1
-   * - clock at the cluster pins, early edge
-     - 284 ps
+     - signoff-2
+   * - clock at the buffers that drive the four cluster pins, early edge
+     - 239.9 to 240.5 ps
      - not read
+     - 151.5 to 151.9 ps
+     -
+     - signoff-2
+   * - the same, late edge with the 5% derate
+     - 278.8 to 279.5 ps
      - not read
+     - 174.2 to 174.7 ps
      - 300 ps at SS
-     - top-route-4
-   * - latest insertion over the 19,311 register sinks of both levels, late edge with the 5% derate
-     - 501.0 ps
+     - signoff-2
+   * - latest insertion over the 19,311 clock sinks of both levels, late edge with the 5% derate
+     - 448.4 ps
      - not read
-     - 314.0 ps
+     - 287.7 ps
      - 595 ps at SS
-     - flat-timing-1
+     - signoff-2
    * - earliest and latest mid arrival (midway between early and late)
-     - 420.2, 466.3 ps
+     - 391.0, 415.5 ps
      - not read
-     - 264.4, 293.4 ps
+     - 250.3, 266.9 ps
      -
-     - flat-timing-1
+     - signoff-2
    * - skew, spread of the mid arrivals over both levels
-     - 46.1 ps
+     - 24.5 ps
      - not read
-     - 29.1 ps
+     - 16.6 ps
      - 100 ps
-     - flat-timing-1
-   * - skew, earliest early to latest late arrival with the 5% derate
-     - not recorded
+     - signoff-2
+   * - derated spread, earliest early to latest late arrival with the 5% derate
+     - 89.4 ps
      - not read
-     - not recorded
+     - 56.1 ps
      -
-     - next flat timing run
+     - signoff-2
    * - skew of the top's own registers
-     - 28.1 ps
+     - 25.9 ps
      -
      -
      -
-     - signoff-1
+     - signoff-2
    * - clock slew at the registers
      -
-     - 38.9 ps
+     - 32.1 ps
      -
      - 60 ps
-     - signoff-1
+     - signoff-2
 
-The latest register is ``u_shm.u_return.return_data[135]`` in the spine and the earliest a keep register of
-``u_cluster3`` (flat-timing-1). The limit of 100 ps holds the spread of the mid arrivals. The derated reading
-counts 5% of the whole insertion on both sides, with no credit for the shared trunk, and flat-timing-1 did
-not record it.
+The flat timing of both levels, run by ``make checks``, reads the two final netlists and their SPEF at SS and FF
+and gives the cluster pin arrivals (from its worst paths), the insertion, the mid arrivals and the two spreads
+above. It does not run at TT. At SS the latest late arrival is at a register-file flop of ``u_cluster0``
+(``g_rf[1].u_regfile.g_entry[0].word_q[16]``), the latest mid arrival at ``u_reg_bridge.wdata_q[7]`` in the west
+column and the earliest at ``u_agu_coef.stride2_q[6]`` of ``u_cluster2``. The cluster pins see their clock a
+wire after the buffer outputs in the table.
+
+Two skew readings come from the same logs. The mid-arrival spread is 24.5 ps at SS and 16.6 ps at FF, and the
+derated spread, from the earliest early to the latest late arrival with the 5% derate, is 89.4 ps at SS and
+56.1 ps at FF. The 100 ps target is judged on the mid-arrival spread, the point halfway between a register's
+early and late arrival (*Clock* in :doc:`floorplan`). The derated spread counts the 5% derate again on the
+trunk and the H-tree that the registers share, where no pair of registers sees a difference, since every
+setup and hold check already applies the derate to both of its clock paths. We give it beside the target
+because a timer's skew report with derates and without common-path credit shows it, and in signoff-2 it stays
+below 100 ps as well.
 
 The tile's SDC creates ``clk`` and ``reg_clk`` at their pins with no source latency, drives every input, the
 clocks included, from a ``BUFx2_ASAP7_75t_R``, and carries 33 ps of setup and 8 ps of hold uncertainty. It
@@ -231,8 +288,8 @@ Port budgets
 Each port budget is the time outside the tile, counted from the reference register of the port's clock. The
 sign-off helper's ``at_mean_arrival`` takes as reference the register whose clock arrival lies nearest the mean of
 the tile's own registers (*Clocks and margins* in :doc:`constraints`), so the budgets count from the arrivals in
-the table above. In signoff-1 the references at SS were ``u_shm.u_return.station1_data[84]`` for ``clk``
-(461.6 ps) and ``u_reg_port.scratch_q[27]`` for ``reg_clk`` (67.2 ps). Every ``-min`` delay is 0, so an input must
+the table above. In signoff-2 the references at SS were ``u_cfg_router.port_rdata_q[17]`` for ``clk``
+(416.2 ps) and ``u_reg_port.wdata_q[24]`` for ``reg_clk`` (64.9 ps). Every ``-min`` delay is 0, so an input must
 not change before the reference arrival, and each output holds at least until it.
 
 .. list-table::
@@ -287,35 +344,37 @@ The next table gives the slack that the tile leaves within each budget, worst ov
      - output hold, FF (ps)
      - run
    * - sample input
-     - 274.9
-     - 193.1
-     - 34.5
-     - 162.9
-     - signoff-1
+     - 298.5
+     - 310.5
+     - 28.9
+     - 120.3
+     - signoff-2
    * - sample output
-     - 63.6
-     - 367.1
-     - 45.4
-     - 63.0
-     - signoff-1
+     - 109.0
+     - 190.3
+     - 39.8
+     - 58.2
+     - signoff-2
    * - register port
-     - 2,629.4
-     - 2,558.7
-     - 8.1
-     - 60.7
-     - signoff-1
+     - 2,636.5
+     - 2,477.6
+     - 8.9
+     - 56.5
+     - signoff-2
    * - scan, ``func``
-     - 235.1
-     - 108.3
-     - 23.0
-     - 164.6
-     - signoff-1
+     - 262.1
+     - 174.4
+     - 10.8
+     - 135.8
+     - signoff-2
 
 ``s_out_ready`` has no pin register and drives the load enables of the output registers, which makes it the
-tightest input. The 193.1 ps at ``s_in_ready`` is set by the path from the core reset's synchronizer. The path
-from the ``rst_n`` pin to ``s_out_valid`` has 113.1 ps against its bound. The ``rst_n`` pin reaches its
-synchronizer with 902.8 ps of recovery slack at SS. The port skew, the spread of the port registers' arrivals
-about the mean, is 8.1 ps for ``clk`` and 1.7 ps for ``reg_clk`` at its worst corner (all from signoff-1).
+tightest input and sets the top's worst setup slack. The 190.3 ps of the sample output is set by the path from
+the core reset's synchronizer to ``s_out_valid``, and the ``s_out_data`` bits have 384.8 ps. The register
+port's 2,477.6 ps is likewise the path from its reset synchronizer to ``reg_ack``. The path from the ``rst_n``
+pin to ``s_out_valid`` has 150.1 ps against its bound. The ``rst_n`` pin reaches its synchronizer with
+1,013.8 ps of recovery slack at SS. The port skew, the spread of the port registers' arrivals about the mean,
+is 9.0 ps for ``clk`` and 1.2 ps for ``reg_clk`` at the worst corner, FF for both (all from signoff-2).
 
 Register port
 ~~~~~~~~~~~~~
@@ -337,7 +396,7 @@ domain and is reached through a four-phase handshake.
 A core transfer ends within 16 ``reg_clk`` cycles with ``clk`` at its functional period and the core out of
 reset. The crossing is bounded, not cut. Paths from ``reg_clk`` registers to ``clk`` registers and back have
 ``set_max_delay 1111 -ignore_clock_latency`` and no hold check (*Exceptions* in :doc:`constraints`). The
-sign-off finds 92 crossings in signoff-1 and accepts each by its listed scheme. They are 7 synchronized bits
+sign-off finds 92 crossings in signoff-2 and accepts each by its listed scheme. They are 7 synchronized bits
 (request, acknowledge, core ready and four status bits), 49 transfer field bits and 32 read data bits qualified
 by them, and 4 reset paths. Outside, the port has 2.2 ns of the 5 ns ``reg_clk`` period on each side, in both
 modes.
@@ -370,7 +429,7 @@ in their own domain (*Resets* in :doc:`interface`).
      - A transfer requested in the first ``reg_clk`` cycle after release is served normally, once the
        synchronizer has released the port.
 
-In an abutted row a core reset of one tile alone reaches its neighbours at no defined time in their clock
+In a row a core reset of one tile alone reaches its neighbours at no defined time in their clock
 cycle. Its ``s_out_valid`` falls into the east neighbour's ``s_in_valid`` pin register, and its ``s_in_ready``
 falls into the west neighbour's ``s_out_ready``, which drives that tile's output registers and FIFO read side
 directly. Either can be caught in the middle of an edge. The SoC should reset the cores of a row together, or
@@ -401,7 +460,7 @@ M1 and M2 rails.
      - y = 5.08 + 10.8\ *k* um
      - y = 8.28 + 10.8\ *k* um
      - 18 VSS, 17 VDD
-     - signoff-1
+     - signoff-2
    * - M9
      - vertical
      - 1.6 um
@@ -409,10 +468,12 @@ M1 and M2 rails.
      - x = 5.08 + 10.8\ *k* um
      - x = 8.28 + 10.8\ *k* um
      - 27 VSS, 26 VDD
-     - signoff-1
+     - signoff-2
 
 Between a VDD strap and the next VSS strap each layer leaves 6.0 um free. The tile has no signal wire on M8 or
-M9.
+M9. Its abstract, however, blocks M8 and M9 over the whole outline and gives the supply pins only at the ends of
+the straps on the die edges (*Views*), so a router that reads it sees neither these free bands nor the M9
+straps under the bumps inside the tile.
 
 The drop analysis assumes 16 um bumps every 50 um on M9, on a grid of 6 x 4 sites centred on the die at
 x = 19.18 + 50\ *i* and y = 21.12 + 50\ *j* um (``[power]`` in ``signoff/jinghu_dsp.toml``). Each site feeds
@@ -432,24 +493,25 @@ SoC uses.
      - share
      - run
    * - ``dsp_cluster``
-     - 8.89 mW
+     - 8.92 mW
      - 6.65 mW
-     - 0.22% (1.56 mV)
-     - 0.23% (1.60 mV)
+     - 0.223% (1.56 mV)
+     - 0.220% (1.54 mV)
      - 1.0%
-     - signoff-1
+     - signoff-2
    * - ``jinghu_dsp``, clusters included
-     - 77.8 mW
-     - 69.5 mW
-     - 1.47% (10.3 mV)
-     - 1.43% (10.0 mV)
+     - 78.0 mW
+     - 69.6 mW
+     - 1.324% (9.27 mV)
+     - 1.255% (8.79 mV)
      - 2.0%
-     - signoff-1
+     - signoff-2
 
 The power is that of the bench's ``test=workload`` at TT, with activity from a run without cell delays, so glitch
-power is left out. The top counts each cluster with the 8.894 mW of its own run, as a macro. The cluster is fed
-over its M6 pins, and its worst VDD drop lies at ``u_coef``. The top's worst drop lies at ``u_bank7`` (VDD) and
-``u_bank4`` (VSS). The two levels together come to 1.70%, within the 3% that the shares add up to.
+power is left out. The top counts each cluster with the 8.918 mW of its own run, as a macro. The cluster is fed
+over its M6 pins, and its worst drop lies at ``u_coef`` on both nets. The top's worst drop lies at ``u_imem``
+(VDD) and ``u_bank4`` (VSS). The two levels together come to 1.55% on VDD, within the 3% that the shares add up
+to.
 
 Scan
 ----
@@ -462,29 +524,29 @@ Scan
      - run
    * - chains at the top
      - 8, each through a band of the top's flops and then two chains of one cluster
-     - rtl-freeze
+     - signoff-2
    * - stages, chains 0 to 7
      - 2,580, 2,413, 2,414, 2,413, 2,413, 2,414, 2,413, 2,414
-     - rtl-freeze
+     - signoff-2
    * - chains that invert
      - 1, 3, 4 and 6
-     - rtl-freeze
+     - signoff-2
    * - chains in a cluster, stages
      - 4, 899, 900, 899, 900
-     - rtl-freeze
+     - signoff-2
    * - shift clock
-     - ``clk`` and ``reg_clk`` at 10 ns, in phase
-     - scan-shift-1
+     - ``clk`` and ``reg_clk`` at 10 ns, in phase, 2,684 shift edges in the check
+     - signoff-2
    * - lockup latches
      - 2 (``DLLx1_ASAP7_75t_R``)
-     - signoff-1
+     - signoff-2
 
 ``scan_en`` = 1 selects shift. It has no pin register, it is buffered as a tree by the placement repair, and
 every clock gate opens on its test enable. The SDC holds it constant in each mode, so no path from it is
 timed, and the SoC sets it well before the next edge of either clock. Each chain runs through 614 or 615 of
 the top's flops and then the 1,799 stages of two cluster chains. The register port's 167 flops form one run
 inside chain 0, behind a lockup latch at each change of clock, which makes chain 0 the longest (final netlist
-of signoff-1). Each latch is clocked by the launching clock and is open while that clock is low. The chains
+of signoff-2). Each latch is clocked by the launching clock and is open while that clock is low. The chains
 start and end on ``clk`` flops, and the reset synchronizers are not on them. Every stage inverts, because the
 kit's SDFH has only a QN output. In shift the scan pins have 3,000 ps outside.
 
@@ -505,39 +567,40 @@ Routing layers
    * - M2
      - horizontal
      - rails, signals
-     - 60,838
+     - 61,873
    * - M3
      - vertical
      - signals
-     - 98,940
+     - 93,559
    * - M4
      - horizontal
      - signals, west and east pins, SRAM pins
-     - 103,305
+     - 98,987
    * - M5
      - vertical
      - signals, straps, south pins
-     - 92,023
+     - 86,211
    * - M6
      - horizontal
      - signals, straps, the clusters' supply pins
-     - 54,471
+     - 53,986
    * - M7
      - vertical
-     - signals over the clusters, straps
-     - 21,237
+     - signals over the clusters, straps, supply pins at the north and south ends
+     - 20,252
    * - M8
      - horizontal
-     - supply straps only
+     - supply straps, supply pins at the west and east ends
      - 0
    * - M9
      - vertical
-     - supply straps and supply pins only
+     - supply straps, supply pins at the north and south ends
      - 0
 
-The wire lengths are those of signoff-1. The top routes signals on M2 to M7 and its clocks on M4 to M7, and
-the cluster on M2 to M6 with clocks on M4 to M6. The sign-off finds no net above M7. The SoC has the free
-bands of M8 and M9 between the tile's straps, and the layers above for its bumps.
+The wire lengths are those of signoff-2. The top routes signals on M2 to M7 and its clocks on M4 to M7, and
+the cluster on M2 to M6 with clocks on M4 to M6. The sign-off finds no net above M7. The free bands of M8 and
+M9 between the tile's straps and the layers above are left to the SoC, but the tile's abstract blocks M8 and
+M9 over the whole outline today (*Views*).
 
 Partition budgets
 -----------------
@@ -556,30 +619,30 @@ register, timed through the cluster's Liberty view.
      - top into the cluster pins, setup SS / hold FF (ps)
      - run
    * - ``rst_n``, ``stall``, ``op_in``
-     - 107.4 / 8.5
+     - 123.0 / 4.9
      -
-     - 325.2 / 73.6
-     - signoff-1
+     - 387.8 / 70.5
+     - signoff-2
    * - link
-     - 74.9 / 7.9
-     - 135.1 / 47.7
-     - 300.8 / 66.0 (cluster to cluster)
-     - signoff-1
+     - 80.9 / 7.8
+     - 157.3 / 47.9
+     - 512.9 / 63.7 (cluster to cluster)
+     - signoff-2
    * - shared memory
-     - 77.2 / 8.6
-     - 125.9 / 43.6
-     - 617.5 / 70.5
-     - signoff-1
+     - 63.5 / 8.0
+     - 137.1 / 47.7
+     - 620.6 / 68.4
+     - signoff-2
    * - configuration
-     - 122.1 / 12.9
-     - 129.6 / 53.1
-     - 280.5 / 91.9
-     - signoff-1
+     - 107.1 / 8.5
+     - 141.6 / 48.5
+     - 368.7 / 83.6
+     - signoff-2
    * - scan
-     - 124.9 / 14.6
-     - 99.8 / 61.4
-     - 546.7 / 83.4
-     - signoff-1
+     - 104.0 / 9.9
+     - 126.7 / 53.4
+     - 586.0 / 77.1
+     - signoff-2
 
 .. list-table::
    :header-rows: 1
@@ -590,20 +653,20 @@ register, timed through the cluster's Liberty view.
      - run
    * - cluster pin to its latest register
      - 200 ps
-     - 171 ps
-     - cluster-route-2
-   * - corner pin to the cluster pins
+     - 163.7 ps
+     - signoff-2
+   * - corner pin to the buffers that drive the cluster pins
      - 300 ps
-     - 284 ps (early edge)
-     - top-route-4
+     - 278.8 to 279.5 ps late, 239.9 to 240.5 ps early
+     - signoff-2
    * - corner pin to the latest register of both levels
      - 595 ps
-     - 501.0 ps
-     - flat-timing-1
+     - 448.4 ps
+     - signoff-2
    * - mean arrival in the cluster, skew, port skew
      -
-     - 148.0 ps, 26.9 ps, 19.3 ps
-     - signoff-1
+     - 152.3 ps, 21.7 ps, 9.8 ps
+     - signoff-2
 
 Latency
 -------
@@ -618,11 +681,11 @@ Latency
    * - shared-bank read, from the ``agu_shm`` address register to ``shm_q``
      - at most 7 cycles, equal for every bank
      - 7 cycles for all 32 cluster and bank pairs
-     - bank-latency-1, rtl-freeze
+     - signoff-2
    * - link hop, from ``alu0_q`` to the next cluster's ``link_q``
      - at most 3 cycles
      - 2 cycles for every hop
-     - bank-latency-1, rtl-freeze
+     - signoff-2
 
 Both are cycle counts from the RTL without contention. A bank conflict freezes the slot over extra edges and
 leaves the count of advancing edges the same (:doc:`shared_memory`). The clock figures are under *Clock*.
@@ -630,9 +693,9 @@ leaves the count of advancing edges the same (:doc:`shared_memory`). The clock f
 Views
 -----
 
-``make handoff`` copies the views below into ``build/handoff/<level>/``. It has not been run on the layouts of
-signoff-1. The flow extracts each level with one set of rules for every corner, so the SPEF of SS, TT and FF
-hold the same parasitics.
+``make handoff`` builds the set that chip integration takes, one folder a level in ``build/handoff/``, from the
+routed layouts, the cluster's views and the flat timing logs of the same build. In signoff-2 it ran after the
+sign-off and the own checks, and every file below is from that run.
 
 .. list-table::
    :header-rows: 1
@@ -640,41 +703,85 @@ hold the same parasitics.
    * - view
      - ``dsp_cluster``
      - ``jinghu_dsp``
-     - in ``make handoff``
    * - GDS
-     - yes, SRAM cells empty
-     - yes, with the cluster merged, SRAM cells empty
-     - yes
+     - ``dsp_cluster.gds``, SRAM cells empty
+     - ``jinghu_dsp.gds``, with the cluster merged, SRAM cells empty
    * - abstract (LEF)
-     - yes, M1 to M6 blocked over the whole outline
-     - none
-     - cluster only
+     - ``dsp_cluster.lef``, M1 to M6 blocked over the whole outline
+     - ``jinghu_dsp.lef``, M1 to M9 blocked over the whole outline, supply pins only at the strap ends on the
+       edges
    * - Liberty timing model
-     - SS, TT, FF, from the routed cluster and its ``func`` SDC
-     - none
-     - cluster only
+     - ``dsp_cluster_SS.lib``, ``_TT.lib``, ``_FF.lib``, from the routed cluster and its ``func`` SDC
+     - ``jinghu_dsp_SS.lib``, ``_TT.lib``, ``_FF.lib``, from the routed tile and its stand-alone ``func`` SDC of
+       the corner, with the cluster's model of the same corner
    * - netlist
-     - yes
-     - yes
-     - yes
+     - ``dsp_cluster.v``
+     - ``jinghu_dsp.v``
    * - SPEF
-     - SS, TT, FF written
-     - SS, TT, FF written
-     - SS and FF
-   * - SDC
-     - ``func``, ``shift``
-     - ``func``, ``shift``
-     - yes, as in ``constraints/``
-   * - flat timing report of both levels
+     - ``dsp_cluster_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - ``jinghu_dsp_SS.spef``, ``_TT.spef``, ``_FF.spef``
+   * - stand-alone SDC
+     - ``dsp_cluster.<mode>.<corner>.sdc``, ``func`` and ``shift`` at SS, TT and FF, 6 files
+     - ``jinghu_dsp.<mode>.<corner>.sdc``, the same, 6 files
+   * - checks of the set
+     - ``readback.txt``, ``sdc_comparison.txt``
+     - ``readback.txt``, ``sdc_comparison.txt``
+   * - flat timing of both levels
      -
-     - SS and FF, ``func`` and ``shift``, in ``build/checks/flat_timing/``
-     - no
+     - ``flat_timing_SS_func.log``, ``_SS_shift.log``, ``_FF_func.log``, ``_FF_shift.log``
+   * - manifest
+     - ``manifest.txt``
+     - ``manifest.txt``
 
-The hand-off set that the SoC needs also holds a Liberty view of the tile at SS, TT and FF, the tile's LEF, SDC
-that stand alone and the flat timing report. The hand-off target builds none of these yet. The SDC files in
-``constraints/`` source the sign-off helper and find their reference registers on a built clock tree, so outside
-this flow they need the reference arrivals written in as numbers. The netlists name the fillers and taps, which
-have no Liberty view.
+The manifest is generated by ``make handoff`` and gives every file of its folder with its sha256, the run and
+the commit. In signoff-2 the cluster's folder holds 17 files besides its manifest and the tile's 21. Both
+manifests name run signoff-2 and commit b191c69, find every repository file that the layouts' stage stamps name
+as in that commit, and find no local change to the hand-off scripts.
+
+The flow extracts each level with one set of rules for every corner, so the SPEF of SS, TT and FF hold the same
+parasitics, and in signoff-2 the three files of each level are the same bytes. The netlists name the fillers
+and taps, which have no Liberty view.
+
+The SDC files in ``constraints/`` source the sign-off helper and find their reference registers on a built
+clock tree, which integration does not have. The hand-off therefore writes one file for each mode and corner
+(*Stand-alone constraints* in :doc:`constraints`). Each input delay becomes a number, the budget plus the
+reference register's arrival at that corner. Each output delay keeps a ``-reference_pin`` to the register that
+the helper picks, because a number would lose the clock path that the register shares with the launching
+register. The output delays therefore name a pin of the final netlist, and a timer that sees the tile only
+through its Liberty model has no such pin. At SS the top's written files name
+``u_shm.u_return.keep[155]`` for ``clk``, at 378.3 ps early and 441.6 ps late, and
+``u_reg_port.g_status_sync[0].u_status_sync.q`` for ``reg_clk``, at 59.4 and 72.5 ps. These are not the
+sign-off's reference registers (*Port budgets*). The hand-off resolves the files in the router's own timing
+session, whose clock arrivals differ from the sign-off's by a few ps (the flow's final report of the top gives
+a mean ``clk`` arrival of 410.0 ps at SS, the sign-off 416.2 ps), so it picks other registers at every corner.
+
+The hand-off checks its own set. The read-back (``readback.txt``) reads each abstract with the technology LEF
+and each model in a wrapper, and finds a path into the first register and one out of the clock at every
+corner. The SDC comparison (``sdc_comparison.txt``) times each routed level with the source and with the
+written SDC of every mode and corner, and wants the worst setup, hold, input and output slacks to agree within
+0.5 ps. In signoff-2 both read-backs passed, and the 72 figures of the comparison, six for each mode and corner
+of each level, agreed within 0.001 ps. Both checks failed their broken inputs as expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - abstract
+     - path into the first register, setup at SS, TT, FF (ps)
+     - clock to output at SS, TT, FF (ps)
+     - run
+   * - ``dsp_cluster``
+     - 69.120 x 90.720 um, 343 signal and 2 supply pins, obstructions on 12 layers
+     - ``link_in[0]``, 17.2, -7.4, -15.6
+     - ``link_out[0]``, 256.5, 189.9, 153.5
+     - signoff-2
+   * - ``jinghu_dsp``
+     - 288.360 x 192.240 um, 172 signal and 2 supply pins, obstructions on 15 layers
+     - ``s_in_data[0]``, -151.2, -142.3, -131.8
+     - ``s_out_data[0]``, 557.4, 410.9, 331.8
+     - signoff-2
+
+A model's setup at a pin counts from the clock at the block's pin, so the top's tree makes it negative.
 
 Estimates
 ---------
@@ -683,29 +790,38 @@ The kit gives the SRAMs (``fakeram7_256x32``, ``fakeram_256x128``) a typical vie
 every corner with a 10% derate, and an abstract with no layout. These figures are therefore estimates.
 
 * Every timing path that starts or ends at an SRAM, at both levels and in the cluster's Liberty views.
-* The power of both levels, whose macro share (6.65 of 8.89 mW in the cluster, 69.5 of 77.8 mW in the top)
+* The power of both levels, whose macro share (6.65 of 8.92 mW in the cluster, 69.6 of 78.0 mW in the top)
   takes the SRAMs at 3 mW and 8 mW from the limits files.
 * The static drop of both levels, which rests on that power.
 * The GDS, in which the SRAM cells are empty, and DRC and LVS, which take the SRAMs as their LEF pins.
 
-The worst setup and hold paths of signoff-1 and the clock insertion and skew do not pass through an SRAM, and
-the cycle latencies and the geometry do not depend on the SRAM views.
+The worst setup and hold paths of both levels in signoff-2 (from ``shm_rd_valid`` and ``op_in[11]`` in the
+cluster, from ``s_out_ready`` and ``reg_req`` in the top) and the clock insertion and skew do not pass through
+an SRAM, and the cycle latencies and the geometry do not depend on the SRAM views.
 
 Known limits
 ------------
 
+Both levels passed their whole sign-off in signoff-2 (SIGNOFF PASS ``dsp_cluster`` and ``jinghu_dsp``), every own
+check of ``make checks CHECK_STAGE=final`` passed and failed its bad case as expected, and ``make handoff``
+passed its read-back and SDC comparison. The limits below remain.
+
 * ``bench_pause_stopped`` (``signoff/pending``): the bench cannot see ``STATUS.stopped`` rising a few cycles
   early, so that part of the pause protocol rests on the Murphi model alone.
-* The sign-off's DRC deck ran on 36 of the cluster's 80 windows and 116 of the top's 580 (signoff-1). The kit
+* The sign-off's DRC deck ran on 36 of the cluster's 70 windows and 116 of the top's 580 (signoff-2). The kit
   has no LVS deck, so LVS traced metal and vias to the cells' pins and extracted no device, and at the top it
   did not look inside the cluster.
-* In an abutted row the SoC cannot reach ``clk``, ``rst_n`` or the register port of any tile but the first
-  (*What the SoC must route*).
-* Two abutted tiles have not been checked for DRC or timed together, and the stream hop's margins above are
-  sums of each tile's slack.
+* ``clk``, ``rst_n`` and the register port stand on the west edge, so the tiles of a row cannot abut and the
+  SoC has to leave a routing gap on the west of every tile but the first (*What the SoC must route*). Row P7
+  of :doc:`design_review` is open.
+* The tile's abstract blocks M1 to M9 over the whole outline and gives the supply only at the strap ends on
+  the edges, so an SoC router that reads it can use neither the free bands of M8 and M9 nor the M9 straps
+  under the bumps that the drop analysis assumes.
+* Two neighbouring tiles have not been checked for DRC or timed together, and the stream hop's margins above
+  are sums of each tile's slack without the wire across the gap.
 * A core reset of one tile alone reaches its neighbours asynchronously (*Resets*).
-* The derated skew reading of both levels is not yet recorded.
 * The drop is known only for the bump pattern at the tile's own origin.
-* The tile's Liberty and LEF, stand-alone SDC and the flat timing report are not part of the hand-off yet.
+* The output delays of the stand-alone SDC name registers of the final netlist, so a timer that sees the tile
+  only through its Liberty model cannot read them.
 * Power activity comes from a run without cell delays.
 * The other open items of the design are in *Status* of the README.
