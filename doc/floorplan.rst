@@ -259,7 +259,7 @@ Clock
 
 ``clk`` enters at the south-west corner. The top trunk runs north up the west column to the channel and east
 along the channel to the die centre (152.46, 95.89 um). From there an H-tree reaches the four cluster clock
-pins, which stand at (103.68, 146.40), (201.24, 146.40), (103.68, 45.38) and (201.24, 45.38) um, 48.8 um
+pins, which stand at (103.68, 146.41), (201.24, 146.41), (103.68, 45.37) and (201.24, 45.37) um, 48.8 um
 across and 50.5 um up or down from the centre in every case. Branches to the top's own register groups are
 balanced to the cluster pin delay plus the cluster's own insertion. ``reg_clk`` has a small tree of its own
 in the west column.

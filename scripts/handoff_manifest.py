@@ -5,7 +5,7 @@ import subprocess
 import sys
 
 HANDOFF_SOURCES = ["Makefile", "flow/setup.tcl", "flow/handoff_sdc.tcl", "flow/tile_views.tcl",
-                   "scripts/check_handoff.tcl", "scripts/time_handoff_sdc.tcl", "scripts/handoff_manifest.py",
+                   "scripts/check_handoff.tcl", "scripts/check_handoff_sdc.tcl", "scripts/handoff_manifest.py",
                    "constraints"]
 
 
@@ -55,6 +55,9 @@ def main():
 
     if not arguments.run:
         sys.exit(f"manifest of {arguments.level}: no run named (HANDOFF_RUN_{arguments.level})")
+    absent = [path for path in HANDOFF_SOURCES if not os.path.exists(path)]
+    if absent:
+        sys.exit(f"manifest of {arguments.level}: the hand-off's sources {' '.join(absent)} are missing")
     layout_commit = git("rev-parse", "--verify", arguments.layout_commit + "^{commit}").strip()
     handoff_commit = git("rev-parse", "HEAD").strip()
     changed = sorted(line[3:] for line in git("status", "--porcelain", "--",
