@@ -7,7 +7,9 @@ hardened cluster ``dsp_cluster`` under the top ``jinghu_dsp``, with 17 SRAM macr
 output sample every three cycles for an 11-coefficient filter over eight channels.
 
 The figures of this release come from run signoff-2 (``runs/signoff-2.rst``), a clean clone of commit
-b191c69 built with ``make signoff`` and handed off with ``make handoff``.
+b191c69 built with ``make signoff`` and handed off with ``make handoff`` (``runs/handoff-1.rst``). The
+commits after it change documents and run records, and the hand-off manifest's list of watched scripts;
+the RTL, constraints and every layout and sign-off script are as at b191c69.
 
 Sign-off
 --------

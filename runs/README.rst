@@ -338,6 +338,16 @@ The RTL is frozen at commit 6699c7e (:doc:`rtl-freeze`).
      - 0
      - 34,195
      - :doc:`outline-54`
+   * - top-route-12
+     - ``jinghu_dsp``
+     - clock tree, global route (overflow)
+     - 91.5 (``clk``, global route)
+     - 0
+     - 11.8
+     - 1 beyond the reserve
+     - not routed
+     - 33,938 (placement)
+     - :doc:`outline-54`
    * - signoff-2
      - both
      - release run from a clean clone, whole sign-off, PASS at both levels

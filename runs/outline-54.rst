@@ -118,6 +118,11 @@ Top
      - as 9, input ports buffered again after repair
      - 8 edges within the reserve, none beyond; ``reg_rst_n`` buffered again
      - routed with no router violation; the layout of signoff-2
+   * - top-route-12
+     - as 11, the M9 straps made supply pins, so that the tile's abstract shows them
+     - placement unchanged; after repair 5 edges within the reserve and 1 beyond it, a partial gcell at the
+       north-west corner of the channel's east mouth (103.17, 100.89) with 4 tracks and 5 wires
+     - not routed; dropped after the release run, and the abstract keeps its supply pins at the strap ends
 
 Every wire between the west column and the spine crosses the 10.3 um channel: 443 nets in top-route-7, the
 sequencer's fetch word, the register bridge's buses both ways, and the read data of the decompressor, shared
@@ -138,6 +143,11 @@ judged that stale file. And the stage stopped on any edge over its adjusted capa
 reports such edges as having free tracks. An edge now stops the stage only when its demand exceeds the
 capacity that the smallest layer adjustment holds back (10% at the top, 25% in the cluster), and the
 detailed route must still end with no violation.
+
+The east mouth of the west channel stays within one track of the reserve: each change that perturbed the
+top's clock tree or repair (tries 10 and 12) put one edge there past it, while the placement itself was
+unchanged. More room at the mouth would need a taller channel, which the bank stacks and the 1.5:1 outline with
+its area goal do not leave.
 
 Giving the freed width to the spine also moved the bank columns 3.456 um outward and shortened the tree: flat
 timing reads 448.4 ps of insertion and 24.5 ps of skew at SS, against 501.0 and 46.1 ps at signoff-1.
