@@ -288,8 +288,8 @@ We judge the 100 ps target on the spread of the mid arrivals, the point halfway 
 and late arrival. The 5% derate is a margin that every setup and hold check already applies to both clock
 paths, and the derated spread counts it again on the trunk and H-tree that all registers share, about 400 ps
 of the insertion, where no pair of registers sees a difference. A timer's skew report with derates and
-without common-path credit shows the derated spread, so it is printed beside the target and is held below
-100 ps as well.
+without common-path credit shows the derated spread, so it is printed beside the target. No check holds it to
+a limit, and in run signoff-2 it reads 89.4 ps at SS, below 100 ps as well.
 
 Power
 -----

@@ -228,6 +228,26 @@ The RTL is frozen at commit 6699c7e (:doc:`rtl-freeze`).
      - not routed
      - 3,177 (after the tree)
      - :doc:`outline-54`
+   * - cluster-route-4, try b
+     - ``dsp_cluster``
+     - placement
+     - 59.4
+     - 0
+     - -8.4 (ideal clock, before hold repair)
+     - not run
+     - not routed
+     - 3,081
+     - :doc:`outline-54`
+   * - cluster-route-4, try c
+     - ``dsp_cluster``
+     - clock tree, global route (stopped on the first route's report)
+     - 33.3 (global route)
+     - 0
+     - 9.4 (global route)
+     - 1 at the first route
+     - not routed
+     - 3,207
+     - :doc:`outline-54`
    * - cluster-route-5
      - ``dsp_cluster``
      - GDS, whole sign-off (FAIL on record only)
@@ -277,6 +297,16 @@ The RTL is frozen at commit 6699c7e (:doc:`rtl-freeze`).
      - 24
      - not routed
      - 33,968
+     - :doc:`outline-54`
+   * - top-route-5, try b
+     - ``jinghu_dsp``
+     - clock tree, global route (overflow)
+     - 31.6 (``clk``, global route)
+     - 0
+     - 11.6
+     - 3
+     - not routed
+     - 34,388
      - :doc:`outline-54`
    * - top-route-6
      - ``jinghu_dsp``
@@ -328,6 +358,16 @@ The RTL is frozen at commit 6699c7e (:doc:`rtl-freeze`).
      - not routed
      - 33,857 (after the tree)
      - :doc:`outline-54`
+   * - top-route-10, try b
+     - ``jinghu_dsp``
+     - clock tree, global route (overflow)
+     - 65.0 (``clk``, global route)
+     - 0
+     - 11.5
+     - 1 beyond the reserve
+     - not routed
+     - 34,279
+     - :doc:`outline-54`
    * - top-route-11
      - ``jinghu_dsp``
      - GDS with the cluster's GDS, whole sign-off (FAIL on levels only, after the cluster's GDS was rewritten)
@@ -358,6 +398,16 @@ The RTL is frozen at commit 6699c7e (:doc:`rtl-freeze`).
      - 0
      - 6,271 (cluster die), 55,434 (top die)
      - :doc:`signoff-2`
+   * - handoff-1
+     - both
+     - hand-off set from signoff-2's layouts, read-back and SDC comparison pass
+     - 61.2 (cluster), 101.9 (top), router's timer
+     - 0
+     - 5.8 (cluster), 8.8 (top), at FF
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`handoff-1`
 
 Own checks
 ----------

@@ -34,6 +34,18 @@ overflow and slack before it starts the detailed route.
      - 105%
      - 1 edge one track over, setup +26.1 ps
      - not routed
+   * - cluster-route-4, try b
+     - density 0.55, placement alone
+     - +59.4
+     - 105%
+     - not run
+     - placement only, to compare with try 4
+   * - cluster-route-4, try c
+     - routability-driven, density 0.56
+     - +61.7
+     - 102%
+     - 1 edge one track over at the first route, setup +33.3 ps; the stage then read that route's report
+     - not routed
    * - cluster-route-5
      - density 0.58
      - +76.6
@@ -92,6 +104,10 @@ Top
      - freed width to the west column (38.016 um) and the east strip (21.456 um)
      - 24 edges over, at both mouths of the west channel and beside the west bank column; setup +58.3 ps
      - not routed
+   * - top-route-5, try b
+     - as 5, the free window at the spine's mouth widened from 18 to 30 um
+     - 3 edges over after repair, at both mouths of the west channel; setup +31.6 ps
+     - not routed
    * - top-route-6
      - freed width to the spine (97.560 um)
      - no overflow after repair, setup +118.1 ps; the stage stopped on the first route's report
@@ -114,6 +130,10 @@ Top
        after repair
      - 18 edges within the reserve, 1 beyond it at the east mouth of the west channel (103.17, 90.63)
      - not routed; the pins stay on the west edge
+   * - top-route-10, try b
+     - as 10, with the gap between the clusters and the bank columns widened from 4 to 6 um
+     - 7 edges within the reserve and 1 beyond it, setup +65.0 ps
+     - not routed
    * - top-route-11
      - as 9, input ports buffered again after repair
      - 8 edges within the reserve, none beyond; ``reg_rst_n`` buffered again
