@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] congestion.tcl]
 
 set ::clock_tree_built 1
 load_stage 4_cts
@@ -68,30 +69,15 @@ proc group_slacks {delay} {
   }
   return $slacks
 }
-# Overflow counts where the demand of an edge exceeds its tracks. The report measures every edge against
-# its capacity less the layer adjustment, which is a reserve that detailed routing uses for pin access, so an
-# edge that stays within the smallest reserve is listed and counted but does not stop the stage.
 set failures {}
-set over_reserve 0
-set within_reserve 0
-if {[file exists $congestion]} {
-  set file [open $congestion]
-  set report [read $file]
-  close $file
-  foreach {line capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $report] {
-    if {$usage > $capacity / (1.0 - $route_reserve)} {
-      incr over_reserve
-    } else {
-      incr within_reserve
-    }
+if {[catch {congestion_edges $congestion $route_reserve} edges]} {
+  lappend failures $edges
+} else {
+  lassign $edges within_reserve over_reserve
+  puts "global route: $within_reserve edges over the adjusted capacity within the reserve, $over_reserve beyond it"
+  if {$over_reserve > 0} {
+    lappend failures "$over_reserve edges overflow beyond the reserve, see $congestion"
   }
-  if {$over_reserve + $within_reserve == 0 && [string trim $report] ne ""} {
-    lappend failures "the congestion report $congestion could not be read"
-  }
-}
-puts "global route: $within_reserve edges over the adjusted capacity within the reserve, $over_reserve beyond it"
-if {$over_reserve > 0} {
-  lappend failures "$over_reserve edges overflow beyond the reserve, see $congestion"
 }
 foreach {delay bound} {max -20 min -5} {
   dict for {group slack} [group_slacks $delay] {

@@ -226,8 +226,24 @@ check-flat-timing-bad:
 		&& echo "the flat timing check fails the late clock as expected"
 .PHONY: check-flat-timing-bad
 
+# CONGESTION REPORT
+# The route stage reads every entry of the router's congestion report (flow/congestion.tcl). The reading must
+# take a well-formed report whole and stop on one with an entry that it cannot read.
+CONGESTION_BAD := tests/cases/congestion_bad
+check-congestion-parse-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@tclsh flow/congestion.tcl $(CONGESTION_BAD)/good.rpt 0.25 > $(CHECKS_DIR)/congestion_good.log \
+		|| { cat $(CHECKS_DIR)/congestion_good.log; echo "the congestion report reading failed a well-formed report"; exit 1; }
+	@grep -qx 'congestion report $(CONGESTION_BAD)/good.rpt: 2 edges within the reserve, 1 beyond it' \
+		$(CHECKS_DIR)/congestion_good.log || { echo "the congestion report reading misread a well-formed report"; exit 1; }
+	@if tclsh flow/congestion.tcl $(CONGESTION_BAD)/bad.rpt 0.25 > $(CHECKS_DIR)/congestion_bad.log; \
+		then echo "the congestion report reading passed a report with a mangled entry"; exit 1; fi
+	@grep '^FAIL' $(CHECKS_DIR)/congestion_bad.log | diff $(CONGESTION_BAD)/expected.txt - \
+		&& echo "the congestion report reading fails the mangled entry as expected"
+.PHONY: check-congestion-parse-bad
+
 # ALL CHECKS
 checks: $(foreach level,$(LEVELS),check-scan-shift-$(level) check-reset-x-$(level) check-vt-share-$(level) \
 	check-utilization-$(level)) check-scan-shift-bad check-reset-x-bad check-vt-share-bad check-utilization-bad \
-	check-bank-latency check-bank-latency-bad check-flat-timing check-flat-timing-bad
+	check-bank-latency check-bank-latency-bad check-flat-timing check-flat-timing-bad check-congestion-parse-bad
 .PHONY: checks

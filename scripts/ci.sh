@@ -36,6 +36,7 @@ step place_dsp_cluster make place-dsp_cluster
 step floorplan_dsp_cluster make check-floorplan-dsp_cluster
 step floorplan_bad make check-floorplan-bad
 step place_checks_bad make check-place-bad
+step congestion_bad make check-congestion-parse-bad
 step equiv_dsp_cluster make equiv-dsp_cluster NETLIST_dsp_cluster=build/dsp_cluster/layout/3_place.v
 
 # EARLY SIGN-OFF
