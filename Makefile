@@ -219,15 +219,18 @@ handoff_copies_jinghu_dsp = $(call handoff_layout_copies,jinghu_dsp) \
 handoff_written_dsp_cluster = $(notdir $(call handoff_sdcs,dsp_cluster)) readback.txt sdc_comparison.txt
 handoff_written_jinghu_dsp = $(notdir $(call handoff_sdcs,jinghu_dsp) $(TILE_VIEWS)) readback.txt sdc_comparison.txt
 
-# A flat timing log is taken only if it passed, read this set's netlists and SPEF, and is newer than each.
+# A flat timing log is taken only if it passed and gives the sha256 of this set's netlists and SPEF as they are
+# now, which it prints before it reads them.
 flat_timing_files = $(HANDOFF_BACKEND_jinghu_dsp)/6_final.v $(HANDOFF_BACKEND_dsp_cluster)/6_final.v \
 	$(HANDOFF_BACKEND_jinghu_dsp)/6_final_$(1).spef $(HANDOFF_BACKEND_dsp_cluster)/6_final_$(1).spef
 check_flat_log = test -f $(1) || { echo "hand-off FAIL: $(1) is missing (make check-flat-timing)"; exit 1; }; \
 	grep -q '^FLAT TIMING PASS' $(1) || { echo "hand-off FAIL: $(1) does not pass"; exit 1; }; \
-	read=$$(sed -n 's/^read \([^ ]*\) generated-by.*/\1/p' $(1) | xargs -r realpath); \
 	for file in $(2); do \
-		echo "$$read" | grep -qxF "$$(realpath $$file)" || { echo "hand-off FAIL: $(1) did not read $$file"; exit 1; }; \
-		test $(1) -nt $$file || { echo "hand-off FAIL: $(1) is older than $$file"; exit 1; }; \
+		test -f $$file || { echo "hand-off FAIL: $$file is missing"; exit 1; }; \
+		recorded=$$(awk -v path="$$(realpath $$file)" '$$1 == "sha256" && $$3 == path {print $$2}' $(1)); \
+		test -n "$$recorded" || { echo "hand-off FAIL: $(1): no sha256 of $$file"; exit 1; }; \
+		test "$$recorded" = "$$(sha256sum < $$file | cut -c1-64)" \
+			|| { echo "hand-off FAIL: $(1): the sha256 of $$file differs"; exit 1; }; \
 	done
 
 handoff-files: $(foreach level,$(LEVELS),$(call handoff_layout,$(level)) $(HANDOFF_BACKEND_$(level))/6_final.gds \
@@ -311,15 +314,31 @@ check-handoff-sdc-bad: $(HANDOFF)/dsp_cluster/dsp_cluster.func.SS.sdc
 	@grep '^FAIL' $(HANDOFF_BAD_SDC)/written_func_SS.log | diff tests/cases/handoff_sdc_bad/expected.txt - \
 		&& echo "the SDC comparison fails the SDC without clock uncertainty as expected"
 
+# The log check must pass the slow func log as it is and fail it with the cluster netlist's sha256 changed
+# and with the top SPEF's sha256 left out.
+HANDOFF_BAD_FLAT = $(HANDOFF_WORK)/bad_flat_timing
+check-flat-digest-bad:
+	@rm -rf $(HANDOFF_BAD_FLAT) && mkdir -p $(HANDOFF_BAD_FLAT)
+	@$(call check_flat_log,$(HANDOFF_FLAT_TIMING)/SS_func.log,$(call flat_timing_files,SS))
+	@for case in change drop; do \
+		awk -f tests/cases/flat_digest_bad/$${case}_digest.awk $(HANDOFF_FLAT_TIMING)/SS_func.log > $(HANDOFF_BAD_FLAT)/$$case.log; \
+		if ($(call check_flat_log,$(HANDOFF_BAD_FLAT)/$$case.log,$(call flat_timing_files,SS))) > $(HANDOFF_BAD_FLAT)/$$case.out; \
+			then echo "the flat timing log check passed a log after $${case}_digest.awk"; exit 1; fi; \
+	done
+	@cat $(HANDOFF_BAD_FLAT)/change.out $(HANDOFF_BAD_FLAT)/drop.out | sed -e 's|$(HANDOFF_BAD_FLAT)/||' \
+		-e 's|$(HANDOFF_BACKEND_dsp_cluster)/|dsp_cluster/|' -e 's|$(HANDOFF_BACKEND_jinghu_dsp)/|jinghu_dsp/|' \
+		| diff tests/cases/flat_digest_bad/expected.txt - \
+		&& echo "the flat timing log check fails the changed and the missing sha256 as expected"
+
 # THE SET
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)
 $(foreach level,$(LEVELS),$(if $(HANDOFF_RUN_$(level)),,$(error make handoff needs HANDOFF_RUN_$(level), the run that made the layout of $(level))))
 endif
 
-handoff: check-handoff check-handoff-sdc check-handoff-bad check-handoff-sdc-bad
+handoff: check-handoff check-handoff-sdc check-handoff-bad check-handoff-sdc-bad check-flat-digest-bad
 	@$(foreach level,$(LEVELS),python3 scripts/handoff_manifest.py --folder $(HANDOFF)/$(level) --level $(level) \
 		--run '$(HANDOFF_RUN_$(level))' --layout-commit $(HANDOFF_COMMIT_$(level)) \
 		--copied $(HANDOFF_WORK)/$(level)/copied.txt --written $(handoff_written_$(level)) \
 		--stamps $(wildcard $(HANDOFF_BACKEND_$(level))/*.sha256 $(if $(handoff_blocks_$(level)),,$(HANDOFF_VIEWS)/views.sha256)) \
 		|| exit 1;)
-.PHONY: handoff handoff-files check-handoff check-handoff-bad check-handoff-sdc check-handoff-sdc-bad
+.PHONY: handoff handoff-files check-handoff check-handoff-bad check-handoff-sdc check-handoff-sdc-bad check-flat-digest-bad

@@ -42,6 +42,12 @@ if {$failures > 0} {
   verdict
 }
 
+# INPUT DIGESTS
+# The hand-off takes this log only for the netlists and SPEF whose sha256 is printed here.
+foreach file [list $top_netlist $block_netlist $top_spef $block_spef] {
+  puts "sha256 [lindex [exec sha256sum $file] 0] [exec realpath $file]"
+}
+
 # DESIGN
 foreach library $libraries {
   read_liberty $library

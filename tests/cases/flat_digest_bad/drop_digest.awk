@@ -1,0 +1,2 @@
+/^sha256 / && ++digests == 3 { next }
+{ print }
