@@ -195,7 +195,7 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_sdc_stamp,$(level))) \
 TILE := $(HANDOFF)/jinghu_dsp
 $(HANDOFF_WORK)/jinghu_dsp/views.sha256: FORCE $(call handoff_layout,jinghu_dsp) $(filter %.func.SS.sdc %.func.TT.sdc %.func.FF.sdc,$(call handoff_sdcs,jinghu_dsp))
 	@$(call write_stamp,$(call handoff_inputs,jinghu_dsp) $(filter %.func.SS.sdc %.func.TT.sdc %.func.FF.sdc,$(call handoff_sdcs,jinghu_dsp)) \
-		flow/setup.tcl flow/jinghu_dsp/settings.tcl flow/tile_views.tcl,$(HANDOFF_SETTINGS))
+		flow/setup.tcl flow/jinghu_dsp/settings.tcl flow/tile_views.tcl flow/write_views.tcl,$(HANDOFF_SETTINGS))
 
 define tile_view_rule
 $(TILE)/jinghu_dsp_$(1).lib: $(HANDOFF_WORK)/jinghu_dsp/views.sha256

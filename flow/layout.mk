@@ -94,7 +94,7 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 # now, so every figure that rests on them is an estimate.
 $(VIEWS)/views.sha256: FORCE $(LAYOUT_dsp_cluster)/3_place.odb
 	@$(call write_stamp,$(LAYOUT_dsp_cluster)/3_place.odb constraints/dsp_cluster.func.sdc flow/setup.tcl \
-		flow/views.tcl,$(call layout_settings,dsp_cluster) $(VIEW_CORNERS))
+		flow/views.tcl flow/write_views.tcl,$(call layout_settings,dsp_cluster) $(VIEW_CORNERS))
 
 $(VIEWS)/dsp_cluster.lef: $(VIEWS)/views.sha256
 	@mkdir -p $(VIEWS)

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] write_views.tcl]
 
 set layout $::env(HANDOFF_DB)
 read_db $layout
@@ -23,18 +24,7 @@ if {[llength $block_views] == 0 || [llength [lsearch -all -not $block_views *_$c
   error "the blocks are timed by {$block_views}, not by their views of corner $corner"
 }
 
-set views $::env(HANDOFF_VIEWS_OUT)
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/$level.lef
-}
-write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
-
-# The model's first line says which layout it comes from.
-set file [open $views/${level}_$corner.lib]
-set model [read $file]
-close $file
-set file [open $views/${level}_$corner.lib w]
-puts $file "/* $level routed ($layout), with its clock tree and extracted parasitics, and\
-  the views [join $block_views {, }] for its blocks, at corner $corner. */"
-puts -nonewline $file $model
-close $file
+# Abstract options of the tile
+set abstract_options {-bloat_occupied_layers}
+write_views $::env(HANDOFF_VIEWS_OUT) $abstract_options "$level routed ($layout), with its clock tree and extracted\
+  parasitics, and the views [join $block_views {, }] for its blocks, at corner $corner."

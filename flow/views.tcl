@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] write_views.tcl]
 
 # The placed cluster serves until a routed one is named, with its parasitics.
 if {[info exists ::env(LAYOUT_VIEW_DB)]} {
@@ -20,17 +21,6 @@ if {[info exists ::env(LAYOUT_VIEW_SPEF)]} {
   set source "placed, before its clock tree and routing; an estimate"
 }
 
-set views $::env(LAYOUT_VIEWS)
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/$level.lef
-}
-write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
-
-# The model's first line says which layout it comes from.
-set file [open $views/${level}_$corner.lib]
-set model [read $file]
-close $file
-set file [open $views/${level}_$corner.lib w]
-puts $file "/* $level $source, at corner $corner. */"
-puts -nonewline $file $model
-close $file
+# Abstract options of the cluster
+set abstract_options {-bloat_occupied_layers}
+write_views $::env(LAYOUT_VIEWS) $abstract_options "$level $source, at corner $corner."

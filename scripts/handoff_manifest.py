@@ -4,7 +4,7 @@ import os
 import subprocess
 import sys
 
-HANDOFF_SOURCES = ["Makefile", "flow/setup.tcl", "flow/handoff_sdc.tcl", "flow/tile_views.tcl",
+HANDOFF_SOURCES = ["Makefile", "flow/setup.tcl", "flow/handoff_sdc.tcl", "flow/tile_views.tcl", "flow/write_views.tcl",
                    "scripts/check_handoff.tcl", "scripts/check_handoff_sdc.tcl", "scripts/handoff_manifest.py",
                    "constraints"]
 
