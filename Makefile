@@ -330,12 +330,15 @@ check-flat-digest-bad:
 		| diff tests/cases/flat_digest_bad/expected.txt - \
 		&& echo "the flat timing log check fails the changed and the missing sha256 as expected"
 
+include scripts/abutment.mk
+
 # THE SET
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)
 $(foreach level,$(LEVELS),$(if $(HANDOFF_RUN_$(level)),,$(error make handoff needs HANDOFF_RUN_$(level), the run that made the layout of $(level))))
 endif
 
-handoff: check-handoff check-handoff-sdc check-handoff-bad check-handoff-sdc-bad check-flat-digest-bad
+handoff: check-handoff check-handoff-sdc check-handoff-bad check-handoff-sdc-bad check-flat-digest-bad check-abutment \
+	check-abutment-bad
 	@$(foreach level,$(LEVELS),python3 scripts/handoff_manifest.py --folder $(HANDOFF)/$(level) --level $(level) \
 		--run '$(HANDOFF_RUN_$(level))' --layout-commit $(HANDOFF_COMMIT_$(level)) \
 		--copied $(HANDOFF_WORK)/$(level)/copied.txt --written $(handoff_written_$(level)) \

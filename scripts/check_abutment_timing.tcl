@@ -1,0 +1,98 @@
+set corner $::env(ABUTMENT_CORNER)
+set check $::env(ABUTMENT_CHECK)
+set out $::env(ABUTMENT_OUT)
+set failures 0
+set_thread_count $::env(ABUTMENT_THREADS)
+
+proc fail {message} {
+  puts "FAIL $message"
+  incr ::failures
+}
+
+proc verdict {} {
+  puts "ABUTMENT TIMING [expr {$::failures == 0 ? "PASS" : "FAIL"}]: $::check at $::corner"
+  exit [expr {$::failures != 0}]
+}
+
+# ROUTED ROW
+# The row and its wires come from the route session, the tile's model of this corner only.
+foreach file [list $::env(ABUTMENT_LIB) $out/row.odb $out/row.spef] {
+  if {![file exists $file]} {
+    fail "$file is missing"
+    verdict
+  }
+}
+if {[catch {
+  read_liberty $::env(ABUTMENT_LIB)
+  read_db $out/row.odb
+  read_spef $out/row.spef
+} message]} {
+  fail "the routed row cannot be read: $message"
+  verdict
+}
+
+# CLOCK
+# The SoC's clock spine delivers the core clock at each tile's corner with the same ideal arrival. Times
+# are in ps, the unit of the tile's models.
+create_clock -name clk -period 1111 [get_ports {west_clk east_clk}]
+# The clock is propagated from the row's ports, so that each tile's model adds its own tree behind its pin.
+# As an ideal clock the timer takes the tree off the pin, the late tree at launch and the early one at
+# capture, which read 46 ps more setup slack on the hop.
+set_propagated_clock [all_clocks]
+set_clock_uncertainty -setup 33 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# STREAM HOP
+# Every net of the hop runs from an output pin of one tile into an input of the other, and must carry a
+# timed path of this corner's check.
+set delay [dict get {setup max hold min} $check]
+set hops {}
+foreach net [get_nets -quiet hop_*] {
+  dict set hops [get_full_name $net] $net
+}
+if {[llength $hops] == 0} {
+  fail "the row has no stream hop"
+  verdict
+}
+set worst ""
+foreach hop [lsort -dictionary [dict keys $hops]] {
+  set driver [get_pins -quiet -of_objects [dict get $hops $hop] -filter "direction == output"]
+  set load [get_pins -quiet -of_objects [dict get $hops $hop] -filter "direction == input"]
+  if {[llength $driver] != 1 || [llength $load] != 1} {
+    fail "$hop joins [llength $driver] outputs and [llength $load] inputs, not one of each"
+    continue
+  }
+  set from [get_full_name $driver]
+  set to [get_full_name $load]
+  set path [find_timing_paths -through $driver -to $load -path_delay $delay]
+  if {$path eq ""} {
+    fail "no timed $check path from $from to $to"
+    continue
+  }
+  set slack [get_property $path slack]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    fail "the $check path from $from to $to is unconstrained"
+    continue
+  }
+  set start [get_full_name [get_property $path startpoint]]
+  puts [format "%s %s: %s -> %s, from %s, arrival %.1f ps, required %.1f ps, slack %.1f ps" $check $corner $from $to \
+    $start [get_property $path arrival] [get_property $path required] $slack]
+  if {$slack < 0} {
+    fail "$check slack $from -> $to is [format %.1f $slack] ps"
+  }
+  if {$worst eq "" || $slack < [lindex $worst 0]} {
+    set worst [list $slack $driver $load]
+  }
+}
+
+# WORST PATH
+if {$worst ne ""} {
+  lassign $worst slack driver load
+  puts [format "worst %s slack at %s: %.1f ps, %s -> %s, over %d hop nets" $check $corner $slack \
+    [get_full_name $driver] [get_full_name $load] [dict size $hops]]
+  report_checks -through $driver -to $load -path_delay $delay -fields {capacitance slew input_pins nets} \
+    -digits 1
+}
+verdict
