@@ -5,7 +5,9 @@ The architecture plan was reviewed before any design work by readers who had no 
 from the requirements and the plan. Every finding came with a concrete failing case, and the plan was changed
 as the table says. No requirement was eased. A second reading of the changed plan found five more cases (R1
 to R5), and specifying the ports and registers brought up rows P1 to P6. The closure at the 54% outline and
-the hand-off to chip integration brought up P7 and P8.
+the hand-off to chip integration brought up P7 and P8. The top floorplan, pin plan and abstract of release 1.1
+(:doc:`floorplan`) changed the architecture, so the changed plan was read in the same way before the layout
+work, and its findings are rows Q1 to Q5. Row P9 came up while the abutment check was written.
 
 The last column names the test or run that covers each row and its result. The models are those described in
 :doc:`shared_memory`, and the layout and check runs are recorded in ``runs/``. The bench runs are those of the
@@ -294,3 +296,52 @@ simulation also passes them on the cluster's synthesized and final netlists. Wit
      - The flow reads copies of the SRAM views marked as macros (``flow/layout.mk``).
      - run cluster-route-5 (+20.4 ps of setup at sign-off) against cluster-route-8 (+63.5 ps), recorded in
        ``runs/outline-54.rst``.
+   * - Q1
+     - The plan gives pin positions off the routing tracks. M4 and M5 tracks lie at 0.012 + 0.048k um, and a
+       register pin at y = 3.000, the stream pins at 93.600, ``clk`` at x = 2.0 and ``rst_n`` at 2.3 all
+       fall between tracks, so a wire of the SoC reaches them off their centres or the layout differs from
+       the plan that the corridor and the abutment checks read.
+     - minor
+     - The pins are placed by ``place_pin``, which puts each on the nearest track of its layer. The
+       documents give the positions from the routed DEF (:doc:`integration`), and the floorplan check holds
+       every signal pin's centre on a track of its layer.
+     - floorplan check of run top-route-13 (``runs/abutted-row.rst``)
+   * - Q2
+     - The plan says the corridor is 21 um clear of the sample output pins. It ends at y = 17.28 um and
+       ``s_out`` starts at 93.6 um, 76.3 um above it.
+     - minor
+     - Corrected in :doc:`floorplan`.
+     - the corridor check reads the real box (floorplan check of run top-route-13)
+   * - Q3
+     - The corridor is blocked to the tile's router on M4 and M5 only, yet the abstract is said to leave it
+       open on M1 to M6. The tile's router can still run M3 or M6 wires through the corridor, and the abstract
+       then shows them.
+     - minor
+     - The corridor is blocked to the tile on M3 to M6. It holds no rows, so M1 and M2 carry only the rail
+       of the row above it, along its north edge. The SoC routes in it on M4 and M5.
+     - floorplan check of run top-route-13, which finds no tile shape on M4 or M5 in the corridor, and the
+       abutment check, which reports obstructions of the abstract inside it
+   * - Q4
+     - The instruction memory's body was centred on the spine, but its footprint counts the hold-buffer
+       strip in front of its west pin edge, so the lanes beside it were 28.0 and 32.3 um wide, and the narrower
+       west lane carries its 267 pins and the two north-west banks' 150.
+     - minor
+     - The memory moves 2.15 um east, so both lanes are 30.15 um wide.
+     - placement of run top-route-13 (``runs/abutted-row.rst``)
+   * - Q5
+     - The M8 and M9 straps (1.6 um every 10.8 um from an offset of 4.0 um) do not fit the outline in whole
+       pairs. The last M9 VSS strap would end 1.24 um past the east edge and the last M8 VSS strap 0.16 um
+       past the north edge.
+     - minor
+     - None in the grid. The grid generator leaves out a strap that does not fit the core, so every M8 and
+       M9 strap and every supply pin lies inside the outline (26 VDD and 27 VSS straps on M9). The sign-off's
+       bumps stand on straps that exist, and :doc:`integration` lists the straps as built.
+     - read-back of the abstract (``make check-handoff``) and the power check of the whole sign-off
+   * - P9
+     - The tile is 288.36 um wide, 6,007.5 pitches of M5. In an abutted row every second tile has its
+       south-edge M5 pins half a pitch off the row's M5 tracks, and the router found no access point on
+       ``clk`` and ``rst_n`` of the east tile.
+     - major
+     - The pins on the south edge (``clk``, ``rst_n`` and the scan ports) are on M3, whose 0.036 um pitch
+       divides the width (8,010 pitches), so they stay on the row's tracks in every tile.
+     - abutment check (``make check-abutment``) on the hand-off views of run signoff-3
