@@ -33,6 +33,8 @@ MACRO_LEF_jinghu_dsp := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/
 	$(VIEWS)/dsp_cluster.lef
 MACRO_LIB_jinghu_dsp := $(FLOW_VIEWS)/fakeram7_256x32.lib $(FLOW_VIEWS)/fakeram_256x128.lib \
 	$(VIEWS)/dsp_cluster_$(LAYOUT_CORNER).lib
+# The tile's supply pins are made after the grid, in a session of their own.
+PDN_PINS_jinghu_dsp := flow/jinghu_dsp/supply_pins.tcl
 
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_LEVEL=$(1) LAYOUT_OUT=$(BUILD)/$(1)/layout \
 	LAYOUT_THREADS=$(LAYOUT_THREADS_$(1)) LAYOUT_VT='$(LAYOUT_VT)' LAYOUT_CORNER=$(2) \
@@ -54,12 +56,15 @@ $$(LAYOUT_$(1))/1_floorplan.odb: $$(LAYOUT_$(1))/floorplan.sha256
 
 $$(LAYOUT_$(1))/pdn.sha256: FORCE $$(LAYOUT_$(1))/1_floorplan.odb
 	@$$(call write_stamp,$$(LAYOUT_$(1))/1_floorplan.odb flow/setup.tcl flow/pdn.tcl flow/$(1)/settings.tcl \
-		flow/$(1)/pdn.tcl $$(wildcard flow/$(1)/regions.tcl),$$(call layout_settings,$(1)))
+		flow/$(1)/pdn.tcl $$(wildcard flow/$(1)/regions.tcl) $$(PDN_PINS_$(1)),$$(call layout_settings,$(1)))
 
 $$(LAYOUT_$(1))/2_pdn.odb: $$(LAYOUT_$(1))/pdn.sha256
 	@echo "power grid of $(1): $$(LAYOUT_$(1))/pdn.log"
 	@$$(call layout_env,$(1),$(LAYOUT_CORNER)) $$(call place_and_route,flow/pdn.tcl,$$(LAYOUT_$(1))/pdn.log) \
 		|| { tail -n 20 $$(LAYOUT_$(1))/pdn.log; exit 1; }
+	@$$(if $$(PDN_PINS_$(1)),$$(call layout_env,$(1),$(LAYOUT_CORNER)) \
+		$$(call place_and_route,$$(PDN_PINS_$(1)),$$(LAYOUT_$(1))/supply_pins.log) \
+		|| { tail -n 20 $$(LAYOUT_$(1))/supply_pins.log; exit 1; })
 
 $$(LAYOUT_$(1))/place.sha256: FORCE $$(LAYOUT_$(1))/2_pdn.odb
 	@$$(call write_stamp,$$(LAYOUT_$(1))/2_pdn.odb constraints/$(1).func.sdc flow/setup.tcl flow/place.tcl \
@@ -121,6 +126,18 @@ check-floorplan-bad:
 	@grep '^FAIL' $(BUILD)/dsp_cluster/layout/floorplan_bad.log | diff tests/cases/floorplan_bad/expected.txt - \
 		&& echo "floorplan check fails the bad floorplan as expected"
 .PHONY: check-floorplan-bad
+
+# CHECK ON A BAD CORRIDOR
+# The corridor's place and layers are held from the settings alone, and these must fail with exactly the
+# listed findings.
+check-corridor-bad:
+	@mkdir -p $(BUILD)/jinghu_dsp/layout
+	@if $(call layout_env,jinghu_dsp,$(LAYOUT_CORNER)) CHECK_DEF=none CHECK_SETTINGS=tests/cases/corridor_bad/settings.tcl \
+		openroad -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/jinghu_dsp/layout/corridor_bad.log 2>&1; \
+		then echo "floorplan check passed a bad corridor"; exit 1; fi
+	@grep '^FAIL' $(BUILD)/jinghu_dsp/layout/corridor_bad.log | diff tests/cases/corridor_bad/expected.txt - \
+		&& echo "floorplan check fails the bad corridor as expected"
+.PHONY: check-corridor-bad
 
 # PICTURES
 # A picture of each placed level for runs/, drawn from its DEF and reduced to a palette.

@@ -24,7 +24,60 @@ if {[llength $block_views] == 0 || [llength [lsearch -all -not $block_views *_$c
   error "the blocks are timed by {$block_views}, not by their views of corner $corner"
 }
 
-# Abstract options of the tile
-set abstract_options {-bloat_occupied_layers}
-write_views $::env(HANDOFF_VIEWS_OUT) $abstract_options "$level routed ($layout), with its clock tree and extracted\
+# ABSTRACT OF THE TILE
+# The writer gives each layer's obstructions from the tile's own shapes, grown by one spacing. The SoC must
+# not route between the tile's wires, so M1 to M7 are then closed over the outline but for the corridor on
+# the corridor's layers. M8 and M9 keep the straps' own shapes, so the bands between the straps stay open,
+# and the M9 straps are supply pins. The corridor's routing obstructions only hold the tile's own router out,
+# so they are taken away before the abstract is written.
+set corridor_box [list [expr {round(($die_width - $corridor_width) * 1000)}] 0 [expr {round($die_width * 1000)}] \
+  [expr {round($corridor_height * 1000)}]]
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  set box [$obstruction getBBox]
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $corridor_box} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+write_views $::env(HANDOFF_VIEWS_OUT) {-bloat_factor 1} "$level routed ($layout), with its clock tree and extracted\
   parasitics, and the views [join $block_views {, }] for its blocks, at corner $corner."
+
+proc close_layers {lef layers open_layers open_box} {
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  set first [string first "\n  OBS\n" $text]
+  set last [string first "\n  END\n" $text $first]
+  if {$first < 0 || $last < 0} {
+    error "$lef has no obstructions to close"
+  }
+  set first [expr {$first + 7}]
+  set kept {}
+  set layer ""
+  foreach line [split [string range $text $first $last] \n] {
+    if {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+      if {$layer ni $layers} {
+        lappend kept $line
+      }
+    } elseif {$layer ni $layers} {
+      lappend kept $line
+    }
+  }
+  lassign [list 0.0 0.0 $::die_width $::die_height] x0 y0 x1 y1
+  lassign $open_box ox0 oy0 ox1 oy1
+  foreach layer $layers {
+    lappend kept "    LAYER $layer ;"
+    if {$layer in $open_layers} {
+      lappend kept [format "     RECT  %g %g %g %g ;" $x0 $y0 $ox0 $y1]
+      lappend kept [format "     RECT  %g %g %g %g ;" $ox0 $oy1 $x1 $y1]
+    } else {
+      lappend kept [format "     RECT  %g %g %g %g ;" $x0 $y0 $x1 $y1]
+    }
+  }
+  set file [open $lef w]
+  puts -nonewline $file [string replace $text $first [expr {$last - 1}] [join $kept \n]]
+  close $file
+}
+if {$corner eq "SS"} {
+  close_layers $::env(HANDOFF_VIEWS_OUT)/$level.lef {M1 M2 M3 M4 M5 M6 M7} $corridor_layers \
+    [list [expr {$die_width - $corridor_width}] 0.0 $die_width $corridor_height]
+}

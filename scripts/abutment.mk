@@ -9,7 +9,8 @@ ABUTMENT_OUT := $(CHECKS_DIR)/abutment
 ABUTMENT_THREADS := 4
 ABUTMENT_TIMEOUT := 1800
 ABUTMENT_MARGIN := 4
-ABUTMENT_CORRIDOR := 10.8 17.28
+# The corridor's width and height, from the floorplan's settings.
+ABUTMENT_CORRIDOR := $(shell awk '$$1 == "set" && $$2 == "corridor_width" {w = $$3} $$1 == "set" && $$2 == "corridor_height" {h = $$3} END {print w, h}' flow/jinghu_dsp/settings.tcl)
 ABUTMENT_CHECKS := SS:setup FF:hold
 abutment_views = $(1)/jinghu_dsp.lef $(1)/jinghu_dsp_SS.lib $(1)/jinghu_dsp_FF.lib
 abutment_env = PLATFORM_DIR=$(PLATFORM_DIR) ABUTMENT_OUT=$(1) ABUTMENT_THREADS=$(ABUTMENT_THREADS)
@@ -31,7 +32,7 @@ check_abutment = rm -rf $(3) && mkdir -p $(3) && failed=0; \
 
 $(ABUTMENT_OUT)/inputs.sha256: FORCE $(call abutment_views,$(ABUTMENT_VIEWS))
 	@$(call write_stamp,$(call abutment_views,$(ABUTMENT_VIEWS)) scripts/check_abutment.tcl scripts/check_abutment_timing.tcl \
-		scripts/abutment.mk,$(PNR_VERSION) $(PLATFORM_DIR) $(ABUTMENT_MARGIN) $(ABUTMENT_CORRIDOR) $(ABUTMENT_CHECKS))
+		scripts/abutment.mk flow/jinghu_dsp/settings.tcl,$(PNR_VERSION) $(PLATFORM_DIR) $(ABUTMENT_MARGIN) $(ABUTMENT_CORRIDOR) $(ABUTMENT_CHECKS))
 
 $(ABUTMENT_OUT)/passed: $(ABUTMENT_OUT)/inputs.sha256
 	@rm -f $@

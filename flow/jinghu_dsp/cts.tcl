@@ -1,18 +1,19 @@
 # TRUNK AND H-TREE
-# The core clock is carried by hand-placed SLVT buffers, about 60 um apart: from the south-west corner pin
-# north up the west column beside the instruction memory, east along the channel to the spine centre,
-# then north and south along the station column and out to the four cluster clock pins. Every cluster
-# pin sees the same buffers and the same wire lengths. The channel has no rows, so the wire along it
-# runs from the west column to a buffer at the spine's west edge, 84 um.
+# The core clock is carried by hand-placed SLVT buffers, about 60 um apart: from the pin on the south edge
+# at the south-west corner north up the west column, east along the channel to the spine centre, then west
+# and east to a branch buffer beside each bank column, and north and south from each to the cluster clock
+# pins. Every cluster pin sees the same buffers and the same wire lengths. The channel has no rows, so the
+# wire along it runs from the west column to a buffer in the passage between the west bank stacks, 86 um.
+# The instruction memory stands on the spine's centre line north of the hub, so the tree turns there.
 set block [ord::get_db_block]
 set clock_buffer BUFx16f_ASAP7_75t_SL
-set centre {152.46 95.89}
-set trunk {
-  clk_trunk0 2.0 2.0
-  clk_trunk1 20.0 40.0
-  clk_trunk2 28.0 95.89
-  clk_trunk3 112.0 95.89
-}
+set centre_x [expr {($spine_west + $spine_east) / 2}]
+set centre_y 95.89
+set trunk [list \
+  clk_trunk0 2.0 2.0 \
+  clk_trunk1 4.0 40.0 \
+  clk_trunk2 4.0 $centre_y \
+  clk_trunk3 [expr {$spine_west + 8.32}] $centre_y]
 
 proc add_clock_buffer {name x y input} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_buffer] $name]
@@ -36,12 +37,11 @@ set net $source
 foreach {name x y} $trunk {
   set net [add_clock_buffer $name $x $y $net]
 }
-lassign $centre centre_x centre_y
 set hub [add_clock_buffer clk_centre $centre_x $centre_y $net]
 
-# Each cluster's leaf buffer stands on its cluster's side of the station column, just clear of the bank
-# halo, 29.5 um from the centre line, and drives the pin over the bank on M5 and above.
-set leaf_offset 29.5
+# Each branch buffer stands on its side of the station column, just clear of the bank halo and hold strip,
+# and its leaf buffers above and below it drive the cluster pins over the banks on M5 and above.
+set branch_offset 41.7
 set branches {}
 foreach iterm $loads {
   set inst [$iterm getInst]
@@ -49,13 +49,13 @@ foreach iterm $loads {
     continue
   }
   set pin_y [expr {[[$iterm getBBox] yCenter] / 1000.0}]
-  set side [expr {$pin_y > $centre_y ? "north" : "south"}]
-  if {![dict exists $branches $side]} {
-    dict set branches $side [add_clock_buffer clk_$side $centre_x $pin_y $hub]
-  }
   set west [expr {[[$inst getBBox] xMin] / 1000.0 < $centre_x}]
-  set leaf_x [expr {$west ? $centre_x - $leaf_offset : $centre_x + $leaf_offset}]
-  set leaf [add_clock_buffer clk_leaf_[$inst getName] $leaf_x $pin_y [dict get $branches $side]]
+  set side [expr {$west ? "west" : "east"}]
+  set branch_x [expr {$west ? $centre_x - $branch_offset : $centre_x + $branch_offset}]
+  if {![dict exists $branches $side]} {
+    dict set branches $side [add_clock_buffer clk_$side $branch_x $centre_y $hub]
+  }
+  set leaf [add_clock_buffer clk_leaf_[$inst getName] $branch_x $pin_y [dict get $branches $side]]
   $iterm connect $leaf
 }
 
@@ -104,7 +104,10 @@ for {set step 0} {$step < 12} {incr step} {
   if {$top_mean > $target - 10} {
     break
   }
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [$tap getName] -location $centre -buffer_name clk_delay
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [$tap getName] -location [list $centre_x $centre_y] -buffer_name clk_delay
   estimate_parasitics -placement
 }
+# The hand-placed buffers and the nets between them are kept as they are. Repair on the global routes once
+# put a slew buffer into one branch of the H-tree, 33 ps late at its cluster pin, and no other branch.
 set_dont_touch [get_cells clk_*]
+set_dont_touch [get_nets {clk_trunk*_out clk_centre_out clk_west_out clk_east_out clk_leaf_*_out}]

@@ -1,5 +1,5 @@
 # CLUSTERS
-# Every spine edge faces the spine and every link corner meets at the die centre. The clusters reach
+# Every spine edge faces the spine and every link corner meets at the spine centre. The clusters reach
 # past the core to the die edge, which place_macro refuses, so they are placed through the database.
 set block [ord::get_db_block]
 set clusters [dict create \
@@ -40,44 +40,60 @@ foreach name $banks row [concat $bank_rows $bank_rows] column {west west west we
 }
 
 # INSTRUCTION MEMORY
-# Upright in the west column, centred on the channel that carries its word to the decompressor, with its
-# pins facing east.
+# Upright in the station column's north half, centred on the spine, beside the decompressor that it feeds
+# every cycle. Its pins face west, and its read data, at the south end of the pin edge, face the channel.
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+  if {[[$inst getMaster] getName] eq $imem_master} {
     set imem [$inst getName]
   }
 }
-place_macro -macro_name $imem -location [list $core_margin 53.904] -orientation MY -exact
+# The hold strip in front of the pins counts, so that the lanes on either side are equal.
+set imem_width [expr {[[[$block findInst $imem] getMaster] getWidth] / 1000.0}]
+set centre_x [expr {($spine_west + $spine_east) / 2}]
+set imem_x [expr {$centre_x - $imem_width / 2 + ($hold_room + 0.3) / 2}]
+place_macro -macro_name $imem -location [list $imem_x [lindex $bank_rows 1]] -orientation R0 -exact
 
-# PLAIN CHANNELS
+# PLAIN CHANNELS AND THE CORRIDOR
 # The channels between the north and south clusters carry wires only, so the rows are cut at their edges
 # and the taps then end every cut row with an end cap. A soft blockage was not enough: repair and the
-# legalizer still filled the channel with buffers.
-set channel_bottom [expr {round(($south_row + $cluster_height) * 1000)}]
-set channel_top [expr {round($north_row * 1000)}]
-set channels [list [list $west_column $spine_west] [list $spine_east [expr {$spine_east + $cluster_width}]]]
+# legalizer still filled the channel with buffers. The corridor in the south-east corner is cut the same
+# way, and its layers are closed to the tile's own wires and straps.
+set corridor_west [expr {$die_width - $corridor_width}]
+set channel_bottom [expr {$south_row + $cluster_height}]
+set plain_boxes [list \
+  [list $west_column $channel_bottom $spine_west $north_row] \
+  [list $spine_east $channel_bottom $east_strip $north_row] \
+  [list $corridor_west 0 $die_width $corridor_height]]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $channel_bottom || [$box yMin] >= $channel_top} {
-    continue
-  }
   set site [$row getSite]
   set site_width [$site getWidth]
   lassign [$row getOrigin] row_x row_y
   set row_end [$box xMax]
+  set cuts {}
+  foreach plain $plain_boxes {
+    lassign $plain x0 y0 x1 y1
+    if {[$box yMax] <= round($y0 * 1000) || [$box yMin] >= round($y1 * 1000)} {
+      continue
+    }
+    lappend cuts [list [expr {round($x0 * 1000)}] [expr {round($x1 * 1000)}]]
+  }
+  if {[llength $cuts] == 0} {
+    continue
+  }
   set pieces {}
   set start $row_x
-  foreach channel $channels {
-    lassign $channel west east
-    set west [expr {round($west * 1000)}]
-    set east [expr {round($east * 1000)}]
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut west east
     set end [expr {$row_x + (($west - $row_x) / $site_width) * $site_width}]
     if {$end > $start} {
-      lappend pieces $start $end
+      lappend pieces $start [expr {min($end, $row_end)}]
     }
     set start [expr {$row_x + (($east - $row_x + $site_width - 1) / $site_width) * $site_width}]
   }
-  lappend pieces $start $row_end
+  if {$start < $row_end} {
+    lappend pieces $start $row_end
+  }
   set name [$row getName]
   set orient [$row getOrient]
   set direction [$row getDirection]
@@ -93,11 +109,16 @@ foreach row [$block getRows] {
   }
 }
 
+foreach layer $corridor_layers {
+  odb::dbObstruction_create $block [[$block getTech] findLayer $layer] \
+    [expr {round($corridor_west * 1000)}] 0 [expr {round($die_width * 1000)}] [expr {round($corridor_height * 1000)}]
+}
+
 # ROOM FOR HOLD BUFFERS
 # A low-density strip in front of each SRAM's pin edge, behind the end caps of the rows.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master ne $macro_master && $master ne "fakeram_256x128"} {
+  if {$master ne $macro_master && $master ne $imem_master} {
     continue
   }
   set box [$inst getBBox]
@@ -112,21 +133,26 @@ foreach inst [$block getInsts] {
   $blockage setMaxDensity 40
 }
 
+# SOUTH-WEST CORNER
+# The SoC's clock spine delivers the core clock at the corner, from the south, since the west neighbour
+# abuts the west edge. Pins on the south edge are on M3, whose 0.036 um pitch divides the tile's width, so
+# that they stay on the row's tracks in every tile of an abutted row. M5's pitch does not.
+place_pins_along south M3 2.0 0.3 {clk rst_n}
+
 # WEST EDGE, SOUTH TO NORTH
-# The core clock enters at the south-west corner, the register port sits below the channel and the
+# The register port stands low on the edge, where the west neighbour's corridor reaches it, and the
 # sample input at the channel, beside the input FIFO.
-place_pins_along west M4 1.2 0.3 {clk rst_n}
-place_pins_along west M4 20.0 0.144 [concat reg_clk reg_rst_n reg_req reg_we [bits reg_addr*] \
+place_pins_along west M4 $register_pins_start $pin_pitch [concat reg_clk reg_rst_n reg_req reg_we [bits reg_addr*] \
   [bits reg_wdata*] reg_ack [bits reg_rdata*]]
-place_pins_along west M4 93.6 0.144 [concat s_in_valid s_in_ready [bits s_in_data*]]
+place_pins_along west M4 $stream_pins_start $pin_pitch [concat s_in_valid s_in_ready [bits s_in_data*]]
 
 # EAST EDGE
-place_pins_along east M4 93.6 0.144 [concat s_out_valid s_out_ready [bits s_out_data*]]
+place_pins_along east M4 $stream_pins_start $pin_pitch [concat s_out_valid s_out_ready [bits s_out_data*]]
 
 # SOUTH EDGE
 # The chains take the flops in bands from the west, so the first two start in the west column, and their
 # scan inputs stand at its south edge. From the middle of the die they would have to go round the
 # south-west cluster through the channel.
 set scan_inputs [bits scan_in*]
-place_pins_along south M5 [expr {$west_column / 2}] 0.240 [lrange $scan_inputs 0 1]
-place_pins_along south M5 [expr {$die_width / 2 - 2.0}] 0.240 [concat scan_en [lrange $scan_inputs 2 end] [bits scan_out*]]
+place_pins_along south M3 [expr {$west_column / 2}] 0.240 [lrange $scan_inputs 0 1]
+place_pins_along south M3 [expr {$centre_x - 2.0}] 0.240 [concat scan_en [lrange $scan_inputs 2 end] [bits scan_out*]]

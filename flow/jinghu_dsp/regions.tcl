@@ -1,17 +1,15 @@
 # UNIT REGIONS
 # Each unit is held to the part of the die where its data flow wants it, so that only the planned buses
-# cross the west channel: the instruction word, the register access bus with its read data, and the input
-# FIFO's output. Left free, the placer split the configuration router and the core registers between the
-# west column and the spine, and wires between the north of the west column and the spine had to detour
-# through the channel.
+# cross the west channel: the register crossing's fields and read data, and the input FIFO's output. Left
+# free, the placer splits units between the west column and the spine, and their wires detour through the
+# channel.
 set block [ord::get_db_block]
 set top [expr {$die_height - $core_margin}]
-set east_strip [expr {$spine_east + $cluster_width}]
 set unit_regions [dict create \
   west_units [list [list $core_margin $west_column] \
-    {u_reg_port u_reg_bridge u_core_regs u_sequencer u_stream_in u_imem_gate u_rst_sync u_reg_rst_sync}] \
+    {u_reg_port u_stream_in u_rst_sync u_reg_rst_sync}] \
   spine_units [list [list $spine_west $spine_east] \
-    {u_decompressor u_shm u_cfg_router u_bank_gate*}] \
+    {u_decompressor u_shm u_cfg_router u_bank_gate* u_sequencer u_core_regs u_reg_bridge u_imem_gate}] \
   east_units [list [list $east_strip [expr {$die_width - $core_margin}]] \
     {u_stream_out}]]
 
@@ -19,7 +17,8 @@ set unit_regions [dict create \
 # A region is closed to every cell outside its group, and the buffers of ports, clock trees and repairs
 # join no group, nor does the logic between two units. Each region therefore covers bands of four rows
 # and leaves every fifth row free. The mouths of the west channel, where that logic gathers, and the
-# clock hub at the die centre, where the trunk's buffers stand, are left out of the regions whole.
+# clock hub at the spine centre, where the trunk's buffers stand, are left out of the regions whole, and so
+# is the corridor.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band_rows 4
 set free_rows 1
@@ -27,9 +26,10 @@ set channel_bottom [expr {$south_row + $cluster_height}]
 set centre_x [expr {($spine_west + $spine_east) / 2}]
 set centre_y [expr {($channel_bottom + $north_row) / 2}]
 set windows [list \
-  [list [expr {$west_column - 16}] [expr {$channel_bottom - 6}] $west_column [expr {$north_row + 6}]] \
+  [list [expr {$west_column / 2}] [expr {$channel_bottom - 6}] $west_column [expr {$north_row + 6}]] \
   [list $spine_west [expr {$channel_bottom - 4}] [expr {$spine_west + 18}] [expr {$north_row + 4}]] \
-  [list [expr {$centre_x - 6}] [expr {$centre_y - 6}] [expr {$centre_x + 6}] [expr {$centre_y + 6}]]]
+  [list [expr {$centre_x - 6}] [expr {$centre_y - 6}] [expr {$centre_x + 6}] [expr {$centre_y + 6}]] \
+  [list [expr {$die_width - $corridor_width}] 0 $die_width $corridor_height]]
 
 # REGISTERS BY UNIT NAME
 set unit_of [dict create]

@@ -5,22 +5,35 @@ set die_height 192.240
 set core_margin 1.080
 
 # COLUMNS, WEST TO EAST
-set west_column 34.560
+# Mirrored clusters stand 0.024 um off the 0.048 um grid, so that their pins land on the tracks.
+set west_column 12.960
 set cluster_width 69.120
 set cluster_height 90.720
 set spine_west [expr {$west_column + $cluster_width}]
-set spine_east 201.240
+set spine_east 204.120
+set east_strip [expr {$spine_east + $cluster_width}]
 set cluster_gap 4.0
 
 # ROWS, SOUTH TO NORTH
-# Mirrored clusters stand 0.024 um off the 0.048 um grid, so that their pins land on the tracks.
 set south_row 0.024
 set north_row 101.040
 
 # MACROS
 set macro_master fakeram7_256x32
+set imem_master fakeram_256x128
 set macro_halo 2.0
 set hold_room 4.0
+
+# PINS
+set register_pins_start 3.000
+set stream_pins_start 93.600
+set pin_pitch 0.144
+
+# CORRIDOR
+# The SoC's route to the east neighbour's register port, kept free of the tile's rows, straps and wires.
+set corridor_width 10.800
+set corridor_height 17.280
+set corridor_layers {M3 M4 M5 M6}
 
 # SUPPLY
 set supply_feed BUMPS
