@@ -17,7 +17,7 @@ set targets {
     scan_chains 8
     channel 12
     macros {
-      *u_imem* {fakeram_256x128 MY}
+      *u_imem* {fakeram_256x128 R0}
       *u_bank0* {fakeram7_256x32 MY} *u_bank1* {fakeram7_256x32 MY}
       *u_bank2* {fakeram7_256x32 MY} *u_bank3* {fakeram7_256x32 MY}
       *u_bank4* {fakeram7_256x32 R0} *u_bank5* {fakeram7_256x32 R0}
@@ -29,6 +29,7 @@ set targets {
       clk southwest rst_n southwest
       s_in_* west reg_* west s_out_* east scan_* south
     }
+    corridor {layers {M4 M5} ports reg_* port_count 85 tracks_per_port 2 track_pitch 0.048 margin 1.0}
   }
 }
 
@@ -41,6 +42,49 @@ set failures {}
 proc fail {message} {
   lappend ::failures $message
   puts "FAIL $message"
+}
+proc verdict {} {
+  if {[llength $::failures] > 0} {
+    puts "floorplan check of $::level: [llength $::failures] failures"
+    exit 1
+  }
+  puts "floorplan check of $::level: pass"
+  exit 0
+}
+if {[info exists ::env(CHECK_SETTINGS)]} {
+  source $::env(CHECK_SETTINGS)
+}
+
+# CORRIDOR IN THE SETTINGS
+# The corridor must reach the east and south edges from inside the east strip, close the layers that the
+# SoC routes on, give each register net its tracks, and cover the height of every register pin, placed by
+# the settings' start and pitch, with a margin.
+if {[dict exists $target corridor]} {
+  set plan [dict get $target corridor]
+  set corridor_box [list [expr {$die_width - $corridor_width}] 0.0 $die_width $corridor_height]
+  puts [format "corridor: %.3f to %.3f um across, 0 to %.3f um up, on %s" [lindex $corridor_box 0] \
+    $die_width $corridor_height $corridor_layers]
+  if {[lindex $corridor_box 0] < $east_strip} {
+    fail [format "the corridor reaches %.3f um into the east clusters" [expr {$east_strip - [lindex $corridor_box 0]}]]
+  }
+  foreach layer [dict get $plan layers] {
+    if {$layer ni $corridor_layers} {
+      fail "the corridor leaves $layer open to the tile's wires"
+    }
+  }
+  set needed [expr {[dict get $plan port_count] * [dict get $plan tracks_per_port] * [dict get $plan track_pitch]}]
+  if {$corridor_width < $needed} {
+    fail [format "the corridor is %.3f um wide, and its %d nets need %.3f um" $corridor_width \
+      [dict get $plan port_count] $needed]
+  }
+  set highest_pin [expr {$register_pins_start + ([dict get $plan port_count] - 1) * $pin_pitch}]
+  if {$register_pins_start < [dict get $plan margin] || $highest_pin > $corridor_height - [dict get $plan margin]} {
+    fail [format "the register pins run from %.3f to %.3f um, outside the corridor's %.3f um with its margin" \
+      $register_pins_start $highest_pin $corridor_height]
+  }
+}
+if {$def eq "none"} {
+  verdict
 }
 
 # DESIGN
@@ -182,6 +226,23 @@ foreach bterm [$block getBTerms] {
   }
   if {!$ok} {
     fail "port $name is not on the $side edge"
+  }
+  set pin_box [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [$pin_box getTechLayer]
+  set grid [$block findTrackGrid $layer]
+  if {$grid eq "NULL"} {
+    fail "port $name is on [$layer getName], which has no tracks"
+    continue
+  }
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set tracks [$grid getGridY]
+    set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  } else {
+    set tracks [$grid getGridX]
+    set centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  }
+  if {[lsearch -exact -integer -sorted $tracks $centre] < 0} {
+    fail [format "port %s is off the %s tracks at %.3f um" $name [$layer getName] [um $centre]]
   }
 }
 
@@ -353,9 +414,120 @@ foreach macro $macros {
 }
 puts "scan flops: $scan_flops, on chains: [dict size $on_chain]"
 
-# VERDICT
-if {[llength $failures] > 0} {
-  puts "floorplan check of $level: [llength $failures] failures"
-  exit 1
+# CORRIDOR IN THE LAYOUT
+# No row, cell, supply or signal shape of the tile on the corridor's layers may lie in it, its layers must
+# be blocked to the tile's router, and every register pin must stand at the height that the settings give.
+if {[dict exists $target corridor]} {
+  lassign [lmap value $corridor_box {expr {round($value * $micron)}}] cx0 cy0 cx1 cy1
+  proc in_corridor {x0 y0 x1 y1} {
+    return [expr {$x1 > $::cx0 && $x0 < $::cx1 && $y1 > $::cy0 && $y0 < $::cy1}]
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[in_corridor [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      fail "row [$row getName] reaches into the corridor"
+    }
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[in_corridor [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      fail "[$inst getName] stands in the corridor"
+    }
+  }
+  foreach layer [dict get $plan layers] {
+    set blocked 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] eq $layer && [$box xMin] <= $cx0 && [$box yMin] <= $cy0
+          && [$box xMax] >= $cx1 && [$box yMax] >= $cy1} {
+        set blocked 1
+      }
+    }
+    if {!$blocked} {
+      fail "the corridor is not blocked on $layer"
+    }
+  }
+  foreach net [$block getNets] {
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$box getTechLayer] getName]]
+        }
+        foreach layer $layers {
+          if {$layer in [dict get $plan layers] && [in_corridor [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+            fail "a [$net getName] shape on $layer lies in the corridor"
+            break
+          }
+        }
+      }
+    }
+  }
+  # Signal wires are walked segment by segment, and a via counts on both of its layers.
+  set decoder [odb::dbWireDecoder]
+  set crossing {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    set layer ""
+    set last {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+        set layer [[$decoder getLayer] getName]
+        set last {}
+      } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        set point [$decoder getPoint]
+        if {[llength $last] > 0 && $layer in [dict get $plan layers]} {
+          lassign $last x0 y0
+          lassign $point x1 y1
+          if {[in_corridor [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1) + 1}] [expr {max($y0, $y1) + 1}]]} {
+            dict set crossing [$net getName] $layer
+          }
+        }
+        set last [lrange $point 0 1]
+      } elseif {$op in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+        set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+        if {[llength $last] > 0} {
+          lassign $last x y
+          foreach end [list [$via getBottomLayer] [$via getTopLayer]] {
+            if {[$end getName] in [dict get $plan layers] && [in_corridor $x $y [expr {$x + 1}] [expr {$y + 1}]]} {
+              dict set crossing [$net getName] [$end getName]
+            }
+          }
+        }
+        set layer [[$decoder getLayer] getName]
+      }
+    }
+  }
+  dict for {name layer} $crossing {
+    fail "net $name runs in the corridor on $layer"
+  }
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![string match [dict get $plan ports] [$bterm getName]]} {
+      continue
+    }
+    incr count
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$y < $register_pins_start - $pin_pitch || $y > $highest_pin + $pin_pitch} {
+      fail [format "register pin %s stands at %.3f um, outside %.3f to %.3f um" [$bterm getName] $y \
+        $register_pins_start $highest_pin]
+    }
+  }
+  if {$count != [dict get $plan port_count]} {
+    fail "the tile has $count register ports, not [dict get $plan port_count]"
+  }
+  puts "corridor: $count register pins, [dict size $crossing] nets in it"
 }
-puts "floorplan check of $level: pass"
+
+# VERDICT
+verdict

@@ -45,6 +45,12 @@ step early_dsp_cluster signoff run signoff/dsp_cluster.toml --early build/dsp_cl
 step synth_jinghu_dsp make synth-jinghu_dsp
 step early_jinghu_dsp signoff run signoff/jinghu_dsp.toml --early build/jinghu_dsp/synth/jinghu_dsp.v --out build/ci/early_jinghu_dsp
 
+# TOP THROUGH PLACEMENT
+# The floorplan check holds the top's macros, pins on their tracks, channels, chains and the corridor.
+step place_jinghu_dsp make place-jinghu_dsp
+step floorplan_jinghu_dsp make check-floorplan-jinghu_dsp
+step corridor_bad make check-corridor-bad
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"

@@ -4,6 +4,8 @@ BUSBITCHARS "[]" ;
 DESIGN dsp_cluster ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 84672 90720 ) ;
+TRACKS X 12 DO 1764 STEP 48 LAYER M5 ;
+TRACKS Y 12 DO 1890 STEP 48 LAYER M4 ;
 ROW ROW_0 asap7sc7p5t 11448 1080 N DO 1300 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 11448 1350 FS DO 1300 BY 1 STEP 54 0 ;
 COMPONENTS 6 ;
@@ -22,7 +24,7 @@ PINS 4 ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + LAYER M5 ( -12 -12 ) ( 12 12 ) + PLACED ( 41532 12 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
-      + LAYER M5 ( -12 -12 ) ( 12 12 ) + PLACED ( 41772 12 ) N ;
+      + LAYER M5 ( -12 -12 ) ( 12 12 ) + PLACED ( 41790 12 ) N ;
 END PINS
 NETS 6 ;
     - clk ( PIN clk ) ( flop_a CLK ) ( flop_b CLK ) ( flop_c CLK ) ;
