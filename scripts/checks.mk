@@ -221,9 +221,12 @@ check-flat-timing-bad:
 	@if $(call flat_env,SS,func,tests/cases/flat_timing_bad/late_clock.sdc) \
 		$(call time_flat,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_timing/bad.log); \
 		then echo "the flat timing check passed a late clock"; exit 1; fi
-	@grep -oE '^FAIL (setup misses|insertion)' $(CHECKS_DIR)/flat_timing/bad.log \
-		| diff tests/cases/flat_timing_bad/expected.txt - \
-		&& echo "the flat timing check fails the late clock as expected"
+	@if $(call flat_env,SS,func,tests/cases/flat_timing_bad/wide_derate.sdc) \
+		$(call time_flat,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_timing/bad_derate.log); \
+		then echo "the flat timing check passed a clock derated by 30%"; exit 1; fi
+	@grep -ohE '^FAIL (setup misses|insertion|skew|derated skew)' $(CHECKS_DIR)/flat_timing/bad.log \
+		$(CHECKS_DIR)/flat_timing/bad_derate.log | diff tests/cases/flat_timing_bad/expected.txt - \
+		&& echo "the flat timing check fails the late clock and the derated clock as expected"
 .PHONY: check-flat-timing-bad
 
 # CONGESTION REPORT

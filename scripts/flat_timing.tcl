@@ -176,5 +176,8 @@ if {$corner eq $::env(FLAT_LATENCY_CORNER) && $latest > $latency_limit} {
 if {$skew > $skew_limit} {
   fail [format "skew %.1f ps is above %s ps" $skew $skew_limit]
 }
+if {$latest - $earliest > $skew_limit} {
+  fail [format "derated skew %.1f ps is above %s ps" [expr {$latest - $earliest}] $skew_limit]
+}
 
 verdict
