@@ -1,18 +1,20 @@
 Chip integration
 ================
 
-``jinghu_dsp`` is a hard macro of 288.36 x 192.24 um. The SoC places the tiles in a row, all in R0, so that
-samples pass from tile to tile on the stream ports of the west and east edges while every tile takes its own
-core clock, register port, resets and scan. The core clock, its reset and the register port also stand on the
-west edge, so the tiles of a row cannot simply abut (*What the SoC must route*).
+``jinghu_dsp`` is a hard macro of 288.36 x 192.24 um. The SoC places the tiles in a row, all in R0, abutted at
+zero gap. Samples pass from tile to tile on the stream ports of the west and east edges, which meet pin for
+pin at the seam. Every tile takes its own core clock and reset at its south-west corner, its register port low
+on the west edge through a corridor that its west neighbour keeps free, and its scan on the south edge.
 
-The figures below come from run signoff-2. It built both levels in a clean clone of commit b191c69, at the RTL
-frozen in commit 6699c7e, with ``make signoff SIGNOFF_ARGS=--record``, which signs off the cluster and then the
-top as a whole and runs every own check on the final layouts (``make checks CHECK_STAGE=final``). It then built
-the hand-off set with ``make handoff``. The flow is that of runs cluster-route-8 and top-route-11
-(``runs/outline-54.rst``). Each figure names its run, and the earlier runs are listed in ``runs/README.rst``.
-Ports, registers and protocols are in :doc:`interface` and :doc:`spec`, and the budgets are derived in
-:doc:`constraints`.
+Release 1.1 changes the top's layout, pins and abstract only. The RTL and the cluster are those of release
+1.0. The figures below come from run signoff-3, which built both levels in a clean clone of commit 0a5e25c
+with ``make signoff SIGNOFF_ARGS=--record``. It signs off the cluster and then the top as a whole and runs every
+own check on the final layouts (``make checks CHECK_STAGE=final``). Its routed DEF, GDS, final netlists and
+SPEF are the same bytes as those of run top-route-14 (``runs/abutted-row.rst``), whose flow it repeats. The
+hand-off figures (*Neighbouring tiles* and *Views*) come from the hand-off set that ``make handoff`` built on
+the layouts of top-route-14, which also ran the abutment check. Each figure names its run, and the earlier
+runs are listed in ``runs/README.rst``. Ports, registers and protocols are in :doc:`interface` and
+:doc:`spec`, and the budgets are derived in :doc:`constraints`.
 
 Outline and neighbours
 ----------------------
@@ -25,36 +27,40 @@ Outline and neighbours
      - run
    * - die, origin at the south-west corner
      - 288.36 x 192.24 um (55,434.3 um2), 1.5:1
-     - signoff-2
+     - signoff-3
    * - placement grid
      - 5,340 sites of 0.054 um across, 712 rows of 0.27 um up
-     - signoff-2
+     - signoff-3
    * - cluster outline
      - 69.12 x 90.72 um (6,270.6 um2), four times
-     - signoff-2
+     - signoff-3
    * - cluster columns
-     - x 34.56 to 103.68 um (west) and 201.24 to 270.36 um (east)
-     - signoff-2
+     - x 12.96 to 82.08 um (west) and 204.12 to 273.24 um (east)
+     - signoff-3
    * - west column, spine, east strip
-     - 34.560 um, 97.560 um, 18.000 um
-     - signoff-2
+     - 12.960 um, 122.040 um, 15.120 um
+     - signoff-3
+   * - corridor for the east neighbour's register port
+     - x 277.560 um to the east edge, y 0 to 17.280 um
+     - signoff-3
    * - edges that meet a neighbour
-     - west and east, across a routing gap
+     - west and east, at zero gap
      -
    * - edges that face the SoC
-     - north (no pins) and south (scan pins)
+     - south (clock, reset and scan pins) and north (no pins)
      -
 
-The cluster is 3.456 um narrower than in run signoff-1 (72.576 um), and the 6.912 um that the two cluster
-columns freed went to the spine, which grew from 90.648 um. The west column, the east strip and the die stayed
-as they were, and the cluster columns moved 3.456 um outward with their spine edges (*Top* in
-:doc:`floorplan`).
+The west column holds only the register port, the input FIFO and the reset synchronizers. The instruction
+memory now stands in the spine's station column, north half, in R0 with its pins to the west, and the clock
+hub stays at the spine centre (143.10, 95.89 um). The derivation of the widths is under *Top* in
+:doc:`floorplan`.
 
 Pins
 ~~~~
 
-Every signal pin is a fixed shape against its edge, 0.084 x 0.024 um on M4 or 0.024 x 0.084 um on M5. The
-positions below are the pin centres in the routed top DEF of signoff-2.
+Every signal pin is a fixed shape against its edge, 0.084 x 0.024 um on M4 at the west and east edges and
+0.018 x 0.038 um on M3 at the south edge. The positions below are the pin centres in the routed top DEF of
+signoff-3.
 
 .. list-table::
    :header-rows: 1
@@ -64,15 +70,25 @@ positions below are the pin centres in the routed top DEF of signoff-2.
      - centres (um)
      - pitch (um)
      - layer
-   * - west
+   * - south, at the south-west corner
      - ``clk``, ``rst_n``
-     - y 1.212, 1.500
-     - 0.288
-     - M4
+     - x 1.989, 2.313
+     - 0.324
+     - M3
+   * - south, in the west column
+     - ``scan_in[0]``, ``scan_in[1]``
+     - x 6.489, 6.705
+     - 0.216
+     - M3
+   * - south, at the middle of the spine
+     - ``scan_en``, ``scan_in[2]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
+     - x 141.093 to 144.477
+     - 0.216 or 0.252
+     - M3
    * - west
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[0]`` to ``[15]``, ``reg_wdata[0]`` to
        ``[31]``, ``reg_ack``, ``reg_rdata[0]`` to ``[31]``
-     - y 19.980 to 32.076
+     - y 2.988 to 15.084
      - 0.144
      - M4
    * - west
@@ -85,109 +101,127 @@ positions below are the pin centres in the routed top DEF of signoff-2.
      - y 93.612 to 98.364
      - 0.144
      - M4
-   * - south
-     - ``scan_in[0]``, ``scan_in[1]``
-     - x 17.292, 17.532
-     - 0.240
-     - M5
-   * - south
-     - ``scan_en``, ``scan_in[2]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
-     - x 142.188 to 145.548
-     - 0.240
-     - M5
-   * - north and south
-     - ``VDD``, ``VSS`` at both ends of every M7 and M9 strap
-     - see *Power*
-     - 5.4 (M7) and 10.8 (M9) for each net
-     - M7, M9
-   * - west and east
-     - ``VDD``, ``VSS`` at both ends of every M8 strap
+   * - over the whole die
+     - ``VDD``, ``VSS``, every M9 strap over its whole height (26 VDD, 27 VSS)
      - see *Power*
      - 10.8 for each net
-     - M8
+     - M9
 
-The M4 pins sit on the M4 tracks, y = 0.012 + 0.048\ *k* um, every third track for the buses. The M5 pins
-sit on the M5 tracks, x = 0.012 + 0.048\ *k* um, every fifth track. Within 0.5 um of the west and east edges
-the routed DEF holds only the wires of the 155 ports on these edges and the M8 supply straps, which run
-across the whole die.
+The M3 pins sit on the M3 tracks, x = 0.009 + 0.036\ *k* um, and the scan pins take the track nearest a
+0.24 um spacing, so they stand 6 or 7 tracks apart. The M4 pins sit on the M4 tracks, y = 0.012 + 0.048\ *k*
+um, every third track for the buses. The tile has no other supply pins. The strap ends on M7, M8 and M9 at the
+edges, which were the supply pins of 1.0, are gone.
 
-Stream pins of neighbouring tiles
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The pins on the south edge are on M3 because the tile's width is 8,010 M3 pitches but 6,007.5 M5 pitches. In
+an abutted row every second tile's M5 pins would lie half a pitch off the row's M5 tracks, and the router of
+the row found no access to them (row P9 of :doc:`design_review`). The M3 and M4 grids run on unbroken across a
+row. The M5 tracks of every second tile fall 0.024 um off a continued grid and its M7 and M9 tracks 0.040 um
+off, so the SoC's router takes each tile's tracks from that tile.
 
-They line up. In the routed top DEF of signoff-2 each of the 34 ``s_out`` pins on the east edge stands at the
-same y, on the same layer and with the same shape as the ``s_in`` pin of the same name on the west edge.
-``s_out_valid`` and ``s_in_valid`` stand at 93.612 um, ``s_out_ready`` and ``s_in_ready`` at 93.756 um, and
-``s_out_data[k]`` and ``s_in_data[k]`` at 93.900 + 0.144\ *k* um. An output always faces an input. Two tiles in
-R0 side by side therefore join their stream by straight M4 wires at these heights across the routing gap
-between them (*What the SoC must route*). The SoC also routes the ``s_in`` port of the first tile and the
-``s_out`` port of the last.
+Neighbouring tiles
+~~~~~~~~~~~~~~~~~~
 
-The budgets alone do not close the hop between two tiles. A tile promises its stream outputs 1,078 - 500 =
-578 ps (or 628 ps for ``s_in_ready``) after its reference clock arrival, while its neighbour's input budget
-allows 450 ps (or 500 ps for ``s_out_ready``), so the two budgets overlap by 128 ps. The routed tile's margins
-cover this. Adding the slack of each side from signoff-2 and taking off the overlap gives the margins below,
-for two tiles at the same corner whose corner pins see the same edge, with no wire between the pins. The wire
-across the gap, the skew between the two corner pins and the variation between the two clock trees come off
-them. We have not timed or checked two neighbouring tiles.
+The stream pins line up. Each of the 34 ``s_out`` pins on the east edge stands at the same y, on the same layer
+and with the same shape as the ``s_in`` pin of the same name on the west edge. ``s_out_valid`` and
+``s_in_valid`` stand at 93.612 um, ``s_out_ready`` and ``s_in_ready`` at 93.756 um, and ``s_out_data[k]`` and
+``s_in_data[k]`` at 93.900 + 0.144\ *k* um. An output always faces an input. Two abutted tiles in R0 therefore
+join their stream at the seam, pin on pin, with no wire.
+
+A tile's register pins face the east strip of its west neighbour across the seam. That neighbour keeps a
+corridor for them in its own east strip, from x = 277.560 um to the east edge and from the south edge to
+y = 17.280 um. The tile's flow keeps its rows, cells, M5 and M6 straps and signal wires out of it, by cutting
+the rows and by routing obstructions on M3 to M6, and only the M1 and M2 rail of the row above runs along its
+north edge. M7, M8 and M9 straps pass over it. The SoC routes the 85 register-port nets (``reg_clk`` and
+``reg_rst_n`` included) up the corridor on M5 from the row's south boundary and east on M4 at the pin heights,
+across the seam, into the east tile's west pins. On every second M5 track the 85 nets take 8.16 um of the
+corridor's 10.8 um. The highest register pin is 2.2 um below the corridor's top, and the corridor ends 76.3 um
+below the stream pins (*Corridor* in :doc:`floorplan`).
+
+``make check-abutment`` places two tiles from the hand-off set side by side at zero gap, with a south margin of
+4.032 um for the SoC's wires, and routes the row with the tiles' abstracts. It routes the east tile's register
+port through the west tile's corridor from ports on the row's south boundary, and ``clk`` and ``rst_n`` of both
+tiles from ports below their pins. The stream joins at the seam. The hop is then timed on the row's extracted
+wires with each tile's Liberty model, setup at SS and hold at FF, with both ``clk`` pins driven from one row
+clock. The check fails on any violation of the detailed route or its DRC check, the seam included, and on any
+net without a wire, and it fails on a register pin moved behind the neighbour's closed strip (``make
+check-abutment-bad``).
 
 .. list-table::
    :header-rows: 1
 
-   * - hop
-     - setup at SS (ps)
-     - hold at FF (ps)
+   * - figure
+     - value
      - run
-   * - ``s_out_data``, ``s_out_valid`` into ``s_in_data``, ``s_in_valid``
-     - at least 190.3 + 298.5 - 128 = 360.8
-     - 58.2 + 28.9 + 8 = 95.1
-     - signoff-2
-   * - ``s_in_ready`` into ``s_out_ready``
-     - 310.5 + 109.0 - 128 = 291.5
-     - 120.3 + 39.8 + 8 = 168.1
-     - signoff-2
+   * - row
+     - 576.720 x 196.272 um, two tiles and the south margin
+     - top-route-14
+   * - nets routed
+     - 123: the east tile's 85 register-port nets, ``clk`` and ``rst_n`` of both tiles, 34 stream nets
+     - top-route-14
+   * - wire
+     - 1,699.6 um (M3 112, M4 568, M5 997, M6 4, M7 15)
+     - top-route-14
+   * - stream nets joined pin to pin at the seam
+     - 34 of 34
+     - top-route-14
+   * - violations after detailed route, and in its DRC check
+     - 0 and 0
+     - top-route-14
+   * - worst setup of the stream hop at SS
+     - +400.9 ps, ``u_east/s_in_ready`` to ``u_west/s_out_ready``
+     - top-route-14
+   * - worst hold of the stream hop at FF
+     - +76.3 ps, ``u_west/s_out_data[9]`` to ``u_east/s_in_data[9]``
+     - top-route-14
+
+The port budgets alone do not close the hop. A tile's stream outputs may take 1,078 - 500 = 578 ps after its
+reference clock arrival, while its neighbour's input budget allows 450 ps, so the two budgets overlap by 128 ps.
+The check times the hop across the seam and shows that the routed tiles' own margins cover this.
 
 What the SoC must route
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``clk``, ``rst_n`` and the whole register port stand on the west edge, below the stream pins, and the east edge
-has no pins at their heights. If the tiles abutted, these pins of every tile but the first would lie under the
-west neighbour's east strip, which holds that tile's cells, wires and straps on M1 to M8, and the tile's own
-abstract blocks M1 to M9 over its whole outline, so no wire could reach them. We tried to bring ``clk`` and
-``rst_n`` in from the south edge at the corner instead (run top-route-10). That moved the start of the trunk
-and left the east mouth of the west channel one track beyond the routing reserve, so both pins stay on the
-west edge, and row P7 of :doc:`design_review` stays open.
+No routing gap is needed between the tiles. The SoC routes the following.
 
-The SoC therefore has to do the following for every tile but the first of a row.
+* ``clk`` and ``rst_n`` of every tile, from the row's south boundary to their M3 pins at the tile's
+  south-west corner. The ``clk`` edge must reach every tile's pin at the same time (*Clock*).
+* The register port of every tile but the first, through the west neighbour's corridor as above.
+* The register port of the first tile of a row, from the row's west boundary on M4 at each pin's y.
+* ``s_in`` of the first tile and ``s_out`` of the last, on M4 at each pin's y.
+* The scan pins of every tile, to their M3 pins on the south edge.
+* The supply, with its bumps on the M9 straps (*Power*).
 
-* Leave a routing gap between the tile's west edge and its neighbour's east edge. We have not sized it. It
-  has to hold the wires that reach the 87 pins of ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n`` and the
-  register port, which stand between y = 1.212 and 32.076 um.
-* Route ``clk`` and ``rst_n`` from the south edge of the row through the gap, and end each on M4 at its pin's
-  y. Both pins are within 1.5 um of the tile's south edge.
-* Route ``reg_clk``, ``reg_rst_n`` and the register port through the gap in the same way, on M4 at each
-  pin's y.
-* Join the stream pins across the gap with straight M4 wires. Each ``s_out`` pin of the west neighbour faces
-  the ``s_in`` pin of the same name at the same y (*Stream pins of neighbouring tiles*).
-* Time each stream hop with these wires, which the margins in *Stream pins of neighbouring tiles* leave out.
+Over the tile the SoC may route only where the abstract leaves a layer open:
 
-The first tile of a row takes the same pins from the SoC's routing at its west edge. A later tile could
-instead abut its neighbour only if these pins moved off the west edge or its abstract left a way down to each
-of them, and the tile offers neither today.
+.. list-table::
+   :header-rows: 1
 
-The tile's width is a whole number of M3 tracks (0.036 um) but not of the other vertical layers. A continued
-track grid therefore falls 0.024 um off the M5 tracks of every second tile and 0.040 um off its M7 and M9
-tracks, and the south-edge scan pins of every second tile lie half an M5 pitch off such a grid. The SoC's
-router takes each tile's tracks from that tile.
+   * - layer
+     - open to the SoC over the tile
+   * - M1, M2, M7
+     - nowhere
+   * - M3 to M6
+     - inside the corridor only, where the register port is routed on M4 and M5
+   * - M8
+     - between the straps, which are its only obstructions
+   * - M9
+     - between the straps, which are the supply pins
+
+The M8 and M9 straps are 1.6 um wide, and a VDD strap stands 1.6 um from the VSS strap before it, so the free
+band between a VDD strap and the next VSS strap is 6.0 um wide. The tile has no signal wire on M8 or M9.
 
 Clock
 -----
 
-``clk`` enters at the pin at the south-west corner (0.042, 1.212 um), whose only load is the first trunk
-buffer, a ``BUFx16f_ASAP7_75t_SL`` at (2.052, 2.160 um). The trunk runs north up the west column and east along
-the channel to the hub at the die centre, and an H-tree reaches the four cluster clock pins. These stand on the
-clusters' spine edges, at x = 103.68 and 201.24 um and y = 45.372 and 146.412 um (pin centres in the routed
-DEF of signoff-2, *Clock* in :doc:`floorplan`). The top's own registers are balanced to the clusters'
-registers. ``reg_clk`` enters at (0.042, 19.980 um) and has a tree of its own in the west column.
+``clk`` enters at its pin on the south edge at the south-west corner (1.989, 0.019 um), whose only load is
+the first trunk buffer, a ``BUFx16f_ASAP7_75t_SL`` placed at (1.998, 2.160 um). The trunk runs north up the west
+column to the channel and east along the channel to the hub at the spine centre. The instruction memory stands
+on the spine's centre line north of the hub, so the tree turns there, west and east to a branch buffer beside
+each bank column and from each north and south to a leaf buffer at the height of the cluster clock pins. These
+stand on the clusters' spine edges at x = 82.08 and 204.12 um and y = 45.37 and 146.41 um, and every one is
+reached through the same buffers and 111.5 um of wire from the hub (*Clock* in :doc:`floorplan`). The top's
+own registers are balanced to the clusters' registers. ``reg_clk`` enters at (0.042, 2.988 um) and has a
+tree of its own in the west column.
 
 .. list-table::
    :header-rows: 1
@@ -199,98 +233,85 @@ registers. ``reg_clk`` enters at (0.042, 19.980 um) and has a tree of its own in
      - limit
      - run
    * - mean clock arrival of the top's registers (``clk``)
-     - 416.2 ps
-     - 318.5 ps
-     - 265.4 ps
+     - 330.3 ps
+     - 260.4 ps
+     - 224.0 ps
      -
-     - signoff-2
+     - signoff-3
    * - mean clock arrival of the register port (``reg_clk``)
-     - 64.9 ps
-     - 48.3 ps
-     - 39.5 ps
+     - 98.9 ps
+     - 77.3 ps
+     - 66.3 ps
      -
-     - signoff-2
-   * - clock at the buffers that drive the four cluster pins, early edge
-     - 239.9 to 240.5 ps
-     - not read
-     - 151.5 to 151.9 ps
-     -
-     - signoff-2
-   * - the same, late edge with the 5% derate
-     - 278.8 to 279.5 ps
-     - not read
-     - 174.2 to 174.7 ps
-     - 300 ps at SS
-     - signoff-2
+     - signoff-3
    * - latest insertion over the 19,311 clock sinks of both levels, late edge with the 5% derate
-     - 448.4 ps
+     - 366.9 ps
      - not read
-     - 287.7 ps
+     - 248.6 ps
      - 595 ps at SS
-     - signoff-2
+     - signoff-3
    * - earliest and latest mid arrival (midway between early and late)
-     - 391.0, 415.5 ps
+     - 315.6, 338.5 ps
      - not read
-     - 250.3, 266.9 ps
+     - 213.0, 230.3 ps
      -
-     - signoff-2
+     - signoff-3
    * - skew, spread of the mid arrivals over both levels
-     - 24.5 ps
+     - 23.0 ps
      - not read
-     - 16.6 ps
+     - 17.3 ps
      - 100 ps
-     - signoff-2
+     - signoff-3
    * - derated spread, earliest early to latest late arrival with the 5% derate
-     - 89.4 ps
+     - 77.2 ps
      - not read
-     - 56.1 ps
+     - 51.4 ps
      -
-     - signoff-2
+     - signoff-3
    * - skew of the top's own registers
-     - 25.9 ps
+     - 15.5 ps
      -
      -
      -
-     - signoff-2
+     - signoff-3
    * - clock slew at the registers
      -
-     - 32.1 ps
+     - 33.6 ps
      -
      - 60 ps
-     - signoff-2
+     - signoff-3
 
-The flat timing of both levels, run by ``make checks``, reads the two final netlists and their SPEF at SS and FF
-and gives the cluster pin arrivals (from its worst paths), the insertion, the mid arrivals and the two spreads
-above. It does not run at TT. At SS the latest late arrival is at a register-file flop of ``u_cluster0``
-(``g_rf[1].u_regfile.g_entry[0].word_q[16]``), the latest mid arrival at ``u_reg_bridge.wdata_q[7]`` in the west
-column and the earliest at ``u_agu_coef.stride2_q[6]`` of ``u_cluster2``. The cluster pins see their clock a
-wire after the buffer outputs in the table.
+The flat timing of both levels, run by ``make checks``, reads the two final netlists and their SPEF at SS and
+FF and gives the insertion, the mid arrivals and the two spreads. It does not run at TT. At SS the latest
+arrival is at ``u_cluster1/g_rf[1].u_regfile.g_entry[0].word_q[16]`` and the earliest mid arrival at
+``u_cluster3/u_agu_coef.stride2_q[6]``. The 100 ps target is judged on the spread of the mid arrivals. The
+derated spread counts the 5% derate again on the trunk and the H-tree that all registers share, where every
+setup and hold check already applies it to both clock paths. We give it beside the target because a timer's
+skew report with derates and without common-path credit shows it. In signoff-3 it is read from the log and not
+judged, since flat timing fails it above the limit only from commit eb24547, after the release commit.
+Insertion fell from 448.4 ps in release 1.0 (signoff-2), because the trunk from the south edge is shorter and
+the H-tree's branch nets carry no repair buffer.
 
-Two skew readings come from the same logs. The mid-arrival spread is 24.5 ps at SS and 16.6 ps at FF, and the
-derated spread, from the earliest early to the latest late arrival with the 5% derate, is 89.4 ps at SS and
-56.1 ps at FF. The 100 ps target is judged on the mid-arrival spread, the point halfway between a register's
-early and late arrival (*Clock* in :doc:`floorplan`). The derated spread counts the 5% derate again on the
-trunk and the H-tree that the registers share, where no pair of registers sees a difference, since every
-setup and hold check already applies the derate to both of its clock paths. We give it beside the target
-because a timer's skew report with derates and without common-path credit shows it, and in signoff-2 it stays
-below 100 ps as well.
+The tile's SDC (``constraints/jinghu_dsp.func.sdc``) creates ``clk`` and ``reg_clk`` on their ports with no
+source latency, so the tile assumes the clock edge at its ``clk`` pin at time 0. It drives every input, the
+clocks included, from a ``BUFx2_ASAP7_75t_R`` and carries 33 ps of setup and 8 ps of hold uncertainty, so the
+edge at the pin must be no slower than that buffer gives and carry no more uncertainty than these. The port
+budgets count from the mean clock arrival at the tile's registers (the sign-off helper's ``at_mean_arrival``),
+so the SoC sees the tile's registers one mean arrival behind the ``clk`` pin. It either balances its own
+registers that meet the tile to that arrival or brings the tile's pin early by it.
 
-The tile's SDC creates ``clk`` and ``reg_clk`` at their pins with no source latency, drives every input, the
-clocks included, from a ``BUFx2_ASAP7_75t_R``, and carries 33 ps of setup and 8 ps of hold uncertainty. It
-therefore assumes an ideal edge at the corner pin, no slower than that buffer gives, with no more uncertainty
-than these. The SoC sees the tile's registers one mean arrival behind the corner pin, so it either balances
-its own registers that meet the tile to that arrival, or brings the tile's corner pin early by it. In shift
-mode ``clk`` and ``reg_clk`` both run at 10 ns and in phase.
+The SoC must deliver the ``clk`` edge to the pin of every tile in a row at the same time. The stream hop's check
+drives both pins from one row clock, and any difference between two neighbours' pins comes straight off the
+hop's setup or hold margin above. In shift mode ``clk`` and ``reg_clk`` both run at 10 ns and in phase.
 
 Port budgets
 ------------
 
-Each port budget is the time outside the tile, counted from the reference register of the port's clock. The
-sign-off helper's ``at_mean_arrival`` takes as reference the register whose clock arrival lies nearest the mean of
-the tile's own registers (*Clocks and margins* in :doc:`constraints`), so the budgets count from the arrivals in
-the table above. In signoff-2 the references at SS were ``u_cfg_router.port_rdata_q[17]`` for ``clk``
-(416.2 ps) and ``u_reg_port.wdata_q[24]`` for ``reg_clk`` (64.9 ps). Every ``-min`` delay is 0, so an input must
-not change before the reference arrival, and each output holds at least until it.
+Each port budget is the time outside the tile, counted from the reference register of the port's clock, which
+is the register whose clock arrival lies nearest the mean (*Clocks and margins* in :doc:`constraints`). In
+signoff-3 the references at SS were ``u_shm.u_bank_stage.write_data[143]`` for ``clk`` (330.3 ps) and
+``u_reg_port.rdata_q[28]`` for ``reg_clk`` (98.9 ps). Every ``-min`` delay is 0, so an input must not change
+before the reference arrival, and each output holds at least until it.
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +353,8 @@ not change before the reference arrival, and each output holds at least until it
      - 1,111 ps and 5,000 ps from the pin
      - the same
 
-The next table gives the slack that the tile leaves within each budget, worst over the ports of each group.
+The next table gives the slack that the tile leaves within each budget, worst over the ports of each group,
+from the sign-off's timing of the ``func`` mode.
 
 .. list-table::
    :header-rows: 1
@@ -344,37 +366,37 @@ The next table gives the slack that the tile leaves within each budget, worst ov
      - output hold, FF (ps)
      - run
    * - sample input
-     - 298.5
-     - 310.5
-     - 28.9
-     - 120.3
-     - signoff-2
+     - 374.2
+     - 356.2
+     - 11.1
+     - 91.7
+     - signoff-3
    * - sample output
-     - 109.0
-     - 190.3
-     - 39.8
-     - 58.2
-     - signoff-2
+     - 166.6
+     - 196.1
+     - 27.8
+     - 59.3
+     - signoff-3
    * - register port
-     - 2,636.5
-     - 2,477.6
-     - 8.9
-     - 56.5
-     - signoff-2
+     - 2,531.3
+     - 2,373.4
+     - 6.6
+     - 75.1
+     - signoff-3
    * - scan, ``func``
-     - 262.1
-     - 174.4
-     - 10.8
-     - 135.8
-     - signoff-2
+     - 246.6
+     - 175.1
+     - 7.9
+     - 129.8
+     - signoff-3
 
 ``s_out_ready`` has no pin register and drives the load enables of the output registers, which makes it the
-tightest input and sets the top's worst setup slack. The 190.3 ps of the sample output is set by the path from
-the core reset's synchronizer to ``s_out_valid``, and the ``s_out_data`` bits have 384.8 ps. The register
-port's 2,477.6 ps is likewise the path from its reset synchronizer to ``reg_ack``. The path from the ``rst_n``
-pin to ``s_out_valid`` has 150.1 ps against its bound. The ``rst_n`` pin reaches its synchronizer with
-1,013.8 ps of recovery slack at SS. The port skew, the spread of the port registers' arrivals about the mean,
-is 9.0 ps for ``clk`` and 1.2 ps for ``reg_clk`` at the worst corner, FF for both (all from signoff-2).
+tightest input. The output setup of the sample output is set by the path from the core reset's synchronizer to
+``s_out_valid``, and the ``s_out_data`` bits have 382.0 ps. The register port's output setup is
+likewise the path from its reset synchronizer to ``reg_ack``. The path from the ``rst_n`` pin to
+``s_out_valid`` has 181.6 ps against its bound, and the ``rst_n`` pin reaches its synchronizer with
+1,046.3 ps of recovery slack at SS. The port skew, the spread of the port registers' arrivals about the
+mean, is 4.6 ps for ``clk`` (worst at SS) and 1.6 ps for ``reg_clk`` (worst at FF) (all from signoff-3).
 
 Register port
 ~~~~~~~~~~~~~
@@ -396,10 +418,11 @@ domain and is reached through a four-phase handshake.
 A core transfer ends within 16 ``reg_clk`` cycles with ``clk`` at its functional period and the core out of
 reset. The crossing is bounded, not cut. Paths from ``reg_clk`` registers to ``clk`` registers and back have
 ``set_max_delay 1111 -ignore_clock_latency`` and no hold check (*Exceptions* in :doc:`constraints`). The
-sign-off finds 92 crossings in signoff-2 and accepts each by its listed scheme. They are 7 synchronized bits
-(request, acknowledge, core ready and four status bits), 49 transfer field bits and 32 read data bits qualified
-by them, and 4 reset paths. Outside, the port has 2.2 ns of the 5 ns ``reg_clk`` period on each side, in both
-modes.
+sign-off finds 92 crossings in signoff-3 and accepts each by its listed scheme. They are 7 synchronized
+bits (request, acknowledge, core ready and four status bits), 49 transfer field bits and 32 read data bits
+qualified by them, and 4 reset paths. In 1.1 the port stays in the west column and the core side of the
+crossing moved to the spine, so these paths now cross the west channel. Outside, the port has 2.2 ns of the
+5 ns ``reg_clk`` period on each side, in both modes.
 
 Resets
 ------
@@ -439,8 +462,9 @@ Power
 -----
 
 The top's grid ends in M8 and M9 straps across the whole die, fed from bumps on M9 (*Power* in
-:doc:`floorplan`). Below them are M7 straps of 0.544 um every 5.4 um, the clusters' M5 and M6 straps, and the
-M1 and M2 rails.
+:doc:`floorplan`). Below them are M7 straps of 0.544 um every 5.4 um, the M5 and M6 straps over the top's
+cells, the clusters' M6 pins and the M1 and M2 rails. Every M9 strap is a supply pin over its whole height, and
+the M8 straps are obstructions of the abstract.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +484,7 @@ M1 and M2 rails.
      - y = 5.08 + 10.8\ *k* um
      - y = 8.28 + 10.8\ *k* um
      - 18 VSS, 17 VDD
-     - signoff-2
+     - signoff-3
    * - M9
      - vertical
      - 1.6 um
@@ -468,12 +492,11 @@ M1 and M2 rails.
      - x = 5.08 + 10.8\ *k* um
      - x = 8.28 + 10.8\ *k* um
      - 27 VSS, 26 VDD
-     - signoff-2
+     - signoff-3
 
-Between a VDD strap and the next VSS strap each layer leaves 6.0 um free. The tile has no signal wire on M8 or
-M9. Its abstract, however, blocks M8 and M9 over the whole outline and gives the supply pins only at the ends of
-the straps on the die edges (*Views*), so a router that reads it sees neither these free bands nor the M9
-straps under the bumps inside the tile.
+The grid leaves out a strap that would not fit the outline, so each layer has one VSS strap more than VDD, and
+the outermost strap at the east edge (x = 285.88 um) and at the north edge (y = 188.68 um) is VSS. No strap
+crosses an edge.
 
 The drop analysis assumes 16 um bumps every 50 um on M9, on a grid of 6 x 4 sites centred on the die at
 x = 19.18 + 50\ *i* and y = 21.12 + 50\ *j* um (``[power]`` in ``signoff/jinghu_dsp.toml``). Each site feeds
@@ -498,20 +521,20 @@ SoC uses.
      - 0.223% (1.56 mV)
      - 0.220% (1.54 mV)
      - 1.0%
-     - signoff-2
+     - signoff-3
    * - ``jinghu_dsp``, clusters included
      - 78.0 mW
      - 69.6 mW
-     - 1.324% (9.27 mV)
-     - 1.255% (8.79 mV)
+     - 1.430% (10.0 mV)
+     - 1.505% (10.5 mV)
      - 2.0%
-     - signoff-2
+     - signoff-3
 
-The power is that of the bench's ``test=workload`` at TT, with activity from a run without cell delays, so glitch
-power is left out. The top counts each cluster with the 8.918 mW of its own run, as a macro. The cluster is fed
-over its M6 pins, and its worst drop lies at ``u_coef`` on both nets. The top's worst drop lies at ``u_imem``
-(VDD) and ``u_bank4`` (VSS). The two levels together come to 1.55% on VDD, within the 3% that the shares add up
-to.
+The power is that of the bench's ``test=workload`` at TT, with activity from a run without cell delays, so
+glitch power is left out. The top counts each cluster with the 8.92 mW of its own run, as a macro. The cluster
+is fed over its M6 pins, and its worst drop lies at ``u_coef`` on both nets. The top's worst drop lies at
+``u_bank7`` (VDD) and ``u_bank4`` (VSS). The two levels together come to 1.65% on VDD, within the 3% that the
+shares add up to.
 
 Scan
 ----
@@ -524,31 +547,30 @@ Scan
      - run
    * - chains at the top
      - 8, each through a band of the top's flops and then two chains of one cluster
-     - signoff-2
+     - signoff-3
    * - stages, chains 0 to 7
      - 2,580, 2,413, 2,414, 2,413, 2,413, 2,414, 2,413, 2,414
-     - signoff-2
+     - signoff-3
    * - chains that invert
      - 1, 3, 4 and 6
-     - signoff-2
+     - signoff-3
    * - chains in a cluster, stages
      - 4, 899, 900, 899, 900
-     - signoff-2
+     - signoff-3
    * - shift clock
      - ``clk`` and ``reg_clk`` at 10 ns, in phase, 2,684 shift edges in the check
-     - signoff-2
+     - signoff-3
    * - lockup latches
      - 2 (``DLLx1_ASAP7_75t_R``)
-     - signoff-2
+     - signoff-3
 
 ``scan_en`` = 1 selects shift. It has no pin register, it is buffered as a tree by the placement repair, and
 every clock gate opens on its test enable. The SDC holds it constant in each mode, so no path from it is
-timed, and the SoC sets it well before the next edge of either clock. Each chain runs through 614 or 615 of
-the top's flops and then the 1,799 stages of two cluster chains. The register port's 167 flops form one run
-inside chain 0, behind a lockup latch at each change of clock, which makes chain 0 the longest (final netlist
-of signoff-2). Each latch is clocked by the launching clock and is open while that clock is low. The chains
-start and end on ``clk`` flops, and the reset synchronizers are not on them. Every stage inverts, because the
-kit's SDFH has only a QN output. In shift the scan pins have 3,000 ps outside.
+timed, and the SoC sets it well before the next edge of either clock. The register port's 167 flops form one
+run inside chain 0, behind a lockup latch at each change of clock, which makes chain 0 the longest. Each latch
+is clocked by the launching clock and is open while that clock is low. The chains start and end on ``clk``
+flops, and the reset synchronizers are not on them. Every stage inverts, because the kit's SDFH has only a QN
+output. In shift the scan pins have 3,000 ps outside.
 
 Routing layers
 --------------
@@ -567,40 +589,38 @@ Routing layers
    * - M2
      - horizontal
      - rails, signals
-     - 61,873
+     - 51,386
    * - M3
      - vertical
-     - signals
-     - 93,559
+     - signals, south pins
+     - 92,026
    * - M4
      - horizontal
      - signals, west and east pins, SRAM pins
-     - 98,987
+     - 89,727
    * - M5
      - vertical
-     - signals, straps, south pins
-     - 86,211
+     - signals, straps
+     - 84,987
    * - M6
      - horizontal
      - signals, straps, the clusters' supply pins
-     - 53,986
+     - 55,252
    * - M7
      - vertical
-     - signals over the clusters, straps, supply pins at the north and south ends
-     - 20,252
+     - signals over the clusters, straps
+     - 25,751
    * - M8
      - horizontal
-     - supply straps, supply pins at the west and east ends
+     - supply straps
      - 0
    * - M9
      - vertical
-     - supply straps, supply pins at the north and south ends
+     - supply straps, which are the supply pins
      - 0
 
-The wire lengths are those of signoff-2. The top routes signals on M2 to M7 and its clocks on M4 to M7, and
-the cluster on M2 to M6 with clocks on M4 to M6. The sign-off finds no net above M7. The free bands of M8 and
-M9 between the tile's straps and the layers above are left to the SoC, but the tile's abstract blocks M8 and
-M9 over the whole outline today (*Views*).
+The wire lengths are those of signoff-3. The top routes signals on M2 to M7 and its clocks on M4 to M7, and
+the cluster on M2 to M6 with clocks on M4 to M6. The sign-off finds no net above M7.
 
 Partition budgets
 -----------------
@@ -621,52 +641,31 @@ register, timed through the cluster's Liberty view.
    * - ``rst_n``, ``stall``, ``op_in``
      - 123.0 / 4.9
      -
-     - 387.8 / 70.5
-     - signoff-2
+     - 501.1 / 60.1
+     - signoff-3
    * - link
      - 80.9 / 7.8
      - 157.3 / 47.9
-     - 512.9 / 63.7 (cluster to cluster)
-     - signoff-2
+     - 436.1 / 70.3 (cluster to cluster)
+     - signoff-3
    * - shared memory
      - 63.5 / 8.0
      - 137.1 / 47.7
-     - 620.6 / 68.4
-     - signoff-2
+     - 579.7 / 67.1
+     - signoff-3
    * - configuration
      - 107.1 / 8.5
      - 141.6 / 48.5
-     - 368.7 / 83.6
-     - signoff-2
+     - 291.1 / 78.6
+     - signoff-3
    * - scan
      - 104.0 / 9.9
      - 126.7 / 53.4
-     - 586.0 / 77.1
-     - signoff-2
+     - 534.0 / 77.0
+     - signoff-3
 
-.. list-table::
-   :header-rows: 1
-
-   * - clock budget
-     - limit at SS
-     - measured at SS
-     - run
-   * - cluster pin to its latest register
-     - 200 ps
-     - 163.7 ps
-     - signoff-2
-   * - corner pin to the buffers that drive the cluster pins
-     - 300 ps
-     - 278.8 to 279.5 ps late, 239.9 to 240.5 ps early
-     - signoff-2
-   * - corner pin to the latest register of both levels
-     - 595 ps
-     - 448.4 ps
-     - signoff-2
-   * - mean arrival in the cluster, skew, port skew
-     -
-     - 152.3 ps, 21.7 ps, 9.8 ps
-     - signoff-2
+At SS the cluster's own timing in signoff-3 gives a mean clock arrival of 152.3 ps, a skew of 21.7 ps and a
+port skew of 9.8 ps. The insertion from the corner pin to the latest register of both levels is under *Clock*.
 
 Latency
 -------
@@ -681,11 +680,11 @@ Latency
    * - shared-bank read, from the ``agu_shm`` address register to ``shm_q``
      - at most 7 cycles, equal for every bank
      - 7 cycles for all 32 cluster and bank pairs
-     - signoff-2
+     - signoff-3
    * - link hop, from ``alu0_q`` to the next cluster's ``link_q``
      - at most 3 cycles
      - 2 cycles for every hop
-     - signoff-2
+     - signoff-3
 
 Both are cycle counts from the RTL without contention. A bank conflict freezes the slot over extra edges and
 leaves the count of advancing edges the same (:doc:`shared_memory`). The clock figures are under *Clock*.
@@ -694,8 +693,8 @@ Views
 -----
 
 ``make handoff`` builds the set that chip integration takes, one folder a level in ``build/handoff/``, from the
-routed layouts, the cluster's views and the flat timing logs of the same build. In signoff-2 it ran after the
-sign-off and the own checks, and every file below is from that run.
+routed layouts, the cluster's views and the flat timing logs of the same build. The figures below are from
+the set built on the layouts of top-route-14, which are the same bytes as those of signoff-3.
 
 .. list-table::
    :header-rows: 1
@@ -707,9 +706,9 @@ sign-off and the own checks, and every file below is from that run.
      - ``dsp_cluster.gds``, SRAM cells empty
      - ``jinghu_dsp.gds``, with the cluster merged, SRAM cells empty
    * - abstract (LEF)
-     - ``dsp_cluster.lef``, M1 to M6 blocked over the whole outline
-     - ``jinghu_dsp.lef``, M1 to M9 blocked over the whole outline, supply pins only at the strap ends on the
-       edges
+     - ``dsp_cluster.lef``, M1 to M6 closed over the whole outline
+     - ``jinghu_dsp.lef``, M1 to M7 closed over the whole outline but for the corridor on M3 to M6, M8
+       obstructions on the straps only, the M9 straps as supply pins
    * - Liberty timing model
      - ``dsp_cluster_SS.lib``, ``_TT.lib``, ``_FF.lib``, from the routed cluster and its ``func`` SDC
      - ``jinghu_dsp_SS.lib``, ``_TT.lib``, ``_FF.lib``, from the routed tile and its stand-alone ``func`` SDC of
@@ -733,13 +732,16 @@ sign-off and the own checks, and every file below is from that run.
      - ``manifest.txt``
      - ``manifest.txt``
 
+The tile's abstract is written from its shapes grown by one spacing, and M1 to M7 are then closed over the
+whole outline but for the corridor on M3 to M6, so that the SoC's router cannot run between the tile's wires
+(*Hand-off* in :doc:`floorplan`). What stays open is listed in *What the SoC must route*.
+
 The manifest is generated by ``make handoff`` and gives every file of its folder with its sha256, the run and
-the commit. In signoff-2 the cluster's folder holds 17 files besides its manifest and the tile's 21. Both
-manifests name run signoff-2 and commit b191c69, find every repository file that the layouts' stage stamps name
-as in that commit, and find no local change to the hand-off scripts.
+the commit, and it names every repository file that the layouts' stage stamps name with content other than in
+that commit.
 
 The flow extracts each level with one set of rules for every corner, so the SPEF of SS, TT and FF hold the same
-parasitics, and in signoff-2 the three files of each level are the same bytes. The netlists name the fillers
+parasitics, and in signoff-3 the three files of each level are the same bytes. The netlists name the fillers
 and taps, which have no Liberty view.
 
 The SDC files in ``constraints/`` source the sign-off helper and find their reference registers on a built
@@ -748,19 +750,16 @@ clock tree, which integration does not have. The hand-off therefore writes one f
 reference register's arrival at that corner. Each output delay keeps a ``-reference_pin`` to the register that
 the helper picks, because a number would lose the clock path that the register shares with the launching
 register. The output delays therefore name a pin of the final netlist, and a timer that sees the tile only
-through its Liberty model has no such pin. At SS the top's written files name
-``u_shm.u_return.keep[155]`` for ``clk``, at 378.3 ps early and 441.6 ps late, and
-``u_reg_port.g_status_sync[0].u_status_sync.q`` for ``reg_clk``, at 59.4 and 72.5 ps. These are not the
-sign-off's reference registers (*Port budgets*). The hand-off resolves the files in the router's own timing
-session, whose clock arrivals differ from the sign-off's by a few ps (the flow's final report of the top gives
-a mean ``clk`` arrival of 410.0 ps at SS, the sign-off 416.2 ps), so it picks other registers at every corner.
+through its Liberty model has no such pin. The hand-off resolves the files in the router's own timing session,
+whose clock arrivals differ from the sign-off's by a few ps, so it can pick other reference registers than the
+sign-off (*Port budgets*).
 
 The hand-off checks its own set. The read-back (``readback.txt``) reads each abstract with the technology LEF
 and each model in a wrapper, and finds a path into the first register and one out of the clock at every
 corner. The SDC comparison (``sdc_comparison.txt``) times each routed level with the source and with the
 written SDC of every mode and corner, and wants the worst setup, hold, input and output slacks to agree within
-0.5 ps. In signoff-2 both read-backs passed, and the 72 figures of the comparison, six for each mode and corner
-of each level, agreed within 0.001 ps. Both checks failed their broken inputs as expected.
+0.5 ps. On the set of top-route-14 both read-backs passed, and the 72 figures of the comparison, six for each
+mode and corner of each level, agreed within 0.001 ps.
 
 .. list-table::
    :header-rows: 1
@@ -774,12 +773,12 @@ of each level, agreed within 0.001 ps. Both checks failed their broken inputs as
      - 69.120 x 90.720 um, 343 signal and 2 supply pins, obstructions on 12 layers
      - ``link_in[0]``, 17.2, -7.4, -15.6
      - ``link_out[0]``, 256.5, 189.9, 153.5
-     - signoff-2
+     - top-route-14
    * - ``jinghu_dsp``
      - 288.360 x 192.240 um, 172 signal and 2 supply pins, obstructions on 15 layers
-     - ``s_in_data[0]``, -151.2, -142.3, -131.8
-     - ``s_out_data[0]``, 557.4, 410.9, 331.8
-     - signoff-2
+     - ``s_in_data[0]``, -119.3, -115.3, -112.8
+     - ``s_out_data[0]``, 466.3, 348.3, 285.3
+     - top-route-14
 
 A model's setup at a pin counts from the clock at the block's pin, so the top's tree makes it negative.
 
@@ -790,38 +789,32 @@ The kit gives the SRAMs (``fakeram7_256x32``, ``fakeram_256x128``) a typical vie
 every corner with a 10% derate, and an abstract with no layout. These figures are therefore estimates.
 
 * Every timing path that starts or ends at an SRAM, at both levels and in the cluster's Liberty views.
-* The power of both levels, whose macro share (6.65 of 8.92 mW in the cluster, 69.6 of 78.0 mW in the top)
-  takes the SRAMs at 3 mW and 8 mW from the limits files.
+* The power of both levels, whose macro share (6.65 of 8.92 mW in the cluster, 69.6 of
+  78.0 mW in the top) takes the SRAMs at 3 mW and 8 mW from the limits files.
 * The static drop of both levels, which rests on that power.
 * The GDS, in which the SRAM cells are empty, and DRC and LVS, which take the SRAMs as their LEF pins.
 
-The worst setup and hold paths of both levels in signoff-2 (from ``shm_rd_valid`` and ``op_in[11]`` in the
-cluster, from ``s_out_ready`` and ``reg_req`` in the top) and the clock insertion and skew do not pass through
-an SRAM, and the cycle latencies and the geometry do not depend on the SRAM views.
+The clock insertion and skew, the cycle latencies and the geometry do not depend on the SRAM views.
 
 Known limits
 ------------
 
-Both levels passed their whole sign-off in signoff-2 (SIGNOFF PASS ``dsp_cluster`` and ``jinghu_dsp``), every own
-check of ``make checks CHECK_STAGE=final`` passed and failed its bad case as expected, and ``make handoff``
-passed its read-back and SDC comparison. The limits below remain.
+Both levels passed their whole sign-off in signoff-3 (SIGNOFF PASS ``dsp_cluster`` and ``jinghu_dsp``), and
+every own check of ``make checks CHECK_STAGE=final`` passed and failed its bad case as expected. The limits
+below remain.
 
 * ``bench_pause_stopped`` (``signoff/pending``): the bench cannot see ``STATUS.stopped`` rising a few cycles
   early, so that part of the pause protocol rests on the Murphi model alone.
-* The sign-off's DRC deck ran on 36 of the cluster's 70 windows and 116 of the top's 580 (signoff-2). The kit
-  has no LVS deck, so LVS traced metal and vias to the cells' pins and extracted no device, and at the top it
-  did not look inside the cluster.
-* ``clk``, ``rst_n`` and the register port stand on the west edge, so the tiles of a row cannot abut and the
-  SoC has to leave a routing gap on the west of every tile but the first (*What the SoC must route*). Row P7
-  of :doc:`design_review` is open.
-* The tile's abstract blocks M1 to M9 over the whole outline and gives the supply only at the strap ends on
-  the edges, so an SoC router that reads it can use neither the free bands of M8 and M9 nor the M9 straps
-  under the bumps that the drop analysis assumes.
-* Two neighbouring tiles have not been checked for DRC or timed together, and the stream hop's margins above
-  are sums of each tile's slack without the wire across the gap.
+* The sign-off's DRC deck ran on 36 of the cluster's 70 windows and 116 of the top's 580
+  (signoff-3). The kit has no LVS deck, so LVS traced metal and vias to the cells' pins and extracted no
+  device, and at the top it did not look inside the cluster.
+* The abutment check routes and times two tiles through their abstracts and models. The DRC deck has not been
+  run on a row of two merged tiles, and the router warns that the two abstracts meet at the seam, which its
+  own DRC check does not mark. The check routes neither the row's supply, nor the first tile's register port
+  from the west, nor the scan pins.
 * A core reset of one tile alone reaches its neighbours asynchronously (*Resets*).
 * The drop is known only for the bump pattern at the tile's own origin.
 * The output delays of the stand-alone SDC name registers of the final netlist, so a timer that sees the tile
   only through its Liberty model cannot read them.
 * Power activity comes from a run without cell delays.
-* The other open items of the design are in *Status* of the README.
+* The other open items of the design are in the status section of the README.
