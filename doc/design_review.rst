@@ -279,15 +279,19 @@ simulation also passes them on the cluster's synthesized and final netlists. Wit
        (flat-timing-1, 30.6 ps at SS and 8.2 ps at FF).
    * - P7
      - In a row of abutted tiles the west edge meets the neighbour's east strip, so a pin on the west edge can
-       be reached only on the first tile of the row. The core clock and its reset enter on the west edge at
+       be reached only on the first tile of the row. The core clock and its reset entered on the west edge at
        the south-west corner, and the register port and the sample input on the west edge.
      - major
-     - Open. Brought in from the south edge at the corner, ``clk`` and ``rst_n`` changed the trunk's start
-       and tipped the east mouth of the west channel one track past the routing reserve, so they stay on the
-       west edge. The sample input meets the neighbour's sample output pin for pin. The register port, the
-       clock and the reset need a routing gap or a feedthrough in the SoC (:doc:`integration`).
-     - run top-route-10 (``runs/outline-54.rst``); the stream pins' positions are compared in
-       :doc:`integration`.
+     - Closed in release 1.1. The top is laid out again from its data flow (:doc:`floorplan`), which leaves the
+       west channel room. ``clk`` and ``rst_n`` enter on the south edge at the corner. The register port stays
+       on the west edge, low, and each tile keeps a corridor in its east strip through which the SoC reaches
+       its east neighbour's register pins on M4 and M5. The abstract leaves the corridor open. The sample
+       input meets the neighbour's sample output pin for pin. Feedthrough ports were not chosen, since they
+       would change the frozen RTL.
+     - abutment check (``make check-abutment``) on the hand-off views of run signoff-3 (``runs/handoff-2.rst``):
+       two tiles at zero gap route with no violation, and the stream hop has 400.9 ps of setup at SS and
+       76.3 ps of hold at FF; ``make check-abutment-bad`` fails a register pin moved behind the neighbour's
+       strip. Release 1.0's tries are in ``runs/outline-54.rst`` (top-route-10).
    * - P8
      - Under the router the SDC's mean clock arrival counted the SRAM clock pins as registers, since the kit's
        SRAM views do not mark the cell as a macro, and took one of them as the port reference, 13 ps before

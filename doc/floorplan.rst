@@ -2,9 +2,10 @@ Floorplan
 =========
 
 The tile is a 1.5:1 rectangle of 288.36 x 192.24 um (55,434 um2). Four copies of the hardened cluster sit in a
-2 x 2 arrangement around a vertical spine and a horizontal channel. The west column holds the instruction
-memory and the register port, the spine holds the eight shared banks and the station column between them, and
-a strip on the east edge holds the output FIFO. The outline follows from the widths and heights of these
+2 x 2 arrangement around a vertical spine and a horizontal channel. A narrow west column holds the register
+port and the input FIFO, the spine holds the eight shared banks and the station column between them with the
+instruction memory, and a strip on the east edge holds the output FIFO and a routing corridor for the
+neighbouring tile. The outline follows from the widths and heights of these
 parts, not from total area, and each figure below names the run that gave it (see ``runs/README.rst``).
 
 .. image:: ../runs/jinghu_dsp_place.png
@@ -107,15 +108,15 @@ Outline
    * - across (west to east)
      - um
    * - west column
-     - 34.560
+     - 12.960
    * - cluster
      - 69.120
    * - spine
-     - 97.560
+     - 122.040
    * - cluster
      - 69.120
    * - east strip
-     - 18.000
+     - 15.120
    * - width
      - 288.360
 
@@ -136,20 +137,75 @@ Outline
      - 192.240
 
 The height is the two cluster rows and the channel, and the width is 1.5 times the height. The clusters take
-138.24 um of the width, and the rest goes to the spine, the west column and the east strip. These are wider
-than the top's own logic needs (1,906 um2 of cells at the first placement), because the banks fix the height
-and the ratio fixes the width.
+138.24 um of the width, and the rest goes to the west column, the spine and the east strip. Their widths
+follow from the data flow.
 
-When the cluster narrowed from 72.576 to 69.120 um, the 6.912 um that it freed went to the spine, which grew
-from 90.648 to 97.560 um. The bank columns moved outward with the clusters' spine edges, so the station column
-between them is 6.9 um wider, and the die centre, the clock hub and the west column stayed where they were.
-The spine is where the top routes most densely: the station column, and the two mouths of the west channel,
-where every wire between the west column and the spine turns. With the freed width in the west column and the
-east strip instead, which kept the spine and the cluster pins in place, global routing left overflow at both
-mouths of the channel (run top-route-5, see ``runs/outline-54.rst``).
+Over a cluster the top has only M7, which is vertical, so every net between the west column and the spine
+runs through the west channel. Release 1.0 kept the instruction memory, the sequencer, the core registers and
+the core side of the register crossing in a west column of 34.56 um, while the decompressor that takes the
+fetch word every cycle stood in the spine. The fetch word, the register bridge's buses and the read data of
+the decompressor, the shared memory and the configuration router then all crossed the channel (447 nets), and
+the worst global-route edge at the channel's east mouth used its whole capacity after the reserve. Now the
+west column holds only what the west pins need:
+
+* the register port, whose pin registers stand at the register pins;
+* the input FIFO, whose pin registers stand at the sample input;
+* the two reset synchronizers, beside the clock and reset pins at the corner.
+
+The instruction memory and the sequencer move beside the decompressor in the spine's station column, which
+broadcasts the decoded operations to the four clusters, and the core registers and the core side of the
+register crossing go with them. Only the register crossing's held fields and read data and the input FIFO's
+output still cross the channel.
+
+The widths are derived as follows.
+
+* West column: 1.0 had 1,001 um2 of cells in it, of which the units that stay (register port and input FIFO,
+  64 and 110 um2 of named cells) and their buffers are about a quarter. We keep rows of 11.88 um beside the
+  core margin, 12.96 um in all (30 times 0.432 um), which leaves the clock trunk, the ``reg_clk`` tree and the
+  inputs' hold buffers room at under 20% of the column's rows.
+* East strip: the corridor for the neighbour's register port takes 10.8 um of it at the south edge (see
+  *Corridor*), and the output FIFO (256 um2 of cells in 1.0) stands at the channel. We keep 15.12 um (35 times
+  0.432 um).
+* Spine: the 24.48 um that the west column and the east strip free goes to the spine, which grows from 97.56
+  to 122.04 um. The instruction memory takes 25.02 um across its station column in the north half (16.72 um
+  of macro, 2.0 um of halo on each side, and the 0.3 um gap and 4.0 um hold-buffer strip in front of its pins),
+  so the two lanes beside it are 30.15 um each, and the north half of the station column keeps 72.30 um of
+  lanes against 72.84 um in 1.0. The south half gains the full 24.48 um.
 
 Mirrored clusters stand 0.024 um off the 0.048 um grid (the south row starts at 0.024 um and the east
-column at 201.240 um), so that every cluster pin lands on a top routing track.
+column at 204.120 um), so that every cluster pin lands on a top routing track.
+
+Channel traffic
+~~~~~~~~~~~~~~~
+
+``scripts/channel_traffic.tcl`` counts, from a routed database's global-route guides, the nets that cross the
+middle of each channel, and at each mouth the worst horizontal gcell edge. It takes the edges from 6 um
+outside the channel to 12 um past its end, over the gcell rows from 6 um below the channel to 6 um above it.
+An edge's usage is the number of guides on M2, M4 and M6 that cross it, and its capacity is the tracks of
+those layers that no supply shape, routing obstruction or macro covers there, less the route stage's layer
+adjustment (15% on M2 to M4, 10% on M5 to M7), which is the reserve that detailed routing keeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - nets crossing (1.0 / 1.1)
+     - worst edge at the west mouth, usage of capacity (1.0 / 1.1)
+     - worst edge at the east mouth (1.0 / 1.1)
+   * - west
+     - 447 / 146
+     - 29 of 30, 96.7% / 14 of 28, 50.0%
+     - 29 of 29, 100.0% / 5 of 8, 62.5%
+   * - east
+     - 70 / 79
+     - 4 of 8, 50.0% / 4 of 8, 50.0%
+     - 9 of 29, 31.0% / 11 of 28, 39.3%
+
+The 1.0 figures are from the routed layout of the release run signoff-2 (top-route-11), and the 1.1
+figures from top-route-13 with every change of the release in: the clock and reset on the south edge, the
+corridor and the M9 supply pins. After repair the route stage's global route left no edge over its adjusted
+capacity (1.0: 8 edges within the reserve). The worst edge at the west channel's east mouth now stands over
+the north-west bank, where only M6 is free, and the channel itself is half used.
 
 Placement
 ~~~~~~~~~
@@ -179,13 +235,14 @@ Placement
      - east bank column, north to south, 4 um from the clusters
      - R0
    * - ``u_imem``
-     - west column, upright, centred on the channel
-     - MY
+     - station column, north half, upright, from y = 103.104 um, its footprint centred on the spine
+     - R0
 
-Every cluster's spine edge faces the spine and every link corner meets at the die centre, so each hop of the
+Every cluster's spine edge faces the spine and every link corner meets at the spine centre, so each hop of the
 link ring crosses either the channel or the spine once. Every bank's pin edge faces the station column. The
 4 um gap between a bank column and its clusters is where the top's wires drop from M6 to the cluster pins on
-M4, since the banks block M1 to M4.
+M4, since the banks block M1 to M4. The instruction memory's pins face west, and its read data, on the lowest
+37 um of its pin edge, face the decompressor near the channel. Its address and enables are at its north end.
 
 * SRAM halos and hold-buffer strips are as in the cluster.
 * The two channels between the north and south clusters carry wires only. The rows are cut at the channel
@@ -196,11 +253,8 @@ M4, since the banks block M1 to M4.
 Unit regions
 ~~~~~~~~~~~~
 
-Over a cluster the top has only M7, which is vertical, so every net between the west column and the spine
-runs through the west channel, and a net from the north end of the west column goes down to the channel and
-back up. Each top unit is therefore held to the column where its data flow wants it
-(``flow/jinghu_dsp/regions.tcl``), and only the planned buses cross the channel: the 101-bit fetch word,
-the register access bus with its read data, and the input FIFO's output.
+Each top unit is held to the column where its data flow wants it (``flow/jinghu_dsp/regions.tcl``), so that
+only the planned buses cross the channel.
 
 .. list-table::
    :header-rows: 1
@@ -208,10 +262,10 @@ the register access bus with its read data, and the input FIFO's output.
    * - region
      - units
    * - west column
-     - ``u_reg_port``, ``u_reg_bridge``, ``u_core_regs``, ``u_sequencer``, ``u_stream_in``,
-       ``u_imem_gate`` and the reset synchronizers
+     - ``u_reg_port``, ``u_stream_in`` and the reset synchronizers
    * - spine
-     - ``u_decompressor``, ``u_shm``, ``u_cfg_router``, the bank clock gates
+     - ``u_decompressor``, ``u_sequencer``, ``u_core_regs``, ``u_reg_bridge``, ``u_imem_gate``, ``u_shm``,
+       ``u_cfg_router``, the bank clock gates
    * - east strip
      - ``u_stream_out``
 
@@ -219,7 +273,8 @@ Registers join a region by their unit's name. A logic cell joins it only when ev
 port in its fan-in and fan-out lies in that region, so logic between two units, such as a read mux, stays
 free and is placed beside its sources. A region is closed to all other cells, and the buffers of ports, the
 clock tree and repair join none. Each region therefore covers bands of four rows and leaves every fifth
-row free, and it leaves out the two mouths of the west channel and a 12 um square at the clock hub.
+row free, and it leaves out the two mouths of the west channel, a 12 um square at the clock hub and the
+corridor.
 
 Pins
 ~~~~
@@ -230,43 +285,81 @@ Pins
    * - edge
      - ports
      - layer
-   * - west, at the south-west corner
+   * - south, at the south-west corner
      - ``clk``, ``rst_n``
-     - M4
-   * - west, from 20 um
+     - M3
+   * - west, from 2.988 um
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
-       ``reg_rdata``
+       ``reg_rdata``, 0.144 um apart
      - M4
-   * - west, at the channel
-     - ``s_in_valid``, ``s_in_ready``, ``s_in_data``
+   * - west, at the channel, from 93.612 um
+     - ``s_in_valid``, ``s_in_ready``, ``s_in_data``, 0.144 um apart
      - M4
-   * - east, at the channel
-     - ``s_out_valid``, ``s_out_ready``, ``s_out_data``
+   * - east, at the channel, from 93.612 um
+     - ``s_out_valid``, ``s_out_ready``, ``s_out_data``, 0.144 um apart
      - M4
    * - south, at the middle of the west column
      - ``scan_in[1:0]``
-     - M5
-   * - south, at the middle
+     - M3
+   * - south, at the middle of the spine
      - ``scan_en``, ``scan_in[7:2]``, ``scan_out[7:0]``
-     - M5
+     - M3
+
+Every pin stands on a track of its layer. The tiles abut in a row, so the west neighbour's east strip meets
+this tile's west edge. The core clock and its reset therefore enter from the south at the corner, where the
+SoC's clock spine reaches them. The pins on the south edge are on M3, whose 0.036 um pitch divides the width
+(8,010 pitches), so that they stay on the row's tracks in every tile. On M5 (6,007.5 pitches) every second
+tile's pins fall half a pitch off, and the router found no access to them (design review P9). The sample
+output meets the east neighbour's sample input pin for pin, on the same layer and heights. The register port
+stands low on the west edge, where the neighbour's corridor reaches it.
 
 The chains take the flops in bands from the west, so the first two start in the west column. Their scan
 inputs stand at its south edge, because from the middle of the die the wire would have to go round the
 south-west cluster through the channel (285 ps of setup miss in the functional mode, run top-route-3).
 
+Corridor
+~~~~~~~~
+
+In an abutted row the SoC reaches a tile's register port through a corridor in the west neighbour's east
+strip. Each tile keeps that corridor for its east neighbour: from x = 277.560 um to the east edge and from the
+south edge to y = 17.280 um. The SoC routes the 85 nets of the register port (with ``reg_clk`` and
+``reg_rst_n``) up the corridor on M5 from the row's south boundary and east on M4 at the pin heights, across
+the seam, into the neighbour's west pins. We chose the corridor over feedthrough ports, which would have
+changed the frozen RTL.
+
+* Width: 85 nets on every second M5 track (0.096 um) take 8.16 um, and 10.8 um leaves 2.6 um.
+* Height: the register pins run from 2.988 to 15.084 um, and the corridor ends 2.2 um above the highest. It
+  ends 76.3 um below the sample output pins.
+* The tile keeps out of it. Its rows are cut there (as in the channels), so it holds no cells and no M1 or
+  M2 rails but the rail of the row above, along its north edge. Routing obstructions on M3 to M6 hold the
+  tile's router and its supply straps out. M7, M8 and M9 straps pass over it.
+* The abstract leaves it open (see *Abstract*).
+
+The corridor is set in ``flow/jinghu_dsp/settings.tcl`` and cut in ``flow/jinghu_dsp/floorplan.tcl``. The
+floorplan check holds its place and layers from the settings and the register pins' plan (``make
+check-corridor-bad`` shows it failing), and on a layout it fails any row, cell, supply shape or signal wire of
+the tile on M4 or M5 inside it, and any register pin off its planned height.
+
 Clock
 -----
 
-``clk`` enters at the south-west corner. The top trunk runs north up the west column to the channel and east
-along the channel to the die centre (152.46, 95.89 um). From there an H-tree reaches the four cluster clock
-pins, which stand at (103.68, 146.41), (201.24, 146.41), (103.68, 45.37) and (201.24, 45.37) um, 48.8 um
-across and 50.5 um up or down from the centre in every case. Branches to the top's own register groups are
-balanced to the cluster pin delay plus the cluster's own insertion. ``reg_clk`` has a small tree of its own
-in the west column.
+``clk`` enters on the south edge at the south-west corner. The top trunk runs north up the west column to the
+channel and east along the channel to the hub at the spine centre (143.10, 95.89 um). The instruction memory
+stands on the spine's centre line north of the hub, where no buffer can stand, so the tree turns there: from
+the hub west and east to a branch buffer beside each bank column (41.7 um from the centre line, just clear of
+the bank halo and hold strip), and from each branch north and south to a leaf buffer at the height of the
+cluster clock pins, which drives its pin over the bank on M5 and above. The cluster clock pins stand at
+(82.08, 146.41), (204.12, 146.41), (82.08, 45.37) and (204.12, 45.37) um, and every one is reached through the
+same buffers and 111.5 um of wire from the hub. Branches to the top's own register groups are balanced to the
+cluster pin delay plus the cluster's own insertion. ``reg_clk`` has a small tree of its own in the west
+column.
 
 The trunk's buffers stand about 60 um apart. The channel has no rows, so the buffer that carries the trunk
-along it stands in the passage between the west bank stacks (112.0, 95.89 um), 84 um from the last one in the
-west column. Flat timing of both routed levels (run signoff-2) gives these figures:
+along it stands in the passage between the west bank stacks (90.4, 95.89 um), 86 um from the last one in the
+west column. The hand-placed buffers and the nets between them are kept from repair: in run top-route-13,
+repair on the global routes put a slew buffer into the north-west branch alone, and that cluster's pin was
+32 ps late, which raised the skew to 56.3 ps and the derated spread to 118.4 ps. Flat timing of both routed
+levels (run signoff-3) gives these figures:
 
 .. list-table::
    :header-rows: 1
@@ -275,21 +368,25 @@ west column. Flat timing of both routed levels (run signoff-2) gives these figur
      - SS
      - FF
    * - latest clock insertion from the corner pin (limit 595 ps)
-     - 448.4 ps
-     - 287.7 ps
+     - 366.9 ps
+     - 248.6 ps
    * - skew of the mid arrivals over every sink of both levels (limit 100 ps)
-     - 24.5 ps
-     - 16.6 ps
-   * - spread from the earliest early to the latest late arrival, 5% derate
-     - 89.4 ps
-     - 56.1 ps
+     - 23.0 ps
+     - 17.3 ps
+   * - spread from the earliest early to the latest late arrival, 5% derate (limit 100 ps)
+     - 77.2 ps
+     - 51.4 ps
+
+The four cluster clock pins are reached within 1.2 ps of each other at SS. Insertion fell from 448.4 ps in
+release 1.0, because the H-tree's branch nets no longer carry a repair buffer and the trunk from the south
+edge is shorter.
 
 We judge the 100 ps target on the spread of the mid arrivals, the point halfway between a register's early
-and late arrival. The 5% derate is a margin that every setup and hold check already applies to both clock
-paths, and the derated spread counts it again on the trunk and H-tree that all registers share, about 400 ps
-of the insertion, where no pair of registers sees a difference. A timer's skew report with derates and
-without common-path credit shows the derated spread, so it is printed beside the target. No check holds it to
-a limit, and in run signoff-2 it reads 89.4 ps at SS, below 100 ps as well.
+and late arrival, and the spread from the earliest early to the latest late arrival is held to it as well.
+The 5% derate is a margin that every setup and hold check already applies to both clock paths, and the
+derated spread counts it again on the trunk and H-tree that all registers share. Flat timing prints both and
+fails on either above 100 ps (the derated spread since commit eb24547, whose checks the clone of signoff-3
+ran again and passed).
 
 Power
 -----
@@ -307,12 +404,17 @@ Power
      - the cluster's rails and straps for the top's own cells, M7 straps (0.544 um every 5.4 um), M8 and M9
        straps (1.6 um every 10.8 um)
      - M7 drops onto the clusters' M6 pins; V6 cuts at 0.078 um and V8 cuts at 0.114 um pitch keep the
-       deck's spacing
+       deck's spacing; every M9 strap is a supply pin over its whole length (26 VDD and 27 VSS straps)
 
 Static IR drop is shared out as 1.0% inside the cluster and 2.0% in the top. The flow gives M8 and M9 the
 extraction rules' resistance (8.4 and 8.9 mohm a square), which the platform leaves out, and the place stage
 reports the static drop at 0.63 V with default activity. The cluster is fed over its M6 pins, the top from
-16 um bumps every 50 um on M9.
+16 um bumps every 50 um on M9. The SoC drops its bump vias onto the M9 straps, so the tile's supply pins are
+the M9 straps over their whole length (``flow/jinghu_dsp/supply_pins.tcl``, run after the grid). The grid
+leaves out a strap that would not fit the outline, so the pattern of 1.6 um straps every 10.8 um ends with an
+unpaired VSS strap at the east and north edges (x = 285.08 to 286.68 um on M9, y = 187.88 to 189.48 um on M8),
+and no strap crosses an edge. In the corridor the grid has
+no M5 or M6 straps and the rows no rails.
 
 .. list-table::
    :header-rows: 1
@@ -347,6 +449,11 @@ reports the static drop at 0.63 V with default activity. The cluster is fed over
      - 78.0
      - 1.32%
      - signoff-2
+   * - top, routed, with the clusters, in the floorplan of release 1.1
+     - the same, read by the sign-off from the bumps
+     - 78.0
+     - 1.50% (1.43% on VDD at ``u_bank7``, 1.50% on VSS at ``u_bank4``)
+     - signoff-3
 
 The worst drop at placement was in the station column beside the channel, where the crossbar is densest.
 That figure leaves out the clusters' own current, since their timing model carries no power. The sign-off
@@ -401,15 +508,20 @@ DEF under ``build/<level>/layout``. A stage runs again only when the content of 
        agree to the ps (``scripts/check_handoff_sdc.tcl``)
    * - ``check-handoff-bad``, ``check-handoff-sdc-bad``
      - the two hand-off checks on broken views and on an SDC without clock uncertainty
+   * - ``check-abutment``, ``check-abutment-bad``
+     - routes and times two tiles from the hand-off set at zero gap, and fails a register pin moved behind the
+       neighbour's strip (``scripts/check_abutment.tcl``, ``scripts/check_abutment_timing.tcl``)
 
 The place stage stops on a constraint that matches nothing, an unconstrained endpoint, a macro that is not
 fixed, lies outside the die or off the manufacturing grid or overlaps another, and a supply pin or grid that
 is not connected. The floorplan check holds the cluster to 54% utilization, every macro to its master and
-orientation, every port to its edge, the routing to M6 (cluster) or M7 (top), the channels to 12 um, and the
-chains to their count, with every scan flop on a chain and enabled from ``scan_en``.
+orientation, every port to its edge and on a track of its layer, the routing to M6 (cluster) or M7 (top),
+the channels to 12 um, the chains to their count, with every scan flop on a chain and enabled from
+``scan_en``, and the top's corridor to its place and layers (see *Corridor*).
 
 Both are seen to fail on bad inputs kept in ``tests/cases``: ``make check-floorplan-bad`` runs the floorplan
-check on a hand-made cluster, and ``make check-place-bad`` runs the place stage on constraints with an
+check on a hand-made cluster with a pin off its tracks, ``make check-corridor-bad`` on settings with a corridor
+that is too wide, too low and open on M5, and ``make check-place-bad`` runs the place stage on constraints with an
 unmatched name and open endpoints, and its checks on a cluster with overlapping SRAMs and an open supply pin.
 Each target passes only if every expected finding is reported.
 
@@ -419,9 +531,9 @@ Hand-off
 ``make handoff`` takes the routed layouts from ``HANDOFF_BACKEND_<level>``, the cluster's views from
 ``HANDOFF_VIEWS`` and the flat timing logs from ``HANDOFF_FLAT_TIMING``, which default to the build folders, and
 needs the run of each layout, for example ``HANDOFF_RUN_jinghu_dsp=top-route-5``. It takes a flat timing log
-only if it passed and read this set's netlists and SPEF after they were written, so ``make check-flat-timing``
-comes first. Each tile model is written in a session of its own, which links the cluster's model of the same
-corner and fails on any other. The manifest lists every file with its sha256, run and commit, and names the
+only if it passed and the sha256 of each netlist and SPEF that it read, which it prints before reading them,
+matches the file in the set, so ``make check-flat-timing`` comes first. Each tile model is written in a
+session of its own, which links the cluster's model of the same corner and fails on any other. The manifest lists every file with its sha256, run and commit, and names the
 files of the repository whose content in the layout's stage stamps differs from that commit.
 
 The read-back fails when a file cannot be read, when a model's pins differ from the abstract's signal pins,
@@ -431,7 +543,24 @@ model that holds another corner's delays. ``make check-handoff-bad`` breaks a co
 abstract and putting the top's FF model in place of TT, and passes only if the read-back reports exactly those
 faults.
 
-On the routed layouts of the release run (handoff-1, from signoff-2) every check passed:
+The tile's abstract is written from its shapes grown by one spacing, and ``flow/tile_views.tcl`` then closes M1
+to M7 over the whole outline but for the corridor on M3 to M6, because the SoC must not route between the
+tile's wires. M8 keeps the straps' own shapes and M9 has the straps as supply pins, so the bands between the
+straps stay open. Written from the shapes alone, the abstract left gaps between the tile's wires in its east
+strip, and the router of a row reached a register pin moved behind the neighbour's strip through them.
+
+``make check-abutment`` (``scripts/check_abutment.tcl``, ``scripts/check_abutment_timing.tcl``) places two
+tiles from the hand-off set side by side at zero gap, with a south margin of 4.032 um for the SoC's wires. The
+router of the row routes the east tile's 85 register-port nets from ports on the row's south boundary inside
+the west tile's corridor, and its ``clk`` and ``rst_n`` from ports below their pins, on M2 to M7, and the
+check fails on any violation that the detailed route or its DRC check leaves, the seam included, and on any
+net without a wire. The 34 stream nets join the west tile's ``s_out`` pins to the east tile's ``s_in`` pins at
+the seam. The hop is then timed on the row's extracted wires with each tile's model, setup at SS and hold at
+FF in a session each, with both clock pins driven from one row clock. ``make check-abutment-bad`` moves
+``reg_addr[5]`` up the west edge to y = 60 um, behind the neighbour's closed strip, and passes only if the
+router fails on that net alone. ``make handoff`` runs both.
+
+On the routed layouts of the release run (handoff-2, from signoff-3) every check passed:
 
 .. list-table::
    :header-rows: 1
@@ -445,9 +574,9 @@ On the routed layouts of the release run (handoff-1, from signoff-2) every check
      - ``link_in[0]``, 17.2, -7.4, -15.6
      - ``link_out[0]``, 256.5, 189.9, 153.5
    * - ``jinghu_dsp``
-     - 288.360 x 192.240 um, 172 signal and 2 supply pins, obstructions on 15 layers
-     - ``s_in_data[0]``, -151.2, -142.3, -131.8
-     - ``s_out_data[0]``, 557.4, 410.9, 331.8
+     - 288.360 x 192.240 um, 172 signal and 2 supply pins, 16,983 obstructions on 15 layers
+     - ``s_in_data[0]``, -119.3, -115.3, -112.8
+     - ``s_out_data[0]``, 466.3, 348.3, 285.3
 
 A model's setup at a pin counts from the clock at the block's pin, so the top's tree makes it negative. When
 the tile's models were written, the router warned that a model leaves out exceptions given with ``-to``. In the

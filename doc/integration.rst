@@ -11,8 +11,8 @@ Release 1.1 changes the top's layout, pins and abstract only. The RTL and the cl
 with ``make signoff SIGNOFF_ARGS=--record``. It signs off the cluster and then the top as a whole and runs every
 own check on the final layouts (``make checks CHECK_STAGE=final``). Its routed DEF, GDS, final netlists and
 SPEF are the same bytes as those of run top-route-14 (``runs/abutted-row.rst``), whose flow it repeats. The
-hand-off figures (*Neighbouring tiles* and *Views*) come from the hand-off set that ``make handoff`` built on
-the layouts of top-route-14, which also ran the abutment check. Each figure names its run, and the earlier
+hand-off figures (*Neighbouring tiles* and *Views*) come from run handoff-2, the hand-off set that ``make
+handoff`` built in the same clone, which also ran the abutment check (``runs/handoff-2.rst``). Each figure names its run, and the earlier
 runs are listed in ``runs/README.rst``. Ports, registers and protocols are in :doc:`interface` and
 :doc:`spec`, and the budgets are derived in :doc:`constraints`.
 
@@ -154,25 +154,25 @@ check-abutment-bad``).
      - run
    * - row
      - 576.720 x 196.272 um, two tiles and the south margin
-     - top-route-14
+     - handoff-2
    * - nets routed
      - 123: the east tile's 85 register-port nets, ``clk`` and ``rst_n`` of both tiles, 34 stream nets
-     - top-route-14
+     - handoff-2
    * - wire
      - 1,699.6 um (M3 112, M4 568, M5 997, M6 4, M7 15)
-     - top-route-14
+     - handoff-2
    * - stream nets joined pin to pin at the seam
      - 34 of 34
-     - top-route-14
+     - handoff-2
    * - violations after detailed route, and in its DRC check
      - 0 and 0
-     - top-route-14
+     - handoff-2
    * - worst setup of the stream hop at SS
      - +400.9 ps, ``u_east/s_in_ready`` to ``u_west/s_out_ready``
-     - top-route-14
+     - handoff-2
    * - worst hold of the stream hop at FF
      - +76.3 ps, ``u_west/s_out_data[9]`` to ``u_east/s_in_data[9]``
-     - top-route-14
+     - handoff-2
 
 The port budgets alone do not close the hop. A tile's stream outputs may take 1,078 - 500 = 578 ps after its
 reference clock arrival, while its neighbour's input budget allows 450 ps, so the two budgets overlap by 128 ps.
@@ -287,8 +287,8 @@ arrival is at ``u_cluster1/g_rf[1].u_regfile.g_entry[0].word_q[16]`` and the ear
 ``u_cluster3/u_agu_coef.stride2_q[6]``. The 100 ps target is judged on the spread of the mid arrivals. The
 derated spread counts the 5% derate again on the trunk and the H-tree that all registers share, where every
 setup and hold check already applies it to both clock paths. We give it beside the target because a timer's
-skew report with derates and without common-path credit shows it. In signoff-3 it is read from the log and not
-judged, since flat timing fails it above the limit only from commit eb24547, after the release commit.
+skew report with derates and without common-path credit shows it. Flat timing fails it above 100 ps from
+commit eb24547, whose checks the clone of signoff-3 ran again before the hand-off, and they passed.
 Insertion fell from 448.4 ps in release 1.0 (signoff-2), because the trunk from the south edge is shorter and
 the H-tree's branch nets carry no repair buffer.
 
@@ -694,7 +694,7 @@ Views
 
 ``make handoff`` builds the set that chip integration takes, one folder a level in ``build/handoff/``, from the
 routed layouts, the cluster's views and the flat timing logs of the same build. The figures below are from
-the set built on the layouts of top-route-14, which are the same bytes as those of signoff-3.
+run handoff-2, built from the layouts of signoff-3.
 
 .. list-table::
    :header-rows: 1
@@ -758,7 +758,7 @@ The hand-off checks its own set. The read-back (``readback.txt``) reads each abs
 and each model in a wrapper, and finds a path into the first register and one out of the clock at every
 corner. The SDC comparison (``sdc_comparison.txt``) times each routed level with the source and with the
 written SDC of every mode and corner, and wants the worst setup, hold, input and output slacks to agree within
-0.5 ps. On the set of top-route-14 both read-backs passed, and the 72 figures of the comparison, six for each
+0.5 ps. On the set of handoff-2 both read-backs passed, and the 72 figures of the comparison, six for each
 mode and corner of each level, agreed within 0.001 ps.
 
 .. list-table::
@@ -773,12 +773,12 @@ mode and corner of each level, agreed within 0.001 ps.
      - 69.120 x 90.720 um, 343 signal and 2 supply pins, obstructions on 12 layers
      - ``link_in[0]``, 17.2, -7.4, -15.6
      - ``link_out[0]``, 256.5, 189.9, 153.5
-     - top-route-14
+     - handoff-2
    * - ``jinghu_dsp``
-     - 288.360 x 192.240 um, 172 signal and 2 supply pins, obstructions on 15 layers
+     - 288.360 x 192.240 um, 172 signal and 2 supply pins, 16,983 obstructions on 15 layers
      - ``s_in_data[0]``, -119.3, -115.3, -112.8
      - ``s_out_data[0]``, 466.3, 348.3, 285.3
-     - top-route-14
+     - handoff-2
 
 A model's setup at a pin counts from the clock at the block's pin, so the top's tree makes it negative.
 

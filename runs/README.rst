@@ -408,6 +408,76 @@ The RTL is frozen at commit 6699c7e (:doc:`rtl-freeze`).
      - n/a
      - n/a
      - :doc:`handoff-1`
+   * - top-floorplan-13a
+     - ``jinghu_dsp``
+     - power grid (failed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`abutted-row`
+   * - top-place-13b
+     - ``jinghu_dsp``
+     - placement and global route
+     - -15.2
+     - -15.2
+     - not read
+     - 3 tracks
+     - not routed
+     - 34,000 (placement)
+     - :doc:`abutted-row`
+   * - top-place-13
+     - ``jinghu_dsp``
+     - placement and global route
+     - 67.7
+     - 0
+     - -8.1 (ideal clock, before hold repair)
+     - 8 tracks
+     - not routed
+     - 33,953 (placement)
+     - :doc:`abutted-row`
+   * - top-route-13
+     - ``jinghu_dsp``
+     - whole sign-off, FAIL on levels and record only
+     - 117.1 (flow), 123.7 (sign-off)
+     - 0
+     - 11.1 (flow, FF), 4.4 (sign-off)
+     - 0
+     - 0
+     - 34,222 (cells and macros)
+     - :doc:`abutted-row`
+   * - top-route-14
+     - ``jinghu_dsp``
+     - routed, flat timing and hand-off checks
+     - 116.9 (flow)
+     - 0
+     - 9.8 (flow, FF)
+     - 0
+     - 0
+     - 34,224
+     - :doc:`abutted-row`
+   * - signoff-3
+     - both
+     - release run of 1.1 from a clean clone, whole sign-off, PASS at both levels
+     - 63.5 (cluster), 123.7 (top)
+     - 0
+     - 4.9 (cluster), 6.6 (top), at FF
+     - 0
+     - 0
+     - 6,271 (cluster die), 55,434 (top die)
+     - :doc:`signoff-3`
+   * - handoff-2
+     - both
+     - hand-off set from signoff-3's layouts, read-back, SDC comparison and abutment pass
+     - 61.2 (cluster), 116.9 (top), router's timer; hop between two tiles 400.9
+     - 0
+     - 5.8 (cluster), 5.8 (top), at FF; hop 76.3
+     - 0 (row of two tiles)
+     - 0 (router's check on the row)
+     - n/a
+     - :doc:`handoff-2`
 
 Own checks
 ----------

@@ -29,16 +29,16 @@ jinghu_dsp,bench_stalled_cycles_per_sample,4.414
 jinghu_dsp,bench_stalled_mac_per_cycle,2.719
 jinghu_dsp,bench_window_end_ns,16785.9
 jinghu_dsp,bench_window_start_ns,14223.9
-jinghu_dsp,cell_area_um2,4749.16
+jinghu_dsp,cell_area_um2,4758.72
 jinghu_dsp,core_area_um2,54400.9
 jinghu_dsp,die_area_um2,55434.3
 jinghu_dsp,excepted_endpoints,384
 jinghu_dsp,exceptions,18
-jinghu_dsp,hold_slack_ns,0.008885
+jinghu_dsp,hold_slack_ns,0.006646
 jinghu_dsp,max_delays_ns,6.111
 jinghu_dsp,period_ns,1.111
-jinghu_dsp,power_mw,78.0246
-jinghu_dsp,setup_slack_ns,0.108995
+jinghu_dsp,power_mw,78.0118
+jinghu_dsp,setup_slack_ns,0.123656
 jinghu_dsp,synth_cells,19939
 jinghu_dsp,timed_endpoints,23206
-jinghu_dsp,wire_length_um,414867
+jinghu_dsp,wire_length_um,399128
