@@ -7,7 +7,7 @@ as the table says. No requirement was eased. A second reading of the changed pla
 to R5), and specifying the ports and registers brought up rows P1 to P6. The closure at the 54% outline and
 the hand-off to chip integration brought up P7 and P8. The top floorplan, pin plan and abstract of release 1.1
 (:doc:`floorplan`) changed the architecture, so the changed plan was read in the same way before the layout
-work, and its findings are rows Q1 to Q5. Row P9 came up while the abutment check was written.
+work, and its findings are rows Q1 to Q5. Rows P9 and P10 came up while the abutment check was written.
 
 The last column names the test or run that covers each row and its result. The models are those described in
 :doc:`shared_memory`, and the layout and check runs are recorded in ``runs/``. The bench runs are those of the
@@ -349,3 +349,14 @@ simulation also passes them on the cluster's synthesized and final netlists. Wit
      - The pins on the south edge (``clk``, ``rst_n`` and the scan ports) are on M3, whose 0.036 um pitch
        divides the width (8,010 pitches), so they stay on the row's tracks in every tile.
      - abutment check (``make check-abutment``) on the hand-off views of run signoff-3
+   * - P10
+     - An abstract with obstructions only where the tile has shapes, grown by one spacing, leaves gaps between
+       the tile's wires. In a row the router reached a register pin moved up the west edge to y = 60 um
+       through the west neighbour's east strip, between that tile's wires, so an SoC router could run its
+       nets among a tile's wires on every layer.
+     - minor
+     - The abstract closes M1 to M7 over the whole outline but for the corridor on M3 to M6. M8 keeps its
+       straps' shapes and M9 has the straps as pins, so the bands between the straps stay open
+       (``flow/tile_views.tcl``, :doc:`integration`).
+     - ``make check-abutment-bad`` on the hand-off views of run signoff-3 fails on the moved pin alone
+       (``runs/abutted-row.rst``, ``runs/handoff-2.rst``)

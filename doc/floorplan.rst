@@ -15,7 +15,7 @@ Cluster
 -------
 
 The cluster is placed as one block four times. In its own (R0) frame the east edge faces the spine, the
-south edge faces the channel and the south-east corner is the corner at the die centre.
+south edge faces the channel and the south-east corner is the corner at the spine centre.
 
 Size
 ~~~~
@@ -85,9 +85,9 @@ Pins
      - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - M5
 
-The link pins sit at the corner that meets the die centre in every orientation, and the shared-memory ports
+The link pins sit at the corner that meets the spine centre in every orientation, and the shared-memory ports
 follow them, nearest the central station. The clock pin is at the middle of the spine edge, so the four
-cluster clock pins stand symmetrically about the die centre.
+cluster clock pins stand symmetrically about the spine centre.
 
 Datapath
 ~~~~~~~~
