@@ -39,7 +39,24 @@ $(ABUTMENT_OUT)/passed: $(ABUTMENT_OUT)/inputs.sha256
 	@$(call check_abutment,$(ABUTMENT_VIEWS)/jinghu_dsp.lef,$(ABUTMENT_VIEWS),$(ABUTMENT_OUT)/row)
 	@cp $< $@
 
-check-abutment: $(ABUTMENT_OUT)/passed
+# SEAM
+# The routed layout's own shapes at the west and east edges, against an identical tile at zero gap
+# (scripts/check_seam.tcl). The abstract closes every layer up to the edges, so the route above cannot judge them.
+SEAM_DEF = $(HANDOFF_BACKEND_jinghu_dsp)/6_final.def
+SEAM_MACRO_LEF = $(patsubst $(VIEWS)/%,$(HANDOFF_VIEWS)/%,$(MACRO_LEF_jinghu_dsp))
+check_seam = PLATFORM_DIR=$(PLATFORM_DIR) SEAM_DEF=$(1) SEAM_MACRO_LEF='$(2)' $(call place_and_route,scripts/check_seam.tcl,$(3)); \
+	status=$$?; grep -E '^(M[1-9] |straps|pins|corridor|shapes|FAIL|SEAM)' $(3) || tail -n 20 $(3); exit $$status
+
+$(ABUTMENT_OUT)/seam.sha256: FORCE $(HANDOFF_BACKEND_jinghu_dsp)/6_final.odb $(SEAM_MACRO_LEF)
+	@$(call write_stamp,$(SEAM_DEF) $(SEAM_MACRO_LEF) scripts/check_seam.tcl flow/jinghu_dsp/settings.tcl,$(PNR_VERSION) $(PLATFORM_DIR))
+
+$(ABUTMENT_OUT)/seam_passed: $(ABUTMENT_OUT)/seam.sha256
+	@rm -f $@
+	@echo "seam of two tiles from $(SEAM_DEF): $(ABUTMENT_OUT)/seam.log"
+	@$(call check_seam,$(SEAM_DEF),$(SEAM_MACRO_LEF),$(ABUTMENT_OUT)/seam.log)
+	@cp $< $@
+
+check-abutment: $(ABUTMENT_OUT)/passed $(ABUTMENT_OUT)/seam_passed
 
 # The check must fail on an abstract whose reg_addr[5] pin is moved up the west edge to y = 60 um, behind
 # the west neighbour's blocked east strip, where the router cannot reach it.
@@ -54,4 +71,14 @@ check-abutment-bad: $(call abutment_views,$(ABUTMENT_VIEWS))
 	@grep -hoE '^FAIL [^(]*' $(ABUTMENT_BAD)/row/route.log | sed -E 's/ +$$//; s/overflows [0-9]+ edges/overflows/' \
 		| diff tests/cases/abutment_bad/expected.txt - \
 		&& echo "the abutment check fails the register pin behind the neighbour's strip as expected"
-.PHONY: check-abutment check-abutment-bad
+
+# The seam check must fail on a hand-made DEF of the tile's outline with a signal wire on M3 run into the east
+# edge and a VSS strap on M8 that reaches the east edge alone.
+SEAM_BAD := $(ABUTMENT_OUT)/seam_bad
+check-seam-bad:
+	@rm -rf $(SEAM_BAD) && mkdir -p $(SEAM_BAD)
+	@if ($(call check_seam,tests/cases/seam_bad/jinghu_dsp.def,,$(SEAM_BAD)/seam.log)) > /dev/null; \
+		then echo "the seam check passed a wire and a strap that meet the neighbour"; exit 1; fi
+	@grep '^FAIL' $(SEAM_BAD)/seam.log | diff tests/cases/seam_bad/expected.txt - \
+		&& echo "the seam check fails the wire and the lone strap at the east edge as expected"
+.PHONY: check-abutment check-abutment-bad check-seam-bad
