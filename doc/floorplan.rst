@@ -558,7 +558,11 @@ net without a wire. The 34 stream nets join the west tile's ``s_out`` pins to th
 the seam. The hop is then timed on the row's extracted wires with each tile's model, setup at SS and hold at
 FF in a session each, with both clock pins driven from one row clock. ``make check-abutment-bad`` moves
 ``reg_addr[5]`` up the west edge to y = 60 um, behind the neighbour's closed strip, and passes only if the
-router fails on that net alone. ``make handoff`` runs both.
+router fails on that net alone. Since the router's DRC check sees only the two abstracts at the seam, the
+seam check (``scripts/check_seam.tcl``) reads the routed tile's own shapes and holds each, on M1 to M9, at
+least half its layer's spacing from the west and east edges, but for the edge pins with the wires that join
+them and the supply straps, each of which must meet a strap of the same net at the same height on the other
+edge. ``make check-seam-bad`` shows it failing on a hand-made layout. ``make handoff`` runs all three.
 
 On the routed layouts of the release run (handoff-2, from signoff-3) every check passed:
 

@@ -809,8 +809,10 @@ below remain.
   (signoff-3). The kit has no LVS deck, so LVS traced metal and vias to the cells' pins and extracted no
   device, and at the top it did not look inside the cluster.
 * The abutment check routes and times two tiles through their abstracts and models. The DRC deck has not been
-  run on a row of two merged tiles, and the router warns that the two abstracts meet at the seam, which its
-  own DRC check does not mark. The check routes neither the row's supply, nor the first tile's register port
+  run on a row of two merged tiles. The router warns that the two abstracts meet at the seam, which its own
+  DRC check does not mark, and the seam check (``scripts/check_seam.tcl``) holds the tile's real shapes at
+  half a spacing from both edges instead, but for the edge pins and the straps (handoff-2). It judges the plain
+  spacing of each layer, not its end-of-line or width-dependent rules. The check routes neither the row's supply, nor the first tile's register port
   from the west, nor the scan pins.
 * A core reset of one tile alone reaches its neighbours asynchronously (*Resets*).
 * The drop is known only for the bump pattern at the tile's own origin.

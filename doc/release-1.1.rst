@@ -37,7 +37,7 @@ What changed from 1.0, and why
   layers (in CI as well, with the top now placed there); flat timing also fails a derated clock spread above
   100 ps; the route stage stops on any congestion report entry it cannot read; the hand-off takes a flat
   timing log by the sha256 of the files it timed; and ``make check-abutment`` routes and times two tiles at
-  zero gap.
+  zero gap and holds the tile's own shapes clear of the seam.
 
 Sign-off
 --------
@@ -86,4 +86,5 @@ Open
 
 As listed in the README: ``bench_pause_stopped``, the sampled DRC windows, the estimates that rest on the
 typical-only SRAM views, one surviving mutant at each level, and the parts of a row that the abutment check
-does not route (the first tile's west pins, the scan pins and power).
+does not route (the first tile's west pins, the scan pins and power). The row was not run through the DRC
+deck, and the seam check judges plain spacing only.

@@ -4,10 +4,11 @@ handoff-2
 ``make handoff HANDOFF_RUN_dsp_cluster=signoff-3 HANDOFF_RUN_jinghu_dsp=signoff-3`` in the clone of the
 release run signoff-3, after it took commits eb24547 and 447b783 and ran ``make checks CHECK_STAGE=final``
 again. It took 2.3 minutes and wrote 17 files for the cluster and 21 for the tile into ``build/handoff``, each
-folder with its manifest::
+folder with its manifest. The clone then took the commits up to 5ff893f, which add the seam check to the
+abutment check, and ran ``make handoff`` once more (1.6 minutes), which rebuilt no layout or view::
 
-    manifest of dsp_cluster: 17 files, run signoff-3, layout commit 447b7837019a, stamped files differing from it: 0
-    manifest of jinghu_dsp: 21 files, run signoff-3, layout commit 447b7837019a, stamped files differing from it: 0
+    manifest of dsp_cluster: 17 files, run signoff-3, layout commit 5ff893feb779, stamped files differing from it: 0
+    manifest of jinghu_dsp: 21 files, run signoff-3, layout commit 5ff893feb779, stamped files differing from it: 0
 
 Read-back
 ---------
@@ -73,14 +74,27 @@ Abutment
     the abutment check fails the register pin behind the neighbour's strip as expected
 
 The router warned (DRT-9957) that the two abstracts' pins or obstructions meet at the seam and that its check
-does not mark all of that, since the abstract closes M1 to M7 up to the edge. The real shapes at the edges
-were measured on the routed DEF: away from the edge pins, the tile's signal wires keep their centre lines at
-least 0.045 um from the west edge (M2 and M3, 0.018 um wide) and 0.060 um on M5 and M6, and only the M8
-straps, which meet the same net in the neighbour, reach the edge.
+does not mark all of that, since the abstract closes M1 to M7 up to the edge. The seam check
+(``scripts/check_seam.tcl``) therefore reads the routed tile's own shapes and holds every one, on M1 to M9, at
+least half the layer's spacing from the west and east edges, but for the edge pins and the wires that join
+them, which meet the neighbour's pin of the same net or the SoC's wire in the corridor, and the supply straps,
+each of which meets a strap of the same net at the same height::
+
+    M2  half spacing 0.009 um, west 54 within 0.1 um of which 0 excepted, closest other 0.031 um (via of reg_clk)
+    M3  half spacing 0.009 um, west 92 within 0.1 um of which 0 excepted, closest other 0.036 um (wire of reg_addr[5])
+    M4  half spacing 0.012 um, west 324 within 0.1 um of which 297 excepted, closest other 0.025 um (via of reg_addr[5])
+    M8  half spacing 0.020 um, west 35 within 0.1 um of which 35 excepted, closest other 2.819 um (supply via of VSS)
+    straps at the edges: 70
+    pins at the edges: 153, 68 facing their complement, 85 facing the corridor
+    shapes that meet across the seam: 171
+    SEAM PASS
+
+It judges the plain spacing of each layer only, not its end-of-line or width-dependent rules.
 
 The bad cases fail as expected: the read-back of broken views, the comparison of an SDC without clock
 uncertainty, the flat timing logs with a changed and a missing sha256, and the abutment check with a
-register pin moved behind the neighbour's strip.
+register pin moved behind the neighbour's strip, and the seam check with a wire and a lone strap at the east
+edge of a hand-made layout.
 
 Not checked
 -----------
