@@ -71,6 +71,10 @@ across both levels (setup +64.1 ps at SS, hold +5.8 ps at FF, insertion 366.9 ps
 the derate). Two abutted tiles route with no violation, and the stream hop between them has 400.9 ps of
 setup at SS and 76.3 ps of hold at FF.
 
+CI (``.ci/run``, which calls ``make ci``) passed in a fresh clone of commit 83a1484 with an empty
+environment and home folder: 15 steps, 0 failed, in 13.2 minutes. It now places the top as well and holds
+its floorplan and corridor.
+
 For chip integration
 --------------------
 
