@@ -30,8 +30,8 @@ if {[llength $block_views] == 0 || [llength [lsearch -all -not $block_views *_$c
 # the corridor's layers. M8 and M9 keep the straps' own shapes, so the bands between the straps stay open,
 # and the M9 straps are supply pins. The corridor's routing obstructions only hold the tile's own router out,
 # so they are taken away before the abstract is written.
-set corridor_box [list [expr {round(($die_width - $corridor_width) * 1000)}] 0 [expr {round($die_width * 1000)}] \
-  [expr {round($corridor_height * 1000)}]]
+set corridor_west [expr {$die_width - $corridor_width}]
+set corridor_box [lmap value [list $corridor_west 0 $die_width $corridor_height] {expr {round($value * 1000)}}]
 foreach obstruction [[ord::get_db_block] getObstructions] {
   set box [$obstruction getBBox]
   if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $corridor_box} {
@@ -41,7 +41,8 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
 write_views $::env(HANDOFF_VIEWS_OUT) {-bloat_factor 1} "$level routed ($layout), with its clock tree and extracted\
   parasitics, and the views [join $block_views {, }] for its blocks, at corner $corner."
 
-proc close_layers {lef layers open_layers open_box} {
+# The corridor stands in the south-east corner, so a layer open there is closed west of it and above it.
+proc close_layers {lef layers open_layers open_west open_top} {
   set file [open $lef]
   set text [read $file]
   close $file
@@ -62,15 +63,13 @@ proc close_layers {lef layers open_layers open_box} {
       lappend kept $line
     }
   }
-  lassign [list 0.0 0.0 $::die_width $::die_height] x0 y0 x1 y1
-  lassign $open_box ox0 oy0 ox1 oy1
   foreach layer $layers {
     lappend kept "    LAYER $layer ;"
     if {$layer in $open_layers} {
-      lappend kept [format "     RECT  %g %g %g %g ;" $x0 $y0 $ox0 $y1]
-      lappend kept [format "     RECT  %g %g %g %g ;" $ox0 $oy1 $x1 $y1]
+      lappend kept [format "     RECT  %g %g %g %g ;" 0.0 0.0 $open_west $::die_height]
+      lappend kept [format "     RECT  %g %g %g %g ;" $open_west $open_top $::die_width $::die_height]
     } else {
-      lappend kept [format "     RECT  %g %g %g %g ;" $x0 $y0 $x1 $y1]
+      lappend kept [format "     RECT  %g %g %g %g ;" 0.0 0.0 $::die_width $::die_height]
     }
   }
   set file [open $lef w]
@@ -78,6 +77,6 @@ proc close_layers {lef layers open_layers open_box} {
   close $file
 }
 if {$corner eq "SS"} {
-  close_layers $::env(HANDOFF_VIEWS_OUT)/$level.lef {M1 M2 M3 M4 M5 M6 M7} $corridor_layers \
-    [list [expr {$die_width - $corridor_width}] 0.0 $die_width $corridor_height]
+  close_layers $::env(HANDOFF_VIEWS_OUT)/$level.lef {M1 M2 M3 M4 M5 M6 M7} $corridor_layers $corridor_west \
+    $corridor_height
 }
