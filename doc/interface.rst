@@ -257,6 +257,11 @@ of :doc:`spec`. The map leaves the following points open, and they are settled h
        ``LOOPk_START`` and ``LOOPk_END``, those of the windows below, and 32 bits for the rest.
    * - read-only registers, unmapped words
      - a write completes without effect and does not set ``STATUS.error``
+   * - ``ID``
+     - bits 7:0 give the layout revision, so that software can tell apart layouts of the same design. A
+       revision is raised by a metal-only ECO on the routed base layout, not by a new synthesis. The RTL in
+       ``rtl/`` gives revision 1, and the ECO of release 1.2, whose RTL change is kept as a patch in
+       ``eco/layout_revision/``, gives revision 2.
    * - ``CTRL``
      - reads as 0. Every write sets the pause level to its bit 1, so a write made only to start or to clear the
        error carries the pause level the host wants. A start written while the sequencer is neither idle nor

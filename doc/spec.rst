@@ -601,7 +601,8 @@ registers directly; every other target is in the core domain and is reached thro
    * - 0x0000
      - ``ID``
      - R
-     - 0x4A480001
+     - 0x4A4800 in bits 31:8 and the layout revision in bits 7:0. The base layout, built from the frozen RTL,
+       reads 0x4A480001, and the layout of release 1.2, with its metal-only ECO, reads 0x4A480002.
    * - 0x0001
      - ``PORT_STATUS``
      - R
