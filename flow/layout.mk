@@ -68,7 +68,7 @@ $$(LAYOUT_$(1))/2_pdn.odb: $$(LAYOUT_$(1))/pdn.sha256
 
 $$(LAYOUT_$(1))/place.sha256: FORCE $$(LAYOUT_$(1))/2_pdn.odb
 	@$$(call write_stamp,$$(LAYOUT_$(1))/2_pdn.odb constraints/$(1).func.sdc flow/setup.tcl flow/place.tcl \
-		flow/scan_stitch.tcl flow/place_checks.tcl flow/$(1)/settings.tcl,$$(call layout_settings,$(1)))
+		flow/scan_stitch.tcl flow/place_checks.tcl flow/spares.tcl flow/$(1)/settings.tcl,$$(call layout_settings,$(1)))
 
 $$(LAYOUT_$(1))/3_place.odb: $$(LAYOUT_$(1))/place.sha256
 	@echo "placement of $(1): $$(LAYOUT_$(1))/place.log"

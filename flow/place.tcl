@@ -22,6 +22,9 @@ set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 
+# SPARES
+source $flow_dir/spares.tcl
+
 # FIRST PLACEMENT
 global_placement -density $place_density
 

@@ -26,3 +26,9 @@ set scan_exclude {}
 set place_routability_driven 1
 set place_density 0.52
 
+
+# SPARES
+# Fifteen groups of fifteen cells east of the SRAM column and its hold room, 1.5% of the cluster's cells.
+set spare_mix {INVx1 INVx1 BUFx2 BUFx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI21x1 OAI21x1 XOR2x1 DFFASRHQNx1 DFFASRHQNx1}
+set spare_areas {{16.0 1.08 68.04 89.64}}
+set spare_pitch {17.3 17.7}

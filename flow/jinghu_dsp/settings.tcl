@@ -57,3 +57,13 @@ set scan_block_segments {
 # PLACEMENT
 set place_routability_driven 0
 set place_density 0.5
+
+# SPARES
+# Groups on a 30 um grid over the spine, the west column and the east strip above the corridor, about
+# 1.5% of the top's cells. The channels between the cluster rows are left to their wires.
+set spare_mix {INVx1 INVx1 BUFx2 BUFx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI21x1 OAI21x1 XOR2x1 DFFASRHQNx1 DFFASRHQNx1}
+set spare_areas [list \
+  [list $core_margin $core_margin $west_column [expr {$die_height - $core_margin}]] \
+  [list $spine_west $core_margin $spine_east [expr {$die_height - $core_margin}]] \
+  [list $east_strip $corridor_height [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]]
+set spare_pitch {30.0 30.0}
