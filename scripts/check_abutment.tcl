@@ -1,16 +1,10 @@
+source [file join [file dirname [info script]] layout_common.tcl]
 set platform $::env(PLATFORM_DIR)
 set out $::env(ABUTMENT_OUT)
-set failures 0
 set_thread_count $::env(ABUTMENT_THREADS)
 
-proc fail {message} {
-  puts "FAIL $message"
-  incr ::failures
-}
-
 proc verdict {} {
-  puts "ABUTMENT ROUTE [expr {$::failures == 0 ? "PASS" : "FAIL"}]"
-  exit [expr {$::failures != 0}]
+  check_verdict "ABUTMENT ROUTE"
 }
 
 # A step that errors is a failure of the check, and the steps after it are not run.

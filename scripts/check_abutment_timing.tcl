@@ -1,17 +1,11 @@
+source [file join [file dirname [info script]] layout_common.tcl]
 set corner $::env(ABUTMENT_CORNER)
 set check $::env(ABUTMENT_CHECK)
 set out $::env(ABUTMENT_OUT)
-set failures 0
 set_thread_count $::env(ABUTMENT_THREADS)
 
-proc fail {message} {
-  puts "FAIL $message"
-  incr ::failures
-}
-
 proc verdict {} {
-  puts "ABUTMENT TIMING [expr {$::failures == 0 ? "PASS" : "FAIL"}]: $::check at $::corner"
-  exit [expr {$::failures != 0}]
+  check_verdict "ABUTMENT TIMING" ": $::check at $::corner"
 }
 
 # ROUTED ROW

@@ -36,16 +36,12 @@ set targets {
 set level $::env(LAYOUT_LEVEL)
 set platform $::env(PLATFORM_DIR)
 set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$::env(LAYOUT_OUT)/3_place.def"}]
+source [file join [file dirname [info script]] layout_common.tcl]
 source [file join [file dirname [info script]] .. flow $level settings.tcl]
 set target [dict get $targets $level]
-set failures {}
-proc fail {message} {
-  lappend ::failures $message
-  puts "FAIL $message"
-}
 proc verdict {} {
-  if {[llength $::failures] > 0} {
-    puts "floorplan check of $::level: [llength $::failures] failures"
+  if {$::failures > 0} {
+    puts "floorplan check of $::level: $::failures failures"
     exit 1
   }
   puts "floorplan check of $::level: pass"
@@ -88,14 +84,7 @@ if {$def eq "none"} {
 }
 
 # DESIGN
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach tag {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
-}
-foreach lef $::env(LAYOUT_MACRO_LEF) {
-  read_lef $lef
-}
-read_def $def
+read_layout $platform $::env(LAYOUT_MACRO_LEF) $def
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
@@ -451,10 +440,7 @@ if {[dict exists $target corridor]} {
     foreach wire [$net getSWires] {
       foreach box [$wire getWires] {
         if {[$box isVia]} {
-          set via [$box getTechVia]
-          if {$via eq "NULL"} {
-            set via [$box getBlockVia]
-          }
+          set via [special_wire_via $box]
           set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
         } else {
           set layers [list [[$box getTechLayer] getName]]

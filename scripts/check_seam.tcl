@@ -1,11 +1,7 @@
 set platform $::env(PLATFORM_DIR)
 set def $::env(SEAM_DEF)
+source [file join [file dirname [info script]] layout_common.tcl]
 source [file join [file dirname [info script]] .. flow jinghu_dsp settings.tcl]
-set failures {}
-proc fail {message} {
-  lappend ::failures $message
-  puts "FAIL $message"
-}
 proc give_up {message} {
   puts "SEAM FAIL: $message"
   exit 1
@@ -17,16 +13,7 @@ foreach file [concat [list $def $platform/lef/asap7_tech_1x_201209.lef] $::env(S
     give_up "$file is missing"
   }
 }
-if {[catch {
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach tag {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
-  }
-  foreach lef $::env(SEAM_MACRO_LEF) {
-    read_lef $lef
-  }
-  read_def $def
-} message]} {
+if {[catch {read_layout $platform $::env(SEAM_MACRO_LEF) $def} message]} {
   give_up "the layout cannot be read: $message"
 }
 set block [ord::get_db_block]
@@ -186,12 +173,8 @@ foreach net [$block getNets] {
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
       if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} {
-          set via [$box getBlockVia]
-        }
         lassign [$box getViaXY] x y
-        add_via $via $x $y "supply via" [$net getName]
+        add_via [special_wire_via $box] $x $y "supply via" [$net getName]
       } else {
         add_shape [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
           [expr {$supply ? "strap" : "special wire"}] [$net getName]
@@ -409,8 +392,8 @@ foreach east_shape $seam_shapes {
 puts "shapes that meet across the seam: $pairs"
 
 # VERDICT
-if {[llength $failures] > 0} {
-  puts "SEAM FAIL [llength $failures] findings"
+if {$failures > 0} {
+  puts "SEAM FAIL $failures findings"
   exit 1
 }
 puts "SEAM PASS"
