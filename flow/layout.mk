@@ -78,18 +78,26 @@ $$(LAYOUT_$(1))/3_place.odb: $$(LAYOUT_$(1))/place.sha256
 
 $$(LAYOUT_$(1))/3_place.v: $$(LAYOUT_$(1))/3_place.odb
 
-$$(LAYOUT_$(1))/floorplan_check.passed: $$(LAYOUT_$(1))/3_place.odb scripts/check_floorplan.tcl
+$$(LAYOUT_$(1))/floorplan_check.passed: $$(LAYOUT_$(1))/3_place.odb scripts/check_floorplan.tcl scripts/layout_common.tcl
 	@rm -f $$@
 	@$$(call layout_env,$(1),$(LAYOUT_CORNER)) openroad -exit -no_init scripts/check_floorplan.tcl \
 		> $$(LAYOUT_$(1))/floorplan_check.log 2>&1 || { cat $$(LAYOUT_$(1))/floorplan_check.log; exit 1; }
 	@tail -n 1 $$(LAYOUT_$(1))/floorplan_check.log
 	@touch $$@
 
+$$(LAYOUT_$(1))/spares_check.passed: $$(LAYOUT_$(1))/3_place.odb scripts/check_spares.tcl flow/$(1)/settings.tcl
+	@rm -f $$@
+	@$$(call layout_env,$(1),$(LAYOUT_CORNER)) openroad -exit -no_init scripts/check_spares.tcl \
+		> $$(LAYOUT_$(1))/spares_check.log 2>&1 || { cat $$(LAYOUT_$(1))/spares_check.log; exit 1; }
+	@sed -n '/^Spares of/,$$$$p' $$(LAYOUT_$(1))/spares_check.log
+	@touch $$@
+
 floorplan-$(1): $$(LAYOUT_$(1))/1_floorplan.odb
 pdn-$(1): $$(LAYOUT_$(1))/2_pdn.odb
 place-$(1): $$(LAYOUT_$(1))/3_place.odb
 check-floorplan-$(1): $$(LAYOUT_$(1))/floorplan_check.passed
-.PHONY: floorplan-$(1) pdn-$(1) place-$(1) check-floorplan-$(1)
+check-spares-$(1): $$(LAYOUT_$(1))/spares_check.passed
+.PHONY: floorplan-$(1) pdn-$(1) place-$(1) check-floorplan-$(1) check-spares-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 
@@ -139,6 +147,18 @@ check-corridor-bad:
 		&& echo "floorplan check fails the bad corridor as expected"
 .PHONY: check-corridor-bad
 
+# CHECK ON BAD SPARES
+# The spare check must fail on an edited copy of the placed cluster, with exactly the listed findings.
+check-spares-bad: $(LAYOUT_dsp_cluster)/3_place.odb
+	@mkdir -p $(LAYOUT_dsp_cluster)/spares_bad
+	@python3 tests/cases/spares_bad/break_spares.py $(LAYOUT_dsp_cluster)/3_place.def $(LAYOUT_dsp_cluster)/spares_bad/3_place.def
+	@if $(call layout_env,dsp_cluster,$(LAYOUT_CORNER)) CHECK_DEF=$(LAYOUT_dsp_cluster)/spares_bad/3_place.def \
+		openroad -exit -no_init scripts/check_spares.tcl > $(LAYOUT_dsp_cluster)/spares_bad/check.log 2>&1; \
+		then echo "the spare check passed bad spares"; exit 1; fi
+	@grep '^FAIL' $(LAYOUT_dsp_cluster)/spares_bad/check.log | diff tests/cases/spares_bad/expected.txt - \
+		&& echo "the spare check fails the bad spares as expected"
+.PHONY: check-spares-bad
+
 # PICTURES
 # A picture of each placed level for runs/, drawn from its DEF and reduced to a palette.
 define picture_rules
@@ -148,10 +168,17 @@ runs/$(1)_place.png: $$(LAYOUT_$(1))/3_place.odb scripts/layout_image.tcl
 		openroad -exit -no_init scripts/layout_image.tcl > $$(LAYOUT_$(1))/image.log 2>&1 \
 		|| { tail -n 5 $$(LAYOUT_$(1))/image.log; exit 1; }
 	@pngquant --force --quality 50-90 --output $$@ $$(LAYOUT_$(1))/3_place.png
+
+runs/$(1)_spares.png: $$(LAYOUT_$(1))/3_place.odb scripts/spare_image.tcl
+	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_MACRO_LEF='$$(MACRO_LEF_$(1))' \
+		IMAGE_DEF=$$(LAYOUT_$(1))/3_place.def IMAGE_PNG=$$(LAYOUT_$(1))/3_place_spares.png IMAGE_WIDTH=$(2) \
+		openroad -gui -no_init -exit scripts/spare_image.tcl > $$(LAYOUT_$(1))/spare_image.log 2>&1 \
+		|| { tail -n 5 $$(LAYOUT_$(1))/spare_image.log; exit 1; }
+	@pngquant --force --quality 50-90 --output $$@ $$(LAYOUT_$(1))/3_place_spares.png
 endef
 $(eval $(call picture_rules,dsp_cluster,700))
 $(eval $(call picture_rules,jinghu_dsp,1200))
-pictures: runs/dsp_cluster_place.png runs/jinghu_dsp_place.png
+pictures: runs/dsp_cluster_place.png runs/jinghu_dsp_place.png runs/dsp_cluster_spares.png runs/jinghu_dsp_spares.png
 .PHONY: pictures
 
 # CHECKS AT PLACEMENT ON BAD INPUTS

@@ -31,7 +31,7 @@ check_abutment = rm -rf $(3) && mkdir -p $(3) && failed=0; \
 	done; exit $$failed
 
 $(ABUTMENT_OUT)/inputs.sha256: FORCE $(call abutment_views,$(ABUTMENT_VIEWS))
-	@$(call write_stamp,$(call abutment_views,$(ABUTMENT_VIEWS)) scripts/check_abutment.tcl scripts/check_abutment_timing.tcl \
+	@$(call write_stamp,$(call abutment_views,$(ABUTMENT_VIEWS)) scripts/check_abutment.tcl scripts/check_abutment_timing.tcl scripts/layout_common.tcl \
 		scripts/abutment.mk flow/jinghu_dsp/settings.tcl,$(PNR_VERSION) $(PLATFORM_DIR) $(ABUTMENT_MARGIN) $(ABUTMENT_CORRIDOR) $(ABUTMENT_CHECKS))
 
 $(ABUTMENT_OUT)/passed: $(ABUTMENT_OUT)/inputs.sha256
@@ -48,7 +48,7 @@ check_seam = PLATFORM_DIR=$(PLATFORM_DIR) SEAM_DEF=$(1) SEAM_MACRO_LEF='$(2)' $(
 	status=$$?; grep -E '^(M[1-9] |straps|pins|corridor|shapes|FAIL|SEAM)' $(3) || tail -n 20 $(3); exit $$status
 
 $(ABUTMENT_OUT)/seam.sha256: FORCE $(HANDOFF_BACKEND_jinghu_dsp)/6_final.odb $(SEAM_MACRO_LEF)
-	@$(call write_stamp,$(SEAM_DEF) $(SEAM_MACRO_LEF) scripts/check_seam.tcl flow/jinghu_dsp/settings.tcl,$(PNR_VERSION) $(PLATFORM_DIR))
+	@$(call write_stamp,$(SEAM_DEF) $(SEAM_MACRO_LEF) scripts/check_seam.tcl scripts/layout_common.tcl flow/jinghu_dsp/settings.tcl,$(PNR_VERSION) $(PLATFORM_DIR))
 
 $(ABUTMENT_OUT)/seam_passed: $(ABUTMENT_OUT)/seam.sha256
 	@rm -f $@
