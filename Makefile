@@ -16,6 +16,7 @@ include tools/tools.mk
 # LAYOUT
 include flow/layout.mk
 include flow/backend.mk
+include flow/eco.mk
 
 # OWN CHECKS
 include scripts/checks.mk
@@ -107,8 +108,10 @@ ci:
 .PHONY: ci
 
 # SIGN-OFF
-# Every level from its RTL to GDS, the sign-off command on the cluster and then on the top (whose levels
-# check reads the cluster's report), and the project's own checks on the final layouts.
+# make signoff builds every level from its RTL to GDS, applies the ECO to the routed base layouts, runs the
+# sign-off command on the ECO'd cluster and then on the ECO'd top (whose levels check reads the cluster's
+# report), and the project's own checks on the ECO'd layouts. make signoff-base signs off the base layouts of
+# the frozen RTL alone.
 SIGNOFF_OUT_dsp_cluster := $(BUILD)/signoff_dsp_cluster
 SIGNOFF_OUT_jinghu_dsp := $(BUILD)/signoff_jinghu_dsp
 
@@ -121,11 +124,22 @@ signoff-dsp_cluster: gds-dsp_cluster
 signoff-jinghu_dsp: gds-jinghu_dsp
 	signoff run signoff/jinghu_dsp.toml --out $(SIGNOFF_OUT_jinghu_dsp) $(SIGNOFF_ARGS)
 
-signoff:
+signoff-eco-dsp_cluster: eco-dsp_cluster
+	signoff run signoff/dsp_cluster-eco.toml --out $(SIGNOFF_OUT_dsp_cluster)-eco $(SIGNOFF_ARGS)
+
+signoff-eco-jinghu_dsp: eco-jinghu_dsp $(ECO_DESIGN) $(ECO_SYNTH)/jinghu_dsp.v
+	signoff run signoff/jinghu_dsp-eco.toml --out $(SIGNOFF_OUT_jinghu_dsp)-eco $(SIGNOFF_ARGS)
+
+signoff-base:
 	$(MAKE) signoff-dsp_cluster
 	$(MAKE) signoff-jinghu_dsp
-	$(MAKE) checks CHECK_STAGE=final
-.PHONY: signoff signoff-dsp_cluster signoff-jinghu_dsp
+	$(MAKE) checks CHECK_STAGE=final FINAL_LAYOUT=backend
+
+signoff:
+	$(MAKE) signoff-eco-dsp_cluster
+	$(MAKE) signoff-eco-jinghu_dsp
+	$(MAKE) checks CHECK_STAGE=final FINAL_LAYOUT=eco
+.PHONY: signoff signoff-base signoff-dsp_cluster signoff-jinghu_dsp signoff-eco-dsp_cluster signoff-eco-jinghu_dsp
 
 # HAND-OFF
 # The set that chip integration takes, one folder a level in build/handoff: GDS, abstract, timing models at

@@ -22,6 +22,31 @@ backend_settings = $(PNR_VERSION) $(PLATFORM_DIR) $(LAYOUT_VT) $(BACKEND_CORNERS
 backend_views = $(MACRO_LEF_$(1)) $(MACRO_LIB_$(1)) $(subst _SS.,_FF.,$(MACRO_LIB_$(1)))
 stage_summary = grep -E '^(Design area|corner|clk |mean clock|tns)|GRT-9011|DRT-0199|DPL-0001|^global route' $(1) | tail -n 24
 
+# FINISHING
+# Fill, final checks, netlist, SPEF and GDS of a routed database, in the folder that holds it: the base's
+# backend folder, or an ECO's folder (flow/eco.mk).
+# $(call finishing_rules,LEVEL,FOLDER,BLOCK_GDS)
+define finishing_rules
+$(2)/finish.sha256: FORCE $(2)/5_route.odb
+	@$$(call write_stamp,$(2)/5_route.odb constraints/$(1).func.sdc flow/setup.tcl flow/corners.tcl \
+		flow/finish.tcl flow/$(1)/settings.tcl,$$(call backend_settings,$(1)))
+
+$(2)/6_final.odb: $(2)/finish.sha256
+	@echo "finishing of $(1): $(2)/finish.log"
+	@$$(call backend_env,$(1)) LAYOUT_OUT=$(2) $$(call place_and_route,flow/finish.tcl,$(2)/finish.log) \
+		|| { tail -n 20 $(2)/finish.log; exit 1; }
+	@$$(call stage_summary,$(2)/finish.log)
+
+# The final stage writes its DEF, netlist and SPEF with the database, so rules name the database.
+$(2)/6_final.gds: $(2)/6_final.odb scripts/gds_merge.py $(3)
+	@echo "GDS of $(1): $(2)/gds.log"
+	@klayout -b -r scripts/gds_merge.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd layout_def=$(2)/6_final.def \
+		-rd lefs="$(CELL_LEF) $$(MACRO_LEF_$(1))" -rd gds="$(CELL_GDS)" -rd blocks="$(3)" \
+		-rd top=$(1) -rd out=$$@ > $(2)/gds.log 2>&1 || { tail -n 20 $(2)/gds.log; exit 1; }
+	@tail -n 1 $(2)/gds.log
+
+endef
+
 define backend_rules
 BACKEND_$(1) := $(BUILD)/$(1)/backend
 
@@ -45,24 +70,6 @@ $$(BACKEND_$(1))/5_route.odb: $$(BACKEND_$(1))/route.sha256
 		|| { tail -n 20 $$(BACKEND_$(1))/route.log; exit 1; }
 	@$$(call stage_summary,$$(BACKEND_$(1))/route.log)
 
-$$(BACKEND_$(1))/finish.sha256: FORCE $$(BACKEND_$(1))/5_route.odb
-	@$$(call write_stamp,$$(BACKEND_$(1))/5_route.odb constraints/$(1).func.sdc flow/setup.tcl flow/corners.tcl \
-		flow/finish.tcl flow/$(1)/settings.tcl,$$(call backend_settings,$(1)))
-
-$$(BACKEND_$(1))/6_final.odb: $$(BACKEND_$(1))/finish.sha256
-	@echo "finishing of $(1): $$(BACKEND_$(1))/finish.log"
-	@$$(call backend_env,$(1)) $$(call place_and_route,flow/finish.tcl,$$(BACKEND_$(1))/finish.log) \
-		|| { tail -n 20 $$(BACKEND_$(1))/finish.log; exit 1; }
-	@$$(call stage_summary,$$(BACKEND_$(1))/finish.log)
-
-# The final stage writes its DEF, netlist and SPEF with the database, so rules name the database.
-$$(BACKEND_$(1))/6_final.gds: $$(BACKEND_$(1))/6_final.odb scripts/gds_merge.py $$(BLOCK_GDS_$(1))
-	@echo "GDS of $(1): $$(BACKEND_$(1))/gds.log"
-	@klayout -b -r scripts/gds_merge.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd layout_def=$$(BACKEND_$(1))/6_final.def \
-		-rd lefs="$(CELL_LEF) $$(MACRO_LEF_$(1))" -rd gds="$(CELL_GDS)" -rd blocks="$$(BLOCK_GDS_$(1))" \
-		-rd top=$(1) -rd out=$$@ > $$(BACKEND_$(1))/gds.log 2>&1 || { tail -n 20 $$(BACKEND_$(1))/gds.log; exit 1; }
-	@tail -n 1 $$(BACKEND_$(1))/gds.log
-
 runs/$(1)_route.png: $$(BACKEND_$(1))/6_final.odb scripts/layout_image.tcl
 	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_MACRO_LEF='$$(MACRO_LEF_$(1))' \
 		IMAGE_DEF=$$(BACKEND_$(1))/6_final.def IMAGE_PNG=$$(BACKEND_$(1))/6_final.png IMAGE_WIDTH=$(2) \
@@ -78,6 +85,7 @@ gds-$(1): $$(BACKEND_$(1))/6_final.gds
 endef
 $(eval $(call backend_rules,dsp_cluster,700))
 $(eval $(call backend_rules,jinghu_dsp,1200))
+$(foreach level,$(LEVELS),$(eval $(call finishing_rules,$(level),$(BUILD)/$(level)/backend,$(BLOCK_GDS_$(level)))))
 
 # ROUTED PARTITION VIEWS
 # The top reads the views of the routed cluster, with its tree and extracted parasitics, in place of the

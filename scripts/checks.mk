@@ -7,8 +7,10 @@ CHECKS_DIR := $(BUILD)/checks
 
 # NETLISTS
 # CHECK_STAGE names the netlists judged: synth, place (the stitched netlist) or final (the routed one).
+# FINAL_LAYOUT names the folder of the final layouts: backend for the base, eco for the ECO'd layouts.
 CHECK_STAGE ?= place
-stage_netlist = $(BUILD)/$(1)/$(if $(filter synth,$(2)),synth/$(1).v,$(if $(filter final,$(2)),backend/6_final.v,layout/3_place.v))
+FINAL_LAYOUT ?= backend
+stage_netlist = $(BUILD)/$(1)/$(if $(filter synth,$(2)),synth/$(1).v,$(if $(filter final,$(2)),$(FINAL_LAYOUT)/6_final.v,layout/3_place.v))
 stage_netlists_dsp_cluster = $(call stage_netlist,dsp_cluster,$(1))
 stage_netlists_jinghu_dsp = $(call stage_netlist,jinghu_dsp,$(1)) $(call stage_netlist,dsp_cluster,$(1))
 require_files = for file in $(1); do test -f $$file || { echo "$(2) FAIL: $$file is missing"; exit 1; }; done
@@ -104,7 +106,7 @@ check-reset-x-bad:
 # SLVT SHARE
 # The synthesized netlist and the layout of CHECK_STAGE, taps and fillers left out.
 SLVT_MAX_PCT := 28
-stage_def = $(BUILD)/$(1)/$(if $(filter final,$(2)),backend/6_final.def,layout/3_place.def)
+stage_def = $(BUILD)/$(1)/$(if $(filter final,$(2)),$(FINAL_LAYOUT)/6_final.def,layout/3_place.def)
 
 define vt_share_rules
 check-vt-share-$(1):
@@ -197,8 +199,8 @@ FLAT_MODES := func shift
 FLAT_LATENCY_PS := 595
 FLAT_SKEW_PS := 100
 flat_env = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CORNER=$(1) FLAT_MODE=$(2) \
-	FLAT_TOP_NETLIST=$(BUILD)/jinghu_dsp/backend/6_final.v FLAT_BLOCK_NETLIST=$(BUILD)/dsp_cluster/backend/6_final.v \
-	FLAT_TOP_SPEF=$(BUILD)/jinghu_dsp/backend/6_final_$(1).spef FLAT_BLOCK_SPEF=$(BUILD)/dsp_cluster/backend/6_final_$(1).spef \
+	FLAT_TOP_NETLIST=$(BUILD)/jinghu_dsp/$(FINAL_LAYOUT)/6_final.v FLAT_BLOCK_NETLIST=$(BUILD)/dsp_cluster/$(FINAL_LAYOUT)/6_final.v \
+	FLAT_TOP_SPEF=$(BUILD)/jinghu_dsp/$(FINAL_LAYOUT)/6_final_$(1).spef FLAT_BLOCK_SPEF=$(BUILD)/dsp_cluster/$(FINAL_LAYOUT)/6_final_$(1).spef \
 	FLAT_LATENCY_PS=$(FLAT_LATENCY_PS) FLAT_SKEW_PS=$(FLAT_SKEW_PS) FLAT_LATENCY_CORNER=SS FLAT_EXTRA_SDC=$(3)
 flat_summary = grep -E '^(FAIL|FLAT TIMING|setup|hold|clock sinks|insertion|earliest|latest|skew|derated|drivers)' $(1) \
 	|| tail -n 20 $(1)

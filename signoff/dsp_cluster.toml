@@ -1,46 +1,8 @@
-include = "signoff/dsp_cluster.limits.toml"
+include = ["signoff/dsp_cluster.limits.toml", "signoff/dsp_cluster.common.toml"]
 design = "designs/dsp_cluster.json"
 
+# The base layout, built from the frozen RTL.
 [files]
 synth = "build/dsp_cluster/synth/dsp_cluster.v"
 def = "build/dsp_cluster/backend/6_final.def"
 gds = "build/dsp_cluster/backend/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/dsp_cluster.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dsp_cluster.shift.sdc"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.sv"]
-
-# The cluster is tested where it stands, so the top's instruction memory is simulated too.
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched in layout"
-
-# Scan ports have a relaxed budget in shift, where the chain runs at 10 ns.
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-
-# Every other port is registered on both sides of the partition edge; the top
-# keeps 70% of the period for its register and wire (doc/constraints.rst).
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.778]
-output_ns = [0.0, 0.778]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0

@@ -1,0 +1,1 @@
+# The layout revision lives in the top's register port, so the cluster keeps its base layout as it is.
