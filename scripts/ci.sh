@@ -35,6 +35,8 @@ step bench_jinghu_dsp signoff run signoff/jinghu_dsp.toml --only lock,design,ben
 step place_dsp_cluster make place-dsp_cluster
 step floorplan_dsp_cluster make check-floorplan-dsp_cluster
 step floorplan_bad make check-floorplan-bad
+step spares_dsp_cluster make check-spares-dsp_cluster
+step spares_bad make check-spares-bad
 step place_checks_bad make check-place-bad
 step congestion_bad make check-congestion-parse-bad
 step equiv_dsp_cluster make equiv-dsp_cluster NETLIST_dsp_cluster=build/dsp_cluster/layout/3_place.v
@@ -50,6 +52,13 @@ step early_jinghu_dsp signoff run signoff/jinghu_dsp.toml --early build/jinghu_d
 step place_jinghu_dsp make place-jinghu_dsp
 step floorplan_jinghu_dsp make check-floorplan-jinghu_dsp
 step corridor_bad make check-corridor-bad
+step spares_jinghu_dsp make check-spares-jinghu_dsp
+
+# ECO
+# The ECO stage refuses a change list that changes instances, before it would route. The ECO's patched
+# sources pass the top's bench, which reads the new layout revision.
+step eco_bad make check-eco-bad
+step eco_bench bash -c 'make eco-sources && signoff run signoff/jinghu_dsp-eco.toml --only lock,design,bench -j 8 --out build/ci/signoff_jinghu_dsp-eco'
 
 echo
 if [ "$failed" -gt 0 ]; then
