@@ -20,3 +20,14 @@
  
    localparam logic [15:0] ADDR_ID             = 16'h0000;
    localparam logic [15:0] ADDR_PORT_STATUS    = 16'h0001;
+--- a/model/tile.py
++++ b/model/tile.py
+@@ -299,7 +299,7 @@
+ 
+     def reg_read(self, address):
+         if address == 0x0000:
+-            return 0x4A480001
++            return 0x4A480002
+         if address == 0x0012:
+             return self.pc_start
+         if 0x0014 <= address < 0x0020 and (address - 0x0014) % 4 != 3:
