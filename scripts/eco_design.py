@@ -35,11 +35,13 @@ def moved(paths):
 
 design["files"] = moved(design["files"])
 design["bench"]["files"] = moved(design["bench"]["files"])
+if design.get("model"):
+    design["model"] = moved([design["model"]])[0]
 for macro in design.get("macros", []):
     if "model" in macro:
         macro["model"] = moved([macro["model"]])[0]
 
-# A patched file that the description does not name, such as a document or a model, is left where it is.
+# A patched file that the description does not name, such as a document, is left where it is.
 with open(args.out, "w") as file:
     json.dump(design, file, indent=2)
     file.write("\n")
