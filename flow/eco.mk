@@ -60,7 +60,7 @@ $(BUILD)/$(1)/eco/5_route.odb: $(BUILD)/$(1)/eco/eco.sha256
 	@echo "ECO $(ECO) of $(1): $(BUILD)/$(1)/eco/eco.log"
 	@$$(call eco_env,$(1),$(BUILD)/$(1)/backend/5_route.odb,$(ECO_CHANGES_$(1))) \
 		$$(call place_and_route,flow/eco.tcl,$(BUILD)/$(1)/eco/eco.log) || { tail -n 20 $(BUILD)/$(1)/eco/eco.log; exit 1; }
-	@grep -E '^(connect|move|rerouted|routed|routing|ECO )' $(BUILD)/$(1)/eco/eco.log | tail -n 20
+	@grep -E '^(connect|move|rerouted|routed|routing|changed nets|ECO )' $(BUILD)/$(1)/eco/eco.log | tail -n 20
 
 eco-$(1): $(BUILD)/$(1)/eco/6_final.gds
 .PHONY: eco-$(1)

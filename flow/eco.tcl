@@ -389,6 +389,20 @@ write_spef $out/5_route.spef
 read_spef $out/5_route.spef
 report_stage 5_route
 
+# PATHS THROUGH THE CHANGE
+# The worst setup path at SS and hold path at FF through any net that the list touched, for the run record.
+set through_change {}
+if {[dict size $touched] > 0} {
+  set changed_nets [get_nets [dict keys $touched]]
+  foreach {corner delay} {SS max FF min} {
+    report_checks -corner $corner -path_delay $delay -through $changed_nets -format full_clock_expanded \
+      > $out/5_eco_${delay}_$corner.rpt
+    set path [lindex [find_timing_paths -corner $corner -path_delay $delay -through $changed_nets] 0]
+    lappend through_change [format "changed nets, worst %s path at %s: slack %s ps from %s to %s" $delay $corner \
+      [sta::format_time [$path slack] 1] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+  }
+}
+
 # SUMMARY
 proc name_list {names} {
   set names [lsort $names]
@@ -415,4 +429,7 @@ puts "rerouted: [name_list [dict keys $touched]]"
 puts "rerouted by the router beyond the changes: [name_list $moved]"
 puts "routed for the first time, without wires in the base: [name_list $first_routed]"
 puts "routing violations: 0, database $out/5_route.odb"
+foreach line $through_change {
+  puts $line
+}
 puts "ECO PASS"
