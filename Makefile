@@ -148,11 +148,12 @@ signoff:
 # the run, which make is told, and gives every file's sha256 and commit:
 #   make handoff HANDOFF_RUN_dsp_cluster=cluster-route-3 HANDOFF_RUN_jinghu_dsp=top-route-5
 # The routed layouts, the cluster's views and the flat timing logs are make variables, so that a kept set
-# can be handed off too. HANDOFF_COMMIT_<level> names the commit that a layout was built at.
+# can be handed off too. The layouts are the ECO'd ones; the cluster's views come from its base, which the
+# ECO keeps whole. HANDOFF_COMMIT_<level> names the commit that a layout was built at.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
-HANDOFF_BACKEND_dsp_cluster ?= $(BUILD)/dsp_cluster/backend
-HANDOFF_BACKEND_jinghu_dsp ?= $(BUILD)/jinghu_dsp/backend
+HANDOFF_BACKEND_dsp_cluster ?= $(BUILD)/dsp_cluster/eco
+HANDOFF_BACKEND_jinghu_dsp ?= $(BUILD)/jinghu_dsp/eco
 HANDOFF_VIEWS ?= $(VIEWS)
 HANDOFF_FLAT_TIMING ?= $(CHECKS_DIR)/flat_timing
 HANDOFF_COMMIT_dsp_cluster ?= HEAD

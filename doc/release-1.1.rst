@@ -8,8 +8,8 @@ and timed together.
 
 The figures of this release come from run signoff-3 (``runs/signoff-3.rst``), a clean clone of commit 0a5e25c
 built with ``make signoff``. The same clone took commits eb24547 and 447b783, ran the own checks again and
-built the hand-off set with ``make handoff`` (``runs/handoff-2.rst``). The release is the commit tagged
-``v1.1``. The commits after 0a5e25c change checks, documents and records only; the RTL, the constraints and
+built the hand-off set with ``make handoff`` (``runs/handoff-2.rst``). The release is commit
+184d88e. The commits after 0a5e25c change checks, documents and records only; the RTL, the constraints and
 every layout and sign-off script are as at 0a5e25c.
 
 What changed from 1.0, and why
