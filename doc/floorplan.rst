@@ -475,6 +475,23 @@ through its share of the top's flops and then two chains of one cluster. The reg
 run in the middle of a chain, behind a lockup latch (DLLx1) at each change of clock, so no chain starts or
 ends on them. ``scan_en`` is buffered as a tree by the placement repair.
 
+Spares
+------
+
+From release 1.2 both levels hold spare groups for metal-only ECOs (:doc:`eco`). A group is 15 fixed RVT
+cells in one run of row, 6.80 um long, with every input on the group's two ties. The cluster has 15 groups
+on a 17.3 x 17.7 um grid east of its SRAM column and hold room, and the top 36 on a 30 um grid over the west
+column, the spine and the east strip above the corridor. At the top the groups take the free rows between
+the unit regions, and the channels between the cluster rows have none.
+
+The groups are placed before the first placement, so the placer works around them. They take 27.5 um2 of the
+cluster's core (0.46%) and 66.1 um2 of the top's rows, 1.56% and 1.55% of the levels' routed cells (run
+base-1). The cluster's outline is unchanged, and its routed utilization stays inside the 54% window of the
+floorplan check (see *Size*).
+
+.. image:: ../runs/jinghu_dsp_spares.png
+   :width: 100%
+
 Flow and checks
 ---------------
 
@@ -491,12 +508,18 @@ DEF under ``build/<level>/layout``. A stage runs again only when the content of 
    * - ``pdn-<level>``
      - power grid and its connectivity (``flow/pdn.tcl``)
    * - ``place-<level>``
-     - first placement, scan chains, timing-driven placement, repair, reports, static drop, the hand-off
+     - spare groups, first placement, scan chains, timing-driven placement, repair, reports, static drop, the hand-off
        checks and a global route for congestion (``flow/place.tcl``)
    * - ``views-dsp_cluster``
      - the cluster's abstract and its SS, FF and TT timing models, one session a corner
    * - ``check-floorplan-<level>``
      - holds the placed DEF and the flow's settings to the targets below (``scripts/check_floorplan.tcl``)
+   * - ``check-spares-<level>``
+     - holds the spare groups of the placed DEF to 1% to 2% of the cells, fixed, tied and complete, and gives
+       their pitch and reach (``scripts/check_spares.tcl``)
+   * - ``eco-<level>``
+     - the ECO's change list on the routed base, then fill, GDS and SPEF in ``build/<level>/eco``
+       (``flow/eco.tcl``, :doc:`eco`)
    * - ``handoff``
      - the hand-off set of each level in ``build/handoff/<level>``, with the tile's abstract and models at
        SS, TT and FF (``flow/tile_views.tcl``), the stand-alone SDCs, the checks below and a manifest

@@ -1,0 +1,205 @@
+Spare cells and metal-only ECOs
+===============================
+
+From release 1.2 both levels carry spare gates and flip-flops in their base layers, and a scripted stage takes
+a routed layout and a list of new connections to a layout in which only metal and vias changed. The first
+such change, the layout revision in ``ID``, is carried through sign-off (``runs/eco-1.rst``).
+
+Spare groups
+------------
+
+A spare group is one run of abutting RVT cells in a row, made by ``flow/spares.tcl`` before the first
+placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per group
+     - inputs held by
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - (the group's ties)
+   * - ``INVx1``, ``BUFx2``
+     - 2 each
+     - low tie
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - low tie
+   * - ``AOI21x1``, ``OAI21x1``, ``XOR2x1``
+     - 1 each
+     - low tie
+   * - ``DFFASRHQNx1``
+     - 2
+     - ``D``, ``CLK`` and ``RESETN`` low, ``SETN`` high
+
+That is 15 cells and 6.80 um of row a group. Every output is left open. The cells are fixed, marked
+dont-touch so that repair and sizing pass them by, and left out of the chains, which stitch only the SDFH
+flops. Cells are named ``spare_NN_<kind>_<n>`` and the ties' nets ``spare_NN_tie_low`` and
+``spare_NN_tie_high``.
+
+The flip-flops have their clock and reset tied low, so they hold their reset state (``QN`` high), are never
+unknown in the four-state reset check, and are no load on the clock tree. We weighed that against hanging
+them on the tree:
+
+* On the tree, 72 spare flops at the top and 30 in each cluster would add about 50 fF of clock pin load that
+  toggles every cycle, and the tree builder would balance branches around registers that do nothing.
+* Tied, a spare flop that an ECO uses must be joined to the nearest leaf net of the tree, which adds one
+  sink (about 0.6 fF) to a built tree. At the leaves that is a few ps on that one net, which the ECO's
+  sign-off times like any other change.
+
+The groups stand on a regular grid, each at the free span of row nearest to its grid point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - area
+     - grid
+     - groups
+     - spare cells
+     - share of the level's cells
+   * - ``dsp_cluster``
+     - the core east of the SRAM column and its hold room (x 16.0 to 68.04 um)
+     - 17.3 x 17.7 um, 3 x 5
+     - 15
+     - 225
+     - 1.71% placed, 1.56% routed (run base-1)
+   * - ``jinghu_dsp``
+     - the west column, the spine, and the east strip above the corridor
+     - 30 x 30 um
+     - 36
+     - 540
+     - 1.79% placed, 1.55% routed (run base-1)
+
+The channels between the cluster rows are left to their wires, and the corridor has no rows. At the top the
+unit regions leave every fifth row free, and the groups take those rows.
+
+.. image:: ../runs/dsp_cluster_spares.png
+   :width: 45%
+
+.. image:: ../runs/jinghu_dsp_spares.png
+   :width: 100%
+
+``make check-spares-<level>`` (``scripts/check_spares.tcl``) holds a placed level to a share of 1% to 2%,
+every spare fixed with its inputs on its own ties and its outputs open, every group complete and inside the
+spare areas. It also gives the worst distance from a register to the nearest spare of each type, on the
+placed layouts of run base-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - ``dsp_cluster``
+     - ``jinghu_dsp`` (its own registers)
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 23.5 um
+     - 34.8 um
+   * - ``INVx1``, ``BUFx2``
+     - 23.1 um
+     - 34.3 um
+   * - ``NAND2x1``, ``NOR2x1``
+     - 22.0 um
+     - 33.2 um
+   * - ``AOI21x1``, ``OAI21x1``, ``XOR2x1``
+     - 20.9 um
+     - 32.2 um
+   * - ``DFFASRHQNx1``
+     - 17.5 um
+     - 29.9 um
+
+In the cluster the farthest register is at the east edge, between two rows of groups. At the top it is a
+return register of the shared memory in the channel, which has no groups.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+A group takes 1.84 um2 of cells (6.80 x 0.27 um). The cluster's 15 groups take 27.5 um2, 0.46% of its core
+of 5,930 um2, and the top's 36 groups take 66.1 um2. The cluster's routed utilization, which the floorplan
+check holds to 54% within half a point, stays inside that window with the spares counted, so the outline is
+unchanged (``doc/floorplan.rst``).
+
+Trying one group first
+~~~~~~~~~~~~~~~~~~~~~~
+
+Before the grid was placed, one group was added to the routed 1.1 cluster and the sign-off's logic checks
+were run on it (``tests/cases/spare_trial/one_group.tcl``, run spare-trial-1). Size, structure, equiv and rtl
+passed with exactly the items and counts of the 1.1 release run, and crossings, constrained and clocks passed
+too: a flip-flop whose clock is tied is not a register that a clock can reach, so the checks neither time
+nor miss it. No ``[[allow]]`` entry is needed, and the mix keeps its flip-flops.
+
+What a metal-only change can do
+-------------------------------
+
+Within the worst distances above, every register of a level reaches at least one whole group: two flip-flops,
+two each of inverters, buffers, NAND2 and NOR2, one each of AOI21, OAI21 and XOR2, and both ties. In the
+cluster most registers reach two or three groups within 25 um. A change that fits is a small fix of control
+logic: a gated enable, an extra term in a decode, an inverted condition, a bit tied to a new value, or one or
+two extra pipeline flops.
+
+A metal-only change cannot:
+
+* add a cell that the mix lacks (a multiplexer is built from AOI/OAI and inverters, at several times the area),
+  change a cell's size or threshold voltage, or move a cell;
+* add a scan flop: a spare flop used by an ECO is outside the chains, so its state is not observable in test;
+* change anything inside an SRAM, or the tile's pins and outline;
+* use spares far from the logic without long wires: at the top a spine register is up to 35 um from a group.
+
+The revision bits
+~~~~~~~~~~~~~~~~~
+
+In the base layout the synthesis folded ``ID``'s constant into the read multiplexer, so a bit that turns on
+needs a spare gate, and a bit that turns off needs its read term tied away. We recommend that a later base
+gives each of the eight revision bits its own kept tie cell, a ``TIELO`` or ``TIEHI`` marked dont-touch and
+read by the multiplexer as a signal. A revision step is then a metal change that moves each changed bit from
+one tie to the other, with no gate and no change of logic structure. The cost is eight tie cells and a slightly
+larger read multiplexer. The 1.2 base keeps the revision logic as synthesized, since it is the base that this
+release proves the ECO path on.
+
+Writing a change list
+---------------------
+
+A change list holds connections only, one a line, with ``#`` comments:
+
+.. code-block:: text
+
+   connect spare_02_aoi21_1/A1 _17625_
+   move _32468_/A1 spare_02_aoi21_1/Y
+
+* ``connect SPARE/PIN NET``: a spare's input leaves its tie net for ``NET``.
+* ``move INSTANCE/PIN DRIVER/PIN``: a load leaves its net for the net that the driver's output drives. Where
+  that output drives no net yet, a net ``eco_<driver>_<pin>`` is made.
+
+Nets and instances are named as in the routed base (``build/<level>/backend/6_final.v``), which keeps most
+of the synthesized names. Any other verb, or a list that would add, remove, move or resize an instance, is
+refused before any edit.
+
+Running the stage and reading its checks
+----------------------------------------
+
+The ECO's files stand in ``eco/<name>/``: the design patch (``design.patch``, applied by make to a copy of
+``rtl/``, ``tb/`` and ``model/``, so the frozen RTL and the base stay as they are) and a change list for each
+level. ``make eco-<level>`` runs ``flow/eco.tcl`` on the routed base ``build/<level>/backend/5_route.odb``:
+
+1. It reads the list and refuses it, with a ``FAIL`` line for each finding, on an unknown verb, instance, pin
+   or net, a ``connect`` on a cell that is no spare or a pin not on a tie, a ``move`` of a pin that is no input
+   or to a pin that is no output, or a supply net.
+2. It makes the connections between ``global_route -start_incremental`` and ``-end_incremental``, after it
+   destroyed the wires of every net that a pin left or joined, and routes them in detail.
+3. It checks that every instance keeps its master, place, orientation and status (a guard against a change
+   that the list did not name), and stops on any routing violation.
+4. It prints each change, the rerouted nets and the nets that the router moved beyond them, and ``ECO PASS``.
+
+The fill, final netlist, SPEF and GDS then follow in ``build/<level>/eco`` with the flow's own finishing
+stage. ``make check-eco-bad`` runs the stage's check-only mode (``ECO_CHECK_ONLY=1``) on the placed top, in CI,
+with a list that adds, resizes and moves instances and reconnects a cell that is no spare
+(``tests/cases/eco_bad``).
+
+The metal-only property is the sign-off's own check. ``signoff/<level>-eco.toml`` holds the ECO'd layout
+against the base with ``[frozen]``. The top keeps ``base_layers`` (the same cells in the same places, fill
+too), ``pins``, ``pin_order`` and ``outline`` against its base's final layout. The cluster keeps all of it,
+every kind of ``[frozen]``, against its routed base before fill: its final layout is the base's byte for byte,
+and the check refuses to compare a layout with itself, so its start is the database that the ECO stage reads
+and the fill cells of the finishing stage are the one exception. Its ``equiv`` reference is the
+synthesis of the patched RTL, and its ``rtl`` check reads the patched RTL. ``make signoff`` rebuilds the base,
+applies the ECO and signs off the ECO'd levels, and ``make signoff-base`` signs off the base alone.
