@@ -1,5 +1,7 @@
 # OUTLINE
-set die_width 69.120
+# The spare groups took the routed cluster from 54.32% to 54.56% of its core at 69.120 um, past the floorplan
+# check's window, so the width grew by one 0.432 um step of the track grid.
+set die_width 69.552
 set die_height 90.720
 set core_margin 1.080
 
@@ -30,5 +32,5 @@ set place_density 0.52
 # SPARES
 # Fifteen groups of fifteen cells east of the SRAM column and its hold room, 1.5% of the cluster's cells.
 set spare_mix {INVx1 INVx1 BUFx2 BUFx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI21x1 OAI21x1 XOR2x1 DFFASRHQNx1 DFFASRHQNx1}
-set spare_areas {{16.0 1.08 68.04 89.64}}
+set spare_areas [list [list 16.0 $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]]
 set spare_pitch {17.3 17.7}

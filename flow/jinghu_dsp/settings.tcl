@@ -7,10 +7,10 @@ set core_margin 1.080
 # COLUMNS, WEST TO EAST
 # Mirrored clusters stand 0.024 um off the 0.048 um grid, so that their pins land on the tracks.
 set west_column 12.960
-set cluster_width 69.120
+set cluster_width 69.552
 set cluster_height 90.720
 set spine_west [expr {$west_column + $cluster_width}]
-set spine_east 204.120
+set spine_east 203.688
 set east_strip [expr {$spine_east + $cluster_width}]
 set cluster_gap 4.0
 
