@@ -50,10 +50,12 @@ cluster, 72.576 um wide, measured 51.3%. The width is now derived from the route
      - 69.05 um
      -
 
-We round the die up to 69.120 um, a multiple of 0.432 um so that the rows and the pin tracks of M4 and M5
-fall on the same grid in every orientation. The cluster is 69.120 x 90.720 um (6,270.6 um2, against the goal
-of at most 6,400 um2), and the routed cluster measures 54.32% (run signoff-2). The floorplan check holds
-the routed cluster to 54% within half a point.
+We rounded the die up to 69.120 um, a multiple of 0.432 um so that the rows and the pin tracks of M4 and M5
+fall on the same grid in every orientation, and the routed cluster measured 54.32% (run signoff-2). The
+floorplan check holds the routed cluster to 54% within half a point. In release 1.2 the spare groups
+(*Spares*) took it to 54.56% (run base-1), so the die grew by one more step to 69.552 um. The cluster is
+69.552 x 90.720 um (6,309.8 um2, against the goal of at most 6,400 um2), and the routed cluster measures
+54.14% (run base-2).
 
 Macros and keep-outs
 ~~~~~~~~~~~~~~~~~~~~
@@ -110,11 +112,11 @@ Outline
    * - west column
      - 12.960
    * - cluster
-     - 69.120
+     - 69.552
    * - spine
-     - 122.040
+     - 121.176
    * - cluster
-     - 69.120
+     - 69.552
    * - east strip
      - 15.120
    * - width
@@ -137,7 +139,7 @@ Outline
      - 192.240
 
 The height is the two cluster rows and the channel, and the width is 1.5 times the height. The clusters take
-138.24 um of the width, and the rest goes to the west column, the spine and the east strip. Their widths
+139.104 um of the width, and the rest goes to the west column, the spine and the east strip. Their widths
 follow from the data flow.
 
 Over a cluster the top has only M7, which is vertical, so every net between the west column and the spine
@@ -170,10 +172,11 @@ The widths are derived as follows.
   to 122.04 um. The instruction memory takes 25.02 um across its station column in the north half (16.72 um
   of macro, 2.0 um of halo on each side, and the 0.3 um gap and 4.0 um hold-buffer strip in front of its pins),
   so the two lanes beside it are 30.15 um each, and the north half of the station column keeps 72.30 um of
-  lanes against 72.84 um in 1.0. The south half gains the full 24.48 um.
+  lanes against 72.84 um in 1.0. The south half gains the full 24.48 um. In 1.2 the wider clusters take
+  0.864 um of the spine, which is now 121.176 um, and each lane is 29.72 um.
 
 Mirrored clusters stand 0.024 um off the 0.048 um grid (the south row starts at 0.024 um and the east
-column at 204.120 um), so that every cluster pin lands on a top routing track.
+column at 203.688 um), so that every cluster pin lands on a top routing track.
 
 Channel traffic
 ~~~~~~~~~~~~~~~
@@ -349,7 +352,7 @@ stands on the spine's centre line north of the hub, where no buffer can stand, s
 the hub west and east to a branch buffer beside each bank column (41.7 um from the centre line, just clear of
 the bank halo and hold strip), and from each branch north and south to a leaf buffer at the height of the
 cluster clock pins, which drives its pin over the bank on M5 and above. The cluster clock pins stand at
-(82.08, 146.41), (204.12, 146.41), (82.08, 45.37) and (204.12, 45.37) um, and every one is reached through the
+(82.51, 146.41), (203.69, 146.41), (82.51, 45.37) and (203.69, 45.37) um, and every one is reached through the
 same buffers and 111.5 um of wire from the hub. Branches to the top's own register groups are balanced to the
 cluster pin delay plus the cluster's own insertion. ``reg_clk`` has a small tree of its own in the west
 column.

@@ -32,14 +32,14 @@ Outline and neighbours
      - 5,340 sites of 0.054 um across, 712 rows of 0.27 um up
      - signoff-3
    * - cluster outline
-     - 69.12 x 90.72 um (6,270.6 um2), four times
-     - signoff-3
+     - 69.552 x 90.72 um (6,309.8 um2), four times
+     - base-2
    * - cluster columns
-     - x 12.96 to 82.08 um (west) and 204.12 to 273.24 um (east)
-     - signoff-3
+     - x 12.96 to 82.512 um (west) and 203.688 to 273.24 um (east)
+     - base-2
    * - west column, spine, east strip
-     - 12.960 um, 122.040 um, 15.120 um
-     - signoff-3
+     - 12.960 um, 121.176 um, 15.120 um
+     - base-2
    * - corridor for the east neighbour's register port
      - x 277.560 um to the east edge, y 0 to 17.280 um
      - signoff-3
@@ -218,7 +218,7 @@ the first trunk buffer, a ``BUFx16f_ASAP7_75t_SL`` placed at (1.998, 2.160 um). 
 column to the channel and east along the channel to the hub at the spine centre. The instruction memory stands
 on the spine's centre line north of the hub, so the tree turns there, west and east to a branch buffer beside
 each bank column and from each north and south to a leaf buffer at the height of the cluster clock pins. These
-stand on the clusters' spine edges at x = 82.08 and 204.12 um and y = 45.37 and 146.41 um, and every one is
+stand on the clusters' spine edges at x = 82.512 and 203.688 um and y = 45.37 and 146.41 um, and every one is
 reached through the same buffers and 111.5 um of wire from the hub (*Clock* in :doc:`floorplan`). The top's
 own registers are balanced to the clusters' registers. ``reg_clk`` enters at (0.042, 2.988 um) and has a
 tree of its own in the west column.
