@@ -7,6 +7,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 set route_reserve 0.25
+set route_hold_margin 5
 if {[file exists $flow_dir/$level/route.tcl]} {
   source $flow_dir/$level/route.tcl
 }
@@ -22,7 +23,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 10
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $route_hold_margin
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 

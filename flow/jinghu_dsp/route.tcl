@@ -6,3 +6,8 @@ set_global_routing_layer_adjustment M2-M4 0.15
 set_global_routing_layer_adjustment M5-M7 0.10
 # The smallest adjustment is the reserve that an edge over its adjusted capacity may use.
 set route_reserve 0.10
+
+# HOLD
+# The sign-off read 8 ps less hold than the flow's global-route estimate on the scan input into the first
+# flop of a chain (scan_in[2], -0.5 ps at FF in run base-2), so the top's repair keeps a wider margin.
+set route_hold_margin 12
