@@ -64,13 +64,13 @@ The groups stand on a regular grid, each at the free span of row nearest to its 
      - 17.3 x 17.7 um, 3 x 5
      - 15
      - 225
-     - 1.71% placed, 1.56% routed (run base-1)
+     - 1.71% placed, 1.57% routed (run base-2)
    * - ``jinghu_dsp``
      - the west column, the spine, and the east strip above the corridor
      - 30 x 30 um
      - 36
      - 540
-     - 1.79% placed, 1.55% routed (run base-1)
+     - 1.79% placed, 1.56% routed (run base-3)
 
 The channels between the cluster rows are left to their wires, and the corridor has no rows. At the top the
 unit regions leave every fifth row free, and the groups take those rows.
@@ -84,7 +84,7 @@ unit regions leave every fifth row free, and the groups take those rows.
 ``make check-spares-<level>`` (``scripts/check_spares.tcl``) holds a placed level to a share of 1% to 2%,
 every spare fixed with its inputs on its own ties and its outputs open, every group complete and inside the
 spare areas. It also gives the worst distance from a register to the nearest spare of each type, on the
-placed layouts of run base-1:
+placed layouts of run base-2:
 
 .. list-table::
    :header-rows: 1
@@ -94,30 +94,31 @@ placed layouts of run base-1:
      - ``jinghu_dsp`` (its own registers)
    * - ``TIELOx1``, ``TIEHIx1``
      - 23.5 um
-     - 34.8 um
+     - 36.4 um
    * - ``INVx1``, ``BUFx2``
-     - 23.1 um
-     - 34.3 um
+     - 23.0 um
+     - 35.9 um
    * - ``NAND2x1``, ``NOR2x1``
-     - 22.0 um
-     - 33.2 um
+     - 21.9 um
+     - 34.8 um
    * - ``AOI21x1``, ``OAI21x1``, ``XOR2x1``
      - 20.9 um
-     - 32.2 um
+     - 33.8 um
    * - ``DFFASRHQNx1``
      - 17.5 um
-     - 29.9 um
+     - 30.4 um
 
 In the cluster the farthest register is at the east edge, between two rows of groups. At the top it is a
-return register of the shared memory in the channel, which has no groups.
+return register of the shared memory at the channel's east mouth, where the channel has no groups.
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
 
 A group takes 1.84 um2 of cells (6.80 x 0.27 um). The cluster's 15 groups take 27.5 um2, 0.46% of its core
-of 5,930 um2, and the top's 36 groups take 66.1 um2. The cluster's routed utilization, which the floorplan
-check holds to 54% within half a point, stays inside that window with the spares counted, so the outline is
-unchanged (``doc/floorplan.rst``).
+of 5,968 um2, and the top's 36 groups take 66.1 um2. With them the routed cluster came to 54.56% of its core
+(run base-1), past the floorplan check's window of 54% within half a point, so the cluster grew by one step of
+its track grid to 69.552 um, where it measures 54.14% (run base-2). The top keeps its outline, and its spine
+gives up the 0.864 um (``doc/floorplan.rst``).
 
 Trying one group first
 ~~~~~~~~~~~~~~~~~~~~~~

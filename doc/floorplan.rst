@@ -488,9 +488,9 @@ column, the spine and the east strip above the corridor. At the top the groups t
 the unit regions, and the channels between the cluster rows have none.
 
 The groups are placed before the first placement, so the placer works around them. They take 27.5 um2 of the
-cluster's core (0.46%) and 66.1 um2 of the top's rows, 1.56% and 1.55% of the levels' routed cells (run
-base-1). The cluster's outline is unchanged, and its routed utilization stays inside the 54% window of the
-floorplan check (see *Size*).
+cluster's core (0.46%) and 66.1 um2 of the top's rows, 1.57% and 1.56% of the levels' routed cells (runs
+base-2 and base-3). With them the cluster grew by one step of its track grid, to 69.552 um, to stay inside the
+54% window of the floorplan check (see *Size*).
 
 .. image:: ../runs/jinghu_dsp_spares.png
    :width: 100%
