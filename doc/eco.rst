@@ -164,8 +164,8 @@ A change list holds connections only, one a line, with ``#`` comments:
 
 .. code-block:: text
 
-   connect spare_02_aoi21_1/A1 _17625_
-   move _32468_/A1 spare_02_aoi21_1/Y
+   connect spare_02_xor2_1/A _17695_
+   move _32539_/A2 spare_02_xor2_1/Y
 
 * ``connect SPARE/PIN NET``: a spare's input leaves its tie net for ``NET``.
 * ``move INSTANCE/PIN DRIVER/PIN``: a load leaves its net for the net that the driver's output drives. Where

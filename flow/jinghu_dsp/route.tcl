@@ -8,6 +8,7 @@ set_global_routing_layer_adjustment M5-M7 0.10
 set route_reserve 0.10
 
 # HOLD
-# The sign-off read 8 ps less hold than the flow's global-route estimate on the scan input into the first
-# flop of a chain (scan_in[2], -0.5 ps at FF in run base-2), so the top's repair keeps a wider margin.
-set route_hold_margin 12
+# The scan input into the first flop of one chain (scan_in[2]) lost 6 ps of hold from global to detailed
+# route, and the sign-off reads 7 ps less on it than the flow does, so at a margin of 12 ps it missed by 0.8 ps
+# at FF (runs base-2 and base-3). The top's repair keeps 20 ps.
+set route_hold_margin 20
