@@ -478,6 +478,57 @@ The RTL is frozen at commit 6699c7e (:doc:`rtl-freeze`).
      - 0 (router's check on the row)
      - n/a
      - :doc:`handoff-2`
+   * - spare-trial-1
+     - ``dsp_cluster``
+     - one spare group in the routed 1.1 cluster, sign-off's logic, crossing and clock checks
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15 cells added
+     - :doc:`base-1`
+   * - base-1
+     - both
+     - base of 1.2 with spare groups, whole sign-off PASS at both levels, cluster utilization 54.56% over
+       the floorplan check's window
+     - 67.1 (cluster), 88.8 (top)
+     - 0
+     - 6.9 (cluster), 8.4 (top), at FF
+     - 0
+     - 0
+     - 6,271 (cluster die), 55,434 (top die)
+     - :doc:`base-1`
+   * - base-2
+     - both
+     - cluster at 69.552 um, sign-off PASS; top misses hold at FF on one scan input
+     - 50.1 (cluster)
+     - 0
+     - 8.9 (cluster); -0.5 (top)
+     - 0
+     - 0
+     - 6,310 (cluster die), 55,434 (top die)
+     - :doc:`base-2`
+   * - base-3
+     - ``jinghu_dsp``
+     - top's hold margin 12 ps at global route, sign-off stopped after the same miss
+     - not read
+     - not read
+     - -0.8 at FF
+     - 0
+     - not run
+     - 55,434 (top die)
+     - :doc:`base-2`
+   * - base-4
+     - ``jinghu_dsp``
+     - top's hold margin 20 ps, whole sign-off PASS; the base of the ECO
+     - 156.9
+     - 0
+     - 7.5 at FF
+     - 0
+     - 0
+     - 55,434 (top die)
+     - :doc:`base-2`
 
 Own checks
 ----------
