@@ -127,7 +127,8 @@ signoff-jinghu_dsp: gds-jinghu_dsp
 signoff-eco-dsp_cluster: eco-dsp_cluster
 	signoff run signoff/dsp_cluster-eco.toml --out $(SIGNOFF_OUT_dsp_cluster)-eco $(SIGNOFF_ARGS)
 
-signoff-eco-jinghu_dsp: eco-jinghu_dsp $(ECO_DESIGN) $(ECO_SYNTH)/jinghu_dsp.v
+# The frozen check holds the ECO'd top against the base's final layout, which the ECO itself does not need.
+signoff-eco-jinghu_dsp: eco-jinghu_dsp $(ECO_DESIGN) $(ECO_SYNTH)/jinghu_dsp.v $(BUILD)/jinghu_dsp/backend/6_final.odb
 	signoff run signoff/jinghu_dsp-eco.toml --out $(SIGNOFF_OUT_jinghu_dsp)-eco $(SIGNOFF_ARGS)
 
 signoff-base:
