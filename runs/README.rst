@@ -529,6 +529,17 @@ The RTL is frozen at commit 6699c7e (:doc:`rtl-freeze`).
      - 0
      - 55,434 (top die)
      - :doc:`base-2`
+   * - handoff-3
+     - both
+     - hand-off set of 1.2 from the ECO'd layouts (cluster of base-2, top of eco-1), read-back, SDC comparison,
+       flat timing, abutment and seam pass
+     - 41.3 (cluster), 136.8 (top), router's timer; hop between two tiles 308.1
+     - 0
+     - 9.8 (cluster), 9.1 (top), at FF; hop 86.6
+     - 0 (row of two tiles)
+     - 0 (router's check on the row)
+     - n/a
+     - :doc:`handoff-3`
 
 Own checks
 ----------
