@@ -353,16 +353,16 @@ the hub west and east to a branch buffer beside each bank column (41.7 um from t
 the bank halo and hold strip), and from each branch north and south to a leaf buffer at the height of the
 cluster clock pins, which drives its pin over the bank on M5 and above. The cluster clock pins stand at
 (82.51, 146.41), (203.69, 146.41), (82.51, 45.37) and (203.69, 45.37) um, and every one is reached through the
-same buffers and 111.5 um of wire from the hub. Branches to the top's own register groups are balanced to the
+same buffers and 111.1 um of wire from the hub. Branches to the top's own register groups are balanced to the
 cluster pin delay plus the cluster's own insertion. ``reg_clk`` has a small tree of its own in the west
 column.
 
 The trunk's buffers stand about 60 um apart. The channel has no rows, so the buffer that carries the trunk
-along it stands in the passage between the west bank stacks (90.4, 95.89 um), 86 um from the last one in the
-west column. The hand-placed buffers and the nets between them are kept from repair: in run top-route-13,
+along it stands in the passage between the west bank stacks (90.83, 95.89 um), 86.8 um from the last one in
+the west column. The hand-placed buffers and the nets between them are kept from repair: in run top-route-13,
 repair on the global routes put a slew buffer into the north-west branch alone, and that cluster's pin was
-32 ps late, which raised the skew to 56.3 ps and the derated spread to 118.4 ps. Flat timing of both routed
-levels (run signoff-3) gives these figures:
+32 ps late, which raised the skew to 56.3 ps and the derated spread to 118.4 ps. Flat timing of both ECO'd
+levels of release 1.2 (run handoff-3) gives these figures:
 
 .. list-table::
    :header-rows: 1
@@ -371,18 +371,20 @@ levels (run signoff-3) gives these figures:
      - SS
      - FF
    * - latest clock insertion from the corner pin (limit 595 ps)
-     - 366.9 ps
-     - 248.6 ps
+     - 378.4 ps
+     - 252.2 ps
    * - skew of the mid arrivals over every sink of both levels (limit 100 ps)
-     - 23.0 ps
-     - 17.3 ps
+     - 39.1 ps
+     - 25.4 ps
    * - spread from the earliest early to the latest late arrival, 5% derate (limit 100 ps)
-     - 77.2 ps
-     - 51.4 ps
+     - 90.7 ps
+     - 57.4 ps
 
-The four cluster clock pins are reached within 1.2 ps of each other at SS. Insertion fell from 448.4 ps in
-release 1.0, because the H-tree's branch nets no longer carry a repair buffer and the trunk from the south
-edge is shorter.
+The four leaf buffers that drive the cluster clock pins switch within 2.2 ps of each other at SS (1.0 ps in
+handoff-2). Insertion fell from 448.4 ps in release 1.0, because the H-tree's branch nets no longer carry a
+repair buffer and the trunk from the south edge is shorter. In 1.2 it rose to 378.4 ps and the skew from 23.0
+to 39.1 ps, with the latest arrival now at a register of the input FIFO in the west column rather than in a
+cluster.
 
 We judge the 100 ps target on the spread of the mid arrivals, the point halfway between a register's early
 and late arrival, and the spread from the earliest early to the latest late arrival is held to it as well.
@@ -457,6 +459,11 @@ no M5 or M6 straps and the rows no rails.
      - 78.0
      - 1.50% (1.43% on VDD at ``u_bank7``, 1.50% on VSS at ``u_bank4``)
      - signoff-3
+   * - top, routed, with the clusters and the spares of release 1.2, ECO'd
+     - the same, read by the sign-off from the bumps
+     - 78.0
+     - 1.51% (1.48% on VDD at ``u_bank7``, 1.51% on VSS at ``u_bank4``)
+     - signoff-4
 
 The worst drop at placement was in the station column beside the channel, where the crossbar is densest.
 That figure leaves out the clusters' own current, since their timing model carries no power. The sign-off
@@ -590,7 +597,8 @@ least half its layer's spacing from the west and east edges, but for the edge pi
 them and the supply straps, each of which must meet a strap of the same net at the same height on the other
 edge. ``make check-seam-bad`` shows it failing on a hand-made layout. ``make handoff`` runs all three.
 
-On the routed layouts of the release run (handoff-2, from signoff-3) every check passed:
+On the ECO'd layouts of release 1.2 (handoff-3, from the cluster of run base-2 and the top of run eco-1)
+every check passed:
 
 .. list-table::
    :header-rows: 1
@@ -600,13 +608,13 @@ On the routed layouts of the release run (handoff-2, from signoff-3) every check
      - path into the first register, setup at SS, TT, FF (ps)
      - clock to output at SS, TT, FF (ps)
    * - ``dsp_cluster``
-     - 69.120 x 90.720 um, 343 signal and 2 supply pins, obstructions on 12 layers
-     - ``link_in[0]``, 17.2, -7.4, -15.6
-     - ``link_out[0]``, 256.5, 189.9, 153.5
+     - 69.552 x 90.720 um, 343 signal and 2 supply pins, obstructions on 12 layers
+     - ``link_in[0]``, 34.5, 5.3, -5.4
+     - ``link_out[0]``, 252.3, 186.3, 150.3
    * - ``jinghu_dsp``
-     - 288.360 x 192.240 um, 172 signal and 2 supply pins, 16,983 obstructions on 15 layers
-     - ``s_in_data[0]``, -119.3, -115.3, -112.8
-     - ``s_out_data[0]``, 466.3, 348.3, 285.3
+     - 288.360 x 192.240 um, 172 signal and 2 supply pins, 17,192 obstructions on 15 layers
+     - ``s_in_data[0]``, -106.9, -113.3, -113.1
+     - ``s_out_data[0]``, 525.1, 390.1, 317.3
 
 A model's setup at a pin counts from the clock at the block's pin, so the top's tree makes it negative. When
 the tile's models were written, the router warned that a model leaves out exceptions given with ``-to``. In the

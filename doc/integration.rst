@@ -6,15 +6,18 @@ zero gap. Samples pass from tile to tile on the stream ports of the west and eas
 pin at the seam. Every tile takes its own core clock and reset at its south-west corner, its register port low
 on the west edge through a corridor that its west neighbour keeps free, and its scan on the south edge.
 
-Release 1.1 changes the top's layout, pins and abstract only. The RTL and the cluster are those of release
-1.0. The figures below come from run signoff-3, which built both levels in a clean clone of commit 0a5e25c
-with ``make signoff SIGNOFF_ARGS=--record``. It signs off the cluster and then the top as a whole and runs every
-own check on the final layouts (``make checks CHECK_STAGE=final``). Its routed DEF, GDS, final netlists and
-SPEF are the same bytes as those of run top-route-14 (``runs/abutted-row.rst``), whose flow it repeats. The
-hand-off figures (*Neighbouring tiles* and *Views*) come from run handoff-2, the hand-off set that ``make
-handoff`` built in the same clone, which also ran the abutment check (``runs/handoff-2.rst``). Each figure names its run, and the earlier
-runs are listed in ``runs/README.rst``. Ports, registers and protocols are in :doc:`interface` and
-:doc:`spec`, and the budgets are derived in :doc:`constraints`.
+Release 1.1 changed the top's layout, pins and abstract only, and kept the RTL and the cluster of release
+1.0. Release 1.2 adds spare cells to both levels, widens the cluster to 69.552 um within the same tile
+outline, and carries one metal-only ECO on the top, the layout revision in ``ID`` (:doc:`eco`). The tile's
+pins, corridor and supply pins are those of 1.1. The sign-off figures below come from run signoff-4, which
+built both levels in a clean clone of commit 952656f with ``make signoff``. It applies the ECO to each routed
+base, signs off the ECO'd cluster and then the ECO'd top as a whole, and runs every own check on the ECO'd
+layouts (``runs/signoff-4.rst``). The hand-off and flat timing figures (*Neighbouring tiles*, *Clock* and
+*Views*) come from run handoff-3, the hand-off set that ``make handoff`` built from the same ECO'd layouts,
+which also ran the abutment and seam checks (``runs/handoff-3.rst``). Figures that 1.2 did not change keep the
+run that gave them. Each figure names its run, and the earlier runs are listed in ``runs/README.rst``. Ports,
+registers and protocols are in :doc:`interface` and :doc:`spec`, and the budgets are derived in
+:doc:`constraints`.
 
 Outline and neighbours
 ----------------------
@@ -154,29 +157,31 @@ check-abutment-bad``).
      - run
    * - row
      - 576.720 x 196.272 um, two tiles and the south margin
-     - handoff-2
+     - handoff-3
    * - nets routed
      - 123: the east tile's 85 register-port nets, ``clk`` and ``rst_n`` of both tiles, 34 stream nets
-     - handoff-2
+     - handoff-3
    * - wire
      - 1,699.6 um (M3 112, M4 568, M5 997, M6 4, M7 15)
-     - handoff-2
+     - handoff-3
    * - stream nets joined pin to pin at the seam
      - 34 of 34
-     - handoff-2
+     - handoff-3
    * - violations after detailed route, and in its DRC check
      - 0 and 0
-     - handoff-2
+     - handoff-3
    * - worst setup of the stream hop at SS
-     - +400.9 ps, ``u_east/s_in_ready`` to ``u_west/s_out_ready``
-     - handoff-2
+     - +308.1 ps, ``u_east/s_in_ready`` to ``u_west/s_out_ready``
+     - handoff-3
    * - worst hold of the stream hop at FF
-     - +76.3 ps, ``u_west/s_out_data[9]`` to ``u_east/s_in_data[9]``
-     - handoff-2
+     - +86.6 ps, ``u_west/s_out_data[16]`` to ``u_east/s_in_data[16]``
+     - handoff-3
 
 The port budgets alone do not close the hop. A tile's stream outputs may take 1,078 - 500 = 578 ps after its
 reference clock arrival, while its neighbour's input budget allows 450 ps, so the two budgets overlap by 128 ps.
-The check times the hop across the seam and shows that the routed tiles' own margins cover this.
+The check times the hop across the seam and shows that the routed tiles' own margins cover this. In 1.2 the
+hop's setup fell from 400.9 ps (handoff-2) to 308.1 ps, since ``s_in_ready`` leaves the tile later (*Port
+budgets*).
 
 What the SoC must route
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -219,7 +224,7 @@ column to the channel and east along the channel to the hub at the spine centre.
 on the spine's centre line north of the hub, so the tree turns there, west and east to a branch buffer beside
 each bank column and from each north and south to a leaf buffer at the height of the cluster clock pins. These
 stand on the clusters' spine edges at x = 82.512 and 203.688 um and y = 45.37 and 146.41 um, and every one is
-reached through the same buffers and 111.5 um of wire from the hub (*Clock* in :doc:`floorplan`). The top's
+reached through the same buffers and 111.1 um of wire from the hub (*Clock* in :doc:`floorplan`). The top's
 own registers are balanced to the clusters' registers. ``reg_clk`` enters at (0.042, 2.988 um) and has a
 tree of its own in the west column.
 
@@ -233,64 +238,66 @@ tree of its own in the west column.
      - limit
      - run
    * - mean clock arrival of the top's registers (``clk``)
-     - 330.3 ps
-     - 260.4 ps
-     - 224.0 ps
+     - 346.3 ps
+     - 271.3 ps
+     - 231.5 ps
      -
-     - signoff-3
+     - signoff-4
    * - mean clock arrival of the register port (``reg_clk``)
-     - 98.9 ps
-     - 77.3 ps
-     - 66.3 ps
+     - 95.9 ps
+     - 74.7 ps
+     - 63.8 ps
      -
-     - signoff-3
+     - signoff-4
    * - latest insertion over the 19,311 clock sinks of both levels, late edge with the 5% derate
-     - 366.9 ps
+     - 378.4 ps
      - not read
-     - 248.6 ps
+     - 252.2 ps
      - 595 ps at SS
-     - signoff-3
+     - handoff-3
    * - earliest and latest mid arrival (midway between early and late)
-     - 315.6, 338.5 ps
+     - 313.4, 352.4 ps
      - not read
-     - 213.0, 230.3 ps
+     - 210.4, 235.8 ps
      -
-     - signoff-3
+     - handoff-3
    * - skew, spread of the mid arrivals over both levels
-     - 23.0 ps
+     - 39.1 ps
      - not read
-     - 17.3 ps
+     - 25.4 ps
      - 100 ps
-     - signoff-3
+     - handoff-3
    * - derated spread, earliest early to latest late arrival with the 5% derate
-     - 77.2 ps
+     - 90.7 ps
      - not read
-     - 51.4 ps
+     - 57.4 ps
      -
-     - signoff-3
+     - handoff-3
    * - skew of the top's own registers
-     - 15.5 ps
+     - 29.1 ps
      -
      -
      -
-     - signoff-3
+     - signoff-4
    * - clock slew at the registers
      -
-     - 33.6 ps
+     - 33.3 ps
      -
      - 60 ps
-     - signoff-3
+     - signoff-4
 
-The flat timing of both levels, run by ``make checks``, reads the two final netlists and their SPEF at SS and
-FF and gives the insertion, the mid arrivals and the two spreads. It does not run at TT. At SS the latest
-arrival is at ``u_cluster1/g_rf[1].u_regfile.g_entry[0].word_q[16]`` and the earliest mid arrival at
-``u_cluster3/u_agu_coef.stride2_q[6]``. The 100 ps target is judged on the spread of the mid arrivals. The
-derated spread counts the 5% derate again on the trunk and the H-tree that all registers share, where every
-setup and hold check already applies it to both clock paths. We give it beside the target because a timer's
-skew report with derates and without common-path credit shows it. Flat timing fails it above 100 ps from
-commit eb24547, whose checks the clone of signoff-3 ran again before the hand-off, and they passed.
-Insertion fell from 448.4 ps in release 1.0 (signoff-2), because the trunk from the south edge is shorter and
-the H-tree's branch nets carry no repair buffer.
+The flat timing of both levels, run by ``make checks``, reads the two final netlists and their SPEF at SS and FF
+and gives the insertion, the mid arrivals and the two spreads. It does not run at TT. At SS the latest arrival is
+at ``u_stream_in.entry_q[4][22]``, a register of the input FIFO in the west column, and the earliest mid arrival
+at ``u_cluster3/u_agu_shm_wr.inner_q[8]``. The 100 ps target is judged on the spread of the mid arrivals. The
+derated spread counts the 5% derate again on the trunk and the H-tree that all registers share, where every setup
+and hold check already applies it to both clock paths. We give it beside the target because a timer's skew report
+with derates and without common-path credit shows it. Flat timing fails it above 100 ps from commit eb24547,
+whose checks the clone of signoff-3 ran again before the hand-off, and they passed. Insertion fell from 448.4 ps
+in release 1.0 (signoff-2), because the trunk from the south edge is shorter and the H-tree's branch nets carry
+no repair buffer. In 1.2 the top's tree was built again around the moved cluster clock pins. Insertion rose from
+366.9 to 378.4 ps and the skew from 23.0 to 39.1 ps at SS, and the latest arrival moved from a cluster register
+to the input FIFO. The derated spread of 90.7 ps leaves 9.3 ps to the 100 ps limit.
 
 The tile's SDC (``constraints/jinghu_dsp.func.sdc``) creates ``clk`` and ``reg_clk`` on their ports with no
 source latency, so the tile assumes the clock edge at its ``clk`` pin at time 0. It drives every input, the
@@ -309,8 +316,8 @@ Port budgets
 
 Each port budget is the time outside the tile, counted from the reference register of the port's clock, which
 is the register whose clock arrival lies nearest the mean (*Clocks and margins* in :doc:`constraints`). In
-signoff-3 the references at SS were ``u_shm.u_bank_stage.write_data[143]`` for ``clk`` (330.3 ps) and
-``u_reg_port.rdata_q[28]`` for ``reg_clk`` (98.9 ps). Every ``-min`` delay is 0, so an input must not change
+signoff-4 the references at SS were ``u_decompressor.variant_q[0][2][71]`` for ``clk`` (346.3 ps) and
+``u_reg_port.xfer_addr_q[6]`` for ``reg_clk`` (95.9 ps). Every ``-min`` delay is 0, so an input must not change
 before the reference arrival, and each output holds at least until it.
 
 .. list-table::
@@ -366,37 +373,39 @@ from the sign-off's timing of the ``func`` mode.
      - output hold, FF (ps)
      - run
    * - sample input
-     - 374.2
-     - 356.2
-     - 11.1
-     - 91.7
-     - signoff-3
+     - 358.1
+     - 266.4
+     - 15.8
+     - 84.3
+     - signoff-4
    * - sample output
-     - 166.6
-     - 196.1
-     - 27.8
-     - 59.3
-     - signoff-3
+     - 160.9
+     - 230.1
+     - 12.3
+     - 62.2
+     - signoff-4
    * - register port
-     - 2,531.3
-     - 2,373.4
-     - 6.6
-     - 75.1
-     - signoff-3
+     - 2,569.2
+     - 2,404.6
+     - 16.8
+     - 73.6
+     - signoff-4
    * - scan, ``func``
-     - 246.6
-     - 175.1
-     - 7.9
-     - 129.8
-     - signoff-3
+     - 213.4
+     - 161.3
+     - 7.5
+     - 126.0
+     - signoff-4
 
 ``s_out_ready`` has no pin register and drives the load enables of the output registers, which makes it the
 tightest input. The output setup of the sample output is set by the path from the core reset's synchronizer to
-``s_out_valid``, and the ``s_out_data`` bits have 382.0 ps. The register port's output setup is
-likewise the path from its reset synchronizer to ``reg_ack``. The path from the ``rst_n`` pin to
-``s_out_valid`` has 181.6 ps against its bound, and the ``rst_n`` pin reaches its synchronizer with
-1,046.3 ps of recovery slack at SS. The port skew, the spread of the port registers' arrivals about the
-mean, is 4.6 ps for ``clk`` (worst at SS) and 1.6 ps for ``reg_clk`` (worst at FF) (all from signoff-3).
+``s_out_valid``, and the ``s_out_data`` bits have 364.8 ps. From 1.2 the same synchronizer also sets the output
+setup of the sample input, on its path to ``s_in_ready`` (in 1.1 that was ``u_stream_in.ready_q`` with 356.2 ps,
+signoff-3). The register port's output setup is likewise the path from its reset synchronizer to ``reg_ack``. The
+path from the ``rst_n`` pin to ``s_out_valid`` has 234.3 ps against its bound, and the ``rst_n`` pin reaches its
+synchronizer with 1,019.0 ps of recovery slack at SS. The port skew, the spread of the port registers' arrivals
+about the mean, is 11.2 ps for ``clk`` (worst at SS) and 1.5 ps for ``reg_clk`` (worst at FF) (all from
+signoff-4).
 
 Register port
 ~~~~~~~~~~~~~
@@ -418,7 +427,7 @@ domain and is reached through a four-phase handshake.
 A core transfer ends within 16 ``reg_clk`` cycles with ``clk`` at its functional period and the core out of
 reset. The crossing is bounded, not cut. Paths from ``reg_clk`` registers to ``clk`` registers and back have
 ``set_max_delay 1111 -ignore_clock_latency`` and no hold check (*Exceptions* in :doc:`constraints`). The
-sign-off finds 92 crossings in signoff-3 and accepts each by its listed scheme. They are 7 synchronized
+sign-off finds 92 crossings in signoff-4 and accepts each by its listed scheme. They are 7 synchronized
 bits (request, acknowledge, core ready and four status bits), 49 transfer field bits and 32 read data bits
 qualified by them, and 4 reset paths. In 1.1 the port stays in the west column and the core side of the
 crossing moved to the spine, so these paths now cross the west channel. Outside, the port has 2.2 ns of the
@@ -516,25 +525,25 @@ SoC uses.
      - share
      - run
    * - ``dsp_cluster``
-     - 8.92 mW
+     - 8.90 mW
      - 6.65 mW
      - 0.223% (1.56 mV)
      - 0.220% (1.54 mV)
      - 1.0%
-     - signoff-3
+     - signoff-4
    * - ``jinghu_dsp``, clusters included
      - 78.0 mW
-     - 69.6 mW
-     - 1.430% (10.0 mV)
-     - 1.505% (10.5 mV)
+     - 69.5 mW
+     - 1.482% (10.4 mV)
+     - 1.511% (10.6 mV)
      - 2.0%
-     - signoff-3
+     - signoff-4
 
-The power is that of the bench's ``test=workload`` at TT, with activity from a run without cell delays, so
-glitch power is left out. The top counts each cluster with the 8.92 mW of its own run, as a macro. The cluster
-is fed over its M6 pins, and its worst drop lies at ``u_coef`` on both nets. The top's worst drop lies at
-``u_bank7`` (VDD) and ``u_bank4`` (VSS). The two levels together come to 1.65% on VDD, within the 3% that the
-shares add up to.
+The power is that of the bench's ``test=workload`` at TT, with activity from a run without cell delays, so glitch
+power is left out. The top counts each cluster with the 8.90 mW of its own run, as a macro. The cluster is fed
+over its M6 pins, and its worst drop lies at ``u_coef`` on both nets. The top's worst drop lies at ``u_bank7``
+(VDD) and ``u_bank4`` (VSS). The two levels together come to 1.71% on VDD, within the 3% that the shares add up
+to.
 
 Scan
 ----
@@ -589,27 +598,27 @@ Routing layers
    * - M2
      - horizontal
      - rails, signals
-     - 51,386
+     - 50,358
    * - M3
      - vertical
      - signals, south pins
-     - 92,026
+     - 88,529
    * - M4
      - horizontal
      - signals, west and east pins, SRAM pins
-     - 89,727
+     - 85,745
    * - M5
      - vertical
      - signals, straps
-     - 84,987
+     - 83,100
    * - M6
      - horizontal
      - signals, straps, the clusters' supply pins
-     - 55,252
+     - 54,519
    * - M7
      - vertical
      - signals over the clusters, straps
-     - 25,751
+     - 20,730
    * - M8
      - horizontal
      - supply straps
@@ -619,7 +628,7 @@ Routing layers
      - supply straps, which are the supply pins
      - 0
 
-The wire lengths are those of signoff-3. The top routes signals on M2 to M7 and its clocks on M4 to M7, and
+The wire lengths are those of signoff-4. The top routes signals on M2 to M7 and its clocks on M4 to M7, and
 the cluster on M2 to M6 with clocks on M4 to M6. The sign-off finds no net above M7.
 
 Partition budgets
@@ -639,33 +648,33 @@ register, timed through the cluster's Liberty view.
      - top into the cluster pins, setup SS / hold FF (ps)
      - run
    * - ``rst_n``, ``stall``, ``op_in``
-     - 123.0 / 4.9
+     - 98.6 / 13.3
      -
-     - 501.1 / 60.1
-     - signoff-3
+     - 482.0 / 72.6
+     - signoff-4
    * - link
-     - 80.9 / 7.8
-     - 157.3 / 47.9
-     - 436.1 / 70.3 (cluster to cluster)
-     - signoff-3
+     - 58.7 / 17.7
+     - 161.8 / 45.7
+     - 450.6 / 75.5 (cluster to cluster)
+     - signoff-4
    * - shared memory
-     - 63.5 / 8.0
-     - 137.1 / 47.7
-     - 579.7 / 67.1
-     - signoff-3
+     - 50.1 / 18.3
+     - 147.2 / 43.4
+     - 636.1 / 74.7
+     - signoff-4
    * - configuration
-     - 107.1 / 8.5
-     - 141.6 / 48.5
-     - 291.1 / 78.6
-     - signoff-3
+     - 103.4 / 8.9
+     - 140.6 / 51.7
+     - 266.5 / 89.7
+     - signoff-4
    * - scan
-     - 104.0 / 9.9
-     - 126.7 / 53.4
-     - 534.0 / 77.0
-     - signoff-3
+     - 100.2 / 11.3
+     - 143.4 / 54.3
+     - 571.3 / 76.4
+     - signoff-4
 
-At SS the cluster's own timing in signoff-3 gives a mean clock arrival of 152.3 ps, a skew of 21.7 ps and a
-port skew of 9.8 ps. The insertion from the corner pin to the latest register of both levels is under *Clock*.
+At SS the cluster's own timing in signoff-4 gives a mean clock arrival of 152.6 ps, a skew of 22.0 ps and a
+port skew of 11.2 ps. The insertion from the corner pin to the latest register of both levels is under *Clock*.
 
 Latency
 -------
@@ -694,7 +703,8 @@ Views
 
 ``make handoff`` builds the set that chip integration takes, one folder a level in ``build/handoff/``, from the
 routed layouts, the cluster's views and the flat timing logs of the same build. The figures below are from
-run handoff-2, built from the layouts of signoff-3.
+run handoff-3, built from the ECO'd layouts of release 1.2 (the cluster of run base-2, which the ECO keeps
+whole, and the top of run eco-1).
 
 .. list-table::
    :header-rows: 1
@@ -741,7 +751,7 @@ the commit, and it names every repository file that the layouts' stage stamps na
 that commit.
 
 The flow extracts each level with one set of rules for every corner, so the SPEF of SS, TT and FF hold the same
-parasitics, and in signoff-3 the three files of each level are the same bytes. The netlists name the fillers
+parasitics, and in handoff-3 the three files of each level are the same bytes. The netlists name the fillers
 and taps, which have no Liberty view.
 
 The SDC files in ``constraints/`` source the sign-off helper and find their reference registers on a built
@@ -758,7 +768,7 @@ The hand-off checks its own set. The read-back (``readback.txt``) reads each abs
 and each model in a wrapper, and finds a path into the first register and one out of the clock at every
 corner. The SDC comparison (``sdc_comparison.txt``) times each routed level with the source and with the
 written SDC of every mode and corner, and wants the worst setup, hold, input and output slacks to agree within
-0.5 ps. On the set of handoff-2 both read-backs passed, and the 72 figures of the comparison, six for each
+0.5 ps. On the set of handoff-3 both read-backs passed, and the 72 figures of the comparison, six for each
 mode and corner of each level, agreed within 0.001 ps.
 
 .. list-table::
@@ -770,15 +780,15 @@ mode and corner of each level, agreed within 0.001 ps.
      - clock to output at SS, TT, FF (ps)
      - run
    * - ``dsp_cluster``
-     - 69.120 x 90.720 um, 343 signal and 2 supply pins, obstructions on 12 layers
-     - ``link_in[0]``, 17.2, -7.4, -15.6
-     - ``link_out[0]``, 256.5, 189.9, 153.5
-     - handoff-2
+     - 69.552 x 90.720 um, 343 signal and 2 supply pins, obstructions on 12 layers
+     - ``link_in[0]``, 34.5, 5.3, -5.4
+     - ``link_out[0]``, 252.3, 186.3, 150.3
+     - handoff-3
    * - ``jinghu_dsp``
-     - 288.360 x 192.240 um, 172 signal and 2 supply pins, 16,983 obstructions on 15 layers
-     - ``s_in_data[0]``, -119.3, -115.3, -112.8
-     - ``s_out_data[0]``, 466.3, 348.3, 285.3
-     - handoff-2
+     - 288.360 x 192.240 um, 172 signal and 2 supply pins, 17,192 obstructions on 15 layers
+     - ``s_in_data[0]``, -106.9, -113.3, -113.1
+     - ``s_out_data[0]``, 525.1, 390.1, 317.3
+     - handoff-3
 
 A model's setup at a pin counts from the clock at the block's pin, so the top's tree makes it negative.
 
@@ -789,8 +799,8 @@ The kit gives the SRAMs (``fakeram7_256x32``, ``fakeram_256x128``) a typical vie
 every corner with a 10% derate, and an abstract with no layout. These figures are therefore estimates.
 
 * Every timing path that starts or ends at an SRAM, at both levels and in the cluster's Liberty views.
-* The power of both levels, whose macro share (6.65 of 8.92 mW in the cluster, 69.6 of
-  78.0 mW in the top) takes the SRAMs at 3 mW and 8 mW from the limits files.
+* The power of both levels, whose macro share (6.65 of 8.90 mW in the cluster, 69.5 of
+  78.0 mW in the top, signoff-4) takes the SRAMs at 3 mW and 8 mW from the limits files.
 * The static drop of both levels, which rests on that power.
 * The GDS, in which the SRAM cells are empty, and DRC and LVS, which take the SRAMs as their LEF pins.
 
@@ -799,19 +809,19 @@ The clock insertion and skew, the cycle latencies and the geometry do not depend
 Known limits
 ------------
 
-Both levels passed their whole sign-off in signoff-3 (SIGNOFF PASS ``dsp_cluster`` and ``jinghu_dsp``), and
-every own check of ``make checks CHECK_STAGE=final`` passed and failed its bad case as expected. The limits
-below remain.
+Both ECO'd levels passed their whole sign-off in signoff-4 (SIGNOFF PASS ``dsp_cluster-eco`` and
+``jinghu_dsp-eco``), and every own check of ``make checks CHECK_STAGE=final FINAL_LAYOUT=eco`` passed and
+failed its bad case as expected. The limits below remain.
 
 * ``bench_pause_stopped`` (``signoff/pending``): the bench cannot see ``STATUS.stopped`` rising a few cycles
   early, so that part of the pause protocol rests on the Murphi model alone.
 * The sign-off's DRC deck ran on 36 of the cluster's 70 windows and 116 of the top's 580
-  (signoff-3). The kit has no LVS deck, so LVS traced metal and vias to the cells' pins and extracted no
+  (signoff-4). The kit has no LVS deck, so LVS traced metal and vias to the cells' pins and extracted no
   device, and at the top it did not look inside the cluster.
 * The abutment check routes and times two tiles through their abstracts and models. The DRC deck has not been
   run on a row of two merged tiles. The router warns that the two abstracts meet at the seam, which its own
   DRC check does not mark, and the seam check (``scripts/check_seam.tcl``) holds the tile's real shapes at
-  half a spacing from both edges instead, but for the edge pins and the straps (handoff-2). It judges the plain
+  half a spacing from both edges instead, but for the edge pins and the straps (handoff-3). It judges the plain
   spacing of each layer, not its end-of-line or width-dependent rules. The check routes neither the row's supply, nor the first tile's register port
   from the west, nor the scan pins.
 * A core reset of one tile alone reaches its neighbours asynchronously (*Resets*).
