@@ -20,6 +20,27 @@ dsp_cluster,setup_slack_ns,0.050093
 dsp_cluster,synth_cells,12057
 dsp_cluster,timed_endpoints,14964
 dsp_cluster,wire_length_um,99017.6
+dsp_cluster-eco,bench_cycles,2486
+dsp_cluster-eco,bench_cycles_per_sample,3
+dsp_cluster-eco,bench_eq_words_per_cycle,1
+dsp_cluster-eco,bench_mac_per_cycle,4
+dsp_cluster-eco,bench_stall_edges,0
+dsp_cluster-eco,bench_stalled_cycles_per_sample,4.414
+dsp_cluster-eco,bench_stalled_mac_per_cycle,2.719
+dsp_cluster-eco,bench_window_end_ns,16785.9
+dsp_cluster-eco,bench_window_start_ns,14223.9
+dsp_cluster-eco,cell_area_um2,2500.16
+dsp_cluster-eco,core_area_um2,5050.05
+dsp_cluster-eco,die_area_um2,6309.76
+dsp_cluster-eco,excepted_endpoints,0
+dsp_cluster-eco,exceptions,2
+dsp_cluster-eco,hold_slack_ns,0.008863
+dsp_cluster-eco,period_ns,1.111
+dsp_cluster-eco,power_mw,8.90485
+dsp_cluster-eco,setup_slack_ns,0.050093
+dsp_cluster-eco,synth_cells,12057
+dsp_cluster-eco,timed_endpoints,14964
+dsp_cluster-eco,wire_length_um,99017.6
 jinghu_dsp,bench_cycles,2486
 jinghu_dsp,bench_cycles_per_sample,3
 jinghu_dsp,bench_eq_words_per_cycle,1
@@ -42,3 +63,25 @@ jinghu_dsp,setup_slack_ns,0.156929
 jinghu_dsp,synth_cells,19903
 jinghu_dsp,timed_endpoints,23206
 jinghu_dsp,wire_length_um,382925
+jinghu_dsp-eco,bench_cycles,2486
+jinghu_dsp-eco,bench_cycles_per_sample,3
+jinghu_dsp-eco,bench_eq_words_per_cycle,1
+jinghu_dsp-eco,bench_mac_per_cycle,4
+jinghu_dsp-eco,bench_stall_edges,0
+jinghu_dsp-eco,bench_stalled_cycles_per_sample,4.414
+jinghu_dsp-eco,bench_stalled_mac_per_cycle,2.719
+jinghu_dsp-eco,bench_window_end_ns,16785.9
+jinghu_dsp-eco,bench_window_start_ns,14223.9
+jinghu_dsp-eco,cell_area_um2,4793.12
+jinghu_dsp-eco,core_area_um2,54400.9
+jinghu_dsp-eco,die_area_um2,55434.3
+jinghu_dsp-eco,excepted_endpoints,384
+jinghu_dsp-eco,exceptions,18
+jinghu_dsp-eco,hold_slack_ns,0.007514
+jinghu_dsp-eco,max_delays_ns,6.111
+jinghu_dsp-eco,period_ns,1.111
+jinghu_dsp-eco,power_mw,77.9555
+jinghu_dsp-eco,setup_slack_ns,0.156929
+jinghu_dsp-eco,synth_cells,20452
+jinghu_dsp-eco,timed_endpoints,23206
+jinghu_dsp-eco,wire_length_um,382980
