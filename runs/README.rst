@@ -529,6 +529,27 @@ The RTL is frozen at commit 6699c7e (:doc:`rtl-freeze`).
      - 0
      - 55,434 (top die)
      - :doc:`base-2`
+   * - eco-1
+     - ``jinghu_dsp``
+     - metal-only ECO on base-4: six connections, 7 nets rerouted and one more by the router; sign-off's
+       frozen, equiv and rtl pass
+     - 4307.1 on the touched nets (``reg_clk``)
+     - 0
+     - 32.8 on the touched nets, at FF
+     - 0
+     - 0 (router)
+     - 0 cells added
+     - :doc:`eco-1`
+   * - signoff-4
+     - both
+     - release run of 1.2 from a clean clone, the ECO'd levels, whole sign-off PASS with frozen
+     - 50.1 (cluster), 156.9 (top)
+     - 0
+     - 8.9 (cluster), 7.5 (top), at FF
+     - 0
+     - 0
+     - 6,310 (cluster die), 55,434 (top die)
+     - :doc:`signoff-4`
    * - handoff-3
      - both
      - hand-off set of 1.2 from the ECO'd layouts (cluster of base-2, top of eco-1), read-back, SDC comparison,
@@ -577,3 +598,8 @@ here too.
      - all pass: scan shift 4 and 8 chains, reset, bank latency 7 cycles and link 2 cycles, SLVT 2.9% and
        7.6%, cluster utilization 54.32%, channels 10.296 um, flat timing (setup 64.1 ps at SS, hold 8.7 ps at
        FF, insertion 448.4 ps, skew 24.5 ps, 89.4 ps with the derate); each bad case fails as expected
+   * - :doc:`signoff-4`
+     - every own check on the ECO'd layouts of the release run (``make signoff``)
+     - all pass: scan shift 4 and 8 chains, reset, bank latency 7 cycles and link 2 cycles, SLVT 2.8% and
+       4.2%, cluster utilization 54.14%, channels 10.296 um, flat timing (setup 41.3 ps at SS, hold 2.3 ps at
+       FF, insertion 378.4 ps, skew 39.1 ps, 90.7 ps with the derate); each bad case fails as expected
