@@ -42,10 +42,11 @@ The flip-flops have their clock and reset tied low, so they hold their reset sta
 unknown in the four-state reset check, and are no load on the clock tree. We weighed that against hanging
 them on the tree:
 
-* On the tree, 72 spare flops at the top and 30 in each cluster would add about 50 fF of clock pin load that
-  toggles every cycle, and the tree builder would balance branches around registers that do nothing.
+* On the tree, the 72 spare flops at the top and 30 in each cluster, 192 in the tile, would add about 90 fF of
+  clock pin load (0.46 fF each) that toggles every cycle, and the tree builder would balance branches around
+  registers that do nothing.
 * Tied, a spare flop that an ECO uses must be joined to the nearest leaf net of the tree, which adds one
-  sink (about 0.6 fF) to a built tree. At the leaves that is a few ps on that one net, which the ECO's
+  sink (0.46 fF) to a built tree. At the leaves that is a few ps on that one net, which the ECO's
   sign-off times like any other change.
 
 The groups stand on a regular grid, each at the free span of row nearest to its grid point:
@@ -60,7 +61,7 @@ The groups stand on a regular grid, each at the free span of row nearest to its 
      - spare cells
      - share of the level's cells
    * - ``dsp_cluster``
-     - the core east of the SRAM column and its hold room (x 16.0 to 68.04 um)
+     - the core east of the SRAM column and its hold room (x 16.0 to 68.472 um)
      - 17.3 x 17.7 um, 3 x 5
      - 15
      - 225
@@ -132,11 +133,11 @@ nor miss it. No ``[[allow]]`` entry is needed, and the mix keeps its flip-flops.
 What a metal-only change can do
 -------------------------------
 
-Within the worst distances above, every register of a level reaches at least one whole group: two flip-flops,
-two each of inverters, buffers, NAND2 and NOR2, one each of AOI21, OAI21 and XOR2, and both ties. In the
-cluster most registers reach two or three groups within 25 um. A change that fits is a small fix of control
-logic: a gated enable, an extra term in a decode, an inverted condition, a bit tied to a new value, or one or
-two extra pipeline flops.
+Every register of a level has a spare of each type within the worst distances above, 24 um in the cluster and
+36 um at the top, and its nearest group holds two flip-flops, two each of inverters, buffers, NAND2 and NOR2,
+one each of AOI21, OAI21 and XOR2, and both ties. A change that fits is a small fix of control logic: a gated
+enable, an extra term in a decode, an inverted condition, a bit tied to a new value, or one or two extra
+pipeline flops.
 
 A metal-only change cannot:
 
@@ -144,7 +145,8 @@ A metal-only change cannot:
   change a cell's size or threshold voltage, or move a cell;
 * add a scan flop: a spare flop used by an ECO is outside the chains, so its state is not observable in test;
 * change anything inside an SRAM, or the tile's pins and outline;
-* use spares far from the logic without long wires: at the top a spine register is up to 35 um from a group.
+* use spares far from the logic without long wires: at the top a register at the channel's east mouth is
+  36 um from the nearest group.
 
 The revision bits
 ~~~~~~~~~~~~~~~~~
