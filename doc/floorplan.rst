@@ -192,20 +192,21 @@ adjustment (15% on M2 to M4, 10% on M5 to M7), which is the reserve that detaile
    :header-rows: 1
 
    * - channel
-     - nets crossing (1.0 / 1.1)
-     - worst edge at the west mouth, usage of capacity (1.0 / 1.1)
-     - worst edge at the east mouth (1.0 / 1.1)
+     - nets crossing (1.0 / 1.1 / 1.2)
+     - worst edge at the west mouth, usage of capacity (1.0 / 1.1 / 1.2)
+     - worst edge at the east mouth (1.0 / 1.1 / 1.2)
    * - west
-     - 447 / 146
-     - 29 of 30, 96.7% / 14 of 28, 50.0%
-     - 29 of 29, 100.0% / 5 of 8, 62.5%
+     - 447 / 146 / 146
+     - 29 of 30, 96.7% / 14 of 28, 50.0% / 10 of 22, 45.5%
+     - 29 of 29, 100.0% / 5 of 8, 62.5% / 5 of 8, 62.5%
    * - east
-     - 70 / 79
-     - 4 of 8, 50.0% / 4 of 8, 50.0%
-     - 9 of 29, 31.0% / 11 of 28, 39.3%
+     - 70 / 79 / 69
+     - 4 of 8, 50.0% / 4 of 8, 50.0% / 5 of 8, 62.5%
+     - 9 of 29, 31.0% / 11 of 28, 39.3% / 11 of 28, 39.3%
 
-The 1.0 figures are from the routed layout of the release run signoff-2 (top-route-11), and the 1.1
-figures from top-route-13 with every change of the release in: the clock and reset on the south edge, the
+The 1.0 figures are from the routed layout of the release run signoff-2 (top-route-11), the 1.2 figures
+from the routed base of base-4, with the spare groups and the wider clusters, and the 1.1 figures from
+top-route-13 with every change of that release in: the clock and reset on the south edge, the
 corridor and the M9 supply pins. After repair the route stage's global route left no edge over its adjusted
 capacity (1.0: 8 edges within the reserve). The worst edge at the west channel's east mouth now stands over
 the north-west bank, where only M6 is free, and the channel itself is half used.
