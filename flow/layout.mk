@@ -85,7 +85,7 @@ $$(LAYOUT_$(1))/floorplan_check.passed: $$(LAYOUT_$(1))/3_place.odb scripts/chec
 	@tail -n 1 $$(LAYOUT_$(1))/floorplan_check.log
 	@touch $$@
 
-$$(LAYOUT_$(1))/spares_check.passed: $$(LAYOUT_$(1))/3_place.odb scripts/check_spares.tcl flow/$(1)/settings.tcl
+$$(LAYOUT_$(1))/spares_check.passed: $$(LAYOUT_$(1))/3_place.odb scripts/check_spares.tcl scripts/layout_common.tcl flow/$(1)/settings.tcl
 	@rm -f $$@
 	@$$(call layout_env,$(1),$(LAYOUT_CORNER)) openroad -exit -no_init scripts/check_spares.tcl \
 		> $$(LAYOUT_$(1))/spares_check.log 2>&1 || { cat $$(LAYOUT_$(1))/spares_check.log; exit 1; }
@@ -162,14 +162,14 @@ check-spares-bad: $(LAYOUT_dsp_cluster)/3_place.odb
 # PICTURES
 # A picture of each placed level for runs/, drawn from its DEF and reduced to a palette.
 define picture_rules
-runs/$(1)_place.png: $$(LAYOUT_$(1))/3_place.odb scripts/layout_image.tcl
+runs/$(1)_place.png: $$(LAYOUT_$(1))/3_place.odb scripts/layout_image.tcl scripts/layout_common.tcl
 	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_MACRO_LEF='$$(MACRO_LEF_$(1))' \
 		IMAGE_DEF=$$(LAYOUT_$(1))/3_place.def IMAGE_PNG=$$(LAYOUT_$(1))/3_place.png IMAGE_WIDTH=$(2) \
 		openroad -exit -no_init scripts/layout_image.tcl > $$(LAYOUT_$(1))/image.log 2>&1 \
 		|| { tail -n 5 $$(LAYOUT_$(1))/image.log; exit 1; }
 	@pngquant --force --quality 50-90 --output $$@ $$(LAYOUT_$(1))/3_place.png
 
-runs/$(1)_spares.png: $$(LAYOUT_$(1))/3_place.odb scripts/spare_image.tcl
+runs/$(1)_spares.png: $$(LAYOUT_$(1))/3_place.odb scripts/spare_image.tcl scripts/layout_common.tcl
 	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_MACRO_LEF='$$(MACRO_LEF_$(1))' \
 		IMAGE_DEF=$$(LAYOUT_$(1))/3_place.def IMAGE_PNG=$$(LAYOUT_$(1))/3_place_spares.png IMAGE_WIDTH=$(2) \
 		openroad -gui -no_init -exit scripts/spare_image.tcl > $$(LAYOUT_$(1))/spare_image.log 2>&1 \

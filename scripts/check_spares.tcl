@@ -7,21 +7,10 @@ if {[info exists ::env(CHECK_SETTINGS)]} {
 }
 set share_min 1
 set share_max 2
-set failures {}
-proc fail {message} {
-  lappend ::failures $message
-  puts "FAIL $message"
-}
+source [file join [file dirname [info script]] layout_common.tcl]
 
 # DESIGN
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach tag {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
-}
-foreach lef $::env(LAYOUT_MACRO_LEF) {
-  read_lef $lef
-}
-read_def $def
+read_layout $platform $::env(LAYOUT_MACRO_LEF) $def
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 proc um {value} {
@@ -298,10 +287,7 @@ table {cell spares "by the mix" "worst distance, um" "farthest register" "its ce
 puts ""
 
 # VERDICT
-if {[llength $failures] > 0} {
-  puts "spare check of $level: [llength $failures] failures"
-  puts "SPARES FAIL"
-  exit 1
+if {$failures > 0} {
+  puts "spare check of $level: $failures failures"
 }
-puts "SPARES PASS"
-exit 0
+check_verdict SPARES
