@@ -62,7 +62,7 @@ $$(BACKEND_$(1))/4_cts.odb: $$(BACKEND_$(1))/cts.sha256
 
 $$(BACKEND_$(1))/route.sha256: FORCE $$(BACKEND_$(1))/4_cts.odb
 	@$$(call write_stamp,$$(BACKEND_$(1))/4_cts.odb constraints/$(1).func.sdc flow/setup.tcl flow/corners.tcl \
-		flow/route.tcl flow/congestion.tcl flow/$(1)/settings.tcl $$(wildcard flow/$(1)/route.tcl),$$(call backend_settings,$(1)))
+		flow/route.tcl flow/routing.tcl flow/congestion.tcl flow/$(1)/settings.tcl $$(wildcard flow/$(1)/route.tcl),$$(call backend_settings,$(1)))
 
 $$(BACKEND_$(1))/5_route.odb: $$(BACKEND_$(1))/route.sha256
 	@echo "routing of $(1): $$(BACKEND_$(1))/route.log"

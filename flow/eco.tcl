@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] routing.tcl]
 
 set base $::env(ECO_BASE)
 set changes_file $::env(ECO_CHANGES)
@@ -301,12 +302,7 @@ if {[llength $changes] == 0} {
 }
 
 # ROUTING SETTINGS
-# As in the route stage, with the level's own settings over the defaults.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
-if {[file exists $flow_dir/$level/route.tcl]} {
-  source $flow_dir/$level/route.tcl
-}
+route_settings
 
 # EDITS AND GLOBAL ROUTE
 set before [placement_snapshot]
@@ -333,8 +329,7 @@ global_route -end_incremental
 # are destroyed as well and the route is run once more. The router names only the pin, so its log is kept.
 proc route_in_detail {} {
   set failed [catch {
-    tee -variable ::route_log [list detailed_route -output_drc $::out/5_route_drc.rpt -bottom_routing_layer M2 \
-      -top_routing_layer $::top_layer -verbose 1]
+    tee -variable ::route_log [detailed_route_command]
   } message]
   return [expr {$failed ? $message : ""}]
 }

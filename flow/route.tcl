@@ -1,16 +1,11 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] congestion.tcl]
+source [file join [file dirname [info script]] routing.tcl]
 
 set ::clock_tree_built 1
 load_stage 4_cts
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
-set route_reserve 0.25
-set route_hold_margin 5
-if {[file exists $flow_dir/$level/route.tcl]} {
-  source $flow_dir/$level/route.tcl
-}
+route_settings
 
 # GLOBAL ROUTE
 # The router writes its congestion report only where overflow is left.
@@ -94,8 +89,7 @@ if {[llength $failures] > 0} {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $out/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
-  -verbose 1
+{*}[detailed_route_command]
 check_placement
 global_connect
 
