@@ -11,7 +11,8 @@ The figures of this release come from run signoff-4 (``runs/signoff-4.rst``), a 
 952656f built with ``make signoff``: both levels from RTL to GDS, the ECO applied to each routed base, the
 sign-off command on the ECO'd cluster and top, and the project's own checks on the ECO'd layouts. The base was
 signed off on its own in runs base-2 (cluster) and base-4 (top), and the hand-off set was built from the
-ECO'd layouts (``runs/handoff-3.rst``).
+ECO'd layouts (``runs/handoff-3.rst``). The commits after 952656f change documents, records and how scripts share their
+lines; routed again with them, both levels and the ECO give byte-identical layouts and netlists.
 
 What changed from 1.1, and why
 ------------------------------
