@@ -1,10 +1,3 @@
-# SPARE GROUPS
-# Groups of unused gates and flip-flops on a regular grid over the level's row areas, for metal-only
-# changes once the base layers are fixed. Each group is one run of abutting cells in a row: two ties,
-# then the gates and flip-flops of spare_mix. Every input is held by a tie, every output is left open,
-# and the cells are fixed, kept from repair and sizing, and left out of the scan chains, which take only
-# the SDFH flops. The flip-flops' clock and reset are tied low, so they hold their reset state, add no
-# load to the clock tree and are never unknown.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -84,6 +77,8 @@ foreach cell [concat {TIELOx1 TIEHIx1} $spare_mix] {
 }
 
 # GRID
+# Groups on a regular grid over the level's row areas, for metal-only changes once the base layers are
+# fixed.
 set group 0
 lassign $spare_pitch pitch_x pitch_y
 foreach area $spare_areas {
@@ -118,6 +113,8 @@ foreach area $spare_areas {
         $inst setLocation $position $span_y
         $inst setPlacementStatus FIRM
         incr position [$master getWidth]
+        # Every input is held by a tie and every output is left open. The flip-flops' clock and reset are
+        # tied low, so they hold their reset state, add no load to the clock tree and are never unknown.
         foreach iterm [$inst getITerms] {
           if {[$iterm isInputSignal]} {
             if {[[$iterm getMTerm] getName] eq "SETN"} {
@@ -132,6 +129,7 @@ foreach area $spare_areas {
         } elseif {$kind eq "tiehi"} {
           [$inst findITerm H] connect $high
         }
+        # Kept from repair and sizing.
         $inst setDoNotTouch 1
       }
       lappend taken [list $span_x $span_y $position [expr {$span_y + [[lindex $masters 0] getHeight]}]]
