@@ -17,8 +17,10 @@ ECO_BLOCK_GDS_dsp_cluster :=
 ECO_BLOCK_GDS_jinghu_dsp := $(BUILD)/dsp_cluster/eco/6_final.gds
 
 # PATCHED SOURCES
-# The files that the patch changes, and the top's RTL with those taken from the copy.
-ECO_PATCHED = $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCH))
+# The files that the patch changes, and the top's RTL with those taken from the copy. The list comes from the
+# script that writes the design description, so that both read the patch alike. It is worked out once, on first
+# use, since the RTL list below asks for it once a file.
+ECO_PATCHED = $(eval ECO_PATCHED := $$(shell python3 scripts/eco_design.py --list-files $$(ECO_PATCH)))$(ECO_PATCHED)
 ECO_RTL_jinghu_dsp = $(foreach file,$(RTL_jinghu_dsp),$(if $(filter $(file),$(ECO_PATCHED)),$(ECO_SRC)/$(file),$(file)))
 
 $(ECO_SRC)/sources.sha256: FORCE

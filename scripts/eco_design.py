@@ -5,16 +5,33 @@ import json
 import re
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--design", required=True, help="the base's design description")
-parser.add_argument("--patch", required=True, help="the ECO's patch, for patch -p1")
-parser.add_argument("--copy", required=True, help="the folder that holds the patched copy")
-parser.add_argument("--out", required=True)
+parser.add_argument("--list-files", metavar="PATCH",
+                    help="print the files that PATCH changes, one a line, in the patch's order, and stop")
+parser.add_argument("--design", help="the base's design description")
+parser.add_argument("--patch", help="the ECO's patch, for patch -p1")
+parser.add_argument("--copy", help="the folder that holds the patched copy")
+parser.add_argument("--out")
 args = parser.parse_args()
 
-with open(args.patch) as file:
-    patched = set(re.findall(r"^\+\+\+ b/(\S+)", file.read(), re.MULTILINE))
-if not patched:
-    raise SystemExit(f"{args.patch} changes no file")
+
+# The one reader of a patch's file list: flow/eco.mk takes the list from --list-files, so the make rules and the
+# design description name the same files.
+def patched_files(patch):
+    with open(patch) as file:
+        files = list(dict.fromkeys(re.findall(r"^\+\+\+ b/(\S+)", file.read(), re.MULTILINE)))
+    if not files:
+        raise SystemExit(f"{patch} changes no file")
+    return files
+
+
+if args.list_files:
+    print("\n".join(patched_files(args.list_files)))
+    raise SystemExit(0)
+missing = [f"--{name}" for name in ("design", "patch", "copy", "out") if getattr(args, name) is None]
+if missing:
+    parser.error(f"the following arguments are required: {', '.join(missing)}")
+
+patched = set(patched_files(args.patch))
 
 with open(args.design) as file:
     design = json.load(file)
