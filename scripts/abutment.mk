@@ -1,9 +1,9 @@
 # ABUTMENT
 # Two tiles side by side at zero gap, from the hand-off's abstract and models. The router must reach the east
 # tile's register port, clock and reset from the row's south boundary without a violation, and the stream
-# hop between the tiles is timed on its routed wires, setup at SS and hold at FF, each in a session of its
-# own (scripts/check_abutment.tcl, scripts/check_abutment_timing.tcl). ABUTMENT_VIEWS names another
-# hand-off folder.
+# hop between the tiles is timed on its routed wires against the speed grade's clk period (CLK_PERIOD_PS),
+# setup at SS and hold at FF, each in a session of its own (scripts/check_abutment.tcl,
+# scripts/check_abutment_timing.tcl). ABUTMENT_VIEWS names another hand-off folder.
 ABUTMENT_VIEWS ?= $(HANDOFF)/jinghu_dsp
 ABUTMENT_OUT := $(CHECKS_DIR)/abutment
 ABUTMENT_THREADS := 4
@@ -27,12 +27,13 @@ check_abutment = rm -rf $(3) && mkdir -p $(3) && failed=0; \
 		echo "abutment $$kind at $$corner: $(3)/timing_$$corner.log"; \
 		$(call abutment_env,$(3)) ABUTMENT_CORNER=$$corner ABUTMENT_CHECK=$$kind ABUTMENT_LIB=$(2)/jinghu_dsp_$$corner.lib \
 			timeout $(ABUTMENT_TIMEOUT) $(call place_and_route,scripts/check_abutment_timing.tcl,$(3)/timing_$$corner.log) || failed=1; \
-		grep -E '^(worst|FAIL|ABUTMENT)|ERROR' $(3)/timing_$$corner.log || tail -n 20 $(3)/timing_$$corner.log; \
+		grep -E '^(clk period|worst|FAIL|ABUTMENT)|ERROR' $(3)/timing_$$corner.log || tail -n 20 $(3)/timing_$$corner.log; \
 	done; exit $$failed
 
 $(ABUTMENT_OUT)/inputs.sha256: FORCE $(call abutment_views,$(ABUTMENT_VIEWS))
 	@$(call write_stamp,$(call abutment_views,$(ABUTMENT_VIEWS)) scripts/check_abutment.tcl scripts/check_abutment_timing.tcl scripts/layout_common.tcl \
-		scripts/abutment.mk flow/jinghu_dsp/settings.tcl,$(PNR_VERSION) $(PLATFORM_DIR) $(ABUTMENT_MARGIN) $(ABUTMENT_CORRIDOR) $(ABUTMENT_CHECKS))
+		scripts/abutment.mk flow/jinghu_dsp/settings.tcl,$(PNR_VERSION) $(PLATFORM_DIR) $(ABUTMENT_MARGIN) $(ABUTMENT_CORRIDOR) $(ABUTMENT_CHECKS) \
+		clk $(CLK_PERIOD_PS) ps)
 
 $(ABUTMENT_OUT)/passed: $(ABUTMENT_OUT)/inputs.sha256
 	@rm -f $@

@@ -8,6 +8,16 @@ proc verdict {} {
   check_verdict "ABUTMENT TIMING" ": $::check at $::corner"
 }
 
+# The clk period is the speed grade's, which make takes from the grade's locked limits (CLK_PERIOD_PS);
+# without it the hop has no bound to be timed against.
+if {![info exists ::env(CLK_PERIOD_PS)] || ![string is double -strict $::env(CLK_PERIOD_PS)]
+    || $::env(CLK_PERIOD_PS) <= 0} {
+  fail "CLK_PERIOD_PS, the clk period of the speed grade in ps, is not set to a period"
+  verdict
+}
+set clk_period $::env(CLK_PERIOD_PS)
+puts "clk period $clk_period ps"
+
 # ROUTED ROW
 # The row and its wires come from the route session, the tile's model of this corner only.
 foreach file [list $::env(ABUTMENT_LIB) $out/row.odb $out/row.spef] {
@@ -27,8 +37,8 @@ if {[catch {
 
 # CLOCK
 # The SoC's clock spine delivers the core clock at each tile's corner with the same ideal arrival. Times
-# are in ps, the unit of the tile's models.
-create_clock -name clk -period 1111 [get_ports {west_clk east_clk}]
+# are in ps, the unit of the tile's models, and the period is the speed grade's.
+create_clock -name clk -period $clk_period [get_ports {west_clk east_clk}]
 # The clock is propagated from the row's ports, so that each tile's model adds its own tree behind its pin.
 # As an ideal clock the timer takes the tree off the pin, the late tree at launch and the early one at
 # capture, which read 46 ps more setup slack on the hop.

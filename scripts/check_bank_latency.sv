@@ -3,7 +3,15 @@
 
 module check_bank_latency;
 
-  localparam real CLK_PERIOD = 1.111;
+  // The clk period is the speed grade's, in ps, which make passes in from the grade's locked limits as the
+  // define CLK_PERIOD_PS. Without it the bench cannot run, and it stops at elaboration.
+`ifdef CLK_PERIOD_PS
+  localparam real CLK_PERIOD = `CLK_PERIOD_PS / 1000.0;
+`else
+  localparam real CLK_PERIOD = 0.0;
+`endif
+  if (!(CLK_PERIOD > 0.0))
+    $fatal(1, "BANK LATENCY FAIL: CLK_PERIOD_PS, the speed grade's clk period in ps, is not defined or not above 0");
   localparam real REG_CLK_PERIOD = 5.0;
   localparam int BANK_CYCLES = 7;
   localparam int LINK_MAX_CYCLES = 3;
@@ -185,6 +193,7 @@ module check_bank_latency;
 
   // RESULTS
   task automatic report();
+    $display("clk period %0.3f ns", CLK_PERIOD);
     $display("bank latency in cycles, from the agu_shm address register to shm_q");
     $display("cluster   bank 0  bank 1  bank 2  bank 3  bank 4  bank 5  bank 6  bank 7");
     for (int cluster = 0; cluster < 4; cluster++) begin

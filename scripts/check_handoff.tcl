@@ -18,6 +18,15 @@ proc fail {message} {
   incr ::failures
 }
 
+# The clk period is the speed grade's, which make takes from the grade's locked limits (CLK_PERIOD_PS).
+if {![info exists ::env(CLK_PERIOD_PS)] || ![string is double -strict $::env(CLK_PERIOD_PS)]
+    || $::env(CLK_PERIOD_PS) <= 0} {
+  fail "CLK_PERIOD_PS, the clk period of the speed grade in ps, is not set to a period"
+  verdict
+}
+set clk_period $::env(CLK_PERIOD_PS)
+puts "clk period $clk_period ps"
+
 # ABSTRACT
 read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 if {[catch {read_lef $folder/$level.lef} message]} {
@@ -116,7 +125,7 @@ if {[catch {link_design ${level}_wrapper} message]} {
 
 # PATHS AT EACH CORNER
 # The model's clock pin carries the block's own tree, which a propagated clock takes in.
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_input_delay 0 -clock clk [get_ports $input]
 set_output_delay 0 -clock clk [get_ports $output]
 set_propagated_clock [all_clocks]

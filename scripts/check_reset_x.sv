@@ -3,7 +3,15 @@
 
 module check_reset_x;
 
-  localparam real CLK_PERIOD = 1.111;
+  // The clk period is the speed grade's, in ps, which make passes in from the grade's locked limits as the
+  // define CLK_PERIOD_PS. Without it the bench cannot run, and it stops at elaboration.
+`ifdef CLK_PERIOD_PS
+  localparam real CLK_PERIOD = `CLK_PERIOD_PS / 1000.0;
+`else
+  localparam real CLK_PERIOD = 0.0;
+`endif
+  if (!(CLK_PERIOD > 0.0))
+    $fatal(1, "RESET X FAIL: CLK_PERIOD_PS, the speed grade's clk period in ps, is not defined or not above 0");
   localparam real REG_CLK_PERIOD = 5.0;
   localparam int RESET_EDGES = 24;
   localparam int SETTLE_EDGES = 4;
@@ -200,6 +208,7 @@ module check_reset_x;
 `endif
 
   task automatic finish();
+    $display("clk period %0.3f ns", CLK_PERIOD);
     $display("RESET X %s: %0d unknown control values over %0.1f ns", unknown_edges == 0 ? "PASS" : "FAIL",
              unknown_edges, $realtime);
     $finish;

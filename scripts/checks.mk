@@ -14,6 +14,8 @@ stage_netlist = $(BUILD)/$(1)/$(if $(filter synth,$(2)),synth/$(1).v,$(if $(filt
 stage_netlists_dsp_cluster = $(call stage_netlist,dsp_cluster,$(1))
 stage_netlists_jinghu_dsp = $(call stage_netlist,jinghu_dsp,$(1)) $(call stage_netlist,dsp_cluster,$(1))
 require_files = for file in $(1); do test -f $$file || { echo "$(2) FAIL: $$file is missing"; exit 1; }; done
+# The benches that run clk at its functional period take it from the speed grade as a define.
+CLK_DEFINE = CLK_PERIOD_PS=$(CLK_PERIOD_PS)
 
 # CELL MODELS
 # The kit has functional models for its RVT cells only. The LVT and SLVT cells have the same functions, so
@@ -65,8 +67,9 @@ check-scan-shift-bad: $(CELL_MODELS)
 # FOUR-STATE RESET
 # The RTL and the netlists of RESET_STAGES, each started unknown, reset and left idle.
 RESET_STAGES ?= synth $(CHECK_STAGE)
-reset_x_rtl = $(call simulate_rtl,check_reset_x,$(2),LEVEL_$(1),$(3) $(MODELS) scripts/check_reset_x.sv,$(2)/rtl.log); \
-	grep -E 'unknown|^RESET X ' $(2)/rtl.log || tail -n 20 $(2)/rtl.log; grep -q '^RESET X PASS' $(2)/rtl.log
+reset_x_rtl = $(call simulate_rtl,check_reset_x,$(2),LEVEL_$(1) $(CLK_DEFINE),$(3) $(MODELS) \
+	scripts/check_reset_x.sv,$(2)/rtl.log); \
+	grep -E 'unknown|^clk period|^RESET X ' $(2)/rtl.log || tail -n 20 $(2)/rtl.log; grep -q '^RESET X PASS' $(2)/rtl.log
 
 define reset_x_rules
 check-reset-x-$(1): $(CELL_MODELS)
@@ -83,9 +86,9 @@ check-reset-x-$(1): $(CELL_MODELS)
 		log=$(CHECKS_DIR)/reset_x_$(1)/$$$$stage.log; \
 		echo "four-state reset of $(1), $$$$stage netlist: $$$$log"; \
 		$$(call require_files,$$$$netlists,four-state reset); \
-		$$(call simulate_netlist,check_reset_x,$(CHECKS_DIR)/reset_x_$(1),LEVEL_$(1),$(CELL_MODELS) $(MACRO_MODELS) \
-			$$$$netlists scripts/check_reset_x.sv,$$$$log); \
-		grep -E 'unknown|^RESET X ' $$$$log || tail -n 20 $$$$log; \
+		$$(call simulate_netlist,check_reset_x,$(CHECKS_DIR)/reset_x_$(1),LEVEL_$(1) $$(CLK_DEFINE),$(CELL_MODELS) \
+			$(MACRO_MODELS) $$$$netlists scripts/check_reset_x.sv,$$$$log); \
+		grep -E 'unknown|^clk period|^RESET X ' $$$$log || tail -n 20 $$$$log; \
 		grep -q '^RESET X PASS' $$$$log || exit 1; \
 	done
 .PHONY: check-reset-x-$(1)
@@ -168,9 +171,9 @@ check-utilization-bad:
 # RTL simulation of the top running a generated program in which every cluster reads every bank once,
 # without contention, and passes each word on over the link.
 bank_latency = mkdir -p $(1) && python3 scripts/bank_latency_case.py $(1)/setup.hex && \
-	{ $(call simulate_rtl,check_bank_latency,$(1),,$(2) $(MODELS) scripts/check_bank_latency.sv \
+	{ $(call simulate_rtl,check_bank_latency,$(1),$(CLK_DEFINE),$(2) $(MODELS) scripts/check_bank_latency.sv \
 		+setup=$(1)/setup.hex,$(1)/latency.log); \
-	grep -E 'cycles|^cluster +bank|^ +[0-9]|FAIL|^BANK LATENCY ' $(1)/latency.log || tail -n 20 $(1)/latency.log; \
+	grep -E '^clk period|cycles|^cluster +bank|^ +[0-9]|FAIL|^BANK LATENCY ' $(1)/latency.log || tail -n 20 $(1)/latency.log; \
 	grep -q '^BANK LATENCY PASS' $(1)/latency.log; }
 
 check-bank-latency:
