@@ -26,9 +26,12 @@ SYNTH_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
 # SYNTHESIS
 # $(call synthesize,LEVEL,OUT_DIR,SDC,RTL,BLACKBOXES,BLACKBOX_VIEWS)
 # A black box with a slow view is timed at its pins by the view; the view's cell takes the place of its RTL.
+# gatesyn reports an SDC line that it cannot run as a warning only (SDC-002) and goes on without it, so such a
+# warning on the level's SDC fails the synthesis.
 synthesize = $(GATESYN) tools/synth.tcl -top $(1) -out $(2) -sdc $(3) -threads $(SYNTH_THREADS) \
 	$(addprefix -lib ,$(SLOW_LIBS) $(6)) $(addprefix -lef ,$(SYNTH_LEFS)) \
-	$(addprefix -blackbox ,$(5)) $(addprefix -rtl ,$(4)) > $(2)/synth.log 2>&1
+	$(addprefix -blackbox ,$(5)) $(addprefix -rtl ,$(4)) > $(2)/synth.log 2>&1 && \
+	{ ! grep -F '[SDC-002] $(3):' $(2)/synth.log || { echo "synthesis FAIL: a line of $(3) did not run"; false; }; }
 
 # EQUIVALENCE
 # $(call prove_equal,LEVEL,WORK_DIR,NETLIST,HINTS,RTL,BLACKBOXES)
