@@ -1,5 +1,20 @@
-BUILD := build
+# SPEED GRADE
+# GRADE names the speed grade that a make call builds: empty for the 900 MHz product, 1ghz for the 1.0 GHz
+# grade. A grade builds into a folder of its own (build/<grade>) and signs off with its own configurations,
+# signoff/<level>-<grade>.toml. The clk period of the func mode is the grade's, from its locked limits, and
+# reaches every tool that reads the constraints as CLK_PERIOD_PS (doc/constraints.rst).
+GRADE ?=
+GRADES := 1ghz
+$(if $(filter-out $(GRADES),$(GRADE)),$(error GRADE=$(GRADE) is not a speed grade; the grades are: (none) $(GRADES)))
+GRADE_SUFFIX := $(if $(GRADE),-$(GRADE))
+BUILD := build$(if $(GRADE),/$(GRADE))
+GRADE_LIMITS := signoff/dsp_cluster$(GRADE_SUFFIX).limits.toml signoff/jinghu_dsp$(GRADE_SUFFIX).limits.toml
+export CLK_PERIOD_PS := $(shell python3 scripts/grade_period.py $(GRADE_LIMITS))
+$(if $(CLK_PERIOD_PS),,$(error no clk period from $(GRADE_LIMITS)))
+
 LEVELS := dsp_cluster jinghu_dsp
+# A level's layout settings, and its grade's after them (flow/<level>/<grade>.tcl).
+level_settings = flow/$(1)/settings.tcl $(if $(GRADE),flow/$(1)/$(GRADE).tcl)
 PARTITIONS := dsp_cluster
 
 .PHONY: all synth equiv lint model $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) \
@@ -49,7 +64,7 @@ FORCE:
 define synthesis_rules
 $(BUILD)/$(1)/synth/inputs.sha256: FORCE $$(BLACKBOX_VIEWS_$(1))
 	@$$(call write_stamp,$$(RTL_$(1)) $$(BLACKBOX_VIEWS_$(1)) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk,\
-		$$(TOOL_VERSIONS) $$(SLOW_LIBS) $$(SYNTH_LEFS) $$(BLACKBOXES_$(1)))
+		$$(TOOL_VERSIONS) $$(SLOW_LIBS) $$(SYNTH_LEFS) $$(BLACKBOXES_$(1)) clk $$(CLK_PERIOD_PS) ps)
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
 	@rm -f $$@
@@ -191,7 +206,7 @@ handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNER
 define handoff_sdc_stamp
 $(HANDOFF_WORK)/$(1)/sdc.sha256: FORCE $$(call handoff_layout,$(1))
 	@$$(call write_stamp,$$(call handoff_inputs,$(1)) $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) \
-		flow/setup.tcl flow/$(1)/settings.tcl flow/handoff_sdc.tcl,$(HANDOFF_SETTINGS))
+		flow/setup.tcl $$(call level_settings,$(1)) flow/handoff_sdc.tcl,$(HANDOFF_SETTINGS))
 endef
 
 define handoff_sdc_rule
@@ -211,7 +226,7 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_sdc_stamp,$(level))) \
 TILE := $(HANDOFF)/jinghu_dsp
 $(HANDOFF_WORK)/jinghu_dsp/views.sha256: FORCE $(call handoff_layout,jinghu_dsp) $(filter %.func.SS.sdc %.func.TT.sdc %.func.FF.sdc,$(call handoff_sdcs,jinghu_dsp))
 	@$(call write_stamp,$(call handoff_inputs,jinghu_dsp) $(filter %.func.SS.sdc %.func.TT.sdc %.func.FF.sdc,$(call handoff_sdcs,jinghu_dsp)) \
-		flow/setup.tcl flow/jinghu_dsp/settings.tcl flow/tile_views.tcl flow/write_views.tcl,$(HANDOFF_SETTINGS))
+		flow/setup.tcl $(call level_settings,jinghu_dsp) flow/tile_views.tcl flow/write_views.tcl,$(HANDOFF_SETTINGS))
 
 define tile_view_rule
 $(TILE)/jinghu_dsp_$(1).lib: $(HANDOFF_WORK)/jinghu_dsp/views.sha256

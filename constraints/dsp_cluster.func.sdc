@@ -1,6 +1,14 @@
 # CLOCK
-create_clock -name clk -period 1111 [get_ports clk]
-set_clock_uncertainty -setup 33 [get_clocks clk]
+# The clk period in ps is the speed grade's, from the grade's locked limits: make sets CLK_PERIOD_PS from them,
+# and each sign-off configuration sets it for its modes. Every bound below that follows the period is computed
+# from it (doc/constraints.rst).
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+    error "CLK_PERIOD_PS, the clk period of the speed grade in ps, is not set"
+}
+set clk_period $::env(CLK_PERIOD_PS)
+set setup_uncertainty 33
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # ON-CHIP VARIATION
@@ -36,13 +44,15 @@ set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 # PARTITION BUDGET ON clk
-# Every port but clk and scan_en has a register on both sides of the boundary. The top gets 778 ps of the
-# period and the cluster keeps 300 ps after uncertainty.
+# Every port but clk and scan_en has a register on both sides of the boundary. The cluster keeps 300 ps after
+# uncertainty and the top gets the rest of the period: 778 ps at 1111 ps, 667 ps at 1000 ps.
+set cluster_kept 300
+set partition_outside [expr {$clk_period - $setup_uncertainty - $cluster_kept}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [concat $operation_inputs $link_inputs $shared_inputs $config_inputs $scan_inputs]
 set outputs [concat $link_outputs $shared_outputs $config_outputs $scan_outputs]
-set_input_delay {*}$outside -max 778 $inputs
+set_input_delay {*}$outside -max $partition_outside $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 778 $outputs
+set_output_delay {*}$outside -max $partition_outside $outputs
 set_output_delay {*}$outside -min 0 $outputs

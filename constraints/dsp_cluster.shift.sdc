@@ -1,6 +1,13 @@
 # CLOCK
+# The chains shift at 10 ns. The functional ports keep the functional mode's partition budget, which follows
+# the clk period of the speed grade in ps (CLK_PERIOD_PS, set by make and by each sign-off configuration).
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+    error "CLK_PERIOD_PS, the clk period of the speed grade in ps, is not set"
+}
+set clk_period $::env(CLK_PERIOD_PS)
+set setup_uncertainty 33
 create_clock -name clk -period 10000 [get_ports clk]
-set_clock_uncertainty -setup 33 [get_clocks clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # ON-CHIP VARIATION
@@ -36,15 +43,18 @@ set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 # BUDGETS ON clk
-# Functional ports keep the partition budget of the functional mode. The chains get 3000 ps outside, as the
-# tester's strobes are set on the shift period.
+# Functional ports keep the partition budget of the functional mode: the cluster keeps 300 ps after uncertainty
+# and the top gets the rest of the clk period. The chains get 3000 ps outside, as the tester's strobes are set
+# on the shift period.
+set cluster_kept 300
+set partition_outside [expr {$clk_period - $setup_uncertainty - $cluster_kept}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [concat $operation_inputs $link_inputs $shared_inputs $config_inputs]
 set outputs [concat $link_outputs $shared_outputs $config_outputs]
-set_input_delay {*}$outside -max 778 $inputs
+set_input_delay {*}$outside -max $partition_outside $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 778 $outputs
+set_output_delay {*}$outside -max $partition_outside $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 set_input_delay {*}$outside -max 3000 $scan_inputs

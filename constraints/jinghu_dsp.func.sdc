@@ -1,6 +1,14 @@
 # CLOCKS
-create_clock -name clk -period 1111 [get_ports clk]
-create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+# The clk period in ps is the speed grade's, from the grade's locked limits: make sets CLK_PERIOD_PS from them,
+# and each sign-off configuration sets it for its modes. The reset and crossing bounds below follow the periods
+# (doc/constraints.rst).
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+    error "CLK_PERIOD_PS, the clk period of the speed grade in ps, is not set"
+}
+set clk_period $::env(CLK_PERIOD_PS)
+set reg_clk_period 5000
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -63,13 +71,13 @@ set_output_delay {*}$port_outside -min 0 $register_outputs
 
 # rst_n is asserted asynchronously (it also clears s_in_ready and s_out_valid at once) and released through
 # a synchronizer, so it is bounded to one core period with no removal or hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # No hold or removal check on the asynchronous core reset.
 set_false_path -hold -from [get_ports rst_n]
 
 # reg_rst_n is asserted asynchronously (it also clears reg_ack at once) and released through a synchronizer,
 # so it is bounded to one register-port period with no removal or hold check.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_max_delay $reg_clk_period -ignore_clock_latency -from [get_ports reg_rst_n]
 # No hold or removal check on the asynchronous register-port reset.
 set_false_path -hold -from [get_ports reg_rst_n]
 
@@ -79,12 +87,12 @@ set port_registers [all_registers -clock reg_clk]
 
 # The request enters the core through a two-stage synchronizer, and the fields it carries are held until the
 # acknowledge returns. Bounding the crossing to one core period keeps every field ahead of the synchronized request.
-set_max_delay 1111 -ignore_clock_latency -from $port_registers -to $core_registers
+set_max_delay $clk_period -ignore_clock_latency -from $port_registers -to $core_registers
 # The two clocks are asynchronous, so a hold check between them has no meaning.
 set_false_path -hold -from $port_registers -to $core_registers
 
 # The acknowledge returns through a two-stage synchronizer, and the read data and status it qualifies are held
 # until the request falls. The same one-period bound keeps them ahead of the synchronized acknowledge.
-set_max_delay 1111 -ignore_clock_latency -from $core_registers -to $port_registers
+set_max_delay $clk_period -ignore_clock_latency -from $core_registers -to $port_registers
 # The two clocks are asynchronous, so a hold check between them has no meaning.
 set_false_path -hold -from $core_registers -to $port_registers

@@ -1,4 +1,12 @@
 # CLOCKS
+# Both clocks shift at 10 ns. The reset and crossing bounds keep the functional mode's, which follow the
+# functional periods: clk's is the speed grade's in ps (CLK_PERIOD_PS, set by make and by each sign-off
+# configuration) and reg_clk's 5000 ps.
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+    error "CLK_PERIOD_PS, the clk period of the speed grade in ps, is not set"
+}
+set clk_period $::env(CLK_PERIOD_PS)
+set reg_clk_period 5000
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 33 [all_clocks]
@@ -65,13 +73,13 @@ set_output_delay {*}$port_outside -min 0 $register_outputs
 
 # rst_n is asserted asynchronously (it also clears s_in_ready and s_out_valid at once) and released through
 # a synchronizer, so it is bounded to one core period with no removal or hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # No hold or removal check on the asynchronous core reset.
 set_false_path -hold -from [get_ports rst_n]
 
 # reg_rst_n is asserted asynchronously (it also clears reg_ack at once) and released through a synchronizer,
 # so it is bounded to one register-port period with no removal or hold check.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_max_delay $reg_clk_period -ignore_clock_latency -from [get_ports reg_rst_n]
 # No hold or removal check on the asynchronous register-port reset.
 set_false_path -hold -from [get_ports reg_rst_n]
 
@@ -84,11 +92,11 @@ set core_functional_inputs [get_pins -of_objects $core_registers -filter "name =
 set port_functional_inputs [get_pins -of_objects $port_registers -filter "name == D"]
 
 # The request and its held fields keep the functional mode's one-period bound into the core.
-set_max_delay 1111 -ignore_clock_latency -from $port_registers -to $core_functional_inputs
+set_max_delay $clk_period -ignore_clock_latency -from $port_registers -to $core_functional_inputs
 # The functional crossing into the core is not loaded during shift, so it has no hold check.
 set_false_path -hold -from $port_registers -to $core_functional_inputs
 
 # The acknowledge, read data and status keep the functional mode's one-period bound into the port.
-set_max_delay 1111 -ignore_clock_latency -from $core_registers -to $port_functional_inputs
+set_max_delay $clk_period -ignore_clock_latency -from $core_registers -to $port_functional_inputs
 # The functional crossing into the port is not loaded during shift, so it has no hold check.
 set_false_path -hold -from $core_registers -to $port_functional_inputs

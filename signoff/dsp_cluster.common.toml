@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/dsp_cluster.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dsp_cluster.shift.sdc"]
-
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
@@ -27,12 +19,3 @@ name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
-
-# Every other port is registered on both sides of the partition edge; the top
-# keeps 70% of the period for its register and wire (doc/constraints.rst).
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.778]
-output_ns = [0.0, 0.778]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0

@@ -1,4 +1,4 @@
-include = ["signoff/dsp_cluster.limits.toml", "signoff/dsp_cluster.common.toml"]
+include = ["signoff/dsp_cluster.limits.toml", "signoff/dsp_cluster.900mhz.toml", "signoff/dsp_cluster.common.toml"]
 design = "designs/dsp_cluster.json"
 
 # The base layout, built from the frozen RTL.

@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/jinghu_dsp.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/jinghu_dsp.shift.sdc"]
-
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
