@@ -17,7 +17,7 @@ BLOCK_GDS_jinghu_dsp := $(BUILD)/dsp_cluster/backend/6_final.gds
 
 backend_env = $(call layout_env,$(1),SS) LAYOUT_OUT=$(BUILD)/$(1)/backend LAYOUT_THREADS=$(BACKEND_THREADS_$(1)) \
 	LAYOUT_PLACED=$(BUILD)/$(1)/layout/3_place.odb
-backend_settings = $(PNR_VERSION) $(PLATFORM_DIR) $(LAYOUT_VT) $(BACKEND_CORNERS) $(BACKEND_THREADS_$(1))
+backend_settings = $(PNR_VERSION) $(PLATFORM_DIR) $(LAYOUT_VT) $(BACKEND_CORNERS) $(BACKEND_THREADS_$(1)) clk $(CLK_PERIOD_PS) ps
 # The fast views are found from the slow ones by name.
 backend_views = $(MACRO_LEF_$(1)) $(MACRO_LIB_$(1)) $(subst _SS.,_FF.,$(MACRO_LIB_$(1)))
 stage_summary = grep -E '^(Design area|corner|clk |mean clock|tns)|GRT-9011|DRT-0199|DPL-0001|^global route' $(1) | tail -n 24
@@ -28,8 +28,8 @@ stage_summary = grep -E '^(Design area|corner|clk |mean clock|tns)|GRT-9011|DRT-
 # $(call finishing_rules,LEVEL,FOLDER,BLOCK_GDS)
 define finishing_rules
 $(2)/finish.sha256: FORCE $(2)/5_route.odb
-	@$$(call write_stamp,$(2)/5_route.odb constraints/$(1).func.sdc flow/setup.tcl flow/corners.tcl \
-		flow/finish.tcl flow/$(1)/settings.tcl,$$(call backend_settings,$(1)))
+	@$$(call write_stamp,$(2)/5_route.odb constraints/$(1).func.sdc flow/setup.tcl flow/corners.tcl flow/vt_policy.tcl \
+		flow/finish.tcl $$(call level_settings,$(1)),$$(call backend_settings,$(1)))
 
 $(2)/6_final.odb: $(2)/finish.sha256
 	@echo "finishing of $(1): $(2)/finish.log"
@@ -52,7 +52,7 @@ BACKEND_$(1) := $(BUILD)/$(1)/backend
 
 $$(BACKEND_$(1))/cts.sha256: FORCE $$(LAYOUT_$(1))/3_place.odb $$(call backend_views,$(1))
 	@$$(call write_stamp,$$(LAYOUT_$(1))/3_place.odb $$(call backend_views,$(1)) constraints/$(1).func.sdc \
-		flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/$(1)/settings.tcl flow/$(1)/cts.tcl,$$(call backend_settings,$(1)))
+		flow/setup.tcl flow/corners.tcl flow/vt_policy.tcl flow/cts.tcl $$(call level_settings,$(1)) flow/$(1)/cts.tcl,$$(call backend_settings,$(1)))
 
 $$(BACKEND_$(1))/4_cts.odb: $$(BACKEND_$(1))/cts.sha256
 	@echo "clock tree of $(1): $$(BACKEND_$(1))/cts.log"
@@ -61,8 +61,8 @@ $$(BACKEND_$(1))/4_cts.odb: $$(BACKEND_$(1))/cts.sha256
 	@$$(call stage_summary,$$(BACKEND_$(1))/cts.log)
 
 $$(BACKEND_$(1))/route.sha256: FORCE $$(BACKEND_$(1))/4_cts.odb
-	@$$(call write_stamp,$$(BACKEND_$(1))/4_cts.odb constraints/$(1).func.sdc flow/setup.tcl flow/corners.tcl \
-		flow/route.tcl flow/routing.tcl flow/congestion.tcl flow/$(1)/settings.tcl $$(wildcard flow/$(1)/route.tcl),$$(call backend_settings,$(1)))
+	@$$(call write_stamp,$$(BACKEND_$(1))/4_cts.odb constraints/$(1).func.sdc flow/setup.tcl flow/corners.tcl flow/vt_policy.tcl \
+		flow/route.tcl flow/routing.tcl flow/congestion.tcl $$(call level_settings,$(1)) $$(wildcard flow/$(1)/route.tcl),$$(call backend_settings,$(1)))
 
 $$(BACKEND_$(1))/5_route.odb: $$(BACKEND_$(1))/route.sha256
 	@echo "routing of $(1): $$(BACKEND_$(1))/route.log"

@@ -21,7 +21,12 @@ foreach vt $::env(LAYOUT_VT) {
 }
 
 # STAGE REPORTS
+# A grade that names a loop for its threshold policy has the loop reported at each stage too.
+source [file join [file dirname [info script]] vt_policy.tcl]
 proc report_stage {stage} {
+  if {[info exists ::vt_loop_registers]} {
+    report_vt_loop $stage SS
+  }
   report_design_area
   foreach corner {SS FF} {
     foreach delay {max min} {

@@ -55,7 +55,7 @@ eco_env = $(call backend_env,$(1)) LAYOUT_OUT=$(BUILD)/$(1)/eco ECO_BASE=$(2) EC
 define eco_rules
 $(BUILD)/$(1)/eco/eco.sha256: FORCE $(BUILD)/$(1)/backend/5_route.odb $$(call backend_views,$(1))
 	@$$(call write_stamp,$(BUILD)/$(1)/backend/5_route.odb $$(call backend_views,$(1)) $(ECO_CHANGES_$(1)) \
-		constraints/$(1).func.sdc flow/setup.tcl flow/corners.tcl flow/eco.tcl flow/routing.tcl flow/$(1)/settings.tcl \
+		constraints/$(1).func.sdc flow/setup.tcl flow/corners.tcl flow/vt_policy.tcl flow/eco.tcl flow/routing.tcl $$(call level_settings,$(1)) \
 		$$(wildcard flow/$(1)/route.tcl),$$(call backend_settings,$(1)))
 
 $(BUILD)/$(1)/eco/5_route.odb: $(BUILD)/$(1)/eco/eco.sha256

@@ -36,18 +36,18 @@ MACRO_LIB_jinghu_dsp := $(FLOW_VIEWS)/fakeram7_256x32.lib $(FLOW_VIEWS)/fakeram_
 # The tile's supply pins are made after the grid, in a session of their own.
 PDN_PINS_jinghu_dsp := flow/jinghu_dsp/supply_pins.tcl
 
-layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_LEVEL=$(1) LAYOUT_OUT=$(BUILD)/$(1)/layout \
+layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_LEVEL=$(1) LAYOUT_GRADE=$(GRADE) LAYOUT_OUT=$(BUILD)/$(1)/layout \
 	LAYOUT_THREADS=$(LAYOUT_THREADS_$(1)) LAYOUT_VT='$(LAYOUT_VT)' LAYOUT_CORNER=$(2) \
 	LAYOUT_NETLIST=$(BUILD)/$(1)/synth/$(1).v LAYOUT_SDC=constraints/$(1).func.sdc \
 	LAYOUT_MACRO_LEF='$(MACRO_LEF_$(1))' LAYOUT_MACRO_LIB='$(MACRO_LIB_$(1))'
-layout_settings = $(PNR_VERSION) $(PLATFORM_DIR) $(LAYOUT_VT) $(LAYOUT_CORNER) $(LAYOUT_THREADS_$(1))
+layout_settings = $(PNR_VERSION) $(PLATFORM_DIR) $(LAYOUT_VT) $(LAYOUT_CORNER) $(LAYOUT_THREADS_$(1)) clk $(CLK_PERIOD_PS) ps
 
 define layout_rules
 LAYOUT_$(1) := $(BUILD)/$(1)/layout
 
 $$(LAYOUT_$(1))/floorplan.sha256: FORCE $(BUILD)/$(1)/synth/$(1).v $$(MACRO_LEF_$(1)) $$(MACRO_LIB_$(1))
 	@$$(call write_stamp,$(BUILD)/$(1)/synth/$(1).v $$(MACRO_LEF_$(1)) $$(MACRO_LIB_$(1)) constraints/$(1).func.sdc \
-		flow/setup.tcl flow/floorplan.tcl flow/scan_insert.tcl flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl,$$(call layout_settings,$(1)))
+		flow/setup.tcl flow/floorplan.tcl flow/scan_insert.tcl $$(call level_settings,$(1)) flow/$(1)/floorplan.tcl,$$(call layout_settings,$(1)))
 
 $$(LAYOUT_$(1))/1_floorplan.odb: $$(LAYOUT_$(1))/floorplan.sha256
 	@echo "floorplan of $(1): $$(LAYOUT_$(1))/floorplan.log"
@@ -55,7 +55,7 @@ $$(LAYOUT_$(1))/1_floorplan.odb: $$(LAYOUT_$(1))/floorplan.sha256
 		|| { tail -n 20 $$(LAYOUT_$(1))/floorplan.log; exit 1; }
 
 $$(LAYOUT_$(1))/pdn.sha256: FORCE $$(LAYOUT_$(1))/1_floorplan.odb
-	@$$(call write_stamp,$$(LAYOUT_$(1))/1_floorplan.odb flow/setup.tcl flow/pdn.tcl flow/$(1)/settings.tcl \
+	@$$(call write_stamp,$$(LAYOUT_$(1))/1_floorplan.odb flow/setup.tcl flow/pdn.tcl $$(call level_settings,$(1)) \
 		flow/$(1)/pdn.tcl $$(wildcard flow/$(1)/regions.tcl) $$(PDN_PINS_$(1)),$$(call layout_settings,$(1)))
 
 $$(LAYOUT_$(1))/2_pdn.odb: $$(LAYOUT_$(1))/pdn.sha256
@@ -68,7 +68,7 @@ $$(LAYOUT_$(1))/2_pdn.odb: $$(LAYOUT_$(1))/pdn.sha256
 
 $$(LAYOUT_$(1))/place.sha256: FORCE $$(LAYOUT_$(1))/2_pdn.odb
 	@$$(call write_stamp,$$(LAYOUT_$(1))/2_pdn.odb constraints/$(1).func.sdc flow/setup.tcl flow/place.tcl \
-		flow/scan_stitch.tcl flow/place_checks.tcl flow/spares.tcl flow/$(1)/settings.tcl,$$(call layout_settings,$(1)))
+		flow/scan_stitch.tcl flow/place_checks.tcl flow/spares.tcl flow/vt_policy.tcl $$(call level_settings,$(1)),$$(call layout_settings,$(1)))
 
 $$(LAYOUT_$(1))/3_place.odb: $$(LAYOUT_$(1))/place.sha256
 	@echo "placement of $(1): $$(LAYOUT_$(1))/place.log"
@@ -85,7 +85,7 @@ $$(LAYOUT_$(1))/floorplan_check.passed: $$(LAYOUT_$(1))/3_place.odb scripts/chec
 	@tail -n 1 $$(LAYOUT_$(1))/floorplan_check.log
 	@touch $$@
 
-$$(LAYOUT_$(1))/spares_check.passed: $$(LAYOUT_$(1))/3_place.odb scripts/check_spares.tcl scripts/layout_common.tcl flow/$(1)/settings.tcl
+$$(LAYOUT_$(1))/spares_check.passed: $$(LAYOUT_$(1))/3_place.odb scripts/check_spares.tcl scripts/layout_common.tcl $$(call level_settings,$(1))
 	@rm -f $$@
 	@$$(call layout_env,$(1),$(LAYOUT_CORNER)) openroad -exit -no_init scripts/check_spares.tcl \
 		> $$(LAYOUT_$(1))/spares_check.log 2>&1 || { cat $$(LAYOUT_$(1))/spares_check.log; exit 1; }

@@ -33,6 +33,15 @@ global_placement -density $place_density
 source $flow_dir/scan_stitch.tcl
 read_sdc $::env(LAYOUT_SDC)
 
+# THRESHOLD VOLTAGE OF A LOOP
+# A grade may name a loop that closes by threshold voltage and sizing alone (flow/vt_policy.tcl).
+source $flow_dir/vt_policy.tcl
+if {[info exists vt_loop_registers]} {
+  apply_vt_loop_policy $vt_loop_registers $vt_loop_flavour
+  estimate_parasitics -placement
+  report_vt_loop "first placement"
+}
+
 # TIMING-DRIVEN PLACEMENT
 set routability [expr {$place_routability_driven ? "-routability_driven" : ""}]
 global_placement -timing_driven {*}$routability -density $place_density
@@ -48,6 +57,9 @@ save_stage 3_place
 write_verilog $out/3_place.v
 
 # REPORTS
+if {[info exists vt_loop_registers]} {
+  report_vt_loop placement
+}
 report_design_area
 report_worst_slack -max
 report_tns -max

@@ -33,6 +33,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 source $flow_dir/$level/settings.tcl
 
+# SPEED GRADE
+# A grade's own settings add to the level's (flow/<level>/<grade>.tcl); the 900 MHz product has none.
+if {[info exists ::env(LAYOUT_GRADE)] && $::env(LAYOUT_GRADE) ne ""} {
+  source $flow_dir/$level/$::env(LAYOUT_GRADE).tcl
+}
+
 # WIRE VALUES
 # The platform gives M8 and M9 no resistance, which the grid analysis needs, and prices clock wires at
 # an average layer; the tree will run on M5 and above.
