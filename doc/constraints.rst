@@ -3,7 +3,132 @@ Timing constraints
 
 Each level has one SDC for each mode, in ``constraints/``: ``dsp_cluster.func.sdc``, ``dsp_cluster.shift.sdc``,
 ``jinghu_dsp.func.sdc`` and ``jinghu_dsp.shift.sdc``. Times are in ps and loads in fF, as in the kit's Liberty.
-Synthesis, layout and sign-off read the same files. The functional mode is the main one.
+Synthesis, layout and sign-off read the same files at both speed grades. The functional mode is the main one.
+
+Speed grades and the ``clk`` period
+-----------------------------------
+
+Two speed grades are built from one checkout, from the same frozen RTL and with the same constraint files: the
+900 MHz product, with ``clk`` at 1111 ps in ``func``, and the 1.0 GHz grade, with ``clk`` at 1000 ps. ``GRADE``
+picks the grade for a make call: empty for the 900 MHz product, ``1ghz`` for the 1.0 GHz grade, which builds
+into ``build/1ghz`` and whose sign-off configurations are ``signoff/dsp_cluster-1ghz.toml`` and
+``signoff/jinghu_dsp-1ghz.toml``. In the constraints the grades differ in the ``clk`` period of ``func`` only,
+and the constraints compute every bound that follows it from it; they type none of them. The sign-off
+configurations state the period as a number of their own, and the cluster's configurations the partition
+budget too (below and *Partition budget*).
+
+The grade's locked limits set the period, and it reaches every tool this way:
+
+#. The locked limits give ``clk`` in ``func`` a ``period_ns``: 1.111 in ``signoff/dsp_cluster.limits.toml``
+   and ``signoff/jinghu_dsp.limits.toml``, 1.0 in ``signoff/dsp_cluster-1ghz.limits.toml`` and
+   ``signoff/jinghu_dsp-1ghz.limits.toml``.
+#. ``scripts/grade_period.py`` reads both levels' limits of the grade and prints the period in ps. It stops
+   with an error when a file gives ``clk`` in ``func`` no period or more than one, when a period is not a whole
+   number of ps, and when the two levels disagree.
+#. The Makefile (*SPEED GRADE*) runs it, exports the result as ``CLK_PERIOD_PS`` and stops when there is
+   none. Synthesis, layout, the hand-off and the project's own checks inherit it. The stamps of the synthesis
+   and layout stages hold the period, so a change of period reruns them.
+#. Each mode SDC stops with an error when ``CLK_PERIOD_PS`` is not set. Otherwise it takes the period with
+   ``set clk_period $::env(CLK_PERIOD_PS)`` and computes every bound that follows the period from
+   ``clk_period``. Synthesis fails on a line of the constraints that did not run, so a missing period can
+   never build an unconstrained design.
+#. Each sign-off configuration sets ``CLK_PERIOD_PS`` for the SDCs of its modes, in the ``vars`` of each
+   ``[[mode]]``, so that it gives the sign-off its own grade's period wherever it is run. The value is
+   ``"1111"`` in ``signoff/dsp_cluster.900mhz.toml`` and ``signoff/jinghu_dsp.900mhz.toml``, which the
+   900 MHz product's base and ECO'd configurations both include, and ``"1000"`` in
+   ``signoff/dsp_cluster-1ghz.toml`` and ``signoff/jinghu_dsp-1ghz.toml``.
+#. The hand-off's stand-alone SDCs state the period as a number and need no environment
+   (*Stand-alone constraints*).
+
+The own checks that create a clock of their own take the period from ``CLK_PERIOD_PS`` too, and fail when it
+is not set: the abutment timing and the hand-off read-back scripts, and the bank latency and four-state reset
+benches, to which make passes the period as a define.
+
+.. list-table:: Figures of each grade (``func`` unless a row says otherwise)
+   :header-rows: 1
+
+   * - figure
+     - 900 MHz product
+     - 1.0 GHz grade
+     - follows the ``clk`` period
+   * - ``clk`` period
+     - 1111 ps
+     - 1000 ps
+     - it is the period
+   * - ``clk`` period less 33 ps of setup uncertainty
+     - 1078 ps
+     - 967 ps
+     - yes
+   * - partition budget: the outside delay on every cluster port but ``clk`` and ``scan_en`` (period - 33 - 300)
+     - 778 ps, 70.0% of the period
+     - 667 ps, 66.7% of the period
+     - yes
+   * - top's wire on a link hop (partition budget - 300)
+     - 478 ps
+     - 367 ps
+     - yes
+   * - ``rst_n`` bound (``set_max_delay``, both modes)
+     - 1111 ps
+     - 1000 ps
+     - yes, one ``clk`` period
+   * - ``reg_clk`` to ``clk`` and ``clk`` to ``reg_clk`` crossing bounds (``set_max_delay``, both modes)
+     - 1111 ps
+     - 1000 ps
+     - yes, one ``clk`` period
+   * - ``reg_rst_n`` bound (``set_max_delay``, both modes)
+     - 5000 ps
+     - 5000 ps
+     - no, one ``reg_clk`` period
+   * - sample input ``s_in_*``, outside
+     - 450 ps, 40.5% of the period (628 ps inside after uncertainty)
+     - 450 ps, 45.0% of the period (517 ps inside after uncertainty)
+     - no
+   * - sample output ``s_out_*``, outside
+     - 500 ps, 45.0% of the period (578 ps inside after uncertainty)
+     - 500 ps, 50.0% of the period (467 ps inside after uncertainty)
+     - no
+   * - top's ``scan_in`` and ``scan_out``, outside
+     - 500 ps, 45.0% of the period
+     - 500 ps, 50.0% of the period
+     - no
+   * - register port, outside
+     - 2200 ps, 44.0% of the 5000 ps ``reg_clk`` period
+     - 2200 ps, 44.0% of the 5000 ps ``reg_clk`` period
+     - no
+   * - ``scan_in`` and ``scan_out`` in ``shift``, both levels, outside
+     - 3000 ps, 30.0% of the 10000 ps shift period
+     - 3000 ps, 30.0% of the 10000 ps shift period
+     - no
+   * - clock uncertainty, setup / hold
+     - 33 / 8 ps
+     - 33 / 8 ps
+     - no
+   * - on-chip variation derate, cells and nets, early and late
+     - 5%
+     - 5%
+     - no
+   * - SRAM cell delay derate, early and late
+     - 10%
+     - 10%
+     - no
+
+The figures that do not follow the period stay as they are for these reasons:
+
+* The port budgets of the top are the time the SoC takes outside the tile, and the 1.0 GHz grade's locked
+  limits give them the same ``input_ns`` and ``output_ns`` as the product's: 0.45 ns on the sample input,
+  0.5 ns on the sample output and 2.2 ns on the register port. The tile therefore keeps 111 ps less inside on
+  each sample port at 1.0 GHz. The top's scan pins take the sample output's budget in ``func``
+  (*Top budgets*), so they keep 500 ps with it.
+* ``reg_clk`` runs at 5000 ps in ``func`` and every clock at 10000 ps in ``shift`` in both grades' locked
+  limits. The register port's budget and the ``reg_rst_n`` bound follow ``reg_clk``, and the scan budget of
+  3000 ps follows the tester's strobes on the shift period.
+* Both grades' locked limits give ``clk`` the same uncertainty (``uncertainty_ns = [0.008, 0.033]``), which the
+  SDCs set as 8 ps for hold and 33 ps for setup.
+* A derate is a share of each delay, so it scales with the delays and not with the period. The kit's corners
+  and the SRAMs' typical-only views are the same at both grades.
+* The 300 ps that the cluster keeps on each side of its boundary cover one cell and a short wire at the pins
+  (*Partition budget*), which take the same time at either period. The whole 111 ps by which the 1.0 GHz
+  period is shorter comes off the top's share.
 
 Clocks and margins
 ------------------
@@ -17,7 +142,7 @@ Clocks and margins
      - ``shift``
    * - ``clk``
      - ``clk``
-     - 1111 ps
+     - the grade's period: 1111 ps (900 MHz product), 1000 ps (1.0 GHz grade)
      - 10000 ps
    * - ``reg_clk``
      - ``reg_clk`` (top only)
@@ -67,20 +192,24 @@ Partition budget
 ----------------
 
 Every cluster port except ``clk`` and ``scan_en`` has a register on both sides of the boundary, so each
-boundary path runs from one port register to another within one ``clk`` period:
+boundary path runs from one port register to another within one ``clk`` period. The figures below are the
+900 MHz product's, with the 1.0 GHz grade's in brackets:
 
-* 1111 ps less 33 ps of setup uncertainty leaves 1078 ps for clock-to-output, wires and setup.
+* 1111 ps (1000 ps) less 33 ps of setup uncertainty leaves 1078 ps (967 ps) for clock-to-output, wires and
+  setup.
 * The cluster keeps 300 ps on each side: from the pin through its input buffer to the D pin of its port
   register, setup included, and from the clock edge through its port register and output buffer to the pin.
   The port registers stand at the pins, so this covers one cell and a short wire with margin.
-* The top gets the rest, so the cluster's SDC sets 778 ps (70% of the period) outside, on inputs and outputs
-  alike.
+* The top gets the rest, so the cluster's SDC sets 778 ps (667 ps) outside, on inputs and outputs alike. That
+  is 70% (66.7%) of the period. The SDC computes it as ``clk_period - 33 - 300``, and the cluster's sign-off
+  configurations give the same number for their port budget: 0.778 ns in
+  ``signoff/dsp_cluster.900mhz.toml`` and 0.667 ns in ``signoff/dsp_cluster-1ghz.toml``.
 * A link hop from one cluster's ``link_out`` register to the next cluster's ``link_in`` register spends
-  300 ps in each cluster and leaves 478 ps for the top's wire across the spine or the channel.
-* A path from a top register to a cluster port register has 778 ps from the top's clock edge to the cluster
-  pin. The same holds from a cluster pin to a top register.
+  300 ps in each cluster and leaves 478 ps (367 ps) for the top's wire across the spine or the channel.
+* A path from a top register to a cluster port register has 778 ps (667 ps) from the top's clock edge to the
+  cluster pin. The same holds from a cluster pin to a top register.
 
-.. list-table:: Cluster budgets on ``clk`` (outside the cluster, ``-max`` and ``-min``)
+.. list-table:: Cluster budgets on ``clk`` (outside the cluster, ``-max`` and ``-min``; 900 MHz, then 1.0 GHz)
    :header-rows: 1
 
    * - interface
@@ -91,28 +220,28 @@ boundary path runs from one port register to another within one ``clk`` period:
    * - operation and stall
      - ``rst_n``, ``stall``, ``op_in``
      -
-     - 778 / 0 ps
-     - 778 / 0 ps
+     - 778 / 0 ps, 667 / 0 ps
+     - 778 / 0 ps, 667 / 0 ps
    * - link
      - ``link_in``
      - ``link_out``
-     - 778 / 0 ps
-     - 778 / 0 ps
+     - 778 / 0 ps, 667 / 0 ps
+     - 778 / 0 ps, 667 / 0 ps
    * - shared memory
      - ``shm_rd_valid``, ``shm_rd_data``
      - ``shm_rd_req``, ``shm_rd_addr``, ``shm_wr_req``, ``shm_wr_addr``, ``shm_wr_data``
-     - 778 / 0 ps
-     - 778 / 0 ps
+     - 778 / 0 ps, 667 / 0 ps
+     - 778 / 0 ps, 667 / 0 ps
    * - configuration
      - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - ``cfg_ack``, ``cfg_rdata``
-     - 778 / 0 ps
-     - 778 / 0 ps
+     - 778 / 0 ps, 667 / 0 ps
+     - 778 / 0 ps, 667 / 0 ps
    * - scan
      - ``scan_in``
      - ``scan_out``
-     - 778 / 0 ps
-     - 3000 / 0 ps
+     - 778 / 0 ps, 667 / 0 ps
+     - 3000 / 0 ps at both grades
 
 The cluster's timing views are written from its mode SDCs with the Tcl variable ``sdc_timing_views`` set, which
 leaves out the driving cell. A view would otherwise count the driver's delay into every arc, and the top would
@@ -134,17 +263,19 @@ Exceptions
      - ``scan_en`` held at 1
      - every scan flop takes its scan input and every clock gate is open
    * - top, both modes
-     - ``rst_n``: no input delay, ``set_max_delay 1111 -ignore_clock_latency`` from the port, no hold check
+     - ``rst_n``: no input delay, ``set_max_delay $clk_period -ignore_clock_latency`` from the port (1111 ps,
+       1000 ps at 1.0 GHz), no hold check
      - asserted asynchronously (it also clears ``s_in_ready`` and ``s_out_valid`` at once) and released
        through a synchronizer, so it needs a bound of one core period but no removal check. It has no clock,
        so an input delay from the mean clock arrival would count the tree's insertion (about 430 ps) into
        the bound
    * - top, both modes
-     - ``reg_rst_n``: no input delay, ``set_max_delay 5000 -ignore_clock_latency`` from the port, no hold
-       check
+     - ``reg_rst_n``: no input delay, ``set_max_delay $reg_clk_period -ignore_clock_latency`` from the port
+       (5000 ps at both grades), no hold check
      - the same for the register port, with ``reg_ack`` and one ``reg_clk`` period
    * - top, ``func``
-     - ``reg_clk`` registers to ``clk`` registers: ``set_max_delay 1111 -ignore_clock_latency``, no hold check
+     - ``reg_clk`` registers to ``clk`` registers: ``set_max_delay $clk_period -ignore_clock_latency`` (1111 ps,
+       1000 ps at 1.0 GHz), no hold check
      - the request crosses through a two-stage synchronizer, and its fields are held until the acknowledge
        returns, so one core period keeps every field ahead of the synchronized request
    * - top, ``func``
@@ -157,7 +288,8 @@ Exceptions
        which keep their full setup and hold checks. Shift never loads a D pin.
 
 The crossings are bounded, not cut: there is no clock group and no false path for setup anywhere. The cluster
-has no exception besides ``scan_en``.
+has no exception besides ``scan_en``. In ``shift`` the reset and crossing bounds keep the functional periods,
+``clk``'s of the grade and ``reg_clk``'s 5000 ps, although both clocks shift at 10000 ps.
 
 Stand-alone constraints
 -----------------------
@@ -178,9 +310,15 @@ changes only:
   arrival under ``set_max_delay -ignore_clock_latency``. No number does either.
 * The top's driving cell is put behind the ``sdc_timing_views`` guard that the cluster's files already have,
   so that the tile's timing views leave it out as the cluster's do.
+* The guard that stops on a missing ``CLK_PERIOD_PS`` goes, and ``set clk_period`` takes the number that the
+  session ran with: 1111 for the 900 MHz product, 1000 for the 1.0 GHz grade. The lines that compute from it
+  are kept, so the written file states the grade's period as a number and keeps the bounds that follow it.
 
 Clocks, case analysis, drivers, loads, derates and every exception with its reason are copied as they stand.
 The files need no helper and no variable, and they name only ports, clocks and pins of the final netlist.
+
+The figures in the rest of this section come from runs of the 900 MHz product. The 1.0 GHz grade has no
+hand-off run yet.
 
 We write one file for each mode and corner, because both the arrivals and the register differ by corner. On
 the layouts of run top-route-4, ``clk`` reaches the top's chosen register at 418.1 and 486.1 ps (early and

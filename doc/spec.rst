@@ -602,7 +602,10 @@ registers directly; every other target is in the core domain and is reached thro
      - ``ID``
      - R
      - 0x4A4800 in bits 31:8 and the layout revision in bits 7:0. The base layout, built from the frozen RTL,
-       reads 0x4A480001, and the layout of release 1.2, with its metal-only ECO, reads 0x4A480002.
+       reads 0x4A480001, and the layout of release 1.2, with its metal-only ECO, reads 0x4A480002. The speed
+       grade does not show in ``ID``: the 900 MHz product and the 1.0 GHz grade are functionally identical,
+       built from the same frozen RTL and run against the same bench, so both grades' base layouts read
+       0x4A480001. 0x4A480002 is the 900 MHz product's ECO'd layout.
    * - 0x0001
      - ``PORT_STATUS``
      - R
