@@ -13,8 +13,8 @@ export CLK_PERIOD_PS := $(shell python3 scripts/grade_period.py $(GRADE_LIMITS))
 $(if $(CLK_PERIOD_PS),,$(error no clk period from $(GRADE_LIMITS)))
 
 LEVELS := dsp_cluster jinghu_dsp
-# A level's layout settings, and its grade's after them (flow/<level>/<grade>.tcl).
-level_settings = flow/$(1)/settings.tcl $(if $(GRADE),flow/$(1)/$(GRADE).tcl)
+# A level's layout settings, and its grade's after them where the grade has any (flow/<level>/<grade>.tcl).
+level_settings = flow/$(1)/settings.tcl $(if $(GRADE),$(wildcard flow/$(1)/$(GRADE).tcl))
 PARTITIONS := dsp_cluster
 
 .PHONY: all synth equiv lint model $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) \
@@ -123,10 +123,13 @@ ci:
 .PHONY: ci
 
 # SIGN-OFF
-# make signoff builds every level from its RTL to GDS, applies the ECO to the routed base layouts, runs the
-# sign-off command on the ECO'd cluster and then on the ECO'd top (whose levels check reads the cluster's
-# report), and the project's own checks on the ECO'd layouts. make signoff-base signs off the base layouts of
-# the frozen RTL alone.
+# make signoff signs off both products, one after the other:
+#   make signoff-900mhz  builds every level from its RTL to GDS, applies the ECO to the routed base layouts,
+#                        runs the sign-off command on the ECO'd cluster and then on the ECO'd top (whose levels
+#                        check reads the cluster's report), and the project's own checks on the ECO'd layouts
+#   make signoff-1ghz    builds the 1.0 GHz grade's levels from the same RTL and signs them off with
+#                        signoff/<level>-1ghz.toml, with the own checks and the spare checks on its layouts
+# make signoff-base signs off the base layouts of the frozen RTL alone, of the grade that GRADE names.
 SIGNOFF_OUT_dsp_cluster := $(BUILD)/signoff_dsp_cluster
 SIGNOFF_OUT_jinghu_dsp := $(BUILD)/signoff_jinghu_dsp
 
@@ -134,10 +137,17 @@ SIGNOFF_OUT_jinghu_dsp := $(BUILD)/signoff_jinghu_dsp
 SIGNOFF_ARGS ?=
 
 signoff-dsp_cluster: gds-dsp_cluster
-	signoff run signoff/dsp_cluster.toml --out $(SIGNOFF_OUT_dsp_cluster) $(SIGNOFF_ARGS)
+	signoff run signoff/dsp_cluster$(GRADE_SUFFIX).toml --out $(SIGNOFF_OUT_dsp_cluster) $(SIGNOFF_ARGS)
 
 signoff-jinghu_dsp: gds-jinghu_dsp
-	signoff run signoff/jinghu_dsp.toml --out $(SIGNOFF_OUT_jinghu_dsp) $(SIGNOFF_ARGS)
+	signoff run signoff/jinghu_dsp$(GRADE_SUFFIX).toml --out $(SIGNOFF_OUT_jinghu_dsp) $(SIGNOFF_ARGS)
+
+# The metal-only ECO is the 900 MHz product's alone.
+ifneq ($(GRADE),)
+ifneq ($(filter signoff-eco-% eco-%,$(MAKECMDGOALS)),)
+$(error the ECO eco/layout_revision is the 900 MHz product's: call $(filter signoff-eco-% eco-%,$(MAKECMDGOALS)) without GRADE)
+endif
+endif
 
 signoff-eco-dsp_cluster: eco-dsp_cluster
 	signoff run signoff/dsp_cluster-eco.toml --out $(SIGNOFF_OUT_dsp_cluster)-eco $(SIGNOFF_ARGS)
@@ -151,11 +161,20 @@ signoff-base:
 	$(MAKE) signoff-jinghu_dsp
 	$(MAKE) checks CHECK_STAGE=final FINAL_LAYOUT=backend
 
+signoff-900mhz:
+	$(MAKE) GRADE= signoff-eco-dsp_cluster
+	$(MAKE) GRADE= signoff-eco-jinghu_dsp
+	$(MAKE) GRADE= checks CHECK_STAGE=final FINAL_LAYOUT=eco
+
+signoff-1ghz:
+	$(MAKE) GRADE=1ghz signoff-base
+	$(MAKE) GRADE=1ghz check-spares-dsp_cluster check-spares-jinghu_dsp
+
 signoff:
-	$(MAKE) signoff-eco-dsp_cluster
-	$(MAKE) signoff-eco-jinghu_dsp
-	$(MAKE) checks CHECK_STAGE=final FINAL_LAYOUT=eco
-.PHONY: signoff signoff-base signoff-dsp_cluster signoff-jinghu_dsp signoff-eco-dsp_cluster signoff-eco-jinghu_dsp
+	$(MAKE) signoff-900mhz
+	$(MAKE) signoff-1ghz
+.PHONY: signoff signoff-900mhz signoff-1ghz signoff-base signoff-dsp_cluster signoff-jinghu_dsp signoff-eco-dsp_cluster \
+	signoff-eco-jinghu_dsp
 
 # HAND-OFF
 # The set that chip integration takes, one folder a level in build/handoff: GDS, abstract, timing models at

@@ -34,8 +34,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 source $flow_dir/$level/settings.tcl
 
 # SPEED GRADE
-# A grade's own settings add to the level's (flow/<level>/<grade>.tcl); the 900 MHz product has none.
-if {[info exists ::env(LAYOUT_GRADE)] && $::env(LAYOUT_GRADE) ne ""} {
+# A grade's own settings add to the level's (flow/<level>/<grade>.tcl, where the grade has any); the 900 MHz
+# product has none.
+if {[info exists ::env(LAYOUT_GRADE)] && [file exists $flow_dir/$level/$::env(LAYOUT_GRADE).tcl]} {
   source $flow_dir/$level/$::env(LAYOUT_GRADE).tcl
 }
 
