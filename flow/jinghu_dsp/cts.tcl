@@ -63,13 +63,34 @@ foreach iterm $loads {
 # The top's own registers, clock gates and latches hang on a tap at the centre, from which the builder
 # grows their tree. The register port clock gets a tree of its own in the west column.
 set tap [add_clock_buffer clk_top $centre_x $centre_y $hub]
+# A grade may hang the registers of the west column on a tap of their own, off the trunk where it turns east
+# (west_tap_x_max, the column's east edge), so that they no longer wait for the hub and the long way back
+# west from it; the tap is then delayed to the clusters' registers like the centre tap.
+set tap_nets [list [$tap getName] reg_clk]
+if {[info exists west_tap_x_max]} {
+  set west_tap [add_clock_buffer clk_west_tap [lindex $trunk 7] [expr {[lindex $trunk 8] + 2.0}] \
+    [[[$block findInst clk_trunk2] findITerm Y] getNet]]
+  lappend tap_nets [$west_tap getName]
+}
 foreach iterm $loads {
-  if {[[[$iterm getInst] getMaster] getName] ne "dsp_cluster"} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq "dsp_cluster"} {
+    continue
+  }
+  if {[info exists west_tap_x_max] && [[$inst getBBox] xMax] / 1000.0 <= $west_tap_x_max} {
+    $iterm connect $west_tap
+  } else {
     $iterm connect $tap
   }
 }
+if {[info exists west_tap_x_max]} {
+  set west_sinks [lmap pin [get_pins -of_objects [get_nets [$west_tap getName]] -filter "direction == input"] {
+    get_full_name $pin
+  }]
+  puts "west tap: [llength $west_sinks] sinks west of $west_tap_x_max um"
+}
 set_max_transition 60 -clock_path [all_clocks]
-clock_tree_synthesis -clk_nets [list [$tap getName] reg_clk] -root_buf $clock_buffer \
+clock_tree_synthesis -clk_nets $tap_nets -root_buf $clock_buffer \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -sink_clustering_size 64 -sink_clustering_max_diameter 60
 
 # BALANCE
@@ -98,6 +119,20 @@ proc pin_arrival {pin} {
 }
 set pin_arrivals [lmap pin [get_pins u_cluster*/clk] {pin_arrival [get_full_name $pin]}]
 set target [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals] + $cluster_insertion}]
+# The west tap comes first, since the top registers' mean counts its sinks too.
+if {[info exists west_tap_x_max]} {
+  for {set step 0} {$step < 12} {incr step} {
+    set arrivals [lmap pin $west_sinks {pin_arrival $pin}]
+    set west_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts "balance: west column registers [format %.1f $west_mean] ps, cluster registers [format %.1f $target] ps"
+    if {$west_mean > $target - 10} {
+      break
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [$west_tap getName] \
+      -location [list [lindex $trunk 7] [expr {[lindex $trunk 8] + 2.0}]] -buffer_name clk_west_delay
+    estimate_parasitics -placement
+  }
+}
 for {set step 0} {$step < 12} {incr step} {
   set top_mean [mean_clock_arrival clk SS]
   puts "balance: top registers [format %.1f $top_mean] ps, cluster registers [format %.1f $target] ps"
