@@ -68,6 +68,9 @@ set tap [add_clock_buffer clk_top $centre_x $centre_y $hub]
 # west from it; the tap is then delayed to the clusters' registers like the centre tap.
 set tap_nets [list [$tap getName] reg_clk]
 if {[info exists west_tap_x_max]} {
+  if {![info exists west_tap_lead]} {
+    set west_tap_lead 0
+  }
   set west_tap [add_clock_buffer clk_west_tap [lindex $trunk 7] [expr {[lindex $trunk 8] + 2.0}] \
     [[[$block findInst clk_trunk2] findITerm Y] getNet]]
   lappend tap_nets [$west_tap getName]
@@ -119,13 +122,16 @@ proc pin_arrival {pin} {
 }
 set pin_arrivals [lmap pin [get_pins u_cluster*/clk] {pin_arrival [get_full_name $pin]}]
 set target [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals] + $cluster_insertion}]
-# The west tap comes first, since the top registers' mean counts its sinks too.
+# The west tap comes first, since the top registers' mean counts its sinks too. It may be set to lead the
+# target by west_tap_lead ps, where the estimate here has been seen to read its tree and the centre tap's
+# differently from the routed tile.
 if {[info exists west_tap_x_max]} {
   for {set step 0} {$step < 12} {incr step} {
     set arrivals [lmap pin $west_sinks {pin_arrival $pin}]
     set west_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    puts "balance: west column registers [format %.1f $west_mean] ps, cluster registers [format %.1f $target] ps"
-    if {$west_mean > $target - 10} {
+    puts "balance: west column registers [format %.1f $west_mean] ps, cluster registers [format %.1f $target] ps,\
+      lead $west_tap_lead ps"
+    if {$west_mean > $target - 10 - $west_tap_lead} {
       break
     }
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [$west_tap getName] \
