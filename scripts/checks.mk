@@ -250,6 +250,31 @@ check-congestion-parse-bad:
 		&& echo "the congestion report reading fails the mangled entry as expected"
 .PHONY: check-congestion-parse-bad
 
+# GRADE FIGURES
+# scripts/grade_figures.py tables two speed grades from their sign-off reports and final DEFs. It must table
+# well-formed reports and layouts exactly, and print no table, but a finding each, for a report without
+# leakage_power_mw, a DEF that the grade's report did not sign off, a missing report and a top DEF with
+# taps, fillers and blocks alone.
+GRADE_FIGURES_CASE := tests/cases/grade_figures_bad
+# The script runs in the case's folder, for short file lists; it names the files from the repository all the same.
+grade_figures = cd $(GRADE_FIGURES_CASE) && python3 $(CURDIR)/scripts/grade_figures.py
+check-grade-figures-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@($(grade_figures) --grade "900 MHz=cluster_900.json,top.json,cluster_900.def,top.def" \
+		--grade "1.0 GHz=cluster_1ghz.json,top.json,cluster_1ghz.def,top.def" \
+		--run-note "Hand-made reports and layouts of the case grade_figures_bad.") > $(CHECKS_DIR)/grade_figures_good.rst \
+		|| { echo "the grade table failed well-formed reports and layouts"; exit 1; }
+	@diff $(GRADE_FIGURES_CASE)/expected_table.rst $(CHECKS_DIR)/grade_figures_good.rst \
+		|| { echo "the grade table of well-formed reports and layouts differs from the expected one"; exit 1; }
+	@if ($(grade_figures) --grade "900 MHz=cluster_no_leakage.json,top.json,cluster_900.def,top.def" \
+		--grade "1.0 GHz=cluster_1ghz.json,no_such_report.json,cluster_900.def,top_empty.def") \
+		> $(CHECKS_DIR)/grade_figures_bad.rst 2> $(CHECKS_DIR)/grade_figures_bad.log; \
+		then echo "the grade table passed a report without a figure, a missing report and DEFs it cannot use"; exit 1; fi
+	@test ! -s $(CHECKS_DIR)/grade_figures_bad.rst || { echo "the grade table printed a table beside its findings"; exit 1; }
+	@grep '^FAIL' $(CHECKS_DIR)/grade_figures_bad.log | diff $(GRADE_FIGURES_CASE)/expected.txt - \
+		&& echo "the grade table fails the missing figure, the missing report and the DEFs it cannot use as expected"
+.PHONY: check-grade-figures-bad
+
 # ALL CHECKS
 checks: $(foreach level,$(LEVELS),check-scan-shift-$(level) check-reset-x-$(level) check-vt-share-$(level) \
 	check-utilization-$(level)) check-scan-shift-bad check-reset-x-bad check-vt-share-bad check-utilization-bad \
