@@ -42,7 +42,7 @@ the routed tile and the west tap's 15 ps slower. The 304 sinks of the west tap a
 ----------------------------------------------------------
 
 The west tap now leads the target by that difference, 26 ps (``west_tap_lead`` in
-``flow/jinghu_dsp/1ghz.tcl``, commit after d2fe7b2), which left out one delay buffer. The top's own mean,
+``flow/jinghu_dsp/1ghz.tcl``, commit 4e37456), which left out one delay buffer. The top's own mean,
 which counts the column, then fell just under its bound, and the centre tap took one more buffer than in the
 first run. Flat timing:
 

@@ -21,6 +21,10 @@ output_ns = [0.0, 0.667]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# The bench runs clk at 1.111 ns unless told; the workload that gives power runs it at the grade's period.
+[power]
+workload = "test=workload +period_ns=1.0"
+
 [files]
 synth = "build/1ghz/dsp_cluster/synth/dsp_cluster.v"
 def = "build/1ghz/dsp_cluster/backend/6_final.def"

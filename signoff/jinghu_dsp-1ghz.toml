@@ -14,6 +14,10 @@ name = "shift"
 sdc = ["constraints/jinghu_dsp.shift.sdc"]
 vars = { CLK_PERIOD_PS = "1000" }
 
+# The bench runs clk at 1.111 ns unless told; the workload that gives power runs it at the grade's period.
+[power]
+workload = "test=workload +period_ns=1.0"
+
 [vars]
 cluster_views = "build/1ghz/dsp_cluster/views"
 cluster_layout = "build/1ghz/dsp_cluster/backend"
