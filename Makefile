@@ -187,8 +187,10 @@ signoff:
 # ECO keeps whole. HANDOFF_COMMIT_<level> names the commit that a layout was built at.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
-HANDOFF_BACKEND_dsp_cluster ?= $(BUILD)/dsp_cluster/eco
-HANDOFF_BACKEND_jinghu_dsp ?= $(BUILD)/jinghu_dsp/eco
+# A grade, which has no ECO, hands off its base layouts.
+HANDOFF_LAYOUT := $(if $(GRADE),backend,eco)
+HANDOFF_BACKEND_dsp_cluster ?= $(BUILD)/dsp_cluster/$(HANDOFF_LAYOUT)
+HANDOFF_BACKEND_jinghu_dsp ?= $(BUILD)/jinghu_dsp/$(HANDOFF_LAYOUT)
 HANDOFF_VIEWS ?= $(VIEWS)
 HANDOFF_FLAT_TIMING ?= $(CHECKS_DIR)/flat_timing
 HANDOFF_COMMIT_dsp_cluster ?= HEAD
