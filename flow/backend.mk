@@ -70,7 +70,7 @@ $$(BACKEND_$(1))/5_route.odb: $$(BACKEND_$(1))/route.sha256
 		|| { tail -n 20 $$(BACKEND_$(1))/route.log; exit 1; }
 	@$$(call stage_summary,$$(BACKEND_$(1))/route.log)
 
-runs/$(1)_route.png: $$(BACKEND_$(1))/6_final.odb scripts/layout_image.tcl scripts/layout_common.tcl
+runs/$(1)$(GRADE_SUFFIX)_route.png: $$(BACKEND_$(1))/6_final.odb scripts/layout_image.tcl scripts/layout_common.tcl
 	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_MACRO_LEF='$$(MACRO_LEF_$(1))' \
 		IMAGE_DEF=$$(BACKEND_$(1))/6_final.def IMAGE_PNG=$$(BACKEND_$(1))/6_final.png IMAGE_WIDTH=$(2) \
 		openroad -exit -no_init scripts/layout_image.tcl > $$(BACKEND_$(1))/image.log 2>&1 \

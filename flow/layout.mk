@@ -162,14 +162,14 @@ check-spares-bad: $(LAYOUT_dsp_cluster)/3_place.odb
 # PICTURES
 # A picture of each placed level for runs/, drawn from its DEF and reduced to a palette.
 define picture_rules
-runs/$(1)_place.png: $$(LAYOUT_$(1))/3_place.odb scripts/layout_image.tcl scripts/layout_common.tcl
+runs/$(1)$(GRADE_SUFFIX)_place.png: $$(LAYOUT_$(1))/3_place.odb scripts/layout_image.tcl scripts/layout_common.tcl
 	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_MACRO_LEF='$$(MACRO_LEF_$(1))' \
 		IMAGE_DEF=$$(LAYOUT_$(1))/3_place.def IMAGE_PNG=$$(LAYOUT_$(1))/3_place.png IMAGE_WIDTH=$(2) \
 		openroad -exit -no_init scripts/layout_image.tcl > $$(LAYOUT_$(1))/image.log 2>&1 \
 		|| { tail -n 5 $$(LAYOUT_$(1))/image.log; exit 1; }
 	@pngquant --force --quality 50-90 --output $$@ $$(LAYOUT_$(1))/3_place.png
 
-runs/$(1)_spares.png: $$(LAYOUT_$(1))/3_place.odb scripts/spare_image.tcl scripts/layout_common.tcl
+runs/$(1)$(GRADE_SUFFIX)_spares.png: $$(LAYOUT_$(1))/3_place.odb scripts/spare_image.tcl scripts/layout_common.tcl
 	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_MACRO_LEF='$$(MACRO_LEF_$(1))' \
 		IMAGE_DEF=$$(LAYOUT_$(1))/3_place.def IMAGE_PNG=$$(LAYOUT_$(1))/3_place_spares.png IMAGE_WIDTH=$(2) \
 		openroad -gui -no_init -exit scripts/spare_image.tcl > $$(LAYOUT_$(1))/spare_image.log 2>&1 \
@@ -178,7 +178,7 @@ runs/$(1)_spares.png: $$(LAYOUT_$(1))/3_place.odb scripts/spare_image.tcl script
 endef
 $(eval $(call picture_rules,dsp_cluster,700))
 $(eval $(call picture_rules,jinghu_dsp,1200))
-pictures: runs/dsp_cluster_place.png runs/jinghu_dsp_place.png runs/dsp_cluster_spares.png runs/jinghu_dsp_spares.png
+pictures: $(foreach level,$(LEVELS),runs/$(level)$(GRADE_SUFFIX)_place.png runs/$(level)$(GRADE_SUFFIX)_spares.png)
 .PHONY: pictures
 
 # CHECKS AT PLACEMENT ON BAD INPUTS
