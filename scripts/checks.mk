@@ -275,6 +275,47 @@ check-grade-figures-bad:
 		&& echo "the grade table fails the missing figure, the missing report and the DEFs it cannot use as expected"
 .PHONY: check-grade-figures-bad
 
+# PORT SLACKS
+# The worst setup slack at SS and hold slack at FF of each interface group of the cluster (PORTS BY INTERFACE
+# in constraints/dsp_cluster.func.sdc), as the partition budget table of doc/integration.rst gives them: the
+# cluster from its input ports and to its output ports, and the top into the input pins of its cluster
+# instances, through the cluster's view of the corner. Each level's routed layout in FINAL_LAYOUT (eco for the
+# 900 MHz product, backend for a grade) is timed alone with its own SPEF, one session a level and corner
+# (scripts/port_slacks.tcl). PORT_SLACKS_GROUPS may name other groups, PORT_SLACKS_LEVELS one level.
+PORT_SLACKS_LEVELS ?= $(LEVELS)
+PORT_SLACKS_CORNERS := SS FF
+PORT_SLACKS_THREADS := 4
+PORT_SLACKS_GROUPS ?= constraints/dsp_cluster.func.sdc
+port_slacks_env = $(call layout_env,$(1),$(2)) LAYOUT_OUT=$(CHECKS_DIR)/port_slacks LAYOUT_THREADS=$(PORT_SLACKS_THREADS) \
+	LAYOUT_MACRO_LIB='$(patsubst $(VIEWS)/%_$(LAYOUT_CORNER).lib,$(VIEWS)/%_$(2).lib,$(MACRO_LIB_$(1)))' \
+	PORT_SLACKS_DB=$(BUILD)/$(1)/$(FINAL_LAYOUT)/6_final.odb PORT_SLACKS_SPEF=$(BUILD)/$(1)/$(FINAL_LAYOUT)/6_final_$(2).spef \
+	PORT_SLACKS_GROUPS=$(3)
+# $(call port_slacks,LEVEL,CORNER,GROUPS,LOG)
+port_slacks = $(call port_slacks_env,$(1),$(2),$(3)) timeout $(CHECK_TIMEOUT) $(call place_and_route,scripts/port_slacks.tcl,$(4)); \
+	grep -E '^(FAIL|PORT SLACKS|[a-z_]+_(in|out)puts (setup|hold) )' $(4) || tail -n 20 $(4); grep -q '^PORT SLACKS PASS' $(4)
+
+port-slacks:
+	@mkdir -p $(CHECKS_DIR)/port_slacks
+	@failed=0; \
+	$(foreach level,$(PORT_SLACKS_LEVELS),$(foreach corner,$(PORT_SLACKS_CORNERS),\
+		echo "port slacks of $(level) at $(corner) in $(BUILD)/$(level)/$(FINAL_LAYOUT): $(CHECKS_DIR)/port_slacks/$(level)_$(corner).log"; \
+		($(call port_slacks,$(level),$(corner),$(PORT_SLACKS_GROUPS),$(CHECKS_DIR)/port_slacks/$(level)_$(corner).log)) \
+		|| failed=1;)) \
+	exit $$failed
+.PHONY: port-slacks
+
+# The check must fail on groups, at SS in the routed cluster and the routed top, with a line it cannot read,
+# a port that does not exist and a group of the scan enable alone, which the func mode holds at 0.
+PORT_SLACKS_BAD := tests/cases/port_slacks_bad
+check-port-slacks-bad:
+	@mkdir -p $(CHECKS_DIR)/port_slacks
+	@$(foreach level,$(LEVELS),if ($(call port_slacks,$(level),SS,$(PORT_SLACKS_BAD)/groups.sdc,$(CHECKS_DIR)/port_slacks/bad_$(level).log)) \
+		> /dev/null; then echo "the port slack check passed bad groups in $(level)"; exit 1; fi;)
+	@grep -h '^FAIL' $(foreach level,$(LEVELS),$(CHECKS_DIR)/port_slacks/bad_$(level).log) \
+		| diff $(PORT_SLACKS_BAD)/expected.txt - \
+		&& echo "the port slack check fails the unread line, the missing port and the group without a timed path as expected"
+.PHONY: check-port-slacks-bad
+
 # ALL CHECKS
 checks: $(foreach level,$(LEVELS),check-scan-shift-$(level) check-reset-x-$(level) check-vt-share-$(level) \
 	check-utilization-$(level)) check-scan-shift-bad check-reset-x-bad check-vt-share-bad check-utilization-bad \
