@@ -64,7 +64,7 @@ foreach line $lines {
       error "$variable is not set: $line"
     }
     $values eval [list set $name $::env($variable)]
-    lappend written "set $name $::env($variable)"
+    lappend written "# Written as a number for this set: the source takes it from $variable." "set $name $::env($variable)"
     continue
   }
   if {[regexp {^set\s+(\w+)\s+(\[expr\s.*\]|-?[0-9.]+)\s*$} $line -> name value]} {
