@@ -20,6 +20,27 @@ dsp_cluster,setup_slack_ns,0.050093
 dsp_cluster,synth_cells,12057
 dsp_cluster,timed_endpoints,14964
 dsp_cluster,wire_length_um,99017.6
+dsp_cluster-1ghz,bench_cycles,2486
+dsp_cluster-1ghz,bench_cycles_per_sample,3
+dsp_cluster-1ghz,bench_eq_words_per_cycle,1
+dsp_cluster-1ghz,bench_mac_per_cycle,4
+dsp_cluster-1ghz,bench_stall_edges,0
+dsp_cluster-1ghz,bench_stalled_cycles_per_sample,4.414
+dsp_cluster-1ghz,bench_stalled_mac_per_cycle,2.719
+dsp_cluster-1ghz,bench_window_end_ns,16785.9
+dsp_cluster-1ghz,bench_window_start_ns,14223.9
+dsp_cluster-1ghz,cell_area_um2,2509.96
+dsp_cluster-1ghz,core_area_um2,5050.05
+dsp_cluster-1ghz,die_area_um2,6309.76
+dsp_cluster-1ghz,excepted_endpoints,0
+dsp_cluster-1ghz,exceptions,2
+dsp_cluster-1ghz,hold_slack_ns,0.006735
+dsp_cluster-1ghz,period_ns,1
+dsp_cluster-1ghz,power_mw,9.88653
+dsp_cluster-1ghz,setup_slack_ns,0.051009
+dsp_cluster-1ghz,synth_cells,12070
+dsp_cluster-1ghz,timed_endpoints,14964
+dsp_cluster-1ghz,wire_length_um,105670
 dsp_cluster-eco,bench_cycles,2486
 dsp_cluster-eco,bench_cycles_per_sample,3
 dsp_cluster-eco,bench_eq_words_per_cycle,1
@@ -63,6 +84,28 @@ jinghu_dsp,setup_slack_ns,0.156929
 jinghu_dsp,synth_cells,19903
 jinghu_dsp,timed_endpoints,23206
 jinghu_dsp,wire_length_um,382925
+jinghu_dsp-1ghz,bench_cycles,2486
+jinghu_dsp-1ghz,bench_cycles_per_sample,3
+jinghu_dsp-1ghz,bench_eq_words_per_cycle,1
+jinghu_dsp-1ghz,bench_mac_per_cycle,4
+jinghu_dsp-1ghz,bench_stall_edges,0
+jinghu_dsp-1ghz,bench_stalled_cycles_per_sample,4.414
+jinghu_dsp-1ghz,bench_stalled_mac_per_cycle,2.719
+jinghu_dsp-1ghz,bench_window_end_ns,16785.9
+jinghu_dsp-1ghz,bench_window_start_ns,14223.9
+jinghu_dsp-1ghz,cell_area_um2,4705.24
+jinghu_dsp-1ghz,core_area_um2,54400.9
+jinghu_dsp-1ghz,die_area_um2,55434.3
+jinghu_dsp-1ghz,excepted_endpoints,384
+jinghu_dsp-1ghz,exceptions,18
+jinghu_dsp-1ghz,hold_slack_ns,0.013648
+jinghu_dsp-1ghz,max_delays_ns,6
+jinghu_dsp-1ghz,period_ns,1
+jinghu_dsp-1ghz,power_mw,86.3089
+jinghu_dsp-1ghz,setup_slack_ns,0.067442
+jinghu_dsp-1ghz,synth_cells,19929
+jinghu_dsp-1ghz,timed_endpoints,23206
+jinghu_dsp-1ghz,wire_length_um,391479
 jinghu_dsp-eco,bench_cycles,2486
 jinghu_dsp-eco,bench_cycles_per_sample,3
 jinghu_dsp-eco,bench_eq_words_per_cycle,1
