@@ -7,7 +7,8 @@ as the table says. No requirement was eased. A second reading of the changed pla
 to R5), and specifying the ports and registers brought up rows P1 to P6. The closure at the 54% outline and
 the hand-off to chip integration brought up P7 and P8. The top floorplan, pin plan and abstract of release 1.1
 (:doc:`floorplan`) changed the architecture, so the changed plan was read in the same way before the layout
-work, and its findings are rows Q1 to Q5. Rows P9 and P10 came up while the abutment check was written.
+work, and its findings are rows Q1 to Q5. Rows P9 and P10 came up while the abutment check was written. The
+plan of the 1.0 GHz speed grade of release 1.3 was read in the same way, and its findings are rows G1 to G3.
 
 The last column names the test or run that covers each row and its result. The models are those described in
 :doc:`shared_memory`, and the layout and check runs are recorded in ``runs/``. The bench runs are those of the
@@ -360,3 +361,47 @@ simulation also passes them on the cluster's synthesized and final netlists. Wit
        (``flow/tile_views.tcl``, :doc:`integration`).
      - ``make check-abutment-bad`` on the hand-off views of run signoff-3 fails on the moved pin alone
        (``runs/abutted-row.rst``, ``runs/handoff-2.rst``)
+   * - G1
+     - The partition budget is a typed number. Both cluster SDCs give the top 778 ps outside each port
+       (1111 - 33 - 300). Kept with ``clk`` at 1.000 ns, that leaves the cluster 189 ps instead of 300, and its
+       inputs fail by up to 60.9 ps (the shared-memory inputs, which have +50.1 ps in 1.2). Closing them by
+       shortening the path from pin to register would cost about 36 ps of hold at FF, where those inputs have
+       18.3 ps.
+     - serious
+     - The constraints compute the outside delay from the period, ``clk_period - 33 - 300``: 667 ps at
+       1.000 ns, and the cluster keeps its 300 ps. The plan lists the budget among the figures that follow the
+       grade (*Speed grades and the clk period* in :doc:`constraints`), and the grade's cluster sign-off
+       configuration gives the same 0.667 ns.
+     - the grade's cluster input and output slacks per interface, beside 1.2's of signoff-4, in *Partition
+       budgets* of :doc:`integration`: ``scripts/port_slacks.tcl`` on the routed layouts of
+       1ghz-cluster-route-1 and 1ghz-top-route-2 gives the inputs at least +58.4 ps of setup at SS and
+       +6.8 ps of hold at FF (shared memory +60.6 / +10.8 ps) and the outputs at least +86.6 / +42.4 ps. The
+       sign-off 1ghz-signoff-1 passes ``dsp_cluster-1ghz`` against the 0.667 ns budget (setup +51.0 ps at
+       SS, hold +6.7 ps at FF); it gives no slack per interface.
+   * - G2
+     - The critical loop can close by threshold voltage and sizing only. The ALU's result register through
+       the 6:1 operand mux and the adder back into a result register is one cycle by the specification:
+       useful skew cancels around a loop, and a pipeline stage would change a cycle count. Flat timing of 1.2
+       (+41.3 ps at 1.111 ns, signoff-4) leaves the worst path at about -70 ps at 1.000 ns. The 900 MHz
+       cluster is 89% RVT and 2.8% SLVT (base-2) against the SLVT cap of 28%.
+     - serious
+     - The plan names the loop and closes it by threshold voltage and sizing (``flow/vt_policy.tcl``, set for
+       the grade's cluster in ``flow/dsp_cluster/1ghz.tcl``). The first run at 1.000 ns takes the loop's
+       cones to SLVT before timing-driven placement and measures the loop before anything else.
+     - run 1ghz-cluster-place-1: with its cones on SLVT (2,975 cells, 24.2%) the loop has +113.1 ps of setup
+       at SS on the first placement, and +82.8 ps after repair has given back all but 2.9% SLVT. Run
+       1ghz-cluster-route-1: the routed loop has +47.9 ps, the cluster 3.5% SLVT. Flat timing of the grade
+       (1ghz-top-route-2): setup +35.5 ps at SS, inside the cluster from ``shm_q[19]`` to ``alu2_q``, not on
+       the loop. Sign-off 1ghz-signoff-1: cluster setup +51.0 ps at SS.
+   * - G3
+     - The skew budget has 9.3 ps left and the plan spent it twice. The derated spread is 90.7 of 100 ps
+       (handoff-3). Moving the cluster clock pins 0.432 um in 1.2 took it from 77.2 to 90.7 ps, and the plan
+       allowed both a new cluster outline and useful skew.
+     - minor
+     - The grade keeps the cluster outline, its clock pin and the top's hand-placed trunk and H-tree. It pulls
+       in the latest sink, ``u_stream_in.entry_q`` in the west column, first, with a clock tap of its own
+       (*Clock* in :doc:`floorplan`), and uses no more deliberate skew than the measured headroom. It uses
+       none.
+     - flat timing of the grade (1ghz-top-route-2): insertion 373.2 ps, skew 35.9 ps and derated spread
+       88.1 ps at SS, the latest arrival at ``u_shm.u_bank_stage.deferral_data[98]``, and flat hold +5.8 ps
+       at FF. The tap's first try (1ghz-top-route-1) left the column latest, at 94.1 ps.

@@ -55,7 +55,8 @@ fall on the same grid in every orientation, and the routed cluster measured 54.3
 floorplan check holds the routed cluster to 54% within half a point. In release 1.2 the spare groups
 (*Spares*) took it to 54.56% (run base-1), so the die grew by one more step to 69.552 um. The cluster is
 69.552 x 90.720 um (6,309.8 um2, against the goal of at most 6,400 um2), and the routed cluster measures
-54.14% (run base-2).
+54.14% (run base-2). The 1.0 GHz grade of release 1.3 keeps this outline and clock pin, and its routed
+cluster measures 54.30% (run 1ghz-cluster-route-1).
 
 Macros and keep-outs
 ~~~~~~~~~~~~~~~~~~~~
@@ -95,8 +96,12 @@ Datapath
 ~~~~~~~~
 
 The clock-setting loop (result register, 6:1 mux, 32-bit adder) is left to the timing-driven placer. In run
-cluster-place-1 the result registers ``alu0_q`` to ``alu2_q`` lie within a box of 28 x 30 um, and the loop
-meets the 1.111 ns clock with 69.6 ps of setup slack at SS.
+cluster-place-1 of the 900 MHz product the result registers ``alu0_q`` to ``alu2_q`` lie within a box of
+28 x 30 um, and the loop meets the 1.111 ns clock with 69.6 ps of setup slack at SS. The loop is one cycle by
+the specification, so at the 1.0 GHz grade it closes by threshold voltage and sizing alone
+(``flow/vt_policy.tcl``): its cells go to SLVT before timing-driven placement, and the loop has 113.1 ps at SS
+on the first placement and 82.8 ps after repair has given back all but 2.9% SLVT (run 1ghz-cluster-place-1),
+and 47.9 ps routed (run 1ghz-cluster-route-1).
 
 Top
 ---
@@ -362,30 +367,75 @@ The trunk's buffers stand about 60 um apart. The channel has no rows, so the buf
 along it stands in the passage between the west bank stacks (90.83, 95.89 um), 86.8 um from the last one in
 the west column. The hand-placed buffers and the nets between them are kept from repair: in run top-route-13,
 repair on the global routes put a slew buffer into the north-west branch alone, and that cluster's pin was
-32 ps late, which raised the skew to 56.3 ps and the derated spread to 118.4 ps. Flat timing of both ECO'd
-levels of release 1.2 (run handoff-3) gives these figures:
+32 ps late, which raised the skew to 56.3 ps and the derated spread to 118.4 ps. Flat timing gives these
+figures for both ECO'd levels of the 900 MHz product of release 1.2 (run handoff-3) and for the routed levels
+of the 1.0 GHz grade (run 1ghz-top-route-2, with the west tap below):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - SS
-     - FF
+     - 900 MHz, SS
+     - 900 MHz, FF
+     - 1.0 GHz, SS
+     - 1.0 GHz, FF
    * - latest clock insertion from the corner pin (limit 595 ps)
      - 378.4 ps
      - 252.2 ps
+     - 373.2 ps
+     - 248.2 ps
    * - skew of the mid arrivals over every sink of both levels (limit 100 ps)
      - 39.1 ps
      - 25.4 ps
+     - 35.9 ps
+     - 22.6 ps
    * - spread from the earliest early to the latest late arrival, 5% derate (limit 100 ps)
      - 90.7 ps
      - 57.4 ps
+     - 88.1 ps
+     - 56.0 ps
 
-The four leaf buffers that drive the cluster clock pins switch within 2.2 ps of each other at SS (1.0 ps in
-handoff-2). Insertion fell from 448.4 ps in release 1.0, because the H-tree's branch nets no longer carry a
-repair buffer and the trunk from the south edge is shorter. In 1.2 it rose to 378.4 ps and the skew from 23.0
-to 39.1 ps, with the latest arrival now at a register of the input FIFO in the west column rather than in a
-cluster.
+In the 900 MHz product the four leaf buffers that drive the cluster clock pins switch within 2.2 ps of each
+other at SS (handoff-3; 1.0 ps in handoff-2). Insertion fell from 448.4 ps in release 1.0, because the
+H-tree's branch nets no longer carry a repair buffer and the trunk from the south edge is shorter. In 1.2
+insertion rose to 378.4 ps, the skew from 23.0 to 39.1 ps and the derated spread from 77.2 to 90.7 ps, when
+the wider clusters moved their clock pins 0.432 um towards the spine (base-2). The latest arrival moved from a
+cluster to a register of the input FIFO in the west column (``u_stream_in.entry_q``).
+
+West tap of the 1.0 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derated spread of 90.7 ps left 9.3 ps to the limit, so the grade changes neither the cluster outline, nor
+its clock pin, nor the hand-placed trunk and H-tree, and spends no deliberate skew. It pulls in the latest
+sink first. In the 900 MHz tile the west column's core registers hang on the tap at the hub with the top's
+other registers, so their clock runs out along the trunk to the spine centre and back west through the
+builder's tree. The grade hangs them on a tap of their own, ``clk_west_tap``, driven from the trunk buffer
+where the trunk turns east in that column (4.0, 95.89 um) and set 2 um north of it. The tap takes every clock
+sink of the top whose cell lies wholly west of the column's east edge (``west_tap_x_max`` in
+``flow/jinghu_dsp/1ghz.tcl``), 306 sinks (``flow/jinghu_dsp/cts.tcl``). The 900 MHz product sets no west tap
+and builds its tree as before.
+
+The tap is balanced like the centre tap. The tree stage estimates the clusters' register arrival as the mean
+of the four cluster pins plus the cluster's own insertion from its slow model, and inserts four-drive delay
+buffers at the tap until the mean of its sinks comes within 10 ps of that target, less any lead. The west
+tap is balanced first, since the top registers' mean, to which the centre tap is balanced next, counts its
+sinks too.
+
+* Run 1ghz-top-route-1 balanced the tap to the same target as the centre tap (371.7 ps by the tree stage's
+  estimate), with ten delay buffers. Flat timing of the routed tile then put the column's mean arrival at
+  354.5 ps at SS against 321.8 ps for the top's other registers, 33 ps later, where the estimate had put it
+  6.5 ps later: the estimate reads the centre tap's tree 41 ps slower than the routed tile and the west tap's
+  15 ps slower. The column was still the latest sink (insertion 380.1 ps at ``u_stream_in.entry_q``), and the
+  derated spread was 94.1 ps.
+* Run 1ghz-top-route-2 lets the west tap lead the target by that measured difference, 26 ps
+  (``west_tap_lead``, commit 4e37456), which left out one delay buffer; the centre tap then took one more. The
+  column is no longer the latest sink: the latest mean arrival is at
+  ``u_shm.u_bank_stage.deferral_data[98]`` (346.9 ps), the earliest at ``u_cluster3/u_mul.partial_q[8]``
+  (311.0 ps), and the derated spread is 88.1 ps, 11.9 ps under the limit. The worst flat hold at FF is
+  +5.8 ps, from ``s_in_data[30]`` into ``u_stream_in.data_q[30]``.
+
+The lead corrects the estimate by what the routed tile measured and is no deliberate skew. The record of both
+runs is ``runs/1ghz-top-route-1.rst``.
 
 We judge the 100 ps target on the spread of the mid arrivals, the point halfway between a register's early
 and late arrival, and the spread from the earliest early to the latest late arrival is held to it as well.

@@ -17,7 +17,113 @@ layouts (``runs/signoff-4.rst``). The hand-off and flat timing figures (*Neighbo
 which also ran the abutment and seam checks (``runs/handoff-3.rst``). Figures that 1.2 did not change keep the
 run that gave them. Each figure names its run, and the earlier runs are listed in ``runs/README.rst``. Ports,
 registers and protocols are in :doc:`interface` and :doc:`spec`, and the budgets are derived in
-:doc:`constraints`.
+:doc:`constraints`. Release 1.3 adds a 1.0 GHz speed grade beside the 900 MHz product (*Speed grades*). The
+figures of this document are the 900 MHz product's where they do not name the grade.
+
+Speed grades
+------------
+
+The 900 MHz product (``clk`` at 1111 ps) and the 1.0 GHz grade (``clk`` at 1000 ps) are built from the same
+frozen RTL, constraint files and flow. ``GRADE`` picks one for a make call: ``make GRADE=1ghz ...`` builds the
+grade into ``build/1ghz`` and signs it off with ``signoff/<level>-1ghz.toml``, and the period comes from the
+grade's locked limits (*Speed grades and the clk period* in :doc:`constraints`). The grade is laid out again
+from the RTL and carries no ECO, so its hand-off takes its routed base layouts, the cluster of run
+1ghz-cluster-route-1 and the top of run 1ghz-top-route-2. Both levels passed their whole sign-off at the
+grade in run 1ghz-signoff-1 (SIGNOFF PASS ``dsp_cluster-1ghz`` and ``jinghu_dsp-1ghz``), and
+``make GRADE=1ghz handoff`` built the grade's set in run 1ghz-handoff-1.
+
+.. list-table:: What differs between the grades
+   :header-rows: 1
+
+   * - figure
+     - 900 MHz product
+     - 1.0 GHz grade
+   * - ``clk`` period in ``func``
+     - 1111 ps
+     - 1000 ps
+   * - partition budget, outside every cluster port but ``clk`` and ``scan_en`` (period - 33 - 300)
+     - 778 ps
+     - 667 ps
+   * - ``rst_n`` bound and the bounds of the crossings between ``clk`` and ``reg_clk``, one ``clk`` period
+     - 1111 ps
+     - 1000 ps
+   * - inside the tile after 33 ps of uncertainty, sample input / sample output (the port budgets are the
+       same)
+     - 628 / 578 ps
+     - 517 / 467 ps
+   * - layouts handed off
+     - ECO'd: the cluster of base-2, the top of eco-1, ``ID`` 0x4A480002
+     - base: 1ghz-cluster-route-1, 1ghz-top-route-2, ``ID`` 0x4A480001
+   * - hand-off set: Liberty models, SPEF, stand-alone SDCs, netlists, GDS and abstracts
+     - ``build/handoff`` (handoff-3), SDCs with ``clk_period`` 1111
+     - ``build/1ghz/handoff`` (1ghz-handoff-1), SDCs with ``clk_period`` 1000
+   * - sign-off, setup at SS / hold at FF, cluster and top
+     - +50.1 / +8.9 ps, +156.9 / +7.5 ps (signoff-4)
+     - +51.0 / +6.7 ps, +67.4 / +13.6 ps (1ghz-signoff-1)
+   * - flat timing of both levels, setup at SS / hold at FF
+     - +41.3 / +2.3 ps (signoff-4)
+     - +35.5 / +5.8 ps (1ghz-top-route-2)
+   * - flat timing at SS, insertion / skew / derated spread
+     - 378.4 / 39.1 / 90.7 ps (handoff-3)
+     - 373.2 / 35.9 / 88.1 ps (1ghz-top-route-2)
+   * - mean clock arrival of the top's registers at SS, TT, FF
+     - 346.3, 271.3, 231.5 ps (signoff-4)
+     - 346.7, 271.7, 232.0 ps (1ghz-signoff-1)
+   * - workload power at TT, cluster / top, SRAMs and clusters included
+     - 8.905 / 77.956 mW (signoff-4)
+     - 9.887 / 86.309 mW (1ghz-signoff-1)
+   * - of which macros, cluster / top
+     - 6.650 / 69.529 mW (signoff-4)
+     - 7.337 / 77.108 mW (1ghz-signoff-1)
+   * - leakage, cluster / top
+     - 0.277 / 1.197 mW (signoff-4)
+     - 0.281 / 1.192 mW (1ghz-signoff-1)
+   * - static drop, cluster / top
+     - 0.223% / 1.511% (signoff-4)
+     - 0.245% / 1.671% (1ghz-signoff-1)
+   * - cells RVT / LVT / SLVT, cluster
+     - 12,721 / 1,162 / 403, 2.8% SLVT (base-2)
+     - 12,865 / 1,105 / 514, 3.5% SLVT (1ghz-signoff-1)
+   * - cells RVT / LVT / SLVT, top without the clusters
+     - 31,108 / 2,212 / 1,445, 4.2% SLVT (base-4)
+     - 30,969 / 2,183 / 1,127, 3.3% SLVT (1ghz-signoff-1)
+   * - stream hop between two abutted tiles, setup at SS / hold at FF
+     - +308.1 / +86.6 ps (handoff-3)
+     - +291.2 / +78.5 ps (1ghz-handoff-1)
+
+The cells by flavour are counted in the final DEFs by ``scripts/grade_figures.py``, as the SLVT share check
+counts them, against the sign-off reports that signed those DEFs off. The 900 MHz counts are those of the
+routed bases, which the ECO of signoff-4 leaves unchanged (it adds, removes and resizes no cell). Most of the
+grade's extra power is the SRAMs', whose power the grade's locked limits scale with the clock (3.34 and
+8.89 mW for each macro against 3.0 and 8.0 mW). Leakage changes by 1.3% or less: the grade's cluster has 111
+more SLVT cells and its top 318 fewer. The grade's ALU loop closes by threshold voltage
+and sizing (``flow/vt_policy.tcl``): its cells go to SLVT before timing-driven placement and repair gives back
+what the slack allows (``runs/1ghz-cluster-place-1.rst``).
+
+The grades share everything else that integration sees:
+
+* the tile's outline of 288.36 x 192.24 um, the cluster's outline of 69.552 x 90.720 um with its clock pin,
+  and the columns, spine, channel and east strip (*Outline and neighbours*);
+* every pin of both levels, with its layer, shape, position and order. The pins of the two sets' abstracts,
+  the supply pins included, are the same shapes in the LEFs of handoff-3 and 1ghz-handoff-1. The
+  obstructions follow each tile's own wires (17,192 and 16,424 shapes on the same 15 layers at the top), and
+  both abstracts are closed in the same way (*Views*);
+* the corridor for the east neighbour's register port, the M8 and M9 straps and the M9 supply pins, and the
+  bump pattern of the drop analysis;
+* the row: tiles in R0 at zero gap. The abutment check of two grade tiles in 1ghz-handoff-1 routed with 0
+  violations and the seam check passed;
+* the clock's entry, hand-placed trunk and H-tree (*Clock*), the port budgets of the tile, the clock
+  uncertainty and the derates;
+* the register map. ``ID`` reads 0x4A480001 on both grades' base layouts, so it does not tell the grades
+  apart. The 900 MHz product's ECO'd layout reads 0x4A480002 (:doc:`interface`).
+
+A tile of the grade needs ``clk`` at 1000 ps, and its views are only those of ``build/1ghz/handoff``: the
+Liberty models, SPEF, stand-alone SDCs, netlists and GDS of the 900 MHz set describe other layouts. On the set
+of 1ghz-handoff-1 both read-backs passed, the comparison of source and written SDC passed at all six modes and
+corners of each level with its 36 figures a level within 0.001 ps, the bad cases of the hand-off checks
+failed as expected, and the manifests list 17 and 21 files. The grade's top hangs the west column's core
+registers on a clock tap of their own off the trunk (*Clock* in :doc:`floorplan`), which the SoC does not see
+at the ``clk`` pin.
 
 Outline and neighbours
 ----------------------
@@ -181,7 +287,10 @@ The port budgets alone do not close the hop. A tile's stream outputs may take 1,
 reference clock arrival, while its neighbour's input budget allows 450 ps, so the two budgets overlap by 128 ps.
 The check times the hop across the seam and shows that the routed tiles' own margins cover this. In 1.2 the
 hop's setup fell from 400.9 ps (handoff-2) to 308.1 ps, since ``s_in_ready`` leaves the tile later (*Port
-budgets*).
+budgets*). At the 1.0 GHz grade the outputs may take 967 - 500 = 467 ps, 17 ps more than the neighbour's
+450 ps, and two grade tiles abutted in 1ghz-handoff-1 leave the hop +291.2 ps of setup at SS
+(``u_east/s_in_ready`` to ``u_west/s_out_ready``) and +78.5 ps of hold at FF with ``clk`` at 1000 ps, with 0
+violations after the detailed route and in its DRC check.
 
 What the SoC must route
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -299,6 +408,15 @@ no repair buffer. In 1.2 the top's tree was built again around the moved cluster
 366.9 to 378.4 ps and the skew from 23.0 to 39.1 ps at SS, and the latest arrival moved from a cluster register
 to the input FIFO. The derated spread of 90.7 ps leaves 9.3 ps to the 100 ps limit.
 
+The figures above are the 900 MHz product's. The 1.0 GHz grade keeps the trunk and H-tree and hangs the west
+column's core registers on a tap of their own (*Clock* in :doc:`floorplan`). Its flat timing (run
+1ghz-top-route-2) gives an insertion of 373.2 ps at SS and 248.2 ps at FF, a spread of the mid arrivals of
+35.9 and 22.6 ps, and a derated spread of 88.1 and 56.0 ps, which leaves 11.9 ps to the limit at SS. The latest
+mean arrival is at ``u_shm.u_bank_stage.deferral_data[98]`` and the earliest at
+``u_cluster3/u_mul.partial_q[8]``. Its sign-off (1ghz-signoff-1) gives the top's registers a mean ``clk``
+arrival of 346.7 ps at SS, 271.7 ps at TT and 232.0 ps at FF, the register port 98.2 ps at SS, a skew of the
+top's own registers of 30.9 ps and a clock slew of 34.8 ps at TT at the registers.
+
 The tile's SDC (``constraints/jinghu_dsp.func.sdc``) creates ``clk`` and ``reg_clk`` on their ports with no
 source latency, so the tile assumes the clock edge at its ``clk`` pin at time 0. It drives every input, the
 clocks included, from a ``BUFx2_ASAP7_75t_R`` and carries 33 ps of setup and 8 ps of hold uncertainty, so the
@@ -357,11 +475,13 @@ before the reference arrival, and each output holds at least until it.
      - ``rst_n``, ``reg_rst_n``
      -
      - none
-     - 1,111 ps and 5,000 ps from the pin
+     - one ``clk`` period (1,111 ps; 1,000 ps at the 1.0 GHz grade) and 5,000 ps from the pin
      - the same
 
 The next table gives the slack that the tile leaves within each budget, worst over the ports of each group,
-from the sign-off's timing of the ``func`` mode.
+from the sign-off's timing of the ``func`` mode of the 900 MHz product. The 1.0 GHz grade has the same
+budgets and 111 ps less inside each ``clk`` port. Its sign-off meets them (1ghz-signoff-1, setup +67.4 ps at
+SS and hold +13.6 ps at FF over the whole top), and its slack per tile interface has not been tabled.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +546,8 @@ domain and is reached through a four-phase handshake.
 
 A core transfer ends within 16 ``reg_clk`` cycles with ``clk`` at its functional period and the core out of
 reset. The crossing is bounded, not cut. Paths from ``reg_clk`` registers to ``clk`` registers and back have
-``set_max_delay 1111 -ignore_clock_latency`` and no hold check (*Exceptions* in :doc:`constraints`). The
+``set_max_delay $clk_period -ignore_clock_latency``, one ``clk`` period (1111 ps at the 900 MHz product,
+1000 ps at the 1.0 GHz grade), and no hold check (*Exceptions* in :doc:`constraints`). The
 sign-off finds 92 crossings in signoff-4 and accepts each by its listed scheme. They are 7 synchronized
 bits (request, acknowledge, core ready and four status bits), 49 transfer field bits and 32 read data bits
 qualified by them, and 4 reset paths. In 1.1 the port stays in the west column and the core side of the
@@ -524,26 +645,43 @@ SoC uses.
      - static drop, VSS
      - share
      - run
-   * - ``dsp_cluster``
+   * - ``dsp_cluster``, 900 MHz
      - 8.90 mW
      - 6.65 mW
      - 0.223% (1.56 mV)
      - 0.220% (1.54 mV)
      - 1.0%
      - signoff-4
-   * - ``jinghu_dsp``, clusters included
+   * - ``jinghu_dsp``, clusters included, 900 MHz
      - 78.0 mW
      - 69.5 mW
      - 1.482% (10.4 mV)
      - 1.511% (10.6 mV)
      - 2.0%
      - signoff-4
+   * - ``dsp_cluster``, 1.0 GHz grade
+     - 9.89 mW
+     - 7.34 mW
+     - 0.245% (1.71 mV)
+     - 0.243% (1.70 mV)
+     - 1.0%
+     - 1ghz-signoff-1
+   * - ``jinghu_dsp``, clusters included, 1.0 GHz grade
+     - 86.3 mW
+     - 77.1 mW
+     - 1.648% (11.5 mV)
+     - 1.671% (11.7 mV)
+     - 2.0%
+     - 1ghz-signoff-1
 
 The power is that of the bench's ``test=workload`` at TT, with activity from a run without cell delays, so glitch
 power is left out. The top counts each cluster with the 8.90 mW of its own run, as a macro. The cluster is fed
 over its M6 pins, and its worst drop lies at ``u_coef`` on both nets. The top's worst drop lies at ``u_bank7``
 (VDD) and ``u_bank4`` (VSS). The two levels together come to 1.71% on VDD, within the 3% that the shares add up
-to.
+to. At the 1.0 GHz grade the bench's workload runs ``clk`` at 1.0 ns (``[power]`` in
+``signoff/<level>-1ghz.toml``) and the top counts each cluster with the 9.89 mW of the grade's own run. The
+top's worst drops lie at the same banks, the cluster's on VDD at ``u_coef`` and on VSS at a leaf buffer of its
+clock tree, and the two levels together come to 1.89% on VDD.
 
 Scan
 ----
@@ -635,46 +773,75 @@ Partition budgets
 -----------------
 
 Every cluster port but ``clk`` and ``scan_en`` is registered on both sides of the boundary. The cluster keeps
-300 ps of the period on each side and the top gets 778 ps outside (*Partition budget* in :doc:`constraints`).
-The cluster's slack is against its own 778 ps budget. The top's slack is the full path into a cluster port
-register, timed through the cluster's Liberty view.
+300 ps of the period on each side and the top gets the rest outside, ``clk_period - 33 - 300``: 778 ps at the
+900 MHz product's 1111 ps and 667 ps at the 1.0 GHz grade's 1000 ps (*Partition budget* in
+:doc:`constraints`). The cluster's slack is against its own budget of the grade, 778 or 667 ps. The top's
+slack is the full path into a cluster port register, timed through the cluster's Liberty view.
 
-.. list-table::
+.. list-table:: Port slacks of the cluster's interfaces, 900 MHz product (signoff-4) and 1.0 GHz grade (port
+   slacks on the routed layouts of 1ghz-cluster-route-1 and 1ghz-top-route-2), setup at SS / hold at FF (ps)
    :header-rows: 1
 
    * - interface
-     - cluster, input setup SS / hold FF (ps)
-     - cluster, output setup SS / hold FF (ps)
-     - top into the cluster pins, setup SS / hold FF (ps)
-     - run
+     - cluster inputs, 900 MHz
+     - cluster inputs, 1.0 GHz
+     - cluster outputs, 900 MHz
+     - cluster outputs, 1.0 GHz
+     - top into the cluster pins, 900 MHz
+     - top into the cluster pins, 1.0 GHz
    * - ``rst_n``, ``stall``, ``op_in``
      - 98.6 / 13.3
+     - 119.9 / 6.8
+     -
      -
      - 482.0 / 72.6
-     - signoff-4
+     - 332.1 / 75.9
    * - link
      - 58.7 / 17.7
+     - 58.4 / 10.4
      - 161.8 / 45.7
+     - 130.5 / 42.4
      - 450.6 / 75.5 (cluster to cluster)
-     - signoff-4
+     - 275.8 / 65.5 (cluster to cluster)
    * - shared memory
      - 50.1 / 18.3
+     - 60.6 / 10.8
      - 147.2 / 43.4
+     - 86.6 / 45.5
      - 636.1 / 74.7
-     - signoff-4
+     - 512.4 / 74.6
    * - configuration
      - 103.4 / 8.9
+     - 93.8 / 15.9
      - 140.6 / 51.7
+     - 95.2 / 65.1
      - 266.5 / 89.7
-     - signoff-4
+     - 188.9 / 98.3
    * - scan
      - 100.2 / 11.3
+     - 96.9 / 19.9
      - 143.4 / 54.3
+     - 116.7 / 57.2
      - 571.3 / 76.4
-     - signoff-4
+     - 404.7 / 90.4
+
+The 900 MHz figures are the sign-off's. The grade's are those of ``make GRADE=1ghz port-slacks
+FINAL_LAYOUT=backend``: ``scripts/port_slacks.tcl`` opens each routed layout with the flow's SPEF in the
+router's timer at SS and at FF and gives the worst slack of each interface group. The cluster's outputs are
+given as the sign-off counts them, with the budget counted from the reference register's late arrival for
+setup and its early arrival for hold (without that the link outputs, for example, have 123.4 / 29.6 ps). The
+same script on the 900 MHz product's ECO'd layouts comes within 2.4 ps of signoff-4's figures for the cluster's
+inputs and within 3.1 ps for its outputs. Into the cluster pins it gives 7.4 to 14.5 ps less setup and 0 to
+3.7 ps more hold than signoff-4, whose extraction differs from the flow's SPEF, so up to that much of the
+difference between the two top columns comes from the timing and not from the layouts.
+
+The grade's cluster keeps the same 300 ps inside, and its input setup slacks lie within 21.3 ps of 1.2's. Its
+input hold at FF is lower on the operation, link and shared-memory inputs, the least 6.8 ps on ``op_in[79]``.
+The top's paths into the pins have 111 ps less of the period, and their setup slacks fell by 78 to 175 ps.
 
 At SS the cluster's own timing in signoff-4 gives a mean clock arrival of 152.6 ps, a skew of 22.0 ps and a
-port skew of 11.2 ps. The insertion from the corner pin to the latest register of both levels is under *Clock*.
+port skew of 11.2 ps, and in 1ghz-signoff-1 145.6 ps, 20.7 ps and 6.5 ps. The insertion from the corner pin to
+the latest register of both levels is under *Clock*.
 
 Latency
 -------
@@ -800,7 +967,9 @@ every corner with a 10% derate, and an abstract with no layout. These figures ar
 
 * Every timing path that starts or ends at an SRAM, at both levels and in the cluster's Liberty views.
 * The power of both levels, whose macro share (6.65 of 8.90 mW in the cluster, 69.5 of
-  78.0 mW in the top, signoff-4) takes the SRAMs at 3 mW and 8 mW from the limits files.
+  78.0 mW in the top, signoff-4) takes the SRAMs at 3 mW and 8 mW from the limits files. At the 1.0 GHz
+  grade the limits scale them with the clock to 3.34 and 8.89 mW (7.34 of 9.89 mW and 77.1 of 86.3 mW,
+  1ghz-signoff-1).
 * The static drop of both levels, which rests on that power.
 * The GDS, in which the SRAM cells are empty, and DRC and LVS, which take the SRAMs as their LEF pins.
 
@@ -811,7 +980,15 @@ Known limits
 
 Both ECO'd levels passed their whole sign-off in signoff-4 (SIGNOFF PASS ``dsp_cluster-eco`` and
 ``jinghu_dsp-eco``), and every own check of ``make checks CHECK_STAGE=final FINAL_LAYOUT=eco`` passed and
-failed its bad case as expected. The limits below remain.
+failed its bad case as expected. At the 1.0 GHz grade both levels passed their whole sign-off in
+1ghz-signoff-1 (SIGNOFF PASS ``dsp_cluster-1ghz``, 28 checks passed, and ``jinghu_dsp-1ghz``, 29 passed). Not
+applicable there were ``frozen`` (the configuration freezes nothing, since the grade has no ECO), ``antenna``
+(the kit has no antenna rules), ``rebuilt`` and ``faults`` (no rebuilt view and no fault is listed),
+``record`` (the figures are written to ``runs/signoff.csv``, not compared), and in the cluster ``levels`` (it
+places no hardened block). The grade's own checks at the final stage
+(``make GRADE=1ghz checks CHECK_STAGE=final FINAL_LAYOUT=backend``) passed: the scan shift of 4 and 8 chains,
+the four-state reset, the SLVT share, the cluster's utilization of 54.30%, the spare groups and the floorplan.
+The limits below remain.
 
 * ``bench_pause_stopped`` (``signoff/pending``): the bench cannot see ``STATUS.stopped`` rising a few cycles
   early, so that part of the pause protocol rests on the Murphi model alone.
@@ -829,4 +1006,7 @@ failed its bad case as expected. The limits below remain.
 * The output delays of the stand-alone SDC name registers of the final netlist, so a timer that sees the tile
   only through its Liberty model cannot read them.
 * Power activity comes from a run without cell delays.
+* The 1.0 GHz grade is handed off as its routed base layouts, which read ``ID`` 0x4A480001 like the 900 MHz
+  product's base, so software cannot tell the grades apart from ``ID``. The grade's slack per tile interface
+  is not tabled (*Port budgets*).
 * The other open items of the design are in the status section of the README.
