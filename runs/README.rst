@@ -561,6 +561,69 @@ The RTL is frozen at commit 6699c7e (:doc:`rtl-freeze`).
      - 0 (router's check on the row)
      - n/a
      - :doc:`handoff-3`
+   * - 1ghz-cluster-place-1
+     - ``dsp_cluster``
+     - placement and global route at 1000 ps, the ALU loop on SLVT before timing-driven placement
+     - 60.2 (loop 82.8)
+     - 0
+     - -7.25 (ideal clock, before hold repair)
+     - 0
+     - not routed
+     - 3,103 (cells and macros)
+     - :doc:`1ghz-cluster-place-1`
+   * - 1ghz-cluster-route-1
+     - ``dsp_cluster``
+     - GDS at 1000 ps, whole sign-off (1ghz-signoff-1)
+     - 35.5 (51.0 in sign-off)
+     - 0
+     - 7.5 FF (6.7 in sign-off)
+     - 1 within the reserve
+     - 0
+     - 3,241
+     - :doc:`1ghz-cluster-route-1`
+   * - 1ghz-top-route-1
+     - ``jinghu_dsp``
+     - GDS at 1000 ps, flat timing (west tap balanced to the centre tap's target, derated spread 94.1)
+     - 87.1 (flow)
+     - 0
+     - 13.0 (flow, FF)
+     - not read
+     - 0
+     - 34,309
+     - :doc:`1ghz-top-route-1`
+   * - 1ghz-top-route-2
+     - ``jinghu_dsp``
+     - GDS at 1000 ps, flat timing (west tap leads by 26 ps, derated spread 88.1), whole sign-off
+       (1ghz-signoff-1)
+     - 58.5 (flow), 67.4 (sign-off)
+     - 0
+     - 15.3 (flow, FF), 13.6 (sign-off)
+     - 0
+     - 0
+     - 34,327
+     - :doc:`1ghz-top-route-1`
+   * - 1ghz-signoff-1
+     - both
+     - the 1.0 GHz grade in the working tree, whole sign-off PASS at both levels after a first cluster try
+       failed power (bench at 1.112 ns)
+     - 51.0 (cluster), 67.4 (top)
+     - 0
+     - 6.7 (cluster), 13.6 (top), at FF
+     - 0
+     - 0
+     - 6,310 (cluster die), 55,434 (top die)
+     - :doc:`1ghz-signoff-1`
+   * - 1ghz-handoff-1
+     - both
+     - hand-off set of the 1.0 GHz grade (1ghz-cluster-route-1, 1ghz-top-route-2), read-back, SDC comparison,
+       flat timing, abutment and seam pass
+     - 35.5 (cluster), 61.8 (top), router's timer; hop between two tiles 291.2 at 1000 ps
+     - 0
+     - 6.8 (cluster), 14.3 (top), at FF; hop 78.5
+     - 0 (row of two tiles)
+     - 0 (router's check on the row)
+     - n/a
+     - :doc:`1ghz-handoff-1`
 
 Own checks
 ----------
@@ -603,3 +666,10 @@ here too.
      - all pass: scan shift 4 and 8 chains, reset, bank latency 7 cycles and link 2 cycles, SLVT 2.8% and
        4.2%, cluster utilization 54.14%, channels 10.296 um, flat timing (setup 41.3 ps at SS, hold 2.3 ps at
        FF, insertion 378.4 ps, skew 39.1 ps, 90.7 ps with the derate); each bad case fails as expected
+   * - :doc:`1ghz-signoff-1`
+     - every own check on the 1.0 GHz grade's final layouts (``make GRADE=1ghz checks CHECK_STAGE=final
+       FINAL_LAYOUT=backend``), and the spare and floorplan checks of its placed layouts
+     - all pass: scan shift 4 and 8 chains, reset, bank latency 7 cycles and link 2 cycles, SLVT 3.5% and
+       3.3%, cluster utilization 54.30%, channels 10.296 um, flat timing (setup 35.5 ps at SS, hold 5.8 ps at
+       FF, insertion 373.2 ps, skew 35.9 ps, 88.1 ps with the derate), 225 and 540 spares; each bad case fails
+       as expected
