@@ -317,8 +317,8 @@ changes only:
 Clocks, case analysis, drivers, loads, derates and every exception with its reason are copied as they stand.
 The files need no helper and no variable, and they name only ports, clocks and pins of the final netlist.
 
-The figures in the rest of this section come from runs of the 900 MHz product. The 1.0 GHz grade has no
-hand-off run yet.
+The figures in the rest of this section come from runs of the 900 MHz product. The 1.0 GHz grade's set,
+written the same way at 1000 ps, passes its 72 comparisons to 0.001 ps (``runs/1ghz-handoff-1.rst``).
 
 We write one file for each mode and corner, because both the arrivals and the register differ by corner. On
 the layouts of run top-route-4, ``clk`` reaches the top's chosen register at 418.1 and 486.1 ps (early and
