@@ -136,10 +136,20 @@ SIGNOFF_OUT_jinghu_dsp := $(BUILD)/signoff_jinghu_dsp
 # SIGNOFF_ARGS=--record makes a run the record that later runs are compared with (runs/signoff.csv).
 SIGNOFF_ARGS ?=
 
-signoff-dsp_cluster: gds-dsp_cluster
+# A grade's design description is the level's with clk at the grade's period, in its clock and in every bench
+# run, so that the bench and the gate-level runs of the grade's sign-off apply the grade's clock
+# (scripts/grade_design.py). It is written anew on every call and replaced only when its content changes.
+GRADE_DESIGNS := $(if $(GRADE),$(foreach level,$(LEVELS),$(BUILD)/designs/$(level).json))
+$(BUILD)/designs/%.json: designs/%.json scripts/grade_design.py FORCE
+	@mkdir -p $(@D)
+	@python3 scripts/grade_design.py --design $< --period-ps $(CLK_PERIOD_PS) --out $@
+grade-designs: $(GRADE_DESIGNS)
+.PHONY: grade-designs
+
+signoff-dsp_cluster: gds-dsp_cluster $(GRADE_DESIGNS)
 	signoff run signoff/dsp_cluster$(GRADE_SUFFIX).toml --out $(SIGNOFF_OUT_dsp_cluster) $(SIGNOFF_ARGS)
 
-signoff-jinghu_dsp: gds-jinghu_dsp
+signoff-jinghu_dsp: gds-jinghu_dsp $(GRADE_DESIGNS)
 	signoff run signoff/jinghu_dsp$(GRADE_SUFFIX).toml --out $(SIGNOFF_OUT_jinghu_dsp) $(SIGNOFF_ARGS)
 
 # The metal-only ECO is the 900 MHz product's alone.

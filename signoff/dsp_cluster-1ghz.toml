@@ -1,5 +1,6 @@
 include = ["signoff/dsp_cluster-1ghz.limits.toml", "signoff/dsp_cluster.common.toml"]
-design = "designs/dsp_cluster.json"
+# The level's design description with clk at 1.0 ns in its clock and in every bench run (make grade-designs).
+design = "build/1ghz/designs/dsp_cluster.json"
 
 # The 1.0 GHz grade: the frozen RTL laid out again with clk at 1000 ps, in the 900 MHz product's outline.
 [[mode]]
@@ -21,7 +22,7 @@ output_ns = [0.0, 0.667]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# The bench runs clk at 1.111 ns unless told; the workload that gives power runs it at the grade's period.
+# The workload that gives power, at the grade's period.
 [power]
 workload = "test=workload +period_ns=1.0"
 

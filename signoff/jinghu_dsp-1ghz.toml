@@ -1,5 +1,6 @@
 include = ["signoff/jinghu_dsp-1ghz.limits.toml", "signoff/jinghu_dsp.common.toml"]
-design = "designs/jinghu_dsp.json"
+# The level's design description with clk at 1.0 ns in its clock and in every bench run (make grade-designs).
+design = "build/1ghz/designs/jinghu_dsp.json"
 patience = 3
 
 # The 1.0 GHz grade: the frozen RTL laid out again with clk at 1000 ps, in the 900 MHz product's outline,
@@ -14,7 +15,7 @@ name = "shift"
 sdc = ["constraints/jinghu_dsp.shift.sdc"]
 vars = { CLK_PERIOD_PS = "1000" }
 
-# The bench runs clk at 1.111 ns unless told; the workload that gives power runs it at the grade's period.
+# The workload that gives power, at the grade's period.
 [power]
 workload = "test=workload +period_ns=1.0"
 
