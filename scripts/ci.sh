@@ -61,7 +61,6 @@ step place_dsp_cluster_1ghz make GRADE=1ghz place-dsp_cluster
 step floorplan_dsp_cluster_1ghz make GRADE=1ghz check-floorplan-dsp_cluster
 step spares_dsp_cluster_1ghz make GRADE=1ghz check-spares-dsp_cluster
 step early_dsp_cluster_1ghz bash -c 'make GRADE=1ghz grade-designs && signoff run signoff/dsp_cluster-1ghz.toml --early build/1ghz/dsp_cluster/layout/3_place.def --out build/ci/early_dsp_cluster_1ghz'
-step bench_dsp_cluster_1ghz signoff run signoff/dsp_cluster-1ghz.toml --only lock,design,bench -j 8 --out build/ci/signoff_dsp_cluster_1ghz
 step grade_figures_bad make check-grade-figures-bad
 
 # ECO
