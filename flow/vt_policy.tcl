@@ -1,11 +1,4 @@
-# THRESHOLD VOLTAGE OF A LOOP
-# A loop of registers that must close in one cycle, such as the ALU's result register through its operand
-# mux and adder back into a result register, gains nothing from useful skew, which cancels around a loop, and
-# a pipeline stage would change a cycle count. It closes by threshold voltage and sizing alone, so before
-# timing-driven placement its cells (the combinational cells that lie both in the fan-out of the loop
-# registers' outputs and in the fan-in of their data inputs, and the loop registers themselves) are taken
-# to the flavour vt_loop_flavour. Every other cell keeps the flavour that synthesis gave it, and later
-# repair changes flavours by slack only.
+# FLAVOURS
 proc vt_flavour_tag {flavour} {
   return [dict get {SLVT SL LVT L RVT R} $flavour]
 }
@@ -32,6 +25,9 @@ proc vt_count {} {
   return $count
 }
 
+# LOOP CELLS
+# The combinational cells that lie both in the fan-out of the loop registers' outputs and in the fan-in of
+# their data inputs, and the loop registers themselves.
 proc vt_loop_cells {patterns} {
   set registers [get_cells $patterns]
   if {[llength $registers] == 0} {
@@ -56,6 +52,12 @@ proc vt_loop_cells {patterns} {
   return [dict keys $loop]
 }
 
+# POLICY
+# A loop of registers that must close in one cycle, such as the ALU's result register through its operand
+# mux and adder back into a result register, gains nothing from useful skew, which cancels around a loop, and
+# a pipeline stage would change a cycle count. It closes by threshold voltage and sizing alone, so its cells
+# are taken to one flavour before timing-driven placement. Every other cell keeps the flavour that synthesis
+# gave it, and later repair changes flavours by slack only.
 proc apply_vt_loop_policy {patterns flavour} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -91,6 +93,7 @@ proc apply_vt_loop_policy {patterns flavour} {
   puts "vt policy: cells by flavour after [dict get $after RVT] RVT, [dict get $after LVT] LVT, [dict get $after SLVT] SLVT"
 }
 
+# REPORT
 # The loop's worst setup path at a corner (SS unless named), and the cells by flavour, for the stage's record.
 proc report_vt_loop {label {corner ""}} {
   set registers [get_cells $::vt_loop_registers]
