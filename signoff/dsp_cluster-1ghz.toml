@@ -1,5 +1,6 @@
 include = ["signoff/dsp_cluster-1ghz.limits.toml", "signoff/dsp_cluster.common.toml"]
-# The level's design description with clk at 1.0 ns in its clock and in every bench run (make grade-designs).
+# The level's design description with clk at 1.0 ns in its clock and in every bench run, the workload that
+# gives power included (make grade-designs).
 design = "build/1ghz/designs/dsp_cluster.json"
 
 # The 1.0 GHz grade: the frozen RTL laid out again with clk at 1000 ps, in the 900 MHz product's outline.
@@ -21,10 +22,6 @@ input_ns = [0.0, 0.667]
 output_ns = [0.0, 0.667]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
-
-# The workload that gives power, at the grade's period.
-[power]
-workload = "test=workload +period_ns=1.0"
 
 [files]
 synth = "build/1ghz/dsp_cluster/synth/dsp_cluster.v"

@@ -1,5 +1,6 @@
 include = ["signoff/jinghu_dsp-1ghz.limits.toml", "signoff/jinghu_dsp.common.toml"]
-# The level's design description with clk at 1.0 ns in its clock and in every bench run (make grade-designs).
+# The level's design description with clk at 1.0 ns in its clock and in every bench run, the workload that
+# gives power included (make grade-designs).
 design = "build/1ghz/designs/jinghu_dsp.json"
 patience = 3
 
@@ -14,10 +15,6 @@ vars = { CLK_PERIOD_PS = "1000" }
 name = "shift"
 sdc = ["constraints/jinghu_dsp.shift.sdc"]
 vars = { CLK_PERIOD_PS = "1000" }
-
-# The workload that gives power, at the grade's period.
-[power]
-workload = "test=workload +period_ns=1.0"
 
 [vars]
 cluster_views = "build/1ghz/dsp_cluster/views"
