@@ -624,6 +624,28 @@ The RTL is frozen at commit 6699c7e (:doc:`rtl-freeze`).
      - 0 (router's check on the row)
      - n/a
      - :doc:`1ghz-handoff-1`
+   * - signoff-5
+     - both
+     - release run of 1.3 from a clean clone: the 900 MHz product's ECO'd levels (byte for byte as in
+       signoff-4) and the 1.0 GHz grade's levels, whole sign-off PASS at all four with lock
+     - 50.1 (cluster), 156.9 (top) at 900 MHz; 51.0 (cluster), 67.4 (top) at 1.0 GHz
+     - 0
+     - 8.9 (cluster), 7.5 (top) at 900 MHz; 6.7 (cluster), 13.6 (top) at 1.0 GHz; at FF
+     - 0
+     - 0
+     - 6,310 (cluster die), 55,434 (top die), both grades
+     - :doc:`signoff-5`
+   * - handoff-4
+     - both
+     - hand-off set of the 1.0 GHz grade in signoff-5's clone, the same bytes as 1ghz-handoff-1 but for its
+       SDC comment line, log paths and manifests; every check passes
+     - hop between two tiles 291.2 at 1000 ps
+     - 0
+     - hop 78.5 at FF
+     - 0 (row of two tiles)
+     - 0 (router's check on the row)
+     - n/a
+     - :doc:`handoff-4`
 
 Own checks
 ----------
@@ -673,3 +695,7 @@ here too.
        3.3%, cluster utilization 54.30%, channels 10.296 um, flat timing (setup 35.5 ps at SS, hold 5.8 ps at
        FF, insertion 373.2 ps, skew 35.9 ps, 88.1 ps with the derate), 225 and 540 spares; each bad case fails
        as expected
+   * - :doc:`signoff-5`
+     - every own check on both products' final layouts in the release run (``make signoff``)
+     - all pass for the 900 MHz product's ECO'd layouts (as in signoff-4) and the 1.0 GHz grade's (as in
+       1ghz-signoff-1, the same layouts), the grade's spare checks too; each bad case fails as expected

@@ -20,15 +20,15 @@ dsp_cluster,setup_slack_ns,0.050093
 dsp_cluster,synth_cells,12057
 dsp_cluster,timed_endpoints,14964
 dsp_cluster,wire_length_um,99017.6
-dsp_cluster-1ghz,bench_cycles,2486
+dsp_cluster-1ghz,bench_cycles,2485
 dsp_cluster-1ghz,bench_cycles_per_sample,3
 dsp_cluster-1ghz,bench_eq_words_per_cycle,1
 dsp_cluster-1ghz,bench_mac_per_cycle,4
 dsp_cluster-1ghz,bench_stall_edges,0
-dsp_cluster-1ghz,bench_stalled_cycles_per_sample,4.414
-dsp_cluster-1ghz,bench_stalled_mac_per_cycle,2.719
-dsp_cluster-1ghz,bench_window_end_ns,16785.9
-dsp_cluster-1ghz,bench_window_start_ns,14223.9
+dsp_cluster-1ghz,bench_stalled_cycles_per_sample,4.417
+dsp_cluster-1ghz,bench_stalled_mac_per_cycle,2.717
+dsp_cluster-1ghz,bench_window_end_ns,16466.3
+dsp_cluster-1ghz,bench_window_start_ns,14162.3
 dsp_cluster-1ghz,cell_area_um2,2509.96
 dsp_cluster-1ghz,core_area_um2,5050.05
 dsp_cluster-1ghz,die_area_um2,6309.76
@@ -84,15 +84,15 @@ jinghu_dsp,setup_slack_ns,0.156929
 jinghu_dsp,synth_cells,19903
 jinghu_dsp,timed_endpoints,23206
 jinghu_dsp,wire_length_um,382925
-jinghu_dsp-1ghz,bench_cycles,2486
+jinghu_dsp-1ghz,bench_cycles,2485
 jinghu_dsp-1ghz,bench_cycles_per_sample,3
 jinghu_dsp-1ghz,bench_eq_words_per_cycle,1
 jinghu_dsp-1ghz,bench_mac_per_cycle,4
 jinghu_dsp-1ghz,bench_stall_edges,0
-jinghu_dsp-1ghz,bench_stalled_cycles_per_sample,4.414
-jinghu_dsp-1ghz,bench_stalled_mac_per_cycle,2.719
-jinghu_dsp-1ghz,bench_window_end_ns,16785.9
-jinghu_dsp-1ghz,bench_window_start_ns,14223.9
+jinghu_dsp-1ghz,bench_stalled_cycles_per_sample,4.417
+jinghu_dsp-1ghz,bench_stalled_mac_per_cycle,2.717
+jinghu_dsp-1ghz,bench_window_end_ns,16466.3
+jinghu_dsp-1ghz,bench_window_start_ns,14162.3
 jinghu_dsp-1ghz,cell_area_um2,4705.24
 jinghu_dsp-1ghz,core_area_um2,54400.9
 jinghu_dsp-1ghz,die_area_um2,55434.3
