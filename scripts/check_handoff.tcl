@@ -1,21 +1,15 @@
+source [file join [file dirname [info script]] layout_common.tcl]
 set level $::env(HANDOFF_CHECK_LEVEL)
 set folder $::env(HANDOFF_CHECK_DIR)
 set corners $::env(HANDOFF_CHECK_CORNERS)
 set input $::env(HANDOFF_CHECK_INPUT)
 set output $::env(HANDOFF_CHECK_OUTPUT)
 set work $::env(HANDOFF_CHECK_WORK)
-set failures 0
 set clock_to_output {}
 set_thread_count $::env(HANDOFF_CHECK_THREADS)
 
 proc verdict {} {
-  puts "HANDOFF READ BACK [expr {$::failures == 0 ? "PASS" : "FAIL"}]: $::level"
-  exit [expr {$::failures != 0}]
-}
-
-proc fail {message} {
-  puts "FAIL $message"
-  incr ::failures
+  check_verdict "HANDOFF READ BACK" ": $::level"
 }
 
 # The clk period is the speed grade's, which make takes from the grade's locked limits (CLK_PERIOD_PS).

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] layout_common.tcl]
 # FLAT TIMING ACROSS BOTH LEVELS
 # One corner and one mode a session: the top's netlist linked with the cluster's, each level's SPEF, and
 # the top's mode SDC. The environment names the files, the corner and the limits, and FLAT_EXTRA_SDC may
@@ -11,16 +12,9 @@ set top_spef $::env(FLAT_TOP_SPEF)
 set block_spef $::env(FLAT_BLOCK_SPEF)
 set sdc constraints/jinghu_dsp.$mode.sdc
 set blocks {u_cluster0 u_cluster1 u_cluster2 u_cluster3}
-set failures 0
 
 proc verdict {} {
-  puts "FLAT TIMING [expr {$::failures == 0 ? "PASS" : "FAIL"}]: $::corner $::mode"
-  exit [expr {$::failures != 0}]
-}
-
-proc fail {message} {
-  puts "FAIL $message"
-  incr ::failures
+  check_verdict "FLAT TIMING" ": $::corner $::mode"
 }
 
 set libraries {}

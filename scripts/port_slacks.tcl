@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] layout_common.tcl]
 # SESSION
 # The environment names the level, the corner, the routed layout and its SPEF, and the file of interface
 # groups (PORT SLACKS in scripts/checks.mk).
@@ -7,16 +8,9 @@ set db $::env(PORT_SLACKS_DB)
 set spef $::env(PORT_SLACKS_SPEF)
 set groups_file $::env(PORT_SLACKS_GROUPS)
 set sdc $::env(LAYOUT_SDC)
-set failures 0
 
 proc verdict {} {
-  puts "PORT SLACKS [expr {$::failures == 0 ? "PASS" : "FAIL"}]: $::level $::corner"
-  exit [expr {$::failures != 0}]
-}
-
-proc fail {message} {
-  puts "FAIL $message"
-  incr ::failures
+  check_verdict "PORT SLACKS" ": $::level $::corner"
 }
 
 # The budget table gives setup at the slow corner and hold at the fast one, and nothing at another corner.
