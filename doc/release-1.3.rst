@@ -15,8 +15,9 @@ The figures of this release come from run signoff-5 (``runs/signoff-5.rst``), a 
 with the locked files beside it, running ``make signoff SIGNOFF_ARGS=--record``, and from the grade's hand-off
 set built in that clone (``runs/handoff-4.rst``). The grade's layouts in signoff-5 are byte for byte those of the
 working tree's runs 1ghz-cluster-route-1 and 1ghz-top-route-2, whose records give the steps that led to them.
-The commits after 1402167 add records and documents, notes in ``tools/`` and the line wrapping of the grade
-table's script; none of them changes a file that a layout or a sign-off reads.
+The commits after 1402167 add records and documents, notes in ``tools/``, the line wrapping of the grade
+table's script, and the fail and verdict lines that three own checks now share (commit 20e5810, same findings
+and verdicts on the grade's layouts); none of them changes a file that a layout or the sign-off command reads.
 
 The 900 MHz product, unchanged
 ------------------------------

@@ -627,7 +627,8 @@ The RTL is frozen at commit 6699c7e (:doc:`rtl-freeze`).
    * - signoff-5
      - both
      - release run of 1.3 from a clean clone: the 900 MHz product's ECO'd levels (byte for byte as in
-       signoff-4) and the 1.0 GHz grade's levels, whole sign-off PASS at all four with lock
+       signoff-4) and the 1.0 GHz grade's levels, whole sign-off PASS at all four with lock; two clones before
+       it stopped (781af89 by hand, 78b7c9a on the grade's power workload), both in its record
      - 50.1 (cluster), 156.9 (top) at 900 MHz; 51.0 (cluster), 67.4 (top) at 1.0 GHz
      - 0
      - 8.9 (cluster), 7.5 (top) at 900 MHz; 6.7 (cluster), 13.6 (top) at 1.0 GHz; at FF
