@@ -1,20 +1,28 @@
-# SPEED GRADE
-# GRADE names the speed grade that a make call builds: empty for the 900 MHz product, 1ghz for the 1.0 GHz
-# grade. A grade builds into a folder of its own (build/<grade>) and signs off with its own configurations,
-# signoff/<level>-<grade>.toml. The clk period of the func mode is the grade's, from its locked limits, and
-# reaches every tool that reads the constraints as CLK_PERIOD_PS (doc/constraints.rst).
-GRADE ?=
-GRADES := 1ghz
-$(if $(filter-out $(GRADES),$(GRADE)),$(error GRADE=$(GRADE) is not a speed grade; the grades are: (none) $(GRADES)))
-GRADE_SUFFIX := $(if $(GRADE),-$(GRADE))
-BUILD := build$(if $(GRADE),/$(GRADE))
-GRADE_LIMITS := signoff/dsp_cluster$(GRADE_SUFFIX).limits.toml signoff/jinghu_dsp$(GRADE_SUFFIX).limits.toml
-export CLK_PERIOD_PS := $(shell python3 scripts/grade_period.py $(GRADE_LIMITS))
-$(if $(CLK_PERIOD_PS),,$(error no clk period from $(GRADE_LIMITS)))
+# PRODUCT VARIANT
+# VARIANT names the product that a make call builds: empty for the row product at 900 MHz, 1ghz for its 1.0 GHz
+# speed grade, col for the column derivative (the same RTL at 900 MHz, laid out again for tiles stacked north to
+# south). A variant builds into a folder of its own (build/<variant>), reads its own layout settings and scripts
+# where it has any (flow/<level>/<variant>.tcl, flow/<level>/<variant>/), and signs off with its own
+# configurations, signoff/<level>-<variant>.toml, which include its locked limits. The clk period of the func
+# mode is the variant's, from its locked limits, and reaches every tool that reads the constraints as
+# CLK_PERIOD_PS (doc/constraints.rst).
+VARIANT ?=
+VARIANTS := 1ghz col
+$(if $(filter-out $(VARIANTS),$(VARIANT)),$(error VARIANT=$(VARIANT) is not a product variant; the variants are: (none) $(VARIANTS)))
+VARIANT_SUFFIX := $(if $(VARIANT),-$(VARIANT))
+BUILD := build$(if $(VARIANT),/$(VARIANT))
+VARIANT_LIMITS := signoff/dsp_cluster$(VARIANT_SUFFIX).limits.toml signoff/jinghu_dsp$(VARIANT_SUFFIX).limits.toml
+export CLK_PERIOD_PS := $(shell python3 scripts/grade_period.py $(VARIANT_LIMITS))
+$(if $(CLK_PERIOD_PS),,$(error no clk period from $(VARIANT_LIMITS)))
+# Speed grades are the variants with a clock of their own; the others run at the row product's 900 MHz.
+SPEED_GRADES := 1ghz
+SPEED_GRADE := $(filter $(SPEED_GRADES),$(VARIANT))
 
 LEVELS := dsp_cluster jinghu_dsp
-# A level's layout settings, and its grade's after them where the grade has any (flow/<level>/<grade>.tcl).
-level_settings = flow/$(1)/settings.tcl $(if $(GRADE),$(wildcard flow/$(1)/$(GRADE).tcl))
+# A level's layout settings, and its variant's after them where the variant has any (flow/<level>/<variant>.tcl).
+level_settings = flow/$(1)/settings.tcl $(if $(VARIANT),$(wildcard flow/$(1)/$(VARIANT).tcl))
+# A level's own script NAME, or its variant's where the variant has one (flow/<level>/<variant>/NAME).
+level_file = $(or $(if $(VARIANT),$(wildcard flow/$(1)/$(VARIANT)/$(2))),flow/$(1)/$(2))
 PARTITIONS := dsp_cluster
 
 .PHONY: all synth equiv lint model $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) \
@@ -123,39 +131,46 @@ ci:
 .PHONY: ci
 
 # SIGN-OFF
-# make signoff signs off both products, one after the other:
-#   make signoff-900mhz  builds every level from its RTL to GDS, applies the ECO to the routed base layouts,
-#                        runs the sign-off command on the ECO'd cluster and then on the ECO'd top (whose levels
-#                        check reads the cluster's report), and the project's own checks on the ECO'd layouts
+# make signoff signs off the three products, one after the other:
+#   make signoff-900mhz  builds every level of the row product from its RTL to GDS, applies the ECO to the
+#                        routed base layouts, runs the sign-off command on the ECO'd cluster and then on the
+#                        ECO'd top (whose levels check reads the cluster's report), and the project's own checks
+#                        on the ECO'd layouts
 #   make signoff-1ghz    builds the 1.0 GHz grade's levels from the same RTL and signs them off with
 #                        signoff/<level>-1ghz.toml, with the own checks and the spare checks on its layouts
-# make signoff-base signs off the base layouts of the frozen RTL alone, of the grade that GRADE names.
+#   make signoff-col     builds the column derivative's levels from the same RTL and signs them off with
+#                        signoff/<level>-col.toml, with the own checks and the spare checks on its layouts
+# make signoff-base signs off the base layouts of the frozen RTL alone, of the variant that VARIANT names.
 SIGNOFF_OUT_dsp_cluster := $(BUILD)/signoff_dsp_cluster
 SIGNOFF_OUT_jinghu_dsp := $(BUILD)/signoff_jinghu_dsp
 
 # SIGNOFF_ARGS=--record makes a run the record that later runs are compared with (runs/signoff.csv).
 SIGNOFF_ARGS ?=
 
-# A grade's design description is the level's with clk at the grade's period, in its clock and in every bench
-# run, so that the bench and the gate-level runs of the grade's sign-off apply the grade's clock
-# (scripts/grade_design.py). It is written anew on every call and replaced only when its content changes.
-GRADE_DESIGNS := $(if $(GRADE),$(foreach level,$(LEVELS),$(BUILD)/designs/$(level).json))
+# A speed grade's design description is the level's with clk at the grade's period, in its clock and in every
+# bench run, so that the bench and the gate-level runs of the grade's sign-off apply the grade's clock
+# (scripts/grade_design.py). It is written anew on every call and replaced only when its content changes. The
+# other variants run at 900 MHz and read the level's own description.
+GRADE_DESIGNS := $(if $(SPEED_GRADE),$(foreach level,$(LEVELS),$(BUILD)/designs/$(level).json))
+ifneq ($(SPEED_GRADE),)
 $(BUILD)/designs/%.json: designs/%.json scripts/grade_design.py FORCE
 	@mkdir -p $(@D)
-	@python3 scripts/grade_design.py --design $< --period-ps $(CLK_PERIOD_PS) --out $@
+	@python3 scripts/grade_design.py --design $< --period-ps $(CLK_PERIOD_PS) --out $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+endif
 grade-designs: $(GRADE_DESIGNS)
 .PHONY: grade-designs
 
 signoff-dsp_cluster: gds-dsp_cluster $(GRADE_DESIGNS)
-	signoff run signoff/dsp_cluster$(GRADE_SUFFIX).toml --out $(SIGNOFF_OUT_dsp_cluster) $(SIGNOFF_ARGS)
+	signoff run signoff/dsp_cluster$(VARIANT_SUFFIX).toml --out $(SIGNOFF_OUT_dsp_cluster) $(SIGNOFF_ARGS)
 
 signoff-jinghu_dsp: gds-jinghu_dsp $(GRADE_DESIGNS)
-	signoff run signoff/jinghu_dsp$(GRADE_SUFFIX).toml --out $(SIGNOFF_OUT_jinghu_dsp) $(SIGNOFF_ARGS)
+	signoff run signoff/jinghu_dsp$(VARIANT_SUFFIX).toml --out $(SIGNOFF_OUT_jinghu_dsp) $(SIGNOFF_ARGS)
 
-# The metal-only ECO is the 900 MHz product's alone.
-ifneq ($(GRADE),)
+# The metal-only ECO is the 900 MHz row product's alone.
+ifneq ($(VARIANT),)
 ifneq ($(filter signoff-eco-% eco-%,$(MAKECMDGOALS)),)
-$(error the ECO eco/layout_revision is the 900 MHz product's: call $(filter signoff-eco-% eco-%,$(MAKECMDGOALS)) without GRADE)
+$(error the ECO eco/layout_revision is the 900 MHz row product's: call $(filter signoff-eco-% eco-%,$(MAKECMDGOALS)) without VARIANT)
 endif
 endif
 
@@ -172,19 +187,24 @@ signoff-base:
 	$(MAKE) checks CHECK_STAGE=final FINAL_LAYOUT=backend
 
 signoff-900mhz:
-	$(MAKE) GRADE= signoff-eco-dsp_cluster
-	$(MAKE) GRADE= signoff-eco-jinghu_dsp
-	$(MAKE) GRADE= checks CHECK_STAGE=final FINAL_LAYOUT=eco
+	$(MAKE) VARIANT= signoff-eco-dsp_cluster
+	$(MAKE) VARIANT= signoff-eco-jinghu_dsp
+	$(MAKE) VARIANT= checks CHECK_STAGE=final FINAL_LAYOUT=eco
 
 signoff-1ghz:
-	$(MAKE) GRADE=1ghz signoff-base
-	$(MAKE) GRADE=1ghz check-spares-dsp_cluster check-spares-jinghu_dsp
+	$(MAKE) VARIANT=1ghz signoff-base
+	$(MAKE) VARIANT=1ghz check-spares-dsp_cluster check-spares-jinghu_dsp
+
+signoff-col:
+	$(MAKE) VARIANT=col signoff-base
+	$(MAKE) VARIANT=col check-spares-dsp_cluster check-spares-jinghu_dsp
 
 signoff:
 	$(MAKE) signoff-900mhz
 	$(MAKE) signoff-1ghz
-.PHONY: signoff signoff-900mhz signoff-1ghz signoff-base signoff-dsp_cluster signoff-jinghu_dsp signoff-eco-dsp_cluster \
-	signoff-eco-jinghu_dsp
+	$(MAKE) signoff-col
+.PHONY: signoff signoff-900mhz signoff-1ghz signoff-col signoff-base signoff-dsp_cluster signoff-jinghu_dsp \
+	signoff-eco-dsp_cluster signoff-eco-jinghu_dsp
 
 # HAND-OFF
 # The set that chip integration takes, one folder a level in build/handoff: GDS, abstract, timing models at
@@ -197,8 +217,8 @@ signoff:
 # ECO keeps whole. HANDOFF_COMMIT_<level> names the commit that a layout was built at.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
-# A grade, which has no ECO, hands off its base layouts.
-HANDOFF_LAYOUT := $(if $(GRADE),backend,eco)
+# A variant, which has no ECO, hands off its base layouts.
+HANDOFF_LAYOUT := $(if $(VARIANT),backend,eco)
 HANDOFF_BACKEND_dsp_cluster ?= $(BUILD)/dsp_cluster/$(HANDOFF_LAYOUT)
 HANDOFF_BACKEND_jinghu_dsp ?= $(BUILD)/jinghu_dsp/$(HANDOFF_LAYOUT)
 HANDOFF_VIEWS ?= $(VIEWS)

@@ -52,7 +52,7 @@ BACKEND_$(1) := $(BUILD)/$(1)/backend
 
 $$(BACKEND_$(1))/cts.sha256: FORCE $$(LAYOUT_$(1))/3_place.odb $$(call backend_views,$(1))
 	@$$(call write_stamp,$$(LAYOUT_$(1))/3_place.odb $$(call backend_views,$(1)) constraints/$(1).func.sdc \
-		flow/setup.tcl flow/corners.tcl flow/vt_policy.tcl flow/cts.tcl $$(call level_settings,$(1)) flow/$(1)/cts.tcl,$$(call backend_settings,$(1)))
+		flow/setup.tcl flow/corners.tcl flow/vt_policy.tcl flow/cts.tcl $$(call level_settings,$(1)) $$(call level_file,$(1),cts.tcl),$$(call backend_settings,$(1)))
 
 $$(BACKEND_$(1))/4_cts.odb: $$(BACKEND_$(1))/cts.sha256
 	@echo "clock tree of $(1): $$(BACKEND_$(1))/cts.log"
@@ -62,7 +62,7 @@ $$(BACKEND_$(1))/4_cts.odb: $$(BACKEND_$(1))/cts.sha256
 
 $$(BACKEND_$(1))/route.sha256: FORCE $$(BACKEND_$(1))/4_cts.odb
 	@$$(call write_stamp,$$(BACKEND_$(1))/4_cts.odb constraints/$(1).func.sdc flow/setup.tcl flow/corners.tcl flow/vt_policy.tcl \
-		flow/route.tcl flow/routing.tcl flow/congestion.tcl $$(call level_settings,$(1)) $$(wildcard flow/$(1)/route.tcl),$$(call backend_settings,$(1)))
+		flow/route.tcl flow/routing.tcl flow/congestion.tcl $$(call level_settings,$(1)) $$(wildcard $$(call level_file,$(1),route.tcl)),$$(call backend_settings,$(1)))
 
 $$(BACKEND_$(1))/5_route.odb: $$(BACKEND_$(1))/route.sha256
 	@echo "routing of $(1): $$(BACKEND_$(1))/route.log"
@@ -70,7 +70,7 @@ $$(BACKEND_$(1))/5_route.odb: $$(BACKEND_$(1))/route.sha256
 		|| { tail -n 20 $$(BACKEND_$(1))/route.log; exit 1; }
 	@$$(call stage_summary,$$(BACKEND_$(1))/route.log)
 
-runs/$(1)$(GRADE_SUFFIX)_route.png: $$(BACKEND_$(1))/6_final.odb scripts/layout_image.tcl scripts/layout_common.tcl
+runs/$(1)$(VARIANT_SUFFIX)_route.png: $$(BACKEND_$(1))/6_final.odb scripts/layout_image.tcl scripts/layout_common.tcl
 	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_MACRO_LEF='$$(MACRO_LEF_$(1))' \
 		IMAGE_DEF=$$(BACKEND_$(1))/6_final.def IMAGE_PNG=$$(BACKEND_$(1))/6_final.png IMAGE_WIDTH=$(2) \
 		openroad -exit -no_init scripts/layout_image.tcl > $$(BACKEND_$(1))/image.log 2>&1 \

@@ -31,7 +31,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # CLOCK TREE
-source $flow_dir/$level/cts.tcl
+source [level_script cts.tcl]
 report_clock_latency -corner SS > $out/4_cts_tree.rpt
 
 # CONSTRAINTS ON THE BUILT TREE

@@ -35,7 +35,7 @@ proc place_pins_along {edge layer start pitch ports} {
 }
 
 # MACROS, KEEP-OUTS AND PINS
-source $flow_dir/$level/floorplan.tcl
+source [level_script floorplan.tcl]
 
 # TAPS
 tapcell -distance 25 \

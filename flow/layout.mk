@@ -34,9 +34,9 @@ MACRO_LEF_jinghu_dsp := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/
 MACRO_LIB_jinghu_dsp := $(FLOW_VIEWS)/fakeram7_256x32.lib $(FLOW_VIEWS)/fakeram_256x128.lib \
 	$(VIEWS)/dsp_cluster_$(LAYOUT_CORNER).lib
 # The tile's supply pins are made after the grid, in a session of their own.
-PDN_PINS_jinghu_dsp := flow/jinghu_dsp/supply_pins.tcl
+PDN_PINS_jinghu_dsp = $(call level_file,jinghu_dsp,supply_pins.tcl)
 
-layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_LEVEL=$(1) LAYOUT_GRADE=$(GRADE) LAYOUT_OUT=$(BUILD)/$(1)/layout \
+layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_LEVEL=$(1) LAYOUT_VARIANT=$(VARIANT) LAYOUT_OUT=$(BUILD)/$(1)/layout \
 	LAYOUT_THREADS=$(LAYOUT_THREADS_$(1)) LAYOUT_VT='$(LAYOUT_VT)' LAYOUT_CORNER=$(2) \
 	LAYOUT_NETLIST=$(BUILD)/$(1)/synth/$(1).v LAYOUT_SDC=constraints/$(1).func.sdc \
 	LAYOUT_MACRO_LEF='$(MACRO_LEF_$(1))' LAYOUT_MACRO_LIB='$(MACRO_LIB_$(1))'
@@ -47,7 +47,7 @@ LAYOUT_$(1) := $(BUILD)/$(1)/layout
 
 $$(LAYOUT_$(1))/floorplan.sha256: FORCE $(BUILD)/$(1)/synth/$(1).v $$(MACRO_LEF_$(1)) $$(MACRO_LIB_$(1))
 	@$$(call write_stamp,$(BUILD)/$(1)/synth/$(1).v $$(MACRO_LEF_$(1)) $$(MACRO_LIB_$(1)) constraints/$(1).func.sdc \
-		flow/setup.tcl flow/floorplan.tcl flow/scan_insert.tcl $$(call level_settings,$(1)) flow/$(1)/floorplan.tcl,$$(call layout_settings,$(1)))
+		flow/setup.tcl flow/floorplan.tcl flow/scan_insert.tcl $$(call level_settings,$(1)) $$(call level_file,$(1),floorplan.tcl),$$(call layout_settings,$(1)))
 
 $$(LAYOUT_$(1))/1_floorplan.odb: $$(LAYOUT_$(1))/floorplan.sha256
 	@echo "floorplan of $(1): $$(LAYOUT_$(1))/floorplan.log"
@@ -56,7 +56,7 @@ $$(LAYOUT_$(1))/1_floorplan.odb: $$(LAYOUT_$(1))/floorplan.sha256
 
 $$(LAYOUT_$(1))/pdn.sha256: FORCE $$(LAYOUT_$(1))/1_floorplan.odb
 	@$$(call write_stamp,$$(LAYOUT_$(1))/1_floorplan.odb flow/setup.tcl flow/pdn.tcl $$(call level_settings,$(1)) \
-		flow/$(1)/pdn.tcl $$(wildcard flow/$(1)/regions.tcl) $$(PDN_PINS_$(1)),$$(call layout_settings,$(1)))
+		$$(call level_file,$(1),pdn.tcl) $$(wildcard $$(call level_file,$(1),regions.tcl)) $$(PDN_PINS_$(1)),$$(call layout_settings,$(1)))
 
 $$(LAYOUT_$(1))/2_pdn.odb: $$(LAYOUT_$(1))/pdn.sha256
 	@echo "power grid of $(1): $$(LAYOUT_$(1))/pdn.log"
@@ -162,14 +162,14 @@ check-spares-bad: $(LAYOUT_dsp_cluster)/3_place.odb
 # PICTURES
 # A picture of each placed level for runs/, drawn from its DEF and reduced to a palette.
 define picture_rules
-runs/$(1)$(GRADE_SUFFIX)_place.png: $$(LAYOUT_$(1))/3_place.odb scripts/layout_image.tcl scripts/layout_common.tcl
+runs/$(1)$(VARIANT_SUFFIX)_place.png: $$(LAYOUT_$(1))/3_place.odb scripts/layout_image.tcl scripts/layout_common.tcl
 	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_MACRO_LEF='$$(MACRO_LEF_$(1))' \
 		IMAGE_DEF=$$(LAYOUT_$(1))/3_place.def IMAGE_PNG=$$(LAYOUT_$(1))/3_place.png IMAGE_WIDTH=$(2) \
 		openroad -exit -no_init scripts/layout_image.tcl > $$(LAYOUT_$(1))/image.log 2>&1 \
 		|| { tail -n 5 $$(LAYOUT_$(1))/image.log; exit 1; }
 	@pngquant --force --quality 50-90 --output $$@ $$(LAYOUT_$(1))/3_place.png
 
-runs/$(1)$(GRADE_SUFFIX)_spares.png: $$(LAYOUT_$(1))/3_place.odb scripts/spare_image.tcl scripts/layout_common.tcl
+runs/$(1)$(VARIANT_SUFFIX)_spares.png: $$(LAYOUT_$(1))/3_place.odb scripts/spare_image.tcl scripts/layout_common.tcl
 	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_MACRO_LEF='$$(MACRO_LEF_$(1))' \
 		IMAGE_DEF=$$(LAYOUT_$(1))/3_place.def IMAGE_PNG=$$(LAYOUT_$(1))/3_place_spares.png IMAGE_WIDTH=$(2) \
 		openroad -gui -no_init -exit scripts/spare_image.tcl > $$(LAYOUT_$(1))/spare_image.log 2>&1 \
@@ -178,7 +178,7 @@ runs/$(1)$(GRADE_SUFFIX)_spares.png: $$(LAYOUT_$(1))/3_place.odb scripts/spare_i
 endef
 $(eval $(call picture_rules,dsp_cluster,700))
 $(eval $(call picture_rules,jinghu_dsp,1200))
-pictures: $(foreach level,$(LEVELS),runs/$(level)$(GRADE_SUFFIX)_place.png runs/$(level)$(GRADE_SUFFIX)_spares.png)
+pictures: $(foreach level,$(LEVELS),runs/$(level)$(VARIANT_SUFFIX)_place.png runs/$(level)$(VARIANT_SUFFIX)_spares.png)
 .PHONY: pictures
 
 # CHECKS AT PLACEMENT ON BAD INPUTS

@@ -9,7 +9,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # GRID
-source $flow_dir/$level/pdn.tcl
+source [level_script pdn.tcl]
 pdngen
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning

@@ -6,8 +6,8 @@ proc route_settings {} {
   set_global_routing_layer_adjustment $::signal_layers 0.25
   set ::route_reserve 0.25
   set ::route_hold_margin 5
-  if {[file exists $::flow_dir/$::level/route.tcl]} {
-    uplevel #0 [list source $::flow_dir/$::level/route.tcl]
+  if {[file exists [level_script route.tcl]]} {
+    uplevel #0 [list source [level_script route.tcl]]
   }
 }
 

@@ -33,11 +33,20 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 source $flow_dir/$level/settings.tcl
 
-# SPEED GRADE
-# A grade's own settings add to the level's (flow/<level>/<grade>.tcl, where the grade has any); the 900 MHz
-# product has none.
-if {[info exists ::env(LAYOUT_GRADE)] && [file exists $flow_dir/$level/$::env(LAYOUT_GRADE).tcl]} {
-  source $flow_dir/$level/$::env(LAYOUT_GRADE).tcl
+# PRODUCT VARIANT
+# A variant's own settings add to the level's (flow/<level>/<variant>.tcl, where the variant has any); the row
+# product at 900 MHz has none. A variant may also replace one of the level's scripts with its own
+# (flow/<level>/<variant>/NAME), which the stages find through level_script.
+set variant [expr {[info exists ::env(LAYOUT_VARIANT)] ? $::env(LAYOUT_VARIANT) : ""}]
+if {$variant ne "" && [file exists $flow_dir/$level/$variant.tcl]} {
+  source $flow_dir/$level/$variant.tcl
+}
+proc level_script {name} {
+  set own [file join $::flow_dir $::level $::variant $name]
+  if {$::variant ne "" && [file exists $own]} {
+    return $own
+  }
+  return [file join $::flow_dir $::level $name]
 }
 
 # WIRE VALUES

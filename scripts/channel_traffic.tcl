@@ -32,7 +32,7 @@ proc set_global_routing_layer_adjustment {layers value} {
     }
   }
 }
-source $flow_dir/$level/route.tcl
+source [level_script route.tcl]
 set horizontal {M2 M4 M6}
 
 # GUIDES OF THE LAST GLOBAL ROUTE

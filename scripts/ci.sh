@@ -57,10 +57,10 @@ step spares_jinghu_dsp make check-spares-jinghu_dsp
 # 1.0 GHZ GRADE
 # The grade's cluster through placement at 1000 ps, with the ALU loop's threshold policy, and its floorplan
 # and spares held to the same targets; the grades' comparison table fails on bad inputs.
-step place_dsp_cluster_1ghz make GRADE=1ghz place-dsp_cluster
-step floorplan_dsp_cluster_1ghz make GRADE=1ghz check-floorplan-dsp_cluster
-step spares_dsp_cluster_1ghz make GRADE=1ghz check-spares-dsp_cluster
-step early_dsp_cluster_1ghz bash -c 'make GRADE=1ghz grade-designs && signoff run signoff/dsp_cluster-1ghz.toml --early build/1ghz/dsp_cluster/layout/3_place.def --out build/ci/early_dsp_cluster_1ghz'
+step place_dsp_cluster_1ghz make VARIANT=1ghz place-dsp_cluster
+step floorplan_dsp_cluster_1ghz make VARIANT=1ghz check-floorplan-dsp_cluster
+step spares_dsp_cluster_1ghz make VARIANT=1ghz check-spares-dsp_cluster
+step early_dsp_cluster_1ghz bash -c 'make VARIANT=1ghz grade-designs && signoff run signoff/dsp_cluster-1ghz.toml --early build/1ghz/dsp_cluster/layout/3_place.def --out build/ci/early_dsp_cluster_1ghz'
 step grade_figures_bad make check-grade-figures-bad
 
 # ECO

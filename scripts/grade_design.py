@@ -28,12 +28,6 @@ for index, run in enumerate(runs):
         raise SystemExit(f"{args.design}: the bench run '{run}' sets its own period")
     runs[index] = f"{run} +period_ns={period_ns}"
 
-text = json.dumps(design, indent=2) + "\n"
-try:
-    with open(args.out) as file:
-        same = file.read() == text
-except FileNotFoundError:
-    same = False
-if not same:
-    with open(args.out, "w") as file:
-        file.write(text)
+# make replaces the description with this file only when the content differs, as it does for its stamps.
+with open(args.out, "w") as file:
+    file.write(json.dumps(design, indent=2) + "\n")

@@ -28,4 +28,4 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 # UNIT REGIONS
 # The regions are set with the grid, in the first stage after the scan swap, since the swap remakes every flop.
-source [file join [file dirname [info script]] regions.tcl]
+source [level_script regions.tcl]
