@@ -40,6 +40,10 @@ include tools/tools.mk
 include flow/layout.mk
 include flow/backend.mk
 include flow/eco.mk
+# $(call corner_macro_libs,LEVEL,CORNER,FOLDER): the level's macro Liberty files for a session at CORNER, the
+# routed cluster's view of that corner taken from FOLDER in place of the layout corner's view in $(VIEWS); the
+# SRAMs' views stay the flow's. The port slack check and the hand-off both open the top this way.
+corner_macro_libs = $(patsubst $(VIEWS)/%_$(LAYOUT_CORNER).lib,$(3)/%_$(2).lib,$(MACRO_LIB_$(1)))
 
 # OWN CHECKS
 include scripts/checks.mk
@@ -238,7 +242,7 @@ HANDOFF_PORTS_jinghu_dsp := s_in_data[0] s_out_data[0]
 # of that corner.
 handoff_env = $(call layout_env,$(1),$(2)) LAYOUT_OUT=$(HANDOFF_WORK)/$(1) LAYOUT_THREADS=$(HANDOFF_THREADS) \
 	LAYOUT_MACRO_LEF='$(patsubst $(VIEWS)/%,$(HANDOFF_VIEWS)/%,$(MACRO_LEF_$(1)))' \
-	LAYOUT_MACRO_LIB='$(patsubst $(VIEWS)/%_$(LAYOUT_CORNER).lib,$(HANDOFF_VIEWS)/%_$(2).lib,$(MACRO_LIB_$(1)))' \
+	LAYOUT_MACRO_LIB='$(call corner_macro_libs,$(1),$(2),$(HANDOFF_VIEWS))' \
 	HANDOFF_DB=$(HANDOFF_BACKEND_$(1))/6_final.odb HANDOFF_SPEF=$(HANDOFF_BACKEND_$(1))/6_final_$(2).spef
 
 # The databases and the cluster's abstract are named as prerequisites, since their rules also write the SPEF,

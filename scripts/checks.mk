@@ -287,7 +287,7 @@ PORT_SLACKS_CORNERS := SS FF
 PORT_SLACKS_THREADS := 4
 PORT_SLACKS_GROUPS ?= constraints/dsp_cluster.func.sdc
 port_slacks_env = $(call layout_env,$(1),$(2)) LAYOUT_OUT=$(CHECKS_DIR)/port_slacks LAYOUT_THREADS=$(PORT_SLACKS_THREADS) \
-	LAYOUT_MACRO_LIB='$(patsubst $(VIEWS)/%_$(LAYOUT_CORNER).lib,$(VIEWS)/%_$(2).lib,$(MACRO_LIB_$(1)))' \
+	LAYOUT_MACRO_LIB='$(call corner_macro_libs,$(1),$(2),$(VIEWS))' \
 	PORT_SLACKS_DB=$(BUILD)/$(1)/$(FINAL_LAYOUT)/6_final.odb PORT_SLACKS_SPEF=$(BUILD)/$(1)/$(FINAL_LAYOUT)/6_final_$(2).spef \
 	PORT_SLACKS_GROUPS=$(3)
 # $(call port_slacks,LEVEL,CORNER,GROUPS,LOG)
