@@ -9,13 +9,14 @@ Speed grades and the ``clk`` period
 -----------------------------------
 
 Two speed grades are built from one checkout, from the same frozen RTL and with the same constraint files: the
-900 MHz product, with ``clk`` at 1111 ps in ``func``, and the 1.0 GHz grade, with ``clk`` at 1000 ps. ``GRADE``
-picks the grade for a make call: empty for the 900 MHz product, ``1ghz`` for the 1.0 GHz grade, which builds
-into ``build/1ghz`` and whose sign-off configurations are ``signoff/dsp_cluster-1ghz.toml`` and
-``signoff/jinghu_dsp-1ghz.toml``. In the constraints the grades differ in the ``clk`` period of ``func`` only,
-and the constraints compute every bound that follows it from it; they type none of them. The sign-off
-configurations state the period as a number of their own, and the cluster's configurations the partition
-budget too (below and *Partition budget*).
+900 MHz product, with ``clk`` at 1111 ps in ``func``, and the 1.0 GHz grade, with ``clk`` at 1000 ps.
+``VARIANT`` (named ``GRADE`` before release 1.4) picks the product for a make call: empty for the 900 MHz
+product, ``1ghz`` for the 1.0 GHz grade, which builds into ``build/1ghz`` and whose sign-off configurations are
+``signoff/dsp_cluster-1ghz.toml`` and ``signoff/jinghu_dsp-1ghz.toml``, and ``col`` for the column derivative,
+whose locked limits give the 900 MHz product's period. In the constraints the grades differ in the ``clk``
+period of ``func`` only, and the constraints compute every bound that follows it from it; they type none of
+them. The sign-off configurations state the period as a number of their own, and the cluster's configurations
+the partition budget too (below and *Partition budget*).
 
 The grade's locked limits set the period, and it reaches every tool this way:
 
@@ -25,7 +26,7 @@ The grade's locked limits set the period, and it reaches every tool this way:
 #. ``scripts/grade_period.py`` reads both levels' limits of the grade and prints the period in ps. It stops
    with an error when a file gives ``clk`` in ``func`` no period or more than one, when a period is not a whole
    number of ps, and when the two levels disagree.
-#. The Makefile (*SPEED GRADE*) runs it, exports the result as ``CLK_PERIOD_PS`` and stops when there is
+#. The Makefile (*PRODUCT VARIANT*) runs it, exports the result as ``CLK_PERIOD_PS`` and stops when there is
    none. Synthesis, layout, the hand-off and the project's own checks inherit it. The stamps of the synthesis
    and layout stages hold the period, so a change of period reruns them.
 #. Each mode SDC stops with an error when ``CLK_PERIOD_PS`` is not set. Otherwise it takes the period with

@@ -24,13 +24,14 @@ Speed grades
 ------------
 
 The 900 MHz product (``clk`` at 1111 ps) and the 1.0 GHz grade (``clk`` at 1000 ps) are built from the same
-frozen RTL, constraint files and flow. ``GRADE`` picks one for a make call: ``make GRADE=1ghz ...`` builds the
-grade into ``build/1ghz`` and signs it off with ``signoff/<level>-1ghz.toml``, and the period comes from the
-grade's locked limits (*Speed grades and the clk period* in :doc:`constraints`). The grade is laid out again
-from the RTL and carries no ECO, so its hand-off takes its routed base layouts, the cluster of run
-1ghz-cluster-route-1 and the top of run 1ghz-top-route-2. Both levels passed their whole sign-off at the
-grade in run 1ghz-signoff-1 (SIGNOFF PASS ``dsp_cluster-1ghz`` and ``jinghu_dsp-1ghz``), and
-``make GRADE=1ghz handoff`` built the grade's set in run 1ghz-handoff-1.
+frozen RTL, constraint files and flow. ``VARIANT`` (named ``GRADE`` before release 1.4) picks one for a make
+call: ``make VARIANT=1ghz ...`` builds the grade into ``build/1ghz`` and signs it off with
+``signoff/<level>-1ghz.toml``, and the period comes from the grade's locked limits (*Speed grades and the clk
+period* in :doc:`constraints`). The grade is laid out again from the RTL and carries no ECO, so its hand-off
+takes its routed base layouts, the cluster of run 1ghz-cluster-route-1 and the top of run 1ghz-top-route-2.
+Both levels passed their whole sign-off at the grade in run 1ghz-signoff-1 (SIGNOFF PASS ``dsp_cluster-1ghz``
+and ``jinghu_dsp-1ghz``), and ``make VARIANT=1ghz handoff`` builds the grade's set, which run 1ghz-handoff-1
+built.
 
 .. list-table:: What differs between the grades
    :header-rows: 1
@@ -825,7 +826,7 @@ slack is the full path into a cluster port register, timed through the cluster's
      - 571.3 / 76.4
      - 404.7 / 90.4
 
-The 900 MHz figures are the sign-off's. The grade's are those of ``make GRADE=1ghz port-slacks
+The 900 MHz figures are the sign-off's. The grade's are those of ``make VARIANT=1ghz port-slacks
 FINAL_LAYOUT=backend``: ``scripts/port_slacks.tcl`` opens each routed layout with the flow's SPEF in the
 router's timer at SS and at FF and gives the worst slack of each interface group. The cluster's outputs are
 given as the sign-off counts them, with the budget counted from the reference register's late arrival for
@@ -986,7 +987,7 @@ applicable there were ``frozen`` (the configuration freezes nothing, since the g
 (the kit has no antenna rules), ``rebuilt`` and ``faults`` (no rebuilt view and no fault is listed),
 ``record`` (the figures are written to ``runs/signoff.csv``, not compared), and in the cluster ``levels`` (it
 places no hardened block). The grade's own checks at the final stage
-(``make GRADE=1ghz checks CHECK_STAGE=final FINAL_LAYOUT=backend``) passed: the scan shift of 4 and 8 chains,
+(``make VARIANT=1ghz checks CHECK_STAGE=final FINAL_LAYOUT=backend``) passed: the scan shift of 4 and 8 chains,
 the four-state reset, the SLVT share, the cluster's utilization of 54.30%, the spare groups and the floorplan.
 The limits below remain.
 

@@ -8,8 +8,9 @@ order, the corridor and the M9 straps, and the cluster keeps 69.552 x 90.720 um 
 can take either grade without a change to its floorplan. The 900 MHz product stays as it was released.
 
 Both products are built from one checkout. ``make`` with no grade builds the 900 MHz product in ``build/``;
-``make GRADE=1ghz`` builds the grade in ``build/1ghz`` and signs it off with ``signoff/dsp_cluster-1ghz.toml``
-and ``signoff/jinghu_dsp-1ghz.toml``, which include the grade's locked limits. ``make signoff`` signs off both.
+``make VARIANT=1ghz`` (``make GRADE=1ghz`` in release 1.3; release 1.4 renamed the variable) builds the grade in
+``build/1ghz`` and signs it off with ``signoff/dsp_cluster-1ghz.toml`` and ``signoff/jinghu_dsp-1ghz.toml``,
+which include the grade's locked limits. ``make signoff`` signs off both.
 
 The figures of this release come from run signoff-5 (``runs/signoff-5.rst``), a clean clone of commit 1402167
 with the locked files beside it, running ``make signoff SIGNOFF_ARGS=--record``, and from the grade's hand-off

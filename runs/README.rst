@@ -3,7 +3,9 @@ Runs
 
 One row per run that reached a stage worth recording. Times are at the SS corner with 5% OCV and the mode's
 uncertainty unless a row says otherwise. Each run that decided something has its own record in this folder.
-The RTL is frozen at commit 6699c7e (:doc:`rtl-freeze`).
+The RTL is frozen at commit 6699c7e (:doc:`rtl-freeze`). Commands are given as they were run: the make
+variable that chose the speed grade, ``GRADE``, was renamed ``VARIANT`` in release 1.4, so a record's
+``make GRADE=1ghz ...`` is ``make VARIANT=1ghz ...`` now.
 
 .. list-table::
    :header-rows: 1
