@@ -7,6 +7,10 @@
 # Flops of another clock form one run in the middle of the chain that passes nearest to them, behind
 # a lockup latch at each change of clock. The scan ports are timed on the core clock, so no chain
 # starts or ends on such a flop.
+#
+# A level may cut its bands from south to north instead (scan_band_axis y): each chain then runs east through
+# the south half of its band and back west through the north half, in upright stripes, so that it starts and
+# ends near scan pins on the west edge.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set stripe_height 2160
@@ -16,10 +20,14 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+set band_axis [expr {[info exists scan_band_axis] ? $scan_band_axis : "x"}]
 proc serpentine {flops direction} {
   set keyed {}
   foreach flop $flops {
     lassign [centre $flop] x y
+    if {$::band_axis eq "y"} {
+      lassign [list $y $x] x y
+    }
     set stripe [expr {$y / $::stripe_height}]
     set along [expr {$stripe % 2 ? -$x : $x}]
     lappend keyed [list $stripe $along $flop]
@@ -168,7 +176,7 @@ foreach inst [$block getInsts] {
 }
 set keyed {}
 foreach flop $flops {
-  lappend keyed [list [lindex [centre $flop] 0] $flop]
+  lappend keyed [list [lindex [centre $flop] [expr {$band_axis eq "y" ? 1 : 0}]] $flop]
 }
 set flops {}
 foreach item [lsort -integer -index 0 $keyed] {
