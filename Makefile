@@ -8,6 +8,8 @@
 # CLK_PERIOD_PS (doc/constraints.rst).
 VARIANT ?=
 VARIANTS := 1ghz col
+# Release 1.3 called the variable GRADE; a call that still names it would build the row product unnoticed.
+$(if $(GRADE),$(error GRADE is now VARIANT: call make VARIANT=$(GRADE) ...))
 $(if $(filter-out $(VARIANTS),$(VARIANT)),$(error VARIANT=$(VARIANT) is not a product variant; the variants are: (none) $(VARIANTS)))
 VARIANT_SUFFIX := $(if $(VARIANT),-$(VARIANT))
 BUILD := build$(if $(VARIANT),/$(VARIANT))

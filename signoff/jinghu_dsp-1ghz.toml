@@ -1,4 +1,4 @@
-include = ["signoff/jinghu_dsp-1ghz.limits.toml", "signoff/jinghu_dsp.common.toml"]
+include = ["signoff/jinghu_dsp-1ghz.limits.toml", "signoff/jinghu_dsp.common.toml", "signoff/jinghu_dsp.row.toml"]
 # The level's design description with clk at 1.0 ns in its clock and in every bench run, the workload that
 # gives power included (make grade-designs).
 design = "build/1ghz/designs/jinghu_dsp.json"

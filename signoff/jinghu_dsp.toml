@@ -1,4 +1,4 @@
-include = ["signoff/jinghu_dsp.limits.toml", "signoff/jinghu_dsp.900mhz.toml", "signoff/jinghu_dsp.common.toml"]
+include = ["signoff/jinghu_dsp.limits.toml", "signoff/jinghu_dsp.900mhz.toml", "signoff/jinghu_dsp.common.toml", "signoff/jinghu_dsp.row.toml"]
 design = "designs/jinghu_dsp.json"
 patience = 3
 
