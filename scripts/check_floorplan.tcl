@@ -33,12 +33,49 @@ set targets {
   }
 }
 
+# TARGETS OF A VARIANT
+# A variant's targets stand in place of the row product's for the levels that it names. The column derivative's
+# cluster has the row cluster's targets. Its tile has the row tile's macros, channels, routing and chains, but
+# the sample input on the north edge and the output on the south edge, each s_out pin at the x and on the layer
+# of its s_in pin, so that it meets the south neighbour's; the register port, clock, reset and scan on the west
+# edge, which faces the SoC; no corridor; and a height that is a whole number of pitches of the west pins'
+# layers, so that the west pins of every tile in a column stand on the SoC's tracks.
+set variant_targets {
+  col {
+    jinghu_dsp {
+      top_layer M7
+      scan_chains 8
+      channel 12
+      macros {
+        *u_imem* {fakeram_256x128 R0}
+        *u_bank0* {fakeram7_256x32 MY} *u_bank1* {fakeram7_256x32 MY}
+        *u_bank2* {fakeram7_256x32 MY} *u_bank3* {fakeram7_256x32 MY}
+        *u_bank4* {fakeram7_256x32 R0} *u_bank5* {fakeram7_256x32 R0}
+        *u_bank6* {fakeram7_256x32 R0} *u_bank7* {fakeram7_256x32 R0}
+        u_cluster0 {dsp_cluster MX} u_cluster1 {dsp_cluster R0}
+        u_cluster2 {dsp_cluster MY} u_cluster3 {dsp_cluster R180}
+      }
+      pins {
+        clk west_corner rst_n west_corner
+        s_in_* north s_out_* south reg_* west scan_* west
+      }
+      pin_layers {s_in_* M5 s_out_* M5 clk M4 rst_n M4 reg_* M4 scan_* M4}
+      stack_layers {M4}
+      stream_pairs x
+      no_corridor {M3 M4 M5 M6}
+    }
+  }
+}
+
 set level $::env(LAYOUT_LEVEL)
 set platform $::env(PLATFORM_DIR)
 set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$::env(LAYOUT_OUT)/3_place.def"}]
 source [file join [file dirname [info script]] layout_common.tcl]
-source [file join [file dirname [info script]] .. flow $level settings.tcl]
+source_level_settings $level
 set target [dict get $targets $level]
+if {[dict exists $variant_targets $variant $level]} {
+  set target [dict get $variant_targets $variant $level]
+}
 proc verdict {} {
   if {$::failures > 0} {
     puts "floorplan check of $::level: $::failures failures"
@@ -77,6 +114,16 @@ if {[dict exists $target corridor]} {
   if {$register_pins_start < [dict get $plan margin] || $highest_pin > $corridor_height - [dict get $plan margin]} {
     fail [format "the register pins run from %.3f to %.3f um, outside the corridor's %.3f um with its margin" \
       $register_pins_start $highest_pin $corridor_height]
+  }
+}
+
+# NO CORRIDOR IN THE SETTINGS
+# A tile without a corridor keeps none in its settings either.
+if {[dict exists $target no_corridor]} {
+  foreach name {corridor_width corridor_height corridor_layers} {
+    if {[info exists $name]} {
+      fail "the settings keep a corridor ($name [set $name])"
+    }
   }
 }
 if {$def eq "none"} {
@@ -176,6 +223,7 @@ foreach macro $macros {
 
 # PIN SIDES
 set pin_rules [dict get $target pins]
+set west_layers {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -212,12 +260,32 @@ foreach bterm [$block getBTerms] {
       set ok [expr {($on_west || $on_south) && [$box xMin] - [$die xMin] <= $corner_reach
                     && [$box yMin] - [$die yMin] <= $corner_reach}]
     }
+    west_corner {
+      set ok [expr {$on_west && [$box yMin] - [$die yMin] <= $corner_reach}]
+    }
   }
   if {!$ok} {
-    fail "port $name is not on the $side edge"
+    if {$side eq "west_corner"} {
+      fail "port $name is not on the west edge at the south-west corner"
+    } else {
+      fail "port $name is not on the $side edge"
+    }
   }
   set pin_box [lindex [[lindex $pins 0] getBoxes] 0]
   set layer [$pin_box getTechLayer]
+  if {[dict exists $target pin_layers]} {
+    foreach {pattern wanted} [dict get $target pin_layers] {
+      if {[string match $pattern $name]} {
+        if {[$layer getName] ne $wanted} {
+          fail "port $name is on [$layer getName], not on $wanted"
+        }
+        break
+      }
+    }
+  }
+  if {$on_west} {
+    dict set west_layers [$layer getName] 1
+  }
   set grid [$block findTrackGrid $layer]
   if {$grid eq "NULL"} {
     fail "port $name is on [$layer getName], which has no tracks"
@@ -233,6 +301,82 @@ foreach bterm [$block getBTerms] {
   if {[lsearch -exact -integer -sorted $tracks $centre] < 0} {
     fail [format "port %s is off the %s tracks at %.3f um" $name [$layer getName] [um $centre]]
   }
+}
+
+# TILES STACKED NORTH TO SOUTH
+# The tile's height is a whole number of pitches of every layer that the west pins use, and of the layers
+# that the targets name, so that each tile of a column finds its west pins on the same tracks.
+if {[dict exists $target stack_layers]} {
+  set height [$die dy]
+  foreach name [lsort -unique [concat [dict get $target stack_layers] [dict keys $west_layers]]] {
+    set pitch [[[$block getTech] findLayer $name] getPitch]
+    if {$pitch <= 0 || $height % $pitch != 0} {
+      fail [format "the tile is %.3f um tall, not a whole number of %s pitches of %.3f um" [um $height] $name [um $pitch]]
+    } else {
+      puts [format "tile height %.3f um: %d pitches of %s (%.3f um)" [um $height] [expr {$height / $pitch}] $name [um $pitch]]
+    }
+  }
+}
+
+# STREAM PINS ACROSS THE SEAM
+# Each s_out pin stands at the x (or y) and on the layer of its s_in pin, as wide, so that it meets the
+# neighbour's s_in pin when the tiles abut.
+if {[dict exists $target stream_pairs]} {
+  set axis [dict get $target stream_pairs]
+  set pairs 0
+  foreach bterm [$block getBTerms] {
+    if {![regsub {^s_out_} [$bterm getName] s_in_ partner]} {
+      continue
+    }
+    set other [$block findBTerm $partner]
+    if {$other eq "NULL" || [llength [$bterm getBPins]] == 0 || [llength [$other getBPins]] == 0} {
+      fail "[$bterm getName] has no pin of $partner to meet"
+      continue
+    }
+    set out_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set in_box [lindex [[lindex [$other getBPins] 0] getBoxes] 0]
+    if {$axis eq "x"} {
+      set out_span [list [$out_box xMin] [$out_box xMax]]
+      set in_span [list [$in_box xMin] [$in_box xMax]]
+    } else {
+      set out_span [list [$out_box yMin] [$out_box yMax]]
+      set in_span [list [$in_box yMin] [$in_box yMax]]
+    }
+    set out_layer [[$out_box getTechLayer] getName]
+    set in_layer [[$in_box getTechLayer] getName]
+    if {$out_span ne $in_span || $out_layer ne $in_layer} {
+      fail [format "%s on %s at %s %.3f to %.3f um does not meet %s on %s at %s %.3f to %.3f um" [$bterm getName] \
+        $out_layer $axis [um [lindex $out_span 0]] [um [lindex $out_span 1]] $partner $in_layer $axis \
+        [um [lindex $in_span 0]] [um [lindex $in_span 1]]]
+    } else {
+      incr pairs
+    }
+  }
+  puts "stream pins: $pairs s_out pins at the $axis and on the layer of their s_in pins"
+  if {$pairs == 0} {
+    fail "no s_out pin meets an s_in pin"
+  }
+}
+
+# NO CORRIDOR IN THE LAYOUT
+# Without a corridor, no routing obstruction of the tile's own on the layers that a corridor would close
+# reaches an edge of the die.
+if {[dict exists $target no_corridor]} {
+  set edge_obstructions 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getName] ni [dict get $target no_corridor]} {
+      continue
+    }
+    if {[$box xMin] <= [$die xMin] || [$box yMin] <= [$die yMin] || [$box xMax] >= [$die xMax]
+        || [$box yMax] >= [$die yMax]} {
+      incr edge_obstructions
+      fail [format "an obstruction on %s at (%.3f, %.3f) to (%.3f, %.3f) um reaches the die edge" [$layer getName] \
+        [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+  }
+  puts "corridor: none, $edge_obstructions obstructions on [join [dict get $target no_corridor] {, }] at the die edges"
 }
 
 # ROUTING LAYERS

@@ -1,3 +1,5 @@
+set layout_common_dir [file dirname [file normalize [info script]]]
+
 # FAILURES AND VERDICT
 set failures 0
 proc fail {message} {
@@ -32,3 +34,21 @@ proc special_wire_via {box} {
   }
   return $via
 }
+
+# LAYOUT SETTINGS
+# A level's settings, then its variant's where the variant has any (flow/<level>/<variant>.tcl), as
+# flow/setup.tcl reads them, at global level. The variant is LAYOUT_VARIANT, which make passes: empty for the
+# row product at 900 MHz, 1ghz for its speed grade, col for the column derivative.
+set variant [expr {[info exists ::env(LAYOUT_VARIANT)] ? $::env(LAYOUT_VARIANT) : ""}]
+proc source_level_settings {level} {
+  set folder [file join $::layout_common_dir .. flow $level]
+  uplevel #0 [list source [file join $folder settings.tcl]]
+  if {$::variant ne "" && [file exists [file join $folder $::variant.tcl]]} {
+    uplevel #0 [list source [file join $folder $::variant.tcl]]
+  }
+}
+
+# HOW TILES ABUT
+# The row product's tiles (and its speed grade's) abut west to east in a row, the column derivative's north to
+# south in a column (doc/floorplan.rst, "Column derivative").
+set tile_stacking [expr {$variant eq "col" ? "column" : "row"}]
