@@ -1,13 +1,14 @@
 set level $::env(LAYOUT_LEVEL)
 set platform $::env(PLATFORM_DIR)
 set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$::env(LAYOUT_OUT)/3_place.def"}]
-source [file join [file dirname [info script]] .. flow $level settings.tcl]
+source [file join [file dirname [info script]] layout_common.tcl]
+# The spare areas and pitch are the variant's where it sets its own (LAYOUT_VARIANT).
+source_level_settings $level
 if {[info exists ::env(CHECK_SETTINGS)]} {
   source $::env(CHECK_SETTINGS)
 }
 set share_min 1
 set share_max 2
-source [file join [file dirname [info script]] layout_common.tcl]
 
 # DESIGN
 read_layout $platform $::env(LAYOUT_MACRO_LEF) $def
