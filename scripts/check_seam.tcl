@@ -1,7 +1,15 @@
 set platform $::env(PLATFORM_DIR)
 set def $::env(SEAM_DEF)
 source [file join [file dirname [info script]] layout_common.tcl]
-source [file join [file dirname [info script]] .. flow jinghu_dsp settings.tcl]
+source_level_settings jinghu_dsp
+
+# EDGES OF THE SEAM
+# The row product's tiles abut west to east, and the column derivative's north to south (tile_stacking in
+# scripts/layout_common.tcl, from LAYOUT_VARIANT). The first edge of a pair is where a tile's s_in pins meet
+# the neighbour's s_out pins, which stand on the second. A corridor is judged where the settings keep one.
+set seam_sides [dict get {row {west east} column {north south}} $tile_stacking]
+lassign $seam_sides in_side out_side
+set has_corridor [info exists corridor_width]
 proc give_up {message} {
   puts "SEAM FAIL: $message"
   exit 1
@@ -30,6 +38,8 @@ proc um {value} {
 }
 set west [$die xMin]
 set east [$die xMax]
+set south [$die yMin]
+set north [$die yMax]
 set report_band [expr {round(0.1 * $micron)}]
 
 # LAYERS
@@ -44,18 +54,37 @@ foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   }
   lappend routing_layers $name
   dict set spacing $name [$layer getSpacing]
-  foreach side {west east} {
+  foreach side $seam_sides {
     set closest($name,$side) {}
     set near_count($name,$side) 0
     set edge_count($name,$side) 0
   }
 }
 
+# A shape's distance from an edge, and its extent along that edge.
+proc edge_distance {side x0 y0 x1 y1} {
+  switch $side {
+    west { return [expr {$x0 - $::west}] }
+    east { return [expr {$::east - $x1}] }
+    south { return [expr {$y0 - $::south}] }
+    north { return [expr {$::north - $y1}] }
+  }
+}
+proc along {side x0 y0 x1 y1} {
+  return [expr {$side in {west east} ? [list $y0 $y1] : [list $x0 $x1]}]
+}
+proc opposite {side} {
+  return [dict get {west east east west north south south north} $side]
+}
+
 # PINS ON THE EDGES
+# Supply pins are the M9 straps, met by the neighbour's straps as the straps themselves are.
 set edge_pins {}
+set supply_ports {}
 set pin_of_net {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
+    dict set supply_ports [$bterm getName] 1
     continue
   }
   set net [$bterm getNet]
@@ -63,8 +92,8 @@ foreach bterm [$block getBTerms] {
     foreach box [$pin getBoxes] {
       set layer [[$box getTechLayer] getName]
       set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      foreach side {west east} edge_touch [list [expr {[$box xMin] <= $west}] [expr {[$box xMax] >= $east}]] {
-        if {$edge_touch} {
+      foreach side $seam_sides {
+        if {[edge_distance $side {*}$rect] <= 0} {
           lappend edge_pins [list [$bterm getName] $side $layer $rect]
           if {$net ne "NULL"} {
             dict lappend pin_of_net "[$net getName] $layer" [list [$bterm getName] $rect]
@@ -78,8 +107,10 @@ foreach bterm [$block getBTerms] {
 # SHAPES
 # Every shape on M1 to M9 is measured from both edges. Those nearer than a full spacing are kept for the
 # seam below, since a shape that may touch the edge leaves its neighbour's shape a full spacing to keep.
-set corridor_x [expr {round(($die_width - $corridor_width) * $micron)}]
-set corridor_y [expr {round($corridor_height * $micron)}]
+if {$has_corridor} {
+  set corridor_x [expr {round(($die_width - $corridor_width) * $micron)}]
+  set corridor_y [expr {round($corridor_height * $micron)}]
+}
 set in_corridor {}
 array set shape_count {pin 0 strap 0 {supply via} 0 {special wire} 0 wire 0 via 0 instance 0}
 set seam_shapes {}
@@ -94,11 +125,13 @@ proc add_shape {layer x0 y0 x1 y1 kind net} {
     return
   }
   incr ::shape_count($kind)
-  if {$x1 > $::corridor_x && $x0 < $::east && $y1 > 0 && $y0 < $::corridor_y} {
+  if {$::has_corridor && $x1 > $::corridor_x && $x0 < $::east && $y1 > 0 && $y0 < $::corridor_y} {
     dict incr ::in_corridor $layer
   }
   set limit [dict get $::spacing $layer]
-  foreach side {west east} distance [list [expr {$x0 - $::west}] [expr {$::east - $x1}]] {
+  foreach side $::seam_sides {
+    set distance [edge_distance $side $x0 $y0 $x1 $y1]
+    lassign [along $side $x0 $y0 $x1 $y1] a0 a1
     if {$distance >= $limit && $distance >= $::report_band} {
       set best $::closest($layer,$side)
       if {$best eq "" || $distance < [lindex $best 0]} {
@@ -110,7 +143,11 @@ proc add_shape {layer x0 y0 x1 y1 kind net} {
     set role other
     set port ""
     if {$kind eq "pin"} {
-      if {$distance <= 0} {
+      if {$distance <= 0 && [dict exists $::supply_ports $net]} {
+        set role strap
+        set port $net
+        lappend ::straps [list $side $net $layer $a0 $a1 "supply pin"]
+      } elseif {$distance <= 0} {
         set role pin
         set port $net
       }
@@ -125,7 +162,7 @@ proc add_shape {layer x0 y0 x1 y1 kind net} {
     } elseif {$kind eq "strap" && $distance <= 0} {
       set role strap
       set port $net
-      lappend ::straps [list $side $net $layer $y0 $y1]
+      lappend ::straps [list $side $net $layer $a0 $a1 strap]
     }
     if {$distance < $::report_band} {
       incr ::near_count($layer,$side)
@@ -143,7 +180,7 @@ proc add_shape {layer x0 y0 x1 y1 kind net} {
       }
     }
     if {$distance < $limit} {
-      lappend ::seam_shapes [list $side $layer $distance $y0 $y1 $role $port $kind $net]
+      lappend ::seam_shapes [list $side $layer $distance $a0 $a1 $role $port $kind $net]
     }
   }
 }
@@ -184,8 +221,29 @@ foreach net [$block getNets] {
 }
 
 # Signal wires
-# Each segment is widened by the layer's width, or its rule's, and extended at each end by half that width
-# unless the point gives its own extension.
+# Each segment is widened by the layer's width, or by the width of its net's non-default rule on that layer,
+# and extended at each end by half that width unless the point gives its own extension. The rule is the net's:
+# the decoder's own does not name the rule of the current path.
+# The decoder gives a patch's offsets only through arguments that Tcl cannot pass, so they are read from the
+# wire's own codes, where each patch is a code 14 and three operand codes 11, met in the decoder's order.
+proc wire_rects {wire net} {
+  set rects {}
+  set count [$wire length]
+  for {set index 0} {$index < $count} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) != 14} {
+      continue
+    }
+    set offsets [list [$wire getData $index]]
+    for {set operand 1} {$operand < 4} {incr operand} {
+      if {$index + $operand >= $count || ([$wire getOpcode [expr {$index + $operand}]] & 0x1f) != 11} {
+        give_up "a patch of $net cannot be read from its wire"
+      }
+      lappend offsets [$wire getData [expr {$index + $operand}]]
+    }
+    lappend rects $offsets
+  }
+  return $rects
+}
 set decoder [odb::dbWireDecoder]
 set path_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
 set point_ops [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
@@ -196,13 +254,15 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
+  set net_rule [$net getNonDefaultRule]
+  set rects ""
   $decoder begin $wire
   set last {}
   while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
     if {$op in $path_ops} {
       set layer [$decoder getLayer]
       set half [expr {[$layer getWidth] / 2}]
-      set rule [$decoder getRule]
+      set rule [expr {$net_rule ne "NULL" ? [$net_rule getLayerRule $layer] : "NULL"}]
       if {$rule ne "NULL"} {
         set half [expr {[$rule getWidth] / 2}]
       }
@@ -242,7 +302,14 @@ foreach net [$block getNets] {
         set last [list [lindex $last 0] [lindex $last 1] $half]
       }
     } elseif {$op == $odb::dbWireDecoder_RECT && [llength $last] > 0} {
-      lassign [$decoder getRect] dx0 dy0 dx1 dy1
+      if {$rects eq ""} {
+        set rects [wire_rects $wire $name]
+      }
+      if {[llength $rects] == 0} {
+        give_up "the wire of $name has more patches than codes for them"
+      }
+      set rects [lassign $rects offsets]
+      lassign $offsets dx0 dy0 dx1 dy1
       lassign $last x y
       add_shape $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}] wire $name
     }
@@ -291,7 +358,7 @@ if {$measured == 0} {
 }
 foreach layer $routing_layers {
   set line [format "%-3s half spacing %s um" $layer [um [expr {[dict get $spacing $layer] / 2.0}]]]
-  foreach side {west east} {
+  foreach side $seam_sides {
     set best $closest($layer,$side)
     set nearest [expr {$best eq "" ? "none" : "[um [lindex $best 0]] um ([lindex $best 1] of [lindex $best 2])"}]
     append line [format ", %s %d within 0.1 um of which %d excepted, closest other %s" $side \
@@ -301,19 +368,29 @@ foreach layer $routing_layers {
 }
 
 # STRAPS
-# Each strap on one edge needs a strap of the same net, layer and height on the other.
+# Each strap or supply pin on one edge needs one of the same net, layer and place along the edge on the other.
+set strap_count 0
+set supply_pin_count 0
 foreach strap $straps {
-  lassign $strap side net layer y0 y1
-  set other [expr {$side eq "west" ? "east" : "west"}]
-  if {[lsearch -exact $straps [list $other $net $layer $y0 $y1]] < 0} {
-    fail "the $net strap on $layer at [um $y0] to [um $y1] um on the $side edge has no partner on the $other edge"
+  lassign $strap side net layer a0 a1 kind
+  set other [opposite $side]
+  if {$kind eq "strap"} {
+    incr strap_count
+  } else {
+    incr supply_pin_count
+  }
+  if {[lsearch -exact $straps [list $other $net $layer $a0 $a1 $kind]] < 0} {
+    fail "the $net $kind on $layer at [um $a0] to [um $a1] um on the $side edge has no partner on the $other edge"
   }
 }
-puts "straps at the edges: [llength $straps]"
+puts "straps at the edges: $strap_count"
+if {$supply_pin_count > 0} {
+  puts "supply pins at the edges: $supply_pin_count"
+}
 
 # PINS ACROSS THE SEAM
-# A west pin meets the east pin of the complementary stream port, or stands in the corridor's height where
-# the neighbour has no shape on its layer. Every east pin meets a west pin.
+# A pin meets the pin of the complementary stream port on the other edge of the pair. In the row, a west pin
+# may instead stand in the corridor's height where the neighbour has no shape on its layer.
 proc complement {port} {
   if {[regsub {^s_in_} $port s_out_ other]} {
     return $other
@@ -329,48 +406,56 @@ set corridor_layers_used {}
 foreach pin $edge_pins {
   lassign $pin port side layer rect
   lassign $rect x0 y0 x1 y1
-  set other [expr {$side eq "west" ? "east" : "west"}]
+  set span [along $side {*}$rect]
+  set other [opposite $side]
   set partner [complement $port]
   set faced 0
   foreach candidate $edge_pins {
     lassign $candidate other_port other_side other_layer other_rect
     if {$other_port eq $partner && $other_side eq $other && $other_layer eq $layer
-        && [lindex $other_rect 1] == $y0 && [lindex $other_rect 3] == $y1} {
+        && [along $other {*}$other_rect] eq $span} {
       set faced 1
     }
   }
   if {$faced} {
     incr facing
-  } elseif {$side eq "west" && $y0 >= 0 && $y1 <= $corridor_y} {
+  } elseif {$has_corridor && $side eq "west" && $y0 >= 0 && $y1 <= $corridor_y} {
     if {[dict exists $in_corridor $layer]} {
       fail "$port on $layer faces the corridor, where the tile has [dict get $in_corridor $layer] shapes on $layer"
     } else {
       incr corridor_pins
       dict set corridor_layers_used $layer 1
     }
+  } elseif {$partner eq "" && $has_corridor} {
+    fail "$port on $layer at [um [lindex $span 0]] um on the $side edge faces neither a stream pin nor the corridor"
   } elseif {$partner eq ""} {
-    fail "$port on $layer at [um $y0] um on the $side edge faces neither a stream pin nor the corridor"
+    fail "$port on $layer at [um [lindex $span 0]] um on the $side edge is not a stream pin"
   } else {
-    fail "$port on $layer at [um $y0] um on the $side edge meets no pin of $partner"
+    fail "$port on $layer at [um [lindex $span 0]] um on the $side edge meets no pin of $partner"
   }
 }
-puts "pins at the edges: [llength $edge_pins], $facing facing their complement, $corridor_pins facing the corridor"
+if {$has_corridor} {
+  puts "pins at the edges: [llength $edge_pins], $facing facing their complement, $corridor_pins facing the corridor"
+} else {
+  puts "pins at the edges: [llength $edge_pins], $facing facing their complement"
+}
 foreach layer [dict keys $corridor_layers_used] {
   puts "corridor: no shape of the tile on $layer"
 }
 
 # SPACING ACROSS THE SEAM
-# The east shapes of the west tile against the west shapes of the east tile, on one layer. A pair nearer
-# than the spacing must be one connection: a stream port and its complement, or one supply net.
+# The s_out edge's shapes of one tile against the s_in edge's shapes of its neighbour (in the row, the east
+# shapes of the west tile against the west shapes of the east tile), on one layer. A pair nearer than the
+# spacing must be one connection: a stream port and its complement, or one supply net.
 set pairs 0
 foreach east_shape $seam_shapes {
   lassign $east_shape side layer east_distance ey0 ey1 east_role east_port east_kind east_net
-  if {$side ne "east"} {
+  if {$side ne $out_side} {
     continue
   }
   foreach west_shape $seam_shapes {
     lassign $west_shape side west_layer west_distance wy0 wy1 west_role west_port west_kind west_net
-    if {$side ne "west" || $west_layer ne $layer || ($east_role eq "other" && $west_role eq "other")} {
+    if {$side ne $in_side || $west_layer ne $layer || ($east_role eq "other" && $west_role eq "other")} {
       continue
     }
     set gap [expr {$east_distance + $west_distance}]
@@ -384,7 +469,7 @@ foreach east_shape $seam_shapes {
                       || ($east_role eq "pin" && $west_role eq "pin" && [complement $east_port] eq $west_port
                           && [string match s_out_* $east_port])}]
     if {!$joined} {
-      fail "the $east_kind of $east_net on the east edge meets the $west_kind of $west_net on the west edge on $layer\
+      fail "the $east_kind of $east_net on the $out_side edge meets the $west_kind of $west_net on the $in_side edge on $layer\
         at [um [expr {max($ey0, $wy0)}]] um"
     }
   }
