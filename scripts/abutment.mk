@@ -4,24 +4,34 @@
 # hop between the tiles is timed on its routed wires against the speed grade's clk period (CLK_PERIOD_PS),
 # setup at SS and hold at FF, each in a session of its own (scripts/check_abutment.tcl,
 # scripts/check_abutment_timing.tcl). ABUTMENT_VIEWS names another hand-off folder.
+# The column derivative (VARIANT=col) stacks two tiles north to south at zero gap instead. The router must reach
+# every west pin of both tiles (register port, clock, reset and scan) from the column's west boundary across a
+# west margin, the abstract's M9 straps must meet across the seam, and the hop from the north tile's s_out to
+# the south tile's s_in is timed as in the row. The scripts take the layout from LAYOUT_VARIANT.
 ABUTMENT_VIEWS ?= $(HANDOFF)/jinghu_dsp
 ABUTMENT_OUT := $(CHECKS_DIR)/abutment
 ABUTMENT_THREADS := 4
 ABUTMENT_TIMEOUT := 1800
 ABUTMENT_MARGIN := 4
-# The corridor's width and height, from the floorplan's settings.
-ABUTMENT_CORRIDOR := $(shell awk '$$1 == "set" && $$2 == "corridor_width" {w = $$3} $$1 == "set" && $$2 == "corridor_height" {h = $$3} END {print w, h}' flow/jinghu_dsp/settings.tcl)
+# The corridor's width and height, from the floorplan's settings and the variant's, which may unset them (the
+# column derivative has no corridor).
+ABUTMENT_CORRIDOR := $(strip $(shell awk '$$1 == "set" && $$2 == "corridor_width" {w = $$3} $$1 == "set" && $$2 == "corridor_height" {h = $$3} \
+	$$1 == "unset" {for (i = 2; i <= NF; i++) {if ($$i == "corridor_width") w = ""; if ($$i == "corridor_height") h = ""}} \
+	END {print w, h}' $(call level_settings,jinghu_dsp)))
 ABUTMENT_CHECKS := SS:setup FF:hold
 abutment_views = $(1)/jinghu_dsp.lef $(1)/jinghu_dsp_SS.lib $(1)/jinghu_dsp_FF.lib
-abutment_env = PLATFORM_DIR=$(PLATFORM_DIR) ABUTMENT_OUT=$(1) ABUTMENT_THREADS=$(ABUTMENT_THREADS)
+abutment_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_VARIANT=$(VARIANT) ABUTMENT_OUT=$(1) ABUTMENT_THREADS=$(ABUTMENT_THREADS)
+# The tiles' arrangement in the words of the logs, and the lines of the route log that the make output repeats.
+ABUTMENT_STACKING := $(if $(filter col,$(VARIANT)),column,row)
+ABUTMENT_ROUTE_LINES := ^(row|column|corridor|register port|west pins|straps|detailed route|DRC check|nets|FAIL|ABUTMENT)|ERROR|No access point
 
-# $(call check_abutment,LEF,VIEWS,OUT) routes the row, then times the hop at each corner, even after a
-# failed route, so that the log shows every reason.
+# $(call check_abutment,LEF,VIEWS,OUT) routes the row (or the column), then times the hop at each corner, even
+# after a failed route, so that the log shows every reason.
 check_abutment = rm -rf $(3) && mkdir -p $(3) && failed=0; \
 	echo "abutment route of two tiles from $(1): $(3)/route.log"; \
 	$(call abutment_env,$(3)) ABUTMENT_LEF=$(1) ABUTMENT_MARGIN=$(ABUTMENT_MARGIN) ABUTMENT_CORRIDOR='$(ABUTMENT_CORRIDOR)' \
 		timeout $(ABUTMENT_TIMEOUT) $(call place_and_route,scripts/check_abutment.tcl,$(3)/route.log) || failed=1; \
-	grep -E '^(row|corridor|register port|detailed route|DRC check|nets|FAIL|ABUTMENT)|ERROR|No access point' $(3)/route.log \
+	grep -E '$(ABUTMENT_ROUTE_LINES)' $(3)/route.log \
 		|| tail -n 20 $(3)/route.log; \
 	for check in $(ABUTMENT_CHECKS); do corner=$$(echo $$check | cut -d: -f1); kind=$$(echo $$check | cut -d: -f2); \
 		echo "abutment $$kind at $$corner: $(3)/timing_$$corner.log"; \
@@ -32,24 +42,26 @@ check_abutment = rm -rf $(3) && mkdir -p $(3) && failed=0; \
 
 $(ABUTMENT_OUT)/inputs.sha256: FORCE $(call abutment_views,$(ABUTMENT_VIEWS))
 	@$(call write_stamp,$(call abutment_views,$(ABUTMENT_VIEWS)) scripts/check_abutment.tcl scripts/check_abutment_timing.tcl scripts/layout_common.tcl \
-		scripts/abutment.mk flow/jinghu_dsp/settings.tcl,$(PNR_VERSION) $(PLATFORM_DIR) $(ABUTMENT_MARGIN) $(ABUTMENT_CORRIDOR) $(ABUTMENT_CHECKS) \
+		scripts/abutment.mk $(call level_settings,jinghu_dsp),$(PNR_VERSION) $(PLATFORM_DIR) $(ABUTMENT_MARGIN) $(ABUTMENT_CORRIDOR) $(ABUTMENT_CHECKS) \
 		clk $(CLK_PERIOD_PS) ps)
 
 $(ABUTMENT_OUT)/passed: $(ABUTMENT_OUT)/inputs.sha256
 	@rm -f $@
-	@$(call check_abutment,$(ABUTMENT_VIEWS)/jinghu_dsp.lef,$(ABUTMENT_VIEWS),$(ABUTMENT_OUT)/row)
+	@$(call check_abutment,$(ABUTMENT_VIEWS)/jinghu_dsp.lef,$(ABUTMENT_VIEWS),$(ABUTMENT_OUT)/$(ABUTMENT_STACKING))
 	@cp $< $@
 
 # SEAM
-# The routed layout's own shapes at the west and east edges, against an identical tile at zero gap
-# (scripts/check_seam.tcl). The abstract closes every layer up to the edges, so the route above cannot judge them.
+# The routed layout's own shapes at the west and east edges (the north and south edges of the column
+# derivative's tile), against an identical tile at zero gap (scripts/check_seam.tcl). The abstract closes every
+# layer up to the edges, so the route above cannot judge them.
 SEAM_DEF = $(HANDOFF_BACKEND_jinghu_dsp)/6_final.def
 SEAM_MACRO_LEF = $(patsubst $(VIEWS)/%,$(HANDOFF_VIEWS)/%,$(MACRO_LEF_jinghu_dsp))
-check_seam = PLATFORM_DIR=$(PLATFORM_DIR) SEAM_DEF=$(1) SEAM_MACRO_LEF='$(2)' $(call place_and_route,scripts/check_seam.tcl,$(3)); \
-	status=$$?; grep -E '^(M[1-9] |straps|pins|corridor|shapes|FAIL|SEAM)' $(3) || tail -n 20 $(3); exit $$status
+check_seam = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_VARIANT=$(VARIANT) SEAM_DEF=$(1) SEAM_MACRO_LEF='$(2)' \
+	$(call place_and_route,scripts/check_seam.tcl,$(3)); \
+	status=$$?; grep -E '^(M[1-9] |straps|supply pins|pins|corridor|shapes|FAIL|SEAM)' $(3) || tail -n 20 $(3); exit $$status
 
 $(ABUTMENT_OUT)/seam.sha256: FORCE $(HANDOFF_BACKEND_jinghu_dsp)/6_final.odb $(SEAM_MACRO_LEF)
-	@$(call write_stamp,$(SEAM_DEF) $(SEAM_MACRO_LEF) scripts/check_seam.tcl scripts/layout_common.tcl flow/jinghu_dsp/settings.tcl,$(PNR_VERSION) $(PLATFORM_DIR))
+	@$(call write_stamp,$(SEAM_DEF) $(SEAM_MACRO_LEF) scripts/check_seam.tcl scripts/layout_common.tcl $(call level_settings,jinghu_dsp),$(PNR_VERSION) $(PLATFORM_DIR))
 
 $(ABUTMENT_OUT)/seam_passed: $(ABUTMENT_OUT)/seam.sha256
 	@rm -f $@
@@ -60,26 +72,34 @@ $(ABUTMENT_OUT)/seam_passed: $(ABUTMENT_OUT)/seam.sha256
 check-abutment: $(ABUTMENT_OUT)/passed $(ABUTMENT_OUT)/seam_passed
 
 # The check must fail on an abstract whose reg_addr[5] pin is moved up the west edge to y = 60 um, behind
-# the west neighbour's blocked east strip, where the router cannot reach it.
+# the west neighbour's blocked east strip, where the router cannot reach it. In the column derivative the pin is
+# moved off the west edge onto the south edge at x = 30 um: onto the seam, under the south neighbour's closed
+# layers, in the north tile, and onto the column's south boundary in the south tile.
 ABUTMENT_BAD := $(ABUTMENT_OUT)/bad
+ABUTMENT_BAD_CASE := tests/cases/$(if $(filter col,$(VARIANT)),abutment_col_bad,abutment_bad)
+ABUTMENT_BAD_PIN := $(if $(filter col,$(VARIANT)),a register pin moved onto the south edge,a register pin behind the neighbour's strip)
 check-abutment-bad: $(call abutment_views,$(ABUTMENT_VIEWS))
 	@rm -rf $(ABUTMENT_BAD) && mkdir -p $(ABUTMENT_BAD)
-	@sed -f tests/cases/abutment_bad/move_pin.sed $(ABUTMENT_VIEWS)/jinghu_dsp.lef > $(ABUTMENT_BAD)/jinghu_dsp.lef
+	@sed -f $(ABUTMENT_BAD_CASE)/move_pin.sed $(ABUTMENT_VIEWS)/jinghu_dsp.lef > $(ABUTMENT_BAD)/jinghu_dsp.lef
 	@if cmp -s $(ABUTMENT_VIEWS)/jinghu_dsp.lef $(ABUTMENT_BAD)/jinghu_dsp.lef; \
 		then echo "the abstract has no reg_addr[5] pin to move"; exit 1; fi
-	@if ($(call check_abutment,$(ABUTMENT_BAD)/jinghu_dsp.lef,$(ABUTMENT_VIEWS),$(ABUTMENT_BAD)/row)) > /dev/null; \
-		then echo "the abutment check passed a register pin behind the neighbour's strip"; exit 1; fi
-	@grep -hoE '^FAIL [^(]*' $(ABUTMENT_BAD)/row/route.log | sed -E 's/ +$$//; s/overflows [0-9]+ edges/overflows/' \
-		| diff tests/cases/abutment_bad/expected.txt - \
-		&& echo "the abutment check fails the register pin behind the neighbour's strip as expected"
+	@if ($(call check_abutment,$(ABUTMENT_BAD)/jinghu_dsp.lef,$(ABUTMENT_VIEWS),$(ABUTMENT_BAD)/$(ABUTMENT_STACKING))) > /dev/null; \
+		then echo "the abutment check passed $(ABUTMENT_BAD_PIN)"; exit 1; fi
+	@grep -hoE '^FAIL [^(]*' $(ABUTMENT_BAD)/$(ABUTMENT_STACKING)/route.log | sed -E 's/ +$$//; s/overflows [0-9]+ edges/overflows/' \
+		| diff $(ABUTMENT_BAD_CASE)/expected.txt - \
+		&& echo "the abutment check fails $(ABUTMENT_BAD_PIN) as expected"
 
 # The seam check must fail on a hand-made DEF of the tile's outline with a signal wire on M3 run into the east
-# edge and a VSS strap on M8 that reaches the east edge alone.
+# edge and a VSS strap on M8 that reaches the east edge alone. In the column derivative it must fail on a
+# hand-made DEF of the column tile's outline with a signal wire on M5 run into the north edge, a VSS strap and
+# supply pin on M9 that reach the south edge alone, and a scan pin on the south edge.
 SEAM_BAD := $(ABUTMENT_OUT)/seam_bad
+SEAM_BAD_CASE := tests/cases/$(if $(filter col,$(VARIANT)),seam_col_bad,seam_bad)
+SEAM_BAD_FAULTS := $(if $(filter col,$(VARIANT)),the wire at the north edge and the lone strap and scan pin at the south edge,the wire and the lone strap at the east edge)
 check-seam-bad:
 	@rm -rf $(SEAM_BAD) && mkdir -p $(SEAM_BAD)
-	@if ($(call check_seam,tests/cases/seam_bad/jinghu_dsp.def,,$(SEAM_BAD)/seam.log)) > /dev/null; \
+	@if ($(call check_seam,$(SEAM_BAD_CASE)/jinghu_dsp.def,,$(SEAM_BAD)/seam.log)) > /dev/null; \
 		then echo "the seam check passed a wire and a strap that meet the neighbour"; exit 1; fi
-	@grep '^FAIL' $(SEAM_BAD)/seam.log | diff tests/cases/seam_bad/expected.txt - \
-		&& echo "the seam check fails the wire and the lone strap at the east edge as expected"
+	@grep '^FAIL' $(SEAM_BAD)/seam.log | diff $(SEAM_BAD_CASE)/expected.txt - \
+		&& echo "the seam check fails $(SEAM_BAD_FAULTS) as expected"
 .PHONY: check-abutment check-abutment-bad check-seam-bad

@@ -19,8 +19,10 @@ set clk_period $::env(CLK_PERIOD_PS)
 puts "clk period $clk_period ps"
 
 # ROUTED ROW
-# The row and its wires come from the route session, the tile's model of this corner only.
-foreach file [list $::env(ABUTMENT_LIB) $out/row.odb $out/row.spef] {
+# The row (or the column, tile_stacking in scripts/layout_common.tcl) and its wires come from the route
+# session, the tile's model of this corner only.
+set tiles [dict get {row {west east} column {north south}} $tile_stacking]
+foreach file [list $::env(ABUTMENT_LIB) $out/$tile_stacking.odb $out/$tile_stacking.spef] {
   if {![file exists $file]} {
     fail "$file is missing"
     verdict
@@ -28,17 +30,17 @@ foreach file [list $::env(ABUTMENT_LIB) $out/row.odb $out/row.spef] {
 }
 if {[catch {
   read_liberty $::env(ABUTMENT_LIB)
-  read_db $out/row.odb
-  read_spef $out/row.spef
+  read_db $out/$tile_stacking.odb
+  read_spef $out/$tile_stacking.spef
 } message]} {
-  fail "the routed row cannot be read: $message"
+  fail "the routed $tile_stacking cannot be read: $message"
   verdict
 }
 
 # CLOCK
 # The SoC's clock spine delivers the core clock at each tile's corner with the same ideal arrival. Times
 # are in ps, the unit of the tile's models, and the period is the speed grade's.
-create_clock -name clk -period $clk_period [get_ports {west_clk east_clk}]
+create_clock -name clk -period $clk_period [get_ports [lmap tile $tiles {format %s_clk $tile}]]
 # The clock is propagated from the row's ports, so that each tile's model adds its own tree behind its pin.
 # As an ideal clock the timer takes the tree off the pin, the late tree at launch and the early one at
 # capture, which read 46 ps more setup slack on the hop.
@@ -57,7 +59,7 @@ foreach net [get_nets -quiet hop_*] {
   dict set hops [get_full_name $net] $net
 }
 if {[llength $hops] == 0} {
-  fail "the row has no stream hop"
+  fail "the $tile_stacking has no stream hop"
   verdict
 }
 set worst ""
