@@ -1,3 +1,9 @@
+# CHANNEL TRAFFIC
+# Nets across the channels between the cluster rows and the worst gcell edge at each channel's mouths, from a
+# routed top's global-route guides (doc/floorplan.rst, "Channel traffic"). The channels' places come from the
+# top's settings and its variant's, which flow/setup.tcl reads by LAYOUT_VARIANT: the row product's, or the column
+# derivative's (flow/jinghu_dsp/col.tcl), whose west channel opens on the west column and the register port.
+# Run in the top's layout environment with TRAFFIC_DB naming the routed database.
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
 read_db $::env(TRAFFIC_DB)
@@ -9,6 +15,13 @@ set tech [$block getTech]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 proc dbu {value} {
   return [expr {round($value * $::micron)}]
+}
+
+# The database must be the settings' tile, so that a layout of one variant is not measured at another's channels.
+set die [$block getDieArea]
+if {[$die dx] != [dbu $die_width] || [$die dy] != [dbu $die_height]} {
+  error [format "the database's die is %.3f x %.3f um, the settings' (LAYOUT_VARIANT=%s) %.3f x %.3f um" \
+    [expr {[$die dx] / $micron}] [expr {[$die dy] / $micron}] $variant $die_width $die_height]
 }
 
 # LAYER ADJUSTMENTS

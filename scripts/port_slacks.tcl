@@ -9,6 +9,17 @@ set spef $::env(PORT_SLACKS_SPEF)
 set groups_file $::env(PORT_SLACKS_GROUPS)
 set sdc $::env(LAYOUT_SDC)
 
+# SCOPE
+# The cluster times its own ports, and the top by default the pins of its cluster instances. PORT_SLACKS_SCOPE
+# set to "ports" has the top time its own ports instead, by the tile's interface groups (constraints/
+# jinghu_dsp.func.sdc), each with the edges that its pins stand on in the layout: the sample streams on the west
+# and east edges of the row product's tile and on the north and south edges of the column derivative's, the
+# register port on the west edge of both.
+set scope [expr {$level eq "dsp_cluster" ? "ports" : "cluster pins"}]
+if {[info exists ::env(PORT_SLACKS_SCOPE)] && $::env(PORT_SLACKS_SCOPE) ne ""} {
+  set scope $::env(PORT_SLACKS_SCOPE)
+}
+
 proc verdict {} {
   check_verdict "PORT SLACKS" ": $::level $::corner"
 }
@@ -16,6 +27,10 @@ proc verdict {} {
 # The budget table gives setup at the slow corner and hold at the fast one, and nothing at another corner.
 if {![dict exists {SS max FF min} $corner]} {
   fail "no check at corner $corner: setup is judged at SS and hold at FF"
+  verdict
+}
+if {$scope ni {ports "cluster pins"} || ($level eq "dsp_cluster" && $scope ne "ports")} {
+  fail "no scope \"$scope\" for $level: the cluster times its ports, the top its ports or its cluster pins"
   verdict
 }
 set delay [dict get {SS max FF min} $corner]
@@ -51,7 +66,7 @@ foreach line $group_lines {
 }
 # The top's figures in the budget table are those into the cluster's pins, from the top's registers and from
 # the other clusters, so the top times the input groups only.
-if {$level ne "dsp_cluster"} {
+if {$scope eq "cluster pins"} {
   set groups [dict filter $groups script {name group} {expr {[lindex $group 0] eq "inputs"}}]
 }
 if {![dict size $groups]} {
@@ -75,7 +90,7 @@ set_propagated_clock [all_clocks]
 
 # The top reaches the cluster's ports through the pins of its instances, timed through the cluster's view of
 # the session's corner.
-if {$level eq "dsp_cluster"} {
+if {$scope eq "ports"} {
   set prefixes {""}
   set noun port
   set objects ""
@@ -99,10 +114,41 @@ proc count {number} {
   return "$number $::noun[expr {$number == 1 ? "" : "s"}]$::objects"
 }
 
+# The edges of the die that a group's ports stand on, as the layout places them, for the top's own ports.
+proc edges_of {ports} {
+  if {$::level eq "dsp_cluster" || $::scope ne "ports"} {
+    return ""
+  }
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set edges {}
+  foreach port $ports {
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+      dict set edges "no pin" 1
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    foreach edge {west east south north} touches [list [expr {[$box xMin] <= [$die xMin]}] [expr {[$box xMax] >= [$die xMax]}] \
+        [expr {[$box yMin] <= [$die yMin]}] [expr {[$box yMax] >= [$die yMax]}]] {
+      if {$touches} {
+        dict set edges $edge 1
+      }
+    }
+  }
+  set names [dict keys $edges]
+  if {[llength $names] == 0} {
+    return " inside the die"
+  }
+  set last [lindex $names end]
+  set list [expr {[llength $names] == 1 ? $last : "[join [lrange $names 0 end-1] {, }] and $last"}]
+  return " on the $list edge[expr {[llength $names] == 1 ? "" : "s"}]"
+}
+
 proc find_ports {pattern} {
   set found {}
   foreach prefix $::prefixes {
-    if {$::level eq "dsp_cluster"} {
+    if {$::scope eq "ports"} {
       lappend found {*}[get_ports -quiet $pattern]
     } else {
       lappend found {*}[get_pins -quiet $prefix$pattern]
@@ -134,27 +180,27 @@ foreach {name group} $groups {
   foreach pattern $patterns {
     set found [find_ports $pattern]
     if {![llength $found]} {
-      fail "$name: $pattern matches no [expr {$level eq "dsp_cluster" ? "port" : "cluster pin"}]"
+      fail "$name: $pattern matches no [expr {$scope eq "ports" ? "port" : "cluster pin"}]"
     }
     lappend ports {*}$found
   }
   if {![llength $ports]} {
     continue
   }
-  set side [expr {$level ne "dsp_cluster" ? "-to" : [dict get {inputs -from outputs -to} $direction]}]
+  set side [expr {$scope eq "cluster pins" ? "-to" : [dict get {inputs -from outputs -to} $direction]}]
   set worst [worst_path $side $ports]
   if {![llength $worst]} {
     fail "$name: no timed $check path [string trimleft $side -] its [count [llength $ports]]"
     continue
   }
   lassign $worst slack from to
-  set line [format "%s %s %s worst slack %.1f ps, %s, from %s to %s" $name $check $corner $slack \
-    [count [llength $ports]] $from $to]
+  set line [format "%s %s %s worst slack %.1f ps, %s%s, from %s to %s" $name $check $corner $slack \
+    [count [llength $ports]] [edges_of $ports] $from $to]
   if {$slack < 0} {
     fail [format "%s: %s misses by %.1f ps at %s" $name $check [expr {-$slack}] $corner]
   }
   dict set lines $name $line
-  if {$level eq "dsp_cluster" && $direction eq "outputs"} {
+  if {$scope eq "ports" && $direction eq "outputs"} {
     dict set outputs $name $ports
   }
 }
