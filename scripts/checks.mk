@@ -167,6 +167,35 @@ check-utilization-bad:
 		&& echo "the utilization and channel checks fail the doubled and the halved cluster and the widened channel as expected"
 .PHONY: check-utilization-bad
 
+# COLUMN DERIVATIVE'S FLOORPLAN AND SPARES
+# The floorplan check must hold the column tile (LAYOUT_VARIANT=col, whichever VARIANT make runs) to its targets
+# and fail on a hand-made tile (tests/cases/floorplan_col_bad/column_tile.py) 288.360 um tall, which is no whole
+# number of M4 pitches, with s_out_data[1] one track off the x of s_in_data[1]. The spare check must read the
+# column cluster's spare areas and fail on a hand-made column cluster (tests/cases/spares_col_bad/
+# column_cluster.py) with a spare east of them, which the row cluster's areas would take, and spares over 2% of
+# its cells.
+COL_BAD := $(CHECKS_DIR)/col_bad
+COL_BAD_LEF := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef tests/cases/floorplan_col_bad/dsp_cluster.lef
+check-floorplan-col-bad:
+	@mkdir -p $(COL_BAD)
+	@python3 tests/cases/floorplan_col_bad/column_tile.py $(COL_BAD)/jinghu_dsp.def
+	@if $(call layout_env,jinghu_dsp,$(LAYOUT_CORNER)) LAYOUT_VARIANT=col LAYOUT_MACRO_LEF='$(COL_BAD_LEF)' \
+		CHECK_DEF=$(COL_BAD)/jinghu_dsp.def openroad -exit -no_init scripts/check_floorplan.tcl > $(COL_BAD)/floorplan.log 2>&1; \
+		then echo "floorplan check passed a bad column tile"; exit 1; fi
+	@grep '^FAIL' $(COL_BAD)/floorplan.log | diff tests/cases/floorplan_col_bad/expected.txt - \
+		&& echo "floorplan check fails the column tile off the M4 pitch and the s_out pin off its s_in as expected"
+.PHONY: check-floorplan-col-bad
+
+check-spares-col-bad:
+	@mkdir -p $(COL_BAD)
+	@python3 tests/cases/spares_col_bad/column_cluster.py $(COL_BAD)/dsp_cluster.def
+	@if $(call layout_env,dsp_cluster,$(LAYOUT_CORNER)) LAYOUT_VARIANT=col CHECK_DEF=$(COL_BAD)/dsp_cluster.def \
+		openroad -exit -no_init scripts/check_spares.tcl > $(COL_BAD)/spares.log 2>&1; \
+		then echo "the spare check passed bad spares in a column cluster"; exit 1; fi
+	@grep '^FAIL' $(COL_BAD)/spares.log | diff tests/cases/spares_col_bad/expected.txt - \
+		&& echo "the spare check fails the spare outside the column cluster's areas and the share over 2% as expected"
+.PHONY: check-spares-col-bad
+
 # BANK AND LINK LATENCY
 # RTL simulation of the top running a generated program in which every cluster reads every bank once,
 # without contention, and passes each word on over the link.
@@ -290,8 +319,9 @@ port_slacks_env = $(call layout_env,$(1),$(2)) LAYOUT_OUT=$(CHECKS_DIR)/port_sla
 	LAYOUT_MACRO_LIB='$(call corner_macro_libs,$(1),$(2),$(VIEWS))' \
 	PORT_SLACKS_DB=$(BUILD)/$(1)/$(FINAL_LAYOUT)/6_final.odb PORT_SLACKS_SPEF=$(BUILD)/$(1)/$(FINAL_LAYOUT)/6_final_$(2).spef \
 	PORT_SLACKS_GROUPS=$(3)
-# $(call port_slacks,LEVEL,CORNER,GROUPS,LOG)
-port_slacks = $(call port_slacks_env,$(1),$(2),$(3)) timeout $(CHECK_TIMEOUT) $(call place_and_route,scripts/port_slacks.tcl,$(4)); \
+# $(call port_slacks,LEVEL,CORNER,GROUPS,LOG[,SCOPE]); SCOPE "ports" has the top time its own ports.
+port_slacks = $(call port_slacks_env,$(1),$(2),$(3)) PORT_SLACKS_SCOPE='$(5)' timeout $(CHECK_TIMEOUT) \
+	$(call place_and_route,scripts/port_slacks.tcl,$(4)); \
 	grep -E '^(FAIL|PORT SLACKS|[a-z_]+_(in|out)puts (setup|hold) )' $(4) || tail -n 20 $(4); grep -q '^PORT SLACKS PASS' $(4)
 
 port-slacks:
@@ -316,8 +346,34 @@ check-port-slacks-bad:
 		&& echo "the port slack check fails the unread line, the missing port and the group without a timed path as expected"
 .PHONY: check-port-slacks-bad
 
+# The tile's own ports by its interface groups (constraints/jinghu_dsp.func.sdc), each with the edges its pins
+# stand on: the sample streams west and east in the row product, north and south in the column derivative,
+# the register port west in both. The check must fail on groups with a line it cannot read, a port that the
+# tile lacks and a group of the scan enable alone.
+PORT_SLACKS_TILE_GROUPS ?= constraints/jinghu_dsp.func.sdc
+port-slacks-tile:
+	@mkdir -p $(CHECKS_DIR)/port_slacks
+	@failed=0; \
+	$(foreach corner,$(PORT_SLACKS_CORNERS),\
+		echo "port slacks of the tile's ports at $(corner) in $(BUILD)/jinghu_dsp/$(FINAL_LAYOUT): $(CHECKS_DIR)/port_slacks/tile_$(corner).log"; \
+		($(call port_slacks,jinghu_dsp,$(corner),$(PORT_SLACKS_TILE_GROUPS),$(CHECKS_DIR)/port_slacks/tile_$(corner).log,ports)) \
+		|| failed=1;) \
+	exit $$failed
+.PHONY: port-slacks-tile
+
+check-port-slacks-tile-bad:
+	@mkdir -p $(CHECKS_DIR)/port_slacks
+	@if ($(call port_slacks,jinghu_dsp,SS,tests/cases/port_slacks_tile_bad/groups.sdc,$(CHECKS_DIR)/port_slacks/bad_tile.log,ports)) \
+		> /dev/null; then echo "the port slack check passed bad groups of the tile's ports"; exit 1; fi
+	@grep '^FAIL' $(CHECKS_DIR)/port_slacks/bad_tile.log | diff tests/cases/port_slacks_tile_bad/expected.txt - \
+		&& echo "the port slack check fails the unread line, the missing tile port and the group without a timed path as expected"
+.PHONY: check-port-slacks-tile-bad
+
 # ALL CHECKS
+# A variant adds the bad cases of its own targets (CHECKS_BAD_<variant>).
+CHECKS_BAD_col := check-floorplan-col-bad check-spares-col-bad
 checks: $(foreach level,$(LEVELS),check-scan-shift-$(level) check-reset-x-$(level) check-vt-share-$(level) \
 	check-utilization-$(level)) check-scan-shift-bad check-reset-x-bad check-vt-share-bad check-utilization-bad \
-	check-bank-latency check-bank-latency-bad check-flat-timing check-flat-timing-bad check-congestion-parse-bad
+	check-bank-latency check-bank-latency-bad check-flat-timing check-flat-timing-bad check-congestion-parse-bad \
+	$(CHECKS_BAD_$(VARIANT))
 .PHONY: checks

@@ -63,6 +63,12 @@ step spares_dsp_cluster_1ghz make VARIANT=1ghz check-spares-dsp_cluster
 step early_dsp_cluster_1ghz bash -c 'make VARIANT=1ghz grade-designs && signoff run signoff/dsp_cluster-1ghz.toml --early build/1ghz/dsp_cluster/layout/3_place.def --out build/ci/early_dsp_cluster_1ghz'
 step grade_figures_bad make check-grade-figures-bad
 
+# COLUMN DERIVATIVE
+# The bad cases of the column derivative's floorplan, spare and seam checks, which are complete as committed.
+step floorplan_col_bad make check-floorplan-col-bad
+step spares_col_bad make check-spares-col-bad
+step seam_col_bad make VARIANT=col check-seam-bad
+
 # ECO
 # The ECO stage refuses a change list that changes instances, before it would route. The ECO's patched
 # sources pass the top's bench, which reads the new layout revision.
