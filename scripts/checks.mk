@@ -250,6 +250,9 @@ check-flat-timing:
 .PHONY: check-flat-timing
 
 # The check must fail at the slow corner when the clock reaches the pin 700 ps late and setup loses a period.
+# The findings depend on the layout: on the column derivative's, whose clock spreads less, the derated clock
+# misses hold but still meets setup (5.3 ps, run col-checks-1), so a variant may list its own.
+FLAT_BAD_EXPECTED = $(or $(wildcard tests/cases/flat_timing_bad/expected$(VARIANT_SUFFIX).txt),tests/cases/flat_timing_bad/expected.txt)
 check-flat-timing-bad:
 	@mkdir -p $(CHECKS_DIR)/flat_timing
 	@if $(call flat_env,SS,func,tests/cases/flat_timing_bad/late_clock.sdc) \
@@ -259,7 +262,7 @@ check-flat-timing-bad:
 		$(call time_flat,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_timing/bad_derate.log); \
 		then echo "the flat timing check passed a clock derated by 30%"; exit 1; fi
 	@grep -ohE '^FAIL (setup misses|insertion|skew|derated skew)' $(CHECKS_DIR)/flat_timing/bad.log \
-		$(CHECKS_DIR)/flat_timing/bad_derate.log | diff tests/cases/flat_timing_bad/expected.txt - \
+		$(CHECKS_DIR)/flat_timing/bad_derate.log | diff $(FLAT_BAD_EXPECTED) - \
 		&& echo "the flat timing check fails the late clock and the derated clock as expected"
 .PHONY: check-flat-timing-bad
 
