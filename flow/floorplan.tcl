@@ -41,6 +41,11 @@ source [level_script floorplan.tcl]
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_$vt_tag -endcap_master TAPCELL_ASAP7_75t_$vt_tag \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+# A level may add taps of its own where its floorplan leaves a piece of a row that tapcell's pattern misses
+# (flow/<level>/<variant>/taps.tcl).
+if {[file exists [level_script taps.tcl]]} {
+  source [level_script taps.tcl]
+}
 
 # SCAN FLOPS
 source $flow_dir/scan_insert.tcl

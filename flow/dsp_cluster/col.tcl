@@ -11,6 +11,8 @@ set die_width 53.568
 set die_height 118.800
 
 # SPARES
-# Fifteen groups east of the SRAM column and its hold room, three across and five up.
+# Sixteen groups east of the SRAM column and its hold room, two across and eight up. A group is 6.8 um wide
+# and ends at its grid point, so half a step across must hold it: three across (12.2 um) put five groups up
+# to 0.72 um west of the area (run col-cluster-route-1, spare check).
 set spare_areas [list [list 16.0 $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]]
-set spare_pitch {12.2 23.3}
+set spare_pitch {18.2 14.6}
