@@ -30,12 +30,16 @@ if {[llength $block_views] == 0 || [llength [lsearch -all -not $block_views *_$c
 # the corridor's layers. M8 and M9 keep the straps' own shapes, so the bands between the straps stay open,
 # and the M9 straps are supply pins. The corridor's routing obstructions only hold the tile's own router out,
 # so they are taken away before the abstract is written.
-set corridor_west [expr {$die_width - $corridor_width}]
-set corridor_box [lmap value [list $corridor_west 0 $die_width $corridor_height] {expr {round($value * 1000)}}]
-foreach obstruction [[ord::get_db_block] getObstructions] {
-  set box [$obstruction getBBox]
-  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $corridor_box} {
-    odb::dbObstruction_destroy $obstruction
+# The column derivative's tile has no corridor, so it keeps every layer up to M7 closed over its outline.
+set has_corridor [info exists corridor_width]
+if {$has_corridor} {
+  set corridor_west [expr {$die_width - $corridor_width}]
+  set corridor_box [lmap value [list $corridor_west 0 $die_width $corridor_height] {expr {round($value * 1000)}}]
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box [$obstruction getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $corridor_box} {
+      odb::dbObstruction_destroy $obstruction
+    }
   }
 }
 write_views $::env(HANDOFF_VIEWS_OUT) {-bloat_factor 1} "$level routed ($layout), with its clock tree and extracted\
@@ -76,7 +80,9 @@ proc close_layers {lef layers open_layers open_west open_top} {
   puts -nonewline $file [string replace $text $first [expr {$last - 1}] [join $kept \n]]
   close $file
 }
-if {$corner eq "SS"} {
+if {$corner eq "SS" && $has_corridor} {
   close_layers $::env(HANDOFF_VIEWS_OUT)/$level.lef {M1 M2 M3 M4 M5 M6 M7} $corridor_layers $corridor_west \
     $corridor_height
+} elseif {$corner eq "SS"} {
+  close_layers $::env(HANDOFF_VIEWS_OUT)/$level.lef {M1 M2 M3 M4 M5 M6 M7} {} 0.0 0.0
 }
