@@ -19,6 +19,11 @@ repair_design
 repair_timing -setup -setup_margin 10
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $route_hold_margin
+# With the scan enable held at 0 the timer gives its tree no slew, so the repair above cannot see a slow enable
+# net. A level that sets repair_enable_tree repairs the tree's slew and load while the enable is free.
+if {[info exists repair_enable_tree] && $repair_enable_tree} {
+  repair_design
+}
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 
