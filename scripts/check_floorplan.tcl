@@ -67,22 +67,48 @@ set variant_targets {
   }
 }
 
+# STAGE
+# CHECK_FLOORPLAN_STAGE chooses the layout judged: place (the default) judges a placed or routed layout;
+# floorplan judges a layout before placement (the floorplan or the power grid stage, 2_pdn.def by default).
+# Before placement the check holds the layout to every target that a floorplan fixes, and leaves out what only
+# placement makes: the scan chains, which the place stage stitches, and the place of the cells that it places.
+# Each judgement left out is written in the log as a SKIP line with its reason.
+set stage [expr {[info exists ::env(CHECK_FLOORPLAN_STAGE)] ? $::env(CHECK_FLOORPLAN_STAGE) : "place"}]
+if {$stage ni {place floorplan}} {
+  puts "FAIL CHECK_FLOORPLAN_STAGE is $stage, neither place nor floorplan"
+  puts "floorplan check of $::env(LAYOUT_LEVEL): 1 failures"
+  exit 1
+}
+set early [expr {$stage eq "floorplan"}]
 set level $::env(LAYOUT_LEVEL)
 set platform $::env(PLATFORM_DIR)
-set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$::env(LAYOUT_OUT)/3_place.def"}]
+set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF)
+  : "$::env(LAYOUT_OUT)/[expr {$early ? "2_pdn" : "3_place"}].def"}]
 source [file join [file dirname [info script]] layout_common.tcl]
 source_level_settings $level
 set target [dict get $targets $level]
 if {[dict exists $variant_targets $variant $level]} {
   set target [dict get $variant_targets $variant $level]
 }
+# Judgements left out before placement, each with its reason, for the log and the verdict.
+set skipped {}
+proc skip {what reason} {
+  puts "SKIP $what: $reason"
+  lappend ::skipped $what
+}
 proc verdict {} {
+  set name [expr {$::early ? "$::level before placement" : $::level}]
+  set count [llength $::skipped]
+  set left_out [expr {$::early ? ", $count [expr {$count == 1 ? "judgement" : "judgements"}] left out (SKIP lines)" : ""}]
   if {$::failures > 0} {
-    puts "floorplan check of $::level: $::failures failures"
+    puts "floorplan check of $name: $::failures failures$left_out"
     exit 1
   }
-  puts "floorplan check of $::level: pass"
+  puts "floorplan check of $name: pass$left_out"
   exit 0
+}
+if {$early && [info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)} {
+  fail "CHECK_ROUTED asks for a routed layout, and the floorplan stage judges a layout before placement"
 }
 if {[info exists ::env(CHECK_SETTINGS)]} {
   source $::env(CHECK_SETTINGS)
@@ -147,6 +173,8 @@ $core init [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] [expr {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
 set macros {}
+set unplaced 0
+set unplaced_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -154,6 +182,12 @@ foreach inst [$block getInsts] {
   }
   # Fillers are left out, so that the final layout is measured as the placement is.
   if {[string match FILLER* [$master getName]]} {
+    continue
+  }
+  # Before placement, a cell without a place is read at the origin; it is left out, and counted.
+  if {$early && ![$inst isPlaced]} {
+    incr unplaced
+    set unplaced_area [expr {$unplaced_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     continue
   }
   set box [$inst getBBox]
@@ -168,9 +202,18 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used / $core_area}]
 puts [format "utilization %.2f%% of a %.1f um2 core, die %.3f x %.3f um" $utilization $core_area \
   [um [$die dx]] [um [$die dy]]]
+if {$early} {
+  puts [format "instances without a place: %d, %.1f um2 (%.2f%% of the core)" $unplaced $unplaced_area \
+    [expr {100.0 * $unplaced_area / $core_area}]]
+  if {$unplaced > 0} {
+    set judged [expr {[dict exists $target corridor] ? "utilization, halos and corridor" : "utilization and halos"}]
+    skip "$judged for the $unplaced instances without a place" \
+      "the place stage places them; utilization counts the placed instances alone, as a ceiling"
+  }
+}
 # The placed layout is held to the target as a ceiling, since the tree and repair still add cells. The
 # routed layout is held to the target within its band.
-set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
+set routed [expr {!$early && [info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
 if {[dict exists $target utilization]} {
   set goal [dict get $target utilization]
   set band [expr {$routed ? [dict get $target utilization_band] : 0.0}]
@@ -194,6 +237,10 @@ dict for {pattern expected} [dict get $target macros] {
     if {[[$macro getMaster] getName] ne $master} {
       fail "[$macro getName] is a [[$macro getMaster] getName], not a $master"
     }
+    # A macro without a place has no orientation yet; it fails below.
+    if {$early && ![$macro isPlaced]} {
+      continue
+    }
     if {[$macro getOrient] ne $orientation} {
       fail "[$macro getName] is placed [$macro getOrient], not $orientation"
     }
@@ -202,14 +249,25 @@ dict for {pattern expected} [dict get $target macros] {
     fail "$found macros match $pattern, not one"
   }
 }
+# The floorplan places every macro; before placement one without a place is a fault of the floorplan.
+if {$early} {
+  foreach macro $macros {
+    if {![$macro isPlaced]} {
+      fail "[$macro getName] has no place ([$macro getPlacementStatus])"
+    }
+  }
+}
 if {!($macro_halo > 0)} {
   fail "the flow sets no macro halo"
 }
 foreach macro $macros {
+  if {$early && ![$macro isPlaced]} {
+    continue
+  }
   set box [$macro getBBox]
   set keep_out [expr {int($macro_halo * $micron) - 1}]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || ($early && ![$inst isPlaced])} {
       continue
     }
     set cell [$inst getBBox]
@@ -421,6 +479,31 @@ if {$scan_chains != [dict get $target scan_chains]} {
   fail "the flow stitches $scan_chains chains, not [dict get $target scan_chains]"
 }
 
+# Before placement the chains are not stitched yet. The floorplan still gives each chain its ports: scan_in[k]
+# and scan_out[k] for k below the target's count, and no other scan_in or scan_out port.
+if {$early} {
+  set scan_ports {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_(in|out)(\[\d+\])?$} [$bterm getName]]} {
+      dict set scan_ports [$bterm getName] 1
+    }
+  }
+  for {set chain 0} {$chain < [dict get $target scan_chains]} {incr chain} {
+    foreach end {in out} {
+      if {![dict exists $scan_ports "scan_$end\[$chain\]"]} {
+        fail "scan_$end\[$chain\] is missing"
+      }
+      dict unset scan_ports "scan_$end\[$chain\]"
+    }
+  }
+  foreach name [dict keys $scan_ports] {
+    fail "port $name is beyond the [dict get $target scan_chains] chains"
+  }
+  puts "scan ports: scan_in and scan_out for [dict get $target scan_chains] chains"
+  skip "scan chains from scan_in to scan_out, each scan flop on a chain" \
+    "the place stage stitches the chains (flow/scan_stitch.tcl)"
+}
+
 proc scan_successors {net} {
   set found {}
   set pending [list $net]
@@ -465,7 +548,7 @@ proc scan_successors {net} {
 
 set on_chain {}
 set blocks_on_chain {}
-for {set chain 0} {$chain < [dict get $target scan_chains]} {incr chain} {
+for {set chain 0} {!$early && $chain < [dict get $target scan_chains]} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     fail "scan_in\[$chain\] is missing or open"
@@ -508,6 +591,7 @@ for {set chain 0} {$chain < [dict get $target scan_chains]} {incr chain} {
 
 # Every scan flop is on a chain, and its enable comes from scan_en.
 set scan_flops 0
+set enabled_flops 0
 set enabled {}
 set pending [list [[$block findBTerm scan_en] getNet]]
 while {[llength $pending] > 0} {
@@ -529,15 +613,22 @@ foreach inst [$block getInsts] {
     continue
   }
   incr scan_flops
-  if {![dict exists $on_chain $inst]} {
+  if {!$early && ![dict exists $on_chain $inst]} {
     fail "scan flop [$inst getName] is on no chain"
   }
   if {![dict exists $enabled $inst]} {
     fail "scan flop [$inst getName] takes its enable from elsewhere"
+  } else {
+    incr enabled_flops
   }
 }
+set block_chains 0
 foreach macro $macros {
   if {[[$macro getMaster] findMTerm "scan_in\[0\]"] ne "NULL"} {
+    if {$early} {
+      incr block_chains
+      continue
+    }
     foreach mterm [[$macro getMaster] getMTerms] {
       if {[regexp {^scan_in\[(\d+)\]$} [$mterm getName] -> index] && ![dict exists $blocks_on_chain "$macro $index"]} {
         fail "chain $index of [$macro getName] is on no top chain"
@@ -545,7 +636,15 @@ foreach macro $macros {
     }
   }
 }
-puts "scan flops: $scan_flops, on chains: [dict size $on_chain]"
+if {$early} {
+  puts "scan flops: $scan_flops, enabled from scan_en: $enabled_flops"
+  if {$block_chains > 0} {
+    skip "the chains of the $block_chains hardened blocks on the top's chains" \
+      "the place stage stitches the chains (flow/scan_stitch.tcl)"
+  }
+} else {
+  puts "scan flops: $scan_flops, on chains: [dict size $on_chain]"
+}
 
 # CORRIDOR IN THE LAYOUT
 # No row, cell, supply or signal shape of the tile on the corridor's layers may lie in it, its layers must
@@ -562,6 +661,9 @@ if {[dict exists $target corridor]} {
     }
   }
   foreach inst [$block getInsts] {
+    if {$early && ![$inst isPlaced]} {
+      continue
+    }
     set box [$inst getBBox]
     if {[in_corridor [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
       fail "[$inst getName] stands in the corridor"
