@@ -85,6 +85,16 @@ $$(LAYOUT_$(1))/floorplan_check.passed: $$(LAYOUT_$(1))/3_place.odb scripts/chec
 	@tail -n 1 $$(LAYOUT_$(1))/floorplan_check.log
 	@touch $$@
 
+# The same check before placement, on the power grid stage: the targets that a floorplan fixes, without the scan
+# chains, which the place stage stitches, and without the cells that it places (SKIP lines in the log).
+$$(LAYOUT_$(1))/floorplan_early_check.passed: $$(LAYOUT_$(1))/2_pdn.odb scripts/check_floorplan.tcl scripts/layout_common.tcl
+	@rm -f $$@
+	@$$(call layout_env,$(1),$(LAYOUT_CORNER)) CHECK_FLOORPLAN_STAGE=floorplan CHECK_DEF=$$(LAYOUT_$(1))/2_pdn.def \
+		openroad -threads 1 -exit -no_init scripts/check_floorplan.tcl > $$(LAYOUT_$(1))/floorplan_early_check.log 2>&1 \
+		|| { cat $$(LAYOUT_$(1))/floorplan_early_check.log; exit 1; }
+	@grep -E '^(SKIP|floorplan check)' $$(LAYOUT_$(1))/floorplan_early_check.log
+	@touch $$@
+
 $$(LAYOUT_$(1))/spares_check.passed: $$(LAYOUT_$(1))/3_place.odb scripts/check_spares.tcl scripts/layout_common.tcl $$(call level_settings,$(1))
 	@rm -f $$@
 	@$$(call layout_env,$(1),$(LAYOUT_CORNER)) openroad -exit -no_init scripts/check_spares.tcl \
@@ -96,8 +106,9 @@ floorplan-$(1): $$(LAYOUT_$(1))/1_floorplan.odb
 pdn-$(1): $$(LAYOUT_$(1))/2_pdn.odb
 place-$(1): $$(LAYOUT_$(1))/3_place.odb
 check-floorplan-$(1): $$(LAYOUT_$(1))/floorplan_check.passed
+check-floorplan-early-$(1): $$(LAYOUT_$(1))/floorplan_early_check.passed
 check-spares-$(1): $$(LAYOUT_$(1))/spares_check.passed
-.PHONY: floorplan-$(1) pdn-$(1) place-$(1) check-floorplan-$(1) check-spares-$(1)
+.PHONY: floorplan-$(1) pdn-$(1) place-$(1) check-floorplan-$(1) check-floorplan-early-$(1) check-spares-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 
