@@ -146,6 +146,19 @@ check-floorplan-bad:
 		&& echo "floorplan check fails the bad floorplan as expected"
 .PHONY: check-floorplan-bad
 
+# CHECK ON A BAD FLOORPLAN BEFORE PLACEMENT
+# The floorplan check before placement (CHECK_FLOORPLAN_STAGE=floorplan) must fail on this hand-made column
+# cluster (LAYOUT_VARIANT=col, whichever VARIANT make runs) with exactly the listed findings, none from its
+# unstitched chains or its cells without a place, and with the SKIP lines that say what it leaves out.
+check-floorplan-early-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(call layout_env,dsp_cluster,$(LAYOUT_CORNER)) LAYOUT_VARIANT=col CHECK_FLOORPLAN_STAGE=floorplan \
+		CHECK_DEF=tests/cases/floorplan_early_bad/dsp_cluster.def openroad -threads 1 -exit -no_init scripts/check_floorplan.tcl \
+		> $(CHECKS_DIR)/floorplan_early_bad.log 2>&1; then echo "floorplan check passed a bad floorplan before placement"; exit 1; fi
+	@grep -E '^(FAIL|SKIP)' $(CHECKS_DIR)/floorplan_early_bad.log | diff tests/cases/floorplan_early_bad/expected.txt - \
+		&& echo "floorplan check fails the bad floorplan before placement as expected"
+.PHONY: check-floorplan-early-bad
+
 # CHECK ON A BAD CORRIDOR
 # The corridor's place and layers are held from the settings alone, and these must fail with exactly the
 # listed findings.
