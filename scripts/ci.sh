@@ -64,7 +64,12 @@ step early_dsp_cluster_1ghz bash -c 'make VARIANT=1ghz grade-designs && signoff 
 step grade_figures_bad make check-grade-figures-bad
 
 # COLUMN DERIVATIVE
-# The bad cases of the column derivative's floorplan, spare and seam checks, which are complete as committed.
+# The column cluster's floorplan checked on its power grid stage, before placement, since CI does not place the
+# derivative: the targets that a floorplan fixes, without the chains and the cells that placement makes. The bad
+# cases of the column derivative's floorplan (placed and before placement), spare and seam checks, which are
+# complete as committed.
+step floorplan_early_dsp_cluster_col make VARIANT=col check-floorplan-early-dsp_cluster
+step floorplan_early_bad make check-floorplan-early-bad
 step floorplan_col_bad make check-floorplan-col-bad
 step spares_col_bad make check-spares-col-bad
 step seam_col_bad make VARIANT=col check-seam-bad
