@@ -605,7 +605,10 @@ registers directly; every other target is in the core domain and is reached thro
        reads 0x4A480001, and the layout of release 1.2, with its metal-only ECO, reads 0x4A480002. The speed
        grade does not show in ``ID``: the 900 MHz product and the 1.0 GHz grade are functionally identical,
        built from the same frozen RTL and run against the same bench, so both grades' base layouts read
-       0x4A480001. 0x4A480002 is the 900 MHz product's ECO'd layout.
+       0x4A480001. 0x4A480002 is the 900 MHz product's ECO'd layout. Nor does the layout's shape: the column
+       derivative of release 1.4, laid out again for tiles stacked north to south, is built from the same
+       frozen RTL with no patch and is functionally identical, so its layout reads 0x4A480001 like the base
+       layouts of the row product and its grade.
    * - 0x0001
      - ``PORT_STATUS``
      - R
