@@ -261,9 +261,13 @@ of :doc:`spec`. The map leaves the following points open, and they are settled h
      - bits 7:0 give the layout revision, so that software can tell apart layouts of the same design. A
        revision is raised by a metal-only ECO on the routed base layout, not by a new synthesis. The RTL in
        ``rtl/`` gives revision 1, and the ECO of release 1.2, whose RTL change is kept as a patch in
-       ``eco/layout_revision/``, gives revision 2. The revision tells layouts apart, not speed grades: the
-       900 MHz product and the 1.0 GHz grade are functionally identical (the same frozen RTL, the same bench),
-       so both grades' base layouts read 0x4A480001 and the 900 MHz product's ECO'd layout reads 0x4A480002.
+       ``eco/layout_revision/``, gives revision 2. The revision tells revisions of a layout apart, not speed
+       grades or derivatives: the 900 MHz product and the 1.0 GHz grade are functionally identical (the same
+       frozen RTL, the same bench), so both grades' base layouts read 0x4A480001 and the 900 MHz product's
+       ECO'd layout reads 0x4A480002. The column derivative of release 1.4, the tile laid out again for tiles
+       stacked north to south, is functionally identical too (the same frozen RTL with no patch), so its layout
+       reads 0x4A480001 like the base layouts of the row product and its grade, and software cannot tell it
+       from them by ``ID``.
    * - ``CTRL``
      - reads as 0. Every write sets the pause level to its bit 1, so a write made only to start or to clear the
        error carries the pause level the host wants. A start written while the sequencer is neither idle nor
