@@ -250,9 +250,10 @@ check-flat-timing:
 .PHONY: check-flat-timing
 
 # The check must fail at the slow corner when the clock reaches the pin 700 ps late and setup loses a period.
-# The findings depend on the layout: on the column derivative's, whose clock spreads less, the derated clock
-# misses hold but still meets setup (5.3 ps, run col-checks-1), so a variant may list its own.
-FLAT_BAD_EXPECTED = $(or $(wildcard tests/cases/flat_timing_bad/expected$(VARIANT_SUFFIX).txt),tests/cases/flat_timing_bad/expected.txt)
+# Each bad input is held to the findings that it is made for: the late clock to its setup and insertion misses,
+# the derated clock to its clock findings. What else the derated clock breaks depends on the layout (on one
+# layout of the column derivative it missed hold and met setup by 5.3 ps, on the next it missed setup too), so
+# that is not asked for.
 check-flat-timing-bad:
 	@mkdir -p $(CHECKS_DIR)/flat_timing
 	@if $(call flat_env,SS,func,tests/cases/flat_timing_bad/late_clock.sdc) \
@@ -261,8 +262,9 @@ check-flat-timing-bad:
 	@if $(call flat_env,SS,func,tests/cases/flat_timing_bad/wide_derate.sdc) \
 		$(call time_flat,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_timing/bad_derate.log); \
 		then echo "the flat timing check passed a clock derated by 30%"; exit 1; fi
-	@grep -ohE '^FAIL (setup misses|insertion|skew|derated skew)' $(CHECKS_DIR)/flat_timing/bad.log \
-		$(CHECKS_DIR)/flat_timing/bad_derate.log | diff $(FLAT_BAD_EXPECTED) - \
+	@{ grep -ohE '^FAIL (setup misses|insertion|skew|derated skew)' $(CHECKS_DIR)/flat_timing/bad.log; \
+		grep -ohE '^FAIL (skew|derated skew)' $(CHECKS_DIR)/flat_timing/bad_derate.log; } \
+		| diff tests/cases/flat_timing_bad/expected.txt - \
 		&& echo "the flat timing check fails the late clock and the derated clock as expected"
 .PHONY: check-flat-timing-bad
 
