@@ -41,6 +41,27 @@ dsp_cluster-1ghz,setup_slack_ns,0.051009
 dsp_cluster-1ghz,synth_cells,12070
 dsp_cluster-1ghz,timed_endpoints,14964
 dsp_cluster-1ghz,wire_length_um,105670
+dsp_cluster-col,bench_cycles,2486
+dsp_cluster-col,bench_cycles_per_sample,3
+dsp_cluster-col,bench_eq_words_per_cycle,1
+dsp_cluster-col,bench_mac_per_cycle,4
+dsp_cluster-col,bench_stall_edges,0
+dsp_cluster-col,bench_stalled_cycles_per_sample,4.414
+dsp_cluster-col,bench_stalled_mac_per_cycle,2.719
+dsp_cluster-col,bench_window_end_ns,16785.9
+dsp_cluster-col,bench_window_start_ns,14223.9
+dsp_cluster-col,cell_area_um2,2489.37
+dsp_cluster-col,core_area_um2,5996.23
+dsp_cluster-col,die_area_um2,6363.88
+dsp_cluster-col,excepted_endpoints,0
+dsp_cluster-col,exceptions,2
+dsp_cluster-col,hold_slack_ns,0.009646
+dsp_cluster-col,period_ns,1.111
+dsp_cluster-col,power_mw,8.94544
+dsp_cluster-col,setup_slack_ns,0.034976
+dsp_cluster-col,synth_cells,12057
+dsp_cluster-col,timed_endpoints,14964
+dsp_cluster-col,wire_length_um,104503
 dsp_cluster-eco,bench_cycles,2486
 dsp_cluster-eco,bench_cycles_per_sample,3
 dsp_cluster-eco,bench_eq_words_per_cycle,1
@@ -106,6 +127,28 @@ jinghu_dsp-1ghz,setup_slack_ns,0.067442
 jinghu_dsp-1ghz,synth_cells,19929
 jinghu_dsp-1ghz,timed_endpoints,23206
 jinghu_dsp-1ghz,wire_length_um,391479
+jinghu_dsp-col,bench_cycles,2486
+jinghu_dsp-col,bench_cycles_per_sample,3
+jinghu_dsp-col,bench_eq_words_per_cycle,1
+jinghu_dsp-col,bench_mac_per_cycle,4
+jinghu_dsp-col,bench_stall_edges,0
+jinghu_dsp-col,bench_stalled_cycles_per_sample,4.414
+jinghu_dsp-col,bench_stalled_mac_per_cycle,2.719
+jinghu_dsp-col,bench_window_end_ns,16785.9
+jinghu_dsp-col,bench_window_start_ns,14223.9
+jinghu_dsp-col,cell_area_um2,4687.95
+jinghu_dsp-col,core_area_um2,53173.8
+jinghu_dsp-col,die_area_um2,54195.6
+jinghu_dsp-col,excepted_endpoints,384
+jinghu_dsp-col,exceptions,18
+jinghu_dsp-col,hold_slack_ns,0.013761
+jinghu_dsp-col,max_delays_ns,6.111
+jinghu_dsp-col,period_ns,1.111
+jinghu_dsp-col,power_mw,77.9205
+jinghu_dsp-col,setup_slack_ns,0.076346
+jinghu_dsp-col,synth_cells,20520
+jinghu_dsp-col,timed_endpoints,23206
+jinghu_dsp-col,wire_length_um,416379
 jinghu_dsp-eco,bench_cycles,2486
 jinghu_dsp-eco,bench_cycles_per_sample,3
 jinghu_dsp-eco,bench_eq_words_per_cycle,1
