@@ -649,6 +649,49 @@ variable that chose the speed grade, ``GRADE``, was renamed ``VARIANT`` in relea
      - 0 (router's check on the row)
      - n/a
      - :doc:`handoff-4`
+   * - col-cluster-route-1
+     - ``dsp_cluster`` (column derivative)
+     - GDS, three layouts: spares 3 x 5 (spare check failed), spares 2 x 8 (sign-off failed slew on the scan
+       enable tree), enable tree repaired with the enable free
+     - 46.3, 35.1, 34.9 (flow); 35.0 (sign-off of the third)
+     - 0
+     - 7.2, 9.3, 10.3 (flow, FF); 9.6 (sign-off)
+     - 1, 2, 2 edges within the reserve, 0 beyond
+     - 0
+     - 6,364 (die), 53.78% of the core
+     - :doc:`col-cluster-route-1`
+   * - col-top-route-1
+     - ``jinghu_dsp`` (column derivative)
+     - GDS, four layouts: first (lvs: 149 wells without a tap), taps between the hold strips, enable tree
+       repaired (stopped at global route, -60.3 ps), the final one
+     - 124.6, 101.0, stopped, 50.2 (flow); 76.3 (sign-off of the fourth)
+     - 0
+     - 11.6, 17.7, -, 14.8 (flow, FF); 13.8 (sign-off)
+     - 0
+     - 0
+     - 54,196 (die)
+     - :doc:`col-top-route-1`
+   * - col-signoff-1
+     - both (column derivative)
+     - three rounds of the working tree's sign-off; the third PASS at both levels with ``--record``
+     - 35.0 (cluster), 76.3 (top)
+     - 0
+     - 9.6 (cluster), 13.8 (top), at FF
+     - 0
+     - 0
+     - 6,364 (cluster die), 54,196 (top die)
+     - :doc:`col-signoff-1`
+   * - col-handoff-1
+     - both (column derivative)
+     - hand-off set of the column derivative, read-back, SDC comparison, flat timing, abutment of two tiles
+       north to south and seam pass
+     - hop between two stacked tiles 219.1 at 1111 ps
+     - 0
+     - hop 86.5 at FF
+     - 0 (column of two tiles)
+     - 0 (router's check on the column)
+     - n/a
+     - :doc:`col-handoff-1`
 
 Own checks
 ----------
@@ -702,3 +745,10 @@ here too.
      - every own check on both products' final layouts in the release run (``make signoff``)
      - all pass for the 900 MHz product's ECO'd layouts (as in signoff-4) and the 1.0 GHz grade's (as in
        1ghz-signoff-1, the same layouts), the grade's spare checks too; each bad case fails as expected
+   * - :doc:`col-signoff-1`
+     - every own check on the column derivative's final layouts (``make VARIANT=col checks CHECK_STAGE=final
+       FINAL_LAYOUT=backend``), its spare checks and port slacks
+     - all pass: scan shift 4 and 8 chains, reset, bank latency, SLVT 2.8% and 2.8%, cluster utilization
+       53.78%, channels 10.824 um, flat timing (setup 48.1 ps at SS, hold 10.7 ps at FF, insertion 365.0 ps,
+       skew 27.3 ps, 80.0 ps with the derate), 16 and 29 spare groups; the bad cases fail as expected but the
+       flat timing one, whose expected findings were one layout's (commit 176475c)
