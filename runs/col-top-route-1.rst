@@ -49,6 +49,30 @@ Runs
 The setup at the end fell from run to run (124.6, 101.0, 50.2 ps) while the tile's own floorplan stayed, as the
 cluster's views changed under it; the sign-off reads run 4 at +76.3 ps.
 
+Clock balance, estimate against the routed tile
+-----------------------------------------------
+
+The tree stage balances the top's registers, on their tap at the hub, to the clusters' registers by its own
+estimate: 358.7 ps against 362.5 ps in run 4, the top 3.8 ps early. Flat timing of the routed run 4 at SS
+(the flat timing check's session with each group's mean arrival printed, a copy of ``scripts/flat_timing.tcl``
+run outside the repository):
+
+::
+
+    group        sinks   mean    min    max
+    top           4919   324.0  316.9  336.0
+    u_cluster0    3598   323.0  311.5  334.9
+    u_cluster1    3598   325.6  314.1  337.6
+    u_cluster2    3598   323.9  312.4  335.8
+    u_cluster3    3598   321.8  310.3  333.7
+
+    insertion 365.0 ps, skew 27.3 ps, 80.0 ps with the derate
+
+The top's registers come 0.4 ps after the clusters' mean (323.6 ps). The estimate reads the top's tree 34.7 ps
+and the clusters' 38.9 ps slower than the routed tile, so it misreads the difference between them by 4.2 ps.
+The row tile's grade needed a measured lead of 26 ps for its west tap; the column tile has one tap for its
+own registers and needs none.
+
 Channel traffic
 ---------------
 
