@@ -7,6 +7,8 @@ port and the input FIFO, the spine holds the eight shared banks and the station 
 instruction memory, and a strip on the east edge holds the output FIFO and a routing corridor for the
 neighbouring tile. The outline follows from the widths and heights of these
 parts, not from total area, and each figure below names the run that gave it (see ``runs/README.rst``).
+The column derivative of release 1.4, laid out for tiles stacked north to south, has a floorplan of its own
+(*Column derivative*, at the end).
 
 .. image:: ../runs/jinghu_dsp_place.png
    :width: 100%
@@ -671,3 +673,470 @@ A model's setup at a pin counts from the clock at the block's pin, so the top's 
 the tile's models were written, the router warned that a model leaves out exceptions given with ``-to``. In the
 top's files those are the crossings between ``clk`` and ``reg_clk``, which run between registers inside the tile
 and have no arc in the model.
+
+Column derivative
+-----------------
+
+Release 1.4 lays the same frozen RTL out again at 900 MHz for tiles stacked north to south: the sample input
+on the north edge, the sample output on the south edge, and the register port, clock, reset and scan on the
+west edge, which faces the SoC. ``make VARIANT=col`` builds it into ``build/col``. Its settings are
+``flow/dsp_cluster/col.tcl`` and ``flow/jinghu_dsp/col.tcl``, read after the level's own. The tile's floorplan,
+unit regions and clock tree are scripts of its own in ``flow/jinghu_dsp/col/``, which stand in for the
+level's, beside a script of extra taps. The design review's rows C1 to C5 (:doc:`design_review`) apply to it.
+Everything the derivative does not name here is as in the row product above.
+
+The figures come from the records ``runs/col-cluster-route-1.rst`` (the cluster's three layouts,
+col-cluster-route-1 to -3), ``runs/col-top-route-1.rst`` (the tile's four, col-top-route-1 to -4),
+``runs/col-signoff-1.rst`` (sign-offs col-signoff-1 to -3) and ``runs/col-handoff-1.rst``, and each names its
+run. The layouts signed off in col-signoff-3 and handed off in col-handoff-1 are those of col-cluster-route-3
+and col-top-route-4.
+
+.. image:: ../runs/jinghu_dsp-col_route.png
+   :width: 60%
+
+Cluster
+~~~~~~~
+
+The column tile stands two cluster rows and the channel in its height, so the cluster is laid out again in an
+outline of its own. Its size comes from the routed content of the row product's cluster at the floorplan
+check's 54%, not from a guess (design review C2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - source
+   * - cells, taps, spares and macros inside the core of the routed row cluster
+     - 3,231 um2
+     - run base-2, floorplan check (54.14% of 5,968.2 um2)
+   * - core at 54%
+     - 5,983 um2
+     - area over 0.54
+   * - die height, a whole multiple of 2.16 um (row pairs and M4 pitches)
+     - 118.800 um
+     - 55 x 2.16 um, 440 rows, 2,475 M4 pitches
+   * - core height with two margins of 1.08 um
+     - 116.64 um
+     -
+   * - core width
+     - 51.30 um
+     - core area over core height
+   * - die width with two margins, rounded up to the 0.432 um track grid
+     - 53.568 um
+     - 124 steps of 0.432 um
+   * - die
+     - 53.568 x 118.800 um, 6,363.9 um2
+     - 36.1 um2 under the goal of at most 6,400 um2
+   * - the same content over the new core of 5,996.2 um2
+     - 53.9%
+     - before layout
+
+The routed column cluster measures 53.78% of its core of 5,996.2 um2, inside the floorplan check's window of
+53.5% to 54.5% (run col-cluster-route-3, the third layout of ``runs/col-cluster-route-1.rst``), and the
+sign-off reads its die at 6,363.9 um2 against the goal of at most 6,400 um2 (col-signoff-3). It has 14,153
+cells after routing, 2.8% of them SLVT, setup +35.0 ps at SS from ``link_in[32]`` into ``link_q[26]`` and hold
++9.6 ps at FF from ``cfg_addr[5]`` into ``u_cfg.addr_q[5]`` (col-signoff-3).
+
+The macros, keep-outs, pins and hold room are the row cluster's, read from the outline: both SRAMs
+(``u_hist`` over ``u_coef``) mirrored against the west edge with their pin edges facing the datapath, every
+signal pin on the east (spine) edge in the order of the row cluster's *Pins* with the clock pin at
+mid-height, and the scan pins on M5 at the middle of the south edge, which faces the channel in every place of
+the column tile. The floorplan check holds the column cluster to the row cluster's targets.
+
+* Spares: sixteen groups east of the SRAM column and its hold room, two across and eight up on a pitch of
+  18.2 x 14.6 um, 1.83% of the placed cells (col-cluster-route-2 and -3). A group is 6.8 um long and ends at
+  its grid point, so half a step across must hold it: the first layout's fifteen groups three across put 13
+  cells of five groups up to 0.72 um west of the spare area's edge at x = 16.0 um, and the spare check failed
+  (col-cluster-route-1).
+* The route stage repairs the scan enable's tree with the enable free, after hold repair
+  (``repair_enable_tree``, ``flow/route.tcl``). The route stage's repair holds ``scan_en`` at 0, so the timer
+  gives that tree no slew, and in the cluster's second layout an inverter that repair had put into the tree
+  drove 34 scan enables: 37 pins over the slew limit, the worst at 0.3392 ns against 0.32 ns, and the
+  sign-off's electrical check failed (col-signoff-2). With the step, the third layout's repair found that one
+  violation and added 2 buffers (col-cluster-route-3). The tile leaves the step off: there it rebuffered 301
+  nets and the global route missed setup by 60.3 ps (col-top-route-3), and the tile's enable tree meets the
+  slew limits without it. The row product's layouts are built without it.
+
+.. image:: ../runs/dsp_cluster-col_route.png
+   :width: 40%
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile is 190.08 x 285.12 um (54,195.6 um2), exactly 1:1.5, 3,520 sites across and 1,056 rows up. The row
+tile turned upright would be 288.36 um tall, 6,007.5 pitches of M4, so in a column every second tile's west
+pins would stand half a pitch off the SoC's M4 tracks, the fault that P9 found on M5 along the row tile's south
+edge (design review C1). The height is therefore a whole multiple of 2.16 um, the least length that is a whole
+number of row pairs (0.54 um) and of M4 pitches (0.048 um): 285.12 um is 132 of them, 5,940 M4 pitches and
+also 4,455 M6 pitches. The width is then a whole number of sites at 1:1.5 within one site, and 190.08 um is
+exact. The M4 grid runs on unbroken through a column, and the tiles of a column share their x, so the stream
+pins on M5 meet their neighbour's tracks too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - across (west to east)
+     - um
+   * - west column
+     - 6.480
+   * - cluster
+     - 53.568
+   * - spine, x 60.048 to 136.296
+     - 76.248
+   * - cluster
+     - 53.568
+   * - margin at the east edge
+     - 0.216
+   * - width
+     - 190.080
+
+.. list-table::
+   :header-rows: 1
+
+   * - up (south to north)
+     - um
+   * - south strip (output FIFO)
+     - 18.360
+   * - south cluster row
+     - 118.800
+   * - channel
+     - 10.824
+   * - north cluster row
+     - 118.800
+   * - north strip (input FIFO)
+     - 18.336
+   * - height
+     - 285.120
+
+The west column holds only what the west pins need, the register port and the two reset synchronizers, and
+carries the clock trunk. It shrinks from the row tile's 12.96 um to 6.48 um (15 steps of 0.432 um) (C2),
+since the input FIFO moves to the north strip beside the sample input and the output FIFO to the south strip
+beside the sample output. There is no east strip and no corridor: the SoC reaches every tile's register port
+from beside the column. The clusters stand unmirrored on the 0.048 um grid and mirrored 0.024 um off it, as in
+the row tile (the south row starts at 18.360 um and the east column at 136.296 um, which is also a whole
+number of sites), so that every cluster pin lands on a top routing track.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - place
+     - orientation
+   * - ``u_cluster1``
+     - north-west, from (6.480, 147.984) um
+     - R0
+   * - ``u_cluster2``
+     - north-east, from (136.296, 147.984) um
+     - MY
+   * - ``u_cluster0``
+     - south-west, from (6.480, 18.360) um
+     - MX
+   * - ``u_cluster3``
+     - south-east, from (136.296, 18.360) um
+     - R180
+   * - ``u_bank0`` to ``u_bank3``
+     - west bank column, x = 64.048 um, 4 um from the clusters, north to south from y = 194.016, 147.984,
+       95.136 and 49.104 um
+     - MY
+   * - ``u_bank4`` to ``u_bank7``
+     - east bank column, x = 123.936 um, 4 um from the clusters, at the same heights
+     - R0
+   * - ``u_imem``
+     - station column, north half, upright, from (91.962, 147.984) um, its footprint centred on the spine
+     - R0
+
+As in the row tile, every cluster's spine edge faces the spine, every link corner meets at the spine centre
+(98.172, 142.572 um), every bank's pin edge faces the station column, and the 4 um gap between a bank column
+and its clusters is where the top's wires drop to the cluster pins.
+
+* **Bank columns and the passage** (design review C3). Each column stacks four upright banks of 42 um. A plain
+  stack of four at the halos' spacing would close the passage where the channel meets the spine, since the
+  banks block M1 to M4. The second and third bank of each column therefore stand apart by 10.848 um
+  (y = 137.136 to 147.984 um), level with the channel (137.160 to 147.984 um) and as tall, and the other
+  gaps are 4.032 um.
+* **Instruction memory.** Upright in the station column's north half, level with the north clusters, beside
+  the decompressor that it feeds every cycle. Its pins face west, and its read data, at the south end of its
+  pin edge, face the clock hub and the channel. Its footprint (16.72 um of macro, 2.0 um of halo on each side,
+  and the 0.3 um gap and 4.0 um hold strip in front of its pins) is centred on the spine, so the lanes beside
+  it, between its halo or hold strip and the banks' hold strips, are about 6.95 um each.
+* **Plain channels.** The two channels between the north and south clusters, x = 6.480 to 60.048 um and
+  136.296 to 189.864 um, carry wires only. Their rows are cut at the channel edges and every cut row ends in
+  an end cap, as in the row tile. Both channels are 10.824 um, under the limit of 12 um (floorplan check of
+  the final tile in the own checks of col-signoff-3).
+* **Hold strips.** A strip of 4 um at 40% density stands in front of each SRAM's pin edge, 0.3 um past its
+  halo, as in the row tile.
+* **Taps between the hold strips** (``flow/jinghu_dsp/col/taps.tcl``). In the station column's north half the
+  hold strip in front of the west banks' pins (x = 74.708 to 78.708 um) and that in front of the instruction
+  memory's pins (85.662 to 89.662 um) face each other across 6.95 um of row. The strips are partial blockages
+  that the filler leaves empty, so the pieces of row between them held n-wells that reached neither end cap,
+  and the tap pattern, a tap every 25 um, put no tap into so short a piece: the first routed tile
+  (col-top-route-1) failed the sign-off's LVS on 149 n-wells without a tap, all at x = 82.188 um between
+  y = 148 and 232 um (col-signoff-1). After the tap pattern the script puts a tap at the west end of every
+  piece of row that no macro, halo or placement blockage covers, unless the piece holds one already: 458 taps
+  in the second layout (col-top-route-2).
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports, from the south or the west
+     - centres (um)
+     - pitch (um)
+     - layer
+   * - west, at the south-west corner
+     - ``clk``, ``rst_n``
+     - y 1.980, 2.316
+     - 0.336
+     - M4
+   * - west, at the south strip's west end
+     - ``scan_in[0]``, ``scan_in[1]``
+     - y 8.028, 8.268
+     - 0.240
+     - M4
+   * - west, at the channel's west mouth
+     - ``scan_en``, ``scan_in[2]`` to ``[5]``, ``scan_out[0]`` to ``[7]``
+     - y 132.012 to 134.892
+     - 0.240
+     - M4
+   * - west, at the channel's west mouth, above the scan pins
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[0]`` to ``[15]``, ``reg_wdata[0]`` to
+       ``[31]``, ``reg_ack``, ``reg_rdata[0]`` to ``[31]``
+     - y 136.044 to 148.140
+     - 0.144
+     - M4
+   * - west, at the north strip's west end
+     - ``scan_in[6]``, ``scan_in[7]``
+     - y 276.012, 276.252
+     - 0.240
+     - M4
+   * - north, over the spine centre
+     - ``s_in_valid``, ``s_in_ready``, ``s_in_data[0]`` to ``[31]``
+     - x 95.724 to 100.476
+     - 0.144
+     - M5
+   * - south, at the same x
+     - ``s_out_valid``, ``s_out_ready``, ``s_out_data[0]`` to ``[31]``
+     - x 95.724 to 100.476
+     - 0.144
+     - M5
+   * - over the whole die
+     - ``VDD``, ``VSS``, every M9 strap over its whole height (17 VDD, 18 VSS)
+     - x 8.28 + 10.8\ *k* (VDD), 5.08 + 10.8\ *k* (VSS)
+     - 10.8 for each net
+     - M9
+
+The positions are the pin centres in the routed tile's DEF (col-top-route-4). Every signal pin stands on a
+track of its layer: the M4 pins at y = 0.012 + 0.048\ *k* um, the M5 pins at x = 0.012 + 0.048\ *k* um, every
+third track for the buses and every fifth for the scan pins.
+
+Every west pin is on M4, whose pitch divides the tile's height, so the pins stay on the SoC's tracks in every
+tile of a column. The SoC's clock spine runs down the west side of the column, so ``clk`` and ``rst_n`` enter at
+the south-west corner of the west edge. The register port stands at the channel's west mouth, through which it
+reaches the spine. Each ``s_out`` pin stands at the x and on the layer of the ``s_in`` pin of the same name, so a
+tile's output meets its south neighbour's input pin for pin.
+
+The floorplan check holds the tile to these edges and layers, every pin on a track, each ``s_out`` pin to its
+``s_in`` pin, ``clk`` and ``rst_n`` to the south-west corner, no corridor in the settings or the layout, and the
+height to a whole number of M4 pitches; ``make check-floorplan-col-bad`` shows it failing on a tile
+288.360 um tall with ``s_out_data[1]`` one track off ``s_in_data[1]``. On the final tile of col-top-route-4,
+in the own checks of col-signoff-3, it passes: 5,940 M4 pitches, 34 ``s_out`` pins at the x and on the layer
+of their ``s_in`` pins, no corridor, both channels 10.824 um.
+
+Scan
+~~~~
+
+The top has eight chains, as in the row tile, but the chains are cut into bands from south to north
+(``scan_band_axis y`` in ``flow/jinghu_dsp/col.tcl``, read by ``flow/scan_stitch.tcl``): each chain runs east
+through the south half of its band and back west through the north half, in upright stripes, so that it
+starts and ends near the west edge. After its share of the top's flops each chain runs through two chains of
+one cluster, whose scan pins face the channel: chains 0 and 1 through ``u_cluster0``, 2 and 3 through
+``u_cluster3``, 4 and 5 through ``u_cluster2``, and 6 and 7 through ``u_cluster1``. The row product's chains are
+cut across the die as before.
+
+The scan pins stand where the chains begin and end (design review C4): ``scan_in[1:0]`` at the south strip's
+west end, where the two southern bands start, ``scan_in[7:6]`` at the north strip's, where the two northern
+bands start, and ``scan_in[5:2]``, ``scan_en`` and every ``scan_out`` at the channel's west mouth, through which
+the middle bands are reached and where every chain comes back from its cluster. The row tile once set scan pins
+far from their chains' flops, and a wire round the south-west cluster through the channel missed setup in the
+functional mode by 285 ps (run top-route-3). The register port's 167 flops form one run inside chain 3, behind
+a lockup latch at each change of clock (col-top-route-1).
+
+On the routed tile (col-top-route-4) the scan inputs have +302.4 ps of setup at SS and +15.9 ps of hold at FF
+against their budget in the functional mode, and the scan outputs +107.3 ps and +74.4 ps (port slacks of the
+tile's own ports in the own checks of col-signoff-3). Flat timing of the tile with the cluster in its four
+places meets setup at SS by +48.1 ps in the functional mode and +195.4 ps in shift, and hold at FF by
++10.7 ps in both (col-signoff-3). The scan shift check runs all eight chains of the final netlist, 2,684
+edges (col-signoff-3).
+
+Clock
+~~~~~
+
+``flow/jinghu_dsp/col/cts.tcl`` carries the core clock on hand-placed SLVT buffers (``BUFx16f_ASAP7_75t_SL``)
+about 50 um apart: from the pin at the south-west corner of the west edge north up the west column,
+through buffers at y = 2, 50 and 100 um, to the channel (y = 142.572 um), east along the channel to the hub at
+the spine centre (98.172, 142.572 um), then west and east to a branch buffer 18.4 um from the centre line on
+each side, and from each north and south to a leaf buffer at the height of the cluster clock pins, which drives
+its pin over the bank on M5 and above. The channel has no rows, so the buffer that carries the trunk along it
+stands in the passage between the west bank stacks (x = 68.368 um), 65 um from the last one in the west column.
+The cluster clock pins stand on the clusters' spine edges at x = 60.048 and 136.296 um and y = 77.772 and
+207.372 um, 64.8 um south and north of the hub (col-top-route-4), and every one sees the same buffers and the
+same wire lengths from the hub. The instruction memory
+stands on the spine's centre line north of the hub, where no buffer can stand, so the tree turns there as in
+the row tile.
+
+The top's own registers, clock gates and latches hang on a tap at the hub, from which the builder grows their
+tree, balanced to the cluster pin delay plus the cluster's own insertion from its slow model. ``reg_clk`` has a
+tree of its own in the west column. The column holds no core register but the reset synchronizers, so it has
+no tap of its own, unlike the row tile's 1.0 GHz grade. The hand-placed buffers and the nets between them are
+kept from repair.
+
+The tree stage balanced the top's registers to 358.7 ps against the clusters' 362.5 ps by its own estimate
+(col-top-route-4). Flat timing of the routed tile at SS gives these mean arrivals, read in a copy of the flat
+timing check's session that prints each group's mean, run outside the repository (``runs/col-top-route-1.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - sinks
+     - mean (ps)
+     - min (ps)
+     - max (ps)
+   * - top
+     - 4,919
+     - 324.0
+     - 316.9
+     - 336.0
+   * - ``u_cluster0``
+     - 3,598
+     - 323.0
+     - 311.5
+     - 334.9
+   * - ``u_cluster1``
+     - 3,598
+     - 325.6
+     - 314.1
+     - 337.6
+   * - ``u_cluster2``
+     - 3,598
+     - 323.9
+     - 312.4
+     - 335.8
+   * - ``u_cluster3``
+     - 3,598
+     - 321.8
+     - 310.3
+     - 333.7
+
+The top's registers come 0.4 ps after the clusters' mean of 323.6 ps. The estimate reads the top's tree 34.7 ps
+and the clusters' 38.9 ps slower than the routed tile, and so misreads the difference between them by 4.2 ps;
+the tile has one tap for its own registers and sets no lead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - column derivative, SS
+     - column derivative, FF
+     - row product, SS (handoff-3)
+   * - latest clock insertion from the corner pin (limit 595 ps)
+     - 365.0 ps
+     - 247.5 ps
+     - 378.4 ps
+   * - skew of the mid arrivals over every sink of both levels (limit 100 ps)
+     - 27.3 ps
+     - not recorded
+     - 39.1 ps
+   * - spread from the earliest early to the latest late arrival, 5% derate (limit 100 ps)
+     - 80.0 ps
+     - 53.5 ps
+     - 90.7 ps
+
+The derivative's figures are the flat timing of the final layouts in the own checks of col-signoff-3, whose
+logs the hand-off set of col-handoff-1 carries.
+
+Unit regions
+~~~~~~~~~~~~
+
+Each top unit is held to the part of the die where its data flow wants it (``flow/jinghu_dsp/col/regions.tcl``),
+so that only the planned buses cross the west channel: the register crossing's held fields and read data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - box (um)
+     - units
+   * - west column
+     - x 1.08 to 6.48, the whole height inside the margins
+     - ``u_reg_port`` and the two reset synchronizers
+   * - spine
+     - x 60.048 to 136.296, y 18.36 to 266.784
+     - ``u_decompressor``, ``u_sequencer``, ``u_core_regs``, ``u_reg_bridge``, ``u_imem_gate``, ``u_shm``,
+       ``u_cfg_router``, the bank clock gates
+   * - south strip
+     - x 6.48 to 189.00, y 1.08 to 18.36
+     - ``u_stream_out``
+   * - north strip
+     - x 6.48 to 189.00, y 266.784 to 284.04
+     - ``u_stream_in``
+
+Registers join a region by their unit's name and logic cells by their cone, as in the row tile. Each region
+covers bands of four rows and leaves every fifth row free for the buffers of ports, the clock tree and repair.
+It leaves out the west channel's two mouths (the east half of the west column from 6 um below the channel to
+6 um above it, and the spine's first 18 um from 4 um below to 4 um above) and a 12 um square at the clock hub,
+where the trunk's buffers stand. The first placement put 436 cells in the west column's region, 17,430 in the
+spine's, 639 in the south strip's and 611 in the north strip's (col-top-route-1).
+
+Spares
+~~~~~~
+
+The tile's groups stand on a 30 um grid over the west column, the spine and both strips, and the channels are
+left to their wires. The final tile holds 29 groups, 1.38% of its placed cells, and the cluster 16, 1.83%
+(spare checks in col-signoff-3); the cluster's are described with its outline. The spare check reads the variant's
+areas and pitch after the level's settings.
+
+.. image:: ../runs/jinghu_dsp-col_spares.png
+   :width: 60%
+
+Channel traffic
+~~~~~~~~~~~~~~~
+
+``scripts/channel_traffic.tcl`` takes the channels from the variant's settings and stops on a database whose
+die is not the settings' tile, which it would otherwise measure at the other variant's channels. It counts
+the nets and edges as for the row tile (*Channel traffic* under *Top*). On the global-route guides of the
+derivative's final tile (col-top-route-4, ``runs/col-top-route-1.rst``), beside the row product of release 1.2
+(base-4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - nets crossing, column / row
+     - worst edge at the west mouth, column / row
+     - worst edge at the east mouth, column / row
+   * - west
+     - 114 / 146
+     - 12 of 28, 42.9% / 10 of 22, 45.5%
+     - 4 of 8, 50.0% / 5 of 8, 62.5%
+   * - east
+     - 10 / 69
+     - 5 of 8, 62.5% / 5 of 8, 62.5%
+     - 0 of 10, 0.0% / 11 of 28, 39.3%
+
+The west channel's east mouth is the passage between the second and third west banks (design review C3), and
+its worst edge uses half of its capacity. The first two layouts had the same nets crossing, and in the first
+the passage's worst edge used 5 of 8 (col-top-route-1 and -2). The sample streams no longer cross a channel:
+the input FIFO's output runs south from the north strip and the output FIFO's input north from the south
+strip, both inside the spine. The route stage's global route left no gcell edge over its adjusted capacity,
+and the detailed route ended with 0 violations (col-top-route-4).
+
+The seam and abutment checks of two derivative tiles stacked north to south, and what chip integration sees of
+the derivative, are in *Column derivative* of :doc:`integration`.
