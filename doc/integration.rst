@@ -17,8 +17,9 @@ layouts (``runs/signoff-4.rst``). The hand-off and flat timing figures (*Neighbo
 which also ran the abutment and seam checks (``runs/handoff-3.rst``). Figures that 1.2 did not change keep the
 run that gave them. Each figure names its run, and the earlier runs are listed in ``runs/README.rst``. Ports,
 registers and protocols are in :doc:`interface` and :doc:`spec`, and the budgets are derived in
-:doc:`constraints`. Release 1.3 adds a 1.0 GHz speed grade beside the 900 MHz product (*Speed grades*). The
-figures of this document are the 900 MHz product's where they do not name the grade.
+:doc:`constraints`. Release 1.3 adds a 1.0 GHz speed grade beside the 900 MHz product (*Speed grades*), and
+release 1.4 a column derivative for tiles stacked north to south (*Column derivative*). The figures of this
+document are the 900 MHz row product's where they do not name the grade or the derivative.
 
 Speed grades
 ------------
@@ -125,6 +126,346 @@ corners of each level with its 36 figures a level within 0.001 ps, the bad cases
 failed as expected, and the manifests list 17 and 21 files. The grade's top hangs the west column's core
 registers on a clock tap of their own off the trunk (*Clock* in :doc:`floorplan`), which the SoC does not see
 at the ``clk`` pin.
+
+Column derivative
+-----------------
+
+Release 1.4 adds a column derivative beside the row product and its grade: the same frozen RTL at 900 MHz,
+laid out again for tiles stacked north to south (*Column derivative* in :doc:`floorplan`). ``VARIANT=col``
+picks it for a make call: ``make VARIANT=col ...`` builds it into ``build/col`` and signs it off with
+``signoff/dsp_cluster-col.toml`` and ``signoff/jinghu_dsp-col.toml``, which include its locked limits, and
+``make VARIANT=col handoff`` builds its hand-off set in ``build/col/handoff``. The derivative carries no ECO, so
+its hand-off takes its routed base layouts, the cluster of run col-cluster-route-3 and the tile of run
+col-top-route-4. Both levels passed their whole sign-off in run col-signoff-3 (SIGNOFF PASS
+``dsp_cluster-col``, 28 checks passed, and ``jinghu_dsp-col``, 29 passed), and run col-handoff-1 built the set
+and ran its checks, the abutment and seam checks of two tiles stacked north to south included. The records are
+``runs/col-cluster-route-1.rst``, ``runs/col-top-route-1.rst``, ``runs/col-signoff-1.rst`` and
+``runs/col-handoff-1.rst``, and every figure of this section names its run.
+
+.. list-table:: What differs between the row product and the column derivative
+   :header-rows: 1
+
+   * - figure
+     - row product, 900 MHz
+     - column derivative
+   * - tile outline
+     - 288.36 x 192.24 um (55,434.3 um2), 1.5:1
+     - 190.08 x 285.12 um (54,195.6 um2, col-signoff-3), 1:1.5, 5,940 M4 pitches tall
+   * - cluster outline
+     - 69.552 x 90.720 um (6,309.8 um2)
+     - 53.568 x 118.800 um (6,363.9 um2, col-signoff-3)
+   * - how the tiles meet
+     - in a row, west to east, all in R0 at zero gap
+     - in a column, north to south, all in R0 at zero gap
+   * - sample input and output
+     - west and east edges, on M4, each ``s_out`` pin at the y of its ``s_in`` pin
+     - north and south edges, on M5, each ``s_out`` pin at the x of its ``s_in`` pin
+   * - ``clk`` and ``rst_n``
+     - south edge at the south-west corner, on M3
+     - west edge at the south-west corner, on M4
+   * - register port
+     - west edge, low, reached through the west neighbour's corridor
+     - west edge at the channel's west mouth, reached from beside the column
+   * - scan
+     - south edge, on M3
+     - west edge, on M4, where the chains begin and end
+   * - corridor
+     - in the east strip, for the east neighbour's register port
+     - none; the abstract is closed on M1 to M7 over the whole outline
+   * - supply pins
+     - every M9 strap over its whole height, 26 VDD and 27 VSS
+     - every M9 strap over the whole height from edge to edge, 17 VDD and 18 VSS
+   * - bump points of the drop analysis
+     - 6 x 4 sites of 50 um centred on the die (``signoff/jinghu_dsp.row.toml``)
+     - 4 x 6 sites of 50 um centred on the die (``signoff/jinghu_dsp-col.toml``)
+   * - layouts handed off
+     - ECO'd: the cluster of base-2, the top of eco-1, ``ID`` 0x4A480002
+     - base: col-cluster-route-3, col-top-route-4, ``ID`` 0x4A480001
+   * - hand-off set
+     - ``build/handoff`` (handoff-3)
+     - ``build/col/handoff`` (col-handoff-1)
+   * - sign-off, setup at SS / hold at FF, cluster and top
+     - +50.1 / +8.9 ps, +156.9 / +7.5 ps (signoff-4)
+     - +35.0 / +9.6 ps, +76.3 / +13.8 ps (col-signoff-3)
+   * - flat timing of both levels, setup at SS / hold at FF, ``func``
+     - +41.3 / +2.3 ps (signoff-4)
+     - +48.1 / +10.7 ps (col-signoff-3)
+   * - flat timing at SS, insertion / skew / derated spread
+     - 378.4 / 39.1 / 90.7 ps (handoff-3)
+     - 365.0 / 27.3 / 80.0 ps (col-signoff-3)
+   * - workload power at TT, cluster / top, SRAMs and clusters included
+     - 8.905 / 77.956 mW (signoff-4)
+     - 8.945 / 77.92 mW (col-signoff-3)
+   * - of which macros, cluster / top
+     - 6.650 / 69.529 mW (signoff-4)
+     - 6.651 / 69.69 mW (col-signoff-3)
+   * - leakage, cluster / top
+     - 0.277 / 1.197 mW (signoff-4)
+     - 0.276 / 1.188 mW (col-signoff-3)
+   * - static drop, cluster / top
+     - 0.223% / 1.511% (signoff-4)
+     - 0.223% / 1.397% (col-signoff-3)
+   * - SLVT share of the cells, cluster / top
+     - 2.8% / 4.2% (base-2, base-4)
+     - 2.8% of 14,153 / 2.8% of 34,426 (col-signoff-3)
+   * - stream hop between two abutted tiles, setup at SS / hold at FF
+     - +308.1 / +86.6 ps (handoff-3)
+     - +219.1 / +86.5 ps (col-handoff-1)
+
+The derivative shares with the row product everything else that integration sees:
+
+* the frozen RTL (commit 6699c7e), with no patch, and so the register map and ``ID``: the derivative's layout
+  reads 0x4A480001 like the base layouts of the row product and its grade, and software cannot tell it from
+  them by ``ID`` (:doc:`interface`);
+* the clocks and modes: ``clk`` at 1111 ps in ``func``, ``reg_clk`` at 5 ns, both at 10 ns in ``shift``;
+* the constraint files, the clock uncertainty and the derates, and the port budgets of the tile (*Port
+  budgets*);
+* the cluster's partition budget, 778 ps outside every cluster port but ``clk`` and ``scan_en``
+  (*Partition budgets*), and the cluster's ports and their order on its spine edge;
+* the 2 x 2 clusters around a vertical spine and a horizontal channel, the two bank columns facing the
+  station column, the hand-placed trunk and H-tree from the corner pin to the hub at the spine centre, and the
+  top's tap at the hub balanced to the clusters' registers (*Clock* in :doc:`floorplan`).
+
+A tile of the derivative is taken with the views of ``build/col/handoff`` only: the row product's abstracts,
+models, SPEF, netlists and GDS describe other layouts.
+
+Pins of the column tile
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every signal pin is a fixed shape against its edge, 0.084 x 0.024 um on M4 at the west edge and
+0.024 x 0.084 um on M5 at the north and south edges. The positions are the pin centres in the routed tile's DEF
+of col-top-route-4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports, from the south or the west
+     - centres (um)
+     - pitch (um)
+     - layer
+   * - west, at the south-west corner
+     - ``clk``, ``rst_n``
+     - y 1.980, 2.316
+     - 0.336
+     - M4
+   * - west, at the south strip's west end
+     - ``scan_in[0]``, ``scan_in[1]``
+     - y 8.028, 8.268
+     - 0.240
+     - M4
+   * - west, at the channel's west mouth
+     - ``scan_en``, ``scan_in[2]`` to ``[5]``, ``scan_out[0]`` to ``[7]``
+     - y 132.012 to 134.892
+     - 0.240
+     - M4
+   * - west, at the channel's west mouth
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[0]`` to ``[15]``, ``reg_wdata[0]`` to
+       ``[31]``, ``reg_ack``, ``reg_rdata[0]`` to ``[31]``
+     - y 136.044 to 148.140
+     - 0.144
+     - M4
+   * - west, at the north strip's west end
+     - ``scan_in[6]``, ``scan_in[7]``
+     - y 276.012, 276.252
+     - 0.240
+     - M4
+   * - north
+     - ``s_in_valid``, ``s_in_ready``, ``s_in_data[0]`` to ``[31]``
+     - x 95.724 to 100.476
+     - 0.144
+     - M5
+   * - south
+     - ``s_out_valid``, ``s_out_ready``, ``s_out_data[0]`` to ``[31]``
+     - x 95.724 to 100.476
+     - 0.144
+     - M5
+   * - over the whole die
+     - ``VDD``, ``VSS``, every M9 strap over its whole height (17 VDD, 18 VSS)
+     - see *Supply of the column tile*
+     - 10.8 for each net
+     - M9
+
+The M4 pins sit on the M4 tracks, y = 0.012 + 0.048\ *k* um, and the M5 pins on the M5 tracks,
+x = 0.012 + 0.048\ *k* um. The clock pin is the first pin from the south on the west edge, at
+(0.042, 1.980 um), and its only load is the first trunk buffer, a ``BUFx16f_ASAP7_75t_SL`` at (1.998, 2.160 um).
+``reg_clk`` enters at (0.042, 136.044 um). The tile has no pin on its east edge.
+
+The tile is 5,940 M4 pitches tall (design review C1), so the M4 grid runs on unbroken down a column and every
+tile's west pins stand on the SoC's M4 tracks. The tiles of a column share their x, so the stream pins on M5 of
+two neighbours stand on the same tracks. The row tile turned upright would have been 6,007.5 M4 pitches tall,
+and every second tile's west pins would have stood half a pitch off the SoC's tracks, as row P9 of
+:doc:`design_review` found for M5 across a row.
+
+Tiles in a column
+~~~~~~~~~~~~~~~~~
+
+Each of the 34 ``s_out`` pins on the south edge stands at the same x, on the same layer and with the same shape
+as the ``s_in`` pin of the same name on the north edge: ``s_out_valid`` and ``s_in_valid`` at 95.724 um,
+``s_out_ready`` and ``s_in_ready`` at 95.868 um, and ``s_out_data[k]`` and ``s_in_data[k]`` at
+96.012 + 0.144\ *k* um. An output always faces an input, so two tiles stacked at zero gap join their stream at
+the seam, pin on pin, with no wire. Nothing else of the tile's wiring reaches the north or south edge but the
+stream pins and the supply straps, and each strap that reaches one edge meets a strap of the same net at the
+same x on the other.
+
+The tile has no corridor. The SoC reaches every tile's register port, clock, reset and scan from beside the
+column, on the west side, where its clock spine runs. ``make VARIANT=col check-abutment`` stacks two tiles from
+the hand-off's abstract north to south at zero gap, with a west margin of 4.032 um (whole pitches of M3, M5
+and M7) for the SoC's wires, and routes every west pin of both tiles from a port on the column's west
+boundary on the pin's M4 track, 104 a tile. The stream joins at the seam. The hop from the north tile's
+``s_out`` to the south tile's ``s_in`` is then timed on the column's extracted wires with each tile's model,
+setup at SS and hold at FF, with both ``clk`` pins driven from one clock. The check fails on any violation of
+the detailed route or its DRC check and on any net without a wire, and ``make VARIANT=col check-abutment-bad``
+moves ``reg_addr[5]`` onto the south edge and passes only if the router fails on that pin's nets of the two
+tiles alone. The seam check
+(``scripts/check_seam.tcl``) reads the routed tile's own shapes at the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - nets routed
+     - 242: the 104 west pins of each tile (register port, ``clk``, ``rst_n``, scan) and 34 stream nets
+     - col-handoff-1
+   * - wire
+     - 838.656 um
+     - col-handoff-1
+   * - stream nets joined pin to pin at the seam
+     - 34 of 34
+     - col-handoff-1
+   * - violations after detailed route, and in its DRC check
+     - 0 and 0
+     - col-handoff-1
+   * - M9 straps across the seam
+     - 17 VDD and 18 VSS
+     - col-handoff-1
+   * - worst setup of the stream hop at SS
+     - +219.1 ps, ``u_south/s_in_ready`` to ``u_north/s_out_ready``
+     - col-handoff-1
+   * - worst hold of the stream hop at FF
+     - +86.5 ps, ``u_north/s_out_data[21]`` to ``u_south/s_in_data[21]``
+     - col-handoff-1
+   * - seam check of the routed tile
+     - pass: 210 straps at the edges, 346 shapes that meet across the seam
+     - col-handoff-1
+
+As in the row, the port budgets alone do not close the hop (*Neighbouring tiles*), and the check shows that
+the routed tiles' own margins cover the 128 ps by which the budgets overlap. The bad cases of the read-back,
+the SDC comparison, the flat timing logs, the abutment check and the seam check failed as expected on the set
+of col-handoff-1.
+
+What the SoC must route to a column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No routing gap is needed between the tiles of a column. The SoC routes the following.
+
+* ``clk`` and ``rst_n`` of every tile, from beside the column to their M4 pins at the south-west corner of the
+  west edge. The ``clk`` edge must reach every tile's pin at the same time (*Clock*).
+* The register port of every tile, on M4 at each pin's y from the west.
+* The scan pins of every tile, on M4 at each pin's y from the west.
+* ``s_in`` of the northmost tile and ``s_out`` of the southmost, on M5 at each pin's x.
+* The supply, with its bumps on the M9 straps (*Supply of the column tile*).
+
+Over the tile the SoC may route only between the straps on M8 and M9. The abstract closes M1 to M7 over the
+whole outline, since the tile keeps no corridor. On M8 it keeps the straps' own shapes, and on M9 it has the
+straps as supply pins.
+
+Port slacks of the column tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has the row product's port budgets (*Port budgets*). The slack that the tile leaves within each
+budget, worst over the ports of each group in the ``func`` mode, is that of ``make VARIANT=col port-slacks-tile
+FINAL_LAYOUT=backend`` on the routed tile of col-top-route-4 (own checks of col-signoff-3), which times the
+tile's own ports by the interface groups of the constraints and names the edge that each group stands on. An
+output's figure in brackets counts the budget from the reference register's late arrival for setup and its
+early arrival for hold, as the sign-off counts it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - input setup, SS (ps)
+     - output setup, SS (ps)
+     - input hold, FF (ps)
+     - output hold, FF (ps)
+   * - sample input
+     - north
+     - 360.6
+     - 146.1 (161.8)
+     - 25.1
+     - 73.2 (80.7)
+   * - sample output
+     - south
+     - 172.9
+     - 154.0 (169.7)
+     - 22.4
+     - 43.5 (56.5)
+   * - register port
+     - west
+     - 2,605.8
+     - 2,393.7 (2,400.2)
+     - 13.9
+     - 54.7 (58.9)
+   * - scan, ``func``
+     - west
+     - 302.4
+     - 107.3 (135.0)
+     - 15.9
+     - 74.4 (92.3)
+
+Every group passes at SS and FF. As in the row product, the output setup of the sample input and of the sample
+output is set by the path from the core reset's synchronizer (``u_rst_sync``) to ``s_in_ready`` and
+``s_out_valid``, and that of the register port by the path from its own reset synchronizer to ``reg_ack``. The
+least input hold is +13.9 ps, from ``reg_wdata[19]`` into ``u_reg_port.wdata_q[19]``, the path of the tile's
+worst hold at FF in the sign-off, which reads it at +13.8 ps (col-signoff-3).
+
+Supply of the column tile
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's grid ends in M8 and M9 straps of 1.6 um every 10.8 um for each net, as in the row tile, and every M9
+strap is a supply pin over its whole length. The positions are those of the routed tile's DEF of
+col-top-route-4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - VSS centres
+     - VDD centres
+     - straps
+     - extent
+   * - M8
+     - horizontal
+     - y = 5.08 + 10.8\ *k* um, up to 275.08 um
+     - y = 8.28 + 10.8\ *k* um, up to 278.28 um
+     - 26 VSS, 26 VDD
+     - the whole width, west edge to east edge
+   * - M9
+     - vertical
+     - x = 5.08 + 10.8\ *k* um, up to 188.68 um
+     - x = 8.28 + 10.8\ *k* um, up to 181.08 um
+     - 18 VSS, 17 VDD, all supply pins
+     - the whole height, south edge to north edge
+
+The M9 straps of two tiles of a column meet at the same x across the seam (col-handoff-1), so a column's M9
+supply pins run on unbroken from tile to tile.
+
+The drop analysis of the sign-off (col-signoff-3) reads the tile with the supply points of ``[power]`` in
+``signoff/jinghu_dsp-col.toml``: 16 um bumps every 50 um on M9, on a grid of 4 x 6 sites centred on the die at
+x = 20.04 + 50\ *i* and y = 17.56 + 50\ *j* um, each feeding one point on the nearest M9 strap of each net under
+it (VDD at x = 19.08, 73.08, 116.28 and 170.28 um, VSS at x = 15.88, 69.88, 123.88 and 167.08 um), 24 points
+for each net. With them the top's static drop is 1.397% (9.78 mV, share 2.0%) with 77.92 mW, and the cluster's
+0.223% (1.56 mV, share 1.0%) with 8.945 mW (col-signoff-3).
+
+These figures rest on that pattern relative to the tile's own origin (design review C5). The tiles of a column
+share their x, so one bump grid over a column has the same offset across every tile. Up the column it does not:
+285.12 um is not a multiple of 50 um, so from one tile to the next the grid moves by 35.12 um against the tile,
+and each tile of a column sees its bumps at its own offset. The drop has to be read again for the offsets that
+the SoC uses, with the supply points of ``[power]`` set to the bumps over each tile.
 
 Outline and neighbours
 ----------------------
@@ -630,11 +971,11 @@ the outermost strap at the east edge (x = 285.88 um) and at the north edge (y = 
 crosses an edge.
 
 The drop analysis assumes 16 um bumps every 50 um on M9, on a grid of 6 x 4 sites centred on the die at
-x = 19.18 + 50\ *i* and y = 21.12 + 50\ *j* um (``[power]`` in ``signoff/jinghu_dsp.toml``). Each site feeds
-one point on the nearest M9 strap of each net, 24 points for VDD and 24 for VSS. The figures rest on that
-pattern relative to the tile's own origin. Since 288.36 um is not a multiple of 50 um, one 50 um bump grid over
-a row puts the pattern at another offset for each tile, and the drop has to be read again for the offsets the
-SoC uses.
+x = 19.18 + 50\ *i* and y = 21.12 + 50\ *j* um (``[power]`` in ``signoff/jinghu_dsp.row.toml``, which the row
+product's configurations include). Each site feeds one point on the nearest M9 strap of each net, 24 points
+for VDD and 24 for VSS. The figures rest on that pattern relative to the tile's own origin. Since 288.36 um is
+not a multiple of 50 um, one 50 um bump grid over a row puts the pattern at another offset for each tile, and
+the drop has to be read again for the offsets the SoC uses.
 
 .. list-table::
    :header-rows: 1
@@ -776,55 +1117,76 @@ Partition budgets
 Every cluster port but ``clk`` and ``scan_en`` is registered on both sides of the boundary. The cluster keeps
 300 ps of the period on each side and the top gets the rest outside, ``clk_period - 33 - 300``: 778 ps at the
 900 MHz product's 1111 ps and 667 ps at the 1.0 GHz grade's 1000 ps (*Partition budget* in
-:doc:`constraints`). The cluster's slack is against its own budget of the grade, 778 or 667 ps. The top's
-slack is the full path into a cluster port register, timed through the cluster's Liberty view.
+:doc:`constraints`). The column derivative runs at the 900 MHz period and keeps 778 ps. The cluster's slack
+is against its own budget, 778 or 667 ps. The top's slack is the full path into a cluster port register, timed
+through the cluster's Liberty view.
 
-.. list-table:: Port slacks of the cluster's interfaces, 900 MHz product (signoff-4) and 1.0 GHz grade (port
-   slacks on the routed layouts of 1ghz-cluster-route-1 and 1ghz-top-route-2), setup at SS / hold at FF (ps)
+.. list-table:: Port slacks of the cluster's interfaces, 900 MHz row product (signoff-4), 1.0 GHz grade (port
+   slacks on the routed layouts of 1ghz-cluster-route-1 and 1ghz-top-route-2) and column derivative (port
+   slacks on the routed layouts of col-cluster-route-3 and col-top-route-4, own checks of col-signoff-3),
+   setup at SS / hold at FF (ps)
    :header-rows: 1
 
    * - interface
      - cluster inputs, 900 MHz
      - cluster inputs, 1.0 GHz
+     - cluster inputs, column
      - cluster outputs, 900 MHz
      - cluster outputs, 1.0 GHz
+     - cluster outputs, column
      - top into the cluster pins, 900 MHz
      - top into the cluster pins, 1.0 GHz
+     - top into the cluster pins, column
    * - ``rst_n``, ``stall``, ``op_in``
      - 98.6 / 13.3
      - 119.9 / 6.8
+     - 124.7 / 9.6
+     -
      -
      -
      - 482.0 / 72.6
      - 332.1 / 75.9
+     - 418.6 / 72.7
    * - link
      - 58.7 / 17.7
      - 58.4 / 10.4
+     - 33.9 / 13.4
      - 161.8 / 45.7
      - 130.5 / 42.4
+     - 156.6 / 47.3
      - 450.6 / 75.5 (cluster to cluster)
      - 275.8 / 65.5 (cluster to cluster)
+     - 510.0 / 72.6 (cluster to cluster)
    * - shared memory
      - 50.1 / 18.3
      - 60.6 / 10.8
+     - 51.9 / 13.5
      - 147.2 / 43.4
      - 86.6 / 45.5
+     - 118.1 / 44.5
      - 636.1 / 74.7
      - 512.4 / 74.6
+     - 610.2 / 72.0
    * - configuration
      - 103.4 / 8.9
      - 93.8 / 15.9
+     - 124.4 / 9.5
      - 140.6 / 51.7
      - 95.2 / 65.1
+     - 123.4 / 51.9
      - 266.5 / 89.7
      - 188.9 / 98.3
+     - 184.8 / 77.5
    * - scan
      - 100.2 / 11.3
      - 96.9 / 19.9
+     - 126.5 / 11.3
      - 143.4 / 54.3
      - 116.7 / 57.2
+     - 126.4 / 58.8
      - 571.3 / 76.4
      - 404.7 / 90.4
+     - 447.4 / 76.3
 
 The 900 MHz figures are the sign-off's. The grade's are those of ``make VARIANT=1ghz port-slacks
 FINAL_LAYOUT=backend``: ``scripts/port_slacks.tcl`` opens each routed layout with the flow's SPEF in the
@@ -839,6 +1201,15 @@ difference between the two top columns comes from the timing and not from the la
 The grade's cluster keeps the same 300 ps inside, and its input setup slacks lie within 21.3 ps of 1.2's. Its
 input hold at FF is lower on the operation, link and shared-memory inputs, the least 6.8 ps on ``op_in[79]``.
 The top's paths into the pins have 111 ps less of the period, and their setup slacks fell by 78 to 175 ps.
+
+The column derivative's figures are those of ``make VARIANT=col port-slacks FINAL_LAYOUT=backend`` on the
+layouts signed off in col-signoff-3, with the cluster's outputs counted as above; every group passes at both
+levels. Its cluster, laid out again in its own outline, has the least input setup on the link,
++33.9 ps from ``link_in[32]`` into ``link_q[26]``, 24.8 ps less than the row cluster's and the path of the
+cluster's worst setup in its sign-off (+35.0 ps, col-signoff-3), and its least input hold is +9.5 ps on the
+configuration inputs (``cfg_req``). Into the cluster pins the top's setup is at least +184.8 ps, on the
+configuration inputs, 81.7 ps less than the row product's sign-off figure, of which up to 14.5 ps can come
+from the timing as said above, and its hold at least +72.0 ps.
 
 At SS the cluster's own timing in signoff-4 gives a mean clock arrival of 152.6 ps, a skew of 22.0 ps and a
 port skew of 11.2 ps, and in 1ghz-signoff-1 145.6 ps, 20.7 ps and 6.5 ps. The insertion from the corner pin to
@@ -989,7 +1360,11 @@ applicable there were ``frozen`` (the configuration freezes nothing, since the g
 places no hardened block). The grade's own checks at the final stage
 (``make VARIANT=1ghz checks CHECK_STAGE=final FINAL_LAYOUT=backend``) passed: the scan shift of 4 and 8 chains,
 the four-state reset, the SLVT share, the cluster's utilization of 54.30%, the spare groups and the floorplan.
-The limits below remain.
+The column derivative's levels passed their whole sign-off in col-signoff-3 (SIGNOFF PASS ``dsp_cluster-col``,
+28 checks passed, and ``jinghu_dsp-col``, 29 passed), with the same checks not applicable as at the grade.
+Its own checks at the final stage passed where they ran: the scan shift of 4 and 8 chains, the four-state
+reset, the SLVT share, the cluster's utilization of 53.78% and the channels, the bank latency, flat timing in
+both modes at SS and FF, the spare groups and the port slacks (col-signoff-3). The limits below remain.
 
 * ``bench_pause_stopped`` (``signoff/pending``): the bench cannot see ``STATUS.stopped`` rising a few cycles
   early, so that part of the pause protocol rests on the Murphi model alone.
@@ -1010,4 +1385,16 @@ The limits below remain.
 * The 1.0 GHz grade is handed off as its routed base layouts, which read ``ID`` 0x4A480001 like the 900 MHz
   product's base, so software cannot tell the grades apart from ``ID``. The grade's slack per tile interface
   is not tabled (*Port budgets*).
+* The column derivative reads ``ID`` 0x4A480001 like the base layouts of the row product and its grade, so
+  software cannot tell it from them by ``ID``.
+* The derivative's drop is known only for the bump pattern at the tile's own origin, and each tile of a column
+  sees its bumps at another offset (*Supply of the column tile*).
+* In col-signoff-3, ``make VARIANT=col checks CHECK_STAGE=final FINAL_LAYOUT=backend`` stopped at the flat
+  timing check's bad case, whose list of findings had been taken from an earlier column layout, and did not
+  reach the bad case of the congestion reading and the derivative's own bad cases in that run. Commit 176475c
+  holds each bad input of that case to the findings it is made for (``runs/col-signoff-1.rst``).
+* The derivative's abutment check routes every west pin of two stacked tiles and their stream, but not the
+  column's supply, and the DRC deck has not been run on two merged tiles of a column.
+* The mean clock arrival of each group of the derivative's tile (*Column derivative* in :doc:`floorplan`) was
+  read with a copy of the flat timing check's session run outside the repository.
 * The other open items of the design are in the status section of the README.
