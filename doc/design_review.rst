@@ -9,6 +9,8 @@ the hand-off to chip integration brought up P7 and P8. The top floorplan, pin pl
 (:doc:`floorplan`) changed the architecture, so the changed plan was read in the same way before the layout
 work, and its findings are rows Q1 to Q5. Rows P9 and P10 came up while the abutment check was written. The
 plan of the 1.0 GHz speed grade of release 1.3 was read in the same way, and its findings are rows G1 to G3.
+The plan of the column derivative of release 1.4, the same RTL at 900 MHz laid out for tiles stacked north to
+south, was read in the same way, and its findings are rows C1 to C5.
 
 The last column names the test or run that covers each row and its result. The models are those described in
 :doc:`shared_memory`, and the layout and check runs are recorded in ``runs/``. The bench runs are those of the
@@ -405,3 +407,64 @@ simulation also passes them on the cluster's synthesized and final netlists. Wit
      - flat timing of the grade (1ghz-top-route-2): insertion 373.2 ps, skew 35.9 ps and derated spread
        88.1 ps at SS, the latest arrival at ``u_shm.u_bank_stage.deferral_data[98]``, and flat hold +5.8 ps
        at FF. The tap's first try (1ghz-top-route-1) left the column latest, at 94.1 ps.
+   * - C1
+     - A 1:1.5 tile of 192.24 x 288.36 um, the row tile turned upright, is 6,007.5 pitches of M4 tall, the
+       layer of the west pins. In a column every second tile's west pins would stand half a pitch off the
+       SoC's M4 tracks, the fault of row P9 on the other axis.
+     - serious
+     - The height is a whole multiple of 2.16 um, the least length that is a whole number of row pairs and of
+       M4 pitches, and the width a whole number of sites at 1:1.5 within one site: 190.08 x 285.12 um, 5,940
+       M4 and 4,455 M6 pitches tall (``flow/jinghu_dsp/col.tcl``, *Column derivative* in :doc:`floorplan`).
+       The floorplan check holds the derivative's tile to a whole number of pitches of its west pins' layers.
+     - floorplan check of the final tile of col-top-route-4 in the own checks of col-signoff-3: 5,940 M4
+       pitches, 34 ``s_out`` pins at the x and on the layer of their ``s_in`` pins; ``make
+       check-floorplan-col-bad`` fails a tile 288.360 um tall. Abutment check of two tiles stacked north to
+       south in col-handoff-1: all 104 west pins of each tile routed from the column's west boundary on their
+       M4 tracks, 242 nets with 0 violations after detailed route and in its DRC check.
+   * - C2
+     - The plan guessed the cluster's outline for the column tile instead of deriving it from the routed
+       content. A guessed outline misses the floorplan check's window of 54%: the row cluster's first outline,
+       taken from the placed cells, measured 51.3% routed (signoff-1). Nor did the plan size the west column
+       by what the west pins need.
+     - serious
+     - The outline is derived from the routed content of the row cluster at 54%: 3,231 um2 in run base-2 need a
+       core of 5,983 um2, which at a height of 118.80 um (55 x 2.16 um) gives 53.568 x 118.800 um,
+       6,363.9 um2, 36.1 um2 under the goal of at most 6,400 um2 (``flow/dsp_cluster/col.tcl``). The west
+       column holds only the register port and the reset synchronizers and shrinks to 6.48 um.
+     - floorplan check of the routed column cluster col-cluster-route-3: 53.78% of its core of 5,996.2 um2,
+       inside 53.5% to 54.5%. Sign-off col-signoff-3 passes ``dsp_cluster-col`` with a die of 6,363.9 um2
+       against the goal of 6,400 um2 and ``jinghu_dsp-col`` with 54,195.6 um2 against 55,435 um2.
+   * - C3
+     - A bank column that stacks its four banks at the halos' spacing closes the passage where the west
+       channel meets the spine, since the banks block M1 to M4.
+     - minor
+     - The second and third bank of each column stand 10.848 um apart, level with the channel of 10.824 um,
+       and the other gaps stay at 4.032 um (``flow/jinghu_dsp/col/floorplan.tcl``). The clock trunk's buffer
+       along the channel stands in the west passage.
+     - channel traffic on the global route of the derivative's tile, col-top-route-4: 114 nets across the
+       west channel, whose worst edge in the passage at its east mouth uses 4 of 8 tracks (50.0%), and no
+       gcell edge over its adjusted capacity (``runs/col-top-route-1.rst``).
+   * - C4
+     - Scan pins on the west edge far from the flops where the chains begin and end need long wires. In the
+       row tile a scan input far from its chain's first flop was wired round the south-west cluster through
+       the channel and missed setup in the functional mode by 285 ps (run top-route-3).
+     - minor
+     - The chains are cut into bands from south to north (``scan_band_axis y``, ``flow/scan_stitch.tcl``), so
+       that each starts and ends near the west edge, and the scan pins stand where they do: ``scan_in[1:0]``
+       at the south strip's west end, ``scan_in[7:6]`` at the north strip's, and ``scan_in[5:2]``,
+       ``scan_en`` and every ``scan_out`` at the channel's west mouth.
+     - port slacks of the tile's own ports on col-top-route-4 (own checks of col-signoff-3): scan inputs
+       +302.4 ps of setup at SS and +15.9 ps of hold at FF, scan outputs +107.3 and +74.4 ps
+       (:doc:`integration`). Flat timing of both levels in col-signoff-3: ``func`` setup +48.1 ps at SS and
+       hold +10.7 ps at FF, ``shift`` setup +195.4 ps at SS and hold +10.7 ps at FF; the scan shift passes
+       through all eight chains of the final netlist.
+   * - C5
+     - The tile's height, 285.12 um, is not a multiple of the 50 um bump pitch, so one bump grid over a column
+       puts each tile's bumps at another offset, and a drop read at one offset does not hold for the others.
+     - minor
+     - The integration guide states where the grid's supply pins are, every M9 strap over its whole length
+       from the south edge to the north edge, and with which supply points the drop was read: a 4 x 6 grid of
+       50 um centred on the die (``[power]`` in ``signoff/jinghu_dsp-col.toml``). It states that each tile of a
+       column sees its own offset and that the drop has to be read again for the SoC's.
+     - *Supply of the column tile* in :doc:`integration`; the sign-off col-signoff-3 reads the top's drop at
+       1.397% from those 48 points (share 2.0%).
