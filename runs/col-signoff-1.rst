@@ -86,10 +86,43 @@ port-slacks port-slacks-tile FINAL_LAYOUT=backend`` and the hand-off (:doc:`col-
   ``u_cluster1/g_rf[1].u_regfile.g_entry[25].word_q[21]`` into ``g_entry[27].word_q[20]``, insertion 247.5 ps,
   derated spread 53.5 ps; shift mode at SS setup +195.4 ps and at FF hold +10.7 ps. All four sessions pass.
 * Spares: cluster 16 groups, tile 29 groups, 1.83% and 1.38% of the placed cells; both pass.
-* Port slacks per interface (SS setup, FF hold): see the partition budget table in ``doc/integration.rst``;
-  every group passes at both levels.
+* Port slacks per interface (SS setup, FF hold): every group passes at both levels (*Port slacks per
+  interface* below, and the partition budget table in ``doc/integration.rst``).
 * The bad cases of these checks fail as expected, but the flat timing check's: its derated clock, which had met
   setup by 5.3 ps on the first column layout, missed it on this one, and the bad case asked for the finding
   list of one layout. Commit 176475c holds each bad input to the findings it is made for; the run of
   ``make checks`` stopped there and did not reach the congestion reading's bad case and the column's own bad
   cases, which the release run makes.
+
+Port slacks per interface
+-------------------------
+
+``make VARIANT=col port-slacks port-slacks-tile FINAL_LAYOUT=backend`` on the layouts of col-signoff-3 (each level
+timed alone with its own SPEF, one session a level and corner, ``scripts/port_slacks.tcl``): the worst setup
+slack at SS and hold slack at FF of each interface group. All groups pass.
+
+::
+
+    where                group              setup SS   hold FF    ports
+    cluster pins (top)   operation_inputs     +418.6     +72.7    396 pins of 4 clusters
+    cluster pins (top)   link_inputs          +510.0     +72.6    132 pins of 4 clusters
+    cluster pins (top)   shared_inputs        +610.2     +72.0    132 pins of 4 clusters
+    cluster pins (top)   config_inputs        +184.8     +77.5    184 pins of 4 clusters
+    cluster pins (top)   scan_inputs          +447.4     +76.3    16 pins of 4 clusters
+    tile ports           sample_in_inputs     +360.6     +25.1    33 ports on the north edge
+    tile ports           sample_out_outputs   +154.0     +43.5    33 ports on the south edge
+    tile ports           scan_inputs          +302.4     +15.9    8 ports on the west edge
+    tile ports           scan_outputs         +107.3     +74.4    8 ports on the west edge
+    tile ports           register_inputs     +2605.8     +13.9    50 ports on the west edge
+    tile ports           register_outputs    +2393.7     +54.7    33 ports on the west edge
+    cluster ports        operation_inputs     +124.7      +9.6    99 ports
+    cluster ports        link_inputs           +33.9     +13.4    33 ports
+    cluster ports        link_outputs         +140.4     +34.6    33 ports
+    cluster ports        shared_inputs         +51.9     +13.5    33 ports
+    cluster ports        shared_outputs        +97.8     +31.7    56 ports
+    cluster ports        config_inputs        +124.4      +9.5    46 ports
+    cluster ports        config_outputs       +103.2     +39.2    33 ports
+    cluster ports        scan_inputs          +126.5     +11.3    4 ports
+    cluster ports        scan_outputs         +120.8     +46.1    4 ports
+    tile ports           sample_in_outputs    +146.1     +73.2    1 port on the north edge
+    tile ports           sample_out_inputs    +172.9     +22.4    1 port on the south edge
