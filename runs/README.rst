@@ -692,6 +692,18 @@ variable that chose the speed grade, ``GRADE``, was renamed ``VARIANT`` in relea
      - 0 (router's check on the column)
      - n/a
      - :doc:`col-handoff-1`
+   * - signoff-6
+     - both, three products
+     - release run of 1.4 from a clean clone of efbbd50: the row product's ECO'd levels (byte for byte as in
+       signoff-4), the 1.0 GHz grade's (as in signoff-5) and the column derivative's (as in col-signoff-3),
+       whole sign-off PASS at all six with lock, 45 minutes
+     - 50.1 (cluster), 156.9 (top) at 900 MHz; 51.0, 67.4 at 1.0 GHz; 35.0, 76.3 for the column
+     - 0
+     - 8.9, 7.5 at 900 MHz; 6.7, 13.6 at 1.0 GHz; 9.6, 13.8 for the column; at FF
+     - 0
+     - 0
+     - 6,310 and 55,434 (row dies), 6,364 and 54,196 (column dies)
+     - :doc:`signoff-6`
 
 Own checks
 ----------
@@ -752,3 +764,8 @@ here too.
        53.78%, channels 10.824 um, flat timing (setup 48.1 ps at SS, hold 10.7 ps at FF, insertion 365.0 ps,
        skew 27.3 ps, 80.0 ps with the derate), 16 and 29 spare groups; the bad cases fail as expected but the
        flat timing one, whose expected findings were one layout's (commit 176475c)
+   * - :doc:`signoff-6`
+     - every own check on the three products' final layouts in the release run (``make signoff``)
+     - all pass for the row product's ECO'd layouts (as in signoff-4), the 1.0 GHz grade's (as in signoff-5)
+       and the column derivative's (as in col-signoff-1, the same layouts), the spare checks of the grade and
+       the derivative too; all 23 bad cases fail as expected
