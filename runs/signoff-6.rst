@@ -87,3 +87,14 @@ FF, and the spare checks. Flat timing at SS in func:
 All 23 bad cases of the three products' checks fail as expected, the column's floorplan case (a tile off the M4
 pitch and an ``s_out`` pin off its ``s_in``) and spare case (a spare outside the column cluster's areas and a
 share over 2%) among them.
+
+CI rehearsal
+------------
+
+A fresh clone of commit da98f12 (the tree of the release run with its first records) ran ``.ci/run`` alone on the
+machine, with an empty environment (``env -i``, ``HOME`` an empty folder, ``PATH`` the system's): 30 steps
+passed and none failed in 459 s, the package install included (the system Python refuses pip, so ``.ci/run``
+took pytest from the distribution). The longest steps were the top's bench (135 s) and the cluster's (81 s),
+the early sign-offs (32 to 39 s each) and the top's synthesis, which routes the cluster (35 s). The column
+derivative's cluster floorplan check before placement took 7 s with its synthesis, floorplan and grid. Beside
+the release runs of 1.3 CI had taken 23 to 27 minutes; alone, on this machine, it takes under 8.
