@@ -455,8 +455,8 @@ The M9 straps of two tiles of a column meet at the same x across the seam (col-h
 supply pins run on unbroken from tile to tile. The M8 straps run east to west and do not cross the north and south
 seams. Their pattern does not repeat from tile to tile, since 285.12 um is not a multiple of 10.8 um: across a
 seam the step from the south tile's last VDD strap (y = 278.28 um) to the north tile's first (8.28 um above the
-seam) is 15.12 um instead of 10.8 um, and likewise for VSS (275.08 um to 5.08 um above), so an SoC grid on M8
-over the column keeps its own pitch and meets the tiles' M9 straps, not their M8 ones.
+seam) is 15.12 um instead of 10.8 um, and likewise for VSS (275.08 um to 5.08 um above). The SoC feeds each tile through its M9 straps,
+which line up from tile to tile.
 
 The drop analysis of the sign-off (col-signoff-3) reads the tile with the supply points of ``[power]`` in
 ``signoff/jinghu_dsp-col.toml``: 16 um bumps every 50 um on M9, on a grid of 4 x 6 sites centred on the die at
