@@ -439,7 +439,7 @@ simulation also passes them on the cluster's synthesized and final netlists. Wit
        channel meets the spine, since the banks block M1 to M4.
      - minor
      - The second and third bank of each column stand 10.848 um apart, level with the channel of 10.824 um,
-       and the other gaps stay at 4.032 um (``flow/jinghu_dsp/col/floorplan.tcl``). The clock trunk's buffer
+       and the other gaps stay at 4.032 um (``bank_rows`` in ``flow/jinghu_dsp/col.tcl``). The clock trunk's buffer
        along the channel stands in the west passage.
      - channel traffic on the global route of the derivative's tile, col-top-route-4: 114 nets across the
        west channel, whose worst edge in the passage at its east mouth uses 4 of 8 tracks (50.0%), and no

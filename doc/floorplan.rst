@@ -681,8 +681,10 @@ Release 1.4 lays the same frozen RTL out again at 900 MHz for tiles stacked nort
 on the north edge, the sample output on the south edge, and the register port, clock, reset and scan on the
 west edge, which faces the SoC. ``make VARIANT=col`` builds it into ``build/col``. Its settings are
 ``flow/dsp_cluster/col.tcl`` and ``flow/jinghu_dsp/col.tcl``, read after the level's own. The tile's floorplan,
-unit regions and clock tree are scripts of its own in ``flow/jinghu_dsp/col/``, which stand in for the
-level's, beside a script of extra taps. The design review's rows C1 to C5 (:doc:`design_review`) apply to it.
+unit regions and clock tree are the row tile's scripts (``flow/jinghu_dsp/floorplan.tcl``, ``regions.tcl``,
+``cts.tcl``), driven by the derivative's settings (bank rows, unit regions and the edges whose ports count for
+them, the clock trunk, the hub's height, the branches' offset); its pin plan and a script of extra taps are its
+own, in ``flow/jinghu_dsp/col/``, and stand in for or add to the level's. The design review's rows C1 to C5 (:doc:`design_review`) apply to it.
 Everything the derivative does not name here is as in the row product above.
 
 The figures come from the records ``runs/col-cluster-route-1.rst`` (the cluster's three layouts,
@@ -978,7 +980,7 @@ edges (col-signoff-3).
 Clock
 ~~~~~
 
-``flow/jinghu_dsp/col/cts.tcl`` carries the core clock on hand-placed SLVT buffers (``BUFx16f_ASAP7_75t_SL``)
+``flow/jinghu_dsp/cts.tcl``, with the trunk of ``flow/jinghu_dsp/col.tcl``, carries the core clock on hand-placed SLVT buffers (``BUFx16f_ASAP7_75t_SL``)
 about 50 um apart: from the pin at the south-west corner of the west edge north up the west column,
 through buffers at y = 2, 50 and 100 um, to the channel (y = 142.572 um), east along the channel to the hub at
 the spine centre (98.172, 142.572 um), then west and east to a branch buffer 18.4 um from the centre line on
@@ -1065,7 +1067,7 @@ logs the hand-off set of col-handoff-1 carries.
 Unit regions
 ~~~~~~~~~~~~
 
-Each top unit is held to the part of the die where its data flow wants it (``flow/jinghu_dsp/col/regions.tcl``),
+Each top unit is held to the part of the die where its data flow wants it (``flow/jinghu_dsp/regions.tcl`` with the regions of ``flow/jinghu_dsp/col.tcl``),
 so that only the planned buses cross the west channel: the register crossing's held fields and read data.
 
 .. list-table::

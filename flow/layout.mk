@@ -47,7 +47,7 @@ LAYOUT_$(1) := $(BUILD)/$(1)/layout
 
 $$(LAYOUT_$(1))/floorplan.sha256: FORCE $(BUILD)/$(1)/synth/$(1).v $$(MACRO_LEF_$(1)) $$(MACRO_LIB_$(1))
 	@$$(call write_stamp,$(BUILD)/$(1)/synth/$(1).v $$(MACRO_LEF_$(1)) $$(MACRO_LIB_$(1)) constraints/$(1).func.sdc \
-		flow/setup.tcl flow/floorplan.tcl flow/scan_insert.tcl $$(call level_settings,$(1)) $$(call level_file,$(1),floorplan.tcl) $$(wildcard $$(call level_file,$(1),taps.tcl)),$$(call layout_settings,$(1)))
+		flow/setup.tcl flow/floorplan.tcl flow/scan_insert.tcl $$(call level_settings,$(1)) $$(call level_file,$(1),floorplan.tcl) $$(wildcard $$(call level_file,$(1),pins.tcl)) $$(wildcard $$(call level_file,$(1),taps.tcl)),$$(call layout_settings,$(1)))
 
 $$(LAYOUT_$(1))/1_floorplan.odb: $$(LAYOUT_$(1))/floorplan.sha256
 	@echo "floorplan of $(1): $$(LAYOUT_$(1))/floorplan.log"

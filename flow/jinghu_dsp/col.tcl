@@ -1,8 +1,8 @@
 # COLUMN DERIVATIVE
 # The tile laid out again for tiles stacked north to south (doc/floorplan.rst, "Column derivative"): the sample
 # input on the north edge, the sample output on the south edge, the register port, clock, reset and scan on
-# the west edge, which faces the SoC. Its own floorplan, clock tree and unit regions are in
-# flow/jinghu_dsp/col/.
+# the west edge, which faces the SoC. The row tile's floorplan, unit regions and clock tree scripts lay it out
+# from the settings below; its pin plan and extra taps are scripts of its own in flow/jinghu_dsp/col/.
 
 # OUTLINE
 # 190.08 x 285.12 um, exactly 1:1.5, 3,520 sites by 1,056 rows. The height is 132 x 2.16 um, a whole number of
@@ -68,6 +68,20 @@ set scan_block_segments {
   6 {u_cluster1 0 u_cluster1 1} 7 {u_cluster1 2 u_cluster1 3}
 }
 
+# UNIT REGIONS
+# The register port and the reset synchronizers in the west column, the input FIFO in the north strip at the
+# sample input, the output FIFO in the south strip at the sample output (flow/jinghu_dsp/regions.tcl).
+set unit_regions [dict create \
+  west_units [list [list $core_margin $west_column $core_margin [expr {$die_height - $core_margin}]] \
+    {u_reg_port u_rst_sync u_reg_rst_sync}] \
+  spine_units [list [list $spine_west $spine_east $south_strip $north_strip] \
+    {u_decompressor u_shm u_cfg_router u_bank_gate* u_sequencer u_core_regs u_reg_bridge u_imem_gate}] \
+  south_units [list [list $west_column [expr {$die_width - $core_margin}] $core_margin $south_strip] \
+    {u_stream_out}] \
+  north_units [list [list $west_column [expr {$die_width - $core_margin}] $north_strip [expr {$die_height - $core_margin}]] \
+    {u_stream_in}]]
+set region_edges {west west_units south south_units north north_units}
+
 # SPARES
 # Groups on a 30 um grid over the west column, the spine and both strips. The channels are left to their
 # wires.
@@ -78,6 +92,17 @@ set spare_areas [list \
   [list $core_margin $north_strip [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]]
 set spare_pitch {30.0 30.0}
 
-# CLOCK
+# CLOCK TREE
+# From the pin on the west edge at the south-west corner north up the west column to the channel, east along
+# it to a buffer in the passage between the west bank stacks (65 um without rows), then to the hub at the spine
+# centre (flow/jinghu_dsp/cts.tcl). The branch buffers stand just clear of the banks' halos and hold strips.
 # The row tile's grade hung the west column's registers on a tap of their own; here the column holds no core
 # register but the reset synchronizers, so the column has no tap.
+set clock_centre_y [expr {($south_row + $cluster_height + $north_row) / 2}]
+set clock_trunk [list \
+  clk_trunk0 2.0 2.0 \
+  clk_trunk1 3.0 50.0 \
+  clk_trunk2 3.0 100.0 \
+  clk_trunk3 3.0 $clock_centre_y \
+  clk_trunk4 [expr {$spine_west + 8.32}] $clock_centre_y]
+set clock_branch_offset 18.4

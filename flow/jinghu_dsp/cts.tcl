@@ -1,19 +1,16 @@
 # TRUNK AND H-TREE
-# The core clock is carried by hand-placed SLVT buffers, about 60 um apart: from the pin on the south edge
-# at the south-west corner north up the west column, east along the channel to the spine centre, then west
-# and east to a branch buffer beside each bank column, and north and south from each to the cluster clock
-# pins. Every cluster pin sees the same buffers and the same wire lengths. The channel has no rows, so the
-# wire along it runs from the west column to a buffer in the passage between the west bank stacks, 86 um.
-# The instruction memory stands on the spine's centre line north of the hub, so the tree turns there.
+# The core clock is carried by hand-placed SLVT buffers, about 40 to 65 um apart, from the clock pin at the
+# south-west corner north up the west column, east along the channel to the spine centre, then west and east to
+# a branch buffer beside each bank column, and north and south from each to the cluster clock pins. Every
+# cluster pin sees the same buffers and the same wire lengths. The channel has no rows, so the wire along it
+# runs from the west column to a buffer in the passage between the west bank stacks. The instruction memory
+# stands on the spine's centre line north of the hub, so the tree turns there. The trunk's buffers, the hub's
+# height and the branches' offset are the tile's settings (clock_trunk, clock_centre_y, clock_branch_offset).
 set block [ord::get_db_block]
 set clock_buffer BUFx16f_ASAP7_75t_SL
 set centre_x [expr {($spine_west + $spine_east) / 2}]
-set centre_y 95.89
-set trunk [list \
-  clk_trunk0 2.0 2.0 \
-  clk_trunk1 4.0 40.0 \
-  clk_trunk2 4.0 $centre_y \
-  clk_trunk3 [expr {$spine_west + 8.32}] $centre_y]
+set centre_y $clock_centre_y
+set trunk $clock_trunk
 
 proc add_clock_buffer {name x y input} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_buffer] $name]
@@ -41,7 +38,7 @@ set hub [add_clock_buffer clk_centre $centre_x $centre_y $net]
 
 # Each branch buffer stands on its side of the station column, just clear of the bank halo and hold strip,
 # and its leaf buffers above and below it drive the cluster pins over the banks on M5 and above.
-set branch_offset 41.7
+set branch_offset $clock_branch_offset
 set branches {}
 foreach iterm $loads {
   set inst [$iterm getInst]

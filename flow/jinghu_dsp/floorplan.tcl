@@ -16,9 +16,9 @@ dict for {name place} $clusters {
 }
 
 # SHARED BANKS
-# Two columns of four upright banks, found by master and numbered from the north-west. The west banks are
-# mirrored so that every pin edge faces the central station column. Each column leaves a gap to its
-# clusters, where the top's wires drop to the cluster pins.
+# Two columns of four upright banks at the settings' bank_rows, found by master and numbered from the
+# north-west. The west banks are mirrored so that every pin edge faces the central station column. Each column
+# leaves a gap to its clusters, where the top's wires drop to the cluster pins.
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $macro_master} {
@@ -30,7 +30,6 @@ if {[llength $banks] != 8} {
   error "expected eight $macro_master banks, found [llength $banks]: $banks"
 }
 set bank_width [expr {[[[$block findInst [lindex $banks 0]] getMaster] getWidth] / 1000.0}]
-set bank_rows {149.136 103.104 47.136 1.104}
 foreach name $banks row [concat $bank_rows $bank_rows] column {west west west west east east east east} {
   if {$column eq "west"} {
     place_macro -macro_name $name -location [list [expr {$spine_west + $cluster_gap}] $row] -orientation MY -exact
@@ -56,14 +55,16 @@ place_macro -macro_name $imem -location [list $imem_x [lindex $bank_rows 1]] -or
 # PLAIN CHANNELS AND THE CORRIDOR
 # The channels between the north and south clusters carry wires only, so the rows are cut at their edges
 # and the taps then end every cut row with an end cap. A soft blockage was not enough: repair and the
-# legalizer still filled the channel with buffers. The corridor in the south-east corner is cut the same
-# way, and its layers are closed to the tile's own wires and straps.
-set corridor_west [expr {$die_width - $corridor_width}]
+# legalizer still filled the channel with buffers. Where the tile has a corridor (the row tile, in its
+# south-east corner), it is cut the same way, and its layers are closed to the tile's own wires and straps.
 set channel_bottom [expr {$south_row + $cluster_height}]
 set plain_boxes [list \
   [list $west_column $channel_bottom $spine_west $north_row] \
-  [list $spine_east $channel_bottom $east_strip $north_row] \
-  [list $corridor_west 0 $die_width $corridor_height]]
+  [list $spine_east $channel_bottom $east_strip $north_row]]
+if {[info exists corridor_width]} {
+  set corridor_west [expr {$die_width - $corridor_width}]
+  lappend plain_boxes [list $corridor_west 0 $die_width $corridor_height]
+}
 foreach row [$block getRows] {
   set box [$row getBBox]
   set site [$row getSite]
@@ -109,9 +110,11 @@ foreach row [$block getRows] {
   }
 }
 
-foreach layer $corridor_layers {
-  odb::dbObstruction_create $block [[$block getTech] findLayer $layer] \
-    [expr {round($corridor_west * 1000)}] 0 [expr {round($die_width * 1000)}] [expr {round($corridor_height * 1000)}]
+if {[info exists corridor_width]} {
+  foreach layer $corridor_layers {
+    odb::dbObstruction_create $block [[$block getTech] findLayer $layer] \
+      [expr {round($corridor_west * 1000)}] 0 [expr {round($die_width * 1000)}] [expr {round($corridor_height * 1000)}]
+  }
 }
 
 # ROOM FOR HOLD BUFFERS
@@ -133,26 +136,6 @@ foreach inst [$block getInsts] {
   $blockage setMaxDensity 40
 }
 
-# SOUTH-WEST CORNER
-# The SoC's clock spine delivers the core clock at the corner, from the south, since the west neighbour
-# abuts the west edge. Pins on the south edge are on M3, whose 0.036 um pitch divides the tile's width, so
-# that they stay on the row's tracks in every tile of an abutted row. M5's pitch does not.
-place_pins_along south M3 2.0 0.3 {clk rst_n}
-
-# WEST EDGE, SOUTH TO NORTH
-# The register port stands low on the edge, where the west neighbour's corridor reaches it, and the
-# sample input at the channel, beside the input FIFO.
-place_pins_along west M4 $register_pins_start $pin_pitch [concat reg_clk reg_rst_n reg_req reg_we [bits reg_addr*] \
-  [bits reg_wdata*] reg_ack [bits reg_rdata*]]
-place_pins_along west M4 $stream_pins_start $pin_pitch [concat s_in_valid s_in_ready [bits s_in_data*]]
-
-# EAST EDGE
-place_pins_along east M4 $stream_pins_start $pin_pitch [concat s_out_valid s_out_ready [bits s_out_data*]]
-
-# SOUTH EDGE
-# The chains take the flops in bands from the west, so the first two start in the west column, and their
-# scan inputs stand at its south edge. From the middle of the die they would have to go round the
-# south-west cluster through the channel.
-set scan_inputs [bits scan_in*]
-place_pins_along south M3 [expr {$west_column / 2}] 0.240 [lrange $scan_inputs 0 1]
-place_pins_along south M3 [expr {$centre_x - 2.0}] 0.240 [concat scan_en [lrange $scan_inputs 2 end] [bits scan_out*]]
+# PINS
+# Each tile's pin plan is a script of its own (flow/jinghu_dsp/pins.tcl, or its variant's).
+source [level_script pins.tcl]

@@ -1,24 +1,17 @@
 # UNIT REGIONS
 # Each unit is held to the part of the die where its data flow wants it, so that only the planned buses
-# cross the west channel: the register crossing's fields and read data, and the input FIFO's output. Left
-# free, the placer splits units between the west column and the spine, and their wires detour through the
-# channel.
+# cross the west channel: the register crossing's fields and read data, and in the row tile the input FIFO's
+# output. Left free, the placer splits units between the west column and the spine, and their wires detour
+# through the channel. The regions, each a box x0 x1 y0 y1 with its units, and the edge whose ports count
+# for each region are the level's settings (unit_regions, region_edges), so each tile gives its own.
 set block [ord::get_db_block]
-set top [expr {$die_height - $core_margin}]
-set unit_regions [dict create \
-  west_units [list [list $core_margin $west_column] \
-    {u_reg_port u_stream_in u_rst_sync u_reg_rst_sync}] \
-  spine_units [list [list $spine_west $spine_east] \
-    {u_decompressor u_shm u_cfg_router u_bank_gate* u_sequencer u_core_regs u_reg_bridge u_imem_gate}] \
-  east_units [list [list $east_strip [expr {$die_width - $core_margin}]] \
-    {u_stream_out}]]
 
 # FREE ROOM
 # A region is closed to every cell outside its group, and the buffers of ports, clock trees and repairs
 # join no group, nor does the logic between two units. Each region therefore covers bands of four rows
 # and leaves every fifth row free. The mouths of the west channel, where that logic gathers, and the
 # clock hub at the spine centre, where the trunk's buffers stand, are left out of the regions whole, and so
-# is the corridor.
+# is the corridor where the tile has one.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band_rows 4
 set free_rows 1
@@ -28,8 +21,10 @@ set centre_y [expr {($channel_bottom + $north_row) / 2}]
 set windows [list \
   [list [expr {$west_column / 2}] [expr {$channel_bottom - 6}] $west_column [expr {$north_row + 6}]] \
   [list $spine_west [expr {$channel_bottom - 4}] [expr {$spine_west + 18}] [expr {$north_row + 4}]] \
-  [list [expr {$centre_x - 6}] [expr {$centre_y - 6}] [expr {$centre_x + 6}] [expr {$centre_y + 6}]] \
-  [list [expr {$die_width - $corridor_width}] 0 $die_width $corridor_height]]
+  [list [expr {$centre_x - 6}] [expr {$centre_y - 6}] [expr {$centre_x + 6}] [expr {$centre_y + 6}]]]
+if {[info exists corridor_width]} {
+  lappend windows [list [expr {$die_width - $corridor_width}] 0 $die_width $corridor_height]
+}
 
 # REGISTERS BY UNIT NAME
 set unit_of [dict create]
@@ -53,11 +48,15 @@ foreach inst [$block getInsts] {
 # sources and send one word across the channel. Ports count by their edge and macros by their column (the
 # clusters' pins face the spine). The reset synchronizers and the registers of no unit reach every unit,
 # so they count nowhere.
-set bits {west_units 1 spine_units 2 east_units 4}
+# Each region has a bit of its own, in the order of the settings.
+set bits [dict create]
+dict for {region setting} $unit_regions {
+  dict set bits $region [expr {1 << [dict size $bits]}]
+}
 proc end_bit {inst} {
   set master [$inst getMaster]
   if {[$master isBlock]} {
-    return [expr {[[$inst getBBox] xCenter] / 1000.0 < $::west_column ? 1 : 2}]
+    return [dict get $::bits [expr {[[$inst getBBox] xCenter] / 1000.0 < $::west_column ? "west_units" : "spine_units"}]]
   }
   if {![regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL|ICG)} [$master getName]]} {
     return -1
@@ -68,12 +67,22 @@ proc end_bit {inst} {
   return 0
 }
 proc port_bit {bterm} {
-  set x [expr {[[$bterm getBBox] xCenter] / 1000.0}]
+  set box [$bterm getBBox]
+  set x [expr {[$box xCenter] / 1000.0}]
+  set y [expr {[$box yCenter] / 1000.0}]
   if {$x <= $::core_margin} {
-    return 1
+    set edge west
+  } elseif {$x >= $::die_width - $::core_margin} {
+    set edge east
+  } elseif {$y <= $::core_margin} {
+    set edge south
+  } elseif {$y >= $::die_height - $::core_margin} {
+    set edge north
+  } else {
+    return 0
   }
-  if {$x >= $::die_width - $::core_margin} {
-    return 4
+  if {[dict exists $::region_edges $edge]} {
+    return [dict get $::bits [dict get $::region_edges $edge]]
   }
   return 0
 }
@@ -175,9 +184,9 @@ set band_pitch [expr {($band_rows + $free_rows) * $row_height / 1000.0}]
 set band_height [expr {$band_rows * $row_height / 1000.0}]
 dict for {name setting} $unit_regions {
   set region [odb::dbRegion_create $block $name]
-  lassign [lindex $setting 0] x0 x1
-  for {set y $core_margin} {$y < $top} {set y [expr {$y + $band_pitch}]} {
-    set y1 [expr {min($y + $band_height, $top)}]
+  lassign [lindex $setting 0] x0 x1 region_y0 region_y1
+  for {set y $region_y0} {$y < $region_y1} {set y [expr {$y + $band_pitch}]} {
+    set y1 [expr {min($y + $band_height, $region_y1)}]
     foreach piece [band_pieces $x0 $x1 $y $y1] {
       lassign $piece px0 px1
       odb::dbBox_create $region [expr {round($px0 * 1000)}] [expr {round($y * 1000)}] \

@@ -19,6 +19,8 @@ set south_row 0.024
 set north_row 101.040
 
 # MACROS
+# Each bank column stacks four upright banks, two in each half of the spine, bottom edges from the north.
+set bank_rows {149.136 103.104 47.136 1.104}
 set macro_master fakeram7_256x32
 set imem_master fakeram_256x128
 set macro_halo 2.0
@@ -43,6 +45,18 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set top_layer M7
 
+# CLOCK TREE
+# The hand-placed trunk from the clock pin to the hub at the spine centre, each buffer by name and place, the
+# hub's height, and how far the branch buffers stand west and east of the hub (flow/jinghu_dsp/cts.tcl): north
+# up the west column, then east along the channel to a buffer in the passage between the west bank stacks.
+set clock_centre_y 95.89
+set clock_trunk [list \
+  clk_trunk0 2.0 2.0 \
+  clk_trunk1 4.0 40.0 \
+  clk_trunk2 4.0 $clock_centre_y \
+  clk_trunk3 [expr {$spine_west + 8.32}] $clock_centre_y]
+set clock_branch_offset 41.7
+
 # SCAN
 # Each top chain runs through two chains of one cluster after its own flops.
 set scan_chains 8
@@ -53,6 +67,18 @@ set scan_block_segments {
   4 {u_cluster2 0 u_cluster2 1} 5 {u_cluster2 2 u_cluster2 3}
   6 {u_cluster3 0 u_cluster3 1} 7 {u_cluster3 2 u_cluster3 3}
 }
+
+# UNIT REGIONS
+# Each region's box (x0 x1 y0 y1) and units, and the edge whose ports count for each (flow/jinghu_dsp/regions.tcl):
+# the register port and the input FIFO in the west column, the output FIFO in the east strip.
+set unit_regions [dict create \
+  west_units [list [list $core_margin $west_column $core_margin [expr {$die_height - $core_margin}]] \
+    {u_reg_port u_stream_in u_rst_sync u_reg_rst_sync}] \
+  spine_units [list [list $spine_west $spine_east $core_margin [expr {$die_height - $core_margin}]] \
+    {u_decompressor u_shm u_cfg_router u_bank_gate* u_sequencer u_core_regs u_reg_bridge u_imem_gate}] \
+  east_units [list [list $east_strip [expr {$die_width - $core_margin}] $core_margin [expr {$die_height - $core_margin}]] \
+    {u_stream_out}]]
+set region_edges {west west_units east east_units}
 
 # PLACEMENT
 set place_routability_driven 0
