@@ -89,6 +89,13 @@ foreach term [$tile getMTerms] {
   }
 }
 
+# A layer's pitch in database units, and the greatest common divisor of two, for the margins below.
+proc layer_pitch {name} {
+  return [[$::tech findLayer $name] getPitch]
+}
+proc gcd {a b} {
+  return [expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]}]
+}
 proc bus_bits {name} {
   set bits [dict get $::buses $name bits]
   if {[llength $bits] == 0} {
@@ -173,12 +180,6 @@ if {$tile_stacking eq "row"} {
   # OUTLINE
   # The south margin is the least whole number of M4 and M6 pitches over the SoC's minimum, so that the
   # tiles' horizontal pins stay on the row's tracks.
-  proc layer_pitch {name} {
-    return [[$::tech findLayer $name] getPitch]
-  }
-  proc gcd {a b} {
-    return [expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]}]
-  }
   set grid [expr {[layer_pitch M4] * [layer_pitch M6] / [gcd [layer_pitch M4] [layer_pitch M6]]}]
   set margin [expr {int(ceil($::env(ABUTMENT_MARGIN) * $units / double($grid))) * $grid}]
   set row_width [expr {2 * $tile_width}]
@@ -333,12 +334,6 @@ if {$tile_stacking eq "row"} {
   # pitches (M3, M5, M7) over the SoC's minimum, so that the tiles' vertical shapes stay on the column's
   # tracks. The tiles abut at zero gap, the north tile one tile height above the south one, so their west pins
   # stay on the column's M4 tracks only if the tile's height is a whole number of M4 pitches.
-  proc layer_pitch {name} {
-    return [[$::tech findLayer $name] getPitch]
-  }
-  proc gcd {a b} {
-    return [expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]}]
-  }
   set grid 1
   foreach name {M3 M5 M7} {
     set grid [expr {$grid * [layer_pitch $name] / [gcd $grid [layer_pitch $name]]}]
