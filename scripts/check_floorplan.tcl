@@ -34,7 +34,8 @@ set targets {
 }
 
 # TARGETS OF A VARIANT
-# A variant's targets stand in place of the row product's for the levels that it names. The column derivative's
+# A variant's targets stand in place of the row product's for the levels that it names: each key it gives
+# replaces the row product's, and the keys under drop are taken away. The column derivative's
 # cluster has the row cluster's targets. Its tile has the row tile's macros, channels, routing and chains, but
 # the sample input on the north edge and the output on the south edge, each s_out pin at the x and on the layer
 # of its s_in pin, so that it meets the south neighbour's; the register port, clock, reset and scan on the west
@@ -43,18 +44,7 @@ set targets {
 set variant_targets {
   col {
     jinghu_dsp {
-      top_layer M7
-      scan_chains 8
-      channel 12
-      macros {
-        *u_imem* {fakeram_256x128 R0}
-        *u_bank0* {fakeram7_256x32 MY} *u_bank1* {fakeram7_256x32 MY}
-        *u_bank2* {fakeram7_256x32 MY} *u_bank3* {fakeram7_256x32 MY}
-        *u_bank4* {fakeram7_256x32 R0} *u_bank5* {fakeram7_256x32 R0}
-        *u_bank6* {fakeram7_256x32 R0} *u_bank7* {fakeram7_256x32 R0}
-        u_cluster0 {dsp_cluster MX} u_cluster1 {dsp_cluster R0}
-        u_cluster2 {dsp_cluster MY} u_cluster3 {dsp_cluster R180}
-      }
+      drop {corridor}
       pins {
         clk west_corner rst_n west_corner
         s_in_* north s_out_* south reg_* west scan_* west
@@ -88,7 +78,12 @@ source [file join [file dirname [info script]] layout_common.tcl]
 source_level_settings $level
 set target [dict get $targets $level]
 if {[dict exists $variant_targets $variant $level]} {
-  set target [dict get $variant_targets $variant $level]
+  set own [dict get $variant_targets $variant $level]
+  if {[dict exists $own drop]} {
+    set target [dict remove $target {*}[dict get $own drop]]
+    set own [dict remove $own drop]
+  }
+  set target [dict merge $target $own]
 }
 # Judgements left out before placement, each with its reason, for the log and the verdict.
 set skipped {}
