@@ -20,8 +20,11 @@ The figures of this release come from run signoff-6 (``runs/signoff-6.rst``), a 
 efbbd50 with the locked files beside it, running ``make signoff SIGNOFF_ARGS=--record``, and from the
 derivative's hand-off set (``runs/col-handoff-1.rst``). The derivative's layouts in signoff-6 are byte for byte
 those of the working tree's runs col-cluster-route-3 and col-top-route-4 (records ``runs/col-cluster-route-1.rst``
-and ``runs/col-top-route-1.rst``), which give the steps that led to them. The commits after efbbd50 add records
-and documents only; none of them changes a file that a layout or the sign-off command reads.
+and ``runs/col-top-route-1.rst``), which give the steps that led to them. Three commits after efbbd50 lay both tiles
+out with one floorplan, unit-region and clock-tree script (the parts that differ are settings, and each tile's
+pin plan a script of its own) and share two pieces of the project's own checks; the release run signoff-7, a
+clean clone of 764a5c5, gave the same layouts and netlists byte for byte and SIGNOFF PASS at all six
+configurations (``runs/signoff-7.rst``). The other commits after efbbd50 add records and documents only.
 
 The row product and its grade, unchanged
 ----------------------------------------
@@ -31,7 +34,8 @@ variant's own scripts, a level may add taps after tapcell, the scan chains may b
 north, a level may repair the scan enable's tree with the enable free, and the tile's views are written for a
 tile without a corridor. Each change takes effect only where the derivative's settings ask for it. After the
 last of them, signoff-6 built the row product and its grade again from the RTL, and their layouts and netlists
-came out byte for byte as in the release runs of 1.2 (signoff-4) and 1.3 (signoff-5):
+came out byte for byte as in the release runs of 1.2 (signoff-4) and 1.3 (signoff-5), in signoff-6 and again
+in signoff-7:
 
 .. list-table::
    :header-rows: 1

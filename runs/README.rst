@@ -704,6 +704,18 @@ variable that chose the speed grade, ``GRADE``, was renamed ``VARIANT`` in relea
      - 0
      - 6,310 and 55,434 (row dies), 6,364 and 54,196 (column dies)
      - :doc:`signoff-6`
+   * - signoff-7
+     - both, three products
+     - release run of 1.4 again from a clean clone of 764a5c5, after the tiles' floorplan, region and clock
+       scripts were merged: all sixteen layouts and netlists as in signoff-6, whole sign-off PASS at all six
+       with lock, 50 minutes
+     - as signoff-6
+     - 0
+     - as signoff-6
+     - 0
+     - 0
+     - as signoff-6
+     - :doc:`signoff-7`
 
 Own checks
 ----------
@@ -769,3 +781,6 @@ here too.
      - all pass for the row product's ECO'd layouts (as in signoff-4), the 1.0 GHz grade's (as in signoff-5)
        and the column derivative's (as in col-signoff-1, the same layouts), the spare checks of the grade and
        the derivative too; all 23 bad cases fail as expected
+   * - :doc:`signoff-7`
+     - every own check on the three products' final layouts in the second release run (``make signoff``)
+     - all pass, as in signoff-6 on the same layouts; all 23 bad cases fail as expected
