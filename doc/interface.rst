@@ -239,7 +239,7 @@ port, so transfers can follow back to back. ``reg_rdata`` carries no meaning whi
 Transfers are served one at a time in the order issued, and each takes effect in the core before its
 ``reg_ack``. A read after a write sees the write, and a ``STATUS`` read after any transfer sees the error bit
 that transfer set. A read of a register that the running program changes (``PC``, ``STATUS``, the counters)
-returns its value at one core edge during the transfer.
+returns its value at one core edge during the transfer, and so does a read of ``CLIP``.
 
 Registers
 ~~~~~~~~~
@@ -256,18 +256,26 @@ of :doc:`spec`. The map leaves the following points open, and they are settled h
      - reads back the written bits in its own width, higher bits 0. The widths are those of the map, 8 bits for
        ``LOOPk_START`` and ``LOOPk_END``, those of the windows below, and 32 bits for the rest.
    * - read-only registers, unmapped words
-     - a write completes without effect and does not set ``STATUS.error``
+     - a write completes without effect and does not set ``STATUS.error``, except a write to ``CLIP`` while
+       the tile is not stopped
    * - ``ID``
      - bits 7:0 give the layout revision, so that software can tell apart layouts of the same design. A
-       revision is raised by a metal-only ECO on the routed base layout, not by a new synthesis. The RTL in
-       ``rtl/`` gives revision 1, and the ECO of release 1.2, whose RTL change is kept as a patch in
-       ``eco/layout_revision/``, gives revision 2. The revision tells revisions of a layout apart, not speed
-       grades or derivatives: the 900 MHz product and the 1.0 GHz grade are functionally identical (the same
-       frozen RTL, the same bench), so both grades' base layouts read 0x4A480001 and the 900 MHz product's
-       ECO'd layout reads 0x4A480002. The column derivative of release 1.4, the tile laid out again for tiles
-       stacked north to south, is functionally identical too (the same frozen RTL with no patch), so its layout
-       reads 0x4A480001 like the base layouts of the row product and its grade, and software cannot tell it
-       from them by ``ID``.
+       revision is raised by a metal-only ECO on the routed layout, not by a new synthesis. The RTL in
+       ``rtl/`` gives revision 1 (0x4A480001). The ECO of release 1.2, whose RTL change is kept as a patch in
+       ``eco/layout_revision/``, gives revision 2 (0x4A480002), and the ECO of release 1.5, built on revision
+       2 with its patch in ``eco/clip_flag/``, gives revision 3 (0x4A480003), which adds ``CLIP``. Both ECOs
+       are of the 900 MHz row product. The revision does not tell speed grades or derivatives apart. The
+       1.0 GHz grade and the column derivative are built from the same frozen RTL with no patch and are
+       functionally identical to revision 1, so they read 0x4A480001, and software cannot tell them from the
+       row product's base layout by ``ID``.
+   * - ``CLIP`` (cluster address 0x270)
+     - present only on revision 3 of the 900 MHz row product, the layout that reads ``ID`` 0x4A480003. On
+       every other layout (revisions 1 and 2, the 1.0 GHz grade, the column derivative) 0x270 stays unmapped
+       in every cluster, so it reads 0, and a write completes without effect and without ``STATUS.error``
+       whether or not the tile is stopped. On revision 3 each cluster has its own flag, and a read clears
+       only the flag that it returns. A read is served at any time and returns the flag as it stood before
+       the read's completing edge in the cluster (*Clip flag* in :doc:`spec`). A write never takes effect,
+       and while the tile is not stopped it sets ``STATUS.error``.
    * - ``CTRL``
      - reads as 0. Every write sets the pause level to its bit 1, so a write made only to start or to clear the
        error carries the pause level the host wants. A start written while the sequencer is neither idle nor
@@ -378,6 +386,17 @@ the rule already stands in :doc:`spec`, the section is named.
        before the end and finishes after the resume. ``STATUS`` shows which.
    * - register-port access during a pause to a word the program uses
      - ordered as described under *Tile states, pause and resume*
+   * - a clip and a read of ``CLIP`` on one edge of a cluster, the clip's result written on the edge before
+       the read completes
+     - the set wins. The read returns the flag without that clip, and the flag is 1 after that edge, so the
+       next read reports the clip (*Clip flag* in :doc:`spec`). A clip whose result is written on the
+       completing edge itself sets the flag on the edge after and is reported by the next read as well.
+   * - clips of several ALUs on one edge, or several clips between two reads of ``CLIP``
+     - one flag. The next read returns 1 and clears it, and later reads return 0 until the next clip.
+   * - a core reset and a clip not yet reported
+     - the reset wins. ``CLIP`` reads 0 after the reset, and the clip is not reported.
+   * - a register-port reset and a read of ``CLIP`` in flight
+     - that one report can be lost (*Register-port reset*)
 
 Resets
 ------
@@ -416,6 +435,9 @@ While ``reg_rst_n`` is low and ``rst_n`` is high:
   affected.
 * A transfer cut by the reset takes effect once or not at all, and the host repeats it if it needs it. The
   handshake to the core returns to idle on its own, so the next transfer completes.
+* A read of ``CLIP`` that the reset cuts after it took effect in the core has cleared the flag on its
+  completing edge in the cluster, but its answer never reaches the host, so that one report is lost. A read
+  cut before it took effect leaves the flag for the next read. The host cannot tell the two apart.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -501,6 +501,66 @@ local stall copy keeps closed on frozen edges. A read is captured in the operand
 it. When a freeze falls between a read and that edge, the read data is kept in a hold register, so that a
 configuration access while the tile is stopped cannot replace it.
 
+Clip flag (revision 3)
+~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 3 of the 900 MHz row product (``ID`` 0x4A480003) gives each cluster a sticky flag, bit 0
+``clipped`` of ``CLIP`` at configuration address 0x270, so that firmware can see whether a filter's gains
+saturate. Firmware reads it once per block of samples, at host address 0x4000 + 0x1000K + 0x270 for cluster
+*K*. No other layout has the register (*Registers* in :doc:`interface`).
+
+An ALU clips on an edge where its clock gate is open and the operation that it completes is an ``adds`` or
+``subs`` whose exact result lies outside the 32-bit range, so that ``sat32`` clamps it to 0x7FFFFFFF or
+0x80000000. A result that reaches
+a limit without a clamp (an ``adds`` of 0x7FFFFFFE and 1) is not a clip. The gate of ALU N is open on an
+advancing edge that ends the E stage of an operation with ``aluN_en`` set, which is the edge that writes
+``aluN_q``. Each ALU's clip is registered on the ungated ``clk`` on that edge, and the flag is set from the
+three clip registers on the next ``clk`` edge, whether that edge advances or is frozen. Two cases therefore
+never set the flag:
+
+* an idle ALU (``aluN_en`` clear), even when its operation field holds ``adds`` or ``subs`` with operands that
+  would clamp, because nothing is written;
+* a frozen edge. An operation held in E over frozen edges is counted once, on the advancing edge that writes
+  its result.
+
+The other operations that limit or wrap are not counted. ``sat16`` and ``pack`` would need a 17-bit sign
+compare on each operand to tell a clamp, which the spare cells near each ALU cannot build in a metal-only
+change. ``add`` and ``sub`` wrap modulo 2^32 by definition, and the multiply-shift unit cannot overflow.
+
+A core reset clears the flag, and so does the read of ``CLIP`` that returns it. A read completes on the
+``clk`` edge on which the cluster loads ``cfg_rdata`` and raises ``cfg_ack``, and it returns the flag as it
+stood before that edge. On every ``clk`` edge the cluster updates the flag as follows::
+
+    if cluster_in_reset:
+        clipped = 0
+    else:
+        clipped = clip_on_previous_edge or (clipped and not clip_read_completes)
+
+``clip_on_previous_edge`` is 1 when any of the three ALUs clipped on the edge before, so a set on the
+clearing edge wins. For a clip on edge *e*, the edge that writes the clamped result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read of ``CLIP`` completes on
+     - the read returns
+     - flag after that edge
+   * - *e* or earlier
+     - the flag without this clip
+     - not changed by this clip, which sets it on *e* + 1
+   * - *e* + 1
+     - the flag without this clip
+     - 1, set by this clip
+   * - *e* + 2 or later, the first such read
+     - 1
+     - 0, unless an ALU clipped on the edge before it
+
+Every clip between two reads is therefore reported by exactly one read. A core reset discards every clip not
+yet reported, including one that lands while the cluster is in reset, and ``CLIP`` reads 0 after it.
+
+Bits 31:1 read 0. The top forwards 0x270 to the cluster with its other configuration registers, so a read is
+served while the program runs, and a write is ignored or refused as *Access rules* gives.
+
 Top
 ---
 
@@ -601,14 +661,11 @@ registers directly; every other target is in the core domain and is reached thro
    * - 0x0000
      - ``ID``
      - R
-     - 0x4A4800 in bits 31:8 and the layout revision in bits 7:0. The base layout, built from the frozen RTL,
-       reads 0x4A480001, and the layout of release 1.2, with its metal-only ECO, reads 0x4A480002. The speed
-       grade does not show in ``ID``: the 900 MHz product and the 1.0 GHz grade are functionally identical,
-       built from the same frozen RTL and run against the same bench, so both grades' base layouts read
-       0x4A480001. 0x4A480002 is the 900 MHz product's ECO'd layout. Nor does the layout's shape: the column
-       derivative of release 1.4, laid out again for tiles stacked north to south, is built from the same
-       frozen RTL with no patch and is functionally identical, so its layout reads 0x4A480001 like the base
-       layouts of the row product and its grade.
+     - 0x4A4800 in bits 31:8 and the layout revision in bits 7:0. The 900 MHz row product reads 0x4A480001
+       on its base layout, built from the frozen RTL, 0x4A480002 on revision 2 (release 1.2, a metal-only ECO
+       of ``ID`` alone) and 0x4A480003 on revision 3 (release 1.5, the clip flag). The 1.0 GHz grade and the
+       column derivative are built from the same frozen RTL with no patch and are functionally identical to
+       the base layout, so both read 0x4A480001.
    * - 0x0001
      - ``PORT_STATUS``
      - R
@@ -701,11 +758,14 @@ registers directly; every other target is in the core domain and is reached thro
      - ``agu_shm`` read pattern
    * - 0x268 to 0x26C
      - ``agu_shm`` write pattern
+   * - 0x270
+     - ``CLIP``, revision 3 only: bit 0 ``clipped``, read only, cleared by the read that returns it (*Clip
+       flag*)
 
-Unmapped addresses read as 0 and ignore writes. Pattern registers read back as written, upper bits 0. Every
-field of ``agu_hist`` and ``agu_coef`` is 8 bits wide, and every field of the two ``agu_shm`` streams is 11 bits
-wide. Register-file entries and SRAM words are not reset: they keep their contents through either reset and
-are unknown after power-up.
+Unmapped addresses read as 0 and ignore writes, and 0x270 is unmapped on every layout but revision 3.
+Pattern registers read back as written, upper bits 0. Every field of ``agu_hist`` and ``agu_coef`` is 8 bits
+wide, and every field of the two ``agu_shm`` streams is 11 bits wide. Register-file entries and SRAM words are
+not reset: they keep their contents through either reset and are unknown after power-up.
 
 Access rules
 ~~~~~~~~~~~~
@@ -716,6 +776,8 @@ Access rules
 * Reads of ``IMEM``, ``SHM``, cluster SRAMs and register-file entries while the tile is not stopped return 0
   and set ``STATUS.error``, because those arrays have one port and the program owns it. Reads of other
   registers are always served.
+* A write to ``CLIP`` never takes effect. The top refuses it like a write to any other configuration
+  register, so while the tile is not stopped it sets ``STATUS.error``. A read of ``CLIP`` is always served.
 * ``CTRL`` is always written, so a pause can be requested at any time.
 * A configuration access while paused clocks the SRAM it touches. Read data that the frozen pipeline still
   needs is kept in hold registers (``u_hist``, ``u_coef``, ``u_imem`` and the shared banks), so accesses to
