@@ -1,13 +1,14 @@
 # ABUTMENT
-# Two tiles side by side at zero gap, from the hand-off's abstract and models. The router must reach the east
-# tile's register port, clock and reset from the row's south boundary without a violation, and the stream
-# hop between the tiles is timed on its routed wires against the speed grade's clk period (CLK_PERIOD_PS),
-# setup at SS and hold at FF, each in a session of its own (scripts/check_abutment.tcl,
+# Two tiles side by side at zero gap, from the hand-off's abstract and models. The router must reach, without a
+# violation, the first tile's west pins (register port and s_in) from the row's west boundary, both tiles'
+# clock, reset and scan pins from its south boundary, and the east tile's register port up the west tile's
+# corridor. The stream hop between the tiles is timed on its routed wires against the speed grade's clk period
+# (CLK_PERIOD_PS), setup at SS and hold at FF, each in a session of its own (scripts/check_abutment.tcl,
 # scripts/check_abutment_timing.tcl). ABUTMENT_VIEWS names another hand-off folder.
 # The column derivative (VARIANT=col) stacks two tiles north to south at zero gap instead. The router must reach
-# every west pin of both tiles (register port, clock, reset and scan) from the column's west boundary across a
-# west margin, the abstract's M9 straps must meet across the seam, and the hop from the north tile's s_out to
-# the south tile's s_in is timed as in the row. The scripts take the layout from LAYOUT_VARIANT.
+# every west pin of both tiles (register port, clock, reset and scan) from the column's west boundary, the
+# abstract's M9 straps must meet across the seam, and the hop is timed as in the row. The scripts take the
+# layout from LAYOUT_VARIANT.
 ABUTMENT_VIEWS ?= $(HANDOFF)/jinghu_dsp
 ABUTMENT_OUT := $(CHECKS_DIR)/abutment
 ABUTMENT_THREADS := 4
@@ -23,7 +24,7 @@ abutment_views = $(1)/jinghu_dsp.lef $(1)/jinghu_dsp_SS.lib $(1)/jinghu_dsp_FF.l
 abutment_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_VARIANT=$(VARIANT) ABUTMENT_OUT=$(1) ABUTMENT_THREADS=$(ABUTMENT_THREADS)
 # The tiles' arrangement in the words of the logs, and the lines of the route log that the make output repeats.
 ABUTMENT_STACKING := $(if $(filter col,$(VARIANT)),column,row)
-ABUTMENT_ROUTE_LINES := ^(row|column|corridor|register port|west pins|straps|detailed route|DRC check|nets|FAIL|ABUTMENT)|ERROR|No access point
+ABUTMENT_ROUTE_LINES := ^(row|column|corridor|(west|south) pins|stream end|straps|detailed route|DRC check|nets|FAIL|ABUTMENT)|ERROR|No access point
 
 # $(call check_abutment,LEF,VIEWS,OUT) routes the row (or the column), then times the hop at each corner, even
 # after a failed route, so that the log shows every reason.
@@ -72,7 +73,8 @@ $(ABUTMENT_OUT)/seam_passed: $(ABUTMENT_OUT)/seam.sha256
 check-abutment: $(ABUTMENT_OUT)/passed $(ABUTMENT_OUT)/seam_passed
 
 # The check must fail on an abstract whose reg_addr[5] pin is moved up the west edge to y = 60 um, behind
-# the west neighbour's blocked east strip, where the router cannot reach it. In the column derivative the pin is
+# the west neighbour's blocked east strip, where the router cannot reach it. The west tile's moved pin is still
+# reached from the row's west boundary, so only the east tile's net fails. In the column derivative the pin is
 # moved off the west edge onto the south edge at x = 30 um: onto the seam, under the south neighbour's closed
 # layers, in the north tile, and onto the column's south boundary in the south tile.
 ABUTMENT_BAD := $(ABUTMENT_OUT)/bad

@@ -70,8 +70,23 @@ proc pin_shape {name} {
   return [list $box [lsort -unique $layers]]
 }
 
+# Whether a box in the tile's coordinates reaches one of its edges, and the first edge that it reaches.
+proc reaches {box edge} {
+  lassign $box x0 y0 x1 y1
+  return [dict get [list west [expr {$x0 <= 0}] east [expr {$x1 >= $::tile_width}] south [expr {$y0 <= 0}] \
+    north [expr {$y1 >= $::tile_height}]] $edge]
+}
+proc box_edge {box} {
+  foreach edge {west east south north} {
+    if {[reaches $box $edge]} {
+      return $edge
+    }
+  }
+  return inside
+}
+
 # PORTS OF THE TILE
-# Buses are kept whole for the row's netlist, each with its width and direction.
+# Buses are kept whole for the netlist, each with its width, direction and the edges of its bits.
 set buses {}
 foreach term [$tile getMTerms] {
   if {[$term getSigType] in {POWER GROUND}} {
@@ -81,12 +96,32 @@ foreach term [$tile getMTerms] {
   set bit ""
   regexp {^(\w+)\[(\d+)\]$} $name -> name bit
   dict set buses $name direction [string tolower [$term getIoType]]
-  if {![dict exists $buses $name bits]} {
-    dict set buses $name bits {}
+  foreach key {bits edges} {
+    if {![dict exists $buses $name $key]} {
+      dict set buses $name $key {}
+    }
   }
   if {$bit ne ""} {
     dict set buses $name bits [linsert [dict get $buses $name bits] end $bit]
   }
+  set edge [box_edge [lindex [pin_shape [$term getName]] 0]]
+  dict set buses $name edges [linsert [dict get $buses $name edges] end $edge]
+}
+
+# A bus stands on the edge of most of its bits, so that a single bit off its edge is still routed from the
+# side where the bus belongs.
+dict for {name properties} $buses {
+  set counts {}
+  foreach edge [dict get $properties edges] {
+    dict incr counts $edge
+  }
+  set edge ""
+  dict for {candidate count} $counts {
+    if {$edge eq "" || $count > [dict get $counts $edge]} {
+      set edge $candidate
+    }
+  }
+  dict set buses $name edge $edge
 }
 
 # A layer's pitch in database units, and the greatest common divisor of two, for the margins below.
@@ -115,8 +150,9 @@ proc bus_range {name} {
 set register_port {reg_clk reg_rst_n reg_req reg_we reg_addr reg_wdata reg_ack reg_rdata}
 set clock_and_reset {clk rst_n}
 set scan_port {scan_en scan_in scan_out}
+set named [concat $register_port $clock_and_reset $scan_port]
 set missing {}
-foreach name [concat $register_port $clock_and_reset [expr {$tile_stacking eq "column" ? $scan_port : {}}]] {
+foreach name $named {
   if {![dict exists $buses $name]} {
     lappend missing $name
   }
@@ -137,70 +173,290 @@ if {[llength $missing] > 0} {
   fail "the tile has no port [join $missing {, }]"
   verdict
 }
+set bus_order [concat $named [lmap name [dict keys $buses] {expr {$name in $named ? [continue] : $name}}]]
 
-if {$tile_stacking eq "row"} {
-  # ROW NETLIST
-  # u_west drives the stream hop into u_east. The east tile's register port, and each tile's clock and reset,
-  # come from ports of the row.
-  set ports {}
-  set declarations {}
-  set west_connections {}
-  set east_connections {}
-  foreach tile_side {west east} {
-    foreach name $clock_and_reset {
-      lappend ports ${tile_side}_$name
-      lappend declarations "  input ${tile_side}_$name;"
-      lappend ${tile_side}_connections ".$name\(${tile_side}_$name\)"
+# ARRANGEMENT
+# The first tile drives the stream hop across the seam into the second. The SoC's wires reach the tiles across
+# a margin on each of its sides: the row's south side, where every tile's clock, reset and scan pins are, and
+# its west side, where the first tile's west pins are; the column's west side, where all its pins but the
+# stream are.
+set tiles [dict get {row {west east} column {north south}} $tile_stacking]
+lassign $tiles first second
+set stacking_index [dict get {row 0 column 1} $tile_stacking]
+set seam_edges [dict get {row {west east east west} column {north south south north}} $tile_stacking]
+set soc_sides [dict get {row {west south} column {west}} $tile_stacking]
+
+# Each bus of each tile but the hop is reached from the side of the arrangement that its edge faces, if that
+# side has a margin, or through the first tile's corridor if its edge is the second tile's seam. The stream's
+# far ends face no margin, and the neighbouring tiles join them as at the seam.
+set corridor_size [expr {[info exists ::env(ABUTMENT_CORRIDOR)] ? $::env(ABUTMENT_CORRIDOR) : ""}]
+set ways {}
+set far_ends {}
+foreach tile_side $tiles {
+  dict set ways $tile_side {}
+  foreach name $bus_order {
+    set hop_pattern [dict get [list $first s_out_* $second s_in_*] $tile_side]
+    if {[string match $hop_pattern $name]} {
+      continue
+    }
+    set edge [dict get $buses $name edge]
+    if {$edge eq [dict get $seam_edges $tile_side]} {
+      if {$tile_side eq $second && [llength $corridor_size] == 2} {
+        dict lappend ways $tile_side [list $name corridor]
+      } else {
+        fail "u_$tile_side/$name stands on the seam, and no corridor leads to it"
+      }
+    } elseif {$edge in $soc_sides} {
+      dict lappend ways $tile_side [list $name $edge]
+    } elseif {[regexp {^s_(in|out)_} $name]} {
+      dict lappend far_ends $tile_side $name
+    } else {
+      fail "u_$tile_side/$name stands on the $edge edge, where the SoC has no margin"
     }
   }
-  foreach name $register_port {
-    lappend ports east_$name
-    lappend declarations "  [dict get $buses $name direction] [bus_range $name]east_$name;"
-    lappend east_connections ".$name\(east_$name\)"
-  }
-  foreach field $hop {
-    lappend declarations "  wire [bus_range s_out_$field]hop_$field;"
-    lappend west_connections ".s_out_$field\(hop_$field\)"
-    lappend east_connections ".s_in_$field\(hop_$field\)"
-  }
-  set netlist $out/tile_row.v
-  set file [open $netlist w]
-  puts $file "module tile_row ([join $ports {, }]);"
-  puts $file [join $declarations \n]
-  puts $file "  [$tile getName] u_west ([join $west_connections {, }]);"
-  puts $file "  [$tile getName] u_east ([join $east_connections {, }]);"
-  puts $file "endmodule"
-  close $file
-  step "linking the row" {
-    read_verilog $netlist
-    link_design tile_row
-  }
-  set block [ord::get_db_block]
+}
+if {$failures > 0} {
+  verdict
+}
 
-  # OUTLINE
-  # The south margin is the least whole number of M4 and M6 pitches over the SoC's minimum, so that the
-  # tiles' horizontal pins stay on the row's tracks.
-  set grid [expr {[layer_pitch M4] * [layer_pitch M6] / [gcd [layer_pitch M4] [layer_pitch M6]]}]
-  set margin [expr {int(ceil($::env(ABUTMENT_MARGIN) * $units / double($grid))) * $grid}]
-  set row_width [expr {2 * $tile_width}]
-  set row_height [expr {$tile_height + $margin}]
-  $block setDieArea [odb::new_Rect 0 0 $row_width $row_height]
-  source $platform/openRoad/make_tracks.tcl
-  puts "row: [um $row_width] x [um $row_height] um, south margin [um $margin] um"
-
-  set origins [dict create west 0 east $tile_width]
-  foreach tile_side {west east} {
-    set instance [$block findInst u_$tile_side]
-    $instance setOrient R0
-    $instance setLocation [dict get $origins $tile_side] $margin
-    $instance setPlacementStatus FIRM
-    puts "u_$tile_side at ([um [dict get $origins $tile_side]], [um $margin])"
+# NETLIST
+# Every bus that the SoC reaches is a port of the arrangement, named after its tile.
+set ports {}
+set declarations {}
+foreach tile_side $tiles {
+  set connections($tile_side) {}
+  foreach way [dict get $ways $tile_side] {
+    set name [lindex $way 0]
+    lappend ports ${tile_side}_$name
+    lappend declarations "  [dict get $buses $name direction] [bus_range $name]${tile_side}_$name;"
+    lappend connections($tile_side) ".$name\(${tile_side}_$name\)"
   }
+}
+foreach field $hop {
+  lappend declarations "  wire [bus_range s_out_$field]hop_$field;"
+  lappend connections($first) ".s_out_$field\(hop_$field\)"
+  lappend connections($second) ".s_in_$field\(hop_$field\)"
+}
+set module tile_$tile_stacking
+set netlist $out/$module.v
+set file [open $netlist w]
+puts $file "module $module ([join $ports {, }]);"
+puts $file [join $declarations \n]
+foreach tile_side $tiles {
+  puts $file "  [$tile getName] u_$tile_side ([join $connections($tile_side) {, }]);"
+}
+puts $file "endmodule"
+close $file
+step "linking the $tile_stacking" {
+  read_verilog $netlist
+  link_design $module
+}
+set block [ord::get_db_block]
 
-  # CORRIDOR
-  # The corridor stands in the tile's south-east corner, its size from the floorplan. Obstructions of the
-  # abstract inside it on M4 and M5 are reported, and the router judges whether they leave a way through.
-  lassign $::env(ABUTMENT_CORRIDOR) corridor_width corridor_height
+# OUTLINE
+# A margin is the least whole number of pitches over the SoC's minimum of the signal layers whose tracks it
+# shifts (the vertical layers for the west margin, the horizontal ones for the south margin), so that the
+# tiles' shapes stay on the arrangement's tracks. The tiles abut at zero gap, so in a column their west pins
+# stay on the column's M4 tracks only if the tile's height is a whole number of M4 pitches.
+set margins {west 0 south 0}
+foreach side $soc_sides {
+  set grid 1
+  foreach name {M2 M3 M4 M5 M6 M7} {
+    if {[[$tech findLayer $name] getDirection] eq [dict get {west VERTICAL south HORIZONTAL} $side]} {
+      set grid [expr {$grid * [layer_pitch $name] / [gcd $grid [layer_pitch $name]]}]
+    }
+  }
+  dict set margins $side [expr {int(ceil($::env(ABUTMENT_MARGIN) * $units / double($grid))) * $grid}]
+}
+set offsets [dict get [list row [list west {0 0} east [list $tile_width 0]] \
+  column [list north [list 0 $tile_height] south {0 0}]] $tile_stacking]
+set origins {}
+foreach tile_side $tiles {
+  lassign [dict get $offsets $tile_side] x y
+  dict set origins $tile_side [list [expr {[dict get $margins west] + $x}] [expr {[dict get $margins south] + $y}]]
+}
+set die_width [expr {[dict get $margins west] + (2 - $stacking_index) * $tile_width}]
+set die_height [expr {[dict get $margins south] + (1 + $stacking_index) * $tile_height}]
+$block setDieArea [odb::new_Rect 0 0 $die_width $die_height]
+source $platform/openRoad/make_tracks.tcl
+set margin_words [lmap side $soc_sides {format "%s margin %s um" $side [um [dict get $margins $side]]}]
+puts "$tile_stacking: [um $die_width] x [um $die_height] um, [join $margin_words {, }]"
+
+foreach tile_side $tiles {
+  lassign [dict get $origins $tile_side] x y
+  set instance [$block findInst u_$tile_side]
+  $instance setOrient R0
+  $instance setLocation $x $y
+  $instance setPlacementStatus FIRM
+  puts "u_$tile_side at ([um $x], [um $y])"
+}
+
+# STRAPS ACROSS THE SEAM
+# Each supply strap of the abstract that reaches one tile's edge at the seam must meet one of the same net,
+# at the same place along the seam, on the other tile's edge. Straps that run across the seam must cross it,
+# since the SoC feeds the whole column through them. Straps that run along it, as in the row, feed each tile
+# on its own.
+set seam_index [expr {1 - $stacking_index}]
+set strap_ends {}
+set crossing 0
+foreach term [$tile getMTerms] {
+  if {[$term getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$term getMPins] {
+    foreach shape [$pin getGeometry] {
+      if {[$shape getTechLayer] eq "NULL"} {
+        continue
+      }
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      set low [lindex $box $seam_index]
+      set high [lindex $box [expr {$seam_index + 2}]]
+      if {[lindex $box [expr {$stacking_index + 2}]] - [lindex $box $stacking_index] > $high - $low} {
+        incr crossing
+      }
+      foreach tile_side $tiles {
+        if {[reaches $box [dict get $seam_edges $tile_side]]} {
+          lappend strap_ends [list $tile_side [$term getName] [[$shape getTechLayer] getName] $low $high]
+        }
+      }
+    }
+  }
+}
+set strap_count {}
+set strap_layers {}
+foreach strap_end $strap_ends {
+  lassign $strap_end side net layer low high
+  set other [expr {$side eq $first ? $second : $first}]
+  if {[lsearch -exact $strap_ends [list $other $net $layer $low $high]] < 0} {
+    fail "the $net strap on $layer from [um $low] to [um $high] um reaches the [dict get $seam_edges $side] edge,\
+      and no $net strap meets it on the [dict get $seam_edges $other] edge"
+  } elseif {$side eq $first} {
+    dict incr strap_count $net
+    dict set strap_layers $layer 1
+  }
+}
+if {[dict size $strap_count] > 0} {
+  puts "straps across the seam: [join [lmap {net count} $strap_count {format "%d of %s" $count $net}] {, }] on\
+    [join [dict keys $strap_layers] /]"
+} elseif {$crossing > 0} {
+  fail "no supply strap of the abstract crosses the seam"
+} else {
+  puts "straps across the seam: none, the supply straps run along the seam"
+}
+
+# PORTS
+# A pin reached from a side gets its port on that side's boundary, on the track nearest the pin, so that its
+# wire runs straight across the margin: on M4 at the pin's height on the west side, on M5 below the pin on the
+# south side. A pin that is not on its bus's edge gets its port all the same, and the router judges whether it
+# can be reached. Ports on M5 keep a free track between them, so that a wire can run up beside each.
+set side_layers {west M4 south M5}
+foreach {side layer} $side_layers {
+  set grid [$block findTrackGrid [$tech findLayer $layer]]
+  if {$side eq "west"} {
+    set tracks($layer) [lsort -integer [$grid getGridY]]
+  } else {
+    set tracks($layer) [lsort -integer [$grid getGridX]]
+  }
+  set used($layer) {}
+}
+set m5_pitch [layer_pitch M5]
+proc free_track {layer coordinate rule} {
+  upvar #0 tracks($layer) tracks used($layer) used
+  if {$rule eq "nearest"} {
+    set distances [lmap track $tracks {expr {abs($track - $coordinate)}}]
+    set index [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+  } else {
+    set index [lsearch -integer -bisect $tracks [expr {$coordinate - 1}]]
+    incr index
+  }
+  set gap [expr {$layer eq "M5" ? 1 : 0}]
+  while {[llength [lmap other $used {expr {abs($other - $index) <= $gap ? $other : [continue]}}]] > 0} {
+    incr index
+  }
+  lappend used $index
+  return [lindex $tracks $index]
+}
+
+foreach side $soc_sides {
+  set layer [dict get $side_layers $side]
+  set across_index [dict get {west 1 south 0} $side]
+  set word [dict get {west beside south under} $side]
+  set axis [dict get {west y south x} $side]
+  foreach tile_side $tiles {
+    set origin [dict get $origins $tile_side]
+    set count 0
+    set outside 0
+    set same_layer 0
+    set off_track 0
+    set lowest {}
+    set highest {}
+    foreach way [dict get $ways $tile_side] {
+      lassign $way name way_side
+      if {$way_side ne $side} {
+        continue
+      }
+      foreach bit [bus_bits $name] {
+        lassign [pin_shape $bit] box layers
+        set low [lindex $box $across_index]
+        set high [lindex $box [expr {$across_index + 2}]]
+        set at [expr {[lindex $origin $across_index] + ($low + $high) / 2}]
+        set track [free_track $layer $at nearest]
+        if {$layer in $layers} {
+          incr same_layer
+          if {$track != $at} {
+            incr off_track
+          }
+        }
+        if {$side eq "west"} {
+          set location [list 0 [um $track]]
+        } else {
+          set location [list [um $track] 0]
+        }
+        step "placing ${tile_side}_$bit" {
+          place_pin -pin_name ${tile_side}_$bit -layer $layer -location $location -force_to_die_boundary
+        }
+        incr count
+        set lowest [expr {$lowest eq "" ? $track : min($lowest, $track)}]
+        set highest [expr {$highest eq "" ? $track : max($highest, $track)}]
+        if {$name in $clock_and_reset} {
+          lassign $origin x y
+          puts [format "port %s at %s %s %s u_%s/%s on %s at (%s, %s)" ${tile_side}_$bit $axis [um $track] $word $tile_side \
+            $bit [join $layers /] [um [expr {$x + [lindex $box 0]}]] [um [expr {$y + [lindex $box 1]}]]]
+        }
+        if {[box_edge $box] ne $side} {
+          incr outside
+          puts "note: u_$tile_side/$bit at ([um [lindex $box 0]], [um [expr {([lindex $box 1] + [lindex $box 3]) / 2}]]) on\
+            [join $layers /] is not on the $side edge"
+        }
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
+    set tracks_note [expr {$same_layer > 0 ? ", off the $tile_stacking's $layer tracks: $off_track" : ""}]
+    puts "$side pins of u_$tile_side: $count ports on the $tile_stacking's $side boundary from $axis [um $lowest] to\
+      [um $highest]; pins off the $side edge: $outside$tracks_note"
+  }
+}
+
+# CORRIDOR
+# The corridor stands in the first tile's corner at the seam on the south side, its size from the floorplan.
+# Obstructions of the abstract inside it on M4 and M5 are reported, and the router judges whether they leave a
+# way through. The second tile's pins at the seam are reached up the corridor, the port of the highest pin
+# westmost so that no wire has to cross another on its way east.
+set corridor_pins {}
+foreach way [dict get $ways $second] {
+  lassign $way name way_side
+  if {$way_side ne "corridor"} {
+    continue
+  }
+  foreach bit [bus_bits $name] {
+    lassign [pin_shape $bit] box layers
+    lappend corridor_pins [list $bit [expr {([lindex $box 1] + [lindex $box 3]) / 2}] $layers [lindex $box 0]]
+  }
+}
+if {[llength $corridor_pins] > 0} {
+  lassign $corridor_size corridor_width corridor_height
   set corridor [list [expr {$tile_width - round($corridor_width * $units)}] 0 $tile_width [expr {round($corridor_height * $units)}]]
   lassign $corridor corridor_x0 corridor_y0 corridor_x1 corridor_y1
   puts "corridor: x [um $corridor_x0] to [um $corridor_x1], y [um $corridor_y0] to [um $corridor_y1] of the tile"
@@ -215,232 +471,35 @@ if {$tile_stacking eq "row"} {
     puts "corridor: $blocked obstructions of the abstract on $layer reach into it"
   }
 
-  # ROW PORTS
-  # Ports stand on the south boundary on M5 tracks, two pitches apart, so that a wire can run up beside each.
-  set m5_tracks [lsort -integer [[$block findTrackGrid [$tech findLayer M5]] getGridX]]
-  set m5_pitch [layer_pitch M5]
-  set used_tracks {}
-  proc free_track {x rule} {
-    if {$rule eq "nearest"} {
-      set distances [lmap track $::m5_tracks {expr {abs($track - $x)}}]
-      set index [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
-    } else {
-      set index [lsearch -integer -bisect $::m5_tracks [expr {$x - 1}]]
-      incr index
-    }
-    while {[lsearch -exact $::used_tracks [expr {$index - 1}]] >= 0 || [lsearch -exact $::used_tracks $index] >= 0
-           || [lsearch -exact $::used_tracks [expr {$index + 1}]] >= 0} {
-      incr index
-    }
-    lappend ::used_tracks $index
-    return [lindex $::m5_tracks $index]
-  }
-
-  proc place_port {port x} {
-    place_pin -pin_name $port -layer M5 -location [list [um $x] 0] -force_to_die_boundary
-  }
-
-  # Clock and reset of each tile: below their own pins.
-  foreach tile_side {west east} {
-    foreach name $clock_and_reset {
-      lassign [pin_shape $name] box layers
-      set x [expr {[dict get $origins $tile_side] + ([lindex $box 0] + [lindex $box 2]) / 2}]
-      set track [free_track $x nearest]
-      step "placing ${tile_side}_$name" {place_port ${tile_side}_$name $track}
-      puts [format "port %s at x %s under u_%s/%s on %s at (%s, %s)" ${tile_side}_$name [um $track] $tile_side $name \
-        [join $layers /] [um [expr {[dict get $origins $tile_side] + [lindex $box 0]}]] [um [expr {$margin + [lindex $box 1]}]]]
-    }
-  }
-
-  # Register port of the east tile: up the west tile's corridor, the port of the highest pin westmost so that
-  # no wire has to cross another on its way east.
-  set register_pins {}
-  foreach name $register_port {
-    foreach bit [bus_bits $name] {
-      lassign [pin_shape $bit] box layers
-      lappend register_pins [list $bit [expr {([lindex $box 1] + [lindex $box 3]) / 2}] $layers [lindex $box 0]]
-    }
-  }
-  set x [expr {[dict get $origins west] + $corridor_x0 + $m5_pitch}]
+  set first_x [lindex [dict get $origins $first] 0]
+  set x [expr {$first_x + $corridor_x0 + $m5_pitch}]
   set outside 0
   set port_tracks {}
-  foreach pin [lsort -real -decreasing -index 1 $register_pins] {
+  foreach pin [lsort -real -decreasing -index 1 $corridor_pins] {
     lassign $pin bit y layers pin_x
-    set track [free_track $x east]
+    set track [free_track M5 $x east]
     set x [expr {$track + 2 * $m5_pitch}]
     lappend port_tracks $track
-    if {$track > [dict get $origins west] + $corridor_x1 - $m5_pitch} {
-      fail "the register port does not fit the corridor: no track for east_$bit"
+    if {$track > $first_x + $corridor_x1 - $m5_pitch} {
+      fail "the corridor is too narrow: no track for ${second}_$bit"
       verdict
     }
-    step "placing east_$bit" {place_port east_$bit $track}
+    step "placing ${second}_$bit" {
+      place_pin -pin_name ${second}_$bit -layer M5 -location [list [um $track] 0] -force_to_die_boundary
+    }
     if {$pin_x != 0 || $y > $corridor_y1} {
       incr outside
-      puts "note: u_east/$bit at ([um $pin_x], [um $y]) on [join $layers /] is not on the west edge within the corridor's height"
+      puts "note: u_$second/$bit at ([um $pin_x], [um $y]) on [join $layers /] is not on the west edge within the corridor's height"
     }
   }
-  puts "register port: [llength $register_pins] ports from x [um [lindex $port_tracks 0]] to [um [lindex $port_tracks end]]\
-    in the west tile's corridor, $outside pins off the west edge within the corridor's height"
-} else {
-  # COLUMN NETLIST
-  # u_north drives the stream hop into u_south. Every west pin of both tiles (the register port, clock, reset
-  # and scan, and any other port whose pin stands on the west edge) comes from a port of the column, named
-  # after its tile.
-  set west_ports [concat $register_port $clock_and_reset $scan_port]
-  dict for {name properties} $buses {
-    if {$name in $west_ports || [regexp {^s_(in|out)_} $name]} {
-      continue
-    }
-    foreach bit [bus_bits $name] {
-      lassign [pin_shape $bit] box layers
-      if {[llength $box] > 0 && [lindex $box 0] <= 0} {
-        lappend west_ports $name
-        break
-      }
-    }
-  }
-  set ports {}
-  set declarations {}
-  set north_connections {}
-  set south_connections {}
-  foreach tile_side {north south} {
-    foreach name $west_ports {
-      lappend ports ${tile_side}_$name
-      lappend declarations "  [dict get $buses $name direction] [bus_range $name]${tile_side}_$name;"
-      lappend ${tile_side}_connections ".$name\(${tile_side}_$name\)"
-    }
-  }
-  foreach field $hop {
-    lappend declarations "  wire [bus_range s_out_$field]hop_$field;"
-    lappend north_connections ".s_out_$field\(hop_$field\)"
-    lappend south_connections ".s_in_$field\(hop_$field\)"
-  }
-  set netlist $out/tile_column.v
-  set file [open $netlist w]
-  puts $file "module tile_column ([join $ports {, }]);"
-  puts $file [join $declarations \n]
-  puts $file "  [$tile getName] u_north ([join $north_connections {, }]);"
-  puts $file "  [$tile getName] u_south ([join $south_connections {, }]);"
-  puts $file "endmodule"
-  close $file
-  step "linking the column" {
-    read_verilog $netlist
-    link_design tile_column
-  }
-  set block [ord::get_db_block]
+  puts "corridor: [llength $corridor_pins] ports of u_$second from x [um [lindex $port_tracks 0]] to [um [lindex $port_tracks end]]\
+    in u_$first's corridor, $outside pins off the west edge within the corridor's height"
+}
 
-  # OUTLINE
-  # The west margin, where the SoC's wires reach the tiles, is the least whole number of the vertical layers'
-  # pitches (M3, M5, M7) over the SoC's minimum, so that the tiles' vertical shapes stay on the column's
-  # tracks. The tiles abut at zero gap, the north tile one tile height above the south one, so their west pins
-  # stay on the column's M4 tracks only if the tile's height is a whole number of M4 pitches.
-  set grid 1
-  foreach name {M3 M5 M7} {
-    set grid [expr {$grid * [layer_pitch $name] / [gcd $grid [layer_pitch $name]]}]
-  }
-  set margin [expr {int(ceil($::env(ABUTMENT_MARGIN) * $units / double($grid))) * $grid}]
-  set column_width [expr {$tile_width + $margin}]
-  set column_height [expr {2 * $tile_height}]
-  $block setDieArea [odb::new_Rect 0 0 $column_width $column_height]
-  source $platform/openRoad/make_tracks.tcl
-  puts "column: [um $column_width] x [um $column_height] um, west margin [um $margin] um"
-
-  set origins [dict create north $tile_height south 0]
-  foreach tile_side {north south} {
-    set instance [$block findInst u_$tile_side]
-    $instance setOrient R0
-    $instance setLocation $margin [dict get $origins $tile_side]
-    $instance setPlacementStatus FIRM
-    puts "u_$tile_side at ([um $margin], [um [dict get $origins $tile_side]])"
-  }
-
-  # STRAPS ACROSS THE SEAM
-  # The abstract's supply pins are its M9 straps. Each that reaches the tile's south edge must meet one of the
-  # same net, at the same x, that reaches the north edge, where the south neighbour's strap continues it, and
-  # each on the north edge one on the south edge.
-  set strap_ends {}
-  foreach term [$tile getMTerms] {
-    if {[$term getSigType] ni {POWER GROUND}} {
-      continue
-    }
-    foreach pin [$term getMPins] {
-      foreach shape [$pin getGeometry] {
-        if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne "M9"} {
-          continue
-        }
-        if {[$shape yMin] <= 0} {
-          lappend strap_ends [list south [$term getName] [$shape xMin] [$shape xMax]]
-        }
-        if {[$shape yMax] >= $tile_height} {
-          lappend strap_ends [list north [$term getName] [$shape xMin] [$shape xMax]]
-        }
-      }
-    }
-  }
-  set strap_count {}
-  foreach strap_end $strap_ends {
-    lassign $strap_end side net x0 x1
-    set other [expr {$side eq "south" ? "north" : "south"}]
-    if {[lsearch -exact $strap_ends [list $other $net $x0 $x1]] < 0} {
-      fail "the $net strap on M9 at x [um $x0] to [um $x1] um reaches the $side edge, and no $net strap meets it on the $other edge"
-    } elseif {$side eq "south"} {
-      dict incr strap_count $net
-    }
-  }
-  if {[dict size $strap_count] == 0} {
-    fail "no M9 supply strap of the abstract crosses the seam"
-  }
-  puts "straps across the seam: [join [lmap {net count} $strap_count {format "%d of %s" $count $net}] {, }] on M9"
-
-  # COLUMN PORTS
-  # Each west pin of a tile gets a port on the column's west boundary, on the M4 track nearest the pin's
-  # height, so that its wire runs straight across the margin. A pin that is not on the west edge gets its port
-  # all the same, and the router judges whether it can be reached.
-  set m4_tracks [lsort -integer [[$block findTrackGrid [$tech findLayer M4]] getGridY]]
-  set used_tracks {}
-  proc free_track {y} {
-    set distances [lmap track $::m4_tracks {expr {abs($track - $y)}}]
-    set index [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
-    while {[lsearch -exact $::used_tracks $index] >= 0} {
-      incr index
-    }
-    lappend ::used_tracks $index
-    return [lindex $::m4_tracks $index]
-  }
-  foreach tile_side {north south} {
-    set origin [dict get $origins $tile_side]
-    set count 0
-    set outside 0
-    set off_track 0
-    set lowest {}
-    set highest {}
-    foreach name $west_ports {
-      foreach bit [bus_bits $name] {
-        lassign [pin_shape $bit] box layers
-        set y [expr {$origin + ([lindex $box 1] + [lindex $box 3]) / 2}]
-        set track [free_track $y]
-        if {$track != $y} {
-          incr off_track
-        }
-        step "placing ${tile_side}_$bit" {
-          place_pin -pin_name ${tile_side}_$bit -layer M4 -location [list 0 [um $track]] -force_to_die_boundary
-        }
-        incr count
-        set lowest [expr {$lowest eq "" ? $track : min($lowest, $track)}]
-        set highest [expr {$highest eq "" ? $track : max($highest, $track)}]
-        if {$name in $clock_and_reset} {
-          puts [format "port %s at y %s beside u_%s/%s on %s at (%s, %s)" ${tile_side}_$bit [um $track] $tile_side $bit \
-            [join $layers /] [um [expr {$margin + [lindex $box 0]}]] [um [expr {$origin + [lindex $box 1]}]]]
-        }
-        if {[lindex $box 0] > 0} {
-          incr outside
-          puts "note: u_$tile_side/$bit at ([um [lindex $box 0]], [um [expr {([lindex $box 1] + [lindex $box 3]) / 2}]]) on [join $layers /] is not on the west edge"
-        }
-      }
-    }
-    puts "west pins of u_$tile_side: $count ports on the column's west boundary from y [um $lowest] to [um $highest];\
-      pins off the west edge: $outside, off the column's M4 tracks: $off_track"
-  }
+# STREAM ENDS
+dict for {tile_side names} $far_ends {
+  set count [llength [concat {*}[lmap name $names {bus_bits $name}]]]
+  puts "stream end of u_$tile_side, left to the next tile: $count pins of [join $names {, }]"
 }
 
 # ROUTING
