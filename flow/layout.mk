@@ -183,6 +183,19 @@ check-spares-bad: $(LAYOUT_dsp_cluster)/3_place.odb
 		&& echo "the spare check fails the bad spares as expected"
 .PHONY: check-spares-bad
 
+# The spare check must hold spares used by change lists to them, on an edited copy of the placed cluster whose
+# spares are joined as an ECO would join them, with exactly the listed findings.
+SPARES_USED_BAD := $(LAYOUT_dsp_cluster)/spares_used_bad
+check-spares-used-bad: $(LAYOUT_dsp_cluster)/3_place.odb
+	@mkdir -p $(SPARES_USED_BAD)
+	@python3 tests/cases/spares_used_bad/use_spares.py $(LAYOUT_dsp_cluster)/3_place.def $(SPARES_USED_BAD)/3_place.def
+	@if $(call layout_env,dsp_cluster,$(LAYOUT_CORNER)) CHECK_DEF=$(SPARES_USED_BAD)/3_place.def \
+		CHECK_CHANGES=tests/cases/spares_used_bad/dsp_cluster.changes openroad -exit -no_init scripts/check_spares.tcl \
+		> $(SPARES_USED_BAD)/check.log 2>&1; then echo "the spare check passed spares that do not match the change list"; exit 1; fi
+	@grep '^FAIL' $(SPARES_USED_BAD)/check.log | diff tests/cases/spares_used_bad/expected.txt - \
+		&& echo "the spare check fails the spares that do not match the change list as expected"
+.PHONY: check-spares-used-bad
+
 # PICTURES
 # A picture of each placed level for runs/, drawn from its DEF and reduced to a palette.
 define picture_rules

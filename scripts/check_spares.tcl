@@ -9,6 +9,8 @@ if {[info exists ::env(CHECK_SETTINGS)]} {
 }
 set share_min 1
 set share_max 2
+# The change lists that the layout carries, oldest first (CHECK_CHANGES), for the layout of an ECO.
+set change_lists [expr {[info exists ::env(CHECK_CHANGES)] ? $::env(CHECK_CHANGES) : ""}]
 
 # DESIGN
 read_layout $platform $::env(LAYOUT_MACRO_LEF) $def
@@ -59,10 +61,71 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CHANGE LISTS
+# Each changed pin keeps its last change, as the ECO stages applied the lists in turn. A change is kept as
+# {where verb target}: a connect's target is a net, a move's the driver's pin.
+set changed [dict create]
+foreach list_file $change_lists {
+  if {[catch {open $list_file} stream]} {
+    fail "cannot read the change list $list_file"
+    continue
+  }
+  set line_number 0
+  foreach line [split [read $stream] \n] {
+    incr line_number
+    set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+    if {[llength $words] == 0} {
+      continue
+    }
+    lassign $words verb pin target
+    if {$verb ni {connect move} || [llength $words] != 3 || ![regexp {^(.+)/([^/]+)$} $pin]} {
+      fail "line $line_number of $list_file is no change that the ECO stage takes"
+      continue
+    }
+    dict set changed $pin [list "line $line_number of $list_file" $verb $target]
+  }
+  close $stream
+}
+
+# Pins of spares that the lists name: inputs that left their tie, outputs that drive a load.
+proc instance_of {pin} {
+  return [string range $pin 0 [expr {[string last / $pin] - 1}]]
+}
+proc pin_of {pin} {
+  return [string range $pin [expr {[string last / $pin] + 1}] end]
+}
+proc find_iterm {pin} {
+  set inst [$::block findInst [instance_of $pin]]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [pin_of $pin]]
+}
+set spare_inputs [dict create]
+set spare_outputs [dict create]
+dict for {pin change} $changed {
+  lassign $change where verb target
+  if {[string match spare_* [instance_of $pin]]} {
+    dict set spare_inputs $pin $change
+  }
+  if {$verb eq "move" && [string match spare_* [instance_of $target]]} {
+    dict lappend spare_outputs $target [list $pin $where]
+  }
+}
+foreach pin [concat [dict keys $spare_inputs] [dict keys $spare_outputs]] {
+  if {[find_iterm $pin] eq "NULL"} {
+    fail "the change lists name $pin, which the layout does not hold"
+  }
+}
+
 # MIX AND CONNECTIONS
+# A spare that the lists name is held to them: each named input on the net that its change gives, each named
+# output driving the loads moved onto it, and every other pin as in an unused spare.
 if {[dict size $groups] == 0} {
   fail "the level has no spare groups"
 }
+set used {}
+set tie_loads {}
 set mix [concat {TIELOx1 TIEHIx1} $spare_mix]
 set wanted {}
 foreach type $mix {
@@ -92,6 +155,7 @@ foreach group [lsort [dict keys $groups]] {
     if {[$inst getPlacementStatus] ne "FIRM"} {
       fail "$name is [string tolower [$inst getPlacementStatus]], not fixed"
     }
+    set connections {}
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} {
         continue
@@ -99,7 +163,20 @@ foreach group [lsort [dict keys $groups]] {
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
       set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
-      if {[$iterm isInputSignal]} {
+      set shown [expr {$net_name eq "" ? "no net" : $net_name}]
+      if {[$iterm isInputSignal] && [dict exists $spare_inputs $name/$pin]} {
+        lassign [dict get $spare_inputs $name/$pin] where verb target
+        if {$verb eq "connect"} {
+          set wanted_net $target
+        } else {
+          set driver [find_iterm $target]
+          set wanted_net [expr {$driver eq "NULL" || [$driver getNet] eq "NULL" ? "" : [[$driver getNet] getName]}]
+        }
+        if {$net_name eq "" || $net_name ne $wanted_net} {
+          fail "input $pin of $name is on $shown, not on [expr {$wanted_net eq "" ? "the net of $target" : $wanted_net}] as $where makes it"
+        }
+        lappend connections "$pin=$shown"
+      } elseif {[$iterm isInputSignal]} {
         if {$net_name eq ""} {
           fail "input $pin of $name is open"
         } elseif {$net_name ni [list ${group}_tie_low ${group}_tie_high]} {
@@ -108,11 +185,30 @@ foreach group [lsort [dict keys $groups]] {
       } elseif {$type eq "TIELOx1" || $type eq "TIEHIx1"} {
         set tie [expr {$type eq "TIELOx1" ? "${group}_tie_low" : "${group}_tie_high"}]
         if {$net_name ne $tie} {
-          fail "output $pin of $name is on [expr {$net_name eq "" ? "no net" : $net_name}], not on $tie"
+          fail "output $pin of $name is on $shown, not on $tie"
         }
+        if {[dict exists $spare_outputs $name/$pin]} {
+          foreach load [dict get $spare_outputs $name/$pin] {
+            lappend tie_loads [list $name [lindex $load 0]]
+          }
+        }
+      } elseif {[dict exists $spare_outputs $name/$pin]} {
+        foreach load [dict get $spare_outputs $name/$pin] {
+          lassign $load load_pin where
+          set load_iterm [find_iterm $load_pin]
+          if {$net_name eq ""} {
+            fail "output $pin of $name drives no net, though $where moves $load_pin onto it"
+          } elseif {$load_iterm ne "NULL" && [$load_iterm getNet] ne $net} {
+            fail "$load_pin is not on $net_name, which $where moves it onto"
+          }
+        }
+        lappend connections "$pin=$shown"
       } elseif {$net_name ne ""} {
         fail "output $pin of $name drives $net_name"
       }
+    }
+    if {[llength $connections] > 0 && $type ni {TIELOx1 TIEHIx1}} {
+      lappend used [list $name $type [lsort $connections]]
     }
   }
   dict set outlines $group [list $x0 $y0 $x1 $y1]
@@ -212,10 +308,11 @@ set worst {}
 if {[llength $registers] == 0} {
   fail "the level has no registers"
 }
+set used_names [lmap entry $used {lindex $entry 0}]
 foreach type [dict keys $spare_count] {
   set places {}
   foreach inst $spares {
-    if {[cell_type [$inst getMaster]] eq $type} {
+    if {[cell_type [$inst getMaster]] eq $type && [$inst getName] ni $used_names} {
       lappend places [centre $inst]
     }
   }
@@ -279,13 +376,36 @@ table {item value} [list \
   [list "pitch set, um" [join $spare_pitch " x "]] \
   [list registers [llength $registers]]]
 puts ""
+set used_count [dict create]
+foreach entry $used {
+  dict incr used_count [lindex $entry 1]
+}
 set rows {}
 dict for {type count} $spare_count {
   set mix_count [expr {[dict exists $wanted $type] ? [dict get $wanted $type] * [dict size $groups] : 0}]
-  lappend rows [list $type $count $mix_count {*}[dict get $worst $type]]
+  set taken [expr {[dict exists $used_count $type] ? [dict get $used_count $type] : 0}]
+  lappend rows [list $type $count $mix_count $taken [expr {$count - $taken}] {*}[dict get $worst $type]]
 }
-table {cell spares "by the mix" "worst distance, um" "farthest register" "its centre, um"} $rows
+table {cell spares "by the mix" used left "worst distance to one left, um" "farthest register" "its centre, um"} $rows
 puts ""
+
+# USED SPARES
+# Ties stay on their tie nets and keep serving their groups, so they count as left; the loads that the lists
+# moved onto them are listed apart.
+if {[llength $change_lists] > 0} {
+  set gates [expr {$spare_total - [dict get $spare_count TIELOx1] - [dict get $spare_count TIEHIx1]}]
+  puts "Spares used by the change lists [join $change_lists {, }]: [llength $used] of $gates gates and\
+    flip-flops, [expr {$gates - [llength $used]}] left"
+  puts ""
+  if {[llength $used] > 0} {
+    table {spare cell connections} [lmap entry [lsort -index 0 $used] {list [lindex $entry 0] [lindex $entry 1] [join [lindex $entry 2] " "]}]
+    puts ""
+  }
+  if {[llength $tie_loads] > 0} {
+    table {tie "load moved onto it"} [lsort -index 0 $tie_loads]
+    puts ""
+  }
+}
 
 # VERDICT
 if {$failures > 0} {
