@@ -20,6 +20,19 @@ $(if $(CLK_PERIOD_PS),,$(error no clk period from $(VARIANT_LIMITS)))
 SPEED_GRADES := 1ghz
 SPEED_GRADE := $(filter $(SPEED_GRADES),$(VARIANT))
 
+# REVISION
+# REVISION=3 names revision 3 of the row product (ID 0x4A480003, the ECO eco/clip_flag in build/<level>/rev3, made
+# from revision 2's routed layouts) for the targets that judge or hand off one set of final layouts: the own
+# checks (CHECK_STAGE=final), the spare checks and the hand-off, which then work in build/checks-rev3 and
+# build/handoff-rev3. Without it they take the layouts of the product as released: revision 2 of the row product
+# (FINAL_LAYOUT=eco), the base layouts of a variant. The ECO stage, the views and the sign-off of revision 3 have
+# targets of their own (flow/eco.mk, SIGN-OFF below). A variant has no revisions.
+REVISION ?=
+REVISIONS := 3
+$(if $(filter-out $(REVISIONS),$(REVISION)),$(error REVISION=$(REVISION) is not a revision built here; the revisions are: (none, the product as released) $(REVISIONS)))
+$(if $(and $(VARIANT),$(REVISION)),$(error REVISION=$(REVISION) is a revision of the 900 MHz row product: call it without VARIANT))
+REVISION_SUFFIX := $(if $(REVISION),-rev$(REVISION))
+
 LEVELS := dsp_cluster jinghu_dsp
 # A level's layout settings, and its variant's after them where the variant has any (flow/<level>/<variant>.tcl).
 level_settings = flow/$(1)/settings.tcl $(if $(VARIANT),$(wildcard flow/$(1)/$(VARIANT).tcl))
@@ -173,10 +186,10 @@ signoff-dsp_cluster: gds-dsp_cluster $(GRADE_DESIGNS)
 signoff-jinghu_dsp: gds-jinghu_dsp $(GRADE_DESIGNS)
 	signoff run signoff/jinghu_dsp$(VARIANT_SUFFIX).toml --out $(SIGNOFF_OUT_jinghu_dsp) $(SIGNOFF_ARGS)
 
-# The metal-only ECO is the 900 MHz row product's alone.
+# The metal-only ECOs are the 900 MHz row product's alone.
 ifneq ($(VARIANT),)
-ifneq ($(filter signoff-eco-% eco-%,$(MAKECMDGOALS)),)
-$(error the ECO eco/layout_revision is the 900 MHz row product's: call $(filter signoff-eco-% eco-%,$(MAKECMDGOALS)) without VARIANT)
+ifneq ($(filter signoff-eco-% eco-% eco signoff-rev3% check-abstract-bad,$(MAKECMDGOALS)),)
+$(error the ECOs in eco/ are the 900 MHz row product's: call $(filter signoff-eco-% eco-% eco signoff-rev3% check-abstract-bad,$(MAKECMDGOALS)) without VARIANT)
 endif
 endif
 

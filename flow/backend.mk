@@ -19,21 +19,30 @@ backend_env = $(call layout_env,$(1),SS) LAYOUT_OUT=$(BUILD)/$(1)/backend LAYOUT
 	LAYOUT_PLACED=$(BUILD)/$(1)/layout/3_place.odb
 backend_settings = $(PNR_VERSION) $(PLATFORM_DIR) $(LAYOUT_VT) $(BACKEND_CORNERS) $(BACKEND_THREADS_$(1)) clk $(CLK_PERIOD_PS) ps
 # The fast views are found from the slow ones by name.
-backend_views = $(MACRO_LEF_$(1)) $(MACRO_LIB_$(1)) $(subst _SS.,_FF.,$(MACRO_LIB_$(1)))
+backend_views = $(call level_macro_lef,$(1),$(2)) $(call level_macro_lib,$(1),$(2)) \
+	$(subst _SS.,_FF.,$(call level_macro_lib,$(1),$(2)))
+# $(call level_macro_lef,LEVEL[,CLUSTER_VIEWS]) and level_macro_lib: the level's macro views, with the cluster's
+# taken from CLUSTER_VIEWS in place of $(VIEWS), for a top that reads an ECO'd cluster. views_env puts them in
+# a stage's environment, and is empty for the cluster's own views.
+level_macro_lef = $(if $(2),$(patsubst $(VIEWS)/%,$(2)/%,$(MACRO_LEF_$(1))),$(MACRO_LEF_$(1)))
+level_macro_lib = $(if $(2),$(patsubst $(VIEWS)/%,$(2)/%,$(MACRO_LIB_$(1))),$(MACRO_LIB_$(1)))
+views_env = $(if $(filter-out $(VIEWS),$(2)),LAYOUT_MACRO_LEF='$(call level_macro_lef,$(1),$(2))' \
+	LAYOUT_MACRO_LIB='$(call level_macro_lib,$(1),$(2))')
 stage_summary = grep -E '^(Design area|corner|clk |mean clock|tns)|GRT-9011|DRT-0199|DPL-0001|^global route' $(1) | tail -n 24
 
 # FINISHING
 # Fill, final checks, netlist, SPEF and GDS of a routed database, in the folder that holds it: the base's
-# backend folder, or an ECO's folder (flow/eco.mk).
-# $(call finishing_rules,LEVEL,FOLDER,BLOCK_GDS)
+# backend folder, or an ECO's folder (flow/eco.mk). A top whose cluster was changed by an ECO names that
+# cluster's views, which its stamp then follows too.
+# $(call finishing_rules,LEVEL,FOLDER,BLOCK_GDS[,CLUSTER_VIEWS])
 define finishing_rules
-$(2)/finish.sha256: FORCE $(2)/5_route.odb
-	@$$(call write_stamp,$(2)/5_route.odb constraints/$(1).func.sdc flow/setup.tcl flow/corners.tcl flow/vt_policy.tcl \
-		flow/finish.tcl $$(call level_settings,$(1)),$$(call backend_settings,$(1)))
+$(2)/finish.sha256: FORCE $(2)/5_route.odb $(if $(4),$$(call backend_views,$(1),$(4)))
+	@$$(call write_stamp,$(2)/5_route.odb $(if $(4),$$(call backend_views,$(1),$(4))) constraints/$(1).func.sdc flow/setup.tcl \
+		flow/corners.tcl flow/vt_policy.tcl flow/finish.tcl $$(call level_settings,$(1)),$$(call backend_settings,$(1)))
 
 $(2)/6_final.odb: $(2)/finish.sha256
 	@echo "finishing of $(1): $(2)/finish.log"
-	@$$(call backend_env,$(1)) LAYOUT_OUT=$(2) $$(call place_and_route,flow/finish.tcl,$(2)/finish.log) \
+	@$$(call backend_env,$(1)) LAYOUT_OUT=$(2) $$(call views_env,$(1),$(4)) $$(call place_and_route,flow/finish.tcl,$(2)/finish.log) \
 		|| { tail -n 20 $(2)/finish.log; exit 1; }
 	@$$(call stage_summary,$(2)/finish.log)
 
@@ -41,7 +50,7 @@ $(2)/6_final.odb: $(2)/finish.sha256
 $(2)/6_final.gds: $(2)/6_final.odb scripts/gds_merge.py $(3)
 	@echo "GDS of $(1): $(2)/gds.log"
 	@klayout -b -r scripts/gds_merge.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd layout_def=$(2)/6_final.def \
-		-rd lefs="$(CELL_LEF) $$(MACRO_LEF_$(1))" -rd gds="$(CELL_GDS)" -rd blocks="$(3)" \
+		-rd lefs="$(CELL_LEF) $$(call level_macro_lef,$(1),$(4))" -rd gds="$(CELL_GDS)" -rd blocks="$(3)" \
 		-rd top=$(1) -rd out=$$@ > $(2)/gds.log 2>&1 || { tail -n 20 $(2)/gds.log; exit 1; }
 	@tail -n 1 $(2)/gds.log
 
