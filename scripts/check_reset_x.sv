@@ -148,12 +148,22 @@ module check_reset_x;
     repeat (IDLE_EDGES) @(posedge clk);
     read_register(16'h0000);
     read_register(16'h0011);
+`ifdef CLIP_REGISTER
+    // CLIP of each cluster (revision 3), read through the forwarding decode of the core registers.
+    read_register(16'h4270);
+    read_register(16'h5270);
+    read_register(16'h6270);
+    read_register(16'h7270);
+`endif
     repeat (IDLE_EDGES) @(posedge clk);
     finish();
   end
 
 `else
   // DESIGN
+  logic cfg_req = 1'b0;
+  logic [11:0] cfg_addr = '0;
+  logic [31:0] cfg_rdata;
   logic cfg_ack;
   logic shm_rd_req;
   logic shm_wr_req;
@@ -173,11 +183,11 @@ module check_reset_x;
     .shm_wr_data(),
     .shm_rd_data(32'd0),
     .shm_rd_valid(1'b0),
-    .cfg_req(1'b0),
+    .cfg_req(cfg_req),
     .cfg_we(1'b0),
-    .cfg_addr(12'd0),
+    .cfg_addr(cfg_addr),
     .cfg_wdata(32'd0),
-    .cfg_rdata(),
+    .cfg_rdata(cfg_rdata),
     .cfg_ack(cfg_ack),
     .scan_en(1'b0),
     .scan_in(4'd0),
@@ -195,6 +205,29 @@ module check_reset_x;
     end
   end
 
+  // CONFIGURATION READ
+  // A read through the four-phase handshake, bounded in clk edges. The read data register loads on the edge
+  // that raises the acknowledge.
+  task automatic read_config(logic [11:0] address);
+    int edges = 0;
+    @(posedge clk);
+    cfg_addr <= address;
+    cfg_req <= 1'b1;
+    do begin
+      @(posedge clk);
+      edges++;
+    end while (cfg_ack !== 1'b1 && edges < 20);
+    if (cfg_ack !== 1'b1) begin
+      unknown_edges++;
+      $display("%0.3f ns: no cfg_ack for a read of 0x%03h", $realtime, address);
+    end else begin
+      expect_known("cfg_rdata", cfg_rdata);
+      $display("%0.3f ns: read 0x%03h = 0x%08h", $realtime, address, cfg_rdata);
+    end
+    cfg_req <= 1'b0;
+    repeat (4) @(posedge clk);
+  endtask
+
   // SEQUENCE
   initial begin
     repeat (SETTLE_EDGES) @(posedge clk);
@@ -203,6 +236,11 @@ module check_reset_x;
     #(CLK_PERIOD / 4);
     rst_n = 1'b1;
     repeat (IDLE_EDGES) @(posedge clk);
+`ifdef CLIP_REGISTER
+    // CLIP (revision 3)
+    read_config(12'h270);
+    repeat (IDLE_EDGES) @(posedge clk);
+`endif
     finish();
   end
 `endif

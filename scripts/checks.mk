@@ -3,14 +3,29 @@
 # and fails when it cannot run. Each has a case in tests/cases that it must fail.
 include tools/checks.mk
 
-CHECKS_DIR := $(BUILD)/checks
+CHECKS_DIR := $(BUILD)/checks$(REVISION_SUFFIX)
 
 # NETLISTS
 # CHECK_STAGE names the netlists judged: synth, place (the stitched netlist) or final (the routed one).
 # FINAL_LAYOUT names the folder of the final layouts: backend for the base, eco for the ECO'd layouts.
+# REVISION=3 judges revision 3: its final layouts in build/<level>/rev3, and in place of the frozen RTL and its
+# synthesis the patched RTL and the patched RTL's synthesis (flow/eco.mk). It has no placed stage of its own.
+ifneq ($(REVISION_ECO),)
+CHECK_STAGE ?= final
+$(if $(filter place,$(CHECK_STAGE)),$(error REVISION=$(REVISION) has no placed netlists of its own: call it with CHECK_STAGE=final))
+$(if $(filter-out $(ECO_FOLDER_$(REVISION_ECO)),$(FINAL_LAYOUT)),$(error REVISION=$(REVISION) judges the layouts in $(ECO_FOLDER_$(REVISION_ECO)), not FINAL_LAYOUT=$(FINAL_LAYOUT)))
+FINAL_LAYOUT := $(ECO_FOLDER_$(REVISION_ECO))
+check_rtl = $(call eco_rtl,$(REVISION_ECO),$(1))
+synth_netlist = $(ECO_BUILD_$(REVISION_ECO))/synth/$(1).v
+else
 CHECK_STAGE ?= place
 FINAL_LAYOUT ?= backend
-stage_netlist = $(BUILD)/$(1)/$(if $(filter synth,$(2)),synth/$(1).v,$(if $(filter final,$(2)),$(FINAL_LAYOUT)/6_final.v,layout/3_place.v))
+check_rtl = $(RTL_$(1))
+synth_netlist = $(BUILD)/$(1)/synth/$(1).v
+endif
+# The cluster's views of the final layouts, for the checks that time one level alone.
+FINAL_VIEWS := $(if $(REVISION_ECO),$(ECO_VIEWS_$(REVISION_ECO)),$(VIEWS))
+stage_netlist = $(if $(filter synth,$(2)),$(call synth_netlist,$(1)),$(BUILD)/$(1)/$(if $(filter final,$(2)),$(FINAL_LAYOUT)/6_final.v,layout/3_place.v))
 stage_netlists_dsp_cluster = $(call stage_netlist,dsp_cluster,$(1))
 stage_netlists_jinghu_dsp = $(call stage_netlist,jinghu_dsp,$(1)) $(call stage_netlist,dsp_cluster,$(1))
 require_files = for file in $(1); do test -f $$file || { echo "$(2) FAIL: $$file is missing"; exit 1; }; done
@@ -65,17 +80,21 @@ check-scan-shift-bad: $(CELL_MODELS)
 .PHONY: check-scan-shift-bad
 
 # FOUR-STATE RESET
-# The RTL and the netlists of RESET_STAGES, each started unknown, reset and left idle.
+# The RTL and the netlists of RESET_STAGES, each started unknown, reset and left idle. Revision 3 also reads its
+# CLIP register in every cluster after the idle edges (RESET_DEFINES): the flag has a reset and takes the three
+# clip registers, which have none, on every edge, so a clip register that is not known after reset leaves the
+# flag unknown too.
 RESET_STAGES ?= synth $(CHECK_STAGE)
-reset_x_rtl = $(call simulate_rtl,check_reset_x,$(2),LEVEL_$(1) $(CLK_DEFINE),$(3) $(MODELS) \
+RESET_DEFINES := $(if $(filter clip_flag,$(REVISION_ECO)),CLIP_REGISTER)
+reset_x_rtl = $(call simulate_rtl,check_reset_x,$(2),LEVEL_$(1) $(CLK_DEFINE) $(4),$(3) $(MODELS) \
 	scripts/check_reset_x.sv,$(2)/rtl.log); \
-	grep -E 'unknown|^clk period|^RESET X ' $(2)/rtl.log || tail -n 20 $(2)/rtl.log; grep -q '^RESET X PASS' $(2)/rtl.log
+	grep -E 'unknown|^clk period| ns: read |^RESET X ' $(2)/rtl.log || tail -n 20 $(2)/rtl.log; grep -q '^RESET X PASS' $(2)/rtl.log
 
 define reset_x_rules
 check-reset-x-$(1): $(CELL_MODELS)
 	@rm -rf $(CHECKS_DIR)/reset_x_$(1) && mkdir -p $(CHECKS_DIR)/reset_x_$(1)
 	@echo "four-state reset of $(1), RTL: $(CHECKS_DIR)/reset_x_$(1)/rtl.log"
-	@$$(call reset_x_rtl,$(1),$(CHECKS_DIR)/reset_x_$(1),$$(RTL_$(1)))
+	@$$(call reset_x_rtl,$(1),$(CHECKS_DIR)/reset_x_$(1),$$(call check_rtl,$(1)),$(RESET_DEFINES))
 	@for stage in $(RESET_STAGES); do \
 		case $$$$stage in \
 			synth) netlists="$$(call stage_netlists_$(1),synth)";; \
@@ -86,9 +105,9 @@ check-reset-x-$(1): $(CELL_MODELS)
 		log=$(CHECKS_DIR)/reset_x_$(1)/$$$$stage.log; \
 		echo "four-state reset of $(1), $$$$stage netlist: $$$$log"; \
 		$$(call require_files,$$$$netlists,four-state reset); \
-		$$(call simulate_netlist,check_reset_x,$(CHECKS_DIR)/reset_x_$(1),LEVEL_$(1) $$(CLK_DEFINE),$(CELL_MODELS) \
+		$$(call simulate_netlist,check_reset_x,$(CHECKS_DIR)/reset_x_$(1),LEVEL_$(1) $$(CLK_DEFINE) $(RESET_DEFINES),$(CELL_MODELS) \
 			$(MACRO_MODELS) $$$$netlists scripts/check_reset_x.sv,$$$$log); \
-		grep -E 'unknown|^clk period|^RESET X ' $$$$log || tail -n 20 $$$$log; \
+		grep -E 'unknown|^clk period| ns: read |^RESET X ' $$$$log || tail -n 20 $$$$log; \
 		grep -q '^RESET X PASS' $$$$log || exit 1; \
 	done
 .PHONY: check-reset-x-$(1)
@@ -106,6 +125,17 @@ check-reset-x-bad:
 		&& echo "the four-state reset check fails the register without reset as expected"
 .PHONY: check-reset-x-bad
 
+# The read of CLIP must fail on a copy of the cluster's RTL that answers 0x270 from a register without reset.
+RESET_CLIP_BAD := $(CHECKS_DIR)/reset_x_clip_bad
+check-reset-x-clip-bad:
+	@rm -rf $(RESET_CLIP_BAD) && mkdir -p $(RESET_CLIP_BAD) && cp -r rtl $(RESET_CLIP_BAD)/
+	@patch -s -d $(RESET_CLIP_BAD) -p1 < tests/cases/reset_x_clip_bad/unknown_flag.patch
+	@if $(call reset_x_rtl,dsp_cluster,$(RESET_CLIP_BAD),$(addprefix $(RESET_CLIP_BAD)/,$(RTL_dsp_cluster)),CLIP_REGISTER) > /dev/null; \
+		then echo "the four-state reset check passed a CLIP register without reset"; exit 1; fi
+	@grep -oE '[^ ]+ is unknown$$' $(RESET_CLIP_BAD)/rtl.log | diff tests/cases/reset_x_clip_bad/expected.txt - \
+		&& echo "the four-state reset check fails the CLIP register without reset as expected"
+.PHONY: check-reset-x-clip-bad
+
 # SLVT SHARE
 # The synthesized netlist and the layout of CHECK_STAGE, taps and fillers left out.
 SLVT_MAX_PCT := 28
@@ -113,7 +143,7 @@ stage_def = $(BUILD)/$(1)/$(if $(filter final,$(2)),$(FINAL_LAYOUT)/6_final.def,
 
 define vt_share_rules
 check-vt-share-$(1):
-	@python3 scripts/check_vt_share.py $(SLVT_MAX_PCT) $(BUILD)/$(1)/synth/$(1).v $$(call stage_def,$(1),$$(CHECK_STAGE))
+	@python3 scripts/check_vt_share.py $(SLVT_MAX_PCT) $$(call synth_netlist,$(1)) $$(call stage_def,$(1),$$(CHECK_STAGE))
 .PHONY: check-vt-share-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call vt_share_rules,$(level))))
@@ -208,7 +238,7 @@ bank_latency = mkdir -p $(1) && python3 scripts/bank_latency_case.py $(1)/setup.
 check-bank-latency:
 	@rm -rf $(CHECKS_DIR)/bank_latency
 	@echo "bank and link latency: $(CHECKS_DIR)/bank_latency/latency.log"
-	@$(call bank_latency,$(CHECKS_DIR)/bank_latency,$(RTL_jinghu_dsp))
+	@$(call bank_latency,$(CHECKS_DIR)/bank_latency,$(call check_rtl,jinghu_dsp))
 .PHONY: check-bank-latency
 
 # The check must fail on a copy of the RTL with one more register in front of each cluster's shared-memory port
@@ -321,7 +351,7 @@ PORT_SLACKS_CORNERS := SS FF
 PORT_SLACKS_THREADS := 4
 PORT_SLACKS_GROUPS ?= constraints/dsp_cluster.func.sdc
 port_slacks_env = $(call layout_env,$(1),$(2)) LAYOUT_OUT=$(CHECKS_DIR)/port_slacks LAYOUT_THREADS=$(PORT_SLACKS_THREADS) \
-	LAYOUT_MACRO_LIB='$(call corner_macro_libs,$(1),$(2),$(VIEWS))' \
+	LAYOUT_MACRO_LEF='$(call level_macro_lef,$(1),$(FINAL_VIEWS))' LAYOUT_MACRO_LIB='$(call corner_macro_libs,$(1),$(2),$(FINAL_VIEWS))' \
 	PORT_SLACKS_DB=$(BUILD)/$(1)/$(FINAL_LAYOUT)/6_final.odb PORT_SLACKS_SPEF=$(BUILD)/$(1)/$(FINAL_LAYOUT)/6_final_$(2).spef \
 	PORT_SLACKS_GROUPS=$(3)
 # $(call port_slacks,LEVEL,CORNER,GROUPS,LOG[,SCOPE]); SCOPE "ports" has the top time its own ports.
@@ -374,11 +404,47 @@ check-port-slacks-tile-bad:
 		&& echo "the port slack check fails the unread line, the missing tile port and the group without a timed path as expected"
 .PHONY: check-port-slacks-tile-bad
 
+# USED SPARE FLIP-FLOPS AND THEIR FAULTS
+# The spare flip-flops that the change lists of the final layouts' ECO put to use stand outside the scan chains.
+# scripts/spare_faults.py lists them from the final netlist of each level, and the pins in their D and QN cones
+# whose stuck-at faults no chain observes, into $(CHECKS_DIR)/spare_faults_<level>.txt. It fails on a used
+# spare flop that the lists do not name, or one that they name and the netlist does not clock.
+final_eco = $(firstword $(foreach eco,$(ECOS),$(if $(filter $(FINAL_LAYOUT),$(ECO_FOLDER_$(eco))),$(eco))))
+spare_faults = python3 scripts/spare_faults.py --level $(1) --netlist $(2) --lef $(CELL_LEF) $(3) --changes $(4)
+
+spare-faults:
+	@$(if $(final_eco),,echo "spare faults FAIL: FINAL_LAYOUT=$(FINAL_LAYOUT) holds no ECO's layouts (REVISION=3, or FINAL_LAYOUT=eco)"; exit 1)
+	@mkdir -p $(CHECKS_DIR)
+	@$(foreach level,$(LEVELS),echo "used spare flip-flops of $(level): $(CHECKS_DIR)/spare_faults_$(level).txt"; \
+		$(call require_files,$(BUILD)/$(level)/$(FINAL_LAYOUT)/6_final.v,spare faults); \
+		$(call spare_faults,$(level),$(BUILD)/$(level)/$(FINAL_LAYOUT)/6_final.v,$(call level_macro_lef,$(level),$(FINAL_VIEWS)),\
+			$(call eco_history_changes,$(final_eco),$(level))) > $(CHECKS_DIR)/spare_faults_$(level).txt \
+			|| { cat $(CHECKS_DIR)/spare_faults_$(level).txt; exit 1; }; \
+		grep -E '^(FAIL|SPARE FAULTS)' $(CHECKS_DIR)/spare_faults_$(level).txt;)
+.PHONY: spare-faults
+
+# The listing must give exactly the expected tables for a hand-made netlist with one used spare flop, and fail on
+# change lists that leave out a clocked spare flop, name one whose clock is still tied and name one that the
+# netlist lacks.
+SPARE_FAULTS_CASE := tests/cases/spare_faults_bad
+check-spare-faults-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call spare_faults,spare_faults_case,$(SPARE_FAULTS_CASE)/cluster.v,,$(SPARE_FAULTS_CASE)/good.changes) \
+		> $(CHECKS_DIR)/spare_faults_good.txt || { cat $(CHECKS_DIR)/spare_faults_good.txt; exit 1; }
+	@diff $(SPARE_FAULTS_CASE)/expected_listing.txt $(CHECKS_DIR)/spare_faults_good.txt \
+		|| { echo "the spare fault listing of the hand-made netlist differs from the expected one"; exit 1; }
+	@if $(call spare_faults,spare_faults_case,$(SPARE_FAULTS_CASE)/cluster.v,,$(SPARE_FAULTS_CASE)/bad.changes) \
+		> $(CHECKS_DIR)/spare_faults_bad.txt; then echo "the spare fault listing passed change lists that miss its flops"; exit 1; fi
+	@grep '^FAIL' $(CHECKS_DIR)/spare_faults_bad.txt | diff $(SPARE_FAULTS_CASE)/expected.txt - \
+		&& echo "the spare fault listing gives the expected tables and fails the change lists that miss its flops as expected"
+.PHONY: check-spare-faults-bad
+
 # ALL CHECKS
-# A variant adds the bad cases of its own targets (CHECKS_BAD_<variant>).
+# A variant or a revision adds the bad cases of its own targets (CHECKS_BAD_<variant>, CHECKS_BAD_rev<revision>).
 CHECKS_BAD_col := check-floorplan-col-bad check-spares-col-bad
+CHECKS_BAD_rev3 := check-reset-x-clip-bad
 checks: $(foreach level,$(LEVELS),check-scan-shift-$(level) check-reset-x-$(level) check-vt-share-$(level) \
 	check-utilization-$(level)) check-scan-shift-bad check-reset-x-bad check-vt-share-bad check-utilization-bad \
 	check-bank-latency check-bank-latency-bad check-flat-timing check-flat-timing-bad check-congestion-parse-bad \
-	$(CHECKS_BAD_$(VARIANT))
+	$(CHECKS_BAD_$(VARIANT)) $(if $(REVISION),$(CHECKS_BAD_rev$(REVISION)))
 .PHONY: checks
