@@ -150,7 +150,8 @@ ci:
 .PHONY: ci
 
 # SIGN-OFF
-# make signoff signs off the three products, one after the other:
+# make signoff signs off the three products as released, one after the other, and then revision 3 of the row
+# product:
 #   make signoff-900mhz  builds every level of the row product from its RTL to GDS, applies the ECO to the
 #                        routed base layouts, runs the sign-off command on the ECO'd cluster and then on the
 #                        ECO'd top (whose levels check reads the cluster's report), and the project's own checks
@@ -159,6 +160,10 @@ ci:
 #                        signoff/<level>-1ghz.toml, with the own checks and the spare checks on its layouts
 #   make signoff-col     builds the column derivative's levels from the same RTL and signs them off with
 #                        signoff/<level>-col.toml, with the own checks and the spare checks on its layouts
+#   make signoff-rev3    applies the ECO eco/clip_flag to revision 2's routed layouts, writes the ECO'd cluster's
+#                        views, signs off the ECO'd cluster and then the ECO'd top with signoff/<level>-rev3.toml,
+#                        and runs the own checks, the spare checks and the listing of the used spare flops'
+#                        faults on revision 3's layouts (REVISION=3)
 # make signoff-base signs off the base layouts of the frozen RTL alone, of the variant that VARIANT names.
 SIGNOFF_OUT_dsp_cluster := $(BUILD)/signoff_dsp_cluster
 SIGNOFF_OUT_jinghu_dsp := $(BUILD)/signoff_jinghu_dsp
@@ -200,30 +205,51 @@ signoff-eco-dsp_cluster: eco-dsp_cluster
 signoff-eco-jinghu_dsp: eco-jinghu_dsp $(ECO_DESIGN) $(ECO_SYNTH)/jinghu_dsp.v $(BUILD)/jinghu_dsp/backend/6_final.odb
 	signoff run signoff/jinghu_dsp-eco.toml --out $(SIGNOFF_OUT_jinghu_dsp)-eco $(SIGNOFF_ARGS)
 
+# Revision 3: each level against the patched RTL and its synthesis, and held to its base's final layout. The top
+# reads the ECO'd cluster's views and its report.
+REV3_BUILD = $(ECO_BUILD_clip_flag)
+signoff-rev3-dsp_cluster: eco-rev3-dsp_cluster $(REV3_BUILD)/designs/dsp_cluster.json $(REV3_BUILD)/synth/dsp_cluster.v \
+	$(BUILD)/dsp_cluster/backend/6_final.odb
+	signoff run signoff/dsp_cluster-rev3.toml --out $(SIGNOFF_OUT_dsp_cluster)-rev3 $(SIGNOFF_ARGS)
+
+signoff-rev3-jinghu_dsp: eco-rev3-jinghu_dsp eco-rev3-views $(REV3_BUILD)/designs/jinghu_dsp.json $(REV3_BUILD)/synth/jinghu_dsp.v \
+	$(BUILD)/jinghu_dsp/backend/6_final.odb
+	signoff run signoff/jinghu_dsp-rev3.toml --out $(SIGNOFF_OUT_jinghu_dsp)-rev3 $(SIGNOFF_ARGS)
+
 signoff-base:
 	$(MAKE) signoff-dsp_cluster
 	$(MAKE) signoff-jinghu_dsp
 	$(MAKE) checks CHECK_STAGE=final FINAL_LAYOUT=backend
 
+# Each product's calls name its VARIANT and REVISION, so that a variable on the command line reaches no other.
 signoff-900mhz:
-	$(MAKE) VARIANT= signoff-eco-dsp_cluster
-	$(MAKE) VARIANT= signoff-eco-jinghu_dsp
-	$(MAKE) VARIANT= checks CHECK_STAGE=final FINAL_LAYOUT=eco
+	$(MAKE) VARIANT= REVISION= signoff-eco-dsp_cluster
+	$(MAKE) VARIANT= REVISION= signoff-eco-jinghu_dsp
+	$(MAKE) VARIANT= REVISION= checks CHECK_STAGE=final FINAL_LAYOUT=eco
 
 signoff-1ghz:
-	$(MAKE) VARIANT=1ghz signoff-base
-	$(MAKE) VARIANT=1ghz check-spares-dsp_cluster check-spares-jinghu_dsp
+	$(MAKE) VARIANT=1ghz REVISION= signoff-base
+	$(MAKE) VARIANT=1ghz REVISION= check-spares-dsp_cluster check-spares-jinghu_dsp
 
 signoff-col:
-	$(MAKE) VARIANT=col signoff-base
-	$(MAKE) VARIANT=col check-spares-dsp_cluster check-spares-jinghu_dsp
+	$(MAKE) VARIANT=col REVISION= signoff-base
+	$(MAKE) VARIANT=col REVISION= check-spares-dsp_cluster check-spares-jinghu_dsp
 
+signoff-rev3:
+	$(MAKE) VARIANT= REVISION= signoff-rev3-dsp_cluster
+	$(MAKE) VARIANT= REVISION= signoff-rev3-jinghu_dsp
+	$(MAKE) VARIANT= REVISION=3 checks CHECK_STAGE=final
+	$(MAKE) VARIANT= REVISION=3 check-spares-dsp_cluster check-spares-jinghu_dsp check-spares-used-bad spare-faults \
+		check-spare-faults-bad check-abstract-bad
+
+# The released products first, so that revision 3 can hold up none of them.
 signoff:
 	$(MAKE) signoff-900mhz
 	$(MAKE) signoff-1ghz
 	$(MAKE) signoff-col
-.PHONY: signoff signoff-900mhz signoff-1ghz signoff-col signoff-base signoff-dsp_cluster signoff-jinghu_dsp \
-	signoff-eco-dsp_cluster signoff-eco-jinghu_dsp
+	$(MAKE) signoff-rev3
+.PHONY: signoff signoff-900mhz signoff-1ghz signoff-col signoff-rev3 signoff-base signoff-dsp_cluster signoff-jinghu_dsp \
+	signoff-eco-dsp_cluster signoff-eco-jinghu_dsp signoff-rev3-dsp_cluster signoff-rev3-jinghu_dsp
 
 # HAND-OFF
 # The set that chip integration takes, one folder a level in build/handoff: GDS, abstract, timing models at
