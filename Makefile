@@ -258,15 +258,17 @@ signoff:
 # the run, which make is told, and gives every file's sha256 and commit:
 #   make handoff HANDOFF_RUN_dsp_cluster=cluster-route-3 HANDOFF_RUN_jinghu_dsp=top-route-5
 # The routed layouts, the cluster's views and the flat timing logs are make variables, so that a kept set
-# can be handed off too. The layouts are the ECO'd ones; the cluster's views come from its base, which the
-# ECO keeps whole. HANDOFF_COMMIT_<level> names the commit that a layout was built at.
-HANDOFF ?= $(BUILD)/handoff
+# can be handed off too. The layouts are revision 2's; the cluster's views come from its base, which that ECO
+# keeps whole. make REVISION=3 handoff hands off revision 3 in build/handoff-rev3, with the views written
+# again from its ECO'd cluster and the flat timing of make REVISION=3 checks. HANDOFF_COMMIT_<level> names the
+# commit that a layout was built at.
+HANDOFF ?= $(BUILD)/handoff$(REVISION_SUFFIX)
 HANDOFF_WORK = $(HANDOFF)/work
 # A variant, which has no ECO, hands off its base layouts.
-HANDOFF_LAYOUT := $(if $(VARIANT),backend,eco)
+HANDOFF_LAYOUT := $(if $(VARIANT),backend,$(if $(REVISION_ECO),$(ECO_FOLDER_$(REVISION_ECO)),eco))
 HANDOFF_BACKEND_dsp_cluster ?= $(BUILD)/dsp_cluster/$(HANDOFF_LAYOUT)
 HANDOFF_BACKEND_jinghu_dsp ?= $(BUILD)/jinghu_dsp/$(HANDOFF_LAYOUT)
-HANDOFF_VIEWS ?= $(VIEWS)
+HANDOFF_VIEWS ?= $(if $(REVISION_ECO),$(ECO_VIEWS_$(REVISION_ECO)),$(VIEWS))
 HANDOFF_FLAT_TIMING ?= $(CHECKS_DIR)/flat_timing
 HANDOFF_COMMIT_dsp_cluster ?= HEAD
 HANDOFF_COMMIT_jinghu_dsp ?= HEAD
