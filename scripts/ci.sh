@@ -37,6 +37,7 @@ step floorplan_dsp_cluster make check-floorplan-dsp_cluster
 step floorplan_bad make check-floorplan-bad
 step spares_dsp_cluster make check-spares-dsp_cluster
 step spares_bad make check-spares-bad
+step spares_used_bad make check-spares-used-bad
 step place_checks_bad make check-place-bad
 step congestion_bad make check-congestion-parse-bad
 step equiv_dsp_cluster make equiv-dsp_cluster NETLIST_dsp_cluster=build/dsp_cluster/layout/3_place.v
@@ -76,9 +77,14 @@ step seam_col_bad make VARIANT=col check-seam-bad
 
 # ECO
 # The ECO stage refuses a change list that changes instances, before it would route. The ECO's patched
-# sources pass the top's bench, which reads the new layout revision.
+# sources pass the top's bench, which reads the new layout revision. The checks that revision 3 adds fail on
+# their bad cases: the abstract of an ECO'd cluster that is not the base's, the reset check's read of a CLIP
+# register without reset, and the listing of used spare flops with change lists that miss them.
 step eco_bad make check-eco-bad
 step eco_bench bash -c 'make eco-sources && signoff run signoff/jinghu_dsp-eco.toml --only lock,design,bench -j 8 --out build/ci/signoff_jinghu_dsp-eco'
+step abstract_bad make check-abstract-bad
+step reset_x_clip_bad make check-reset-x-clip-bad
+step spare_faults_bad make check-spare-faults-bad
 
 echo
 if [ "$failed" -gt 0 ]; then
