@@ -162,8 +162,8 @@ ci:
 #                        signoff/<level>-col.toml, with the own checks and the spare checks on its layouts
 #   make signoff-rev3    applies the ECO eco/clip_flag to revision 2's routed layouts, writes the ECO'd cluster's
 #                        views, signs off the ECO'd cluster and then the ECO'd top with signoff/<level>-rev3.toml,
-#                        and runs the own checks, the spare checks and the listing of the used spare flops'
-#                        faults on revision 3's layouts (REVISION=3)
+#                        and runs the own checks, the spare checks, the listing of the used spare flops' faults
+#                        and the abutment and seam checks on revision 3's layouts (REVISION=3)
 # make signoff-base signs off the base layouts of the frozen RTL alone, of the variant that VARIANT names.
 SIGNOFF_OUT_dsp_cluster := $(BUILD)/signoff_dsp_cluster
 SIGNOFF_OUT_jinghu_dsp := $(BUILD)/signoff_jinghu_dsp
@@ -240,7 +240,7 @@ signoff-rev3:
 	$(MAKE) VARIANT= REVISION= signoff-rev3-jinghu_dsp
 	$(MAKE) VARIANT= REVISION=3 checks CHECK_STAGE=final
 	$(MAKE) VARIANT= REVISION=3 check-spares-dsp_cluster check-spares-jinghu_dsp check-spares-used-bad spare-faults \
-		check-spare-faults-bad check-abstract-bad
+		check-spare-faults-bad check-abstract-bad check-abutment check-abutment-bad check-seam-bad
 
 # The released products first, so that revision 3 can hold up none of them.
 signoff:
