@@ -10,7 +10,9 @@ the hand-off to chip integration brought up P7 and P8. The top floorplan, pin pl
 work, and its findings are rows Q1 to Q5. Rows P9 and P10 came up while the abutment check was written. The
 plan of the 1.0 GHz speed grade of release 1.3 was read in the same way, and its findings are rows G1 to G3.
 The plan of the column derivative of release 1.4, the same RTL at 900 MHz laid out for tiles stacked north to
-south, was read in the same way, and its findings are rows C1 to C5.
+south, was read in the same way, and its findings are rows C1 to C5. The plan of revision 3 of the row
+product, the metal-only ECO of release 1.5 that adds a clip flag to every cluster, was read in the same way,
+and its findings are rows F1 to F8.
 
 The last column names the test or run that covers each row and its result. The models are those described in
 :doc:`shared_memory`, and the layout and check runs are recorded in ``runs/``. The bench runs are those of the
@@ -468,3 +470,82 @@ simulation also passes them on the cluster's synthesized and final netlists. Wit
        column sees its own offset and that the drop has to be read again for the SoC's.
      - *Supply of the column tile* in :doc:`integration`; the sign-off col-signoff-3 reads the top's drop at
        1.397% from those 48 points (share 2.0%).
+   * - F1
+     - The top starts a cluster transfer only for the configuration array and the configuration registers
+       below 0x270, so a host read of 0x4270 after a clip returns 0 from the top and never reaches the flag.
+     - serious
+     - The top's configuration-register decode gains 0x270 in the top's change list (a spare OAI21 ORs the
+       0x270 term into the decode net, whose two loads are the transfer start and the write protection), so a
+       read is served while the program runs and a write is refused then, as for every configuration register
+       (``eco/clip_flag/jinghu_dsp.changes``, *Clip flag* in :doc:`spec`).
+     - bench ``test=regs`` on the patched RTL and in gate simulation of the ECO'd top's final netlist
+       (``jinghu_dsp-rev3`` in rev3-signoff-1): reads of ``CLIP`` in every cluster while running, and a write
+       while running refused with ``STATUS.error``. ``equiv`` and ``rtl`` prove the ECO'd top equal to the
+       patched RTL, 5,109 registers.
+   * - F2
+     - Flops on the ALUs' gated clocks lose clears while frozen or idle, keep a last clipping ``adds`` and set
+       the flag again after every clear, and a bare OR of the clamp selects sets the flag for an idle ALU whose
+       function field still holds ``adds``.
+     - serious
+     - Every new flop is on the ungated ``clk``, on the nearest leaf net that clocks registers, and each ALU's
+       clamp select is ANDed with that ALU's clock-gate enable (the net that drives the gate's ``ENA``).
+     - ``test=regs``: a clamping operation held in E over 36 frozen edges, and idle ALUs holding a clamping
+       operation, never set the flag; ``clocks`` in rev3-signoff-1: 3,604 clock pins, all on ``clk``;
+       ``equiv`` proves each clip register's next state. Leaf sinks and slew before and after in
+       ``runs/rev3-eco-1.rst``.
+   * - F3
+     - A clear by write, about 30 core edges after the read, wipes every clip in between while samples stream.
+     - serious
+     - The read that returns the flag clears it on its completing edge, and a clip registered on that edge sets
+       it again, so every clip between two reads is reported by exactly one read. A register-port reset that
+       cuts a read in flight loses that one report, which :doc:`interface` states.
+     - ``test=regs``: the release of a clamping step swept one ``clk`` edge per trial across each ``reg_clk``
+       phase, so one trial puts the clip on the read's own edge, and the next read returns it; the
+       reference model follows the same edges (``model/tests/test_clip.py`` in the patch).
+   * - F4
+     - A spare flop's asynchronous reset gives the register an asynchronous reset that the RTL lacks, and the
+       sign-off's ``equiv`` compares each register's reset.
+     - serious
+     - Each used spare flop's ``RESETN`` leaves its group's low tie for the group's high tie, and the flag's
+       synchronous reset is built into ``D`` by the AOI21 that forms it (*A functional ECO with flip-flops* in
+       :doc:`eco`).
+     - ``equiv`` and ``rtl`` of ``dsp_cluster-rev3`` in rev3-signoff-1: 3,602 of 3,602 registers' resets and
+       sets and 3,604 of 3,604 next states proved. The four-state reset check reads ``CLIP`` of every
+       cluster after reset as 0; ``make check-reset-x-clip-bad`` fails a ``CLIP`` read of a register without
+       reset.
+   * - F5
+     - Delay flops with no RTL counterpart are extra state that ``equiv`` and the bench's RTL checks reject,
+       and a flag set "one cycle late" without the RTL saying so differs from the specification.
+     - serious
+     - The design patch writes the three clip registers and the flag, exactly the flops that the ECO builds,
+       and the specification says that the flag is set one edge after the clipping result lands.
+     - ``equiv`` and ``rtl`` pass at both levels of rev3-signoff-1, with the pairing of spare flops and RTL
+       registers given in :doc:`eco`; bench and gate simulation pass on both levels.
+   * - F6
+     - The ECO stage starts from the base's routed database and writes one folder, so revision 3 in the same
+       folder would replace revision 2 under revision 2's sign-off, and revision 3's ``ID`` would need a spare
+       gate.
+     - minor
+     - Revision 3 builds into ``build/<level>/rev3`` from revision 2's routed databases (``flow/eco.mk``), and
+       ``ID`` bit 0 is turned on by moving back the two pins that revision 2 moved, with no spare gate.
+     - revision 2's, the grade's and the column derivative's layouts and netlists byte for byte as in
+       signoff-6 after the last change to the make files (rev3-signoff-1); ``ID`` reads 0x4A480003 in
+       ``test=regs`` on the ECO'd top's netlist.
+   * - F7
+     - ``cfg_rdata`` is a register inside the cluster, so the read term must go to its ``D`` input under its reset
+       and enable, and the path that is timed is internal.
+     - minor
+     - The read term is ORed into the ``D`` of ``cfg_rdata[0]``'s register, where the base's ``D`` is 0 on a read
+       of 0x270 and under reset. The port budget of 778 ps is unchanged.
+     - ``cfg_rdata[0]`` ``D``: setup +88.2 ps at SS (148.5 before), hold +46.5 ps at FF (45.6 before)
+       (``runs/rev3-eco-1.rst``); port slacks of the ECO'd cluster against the 778 ps budget, configuration
+       outputs +118.0 ps at SS (own checks of rev3-signoff-1).
+   * - F8
+     - The locked bench cannot pass quite unchanged (its ``ID`` value, and 0x270 read as unmapped), and mutants
+       are drawn at random, so the new logic may draw none.
+     - minor
+     - The patch names each forced change, and the flag test runs in ``test=regs``, since the bench's twelve
+       runs are taken.
+     - the locked bench on the patched RTL fails only its ``ID`` checks; the default draw puts no mutant in the
+       new logic (29 of 30 and 20 of 20 at each level in rev3-signoff-1); the draws of seeds 1, 6 and 7 put five
+       mutants there, and ``test=regs`` catches all five.

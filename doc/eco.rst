@@ -206,3 +206,103 @@ and the check refuses to compare a layout with itself, so its start is the datab
 and the fill cells of the finishing stage are the one exception. Its ``equiv`` reference is the
 synthesis of the patched RTL, and its ``rtl`` check reads the patched RTL. ``make signoff`` rebuilds the base,
 applies the ECO and signs off the ECO'd levels, and ``make signoff-base`` signs off the base alone.
+
+A functional ECO with flip-flops
+--------------------------------
+
+Revision 3 (``eco/clip_flag``, release 1.5) adds state, the clip flag of each cluster: three clip registers,
+one next to each ALU, and the sticky flag, all from spare flip-flops, with 20 spare gates in each cluster and
+4 at the top (``runs/rev3-eco-1.rst``). Four things that an ECO of gates alone never meets then have to hold.
+
+Clock
+~~~~~
+
+A spare flop's ``CLK`` sits on its group's low tie. The change list moves it to the nearest leaf net of the
+ungated ``clk`` tree that clocks registers, since the flop must be clocked with the registers that it samples
+and that read it. The leaf nets nearest to the ALUs drive the ALUs' clock gates, not registers, and arrive
+about 35 ps earlier. A first build with two clip registers there made them the tile's earliest registers, and
+the flat clock spread grew from 39.1 to 73.7 ps (120.8 ps with the 5% derate, over the 100 ps of the
+specification). On register leaves it is 38.8 ps (90.6 ps derated), as in revision 2. The three leaf nets
+that gain a sink route with the default rule in the base and keep it, since the ECO stage destroys and reroutes
+only their wires and leaves the net's rule as it is. The record lists their sinks and slew before and after.
+
+Reset
+~~~~~
+
+Every RTL register resets synchronously, and the sign-off's ``equiv`` compares each register's reset and set.
+A spare flop's ``RESETN`` therefore leaves its group's low tie for the group's high tie, ``SETN`` stays on
+it, and the flag's synchronous reset is built into ``D`` by the AOI21 that forms it, with the cluster's reset on
+its ``B`` input. The clip registers have no reset in the RTL. During a core reset the ALUs' enables are cleared
+on the first edge, so the clip registers load 0 on the next, and the flag reads 0 after any reset of two edges
+or more. The four-state reset check reads ``CLIP`` of every cluster after reset, which reaches the three clip
+registers through the flag.
+
+Scan
+~~~~
+
+No metal change can add a scan flop, so the four flops of each cluster stay outside the chains. ``make
+spare-faults`` (``scripts/spare_faults.py``) lists them with the pins whose stuck-at faults no chain observes:
+112 faults on 56 pins of 16 cells in each cluster, 448 in the tile. The flag's ``QN`` is observed through
+``cfg_rdata[0]``, whose register is on a chain, but only a functional sequence sets the flag. Scan shift
+through every chain is unchanged.
+
+Equivalence
+~~~~~~~~~~~
+
+The design patch writes exactly the registers that the ECO builds, so that ``equiv`` and ``rtl`` can match
+them one for one. A spare flop holds its RTL register's value at ``D`` and gives the complement at ``QN``,
+as every ASAP7 flop does. The rule that pairs them is the change list's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare flop (each cluster)
+     - RTL register
+     - its next state
+   * - ``spare_01_dffasrhqn_2``
+     - ``clip_q[0]``
+     - clamp select of ALU 0 and its clock-gate enable
+   * - ``spare_04_dffasrhqn_1``
+     - ``clip_q[1]``
+     - the same for ALU 1
+   * - ``spare_05_dffasrhqn_1``
+     - ``clip_q[2]``
+     - the same for ALU 2
+   * - ``spare_08_dffasrhqn_1``
+     - ``u_cfg.clip_flag_q``
+     - 0 under reset, else any clip register or the flag held unless the read of 0x270 completes
+
+Synthesis kept no net for an ALU's clamp select (``take_limit``), so each clip register rebuilds it from the
+adder's ``sum[32]`` and ``sum[31]`` and the saturating select. Every net that the lists tap was found by
+random simulation of the routed netlist against the RTL's functions of its registers and proved by SAT
+(``scripts/clip_flag_nets.sh``). The sign-off then proves the ECO'd netlist against the patched RTL and its
+synthesis, register by register: 3,604 of 3,604 next states, clocks, resets and sets in the cluster.
+
+Revisions and folders
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage refuses its own output as a base, and revision 2's sign-off must keep reading revision 2, so
+each revision is an ECO of its own with its own folder and base (``flow/eco.mk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ECO
+     - folder
+     - base
+   * - 2 (release 1.2)
+     - ``eco/layout_revision``
+     - ``build/<level>/eco``
+     - ``build/<level>/backend/5_route.odb``
+   * - 3 (release 1.5)
+     - ``eco/clip_flag``
+     - ``build/<level>/rev3``
+     - ``build/<level>/eco/5_route.odb``
+
+``make eco-rev3`` builds both levels of revision 3. The ECO'd cluster's Liberty at SS, TT and FF is written
+again from its final layout, its abstract must equal the base's byte for byte (``make check-abstract-bad``
+shows the check fail on a moved pin), and revision 3's top is laid out against those views and merges the
+revision 3 cluster's GDS. ``make signoff-rev3`` signs off both levels with ``signoff/<level>-rev3.toml``
+(``[frozen]`` holds ``base_layers``, ``pins``, ``pin_order`` and ``outline`` against each level's base
+layout) and runs the project's own checks with ``REVISION=3``.

@@ -19,7 +19,10 @@ run that gave them. Each figure names its run, and the earlier runs are listed i
 registers and protocols are in :doc:`interface` and :doc:`spec`, and the budgets are derived in
 :doc:`constraints`. Release 1.3 adds a 1.0 GHz speed grade beside the 900 MHz product (*Speed grades*), and
 release 1.4 a column derivative for tiles stacked north to south (*Column derivative*). The figures of this
-document are the 900 MHz row product's where they do not name the grade or the derivative.
+document are the 900 MHz row product's where they do not name the grade or the derivative. Release 1.5 adds
+revision 3 of the row product, a metal-only ECO that gives every cluster a clip flag (*Revision 3 of the row
+product*). It is the row product's layout that is handed off from release 1.5 on, and where a figure below
+differs between revisions 2 and 3 that section gives both.
 
 Speed grades
 ------------
@@ -471,6 +474,75 @@ share their x, so one bump grid over a column has the same offset across every t
 and each tile of a column sees its bumps at its own offset. The drop has to be read again for the offsets that
 the SoC uses, with the supply points of ``[power]`` set to the bumps over each tile.
 
+Revision 3 of the row product
+-----------------------------
+
+Revision 3 of the 900 MHz row product reads ``ID`` 0x4A480003. Every cluster gains the clip flag ``CLIP`` at
+configuration address 0x270, so that firmware can see whether a filter's gains saturate (*Clip flag* in
+:doc:`spec`). The change is a metal-only ECO on revision 2's routed layouts of both levels, from spare cells
+that the base layers carry since release 1.2, so revision 3 keeps the base layers of release 1.2 and its masks
+differ from revision 2's only in metal and vias where the change lands (:doc:`eco`). In each cluster the ECO
+builds a clip register next to each ALU and the sticky flag, all on the ungated ``clk``, and the read term
+into the ``cfg_rdata`` register. At the top it adds 0x270 to the decode that forwards configuration registers
+to the clusters, and it steps ``ID`` by moving back the two pins that revision 2 moved. All four cluster
+instances take the ECO'd cluster.
+
+Revision 3 builds into ``build/<level>/rev3`` from revision 2's routed databases (``make eco-rev3``) and signs
+off with ``signoff/dsp_cluster-rev3.toml`` and ``signoff/jinghu_dsp-rev3.toml``, which include the locked
+900 MHz limits and freeze the base layers, pins, pin order and outline against each level's base layout. Both
+levels passed their whole sign-off in rev3-signoff-1, and every own check passed. ``make REVISION=3 handoff``
+builds its hand-off set in ``build/handoff-rev3`` (run rev3-handoff-1). Revision 2, the 1.0 GHz grade and the
+column derivative are built byte for byte as released, and their hand-off sets and the figures above stand.
+
+.. list-table:: What differs between revision 2 and revision 3
+   :header-rows: 1
+
+   * - figure
+     - revision 2
+     - revision 3
+   * - ``ID``
+     - 0x4A480002
+     - 0x4A480003
+   * - cluster configuration address 0x270
+     - unmapped, reads 0, not forwarded by the top
+     - ``CLIP``, forwarded by the top. A read is served at any time and clears the flag that it returns, and a
+       write has no effect and sets ``STATUS.error`` while the tile is not stopped (:doc:`interface`)
+   * - cells used from spares
+     - the top's XOR2 for ``ID``
+     - 4 flops and 20 gates in each cluster, 4 gates at the top (rev3-eco-1)
+   * - spare flops in use, outside the scan chains
+     - none
+     - 4 in each cluster, 16 in the tile, with 112 stuck-at faults a cluster that test cannot observe
+       (rev3-signoff-1)
+   * - the cluster's Liberty models at SS, TT and FF
+     - from the base's cluster
+     - written again from the ECO'd cluster; the tables move by hundredths of a ps (rev3-eco-1)
+   * - sign-off setup at SS / hold at FF, cluster
+     - +50.1 / +8.9 ps (signoff-4)
+     - +43.3 / +7.1 ps (rev3-signoff-1)
+   * - sign-off setup at SS / hold at FF, top
+     - +156.9 / +7.5 ps (signoff-4)
+     - +156.9 / +7.5 ps (rev3-signoff-1)
+   * - the ALU loop, ``alu*_q`` to ``alu*_q``, at SS in the flow
+     - +44.3 ps
+     - +43.7 ps (rev3-eco-1)
+   * - flat timing of both levels, setup at SS / hold at FF, ``func``
+     - +41.3 / +2.3 ps (signoff-4)
+     - +23.8 / +2.1 ps (rev3-signoff-1), the setup through the adder bits that ALU 0's clip register taps
+   * - flat timing at SS, insertion / spread / derated spread
+     - 378.4 / 39.1 / 90.7 ps (handoff-3)
+     - 378.4 / 38.8 / 90.6 ps (rev3-signoff-1)
+   * - power on the workload at TT, cluster / tile
+     - 8.905 / 77.96 mW
+     - 8.916 / 78.00 mW (rev3-signoff-1)
+
+What did not change: the pins, pin order, outline and abstract of both levels (the cluster's LEF is the base's
+byte for byte, and ``frozen`` holds the tile's), the clocks and their insertion, the port and partition budgets
+(the cluster's ports against 778 ps: +47.3 ps at the worst at SS, +7.4 ps of hold at FF), the latencies, the
+supply and the drop (0.22% and 1.51%), and the arrangement in a row with its abutment figures
+(*Neighbouring tiles*). Software tells revision 3 by ``ID`` and must not expect ``CLIP`` on any other layout.
+A register-port reset that cuts a read of ``CLIP`` in flight loses that one report (:doc:`interface`).
+
 Outline and neighbours
 ----------------------
 
@@ -592,10 +664,13 @@ across the seam, into the east tile's west pins. On every second M5 track the 85
 corridor's 10.8 um. The highest register pin is 2.2 um below the corridor's top, and the corridor ends 76.3 um
 below the stream pins (*Corridor* in :doc:`floorplan`).
 
-``make check-abutment`` places two tiles from the hand-off set side by side at zero gap, with a south margin of
-4.032 um for the SoC's wires, and routes the row with the tiles' abstracts. It routes the east tile's register
-port through the west tile's corridor from ports on the row's south boundary, and ``clk`` and ``rst_n`` of both
-tiles from ports below their pins. The stream joins at the seam. The hop is then timed on the row's extracted
+``make check-abutment`` places two tiles from the hand-off set side by side at zero gap, with a west and a
+south margin of 4.032 um for the SoC's wires, and routes the row with the tiles' abstracts. It routes every pin
+that the SoC reaches: the west tile's 119 west pins (register port and ``s_in``) from ports on the row's west
+boundary on their M4 tracks, the 19 south pins of each tile (``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and
+``scan_out``) from ports below them, and the east tile's register port through the west tile's corridor from
+ports on the row's south boundary. The stream joins at the seam, and the east tile's ``s_out`` is left to the
+next tile. The same code routes a column of the derivative's tiles, turned by a quarter. The hop is then timed on the row's extracted
 wires with each tile's Liberty model, setup at SS and hold at FF, with both ``clk`` pins driven from one row
 clock. The check fails on any violation of the detailed route or its DRC check, the seam included, and on any
 net without a wire, and it fails on a register pin moved behind the neighbour's closed strip (``make
@@ -608,26 +683,32 @@ check-abutment-bad``).
      - value
      - run
    * - row
-     - 576.720 x 196.272 um, two tiles and the south margin
-     - handoff-3
+     - 580.752 x 196.272 um, two tiles with the west and south margins
+     - rev3-handoff-1
    * - nets routed
-     - 123: the east tile's 85 register-port nets, ``clk`` and ``rst_n`` of both tiles, 34 stream nets
-     - handoff-3
+     - 276: the west tile's 119 west pins, 19 south pins of each tile, the east tile's 85 register-port nets
+       through the corridor, 34 stream nets
+     - rev3-handoff-1
    * - wire
-     - 1,699.6 um (M3 112, M4 568, M5 997, M6 4, M7 15)
-     - handoff-3
+     - 2,317.5 um (M3 196, M4 1,035, M5 1,045, M6 18, M7 23)
+     - rev3-handoff-1
    * - stream nets joined pin to pin at the seam
      - 34 of 34
-     - handoff-3
+     - rev3-handoff-1
    * - violations after detailed route, and in its DRC check
      - 0 and 0
-     - handoff-3
+     - rev3-handoff-1
    * - worst setup of the stream hop at SS
      - +308.1 ps, ``u_east/s_in_ready`` to ``u_west/s_out_ready``
-     - handoff-3
+     - rev3-handoff-1
    * - worst hold of the stream hop at FF
      - +86.6 ps, ``u_west/s_out_data[16]`` to ``u_east/s_in_data[16]``
-     - handoff-3
+     - rev3-handoff-1
+
+Until release 1.5 the check routed 123 nets (the east tile's register port, ``clk`` and ``rst_n`` of both
+tiles and the stream), 1,699.6 um of wire, in a row of 576.720 um (handoff-3). The tiles of revision 2
+(abutment-2) and of the 1.0 GHz grade (1ghz-handoff-2) routed all 276 with 0 violations in the present check,
+with the same hop slacks as before, +308.1/+86.6 ps and +291.2/+78.5 ps (``runs/rev3-handoff-1.rst``).
 
 The port budgets alone do not close the hop. A tile's stream outputs may take 1,078 - 500 = 578 ps after its
 reference clock arrival, while its neighbour's input budget allows 450 ps, so the two budgets overlap by 128 ps.
@@ -1368,7 +1449,10 @@ The column derivative's levels passed their whole sign-off in col-signoff-3 (SIG
 28 checks passed, and ``jinghu_dsp-col``, 29 passed), with the same checks not applicable as at the grade.
 Its own checks at the final stage passed where they ran: the scan shift of 4 and 8 chains, the four-state
 reset, the SLVT share, the cluster's utilization of 53.78% and the channels, the bank latency, flat timing in
-both modes at SS and FF, the spare groups and the port slacks (col-signoff-3). The limits below remain.
+both modes at SS and FF, the spare groups and the port slacks (col-signoff-3). Revision 3's levels passed
+their whole sign-off in rev3-signoff-1 (SIGNOFF PASS ``dsp_cluster-rev3``, 29 checks passed, and
+``jinghu_dsp-rev3``, 30 passed), and every own check of ``make REVISION=3 checks CHECK_STAGE=final`` passed and
+failed its bad case as expected. The limits below remain.
 
 * ``bench_pause_stopped`` (``signoff/pending``): the bench cannot see ``STATUS.stopped`` rising a few cycles
   early, so that part of the pause protocol rests on the Murphi model alone.
@@ -1379,9 +1463,11 @@ both modes at SS and FF, the spare groups and the port slacks (col-signoff-3). T
   run on a row of two merged tiles. The router warns that the two abstracts meet at the seam, which its own
   DRC check does not mark, and the seam check (``scripts/check_seam.tcl``) holds the tile's real shapes at
   half a spacing from both edges instead, but for the edge pins and the straps (handoff-3). It judges the plain
-  spacing of each layer, not its end-of-line or width-dependent rules. The check routes neither the row's supply, nor the first tile's register port
-  from the west, nor the scan pins.
+  spacing of each layer, not its end-of-line or width-dependent rules. The check does not route the row's
+  supply (the SoC's bumps land on the M9 straps) or the last tile's ``s_out``.
 * A core reset of one tile alone reaches its neighbours asynchronously (*Resets*).
+* Revision 3's four spare flops in each cluster are outside the scan chains, so 112 stuck-at faults a cluster
+  on their cells and the gates around them are not observed in test (rev3-signoff-1, :doc:`eco`).
 * The drop is known only for the bump pattern at the tile's own origin.
 * The output delays of the stand-alone SDC name registers of the final netlist, so a timer that sees the tile
   only through its Liberty model cannot read them.

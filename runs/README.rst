@@ -716,6 +716,61 @@ variable that chose the speed grade, ``GRADE``, was renamed ``VARIANT`` in relea
      - 0
      - as signoff-6
      - :doc:`signoff-7`
+   * - abutment-2
+     - top, revision 2
+     - the abutment check with every pin that the SoC reaches routed (commit 99bec5c), on the hand-off set of
+       handoff-3's layouts: 276 nets against 123
+     - hop 308.1 at SS
+     - 0
+     - hop 86.6 at FF
+     - 0 (row of two tiles)
+     - 0 (router's check on the row)
+     - n/a
+     - :doc:`rev3-handoff-1`
+   * - 1ghz-handoff-2
+     - both, 1.0 GHz grade
+     - hand-off set of the grade's released layouts with the present abutment check (``make VARIANT=1ghz
+       handoff``)
+     - hop 291.2 at SS
+     - 0
+     - hop 78.5 at FF
+     - 0 (row of two tiles)
+     - 0 (router's check on the row)
+     - n/a
+     - :doc:`rev3-handoff-1`
+   * - rev3-eco-1
+     - both, revision 3
+     - the clip flag ECO on revision 2's routed databases (``make eco-rev3``): 55 changes in the cluster, 12 at
+       the top, routed with no violation
+     - 23.8 (cluster, flow), 142.4 (top, flow)
+     - 0
+     - 5.2 (cluster), 14.6 (top), at FF in the flow
+     - 0
+     - 0
+     - 6,310 and 55,434
+     - :doc:`rev3-eco-1`
+   * - rev3-signoff-1
+     - both, revision 3
+     - ``make signoff-rev3`` in three rounds: the first without a record row, the second failed the own flat
+       timing on the clock spread (clip registers on a clock-gate leaf), the third whole sign-off PASS at both
+       levels and every own check passing
+     - 43.3 (cluster), 156.9 (top)
+     - 0
+     - 7.1 (cluster), 7.5 (top), at FF
+     - 0
+     - 0
+     - 6,310 and 55,434
+     - :doc:`rev3-signoff-1`
+   * - rev3-handoff-1
+     - both, revision 3
+     - ``make REVISION=3 handoff``: views, read-back, SDC comparison, flat timing, abutment and seam, manifests
+     - hop 308.1 at SS
+     - 0
+     - hop 86.6 at FF
+     - 0 (row of two tiles)
+     - 0 (router's check on the row)
+     - n/a
+     - :doc:`rev3-handoff-1`
 
 Own checks
 ----------
@@ -784,3 +839,11 @@ here too.
    * - :doc:`signoff-7`
      - every own check on the three products' final layouts in the second release run (``make signoff``)
      - all pass, as in signoff-6 on the same layouts; all 23 bad cases fail as expected
+   * - :doc:`rev3-signoff-1`
+     - every own check on revision 3's final layouts (``make REVISION=3 checks CHECK_STAGE=final``), its spare
+       checks, the used spare flops' fault listing, abutment and seam
+     - all pass: scan shift 4 and 8 chains, reset with ``CLIP`` read as 0, bank latency 7 cycles and link 2
+       cycles, SLVT 2.8% and 4.2%, cluster utilization 54.14%, flat timing (setup 23.8 ps at SS, hold 2.1 ps at
+       FF, insertion 378.4 ps, skew 38.8 ps, 90.6 ps with the derate), 24 and 5 spares used, 112 unobserved
+       faults a cluster; each bad case fails as expected (round 2 failed the flat timing's derated skew,
+       120.8 ps)

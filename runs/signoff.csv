@@ -83,6 +83,27 @@ dsp_cluster-eco,setup_slack_ns,0.050093
 dsp_cluster-eco,synth_cells,12057
 dsp_cluster-eco,timed_endpoints,14964
 dsp_cluster-eco,wire_length_um,99017.6
+dsp_cluster-rev3,bench_cycles,2486
+dsp_cluster-rev3,bench_cycles_per_sample,3
+dsp_cluster-rev3,bench_eq_words_per_cycle,1
+dsp_cluster-rev3,bench_mac_per_cycle,4
+dsp_cluster-rev3,bench_stall_edges,0
+dsp_cluster-rev3,bench_stalled_cycles_per_sample,4.414
+dsp_cluster-rev3,bench_stalled_mac_per_cycle,2.719
+dsp_cluster-rev3,bench_window_end_ns,16785.9
+dsp_cluster-rev3,bench_window_start_ns,14223.9
+dsp_cluster-rev3,cell_area_um2,2500.16
+dsp_cluster-rev3,core_area_um2,5050.05
+dsp_cluster-rev3,die_area_um2,6309.76
+dsp_cluster-rev3,excepted_endpoints,0
+dsp_cluster-rev3,exceptions,2
+dsp_cluster-rev3,hold_slack_ns,0.0071
+dsp_cluster-rev3,period_ns,1.111
+dsp_cluster-rev3,power_mw,8.91553
+dsp_cluster-rev3,setup_slack_ns,0.043265
+dsp_cluster-rev3,synth_cells,12149
+dsp_cluster-rev3,timed_endpoints,14972
+dsp_cluster-rev3,wire_length_um,99382.2
 jinghu_dsp,bench_cycles,2486
 jinghu_dsp,bench_cycles_per_sample,3
 jinghu_dsp,bench_eq_words_per_cycle,1
@@ -171,3 +192,25 @@ jinghu_dsp-eco,setup_slack_ns,0.156929
 jinghu_dsp-eco,synth_cells,20452
 jinghu_dsp-eco,timed_endpoints,23206
 jinghu_dsp-eco,wire_length_um,382980
+jinghu_dsp-rev3,bench_cycles,2486
+jinghu_dsp-rev3,bench_cycles_per_sample,3
+jinghu_dsp-rev3,bench_eq_words_per_cycle,1
+jinghu_dsp-rev3,bench_mac_per_cycle,4
+jinghu_dsp-rev3,bench_stall_edges,0
+jinghu_dsp-rev3,bench_stalled_cycles_per_sample,4.414
+jinghu_dsp-rev3,bench_stalled_mac_per_cycle,2.719
+jinghu_dsp-rev3,bench_window_end_ns,16785.9
+jinghu_dsp-rev3,bench_window_start_ns,14223.9
+jinghu_dsp-rev3,cell_area_um2,4793.12
+jinghu_dsp-rev3,core_area_um2,54400.9
+jinghu_dsp-rev3,die_area_um2,55434.3
+jinghu_dsp-rev3,excepted_endpoints,384
+jinghu_dsp-rev3,exceptions,18
+jinghu_dsp-rev3,hold_slack_ns,0.007514
+jinghu_dsp-rev3,max_delays_ns,6.111
+jinghu_dsp-rev3,period_ns,1.111
+jinghu_dsp-rev3,power_mw,77.9983
+jinghu_dsp-rev3,setup_slack_ns,0.156929
+jinghu_dsp-rev3,synth_cells,20438
+jinghu_dsp-rev3,timed_endpoints,23206
+jinghu_dsp-rev3,wire_length_um,383034
