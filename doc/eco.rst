@@ -212,7 +212,11 @@ A functional ECO with flip-flops
 
 Revision 3 (``eco/clip_flag``, release 1.5) adds state, the clip flag of each cluster: three clip registers,
 one next to each ALU, and the sticky flag, all from spare flip-flops, with 20 spare gates in each cluster and
-4 at the top (``runs/rev3-eco-1.rst``). Four things that an ECO of gates alone never meets then have to hold.
+4 at the top (``runs/rev3-eco-1.rst``). The picture shows the cluster's groups, with the spares that the ECO
+uses in red (``make eco-rev3-pictures``). Four things that an ECO of gates alone never meets then have to hold.
+
+.. image:: ../runs/dsp_cluster-rev3_spares.png
+   :width: 45%
 
 Clock
 ~~~~~

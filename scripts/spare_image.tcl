@@ -33,6 +33,23 @@ dict for {group outline} $groups {
 }
 select -type Inst -name spare_* -highlight 1
 
+# USED SPARES
+# A spare that an ECO has put to use has an input off its group's ties, and is marked in a second colour.
+set used 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && ![string match spare_*_tie_* [$net getName]]} {
+      select -type Inst -name [$inst getName] -highlight 3
+      incr used
+      break
+    }
+  }
+}
+
 # Cell outlines stay as a dim background, without names, pins, layers or wires.
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Layers/*" visible false
@@ -46,5 +63,5 @@ save_image -area [list [expr {[$die xMin] / $micron}] [expr {[$die yMin] / $micr
 if {![file exists $::env(IMAGE_PNG)]} {
   error "no picture written to $::env(IMAGE_PNG)"
 }
-puts "spare groups marked: [dict size $groups]"
+puts "spare groups marked: [dict size $groups], used spares marked: $used"
 exit
