@@ -529,8 +529,8 @@ simulation also passes them on the cluster's synthesized and final netlists. Wit
      - Revision 3 builds into ``build/<level>/rev3`` from revision 2's routed databases (``flow/eco.mk``), and
        ``ID`` bit 0 is turned on by moving back the two pins that revision 2 moved, with no spare gate.
      - revision 2's, the grade's and the column derivative's layouts and netlists byte for byte as in
-       signoff-6 after the last change to the make files (rev3-signoff-1); ``ID`` reads 0x4A480003 in
-       ``test=regs`` on the ECO'd top's netlist.
+       signoff-6 after the last change to the make files, in the release run signoff-8, which signs off all
+       eight configurations; ``ID`` reads 0x4A480003 in ``test=regs`` on the ECO'd top's netlist.
    * - F7
      - ``cfg_rdata`` is a register inside the cluster, so the read term must go to its ``D`` input under its reset
        and enable, and the path that is timed is internal.

@@ -1296,6 +1296,38 @@ configuration inputs (``cfg_req``). Into the cluster pins the top's setup is at 
 configuration inputs, 81.7 ps less than the row product's sign-off figure, of which up to 14.5 ps can come
 from the timing as said above, and its hold at least +72.0 ps.
 
+Revision 3's ports, from ``make REVISION=3 port-slacks`` on the layouts signed off in rev3-signoff-1 with the
+cluster's outputs counted as above, all pass against the same 778 ps. The new read term ends at the
+``cfg_rdata`` register inside the cluster, so the configuration outputs keep their margin:
+
+.. list-table:: Port slacks of revision 3, setup at SS / hold at FF (ps)
+   :header-rows: 1
+
+   * - interface
+     - cluster inputs
+     - cluster outputs
+     - top into the cluster pins
+   * - ``rst_n``, ``stall``, ``op_in``
+     - 97.6 / 13.2
+     -
+     - 467.8 / 74.9
+   * - link
+     - 58.0 / 17.5
+     - 162.2 / 45.6
+     - 440.0 / 76.3 (cluster to cluster)
+   * - shared memory
+     - 47.3 / 18.2
+     - 144.9 / 43.8
+     - 628.1 / 77.5
+   * - configuration
+     - 108.8 / 7.4
+     - 135.9 / 52.6
+     - 256.7 / 91.7
+   * - scan
+     - 100.6 / 12.1
+     - 141.5 / 54.6
+     - 564.0 / 76.4
+
 At SS the cluster's own timing in signoff-4 gives a mean clock arrival of 152.6 ps, a skew of 22.0 ps and a
 port skew of 11.2 ps, and in 1ghz-signoff-1 145.6 ps, 20.7 ps and 6.5 ps. The insertion from the corner pin to
 the latest register of both levels is under *Clock*.

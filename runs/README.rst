@@ -716,6 +716,18 @@ variable that chose the speed grade, ``GRADE``, was renamed ``VARIANT`` in relea
      - 0
      - as signoff-6
      - :doc:`signoff-7`
+   * - signoff-8
+     - both, four products
+     - release run of 1.5 from a clean clone of 08155d7: revision 2, the grade and the column derivative byte for
+       byte as in signoff-6, revision 3 as in rev3-signoff-1, whole sign-off PASS at all eight with lock,
+       89 minutes
+     - as signoff-6; 43.3 (cluster), 156.9 (top) for revision 3
+     - 0
+     - as signoff-6; 7.1, 7.5 for revision 3
+     - 0
+     - 0
+     - as signoff-6
+     - :doc:`signoff-8`
    * - abutment-2
      - top, revision 2
      - the abutment check with every pin that the SoC reaches routed (commit 99bec5c), on the hand-off set of
@@ -847,3 +859,7 @@ here too.
        FF, insertion 378.4 ps, skew 38.8 ps, 90.6 ps with the derate), 24 and 5 spares used, 112 unobserved
        faults a cluster; each bad case fails as expected (round 2 failed the flat timing's derated skew,
        120.8 ps)
+   * - :doc:`signoff-8`
+     - every own check on the four products' final layouts in the release run of 1.5 (``make signoff``)
+     - all pass, as in signoff-6 for the released products and as in rev3-signoff-1 for revision 3; all 36 bad
+       cases fail as expected
