@@ -43,12 +43,26 @@ proved by SAT (``scripts/clip_flag_nets.sh``).
      - the rest of the 0x270 decode, the flag held unless read, the read term into ``cfg_rdata[0]``'s ``D``
      - 19.6 to the address register nets, 3.3 to ``cfg_rdata[0]``
 
-That is 20 gates and 4 flops in five groups of each cluster (24 of 195 spare gates and flops, 171 left). No
-group ran short. The ALU clip registers use the group nearest to each ALU's adder bits. The configuration port
-has ``spare_11`` beside it. At the top, ``spare_19`` (121.5, 111.6), 13 um from the core registers' decode,
+That is 20 gates and 4 flops in five groups of each cluster (24 of 195 spare gates and flops, 171 left). The
+ALU clip registers use the group nearest to each ALU's adder bits. The configuration port has ``spare_11``
+beside it, whose two NAND2s ran out, so the NAND2 of ``addr_q[2:0] == 0`` with the running read is
+``spare_08``'s, 18 um south; the next groups there are ``spare_10``, about 15 um west, and ``spare_14``, about
+18 um north. At the top, ``spare_19`` (121.5, 111.6), 13 um from the core registers' decode,
 gives 2 NAND2, INV and OAI21 for 0x270 in the configuration-register decode (its two loads, the transfer start
 and the write protection, move to the OAI21), and the two pins that revision 2 moved for ``ID`` bit 0 go back
-to their base drivers (5 of 468 spare gates and flops used with revision 2's XOR2, 463 left).
+to their base drivers (5 of 468 spare gates and flops used with revision 2's XOR2, 463 left). The next groups
+from the decode are ``spare_23`` at 22.5 um and ``spare_18`` at 26.6 um. The setup into the core registers'
+``state_q[0]`` falls from +359.3 to +284.6 ps in the flow.
+
+The nets were found with ``scripts/clip_flag_nets.sh`` (``scripts/eco_nets.py``), which cuts the netlist at
+its flops and macros, simulates 4,096 random patterns against Verilog functions of the registers
+(``scripts/clip_flag_targets/``), lists the nets that equal a wanted function or an AND of address literals
+true at 0x270, and proves each chosen net by SAT. On the trial netlists it passed end to end in 60 minutes: the
+20 tapped nets of the cluster and the 5 of the top, the 5 new ``D`` functions of the cluster, the other flops
+unchanged, the top's core registers acting on 0x270 as revision 2's act on 0x260, and its 4 bad cases failing.
+No net equals ``take_limit``. The 17 ps lost on the path into ``alu0_q[31]`` come from tapping ``sum[31]``, a
+one-load AO21 output and the only net that carries it; a form with the true ``sum[32]`` and an AOI21 was worse
+(+23.2 ps in the trial).
 
 The stage
 ---------
