@@ -240,7 +240,7 @@ signoff-rev3:
 	$(MAKE) VARIANT= REVISION= signoff-rev3-jinghu_dsp
 	$(MAKE) VARIANT= REVISION=3 checks CHECK_STAGE=final
 	$(MAKE) VARIANT= REVISION=3 check-spares-dsp_cluster check-spares-jinghu_dsp check-spares-used-bad spare-faults \
-		check-spare-faults-bad check-abstract-bad check-abutment check-abutment-bad check-seam-bad
+		check-spare-faults-bad check-abstract-bad check-abutment check-abutment-bad check-abutment-edges-bad check-seam-bad
 
 # The released products first, so that revision 3 can hold up none of them.
 signoff:
@@ -467,7 +467,7 @@ $(foreach level,$(LEVELS),$(if $(HANDOFF_RUN_$(level)),,$(error make handoff nee
 endif
 
 handoff: check-handoff check-handoff-sdc check-handoff-bad check-handoff-sdc-bad check-flat-digest-bad check-abutment \
-	check-abutment-bad check-seam-bad
+	check-abutment-bad $(if $(filter col,$(VARIANT)),,check-abutment-edges-bad) check-seam-bad
 	@$(foreach level,$(LEVELS),python3 scripts/handoff_manifest.py --folder $(HANDOFF)/$(level) --level $(level) \
 		--run '$(HANDOFF_RUN_$(level))' --layout-commit $(HANDOFF_COMMIT_$(level)) \
 		--copied $(HANDOFF_WORK)/$(level)/copied.txt --written $(handoff_written_$(level)) \

@@ -81,6 +81,8 @@ corridor, beside the 34 stream nets joined at the seam.
      - 0 / 0
      - +219.1 / +86.5 ps, as before
 
-Probes that were not committed moved ``s_in_data[3]`` and ``scan_in[3]`` into the tile, and the check failed on
-``west_s_in_data[3]``, ``hop_data[3]`` and both tiles' ``scan_in[3]``. The committed bad cases are unchanged.
+A bad case added after this run, ``make check-abutment-edges-bad``, moves ``s_in_data[3]`` and ``scan_in[3]``
+20 um into the row tile's abstract, and the check fails on ``west_s_in_data[3]``, ``hop_data[3]`` and both
+tiles' ``scan_in[3]`` (with the neighbours that the blocked detour crowds) on revision 3's and the grade's
+tiles; ``make signoff-rev3`` and a row product's ``make handoff`` run it. The other bad cases are unchanged.
 The row's supply and the east tile's ``s_out`` are not routed.

@@ -91,6 +91,21 @@ check-abutment-bad: $(call abutment_views,$(ABUTMENT_VIEWS))
 		| diff $(ABUTMENT_BAD_CASE)/expected.txt - \
 		&& echo "the abutment check fails $(ABUTMENT_BAD_PIN) as expected"
 
+# In the row it must also fail on pins that the SoC reaches from the row's edges: a west-edge stream input and a
+# south-edge scan input moved 20 um into the tile, where no wire from the boundary can reach them.
+ABUTMENT_EDGES_BAD := $(ABUTMENT_OUT)/edges_bad
+check-abutment-edges-bad: $(call abutment_views,$(ABUTMENT_VIEWS))
+	@rm -rf $(ABUTMENT_EDGES_BAD) && mkdir -p $(ABUTMENT_EDGES_BAD)
+	@sed -f tests/cases/abutment_edges_bad/move_pins.sed $(ABUTMENT_VIEWS)/jinghu_dsp.lef > $(ABUTMENT_EDGES_BAD)/jinghu_dsp.lef
+	@if [ $$(diff $(ABUTMENT_VIEWS)/jinghu_dsp.lef $(ABUTMENT_EDGES_BAD)/jinghu_dsp.lef | grep -c '^>') -ne 2 ]; \
+		then echo "the abstract has no s_in_data[3] or scan_in[3] pin to move"; exit 1; fi
+	@if ($(call check_abutment,$(ABUTMENT_EDGES_BAD)/jinghu_dsp.lef,$(ABUTMENT_VIEWS),$(ABUTMENT_EDGES_BAD)/row)) > /dev/null; \
+		then echo "the abutment check passed pins moved off the row's edges"; exit 1; fi
+	@grep -hoE '^FAIL [^(]*' $(ABUTMENT_EDGES_BAD)/row/route.log | sed -E 's/ +$$//; s/overflows [0-9]+ edges/overflows/' \
+		| diff tests/cases/abutment_edges_bad/expected.txt - \
+		&& echo "the abutment check fails the pins moved off the row's edges as expected"
+.PHONY: check-abutment-edges-bad
+
 # The seam check must fail on a hand-made DEF of the tile's outline with a signal wire on M3 run into the east
 # edge and a VSS strap on M8 that reaches the east edge alone. In the column derivative it must fail on a
 # hand-made DEF of the column tile's outline with a signal wire on M5 run into the north edge, a VSS strap and
