@@ -116,7 +116,9 @@ Sign-off
      - 4 a cluster, 112 stuck-at faults a cluster unobserved in test
 
 Revision 2's figures are those of signoff-4, the grade's of signoff-5 and the column derivative's of signoff-6,
-which the release run reproduced byte for byte.
+which the release run reproduced byte for byte. A CI rehearsal in a fresh clone with an empty environment ran
+beside the release run: 35 passed, 0 failed, 1,204 s, with the lock check, the ECO stage's refusal case and
+revision 3's bench on its patched sources.
 
 The row's abutment check
 ------------------------
@@ -139,4 +141,8 @@ Open
 * The four spare flops of each cluster are outside the scan chains (112 stuck-at faults a cluster unobserved).
 * The reference model does not model ``STATUS.error``, so a refused write of ``CLIP`` while running is tested
   in the bench alone.
+* The project's own equivalence run cannot prove a layout netlist of the top, whose stitched chain drives the
+  clusters' scan inputs, so revision 3's top rests on the sign-off's ``equiv``.
+* The clip register of ALU 0 hangs on a register leaf about 35 um away, and that leaf's slew at SS rose from
+  45.2 to 54.2 ps in the flow (40.9 ps at TT in the sign-off, against 60 ps).
 * The items of release 1.4 remain (README).
