@@ -467,7 +467,7 @@ $(foreach level,$(LEVELS),$(if $(HANDOFF_RUN_$(level)),,$(error make handoff nee
 endif
 
 handoff: check-handoff check-handoff-sdc check-handoff-bad check-handoff-sdc-bad check-flat-digest-bad check-abutment \
-	check-abutment-bad $(if $(filter col,$(VARIANT)),,check-abutment-edges-bad) check-seam-bad
+	check-abutment-bad $(if $(filter row,$(ABUTMENT_STACKING)),check-abutment-edges-bad) check-seam-bad
 	@$(foreach level,$(LEVELS),python3 scripts/handoff_manifest.py --folder $(HANDOFF)/$(level) --level $(level) \
 		--run '$(HANDOFF_RUN_$(level))' --layout-commit $(HANDOFF_COMMIT_$(level)) \
 		--copied $(HANDOFF_WORK)/$(level)/copied.txt --written $(handoff_written_$(level)) \

@@ -77,33 +77,29 @@ check-abutment: $(ABUTMENT_OUT)/passed $(ABUTMENT_OUT)/seam_passed
 # reached from the row's west boundary, so only the east tile's net fails. In the column derivative the pin is
 # moved off the west edge onto the south edge at x = 30 um: onto the seam, under the south neighbour's closed
 # layers, in the north tile, and onto the column's south boundary in the south tile.
-ABUTMENT_BAD := $(ABUTMENT_OUT)/bad
+# $(call abutment_bad_case,CASE_FOLDER,SED,OUT,WHAT): the check on a copy of the abstract that SED edits, which
+# must move exactly one LEF line for each of its commands, and must fail with the findings of CASE_FOLDER.
+define abutment_bad_case
+	@rm -rf $(3) && mkdir -p $(3)
+	@sed -f $(1)/$(2) $(ABUTMENT_VIEWS)/jinghu_dsp.lef > $(3)/jinghu_dsp.lef
+	@if [ $$(diff $(ABUTMENT_VIEWS)/jinghu_dsp.lef $(3)/jinghu_dsp.lef | grep -c '^>') -ne $$(grep -c . $(1)/$(2)) ]; \
+		then echo "the abstract lacks a pin that $(1)/$(2) moves"; exit 1; fi
+	@if ($(call check_abutment,$(3)/jinghu_dsp.lef,$(ABUTMENT_VIEWS),$(3)/$(ABUTMENT_STACKING))) > /dev/null; \
+		then echo "the abutment check passed $(4)"; exit 1; fi
+	@grep -hoE '^FAIL [^(]*' $(3)/$(ABUTMENT_STACKING)/route.log | sed -E 's/ +$$//; s/overflows [0-9]+ edges/overflows/' \
+		| diff $(1)/expected.txt - \
+		&& echo "the abutment check fails $(4) as expected"
+endef
+
 ABUTMENT_BAD_CASE := tests/cases/$(if $(filter col,$(VARIANT)),abutment_col_bad,abutment_bad)
 ABUTMENT_BAD_PIN := $(if $(filter col,$(VARIANT)),a register pin moved onto the south edge,a register pin behind the neighbour's strip)
 check-abutment-bad: $(call abutment_views,$(ABUTMENT_VIEWS))
-	@rm -rf $(ABUTMENT_BAD) && mkdir -p $(ABUTMENT_BAD)
-	@sed -f $(ABUTMENT_BAD_CASE)/move_pin.sed $(ABUTMENT_VIEWS)/jinghu_dsp.lef > $(ABUTMENT_BAD)/jinghu_dsp.lef
-	@if cmp -s $(ABUTMENT_VIEWS)/jinghu_dsp.lef $(ABUTMENT_BAD)/jinghu_dsp.lef; \
-		then echo "the abstract has no reg_addr[5] pin to move"; exit 1; fi
-	@if ($(call check_abutment,$(ABUTMENT_BAD)/jinghu_dsp.lef,$(ABUTMENT_VIEWS),$(ABUTMENT_BAD)/$(ABUTMENT_STACKING))) > /dev/null; \
-		then echo "the abutment check passed $(ABUTMENT_BAD_PIN)"; exit 1; fi
-	@grep -hoE '^FAIL [^(]*' $(ABUTMENT_BAD)/$(ABUTMENT_STACKING)/route.log | sed -E 's/ +$$//; s/overflows [0-9]+ edges/overflows/' \
-		| diff $(ABUTMENT_BAD_CASE)/expected.txt - \
-		&& echo "the abutment check fails $(ABUTMENT_BAD_PIN) as expected"
+	$(call abutment_bad_case,$(ABUTMENT_BAD_CASE),move_pin.sed,$(ABUTMENT_OUT)/bad,$(ABUTMENT_BAD_PIN))
 
 # In the row it must also fail on pins that the SoC reaches from the row's edges: a west-edge stream input and a
 # south-edge scan input moved 20 um into the tile, where no wire from the boundary can reach them.
-ABUTMENT_EDGES_BAD := $(ABUTMENT_OUT)/edges_bad
 check-abutment-edges-bad: $(call abutment_views,$(ABUTMENT_VIEWS))
-	@rm -rf $(ABUTMENT_EDGES_BAD) && mkdir -p $(ABUTMENT_EDGES_BAD)
-	@sed -f tests/cases/abutment_edges_bad/move_pins.sed $(ABUTMENT_VIEWS)/jinghu_dsp.lef > $(ABUTMENT_EDGES_BAD)/jinghu_dsp.lef
-	@if [ $$(diff $(ABUTMENT_VIEWS)/jinghu_dsp.lef $(ABUTMENT_EDGES_BAD)/jinghu_dsp.lef | grep -c '^>') -ne 2 ]; \
-		then echo "the abstract has no s_in_data[3] or scan_in[3] pin to move"; exit 1; fi
-	@if ($(call check_abutment,$(ABUTMENT_EDGES_BAD)/jinghu_dsp.lef,$(ABUTMENT_VIEWS),$(ABUTMENT_EDGES_BAD)/row)) > /dev/null; \
-		then echo "the abutment check passed pins moved off the row's edges"; exit 1; fi
-	@grep -hoE '^FAIL [^(]*' $(ABUTMENT_EDGES_BAD)/row/route.log | sed -E 's/ +$$//; s/overflows [0-9]+ edges/overflows/' \
-		| diff tests/cases/abutment_edges_bad/expected.txt - \
-		&& echo "the abutment check fails the pins moved off the row's edges as expected"
+	$(call abutment_bad_case,tests/cases/abutment_edges_bad,move_pins.sed,$(ABUTMENT_OUT)/edges_bad,pins moved off the row's edges)
 .PHONY: check-abutment-edges-bad
 
 # The seam check must fail on a hand-made DEF of the tile's outline with a signal wire on M3 run into the east
