@@ -176,15 +176,11 @@ check-abstract-bad: $(VIEWS)/dsp_cluster.lef
 # PICTURES OF AN ECO'D LEVEL
 # The final layout with its spare groups marked and the spares that the ECO uses in a second colour.
 define eco_picture_rules
-runs/$(1)-rev3_spares.png: $(BUILD)/$(1)/$(ECO_FOLDER_clip_flag)/6_final.odb scripts/spare_image.tcl scripts/layout_common.tcl
-	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_MACRO_LEF='$$(call level_macro_lef,$(1),$$(call eco_views,clip_flag,$(1)))' \
-		IMAGE_DEF=$(BUILD)/$(1)/$(ECO_FOLDER_clip_flag)/6_final.def IMAGE_PNG=$(BUILD)/$(1)/$(ECO_FOLDER_clip_flag)/spares.png IMAGE_WIDTH=$(2) \
-		openroad -gui -no_init -exit scripts/spare_image.tcl > $(BUILD)/$(1)/$(ECO_FOLDER_clip_flag)/spare_image.log 2>&1 \
-		|| { tail -n 5 $(BUILD)/$(1)/$(ECO_FOLDER_clip_flag)/spare_image.log; exit 1; }
-	@pngquant --force --quality 50-90 --output $$@ $(BUILD)/$(1)/$(ECO_FOLDER_clip_flag)/spares.png
+runs/$(1)-rev3_spares.png: $(3)/6_final.odb scripts/spare_image.tcl scripts/layout_common.tcl
+	@$$(call spare_picture,$$(call level_macro_lef,$(1),$$(call eco_views,clip_flag,$(1))),$(3)/6_final.def,$(3)/spares.png,$(2),$$@)
 endef
-$(eval $(call eco_picture_rules,dsp_cluster,700))
-$(eval $(call eco_picture_rules,jinghu_dsp,1200))
+$(eval $(call eco_picture_rules,dsp_cluster,700,$(BUILD)/dsp_cluster/$(ECO_FOLDER_clip_flag)))
+$(eval $(call eco_picture_rules,jinghu_dsp,1200,$(BUILD)/jinghu_dsp/$(ECO_FOLDER_clip_flag)))
 eco-rev3-pictures: runs/dsp_cluster-rev3_spares.png runs/jinghu_dsp-rev3_spares.png
 .PHONY: eco-rev3-pictures
 

@@ -201,6 +201,13 @@ check-spares-used-bad: $(LAYOUT_dsp_cluster)/3_place.odb
 
 # PICTURES
 # A picture of each placed level for runs/, drawn from its DEF and reduced to a palette.
+# $(call spare_picture,MACRO_LEF,DEF,WORK_PNG,WIDTH,PNG): a layout's spare groups marked, and the spares that an
+# ECO uses in a second colour, drawn to WORK_PNG beside its log and quantized to PNG.
+spare_picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_MACRO_LEF='$(1)' IMAGE_DEF=$(2) \
+	IMAGE_PNG=$(3) IMAGE_WIDTH=$(4) openroad -gui -no_init -exit scripts/spare_image.tcl > $(3:.png=.log) 2>&1 \
+	|| { tail -n 5 $(3:.png=.log); exit 1; }; \
+	pngquant --force --quality 50-90 --output $(5) $(3)
+
 define picture_rules
 runs/$(1)$(VARIANT_SUFFIX)_place.png: $$(LAYOUT_$(1))/3_place.odb scripts/layout_image.tcl scripts/layout_common.tcl
 	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_MACRO_LEF='$$(MACRO_LEF_$(1))' \
@@ -210,11 +217,7 @@ runs/$(1)$(VARIANT_SUFFIX)_place.png: $$(LAYOUT_$(1))/3_place.odb scripts/layout
 	@pngquant --force --quality 50-90 --output $$@ $$(LAYOUT_$(1))/3_place.png
 
 runs/$(1)$(VARIANT_SUFFIX)_spares.png: $$(LAYOUT_$(1))/3_place.odb scripts/spare_image.tcl scripts/layout_common.tcl
-	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_MACRO_LEF='$$(MACRO_LEF_$(1))' \
-		IMAGE_DEF=$$(LAYOUT_$(1))/3_place.def IMAGE_PNG=$$(LAYOUT_$(1))/3_place_spares.png IMAGE_WIDTH=$(2) \
-		openroad -gui -no_init -exit scripts/spare_image.tcl > $$(LAYOUT_$(1))/spare_image.log 2>&1 \
-		|| { tail -n 5 $$(LAYOUT_$(1))/spare_image.log; exit 1; }
-	@pngquant --force --quality 50-90 --output $$@ $$(LAYOUT_$(1))/3_place_spares.png
+	@$$(call spare_picture,$$(MACRO_LEF_$(1)),$$(LAYOUT_$(1))/3_place.def,$$(LAYOUT_$(1))/3_place_spares.png,$(2),$$@)
 endef
 $(eval $(call picture_rules,dsp_cluster,700))
 $(eval $(call picture_rules,jinghu_dsp,1200))
