@@ -77,9 +77,10 @@ step seam_col_bad make VARIANT=col check-seam-bad
 
 # ECO
 # The ECO stage refuses a change list that changes instances, before it would route. Each revision's patched
-# sources pass the top's bench: revision 2 reads its layout revision, and revision 3 also tests the clip flag. The checks that revision 3 adds fail on
-# their bad cases: the abstract of an ECO'd cluster that is not the base's, the reset check's read of a CLIP
-# register without reset, and the listing of used spare flops with change lists that miss them.
+# sources pass the top's bench: revision 2 reads its layout revision, and revision 3 also tests the clip flag.
+# The checks that revision 3 adds fail on their bad cases: the abstract of an ECO'd cluster that is not the
+# base's, the reset check's read of a CLIP register without reset, and the listing of used spare flops with
+# change lists that miss them.
 step eco_bad make check-eco-bad
 step eco_bench bash -c 'make eco-sources && signoff run signoff/jinghu_dsp-eco.toml --only lock,design,bench -j 8 --out build/ci/signoff_jinghu_dsp-eco'
 step eco_rev3_bench bash -c 'make eco-rev3-sources && signoff run signoff/jinghu_dsp-rev3.toml --only design,bench -j 8 --out build/ci/signoff_jinghu_dsp-rev3'
