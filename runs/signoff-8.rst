@@ -82,4 +82,6 @@ commits below: 35 passed, 0 failed, 572 s. Commits after 08155d7 add records, do
 pictures revision 3's spares (``scripts/spare_image.tcl``, ``flow/eco.mk``), the scripts that found the ECO's
 nets, and a bad case of the row's abutment check (``check-abutment-edges-bad``, ``scripts/abutment.mk``, in
 ``make signoff-rev3`` and the row product's hand-off), which the working tree ran on revision 3's and the
-grade's tiles; none changes a file that a layout or another check reads.
+grade's tiles, and two make-file mends that run the abutment check's bad cases and the spare pictures through
+one recipe each (the bad cases failing with their lists unchanged, the pictures byte for byte as committed);
+none changes a layout.
