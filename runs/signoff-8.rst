@@ -78,7 +78,8 @@ Beside it
 
 A CI rehearsal in a fresh clone of dc66d60 with an empty environment and home ran ``.ci/run`` beside this run,
 at a lower priority: 35 passed, 0 failed, 1,204 s. A second, alone, in a fresh clone of 738bc5d after the
-commits below: 35 passed, 0 failed, 572 s. Commits after 08155d7 add records, documents, a rule that
+commits below: 35 passed, 0 failed, 572 s. A third, alone in a fresh clone of cd20e81 after the make-file
+mends: 35 passed, 0 failed, 688 s. Commits after 08155d7 add records, documents, a rule that
 pictures revision 3's spares (``scripts/spare_image.tcl``, ``flow/eco.mk``), the scripts that found the ECO's
 nets, and a bad case of the row's abutment check (``check-abutment-edges-bad``, ``scripts/abutment.mk``, in
 ``make signoff-rev3`` and the row product's hand-off), which the working tree ran on revision 3's and the
