@@ -221,3 +221,21 @@ check-eco-bad: $(LAYOUT_jinghu_dsp)/3_place.odb
 	@grep '^FAIL' $(BUILD)/jinghu_dsp/eco_bad/guard.log | diff tests/cases/eco_bad/guard_expected.txt - \
 		&& echo "the ECO guard finds the changed register as expected"
 .PHONY: check-eco-bad
+
+# SRAM PIN SLACK OF REVISION 3
+# make sram-slack-rev3 prints, for each level's routed revision 3, the worst setup slack at SS into each SRAM's
+# data-side pins and out of its read data (scripts/sram_pin_slack.tcl), the figures that place the parity
+# derivative's generate trees (doc/parity.rst).
+define sram_slack_rules
+$(BUILD)/$(1)/$(ECO_FOLDER_clip_flag)/sram_slack.log: $(BUILD)/$(1)/$(ECO_FOLDER_clip_flag)/6_final.odb scripts/sram_pin_slack.tcl
+	@$$(call eco_env,$(1),-,-,$(BUILD)/$(1)/$(ECO_FOLDER_clip_flag),$$(call eco_views,clip_flag,$(1))) \
+		SRAM_SLACK_DB=$(BUILD)/$(1)/$(ECO_FOLDER_clip_flag)/6_final.odb SRAM_SLACK_SPEF=$(BUILD)/$(1)/$(ECO_FOLDER_clip_flag)/6_final_SS.spef \
+		$$(call place_and_route,scripts/sram_pin_slack.tcl,$$@.next) || { tail -n 20 $$@.next; exit 1; }
+	@grep -q '^SRAM PIN SLACK DONE' $$@.next && mv $$@.next $$@
+sram-slack-rev3-$(1): $(BUILD)/$(1)/$(ECO_FOLDER_clip_flag)/sram_slack.log
+	@sed -n '/^SRAM PIN SLACK/,$$$$p' $$<
+.PHONY: sram-slack-rev3-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call sram_slack_rules,$(level))))
+sram-slack-rev3: $(foreach level,$(LEVELS),sram-slack-rev3-$(level))
+.PHONY: sram-slack-rev3
