@@ -267,7 +267,9 @@ of :doc:`spec`. The map leaves the following points open, and they are settled h
        are of the 900 MHz row product. The revision does not tell speed grades or derivatives apart. The
        1.0 GHz grade and the column derivative are built from the same frozen RTL with no patch and are
        functionally identical to revision 1, so they read 0x4A480001, and software cannot tell them from the
-       row product's base layout by ``ID``.
+       row product's base layout by ``ID``. Bits 15:8 give the product, 0x00 for all of these. The parity
+       derivative is a product of its own, built from the frozen RTL with revision 3's patch and its own
+       patch in ``variants/par/``, and reads 0x4A480101: product 0x01, layout revision 1.
    * - ``CLIP`` (cluster address 0x270)
      - present only on revision 3 of the 900 MHz row product, the layout that reads ``ID`` 0x4A480003. On
        every other layout (revisions 1 and 2, the 1.0 GHz grade, the column derivative) 0x270 stays unmapped
@@ -275,7 +277,15 @@ of :doc:`spec`. The map leaves the following points open, and they are settled h
        whether or not the tile is stopped. On revision 3 each cluster has its own flag, and a read clears
        only the flag that it returns. A read is served at any time and returns the flag as it stood before
        the read's completing edge in the cluster (*Clip flag* in :doc:`spec`). A write never takes effect,
-       and while the tile is not stopped it sets ``STATUS.error``.
+       and while the tile is not stopped it sets ``STATUS.error``. The parity derivative has ``CLIP`` too,
+       with the same behaviour.
+   * - ``PERR``, ``PERR_CTRL`` (cluster addresses 0x271 and 0x272, top 0x0032 and 0x0033)
+     - present only on the parity derivative. On every other product the four words are unmapped: they read
+       0, and a write completes without effect and without ``STATUS.error``. On the derivative each cluster
+       and the top have their own pair, and a read of ``PERR`` clears only the log that it returns. Reads of
+       both are served at any time. A write to ``PERR_CTRL`` takes effect only while the tile is stopped and
+       is otherwise refused with ``STATUS.error``. A write to ``PERR`` never takes effect, and while the tile
+       is not stopped it sets ``STATUS.error`` (*Error log* in :doc:`spec`).
    * - ``CTRL``
      - reads as 0. Every write sets the pause level to its bit 1, so a write made only to start or to clear the
        error carries the pause level the host wants. A start written while the sequencer is neither idle nor
@@ -284,7 +294,8 @@ of :doc:`spec`. The map leaves the following points open, and they are settled h
      - ``running`` is 1 from a start until ``done``, pauses included. ``stopped`` is 1 while the tile is
        stopped in the sense of the access rules (idle, done, or paused with the pause reported). ``done`` is
        1 from the end of the program until the next start. ``error`` stays 1 until a ``CTRL`` write with bit
-       2 set.
+       2 set. ``perr`` (bit 4, parity derivative only) is 1 while any level's ``PERR`` holds a sticky bit, a
+       cluster's with two edges of delay, and falls after the reads that clear them.
    * - ``PORT_STATUS``
      - bit 0 rises within three ``reg_clk`` edges after ``rst_n`` falls and falls within three ``reg_clk``
        edges after the clusters have left reset. Bits 4:1 follow ``STATUS`` with the same lag, so during a
@@ -397,6 +408,24 @@ the rule already stands in :doc:`spec`, the section is named.
      - the reset wins. ``CLIP`` reads 0 after the reset, and the clip is not reported.
    * - a register-port reset and a read of ``CLIP`` in flight
      - that one report can be lost (*Register-port reset*)
+   * - parity derivative: errors in two reads found on one edge (two memories, or both halves of one word)
+     - every one sets its sticky bit. On an empty log the first in the fixed order (memory index, then half
+       or slice) gives the first-error fields (*Error log* in :doc:`spec`).
+   * - parity derivative: an error found on the completing edge of a read of ``PERR``
+     - the error wins. The read returns the log without it, and the log holds it after that edge, so the next
+       read reports it. An error found on an earlier edge is returned by this read.
+   * - parity derivative: an error in a shared read served over a conflict freeze, or in any read held over
+       frozen edges
+     - checked and logged once, with the word of that read
+   * - parity derivative: a write to ``PERR`` or ``PERR_CTRL`` while the tile is not stopped
+     - completes without effect and sets ``STATUS.error``, at either level
+   * - parity derivative: a bad instruction fetched but not issued (the word after the halt instruction)
+     - not checked and not logged
+   * - parity derivative: a core reset and an error logged but not yet read
+     - the reset wins. ``PERR``, ``PERR_CTRL``, the ``perr`` ports and ``STATUS.perr`` read 0 after it, and
+       checking is off.
+   * - parity derivative: a register-port reset and a read of ``PERR`` in flight
+     - that one report can be lost, as for ``CLIP`` (*Register-port reset*)
 
 Resets
 ------
@@ -437,7 +466,8 @@ While ``reg_rst_n`` is low and ``rst_n`` is high:
   handshake to the core returns to idle on its own, so the next transfer completes.
 * A read of ``CLIP`` that the reset cuts after it took effect in the core has cleared the flag on its
   completing edge in the cluster, but its answer never reaches the host, so that one report is lost. A read
-  cut before it took effect leaves the flag for the next read. The host cannot tell the two apart.
+  cut before it took effect leaves the flag for the next read. The host cannot tell the two apart. A read of
+  ``PERR`` on the parity derivative behaves the same way at either level.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

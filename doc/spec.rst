@@ -113,6 +113,10 @@ Cluster ports
      - in, in, out
      - 1, 4, 4
      - scan
+   * - ``perr``
+     - out
+     - 1
+     - parity derivative only: any sticky bit of the cluster's ``PERR`` (*Error log*)
 
 Every cluster port except ``clk`` and ``scan_en`` is registered inside the cluster. ``stall`` is registered
 into the cluster's local stall copy, which closes the cluster's clock gates on the following edge.
@@ -507,7 +511,8 @@ Clip flag (revision 3)
 Revision 3 of the 900 MHz row product (``ID`` 0x4A480003) gives each cluster a sticky flag, bit 0
 ``clipped`` of ``CLIP`` at configuration address 0x270, so that firmware can see whether a filter's gains
 saturate. Firmware reads it once per block of samples, at host address 0x4000 + 0x1000K + 0x270 for cluster
-*K*. No other layout has the register (*Registers* in :doc:`interface`).
+*K*. The parity derivative carries the flag in its RTL, so there the clip registers are ordinary scan
+flops, with the same behaviour. No other product has the register (*Registers* in :doc:`interface`).
 
 An ALU clips on an edge where its clock gate is open and the operation that it completes is an ``adds`` or
 ``subs`` whose exact result lies outside the 32-bit range, so that ``sat32`` clamps it to 0x7FFFFFFF or
@@ -644,6 +649,167 @@ from the input FIFO in arrival order, and each RO operation delivers one word to
 order. A WI with no word available, or an RO with no room, stalls the tile until the word or the room is
 there; the program's results do not change.
 
+Parity derivative
+-----------------
+
+The parity derivative (``ID`` 0x4A480101) is the 900 MHz row product for SoCs that must detect soft errors in
+the tile's memories. Every data SRAM stores a parity bit for each 16-bit half of its word, the instruction
+memory one for each 16-bit slice of its instruction, and each level logs the errors that its reads find. It
+carries revision 3's clip flag in its RTL, and it is laid out again from that RTL in the row tile's outline,
+with the row tile's pins, pin order, corridor and straps, so an SoC can put it in any slot of a row. Timing,
+modes, port budgets and every cycle count are those of the row product.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - row product
+     - parity derivative
+   * - ``u_hist``, ``u_coef`` in each cluster, ``u_bank0`` to ``u_bank7``
+     - ``fakeram7_256x32`` behind ``sram_256x32``
+     - ``fakeram7_256x34`` behind ``sram_256x32p``. Bit 32 is the even parity of bits 15:0 (Q), bit 33 that
+       of bits 31:16 (I).
+   * - ``u_imem``
+     - ``fakeram_256x128`` behind ``sram_256x128``
+     - ``fakeram_256x128`` (``u_imem.u_macro``) and ``fakeram_512x8`` (``u_imem.u_parity``, words 0 to 255,
+       address bit 8 at 0) behind ``sram_256x128p``. Bit *k* of the parity word is the even parity of
+       instruction bits 16\ *k*\ +15:16\ *k* (slice *k*).
+
+The kit has no 256-word macro of 136 bits, so the eight parity bits of an instruction sit in a macro of their
+own. Even parity means that a half or slice and its parity bit together hold an even number of ones. The tile
+has 18 macros instead of 17.
+
+The parity is formed inside the wrapper from the word that is written, by the program or by the register
+port, in front of the macro's data pins. The routed layouts of revision 3 leave at least 194.2 ps of setup slack
+at the slow corner into every SRAM's data pins (run par-timing-1), which a 16-input XOR tree fits in, so no
+write takes a cycle more than in the row product.
+
+Checked reads
+~~~~~~~~~~~~~
+
+With checking on at a level, every read whose data that level uses is checked against its stored parity:
+
+* in a cluster, the ``hist`` and ``coef`` operand loads of the program, and configuration reads of the local
+  SRAMs (0x000 to 0x1FF);
+* at the top, the shared reads R0 to R3 and the output stream's RO, register-port reads of ``SHM``, every
+  instruction that issues, and register-port reads of ``IMEM``. An instruction is checked in all eight slices,
+  whichever word of it a register-port read returns.
+
+The check is made on the registered read data beside its use, with the stored parity bits registered next to
+it. The data go on unchanged, and every cycle count stays as in the row product: bank access is 7 slots for
+every bank, and the pipeline latencies are those of *Pipeline and latencies*. An error is logged in ``PERR`` one or two ``clk``
+edges after the read data are registered, never later. A read that is served over frozen edges, held in a hold register or delayed by a conflict
+freeze, is checked once. A fetch whose instruction does not issue, such as the word fetched after the halt
+instruction, is not checked. Nothing is corrected.
+
+Checking is off after a core reset, because the memories are unknown after power-up and a read of a word never
+written would log an error. Firmware writes every word that a program will read, then sets
+``PERR_CTRL.check`` at the top and in each cluster. A read of a word never written since power-up, with
+checking on, may log an error.
+
+Error log
+~~~~~~~~~
+
+Each level has ``PERR`` (cluster configuration address 0x271, top core register 0x0032) and ``PERR_CTRL``
+(0x272 and 0x0033).
+
+.. list-table:: ``PERR``, read only, cleared by the read that returns it
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 8:0
+     - one sticky bit for each memory. In a cluster bit 0 ``hist`` and bit 1 ``coef``. At the top bit 0
+       ``IMEM`` and bit 1 + *b* for ``u_bank``\ *b*.
+   * - 15:12
+     - memory of the first error, as the index of its sticky bit
+   * - 18:16
+     - half of the first error (0 for Q, bits 15:0, and 1 for I, bits 31:16), or its slice (0 to 7) in ``IMEM``
+   * - 31:24
+     - word of the first error within its memory: the SRAM address in a cluster, the row of the bank (shared
+       address 8 x row + bank) or the instruction address
+   * - others
+     - 0
+
+The first-error fields hold the first error logged since ``PERR`` was last cleared, and read 0 while no sticky
+bit is set. Errors found on one edge are taken in a fixed order, by memory index and then by half or slice,
+so on an empty log the first of them in that order gives the fields, and every one of them sets its sticky
+bit.
+
+A read of ``PERR`` completes on the ``clk`` edge on which its level loads the read data (in a cluster, the edge
+that loads ``cfg_rdata`` and raises ``cfg_ack``). It returns ``PERR`` as it stood before that edge and clears
+it on that edge, while an error found on the same edge is logged after it. On every ``clk`` edge::
+
+    if core_reset:
+        PERR = 0
+    else:
+        PERR = log(0 if perr_read_completes else PERR, errors_found_on_this_edge)
+
+Every error found between two reads is therefore reported by exactly one read.
+
+.. list-table:: ``PERR_CTRL``, read and write, 0 after a core reset
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - ``check``: reads of this level's memories are checked
+   * - 1
+     - ``inject_q``: a register-port write to this level's 32-bit memories stores bit 32 inverted
+   * - 2
+     - ``inject_i``: the same for bit 33
+   * - 15:8
+     - top only, ``inject_slice``: a register-port write of an instruction (the write of word 3) stores parity
+       bit *k* inverted for each set bit 8 + *k*
+   * - others
+     - 0
+
+The inject bits give one bit for each stored parity bit of the level, so firmware and the testbench can make an
+error in any half or slice of any word and see it found. Program writes always store correct parity.
+
+Each cluster drives the output port ``perr``, the OR of its sticky bits registered on the edge after they are
+set. The top registers the four ports, and ``STATUS`` bit 4 ``perr`` is the OR of the top's sticky bits and the
+four registered ports. The tile has no new pin, so firmware polls ``STATUS`` once per block of samples, as it
+reads ``CLIP``, and reads the ``PERR`` of the level that reports.
+
+A core reset clears ``PERR``, ``PERR_CTRL`` and the ``perr`` ports. Memory contents keep their parity through
+either reset, as in the row product. A register-port reset that cuts a read of ``PERR`` in flight loses that one
+report, as for ``CLIP``.
+
+Figures of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's own limits are the 900 MHz row product's, except for the macro power in the static drop and
+the outline goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - derivation
+   * - power of ``fakeram7_256x34``
+     - 3.2 mW
+     - the 3 mW of the 256x32 macro scaled by 34/32 (3.19 mW) and rounded up
+   * - power of ``fakeram_256x128``
+     - 8.0 mW
+     - as in the row product
+   * - power of ``fakeram_512x8``
+     - 2.0 mW
+     - the line through the row product's two macro figures, 1.33 mW plus 0.052 mW for each bit of word,
+       gives 1.75 mW at 256 words; rounded up to 2.0 mW for the macro's doubled bit lines
+   * - cluster outline
+     - at most 6,650 um\ :sup:`2`
+     - the cluster's content at 54% utilization with the row cluster's height of 90.72 um kept: each SRAM is
+       0.57 um wider and the cluster gains about 250 cells, which gives a width of about 72.1 um
+       (about 6,540 um\ :sup:`2`), with room for the width's 0.432 um grid
+   * - tile outline
+     - at most 55,435 um\ :sup:`2`
+     - the row tile's 288.36 x 192.24 um (55,434.3 um\ :sup:`2`), kept exactly
+
 Register port
 -------------
 
@@ -665,7 +831,9 @@ registers directly; every other target is in the core domain and is reached thro
        on its base layout, built from the frozen RTL, 0x4A480002 on revision 2 (release 1.2, a metal-only ECO
        of ``ID`` alone) and 0x4A480003 on revision 3 (release 1.5, the clip flag). The 1.0 GHz grade and the
        column derivative are built from the same frozen RTL with no patch and are functionally identical to
-       the base layout, so both read 0x4A480001.
+       the base layout, so both read 0x4A480001. Bits 15:8 give the product: 0x00 for every product built
+       from the frozen RTL and its ECOs, 0x01 for the parity derivative, which reads 0x4A480101 (*Parity
+       derivative*).
    * - 0x0001
      - ``PORT_STATUS``
      - R
@@ -681,7 +849,8 @@ registers directly; every other target is in the core domain and is reached thro
    * - 0x0011
      - ``STATUS``
      - R
-     - bit 0 running, bit 1 stopped, bit 2 done, bit 3 error (sticky)
+     - bit 0 running, bit 1 stopped, bit 2 done, bit 3 error (sticky), bit 4 ``perr`` (parity derivative
+       only, 0 on the other products)
    * - 0x0012
      - ``PC_START``
      - RW
@@ -718,6 +887,14 @@ registers directly; every other target is in the core domain and is reached thro
      - ``CONFLICT_COUNT``
      - R
      - frozen edges owed to bank conflicts since start
+   * - 0x0032
+     - ``PERR``
+     - R
+     - parity derivative only: the top's error log, cleared by the read that returns it (*Error log*)
+   * - 0x0033
+     - ``PERR_CTRL``
+     - RW
+     - parity derivative only: checking and injection at the top (*Error log*)
    * - 0x0100 + 16K + 4V + w
      - ``VARIANT``
      - RW
@@ -759,10 +936,17 @@ registers directly; every other target is in the core domain and is reached thro
    * - 0x268 to 0x26C
      - ``agu_shm`` write pattern
    * - 0x270
-     - ``CLIP``, revision 3 only: bit 0 ``clipped``, read only, cleared by the read that returns it (*Clip
-       flag*)
+     - ``CLIP``, revision 3 and the parity derivative: bit 0 ``clipped``, read only, cleared by the read that
+       returns it (*Clip flag*)
+   * - 0x271
+     - ``PERR``, parity derivative only: the cluster's error log, cleared by the read that returns it (*Error
+       log*)
+   * - 0x272
+     - ``PERR_CTRL``, parity derivative only: checking and injection in the cluster (*Error log*)
 
-Unmapped addresses read as 0 and ignore writes, and 0x270 is unmapped on every layout but revision 3.
+Unmapped addresses read as 0 and ignore writes. 0x270 is unmapped on every product but revision 3 and the
+parity derivative, and 0x271, 0x272 and the top's 0x0032 and 0x0033 on every product but the parity
+derivative.
 Pattern registers read back as written, upper bits 0. Every field of ``agu_hist`` and ``agu_coef`` is 8 bits
 wide, and every field of the two ``agu_shm`` streams is 11 bits wide. Register-file entries and SRAM words are
 not reset: they keep their contents through either reset and are unknown after power-up.
@@ -778,6 +962,10 @@ Access rules
   registers are always served.
 * A write to ``CLIP`` never takes effect. The top refuses it like a write to any other configuration
   register, so while the tile is not stopped it sets ``STATUS.error``. A read of ``CLIP`` is always served.
+* On the parity derivative, a write to ``PERR_CTRL`` at either level takes effect only while the tile is
+  stopped, and is otherwise refused with ``STATUS.error``. A write to ``PERR`` never takes effect, at either
+  level, and sets ``STATUS.error`` while the tile is not stopped, as a write to ``CLIP`` does. Reads of both are
+  always served.
 * ``CTRL`` is always written, so a pause can be requested at any time.
 * A configuration access while paused clocks the SRAM it touches. Read data that the frozen pipeline still
   needs is kept in hold registers (``u_hist``, ``u_coef``, ``u_imem`` and the shared banks), so accesses to
