@@ -9,6 +9,9 @@
 # every west pin of both tiles (register port, clock, reset and scan) from the column's west boundary, the
 # abstract's M9 straps must meet across the seam, and the hop is timed as in the row. The scripts take the
 # layout from LAYOUT_VARIANT.
+# The check also takes two different tiles, the first (west) tile's abstract and models and the second (east)
+# tile's, each timed with its own model; by default the second tile is the first. check-abutment-mixed puts
+# revision 3's tile west of the tile of this call's hand-off (MIXED ROW below).
 ABUTMENT_VIEWS ?= $(HANDOFF)/jinghu_dsp
 ABUTMENT_OUT := $(CHECKS_DIR)/abutment
 ABUTMENT_THREADS := 4
@@ -16,29 +19,36 @@ ABUTMENT_TIMEOUT := 1800
 ABUTMENT_MARGIN := 4
 # The corridor's width and height, from the floorplan's settings and the variant's, which may unset them (the
 # column derivative has no corridor).
-ABUTMENT_CORRIDOR := $(strip $(shell awk '$$1 == "set" && $$2 == "corridor_width" {w = $$3} $$1 == "set" && $$2 == "corridor_height" {h = $$3} \
+# $(call abutment_corridor,SETTINGS)
+abutment_corridor = $(strip $(shell awk '$$1 == "set" && $$2 == "corridor_width" {w = $$3} $$1 == "set" && $$2 == "corridor_height" {h = $$3} \
 	$$1 == "unset" {for (i = 2; i <= NF; i++) {if ($$i == "corridor_width") w = ""; if ($$i == "corridor_height") h = ""}} \
-	END {print w, h}' $(call level_settings,jinghu_dsp)))
+	END {print w, h}' $(1)))
+ABUTMENT_CORRIDOR := $(call abutment_corridor,$(call level_settings,jinghu_dsp))
 ABUTMENT_CHECKS := SS:setup FF:hold
 abutment_views = $(1)/jinghu_dsp.lef $(1)/jinghu_dsp_SS.lib $(1)/jinghu_dsp_FF.lib
 abutment_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_VARIANT=$(VARIANT) ABUTMENT_OUT=$(1) ABUTMENT_THREADS=$(ABUTMENT_THREADS)
 # The tiles' arrangement in the words of the logs, and the lines of the route log that the make output repeats.
 ABUTMENT_STACKING := $(if $(filter col,$(VARIANT)),column,row)
-ABUTMENT_ROUTE_LINES := ^(row|column|corridor|(west|south) pins|stream end|straps|detailed route|DRC check|nets|FAIL|ABUTMENT)|ERROR|No access point
+ABUTMENT_SIDES := $(if $(filter col,$(VARIANT)),north south,west east)
+ABUTMENT_ROUTE_LINES := ^(row|column|corridor|(west|south) pins|stream end|straps|detailed route|DRC check|nets|tiles|FAIL|ABUTMENT)|ERROR|No access point
 
-# $(call check_abutment,LEF,VIEWS,OUT) routes the row (or the column), then times the hop at each corner, even
-# after a failed route, so that the log shows every reason.
+# $(call check_abutment,LEF,VIEWS,OUT[,SECOND_LEF,SECOND_VIEWS,CORRIDOR,PERIOD_PS]) routes the row (or the
+# column), then times the hop at each corner, even after a failed route, so that the log shows every reason.
+# LEF and VIEWS are the first tile's. Two different tiles name the second's abstract and views, the first
+# tile's corridor and, where it is not the speed grade's, the row's clk period.
 check_abutment = rm -rf $(3) && mkdir -p $(3) && failed=0; \
-	echo "abutment route of two tiles from $(1): $(3)/route.log"; \
-	$(call abutment_env,$(3)) ABUTMENT_LEF=$(1) ABUTMENT_MARGIN=$(ABUTMENT_MARGIN) ABUTMENT_CORRIDOR='$(ABUTMENT_CORRIDOR)' \
+	echo "abutment route of two tiles from $(1)$(if $(4), $(word 1,$(ABUTMENT_SIDES)) and $(4) $(word 2,$(ABUTMENT_SIDES))): $(3)/route.log"; \
+	$(call abutment_env,$(3)) ABUTMENT_LEF=$(1) $(if $(4),ABUTMENT_SECOND_LEF=$(4) )ABUTMENT_MARGIN=$(ABUTMENT_MARGIN) \
+		ABUTMENT_CORRIDOR='$(if $(4),$(6),$(ABUTMENT_CORRIDOR))' \
 		timeout $(ABUTMENT_TIMEOUT) $(call place_and_route,scripts/check_abutment.tcl,$(3)/route.log) || failed=1; \
 	grep -E '$(ABUTMENT_ROUTE_LINES)' $(3)/route.log \
 		|| tail -n 20 $(3)/route.log; \
 	for check in $(ABUTMENT_CHECKS); do corner=$$(echo $$check | cut -d: -f1); kind=$$(echo $$check | cut -d: -f2); \
 		echo "abutment $$kind at $$corner: $(3)/timing_$$corner.log"; \
 		$(call abutment_env,$(3)) ABUTMENT_CORNER=$$corner ABUTMENT_CHECK=$$kind ABUTMENT_LIB=$(2)/jinghu_dsp_$$corner.lib \
+			$(if $(5),ABUTMENT_SECOND_LIB=$(5)/jinghu_dsp_$$corner.lib )$(if $(7),CLK_PERIOD_PS=$(7) )\
 			timeout $(ABUTMENT_TIMEOUT) $(call place_and_route,scripts/check_abutment_timing.tcl,$(3)/timing_$$corner.log) || failed=1; \
-		grep -E '^(clk period|worst|FAIL|ABUTMENT)|ERROR' $(3)/timing_$$corner.log || tail -n 20 $(3)/timing_$$corner.log; \
+		grep -E '^(clk period|tile models|worst|FAIL|ABUTMENT)|ERROR' $(3)/timing_$$corner.log || tail -n 20 $(3)/timing_$$corner.log; \
 	done; exit $$failed
 
 $(ABUTMENT_OUT)/inputs.sha256: FORCE $(call abutment_views,$(ABUTMENT_VIEWS))
@@ -72,19 +82,53 @@ $(ABUTMENT_OUT)/seam_passed: $(ABUTMENT_OUT)/seam.sha256
 
 check-abutment: $(ABUTMENT_OUT)/passed $(ABUTMENT_OUT)/seam_passed
 
+# MIXED ROW
+# A row of two different tiles: revision 3's tile west (ABUTMENT_MIXED_WEST, its hand-off) and the tile of this
+# call's hand-off east (ABUTMENT_VIEWS), such as the parity derivative's with make VARIANT=par
+# check-abutment-mixed. Every pin that the SoC reaches is routed as in the row of one tile, through revision 3's
+# corridor, whose size comes from the row product's settings; the hop is timed with each tile's own model at the
+# row's clk period, the longer of the two products' (their locked limits), since one clk drives the row. Only a
+# row takes two tiles here: the column derivative's tiles stack on their own.
+ABUTMENT_MIXED_WEST ?= build/handoff-rev3/jinghu_dsp
+ABUTMENT_MIXED_OUT := $(ABUTMENT_OUT)/mixed
+ABUTMENT_MIXED_SETTINGS := flow/jinghu_dsp/settings.tcl
+ABUTMENT_MIXED_CORRIDOR := $(call abutment_corridor,$(ABUTMENT_MIXED_SETTINGS))
+ABUTMENT_MIXED_WEST_LIMITS := signoff/dsp_cluster.limits.toml signoff/jinghu_dsp.limits.toml
+ABUTMENT_MIXED_PERIOD_PS = $(or $(shell west=$$(python3 scripts/grade_period.py $(ABUTMENT_MIXED_WEST_LIMITS)) \
+	&& echo $$(( west > $(CLK_PERIOD_PS) ? west : $(CLK_PERIOD_PS) ))),$(error no clk period of the mixed row from $(ABUTMENT_MIXED_WEST_LIMITS)))
+ifneq ($(filter check-abutment-mixed%,$(MAKECMDGOALS)),)
+$(if $(filter row,$(ABUTMENT_STACKING)),,$(error check-abutment-mixed puts two tiles in a row: call it without VARIANT=$(VARIANT)))
+endif
+# $(call abutment_mixed,EAST_LEF,OUT): the check of revision 3's tile west of the tile that EAST_LEF abstracts,
+# with the models of this call's hand-off.
+abutment_mixed = $(call check_abutment,$(ABUTMENT_MIXED_WEST)/jinghu_dsp.lef,$(ABUTMENT_MIXED_WEST),$(2),$(1),$(ABUTMENT_VIEWS),$(ABUTMENT_MIXED_CORRIDOR),$(ABUTMENT_MIXED_PERIOD_PS))
+
+$(ABUTMENT_MIXED_OUT)/inputs.sha256: FORCE $(call abutment_views,$(ABUTMENT_MIXED_WEST)) $(call abutment_views,$(ABUTMENT_VIEWS))
+	@$(call write_stamp,$(call abutment_views,$(ABUTMENT_MIXED_WEST)) $(call abutment_views,$(ABUTMENT_VIEWS)) scripts/check_abutment.tcl \
+		scripts/check_abutment_timing.tcl scripts/layout_common.tcl scripts/abutment.mk $(ABUTMENT_MIXED_SETTINGS) $(ABUTMENT_MIXED_WEST_LIMITS) \
+		$(VARIANT_LIMITS),$(PNR_VERSION) $(PLATFORM_DIR) $(ABUTMENT_MARGIN) $(ABUTMENT_MIXED_CORRIDOR) $(ABUTMENT_CHECKS) clk $(ABUTMENT_MIXED_PERIOD_PS) ps)
+
+$(ABUTMENT_MIXED_OUT)/passed: $(ABUTMENT_MIXED_OUT)/inputs.sha256
+	@rm -f $@
+	@$(call abutment_mixed,$(ABUTMENT_VIEWS)/jinghu_dsp.lef,$(ABUTMENT_MIXED_OUT)/row)
+	@cp $< $@
+
+check-abutment-mixed: $(ABUTMENT_MIXED_OUT)/passed
+
 # The check must fail on an abstract whose reg_addr[5] pin is moved up the west edge to y = 60 um, behind
 # the west neighbour's blocked east strip, where the router cannot reach it. The west tile's moved pin is still
 # reached from the row's west boundary, so only the east tile's net fails. In the column derivative the pin is
 # moved off the west edge onto the south edge at x = 30 um: onto the seam, under the south neighbour's closed
 # layers, in the north tile, and onto the column's south boundary in the south tile.
-# $(call abutment_bad_case,CASE_FOLDER,SED,OUT,WHAT): the check on a copy of the abstract that SED edits, which
-# must move exactly one LEF line for each of its commands, and must fail with the findings of CASE_FOLDER.
+# $(call abutment_bad_case,CASE_FOLDER,SED,OUT,WHAT[,mixed]): the check on a copy of the abstract that SED edits,
+# which must move exactly one LEF line for each of its commands, and must fail with the findings of CASE_FOLDER.
+# With mixed, the copy is the east tile's, west of which stands revision 3's tile as it is (MIXED ROW).
 define abutment_bad_case
 	@rm -rf $(3) && mkdir -p $(3)
 	@sed -f $(1)/$(2) $(ABUTMENT_VIEWS)/jinghu_dsp.lef > $(3)/jinghu_dsp.lef
 	@if [ $$(diff $(ABUTMENT_VIEWS)/jinghu_dsp.lef $(3)/jinghu_dsp.lef | grep -c '^>') -ne $$(grep -c . $(1)/$(2)) ]; \
 		then echo "the abstract lacks a pin that $(1)/$(2) moves"; exit 1; fi
-	@if ($(call check_abutment,$(3)/jinghu_dsp.lef,$(ABUTMENT_VIEWS),$(3)/$(ABUTMENT_STACKING))) > /dev/null; \
+	@if ($(if $(5),$(call abutment_mixed,$(3)/jinghu_dsp.lef,$(3)/$(ABUTMENT_STACKING)),$(call check_abutment,$(3)/jinghu_dsp.lef,$(ABUTMENT_VIEWS),$(3)/$(ABUTMENT_STACKING)))) > /dev/null; \
 		then echo "the abutment check passed $(4)"; exit 1; fi
 	@grep -hoE '^FAIL [^(]*' $(3)/$(ABUTMENT_STACKING)/route.log | sed -E 's/ +$$//; s/overflows [0-9]+ edges/overflows/' \
 		| diff $(1)/expected.txt - \
@@ -101,6 +145,15 @@ check-abutment-bad: $(call abutment_views,$(ABUTMENT_VIEWS))
 check-abutment-edges-bad: $(call abutment_views,$(ABUTMENT_VIEWS))
 	$(call abutment_bad_case,tests/cases/abutment_edges_bad,move_pins.sed,$(ABUTMENT_OUT)/edges_bad,pins moved off the row's edges)
 .PHONY: check-abutment-edges-bad
+
+# In the mixed row it must fail on an east tile whose abstract differs from the west tile's: the east tile's
+# reg_wdata[3] moved 20 um into the abstract, where no wire up the west tile's corridor can reach it. The west
+# tile's abstract keeps the pin on its edge, so only the east tile's net fails; a check that took the west
+# tile's abstract for both would pass, and one that took the east tile's for both would fail on the west
+# tile's net too.
+check-abutment-mixed-bad: $(call abutment_views,$(ABUTMENT_MIXED_WEST)) $(call abutment_views,$(ABUTMENT_VIEWS))
+	$(call abutment_bad_case,tests/cases/abutment_mixed_bad,move_pin.sed,$(ABUTMENT_MIXED_OUT)/bad,an east tile with a register pin moved off its edge,mixed)
+.PHONY: check-abutment-mixed check-abutment-mixed-bad
 
 # The seam check must fail on a hand-made DEF of the tile's outline with a signal wire on M3 run into the east
 # edge and a VSS strap on M8 that reaches the east edge alone. In the column derivative it must fail on a

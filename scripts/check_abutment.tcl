@@ -9,6 +9,8 @@ proc verdict {} {
 
 # The row product's tiles stand side by side in a row, west to east; the column derivative's stand in a column,
 # north to south (tile_stacking in scripts/layout_common.tcl, from LAYOUT_VARIANT).
+set tiles [dict get {row {west east} column {north south}} $tile_stacking]
+lassign $tiles first second
 
 # A step that errors is a failure of the check, and the steps after it are not run.
 proc step {name script} {
@@ -18,38 +20,102 @@ proc step {name script} {
   }
 }
 
-# TILE ABSTRACT
-step "reading the abstract" {
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  read_lef $::env(ABUTMENT_LEF)
-}
+# TILE ABSTRACTS
+# ABUTMENT_LEF is the first tile's abstract (the west tile of a row, the north tile of a column), and the
+# second tile's too unless ABUTMENT_SECOND_LEF names another. Two different tiles are two masters: where the
+# second abstract names its block as the first does, it is read from a copy in which the block is named after
+# its place (jinghu_dsp_east), and the timing session names the cell of its models alike.
+set two_tiles [expr {[info exists ::env(ABUTMENT_SECOND_LEF)] && $::env(ABUTMENT_SECOND_LEF) ne ""}]
+set lef($first) $::env(ABUTMENT_LEF)
+set lef($second) [expr {$two_tiles ? $::env(ABUTMENT_SECOND_LEF) : $::env(ABUTMENT_LEF)}]
 set db [ord::get_db]
-set tech [$db getTech]
-set units [$tech getDbUnitsPerMicron]
-set tile ""
-foreach library [$db getLibs] {
-  foreach master [$library getMasters] {
-    if {[$master getType] eq "BLOCK"} {
-      set tile $master
+
+# The block of the libraries that a read added.
+proc read_block {file} {
+  set before [$::db getLibs]
+  read_lef $file
+  set found ""
+  foreach library [$::db getLibs] {
+    if {$library in $before} {
+      continue
+    }
+    foreach master [$library getMasters] {
+      if {[$master getType] eq "BLOCK"} {
+        set found $master
+      }
     }
   }
+  return $found
 }
-if {$tile eq ""} {
-  fail "$::env(ABUTMENT_LEF) holds no block"
+proc read_text {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+step "reading the abstract" {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  set master($first) [read_block $lef($first)]
+}
+if {$master($first) eq ""} {
+  fail "$lef($first) holds no block"
   verdict
 }
-set tile_width [$tile getWidth]
-set tile_height [$tile getHeight]
-puts [format "tile %s: %.3f x %.3f um from %s" [$tile getName] [expr {double($tile_width) / $units}] \
-  [expr {double($tile_height) / $units}] $::env(ABUTMENT_LEF)]
+set renamed ""
+if {$two_tiles} {
+  set read_as $lef($second)
+  step "reading the second abstract" {
+    set name [$master($first) getName]
+    set text [read_text $lef($second)]
+    set pattern "(?n)^(\\s*(?:MACRO|END|FOREIGN)\\s+)[string map {. \\.} $name](?=\\s|$)"
+    if {[regexp $pattern $text]} {
+      set renamed ${name}_$second
+      set read_as $out/${second}_tile.lef
+      set channel [open $read_as w]
+      puts -nonewline $channel [regsub -all $pattern $text "\\1$renamed"]
+      close $channel
+    }
+    set master($second) [read_block $read_as]
+  }
+  if {$master($second) eq ""} {
+    fail "$lef($second) holds no block"
+    verdict
+  }
+} else {
+  set master($second) $master($first)
+}
+set tech [$db getTech]
+set units [$tech getDbUnitsPerMicron]
+foreach tile_side $tiles {
+  set tile_width($tile_side) [$master($tile_side) getWidth]
+  set tile_height($tile_side) [$master($tile_side) getHeight]
+}
+if {$two_tiles} {
+  set same [expr {[read_text $lef($first)] eq [read_text $lef($second)] ? "the same text" : "different texts"}]
+  set words {}
+  foreach tile_side $tiles {
+    set word [format "u_%s %s %.3f x %.3f um from %s" $tile_side [$master($tile_side) getName] \
+      [expr {double($tile_width($tile_side)) / $units}] [expr {double($tile_height($tile_side)) / $units}] $lef($tile_side)]
+    if {$tile_side eq $second && $renamed ne ""} {
+      append word " (its block renamed in $read_as)"
+    }
+    lappend words $word
+  }
+  puts "tiles: [join $words {, }]; the abstracts are $same"
+} else {
+  set tile $master($first)
+  puts [format "tile %s: %.3f x %.3f um from %s" [$tile getName] [expr {double($tile_width($first)) / $units}] \
+    [expr {double($tile_height($first)) / $units}] $::env(ABUTMENT_LEF)]
+}
 
 proc um {value} {
   return [format %.3f [expr {double($value) / $::units}]]
 }
 
-# The bounding box of a pin's shapes, in the tile's own coordinates, and the layers they are on.
-proc pin_shape {name} {
-  set term [$::tile findMTerm $name]
+# The bounding box of a pin's shapes, in its tile's own coordinates, and the layers they are on.
+proc pin_shape {master name} {
+  set term [$master findMTerm $name]
   if {$term eq "NULL"} {
     return {}
   }
@@ -70,58 +136,64 @@ proc pin_shape {name} {
   return [list $box [lsort -unique $layers]]
 }
 
-# Whether a box in the tile's coordinates reaches one of its edges, and the first edge that it reaches.
-proc reaches {box edge} {
+# Whether a box in a tile's coordinates reaches one of its edges, and the first edge that it reaches.
+proc reaches {master box edge} {
   lassign $box x0 y0 x1 y1
-  return [dict get [list west [expr {$x0 <= 0}] east [expr {$x1 >= $::tile_width}] south [expr {$y0 <= 0}] \
-    north [expr {$y1 >= $::tile_height}]] $edge]
+  return [dict get [list west [expr {$x0 <= 0}] east [expr {$x1 >= [$master getWidth]}] south [expr {$y0 <= 0}] \
+    north [expr {$y1 >= [$master getHeight]}]] $edge]
 }
-proc box_edge {box} {
+proc box_edge {master box} {
   foreach edge {west east south north} {
-    if {[reaches $box $edge]} {
+    if {[reaches $master $box $edge]} {
       return $edge
     }
   }
   return inside
 }
 
-# PORTS OF THE TILE
+# PORTS OF THE TILES
 # Buses are kept whole for the netlist, each with its width, direction and the edges of its bits.
-set buses {}
-foreach term [$tile getMTerms] {
-  if {[$term getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$term getName]
-  set bit ""
-  regexp {^(\w+)\[(\d+)\]$} $name -> name bit
-  dict set buses $name direction [string tolower [$term getIoType]]
-  foreach key {bits edges} {
-    if {![dict exists $buses $name $key]} {
-      dict set buses $name $key {}
+proc tile_buses {master} {
+  set buses {}
+  foreach term [$master getMTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+      continue
     }
+    set name [$term getName]
+    set bit ""
+    regexp {^(\w+)\[(\d+)\]$} $name -> name bit
+    dict set buses $name direction [string tolower [$term getIoType]]
+    foreach key {bits edges} {
+      if {![dict exists $buses $name $key]} {
+        dict set buses $name $key {}
+      }
+    }
+    if {$bit ne ""} {
+      dict set buses $name bits [linsert [dict get $buses $name bits] end $bit]
+    }
+    set edge [box_edge $master [lindex [pin_shape $master [$term getName]] 0]]
+    dict set buses $name edges [linsert [dict get $buses $name edges] end $edge]
   }
-  if {$bit ne ""} {
-    dict set buses $name bits [linsert [dict get $buses $name bits] end $bit]
-  }
-  set edge [box_edge [lindex [pin_shape [$term getName]] 0]]
-  dict set buses $name edges [linsert [dict get $buses $name edges] end $edge]
-}
 
-# A bus stands on the edge of most of its bits, so that a single bit off its edge is still routed from the
-# side where the bus belongs.
-dict for {name properties} $buses {
-  set counts {}
-  foreach edge [dict get $properties edges] {
-    dict incr counts $edge
-  }
-  set edge ""
-  dict for {candidate count} $counts {
-    if {$edge eq "" || $count > [dict get $counts $edge]} {
-      set edge $candidate
+  # A bus stands on the edge of most of its bits, so that a single bit off its edge is still routed from the
+  # side where the bus belongs.
+  dict for {name properties} $buses {
+    set counts {}
+    foreach edge [dict get $properties edges] {
+      dict incr counts $edge
     }
+    set edge ""
+    dict for {candidate count} $counts {
+      if {$edge eq "" || $count > [dict get $counts $edge]} {
+        set edge $candidate
+      }
+    }
+    dict set buses $name edge $edge
   }
-  dict set buses $name edge $edge
+  return $buses
+}
+foreach tile_side $tiles {
+  set buses($tile_side) [expr {$tile_side eq $second && !$two_tiles ? $buses($first) : [tile_buses $master($tile_side)]}]
 }
 
 # A layer's pitch in database units, and the greatest common divisor of two, for the margins below.
@@ -131,60 +203,87 @@ proc layer_pitch {name} {
 proc gcd {a b} {
   return [expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]}]
 }
-proc bus_bits {name} {
-  set bits [dict get $::buses $name bits]
+proc bus_bits {tile_side name} {
+  set bits [dict get $::buses($tile_side) $name bits]
   if {[llength $bits] == 0} {
     return [list $name]
   }
   return [lmap bit [lsort -integer -decreasing $bits] {format {%s[%d]} $name $bit}]
 }
 
-proc bus_range {name} {
-  set bits [dict get $::buses $name bits]
+proc bus_range {tile_side name} {
+  set bits [dict get $::buses($tile_side) $name bits]
   if {[llength $bits] == 0} {
     return ""
   }
   return "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] "
 }
 
+# Each tile has the named ports, and the first tile's s_out ports are the stream hop into the second tile's
+# s_in ports of the same names and widths.
 set register_port {reg_clk reg_rst_n reg_req reg_we reg_addr reg_wdata reg_ack reg_rdata}
 set clock_and_reset {clk rst_n}
 set scan_port {scan_en scan_in scan_out}
 set named [concat $register_port $clock_and_reset $scan_port]
-set missing {}
-foreach name $named {
-  if {![dict exists $buses $name]} {
-    lappend missing $name
-  }
-}
-set hop {}
-dict for {name properties} $buses {
-  if {[regexp {^s_out_(\w+)$} $name -> field]} {
-    if {![dict exists $buses s_in_$field]} {
-      lappend missing s_in_$field
+foreach tile_side [expr {$two_tiles ? $tiles : [list $first]}] {
+  set missing {}
+  foreach name $named {
+    if {![dict exists $buses($tile_side) $name]} {
+      lappend missing $name
     }
-    lappend hop $field
+  }
+  set hop {}
+  dict for {name properties} $buses($first) {
+    if {[regexp {^s_out_(\w+)$} $name -> field]} {
+      if {$tile_side eq $first && ![dict exists $buses($second) s_in_$field]} {
+        lappend missing s_in_$field
+      }
+      lappend hop $field
+    }
+  }
+  if {$tile_side eq $first && [llength $hop] == 0} {
+    lappend missing s_out_*
+  }
+  if {[llength $missing] > 0} {
+    fail "the tile [expr {$two_tiles ? "of u_$tile_side " : ""}]has no port [join $missing {, }]"
   }
 }
-if {[llength $hop] == 0} {
-  lappend missing s_out_*
-}
-if {[llength $missing] > 0} {
-  fail "the tile has no port [join $missing {, }]"
+if {$failures > 0} {
   verdict
 }
-set bus_order [concat $named [lmap name [dict keys $buses] {expr {$name in $named ? [continue] : $name}}]]
+foreach field $hop {
+  if {[bus_range $first s_out_$field] ne [bus_range $second s_in_$field]} {
+    fail "u_$first/s_out_$field [bus_range $first s_out_$field]and u_$second/s_in_$field [bus_range $second s_in_$field]differ in width"
+  }
+}
+dict for {name properties} $buses($second) {
+  if {[regexp {^s_in_(\w+)$} $name -> field] && $field ni $hop} {
+    fail "u_$second/$name has no s_out_$field of u_$first to join"
+  }
+}
+if {$failures > 0} {
+  verdict
+}
+foreach tile_side $tiles {
+  set bus_order($tile_side) [concat $named [lmap name [dict keys $buses($tile_side)] {expr {$name in $named ? [continue] : $name}}]]
+}
 
 # ARRANGEMENT
 # The first tile drives the stream hop across the seam into the second. The SoC's wires reach the tiles across
 # a margin on each of its sides: the row's south side, where every tile's clock, reset and scan pins are, and
 # its west side, where the first tile's west pins are; the column's west side, where all its pins but the
-# stream are.
-set tiles [dict get {row {west east} column {north south}} $tile_stacking]
-lassign $tiles first second
+# stream are. Two tiles abut on the whole seam: a row's tiles have one height, a column's one width.
 set stacking_index [dict get {row 0 column 1} $tile_stacking]
 set seam_edges [dict get {row {west east east west} column {north south south north}} $tile_stacking]
 set soc_sides [dict get {row {west south} column {west}} $tile_stacking]
+if {$tile_stacking eq "row" && $tile_height($first) != $tile_height($second)} {
+  fail "u_$first is [um $tile_height($first)] um high and u_$second [um $tile_height($second)] um: they do not abut on the whole seam"
+  verdict
+}
+if {$tile_stacking eq "column" && $tile_width($first) != $tile_width($second)} {
+  fail "u_$first is [um $tile_width($first)] um wide and u_$second [um $tile_width($second)] um: they do not abut on the whole seam"
+  verdict
+}
 
 # Each bus of each tile but the hop is reached from the side of the arrangement that its edge faces, if that
 # side has a margin, or through the first tile's corridor if its edge is the second tile's seam. The stream's
@@ -194,12 +293,12 @@ set ways {}
 set far_ends {}
 foreach tile_side $tiles {
   dict set ways $tile_side {}
-  foreach name $bus_order {
+  foreach name $bus_order($tile_side) {
     set hop_pattern [dict get [list $first s_out_* $second s_in_*] $tile_side]
     if {[string match $hop_pattern $name]} {
       continue
     }
-    set edge [dict get $buses $name edge]
+    set edge [dict get $buses($tile_side) $name edge]
     if {$edge eq [dict get $seam_edges $tile_side]} {
       if {$tile_side eq $second && [llength $corridor_size] == 2} {
         dict lappend ways $tile_side [list $name corridor]
@@ -228,12 +327,12 @@ foreach tile_side $tiles {
   foreach way [dict get $ways $tile_side] {
     set name [lindex $way 0]
     lappend ports ${tile_side}_$name
-    lappend declarations "  [dict get $buses $name direction] [bus_range $name]${tile_side}_$name;"
+    lappend declarations "  [dict get $buses($tile_side) $name direction] [bus_range $tile_side $name]${tile_side}_$name;"
     lappend connections($tile_side) ".$name\(${tile_side}_$name\)"
   }
 }
 foreach field $hop {
-  lappend declarations "  wire [bus_range s_out_$field]hop_$field;"
+  lappend declarations "  wire [bus_range $first s_out_$field]hop_$field;"
   lappend connections($first) ".s_out_$field\(hop_$field\)"
   lappend connections($second) ".s_in_$field\(hop_$field\)"
 }
@@ -243,7 +342,7 @@ set file [open $netlist w]
 puts $file "module $module ([join $ports {, }]);"
 puts $file [join $declarations \n]
 foreach tile_side $tiles {
-  puts $file "  [$tile getName] u_$tile_side ([join $connections($tile_side) {, }]);"
+  puts $file "  [$master($tile_side) getName] u_$tile_side ([join $connections($tile_side) {, }]);"
 }
 puts $file "endmodule"
 close $file
@@ -268,15 +367,15 @@ foreach side $soc_sides {
   }
   dict set margins $side [expr {int(ceil($::env(ABUTMENT_MARGIN) * $units / double($grid))) * $grid}]
 }
-set offsets [dict get [list row [list west {0 0} east [list $tile_width 0]] \
-  column [list north [list 0 $tile_height] south {0 0}]] $tile_stacking]
+set offsets [dict get [list row [list west {0 0} east [list $tile_width($first) 0]] \
+  column [list north [list 0 $tile_height($second)] south {0 0}]] $tile_stacking]
 set origins {}
 foreach tile_side $tiles {
   lassign [dict get $offsets $tile_side] x y
   dict set origins $tile_side [list [expr {[dict get $margins west] + $x}] [expr {[dict get $margins south] + $y}]]
 }
-set die_width [expr {[dict get $margins west] + (2 - $stacking_index) * $tile_width}]
-set die_height [expr {[dict get $margins south] + (1 + $stacking_index) * $tile_height}]
+set die_width [expr {[dict get $margins west] + $tile_width($first) + (1 - $stacking_index) * $tile_width($second)}]
+set die_height [expr {[dict get $margins south] + $tile_height($second) + $stacking_index * $tile_height($first)}]
 $block setDieArea [odb::new_Rect 0 0 $die_width $die_height]
 source $platform/openRoad/make_tracks.tcl
 set margin_words [lmap side $soc_sides {format "%s margin %s um" $side [um [dict get $margins $side]]}]
@@ -299,29 +398,38 @@ foreach tile_side $tiles {
 set seam_index [expr {1 - $stacking_index}]
 set strap_ends {}
 set crossing 0
-foreach term [$tile getMTerms] {
-  if {[$term getSigType] ni {POWER GROUND}} {
-    continue
-  }
-  foreach pin [$term getMPins] {
-    foreach shape [$pin getGeometry] {
-      if {[$shape getTechLayer] eq "NULL"} {
-        continue
-      }
-      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      set low [lindex $box $seam_index]
-      set high [lindex $box [expr {$seam_index + 2}]]
-      if {[lindex $box [expr {$stacking_index + 2}]] - [lindex $box $stacking_index] > $high - $low} {
-        incr crossing
-      }
-      foreach tile_side $tiles {
-        if {[reaches $box [dict get $seam_edges $tile_side]]} {
-          lappend strap_ends [list $tile_side [$term getName] [[$shape getTechLayer] getName] $low $high]
+set keyed_ends {}
+foreach tile_side [expr {$two_tiles ? $tiles : [list $first]}] {
+  set shape_index 0
+  foreach term [$master($tile_side) getMTerms] {
+    if {[$term getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach pin [$term getMPins] {
+      foreach shape [$pin getGeometry] {
+        if {[$shape getTechLayer] eq "NULL"} {
+          continue
+        }
+        incr shape_index
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        set low [lindex $box $seam_index]
+        set high [lindex $box [expr {$seam_index + 2}]]
+        if {[lindex $box [expr {$stacking_index + 2}]] - [lindex $box $stacking_index] > $high - $low} {
+          incr crossing
+        }
+        # One tile stands on both sides unless there are two.
+        foreach side [expr {$two_tiles ? [list $tile_side] : $tiles}] {
+          if {[reaches $master($side) $box [dict get $seam_edges $side]]} {
+            lappend keyed_ends [list $shape_index [lsearch $tiles $side] \
+              [list $side [$term getName] [[$shape getTechLayer] getName] $low $high]]
+          }
         }
       }
     }
   }
 }
+# The ends are taken shape by shape, the first tile's end of a shape before the second's.
+set strap_ends [lmap end [lsort -integer -index 0 [lsort -integer -index 1 $keyed_ends]] {lindex $end 2}]
 set strap_count {}
 set strap_layers {}
 foreach strap_end $strap_ends {
@@ -395,8 +503,8 @@ foreach side $soc_sides {
       if {$way_side ne $side} {
         continue
       }
-      foreach bit [bus_bits $name] {
-        lassign [pin_shape $bit] box layers
+      foreach bit [bus_bits $tile_side $name] {
+        lassign [pin_shape $master($tile_side) $bit] box layers
         set low [lindex $box $across_index]
         set high [lindex $box [expr {$across_index + 2}]]
         set at [expr {[lindex $origin $across_index] + ($low + $high) / 2}]
@@ -423,7 +531,7 @@ foreach side $soc_sides {
           puts [format "port %s at %s %s %s u_%s/%s on %s at (%s, %s)" ${tile_side}_$bit $axis [um $track] $word $tile_side \
             $bit [join $layers /] [um [expr {$x + [lindex $box 0]}]] [um [expr {$y + [lindex $box 1]}]]]
         }
-        if {[box_edge $box] ne $side} {
+        if {[box_edge $master($tile_side) $box] ne $side} {
           incr outside
           puts "note: u_$tile_side/$bit at ([um [lindex $box 0]], [um [expr {([lindex $box 1] + [lindex $box 3]) / 2}]]) on\
             [join $layers /] is not on the $side edge"
@@ -450,19 +558,20 @@ foreach way [dict get $ways $second] {
   if {$way_side ne "corridor"} {
     continue
   }
-  foreach bit [bus_bits $name] {
-    lassign [pin_shape $bit] box layers
+  foreach bit [bus_bits $second $name] {
+    lassign [pin_shape $master($second) $bit] box layers
     lappend corridor_pins [list $bit [expr {([lindex $box 1] + [lindex $box 3]) / 2}] $layers [lindex $box 0]]
   }
 }
 if {[llength $corridor_pins] > 0} {
   lassign $corridor_size corridor_width corridor_height
-  set corridor [list [expr {$tile_width - round($corridor_width * $units)}] 0 $tile_width [expr {round($corridor_height * $units)}]]
+  set corridor [list [expr {$tile_width($first) - round($corridor_width * $units)}] 0 $tile_width($first) \
+    [expr {round($corridor_height * $units)}]]
   lassign $corridor corridor_x0 corridor_y0 corridor_x1 corridor_y1
   puts "corridor: x [um $corridor_x0] to [um $corridor_x1], y [um $corridor_y0] to [um $corridor_y1] of the tile"
   foreach layer {M4 M5} {
     set blocked 0
-    foreach shape [$tile getObstructions] {
+    foreach shape [$master($first) getObstructions] {
       if {[[$shape getTechLayer] getName] eq $layer && [$shape xMax] > $corridor_x0 && [$shape xMin] < $corridor_x1
           && [$shape yMax] > $corridor_y0 && [$shape yMin] < $corridor_y1} {
         incr blocked
@@ -498,7 +607,7 @@ if {[llength $corridor_pins] > 0} {
 
 # STREAM ENDS
 dict for {tile_side names} $far_ends {
-  set count [llength [concat {*}[lmap name $names {bus_bits $name}]]]
+  set count [llength [concat {*}[lmap name $names {bus_bits $tile_side $name}]]]
   puts "stream end of u_$tile_side, left to the next tile: $count pins of [join $names {, }]"
 }
 
@@ -570,7 +679,8 @@ proc pins_meet {net} {
   set shapes {}
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
-    lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [pin_shape [[$iterm getMTerm] getName]] 1]]
+    set mterm [$iterm getMTerm]
+    lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [pin_shape [$mterm getMaster] [$mterm getName]] 1]]
   }
   if {[llength $shapes] != 2} {
     return 0

@@ -20,21 +20,85 @@ puts "clk period $clk_period ps"
 
 # ROUTED ROW
 # The row (or the column, tile_stacking in scripts/layout_common.tcl) and its wires come from the route
-# session, the tile's model of this corner only.
+# session, the tile's model of this corner only. Where the route placed two different tiles
+# (ABUTMENT_SECOND_LEF), ABUTMENT_LIB is the first tile's model and ABUTMENT_SECOND_LIB the second's, read from a
+# copy whose cell and library are named as the route named the second block (jinghu_dsp_east) where the two
+# models name their cell alike.
 set tiles [dict get {row {west east} column {north south}} $tile_stacking]
-foreach file [list $::env(ABUTMENT_LIB) $out/$tile_stacking.odb $out/$tile_stacking.spef] {
+lassign $tiles first second
+set two_tiles [expr {[info exists ::env(ABUTMENT_SECOND_LIB)] && $::env(ABUTMENT_SECOND_LIB) ne ""}]
+set libs [list $::env(ABUTMENT_LIB)]
+if {$two_tiles} {
+  lappend libs $::env(ABUTMENT_SECOND_LIB)
+}
+foreach file [concat $libs [list $out/$tile_stacking.odb $out/$tile_stacking.spef]] {
   if {![file exists $file]} {
     fail "$file is missing"
     verdict
   }
 }
+
+# The first cell of a Liberty text, and its library.
+set liberty_name {(?:^|\n)\s*%s\s*\(\s*"?([^")\s]+)"?\s*\)}
+proc liberty_text {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+if {$two_tiles} {
+  set cells {}
+  foreach file $libs {
+    set text [liberty_text $file]
+    if {![regexp [format $liberty_name cell] $text -> cell]} {
+      fail "$file models no cell"
+      verdict
+    }
+    lappend cells $cell
+  }
+  set second_lib $::env(ABUTMENT_SECOND_LIB)
+  if {[lindex $cells 0] eq [lindex $cells 1]} {
+    set renamed [lindex $cells 0]_$second
+    set second_lib $out/${second}_tile_$corner.lib
+    set text [liberty_text $::env(ABUTMENT_SECOND_LIB)]
+    regexp [format $liberty_name library] $text -> library
+    set text [regsub [format $liberty_name library] $text "\nlibrary (${library}_$second)"]
+    set text [regsub [format $liberty_name cell] $text "\n  cell (\"$renamed\")"]
+    set channel [open $second_lib w]
+    puts -nonewline $channel $text
+    close $channel
+    lset cells 1 $renamed
+  }
+  set libs [list $::env(ABUTMENT_LIB) $second_lib]
+}
 if {[catch {
-  read_liberty $::env(ABUTMENT_LIB)
+  foreach file $libs {
+    read_liberty $file
+  }
   read_db $out/$tile_stacking.odb
   read_spef $out/$tile_stacking.spef
 } message]} {
   fail "the routed $tile_stacking cannot be read: $message"
   verdict
+}
+
+# Each tile is its own model's cell.
+if {$two_tiles} {
+  set words {}
+  foreach tile_side $tiles cell $cells file [list $::env(ABUTMENT_LIB) $::env(ABUTMENT_SECOND_LIB)] {
+    set instance [get_cells -quiet u_$tile_side]
+    set reference [expr {[llength $instance] == 1 ? [get_property $instance ref_name] : ""}]
+    if {$reference ne $cell} {
+      fail "u_$tile_side is [expr {$reference eq "" ? "missing" : "a $reference"}], not the $cell of $file"
+    } elseif {[llength [get_lib_cells -quiet */$cell]] != 1} {
+      fail "no one model of $cell: [llength [get_lib_cells -quiet */$cell]] cells of that name"
+    }
+    lappend words "u_$tile_side $cell from $file"
+  }
+  puts "tile models at $corner: [join $words {, }]"
+  if {$failures > 0} {
+    verdict
+  }
 }
 
 # CLOCK
