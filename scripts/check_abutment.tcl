@@ -225,6 +225,12 @@ set register_port {reg_clk reg_rst_n reg_req reg_we reg_addr reg_wdata reg_ack r
 set clock_and_reset {clk rst_n}
 set scan_port {scan_en scan_in scan_out}
 set named [concat $register_port $clock_and_reset $scan_port]
+set hop {}
+dict for {name properties} $buses($first) {
+  if {[regexp {^s_out_(\w+)$} $name -> field]} {
+    lappend hop $field
+  }
+}
 foreach tile_side [expr {$two_tiles ? $tiles : [list $first]}] {
   set missing {}
   foreach name $named {
@@ -232,13 +238,11 @@ foreach tile_side [expr {$two_tiles ? $tiles : [list $first]}] {
       lappend missing $name
     }
   }
-  set hop {}
-  dict for {name properties} $buses($first) {
-    if {[regexp {^s_out_(\w+)$} $name -> field]} {
-      if {$tile_side eq $first && ![dict exists $buses($second) s_in_$field]} {
+  if {$tile_side eq $second || !$two_tiles} {
+    foreach field $hop {
+      if {![dict exists $buses($second) s_in_$field]} {
         lappend missing s_in_$field
       }
-      lappend hop $field
     }
   }
   if {$tile_side eq $first && [llength $hop] == 0} {
