@@ -7,6 +7,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import netlist as reader
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--top", required=True)
@@ -35,6 +37,18 @@ work = Path(args.work)
 work.mkdir(parents=True, exist_ok=True)
 if bool(args.reference) != bool(args.same):
     sys.exit("--reference and --same go together")
+
+
+# The netlists are read first (scripts/netlist.py), so that one with a statement that the reader does not read
+# stops the run before anything is judged.
+def read_top(path):
+    try:
+        return reader.read_module(path, args.top)
+    except reader.NetlistError as error:
+        sys.exit(str(error))
+
+
+modules_read = {path: read_top(path) for path in filter(None, (args.netlist, args.reference))}
 
 # CELL LIBRARY
 # Combinational cells are read with their functions, and their output pins are known from the Liberty.
@@ -69,26 +83,35 @@ def is_flop(master):
 # NETLISTS
 # A netlist is cut at its flip-flops, clock gates and macros, whose outputs become free inputs. The module
 # 'targets' of --targets gives the wanted functions of the registers.
-NAME = r"(?:\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)"
+
+
+def pin_net(expression, where):
+    """The net of a cell pin: a net or a one-bit constant. A bus connection, which only macros and the hardened
+    cluster have, is left out: those are cut points, whose bus pins name no driver or load in the listing."""
+    if expression is None or isinstance(expression, reader.Concat):
+        return None
+    if isinstance(expression, reader.Constant):
+        if len(expression.bits) != 1:
+            sys.exit(f"{where} is joined to the constant {expression.text()}, which is not one bit")
+        return expression.bits[0]
+    if expression.lsb is not None:
+        sys.exit(f"{where} is joined to the bits {expression.text()}, which this script does not take")
+    return reader.plain(expression.text())
 
 
 class Netlist:
     def __init__(self, path, cone):
-        text = Path(path).read_text()
-        module = re.search(rf"module\s+{re.escape(args.top)}\s*\((.*?)^endmodule", text, re.S | re.M)
-        if not module:
-            sys.exit(f"no module {args.top} in {path}")
+        module = modules_read[path]
         self.path = path
         self.instances = []
-        for master, name, connections in re.findall(rf"^\s*(\w+)\s+({NAME})\s*\((.*?)\);", module.group(1),
-                                                    re.S | re.M):
-            if master in ("module", "input", "output", "wire", "assign"):
-                continue
+        for instance in module.instances:
+            name = reader.plain(instance.name)
             pins = {}
-            for pin, net in re.findall(rf"\.(\w+)\(\s*({NAME}|\{{[^}}]*\}}|\d+'b[01])?\s*\)", connections):
-                if net and not net.startswith("{"):
-                    pins[pin] = net.lstrip("\\")
-            self.instances.append((master, name.replace("\\", ""), pins))
+            for pin, expression in instance.connections.items():
+                net = pin_net(expression, f"{path}:{instance.line}: {name}/{pin}")
+                if net:
+                    pins[pin] = net
+            self.instances.append((instance.master, name, pins))
         self.flops = {name: pins for master, name, pins in self.instances if is_flop(master)}
 
         self.driver = {}
@@ -129,6 +152,7 @@ class Netlist:
 
 netlist = Netlist(args.netlist, args.cone)
 reference = Netlist(args.reference, args.same) if args.reference else None
+del modules_read
 
 # Inputs of the cut are named alike in both netlists, by their net's name.
 input_id = {}

@@ -3,14 +3,11 @@
 import re
 import sys
 
+import netlist
+
 # NETLIST READING
-STATEMENT_END = re.compile(r";")
-NAME = r"(?:\\\S+|[A-Za-z_][\w$]*)"
-DECLARATION = re.compile(r"^(input|output|inout|wire)\s*(?:\[(\d+):(\d+)\])?\s*(.*)$", re.S)
-INSTANCE = re.compile(r"^(" + NAME + r")\s+(" + NAME + r")\s*\((.*)\)$", re.S)
-CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
-
-
+# scripts/netlist.py reads the netlists and refuses any statement that it does not read. Names keep their
+# backslash here, as tests/cases/scan_shift_bad/break_chains.py finds instances in the text by them.
 class Module:
     def __init__(self, name):
         self.name = name
@@ -20,63 +17,34 @@ class Module:
         self.aliases = {}
 
 
-def expand(expression, module):
-    """Bits of a connection, most significant first."""
-    expression = expression.strip()
-    if not expression:
-        return []
-    if expression.startswith("{"):
-        bits = []
-        for part in expression[1:-1].split(","):
-            bits.extend(expand(part, module))
-        return bits
-    if expression in module.widths:
-        msb, lsb = module.widths[expression]
-        step = -1 if msb >= lsb else 1
-        return [f"{expression}[{index}]" for index in range(msb, lsb + step, step)]
-    return [expression.strip()]
-
-
 def read_netlists(paths):
+    try:
+        read = netlist.read(paths)
+    except netlist.NetlistError as error:
+        sys.exit(str(error))
     modules = {}
-    for path in paths:
-        text = open(path).read()
-        text = re.sub(r"//[^\n]*", "", text)
-        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
-        for match in re.finditer(r"\bmodule\s+(" + NAME + r")\s*\((.*?)\);(.*?)\bendmodule", text, re.S):
-            module = Module(match.group(1))
-            for statement in STATEMENT_END.split(match.group(3)):
-                statement = " ".join(statement.split())
-                if not statement:
-                    continue
-                declared = DECLARATION.match(statement)
-                if declared:
-                    kind, msb, lsb, names = declared.groups()
-                    for name in names.split(","):
-                        name = name.strip()
-                        if msb is not None:
-                            module.widths[name] = (int(msb), int(lsb))
-                        if kind != "wire":
-                            module.directions[name] = kind
-                    continue
-                if statement.startswith("assign "):
-                    left, right = statement[len("assign "):].split("=", 1)
-                    module.aliases[right.strip()] = left.strip()
-                    continue
-                instance = INSTANCE.match(statement)
-                if not instance:
-                    continue
-                master, name, body = instance.groups()
-                pins = {}
-                for pin, expression in CONNECTION.findall(body):
-                    bits = expand(expression, module)
-                    if len(bits) == 1:
-                        pins[pin] = bits[0]
-                    else:
-                        for index, bit in enumerate(reversed(bits)):
-                            pins[f"{pin}[{index}]"] = bit
-                module.instances.append((master, name.strip(), pins))
-            modules[module.name] = module
+    for source in read.values():
+        module = Module(source.name)
+        module.widths = dict(source.widths)
+        module.directions = dict(source.directions)
+        for left, right, line in source.assigns:
+            left_bits, right_bits = source.bits(left), source.bits(right)
+            if len(left_bits) != len(right_bits):
+                sys.exit(f"{source.path}:{line}: assign {left.text()} = {right.text()} joins {len(right_bits)} bits "
+                         f"to {len(left_bits)}")
+            for left_bit, right_bit in zip(left_bits, right_bits):
+                module.aliases[right_bit] = left_bit
+        for instance in source.instances:
+            pins = {}
+            for pin, expression in instance.connections.items():
+                bits = source.bits(expression)
+                if len(bits) == 1:
+                    pins[pin] = bits[0]
+                else:
+                    for index, bit in enumerate(reversed(bits)):
+                        pins[f"{pin}[{index}]"] = bit
+            module.instances.append((instance.master, instance.name, pins))
+        modules[module.name] = module
     return modules
 
 

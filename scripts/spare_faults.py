@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+import netlist
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--level", required=True)
 parser.add_argument("--netlist", required=True, help="the level's final netlist")
@@ -49,73 +51,30 @@ def read_lefs(paths):
 
 
 # NETLIST
-NAME = r"(?:\\\S+|[A-Za-z_][\w$]*)"
-INSTANCE = re.compile(r"^(" + NAME + r")\s+(" + NAME + r")\s*\((.*)\)$", re.S)
-CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
-DECLARATION = re.compile(r"^(input|output|inout|wire)\s*(?:\[(\d+):(\d+)\])?\s*(.*)$", re.S)
-
-
-def plain(name):
-    name = name.strip()
-    return name[1:] if name.startswith("\\") else name
-
-
-def expand(expression, widths):
-    """Bits of a connection, most significant first."""
-    expression = expression.strip()
-    if not expression:
-        return []
-    if expression.startswith("{"):
-        return [bit for part in expression[1:-1].split(",") for bit in expand(part, widths)]
-    name = plain(expression)
-    if name in widths:
-        msb, lsb = widths[name]
-        step = -1 if msb >= lsb else 1
-        return [f"{name}[{index}]" for index in range(msb, lsb + step, step)]
-    return [name]
-
-
+# scripts/netlist.py reads the netlist and refuses any statement that it does not read.
 def read_netlist(path, top):
-    text = open(path).read()
-    text = re.sub(r"//[^\n]*", "", text)
-    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
-    match = re.search(r"\bmodule\s+" + re.escape(top) + r"\s*\((.*?)\);(.*?)\bendmodule", text, re.S)
-    if not match:
-        sys.exit(f"FAIL {path} holds no module {top}")
-    ports = {}
-    widths = {}
+    try:
+        module = netlist.read_module(path, top)
+    except netlist.NetlistError as error:
+        sys.exit(f"FAIL {error}")
+    widths = {netlist.plain(name): width for name, width in module.widths.items()}
     instances = []
-    for statement in match.group(2).split(";"):
-        statement = " ".join(statement.split())
-        if not statement:
-            continue
-        declared = DECLARATION.match(statement)
-        if declared:
-            kind, msb, lsb, names = declared.groups()
-            for name in names.split(","):
-                name = plain(name)
-                if msb is not None:
-                    widths[name] = (int(msb), int(lsb))
-                if kind != "wire":
-                    ports[name] = kind
-            continue
-        instance = INSTANCE.match(statement)
-        if not instance:
-            sys.exit(f"FAIL {path}: cannot read the statement '{statement[:80]}'")
-        master, name, body = instance.groups()
+    for instance in module.instances:
         pins = {}
-        for pin, expression in CONNECTION.findall(body):
-            bits = expand(expression, widths)
-            if any(re.fullmatch(r"\d+'[bh][0-9a-fA-F]+", bit) for bit in bits):
-                sys.exit(f"FAIL {path}: {plain(name)}/{pin} is joined to a constant, which this reader does not take")
+        for pin, expression in instance.connections.items():
+            bits = module.bits(expression, unescape=True)
+            if any(re.fullmatch(r"\d+'[bh][0-9a-fA-FxXzZ]+", bit) for bit in bits):
+                sys.exit(f"FAIL {path}: {netlist.plain(instance.name)}/{pin} is joined to a constant, "
+                         "which this reader does not take")
             if len(bits) == 1:
                 pins[pin] = bits[0]
             else:
                 for index, bit in enumerate(reversed(bits)):
                     pins[f"{pin}[{index}]"] = bit
-        instances.append((master, plain(name), pins))
+        instances.append((instance.master, netlist.plain(instance.name), pins))
     port_bits = {}
-    for name, kind in ports.items():
+    for name, kind in module.directions.items():
+        name = netlist.plain(name)
         if name in widths:
             msb, lsb = widths[name]
             for index in range(min(msb, lsb), max(msb, lsb) + 1):
