@@ -439,6 +439,23 @@ check-spare-faults-bad:
 		&& echo "the spare fault listing gives the expected tables and fails the change lists that miss its flops as expected"
 .PHONY: check-spare-faults-bad
 
+# The netlist reader that scan_chains.py, spare_faults.py and eco_nets.py share (scripts/netlist.py) must refuse
+# a statement that it does not read: each of the three must stop on the assign of an AND in netlist_reader_bad.
+READER_CASE := tests/cases/netlist_reader_bad
+READER_BAD := $(CHECKS_DIR)/netlist_reader_bad
+reader_bad = if $(2) > $(READER_BAD)/$(1).log 2>&1; then echo "$(1) read a statement that the reader does not read"; \
+	exit 1; fi; tail -n 1 $(READER_BAD)/$(1).log | sed 's/^/$(1): /' >> $(READER_BAD)/messages.txt
+check-netlist-reader-bad:
+	@rm -rf $(READER_BAD) && mkdir -p $(READER_BAD)
+	@$(call reader_bad,scan_chains.py,python3 scripts/scan_chains.py reader_case $(READER_BAD)/chains.svh $(READER_CASE)/cluster.v)
+	@$(call reader_bad,spare_faults.py,$(call spare_faults,reader_case,$(READER_CASE)/cluster.v,,))
+	@$(call reader_bad,eco_nets.py,python3 scripts/eco_nets.py --netlist $(READER_CASE)/cluster.v --top reader_case \
+		--lib-dir $(PLATFORM_DIR)/lib/NLDM --targets $(READER_CASE)/targets.v --work $(READER_BAD)/eco_nets)
+	@diff $(READER_CASE)/expected.txt $(READER_BAD)/messages.txt \
+		&& echo "the netlist reader refuses the statement that it does not read in all three scripts as expected"
+check-spare-faults-bad checks: check-netlist-reader-bad
+.PHONY: check-netlist-reader-bad
+
 # ALL CHECKS
 # A variant or a revision adds the bad cases of its own targets (CHECKS_BAD_<variant>, CHECKS_BAD_rev<revision>).
 CHECKS_BAD_col := check-floorplan-col-bad check-spares-col-bad
