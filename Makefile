@@ -1,13 +1,15 @@
 # PRODUCT VARIANT
 # VARIANT names the product that a make call builds: empty for the row product at 900 MHz, 1ghz for its 1.0 GHz
 # speed grade, col for the column derivative (the same RTL at 900 MHz, laid out again for tiles stacked north to
-# south). A variant builds into a folder of its own (build/<variant>), reads its own layout settings and scripts
+# south), par for the parity derivative (revision 3's RTL with a parity bit for each 16-bit half or slice of
+# every SRAM word, laid out again at 900 MHz in the row tile's outline, flow/variant.mk). A variant builds into
+# a folder of its own (build/<variant>), reads its own layout settings and scripts
 # where it has any (flow/<level>/<variant>.tcl, flow/<level>/<variant>/), and signs off with its own
 # configurations, signoff/<level>-<variant>.toml, which include its locked limits. The clk period of the func
 # mode is the variant's, from its locked limits, and reaches every tool that reads the constraints as
 # CLK_PERIOD_PS (doc/constraints.rst).
 VARIANT ?=
-VARIANTS := 1ghz col
+VARIANTS := 1ghz col par
 # Release 1.3 called the variable GRADE; a call that still names it would build the row product unnoticed.
 $(if $(GRADE),$(error GRADE is now VARIANT: call make VARIANT=$(GRADE) ...))
 $(if $(filter-out $(VARIANTS),$(VARIANT)),$(error VARIANT=$(VARIANT) is not a product variant; the variants are: (none) $(VARIANTS)))
@@ -51,6 +53,9 @@ $(shell if [ -L $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; else mkdir -p
 # TOOLS
 include tools/tools.mk
 
+# VARIANTS WITH RTL OF THEIR OWN
+include flow/variant.mk
+
 # LAYOUT
 include flow/layout.mk
 include flow/backend.mk
@@ -70,6 +75,15 @@ design_files = $(if $(wildcard designs/$(1).json),$(shell python3 -c \
 WRAPPERS := rtl/sram_256x32.sv rtl/sram_256x128.sv rtl/clock_gate.sv rtl/sync_2ff.sv
 RTL_dsp_cluster = $(call design_files,dsp_cluster,$(WRAPPERS) $(wildcard rtl/cluster_*.sv) rtl/dsp_cluster.sv)
 RTL_jinghu_dsp = $(call design_files,jinghu_dsp,$(sort $(wildcard rtl/*.sv)))
+# A variant with RTL of its own reads the files of its own descriptions (flow/variant.mk), which every rule that
+# reads RTL_<level> names as a prerequisite, so that they are made first.
+ifneq ($(VARIANT_PATCHES),)
+variant_files = $(if $(wildcard $(BUILD)/designs/$(1).json),$(shell python3 -c \
+	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BUILD)/designs/$(1).json),$(error \
+	$(BUILD)/designs/$(1).json is missing: make VARIANT=$(VARIANT) sources))
+RTL_dsp_cluster = $(call variant_files,dsp_cluster)
+RTL_jinghu_dsp = $(call variant_files,jinghu_dsp)
+endif
 BLACKBOXES_dsp_cluster :=
 BLACKBOXES_jinghu_dsp := $(PARTITIONS)
 
@@ -90,18 +104,21 @@ FORCE:
 # Netlists for layout: build/<level>/synth/<level>.v
 define synthesis_rules
 $(BUILD)/$(1)/synth/inputs.sha256: FORCE $$(BLACKBOX_VIEWS_$(1))
-	@$$(call write_stamp,$$(RTL_$(1)) $$(BLACKBOX_VIEWS_$(1)) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk,\
+	@$$(call write_stamp,$$(RTL_$(1)) $$(BLACKBOX_VIEWS_$(1)) $(call level_sdc,$(1),func) tools/synth.tcl tools/tools.mk,\
 		$$(TOOL_VERSIONS) $$(SLOW_LIBS) $$(SYNTH_LEFS) $$(BLACKBOXES_$(1)) clk $$(CLK_PERIOD_PS) ps)
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
 	@rm -f $$@
 	@echo "synthesis of $(1): $(BUILD)/$(1)/synth/synth.log"
-	@$$(call synthesize,$(1),$(BUILD)/$(1)/synth,constraints/$(1).func.sdc,$$(RTL_$(1)),$$(BLACKBOXES_$(1)),$$(BLACKBOX_VIEWS_$(1))) \
+	@$$(call synthesize,$(1),$(BUILD)/$(1)/synth,$(call level_sdc,$(1),func),$$(RTL_$(1)),$$(BLACKBOXES_$(1)),$$(BLACKBOX_VIEWS_$(1))) \
 		|| { tail -n 20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
 	@cat $(BUILD)/$(1)/synth/results.rpt $(BUILD)/$(1)/synth/vt.rpt
 
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 endef
+ifneq ($(VARIANT_PATCHES),)
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/synth/inputs.sha256 $(BUILD)/$(level)/equiv/inputs.sha256 lint-$(level): $(VARIANT_DESIGNS) $(VARIANT_SDCS)))
+endif
 $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 
 synth: $(addprefix synth-,$(LEVELS))
@@ -303,7 +320,7 @@ handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNER
 # Each mode's SDC at each corner, with its port delays resolved against the routed tree (flow/handoff_sdc.tcl).
 define handoff_sdc_stamp
 $(HANDOFF_WORK)/$(1)/sdc.sha256: FORCE $$(call handoff_layout,$(1))
-	@$$(call write_stamp,$$(call handoff_inputs,$(1)) $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) \
+	@$$(call write_stamp,$$(call handoff_inputs,$(1)) $(foreach mode,$(HANDOFF_MODES),$(call level_sdc,$(1),$(mode))) \
 		flow/setup.tcl $$(call level_settings,$(1)) flow/handoff_sdc.tcl,$(HANDOFF_SETTINGS))
 endef
 
@@ -311,7 +328,7 @@ define handoff_sdc_rule
 $(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: $(HANDOFF_WORK)/$(1)/sdc.sha256
 	@mkdir -p $$(@D)
 	@echo "stand-alone SDC of $(1) in $(2) at $(3): $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log"
-	@$$(call handoff_env,$(1),$(3)) HANDOFF_SOURCE_SDC=constraints/$(1).$(2).sdc HANDOFF_WRITTEN_SDC=$$@ \
+	@$$(call handoff_env,$(1),$(3)) HANDOFF_SOURCE_SDC=$(call level_sdc,$(1),$(2)) HANDOFF_WRITTEN_SDC=$$@ \
 		$$(call place_and_route,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log) \
 		|| { rm -f $$@; tail -n 20 $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log; exit 1; }
 endef
@@ -411,7 +428,7 @@ check-handoff-bad: handoff-files
 # (scripts/check_handoff_sdc.tcl).
 # $(call compare_sdc,LEVEL,MODE,CORNER,WRITTEN_SDC,WORK_DIR)
 compare_sdc = mkdir -p $(5) && \
-	$(call handoff_env,$(1),$(3)) HANDOFF_TIMED_SDC=constraints/$(1).$(2).sdc HANDOFF_FIGURES=$(5)/source_$(2)_$(3).tcl \
+	$(call handoff_env,$(1),$(3)) HANDOFF_TIMED_SDC=$(call level_sdc,$(1),$(2)) HANDOFF_FIGURES=$(5)/source_$(2)_$(3).tcl \
 		$(call place_and_route,scripts/check_handoff_sdc.tcl,$(5)/source_$(2)_$(3).log) \
 		|| { tail -n 20 $(5)/source_$(2)_$(3).log; exit 1; }; \
 	$(call handoff_env,$(1),$(3)) HANDOFF_TIMED_SDC=$(4) HANDOFF_FIGURES=$(5)/written_$(2)_$(3).tcl \

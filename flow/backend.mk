@@ -37,7 +37,7 @@ stage_summary = grep -E '^(Design area|corner|clk |mean clock|tns)|GRT-9011|DRT-
 # $(call finishing_rules,LEVEL,FOLDER,BLOCK_GDS[,CLUSTER_VIEWS])
 define finishing_rules
 $(2)/finish.sha256: FORCE $(2)/5_route.odb $(if $(4),$$(call backend_views,$(1),$(4)))
-	@$$(call write_stamp,$(2)/5_route.odb $(if $(4),$$(call backend_views,$(1),$(4))) constraints/$(1).func.sdc flow/setup.tcl \
+	@$$(call write_stamp,$(2)/5_route.odb $(if $(4),$$(call backend_views,$(1),$(4))) $(call level_sdc,$(1),func) flow/setup.tcl \
 		flow/corners.tcl flow/vt_policy.tcl flow/finish.tcl $$(call level_settings,$(1)),$$(call backend_settings,$(1)))
 
 $(2)/6_final.odb: $(2)/finish.sha256
@@ -60,7 +60,7 @@ define backend_rules
 BACKEND_$(1) := $(BUILD)/$(1)/backend
 
 $$(BACKEND_$(1))/cts.sha256: FORCE $$(LAYOUT_$(1))/3_place.odb $$(call backend_views,$(1))
-	@$$(call write_stamp,$$(LAYOUT_$(1))/3_place.odb $$(call backend_views,$(1)) constraints/$(1).func.sdc \
+	@$$(call write_stamp,$$(LAYOUT_$(1))/3_place.odb $$(call backend_views,$(1)) $(call level_sdc,$(1),func) \
 		flow/setup.tcl flow/corners.tcl flow/vt_policy.tcl flow/cts.tcl $$(call level_settings,$(1)) $$(call level_file,$(1),cts.tcl),$$(call backend_settings,$(1)))
 
 $$(BACKEND_$(1))/4_cts.odb: $$(BACKEND_$(1))/cts.sha256
@@ -70,7 +70,7 @@ $$(BACKEND_$(1))/4_cts.odb: $$(BACKEND_$(1))/cts.sha256
 	@$$(call stage_summary,$$(BACKEND_$(1))/cts.log)
 
 $$(BACKEND_$(1))/route.sha256: FORCE $$(BACKEND_$(1))/4_cts.odb
-	@$$(call write_stamp,$$(BACKEND_$(1))/4_cts.odb constraints/$(1).func.sdc flow/setup.tcl flow/corners.tcl flow/vt_policy.tcl \
+	@$$(call write_stamp,$$(BACKEND_$(1))/4_cts.odb $(call level_sdc,$(1),func) flow/setup.tcl flow/corners.tcl flow/vt_policy.tcl \
 		flow/route.tcl flow/routing.tcl flow/congestion.tcl $$(call level_settings,$(1)) $$(wildcard $$(call level_file,$(1),route.tcl)),$$(call backend_settings,$(1)))
 
 $$(BACKEND_$(1))/5_route.odb: $$(BACKEND_$(1))/route.sha256

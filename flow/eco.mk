@@ -48,24 +48,41 @@ ECO_SYNTH = $(ECO_BUILD_$(ECO))/synth
 eco_rtl = $(foreach file,$(RTL_$(2)),$(if $(filter $(file),$(ECO_PATCHED_$(1))),$(ECO_BUILD_$(1))/src/$(file),$(file)))
 eco_designs = $(foreach level,$(LEVELS),$(ECO_BUILD_$(1))/designs/$(level).json)
 
+# $(call patched_source_rules,FOLDER,PATCHES,SCRIPTS,DESIGN_COMMAND,TARGET): a copy of rtl/, tb/ and model/ in
+# FOLDER/src with PATCHES applied in their order, and each level's design description in FOLDER/designs, written
+# by $(call DESIGN_COMMAND,LEVEL). The copy's stamp follows the patches, the sources, the levels' descriptions
+# and SCRIPTS, the scripts that write the descriptions. make TARGET makes them. An ECO has one patch; a variant
+# with RTL of its own, several (flow/variant.mk).
+apply_patches = patch -s -p1 -d $(1) < $(firstword $(2))$(foreach patch,$(wordlist 2,$(words $(2)),$(2)), && patch -s -p1 -d $(1) < $(patch))
+
+define patched_source_rules
+$(1)/src/sources.sha256: FORCE
+	@$$(call write_stamp,$(2) $$(sort $$(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py)) \
+		$(foreach level,$(LEVELS),designs/$(level).json) $(3),)
+
+$(foreach level,$(LEVELS),$(1)/designs/$(level).json) &: $(1)/src/sources.sha256
+	@rm -rf $(1)/src/rtl $(1)/src/tb $(1)/src/model
+	@mkdir -p $(1)/src $(1)/designs
+	@cp -r rtl tb model $(1)/src/
+	@$(call apply_patches,$(1)/src,$(2))
+	@$(foreach level,$(LEVELS),$(call $(4),$(level)) &&) true
+
+$(5): $(foreach level,$(LEVELS),$(1)/designs/$(level).json)
+.PHONY: $(5)
+endef
+
+# An ECO's descriptions: each level's own with the files that its patch changes taken from the copy.
+eco_design_command = python3 scripts/eco_design.py --design designs/$(2).json --patch $(ECO_DIR_$(1))/design.patch \
+	--copy $(ECO_BUILD_$(1))/src --out $(ECO_BUILD_$(1))/designs/$(2).json
+
 define eco_source_rules
 ECO_PATCHED_$(1) = $$(eval ECO_PATCHED_$(1) := $$$$(shell python3 scripts/eco_design.py --list-files $(ECO_DIR_$(1))/design.patch))$$(ECO_PATCHED_$(1))
 
-$(ECO_BUILD_$(1))/src/sources.sha256: FORCE
-	@$$(call write_stamp,$(ECO_DIR_$(1))/design.patch $$(sort $$(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py)) \
-		$(foreach level,$(LEVELS),designs/$(level).json) scripts/eco_design.py,)
+eco_design_command_$(1) = $$(call eco_design_command,$(1),$$(1))
+$$(eval $$(call patched_source_rules,$(ECO_BUILD_$(1)),$(ECO_DIR_$(1))/design.patch,scripts/eco_design.py,eco_design_command_$(1),$(ECO_TARGET_$(1))-sources))
 
-$(call eco_designs,$(1)) &: $(ECO_BUILD_$(1))/src/sources.sha256
-	@rm -rf $(ECO_BUILD_$(1))/src/rtl $(ECO_BUILD_$(1))/src/tb $(ECO_BUILD_$(1))/src/model
-	@mkdir -p $(ECO_BUILD_$(1))/src $(ECO_BUILD_$(1))/designs
-	@cp -r rtl tb model $(ECO_BUILD_$(1))/src/
-	@patch -s -p1 -d $(ECO_BUILD_$(1))/src < $(ECO_DIR_$(1))/design.patch
-	@$(foreach level,$(LEVELS),python3 scripts/eco_design.py --design designs/$(level).json --patch $(ECO_DIR_$(1))/design.patch \
-		--copy $(ECO_BUILD_$(1))/src --out $(ECO_BUILD_$(1))/designs/$(level).json &&) true
-
-$(ECO_TARGET_$(1))-sources: $(call eco_designs,$(1))
 $(ECO_TARGET_$(1))-synth: $(foreach level,$(LEVELS),$(ECO_BUILD_$(1))/synth/$(level).v)
-.PHONY: $(ECO_TARGET_$(1))-sources $(ECO_TARGET_$(1))-synth
+.PHONY: $(ECO_TARGET_$(1))-synth
 endef
 
 # SYNTHESIS OF THE PATCHED RTL
@@ -85,6 +102,15 @@ $(ECO_BUILD_$(1))/synth/$(2).v: $(ECO_BUILD_$(1))/synth/$(2)/inputs.sha256
 	@cat $(ECO_BUILD_$(1))/synth/$(2)/results.rpt
 	@cp $(ECO_BUILD_$(1))/synth/$(2)/$(2).v $$@
 endef
+
+# A variant's descriptions: each level's own after each of its patches in turn (scripts/eco_design.py), with the
+# files that the patches add and the macros of the patched RTL (scripts/variant_design.py). make VARIANT=par
+# sources makes them.
+variant_design_command = python3 scripts/variant_design.py --design designs/$(1).json $(addprefix --patch ,$(VARIANT_PATCHES)) \
+	--copy $(VARIANT_SRC) --out $(BUILD)/designs/$(1).json
+ifneq ($(VARIANT_PATCHES),)
+$(eval $(call patched_source_rules,$(BUILD),$(VARIANT_PATCHES),scripts/eco_design.py scripts/variant_design.py,variant_design_command,sources))
+endif
 
 $(foreach eco,$(ECOS),$(eval $(call eco_source_rules,$(eco))) \
 	$(foreach level,$(LEVELS),$(eval $(call eco_synthesis_rules,$(eco),$(level)))))

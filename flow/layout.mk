@@ -33,12 +33,17 @@ MACRO_LEF_jinghu_dsp := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/
 	$(VIEWS)/dsp_cluster.lef
 MACRO_LIB_jinghu_dsp := $(FLOW_VIEWS)/fakeram7_256x32.lib $(FLOW_VIEWS)/fakeram_256x128.lib \
 	$(VIEWS)/dsp_cluster_$(LAYOUT_CORNER).lib
+# A variant with SRAMs of its own (flow/variant.mk) reads their views in place of these, and the top reads the
+# variant's own cluster views, from its folder.
+$(foreach level,$(LEVELS),$(if $(VARIANT_SRAMS_$(level)),\
+	$(eval MACRO_LEF_$(level) := $(foreach sram,$(VARIANT_SRAMS_$(level)),$(PLATFORM_DIR)/lef/$(sram).lef) $(filter $(VIEWS)/%,$(MACRO_LEF_$(level)))) \
+	$(eval MACRO_LIB_$(level) := $(foreach sram,$(VARIANT_SRAMS_$(level)),$(FLOW_VIEWS)/$(sram).lib) $(filter $(VIEWS)/%,$(MACRO_LIB_$(level))))))
 # The tile's supply pins are made after the grid, in a session of their own.
 PDN_PINS_jinghu_dsp = $(call level_file,jinghu_dsp,supply_pins.tcl)
 
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_LEVEL=$(1) LAYOUT_VARIANT=$(VARIANT) LAYOUT_OUT=$(BUILD)/$(1)/layout \
 	LAYOUT_THREADS=$(LAYOUT_THREADS_$(1)) LAYOUT_VT='$(LAYOUT_VT)' LAYOUT_CORNER=$(2) \
-	LAYOUT_NETLIST=$(BUILD)/$(1)/synth/$(1).v LAYOUT_SDC=constraints/$(1).func.sdc \
+	LAYOUT_NETLIST=$(BUILD)/$(1)/synth/$(1).v LAYOUT_SDC=$(call level_sdc,$(1),func) \
 	LAYOUT_MACRO_LEF='$(MACRO_LEF_$(1))' LAYOUT_MACRO_LIB='$(MACRO_LIB_$(1))'
 layout_settings = $(PNR_VERSION) $(PLATFORM_DIR) $(LAYOUT_VT) $(LAYOUT_CORNER) $(LAYOUT_THREADS_$(1)) clk $(CLK_PERIOD_PS) ps
 
@@ -46,7 +51,7 @@ define layout_rules
 LAYOUT_$(1) := $(BUILD)/$(1)/layout
 
 $$(LAYOUT_$(1))/floorplan.sha256: FORCE $(BUILD)/$(1)/synth/$(1).v $$(MACRO_LEF_$(1)) $$(MACRO_LIB_$(1))
-	@$$(call write_stamp,$(BUILD)/$(1)/synth/$(1).v $$(MACRO_LEF_$(1)) $$(MACRO_LIB_$(1)) constraints/$(1).func.sdc \
+	@$$(call write_stamp,$(BUILD)/$(1)/synth/$(1).v $$(MACRO_LEF_$(1)) $$(MACRO_LIB_$(1)) $(call level_sdc,$(1),func) \
 		flow/setup.tcl flow/floorplan.tcl flow/scan_insert.tcl $$(call level_settings,$(1)) $$(call level_file,$(1),floorplan.tcl) $$(wildcard $$(call level_file,$(1),pins.tcl)) $$(wildcard $$(call level_file,$(1),taps.tcl)),$$(call layout_settings,$(1)))
 
 $$(LAYOUT_$(1))/1_floorplan.odb: $$(LAYOUT_$(1))/floorplan.sha256
@@ -67,7 +72,7 @@ $$(LAYOUT_$(1))/2_pdn.odb: $$(LAYOUT_$(1))/pdn.sha256
 		|| { tail -n 20 $$(LAYOUT_$(1))/supply_pins.log; exit 1; })
 
 $$(LAYOUT_$(1))/place.sha256: FORCE $$(LAYOUT_$(1))/2_pdn.odb
-	@$$(call write_stamp,$$(LAYOUT_$(1))/2_pdn.odb constraints/$(1).func.sdc flow/setup.tcl flow/place.tcl \
+	@$$(call write_stamp,$$(LAYOUT_$(1))/2_pdn.odb $(call level_sdc,$(1),func) flow/setup.tcl flow/place.tcl \
 		flow/scan_stitch.tcl flow/place_checks.tcl flow/spares.tcl flow/vt_policy.tcl $$(call level_settings,$(1)),$$(call layout_settings,$(1)))
 
 $$(LAYOUT_$(1))/3_place.odb: $$(LAYOUT_$(1))/place.sha256
@@ -120,7 +125,7 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 # session of its own so that no corner's delays leak into another's. They come from the placed cluster for
 # now, so every figure that rests on them is an estimate.
 $(VIEWS)/views.sha256: FORCE $(LAYOUT_dsp_cluster)/3_place.odb
-	@$(call write_stamp,$(LAYOUT_dsp_cluster)/3_place.odb constraints/dsp_cluster.func.sdc flow/setup.tcl \
+	@$(call write_stamp,$(LAYOUT_dsp_cluster)/3_place.odb $(call level_sdc,dsp_cluster,func) flow/setup.tcl \
 		flow/views.tcl flow/write_views.tcl,$(call layout_settings,dsp_cluster) $(VIEW_CORNERS))
 
 $(VIEWS)/dsp_cluster.lef: $(VIEWS)/views.sha256
