@@ -181,6 +181,9 @@ ci:
 #                        views, signs off the ECO'd cluster and then the ECO'd top with signoff/<level>-rev3.toml,
 #                        and runs the own checks, the spare checks, the listing of the used spare flops' faults
 #                        and the abutment and seam checks on revision 3's layouts (REVISION=3)
+#   make signoff-par     builds the parity derivative's levels from its patched RTL (flow/variant.mk) and signs
+#                        them off with signoff/<level>-par.toml, with the own checks (the top's pins and outline
+#                        held to revision 3's final tile among them) and the spare checks on its layouts
 # make signoff-base signs off the base layouts of the frozen RTL alone, of the variant that VARIANT names.
 SIGNOFF_OUT_dsp_cluster := $(BUILD)/signoff_dsp_cluster
 SIGNOFF_OUT_jinghu_dsp := $(BUILD)/signoff_jinghu_dsp
@@ -202,10 +205,14 @@ endif
 grade-designs: $(GRADE_DESIGNS)
 .PHONY: grade-designs
 
-signoff-dsp_cluster: gds-dsp_cluster $(GRADE_DESIGNS)
+# A variant with RTL of its own signs off against its descriptions, constraints and sign-off includes
+# (flow/variant.mk).
+VARIANT_SIGNOFF_INPUTS := $(VARIANT_DESIGNS) $(VARIANT_SDCS) $(VARIANT_SIGNOFF_FILES)
+
+signoff-dsp_cluster: gds-dsp_cluster $(GRADE_DESIGNS) $(VARIANT_SIGNOFF_INPUTS)
 	signoff run signoff/dsp_cluster$(VARIANT_SUFFIX).toml --out $(SIGNOFF_OUT_dsp_cluster) $(SIGNOFF_ARGS)
 
-signoff-jinghu_dsp: gds-jinghu_dsp $(GRADE_DESIGNS)
+signoff-jinghu_dsp: gds-jinghu_dsp $(GRADE_DESIGNS) $(VARIANT_SIGNOFF_INPUTS)
 	signoff run signoff/jinghu_dsp$(VARIANT_SUFFIX).toml --out $(SIGNOFF_OUT_jinghu_dsp) $(SIGNOFF_ARGS)
 
 # The metal-only ECOs are the 900 MHz row product's alone.
@@ -259,14 +266,30 @@ signoff-rev3:
 	$(MAKE) VARIANT= REVISION=3 check-spares-dsp_cluster check-spares-jinghu_dsp check-spares-used-bad spare-faults \
 		check-spare-faults-bad check-abstract-bad check-abutment check-abutment-bad check-abutment-edges-bad check-seam-bad
 
-# The released products first, so that revision 3 can hold up none of them.
+# The parity derivative: each level, or both with the own checks and the spare checks on its layouts.
+signoff-par-dsp_cluster:
+	$(MAKE) VARIANT=par REVISION= signoff-dsp_cluster
+
+signoff-par-jinghu_dsp:
+	$(MAKE) VARIANT=par REVISION= signoff-jinghu_dsp
+
+signoff-par:
+	$(MAKE) signoff-par-dsp_cluster
+	$(MAKE) signoff-par-jinghu_dsp
+	$(MAKE) VARIANT=par REVISION= checks CHECK_STAGE=final FINAL_LAYOUT=backend
+	$(MAKE) VARIANT=par REVISION= check-spares-dsp_cluster check-spares-jinghu_dsp
+
+# The released products first, so that revision 3 can hold up none of them, and the parity derivative, whose
+# top is held to revision 3's final tile, after revision 3.
 signoff:
 	$(MAKE) signoff-900mhz
 	$(MAKE) signoff-1ghz
 	$(MAKE) signoff-col
 	$(MAKE) signoff-rev3
+	$(MAKE) signoff-par
 .PHONY: signoff signoff-900mhz signoff-1ghz signoff-col signoff-rev3 signoff-base signoff-dsp_cluster signoff-jinghu_dsp \
-	signoff-eco-dsp_cluster signoff-eco-jinghu_dsp signoff-rev3-dsp_cluster signoff-rev3-jinghu_dsp
+	signoff-eco-dsp_cluster signoff-eco-jinghu_dsp signoff-rev3-dsp_cluster signoff-rev3-jinghu_dsp signoff-par \
+	signoff-par-dsp_cluster signoff-par-jinghu_dsp
 
 # HAND-OFF
 # The set that chip integration takes, one folder a level in build/handoff: GDS, abstract, timing models at

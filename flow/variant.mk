@@ -19,6 +19,12 @@ VARIANT_SRAMS_par_jinghu_dsp := fakeram7_256x34 fakeram_256x128 fakeram_512x8
 VARIANT_SRAMS_dsp_cluster := $(VARIANT_SRAMS_$(VARIANT)_dsp_cluster)
 VARIANT_SRAMS_jinghu_dsp := $(VARIANT_SRAMS_$(VARIANT)_jinghu_dsp)
 
+# TILE
+# The final tile whose pins, pin order and outline a variant's top keeps, where it stands in that tile's slots
+# (scripts/check_tile_pins.py, make check-tile-pins): the parity derivative takes revision 3's row tile's.
+VARIANT_TILE_START_par = build/jinghu_dsp/$(ECO_FOLDER_clip_flag)/6_final.def
+VARIANT_TILE_START = $(VARIANT_TILE_START_$(VARIANT))
+
 ifneq ($(VARIANT_PATCHES),)
 VARIANT_SRC := $(BUILD)/src
 VARIANT_DESIGNS := $(foreach level,$(LEVELS),$(BUILD)/designs/$(level).json)
@@ -30,21 +36,39 @@ SLOW_LIBS := $(SLOW_CELL_LIBS) $(MACRO_LIBS)
 SYNTH_LEFS := $(filter-out $(ASAP7_LEF_DIR)/fakeram%,$(SYNTH_LEFS)) $(foreach sram,$(VARIANT_SRAMS),$(ASAP7_LEF_DIR)/$(sram).lef)
 endif
 
-# CONSTRAINTS
+# CONSTRAINTS AND SIGN-OFF INCLUDES
 # $(call level_sdc,LEVEL,MODE): the constraints of a level in a mode. A variant with SRAMs of its own reads its
-# own, constraints/<variant>/<level>.<mode>.sdc, which scripts/variant_sdc.py writes from the row product's
-# with the variant's SRAMs in the derate on typical-only views, and which are committed with it (make
-# VARIANT=par constraints writes them again where their source or the script changed).
+# own, constraints/<variant>/<level>.<mode>.sdc, which scripts/variant_sdc.py writes from the row product's with
+# the variant's SRAMs in the derate on typical-only views. Its sign-off configurations include the row product's
+# modes and common settings as scripts/variant_signoff.py writes them: signoff/<level>.<variant>.900mhz.toml
+# with the variant's constraints, and signoff/<level>.<variant>.common.toml with the variant's SRAMs and their
+# models from the copy in place of the row product's (at both levels all of them, since the cluster is tested
+# where it stands). All are committed with their scripts; make VARIANT=par variant-files writes them again,
+# and changes a file only where its source or script changed.
 VARIANT_SDC_DIR := $(if $(VARIANT_SRAMS_dsp_cluster),constraints/$(VARIANT))
 level_sdc = $(if $(VARIANT_SDC_DIR),$(VARIANT_SDC_DIR)/$(1).$(2).sdc,constraints/$(1).$(2).sdc)
 VARIANT_SDCS := $(if $(VARIANT_SDC_DIR),$(foreach level,$(LEVELS),$(foreach mode,func shift,$(VARIANT_SDC_DIR)/$(level).$(mode).sdc)))
+VARIANT_SIGNOFF_FILES := $(if $(VARIANT_SDC_DIR),$(foreach level,$(LEVELS),\
+	signoff/$(level).$(VARIANT).900mhz.toml signoff/$(level).$(VARIANT).common.toml))
+
+# $(call replace_if_changed,FILE) moves FILE.next to FILE where the two differ.
+replace_if_changed = if cmp -s $(1).next $(1); then rm -f $(1).next; else mv -f $(1).next $(1); echo "$(1) written again"; fi
 
 ifneq ($(VARIANT_SDC_DIR),)
 $(VARIANT_SDC_DIR)/%.sdc: constraints/%.sdc scripts/variant_sdc.py FORCE
 	@mkdir -p $(@D)
 	@python3 scripts/variant_sdc.py --source $< --srams '$(VARIANT_SRAMS_$(firstword $(subst ., ,$*)))' \
 		--variant $(VARIANT) --out $@.next > /dev/null
-	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; echo "$@ written again from $<"; fi
+	@$(call replace_if_changed,$@)
+
+signoff/%.$(VARIANT).900mhz.toml: signoff/%.900mhz.toml scripts/variant_signoff.py FORCE
+	@python3 scripts/variant_signoff.py --source $< --variant $(VARIANT) --sdc-dir $(VARIANT_SDC_DIR) --out $@.next
+	@$(call replace_if_changed,$@)
+
+signoff/%.$(VARIANT).common.toml: signoff/%.common.toml scripts/variant_signoff.py FORCE
+	@python3 scripts/variant_signoff.py --source $< --variant $(VARIANT) --out $@.next \
+		$(foreach sram,$(VARIANT_SRAMS),--macro $(sram)=$(VARIANT_SRC)/tb/models/$(sram).sv)
+	@$(call replace_if_changed,$@)
 endif
-constraints: $(VARIANT_SDCS)
-.PHONY: constraints
+variant-files: $(VARIANT_SDCS) $(VARIANT_SIGNOFF_FILES)
+.PHONY: variant-files

@@ -1,0 +1,27 @@
+include = ["signoff/jinghu_dsp-par.limits.toml", "signoff/jinghu_dsp.par.900mhz.toml", "signoff/jinghu_dsp.par.common.toml",
+  "signoff/jinghu_dsp.row.toml"]
+design = "build/par/designs/jinghu_dsp.json"
+patience = 3
+
+# The parity derivative: revision 3's RTL with the derivative's patch (build/par/src, flow/variant.mk), at
+# 900 MHz with the row product's modes on the derivative's constraints and SRAMs, laid out again in the row
+# tile's outline with the row tile's pins, pin order and supply feed (flow/jinghu_dsp/par.tcl), with the
+# derivative's own cluster.
+[vars]
+cluster_views = "build/par/dsp_cluster/views"
+cluster_layout = "build/par/dsp_cluster/backend"
+cluster_report = "build/par/signoff_dsp_cluster/report.json"
+
+[files]
+synth = "build/par/jinghu_dsp/synth/jinghu_dsp.v"
+def = "build/par/jinghu_dsp/backend/6_final.def"
+gds = "build/par/jinghu_dsp/backend/6_final.gds"
+
+# PINS AND OUTLINE
+# The derivative stands in any slot of a row of the row product's tiles, so its pins, their order along each
+# edge and its die and core must be those of revision 3's final tile (build/jinghu_dsp/rev3/6_final.def). The
+# command's [frozen] table cannot hold them: it reads its start DEF with this design's macros, and revision 3's
+# tile instantiates fakeram7_256x32, which the derivative does not have (a trial with keep = ["pins",
+# "pin_order", "outline"] on the placed derivative stopped with "unknown library cell referenced
+# (fakeram7_256x32)" before it compared anything). The project's own comparison of the two tiles' abstracts
+# stands in for it (make VARIANT=par check-tile-pins).
