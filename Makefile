@@ -73,8 +73,11 @@ include scripts/checks.mk
 design_files = $(if $(wildcard designs/$(1).json),$(shell python3 -c \
 	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json),$(2))
 WRAPPERS := rtl/sram_256x32.sv rtl/sram_256x128.sv rtl/clock_gate.sv rtl/sync_2ff.sv
-RTL_dsp_cluster = $(call design_files,dsp_cluster,$(WRAPPERS) $(wildcard rtl/cluster_*.sv) rtl/dsp_cluster.sv)
-RTL_jinghu_dsp = $(call design_files,jinghu_dsp,$(sort $(wildcard rtl/*.sv)))
+# FROZEN_RTL_<level> is the frozen RTL, which the own checks' bad cases edit whatever the variant.
+FROZEN_RTL_dsp_cluster = $(call design_files,dsp_cluster,$(WRAPPERS) $(wildcard rtl/cluster_*.sv) rtl/dsp_cluster.sv)
+FROZEN_RTL_jinghu_dsp = $(call design_files,jinghu_dsp,$(sort $(wildcard rtl/*.sv)))
+RTL_dsp_cluster = $(FROZEN_RTL_dsp_cluster)
+RTL_jinghu_dsp = $(FROZEN_RTL_jinghu_dsp)
 # A variant with RTL of its own reads the files of its own descriptions (flow/variant.mk), which every rule that
 # reads RTL_<level> names as a prerequisite, so that they are made first.
 ifneq ($(VARIANT_PATCHES),)
@@ -91,6 +94,10 @@ BLACKBOXES_jinghu_dsp := $(PARTITIONS)
 BLACKBOX_VIEWS_dsp_cluster :=
 BLACKBOX_VIEWS_jinghu_dsp = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/views/$(block)_SS.lib)
 MODELS := $(wildcard tb/models/*.sv)
+# A variant with RTL of its own simulates the models of its patched copy.
+ifneq ($(VARIANT_PATCHES),)
+MODELS = $(wildcard $(VARIANT_SRC)/tb/models/*.sv)
+endif
 
 # CONTENT STAMPS
 # A stamp holds the sha256 of a stage's input files and settings. It is rewritten only when that content

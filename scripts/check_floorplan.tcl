@@ -41,7 +41,29 @@ set targets {
 # of its s_in pin, so that it meets the south neighbour's; the register port, clock, reset and scan on the west
 # edge, which faces the SoC; no corridor; and a height that is a whole number of pitches of the west pins'
 # layers, so that the west pins of every tile in a column stand on the SoC's tracks.
+#
+# The parity derivative keeps the row product's targets at both levels, with its own SRAMs in the same places
+# and orientations: the kit's 256x34 macro in place of every 256x32 one, and at the top the instruction
+# memory's parity macro (u_imem.u_parity, fakeram_512x8) beside its data macro (u_imem.u_macro), mirrored about
+# its horizontal axis as the tile's settings place it (flow/jinghu_dsp/par.tcl). Its cluster's outline is its
+# own, and the cluster is held to the same utilization.
 set variant_targets {
+  par {
+    dsp_cluster {
+      macros {*u_hist* {fakeram7_256x34 MY} *u_coef* {fakeram7_256x34 MY}}
+    }
+    jinghu_dsp {
+      macros {
+        *u_imem.u_macro* {fakeram_256x128 R0} *u_imem.u_parity* {fakeram_512x8 MX}
+        *u_bank0* {fakeram7_256x34 MY} *u_bank1* {fakeram7_256x34 MY}
+        *u_bank2* {fakeram7_256x34 MY} *u_bank3* {fakeram7_256x34 MY}
+        *u_bank4* {fakeram7_256x34 R0} *u_bank5* {fakeram7_256x34 R0}
+        *u_bank6* {fakeram7_256x34 R0} *u_bank7* {fakeram7_256x34 R0}
+        u_cluster0 {dsp_cluster MX} u_cluster1 {dsp_cluster R0}
+        u_cluster2 {dsp_cluster MY} u_cluster3 {dsp_cluster R180}
+      }
+    }
+  }
   col {
     jinghu_dsp {
       drop {corridor}

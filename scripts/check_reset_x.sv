@@ -155,6 +155,19 @@ module check_reset_x;
     read_register(16'h6270);
     read_register(16'h7270);
 `endif
+`ifdef PARITY_REGISTERS
+    // PERR and PERR_CTRL of the top and of each cluster (parity derivative); STATUS above holds perr in bit 4.
+    read_register(16'h0032);
+    read_register(16'h0033);
+    read_register(16'h4271);
+    read_register(16'h4272);
+    read_register(16'h5271);
+    read_register(16'h5272);
+    read_register(16'h6271);
+    read_register(16'h6272);
+    read_register(16'h7271);
+    read_register(16'h7272);
+`endif
     repeat (IDLE_EDGES) @(posedge clk);
     finish();
   end
@@ -239,6 +252,12 @@ module check_reset_x;
 `ifdef CLIP_REGISTER
     // CLIP (revision 3)
     read_config(12'h270);
+    repeat (IDLE_EDGES) @(posedge clk);
+`endif
+`ifdef PARITY_REGISTERS
+    // PERR and PERR_CTRL (parity derivative)
+    read_config(12'h271);
+    read_config(12'h272);
     repeat (IDLE_EDGES) @(posedge clk);
 `endif
     finish();

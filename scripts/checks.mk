@@ -40,6 +40,12 @@ KIT_MODELS := $(addprefix $(KIT_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7
 	asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
 MACRO_MODELS := tb/models/fakeram7_256x32.sv tb/models/fakeram_256x128.sv
+# A variant with SRAMs of its own simulates their models from its patched copy (flow/variant.mk), and its checks
+# that read RTL read its design descriptions, which are made first.
+ifneq ($(VARIANT_PATCHES),)
+MACRO_MODELS := $(foreach sram,$(VARIANT_SRAMS),$(VARIANT_SRC)/tb/models/$(sram).sv)
+$(foreach level,$(LEVELS),check-reset-x-$(level)) check-bank-latency: $(VARIANT_DESIGNS)
+endif
 
 $(CELL_MODELS): $(KIT_MODELS)
 	@mkdir -p $(@D)
@@ -83,9 +89,11 @@ check-scan-shift-bad: $(CELL_MODELS)
 # The RTL and the netlists of RESET_STAGES, each started unknown, reset and left idle. Revision 3 also reads its
 # CLIP register in every cluster after the idle edges (RESET_DEFINES): the flag has a reset and takes the three
 # clip registers, which have none, on every edge, so a clip register that is not known after reset leaves the
-# flag unknown too.
+# flag unknown too. The parity derivative, which carries revision 3's RTL, reads CLIP too, and PERR and
+# PERR_CTRL of every cluster and of the top, beside STATUS (its bit 4, perr), which every level reads.
 RESET_STAGES ?= synth $(CHECK_STAGE)
-RESET_DEFINES := $(if $(filter clip_flag,$(REVISION_ECO)),CLIP_REGISTER)
+RESET_DEFINES_par := CLIP_REGISTER PARITY_REGISTERS
+RESET_DEFINES := $(if $(filter clip_flag,$(REVISION_ECO)),CLIP_REGISTER)$(if $(RESET_DEFINES_$(VARIANT)), $(RESET_DEFINES_$(VARIANT)))
 reset_x_rtl = $(call simulate_rtl,check_reset_x,$(2),LEVEL_$(1) $(CLK_DEFINE) $(4),$(3) $(MODELS) \
 	scripts/check_reset_x.sv,$(2)/rtl.log); \
 	grep -E 'unknown|^clk period| ns: read |^RESET X ' $(2)/rtl.log || tail -n 20 $(2)/rtl.log; grep -q '^RESET X PASS' $(2)/rtl.log
@@ -119,7 +127,7 @@ RESET_BAD := $(CHECKS_DIR)/reset_x_bad
 check-reset-x-bad:
 	@rm -rf $(RESET_BAD) && mkdir -p $(RESET_BAD) && cp -r rtl $(RESET_BAD)/
 	@patch -s -d $(RESET_BAD) -p1 < tests/cases/reset_x_bad/stream_out_valid.patch
-	@if $(call reset_x_rtl,jinghu_dsp,$(RESET_BAD),$(addprefix $(RESET_BAD)/,$(RTL_jinghu_dsp))) > /dev/null; \
+	@if $(call reset_x_rtl,jinghu_dsp,$(RESET_BAD),$(addprefix $(RESET_BAD)/,$(FROZEN_RTL_jinghu_dsp))) > /dev/null; \
 		then echo "the four-state reset check passed a register without reset"; exit 1; fi
 	@grep -oE '[^ ]+ is unknown$$' $(RESET_BAD)/rtl.log | diff tests/cases/reset_x_bad/expected.txt - \
 		&& echo "the four-state reset check fails the register without reset as expected"
@@ -130,7 +138,7 @@ RESET_CLIP_BAD := $(CHECKS_DIR)/reset_x_clip_bad
 check-reset-x-clip-bad:
 	@rm -rf $(RESET_CLIP_BAD) && mkdir -p $(RESET_CLIP_BAD) && cp -r rtl $(RESET_CLIP_BAD)/
 	@patch -s -d $(RESET_CLIP_BAD) -p1 < tests/cases/reset_x_clip_bad/unknown_flag.patch
-	@if $(call reset_x_rtl,dsp_cluster,$(RESET_CLIP_BAD),$(addprefix $(RESET_CLIP_BAD)/,$(RTL_dsp_cluster)),CLIP_REGISTER) > /dev/null; \
+	@if $(call reset_x_rtl,dsp_cluster,$(RESET_CLIP_BAD),$(addprefix $(RESET_CLIP_BAD)/,$(FROZEN_RTL_dsp_cluster)),CLIP_REGISTER) > /dev/null; \
 		then echo "the four-state reset check passed a CLIP register without reset"; exit 1; fi
 	@grep -oE '[^ ]+ is unknown$$' $(RESET_CLIP_BAD)/rtl.log | diff tests/cases/reset_x_clip_bad/expected.txt - \
 		&& echo "the four-state reset check fails the CLIP register without reset as expected"
@@ -247,7 +255,7 @@ BANK_LATENCY_BAD := $(CHECKS_DIR)/bank_latency_bad
 check-bank-latency-bad:
 	@rm -rf $(BANK_LATENCY_BAD) && mkdir -p $(BANK_LATENCY_BAD) && cp -r rtl $(BANK_LATENCY_BAD)/
 	@patch -s -d $(BANK_LATENCY_BAD) -p1 < tests/cases/bank_latency_bad/late_ports.patch
-	@if ($(call bank_latency,$(BANK_LATENCY_BAD),$(addprefix $(BANK_LATENCY_BAD)/,$(RTL_jinghu_dsp)))) > /dev/null; \
+	@if ($(call bank_latency,$(BANK_LATENCY_BAD),$(addprefix $(BANK_LATENCY_BAD)/,$(FROZEN_RTL_jinghu_dsp)))) > /dev/null; \
 		then echo "the bank latency check passed late port registers"; exit 1; fi
 	@grep -E ': FAIL$$' $(BANK_LATENCY_BAD)/latency.log | diff tests/cases/bank_latency_bad/expected.txt - \
 		&& echo "the bank latency check fails the late port registers as expected"
@@ -255,7 +263,8 @@ check-bank-latency-bad:
 
 # FLAT TIMING
 # Setup, hold, clock insertion and skew of the routed top with the routed cluster in each of its four places,
-# one session for each corner and mode. Insertion is judged at the slow corner.
+# one session for each corner and mode. Insertion is judged at the slow corner. A variant with SRAMs of its own
+# times its own constraints and SRAMs (FLAT_SDC, FLAT_SRAMS).
 FLAT_CORNERS := SS FF
 FLAT_MODES := func shift
 FLAT_LATENCY_PS := 595
@@ -263,7 +272,8 @@ FLAT_SKEW_PS := 100
 flat_env = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CORNER=$(1) FLAT_MODE=$(2) \
 	FLAT_TOP_NETLIST=$(BUILD)/jinghu_dsp/$(FINAL_LAYOUT)/6_final.v FLAT_BLOCK_NETLIST=$(BUILD)/dsp_cluster/$(FINAL_LAYOUT)/6_final.v \
 	FLAT_TOP_SPEF=$(BUILD)/jinghu_dsp/$(FINAL_LAYOUT)/6_final_$(1).spef FLAT_BLOCK_SPEF=$(BUILD)/dsp_cluster/$(FINAL_LAYOUT)/6_final_$(1).spef \
-	FLAT_LATENCY_PS=$(FLAT_LATENCY_PS) FLAT_SKEW_PS=$(FLAT_SKEW_PS) FLAT_LATENCY_CORNER=SS FLAT_EXTRA_SDC=$(3)
+	FLAT_LATENCY_PS=$(FLAT_LATENCY_PS) FLAT_SKEW_PS=$(FLAT_SKEW_PS) FLAT_LATENCY_CORNER=SS FLAT_EXTRA_SDC=$(3)$(if $(VARIANT_SDC_DIR), \
+	FLAT_SDC=$(call level_sdc,jinghu_dsp,$(2)) FLAT_SRAMS='$(VARIANT_SRAMS)')
 flat_summary = grep -E '^(FAIL|FLAT TIMING|setup|hold|clock sinks|insertion|earliest|latest|skew|derated|drivers)' $(1) \
 	|| tail -n 20 $(1)
 

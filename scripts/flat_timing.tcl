@@ -10,7 +10,9 @@ set top_netlist $::env(FLAT_TOP_NETLIST)
 set block_netlist $::env(FLAT_BLOCK_NETLIST)
 set top_spef $::env(FLAT_TOP_SPEF)
 set block_spef $::env(FLAT_BLOCK_SPEF)
-set sdc constraints/jinghu_dsp.$mode.sdc
+# A variant with SRAMs of its own names its constraints (FLAT_SDC) and its SRAMs (FLAT_SRAMS).
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/jinghu_dsp.$mode.sdc"}]
+set srams [expr {[info exists ::env(FLAT_SRAMS)] ? $::env(FLAT_SRAMS) : "fakeram7_256x32 fakeram_256x128"}]
 set blocks {u_cluster0 u_cluster1 u_cluster2 u_cluster3}
 
 proc verdict {} {
@@ -25,7 +27,9 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 # The SRAMs have a typical view only, which stands in at both corners.
-lappend libraries $platform/lib/NLDM/fakeram7_256x32.lib $platform/lib/NLDM/fakeram_256x128.lib
+foreach sram $srams {
+  lappend libraries $platform/lib/NLDM/$sram.lib
+}
 
 foreach file [concat $libraries [list $top_netlist $block_netlist $top_spef $block_spef $sdc]] {
   if {![file exists $file]} {
