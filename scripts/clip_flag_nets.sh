@@ -1,19 +1,25 @@
 #!/usr/bin/env bash
 # usage: scripts/clip_flag_nets.sh CLUSTER_NETLIST TOP_NETLIST WORK
 # Lists and proves the nets that eco/clip_flag taps in revision 2's netlists, and proves what the ECO'd netlists
-# compute. Every proof must pass and every bad case must fail.
+# compute. Every proof must pass and every bad case must fail. The patterns run in the simulator through the hook
+# tools/eco_simulate.sh and the proofs are equivalence checks through tools/eco_prove.sh; ECO_SIMULATOR and
+# ECO_PROVER name other hooks, and where one is empty eco_nets.py simulates an AIG of the design or proves by SAT.
 set -u
 cluster=$1
 top=$2
 work=$3
 libs=$FLOW_HOME/platforms/asap7/lib/NLDM
+models=$FLOW_HOME/platforms/asap7/verilog/stdcell
+simulator=${ECO_SIMULATOR-tools/eco_simulate.sh}
+prover=${ECO_PROVER-tools/eco_prove.sh}
 status=0
 
 run() {
   local name=$1
   shift
   echo "== $name"
-  python3 scripts/eco_nets.py --lib-dir "$libs" --work "$work/$name" "$@"
+  python3 scripts/eco_nets.py --lib-dir "$libs" --work "$work/$name" \
+    ${simulator:+--simulator "$simulator" --models "$models"} ${prover:+--prover "$prover"} "$@"
 }
 
 expect_pass() {

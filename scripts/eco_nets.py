@@ -3,6 +3,7 @@ import argparse
 import gzip
 import random
 import re
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -32,11 +33,21 @@ parser.add_argument("--reference", help="a netlist whose flops' D inputs the net
 parser.add_argument("--same", metavar="REGEX", help="the flops whose D inputs are compared with the reference")
 parser.add_argument("--substitute", action="append", default=[], metavar="NET=TARGET",
                     help="in the reference, the input NET takes the value of TARGET")
+parser.add_argument("--simulator", metavar="HOOK",
+                    help="simulate the patterns with this simulation hook (HOOK DIR TOP FILE...: runs module TOP of the "
+                         "files, exit 0 when it ran) instead of an AIG of the design")
+parser.add_argument("--models", metavar="DIR", help="the kit's Verilog cell models, for --simulator")
+parser.add_argument("--prover", metavar="HOOK",
+                    help="prove each check with this equivalence check hook (HOOK DIR LIBERTY...: DIR/in holds golden.v "
+                         "and candidate.v, each with a module 'proof' whose outputs must agree; exit 0 when they do, "
+                         "1 when they do not) instead of SAT")
 args = parser.parse_args()
 work = Path(args.work)
 work.mkdir(parents=True, exist_ok=True)
 if bool(args.reference) != bool(args.same):
     sys.exit("--reference and --same go together")
+if bool(args.simulator) != bool(args.models):
+    sys.exit("--simulator and --models go together")
 
 
 # The netlists are read first (scripts/netlist.py), so that one with a statement that the reader does not read
@@ -271,6 +282,68 @@ def cut_module(name, source, ids):
     return lines
 
 
+def cut_instance():
+    return "  cut u_cut (" + ", ".join([f".{input_name(net)}({input_name(net)})" for net in netlist.inputs] +
+                                      [f".{net_id[net]}(o_{net_id[net]})" for net in netlist.nets]) + ");"
+
+
+def targets_instance():
+    spec_ports = []
+    for port, width in target_inputs.items():
+        if port in net_inputs:
+            spec_ports.append(f".{port}({value_of(net_inputs[port])})")
+        else:
+            bits = ", ".join(f"~{input_name(register_qn[(port, bit)])}" for bit in reversed(range(width)))
+            spec_ports.append(f".{port}({{{bits}}})")
+    spec_ports += [f".{name}(t_{name})" for name in target_outputs]
+    return "  targets u_targets (" + ", ".join(spec_ports) + ");"
+
+
+def reference_instance():
+    """The reference's cut module, its instance with wires, and the value of each reference net that a check reads."""
+    ref_ids = {net: f"r{index}" for index, net in enumerate(reference.nets)}
+    ref_value = {}
+    olds = {old for _, kind, operands in checks if kind == "reference" for _, old in operands}
+    for net in set(reference.inputs) | olds:
+        if net not in ref_ids:
+            ref_value[net] = f"t_{substitutes[net]}" if net in substitutes else input_name(net)
+    lines = [f"  wire r_{ref_id};" for ref_id in ref_ids.values()]
+    lines.append("  reference_cut u_reference (" +
+                 ", ".join([f".{input_name(net)}({ref_value[net]})" for net in reference.inputs] +
+                           [f".{ref_id}(r_{ref_id})" for ref_id in ref_ids.values()]) + ");")
+    ref_value.update({net: f"r_{ref_id}" for net, ref_id in ref_ids.items()})
+    return cut_module("reference_cut", reference, ref_ids), lines, ref_value
+
+
+def write_split(folder, index):
+    """Check INDEX as two designs for an equivalence check, each with a module 'proof' of all the cut's inputs: the
+    candidate holds the netlist's cut and gives the netlist's side of each pair the check holds equal, the golden
+    holds the cut, the targets and the reference and gives the wanted side."""
+    _, kind, operands = checks[index]
+    names = list(input_id.values())
+    golden = cut_module("cut", netlist, net_id)
+    golden_body = [f"  wire o_{net_id[net]};" for net in netlist.nets] + [f"  wire t_{name};" for name in target_outputs]
+    golden_body += [cut_instance(), targets_instance()]
+    if kind == "target":
+        net, target, inverted = operands
+        pairs = [(value_of(net), f"{'~' if inverted else ''}t_{target}")]
+    else:
+        reference_module, reference_lines, ref_value = reference_instance()
+        golden = reference_module + golden
+        golden_body += reference_lines
+        pairs = [(value_of(new), ref_value[old]) for new, old in operands]
+    outputs = [f"x{point}" for point in range(len(pairs))]
+    header = ["module proof (" + ", ".join(names + outputs) + ");"] + [f"  input {name};" for name in names]
+    header += [f"  output {name};" for name in outputs]
+    golden += header + golden_body + [f"  assign x{point} = {wanted};" for point, (_, wanted) in enumerate(pairs)]
+    golden += ["endmodule", Path(args.targets).read_text()]
+    candidate = cut_module("cut", netlist, net_id) + header + [f"  wire o_{net_id[net]};" for net in netlist.nets]
+    candidate += [cut_instance()] + [f"  assign x{point} = {own};" for point, (own, _) in enumerate(pairs)]
+    candidate.append("endmodule")
+    (folder / "golden.v").write_text("\n".join(golden) + "\n")
+    (folder / "candidate.v").write_text("\n".join(candidate) + "\n")
+
+
 def write_design(path, with_checks):
     lines = cut_module("cut", netlist, net_id)
     names = list(input_id.values())
@@ -280,30 +353,11 @@ def write_design(path, with_checks):
     lines.append("module analysis (" + ", ".join(names + outputs) + ");")
     lines += [f"  input {name};" for name in names]
     lines += [f"  output {name};" for name in outputs]
-    lines.append("  cut u_cut (" + ", ".join([f".{input_name(net)}({input_name(net)})" for net in netlist.inputs] +
-                                            [f".{net_id[net]}(o_{net_id[net]})" for net in netlist.nets]) + ");")
-    spec_ports = []
-    for port, width in target_inputs.items():
-        if port in net_inputs:
-            spec_ports.append(f".{port}({value_of(net_inputs[port])})")
-        else:
-            bits = ", ".join(f"~{input_name(register_qn[(port, bit)])}" for bit in reversed(range(width)))
-            spec_ports.append(f".{port}({{{bits}}})")
-    spec_ports += [f".{name}(t_{name})" for name in target_outputs]
-    lines.append("  targets u_targets (" + ", ".join(spec_ports) + ");")
+    lines.append(cut_instance())
+    lines.append(targets_instance())
     if with_checks and reference:
-        ref_ids = {net: f"r{index}" for index, net in enumerate(reference.nets)}
-        lines = cut_module("reference_cut", reference, ref_ids) + lines
-        ref_value = {}
-        olds = {old for _, kind, operands in checks if kind == "reference" for _, old in operands}
-        for net in set(reference.inputs) | olds:
-            if net not in ref_ids:
-                ref_value[net] = f"t_{substitutes[net]}" if net in substitutes else input_name(net)
-        lines += [f"  wire r_{ref_id};" for ref_id in ref_ids.values()]
-        lines.append("  reference_cut u_reference (" +
-                     ", ".join([f".{input_name(net)}({ref_value[net]})" for net in reference.inputs] +
-                               [f".{ref_id}(r_{ref_id})" for ref_id in ref_ids.values()]) + ");")
-        ref_value.update({net: f"r_{ref_id}" for net, ref_id in ref_ids.items()})
+        reference_module, reference_lines, ref_value = reference_instance()
+        lines = reference_module + lines + reference_lines
     if with_checks:
         for index, (_, kind, operands) in enumerate(checks):
             if kind == "target":
@@ -314,6 +368,79 @@ def write_design(path, with_checks):
             lines.append(f"  assign ok_{index} = {expression};")
     lines.append("endmodule")
     path.write_text("\n".join(lines) + "\n")
+    return names, outputs
+
+
+def write_models(path):
+    """The kit's models of the combinational cells, for each threshold voltage: the LVT and SLVT cells have the
+    RVT cells' functions, so their models are copies under the other names."""
+    text = ""
+    for family in LIB_FAMILIES:
+        matches = sorted(Path(args.models).glob(f"asap7sc7p5t_{family}_RVT_TT_*.v"))
+        if not matches:
+            sys.exit(f"no {family} RVT model in {args.models}")
+        text += matches[0].read_text() + "\n"
+    path.write_text("".join(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{vt}", text) for vt in ("R", "L", "SL")))
+
+
+def simulate_in_simulator(values, width, inputs, outputs, files):
+    """values: input name -> pattern bits. A bench of the simulation hook applies the patterns to the module
+    'analysis' one at a time and writes every output's value for each; returns every output's and input's
+    pattern bits, as the AIG simulation does. An unknown value, a missing pattern or a hook that fails stops the run."""
+    import numpy
+    folder = work / f"simulation_{len(list(work.glob('simulation_*')))}"
+    folder.mkdir()
+    mask = (1 << width) - 1
+    padded = len(inputs) + (-len(inputs) % 8)
+    matrix = numpy.zeros((width, padded), dtype=numpy.uint8)
+    for index, name in enumerate(inputs):
+        bits = numpy.frombuffer((values.get(name, 0) & mask).to_bytes((width + 7) // 8, "little"), dtype=numpy.uint8)
+        matrix[:, padded - 1 - index] = numpy.unpackbits(bits, bitorder="little")[:width]
+    rows = numpy.packbits(matrix, axis=1)
+    (folder / "patterns.hex").write_text("".join(row.tobytes().hex() + "\n" for row in rows))
+    bench = ["module eco_nets_bench;",
+             f"  logic [{padded - 1}:0] patterns [0:{width - 1}];",
+             f"  logic [{padded - 1}:0] in;",
+             f"  wire [{len(outputs) - 1}:0] out;",
+             "  integer fd, p;",
+             "  analysis dut (" + ", ".join([f".{name}(in[{index}])" for index, name in enumerate(inputs)] +
+                                          [f".{name}(out[{index}])" for index, name in enumerate(outputs)]) + ");",
+             "  initial begin",
+             f'    $readmemh("{folder.resolve()}/patterns.hex", patterns);',
+             f'    fd = $fopen("{folder.resolve()}/values.hex", "w");',
+             f"    for (p = 0; p < {width}; p = p + 1) begin",
+             "      in = patterns[p];",
+             "      #1;",
+             '      $fwrite(fd, "%h\\n", out);',
+             "    end",
+             '    $fwrite(fd, "done\\n");',
+             "    $fclose(fd);",
+             "    $finish;",
+             "  end",
+             "endmodule"]
+    (folder / "bench.sv").write_text("\n".join(bench) + "\n")
+    run = subprocess.run([args.simulator, str(folder), "eco_nets_bench"] + [str(file) for file in files] +
+                         [str(folder / "bench.sv")], capture_output=True, text=True)
+    (folder / "hook.log").write_text(run.stdout + run.stderr)
+    lines = (folder / "values.hex").read_text().split() if (folder / "values.hex").exists() else []
+    if run.returncode or len(lines) != width + 1 or lines[-1] != "done":
+        sys.exit(f"the simulation did not run to its end (exit {run.returncode}, {max(len(lines) - 1, 0)} of {width} "
+                 f"patterns), see {folder}")
+    text = "".join(lines[:-1])
+    if re.search(r"[^0-9a-f]", text):
+        sys.exit(f"the simulation gave unknown values, see {folder / 'values.hex'}")
+    digits = len(lines[0])
+    if digits % 2:
+        text = "".join("0" + line for line in lines[:-1])
+        digits += 1
+    table = numpy.unpackbits(numpy.frombuffer(bytes.fromhex(text), dtype=numpy.uint8).reshape(width, digits // 2),
+                             axis=1)
+    result = {}
+    for index, name in enumerate(outputs):
+        column = numpy.packbits(table[:, table.shape[1] - 1 - index], bitorder="little")
+        result[name] = int.from_bytes(column.tobytes(), "little") & mask
+    result.update({name: values.get(name, 0) & mask for name in inputs})
+    return result
 
 
 def yosys(script, log):
@@ -327,40 +454,51 @@ print(f"{args.netlist}: {len(netlist.cells)} logic cells, {len(netlist.inputs)} 
 # Needed to list candidates, not for proofs alone.
 if not args.reference and (not args.prove or args.bias or args.cubes):
     design = work / "analysis.v"
-    write_design(design, False)
-    aiger = work / "analysis.aag"
-    if yosys(f"{read_cells}; read_verilog -sv {design} {args.targets}; hierarchy -top analysis; proc; flatten; "
-             f"techmap; opt_clean; aigmap; write_aiger -ascii -symbols {aiger}", work / "aiger.log"):
-        sys.exit(f"the AIG was not written, see {work / 'aiger.log'}")
-    lines = aiger.read_text().splitlines()
-    inputs_count, latches, outputs_count, ands = (int(value) for value in lines[0].split()[2:6])
-    if latches:
-        sys.exit("the cut design still holds registers")
-    input_literals = [int(line) for line in lines[1:1 + inputs_count]]
-    output_literals = [int(line) for line in lines[1 + inputs_count:1 + inputs_count + outputs_count]]
-    first_gate = 1 + inputs_count + outputs_count
-    gates = [tuple(int(value) for value in line.split()) for line in lines[first_gate:first_gate + ands]]
-    symbols = {}
-    for line in lines[first_gate + ands:]:
-        if found := re.match(r"([io])(\d+) (\S+)", line):
-            symbols[(found.group(1), int(found.group(2)))] = found.group(3)
-    aig_inputs = [symbols.get(("i", index), "") for index in range(inputs_count)]
-    aig_outputs = [symbols.get(("o", index), "") for index in range(outputs_count)]
+    design_inputs, design_outputs = write_design(design, False)
+    if args.simulator:
+        # The simulator runs the design from the cells' models; inputs and outputs keep the design's port order,
+        # which is the AIG's, so that the same seed gives the same patterns.
+        models = work / "cell_models.v"
+        write_models(models)
+        aig_inputs, aig_outputs = design_inputs, design_outputs
 
-    def simulate(values, width):
-        """values: input name -> pattern bits; returns every output's and input's pattern bits."""
-        mask = (1 << width) - 1
-        node = {0: 0}
-        for index, literal in enumerate(input_literals):
-            node[literal >> 1] = values.get(aig_inputs[index], 0) & mask
+        def simulate(values, width):
+            return simulate_in_simulator(values, width, design_inputs, design_outputs,
+                                         [models, design, Path(args.targets)])
+    else:
+        aiger = work / "analysis.aag"
+        if yosys(f"{read_cells}; read_verilog -sv {design} {args.targets}; hierarchy -top analysis; proc; flatten; "
+                 f"techmap; opt_clean; aigmap; write_aiger -ascii -symbols {aiger}", work / "aiger.log"):
+            sys.exit(f"the AIG was not written, see {work / 'aiger.log'}")
+        lines = aiger.read_text().splitlines()
+        inputs_count, latches, outputs_count, ands = (int(value) for value in lines[0].split()[2:6])
+        if latches:
+            sys.exit("the cut design still holds registers")
+        input_literals = [int(line) for line in lines[1:1 + inputs_count]]
+        output_literals = [int(line) for line in lines[1 + inputs_count:1 + inputs_count + outputs_count]]
+        first_gate = 1 + inputs_count + outputs_count
+        gates = [tuple(int(value) for value in line.split()) for line in lines[first_gate:first_gate + ands]]
+        symbols = {}
+        for line in lines[first_gate + ands:]:
+            if found := re.match(r"([io])(\d+) (\S+)", line):
+                symbols[(found.group(1), int(found.group(2)))] = found.group(3)
+        aig_inputs = [symbols.get(("i", index), "") for index in range(inputs_count)]
+        aig_outputs = [symbols.get(("o", index), "") for index in range(outputs_count)]
 
-        def value(literal):
-            return node[literal >> 1] ^ mask if literal & 1 else node[literal >> 1]
-        for lhs, rhs0, rhs1 in gates:
-            node[lhs >> 1] = value(rhs0) & value(rhs1)
-        result = {name: value(output_literals[index]) for index, name in enumerate(aig_outputs)}
-        result.update({name: values.get(name, 0) & mask for name in aig_inputs})
-        return result
+        def simulate(values, width):
+            """values: input name -> pattern bits; returns every output's and input's pattern bits."""
+            mask = (1 << width) - 1
+            node = {0: 0}
+            for index, literal in enumerate(input_literals):
+                node[literal >> 1] = values.get(aig_inputs[index], 0) & mask
+
+            def value(literal):
+                return node[literal >> 1] ^ mask if literal & 1 else node[literal >> 1]
+            for lhs, rhs0, rhs1 in gates:
+                node[lhs >> 1] = value(rhs0) & value(rhs1)
+            result = {name: value(output_literals[index]) for index, name in enumerate(aig_outputs)}
+            result.update({name: values.get(name, 0) & mask for name in aig_inputs})
+            return result
 
     def qn_bits(port):
         return [register_qn[(port, bit)] for bit in range(target_inputs[port])]
@@ -479,9 +617,29 @@ if not args.reference and (not args.prove or args.bias or args.cubes):
         print("\n".join(row for _, row in sorted(rows, key=lambda row: -row[0])) if rows else "  none")
 
 # PROOFS
-# One session reads the cells and the design once and proves every check in turn. Merging equal logic first
-# leaves the solver only what differs, so two copies of a level compare in minutes. A check is proved only on
-# the solver's SUCCESS line; a failed, missing or unreadable proof fails the run.
+# With --prover, each check is one equivalence check of the netlist's side against the wanted side (write_split),
+# proved only where the hook exits 0; any other exit, no answer among them, fails the run.
+if checks and args.prover:
+    print(f"\nPROOFS by {args.prover}")
+    failed = 0
+    for index, (label, _, _) in enumerate(checks):
+        folder = work / f"equiv_{index}"
+        shutil.rmtree(folder, ignore_errors=True)
+        (folder / "in").mkdir(parents=True)
+        write_split(folder / "in", index)
+        run = subprocess.run([args.prover, str(folder)] + [str(lib) for lib in lib_files], capture_output=True,
+                             text=True)
+        (folder / "prover.log").write_text(run.stdout + run.stderr)
+        failed += run.returncode != 0
+        verdict = {0: "proved", 1: "NOT PROVED"}.get(run.returncode,
+                                                      f"NOT PROVED (no answer, exit {run.returncode}, see {folder})")
+        print(f"  {label}: {verdict}")
+    print(f"{len(checks) - failed} of {len(checks)} proved")
+    sys.exit(1 if failed else 0)
+
+# Without it, one session reads the cells and the design once and proves every check in turn by SAT. Merging equal
+# logic first leaves the solver only what differs, so two copies of a level compare in minutes. A check is proved
+# only on the solver's SUCCESS line; a failed, missing or unreadable proof fails the run.
 if checks:
     proof_design = work / "proof.v"
     write_design(proof_design, True)
