@@ -8,7 +8,8 @@ import subprocess
 import sys
 from pathlib import Path
 
-import netlist as reader
+sys.dont_write_bytecode = True  # the shared reader leaves no __pycache__ in scripts/
+import netlist as reader  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)

@@ -3,7 +3,8 @@
 import re
 import sys
 
-import netlist
+sys.dont_write_bytecode = True  # the shared reader leaves no __pycache__ in scripts/
+import netlist  # noqa: E402
 
 # NETLIST READING
 # scripts/netlist.py reads the netlists and refuses any statement that it does not read. Names keep their

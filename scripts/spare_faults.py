@@ -5,7 +5,8 @@ import argparse
 import re
 import sys
 
-import netlist
+sys.dont_write_bytecode = True  # the shared reader leaves no __pycache__ in scripts/
+import netlist  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--level", required=True)
