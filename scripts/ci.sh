@@ -88,6 +88,21 @@ step abstract_bad make check-abstract-bad
 step reset_x_clip_bad make check-reset-x-clip-bad
 step spare_faults_bad make check-spare-faults-bad
 
+# PARITY DERIVATIVE
+# The derivative's constraints and sign-off includes are as their scripts write them from the row product's. Its
+# patched sources pass its bench at both levels (lock, design and bench of signoff/<level>-par.toml), so the
+# parity function's tests run on every landing beside revision 3's. Its cluster goes through placement in its
+# own outline, with its floorplan and spares held to their targets and its constraints and taps checked early;
+# the check of the tile's pins against revision 3's tile fails on its bad case.
+step par_files bash -c 'make VARIANT=par variant-files && git diff --exit-code -- constraints/par signoff/dsp_cluster.par.*.toml signoff/jinghu_dsp.par.*.toml'
+step par_bench_dsp_cluster bash -c 'make VARIANT=par sources && signoff run signoff/dsp_cluster-par.toml --only lock,design,bench -j 8 --out build/ci/signoff_dsp_cluster-par'
+step par_bench_jinghu_dsp bash -c 'make VARIANT=par sources && signoff run signoff/jinghu_dsp-par.toml --only lock,design,bench -j 8 --out build/ci/signoff_jinghu_dsp-par'
+step place_dsp_cluster_par make VARIANT=par place-dsp_cluster
+step floorplan_dsp_cluster_par make VARIANT=par check-floorplan-dsp_cluster
+step spares_dsp_cluster_par make VARIANT=par check-spares-dsp_cluster
+step early_dsp_cluster_par signoff run signoff/dsp_cluster-par.toml --early build/par/dsp_cluster/layout/3_place.def --out build/ci/early_dsp_cluster_par
+step tile_pins_bad make check-tile-pins-bad
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
