@@ -12,8 +12,9 @@ VARIANT_PATCHES := $(VARIANT_PATCHES_$(VARIANT))
 # SRAMS
 # The kit's SRAMs that each level instantiates, where a variant's differ from the row product's: in the parity
 # derivative every 256x32 memory is a 256x34 one, whose two extra bits hold the parity of each 16-bit half, and
-# the instruction memory has a 512x8 memory beside it for the parity of its slices (doc/parity.rst). They take
-# the place of the row product's SRAMs in synthesis here, and in the layout's views in flow/layout.mk.
+# the instruction memory has a 512x8 memory beside it for the parity of its slices (doc/spec.rst, "Parity
+# derivative"). They take the place of the row product's SRAMs in synthesis here, and in the layout's views in
+# flow/layout.mk.
 VARIANT_SRAMS_par_dsp_cluster := fakeram7_256x34
 VARIANT_SRAMS_par_jinghu_dsp := fakeram7_256x34 fakeram_256x128 fakeram_512x8
 VARIANT_SRAMS_dsp_cluster := $(VARIANT_SRAMS_$(VARIANT)_dsp_cluster)
@@ -39,7 +40,8 @@ endif
 # CONSTRAINTS AND SIGN-OFF INCLUDES
 # $(call level_sdc,LEVEL,MODE): the constraints of a level in a mode. A variant with SRAMs of its own reads its
 # own, constraints/<variant>/<level>.<mode>.sdc, which scripts/variant_sdc.py writes from the row product's with
-# the variant's SRAMs in the derate on typical-only views. Its sign-off configurations include the row product's
+# the variant's SRAMs in the derate on typical-only views, and the variant's own constraints of the level, where
+# it has any, at their end in every mode (constraints/<variant>/own/<level>.sdc). Its sign-off configurations include the row product's
 # modes and common settings as scripts/variant_signoff.py writes them: signoff/<level>.<variant>.900mhz.toml
 # with the variant's constraints, and signoff/<level>.<variant>.common.toml with the variant's SRAMs and their
 # models from the copy in place of the row product's (at both levels all of them, since the cluster is tested
@@ -58,7 +60,8 @@ ifneq ($(VARIANT_SDC_DIR),)
 $(VARIANT_SDC_DIR)/%.sdc: constraints/%.sdc scripts/variant_sdc.py FORCE
 	@mkdir -p $(@D)
 	@python3 scripts/variant_sdc.py --source $< --srams '$(VARIANT_SRAMS_$(firstword $(subst ., ,$*)))' \
-		--variant $(VARIANT) --out $@.next > /dev/null
+		--variant $(VARIANT) --out $@.next $(addprefix --append ,$(wildcard $(VARIANT_SDC_DIR)/own/$(firstword $(subst ., ,$*)).sdc)) \
+		> /dev/null
 	@$(call replace_if_changed,$@)
 
 signoff/%.$(VARIANT).900mhz.toml: signoff/%.900mhz.toml scripts/variant_signoff.py FORCE
