@@ -46,11 +46,16 @@ set targets {
 # and orientations: the kit's 256x34 macro in place of every 256x32 one, and at the top the instruction
 # memory's parity macro (u_imem.u_parity, fakeram_512x8) beside its data macro (u_imem.u_macro), mirrored about
 # its horizontal axis as the tile's settings place it (flow/jinghu_dsp/par.tcl). Its cluster's outline is its
-# own, and the cluster is held to the same utilization.
+# own, the cluster is held to the same utilization, and its one new port, perr, stands on the east (spine) edge
+# with every other signal pin.
 set variant_targets {
   par {
     dsp_cluster {
       macros {*u_hist* {fakeram7_256x34 MY} *u_coef* {fakeram7_256x34 MY}}
+      pins {
+        clk east rst_n east stall east op_in* east link_* east shm_* east cfg_* east perr east
+        scan_* south
+      }
     }
     jinghu_dsp {
       macros {
