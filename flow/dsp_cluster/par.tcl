@@ -14,19 +14,18 @@ set macro_master fakeram7_256x34
 #   routed row cluster, cells, taps, spares and macros inside the core (run base-2)       3,231.0 um2
 #     of which the two 256x32 macros (LEF, 8.36 x 42 um each)                             702.2 um2
 #     and the rest, 2,528.8 um2, from 2,019.0 um2 of synthesized cells: 1.2525 times
-#   the derivative's synthesized cells without macros (12,454 cells with the parity
-#     checks, make VARIANT=par synth on commit a0f8801)                                   2,074.3 um2
-#     routed at 1.2525 times                                                              2,598.1 um2
+#   the derivative's synthesized cells without macros (12,422 cells with the parity
+#     checks, make VARIANT=par synth on commit f70d220)                                   2,070.8 um2
+#     routed at 1.2525 times                                                              2,593.7 um2
 #   two 256x34 macros (LEF, 8.93 x 42 um each)                                            750.1 um2
-#   content                                                                               3,348.2 um2
-#   core at 54%, 6,200.4 um2, over the row cluster's core height of 88.56 um              70.01 um wide
-#   die with two margins of 1.08 um                                                       72.17 um
-# On the 0.432 um track grid the nearest step is 72.144 um (167 steps, 0.03 um under), which puts the content at
-# 54.02% of a core of 6,197.8 um2, inside the floorplan check's window of 53.5% to 54.5%; the next step up,
-# 72.576 um, would put it at 53.69% for 39 um2 more die. The die is
-# 72.144 x 90.720 um, 6,544.9 um2, 105.1 um2 under the goal of at most 6,650 um2. Before the checks landed,
-# the stub patch's 2,025.9 um2 with an allowance of 250 cells (52.4 um2 routed) gave 3,340.0 um2 and the same
-# width. The height stays 90.72 um, as the spine's bank halves ask.
+#   content                                                                               3,343.8 um2
+#   core at 54%, 6,192.2 um2, over the row cluster's core height of 88.56 um              69.92 um wide
+#   die with two margins of 1.08 um, rounded up to the 0.432 um track grid (167 steps)    72.144 um
+# The die is 72.144 x 90.720 um, 6,544.9 um2, 105.1 um2 under the goal of at most 6,650 um2, and the content
+# comes to 53.95% of its core of 6,197.8 um2, inside the floorplan check's window of 53.5% to 54.5%. The routed
+# cluster measured 54.15% (3,356 um2, floorplan check of par-cluster-route-1's final layout). Before the checks
+# landed, the stub patch's 2,025.9 um2 with an allowance of 250 cells (52.4 um2 routed) gave 3,340.0 um2 and
+# the same width. The height stays 90.72 um, as the spine's bank halves ask.
 set die_width 72.144
 set die_height 90.720
 
