@@ -29,6 +29,12 @@ set east_strip [expr {$spine_east + $cluster_width}]
 # across its M4 supply bars, at x = 147.12 to 147.43 um: at 4.18 um wide, a macro placed at random can fall
 # between two pairs. Its footprint (4.18 um of macro, 2.0 um of halo on each side, and the 0.3 um gap and
 # 4.0 um hold strip in front of its pins) then spans x = 137.34 to 149.82 um, 0.48 um east of the spine centre.
+# At the first placement (par-top-route-1) the lanes carried, by the place stage's global route, these shares
+# of their tracks (nets whose guides cross each 2.16 um window, mean over the lane, M3 / M4), against the row
+# tile's placement in the same places: west of the instruction memory 66% / 45% (row 43% / 34%), east of it
+# 39% / 29% (27% / 22%), beside the parity macro west 62% / 39% (48% / 42%) and east 50% / 35% (48% / 44%),
+# the passage at the channel 63% / 76% (67% / 77%). The route left 13 tracks over on 13 gcell edges, all but one
+# on the instruction memory's pin edge (row tile: 3 on 3).
 set macro_master fakeram7_256x34
 set parity_master fakeram_512x8
 set parity_place {143.640 47.160 MX}
