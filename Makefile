@@ -189,8 +189,8 @@ ci:
 #                        and runs the own checks, the spare checks, the listing of the used spare flops' faults
 #                        and the abutment and seam checks on revision 3's layouts (REVISION=3)
 #   make signoff-par     builds the parity derivative's levels from its patched RTL (flow/variant.mk) and signs
-#                        them off with signoff/<level>-par.toml, with the own checks (the top's pins and outline
-#                        held to revision 3's final tile among them) and the spare checks on its layouts
+#                        them off with signoff/<level>-par.toml, whose top is held to revision 3's final tile
+#                        (pins, pin order, outline), with the own checks and the spare checks on its layouts
 # make signoff-base signs off the base layouts of the frozen RTL alone, of the variant that VARIANT names.
 SIGNOFF_OUT_dsp_cluster := $(BUILD)/signoff_dsp_cluster
 SIGNOFF_OUT_jinghu_dsp := $(BUILD)/signoff_jinghu_dsp
@@ -277,7 +277,8 @@ signoff-rev3:
 signoff-par-dsp_cluster:
 	$(MAKE) VARIANT=par REVISION= signoff-dsp_cluster
 
-signoff-par-jinghu_dsp:
+# The top's frozen check reads revision 3's final tile.
+signoff-par-jinghu_dsp: eco-rev3-jinghu_dsp
 	$(MAKE) VARIANT=par REVISION= signoff-jinghu_dsp
 
 signoff-par:

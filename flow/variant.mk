@@ -20,12 +20,6 @@ VARIANT_SRAMS_par_jinghu_dsp := fakeram7_256x34 fakeram_256x128 fakeram_512x8
 VARIANT_SRAMS_dsp_cluster := $(VARIANT_SRAMS_$(VARIANT)_dsp_cluster)
 VARIANT_SRAMS_jinghu_dsp := $(VARIANT_SRAMS_$(VARIANT)_jinghu_dsp)
 
-# TILE
-# The final tile whose pins, pin order and outline a variant's top keeps, where it stands in that tile's slots
-# (scripts/check_tile_pins.py, make check-tile-pins): the parity derivative takes revision 3's row tile's.
-VARIANT_TILE_START_par = build/jinghu_dsp/$(ECO_FOLDER_clip_flag)/6_final.def
-VARIANT_TILE_START = $(VARIANT_TILE_START_$(VARIANT))
-
 ifneq ($(VARIANT_PATCHES),)
 VARIANT_SRC := $(BUILD)/src
 VARIANT_DESIGNS := $(foreach level,$(LEVELS),$(BUILD)/designs/$(level).json)

@@ -466,36 +466,9 @@ check-netlist-reader-bad:
 check-spare-faults-bad checks: check-netlist-reader-bad
 .PHONY: check-netlist-reader-bad
 
-# TILE PINS AND OUTLINE
-# A variant that stands in another tile's slots keeps that tile's pins with their shapes and places, their order
-# along each edge, its die and its core (VARIANT_TILE_START in flow/variant.mk: revision 3's final tile for the
-# parity derivative), held on the top's DEF of CHECK_STAGE by scripts/check_tile_pins.py. The sign-off command's
-# [frozen] table cannot hold two designs to each other: it reads its start with this design's macros, which
-# revision 3's tile does not have (signoff/jinghu_dsp-par.toml). The check must fail on a hand-made tile with a
-# pin moved, one missing, one added and rows one site longer.
-check-tile-pins:
-	@$(if $(VARIANT_TILE_START),,echo "tile pins FAIL: VARIANT=$(VARIANT) names no tile whose pins it keeps"; exit 1)
-	@mkdir -p $(CHECKS_DIR)
-	@echo "pins and outline of $(call stage_def,jinghu_dsp,$(CHECK_STAGE)) against $(VARIANT_TILE_START): $(CHECKS_DIR)/tile_pins.log"
-	@$(call require_files,$(VARIANT_TILE_START) $(call stage_def,jinghu_dsp,$(CHECK_STAGE)),tile pins)
-	@python3 scripts/check_tile_pins.py --start $(VARIANT_TILE_START) --final $(call stage_def,jinghu_dsp,$(CHECK_STAGE)) \
-		> $(CHECKS_DIR)/tile_pins.log; status=$$?; grep -E '^(FAIL|tile pins|TILE PINS)' $(CHECKS_DIR)/tile_pins.log \
-		|| tail -n 20 $(CHECKS_DIR)/tile_pins.log; exit $$status
-.PHONY: check-tile-pins
-
-TILE_PINS_BAD := tests/cases/tile_pins_bad
-check-tile-pins-bad:
-	@mkdir -p $(CHECKS_DIR)
-	@if python3 scripts/check_tile_pins.py --start $(TILE_PINS_BAD)/start.def --final $(TILE_PINS_BAD)/final.def \
-		> $(CHECKS_DIR)/tile_pins_bad.log; then echo "the tile pin check passed a tile with its pins and rows changed"; exit 1; fi
-	@grep '^FAIL' $(CHECKS_DIR)/tile_pins_bad.log | diff $(TILE_PINS_BAD)/expected.txt - \
-		&& echo "the tile pin check fails the moved, the missing and the added pin, the pin order and the core as expected"
-.PHONY: check-tile-pins-bad
-
 # ALL CHECKS
 # A variant or a revision adds the bad cases of its own targets (CHECKS_BAD_<variant>, CHECKS_BAD_rev<revision>).
 CHECKS_BAD_col := check-floorplan-col-bad check-spares-col-bad
-CHECKS_BAD_par := check-tile-pins check-tile-pins-bad
 CHECKS_BAD_rev3 := check-reset-x-clip-bad
 checks: $(foreach level,$(LEVELS),check-scan-shift-$(level) check-reset-x-$(level) check-vt-share-$(level) \
 	check-utilization-$(level)) check-scan-shift-bad check-reset-x-bad check-vt-share-bad check-utilization-bad \

@@ -101,7 +101,6 @@ step place_dsp_cluster_par make VARIANT=par place-dsp_cluster
 step floorplan_dsp_cluster_par make VARIANT=par check-floorplan-dsp_cluster
 step spares_dsp_cluster_par make VARIANT=par check-spares-dsp_cluster
 step early_dsp_cluster_par signoff run signoff/dsp_cluster-par.toml --early build/par/dsp_cluster/layout/3_place.def --out build/ci/early_dsp_cluster_par
-step tile_pins_bad make check-tile-pins-bad
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -19,9 +19,14 @@ gds = "build/par/jinghu_dsp/backend/6_final.gds"
 
 # PINS AND OUTLINE
 # The derivative stands in any slot of a row of the row product's tiles, so its pins, their order along each
-# edge and its die and core must be those of revision 3's final tile (build/jinghu_dsp/rev3/6_final.def). The
-# command's [frozen] table cannot hold them: it reads its start DEF with this design's macros, and revision 3's
-# tile instantiates fakeram7_256x32, which the derivative does not have (a trial with keep = ["pins",
-# "pin_order", "outline"] on the placed derivative stopped with "unknown library cell referenced
-# (fakeram7_256x32)" before it compared anything). The project's own comparison of the two tiles' abstracts
-# stands in for it (make VARIANT=par check-tile-pins).
+# edge and its die and core are held to those of revision 3's final tile. The start DEF instantiates revision
+# 3's SRAM, fakeram7_256x32, which the derivative does not use, so that macro is named here for the start to
+# be read; without it the frozen check stops on an unknown library cell before it compares anything.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[frozen]
+start = "build/jinghu_dsp/rev3/6_final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the parity derivative is laid out again from its own RTL in the row tile's outline, with the row tile's pins and pin order, so that an SoC can put it in any slot of a row of revision 3's tiles; only the tile's pins, their order and its die and core are held, since every cell, net and the clusters' outline differ"
