@@ -783,6 +783,59 @@ variable that chose the speed grade, ``GRADE``, was renamed ``VARIANT`` in relea
      - 0 (router's check on the row)
      - n/a
      - :doc:`rev3-handoff-1`
+   * - par-timing-1
+     - both, revision 3
+     - setup slack at SS into every SRAM's data-side pins of revision 3's routed layouts (``make
+       sram-slack-rev3``, commit 404e650), to place the parity derivative's generate trees
+     - ``wd_in`` 194.2 (worst bank), 268.7 (worst cluster SRAM), 275.8 (``u_imem``)
+     - n/a
+     - not read
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`par-timing-1`
+   * - par-synth-1
+     - both (parity derivative)
+     - synthesis, ``make VARIANT=par synth`` at f70d220 on the patch of a0f8801
+     - +13.7 (cluster, synthesis's estimate), -52.1 (top, ideal clocks before repair)
+     - 0 (cluster), -7,100.6 (top)
+     - not timed
+     - n/a
+     - n/a
+     - 2,070.8 (cluster cells without macros, 12,422 cells); top 21,820 cells
+     - :doc:`par-cluster-route-1` (outline)
+   * - par-cluster-route-1
+     - ``dsp_cluster`` (parity derivative)
+     - GDS, settings of 4fd4ea8
+     - 42.0 (flow)
+     - 0
+     - 9.5 (flow, FF)
+     - 0
+     - 0
+     - 6,545 (die), 54.15% of the core
+     - :doc:`par-cluster-route-1`
+   * - par-top-route-1
+     - ``jinghu_dsp`` (parity derivative)
+     - stopped at the route stage's global route: the parity macro's clock slew 286.5 at SS (limit 60) and
+       one edge beyond the reserve; tile settings of e52b3ae
+     - 60.6 (placement), 144.0 (tree)
+     - 0
+     - 10.6 (tree, FF)
+     - 1 edge beyond the reserve
+     - not routed
+     - 55,434 (die)
+     - :doc:`par-top-route-1`
+   * - par-top-route-2
+     - ``jinghu_dsp`` (parity derivative)
+     - routed and finished with a tree for the instruction memory's gated clock (commit 5356786), flat timing
+       passes; no GDS
+     - 62.0 (flow), 42.0 (flat timing)
+     - 0
+     - 17.2 (flow, FF), 9.5 (flat timing, FF)
+     - 0
+     - 0
+     - 55,434 (die)
+     - :doc:`par-top-route-2`
 
 Own checks
 ----------
