@@ -8,7 +8,8 @@ instruction memory, and a strip on the east edge holds the output FIFO and a rou
 neighbouring tile. The outline follows from the widths and heights of these
 parts, not from total area, and each figure below names the run that gave it (see ``runs/README.rst``).
 The column derivative of release 1.4, laid out for tiles stacked north to south, has a floorplan of its own
-(*Column derivative*, at the end).
+(*Column derivative*), and the parity derivative of release 1.6 the row tile's with its own clusters and
+macros (*Parity derivative*, at the end).
 
 .. image:: ../runs/jinghu_dsp_place.png
    :width: 100%
@@ -1142,3 +1143,293 @@ and the detailed route ended with 0 violations (col-top-route-4).
 
 The seam and abutment checks of two derivative tiles stacked north to south, and what chip integration sees of
 the derivative, are in *Column derivative* of :doc:`integration`.
+
+Parity derivative
+-----------------
+
+Release 1.6 lays out the parity derivative, ``make VARIANT=par`` into ``build/par``: every data SRAM becomes
+the kit's 256x34 macro, which keeps a parity bit for each 16-bit half, and the instruction memory gains a
+parity macro, ``u_imem.u_parity`` (``fakeram_512x8``). Its settings are ``flow/dsp_cluster/par.tcl`` and
+``flow/jinghu_dsp/par.tcl``, read after the level's own, with the scripts in ``flow/dsp_cluster/par/``
+(floorplan) and ``flow/jinghu_dsp/par/`` (floorplan, grid, clock tree). Everything not named here is as in
+the row product. The records are ``runs/par-cluster-route-1.rst``, ``runs/par-top-route-1.rst`` and
+``runs/par-top-route-2.rst``; the layouts in ``build/par`` are those of
+par-cluster-route-1 (settings of commit 4fd4ea8) and par-top-route-2 (commit 5356786, rebuilt byte for byte at
+90f3faf). The sign-off of the derivative is not recorded here.
+
+.. image:: ../runs/jinghu_dsp-par_route.png
+   :width: 100%
+
+Cluster outline
+~~~~~~~~~~~~~~~
+
+The height stays 90.72 um, as the spine's bank halves ask. The width comes from the netlist with the parity
+checks, grown by what the row cluster grew from synthesis to routing, at the floorplan check's 54%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - source
+   * - routed row cluster: cells, taps, spares and macros inside the core
+     - 3,231.0 um2
+     - run base-2
+   * - of which the two 256x32 macros (LEF, 8.36 x 42 um)
+     - 702.2 um2
+     -
+   * - the rest, from 2,019.0 um2 of synthesized cells
+     - 2,528.8 um2, 1.2525 times
+     - run base-2
+   * - the derivative's synthesized cells without macros (12,422 cells)
+     - 2,070.8 um2
+     - par-synth-1 (``make VARIANT=par synth`` at f70d220)
+   * - the same grown 1.2525 times
+     - 2,593.7 um2
+     -
+   * - two 256x34 macros (LEF, 8.93 x 42 um)
+     - 750.1 um2
+     -
+   * - content
+     - 3,343.8 um2
+     -
+   * - core at 54% over the core height of 88.56 um
+     - 6,192.2 um2, 69.92 um wide
+     -
+   * - die with two margins of 1.08 um, rounded up on the 0.432 um grid
+     - 72.144 um (167 steps)
+     -
+   * - die
+     - 72.144 x 90.720 um, 6,544.9 um2
+     - 105.1 um2 under the goal of at most 6,650 um2
+   * - the content over the core of 6,197.8 um2
+     - 53.95%
+     - before layout
+   * - routed cluster
+     - 3,356 um2, 54.15%
+     - par-cluster-route-1
+
+Before the parity checks were in the RTL, the stub patch's cells with an allowance of 250 cells gave
+3,340.0 um2 and the same width. The floorplan check passes the placed cluster at 51.98% of its core
+(par-cluster-route-1). The SRAM column (both macros MY against the west edge) and its hold room end 0.57 um
+further east, at 16.31 um; the pins are the row cluster's, with the new port ``perr`` (the cluster's
+registered parity error) last in the east edge's order, after the configuration port. The fifteen spare
+groups stand three across and five up as in the row cluster, from x = 16.6 um.
+
+.. image:: ../runs/dsp_cluster-par_route.png
+   :width: 40%
+
+Tile columns
+~~~~~~~~~~~~
+
+The tile keeps the row tile's outline, pins and pin order, corridor and M9 straps, so that it abuts as
+revision 3 does. Each cluster is 2.592 um wider, and the spine gives the width up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - across (west to east)
+     - parity derivative (um)
+     - row tile (um)
+   * - west column
+     - 12.960
+     - 12.960
+   * - cluster
+     - 72.144
+     - 69.552
+   * - spine
+     - 115.992 (x 85.104 to 201.096)
+     - 121.176
+   * - cluster
+     - 72.144
+     - 69.552
+   * - east strip
+     - 15.120
+     - 15.120
+   * - width
+     - 288.360
+     - 288.360
+
+The spine's centre stays at x = 143.100 um and the mirrored east clusters stand 0.024 um off the 0.048 um grid
+as before. The banks are 0.57 um wider too, so the station column between the banks' pin edges is 6.32 um
+narrower than the row tile's (5.184 um of spine and 2 x 0.57 um of bank), and each lane beside the instruction
+memory 3.16 um narrower. The pin check holds the tile to revision 3's final DEF: 174 of 174 pins, same order,
+die and core (``make VARIANT=par check-tile-pins`` on the placed DEF of par-top-route-2). The grid writes 26 VDD
+and 27 VSS M9 straps as supply pins, as in the row tile (par-top-route-2).
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - lower-left (um)
+     - orientation
+   * - ``u_cluster1``, ``u_cluster0``
+     - (12.960, 101.040), (12.960, 0.024)
+     - R0, MX
+   * - ``u_cluster2``, ``u_cluster3``
+     - (201.096, 101.040), (201.096, 0.024)
+     - MY, R180
+   * - ``u_bank0`` to ``u_bank3``
+     - x 89.104, y 149.136, 103.104, 47.136, 1.104
+     - MY
+   * - ``u_bank4`` to ``u_bank7``
+     - x 188.166, the same heights
+     - R0
+   * - ``u_imem.u_macro``
+     - (136.890, 103.104)
+     - R0
+   * - ``u_imem.u_parity``
+     - (143.640, 47.160)
+     - MX
+
+Places from the floorplan log of par-top-route-2. The instruction memory keeps the row tile's place in the
+station column's north half. Its parity macro stands upright in the south half, its top level with the south
+banks' top (y = 89.16 um), mirrored about its horizontal axis so that its pins face west like the instruction
+memory's and its read data, at the north end of its pin edge, face the channel and the instruction memory's
+read data, where the fetched word is checked.
+
+* **Not beside the instruction memory** (design review M3). In the north half, beside the instruction
+  memory, it would leave a lane of about 14 um for some 450 pins.
+* **Off the grid by 0.024 um.** The kit's pins stand 0.012 um above the 0.048 um grid, so mirrored they land
+  on the M4 tracks only with the bottom edge at 47.160 um; at 47.136 um the router found no access point for
+  20 of its 28 pins.
+* **Its x.** The macro is 4.18 um wide, and a macro at random can fall between two pairs of the M5 grid's
+  straps (0.12 um every 5.4 um). At x = 143.640 um one VDD and one VSS strap (x = 147.12 to 147.43 um) cross
+  its M4 supply bars. Its footprint with halo and hold strip spans x = 137.34 to 149.82 um, 0.48 um east of
+  the spine centre.
+
+Lanes
+~~~~~
+
+The lanes beside the two instruction-memory macros carry the station column's traffic between its west and
+east halves. The place stage's global route of the first placement (par-top-route-1) gave these shares of
+their tracks: nets whose guides cross each 2.16 um window, against the tracks less the 25% adjustment, mean
+over the lane, beside the row tile's placement in the same places. They were measured with a script outside
+the repository and are recorded in ``flow/jinghu_dsp/par.tcl`` (commit 90f3faf); they cannot be remade from
+the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - parity derivative, M3 / M4
+     - row tile, M3 / M4
+   * - west of the instruction memory
+     - 66% / 45%
+     - 43% / 34%
+   * - east of the instruction memory
+     - 39% / 29%
+     - 27% / 22%
+   * - west of the parity macro
+     - 62% / 39%
+     - 48% / 42%
+   * - east of the parity macro
+     - 50% / 35%
+     - 48% / 44%
+   * - the passage at the channel
+     - 63% / 76%
+     - 67% / 77%
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - parity derivative
+     - row tile
+   * - place stage: tracks over the adjusted capacity
+     - 13 on 13 gcell edges, 12 of them at x 136.2 to 137.9 um on the instruction memory's pin edge
+       (par-top-route-1 and -2)
+     - 4 on 4 (the row product's placement log)
+   * - route stage: edges over the adjusted capacity
+     - 1 beyond the reserve (par-top-route-1), 0 (par-top-route-2)
+     - 0
+   * - route stage: tightest area
+     - 121% of what detailed routing can fill at (136.8, 118.6) um, the instruction memory's pin edge,
+       0.8% of the die above 100% (par-top-route-2)
+     - 122% at (136.8, 110.6) um, 0.5% of the die
+
+The west lane is the one that fills: the fetch and hold registers and ``u_core_regs.imem_read_q`` are split
+across both sides of the memory, and 41 of the 223 nets crossing its lower half are its read data going east
+(read at the layout of par-top-route-1, not kept). Holding those units west would need a change of
+``flow/jinghu_dsp/regions.tcl``, not tried. Moving the instruction memory east by 2.592 or 3.24 um put taps
+under its hold strip and placement stopped (not recorded as runs).
+
+Clock
+~~~~~
+
+The trunk and H-tree are the row tile's (``flow/jinghu_dsp/par/cts.tcl``); the buffer in the passage between
+the west bank stacks keeps its place relative to the spine's west edge (x = 93.424 um), and the branch
+buffers stand 0.228 um clear of the banks' hold strips as before, which the wider clusters and banks bring
+to 38.538 um from the hub (row tile 41.7 um).
+
+* **Instruction memory's clock.** Its clock gate drives both macros, whose clock pins stand about 140 um
+  apart: the data macro's at its north end (y = 186.7 um), the parity macro's at its south end
+  (y = 48.8 um). Left as one wire from the gate, as the row tile leaves the gate's single pin, the parity
+  macro's pin saw 286.5 ps of slew at SS against the limit of 60 ps, latency 457 ps (par-top-route-1). The
+  script now adds the gate's output net to the builder's nets, which gives it a tree of three buffers
+  (par-top-route-2): both macros are clocked at 425 to 494 ps at SS, 77 ps after the top registers' mean, and
+  the reads out of them keep over 400 ps of setup slack (read at the layout, outside the stage reports; the tree report
+  gives 493.8 ps at the parity macro's pin).
+* **West tap.** The 1.0 GHz grade's west tap (*West tap of the 1.0 GHz grade*) is taken in from the first
+  layout, with its 26 ps lead: the west column's 305 core-clock sinks hang on a tap off the trunk where it
+  turns east (par-top-route-2), so that no register of the column is the latest sink, as
+  ``u_stream_in.entry_q`` was in the 900 MHz tile.
+
+Flat timing of the routed tile with the cluster in its four places (``make VARIANT=par check-flat-timing`` on
+par-cluster-route-1 and par-top-route-2) passes in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - parity derivative
+     - row product (signoff-4)
+   * - setup at SS, functional mode
+     - +42.0 ps
+     - +41.3 ps
+   * - hold at FF, functional mode
+     - +9.5 ps (SS +27.7 ps)
+     - +2.3 ps
+   * - latest clock insertion from the corner pin (limit 595 ps)
+     - 366.5 ps at SS, 249.6 ps at FF
+     - 378.4 ps at SS
+   * - skew of the mid arrivals (limit 100 ps)
+     - 13.3 ps at SS, 18.3 ps at FF
+     - 39.1 ps at SS
+   * - spread from the earliest early to the latest late arrival, 5% derate (limit 100 ps)
+     - 66.4 ps at SS, 50.1 ps at FF
+     - 90.7 ps at SS
+
+The latest sink is ``u_cluster1/alu0_q[0]`` at both corners; the worst setup at SS is inside the clusters,
+from ``alu_b_sel_e[1]`` into ``alu0_q[16]``.
+
+Spares
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells
+     - share of the placed cells
+     - run
+   * - cluster
+     - 15 (three across, five up, 17.3 x 17.7 um)
+     - 225
+     - 1.65%
+     - par-cluster-route-1
+   * - tile
+     - 36 (the row tile's 30 um grid over the west column, the new spine and the east strip)
+     - 540
+     - 1.66%
+     - par-top-route-2
+
+Both spare checks and both floorplan checks pass on the placed levels (tile 65.44% of its core, channels
+10.296 um).
+
+.. image:: ../runs/jinghu_dsp-par_spares.png
+   :width: 60%
