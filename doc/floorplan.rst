@@ -1253,9 +1253,9 @@ revision 3 does. Each cluster is 2.592 um wider, and the spine gives the width u
 The spine's centre stays at x = 143.100 um and the mirrored east clusters stand 0.024 um off the 0.048 um grid
 as before. The banks are 0.57 um wider too, so the station column between the banks' pin edges is 6.32 um
 narrower than the row tile's (5.184 um of spine and 2 x 0.57 um of bank), and each lane beside the instruction
-memory 3.16 um narrower. The pin check holds the tile to revision 3's final DEF: 174 of 174 pins, same order,
-die and core (``make VARIANT=par check-tile-pins`` on the placed DEF of par-top-route-2). The grid writes 26 VDD
-and 27 VSS M9 straps as supply pins, as in the row tile (par-top-route-2).
+memory 3.16 um narrower. The sign-off's frozen check holds the tile's pins, their order along each edge and its
+die and core to revision 3's final DEF (``signoff/jinghu_dsp-par.toml``). The grid writes 26 VDD and 27 VSS M9
+straps as supply pins, as in the row tile (par-top-route-2).
 
 Macros
 ~~~~~~
