@@ -308,8 +308,10 @@ signoff:
 # The routed layouts, the cluster's views and the flat timing logs are make variables, so that a kept set
 # can be handed off too. The layouts are revision 2's; the cluster's views come from its base, which that ECO
 # keeps whole. make REVISION=3 handoff hands off revision 3 in build/handoff-rev3, with the views written
-# again from its ECO'd cluster and the flat timing of make REVISION=3 checks. HANDOFF_COMMIT_<level> names the
-# commit that a layout was built at.
+# again from its ECO'd cluster and the flat timing of make REVISION=3 checks. A variant hands off its base
+# layouts in build/<variant>/handoff; the parity derivative's set also routes its tile east of revision 3's
+# (check-abutment-mixed), so revision 3's set must be there. HANDOFF_COMMIT_<level> names the commit that a
+# layout was built at.
 HANDOFF ?= $(BUILD)/handoff$(REVISION_SUFFIX)
 HANDOFF_WORK = $(HANDOFF)/work
 # A variant, which has no ECO, hands off its base layouts.
@@ -515,7 +517,8 @@ $(foreach level,$(LEVELS),$(if $(HANDOFF_RUN_$(level)),,$(error make handoff nee
 endif
 
 handoff: check-handoff check-handoff-sdc check-handoff-bad check-handoff-sdc-bad check-flat-digest-bad check-abutment \
-	check-abutment-bad $(if $(filter row,$(ABUTMENT_STACKING)),check-abutment-edges-bad) check-seam-bad
+	check-abutment-bad $(if $(filter row,$(ABUTMENT_STACKING)),check-abutment-edges-bad) \
+	$(if $(filter par,$(VARIANT)),check-abutment-mixed check-abutment-mixed-bad) check-seam-bad
 	@$(foreach level,$(LEVELS),python3 scripts/handoff_manifest.py --folder $(HANDOFF)/$(level) --level $(level) \
 		--run '$(HANDOFF_RUN_$(level))' --layout-commit $(HANDOFF_COMMIT_$(level)) \
 		--copied $(HANDOFF_WORK)/$(level)/copied.txt --written $(handoff_written_$(level)) \
