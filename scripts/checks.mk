@@ -144,6 +144,21 @@ check-reset-x-clip-bad:
 		&& echo "the four-state reset check fails the CLIP register without reset as expected"
 .PHONY: check-reset-x-clip-bad
 
+# The reads of the parity derivative's PERR (make VARIANT=par) must fail on a copy of its patched RTL in which
+# the parity log's sticky bits have no reset, at the top and in every cluster. The expected list holds the names
+# found unknown and each register read that returned unknown bits.
+RESET_PERR_BAD := $(CHECKS_DIR)/reset_x_perr_bad
+check-reset-x-perr-bad: $(VARIANT_DESIGNS)
+	@$(if $(filter par,$(VARIANT)),,echo "check-reset-x-perr-bad needs VARIANT=par"; exit 1)
+	@rm -rf $(RESET_PERR_BAD) && mkdir -p $(RESET_PERR_BAD) && cp -r $(VARIANT_SRC)/rtl $(RESET_PERR_BAD)/
+	@patch -s -d $(RESET_PERR_BAD) -p1 < tests/cases/reset_x_perr_bad/sticky_no_reset.patch
+	@if $(call reset_x_rtl,jinghu_dsp,$(RESET_PERR_BAD),$(patsubst $(VARIANT_SRC)/%,$(RESET_PERR_BAD)/%,$(RTL_jinghu_dsp)),$(RESET_DEFINES)) > /dev/null; \
+		then echo "the four-state reset check passed PERR sticky bits without reset"; exit 1; fi
+	@grep -oE '([^ ]+ is unknown|read 0x[0-9a-f]{4} = 0x[0-9a-fA-FxXzZ]*[xXzZ][0-9a-fA-FxXzZ]*)$$' $(RESET_PERR_BAD)/rtl.log \
+		| diff tests/cases/reset_x_perr_bad/expected.txt - \
+		&& echo "the four-state reset check fails the PERR sticky bits without reset as expected"
+.PHONY: check-reset-x-perr-bad
+
 # SLVT SHARE
 # The synthesized netlist and the layout of CHECK_STAGE, taps and fillers left out.
 SLVT_MAX_PCT := 28
@@ -469,6 +484,7 @@ check-spare-faults-bad checks: check-netlist-reader-bad
 # ALL CHECKS
 # A variant or a revision adds the bad cases of its own targets (CHECKS_BAD_<variant>, CHECKS_BAD_rev<revision>).
 CHECKS_BAD_col := check-floorplan-col-bad check-spares-col-bad
+CHECKS_BAD_par := check-reset-x-perr-bad
 CHECKS_BAD_rev3 := check-reset-x-clip-bad
 checks: $(foreach level,$(LEVELS),check-scan-shift-$(level) check-reset-x-$(level) check-vt-share-$(level) \
 	check-utilization-$(level)) check-scan-shift-bad check-reset-x-bad check-vt-share-bad check-utilization-bad \
