@@ -278,8 +278,8 @@ as every ASAP7 flop does. The rule that pairs them is the change list's:
 
 Synthesis kept no net for an ALU's clamp select (``take_limit``), so each clip register rebuilds it from the
 adder's ``sum[32]`` and ``sum[31]`` and the saturating select. Every net that the lists tap was found by
-random simulation of the routed netlist against the RTL's functions of its registers and proved by SAT
-(``scripts/clip_flag_nets.sh``). The sign-off then proves the ECO'd netlist against the patched RTL and its
+random simulation of the routed netlist against the RTL's functions of its registers and proved equal to them
+(``scripts/clip_flag_nets.sh``, with the simulator and the equivalence check through the hooks in ``tools/``). The sign-off then proves the ECO'd netlist against the patched RTL and its
 synthesis, register by register: 3,604 of 3,604 next states, clocks, resets and sets in the cluster.
 
 Revisions and folders
