@@ -12,7 +12,9 @@ plan of the 1.0 GHz speed grade of release 1.3 was read in the same way, and its
 The plan of the column derivative of release 1.4, the same RTL at 900 MHz laid out for tiles stacked north to
 south, was read in the same way, and its findings are rows C1 to C5. The plan of revision 3 of the row
 product, the metal-only ECO of release 1.5 that adds a clip flag to every cluster, was read in the same way,
-and its findings are rows F1 to F8.
+and its findings are rows F1 to F8. The plan of the parity derivative of release 1.6, the row product with parity
+in every SRAM, an error log at each level and the clip flag in its RTL, laid out again in the row tile's outline,
+was read in the same way, and its findings are rows M1 to M4.
 
 The last column names the test or run that covers each row and its result. The models are those described in
 :doc:`shared_memory`, and the layout and check runs are recorded in ``runs/``. The bench runs are those of the
@@ -549,3 +551,47 @@ simulation also passes them on the cluster's synthesized and final netlists. Wit
      - the locked bench on the patched RTL fails only its ``ID`` checks; the default draw puts no mutant in the
        new logic (29 of 30 and 20 of 20 at each level in rev3-signoff-1); the draws of seeds 1, 6 and 7 put five
        mutants there, and ``test=regs`` catches all five.
+   * - M1
+     - With one inject bit for the lowest and one for the highest slice of an instruction, parity bits 1 to 6
+       are always formed from the data, so no test can make an error in slices 1 to 6, and a log that reports
+       slice 3 as slice 2 goes unseen.
+     - minor
+     - ``PERR_CTRL`` has one inject bit for each stored parity bit of its level: bits 2:1 for the halves of a
+       32-bit word and, at the top, bits 15:8 for the eight slices of an instruction (*Error log* in
+       :doc:`spec`).
+     - ``test=regs`` on the derivative injects an error in every half of every cluster SRAM and bank and in
+       every slice 0 to 7 of ``IMEM``, each found by a register-port read and by a program read or fetch, with
+       the memory, word and half or slice of ``PERR`` compared; it passes in the bench of both levels of
+       par-signoff-1, and drawn mutants of the parity logic are listed in par-mutants-1.
+   * - M2
+     - ``fir11`` reads cluster 0's shared words 800 to 810, which neither ``WI`` nor its setup writes, so with
+       checking on the workload run reads unknown parity and cannot end with no error, and that run also
+       gives the throughput and the power.
+     - minor
+     - The derivative's bench writes every word that the program reads, all 2048 shared words, the 256
+       instructions and every local SRAM word included, before it turns checking on, a change that the
+       function forces and that the patch names.
+     - ``test=workload`` on the derivative runs with checking on at every level and reads ``PERR`` as 0 at the
+       top and in each cluster at its end, with the row product's cycle count (2,486 cycles) and power
+       taken on it: 8.646 mW for the cluster and 80.24 mW for the tile at TT (par-signoff-1).
+   * - M3
+     - With the wider clusters and banks, each lane beside ``u_imem`` is about 26.6 um wide, and the parity
+       macro beside it with its halos and pin strip would leave about 14 um for about 450 pins, where a 28 um
+       lane with 417 pins was already rejected for the row tile.
+     - minor
+     - ``u_imem.u_parity`` stands in the south half of the station column with its pins toward the channel,
+       and the lanes' global-route usage is read at the first top placement.
+     - the derivative's first top placement par-top-route-1 (:doc:`floorplan`): 13 tracks over on 13 edges,
+       12 on the instruction memory's west pin edge, no lane closed; the global route of par-top-route-2 has
+       no edge over and its tightest area is 121% (the row tile's 122% at the same place), and the tile
+       routes with 0 violations.
+   * - M4
+     - Forwarding 0x271 makes a write to ``PERR`` while running set ``STATUS.error``, as for ``CLIP``, while the
+       plan said it completes without effect, and the top's own 0x0032 and 0x0033 had no rule.
+     - minor
+     - A write to ``PERR`` never takes effect at either level and sets ``STATUS.error`` while the tile is not
+       stopped. ``PERR_CTRL`` at both levels takes writes only while the tile is stopped and refuses them
+       otherwise (*Access rules* in :doc:`spec`).
+     - ``test=regs`` on the derivative writes both registers of the top and of a cluster while stopped
+       (``PERR_CTRL`` takes the write, ``PERR`` does not) and while the program runs (no effect, ``STATUS.error``
+       set); it passes in the bench of both levels of par-signoff-1.
