@@ -374,7 +374,7 @@ check-grade-figures-bad:
 PORT_SLACKS_LEVELS ?= $(LEVELS)
 PORT_SLACKS_CORNERS := SS FF
 PORT_SLACKS_THREADS := 4
-PORT_SLACKS_GROUPS ?= constraints/dsp_cluster.func.sdc
+PORT_SLACKS_GROUPS ?= $(call level_sdc,dsp_cluster,func)
 port_slacks_env = $(call layout_env,$(1),$(2)) LAYOUT_OUT=$(CHECKS_DIR)/port_slacks LAYOUT_THREADS=$(PORT_SLACKS_THREADS) \
 	LAYOUT_MACRO_LEF='$(call level_macro_lef,$(1),$(FINAL_VIEWS))' LAYOUT_MACRO_LIB='$(call corner_macro_libs,$(1),$(2),$(FINAL_VIEWS))' \
 	PORT_SLACKS_DB=$(BUILD)/$(1)/$(FINAL_LAYOUT)/6_final.odb PORT_SLACKS_SPEF=$(BUILD)/$(1)/$(FINAL_LAYOUT)/6_final_$(2).spef \
