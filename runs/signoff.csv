@@ -83,6 +83,27 @@ dsp_cluster-eco,setup_slack_ns,0.050093
 dsp_cluster-eco,synth_cells,12057
 dsp_cluster-eco,timed_endpoints,14964
 dsp_cluster-eco,wire_length_um,99017.6
+dsp_cluster-par,bench_cycles,2486
+dsp_cluster-par,bench_cycles_per_sample,3
+dsp_cluster-par,bench_eq_words_per_cycle,1
+dsp_cluster-par,bench_mac_per_cycle,4
+dsp_cluster-par,bench_stall_edges,0
+dsp_cluster-par,bench_stalled_cycles_per_sample,4.414
+dsp_cluster-par,bench_stalled_mac_per_cycle,2.719
+dsp_cluster-par,bench_window_end_ns,180806
+dsp_cluster-par,bench_window_start_ns,178244
+dsp_cluster-par,cell_area_um2,2577.32
+dsp_cluster-par,core_area_um2,5226.99
+dsp_cluster-par,die_area_um2,6544.9
+dsp_cluster-par,excepted_endpoints,0
+dsp_cluster-par,exceptions,2
+dsp_cluster-par,hold_slack_ns,0.008738
+dsp_cluster-par,period_ns,1.111
+dsp_cluster-par,power_mw,8.64628
+dsp_cluster-par,setup_slack_ns,0.049355
+dsp_cluster-par,synth_cells,12420
+dsp_cluster-par,timed_endpoints,15234
+dsp_cluster-par,wire_length_um,104079
 dsp_cluster-rev3,bench_cycles,2486
 dsp_cluster-rev3,bench_cycles_per_sample,3
 dsp_cluster-rev3,bench_eq_words_per_cycle,1
@@ -192,6 +213,28 @@ jinghu_dsp-eco,setup_slack_ns,0.156929
 jinghu_dsp-eco,synth_cells,20452
 jinghu_dsp-eco,timed_endpoints,23206
 jinghu_dsp-eco,wire_length_um,382980
+jinghu_dsp-par,bench_cycles,2486
+jinghu_dsp-par,bench_cycles_per_sample,3
+jinghu_dsp-par,bench_eq_words_per_cycle,1
+jinghu_dsp-par,bench_mac_per_cycle,4
+jinghu_dsp-par,bench_stall_edges,0
+jinghu_dsp-par,bench_stalled_cycles_per_sample,4.414
+jinghu_dsp-par,bench_stalled_mac_per_cycle,2.719
+jinghu_dsp-par,bench_window_end_ns,180806
+jinghu_dsp-par,bench_window_start_ns,178244
+jinghu_dsp-par,cell_area_um2,5375.95
+jinghu_dsp-par,core_area_um2,54400.9
+jinghu_dsp-par,die_area_um2,55434.3
+jinghu_dsp-par,excepted_endpoints,384
+jinghu_dsp-par,exceptions,18
+jinghu_dsp-par,hold_slack_ns,0.016359
+jinghu_dsp-par,max_delays_ns,6.111
+jinghu_dsp-par,period_ns,1.111
+jinghu_dsp-par,power_mw,80.2361
+jinghu_dsp-par,setup_slack_ns,0.069558
+jinghu_dsp-par,synth_cells,21806
+jinghu_dsp-par,timed_endpoints,24590
+jinghu_dsp-par,wire_length_um,449672
 jinghu_dsp-rev3,bench_cycles,2486
 jinghu_dsp-rev3,bench_cycles_per_sample,3
 jinghu_dsp-rev3,bench_eq_words_per_cycle,1
