@@ -22,7 +22,8 @@ release 1.4 a column derivative for tiles stacked north to south (*Column deriva
 document are the 900 MHz row product's where they do not name the grade or the derivative. Release 1.5 adds
 revision 3 of the row product, a metal-only ECO that gives every cluster a clip flag (*Revision 3 of the row
 product*). It is the row product's layout that is handed off from release 1.5 on, and where a figure below
-differs between revisions 2 and 3 that section gives both.
+differs between revisions 2 and 3 that section gives both. Release 1.6 adds the parity derivative, which stands in
+the row tile's slots with parity in every SRAM and an error log at each level (*Parity derivative*).
 
 Speed grades
 ------------
@@ -542,6 +543,147 @@ byte for byte, and ``frozen`` holds the tile's), the clocks and their insertion,
 supply and the drop (0.22% and 1.51%), and the arrangement in a row with its abutment figures
 (*Neighbouring tiles*). Software tells revision 3 by ``ID`` and must not expect ``CLIP`` on any other layout.
 A register-port reset that cuts a read of ``CLIP`` in flight loses that one report (:doc:`interface`).
+
+Parity derivative
+-----------------
+
+The parity derivative reads ``ID`` 0x4A480101. It is the row product with a parity bit for each 16-bit half of
+every data SRAM word and each 16-bit slice of every instruction, an error log at the top and in each cluster,
+and revision 3's clip flag, all in its RTL (*Parity derivative* in :doc:`spec`). It is laid out again from that
+RTL in the row tile's outline, with the row tile's pins, pin order, corridor and M9 straps, so an SoC can put it
+in any slot of a row, beside revision 3's tiles or in place of one. It builds into ``build/par``
+(``make VARIANT=par ...``), signs off with ``signoff/dsp_cluster-par.toml`` and ``signoff/jinghu_dsp-par.toml``,
+which include its locked limits and hold the top's pins, pin order and outline to revision 3's final tile, and
+hands off with ``make VARIANT=par handoff`` into ``build/par/handoff`` (run par-handoff-1).
+
+What an SoC keeps
+~~~~~~~~~~~~~~~~~
+
+When a row tile is swapped for the derivative, the SoC keeps everything at the tile's boundary:
+
+* the outline of 288.36 x 192.24 um, every signal pin with its layer, shape and place, the pin order along each
+  edge, the corridor for the east neighbour's register port, and the 26 VDD and 27 VSS M9 straps;
+* the clock, reset, scan, stream and register-port timing: the port budgets, the modes and the stand-alone SDCs
+  are those of the row product, with the derivative's own figures in its hand-off set;
+* the programs, every cycle count and the throughput, since checking never changes data or timing.
+
+A derivative tile in a row of revision 3's tiles routes like one of them. The abutment check of the hand-off
+routes two derivative tiles side by side and a derivative tile east of a revision 3 tile, and times the stream
+hop between them with each tile's own model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arrangement
+     - nets routed
+     - violations
+     - hop setup at SS / hold at FF
+   * - two derivative tiles
+     - 276 (34 joined pin to pin at the seam)
+     - 0
+     - +284.8 / +87.4 ps
+   * - revision 3 west, derivative east
+     - 276 (34 joined at the seam)
+     - 0
+     - +377.7 / +86.9 ps
+   * - two revision 3 tiles (rev3-handoff-1)
+     - 276
+     - 0
+     - +308.1 / +86.6 ps
+
+The seam check compares the derivative's routed edges with a copy of itself. Its east edge against revision
+3's west edge, and the derivative west of a revision 3 tile, are not checked.
+
+What changes inside
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision 3
+     - parity derivative
+   * - macros
+     - 17: 16 ``fakeram7_256x32``, one ``fakeram_256x128``
+     - 18: 16 ``fakeram7_256x34``, one ``fakeram_256x128``, one ``fakeram_512x8`` (``u_imem.u_parity``)
+   * - cluster outline
+     - 69.552 x 90.720 um
+     - 72.144 x 90.720 um (6,544.9 um2), routed at 54.15% (:doc:`floorplan`)
+   * - cells of the synthesized cluster / top
+     - 12,149 / 19,876
+     - 12,422 / 21,820 (make VARIANT=par synth, par-synth-1)
+   * - sign-off setup at SS / hold at FF, cluster
+     - +43.3 / +7.1 ps
+     - +49.4 / +8.7 ps (par-signoff-1)
+   * - sign-off setup at SS / hold at FF, top
+     - +156.9 / +7.5 ps
+     - +69.6 / +16.4 ps (par-signoff-1)
+   * - flat timing of both levels, ``func``: setup at SS / hold at FF
+     - +23.8 / +2.1 ps
+     - +42.0 / +9.5 ps; ``shift`` +195.8 / +9.5 ps (par-handoff-1)
+   * - flat timing at SS, insertion / spread / derated spread
+     - 378.4 / 38.8 / 90.6 ps
+     - 366.5 / 13.3 / 66.4 ps (par-handoff-1)
+   * - static drop, cluster / top (shares 1.0% and 2.0%)
+     - 0.22% / 1.51% (SRAMs at 3 and 8 mW)
+     - 0.22% / 1.56% (3.2 mW per 256x34, 8.0 mW per 256x128, 2.0 mW per 512x8; par-signoff-1)
+   * - power on the workload at TT, cluster / tile
+     - 8.916 / 78.00 mW
+     - 8.646 / 80.24 mW, with checking on at every level (par-signoff-1)
+
+The workload's power is taken over the program's run, after the testbench has written every word that the
+program reads and turned checking on, so it includes the check trees and the parity macro at the workload's
+activity. The derivative's cluster is the cheaper of the two by 0.27 mW, while the tile adds 2.24 mW, mostly in
+the instruction memory's parity macro, which is read with every fetch, and the top's check registers.
+
+Port slacks of the derivative's cluster against the 778 ps partition budget, from its routed layout (``make
+VARIANT=par port-slacks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - setup at SS
+     - hold at FF
+   * - operation inputs
+     - +119.4 ps
+     - +10.6 ps
+   * - link inputs / outputs
+     - +67.7 / +132.2 ps
+     - +12.5 / +35.5 ps
+   * - shared-memory inputs / outputs
+     - +59.4 / +103.6 ps
+     - +10.6 / +34.6 ps
+   * - configuration inputs / outputs
+     - +112.6 / +104.1 ps
+     - +11.2 / +45.7 ps
+   * - scan inputs / outputs
+     - +123.1 / +79.8 ps
+     - +16.9 / +49.1 ps
+   * - ``perr``
+     - +143.3 ps
+     - +38.6 ps
+
+Firmware
+~~~~~~~~
+
+Checking is off after a core reset, because the memories are unknown after power-up. Before a program runs
+with checking on, firmware:
+
+1. writes every word that the program reads: the instructions in ``IMEM``, every shared word that a cluster
+   or RO reads (all 2048 are the simplest), and every ``u_hist`` and ``u_coef`` word that a program reads in
+   each cluster;
+2. sets ``PERR_CTRL.check`` (bit 0) at the top (0x0033) and in each cluster (0x4000 + 0x1000K + 0x272) while the
+   tile is stopped;
+3. starts the program, and polls ``STATUS`` once per block of samples. ``STATUS.perr`` (bit 4) is 1 while the
+   top's log or any cluster's holds an error;
+4. reads ``PERR`` at the top (0x0032) and in each cluster (0x4000 + 0x1000K + 0x271) when ``STATUS.perr`` is 1.
+   Each read returns the log and clears it, and an error found on the read's own edge stays for the next read.
+
+The inject bits of ``PERR_CTRL`` invert stored parity bits on register-port writes, so that firmware can test
+the path from a memory to ``STATUS``: set an inject bit while stopped, write a word, clear the bit, and read the
+word back. Both registers are always read; a write while the tile is not stopped is refused with
+``STATUS.error``.
 
 Outline and neighbours
 ----------------------
