@@ -836,6 +836,18 @@ variable that chose the speed grade, ``GRADE``, was renamed ``VARIANT`` in relea
      - 0
      - 55,434 (die)
      - :doc:`par-top-route-2`
+   * - par-mutants-1
+     - both (parity derivative)
+     - the sign-off's mutant check, default draw and seeds 1 to 5 at each level: 66 mutants in the parity logic,
+       59 caught, 6 equivalent, 1 survivor, caught with the bench of 33b9872; both bars met but for seed 2 at
+       each level (survivors outside the parity logic)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`par-mutants-1`
 
 Own checks
 ----------
