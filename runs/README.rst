@@ -848,6 +848,28 @@ variable that chose the speed grade, ``GRADE``, was renamed ``VARIANT`` in relea
      - n/a
      - n/a
      - :doc:`par-mutants-1`
+   * - par-signoff-1
+     - both (parity derivative)
+     - SIGNOFF PASS ``dsp_cluster-par`` (28 passed) and ``jinghu_dsp-par`` (30 passed), the top's pins, pin order
+       and outline frozen against revision 3's; every own check and the spare checks pass
+     - +49.4 (cluster), +69.6 (top)
+     - 0
+     - +8.7 (cluster), +16.4 (top)
+     - 0
+     - 0
+     - 6,544.9 (cluster), 55,434 (tile)
+     - :doc:`par-signoff-1`
+   * - par-handoff-1
+     - both (parity derivative)
+     - hand-off set: read-back, 12 SDC comparisons, flat timing, abutment of two derivative tiles and of one east
+       of revision 3 (276 nets each, 0 violations), seam, manifests
+     - +42.0 (flat), hop +284.8 and +377.7
+     - 0
+     - +9.5 (flat, FF), hop +87.4 and +86.9
+     - 0
+     - 0
+     - n/a
+     - :doc:`par-handoff-1`
 
 Own checks
 ----------
