@@ -700,8 +700,8 @@ With checking on at a level, every read whose data that level uses is checked ag
 
 The check is made on the registered read data beside its use, with the stored parity bits registered next to
 it. The data go on unchanged, and every cycle count stays as in the row product: bank access is 7 slots for
-every bank, and the pipeline latencies are those of *Pipeline and latencies*. An error is logged in ``PERR`` one or two ``clk``
-edges after the read data are registered, never later. A read that is served over frozen edges, held in a hold register or delayed by a conflict
+every bank, and the pipeline latencies are those of *Pipeline and latencies*. An error is logged in ``PERR`` on the ``clk``
+edge after the one that registers the read data. A read that is served over frozen edges, held in a hold register or delayed by a conflict
 freeze, is checked once. A fetch whose instruction does not issue, such as the word fetched after the halt
 instruction, is not checked. Nothing is corrected.
 
@@ -737,7 +737,9 @@ Each level has ``PERR`` (cluster configuration address 0x271, top core register 
 The first-error fields hold the first error logged since ``PERR`` was last cleared, and read 0 while no sticky
 bit is set. Errors found on one edge are taken in a fixed order, by memory index and then by half or slice,
 so on an empty log the first of them in that order gives the fields, and every one of them sets its sticky
-bit.
+bit. Where two reads of one memory find an error in the same half or slice on one edge, the read that comes
+first in the order operand load, configuration read (in a cluster) or fetch, R0 to R3, RO, register-port read
+(at the top) gives the fields.
 
 A read of ``PERR`` completes on the ``clk`` edge on which its level loads the read data (in a cluster, the edge
 that loads ``cfg_rdata`` and raises ``cfg_ack``). It returns ``PERR`` as it stood before that edge and clears
