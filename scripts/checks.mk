@@ -339,6 +339,33 @@ check-congestion-parse-bad:
 		&& echo "the congestion report reading fails the mangled entry as expected"
 .PHONY: check-congestion-parse-bad
 
+# LANE USAGE
+# The usage of M3 and M4 in the lanes of the top's station column at its placement (scripts/lane_usage.tcl): the
+# place stage's global route run again on build[/<variant>]/jinghu_dsp/layout/3_place.odb in a session of its own,
+# which writes nothing back and runs no stage (the database must exist). The bad case moves the parity macro onto
+# a bank in a copy of the derivative's placed DEF and asks for layers that the route lacks (make VARIANT=par).
+LANE_USAGE_THREADS := 4
+LANE_USAGE_BAD := tests/cases/lane_usage_bad
+# $(call lane_usage,DATABASE,LOG,SETTINGS)
+lane_usage = $(call layout_env,jinghu_dsp,$(LAYOUT_CORNER)) LAYOUT_OUT=$(CHECKS_DIR)/lane_usage \
+	LAYOUT_THREADS=$(LANE_USAGE_THREADS) LANE_USAGE_DB=$(1) $(3) timeout $(CHECK_TIMEOUT) \
+	$(call place_and_route,scripts/lane_usage.tcl,$(2))
+lane-usage:
+	@$(call require_files,$(LAYOUT_jinghu_dsp)/3_place.odb,lane usage)
+	@mkdir -p $(CHECKS_DIR)/lane_usage
+	@$(call lane_usage,$(LAYOUT_jinghu_dsp)/3_place.odb,$(CHECKS_DIR)/lane_usage/lane_usage.log,) \
+		|| { grep -E '^(FAIL|LANE USAGE)' $(CHECKS_DIR)/lane_usage/lane_usage.log || tail -n 20 $(CHECKS_DIR)/lane_usage/lane_usage.log; exit 1; }
+	@sed -n '/^lane usage of/,$$p' $(CHECKS_DIR)/lane_usage/lane_usage.log
+check-lane-usage-bad:
+	@$(call require_files,$(LAYOUT_jinghu_dsp)/3_place.def,lane usage bad case)
+	@mkdir -p $(CHECKS_DIR)/lane_usage
+	@sed -f $(LANE_USAGE_BAD)/move_parity.sed $(LAYOUT_jinghu_dsp)/3_place.def > $(CHECKS_DIR)/lane_usage/bad.def
+	@if $(call lane_usage,$(CHECKS_DIR)/lane_usage/bad.def,$(CHECKS_DIR)/lane_usage/bad.log,LANE_USAGE_LAYERS='M3 M8 M10'); \
+		then echo "the lane usage reading passed a parity macro on a bank and layers that the route lacks"; exit 1; fi
+	@grep '^FAIL' $(CHECKS_DIR)/lane_usage/bad.log | diff $(LANE_USAGE_BAD)/expected.txt - \
+		&& echo "the lane usage reading fails the parity macro on a bank and the missing layers as expected"
+.PHONY: lane-usage check-lane-usage-bad
+
 # GRADE FIGURES
 # scripts/grade_figures.py tables two speed grades from their sign-off reports and final DEFs. It must table
 # well-formed reports and layouts exactly, and print no table, but a finding each, for a report without
