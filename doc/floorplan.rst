@@ -1305,11 +1305,18 @@ Lanes
 ~~~~~
 
 The lanes beside the two instruction-memory macros carry the station column's traffic between its west and
-east halves. The place stage's global route of the first placement (par-top-route-1) gave these shares of
-their tracks: nets whose guides cross each 2.16 um window, against the tracks less the 25% adjustment, mean
-over the lane, beside the row tile's placement in the same places. They were measured with a script outside
-the repository and are recorded in ``flow/jinghu_dsp/par.tcl`` (commit 90f3faf); they cannot be remade from
-the repository.
+east halves. ``make VARIANT=par lane-usage`` and ``make lane-usage`` (``scripts/lane_usage.tcl``) read them from
+the top's placed database: the place stage's global route is run again in a session of its own, at 4 threads, and
+its congestion report must equal the stage's byte for byte (it does for both: 13 edges over the adjusted capacity
+in the derivative, 4 in the row tile). The lanes come from the macros' placed boxes: beside each instruction-memory
+macro from the bank column to the macro, as tall as the macro; the passage at the channel between the bank columns'
+inner edges, from the south macros' tops to the north macros' bottoms; and, where a half of the column holds no
+instruction-memory macro, as in the row tile's south half, that half between the bank columns. Each lane keeps the
+gcells (0.57 um) wholly inside it. A cut across the lane at each gcell boundary counts the nets whose guides on the
+layer run across it against the tracks that no supply shape, obstruction or macro covers there, less the place
+stage's 25% adjustment. The table gives the mean over the cuts, M3 / M4, and in brackets the worst cut, of the
+derivative's placement (par-top-route-1, as rebuilt at 90f3faf) and of the row product's placement in
+``build/jinghu_dsp/layout``:
 
 .. list-table::
    :header-rows: 1
@@ -1317,21 +1324,36 @@ the repository.
    * - lane
      - parity derivative, M3 / M4
      - row tile, M3 / M4
+     - first reading, derivative / row tile
    * - west of the instruction memory
-     - 66% / 45%
-     - 43% / 34%
+     - 40.0% / 29.7% (73.9% / 41.7%)
+     - 26.8% / 24.3% (62.2% / 32.1%)
+     - 66% / 45%, 43% / 34%
    * - east of the instruction memory
-     - 39% / 29%
-     - 27% / 22%
+     - 27.1% / 21.4% (63.3% / 26.2%)
+     - 20.3% / 17.6% (66.5% / 22.6%)
+     - 39% / 29%, 27% / 22%
    * - west of the parity macro
-     - 62% / 39%
-     - 48% / 42%
+     - 37.1% / 27.1% (46.9% / 38.1%)
+     - no parity macro: the south half as one lane, 19.6% / 23.9% (39.1% / 30.2%)
+     - 62% / 39%, 48% / 42%
    * - east of the parity macro
-     - 50% / 35%
-     - 48% / 44%
+     - 33.6% / 25.4% (48.0% / 34.6%)
+     - (the same south half)
+     - 50% / 35%, 48% / 44%
    * - the passage at the channel
-     - 63% / 76%
-     - 67% / 77%
+     - 44.5% / 60.9% (52.4% / 86.9%)
+     - 44.6% / 62.2% (51.5% / 89.9%)
+     - 63% / 76%, 67% / 77%
+
+The first reading, made at par-top-route-1 with a script outside the repository (2.16 um windows, tracks less 25%,
+mean over the lane), is the one that the comment of ``flow/jinghu_dsp/par.tcl`` holds; that comment is a layout
+input and stays as it is. The script reads lower shares, by a fifth to two fifths beside the macros and a fifth to
+a third in the passage, and the derivative's lanes stand above the row tile's by less (west of the instruction
+memory 1.49 times on M3 against 1.53). The first reading's lane bounds and its count in a window were not kept, so
+the difference cannot be laid to one cause; the script's lanes run from macro box to macro box, halos and hold
+strips included. The row tile has no lane beside a parity macro, and the script does not read it at the
+derivative's places, as the first reading did.
 
 .. list-table::
    :header-rows: 1

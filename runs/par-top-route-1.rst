@@ -29,10 +29,33 @@ clocks (par-top-route-2 rebuilt it unchanged), and the floorplan, spare and pin 
 
 The place stage's global route left 13 tracks over the adjusted capacity on 13 gcell edges: 12 at
 x = 136.2 to 137.9 um, y = 102.6 to 117.4 um, on the instruction memory's west (pin) edge, and one at
-(119.7, 102.6) um. The row product's placement log reads 4 on 4. The lanes' usage at this placement
-(M3 / M4; west of the instruction memory 66% / 45% against the row tile's 43% / 34%) is in
-doc/floorplan.rst, *Lanes*, and in ``flow/jinghu_dsp/par.tcl``; it was measured with a script outside the
-repository and cannot be remade from it.
+(119.7, 102.6) um. The row product's placement log reads 4 on 4.
+
+Lane usage
+----------
+
+``make VARIANT=par lane-usage`` and ``make lane-usage`` (``scripts/lane_usage.tcl``, commit ca12202) ran the
+place stage's global route again on ``build/par/jinghu_dsp/layout/3_place.odb`` and
+``build/jinghu_dsp/layout/3_place.odb`` at 4 threads, in sessions that wrote nothing back; no stage ran. Each session's congestion report equals its
+place stage's byte for byte (13 edges over the adjusted capacity here, 4 in the row tile). Mean over the lane's
+cuts of the nets crossing each gcell boundary against the free tracks less 25%, M3 / M4, worst cut in brackets
+(definitions in doc/floorplan.rst, *Lanes*)::
+
+    lane                            parity derivative                  row tile
+    west of the instruction memory  40.0% / 29.7% (73.9% / 41.7%)      26.8% / 24.3% (62.2% / 32.1%)
+    east of the instruction memory  27.1% / 21.4% (63.3% / 26.2%)      20.3% / 17.6% (66.5% / 22.6%)
+    west of the parity macro        37.1% / 27.1% (46.9% / 38.1%)      no parity macro; south half as one lane:
+    east of the parity macro        33.6% / 25.4% (48.0% / 34.6%)        19.6% / 23.9% (39.1% / 30.2%)
+    passage at the channel          44.5% / 60.9% (52.4% / 86.9%)      44.6% / 62.2% (51.5% / 89.9%)
+
+The first reading at this placement, with a script outside the repository and kept in the comment of
+``flow/jinghu_dsp/par.tcl`` (a layout input, left as it is), gave higher shares: 66% / 45% against the row
+tile's 43% / 34% west of the instruction memory, 39% / 29% (27% / 22%) east of it, 62% / 39% (48% / 42%) and
+50% / 35% (48% / 44%) beside the parity macro, 63% / 76% (67% / 77%) in the passage. The script's shares are a
+fifth to two fifths lower beside the macros and a fifth to a third lower in the passage. That reading's lane
+bounds and window count were not kept, so the cause is not known; the script's lanes run from macro box to macro
+box, halos and hold strips included. Both readings put the derivative's lanes beside the memories above the row
+tile's, and the passage's M4 at about the row tile's.
 
 Runs
 ----
@@ -100,6 +123,8 @@ Open and not checked
   of run 2 left none (:doc:`par-top-route-2`).
 * The settings' comment gives the row tile's place-stage overflow as 3 tracks on 3 edges; the row product's
   placement log in its build folder reads 4 on 4.
-* The lane figures cannot be remade from the repository.
+* The lane figures are remade by ``make VARIANT=par lane-usage``; the first reading's, which the settings' comment
+  holds, are not, and the two differ (see *Lane usage*). The row tile is not read at the derivative's lane
+  places, since it has no parity macro to bound them.
 * Moving the instruction memory east by 2.592 or 3.24 um put taps under its hold strip and placement stopped;
   those trials are not recorded as runs.
