@@ -1,5 +1,6 @@
 set platform $::env(PLATFORM_DIR)
 set def $::env(SEAM_DEF)
+set script [file normalize [info script]]
 source [file join [file dirname [info script]] layout_common.tcl]
 source_level_settings jinghu_dsp
 
@@ -12,16 +13,75 @@ lassign $seam_sides in_side out_side
 set has_corridor [info exists corridor_width]
 proc give_up {message} {
   puts "SEAM FAIL: $message"
+  if {[info exists ::second_session]} {
+    catch {exec kill {*}[pid $::second_session]}
+  }
   exit 1
 }
 
+# TWO TILES
+# SEAM_DEF and SEAM_MACRO_LEF give the first tile's routed layout (the west tile of a row, the north tile of a
+# column), and the second tile's too unless SEAM_SECOND_DEF, with SEAM_SECOND_MACRO_LEF, names another layout.
+# One tile is judged against a copy of itself on both edges. Two different tiles are judged at the one seam
+# between them: the first tile's out edge (east, or south) against the second tile's in edge (west, or north).
+# Their other edges meet copies of themselves, or the tiles in the other order. The settings, and with them
+# the corridor in the first tile's corner at the seam, are the first tile's (LAYOUT_VARIANT).
+# The second layout is measured in a session of its own, since its macros may share names with the first
+# tile's: this script again, with SEAM_MEASURE naming the file into which it writes what it measured on
+# SEAM_MEASURE_SIDES, both in the folder SEAM_WORK beside its log.
+set macro_lefs $::env(SEAM_MACRO_LEF)
+set second_def [expr {[info exists ::env(SEAM_SECOND_DEF)] ? $::env(SEAM_SECOND_DEF) : ""}]
+set second_lefs [expr {[info exists ::env(SEAM_SECOND_MACRO_LEF)] ? $::env(SEAM_SECOND_MACRO_LEF) : ""}]
+set measuring [expr {[info exists ::env(SEAM_MEASURE)] && $::env(SEAM_MEASURE) ne ""}]
+set two_tiles [expr {!$measuring && $second_def ne "" && ($second_def ne $def || $second_lefs ne $macro_lefs)}]
+if {$measuring} {
+  set measure_sides $::env(SEAM_MEASURE_SIDES)
+  set findings {}
+  proc fail {message} {
+    puts "FAIL $message"
+    lappend ::findings $message
+    incr ::failures
+  }
+} elseif {$two_tiles} {
+  set measure_sides [list $out_side]
+} else {
+  set measure_sides $seam_sides
+}
+set corridor_tile [expr {$two_tiles ? "the $in_side tile" : "the tile"}]
+if {$two_tiles} {
+  if {![info exists ::env(SEAM_WORK)] || $::env(SEAM_WORK) eq ""} {
+    give_up "SEAM_WORK names no folder for the second tile's session"
+  }
+  foreach file [concat [list $second_def] $second_lefs] {
+    if {![file readable $file]} {
+      give_up "$file is missing"
+    }
+  }
+  set work $::env(SEAM_WORK)
+  file delete -force $work
+  file mkdir $work
+  set second_data [file join $work second_tile.tcl]
+  set second_log [file join $work second_tile.log]
+  set ::env(SEAM_DEF) $second_def
+  set ::env(SEAM_MACRO_LEF) $second_lefs
+  set ::env(SEAM_MEASURE) $second_data
+  set ::env(SEAM_MEASURE_SIDES) [list $in_side]
+  # The pipe is the session's input, which it does not read: its output goes to its log.
+  set second_session [open |[list [info nameofexecutable] -exit $script >& $second_log] w]
+  foreach name {SEAM_DEF SEAM_MACRO_LEF SEAM_MEASURE SEAM_MEASURE_SIDES} {
+    unset ::env($name)
+  }
+  puts "tiles: the $in_side tile from $def, the $out_side tile from $second_def, measured in a session of its own\
+    ($second_log)"
+}
+
 # DESIGN
-foreach file [concat [list $def $platform/lef/asap7_tech_1x_201209.lef] $::env(SEAM_MACRO_LEF)] {
+foreach file [concat [list $def $platform/lef/asap7_tech_1x_201209.lef] $macro_lefs] {
   if {![file readable $file]} {
     give_up "$file is missing"
   }
 }
-if {[catch {read_layout $platform $::env(SEAM_MACRO_LEF) $def} message]} {
+if {[catch {read_layout $platform $macro_lefs $def} message]} {
   give_up "the layout cannot be read: $message"
 }
 set block [ord::get_db_block]
@@ -92,7 +152,7 @@ foreach bterm [$block getBTerms] {
     foreach box [$pin getBoxes] {
       set layer [[$box getTechLayer] getName]
       set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      foreach side $seam_sides {
+      foreach side $measure_sides {
         if {[edge_distance $side {*}$rect] <= 0} {
           lappend edge_pins [list [$bterm getName] $side $layer $rect]
           if {$net ne "NULL"} {
@@ -129,7 +189,7 @@ proc add_shape {layer x0 y0 x1 y1 kind net} {
     dict incr ::in_corridor $layer
   }
   set limit [dict get $::spacing $layer]
-  foreach side $::seam_sides {
+  foreach side $::measure_sides {
     set distance [edge_distance $side $x0 $y0 $x1 $y1]
     lassign [along $side $x0 $y0 $x1 $y1] a0 a1
     if {$distance >= $limit && $distance >= $::report_band} {
@@ -346,15 +406,96 @@ foreach inst [$block getInsts] {
 }
 
 # EDGES BY LAYER
+proc shape_words {counts} {
+  array set count $counts
+  return [format "%d pin, %d strap, %d supply via, %d special wire, %d wire, %d via, %d instance" $count(pin) \
+    $count(strap) $count(supply\ via) $count(special\ wire) $count(wire) $count(via) $count(instance)]
+}
 set measured 0
 foreach {kind count} [array get shape_count] {
   incr measured $count
 }
-puts [format "shapes measured: %d pin, %d strap, %d supply via, %d special wire, %d wire, %d via, %d instance" \
-  $shape_count(pin) $shape_count(strap) $shape_count(supply\ via) $shape_count(special\ wire) $shape_count(wire) \
-  $shape_count(via) $shape_count(instance)]
+if {$two_tiles} {
+  puts "shapes measured in the $in_side tile: [shape_words [array get shape_count]]"
+} elseif {!$measuring} {
+  puts "shapes measured: [shape_words [array get shape_count]]"
+}
 if {$measured == 0} {
   give_up "$def holds no shape on M1 to M9"
+}
+
+# What the second tile's session measured on its side is written for the first tile's session, which takes it
+# into its own findings on the seam.
+set second_keys {die micron shape_count closest near_count edge_count seam_shapes straps edge_pins findings}
+if {$measuring} {
+  set second(die) [list $west $south $east $north]
+  set second(micron) $micron
+  set second(shape_count) [array get shape_count]
+  foreach name {closest near_count edge_count} {
+    set second($name) {}
+    foreach layer $routing_layers {
+      foreach side $measure_sides {
+        lappend second($name) "$layer,$side" [set ${name}($layer,$side)]
+      }
+    }
+  }
+  foreach name {seam_shapes straps edge_pins findings} {
+    set second($name) [set $name]
+  }
+  set channel [open $::env(SEAM_MEASURE) w]
+  foreach name $second_keys {
+    puts $channel [list set second($name) $second($name)]
+  }
+  close $channel
+  puts "SEAM MEASURED [join $measure_sides {, }] edge of $def: $::env(SEAM_MEASURE)"
+  exit 0
+}
+if {$two_tiles} {
+  if {[catch {close $second_session} message]} {
+    set reason [lindex [split $message \n] 0]
+    if {[file readable $second_log]} {
+      set channel [open $second_log]
+      foreach line [split [read $channel] \n] {
+        if {[string match "SEAM FAIL*" $line]} {
+          set reason $line
+        }
+      }
+      close $channel
+    }
+    unset second_session
+    give_up "the session of the $out_side tile failed: $reason ($second_log)"
+  }
+  unset second_session
+  if {[catch {source $second_data} message]} {
+    give_up "the $out_side tile's measurements cannot be read from $second_data: $message"
+  }
+  foreach name $second_keys {
+    if {![info exists second($name)]} {
+      give_up "$second_data lacks the $out_side tile's $name"
+    }
+  }
+  if {$second(micron) != $micron} {
+    give_up "$second_def has [expr {int($second(micron))}] database units a micron and $def [expr {int($micron)}]"
+  }
+  puts "shapes measured in the $out_side tile: [shape_words $second(shape_count)]"
+  lassign $second(die) second_west second_south second_east second_north
+  if {$tile_stacking eq "row" && ($second_south != $south || $second_north != $north)} {
+    fail "the $in_side tile spans y [um $south] to [um $north] um and the $out_side tile [um $second_south] to\
+      [um $second_north] um: they do not abut on the whole seam"
+  }
+  if {$tile_stacking eq "column" && ($second_west != $west || $second_east != $east)} {
+    fail "the $in_side tile spans x [um $west] to [um $east] um and the $out_side tile [um $second_west] to\
+      [um $second_east] um: they do not abut on the whole seam"
+  }
+  foreach message $second(findings) {
+    fail "in the $out_side tile: $message"
+  }
+  array set closest $second(closest)
+  array set near_count $second(near_count)
+  array set edge_count $second(edge_count)
+  set seam_shapes [concat $seam_shapes $second(seam_shapes)]
+  set straps [concat $straps $second(straps)]
+  set edge_pins [concat $edge_pins $second(edge_pins)]
 }
 foreach layer $routing_layers {
   set line [format "%-3s half spacing %s um" $layer [um [expr {[dict get $spacing $layer] / 2.0}]]]
@@ -421,7 +562,7 @@ foreach pin $edge_pins {
     incr facing
   } elseif {$has_corridor && $side eq "west" && $y0 >= 0 && $y1 <= $corridor_y} {
     if {[dict exists $in_corridor $layer]} {
-      fail "$port on $layer faces the corridor, where the tile has [dict get $in_corridor $layer] shapes on $layer"
+      fail "$port on $layer faces the corridor, where $corridor_tile has [dict get $in_corridor $layer] shapes on $layer"
     } else {
       incr corridor_pins
       dict set corridor_layers_used $layer 1
@@ -440,7 +581,7 @@ if {$has_corridor} {
   puts "pins at the edges: [llength $edge_pins], $facing facing their complement"
 }
 foreach layer [dict keys $corridor_layers_used] {
-  puts "corridor: no shape of the tile on $layer"
+  puts "corridor: no shape of $corridor_tile on $layer"
 }
 
 # SPACING ACROSS THE SEAM
