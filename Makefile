@@ -518,7 +518,7 @@ endif
 
 handoff: check-handoff check-handoff-sdc check-handoff-bad check-handoff-sdc-bad check-flat-digest-bad check-abutment \
 	check-abutment-bad $(if $(filter row,$(ABUTMENT_STACKING)),check-abutment-edges-bad) \
-	$(if $(filter par,$(VARIANT)),check-abutment-mixed check-abutment-mixed-bad) check-seam-bad
+	$(if $(filter par,$(VARIANT)),check-abutment-mixed check-abutment-mixed-bad check-abutment-mixed-west check-abutment-mixed-west-bad check-seam-mixed check-seam-mixed-bad) check-seam-bad
 	@$(foreach level,$(LEVELS),python3 scripts/handoff_manifest.py --folder $(HANDOFF)/$(level) --level $(level) \
 		--run '$(HANDOFF_RUN_$(level))' --layout-commit $(HANDOFF_COMMIT_$(level)) \
 		--copied $(HANDOFF_WORK)/$(level)/copied.txt --written $(handoff_written_$(level)) \
