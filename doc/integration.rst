@@ -586,13 +586,20 @@ hop between them with each tile's own model:
      - 276 (34 joined at the seam)
      - 0
      - +377.7 / +86.9 ps
+   * - derivative west, revision 3 east (par-handoff-1, *Mixed rows, both orders*)
+     - 276 (34 joined at the seam)
+     - 0
+     - +214.7 / +76.3 ps
    * - two revision 3 tiles (rev3-handoff-1)
      - 276
      - 0
      - +308.1 / +86.6 ps
 
-The seam check compares the derivative's routed edges with a copy of itself. Its east edge against revision
-3's west edge, and the derivative west of a revision 3 tile, are not checked.
+The derivative west of a revision 3 tile is routed and timed in the same way, with the derivative's
+corridor (``check-abutment-mixed-west``). The seam check compares the derivative's routed edges with a copy of
+itself, and with revision 3's routed tile on each side (``check-seam-mixed``). In both orders the seam passes:
+70 straps and 153 pins stand at the two edges, and 171 shapes meet across the seam, all of them joined
+(par-handoff-1, *Mixed rows, both orders*).
 
 What changes inside
 ~~~~~~~~~~~~~~~~~~~
