@@ -568,8 +568,8 @@ When a row tile is swapped for the derivative, the SoC keeps everything at the t
 * the programs, every cycle count and the throughput, since checking never changes data or timing.
 
 A derivative tile in a row of revision 3's tiles routes like one of them. The abutment check of the hand-off
-routes two derivative tiles side by side and a derivative tile east of a revision 3 tile, and times the stream
-hop between them with each tile's own model:
+routes two derivative tiles side by side and a derivative tile on either side of a revision 3 tile, and times
+the stream hop between them with each tile's own model:
 
 .. list-table::
    :header-rows: 1

@@ -74,6 +74,7 @@ step floorplan_early_bad make check-floorplan-early-bad
 step floorplan_col_bad make check-floorplan-col-bad
 step spares_col_bad make check-spares-col-bad
 step seam_col_bad make VARIANT=col check-seam-bad
+step seam_mixed_bad make VARIANT=par check-seam-mixed-bad
 
 # ECO
 # The ECO stage refuses a change list that changes instances, before it would route. Each revision's patched
