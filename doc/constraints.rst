@@ -18,6 +18,15 @@ period of ``func`` only, and the constraints compute every bound that follows it
 them. The sign-off configurations state the period as a number of their own, and the cluster's configurations
 the partition budget too (below and *Partition budget*).
 
+The parity derivative (``par``) runs at 900 MHz too, but its SRAMs are other macros, and the row product's
+constraints derate ``fakeram7_256x32`` by name, which matches no cell of the derivative and which synthesis
+refuses. Its constraints, ``constraints/par/<level>.<mode>.sdc``, are therefore the row product's with the
+derivative's SRAMs (``fakeram7_256x34``, ``fakeram_256x128``, ``fakeram_512x8``) in that derate, written by
+``scripts/variant_sdc.py`` and committed with it (``make VARIANT=par variant-files``), and the cluster's own
+constraint for its new ``perr`` output, the partition budget like every other registered output, follows them
+from ``constraints/par/own/dsp_cluster.sdc``. CI fails when the committed files differ from what the script
+writes.
+
 The grade's locked limits set the period, and it reaches every tool this way:
 
 #. The locked limits give ``clk`` in ``func`` a ``period_ns``: 1.111 in ``signoff/dsp_cluster.limits.toml``
