@@ -562,7 +562,7 @@ simulation also passes them on the cluster's synthesized and final netlists. Wit
      - ``test=regs`` on the derivative injects an error in every half of every cluster SRAM and bank and in
        every slice 0 to 7 of ``IMEM``, each found by a register-port read and by a program read or fetch, with
        the memory, word and half or slice of ``PERR`` compared; it passes in the bench of both levels of
-       par-signoff-1, and drawn mutants of the parity logic are listed in par-mutants-1.
+       par-signoff-1 and signoff-9, and drawn mutants of the parity logic are listed in par-mutants-1.
    * - M2
      - ``fir11`` reads cluster 0's shared words 800 to 810, which neither ``WI`` nor its setup writes, so with
        checking on the workload run reads unknown parity and cannot end with no error, and that run also

@@ -870,6 +870,18 @@ variable that chose the speed grade, ``GRADE``, was renamed ``VARIANT`` in relea
      - 0
      - n/a
      - :doc:`par-handoff-1`
+   * - signoff-9
+     - both, five products
+     - release run of 1.6 from a clean clone of 0814f1e: revision 2, the grade, the column derivative and
+       revision 3 byte for byte as in signoff-8, the parity derivative as in par-signoff-1, whole sign-off PASS
+       at all ten with lock, 78 minutes
+     - as signoff-8; 49.4 (cluster), 69.6 (top) for the parity derivative
+     - 0
+     - as signoff-8; 8.7, 16.4 for the parity derivative
+     - 0
+     - 0
+     - as signoff-8; 6,544.9 (cluster) for the parity derivative
+     - :doc:`signoff-9`
 
 Own checks
 ----------
