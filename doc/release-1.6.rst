@@ -103,7 +103,8 @@ Sign-off
 ``make signoff`` signs off revision 2, the grade, the column derivative, revision 3 and then the parity
 derivative, each with a target of its own (``make signoff-par``). ``make VARIANT=par handoff`` builds the
 derivative's hand-off set in ``build/par/handoff``. CI runs the derivative's bench at both levels and its
-cluster through placement with its floorplan, spare and early sign-off checks.
+cluster through placement with its floorplan, spare and early sign-off checks; a rehearsal in a fresh clone
+of 311c90c with an empty environment passed 43 steps in 520 s (``runs/signoff-9.rst``).
 
 Also in this release
 --------------------

@@ -66,7 +66,8 @@ Beside it
 
 A CI rehearsal in a fresh clone of bbb6648 with an empty environment and home ran ``.ci/run`` alone: 42 passed,
 0 failed, 545 s. A second, in a fresh clone of a8eae64 beside this run at a lower priority: 42 passed, 0 failed,
-773 s. Commits after 0814f1e add records and documents, the lane usage script of the derivative's first
+773 s. A third, alone in a fresh clone of 311c90c after every commit below but one correction of the bad cases'
+list: 43 passed (the seam's mixed bad case added), 0 failed, 520 s. Commits after 0814f1e add records and documents, the lane usage script of the derivative's first
 placement (``scripts/lane_usage.tcl``, ``make lane-usage``), and the derivative's abutment west of a revision 3
 tile and seam against revision 3's tile in both orders (``check-abutment-mixed-west``, ``check-seam-mixed``,
 ``scripts/check_seam.tcl``, ``scripts/abutment.mk``, the derivative's hand-off and CI), which the working tree
