@@ -1150,9 +1150,10 @@ Parity derivative
 Release 1.6 lays out the parity derivative, ``make VARIANT=par`` into ``build/par``: every data SRAM becomes
 the kit's 256x34 macro, which keeps a parity bit for each 16-bit half, and the instruction memory gains a
 parity macro, ``u_imem.u_parity`` (``fakeram_512x8``). Its settings are ``flow/dsp_cluster/par.tcl`` and
-``flow/jinghu_dsp/par.tcl``, read after the level's own, with the scripts in ``flow/dsp_cluster/par/``
-(floorplan) and ``flow/jinghu_dsp/par/`` (floorplan, grid, clock tree). Everything not named here is as in
-the row product. The records are ``runs/par-cluster-route-1.rst``, ``runs/par-top-route-1.rst`` and
+``flow/jinghu_dsp/par.tcl``, read after the level's own by the row product's scripts. Two settings carry what
+the row product lacks: ``east_last_pins`` puts the cluster's ``perr`` after the configuration port, and
+``station_macros`` places the parity macro in the station column, adds it to the power grid's SRAMs and the hold
+strips, and gives its clock net a tree of its own. Everything not named here is as in the row product. The records are ``runs/par-cluster-route-1.rst``, ``runs/par-top-route-1.rst`` and
 ``runs/par-top-route-2.rst``; the layouts in ``build/par`` are those of
 par-cluster-route-1 (settings of commit 4fd4ea8) and par-top-route-2 (commit 5356786, rebuilt byte for byte at
 90f3faf). The sign-off of the derivative is not recorded here.
@@ -1382,7 +1383,7 @@ under its hold strip and placement stopped (not recorded as runs).
 Clock
 ~~~~~
 
-The trunk and H-tree are the row tile's (``flow/jinghu_dsp/par/cts.tcl``); the buffer in the passage between
+The trunk and H-tree are the row tile's (``flow/jinghu_dsp/cts.tcl``); the buffer in the passage between
 the west bank stacks keeps its place relative to the spine's west edge (x = 93.424 um), and the branch
 buffers stand 0.228 um clear of the banks' hold strips as before, which the wider clusters and banks bring
 to 38.538 um from the hub (row tile 41.7 um).

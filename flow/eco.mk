@@ -251,7 +251,7 @@ check-eco-bad: $(LAYOUT_jinghu_dsp)/3_place.odb
 # SRAM PIN SLACK OF REVISION 3
 # make sram-slack-rev3 prints, for each level's routed revision 3, the worst setup slack at SS into each SRAM's
 # data-side pins and out of its read data (scripts/sram_pin_slack.tcl), the figures that place the parity
-# derivative's generate trees (doc/parity.rst).
+# derivative's generate trees (runs/par-timing-1.rst).
 define sram_slack_rules
 $(BUILD)/$(1)/$(ECO_FOLDER_clip_flag)/sram_slack.log: $(BUILD)/$(1)/$(ECO_FOLDER_clip_flag)/6_final.odb scripts/sram_pin_slack.tcl
 	@$$(call eco_env,$(1),-,-,$(BUILD)/$(1)/$(ECO_FOLDER_clip_flag),$$(call eco_views,clip_flag,$(1))) \

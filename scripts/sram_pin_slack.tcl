@@ -2,7 +2,7 @@
 # routed database and its slow extraction. For every SRAM macro of the level it prints the worst setup slack at
 # SS into each group of data-side pins (wd_in, we_in, ce_in, addr_in) and the register that starts that path,
 # and the worst setup slack at SS of the paths that start at its rd_out pins, with their end point. These are
-# the figures that decide where a parity tree in front of the data pins fits (doc/parity.rst).
+# the figures that decide where a parity tree in front of the data pins fits (runs/par-timing-1.rst).
 source flow/corners.tcl
 
 read_db $::env(SRAM_SLACK_DB)

@@ -49,7 +49,7 @@ set y [place_pins_along east M4 [expr {$y + 1.0}] 0.144 [concat \
 place_pins_along east M4 [expr {$die_height / 2 - 0.3}] 0.3 {stall clk rst_n}
 set y [place_pins_along east M4 [expr {$die_height / 2 + 1.0}] 0.144 [bits op_in*]]
 place_pins_along east M4 [expr {$y + 1.0}] 0.144 [concat \
-  [bits cfg_req] [bits cfg_we] [bits cfg_addr*] [bits cfg_wdata*] [bits cfg_ack] [bits cfg_rdata*]]
+  [bits cfg_req] [bits cfg_we] [bits cfg_addr*] [bits cfg_wdata*] [bits cfg_ack] [bits cfg_rdata*] {*}$east_last_pins]
 
 # SOUTH EDGE
 # Scan faces the channel in every orientation.

@@ -9,6 +9,10 @@
 # 8.93 x 42 um against 8.36 x 42 um: the SRAM column and its hold room end 0.57 um further east, at 16.31 um.
 set macro_master fakeram7_256x34
 
+# PINS
+# The parity error, which the top's PERR and STATUS read, follows the configuration port at the end of the east edge.
+set east_last_pins {perr}
+
 # OUTLINE
 # Derived at the floorplan check's 54% from the synthesized netlist, scaled by what the row cluster grew to:
 #   routed row cluster, cells, taps, spares and macros inside the core (run base-2)       3,231.0 um2

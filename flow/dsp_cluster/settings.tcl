@@ -7,6 +7,10 @@ set core_margin 1.080
 
 # MACROS
 set macro_master fakeram7_256x32
+
+# PINS
+# Pins after the configuration port at the north end of the east edge; the row cluster has none.
+set east_last_pins {}
 set macro_halo 2.0
 set hold_room 4.0
 

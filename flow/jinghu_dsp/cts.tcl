@@ -89,6 +89,25 @@ if {[info exists west_tap_x_max]} {
   }]
   puts "west tap: [llength $west_sinks] sinks west of $west_tap_x_max um"
 }
+# STATION MACROS' CLOCK
+# A further macro of the station column shares the instruction memory's clock gate, whose single pin the row
+# tile leaves as one wire. With the parity derivative's macro about 140 um south of the data macro, that wire
+# gave 287 ps of slew at SS against the limit of 60 ps and 457 ps of latency (par-top-route-1), so the gate's
+# net gets a tree of its own (par-top-route-2).
+dict for {station_master station_place} $station_macros {
+  set station_instances {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $station_master} {
+      lappend station_instances $inst
+    }
+  }
+  if {[llength $station_instances] != 1} {
+    error "expected one $station_master macro, found [llength $station_instances]"
+  }
+  set station_clock [[[lindex $station_instances 0] findITerm clk] getNet]
+  puts "station macro clock: [$station_clock getName], [llength [$station_clock getITerms]] pins"
+  lappend tap_nets [$station_clock getName]
+}
 set_max_transition 60 -clock_path [all_clocks]
 clock_tree_synthesis -clk_nets $tap_nets -root_buf $clock_buffer \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -sink_clustering_size 64 -sink_clustering_max_diameter 60

@@ -52,6 +52,24 @@ set centre_x [expr {($spine_west + $spine_east) / 2}]
 set imem_x [expr {$centre_x - $imem_width / 2 + ($hold_room + 0.3) / 2}]
 place_macro -macro_name $imem -location [list $imem_x [lindex $bank_rows 1]] -orientation R0 -exact
 
+# STATION MACROS
+# Each further macro of the station column stands upright at its settings' place, pins facing west like the
+# instruction memory's.
+dict for {station_master station_place} $station_macros {
+  set station_instances {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $station_master} {
+      lappend station_instances [$inst getName]
+    }
+  }
+  if {[llength $station_instances] != 1} {
+    error "expected one $station_master macro, found [llength $station_instances]: $station_instances"
+  }
+  lassign $station_place station_x station_y station_orientation
+  place_macro -macro_name [lindex $station_instances 0] -location [list $station_x $station_y] \
+    -orientation $station_orientation -exact
+}
+
 # PLAIN CHANNELS AND THE CORRIDOR
 # The channels between the north and south clusters carry wires only, so the rows are cut at their edges
 # and the taps then end every cut row with an end cap. A soft blockage was not enough: repair and the
@@ -121,7 +139,7 @@ if {[info exists corridor_width]} {
 # A low-density strip in front of each SRAM's pin edge, behind the end caps of the rows.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master ne $macro_master && $master ne $imem_master} {
+  if {$master ni [list $macro_master $imem_master {*}[dict keys $station_macros]]} {
     continue
   }
   set box [$inst getBBox]

@@ -3,7 +3,7 @@
 # pins and pin order, corridor and M9 straps are the row tile's, read from the same settings, so that it abuts as
 # revision 3 does. Inside, the wider clusters (flow/dsp_cluster/par.tcl) and the wider 256x34 banks take their
 # room from the spine, and the instruction memory's parity macro (fakeram_512x8) stands in the station column's
-# south half (flow/jinghu_dsp/par/floorplan.tcl).
+# south half (station_macros).
 
 # COLUMNS, WEST TO EAST
 # The west column (12.960 um) and the east strip (15.120 um) keep their widths, so the pins, the corridor and
@@ -36,8 +36,7 @@ set east_strip [expr {$spine_east + $cluster_width}]
 # the passage at the channel 63% / 76% (67% / 77%). The route left 13 tracks over on 13 gcell edges, all but one
 # on the instruction memory's pin edge (row tile: 3 on 3).
 set macro_master fakeram7_256x34
-set parity_master fakeram_512x8
-set parity_place {143.640 47.160 MX}
+set station_macros [dict create fakeram_512x8 {143.640 47.160 MX}]
 
 # CLOCK TREE
 # The trunk as in the row tile; the buffer in the passage between the west bank stacks keeps its place

@@ -22,7 +22,7 @@ define_pdn_grid -name cluster -macro -cells dsp_cluster -voltage_domains CORE
 add_pdn_connect -grid cluster -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMS
-define_pdn_grid -name sram -macro -cells {fakeram7_256x32 fakeram_256x128} -voltage_domains CORE \
+define_pdn_grid -name sram -macro -cells [list $macro_master $imem_master {*}[dict keys $station_macros]] -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
 

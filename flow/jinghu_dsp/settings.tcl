@@ -23,6 +23,8 @@ set north_row 101.040
 set bank_rows {149.136 103.104 47.136 1.104}
 set macro_master fakeram7_256x32
 set imem_master fakeram_256x128
+# Further macros of the station column, each master with its place (x y orientation); the row tile has none.
+set station_macros {}
 set macro_halo 2.0
 set hold_room 4.0
 
