@@ -253,7 +253,7 @@ check-eco-bad: $(LAYOUT_jinghu_dsp)/3_place.odb
 # data-side pins and out of its read data (scripts/sram_pin_slack.tcl), the figures that place the parity
 # derivative's generate trees (runs/par-timing-1.rst).
 define sram_slack_rules
-$(BUILD)/$(1)/$(ECO_FOLDER_clip_flag)/sram_slack.log: $(BUILD)/$(1)/$(ECO_FOLDER_clip_flag)/6_final.odb scripts/sram_pin_slack.tcl
+$(BUILD)/$(1)/$(ECO_FOLDER_clip_flag)/sram_slack.log: $(BUILD)/$(1)/$(ECO_FOLDER_clip_flag)/6_final.odb scripts/sram_pin_slack.tcl scripts/routed_timing.tcl
 	@$$(call eco_env,$(1),-,-,$(BUILD)/$(1)/$(ECO_FOLDER_clip_flag),$$(call eco_views,clip_flag,$(1))) \
 		SRAM_SLACK_DB=$(BUILD)/$(1)/$(ECO_FOLDER_clip_flag)/6_final.odb SRAM_SLACK_SPEF=$(BUILD)/$(1)/$(ECO_FOLDER_clip_flag)/6_final_SS.spef \
 		$$(call place_and_route,scripts/sram_pin_slack.tcl,$$@.next) || { tail -n 20 $$@.next; exit 1; }

@@ -1,19 +1,10 @@
 # usage: run in a level's layout environment (eco_env of flow/eco.mk) with ECO_TIMING_DB, ECO_TIMING_SPEF and
 # ECO_TIMING_REGISTERS, and where wanted ECO_TIMING_LOOP (the loop's registers), ECO_TIMING_RECORD (write this
 # run's figures) and ECO_TIMING_BEFORE (the base run's figures, printed beside these).
-source flow/corners.tcl
+source scripts/routed_timing.tcl
 
-read_db $::env(ECO_TIMING_DB)
+open_routed $::env(ECO_TIMING_DB) $::env(ECO_TIMING_SPEF)
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $::env(LAYOUT_SDC)
-set_wire_values
-set_propagated_clock [all_clocks]
-read_spef $::env(ECO_TIMING_SPEF)
-
-proc ps {seconds} {
-  return [sta::format_time $seconds 1]
-}
 
 proc worst_slack {corner delay args} {
   set path [lindex [find_timing_paths -corner $corner -path_delay $delay {*}$args] 0]

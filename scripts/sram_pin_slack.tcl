@@ -3,18 +3,9 @@
 # SS into each group of data-side pins (wd_in, we_in, ce_in, addr_in) and the register that starts that path,
 # and the worst setup slack at SS of the paths that start at its rd_out pins, with their end point. These are
 # the figures that decide where a parity tree in front of the data pins fits (runs/par-timing-1.rst).
-source flow/corners.tcl
+source scripts/routed_timing.tcl
 
-read_db $::env(SRAM_SLACK_DB)
-set ::clock_tree_built 1
-read_sdc $::env(LAYOUT_SDC)
-set_wire_values
-set_propagated_clock [all_clocks]
-read_spef $::env(SRAM_SLACK_SPEF)
-
-proc ps {seconds} {
-  return [sta::format_time $seconds 1]
-}
+open_routed $::env(SRAM_SLACK_DB) $::env(SRAM_SLACK_SPEF)
 proc worst {args} {
   set path [lindex [find_timing_paths -corner SS -path_delay max {*}$args] 0]
   if {$path eq ""} {
