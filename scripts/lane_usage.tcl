@@ -37,17 +37,10 @@ set bank_pattern u_bank*
 set cluster_pattern u_cluster*
 set layer_names [expr {[info exists ::env(LANE_USAGE_LAYERS)] ? $::env(LANE_USAGE_LAYERS) : "M3 M4"}]
 
-set failures {}
-proc fail {message} {
-  lappend ::failures $message
-}
+source [file join [file dirname [info script]] layout_common.tcl]
 proc stop_on_failures {} {
-  if {[llength $::failures] > 0} {
-    foreach message $::failures {
-      puts "FAIL $message"
-    }
-    puts "LANE USAGE FAIL"
-    exit 1
+  if {$::failures > 0} {
+    check_verdict "LANE USAGE"
   }
 }
 
