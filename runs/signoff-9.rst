@@ -71,4 +71,9 @@ list: 43 passed (the seam's mixed bad case added), 0 failed, 520 s. Commits afte
 placement (``scripts/lane_usage.tcl``, ``make lane-usage``), and the derivative's abutment west of a revision 3
 tile and seam against revision 3's tile in both orders (``check-abutment-mixed-west``, ``check-seam-mixed``,
 ``scripts/check_seam.tcl``, ``scripts/abutment.mk``, the derivative's hand-off and CI), which the working tree
-ran with the existing seam calls' logs unchanged; none changes a layout.
+ran with the existing seam calls' logs unchanged; none changes a layout. A review of the change then folded the
+derivative's copies of the row product's floorplan, power grid and clock tree scripts (``flow/<level>/par/``)
+into those scripts, with two settings for what the row product lacks (``east_last_pins``, ``station_macros``,
+commit a71f7eb). The working tree built every product again from its floorplan to GDS, ECOs included, and all
+twenty-six layouts and netlists listed here and in signoff-8 came out with the same sums; the floorplan and
+spare checks pass on all of them. The sign-off was not run again on that commit.
