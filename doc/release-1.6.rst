@@ -12,6 +12,9 @@ slot of a row. Revision 2, revision 3, the 1.0 GHz grade and the column derivati
 The figures of this release come from the release run signoff-9 (``runs/signoff-9.rst``), a clean clone of
 commit 0814f1e with the locked files beside it, running ``make signoff SIGNOFF_ARGS=--record``, and from
 the working tree's runs par-signoff-1 and par-handoff-1, whose layouts the release run reproduced.
+After the release run, the derivative's copies of the row product's floorplan, power grid and clock tree
+scripts were folded into those scripts (commit a71f7eb), and every product, rebuilt from its floorplan, kept its
+layouts and netlists byte for byte (``runs/signoff-9.rst``).
 
 The function
 ------------
