@@ -76,4 +76,5 @@ derivative's copies of the row product's floorplan, power grid and clock tree sc
 into those scripts, with two settings for what the row product lacks (``east_last_pins``, ``station_macros``,
 commit a71f7eb). The working tree built every product again from its floorplan to GDS, ECOs included, and all
 twenty-six layouts and netlists listed here and in signoff-8 came out with the same sums; the floorplan and
-spare checks pass on all of them. The sign-off was not run again on that commit.
+spare checks pass on all of them. The sign-off was not run again on that commit. A CI rehearsal in a fresh clone
+of a71f7eb with an empty environment: 43 passed, 0 failed, 550 s.
