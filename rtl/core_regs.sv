@@ -67,6 +67,8 @@ module core_regs (
   logic        pause_q;
   logic        error_q;
   logic        stopped_q;
+  logic        done_q;
+  logic        running_q;
   logic [3:0]  status_now;
   logic [3:0]  status_q;      // source of the register port's status synchronizers
   logic        start_q;
@@ -129,13 +131,20 @@ module core_regs (
     endcase
   end
 
-  // STOPPED
+  // STOPPED, DONE AND RUNNING
   // Only a CTRL write can end a stop, and transfers are served one at a time, so the registered value is safe.
+  // done and running are registered beside stopped, from the same sequencer state, so that every STATUS value
+  // is that of one edge: done never reads 1 with stopped 0, and running and stopped never both read 1 but in a
+  // reported pause.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stopped_q <= 1'b1;
+      done_q    <= 1'b0;
+      running_q <= 1'b0;
     end else begin
       stopped_q <= seq_idle || seq_done || (seq_running && pause_q && stall && seq_frozen && bank_quiet);
+      done_q    <= seq_done;
+      running_q <= seq_running;
     end
   end
 
@@ -146,7 +155,7 @@ module core_regs (
   // STATUS FOR THE REGISTER PORT
   // The register port synchronizes these bits, so each must come straight from a flop: a decode of the
   // sequencer state could glitch while it is sampled.
-  assign status_now = {error_q, seq_done, stopped_q, seq_running};
+  assign status_now = {error_q, done_q, stopped_q, running_q};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -127,17 +127,23 @@ module jinghu_dsp (
   logic [7:0][31:0] bank_rdata;
 
   // RESET SYNCHRONIZERS
+  // Each reset pin is sampled at the edges of its own clock, in both directions. The handshake outputs clear at
+  // the first edge at which their reset pin reads low (HANDSHAKE OUTPUTS); the synchronized reset that the
+  // logic behind the ports takes falls two edges after the pin and so acts one edge later than that, at the
+  // earliest, also where one of the first samples resolves late. No edge shows ready, valid or an acknowledge
+  // from logic that is in reset. The clocks run during a reset, since every flop behind these has a
+  // synchronous reset.
   sync_2ff u_rst_sync (
     .clk   (clk),
-    .rst_n (rst_n),
-    .d     (1'b1),
+    .rst_n (1'b1),
+    .d     (rst_n),
     .q     (rst_sync)
   );
 
   sync_2ff u_reg_rst_sync (
     .clk   (reg_clk),
-    .rst_n (reg_rst_n),
-    .d     (1'b1),
+    .rst_n (1'b1),
+    .d     (reg_rst_n),
     .q     (reg_rst_sync)
   );
 
@@ -157,11 +163,12 @@ module jinghu_dsp (
   end
 
   // HANDSHAKE OUTPUTS
-  // Each falls with its domain's reset pin without waiting for an edge, and stays low until the synchronizer
-  // releases.
-  assign s_in_ready  = in_ready_q && rst_sync && rst_n;
-  assign s_out_valid = out_valid_q && rst_sync && rst_n;
-  assign reg_ack     = port_ack && reg_rst_sync && reg_rst_n;
+  // Each comes straight from a register of its own clock, which clears at the first edge at which the domain's
+  // reset pin reads low and stays low until the synchronizer releases the logic behind it, so the outputs
+  // change only at edges of their own clock.
+  assign s_in_ready  = in_ready_q;
+  assign s_out_valid = out_valid_q;
+  assign reg_ack     = port_ack;
 
   // SCAN
   // The chains are stitched in the layout flow.
@@ -171,6 +178,7 @@ module jinghu_dsp (
   reg_port u_reg_port (
     .clk         (reg_clk),
     .rst_n       (reg_rst_sync),
+    .pin_rst_n   (reg_rst_n),
     .req         (reg_req),
     .we          (reg_we),
     .addr        (reg_addr),
@@ -592,8 +600,9 @@ module jinghu_dsp (
   stream_in #(
     .DEPTH (8)
   ) u_stream_in (
-    .clk      (clk),
-    .rst_n    (rst_sync),
+    .clk       (clk),
+    .rst_n     (rst_sync),
+    .pin_rst_n (rst_n),
     .valid    (s_in_valid),
     .data     (s_in_data),
     .ready    (in_ready_q),
@@ -605,8 +614,9 @@ module jinghu_dsp (
   stream_out #(
     .DEPTH (10)
   ) u_stream_out (
-    .clk      (clk),
-    .rst_n    (rst_sync),
+    .clk       (clk),
+    .rst_n     (rst_sync),
+    .pin_rst_n (rst_n),
     .out_push (out_push),
     .out_data (out_data),
     .out_free (out_free),

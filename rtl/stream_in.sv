@@ -3,12 +3,13 @@ module stream_in #(
   parameter int DEPTH = 8
 ) (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_n,             // synchronized rst_n
+  input  logic        pin_rst_n,         // rst_n as it stands at the pin
 
   // PINS
   input  logic        valid,
   input  logic [31:0] data,
-  output logic        ready,             // gated with the reset in the top
+  output logic        ready,             // straight from a register
 
   // WI PORT
   output logic [4:0]  in_count,
@@ -49,11 +50,13 @@ module stream_in #(
 
   // READY
   // Ready leaves room for the word in the pin registers and the one the source can still send before it sees
-  // ready fall; pops are left out to keep the pin path short, so this is the two-entry skid.
+  // ready fall; pops are left out to keep the pin path short, so this is the two-entry skid. It clears at the
+  // first edge at which the reset pin reads low, before the synchronized reset reaches the FIFO, so a word
+  // taken at an edge always reaches a FIFO that is not in reset.
   assign committed = count_q + 5'(push) + 5'(ready_q);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !pin_rst_n) begin
       ready_q <= 1'b0;
     end else begin
       ready_q <= committed < 5'(DEPTH);

@@ -3,7 +3,8 @@ module stream_out #(
   parameter int DEPTH = 10
 ) (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_n,             // synchronized rst_n
+  input  logic        pin_rst_n,         // rst_n as it stands at the pin
 
   // RO PORT
   input  logic        out_push,
@@ -12,7 +13,7 @@ module stream_out #(
 
   // PINS
   input  logic        ready,
-  output logic        valid,             // gated with the reset in the top
+  output logic        valid,             // straight from a register
   output logic [31:0] data
 );
 
@@ -74,7 +75,9 @@ module stream_out #(
     end else begin
       read_ptr_q <= pop ? read_next : read_ptr_q;
       free_q     <= pop ? free_popped : free_kept;
-      valid_q    <= load ? occupied : valid_q;
+      // Valid clears at the first edge at which the reset pin reads low, before the synchronized reset reaches
+      // the FIFO, so a word delivered at an edge always leaves a FIFO that is not in reset.
+      valid_q    <= pin_rst_n && (load ? occupied : valid_q);
     end
   end
 
