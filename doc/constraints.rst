@@ -275,14 +275,14 @@ Exceptions
    * - top, both modes
      - ``rst_n``: no input delay, ``set_max_delay $clk_period -ignore_clock_latency`` from the port (1111 ps,
        1000 ps at 1.0 GHz), no hold check
-     - asserted asynchronously (it also clears ``s_in_ready`` and ``s_out_valid`` at once) and released
-       through a synchronizer, so it needs a bound of one core period but no removal check. It has no clock,
-       so an input delay from the mean clock arrival would count the tree's insertion (about 430 ps) into
-       the bound
+     - sampled at ``clk`` edges by the reset synchronizer's first stage and by the ``s_in_ready`` and
+       ``s_out_valid`` registers, so it needs a bound of one core period for a fall to reach them by the next
+       edge, and no hold check, since each takes it at one edge or the next. It has no clock, so an input delay
+       from the mean clock arrival would count the tree's insertion (about 430 ps) into the bound
    * - top, both modes
      - ``reg_rst_n``: no input delay, ``set_max_delay $reg_clk_period -ignore_clock_latency`` from the port
        (5000 ps at both grades), no hold check
-     - the same for the register port, with ``reg_ack`` and one ``reg_clk`` period
+     - the same for the register port, with the ``reg_ack`` register and one ``reg_clk`` period
    * - top, ``func``
      - ``reg_clk`` registers to ``clk`` registers: ``set_max_delay $clk_period -ignore_clock_latency`` (1111 ps,
        1000 ps at 1.0 GHz), no hold check
