@@ -161,10 +161,11 @@ Input
 * ``s_in_ready`` comes from a register and never depends on ``s_in_valid`` in the same cycle. A two-entry skid
   buffer behind the pin registers takes the words that arrive before a falling ready reaches the source, so
   every word taken is kept.
-* The input FIFO holds eight words and the output FIFO ten. ``s_in_ready`` is low only while the core is in
-  reset or while the words taken and not yet passed to shared memory fill the input FIFO, and it rises again
-  by the second edge after a WI operation takes a word. With no WI operation the tile takes exactly eight
-  words.
+* The input FIFO holds eight words and the output FIFO ten. ``s_in_ready`` is low while the core is in reset,
+  and after every edge at which the words taken before it and not yet passed to shared memory, plus one if
+  ``s_in_ready`` was high at that edge, number eight or more, so with seven words held and none arriving it is
+  high in every second cycle. It rises again by the second edge after a WI operation takes a word. With no WI
+  operation the tile takes exactly eight words.
 * The input FIFO keeps accepting words while the tile is idle, done or paused.
 * Words are kept in arrival order, and each WI operation takes the oldest.
 
@@ -305,8 +306,9 @@ of :doc:`spec`. The map leaves the following points open, and they are settled h
      - cleared by a start, count only while ``running`` is 1, and saturate at 0xFFFFFFFF
    * - ``IMEM`` words 0 to 2
      - go to one staging register shared by all instructions. A write of word 3 of instruction *a* writes the
-       staged words with it. Reads return the stored instruction, never the staging. Staging writes follow
-       the access rules like any ``IMEM`` write, and a core reset clears the staging.
+       staged words with it. The staged words are kept after a write of word 3. Reads return the stored
+       instruction, never the staging. Staging writes follow the access rules like any ``IMEM`` write, and a core
+       reset clears the staging.
    * - ``rf0``, ``rf1`` windows
      - ``BASE`` and ``PTR`` keep bits 4:0 of the written value. ``LEN`` keeps bits 4:0 with 0 standing for
        32, and reads back as 1 to 32.
@@ -342,8 +344,11 @@ reported.
 While the tile is paused, a register-port access to a word that the program does not touch in the slots
 around the pause does not change the program's results. For a word that it does touch, the host's access is
 ordered, in each memory, after every access that had reached the SRAM before the freeze and before every
-access that had not. Read data that the frozen pipeline had already taken is kept in hold registers and is
-not replaced.
+access that had not. The register files follow the same order, with a program read taking its entry on the
+edge that ends its R stage and a program write on the edge that ends its W stage. Read data that the frozen
+pipeline had already taken is kept in hold registers and is not replaced. A write during a pause to a
+pattern, loop or ``VARIANT`` register, or to an instruction, that the program still uses takes effect at a
+slot that is not defined.
 
 Where requests meet
 -------------------
@@ -442,7 +447,8 @@ While ``rst_n`` is low and ``reg_rst_n`` is high:
   word on the port when ``rst_n`` falls is not delivered.
 * The clock gates that the stall controls are forced open, so every in-flight operation is cleared whatever the
   stall state was. The sequencer returns to idle, the stream FIFOs empty, and the stations, deferral registers,
-  cluster pipelines and counters clear.
+  cluster pipelines and counters clear. The pause level clears. The source registers (A0 to A2, M, H, C, S and
+  L) are unknown after a core reset until an operation writes them.
 * A write that the program had already presented to an SRAM when ``rst_n`` fell may or may not land. Every
   other word keeps its contents.
 * The register port keeps answering ``ID``, ``PORT_STATUS``, ``SCRATCH`` and the other words below 0x0010.
@@ -474,12 +480,15 @@ First access after a reset
 
 * After ``rst_n`` rises, ``s_in_ready`` rises at the latest on the fourth ``clk`` edge, and the first word
   offered at an edge where it is high is taken.
-* A core-domain transfer issued in the first ``reg_clk`` cycle after ``rst_n`` rises, or one that waited
-  through the reset, is carried out once the core has left reset and is acknowledged normally. The clusters
-  leave reset two ``clk`` edges after the top, and a configuration access that reaches a cluster still in
-  reset completes because ``cfg_req`` is held until ``cfg_ack``.
+* A core-domain transfer issued in the first ``reg_clk`` cycle after ``rst_n`` rises, or one that waited through
+  the reset, is carried out once the core has left reset and is acknowledged within 16 ``reg_clk`` cycles of the
+  second ``reg_clk`` edge after ``rst_n`` rises. The clusters leave reset two ``clk`` edges after the top, and a
+  configuration access that reaches a cluster still in reset completes because ``cfg_req`` is held until
+  ``cfg_ack``.
 * After ``reg_rst_n`` rises, a transfer requested in the first ``reg_clk`` cycle is served normally, once the
-  port's synchronizer has released its reset.
+  port's synchronizer has released its reset. A transfer held through the reset or requested in the first two
+  cycles after it is acknowledged within 16 ``reg_clk`` cycles of the third ``reg_clk`` edge after
+  ``reg_rst_n`` rises.
 
 Scan
 ----

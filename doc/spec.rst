@@ -38,10 +38,11 @@ Clocks, resets and modes
      - 10 ns
      - register port, asynchronous to ``clk``
 
-The modes are ``func`` and ``shift`` (``scan_en`` = 1). Both resets are active low, asserted asynchronously at
-the pin and released through a two-stage synchronizer (``sync_2ff``) in their own domain. Every other flop uses
-a synchronous reset from that synchronizer, because the scan flops of the kit have no asynchronous reset. The
-synchronizers are left out of the scan chains.
+The modes are ``func`` and ``shift`` (``scan_en`` = 1). In ``func`` mode ``clk`` may run slower than its
+functional period but not slower than ``reg_clk``, and only the register port's 16-cycle bound needs the
+functional period. Both resets are active low, asserted asynchronously at the pin and released through a two-stage
+synchronizer (``sync_2ff``) in their own domain. Every other flop uses a synchronous reset from that synchronizer,
+because the scan flops of the kit have no asynchronous reset. The synchronizers are left out of the scan chains.
 
 * ``rst_n`` resets the core domain. The clusters take their ``rst_n`` from a top register, so they leave reset
   two ``clk`` edges after the top.
@@ -472,8 +473,8 @@ that slot::
     entry = (BASE + i) mod 32
 
 The offset should be below ``LEN``; the formula above is the result in every case. ``rfN_rot`` advances the
-pointer (``PTR`` + 1, wrapping to 0 at ``LEN``) on the edge that ends the D stage, so the next operation sees
-the new pointer. A read and a write of the same entry in one slot read the old word. Writing ``BASE``,
+pointer (``PTR`` + 1, or 0 where that is ``LEN`` or more) on the edge that ends the D stage, so the next operation
+sees the new pointer. A read and a write of the same entry in one slot read the old word. Writing ``BASE``,
 ``LEN`` or ``PTR`` over the configuration port sets the window and the pointer.
 
 Address generators
@@ -614,7 +615,7 @@ The sequencer fetches one instruction per slot. It has three hardware loops, eac
 and ``COUNT`` (16 bits); a count of 0 disables the loop. When the instruction at address *pc* is fetched, the next
 address is::
 
-    next = pc + 1
+    next = (pc + 1) mod 256
     for k in 0, 1, 2:                  # loop 0 is the innermost
         if COUNT[k] != 0 and pc == END[k]:
             if REMAINING[k] != 0:
@@ -627,11 +628,12 @@ address is::
 ``COUNT[k]`` times each time it is entered.
 
 The sequencer is idle after reset. Writing 1 to ``CTRL.start`` while idle or done starts the program at
-``PC_START`` and reloads the loop counters. The instruction with ``halt`` set is the last one issued; after it
-the sequencer issues no-operations, and ``done`` rises 16 slots after the halt instruction reached the
-clusters, once every result has landed. ``CTRL.pause`` = 1 is a stall cause taken at a slot boundary; the tile
-reports ``stopped`` once the stall holds and the bank stage has nothing deferred or waiting. ``CTRL.pause`` = 0
-resumes. The tile is *stopped* when it is idle, done, or paused with ``stopped`` reported.
+``PC_START`` and reloads the loop counters. The address streams go on from where the last program left them. The
+instruction with ``halt`` set is the last one issued; after it the sequencer issues no-operations, and ``done``
+rises 16 slots after the halt instruction reached the clusters, once every result has landed. ``CTRL.pause`` = 1
+is a stall cause taken at a slot boundary; the tile reports ``stopped`` once the stall holds and the bank stage
+has nothing deferred or waiting. ``CTRL.pause`` = 0 resumes. The tile is *stopped* when it is idle, done, or
+paused with ``stopped`` reported.
 
 Shared memory and streams
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -860,7 +862,7 @@ registers directly; every other target is in the core domain and is reached thro
    * - 0x0013
      - ``PC``
      - R
-     - address of the last instruction fetched
+     - address of the last instruction issued
    * - 0x0014 + 4k
      - ``LOOPk_START``
      - RW
