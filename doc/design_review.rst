@@ -155,10 +155,17 @@ simulation also passes them on the cluster's synthesized and final netlists. Wit
      - A synchronously reset ``s_in_ready`` stays high until the next edge after ``rst_n`` falls, so a word is
        taken into a FIFO that is in reset.
      - minor
-     - The stream and register-port handshake outputs fall asynchronously with their domain's reset.
-     - ``test=core_reset`` (``rst_n`` with ``s_in_valid`` high) and ``test=reg_reset`` for ``reg_ack``
-       pass on the RTL, and fail when ``s_in_ready``, ``s_out_valid`` or ``reg_ack`` loses its asynchronous
-       reset term.
+     - ``s_in_ready``, ``s_out_valid`` and ``reg_ack`` come straight from registers that clear at the first
+       edge of their own clock at which the domain's reset pin reads low. The synchronizers sample the pins in
+       both directions, so the logic behind each port enters reset at least one edge later, and a word or
+       acknowledge at that first edge is a normal transfer. The outputs change only at clock edges, so a
+       neighbour in a row never sees one fall inside a cycle. ``STATUS`` takes ``done`` and ``running`` from
+       registers beside ``stopped``, so every value read is that of one core edge.
+     - the bench's reset tests in ``test=core_reset`` (``rst_n`` with ``s_in_valid`` high) and
+       ``test=reg_reset`` (``reg_ack``), and a ``STATUS`` test. As the bench stands, its reset checks still
+       require the outputs low 1 ps after the pin falls and no word taken, ``s_out_valid`` or ``reg_ack`` at
+       an edge where the pin is low, so both runs fail on this RTL until they are brought to this rule. No
+       bench run yet checks that a ``STATUS`` value has ``done`` only with ``stopped``.
    * - D14
      - A scan flop at the ``scan_en`` pin loads chain data during shift, so the rest of the tile sees
        ``scan_en`` change under it.

@@ -1133,8 +1133,8 @@ crossing moved to the spine, so these paths now cross the west channel. Outside,
 Resets
 ------
 
-Both resets are active low, asserted asynchronously at the pin and released through a two-stage synchronizer
-in their own domain (*Resets* in :doc:`interface`).
+Both resets are active low and are sampled at the edges of their own clock, which must run during the reset
+(*Clocks, resets and modes* in :doc:`spec`, *Resets* in :doc:`interface`).
 
 .. list-table::
    :header-rows: 1
@@ -1143,26 +1143,25 @@ in their own domain (*Resets* in :doc:`interface`).
      - what it does
      - first access after it
    * - ``rst_n`` (core)
-     - ``s_in_ready`` and ``s_out_valid`` fall at once, without a clock edge. The sequencer, stream FIFOs,
-       stations, cluster pipelines and counters clear, and the clusters leave reset two ``clk`` edges after the
-       top. SRAM and register-file contents stay, except that a write already presented when ``rst_n`` fell
-       may or may not land and the ``IMEM`` staging clears. The register port keeps answering words below
-       0x0010, and ``PORT_STATUS`` bit 0 shows the reset.
+     - ``s_in_ready`` and ``s_out_valid`` clear at the first ``clk`` edge with ``rst_n`` low, and a word moved at
+       that edge moves normally. The sequencer, stream FIFOs, stations, cluster pipelines and counters clear,
+       and the clusters leave reset two ``clk`` edges after the top. SRAM and register-file contents stay,
+       except that a write presented before the core enters reset may or may not land and the ``IMEM`` staging
+       clears. The register port keeps answering words below 0x0010, and ``PORT_STATUS`` bit 0 shows the
+       reset.
      - ``s_in_ready`` rises by the fourth ``clk`` edge and the first word offered then is taken. A core
        transfer that waited through the reset, or comes in the first ``reg_clk`` cycle after it, is carried
        out once the core is out of reset. The host writes whole instructions again.
    * - ``reg_rst_n`` (register port)
-     - ``reg_ack`` falls at once. No transfer is acknowledged and ``reg_req`` is ignored. The core keeps
-       running and streaming, and the program, FIFOs, ``STATUS`` and the pause level are kept. A transfer cut
-       by the reset takes effect once or not at all.
+     - ``reg_ack`` clears at the first ``reg_clk`` edge with ``reg_rst_n`` low, and no transfer is acknowledged
+       after it. The core keeps running and streaming, and the program, FIFOs, ``STATUS`` and the pause level
+       are kept. A transfer cut by the reset takes effect once or not at all.
      - A transfer requested in the first ``reg_clk`` cycle after release is served normally, once the
        synchronizer has released the port.
 
-In a row a core reset of one tile alone reaches its neighbours at no defined time in their clock
-cycle. Its ``s_out_valid`` falls into the east neighbour's ``s_in_valid`` pin register, and its ``s_in_ready``
-falls into the west neighbour's ``s_out_ready``, which drives that tile's output registers and FIFO read side
-directly. Either can be caught in the middle of an edge. The SoC should reset the cores of a row together, or
-hold the neighbouring streams idle while one tile is reset.
+The core of one tile in a row can be reset alone, in mid-traffic. Its ``s_in_ready`` and ``s_out_valid`` change
+only at ``clk`` edges, so a neighbour sees every word move as the tile does, and the west neighbour keeps every
+word that the tile did not take. The words inside the reset tile are lost.
 
 Power
 -----
@@ -1646,7 +1645,6 @@ failed its bad case as expected. The limits below remain.
   half a spacing from both edges instead, but for the edge pins and the straps (handoff-3). It judges the plain
   spacing of each layer, not its end-of-line or width-dependent rules. The check does not route the row's
   supply (the SoC's bumps land on the M9 straps) or the last tile's ``s_out``.
-* A core reset of one tile alone reaches its neighbours asynchronously (*Resets*).
 * Revision 3's four spare flops in each cluster are outside the scan chains, so 112 stuck-at faults a cluster
   on their cells and the gates around them are not observed in test (rev3-signoff-1, :doc:`eco`).
 * The drop is known only for the bump pattern at the tile's own origin.

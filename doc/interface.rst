@@ -30,8 +30,8 @@ Ports
    * - ``rst_n``
      - in
      - 1
-     - asynchronous
-     - ``sync_2ff``
+     - ``clk``, asynchronous
+     - ``sync_2ff``, and the ``s_in_ready`` and ``s_out_valid`` registers
      - core reset, active low
    * - ``s_in_valid``
      - in
@@ -49,13 +49,13 @@ Ports
      - out
      - 1
      - ``clk``
-     - yes, forced low by ``rst_n``
+     - yes, cleared by ``rst_n`` at a ``clk`` edge
      - the tile takes the offered word
    * - ``s_out_valid``
      - out
      - 1
      - ``clk``
-     - yes, forced low by ``rst_n``
+     - yes, cleared by ``rst_n`` at a ``clk`` edge
      - an output word is offered
    * - ``s_out_data``
      - out
@@ -78,8 +78,8 @@ Ports
    * - ``reg_rst_n``
      - in
      - 1
-     - asynchronous
-     - ``sync_2ff``
+     - ``reg_clk``, asynchronous
+     - ``sync_2ff``, and the ``reg_ack`` register
      - register-port reset, active low
    * - ``reg_req``
      - in
@@ -109,7 +109,7 @@ Ports
      - out
      - 1
      - ``reg_clk``
-     - yes, forced low by ``reg_rst_n``
+     - yes, cleared by ``reg_rst_n`` at a ``reg_clk`` edge
      - the transfer is complete, high for one cycle
    * - ``reg_rdata``
      - out
@@ -138,9 +138,8 @@ Ports
 
 Every stream and register-port pin is captured or driven by a register right at the pin, except
 ``s_out_ready``, which drives the load enable of the ``s_out`` registers directly so that the output can move
-one word every cycle. No output follows an input combinationally. The only paths from a pin to an output that
-do not pass a register are the resets: ``rst_n`` forces ``s_in_ready`` and ``s_out_valid`` low, and
-``reg_rst_n`` forces ``reg_ack`` low, as soon as they are asserted.
+one word every cycle. No output follows an input combinationally, the resets included, so every output
+changes only at an edge of its own clock.
 
 The external budgets of every port, in both modes, are in *Top budgets* of :doc:`constraints`.
 
@@ -161,8 +160,8 @@ Input
 * ``s_in_ready`` comes from a register and never depends on ``s_in_valid`` in the same cycle. A two-entry skid
   buffer behind the pin registers takes the words that arrive before a falling ready reaches the source, so
   every word taken is kept.
-* The input FIFO holds eight words and the output FIFO ten. ``s_in_ready`` is low while the core is in reset,
-  and after every edge at which the words taken before it and not yet passed to shared memory, plus one if
+* The input FIFO holds eight words and the output FIFO ten. ``s_in_ready`` is low during a core reset, and
+  after every edge at which the words taken before it and not yet passed to shared memory, plus one if
   ``s_in_ready`` was high at that edge, number eight or more, so with seven words held and none arriving it is
   high in every second cycle. It rises again by the second edge after a WI operation takes a word. With no WI
   operation the tile takes exactly eight words.
@@ -298,7 +297,7 @@ of :doc:`spec`. The map leaves the following points open, and they are settled h
        2 set. ``perr`` (bit 4, parity derivative only) is 1 while any level's ``PERR`` holds a sticky bit, a
        cluster's with two edges of delay, and falls after the reads that clear them.
    * - ``PORT_STATUS``
-     - bit 0 rises within three ``reg_clk`` edges after ``rst_n`` falls and falls within three ``reg_clk``
+     - bit 0 rises within three ``reg_clk`` edges after the core enters reset and falls within three ``reg_clk``
        edges after the clusters have left reset. Bits 4:1 follow ``STATUS`` with the same lag, so during a
        core reset they show its reset value. Each bit is synchronized on its own, so a read close to a change
        can show some bits old and some new, and the host takes decisions from ``STATUS``.
@@ -437,20 +436,28 @@ Resets
 
 Each domain can be reset alone. Asserting both resets together gives both behaviours described below.
 
+Each reset pin is sampled at the edges of its own clock, in both directions (*Clocks, resets and modes* in
+:doc:`spec`). The handshake outputs of a domain (``s_in_ready`` and ``s_out_valid`` for ``rst_n``, ``reg_ack`` for
+``reg_rst_n``) come straight from registers that clear at the first edge at which the pin reads low, and stay low
+until the logic behind them has left reset. That logic takes its reset from a two-stage synchronizer, two edges
+after the pin is sampled low, so it enters reset at least one edge after its outputs have cleared. No port
+therefore accepts a transfer into, or delivers one from, logic in reset. A transfer completed at the first edge
+after the pin fell is a normal transfer. After power-up the outputs are not defined before the first edge at which
+the pin reads low. Release passes through the same synchronizers.
+
 Core reset
 ~~~~~~~~~~
 
 While ``rst_n`` is low and ``reg_rst_n`` is high:
 
-* ``s_in_ready`` and ``s_out_valid`` fall as soon as ``rst_n`` falls, without waiting for a clock edge, and stay
-  low until the core has left reset. No input word is taken at an edge where ``rst_n`` is low, and an output
-  word on the port when ``rst_n`` falls is not delivered.
+* ``s_in_ready`` and ``s_out_valid`` are low from the first ``clk`` edge at which ``rst_n`` reads low until the
+  core has left reset. A word taken at that edge is lost with the other words in the input FIFO.
 * The clock gates that the stall controls are forced open, so every in-flight operation is cleared whatever the
   stall state was. The sequencer returns to idle, the stream FIFOs empty, and the stations, deferral registers,
   cluster pipelines and counters clear. The pause level clears. The source registers (A0 to A2, M, H, C, S and
   L) are unknown after a core reset until an operation writes them.
-* A write that the program had already presented to an SRAM when ``rst_n`` fell may or may not land. Every
-  other word keeps its contents.
+* A write that the program presents to an SRAM before the core enters reset may or may not land. Every other
+  word keeps its contents.
 * The register port keeps answering ``ID``, ``PORT_STATUS``, ``SCRATCH`` and the other words below 0x0010.
   ``PORT_STATUS`` bit 0 shows the reset.
 * A transfer to a core-domain target waits with ``reg_ack`` low and completes after the core has left reset.
@@ -464,8 +471,8 @@ Register-port reset
 
 While ``reg_rst_n`` is low and ``rst_n`` is high:
 
-* ``reg_ack`` falls as soon as ``reg_rst_n`` falls, without waiting for a clock edge. No transfer is
-  acknowledged and ``reg_req`` is ignored until the port has left reset.
+* ``reg_ack`` is low from the first ``reg_clk`` edge at which ``reg_rst_n`` reads low until the port has left
+  reset, and ``reg_req`` is ignored while the port is in reset.
 * The core keeps running and streaming. The program, the stream FIFOs, ``STATUS`` and the pause level are not
   affected.
 * A transfer cut by the reset takes effect once or not at all, and the host repeats it if it needs it. The

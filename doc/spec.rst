@@ -40,9 +40,14 @@ Clocks, resets and modes
 
 The modes are ``func`` and ``shift`` (``scan_en`` = 1). In ``func`` mode ``clk`` may run slower than its
 functional period but not slower than ``reg_clk``, and only the register port's 16-cycle bound needs the
-functional period. Both resets are active low, asserted asynchronously at the pin and released through a two-stage
-synchronizer (``sync_2ff``) in their own domain. Every other flop uses a synchronous reset from that synchronizer,
-because the scan flops of the kit have no asynchronous reset. The synchronizers are left out of the scan chains.
+functional period.
+
+Both resets are active low. Each pin is sampled at the edges of its own clock, in both directions, by a
+two-stage synchronizer (``sync_2ff``) in its own domain, with no asynchronous clear. Every other flop uses a
+synchronous reset from that synchronizer, because the scan flops of the kit have no asynchronous reset, so the
+clocks must run during a reset. Only the handshake output registers also take the pin itself, which clears
+them one edge or more before the logic behind them (*Resets* in :doc:`interface`). The synchronizers are left
+out of the scan chains.
 
 * ``rst_n`` resets the core domain. The clusters take their ``rst_n`` from a top register, so they leave reset
   two ``clk`` edges after the top.
