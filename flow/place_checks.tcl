@@ -8,26 +8,35 @@ foreach query $unmatched {
 }
 # A reset pin that a synchronizer samples has no clock, so check_setup lists the first stage's D pin as
 # unconstrained, although set_max_delay bounds the pin's path to it. Such an endpoint passes only if its worst
-# path is timed in the max_delay group; every other listed endpoint fails.
+# path is timed in the max_delay group; every other listed endpoint fails. A long list is not searched.
 check_setup -unconstrained_endpoints -verbose > $out/3_place_unconstrained.rpt
 set stream [open $out/3_place_unconstrained.rpt]
 set unconstrained_lines [split [read $stream] "\n"]
 close $stream
-set unbounded 0
+set listed {}
 foreach line $unconstrained_lines {
-  if {![regexp {^\s+(\S+)$} $line -> endpoint]} {
-    if {$line ne "" && ![regexp {^Warning: There (are|is) [0-9]+ unconstrained endpoints?\.$} $line]} {
-      lappend failures "unread line in 3_place_unconstrained.rpt: $line"
-    }
-    continue
+  if {[regexp {^\s+(\S+)$} $line -> endpoint]} {
+    lappend listed $endpoint
+  } elseif {$line ne "" && ![regexp {^Warning: There (are|is) [0-9]+ unconstrained endpoints?\.$} $line]} {
+    lappend failures "unread line in 3_place_unconstrained.rpt: $line"
   }
-  sta::redirect_string_begin
-  report_checks -to [get_pins $endpoint] -path_delay max -format end
-  set paths [sta::redirect_string_end]
-  if {[regexp {max_delay/setup group} $paths]} {
-    puts "bounded by set_max_delay alone: $endpoint"
-  } else {
-    incr unbounded
+}
+set unbounded [llength $listed]
+if {$unbounded <= 16} {
+  set unbounded 0
+  foreach endpoint $listed {
+    set pin [get_pins -quiet [string map {\[ \\[ \] \\]} $endpoint]]
+    set paths ""
+    if {$pin ne ""} {
+      sta::redirect_string_begin
+      report_checks -to $pin -path_delay max -format end
+      set paths [sta::redirect_string_end]
+    }
+    if {[regexp {max_delay/setup group} $paths]} {
+      puts "bounded by set_max_delay alone: $endpoint"
+    } else {
+      incr unbounded
+    }
   }
 }
 if {$unbounded > 0} {
