@@ -32,7 +32,11 @@ module jinghu_dsp (
 );
 
   // RESETS
-  logic             rst_sync;
+  logic             port_rst_n;         // synchronized pin, to the handshake outputs
+  logic             reg_port_rst_n;
+  logic             rst_hold_q;
+  logic             reg_rst_hold_q;
+  logic             rst_sync;           // to the logic behind the ports
   logic             reg_rst_sync;
   logic [3:0]       cluster_rst_q;
   logic             ready_early_q;
@@ -127,25 +131,35 @@ module jinghu_dsp (
   logic [7:0][31:0] bank_rdata;
 
   // RESET SYNCHRONIZERS
-  // Each reset pin is sampled at the edges of its own clock, in both directions. The handshake outputs clear at
-  // the first edge at which their reset pin reads low (HANDSHAKE OUTPUTS); the synchronized reset that the
-  // logic behind the ports takes falls two edges after the pin and so acts one edge later than that, at the
-  // earliest, also where one of the first samples resolves late. No edge shows ready, valid or an acknowledge
-  // from logic that is in reset. The clocks run during a reset, since every flop behind these has a
-  // synchronous reset.
+  // Each reset pin is synchronized to its own clock in both directions. The synchronizer's output clears the
+  // domain's handshake outputs at the next edge (HANDSHAKE OUTPUTS), and the reset that the logic behind the
+  // ports takes follows one edge later on assertion and at once on release, so no edge shows ready, valid or
+  // an acknowledge from logic that is in reset. The clocks run during a reset, since every flop behind these
+  // has a synchronous reset.
   sync_2ff u_rst_sync (
     .clk   (clk),
     .rst_n (1'b1),
     .d     (rst_n),
-    .q     (rst_sync)
+    .q     (port_rst_n)
   );
 
   sync_2ff u_reg_rst_sync (
     .clk   (reg_clk),
     .rst_n (1'b1),
     .d     (reg_rst_n),
-    .q     (reg_rst_sync)
+    .q     (reg_port_rst_n)
   );
+
+  always_ff @(posedge clk) begin
+    rst_hold_q <= port_rst_n;
+  end
+
+  always_ff @(posedge reg_clk) begin
+    reg_rst_hold_q <= reg_port_rst_n;
+  end
+
+  assign rst_sync     = port_rst_n || rst_hold_q;
+  assign reg_rst_sync = reg_port_rst_n || reg_rst_hold_q;
 
   // CLUSTER RESETS AND CORE READY
   // The clusters leave reset two edges after the top. Register-port transfers start only after that, so a
@@ -163,9 +177,9 @@ module jinghu_dsp (
   end
 
   // HANDSHAKE OUTPUTS
-  // Each comes straight from a register of its own clock, which clears at the first edge at which the domain's
-  // reset pin reads low and stays low until the synchronizer releases the logic behind it, so the outputs
-  // change only at edges of their own clock.
+  // Each comes straight from a register of its own clock, which clears at the edge after the synchronized pin
+  // falls and stays low until the logic behind it leaves reset, so the outputs change only at edges of their
+  // own clock.
   assign s_in_ready  = in_ready_q;
   assign s_out_valid = out_valid_q;
   assign reg_ack     = port_ack;
@@ -178,7 +192,7 @@ module jinghu_dsp (
   reg_port u_reg_port (
     .clk         (reg_clk),
     .rst_n       (reg_rst_sync),
-    .pin_rst_n   (reg_rst_n),
+    .port_rst_n  (reg_port_rst_n),
     .req         (reg_req),
     .we          (reg_we),
     .addr        (reg_addr),
@@ -600,29 +614,29 @@ module jinghu_dsp (
   stream_in #(
     .DEPTH (8)
   ) u_stream_in (
-    .clk       (clk),
-    .rst_n     (rst_sync),
-    .pin_rst_n (rst_n),
-    .valid    (s_in_valid),
-    .data     (s_in_data),
-    .ready    (in_ready_q),
-    .in_count (in_count),
-    .in_data  (in_data),
-    .in_pop   (in_pop)
+    .clk        (clk),
+    .rst_n      (rst_sync),
+    .port_rst_n (port_rst_n),
+    .valid      (s_in_valid),
+    .data       (s_in_data),
+    .ready      (in_ready_q),
+    .in_count   (in_count),
+    .in_data    (in_data),
+    .in_pop     (in_pop)
   );
 
   stream_out #(
     .DEPTH (10)
   ) u_stream_out (
-    .clk       (clk),
-    .rst_n     (rst_sync),
-    .pin_rst_n (rst_n),
-    .out_push (out_push),
-    .out_data (out_data),
-    .out_free (out_free),
-    .ready    (s_out_ready),
-    .valid    (out_valid_q),
-    .data     (s_out_data)
+    .clk        (clk),
+    .rst_n      (rst_sync),
+    .port_rst_n (port_rst_n),
+    .out_push   (out_push),
+    .out_data   (out_data),
+    .out_free   (out_free),
+    .ready      (s_out_ready),
+    .valid      (out_valid_q),
+    .data       (s_out_data)
   );
 
 endmodule

@@ -2,7 +2,7 @@
 module reg_port (
   input  logic        clk,               // reg_clk
   input  logic        rst_n,             // synchronized reg_rst_n
-  input  logic        pin_rst_n,         // reg_rst_n as it stands at the pin
+  input  logic        port_rst_n,        // synchronized reg_rst_n, falls an edge before rst_n
 
   // PINS
   input  logic        req,
@@ -148,9 +148,9 @@ module reg_port (
           state_q <= IDLE;
         end
       endcase
-      // The acknowledge clears at the first edge at which the reset pin reads low, before the synchronized
-      // reset reaches the port, so no edge shows an acknowledge from a port in reset.
-      if (!pin_rst_n) begin
+      // The acknowledge clears one edge before the reset reaches the port, so no edge shows an acknowledge from
+      // a port in reset.
+      if (!port_rst_n) begin
         ack_q <= 1'b0;
       end
     end

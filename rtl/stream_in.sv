@@ -4,7 +4,7 @@ module stream_in #(
 ) (
   input  logic        clk,
   input  logic        rst_n,             // synchronized rst_n
-  input  logic        pin_rst_n,         // rst_n as it stands at the pin
+  input  logic        port_rst_n,        // synchronized rst_n, falls an edge before rst_n
 
   // PINS
   input  logic        valid,
@@ -50,13 +50,12 @@ module stream_in #(
 
   // READY
   // Ready leaves room for the word in the pin registers and the one the source can still send before it sees
-  // ready fall; pops are left out to keep the pin path short, so this is the two-entry skid. It clears at the
-  // first edge at which the reset pin reads low, before the synchronized reset reaches the FIFO, so a word
-  // taken at an edge always reaches a FIFO that is not in reset.
+  // ready fall; pops are left out to keep the pin path short, so this is the two-entry skid. It clears one edge
+  // before the reset reaches the FIFO, so a word taken at an edge always reaches a FIFO that is not in reset.
   assign committed = count_q + 5'(push) + 5'(ready_q);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !pin_rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       ready_q <= 1'b0;
     end else begin
       ready_q <= committed < 5'(DEPTH);

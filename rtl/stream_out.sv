@@ -4,7 +4,7 @@ module stream_out #(
 ) (
   input  logic        clk,
   input  logic        rst_n,             // synchronized rst_n
-  input  logic        pin_rst_n,         // rst_n as it stands at the pin
+  input  logic        port_rst_n,        // synchronized rst_n, falls an edge before rst_n
 
   // RO PORT
   input  logic        out_push,
@@ -75,9 +75,9 @@ module stream_out #(
     end else begin
       read_ptr_q <= pop ? read_next : read_ptr_q;
       free_q     <= pop ? free_popped : free_kept;
-      // Valid clears at the first edge at which the reset pin reads low, before the synchronized reset reaches
-      // the FIFO, so a word delivered at an edge always leaves a FIFO that is not in reset.
-      valid_q    <= pin_rst_n && (load ? occupied : valid_q);
+      // Valid clears one edge before the reset reaches the FIFO, so a word delivered at an edge always leaves a
+      // FIFO that is not in reset.
+      valid_q    <= port_rst_n && (load ? occupied : valid_q);
     end
   end
 

@@ -60,9 +60,10 @@ set clock_trunk [list \
 set clock_branch_offset 41.7
 
 # SCAN
-# Each top chain runs through two chains of one cluster after its own flops.
+# Each top chain runs through two chains of one cluster after its own flops. The reset synchronizers and the
+# flops that hold each synchronized reset for one more edge stay out of the chains.
 set scan_chains 8
-set scan_exclude {*_sync.*}
+set scan_exclude {*_sync.* *rst_hold_q*}
 set scan_block_segments {
   0 {u_cluster0 0 u_cluster0 1} 1 {u_cluster0 2 u_cluster0 3}
   2 {u_cluster1 0 u_cluster1 1} 3 {u_cluster1 2 u_cluster1 3}
