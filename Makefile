@@ -1,8 +1,9 @@
 # PRODUCT VARIANT
-# VARIANT names the product that a make call builds: empty for the row product at 900 MHz, 1ghz for its 1.0 GHz
-# speed grade, col for the column derivative (the same RTL at 900 MHz, laid out again for tiles stacked north to
-# south), par for the parity derivative (revision 3's RTL with a parity bit for each 16-bit half or slice of
-# every SRAM word, laid out again at 900 MHz in the row tile's outline, flow/variant.mk). A variant builds into
+# VARIANT names the product that a make call builds: empty for the row product at 900 MHz (the frozen RTL with
+# the clip flag, flow/variant.mk), 1ghz for the 1.0 GHz speed grade (the frozen RTL at 1.0 GHz in the row
+# product's outline, pins and place in the row), col for the column derivative (the frozen RTL at 900 MHz, laid
+# out for tiles stacked north to south), par for the parity derivative (the row product's RTL with a parity bit
+# for each 16-bit half or slice of every SRAM word, at 900 MHz in the row tile's outline). A variant builds into
 # a folder of its own (build/<variant>), reads its own layout settings and scripts
 # where it has any (flow/<level>/<variant>.tcl, flow/<level>/<variant>/), and signs off with its own
 # configurations, signoff/<level>-<variant>.toml, which include its locked limits. The clk period of the func
@@ -22,18 +23,9 @@ $(if $(CLK_PERIOD_PS),,$(error no clk period from $(VARIANT_LIMITS)))
 SPEED_GRADES := 1ghz
 SPEED_GRADE := $(filter $(SPEED_GRADES),$(VARIANT))
 
-# REVISION
-# REVISION=3 names revision 3 of the row product (ID 0x4A480003, the ECO eco/clip_flag in build/<level>/rev3, made
-# from revision 2's routed layouts) for the targets that judge or hand off one set of final layouts: the own
-# checks (CHECK_STAGE=final), the spare checks and the hand-off, which then work in build/checks-rev3 and
-# build/handoff-rev3. Without it they take the layouts of the product as released: revision 2 of the row product
-# (FINAL_LAYOUT=eco), the base layouts of a variant. The ECO stage, the views and the sign-off of revision 3 have
-# targets of their own (flow/eco.mk, SIGN-OFF below). A variant has no revisions.
-REVISION ?=
-REVISIONS := 3
-$(if $(filter-out $(REVISIONS),$(REVISION)),$(error REVISION=$(REVISION) is not a revision built here; the revisions are: (none, the product as released) $(REVISIONS)))
-$(if $(and $(VARIANT),$(REVISION)),$(error REVISION=$(REVISION) is a revision of the 900 MHz row product: call it without VARIANT))
-REVISION_SUFFIX := $(if $(REVISION),-rev$(REVISION))
+# The row product's revisions 2 and 3 were metal-only ECOs of earlier layouts, built at commit 34482b4
+# (flow/eco.mk, which this file no longer includes). Every product is now laid out from its RTL.
+$(if $(REVISION),$(error REVISION=$(REVISION): the revisions were metal-only ECOs, built at commit 34482b4; every product is now laid out from its RTL, so call make without REVISION))
 
 LEVELS := dsp_cluster jinghu_dsp
 # A level's layout settings, and its variant's after them where the variant has any (flow/<level>/<variant>.tcl).
@@ -59,7 +51,6 @@ include flow/variant.mk
 # LAYOUT
 include flow/layout.mk
 include flow/backend.mk
-include flow/eco.mk
 # $(call corner_macro_libs,LEVEL,CORNER,FOLDER): the level's macro Liberty files for a session at CORNER, the
 # routed cluster's view of that corner taken from FOLDER in place of the layout corner's view in $(VIEWS); the
 # SRAMs' views stay the flow's. The port slack check and the hand-off both open the top this way.
@@ -78,7 +69,7 @@ FROZEN_RTL_dsp_cluster = $(call design_files,dsp_cluster,$(WRAPPERS) $(wildcard 
 FROZEN_RTL_jinghu_dsp = $(call design_files,jinghu_dsp,$(sort $(wildcard rtl/*.sv)))
 RTL_dsp_cluster = $(FROZEN_RTL_dsp_cluster)
 RTL_jinghu_dsp = $(FROZEN_RTL_jinghu_dsp)
-# A variant with RTL of its own reads the files of its own descriptions (flow/variant.mk), which every rule that
+# A product with RTL of its own reads the files of its own descriptions (flow/variant.mk), which every rule that
 # reads RTL_<level> names as a prerequisite, so that they are made first.
 ifneq ($(VARIANT_PATCHES),)
 variant_files = $(if $(wildcard $(BUILD)/designs/$(1).json),$(shell python3 -c \
@@ -94,7 +85,7 @@ BLACKBOXES_jinghu_dsp := $(PARTITIONS)
 BLACKBOX_VIEWS_dsp_cluster :=
 BLACKBOX_VIEWS_jinghu_dsp = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/views/$(block)_SS.lib)
 MODELS := $(wildcard tb/models/*.sv)
-# A variant with RTL of its own simulates the models of its patched copy.
+# A product with RTL of its own simulates the models of its patched copy.
 ifneq ($(VARIANT_PATCHES),)
 MODELS = $(wildcard $(VARIANT_SRC)/tb/models/*.sv)
 endif
@@ -174,24 +165,18 @@ ci:
 .PHONY: ci
 
 # SIGN-OFF
-# make signoff signs off the three products as released, one after the other, and then revision 3 of the row
-# product:
-#   make signoff-900mhz  builds every level of the row product from its RTL to GDS, applies the ECO to the
-#                        routed base layouts, runs the sign-off command on the ECO'd cluster and then on the
-#                        ECO'd top (whose levels check reads the cluster's report), and the project's own checks
-#                        on the ECO'd layouts
-#   make signoff-1ghz    builds the 1.0 GHz grade's levels from the same RTL and signs them off with
+# make signoff signs off the four products, one after the other:
+#   make signoff-900mhz  builds every level of the row product from its RTL to GDS, runs the sign-off command on
+#                        the cluster and then on the top (whose levels check reads the cluster's report), and the
+#                        project's own checks, the spare checks and the abutment and seam checks on its layouts
+#   make signoff-1ghz    builds the 1.0 GHz grade's levels from the frozen RTL and signs them off with
 #                        signoff/<level>-1ghz.toml, with the own checks and the spare checks on its layouts
-#   make signoff-col     builds the column derivative's levels from the same RTL and signs them off with
+#   make signoff-col     builds the column derivative's levels from the frozen RTL and signs them off with
 #                        signoff/<level>-col.toml, with the own checks and the spare checks on its layouts
-#   make signoff-rev3    applies the ECO eco/clip_flag to revision 2's routed layouts, writes the ECO'd cluster's
-#                        views, signs off the ECO'd cluster and then the ECO'd top with signoff/<level>-rev3.toml,
-#                        and runs the own checks, the spare checks, the listing of the used spare flops' faults
-#                        and the abutment and seam checks on revision 3's layouts (REVISION=3)
 #   make signoff-par     builds the parity derivative's levels from its patched RTL (flow/variant.mk) and signs
-#                        them off with signoff/<level>-par.toml, whose top is held to revision 3's final tile
-#                        (pins, pin order, outline), with the own checks and the spare checks on its layouts
-# make signoff-base signs off the base layouts of the frozen RTL alone, of the variant that VARIANT names.
+#                        them off with signoff/<level>-par.toml, whose top is held to the row product's final
+#                        tile (pins, pin order, outline), with the own checks and the spare checks on its layouts
+# make signoff-base signs off the layouts of the product that VARIANT names.
 SIGNOFF_OUT_dsp_cluster := $(BUILD)/signoff_dsp_cluster
 SIGNOFF_OUT_jinghu_dsp := $(BUILD)/signoff_jinghu_dsp
 
@@ -222,82 +207,48 @@ signoff-dsp_cluster: gds-dsp_cluster $(GRADE_DESIGNS) $(VARIANT_SIGNOFF_INPUTS)
 signoff-jinghu_dsp: gds-jinghu_dsp $(GRADE_DESIGNS) $(VARIANT_SIGNOFF_INPUTS)
 	signoff run signoff/jinghu_dsp$(VARIANT_SUFFIX).toml --out $(SIGNOFF_OUT_jinghu_dsp) $(SIGNOFF_ARGS)
 
-# The metal-only ECOs are the 900 MHz row product's alone.
-ifneq ($(VARIANT),)
-ifneq ($(filter signoff-eco-% eco-% eco signoff-rev3% check-abstract-bad,$(MAKECMDGOALS)),)
-$(error the ECOs in eco/ are the 900 MHz row product's: call $(filter signoff-eco-% eco-% eco signoff-rev3% check-abstract-bad,$(MAKECMDGOALS)) without VARIANT)
-endif
-endif
-
-signoff-eco-dsp_cluster: eco-dsp_cluster
-	signoff run signoff/dsp_cluster-eco.toml --out $(SIGNOFF_OUT_dsp_cluster)-eco $(SIGNOFF_ARGS)
-
-# The frozen check holds the ECO'd top against the base's final layout, which the ECO itself does not need.
-signoff-eco-jinghu_dsp: eco-jinghu_dsp $(ECO_DESIGN) $(ECO_SYNTH)/jinghu_dsp.v $(BUILD)/jinghu_dsp/backend/6_final.odb
-	signoff run signoff/jinghu_dsp-eco.toml --out $(SIGNOFF_OUT_jinghu_dsp)-eco $(SIGNOFF_ARGS)
-
-# Revision 3: each level against the patched RTL and its synthesis, and held to its base's final layout. The top
-# reads the ECO'd cluster's views and its report.
-REV3_BUILD = $(ECO_BUILD_clip_flag)
-signoff-rev3-dsp_cluster: eco-rev3-dsp_cluster $(REV3_BUILD)/designs/dsp_cluster.json $(REV3_BUILD)/synth/dsp_cluster.v \
-	$(BUILD)/dsp_cluster/backend/6_final.odb
-	signoff run signoff/dsp_cluster-rev3.toml --out $(SIGNOFF_OUT_dsp_cluster)-rev3 $(SIGNOFF_ARGS)
-
-signoff-rev3-jinghu_dsp: eco-rev3-jinghu_dsp eco-rev3-views $(REV3_BUILD)/designs/jinghu_dsp.json $(REV3_BUILD)/synth/jinghu_dsp.v \
-	$(BUILD)/jinghu_dsp/backend/6_final.odb
-	signoff run signoff/jinghu_dsp-rev3.toml --out $(SIGNOFF_OUT_jinghu_dsp)-rev3 $(SIGNOFF_ARGS)
-
 signoff-base:
 	$(MAKE) signoff-dsp_cluster
 	$(MAKE) signoff-jinghu_dsp
 	$(MAKE) checks CHECK_STAGE=final FINAL_LAYOUT=backend
 
-# Each product's calls name its VARIANT and REVISION, so that a variable on the command line reaches no other.
+# Each product's calls name its VARIANT, so that a variable on the command line reaches no other.
 signoff-900mhz:
-	$(MAKE) VARIANT= REVISION= signoff-eco-dsp_cluster
-	$(MAKE) VARIANT= REVISION= signoff-eco-jinghu_dsp
-	$(MAKE) VARIANT= REVISION= checks CHECK_STAGE=final FINAL_LAYOUT=eco
+	$(MAKE) VARIANT= signoff-base
+	$(MAKE) VARIANT= check-spares-dsp_cluster check-spares-jinghu_dsp check-abutment check-abutment-bad \
+		check-abutment-edges-bad check-seam-bad
 
 signoff-1ghz:
-	$(MAKE) VARIANT=1ghz REVISION= signoff-base
-	$(MAKE) VARIANT=1ghz REVISION= check-spares-dsp_cluster check-spares-jinghu_dsp
+	$(MAKE) VARIANT=1ghz signoff-base
+	$(MAKE) VARIANT=1ghz check-spares-dsp_cluster check-spares-jinghu_dsp
 
 signoff-col:
-	$(MAKE) VARIANT=col REVISION= signoff-base
-	$(MAKE) VARIANT=col REVISION= check-spares-dsp_cluster check-spares-jinghu_dsp
-
-signoff-rev3:
-	$(MAKE) VARIANT= REVISION= signoff-rev3-dsp_cluster
-	$(MAKE) VARIANT= REVISION= signoff-rev3-jinghu_dsp
-	$(MAKE) VARIANT= REVISION=3 checks CHECK_STAGE=final
-	$(MAKE) VARIANT= REVISION=3 check-spares-dsp_cluster check-spares-jinghu_dsp check-spares-used-bad spare-faults \
-		check-spare-faults-bad check-abstract-bad check-abutment check-abutment-bad check-abutment-edges-bad check-seam-bad
+	$(MAKE) VARIANT=col signoff-base
+	$(MAKE) VARIANT=col check-spares-dsp_cluster check-spares-jinghu_dsp
 
 # The parity derivative: each level, or both with the own checks and the spare checks on its layouts.
 signoff-par-dsp_cluster:
-	$(MAKE) VARIANT=par REVISION= signoff-dsp_cluster
+	$(MAKE) VARIANT=par signoff-dsp_cluster
 
-# The top's frozen check reads revision 3's final tile.
-signoff-par-jinghu_dsp: eco-rev3-jinghu_dsp
-	$(MAKE) VARIANT=par REVISION= signoff-jinghu_dsp
+# The top's frozen check reads the row product's final tile.
+signoff-par-jinghu_dsp:
+	$(MAKE) VARIANT= gds-jinghu_dsp
+	$(MAKE) VARIANT=par signoff-jinghu_dsp
 
 signoff-par:
 	$(MAKE) signoff-par-dsp_cluster
 	$(MAKE) signoff-par-jinghu_dsp
-	$(MAKE) VARIANT=par REVISION= checks CHECK_STAGE=final FINAL_LAYOUT=backend
-	$(MAKE) VARIANT=par REVISION= check-spares-dsp_cluster check-spares-jinghu_dsp
+	$(MAKE) VARIANT=par checks CHECK_STAGE=final FINAL_LAYOUT=backend
+	$(MAKE) VARIANT=par check-spares-dsp_cluster check-spares-jinghu_dsp
 
-# The released products first, so that revision 3 can hold up none of them, and the parity derivative, whose
-# top is held to revision 3's final tile, after revision 3.
+# The row product first, since the parity derivative's top is held to its final tile.
 signoff:
 	$(MAKE) signoff-900mhz
 	$(MAKE) signoff-1ghz
 	$(MAKE) signoff-col
-	$(MAKE) signoff-rev3
 	$(MAKE) signoff-par
-.PHONY: signoff signoff-900mhz signoff-1ghz signoff-col signoff-rev3 signoff-base signoff-dsp_cluster signoff-jinghu_dsp \
-	signoff-eco-dsp_cluster signoff-eco-jinghu_dsp signoff-rev3-dsp_cluster signoff-rev3-jinghu_dsp signoff-par \
-	signoff-par-dsp_cluster signoff-par-jinghu_dsp
+.PHONY: signoff signoff-900mhz signoff-1ghz signoff-col signoff-base signoff-dsp_cluster signoff-jinghu_dsp \
+	signoff-par signoff-par-dsp_cluster signoff-par-jinghu_dsp
 
 # HAND-OFF
 # The set that chip integration takes, one folder a level in build/handoff: GDS, abstract, timing models at
@@ -306,19 +257,14 @@ signoff:
 # the run, which make is told, and gives every file's sha256 and commit:
 #   make handoff HANDOFF_RUN_dsp_cluster=cluster-route-3 HANDOFF_RUN_jinghu_dsp=top-route-5
 # The routed layouts, the cluster's views and the flat timing logs are make variables, so that a kept set
-# can be handed off too. The layouts are revision 2's; the cluster's views come from its base, which that ECO
-# keeps whole. make REVISION=3 handoff hands off revision 3 in build/handoff-rev3, with the views written
-# again from its ECO'd cluster and the flat timing of make REVISION=3 checks. A variant hands off its base
-# layouts in build/<variant>/handoff; the parity derivative's set also routes its tile east of revision 3's
-# (check-abutment-mixed), so revision 3's set must be there. HANDOFF_COMMIT_<level> names the commit that a
-# layout was built at.
-HANDOFF ?= $(BUILD)/handoff$(REVISION_SUFFIX)
+# can be handed off too. A variant hands off its layouts in build/<variant>/handoff; the parity derivative's
+# set also routes its tile beside the row product's (check-abutment-mixed), so the row product's set must be
+# there. HANDOFF_COMMIT_<level> names the commit that a layout was built at.
+HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
-# A variant, which has no ECO, hands off its base layouts.
-HANDOFF_LAYOUT := $(if $(VARIANT),backend,$(if $(REVISION_ECO),$(ECO_FOLDER_$(REVISION_ECO)),eco))
-HANDOFF_BACKEND_dsp_cluster ?= $(BUILD)/dsp_cluster/$(HANDOFF_LAYOUT)
-HANDOFF_BACKEND_jinghu_dsp ?= $(BUILD)/jinghu_dsp/$(HANDOFF_LAYOUT)
-HANDOFF_VIEWS ?= $(if $(REVISION_ECO),$(ECO_VIEWS_$(REVISION_ECO)),$(VIEWS))
+HANDOFF_BACKEND_dsp_cluster ?= $(BUILD)/dsp_cluster/backend
+HANDOFF_BACKEND_jinghu_dsp ?= $(BUILD)/jinghu_dsp/backend
+HANDOFF_VIEWS ?= $(VIEWS)
 HANDOFF_FLAT_TIMING ?= $(CHECKS_DIR)/flat_timing
 HANDOFF_COMMIT_dsp_cluster ?= HEAD
 HANDOFF_COMMIT_jinghu_dsp ?= HEAD

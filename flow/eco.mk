@@ -1,4 +1,8 @@
 # METAL-ONLY ECO
+# The Makefile no longer includes this file: every product is laid out from its RTL, and the row product's
+# RTL carries the clip flag (flow/variant.mk). It builds revisions 2 and 3 of the row product, the metal-only
+# ECOs of releases 1.2 and 1.5, at commit 34482b4 (make eco, make eco-rev3, make signoff-rev3 there). Included
+# again, it needs patched_source_rules from flow/variant.mk.
 # An ECO starts from a level's routed database and a committed change list that holds connections only, and goes
 # on through the stages after routing as they are, in a folder of its own (flow/eco.tcl). Its RTL and testbench
 # change is a patch in eco/<name>/ that is applied to a copy of the sources, so the frozen RTL in rtl/ stays as
@@ -48,29 +52,6 @@ ECO_SYNTH = $(ECO_BUILD_$(ECO))/synth
 eco_rtl = $(foreach file,$(RTL_$(2)),$(if $(filter $(file),$(ECO_PATCHED_$(1))),$(ECO_BUILD_$(1))/src/$(file),$(file)))
 eco_designs = $(foreach level,$(LEVELS),$(ECO_BUILD_$(1))/designs/$(level).json)
 
-# $(call patched_source_rules,FOLDER,PATCHES,SCRIPTS,DESIGN_COMMAND,TARGET): a copy of rtl/, tb/ and model/ in
-# FOLDER/src with PATCHES applied in their order, and each level's design description in FOLDER/designs, written
-# by $(call DESIGN_COMMAND,LEVEL). The copy's stamp follows the patches, the sources, the levels' descriptions
-# and SCRIPTS, the scripts that write the descriptions. make TARGET makes them. An ECO has one patch; a variant
-# with RTL of its own, several (flow/variant.mk).
-apply_patches = patch -s -p1 -d $(1) < $(firstword $(2))$(foreach patch,$(wordlist 2,$(words $(2)),$(2)), && patch -s -p1 -d $(1) < $(patch))
-
-define patched_source_rules
-$(1)/src/sources.sha256: FORCE
-	@$$(call write_stamp,$(2) $$(sort $$(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py)) \
-		$(foreach level,$(LEVELS),designs/$(level).json) $(3),)
-
-$(foreach level,$(LEVELS),$(1)/designs/$(level).json) &: $(1)/src/sources.sha256
-	@rm -rf $(1)/src/rtl $(1)/src/tb $(1)/src/model
-	@mkdir -p $(1)/src $(1)/designs
-	@cp -r rtl tb model $(1)/src/
-	@$(call apply_patches,$(1)/src,$(2))
-	@$(foreach level,$(LEVELS),$(call $(4),$(level)) &&) true
-
-$(5): $(foreach level,$(LEVELS),$(1)/designs/$(level).json)
-.PHONY: $(5)
-endef
-
 # An ECO's descriptions: each level's own with the files that its patch changes taken from the copy.
 eco_design_command = python3 scripts/eco_design.py --design designs/$(2).json --patch $(ECO_DIR_$(1))/design.patch \
 	--copy $(ECO_BUILD_$(1))/src --out $(ECO_BUILD_$(1))/designs/$(2).json
@@ -102,15 +83,6 @@ $(ECO_BUILD_$(1))/synth/$(2).v: $(ECO_BUILD_$(1))/synth/$(2)/inputs.sha256
 	@cat $(ECO_BUILD_$(1))/synth/$(2)/results.rpt
 	@cp $(ECO_BUILD_$(1))/synth/$(2)/$(2).v $$@
 endef
-
-# A variant's descriptions: each level's own after each of its patches in turn (scripts/eco_design.py), with the
-# files that the patches add and the macros of the patched RTL (scripts/variant_design.py). make VARIANT=par
-# sources makes them.
-variant_design_command = python3 scripts/variant_design.py --design designs/$(1).json $(addprefix --patch ,$(VARIANT_PATCHES)) \
-	--copy $(VARIANT_SRC) --out $(BUILD)/designs/$(1).json
-ifneq ($(VARIANT_PATCHES),)
-$(eval $(call patched_source_rules,$(BUILD),$(VARIANT_PATCHES),scripts/eco_design.py scripts/variant_design.py,variant_design_command,sources))
-endif
 
 $(foreach eco,$(ECOS),$(eval $(call eco_source_rules,$(eco))) \
 	$(foreach level,$(LEVELS),$(eval $(call eco_synthesis_rules,$(eco),$(level)))))
@@ -265,3 +237,37 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call sram_slack_rules,$(level))))
 sram-slack-rev3: $(foreach level,$(LEVELS),sram-slack-rev3-$(level))
 .PHONY: sram-slack-rev3
+
+# USED SPARE FLIP-FLOPS AND THEIR FAULTS
+# The spare flip-flops that the change lists of the final layouts' ECO put to use stand outside the scan chains.
+# scripts/spare_faults.py lists them from the final netlist of each level, and the pins in their D and QN cones
+# whose stuck-at faults no chain observes, into $(CHECKS_DIR)/spare_faults_<level>.txt. It fails on a used
+# spare flop that the lists do not name, or one that they name and the netlist does not clock.
+final_eco = $(firstword $(foreach eco,$(ECOS),$(if $(filter $(FINAL_LAYOUT),$(ECO_FOLDER_$(eco))),$(eco))))
+
+spare-faults:
+	@$(if $(final_eco),,echo "spare faults FAIL: FINAL_LAYOUT=$(FINAL_LAYOUT) holds no ECO's layouts (REVISION=3, or FINAL_LAYOUT=eco)"; exit 1)
+	@mkdir -p $(CHECKS_DIR)
+	@$(foreach level,$(LEVELS),echo "used spare flip-flops of $(level): $(CHECKS_DIR)/spare_faults_$(level).txt"; \
+		$(call require_files,$(BUILD)/$(level)/$(FINAL_LAYOUT)/6_final.v,spare faults); \
+		$(call spare_faults,$(level),$(BUILD)/$(level)/$(FINAL_LAYOUT)/6_final.v,$(call level_macro_lef,$(level),$(FINAL_VIEWS)),\
+			$(call eco_history_changes,$(final_eco),$(level))) > $(CHECKS_DIR)/spare_faults_$(level).txt \
+			|| { cat $(CHECKS_DIR)/spare_faults_$(level).txt; exit 1; }; \
+		grep -E '^(FAIL|SPARE FAULTS)' $(CHECKS_DIR)/spare_faults_$(level).txt;)
+.PHONY: spare-faults
+
+# The listing must give exactly the expected tables for a hand-made netlist with one used spare flop, and fail on
+# change lists that leave out a clocked spare flop, name one whose clock is still tied and name one that the
+# netlist lacks.
+SPARE_FAULTS_CASE := tests/cases/spare_faults_bad
+check-spare-faults-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call spare_faults,spare_faults_case,$(SPARE_FAULTS_CASE)/cluster.v,,$(SPARE_FAULTS_CASE)/good.changes) \
+		> $(CHECKS_DIR)/spare_faults_good.txt || { cat $(CHECKS_DIR)/spare_faults_good.txt; exit 1; }
+	@diff $(SPARE_FAULTS_CASE)/expected_listing.txt $(CHECKS_DIR)/spare_faults_good.txt \
+		|| { echo "the spare fault listing of the hand-made netlist differs from the expected one"; exit 1; }
+	@if $(call spare_faults,spare_faults_case,$(SPARE_FAULTS_CASE)/cluster.v,,$(SPARE_FAULTS_CASE)/bad.changes) \
+		> $(CHECKS_DIR)/spare_faults_bad.txt; then echo "the spare fault listing passed change lists that miss its flops"; exit 1; fi
+	@grep '^FAIL' $(CHECKS_DIR)/spare_faults_bad.txt | diff $(SPARE_FAULTS_CASE)/expected.txt - \
+		&& echo "the spare fault listing gives the expected tables and fails the change lists that miss its flops as expected"
+.PHONY: check-spare-faults-bad

@@ -112,10 +112,7 @@ pdn-$(1): $$(LAYOUT_$(1))/2_pdn.odb
 place-$(1): $$(LAYOUT_$(1))/3_place.odb
 check-floorplan-$(1): $$(LAYOUT_$(1))/floorplan_check.passed
 check-floorplan-early-$(1): $$(LAYOUT_$(1))/floorplan_early_check.passed
-# A revision's spares are checked on its final layout instead (flow/eco.mk).
-ifeq ($(REVISION),)
 check-spares-$(1): $$(LAYOUT_$(1))/spares_check.passed
-endif
 .PHONY: floorplan-$(1) pdn-$(1) place-$(1) check-floorplan-$(1) check-floorplan-early-$(1) check-spares-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))

@@ -1,13 +1,15 @@
-# VARIANTS WITH RTL OF THEIR OWN
-# The parity derivative (VARIANT=par) is the only variant whose RTL is not the frozen RTL: a copy of rtl/, tb/
-# and model/ in build/par/src with revision 3's patch and then the derivative's own applied, in that order
-# (VARIANT_PATCHES), by the same rules that make an ECO's patched sources (patched_source_rules in
-# flow/eco.mk). Its design descriptions, build/par/designs/<level>.json, are the levels' own with every patched
-# file taken from the copy, the files that the patches add where the levels use them, and the macros of the
-# patched RTL (scripts/variant_design.py). Each level's synthesis and equivalence check read the files that its
-# description lists, so they follow the copy's content.
-VARIANT_PATCHES_par := eco/clip_flag/design.patch variants/par/design.patch
-VARIANT_PATCHES := $(VARIANT_PATCHES_$(VARIANT))
+# PRODUCTS WITH RTL OF THEIR OWN
+# The row product and the parity derivative are built from a copy of rtl/, tb/ and model/ in $(BUILD)/src with
+# their patches applied in order (VARIANT_PATCHES): the row product's RTL is the frozen RTL with the clip flag
+# (eco/clip_flag/design.patch, ID 0x4A480003), and the parity derivative's is that with its own patch after it.
+# The 1.0 GHz grade and the column derivative read the frozen RTL as it is. Each product's design descriptions,
+# $(BUILD)/designs/<level>.json, are the levels' own with every patched file taken from the copy, the files that
+# the patches add where the levels use them, and the macros of the patched RTL (scripts/variant_design.py). Each
+# level's synthesis and equivalence check read the files that its description lists, so they follow the copy's
+# content. make sources (with the product's VARIANT) writes them.
+ROW_PATCHES := eco/clip_flag/design.patch
+VARIANT_PATCHES_par := $(ROW_PATCHES) variants/par/design.patch
+VARIANT_PATCHES := $(if $(VARIANT),$(VARIANT_PATCHES_$(VARIANT)),$(ROW_PATCHES))
 
 # SRAMS
 # The kit's SRAMs that each level instantiates, where a variant's differ from the row product's: in the parity
@@ -23,12 +25,45 @@ VARIANT_SRAMS_jinghu_dsp := $(VARIANT_SRAMS_$(VARIANT)_jinghu_dsp)
 ifneq ($(VARIANT_PATCHES),)
 VARIANT_SRC := $(BUILD)/src
 VARIANT_DESIGNS := $(foreach level,$(LEVELS),$(BUILD)/designs/$(level).json)
+endif
 
 # Synthesis reads the slow views of every SRAM of the variant, the kit's cells' first.
 VARIANT_SRAMS := $(sort $(VARIANT_SRAMS_dsp_cluster) $(VARIANT_SRAMS_jinghu_dsp))
+ifneq ($(VARIANT_SRAMS),)
 MACRO_LIBS := $(foreach sram,$(VARIANT_SRAMS),$(ASAP7_LIB_DIR)/$(sram).lib)
 SLOW_LIBS := $(SLOW_CELL_LIBS) $(MACRO_LIBS)
 SYNTH_LEFS := $(filter-out $(ASAP7_LEF_DIR)/fakeram%,$(SYNTH_LEFS)) $(foreach sram,$(VARIANT_SRAMS),$(ASAP7_LEF_DIR)/$(sram).lef)
+endif
+
+# PATCHED SOURCES
+# $(call patched_source_rules,FOLDER,PATCHES,SCRIPTS,DESIGN_COMMAND,TARGET): a copy of rtl/, tb/ and model/ in
+# FOLDER/src with PATCHES applied in their order, and each level's design description in FOLDER/designs, written
+# by $(call DESIGN_COMMAND,LEVEL). The copy's stamp follows the patches, the sources, the levels' descriptions
+# and SCRIPTS, the scripts that write the descriptions. make TARGET makes them.
+apply_patches = patch -s -p1 -d $(1) < $(firstword $(2))$(foreach patch,$(wordlist 2,$(words $(2)),$(2)), && patch -s -p1 -d $(1) < $(patch))
+
+define patched_source_rules
+$(1)/src/sources.sha256: FORCE
+	@$$(call write_stamp,$(2) $$(sort $$(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py)) \
+		$(foreach level,$(LEVELS),designs/$(level).json) $(3),)
+
+$(foreach level,$(LEVELS),$(1)/designs/$(level).json) &: $(1)/src/sources.sha256
+	@rm -rf $(1)/src/rtl $(1)/src/tb $(1)/src/model
+	@mkdir -p $(1)/src $(1)/designs
+	@cp -r rtl tb model $(1)/src/
+	@$(call apply_patches,$(1)/src,$(2))
+	@$(foreach level,$(LEVELS),$(call $(4),$(level)) &&) true
+
+$(5): $(foreach level,$(LEVELS),$(1)/designs/$(level).json)
+.PHONY: $(5)
+endef
+
+# A product's descriptions: each level's own after each of its patches in turn (scripts/eco_design.py), with the
+# files that the patches add and the macros of the patched RTL (scripts/variant_design.py).
+variant_design_command = python3 scripts/variant_design.py --design designs/$(1).json $(addprefix --patch ,$(VARIANT_PATCHES)) \
+	--copy $(VARIANT_SRC) --out $(BUILD)/designs/$(1).json
+ifneq ($(VARIANT_PATCHES),)
+$(eval $(call patched_source_rules,$(BUILD),$(VARIANT_PATCHES),scripts/eco_design.py scripts/variant_design.py,variant_design_command,sources))
 endif
 
 # CONSTRAINTS AND SIGN-OFF INCLUDES

@@ -11,7 +11,7 @@
 # layout from LAYOUT_VARIANT.
 # The check also takes two different tiles, the first (west) tile's abstract and models and the second (east)
 # tile's, each timed with its own model; by default the second tile is the first. check-abutment-mixed puts
-# revision 3's tile west of the tile of this call's hand-off, and check-abutment-mixed-west puts it east of it
+# the row product's tile west of the tile of this call's hand-off, and check-abutment-mixed-west puts it east of it
 # (MIXED ROW below).
 ABUTMENT_VIEWS ?= $(HANDOFF)/jinghu_dsp
 ABUTMENT_OUT := $(CHECKS_DIR)/abutment
@@ -89,17 +89,17 @@ $(ABUTMENT_OUT)/seam_passed: $(ABUTMENT_OUT)/seam.sha256
 check-abutment: $(ABUTMENT_OUT)/passed $(ABUTMENT_OUT)/seam_passed
 
 # MIXED ROW
-# A row of two different tiles: revision 3's tile west (ABUTMENT_MIXED_WEST, its hand-off) and the tile of this
-# call's hand-off east (ABUTMENT_VIEWS), such as the parity derivative's with make VARIANT=par
-# check-abutment-mixed. Every pin that the SoC reaches is routed as in the row of one tile, through revision 3's
-# corridor, whose size comes from the row product's settings; the hop is timed with each tile's own model at the
+# A row of two different tiles: the row product's tile west (ABUTMENT_MIXED_WEST, its hand-off) and the tile of
+# this call's hand-off east (ABUTMENT_VIEWS), such as the parity derivative's with make VARIANT=par
+# check-abutment-mixed. Every pin that the SoC reaches is routed as in the row of one tile, through the row
+# product's corridor, whose size comes from the row product's settings; the hop is timed with each tile's own model at the
 # row's clk period, the longer of the two products' (their locked limits), since one clk drives the row. Only a
 # row takes two tiles here: the column derivative's tiles stack on their own.
-# check-abutment-mixed-west puts the tile of this call's hand-off west of revision 3's, through its own corridor
-# (ABUTMENT_CORRIDOR, from its settings), at the same clk period. check-seam-mixed judges the routed layouts'
-# shapes at the seam in both orders: revision 3's east edge against this tile's west edge, and this tile's east
-# edge against revision 3's west edge.
-ABUTMENT_MIXED_WEST ?= build/handoff-rev3/jinghu_dsp
+# check-abutment-mixed-west puts the tile of this call's hand-off west of the row product's, through its own
+# corridor (ABUTMENT_CORRIDOR, from its settings), at the same clk period. check-seam-mixed judges the routed
+# layouts' shapes at the seam in both orders: the row product's east edge against this tile's west edge, and this
+# tile's east edge against the row product's west edge.
+ABUTMENT_MIXED_WEST ?= build/handoff/jinghu_dsp
 ABUTMENT_MIXED_OUT := $(ABUTMENT_OUT)/mixed
 ABUTMENT_MIXED_SETTINGS := flow/jinghu_dsp/settings.tcl
 ABUTMENT_MIXED_CORRIDOR := $(call abutment_corridor,$(ABUTMENT_MIXED_SETTINGS))
@@ -109,7 +109,7 @@ ABUTMENT_MIXED_PERIOD_PS = $(or $(shell west=$$(python3 scripts/grade_period.py 
 ifneq ($(filter check-abutment-mixed% check-seam-mixed%,$(MAKECMDGOALS)),)
 $(if $(filter row,$(ABUTMENT_STACKING)),,$(error $(filter check-abutment-mixed% check-seam-mixed%,$(MAKECMDGOALS)) puts two tiles in a row: call it without VARIANT=$(VARIANT)))
 endif
-# $(call abutment_mixed,EAST_LEF,OUT): the check of revision 3's tile west of the tile that EAST_LEF abstracts,
+# $(call abutment_mixed,EAST_LEF,OUT): the check of the row product's tile west of the tile that EAST_LEF abstracts,
 # with the models of this call's hand-off.
 abutment_mixed = $(call check_abutment,$(ABUTMENT_MIXED_WEST)/jinghu_dsp.lef,$(ABUTMENT_MIXED_WEST),$(2),$(1),$(ABUTMENT_VIEWS),$(ABUTMENT_MIXED_CORRIDOR),$(ABUTMENT_MIXED_PERIOD_PS))
 
@@ -125,10 +125,10 @@ $(ABUTMENT_MIXED_OUT)/passed: $(ABUTMENT_MIXED_OUT)/inputs.sha256
 
 check-abutment-mixed: $(ABUTMENT_MIXED_OUT)/passed
 
-# The other order: the tile of this call's hand-off west, revision 3's east.
+# The other order: the tile of this call's hand-off west, the row product's east.
 ABUTMENT_MIXED_WEST_OUT := $(ABUTMENT_OUT)/mixed_west
 # $(call abutment_mixed_west,WEST_LEF,OUT): the check of the tile that WEST_LEF abstracts, with the models of
-# this call's hand-off and its own corridor, west of revision 3's tile.
+# this call's hand-off and its own corridor, west of the row product's tile.
 abutment_mixed_west = $(call check_abutment,$(1),$(ABUTMENT_VIEWS),$(2),$(ABUTMENT_MIXED_WEST)/jinghu_dsp.lef,$(ABUTMENT_MIXED_WEST),$(ABUTMENT_CORRIDOR),$(ABUTMENT_MIXED_PERIOD_PS))
 
 $(ABUTMENT_MIXED_WEST_OUT)/inputs.sha256: FORCE $(call abutment_views,$(ABUTMENT_VIEWS)) $(call abutment_views,$(ABUTMENT_MIXED_WEST))
@@ -143,12 +143,12 @@ $(ABUTMENT_MIXED_WEST_OUT)/passed: $(ABUTMENT_MIXED_WEST_OUT)/inputs.sha256
 
 check-abutment-mixed-west: $(ABUTMENT_MIXED_WEST_OUT)/passed
 
-# The seam in both orders, from revision 3's routed top (SEAM_MIXED_DEF, whose abstract is in its hand-off) and
-# its macros' abstracts, which are the row product's SRAMs and revision 3's cluster from its hand-off.
-SEAM_MIXED_DEF ?= build/jinghu_dsp/rev3/6_final.def
+# The seam in both orders, from the row product's routed top (SEAM_MIXED_DEF, whose abstract is in its hand-off)
+# and its macros' abstracts, which are the row product's SRAMs and cluster from its hand-off.
+SEAM_MIXED_DEF ?= build/jinghu_dsp/backend/6_final.def
 SEAM_MIXED_MACRO_LEF ?= $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	$(dir $(ABUTMENT_MIXED_WEST))dsp_cluster/dsp_cluster.lef
-SEAM_MIXED_ORDERS := rev3_west rev3_east
+SEAM_MIXED_ORDERS := row_west row_east
 $(ABUTMENT_MIXED_OUT)/seam.sha256: FORCE $(SEAM_MIXED_DEF) $(SEAM_MIXED_MACRO_LEF) $(HANDOFF_BACKEND_jinghu_dsp)/6_final.odb $(SEAM_MACRO_LEF)
 	@$(call write_stamp,$(SEAM_MIXED_DEF) $(SEAM_MIXED_MACRO_LEF) $(SEAM_DEF) $(SEAM_MACRO_LEF) scripts/check_seam.tcl scripts/layout_common.tcl \
 		$(ABUTMENT_MIXED_SETTINGS) $(call level_settings,jinghu_dsp),$(PNR_VERSION) $(PLATFORM_DIR) $(SEAM_MIXED_ORDERS))
@@ -156,10 +156,10 @@ $(ABUTMENT_MIXED_OUT)/seam.sha256: FORCE $(SEAM_MIXED_DEF) $(SEAM_MIXED_MACRO_LE
 $(ABUTMENT_MIXED_OUT)/seam_passed: $(ABUTMENT_MIXED_OUT)/seam.sha256
 	@rm -f $@
 	@failed=0; \
-	echo "seam of revision 3's tile from $(SEAM_MIXED_DEF) west of the tile from $(SEAM_DEF): $(ABUTMENT_MIXED_OUT)/seam_rev3_west.log"; \
-	($(call check_seam,$(SEAM_MIXED_DEF),$(SEAM_MIXED_MACRO_LEF),$(ABUTMENT_MIXED_OUT)/seam_rev3_west.log,$(SEAM_DEF),$(SEAM_MACRO_LEF),)) || failed=1; \
-	echo "seam of the tile from $(SEAM_DEF) west of revision 3's tile from $(SEAM_MIXED_DEF): $(ABUTMENT_MIXED_OUT)/seam_rev3_east.log"; \
-	($(call check_seam,$(SEAM_DEF),$(SEAM_MACRO_LEF),$(ABUTMENT_MIXED_OUT)/seam_rev3_east.log,$(SEAM_MIXED_DEF),$(SEAM_MIXED_MACRO_LEF),$(VARIANT))) || failed=1; \
+	echo "seam of the row product's tile from $(SEAM_MIXED_DEF) west of the tile from $(SEAM_DEF): $(ABUTMENT_MIXED_OUT)/seam_row_west.log"; \
+	($(call check_seam,$(SEAM_MIXED_DEF),$(SEAM_MIXED_MACRO_LEF),$(ABUTMENT_MIXED_OUT)/seam_row_west.log,$(SEAM_DEF),$(SEAM_MACRO_LEF),)) || failed=1; \
+	echo "seam of the tile from $(SEAM_DEF) west of the row product's tile from $(SEAM_MIXED_DEF): $(ABUTMENT_MIXED_OUT)/seam_row_east.log"; \
+	($(call check_seam,$(SEAM_DEF),$(SEAM_MACRO_LEF),$(ABUTMENT_MIXED_OUT)/seam_row_east.log,$(SEAM_MIXED_DEF),$(SEAM_MIXED_MACRO_LEF),$(VARIANT))) || failed=1; \
 	exit $$failed
 	@cp $< $@
 
@@ -172,8 +172,8 @@ check-seam-mixed: $(ABUTMENT_MIXED_OUT)/seam_passed
 # layers, in the north tile, and onto the column's south boundary in the south tile.
 # $(call abutment_bad_case,CASE_FOLDER,SED,OUT,WHAT[,mixed|mixed_west]): the check on a copy of the abstract that
 # SED edits, which must move exactly one LEF line for each of its commands, and must fail with the findings of
-# CASE_FOLDER. With mixed, the copy is the east tile's, west of which stands revision 3's tile as it is; with
-# mixed_west, the copy is the west tile's, east of which stands revision 3's tile (MIXED ROW).
+# CASE_FOLDER. With mixed, the copy is the east tile's, west of which stands the row product's tile as it is;
+# with mixed_west, the copy is the west tile's, east of which stands the row product's tile (MIXED ROW).
 define abutment_bad_case
 	@rm -rf $(3) && mkdir -p $(3)
 	@sed -f $(1)/$(2) $(ABUTMENT_VIEWS)/jinghu_dsp.lef > $(3)/jinghu_dsp.lef
@@ -206,9 +206,9 @@ check-abutment-mixed-bad: $(call abutment_views,$(ABUTMENT_MIXED_WEST)) $(call a
 	$(call abutment_bad_case,tests/cases/abutment_mixed_bad,move_pin.sed,$(ABUTMENT_MIXED_OUT)/bad,an east tile with a register pin moved off its edge,mixed)
 
 # In the other order it must fail on a west tile whose abstract differs from the east tile's: the west tile's
-# reg_wdata[3] moved 20 um into the abstract, where no wire from the row's west boundary can reach it. Revision
-# 3's abstract east of it keeps the pin on its edge, so only the west tile's net fails; a check that took
-# revision 3's abstract for both would pass.
+# reg_wdata[3] moved 20 um into the abstract, where no wire from the row's west boundary can reach it. The row
+# product's abstract east of it keeps the pin on its edge, so only the west tile's net fails; a check that took
+# the row product's abstract for both would pass.
 check-abutment-mixed-west-bad: $(call abutment_views,$(ABUTMENT_MIXED_WEST)) $(call abutment_views,$(ABUTMENT_VIEWS))
 	$(call abutment_bad_case,tests/cases/abutment_mixed_west_bad,move_pin.sed,$(ABUTMENT_MIXED_WEST_OUT)/bad,a west tile with a register pin moved off its edge,mixed_west)
 .PHONY: check-abutment-mixed check-abutment-mixed-west check-abutment-mixed-bad check-abutment-mixed-west-bad check-seam-mixed

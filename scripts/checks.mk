@@ -3,28 +3,17 @@
 # and fails when it cannot run. Each has a case in tests/cases that it must fail.
 include tools/checks.mk
 
-CHECKS_DIR := $(BUILD)/checks$(REVISION_SUFFIX)
+CHECKS_DIR := $(BUILD)/checks
 
 # NETLISTS
 # CHECK_STAGE names the netlists judged: synth, place (the stitched netlist) or final (the routed one).
-# FINAL_LAYOUT names the folder of the final layouts: backend for the base, eco for the ECO'd layouts.
-# REVISION=3 judges revision 3: its final layouts in build/<level>/rev3, and in place of the frozen RTL and its
-# synthesis the patched RTL and the patched RTL's synthesis (flow/eco.mk). It has no placed stage of its own.
-ifneq ($(REVISION_ECO),)
-CHECK_STAGE ?= final
-$(if $(filter place,$(CHECK_STAGE)),$(error REVISION=$(REVISION) has no placed netlists of its own: call it with CHECK_STAGE=final))
-$(if $(filter-out $(ECO_FOLDER_$(REVISION_ECO)),$(FINAL_LAYOUT)),$(error REVISION=$(REVISION) judges the layouts in $(ECO_FOLDER_$(REVISION_ECO)), not FINAL_LAYOUT=$(FINAL_LAYOUT)))
-FINAL_LAYOUT := $(ECO_FOLDER_$(REVISION_ECO))
-check_rtl = $(call eco_rtl,$(REVISION_ECO),$(1))
-synth_netlist = $(ECO_BUILD_$(REVISION_ECO))/synth/$(1).v
-else
+# FINAL_LAYOUT names the folder of the final layouts.
 CHECK_STAGE ?= place
 FINAL_LAYOUT ?= backend
 check_rtl = $(RTL_$(1))
 synth_netlist = $(BUILD)/$(1)/synth/$(1).v
-endif
 # The cluster's views of the final layouts, for the checks that time one level alone.
-FINAL_VIEWS := $(if $(REVISION_ECO),$(ECO_VIEWS_$(REVISION_ECO)),$(VIEWS))
+FINAL_VIEWS := $(VIEWS)
 stage_netlist = $(if $(filter synth,$(2)),$(call synth_netlist,$(1)),$(BUILD)/$(1)/$(if $(filter final,$(2)),$(FINAL_LAYOUT)/6_final.v,layout/3_place.v))
 stage_netlists_dsp_cluster = $(call stage_netlist,dsp_cluster,$(1))
 stage_netlists_jinghu_dsp = $(call stage_netlist,jinghu_dsp,$(1)) $(call stage_netlist,dsp_cluster,$(1))
@@ -86,14 +75,15 @@ check-scan-shift-bad: $(CELL_MODELS)
 .PHONY: check-scan-shift-bad
 
 # FOUR-STATE RESET
-# The RTL and the netlists of RESET_STAGES, each started unknown, reset and left idle. Revision 3 also reads its
-# CLIP register in every cluster after the idle edges (RESET_DEFINES): the flag has a reset and takes the three
-# clip registers, which have none, on every edge, so a clip register that is not known after reset leaves the
-# flag unknown too. The parity derivative, which carries revision 3's RTL, reads CLIP too, and PERR and
+# The RTL and the netlists of RESET_STAGES, each started unknown, reset and left idle. The row product also reads
+# its CLIP register in every cluster after the idle edges (RESET_DEFINES): the flag has a reset and takes the
+# three clip registers, which have none, on every edge, so a clip register that is not known after reset leaves
+# the flag unknown too. The parity derivative, which carries the row product's RTL, reads CLIP too, and PERR and
 # PERR_CTRL of every cluster and of the top, beside STATUS (its bit 4, perr), which every level reads.
 RESET_STAGES ?= synth $(CHECK_STAGE)
+RESET_DEFINES_row := CLIP_REGISTER
 RESET_DEFINES_par := CLIP_REGISTER PARITY_REGISTERS
-RESET_DEFINES := $(if $(filter clip_flag,$(REVISION_ECO)),CLIP_REGISTER)$(if $(RESET_DEFINES_$(VARIANT)), $(RESET_DEFINES_$(VARIANT)))
+RESET_DEFINES := $(RESET_DEFINES_$(or $(VARIANT),row))
 reset_x_rtl = $(call simulate_rtl,check_reset_x,$(2),LEVEL_$(1) $(CLK_DEFINE) $(4),$(3) $(MODELS) \
 	scripts/check_reset_x.sv,$(2)/rtl.log); \
 	grep -E 'unknown|^clk period| ns: read |^RESET X ' $(2)/rtl.log || tail -n 20 $(2)/rtl.log; grep -q '^RESET X PASS' $(2)/rtl.log
@@ -395,9 +385,9 @@ check-grade-figures-bad:
 # The worst setup slack at SS and hold slack at FF of each interface group of the cluster (PORTS BY INTERFACE
 # in constraints/dsp_cluster.func.sdc), as the partition budget table of doc/integration.rst gives them: the
 # cluster from its input ports and to its output ports, and the top into the input pins of its cluster
-# instances, through the cluster's view of the corner. Each level's routed layout in FINAL_LAYOUT (eco for the
-# 900 MHz product, backend for a grade) is timed alone with its own SPEF, one session a level and corner
-# (scripts/port_slacks.tcl). PORT_SLACKS_GROUPS may name other groups, PORT_SLACKS_LEVELS one level.
+# instances, through the cluster's view of the corner. Each level's routed layout in FINAL_LAYOUT is timed
+# alone with its own SPEF, one session a level and corner (scripts/port_slacks.tcl). PORT_SLACKS_GROUPS may name
+# other groups, PORT_SLACKS_LEVELS one level.
 PORT_SLACKS_LEVELS ?= $(LEVELS)
 PORT_SLACKS_CORNERS := SS FF
 PORT_SLACKS_THREADS := 4
@@ -456,40 +446,8 @@ check-port-slacks-tile-bad:
 		&& echo "the port slack check fails the unread line, the missing tile port and the group without a timed path as expected"
 .PHONY: check-port-slacks-tile-bad
 
-# USED SPARE FLIP-FLOPS AND THEIR FAULTS
-# The spare flip-flops that the change lists of the final layouts' ECO put to use stand outside the scan chains.
-# scripts/spare_faults.py lists them from the final netlist of each level, and the pins in their D and QN cones
-# whose stuck-at faults no chain observes, into $(CHECKS_DIR)/spare_faults_<level>.txt. It fails on a used
-# spare flop that the lists do not name, or one that they name and the netlist does not clock.
-final_eco = $(firstword $(foreach eco,$(ECOS),$(if $(filter $(FINAL_LAYOUT),$(ECO_FOLDER_$(eco))),$(eco))))
+# NETLIST READER
 spare_faults = python3 scripts/spare_faults.py --level $(1) --netlist $(2) --lef $(CELL_LEF) $(3) --changes $(4)
-
-spare-faults:
-	@$(if $(final_eco),,echo "spare faults FAIL: FINAL_LAYOUT=$(FINAL_LAYOUT) holds no ECO's layouts (REVISION=3, or FINAL_LAYOUT=eco)"; exit 1)
-	@mkdir -p $(CHECKS_DIR)
-	@$(foreach level,$(LEVELS),echo "used spare flip-flops of $(level): $(CHECKS_DIR)/spare_faults_$(level).txt"; \
-		$(call require_files,$(BUILD)/$(level)/$(FINAL_LAYOUT)/6_final.v,spare faults); \
-		$(call spare_faults,$(level),$(BUILD)/$(level)/$(FINAL_LAYOUT)/6_final.v,$(call level_macro_lef,$(level),$(FINAL_VIEWS)),\
-			$(call eco_history_changes,$(final_eco),$(level))) > $(CHECKS_DIR)/spare_faults_$(level).txt \
-			|| { cat $(CHECKS_DIR)/spare_faults_$(level).txt; exit 1; }; \
-		grep -E '^(FAIL|SPARE FAULTS)' $(CHECKS_DIR)/spare_faults_$(level).txt;)
-.PHONY: spare-faults
-
-# The listing must give exactly the expected tables for a hand-made netlist with one used spare flop, and fail on
-# change lists that leave out a clocked spare flop, name one whose clock is still tied and name one that the
-# netlist lacks.
-SPARE_FAULTS_CASE := tests/cases/spare_faults_bad
-check-spare-faults-bad:
-	@mkdir -p $(CHECKS_DIR)
-	@$(call spare_faults,spare_faults_case,$(SPARE_FAULTS_CASE)/cluster.v,,$(SPARE_FAULTS_CASE)/good.changes) \
-		> $(CHECKS_DIR)/spare_faults_good.txt || { cat $(CHECKS_DIR)/spare_faults_good.txt; exit 1; }
-	@diff $(SPARE_FAULTS_CASE)/expected_listing.txt $(CHECKS_DIR)/spare_faults_good.txt \
-		|| { echo "the spare fault listing of the hand-made netlist differs from the expected one"; exit 1; }
-	@if $(call spare_faults,spare_faults_case,$(SPARE_FAULTS_CASE)/cluster.v,,$(SPARE_FAULTS_CASE)/bad.changes) \
-		> $(CHECKS_DIR)/spare_faults_bad.txt; then echo "the spare fault listing passed change lists that miss its flops"; exit 1; fi
-	@grep '^FAIL' $(CHECKS_DIR)/spare_faults_bad.txt | diff $(SPARE_FAULTS_CASE)/expected.txt - \
-		&& echo "the spare fault listing gives the expected tables and fails the change lists that miss its flops as expected"
-.PHONY: check-spare-faults-bad
 
 # The netlist reader that scan_chains.py, spare_faults.py and eco_nets.py share (scripts/netlist.py) must refuse
 # a statement that it does not read: each of the three must stop on the assign of an AND in netlist_reader_bad.
@@ -505,16 +463,16 @@ check-netlist-reader-bad:
 		--lib-dir $(PLATFORM_DIR)/lib/NLDM --targets $(READER_CASE)/targets.v --work $(READER_BAD)/eco_nets)
 	@diff $(READER_CASE)/expected.txt $(READER_BAD)/messages.txt \
 		&& echo "the netlist reader refuses the statement that it does not read in all three scripts as expected"
-check-spare-faults-bad checks: check-netlist-reader-bad
+checks: check-netlist-reader-bad
 .PHONY: check-netlist-reader-bad
 
 # ALL CHECKS
-# A variant or a revision adds the bad cases of its own targets (CHECKS_BAD_<variant>, CHECKS_BAD_rev<revision>).
+# Each product adds the bad cases of its own targets (CHECKS_BAD_<variant>, CHECKS_BAD_row for the row product).
+CHECKS_BAD_row := check-reset-x-clip-bad
 CHECKS_BAD_col := check-floorplan-col-bad check-spares-col-bad
 CHECKS_BAD_par := check-reset-x-perr-bad
-CHECKS_BAD_rev3 := check-reset-x-clip-bad
 checks: $(foreach level,$(LEVELS),check-scan-shift-$(level) check-reset-x-$(level) check-vt-share-$(level) \
 	check-utilization-$(level)) check-scan-shift-bad check-reset-x-bad check-vt-share-bad check-utilization-bad \
 	check-bank-latency check-bank-latency-bad check-flat-timing check-flat-timing-bad check-congestion-parse-bad \
-	$(CHECKS_BAD_$(VARIANT)) $(if $(REVISION),$(CHECKS_BAD_rev$(REVISION)))
+	$(CHECKS_BAD_$(or $(VARIANT),row))
 .PHONY: checks

@@ -28,6 +28,8 @@ step() {
 step model python3 -m pytest -q model/tests
 
 # FUNCTION
+# The row product's sources are the frozen RTL with the clip flag's patch, in build/src.
+step sources make sources
 step bench_dsp_cluster signoff run signoff/dsp_cluster.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_dsp_cluster
 step bench_jinghu_dsp signoff run signoff/jinghu_dsp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_jinghu_dsp
 
@@ -76,25 +78,16 @@ step spares_col_bad make check-spares-col-bad
 step seam_col_bad make VARIANT=col check-seam-bad
 step seam_mixed_bad make VARIANT=par check-seam-mixed-bad
 
-# ECO
-# The ECO stage refuses a change list that changes instances, before it would route. Each revision's patched
-# sources pass the top's bench: revision 2 reads its layout revision, and revision 3 also tests the clip flag.
-# The checks that revision 3 adds fail on their bad cases: the abstract of an ECO'd cluster that is not the
-# base's, the reset check's read of a CLIP register without reset, and the listing of used spare flops with
-# change lists that miss them.
-step eco_bad make check-eco-bad
-step eco_bench bash -c 'make eco-sources && signoff run signoff/jinghu_dsp-eco.toml --only lock,design,bench -j 8 --out build/ci/signoff_jinghu_dsp-eco'
-step eco_rev3_bench bash -c 'make eco-rev3-sources && signoff run signoff/jinghu_dsp-rev3.toml --only design,bench -j 8 --out build/ci/signoff_jinghu_dsp-rev3'
-step abstract_bad make check-abstract-bad
+# ROW PRODUCT'S OWN BAD CASE
+# The reset check's read of a CLIP register without reset must fail.
 step reset_x_clip_bad make check-reset-x-clip-bad
-step spare_faults_bad make check-spare-faults-bad
 
 # PARITY DERIVATIVE
 # The derivative's constraints and sign-off includes are as their scripts write them from the row product's. Its
 # patched sources pass its bench at both levels (lock, design and bench of signoff/<level>-par.toml), so the
-# parity function's tests run on every landing beside revision 3's. Its cluster goes through placement in its
-# own outline, with its floorplan and spares held to their targets and its constraints and taps checked early;
-# the check of the tile's pins against revision 3's tile fails on its bad case.
+# parity function's tests run on every landing beside the row product's. Its cluster goes through placement in
+# its own outline, with its floorplan and spares held to their targets and its constraints and taps checked
+# early.
 step par_files bash -c 'make VARIANT=par variant-files && git diff --exit-code -- constraints/par signoff/dsp_cluster.par.*.toml signoff/jinghu_dsp.par.*.toml'
 step par_bench_dsp_cluster bash -c 'make VARIANT=par sources && signoff run signoff/dsp_cluster-par.toml --only lock,design,bench -j 8 --out build/ci/signoff_dsp_cluster-par'
 step par_bench_jinghu_dsp bash -c 'make VARIANT=par sources && signoff run signoff/jinghu_dsp-par.toml --only lock,design,bench -j 8 --out build/ci/signoff_jinghu_dsp-par'

@@ -1,7 +1,7 @@
 include = ["signoff/dsp_cluster-par.limits.toml", "signoff/dsp_cluster.par.900mhz.toml", "signoff/dsp_cluster.par.common.toml"]
 design = "build/par/designs/dsp_cluster.json"
 
-# The parity derivative: revision 3's RTL with the derivative's patch (build/par/src, flow/variant.mk), at
+# The parity derivative: the row product's RTL with the derivative's patch (build/par/src, flow/variant.mk), at
 # 900 MHz with the row product's modes and partition budget on the derivative's constraints and SRAMs, laid out
 # again in the derivative's own cluster outline (flow/dsp_cluster/par.tcl).
 [files]

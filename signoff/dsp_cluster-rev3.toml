@@ -1,3 +1,5 @@
+# Outside make signoff: the configuration of a metal-only ECO of the row product, which runs with flow/eco.mk at
+# commit 34482b4. Every product is now laid out from its RTL.
 include = ["signoff/dsp_cluster.limits.toml", "signoff/dsp_cluster.900mhz.toml", "signoff/dsp_cluster.common.toml"]
 design = "build/eco/clip_flag/designs/dsp_cluster.json"
 

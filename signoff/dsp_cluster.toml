@@ -1,7 +1,8 @@
 include = ["signoff/dsp_cluster.limits.toml", "signoff/dsp_cluster.900mhz.toml", "signoff/dsp_cluster.common.toml"]
-design = "designs/dsp_cluster.json"
+design = "build/designs/dsp_cluster.json"
 
-# The base layout, built from the frozen RTL.
+# The row product: the frozen RTL with the clip flag's patch (build/src, flow/variant.mk), laid out from its
+# synthesis.
 [files]
 synth = "build/dsp_cluster/synth/dsp_cluster.v"
 def = "build/dsp_cluster/backend/6_final.def"

@@ -1,3 +1,5 @@
+# Outside make signoff: the configuration of a metal-only ECO of the row product, which runs with flow/eco.mk at
+# commit 34482b4. Every product is now laid out from its RTL.
 include = ["signoff/jinghu_dsp.limits.toml", "signoff/jinghu_dsp.900mhz.toml", "signoff/jinghu_dsp.common.toml", "signoff/jinghu_dsp.row.toml"]
 design = "build/eco/clip_flag/designs/jinghu_dsp.json"
 patience = 3

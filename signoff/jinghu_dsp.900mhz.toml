@@ -1,4 +1,4 @@
-# The 900 MHz product's modes, shared by its base and ECO'd configurations. The constraints take the clk
+# The 900 MHz products' modes, shared by their configurations. The constraints take the clk
 # period from CLK_PERIOD_PS, which is the locked period in ps.
 [[mode]]
 name = "func"

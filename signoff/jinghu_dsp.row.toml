@@ -1,5 +1,5 @@
-# The row tile's supply feed, shared by the row product's configurations (base, ECO'd and 1.0 GHz grade). The
-# column derivative's tile has another outline and its own feed (signoff/jinghu_dsp-col.toml).
+# The row tile's supply feed, shared by the configurations of the row product, the 1.0 GHz grade and the parity
+# derivative. The column derivative's tile has another outline and its own feed (signoff/jinghu_dsp-col.toml).
 # SUPPLY FEED
 # The top is fed from 16 um bumps every 50 um on M9, as in the place stage's drop analysis, on a grid centred
 # on the die (x = 19.18 + 50 i, y = 21.12 + 50 j um). Each bump is one point on the nearest M9 strap of its

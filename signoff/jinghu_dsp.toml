@@ -1,8 +1,9 @@
 include = ["signoff/jinghu_dsp.limits.toml", "signoff/jinghu_dsp.900mhz.toml", "signoff/jinghu_dsp.common.toml", "signoff/jinghu_dsp.row.toml"]
-design = "designs/jinghu_dsp.json"
+design = "build/designs/jinghu_dsp.json"
 patience = 3
 
-# The base layout, built from the frozen RTL.
+# The row product: the frozen RTL with the clip flag's patch (build/src, flow/variant.mk), laid out from its
+# synthesis.
 [vars]
 cluster_views = "build/dsp_cluster/views"
 cluster_layout = "build/dsp_cluster/backend"

@@ -1,9 +1,9 @@
 # PARITY DERIVATIVE
 # The row tile laid out again for the parity derivative (doc/floorplan.rst, "Parity derivative"). Its outline,
 # pins and pin order, corridor and M9 straps are the row tile's, read from the same settings, so that it abuts as
-# revision 3 does. Inside, the wider clusters (flow/dsp_cluster/par.tcl) and the wider 256x34 banks take their
-# room from the spine, and the instruction memory's parity macro (fakeram_512x8) stands in the station column's
-# south half (station_macros).
+# the row product's tile does. Inside, the wider clusters (flow/dsp_cluster/par.tcl) and the wider 256x34 banks
+# take their room from the spine, and the instruction memory's parity macro (fakeram_512x8) stands in the
+# station column's south half (station_macros).
 
 # COLUMNS, WEST TO EAST
 # The west column (12.960 um) and the east strip (15.120 um) keep their widths, so the pins, the corridor and
