@@ -275,14 +275,14 @@ Exceptions
    * - top, both modes
      - ``rst_n``: no input delay, ``set_max_delay $clk_period -ignore_clock_latency`` from the port (1111 ps,
        1000 ps at 1.0 GHz), no hold check
-     - sampled at ``clk`` edges by the reset synchronizer's first stage and by the ``s_in_ready`` and
-       ``s_out_valid`` registers, so it needs a bound of one core period for a fall to reach them by the next
-       edge, and no hold check, since each takes it at one edge or the next. It has no clock, so an input delay
-       from the mean clock arrival would count the tree's insertion (about 430 ps) into the bound
+     - reaches only the first stage of its synchronizer (``u_rst_sync``), which samples it at ``clk`` edges,
+       so it needs a bound of one core period for a change to reach that stage by the next edge, and no hold
+       check, since the two stages allow it to be taken at one edge or the next. It has no clock, so an input
+       delay from the mean clock arrival would count the tree's insertion (about 430 ps) into the bound
    * - top, both modes
      - ``reg_rst_n``: no input delay, ``set_max_delay $reg_clk_period -ignore_clock_latency`` from the port
        (5000 ps at both grades), no hold check
-     - the same for the register port, with the ``reg_ack`` register and one ``reg_clk`` period
+     - the same for the register port, with ``u_reg_rst_sync`` and one ``reg_clk`` period
    * - top, ``func``
      - ``reg_clk`` registers to ``clk`` registers: ``set_max_delay $clk_period -ignore_clock_latency`` (1111 ps,
        1000 ps at 1.0 GHz), no hold check
@@ -339,10 +339,10 @@ integration's timers do not set.
 We first wrote the output delays as numbers too. On the routed layouts of runs top-route-4 and cluster-route-2,
 the top's worst setup slack in ``func`` at SS then fell from 53.1 to 39.7 ps. That is the path from
 ``u_cluster3`` to ``scan_out[7]``, which lost its 38.4 ps of shared clock path and has 78.2 ps of slack with
-the source. In ``shift`` the bound from ``rst_n`` to ``s_out_valid`` gained 418 ps of slack (119.7 to
-537.8 ps), because a number is no clock latency that ``-ignore_clock_latency`` can drop. The outputs therefore
-keep the register. This ties them to the final netlist, since a timer that sees the tile only through its
-Liberty model has no such pin.
+the source. In ``shift`` the bound that those layouts had from ``rst_n`` to ``s_out_valid`` gained 418 ps of
+slack (119.7 to 537.8 ps), because a number is no clock latency that ``-ignore_clock_latency`` can drop. The
+outputs therefore keep the register. This ties them to the final netlist, since a timer that sees the tile
+only through its Liberty model has no such pin.
 
 ``make check-handoff-sdc`` times each level with the source and with the written file of every mode and corner,
 in the same session setup (routed database, SPEF of the corner, built tree, propagated clocks), and fails

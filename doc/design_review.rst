@@ -18,11 +18,13 @@ was read in the same way, and its findings are rows M1 to M4.
 
 The last column names the test or run that covers each row and its result. The models are those described in
 :doc:`shared_memory`, and the layout and check runs are recorded in ``runs/``. The bench runs are those of the
-top-level testbench (``tb/README.rst``). All twelve pass on the RTL in the bench check of both levels, and
-the eleven that existed then passed in the cluster's whole sign-off run cluster-route-2, whose gate
-simulation also passes them on the cluster's synthesized and final netlists. With the twelfth run
-(``test=patterns``) the bench catches 29 of 30 drawn mutants of the cluster and 29 of 30 of the top, and 20 of
-20 control mutants at each level.
+top-level testbench (``tb/README.rst``). All twelve passed at both levels on the RTL of release 1.6 in its
+release run signoff-9, and the eleven that existed at the time passed in the cluster's whole sign-off run
+cluster-route-2, whose gate simulation also passes them on the cluster's synthesized and final netlists. With
+the twelfth run (``test=patterns``) the bench caught 29 of 30 drawn mutants of the cluster and 29 of 30 of the
+top, and 20 of 20 control mutants at each level (signoff-9). Where a row says that a test passes on the RTL,
+that run is meant. The top's resets and ``STATUS`` changed after it (D13), and no bench run on the current RTL
+is recorded yet.
 
 .. list-table::
    :header-rows: 1
@@ -155,17 +157,15 @@ simulation also passes them on the cluster's synthesized and final netlists. Wit
      - A synchronously reset ``s_in_ready`` stays high until the next edge after ``rst_n`` falls, so a word is
        taken into a FIFO that is in reset.
      - minor
-     - ``s_in_ready``, ``s_out_valid`` and ``reg_ack`` come straight from registers that clear at the first
-       edge of their own clock at which the domain's reset pin reads low. The synchronizers sample the pins in
-       both directions, so the logic behind each port enters reset at least one edge later, and a word or
-       acknowledge at that first edge is a normal transfer. The outputs change only at clock edges, so a
-       neighbour in a row never sees one fall inside a cycle. ``STATUS`` takes ``done`` and ``running`` from
-       registers beside ``stopped``, so every value read is that of one core edge.
+     - Each reset pin reaches only a two-stage synchronizer of its own clock. The synchronizer's output clears
+       the ``s_in_ready``, ``s_out_valid`` and ``reg_ack`` registers at the next edge, the third with the pin
+       low, and the logic behind each port enters reset one edge later, so a word or acknowledge at any edge
+       up to that one is a normal transfer (*Resets* in :doc:`interface`). The outputs change only at clock
+       edges, so a neighbour in a row never sees one fall inside a cycle. ``STATUS`` takes ``done`` and
+       ``running`` from registers beside ``stopped``, so every value read is that of one core edge.
      - the bench's reset tests in ``test=core_reset`` (``rst_n`` with ``s_in_valid`` high) and
-       ``test=reg_reset`` (``reg_ack``), and a ``STATUS`` test. As the bench stands, its reset checks still
-       require the outputs low 1 ps after the pin falls and no word taken, ``s_out_valid`` or ``reg_ack`` at
-       an edge where the pin is low, so both runs fail on this RTL until they are brought to this rule. No
-       bench run yet checks that a ``STATUS`` value has ``done`` only with ``stopped``.
+       ``test=reg_reset`` (``reg_ack``), and its ``STATUS`` test. Their evidence is the bench run that the
+       release records in ``runs/``, which is not there yet, so the row is not yet covered.
    * - D14
      - A scan flop at the ``scan_en`` pin loads chain data during shift, so the rest of the tile sees
        ``scan_en`` change under it.

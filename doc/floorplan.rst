@@ -529,8 +529,9 @@ Scan
 ----
 
 The flow swaps every plain flop (DFFHQN) for the scan flop of the same drive (SDFH) after the floorplan. Both
-keep the inverted state on QN, so the functional path is unchanged and every scan stage inverts. Flops with an
-asynchronous clear, which are exactly the synchronizers, are left out of the chains.
+keep the inverted state on QN, so the functional path is unchanged and every scan stage inverts. The
+synchronizers (every ``sync_2ff``) and the two flops that hold a synchronized reset for one more edge
+(``rst_hold_q``, ``reg_rst_hold_q``) are left out of the chains, and none of them has an asynchronous clear.
 
 After a first placement the chains are stitched by location. The core-clock flops are cut into equal bands
 across the die, and each chain runs north through one half of its band and back south through the other, so

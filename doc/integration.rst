@@ -420,11 +420,13 @@ early arrival for hold, as the sign-off counts it.
      - 15.9
      - 74.4 (92.3)
 
-Every group passes at SS and FF. As in the row product, the output setup of the sample input and of the sample
-output is set by the path from the core reset's synchronizer (``u_rst_sync``) to ``s_in_ready`` and
-``s_out_valid``, and that of the register port by the path from its own reset synchronizer to ``reg_ack``. The
-least input hold is +13.9 ps, from ``reg_wdata[19]`` into ``u_reg_port.wdata_q[19]``, the path of the tile's
-worst hold at FF in the sign-off, which reads it at +13.8 ps (col-signoff-3).
+Every group passes at SS and FF on the layouts released in 1.6, which were built before the reset
+synchronizers changed, and the release run will replace these figures. In those layouts the output setup of the
+sample input and of the sample output was set by a path from the core reset's synchronizer (``u_rst_sync``) to
+``s_in_ready`` and ``s_out_valid``, and that of the register port by a path from its own reset synchronizer to
+``reg_ack``. The current RTL has neither path. The least input hold is +13.9 ps, from ``reg_wdata[19]`` into
+``u_reg_port.wdata_q[19]``, the path of the tile's worst hold at FF in the sign-off, which reads it at +13.8 ps
+(col-signoff-3).
 
 Supply of the column tile
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1094,14 +1096,16 @@ SS and hold +13.6 ps at FF over the whole top), and its slack per tile interface
      - signoff-4
 
 ``s_out_ready`` has no pin register and drives the load enables of the output registers, which makes it the
-tightest input. The output setup of the sample output is set by the path from the core reset's synchronizer to
-``s_out_valid``, and the ``s_out_data`` bits have 364.8 ps. From 1.2 the same synchronizer also sets the output
-setup of the sample input, on its path to ``s_in_ready`` (in 1.1 that was ``u_stream_in.ready_q`` with 356.2 ps,
-signoff-3). The register port's output setup is likewise the path from its reset synchronizer to ``reg_ack``. The
-path from the ``rst_n`` pin to ``s_out_valid`` has 234.3 ps against its bound, and the ``rst_n`` pin reaches its
-synchronizer with 1,019.0 ps of recovery slack at SS. The port skew, the spread of the port registers' arrivals
-about the mean, is 11.2 ps for ``clk`` (worst at SS) and 1.5 ps for ``reg_clk`` (worst at FF) (all from
-signoff-4).
+tightest input. The table's figures are those of the layouts released in 1.6 (signoff-4), which were built before
+the reset synchronizers changed, and the release run will replace them. In those layouts the output setup of the
+sample output was set by a path from the core reset's synchronizer to ``s_out_valid``, with 364.8 ps on the
+``s_out_data`` bits, and from 1.2 that of the sample input by its path to ``s_in_ready`` (in 1.1,
+``u_stream_in.ready_q`` with 356.2 ps, signoff-3). The register port's output setup was likewise a path from its
+reset synchronizer to ``reg_ack``. The path from the ``rst_n`` pin to ``s_out_valid`` had 234.3 ps against its
+bound, and ``rst_n`` reached its synchronizer with 1,019.0 ps of recovery slack at SS. None of these reset paths is
+in the current RTL, where each reset pin reaches only the first stage of its synchronizer. The port skew, the
+spread of the port registers' arrivals about the mean, was 11.2 ps for ``clk`` (worst at SS) and 1.5 ps for
+``reg_clk`` (worst at FF) (all from signoff-4).
 
 Register port
 ~~~~~~~~~~~~~
@@ -1124,16 +1128,17 @@ A core transfer ends within 16 ``reg_clk`` cycles with ``clk`` at its functional
 reset. The crossing is bounded, not cut. Paths from ``reg_clk`` registers to ``clk`` registers and back have
 ``set_max_delay $clk_period -ignore_clock_latency``, one ``clk`` period (1111 ps at the 900 MHz product,
 1000 ps at the 1.0 GHz grade), and no hold check (*Exceptions* in :doc:`constraints`). The
-sign-off finds 92 crossings in signoff-4 and accepts each by its listed scheme. They are 7 synchronized
-bits (request, acknowledge, core ready and four status bits), 49 transfer field bits and 32 read data bits
-qualified by them, and 4 reset paths. In 1.1 the port stays in the west column and the core side of the
+sign-off found 92 crossings on the layouts released in 1.6 (signoff-4) and accepted each by its listed scheme.
+They were 7 synchronized bits (request, acknowledge, core ready and four status bits), 49 transfer field bits
+and 32 read data bits qualified by them, and 4 reset paths of the RTL before the reset synchronizers changed,
+which the release run will count again. In 1.1 the port stays in the west column and the core side of the
 crossing moved to the spine, so these paths now cross the west channel. Outside, the port has 2.2 ns of the
 5 ns ``reg_clk`` period on each side, in both modes.
 
 Resets
 ------
 
-Both resets are active low and are sampled at the edges of their own clock, which must run during the reset
+Both resets are active low and pass a synchronizer of their own clock, which must run during the reset
 (*Clocks, resets and modes* in :doc:`spec`, *Resets* in :doc:`interface`).
 
 .. list-table::
@@ -1143,17 +1148,17 @@ Both resets are active low and are sampled at the edges of their own clock, whic
      - what it does
      - first access after it
    * - ``rst_n`` (core)
-     - ``s_in_ready`` and ``s_out_valid`` clear at the first ``clk`` edge with ``rst_n`` low, and a word moved at
-       that edge moves normally. The sequencer, stream FIFOs, stations, cluster pipelines and counters clear,
-       and the clusters leave reset two ``clk`` edges after the top. SRAM and register-file contents stay,
-       except that a write presented before the core enters reset may or may not land and the ``IMEM`` staging
-       clears. The register port keeps answering words below 0x0010, and ``PORT_STATUS`` bit 0 shows the
-       reset.
+     - ``s_in_ready`` and ``s_out_valid`` clear at the third ``clk`` edge with ``rst_n`` low, and a word moved
+       at that edge or before moves normally. The sequencer, stream FIFOs, stations, cluster pipelines and
+       counters clear, and the clusters leave reset two ``clk`` edges after the top. SRAM and register-file
+       contents stay, except that a write presented before the core enters reset may or may not land and the
+       ``IMEM`` staging clears. The register port keeps answering words below 0x0010, and ``PORT_STATUS`` bit 0
+       shows the reset.
      - ``s_in_ready`` rises by the fourth ``clk`` edge and the first word offered then is taken. A core
        transfer that waited through the reset, or comes in the first ``reg_clk`` cycle after it, is carried
        out once the core is out of reset. The host writes whole instructions again.
    * - ``reg_rst_n`` (register port)
-     - ``reg_ack`` clears at the first ``reg_clk`` edge with ``reg_rst_n`` low, and no transfer is acknowledged
+     - ``reg_ack`` clears at the third ``reg_clk`` edge with ``reg_rst_n`` low, and no transfer is acknowledged
        after it. The core keeps running and streaming, and the program, FIFOs, ``STATUS`` and the pause level
        are kept. A transfer cut by the reset takes effect once or not at all.
      - A transfer requested in the first ``reg_clk`` cycle after release is served normally, once the

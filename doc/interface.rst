@@ -31,7 +31,7 @@ Ports
      - in
      - 1
      - ``clk``, asynchronous
-     - ``sync_2ff``, and the ``s_in_ready`` and ``s_out_valid`` registers
+     - ``sync_2ff`` (``u_rst_sync``)
      - core reset, active low
    * - ``s_in_valid``
      - in
@@ -49,13 +49,13 @@ Ports
      - out
      - 1
      - ``clk``
-     - yes, cleared by ``rst_n`` at a ``clk`` edge
+     - yes, cleared by the synchronized ``rst_n``
      - the tile takes the offered word
    * - ``s_out_valid``
      - out
      - 1
      - ``clk``
-     - yes, cleared by ``rst_n`` at a ``clk`` edge
+     - yes, cleared by the synchronized ``rst_n``
      - an output word is offered
    * - ``s_out_data``
      - out
@@ -79,7 +79,7 @@ Ports
      - in
      - 1
      - ``reg_clk``, asynchronous
-     - ``sync_2ff``, and the ``reg_ack`` register
+     - ``sync_2ff`` (``u_reg_rst_sync``)
      - register-port reset, active low
    * - ``reg_req``
      - in
@@ -109,7 +109,7 @@ Ports
      - out
      - 1
      - ``reg_clk``
-     - yes, cleared by ``reg_rst_n`` at a ``reg_clk`` edge
+     - yes, cleared by the synchronized ``reg_rst_n``
      - the transfer is complete, high for one cycle
    * - ``reg_rdata``
      - out
@@ -138,8 +138,8 @@ Ports
 
 Every stream and register-port pin is captured or driven by a register right at the pin, except
 ``s_out_ready``, which drives the load enable of the ``s_out`` registers directly so that the output can move
-one word every cycle. No output follows an input combinationally, the resets included, so every output
-changes only at an edge of its own clock.
+one word every cycle. No output follows an input combinationally, and each reset pin reaches only its
+synchronizer, so every output changes only at an edge of its own clock.
 
 The external budgets of every port, in both modes, are in *Top budgets* of :doc:`constraints`.
 
@@ -297,10 +297,10 @@ of :doc:`spec`. The map leaves the following points open, and they are settled h
        2 set. ``perr`` (bit 4, parity derivative only) is 1 while any level's ``PERR`` holds a sticky bit, a
        cluster's with two edges of delay, and falls after the reads that clear them.
    * - ``PORT_STATUS``
-     - bit 0 rises within three ``reg_clk`` edges after the core enters reset and falls within three ``reg_clk``
-       edges after the clusters have left reset. Bits 4:1 follow ``STATUS`` with the same lag, so during a
-       core reset they show its reset value. Each bit is synchronized on its own, so a read close to a change
-       can show some bits old and some new, and the host takes decisions from ``STATUS``.
+     - bit 0 rises within three ``reg_clk`` edges after the core enters reset (*Resets*) and falls within
+       three ``reg_clk`` edges after the clusters have left reset. Bits 4:1 follow ``STATUS`` with the same lag,
+       so during a core reset they show its reset value. Each bit is synchronized on its own, so a read close to
+       a change can show some bits old and some new, and the host takes decisions from ``STATUS``.
    * - ``STALL_COUNT``, ``CONFLICT_COUNT``
      - cleared by a start, count only while ``running`` is 1, and saturate at 0xFFFFFFFF
    * - ``IMEM`` words 0 to 2
@@ -436,22 +436,24 @@ Resets
 
 Each domain can be reset alone. Asserting both resets together gives both behaviours described below.
 
-Each reset pin is sampled at the edges of its own clock, in both directions (*Clocks, resets and modes* in
-:doc:`spec`). The handshake outputs of a domain (``s_in_ready`` and ``s_out_valid`` for ``rst_n``, ``reg_ack`` for
-``reg_rst_n``) come straight from registers that clear at the first edge at which the pin reads low, and stay low
-until the logic behind them has left reset. That logic takes its reset from a two-stage synchronizer, two edges
-after the pin is sampled low, so it enters reset at least one edge after its outputs have cleared. No port
-therefore accepts a transfer into, or delivers one from, logic in reset. A transfer completed at the first edge
-after the pin fell is a normal transfer. After power-up the outputs are not defined before the first edge at which
-the pin reads low. Release passes through the same synchronizers.
+Each reset pin passes, in both directions, a two-stage synchronizer of its own clock (``u_rst_sync`` for
+``rst_n``, ``u_reg_rst_sync`` for ``reg_rst_n``, *Clocks, resets and modes* in :doc:`spec`). Let *e1* be the
+first edge of that clock that samples the pin low. The handshake outputs of the domain (``s_in_ready`` and
+``s_out_valid`` for ``rst_n``, ``reg_ack`` for ``reg_rst_n``) come straight from registers, which the
+synchronizer's output clears at *e3*, and stay low until the logic behind them has left reset. That logic
+enters reset one edge later, at *e4*. Both happen one edge later when the first stage's sample at *e1*
+resolves late. A word taken or delivered, or a transfer acknowledged, at *e1*, *e2* or *e3* is therefore a
+normal transfer, and no edge shows ready, valid or an acknowledge from logic in reset. On release the logic
+leaves reset at the third edge that samples the pin high. The clocks must run during a reset, and after
+power-up the outputs are not defined before *e3*.
 
 Core reset
 ~~~~~~~~~~
 
 While ``rst_n`` is low and ``reg_rst_n`` is high:
 
-* ``s_in_ready`` and ``s_out_valid`` are low from the first ``clk`` edge at which ``rst_n`` reads low until the
-  core has left reset. A word taken at that edge is lost with the other words in the input FIFO.
+* ``s_in_ready`` and ``s_out_valid`` are low after *e3* (*Resets*) until the core has left reset. A word taken
+  at *e3* or before is lost with the other words in the input FIFO.
 * The clock gates that the stall controls are forced open, so every in-flight operation is cleared whatever the
   stall state was. The sequencer returns to idle, the stream FIFOs empty, and the stations, deferral registers,
   cluster pipelines and counters clear. The pause level clears. The source registers (A0 to A2, M, H, C, S and
@@ -471,8 +473,8 @@ Register-port reset
 
 While ``reg_rst_n`` is low and ``rst_n`` is high:
 
-* ``reg_ack`` is low from the first ``reg_clk`` edge at which ``reg_rst_n`` reads low until the port has left
-  reset, and ``reg_req`` is ignored while the port is in reset.
+* ``reg_ack`` is low after *e3* (*Resets*) until the port has left reset, and ``reg_req`` is ignored while the
+  port is in reset.
 * The core keeps running and streaming. The program, the stream FIFOs, ``STATUS`` and the pause level are not
   affected.
 * A transfer cut by the reset takes effect once or not at all, and the host repeats it if it needs it. The

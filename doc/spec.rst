@@ -42,12 +42,13 @@ The modes are ``func`` and ``shift`` (``scan_en`` = 1). In ``func`` mode ``clk``
 functional period but not slower than ``reg_clk``, and only the register port's 16-cycle bound needs the
 functional period.
 
-Both resets are active low. Each pin is sampled at the edges of its own clock, in both directions, by a
-two-stage synchronizer (``sync_2ff``) in its own domain, with no asynchronous clear. Every other flop uses a
-synchronous reset from that synchronizer, because the scan flops of the kit have no asynchronous reset, so the
-clocks must run during a reset. Only the handshake output registers also take the pin itself, which clears
-them one edge or more before the logic behind them (*Resets* in :doc:`interface`). The synchronizers are left
-out of the scan chains.
+Both resets are active low. Each pin reaches only a two-stage synchronizer (``sync_2ff``) of its own clock,
+which samples it in both directions and has no asynchronous clear. The synchronizer's output clears the
+domain's handshake output registers, and the logic behind them takes that output ORed with a copy of it one
+edge later, so it enters reset one edge after the outputs clear and leaves it as the synchronizer releases
+(*Resets* in :doc:`interface`). The logic takes its reset synchronously, because the scan flops of the kit
+have no asynchronous one, so the clocks must run during a reset. The synchronizers and the copies are left out
+of the scan chains.
 
 * ``rst_n`` resets the core domain. The clusters take their ``rst_n`` from a top register, so they leave reset
   two ``clk`` edges after the top.
