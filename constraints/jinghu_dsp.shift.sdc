@@ -71,15 +71,15 @@ set_output_delay {*}$port_outside -min 0 $register_outputs
 # Both resets are asynchronous at the pin and get no input delay against a clock, which behind the tree would
 # count the clock's insertion into the reset's own path. Each is bounded from its pin by set_max_delay alone.
 
-# rst_n is sampled at clk edges by the synchronizer's first stage and by the s_in_ready and s_out_valid
-# registers, so it is bounded to one core period, and a fall reaches them by the next edge.
+# rst_n reaches only the first stage of its synchronizer, which samples it at clk edges, so it is bounded to
+# one core period, and a fall reaches that stage by the next edge.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-# rst_n has no clock, so a hold check from it has no meaning; each sampling flop takes it at one edge or the
+# rst_n has no clock, so a hold check from it has no meaning; the first stage takes it at one edge or the
 # next, which the synchronizer's two stages allow for.
 set_false_path -hold -from [get_ports rst_n]
 
-# reg_rst_n is sampled at reg_clk edges by its synchronizer and the reg_ack register, so it is bounded to one
-# register-port period.
+# reg_rst_n reaches only the first stage of its synchronizer, which samples it at reg_clk edges, so it is
+# bounded to one register-port period.
 set_max_delay $reg_clk_period -ignore_clock_latency -from [get_ports reg_rst_n]
 # reg_rst_n has no clock, so a hold check from it has no meaning, as for rst_n.
 set_false_path -hold -from [get_ports reg_rst_n]
