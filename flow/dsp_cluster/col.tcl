@@ -16,10 +16,3 @@ set die_height 118.800
 # to 0.72 um west of the area (run col-cluster-route-1, spare check).
 set spare_areas [list [list 16.0 $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]]
 set spare_pitch {18.2 14.6}
-
-# ENABLE TREE
-# The route stage repairs the scan enable's tree with the enable free (flow/route.tcl): in the column cluster's
-# second layout an inverter that repair had put into that tree drove 34 scan enables at 0.339 ns against the
-# 0.32 ns limit, and the sign-off's electrical check failed (run col-signoff-2). The row product's released
-# layouts were built without this step and keep it off.
-set repair_enable_tree 1

@@ -26,6 +26,13 @@ set top_layer M6
 set scan_chains 4
 set scan_exclude {}
 
+# ENABLE TREE
+# The route stage repairs the scan enable's tree with the enable free (flow/route.tcl). Without it the cluster
+# built from the row product's RTL with the clip flag kept 75 register-file scan enables at 0.338 ns against the
+# 0.32 ns limit, and the sign-off's electrical check failed; the column cluster had failed alike (run
+# col-signoff-2).
+set repair_enable_tree 1
+
 # PLACEMENT
 # The operand muxes of the ALU loops pack tightly under timing-driven placement, and at 54% their gcells
 # overflowed the router at densities of 0.62 and 0.58.
