@@ -84,7 +84,10 @@ set unit_regions [dict create \
 set region_edges {west west_units east east_units}
 
 # PLACEMENT
-set place_routability_driven 0
+# Routability-driven placement spreads the repair buffers that crowd the instruction memory's west pin edge.
+# Without it the row product's top, built from its RTL with the clip flag, left one horizontal edge there at
+# 9 tracks of 8 beyond the reserve after global route, and the route stage stopped.
+set place_routability_driven 1
 set place_density 0.5
 
 # SPARES
