@@ -48,6 +48,14 @@ module jinghu_dsp_tb;
   longint  cycle     = 0;
   bit      finished  = 1'b0;
 
+  // Edge stamps
+  // Each clock process stamps its edge before it raises the clock, so every process woken by the edge sees the
+  // new stamp whatever order they run in.
+  realtime clk_rise_time     = 0.0;
+  realtime clk_cycle_ns      = 0.0;
+  realtime reg_clk_rise_time = 0.0;
+  realtime reg_clk_cycle_ns  = 0.0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
       clk_period_ns = 1.111;
@@ -55,6 +63,8 @@ module jinghu_dsp_tb;
     clk_high_ns = clk_period_ns / 2.0;
     #0.3;
     forever begin
+      clk_cycle_ns  = $realtime - clk_rise_time;
+      clk_rise_time = $realtime;
       clk = 1'b1;
       #(clk_high_ns);
       clk = 1'b0;
@@ -66,6 +76,8 @@ module jinghu_dsp_tb;
   initial begin
     #1.37;
     forever begin
+      reg_clk_cycle_ns  = $realtime - reg_clk_rise_time;
+      reg_clk_rise_time = $realtime;
       reg_clk = 1'b1;
       #2.5;
       reg_clk = 1'b0;
@@ -241,18 +253,49 @@ module jinghu_dsp_tb;
   endtask
 
   // PROTOCOL MONITORS
+  // A domain's handshake outputs are low after e3, the third edge of its clock that samples the reset pin low,
+  // and a transfer at e1, e2 or e3 is a normal one. The counts hold the edges that sampled the pin low in a row.
+  localparam int CLEAR_EDGE = 3;
+
+  int core_low_edges = 0;
+  int port_low_edges = 0;
+
   always @(posedge clk) begin
-    if (!rst_n && s_in_valid && s_in_ready) begin
-      fail("s_in word taken while rst_n is low");
+    if (core_low_edges >= CLEAR_EDGE && s_in_valid && s_in_ready) begin
+      fail($sformatf("s_in word taken after clk edge e%0d with rst_n low", CLEAR_EDGE));
     end
-    if (!rst_n && s_out_valid) begin
-      fail("s_out_valid high while rst_n is low");
+    if (core_low_edges >= CLEAR_EDGE && s_in_ready) begin
+      fail($sformatf("s_in_ready high after clk edge e%0d with rst_n low", CLEAR_EDGE));
     end
+    if (core_low_edges >= CLEAR_EDGE && s_out_valid) begin
+      fail($sformatf("s_out_valid high after clk edge e%0d with rst_n low", CLEAR_EDGE));
+    end
+    core_low_edges <= rst_n ? 0 : core_low_edges + 1;
   end
 
   always @(posedge reg_clk) begin
-    if (!reg_rst_n && reg_ack) begin
-      fail("reg_ack high while reg_rst_n is low");
+    if (port_low_edges >= CLEAR_EDGE && reg_ack) begin
+      fail($sformatf("reg_ack high after reg_clk edge e%0d with reg_rst_n low", CLEAR_EDGE));
+    end
+    port_low_edges <= reg_rst_n ? 0 : port_low_edges + 1;
+  end
+
+  // EDGE RULE
+  // Every stream and register-port output changes only at a rising edge of its own clock, also when a reset
+  // pin falls between edges. Armed once the first reset is over.
+  bit edge_rule = 1'b0;
+
+  always @(s_in_ready or s_out_valid or s_out_data) begin
+    if (edge_rule && $realtime != clk_rise_time) begin
+      fail($sformatf("edge rule: s_in_ready %b, s_out_valid %b or s_out_data changed %0.3f ns after a clk edge",
+                     s_in_ready, s_out_valid, $realtime - clk_rise_time));
+    end
+  end
+
+  always @(reg_ack or reg_rdata) begin
+    if (edge_rule && $realtime != reg_clk_rise_time) begin
+      fail($sformatf("edge rule: reg_ack %b or reg_rdata changed %0.3f ns after a reg_clk edge", reg_ack,
+                     $realtime - reg_clk_rise_time));
     end
   end
 
@@ -687,7 +730,8 @@ module jinghu_dsp_tb;
   endtask
 
   // RESETS
-  // Asserts a reset between clock edges and checks that the handshake outputs fall in the same instant.
+  // A reset pin dropped between edges leaves the domain's handshake outputs as they were up to the next edge of
+  // its clock, e1, and they are low after e3. The tasks return 1 ps after e3.
   task automatic assert_core_reset(input string what);
     @(posedge clk);
     #(clk_period_ns * 0.37);
@@ -695,11 +739,59 @@ module jinghu_dsp_tb;
   endtask
 
   task automatic drop_core_reset(input string what);
-    rst_n = 1'b0;
+    logic    ready;
+    logic    valid;
+    realtime edge_time;
+    ready     = s_in_ready;
+    valid     = s_out_valid;
+    edge_time = clk_rise_time + clk_cycle_ns;
+    rst_n     = 1'b0;
+    #0.001;
+    if (s_in_ready !== ready || s_out_valid !== valid) begin
+      fail($sformatf("%s: s_in_ready %b and s_out_valid %b 1 ps after rst_n fell, %b and %b before", what,
+                     s_in_ready, s_out_valid, ready, valid));
+    end
+    #(edge_time - $realtime - 0.001);
+    if (s_in_ready !== ready || s_out_valid !== valid) begin
+      fail($sformatf("%s: s_in_ready %b and s_out_valid %b 1 ps before the next clk edge, %b and %b when rst_n fell",
+                     what, s_in_ready, s_out_valid, ready, valid));
+    end
+    @(posedge clk);
+    if ($realtime > edge_time + 0.0005 || $realtime < edge_time - 0.0005) begin
+      fail($sformatf("%s: clk edge at %t, the bench expected it at %t", what, $realtime, edge_time));
+    end
+    repeat (CLEAR_EDGE - 1) @(posedge clk);
     #0.001;
     if (s_in_ready !== 1'b0 || s_out_valid !== 1'b0) begin
-      fail($sformatf("%s: s_in_ready %b and s_out_valid %b 1 ps after rst_n fell", what, s_in_ready,
-                     s_out_valid));
+      fail($sformatf("%s: s_in_ready %b and s_out_valid %b 1 ps after clk edge e%0d with rst_n low", what,
+                     s_in_ready, s_out_valid, CLEAR_EDGE));
+    end
+  endtask
+
+  task automatic drop_port_reset(input string what);
+    logic    ack;
+    realtime edge_time;
+    ack       = reg_ack;
+    edge_time = reg_clk_rise_time + reg_clk_cycle_ns;
+    reg_rst_n = 1'b0;
+    #0.001;
+    if (reg_ack !== ack) begin
+      fail($sformatf("%s: reg_ack %b 1 ps after reg_rst_n fell, %b before", what, reg_ack, ack));
+    end
+    #(edge_time - $realtime - 0.001);
+    if (reg_ack !== ack) begin
+      fail($sformatf("%s: reg_ack %b 1 ps before the next reg_clk edge, %b when reg_rst_n fell", what, reg_ack,
+                     ack));
+    end
+    @(posedge reg_clk);
+    if ($realtime > edge_time + 0.0005 || $realtime < edge_time - 0.0005) begin
+      fail($sformatf("%s: reg_clk edge at %t, the bench expected it at %t", what, $realtime, edge_time));
+    end
+    repeat (CLEAR_EDGE - 1) @(posedge reg_clk);
+    #0.001;
+    if (reg_ack !== 1'b0) begin
+      fail($sformatf("%s: reg_ack %b 1 ps after reg_clk edge e%0d with reg_rst_n low", what, reg_ack,
+                     CLEAR_EDGE));
     end
   endtask
 
@@ -727,6 +819,7 @@ module jinghu_dsp_tb;
     rst_n = 1'b1;
     repeat (8) @(posedge reg_clk);
     wait_port_status(1'b0);
+    edge_rule = 1'b1;
   endtask
 
   // TESTS
@@ -1368,6 +1461,178 @@ module jinghu_dsp_tb;
     check_results("resume after a stop on an empty input FIFO");
   endtask
 
+  // STATUS ACROSS PROGRAM ENDS
+  // Every slot of this program puts the shared reads and writes of all four clusters on bank 0, eight requests
+  // and seven frozen edges, so each instruction more moves the end by eight clk edges. Back-to-back STATUS
+  // reads in this bench are seven reg_clk cycles (31.5 clk cycles) apart, and each sees one core edge. Nine
+  // lengths and seven gaps of idle reg_clk cycles after the start put the end at every half clk cycle of that
+  // spacing, once in each round.
+  localparam int          END_LENGTH  = 14;            // instructions, halt on the last
+  localparam int          END_STARTS  = 9;             // lengths END_LENGTH down to END_LENGTH - 8
+  localparam int          END_GAPS    = 7;
+  localparam int          END_ROUNDS  = 3;
+  localparam int          END_PROGRAM = 200;           // first instruction
+  localparam logic [31:0] OP_SHM_RW   = 32'h3000_0000; // shm_rd and shm_wr, op bits 92 and 93
+  localparam logic [31:0] INSTR_HALT  = 32'h0000_0020; // halt, bit 101
+
+  int end_chains    = 0;
+  int end_observed  = 0;
+  int end_reads     = 0;
+  int end_done      = 0;
+  int end_other     = 0;
+  int port_chains   = 0;
+  int port_observed = 0;
+  int port_reads    = 0;
+  int port_bad      = 0;
+
+  task automatic load_bank_zero_program();
+    logic [15:0] instr;
+    for (int k = 0; k < 4; k++) begin
+      for (int f = 0; f < 5; f++) begin
+        reg_write(cluster_addr(k, 16'h260 + f), (f == 0) ? 32'(8 * k) : 32'h0);
+        reg_write(cluster_addr(k, 16'h268 + f), (f == 0) ? 32'(8 * k + 32) : 32'h0);
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      reg_write(ADDR_LOOP + 16'(4 * k) + 2, 32'h0);
+    end
+    for (int a = 0; a < END_LENGTH; a++) begin
+      instr = ADDR_IMEM + 16'(4 * (END_PROGRAM + a));
+      reg_write(instr + 0, 32'h0);
+      reg_write(instr + 1, 32'h0);
+      reg_write(instr + 2, OP_SHM_RW);
+      reg_write(instr + 3, (a == END_LENGTH - 1) ? INSTR_HALT : 32'h0);
+    end
+  endtask
+
+  // Writes CTRL = 1 and, after gap idle cycles, reads the polled register back to back until it shows the
+  // done of this program. reg_req stays high from one transfer to the next, so no cycle is idle between them.
+  // With no pause requested, STATUS must read running alone or stopped and done, and a PORT_STATUS copy of
+  // done must come with the copy of stopped. PORT_STATUS lags by a few reg_clk edges, so its first reads can
+  // still show the last program's end.
+  task automatic status_chain(input logic [15:0] polled, input int gap, input string label);
+    logic [31:0] data;
+    logic [15:0] addr;
+    bit          acked;
+    bit          running;
+    bit          done;
+    int          reads;
+    @(posedge reg_clk);
+    reg_req   <= 1'b1;
+    reg_we    <= 1'b1;
+    reg_addr  <= ADDR_CTRL;
+    reg_wdata <= CTRL_START;
+    addr    = ADDR_CTRL;
+    running = 1'b0;
+    done    = 1'b0;
+    reads   = 0;
+    while (!done) begin
+      acked = 1'b0;
+      for (int edges = 0; edges < 64 && !acked; edges++) begin
+        @(posedge reg_clk);
+        acked = reg_ack;
+        data  = reg_rdata;
+      end
+      if (!acked) begin
+        reg_req <= 1'b0;
+        fail($sformatf("status ends, %s: no reg_ack for 0x%04h", label, addr));
+        return;
+      end
+
+      if (addr == ADDR_CTRL) begin
+        if (data !== 32'h0) begin
+          fail($sformatf("status ends, %s: reg_rdata 0x%08h in the ack cycle of the CTRL write", label, data));
+        end
+      end else if (addr == ADDR_STATUS) begin
+        reads++;
+        end_reads++;
+        if (data[STATUS_DONE] && !data[STATUS_STOPPED]) begin
+          if (end_done < 4) begin
+            fail($sformatf("status ends, %s: STATUS 0x%08h with done and not stopped", label, data));
+          end
+          end_done++;
+        end else if (data[3:0] !== 4'h1 && data[3:0] !== 4'h6) begin
+          if (end_other < 4) begin
+            fail($sformatf("status ends, %s: STATUS 0x%08h, expected running alone or stopped and done", label,
+                           data));
+          end
+          end_other++;
+        end
+        running |= data[STATUS_RUNNING];
+        done = data[STATUS_DONE];
+      end else begin
+        reads++;
+        port_reads++;
+        if (data[1 + STATUS_DONE] && !data[1 + STATUS_STOPPED]) begin
+          if (port_bad < 4) begin
+            fail($sformatf("status ends, %s: PORT_STATUS 0x%08h with the copy of done and not that of stopped",
+                           label, data));
+          end
+          port_bad++;
+        end
+        running |= data[1 + STATUS_RUNNING];
+        done = data[1 + STATUS_DONE] && (running || reads >= 6);
+      end
+      if (reads >= 48) begin
+        fail($sformatf("status ends, %s: no done after %0d reads of 0x%04h", label, reads, polled));
+        done = 1'b1;
+      end
+
+      if (done) begin
+        reg_req <= 1'b0;
+      end else if (addr == ADDR_CTRL && gap > 0) begin
+        reg_req <= 1'b0;
+        repeat (gap) @(posedge reg_clk);
+        reg_req <= 1'b1;
+      end
+      reg_we    <= 1'b0;
+      reg_addr  <= polled;
+      reg_wdata <= 32'h0;
+      addr = polled;
+    end
+    if (polled == ADDR_STATUS) begin
+      end_chains++;
+      end_observed += running;
+    end else begin
+      port_chains++;
+      port_observed += running;
+    end
+  endtask
+
+  task automatic test_status_ends();
+    string label;
+    load_bank_zero_program();
+    for (int round = 0; round < END_ROUNDS; round++) begin
+      for (int first = 0; first < END_STARTS; first++) begin
+        reg_write(ADDR_PC_START, 32'(END_PROGRAM + first));
+        for (int gap = 0; gap < END_GAPS; gap++) begin
+          label = $sformatf("%0d instructions, gap %0d", END_LENGTH - first, gap);
+          status_chain(ADDR_STATUS, gap, label);
+          status_chain(ADDR_PORT_STATUS, gap, label);
+        end
+      end
+    end
+    $display("status ends: %0d program ends read in STATUS, %0d reads, %0d with done alone, %0d other bad",
+             end_chains, end_reads, end_done, end_other);
+    $display("status ends: %0d program ends read in PORT_STATUS, %0d reads, %0d with done alone", port_chains,
+             port_reads, port_bad);
+    if (end_done > 0) begin
+      fail($sformatf("status ends: %0d of %0d STATUS reads with done and not stopped", end_done, end_reads));
+    end
+    if (end_other > 0) begin
+      fail($sformatf("status ends: %0d of %0d STATUS reads neither running alone nor stopped and done",
+                     end_other, end_reads));
+    end
+    if (port_bad > 0) begin
+      fail($sformatf("status ends: %0d of %0d PORT_STATUS reads with done and not stopped", port_bad, port_reads));
+    end
+    if (end_observed < end_chains || port_observed < port_chains) begin
+      fail($sformatf("status ends: running seen before done in only %0d of %0d and %0d of %0d program ends",
+                     end_observed, end_chains, port_observed, port_chains));
+    end
+    expect_error_bit(1'b0, "status ends");
+  endtask
+
   // CORE RESET
   task automatic release_core_reset();
     rst_n = 1'b1;
@@ -1410,11 +1675,11 @@ module jinghu_dsp_tb;
         if (!(s_in_valid && s_in_ready)) begin
           fail("no cycle with s_in_valid and s_in_ready high before the mid-traffic reset");
         end
-        taken_at_reset = source_taken;
         drop_core_reset("mid-traffic");
+        taken_at_reset = source_taken;
         repeat (40) @(posedge clk);
         if (source_taken != taken_at_reset) begin
-          fail("an input word was taken during the core reset");
+          fail($sformatf("an input word was taken after clk edge e%0d of the core reset", CLEAR_EDGE));
         end
         #0.2;
         release_core_reset();
@@ -1566,6 +1831,138 @@ module jinghu_dsp_tb;
     wait_port_status(1'b0);
     latency_checks = 1'b1;
     run_case("fresh run after a reset during conflict freezes");
+
+    sweep_core_reset();
+  endtask
+
+  // CORE RESET ACROSS THE CYCLE
+  // rst_n falls at several points of a clk cycle in which a word is offered at both streams and both are ready.
+  // Words move up to e3 from logic not yet in reset and must be the expected ones, and nothing moves after e3.
+  // The source keeps its next word offered through the reset. It offers fewer words than the program takes, so
+  // that s_in_ready stays high. The sink holds s_out_ready low for 30 of every 60 cycles, and the reset falls
+  // in the first three cycles of a burst, while the output FIFO still holds words behind the one on the port.
+  localparam int PHASES = 5;
+
+  real phase_points [PHASES] = '{0.1, 0.3, 0.6, 0.8, 0.95};
+
+  task automatic sweep_core_reset();
+    string label;
+    int    edges;
+    int    burst;
+    bit    offered;
+    int    taken;
+    int    received;
+
+    load_case("fir11");
+    foreach (phase_points[i]) begin
+      label = $sformatf("reset sweep at %0.2f of the clk cycle", phase_points[i]);
+      set_source(1'b1, 85);
+      set_sink(2'd3, 100, 30, 60);
+      restart_streams();
+      apply_setup();
+      set_source(1'b1, 85);
+      start_program();
+      wait_received(8);
+      edges = 0;
+      burst = 0;
+      do begin
+        @(posedge clk);
+        #(clk_cycle_ns * phase_points[i]);
+        edges++;
+        burst   = s_out_ready ? burst + 1 : 0;
+        offered = s_in_valid && s_in_ready && s_out_valid && s_out_ready && burst <= 3;
+      end while (!offered && edges < 2000);
+      if (!offered) begin
+        fail($sformatf("%s: no cycle early in a sink burst with a word offered and ready at both streams", label));
+      end
+      drop_core_reset(label);
+      taken    = source_taken;
+      received = sink_received;
+      repeat (24) @(posedge clk);
+      if (source_taken != taken || sink_received != received) begin
+        fail($sformatf("%s: %0d input and %0d output words moved after clk edge e%0d", label, source_taken - taken,
+                       sink_received - received, CLEAR_EDGE));
+      end
+      if (sink_mismatches != 0 || sink_violations != 0) begin
+        fail($sformatf("%s: %0d mismatching words and %0d held-word violations in the %0d words up to the reset",
+                       label, sink_mismatches, sink_violations, sink_received));
+      end
+      source_restart = 1'b1;
+      sink_restart   = 1'b1;
+      #(clk_cycle_ns * 0.5);
+      release_core_reset();
+      wait_port_status(1'b0);
+    end
+  endtask
+
+  // REGISTER-PORT RESET ACROSS THE CYCLE
+  // reg_rst_n falls at several points of a reg_clk cycle in three cases: a core-domain transfer waiting for its
+  // acknowledge, a read of ID requested after the fall so that its acknowledge falls due at e3, and the cycle in
+  // which reg_ack is high. After each reset the first transfer completes.
+  localparam int WAITING  = 0;
+  localparam int ACK_DUE  = 1;
+  localparam int ACK_HIGH = 2;
+
+  task automatic sweep_port_reset();
+    string       label;
+    string       names [3] = '{"transfer waiting", "reg_ack due at e3", "reg_ack high"};
+    logic [31:0] data;
+    bit          acked;
+    int          ack_edges;
+
+    foreach (phase_points[i]) begin
+      for (int point = WAITING; point <= ACK_HIGH; point++) begin
+        label = $sformatf("port reset sweep at %0.2f of the reg_clk cycle, %s", phase_points[i], names[point]);
+
+        // An ID read first gives the edge, counted from its request, at which the next one's acknowledge rises.
+        reg_expect(ADDR_ID, ID_VALUE, label);
+        ack_edges = last_ack_edges;
+        if (point == ACK_DUE && ack_edges > CLEAR_EDGE) begin
+          fail($sformatf("%s: the ID read took %0d reg_clk edges, too many to fall due at e%0d", label, ack_edges,
+                         CLEAR_EDGE));
+        end
+        if (point == ACK_DUE) begin
+          @(posedge reg_clk);
+          #(reg_clk_cycle_ns * phase_points[i]);
+          fork
+            begin
+              drop_port_reset(label);
+            end
+            begin
+              repeat (CLEAR_EDGE - ack_edges) @(posedge reg_clk);
+              reg_transfer(1'b0, ADDR_ID, 32'h0, data, acked, 60);
+            end
+          join
+        end else begin
+          fork
+            begin
+              reg_transfer(1'b0, point == WAITING ? ADDR_PC_START : ADDR_ID, 32'h0, data, acked, 60);
+            end
+            begin
+              if (point == WAITING) begin
+                repeat (3) @(posedge reg_clk);
+              end else begin
+                @(posedge reg_ack);
+              end
+              #(reg_clk_cycle_ns * phase_points[i]);
+              if (reg_req !== 1'b1 || reg_ack !== (point == ACK_HIGH)) begin
+                fail($sformatf("%s: reg_req %b and reg_ack %b when reg_rst_n fell", label, reg_req, reg_ack));
+              end
+              drop_port_reset(label);
+            end
+          join
+        end
+        repeat (4) @(posedge reg_clk);
+        #(reg_clk_cycle_ns * 0.5);
+        reg_rst_n = 1'b1;
+        latency_checks = 1'b0;
+        reg_transfer(1'b0, ADDR_PC_START, 32'h0, data, acked, 60);
+        latency_checks = 1'b1;
+        if (!acked || data !== (setup_value(ADDR_PC_START, 0) & 32'hFF)) begin
+          fail($sformatf("%s: first transfer after the reset: ack %b, PC_START 0x%08h", label, acked, data));
+        end
+      end
+    end
   endtask
 
   // REGISTER-PORT RESET
@@ -1591,11 +1988,7 @@ module jinghu_dsp_tb;
       begin
         repeat (2) @(posedge reg_clk);
         #1.1;
-        reg_rst_n = 1'b0;
-        #0.001;
-        if (reg_ack !== 1'b0) begin
-          fail("reg_ack high 1 ps after reg_rst_n fell");
-        end
+        drop_port_reset("during a core-domain transfer");
       end
     join
     repeat (6) @(posedge reg_clk);
@@ -1618,11 +2011,7 @@ module jinghu_dsp_tb;
       begin
         @(posedge reg_ack);
         #1.0;
-        reg_rst_n = 1'b0;
-        #0.001;
-        if (reg_ack !== 1'b0) begin
-          fail("reg_ack still high 1 ps after reg_rst_n fell");
-        end
+        drop_port_reset("while reg_ack is high");
       end
     join
     @(posedge reg_clk);
@@ -1642,6 +2031,8 @@ module jinghu_dsp_tb;
     if (!acked || data !== (setup_value(ADDR_WI, 0) & 32'h7FF)) begin
       fail($sformatf("request held through a register-port reset: ack %b, WI_BASE 0x%08h", acked, data));
     end
+
+    sweep_port_reset();
 
     // The stream went on throughout
     wait_done();
@@ -1668,7 +2059,7 @@ module jinghu_dsp_tb;
       "eq":         test_eq();
       "conflicts":  test_conflicts();
       "streams":    test_streams();
-      "regs":       test_regs();
+      "regs":       begin test_regs(); test_status_ends(); end
       "pause":      test_pause();
       "core_reset": test_core_reset();
       "reg_reset":  test_reg_reset();
