@@ -1,6 +1,6 @@
 --- a/rtl/reg_port.sv
 +++ b/rtl/reg_port.sv
-@@ -22,7 +22,7 @@
+@@ -23,7 +23,7 @@
    input  logic [3:0]  core_status        // clk domain, STATUS bits 3:0
  );
  
@@ -11,7 +11,7 @@
      IDLE,
 --- a/rtl/core_regs.sv
 +++ b/rtl/core_regs.sv
-@@ -113,7 +113,8 @@
+@@ -115,7 +115,8 @@
    assign is_cfg_array  = is_cluster && cfg_addr < 12'h240;
    assign is_cfg_reg    = is_cluster
                        && ((cfg_addr[11:4] == 8'h24 && cfg_addr[3] == 1'b0 && cfg_addr[1:0] != 2'd3)
@@ -194,7 +194,7 @@
  
    localparam logic [31:0] CTRL_START = 32'h1;
    localparam logic [31:0] CTRL_PAUSE = 32'h2;
-@@ -910,6 +911,7 @@
+@@ -1003,6 +1004,7 @@
      logic [31:0] data;
      logic [15:0] base;
      bit          acked;
@@ -202,7 +202,7 @@
  
      // Register-port domain
      reg_expect(ADDR_ID, ID_VALUE, "ID");
-@@ -1112,8 +1114,19 @@
+@@ -1205,8 +1207,19 @@
        check_unmapped(cluster_addr(k, 16'h255));
        check_unmapped(cluster_addr(k, 16'h25F));
        check_unmapped(cluster_addr(k, 16'h26D));
@@ -223,7 +223,7 @@
      end
      expect_error_bit(1'b0, "after accesses while idle");
    endtask
-@@ -1260,10 +1273,283 @@
+@@ -1353,10 +1366,283 @@
      reg_expect(ADDR_IMEM + 16'(4 * 240), staging, "IMEM staging after a rejected staging write");
    endtask
  
@@ -509,7 +509,7 @@
    // PAUSE AND RESUME
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -68,7 +68,8 @@
+@@ -71,7 +71,8 @@
       - the whole register map while idle (reset values, ``VARIANT`` included, widths, read-only and unmapped
         words, ``IMEM`` staging, every shared bank, each cluster's memories, windows and patterns, all 64
         register-file entries of each cluster written before any is read back, back-to-back transfers in both
@@ -519,7 +519,7 @@
     * - ``test=pause +seed=3``
       - fir11
       - a pause cleared at once, three pauses mid-loop with reads of used words and writes of the spare words,
-@@ -110,6 +111,67 @@
+@@ -114,6 +115,67 @@
  Verilator build of the same file list (``--binary --timing --timescale 1ns/1ps``, top ``jinghu_dsp_tb``, plus
  the clock-gate cell model in ``tb/models/``).
  
