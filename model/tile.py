@@ -436,7 +436,8 @@ class Tile:
         for n in (0, 1):
             if op["rf%d_rot" % n]:
                 window = cluster.window[n]
-                self.at(t + 1, lambda window=window: window.update(ptr=(window["ptr"] + 1) % window["len"]))
+                self.at(t + 1, lambda window=window: window.update(
+                    ptr=window["ptr"] + 1 if window["ptr"] + 1 < window["len"] else 0))
         for name, source in (("hist", "H"), ("coef", "C")):
             array = getattr(cluster, name)
             if name == "coef" and (op["coef_wr"] or op["coef_rd"]):
