@@ -29,10 +29,12 @@ KIT_MODELS := $(addprefix $(KIT_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7
 	asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
 MACRO_MODELS := tb/models/fakeram7_256x32.sv tb/models/fakeram_256x128.sv
-# A variant with SRAMs of its own simulates their models from its patched copy (flow/variant.mk), and its checks
-# that read RTL read its design descriptions, which are made first.
-ifneq ($(VARIANT_PATCHES),)
+# A variant with SRAMs of its own simulates their models from its patched copy (flow/variant.mk). A product with
+# sources of its own has its checks that read RTL read its design descriptions, which are made first.
+ifneq ($(VARIANT_SRAMS),)
 MACRO_MODELS := $(foreach sram,$(VARIANT_SRAMS),$(VARIANT_SRC)/tb/models/$(sram).sv)
+endif
+ifneq ($(VARIANT_PATCHES),)
 $(foreach level,$(LEVELS),check-reset-x-$(level)) check-bank-latency: $(VARIANT_DESIGNS)
 endif
 
