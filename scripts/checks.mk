@@ -114,11 +114,11 @@ check-reset-x-$(1): $(CELL_MODELS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call reset_x_rules,$(level))))
 
-# The check must fail on a copy of the RTL in which the output valid register has no reset.
+# The check must fail on a copy of the RTL in which the input FIFO's count has no reset.
 RESET_BAD := $(CHECKS_DIR)/reset_x_bad
 check-reset-x-bad:
 	@rm -rf $(RESET_BAD) && mkdir -p $(RESET_BAD) && cp -r rtl $(RESET_BAD)/
-	@patch -s -d $(RESET_BAD) -p1 < tests/cases/reset_x_bad/stream_out_valid.patch
+	@patch -s -d $(RESET_BAD) -p1 < tests/cases/reset_x_bad/stream_in_count.patch
 	@if $(call reset_x_rtl,jinghu_dsp,$(RESET_BAD),$(addprefix $(RESET_BAD)/,$(FROZEN_RTL_jinghu_dsp))) > /dev/null; \
 		then echo "the four-state reset check passed a register without reset"; exit 1; fi
 	@grep -oE '[^ ]+ is unknown$$' $(RESET_BAD)/rtl.log | diff tests/cases/reset_x_bad/expected.txt - \
