@@ -8,15 +8,15 @@ Synthesis, layout and sign-off read the same files at both speed grades. The fun
 Speed grades and the ``clk`` period
 -----------------------------------
 
-Two speed grades are built from one checkout, from the same frozen RTL and with the same constraint files: the
-900 MHz product, with ``clk`` at 1111 ps in ``func``, and the 1.0 GHz grade, with ``clk`` at 1000 ps.
-``VARIANT`` (named ``GRADE`` before release 1.4) picks the product for a make call: empty for the 900 MHz
-product, ``1ghz`` for the 1.0 GHz grade, which builds into ``build/1ghz`` and whose sign-off configurations are
-``signoff/dsp_cluster-1ghz.toml`` and ``signoff/jinghu_dsp-1ghz.toml``, and ``col`` for the column derivative,
-whose locked limits give the 900 MHz product's period. In the constraints the grades differ in the ``clk``
-period of ``func`` only, and the constraints compute every bound that follows it from it; they type none of
-them. The sign-off configurations state the period as a number of their own, and the cluster's configurations
-the partition budget too (below and *Partition budget*).
+Two speed grades are built from one checkout with the same constraint files: the 900 MHz product, with ``clk``
+at 1111 ps in ``func``, and the 1.0 GHz grade, with ``clk`` at 1000 ps. ``VARIANT`` (named ``GRADE`` before
+release 1.4) picks the product for a make call: empty for the 900 MHz product, ``1ghz`` for the 1.0 GHz grade,
+which builds into ``build/1ghz`` and whose sign-off configurations are ``signoff/dsp_cluster-1ghz.toml`` and
+``signoff/jinghu_dsp-1ghz.toml``, and ``col`` for the column derivative, whose locked limits give the 900 MHz
+product's period. In the constraints the grades differ in the ``clk`` period of ``func`` only, and the
+constraints compute every bound that follows it from it; they type none of them. The sign-off configurations
+state the period as a number of their own, and the cluster's configurations the partition budget too (below and
+*Partition budget*).
 
 The parity derivative (``par``) runs at 900 MHz too, but its SRAMs are other macros, and the row product's
 constraints derate ``fakeram7_256x32`` by name, which matches no cell of the derivative and which synthesis
@@ -45,7 +45,7 @@ The grade's locked limits set the period, and it reaches every tool this way:
 #. Each sign-off configuration sets ``CLK_PERIOD_PS`` for the SDCs of its modes, in the ``vars`` of each
    ``[[mode]]``, so that it gives the sign-off its own grade's period wherever it is run. The value is
    ``"1111"`` in ``signoff/dsp_cluster.900mhz.toml`` and ``signoff/jinghu_dsp.900mhz.toml``, which the
-   900 MHz product's base and ECO'd configurations both include, and ``"1000"`` in
+   configurations of the row product and the column derivative include, and ``"1000"`` in
    ``signoff/dsp_cluster-1ghz.toml`` and ``signoff/jinghu_dsp-1ghz.toml``.
 #. The hand-off's stand-alone SDCs state the period as a number and need no environment
    (*Stand-alone constraints*).

@@ -259,26 +259,21 @@ of :doc:`spec`. The map leaves the following points open, and they are settled h
      - a write completes without effect and does not set ``STATUS.error``, except a write to ``CLIP`` while
        the tile is not stopped
    * - ``ID``
-     - bits 7:0 give the layout revision, so that software can tell apart layouts of the same design. A
-       revision is raised by a metal-only ECO on the routed layout, not by a new synthesis. The RTL in
-       ``rtl/`` gives revision 1 (0x4A480001). The ECO of release 1.2, whose RTL change is kept as a patch in
-       ``eco/layout_revision/``, gives revision 2 (0x4A480002), and the ECO of release 1.5, built on revision
-       2 with its patch in ``eco/clip_flag/``, gives revision 3 (0x4A480003), which adds ``CLIP``. Both ECOs
-       are of the 900 MHz row product. The revision does not tell speed grades or derivatives apart. The
-       1.0 GHz grade and the column derivative are built from the same frozen RTL with no patch and are
-       functionally identical to revision 1, so they read 0x4A480001, and software cannot tell them from the
-       row product's base layout by ``ID``. Bits 15:8 give the product, 0x00 for all of these. The parity
-       derivative is a product of its own, built from the frozen RTL with revision 3's patch and its own
-       patch in ``variants/par/``, and reads 0x4A480101: product 0x01, layout revision 1.
+     - the RTL sets the revision in bits 7:0, so that software can tell apart designs of one product with
+       different registers. The frozen RTL in ``rtl/`` is revision 1, and the clip flag's patch
+       (``eco/clip_flag/design.patch``) makes it revision 3, which adds ``CLIP``. The parity derivative, which
+       applies that patch and its own (``variants/par/design.patch``), is product 0x01, revision 1. The
+       1.0 GHz grade and the column derivative both read 0x4A480001, so software cannot tell them apart by
+       ``ID``. Revision 2 (0x4A480002), a metal-only ECO of release 1.2 that changed ``ID`` alone, is no longer
+       built.
    * - ``CLIP`` (cluster address 0x270)
-     - present only on revision 3 of the 900 MHz row product, the layout that reads ``ID`` 0x4A480003. On
-       every other layout (revisions 1 and 2, the 1.0 GHz grade, the column derivative) 0x270 stays unmapped
-       in every cluster, so it reads 0, and a write completes without effect and without ``STATUS.error``
-       whether or not the tile is stopped. On revision 3 each cluster has its own flag, and a read clears
-       only the flag that it returns. A read is served at any time and returns the flag as it stood before
-       the read's completing edge in the cluster (*Clip flag* in :doc:`spec`). A write never takes effect,
-       and while the tile is not stopped it sets ``STATUS.error``. The parity derivative has ``CLIP`` too,
-       with the same behaviour.
+     - present only on the 900 MHz row product (``ID`` 0x4A480003) and the parity derivative. On the 1.0 GHz
+       grade and the column derivative 0x270 stays unmapped in every cluster, so it reads 0, and a write
+       completes without effect and without ``STATUS.error`` whether or not the tile is stopped. Where
+       present, each cluster has its own flag, and a read clears only the flag that it returns. A read is
+       served at any time and returns the flag as it stood before the read's completing edge in the cluster
+       (*Clip flag* in :doc:`spec`). A write never takes effect, and while the tile is not stopped it sets
+       ``STATUS.error``.
    * - ``PERR``, ``PERR_CTRL`` (cluster addresses 0x271 and 0x272, top 0x0032 and 0x0033)
      - present only on the parity derivative. On every other product the four words are unmapped: they read
        0, and a write completes without effect and without ``STATUS.error``. On the derivative each cluster

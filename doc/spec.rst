@@ -512,14 +512,14 @@ local stall copy keeps closed on frozen edges. A read is captured in the operand
 it. When a freeze falls between a read and that edge, the read data is kept in a hold register, so that a
 configuration access while the tile is stopped cannot replace it.
 
-Clip flag (revision 3)
-~~~~~~~~~~~~~~~~~~~~~~
+Clip flag
+~~~~~~~~~
 
-Revision 3 of the 900 MHz row product (``ID`` 0x4A480003) gives each cluster a sticky flag, bit 0
-``clipped`` of ``CLIP`` at configuration address 0x270, so that firmware can see whether a filter's gains
-saturate. Firmware reads it once per block of samples, at host address 0x4000 + 0x1000K + 0x270 for cluster
-*K*. The parity derivative carries the flag in its RTL, so there the clip registers are ordinary scan
-flops, with the same behaviour. No other product has the register (*Registers* in :doc:`interface`).
+The 900 MHz row product and the parity derivative give each cluster a sticky flag, bit 0 ``clipped`` of
+``CLIP`` at configuration address 0x270, so that firmware can see whether a filter's gains saturate. Firmware
+reads it once per block of samples, at host address 0x4000 + 0x1000K + 0x270 for cluster *K*. The flag comes
+from a patch to the frozen RTL (``eco/clip_flag/design.patch``), and its registers are ordinary scan flops. The
+1.0 GHz grade and the column derivative do not have it (*Registers* in :doc:`interface`).
 
 An ALU clips on an edge where its clock gate is open and the operation that it completes is an ``adds`` or
 ``subs`` whose exact result lies outside the 32-bit range, so that ``sat32`` clamps it to 0x7FFFFFFF or
@@ -535,9 +535,10 @@ never set the flag:
 * a frozen edge. An operation held in E over frozen edges is counted once, on the advancing edge that writes
   its result.
 
-The other operations that limit or wrap are not counted. ``sat16`` and ``pack`` would need a 17-bit sign
-compare on each operand to tell a clamp, which the spare cells near each ALU cannot build in a metal-only
-change. ``add`` and ``sub`` wrap modulo 2^32 by definition, and the multiply-shift unit cannot overflow.
+The other operations that limit or wrap are not counted. ``sat16`` and ``pack`` were left out of the flag's
+first version, a metal-only change of release 1.5 whose spare cells could not build the 17-bit sign compare
+on each operand that tells their clamp, and the flag keeps that definition. ``add`` and ``sub`` wrap modulo
+2^32 by definition, and the multiply-shift unit cannot overflow.
 
 A core reset clears the flag, and so does the read of ``CLIP`` that returns it. A read completes on the
 ``clk`` edge on which the cluster loads ``cfg_rdata`` and raises ``cfg_ack``, and it returns the flag as it
@@ -663,8 +664,8 @@ Parity derivative
 The parity derivative (``ID`` 0x4A480101) is the 900 MHz row product for SoCs that must detect soft errors in
 the tile's memories. Every data SRAM stores a parity bit for each 16-bit half of its word, the instruction
 memory one for each 16-bit slice of its instruction, and each level logs the errors that its reads find. It
-carries revision 3's clip flag in its RTL, and it is laid out again from that RTL in the row tile's outline,
-with the row tile's pins, pin order, corridor and straps, so an SoC can put it in any slot of a row. Timing,
+carries the row product's clip flag, and it is laid out from its own RTL in the row tile's outline, with the
+row tile's pins, pin order, corridor and straps, so an SoC can put it in any slot of a row. Timing,
 modes, port budgets and every cycle count are those of the row product.
 
 Memories
@@ -691,9 +692,9 @@ own. Even parity means that a half or slice and its parity bit together hold an 
 has 18 macros instead of 17.
 
 The parity is formed inside the wrapper from the word that is written, by the program or by the register
-port, in front of the macro's data pins. The routed layouts of revision 3 leave at least 194.2 ps of setup slack
-at the slow corner into every SRAM's data pins (run par-timing-1), which a 16-input XOR tree fits in, so no
-write takes a cycle more than in the row product.
+port, in front of the macro's data pins. The row product's routed layouts of release 1.5 left at least
+194.2 ps of setup slack at the slow corner into every SRAM's data pins (run par-timing-1), which a 16-input
+XOR tree fits in, so no write takes a cycle more than in the row product.
 
 Checked reads
 ~~~~~~~~~~~~~
@@ -837,13 +838,9 @@ registers directly; every other target is in the core domain and is reached thro
    * - 0x0000
      - ``ID``
      - R
-     - 0x4A4800 in bits 31:8 and the layout revision in bits 7:0. The 900 MHz row product reads 0x4A480001
-       on its base layout, built from the frozen RTL, 0x4A480002 on revision 2 (release 1.2, a metal-only ECO
-       of ``ID`` alone) and 0x4A480003 on revision 3 (release 1.5, the clip flag). The 1.0 GHz grade and the
-       column derivative are built from the same frozen RTL with no patch and are functionally identical to
-       the base layout, so both read 0x4A480001. Bits 15:8 give the product: 0x00 for every product built
-       from the frozen RTL and its ECOs, 0x01 for the parity derivative, which reads 0x4A480101 (*Parity
-       derivative*).
+     - 0x4A48 in bits 31:16, the product in bits 15:8 and its revision in bits 7:0: 0x4A480003 on the
+       900 MHz row product, 0x4A480001 on the 1.0 GHz grade and the column derivative, and 0x4A480101 on the
+       parity derivative (*Registers* in :doc:`interface`).
    * - 0x0001
      - ``PORT_STATUS``
      - R
@@ -946,7 +943,7 @@ registers directly; every other target is in the core domain and is reached thro
    * - 0x268 to 0x26C
      - ``agu_shm`` write pattern
    * - 0x270
-     - ``CLIP``, revision 3 and the parity derivative: bit 0 ``clipped``, read only, cleared by the read that
+     - ``CLIP``, row product and parity derivative: bit 0 ``clipped``, read only, cleared by the read that
        returns it (*Clip flag*)
    * - 0x271
      - ``PERR``, parity derivative only: the cluster's error log, cleared by the read that returns it (*Error
@@ -954,9 +951,8 @@ registers directly; every other target is in the core domain and is reached thro
    * - 0x272
      - ``PERR_CTRL``, parity derivative only: checking and injection in the cluster (*Error log*)
 
-Unmapped addresses read as 0 and ignore writes. 0x270 is unmapped on every product but revision 3 and the
-parity derivative, and 0x271, 0x272 and the top's 0x0032 and 0x0033 on every product but the parity
-derivative.
+Unmapped addresses read as 0 and ignore writes. 0x270 is unmapped on the 1.0 GHz grade and the column
+derivative, and 0x271, 0x272 and the top's 0x0032 and 0x0033 on every product but the parity derivative.
 Pattern registers read back as written, upper bits 0. Every field of ``agu_hist`` and ``agu_coef`` is 8 bits
 wide, and every field of the two ``agu_shm`` streams is 11 bits wide. Register-file entries and SRAM words are
 not reset: they keep their contents through either reset and are unknown after power-up.
