@@ -1,9 +1,14 @@
 Spare cells and metal-only ECOs
 ===============================
 
-From release 1.2 both levels carry spare gates and flip-flops in their base layers, and a scripted stage takes
-a routed layout and a list of new connections to a layout in which only metal and vias changed. The first
-such change, the layout revision in ``ID``, is carried through sign-off (``runs/eco-1.rst``).
+From release 1.2 both levels carry spare gates and flip-flops in their base layers, and every layout keeps them
+for future ECOs. The metal-only ECOs described here are those of releases 1.2 and 1.5, revisions 2 and 3 of the
+row product, which run at commit 34482b4. Every product is now laid out from its RTL, and the row product's
+RTL carries revision 3's clip flag (*Row product* in :doc:`integration`).
+
+A scripted stage took a routed layout and a list of new connections to a layout in which only metal and vias
+changed. The first such change, the layout revision in ``ID``, was carried through sign-off
+(``runs/eco-1.rst``).
 
 Spare groups
 ------------
@@ -151,13 +156,13 @@ A metal-only change cannot:
 The revision bits
 ~~~~~~~~~~~~~~~~~
 
-In the base layout the synthesis folded ``ID``'s constant into the read multiplexer, so a bit that turns on
-needs a spare gate, and a bit that turns off needs its read term tied away. We recommend that a later base
-gives each of the eight revision bits its own kept tie cell, a ``TIELO`` or ``TIEHI`` marked dont-touch and
-read by the multiplexer as a signal. A revision step is then a metal change that moves each changed bit from
-one tie to the other, with no gate and no change of logic structure. The cost is eight tie cells and a slightly
-larger read multiplexer. The 1.2 base keeps the revision logic as synthesized, since it is the base that this
-release proves the ECO path on.
+In the base layout of release 1.2 the synthesis folded ``ID``'s constant into the read multiplexer, so a bit
+that turned on needed a spare gate, and a bit that turned off needed its read term tied away. We recommend that
+a later base gives each of the eight revision bits its own kept tie cell, a ``TIELO`` or ``TIEHI`` marked
+dont-touch and read by the multiplexer as a signal. A revision step is then a metal change that moves each
+changed bit from one tie to the other, with no gate and no change of logic structure. The cost is eight tie
+cells and a slightly larger read multiplexer. The 1.2 base kept the revision logic as synthesized, since it was
+the base on which that release proved the ECO path.
 
 Writing a change list
 ---------------------
@@ -173,47 +178,48 @@ A change list holds connections only, one a line, with ``#`` comments:
 * ``move INSTANCE/PIN DRIVER/PIN``: a load leaves its net for the net that the driver's output drives. Where
   that output drives no net yet, a net ``eco_<driver>_<pin>`` is made.
 
-Nets and instances are named as in the routed base (``build/<level>/backend/6_final.v``), which keeps most
-of the synthesized names. Any other verb, or a list that would add, remove, move or resize an instance, is
+Nets and instances were named as in the routed base (``build/<level>/backend/6_final.v``), which keeps most of
+the synthesized names. Any other verb, or a list that would add, remove, move or resize an instance, was
 refused before any edit.
 
 Running the stage and reading its checks
 ----------------------------------------
 
-The ECO's files stand in ``eco/<name>/``: the design patch (``design.patch``, applied by make to a copy of
-``rtl/``, ``tb/`` and ``model/``, so the frozen RTL and the base stay as they are) and a change list for each
-level. ``make eco-<level>`` runs ``flow/eco.tcl`` on the routed base ``build/<level>/backend/5_route.odb``:
+An ECO's files stand in ``eco/<name>/``: the design patch (``design.patch``, applied by make to a copy of
+``rtl/``, ``tb/`` and ``model/``) and a change list for each level. ``make eco-<level>``, a target of commit
+34482b4, ran ``flow/eco.tcl`` on the routed base ``build/<level>/backend/5_route.odb``:
 
-1. It reads the list and refuses it, with a ``FAIL`` line for each finding, on an unknown verb, instance, pin
+1. It read the list and refused it, with a ``FAIL`` line for each finding, on an unknown verb, instance, pin
    or net, a ``connect`` on a cell that is no spare or a pin not on a tie, a ``move`` of a pin that is no input
    or to a pin that is no output, or a supply net.
-2. It makes the connections between ``global_route -start_incremental`` and ``-end_incremental``, after it
-   destroyed the wires of every net that a pin left or joined, and routes them in detail.
-3. It checks that every instance keeps its master, place, orientation and status (a guard against a change
-   that the list did not name), and stops on any routing violation.
-4. It prints each change, the rerouted nets and the nets that the router moved beyond them, and ``ECO PASS``.
+2. It made the connections between ``global_route -start_incremental`` and ``-end_incremental``, after it
+   destroyed the wires of every net that a pin left or joined, and routed them in detail.
+3. It checked that every instance kept its master, place, orientation and status (a guard against a change
+   that the list did not name), and stopped on any routing violation.
+4. It printed each change, the rerouted nets and the nets that the router moved beyond them, and ``ECO PASS``.
 
-The fill, final netlist, SPEF and GDS then follow in ``build/<level>/eco`` with the flow's own finishing
-stage. ``make check-eco-bad`` runs the stage's check-only mode (``ECO_CHECK_ONLY=1``) on the placed top, in CI,
+The fill, final netlist, SPEF and GDS then followed in ``build/<level>/eco`` with the flow's own finishing
+stage. ``make check-eco-bad`` ran the stage's check-only mode (``ECO_CHECK_ONLY=1``) on the placed top, in CI,
 with a list that adds, resizes and moves instances and reconnects a cell that is no spare
 (``tests/cases/eco_bad``).
 
-The metal-only property is the sign-off's own check. ``signoff/<level>-eco.toml`` holds the ECO'd layout
-against the base with ``[frozen]``. The top keeps ``base_layers`` (the same cells in the same places, fill
-too), ``pins``, ``pin_order`` and ``outline`` against its base's final layout. The cluster keeps all of it,
-every kind of ``[frozen]``, against its routed base before fill: its final layout is the base's byte for byte,
-and the check refuses to compare a layout with itself, so its start is the database that the ECO stage reads
-and the fill cells of the finishing stage are the one exception. Its ``equiv`` reference is the
-synthesis of the patched RTL, and its ``rtl`` check reads the patched RTL. ``make signoff`` rebuilds the base,
-applies the ECO and signs off the ECO'd levels, and ``make signoff-base`` signs off the base alone.
+The metal-only property was the sign-off's own check. ``signoff/<level>-eco.toml`` held the ECO'd layout
+against the base with ``[frozen]``. The top kept ``base_layers`` (the same cells in the same places, fill
+too), ``pins``, ``pin_order`` and ``outline`` against its base's final layout. The cluster kept all of it,
+every kind of ``[frozen]``, against its routed base before fill: its final layout was the base's byte for byte,
+and the check refuses to compare a layout with itself, so its start was the database that the ECO stage read
+and the fill cells of the finishing stage were the one exception. Its ``equiv`` reference was the
+synthesis of the patched RTL, and its ``rtl`` check read the patched RTL. ``make signoff`` rebuilt the base,
+applied the ECO and signed off the ECO'd levels.
 
 A functional ECO with flip-flops
 --------------------------------
 
-Revision 3 (``eco/clip_flag``, release 1.5) adds state, the clip flag of each cluster: three clip registers,
-one next to each ALU, and the sticky flag, all from spare flip-flops, with 20 spare gates in each cluster and
-4 at the top (``runs/rev3-eco-1.rst``). The picture shows the cluster's groups, with the spares that the ECO
-uses in red (``make eco-rev3-pictures``). Four things that an ECO of gates alone never meets then have to hold.
+Revision 3 (``eco/clip_flag``, release 1.5) added state, the clip flag of each cluster: three clip registers,
+one next to each ALU, and the sticky flag, all from spare flip-flops, with 20 spare gates in each cluster and 4
+at the top (``runs/rev3-eco-1.rst``). The picture shows the cluster's groups, with the spares that the ECO used
+in red (``make eco-rev3-pictures`` at commit 34482b4). Four things that an ECO of gates alone never meets then
+had to hold.
 
 .. image:: ../runs/dsp_cluster-rev3_spares.png
    :width: 45%
@@ -221,41 +227,42 @@ uses in red (``make eco-rev3-pictures``). Four things that an ECO of gates alone
 Clock
 ~~~~~
 
-A spare flop's ``CLK`` sits on its group's low tie. The change list moves it to the nearest leaf net of the
-ungated ``clk`` tree that clocks registers, since the flop must be clocked with the registers that it samples
-and that read it. The leaf nets nearest to the ALUs drive the ALUs' clock gates, not registers, and arrive
-about 35 ps earlier. A first build with two clip registers there made them the tile's earliest registers, and
-the flat clock spread grew from 39.1 to 73.7 ps (120.8 ps with the 5% derate, over the 100 ps of the
-specification). On register leaves it is 38.8 ps (90.6 ps derated), as in revision 2. The three leaf nets
-that gain a sink route with the default rule in the base and keep it, since the ECO stage destroys and reroutes
-only their wires and leaves the net's rule as it is. The record lists their sinks and slew before and after.
+A spare flop's ``CLK`` sits on its group's low tie. The change list moved it to the nearest leaf net of the
+ungated ``clk`` tree that clocked registers, since the flop had to be clocked with the registers that it
+sampled and that read it. The leaf nets nearest to the ALUs drove the ALUs' clock gates, not registers, and
+arrived about 35 ps earlier. A first build with two clip registers there made them the tile's earliest
+registers, and the flat clock spread grew from 39.1 to 73.7 ps (120.8 ps with the 5% derate, over the 100 ps of
+the specification). On register leaves it was 38.8 ps (90.6 ps derated), as in revision 2. The three leaf nets
+that gained a sink routed with the default rule in the base and kept it, since the ECO stage destroyed and
+rerouted only their wires and left the net's rule as it was. The record lists their sinks and slew before and
+after.
 
 Reset
 ~~~~~
 
-Every RTL register resets synchronously, and the sign-off's ``equiv`` compares each register's reset and set.
-A spare flop's ``RESETN`` therefore leaves its group's low tie for the group's high tie, ``SETN`` stays on
-it, and the flag's synchronous reset is built into ``D`` by the AOI21 that forms it, with the cluster's reset on
-its ``B`` input. The clip registers have no reset in the RTL. During a core reset the ALUs' enables are cleared
-on the first edge, so the clip registers load 0 on the next, and the flag reads 0 after any reset of two edges
-or more. The four-state reset check reads ``CLIP`` of every cluster after reset, which reaches the three clip
+Every RTL register resets synchronously, and the sign-off's ``equiv`` compares each register's reset and set. A
+spare flop's ``RESETN`` therefore left its group's low tie for the group's high tie, ``SETN`` stayed on it, and
+the flag's synchronous reset was built into ``D`` by the AOI21 that formed it, with the cluster's reset on its
+``B`` input. The clip registers have no reset in the RTL. During a core reset the ALUs' enables are cleared on
+the first edge, so the clip registers load 0 on the next, and the flag reads 0 after any reset of two edges or
+more. The four-state reset check reads ``CLIP`` of every cluster after reset, which reaches the three clip
 registers through the flag.
 
 Scan
 ~~~~
 
-No metal change can add a scan flop, so the four flops of each cluster stay outside the chains. ``make
-spare-faults`` (``scripts/spare_faults.py``) lists them with the pins whose stuck-at faults no chain observes:
-112 faults on 56 pins of 16 cells in each cluster, 448 in the tile. The flag's ``QN`` is observed through
-``cfg_rdata[0]``, whose register is on a chain, but only a functional sequence sets the flag. Scan shift
-through every chain is unchanged.
+No metal change can add a scan flop, so the four flops of each cluster stayed outside the chains. ``make
+spare-faults`` (``scripts/spare_faults.py``), a target of commit 34482b4, listed them with the pins whose
+stuck-at faults no chain observed: 112 faults on 56 pins of 16 cells in each cluster, 448 in the tile. The
+flag's ``QN`` was observed through ``cfg_rdata[0]``, whose register is on a chain, but only a functional
+sequence set the flag. Scan shift through every chain was unchanged.
 
 Equivalence
 ~~~~~~~~~~~
 
-The design patch writes exactly the registers that the ECO builds, so that ``equiv`` and ``rtl`` can match
+The design patch writes exactly the registers that the ECO built, so that ``equiv`` and ``rtl`` could match
 them one for one. A spare flop holds its RTL register's value at ``D`` and gives the complement at ``QN``,
-as every ASAP7 flop does. The rule that pairs them is the change list's:
+as every ASAP7 flop does. The rule that paired them was the change list's:
 
 .. list-table::
    :header-rows: 1
@@ -276,17 +283,18 @@ as every ASAP7 flop does. The rule that pairs them is the change list's:
      - ``u_cfg.clip_flag_q``
      - 0 under reset, else any clip register or the flag held unless the read of 0x270 completes
 
-Synthesis kept no net for an ALU's clamp select (``take_limit``), so each clip register rebuilds it from the
-adder's ``sum[32]`` and ``sum[31]`` and the saturating select. Every net that the lists tap was found by
+Synthesis kept no net for an ALU's clamp select (``take_limit``), so each clip register rebuilt it from the
+adder's ``sum[32]`` and ``sum[31]`` and the saturating select. Every net that the lists tapped was found by
 random simulation of the routed netlist against the RTL's functions of its registers and proved equal to them
-(``scripts/clip_flag_nets.sh``, with the simulator and the equivalence check through the hooks in ``tools/``). The sign-off then proves the ECO'd netlist against the patched RTL and its
-synthesis, register by register: 3,604 of 3,604 next states, clocks, resets and sets in the cluster.
+(``scripts/clip_flag_nets.sh``, with the simulator and the equivalence check through the hooks in
+``tools/``). The sign-off then proved the ECO'd netlist against the patched RTL and its synthesis, register by
+register: 3,604 of 3,604 next states, clocks, resets and sets in the cluster.
 
 Revisions and folders
 ~~~~~~~~~~~~~~~~~~~~~
 
-The ECO stage refuses its own output as a base, and revision 2's sign-off must keep reading revision 2, so
-each revision is an ECO of its own with its own folder and base (``flow/eco.mk``):
+The ECO stage refuses its own output as a base, and revision 2's sign-off had to keep reading revision 2, so
+each revision was an ECO of its own with its own folder and base (``flow/eco.mk``):
 
 .. list-table::
    :header-rows: 1
@@ -304,9 +312,9 @@ each revision is an ECO of its own with its own folder and base (``flow/eco.mk``
      - ``build/<level>/rev3``
      - ``build/<level>/eco/5_route.odb``
 
-``make eco-rev3`` builds both levels of revision 3. The ECO'd cluster's Liberty at SS, TT and FF is written
-again from its final layout, its abstract must equal the base's byte for byte (``make check-abstract-bad``
-shows the check fail on a moved pin), and revision 3's top is laid out against those views and merges the
-revision 3 cluster's GDS. ``make signoff-rev3`` signs off both levels with ``signoff/<level>-rev3.toml``
-(``[frozen]`` holds ``base_layers``, ``pins``, ``pin_order`` and ``outline`` against each level's base
-layout) and runs the project's own checks with ``REVISION=3``.
+``make eco-rev3``, a target of commit 34482b4, built both levels of revision 3. The ECO'd cluster's Liberty at
+SS, TT and FF was written again from its final layout, its abstract had to equal the base's byte for byte
+(``make check-abstract-bad`` showed the check fail on a moved pin), and revision 3's top was laid out against
+those views and merged the revision 3 cluster's GDS. ``make signoff-rev3`` signed off both levels with
+``signoff/<level>-rev3.toml`` (``[frozen]`` held ``base_layers``, ``pins``, ``pin_order`` and ``outline``
+against each level's base layout) and ran the project's own checks with ``REVISION=3``.

@@ -261,6 +261,9 @@ M4, since the banks block M1 to M4. The instruction memory's pins face west, and
   edges and every cut row ends in an end cap, so no stage can place a cell there. A soft blockage was not
   enough, since repair and legalization ignore it. The widest channel is 10.296 um, under the limit of
   12 um.
+* Placement is routability-driven, which spreads the repair buffers that crowd the instruction memory's west
+  pin edge. Without it the row product's top of release 1.7 left a global-route edge there beyond the reserve,
+  and the route stage stopped (``runs/rtl-layout-1.rst``).
 
 Unit regions
 ~~~~~~~~~~~~
@@ -536,9 +539,12 @@ synchronizers (every ``sync_2ff``) and the two flops that hold a synchronized re
 After a first placement the chains are stitched by location. The core-clock flops are cut into equal bands
 across the die, and each chain runs north through one half of its band and back south through the other, so
 that it starts and ends near the scan pins. The cluster has four chains. The top has eight, and each runs
-through its share of the top's flops and then two chains of one cluster. The register port's flops form one
-run in the middle of a chain, behind a lockup latch (DLLx1) at each change of clock, so no chain starts or
-ends on them. ``scan_en`` is buffered as a tree by the placement repair.
+through its share of the top's flops and then two chains of one cluster. The register port's flops form one run
+in the middle of a chain, behind a lockup latch (DLLx1) at each change of clock, so no chain starts or ends on
+them. ``scan_en`` is buffered as a tree by the placement repair. The cluster's route stage repairs that tree
+again with the enable free (``repair_enable_tree``, ``flow/route.tcl``), after hold repair, because the route
+stage's repair holds ``scan_en`` at 0 and the timer then gives the tree no slew. Without it the row product's
+cluster of release 1.7 kept register-file scan enables over the slew limit (``runs/rtl-layout-1.rst``).
 
 Spares
 ------
@@ -582,9 +588,6 @@ DEF under ``build/<level>/layout``. A stage runs again only when the content of 
    * - ``check-spares-<level>``
      - holds the spare groups of the placed DEF to 1% to 2% of the cells, fixed, tied and complete, and gives
        their pitch and reach (``scripts/check_spares.tcl``)
-   * - ``eco-<level>``
-     - the ECO's change list on the routed base, then fill, GDS and SPEF in ``build/<level>/eco``
-       (``flow/eco.tcl``, :doc:`eco`)
    * - ``handoff``
      - the hand-off set of each level in ``build/handoff/<level>``, with the tile's abstract and models at
        SS, TT and FF (``flow/tile_views.tcl``), the stand-alone SDCs, the checks below and a manifest
@@ -679,20 +682,21 @@ and have no arc in the model.
 Column derivative
 -----------------
 
-Release 1.4 lays the same frozen RTL out again at 900 MHz for tiles stacked north to south: the sample input
-on the north edge, the sample output on the south edge, and the register port, clock, reset and scan on the
-west edge, which faces the SoC. ``make VARIANT=col`` builds it into ``build/col``. Its settings are
+Release 1.4 lays the frozen RTL, without the clip flag, out at 900 MHz for tiles stacked north to south: the
+sample input on the north edge, the sample output on the south edge, and the register port, clock, reset and
+scan on the west edge, which faces the SoC. ``make VARIANT=col`` builds it into ``build/col``. Its settings are
 ``flow/dsp_cluster/col.tcl`` and ``flow/jinghu_dsp/col.tcl``, read after the level's own. The tile's floorplan,
 unit regions and clock tree are the row tile's scripts (``flow/jinghu_dsp/floorplan.tcl``, ``regions.tcl``,
 ``cts.tcl``), driven by the derivative's settings (bank rows, unit regions and the edges whose ports count for
 them, the clock trunk, the hub's height, the branches' offset); its pin plan and a script of extra taps are its
-own, in ``flow/jinghu_dsp/col/``, and stand in for or add to the level's. The design review's rows C1 to C5 (:doc:`design_review`) apply to it.
-Everything the derivative does not name here is as in the row product above.
+own, in ``flow/jinghu_dsp/col/``, and stand in for or add to the level's. The design review's rows C1 to C5
+(:doc:`design_review`) apply to it. Everything the derivative does not name here is as in the row product
+above.
 
 The figures come from the records ``runs/col-cluster-route-1.rst`` (the cluster's three layouts,
 col-cluster-route-1 to -3), ``runs/col-top-route-1.rst`` (the tile's four, col-top-route-1 to -4),
 ``runs/col-signoff-1.rst`` (sign-offs col-signoff-1 to -3) and ``runs/col-handoff-1.rst``, and each names its
-run. The layouts signed off in col-signoff-3 and handed off in col-handoff-1 are those of col-cluster-route-3
+run. The layouts signed off in col-signoff-3 and handed off in col-handoff-1 were those of col-cluster-route-3
 and col-top-route-4.
 
 .. image:: ../runs/jinghu_dsp-col_route.png
@@ -753,14 +757,12 @@ the column tile. The floorplan check holds the column cluster to the row cluster
   its grid point, so half a step across must hold it: the first layout's fifteen groups three across put 13
   cells of five groups up to 0.72 um west of the spare area's edge at x = 16.0 um, and the spare check failed
   (col-cluster-route-1).
-* The route stage repairs the scan enable's tree with the enable free, after hold repair
-  (``repair_enable_tree``, ``flow/route.tcl``). The route stage's repair holds ``scan_en`` at 0, so the timer
-  gives that tree no slew, and in the cluster's second layout an inverter that repair had put into the tree
-  drove 34 scan enables: 37 pins over the slew limit, the worst at 0.3392 ns against 0.32 ns, and the
-  sign-off's electrical check failed (col-signoff-2). With the step, the third layout's repair found that one
-  violation and added 2 buffers (col-cluster-route-3). The tile leaves the step off: there it rebuffered 301
-  nets and the global route missed setup by 60.3 ps (col-top-route-3), and the tile's enable tree meets the
-  slew limits without it. The row product's layouts are built without it.
+* The scan enable's tree (*Scan*): in the cluster's second layout an inverter that repair had put into the
+  tree drove 34 scan enables, 37 pins over the slew limit, the worst at 0.3392 ns against 0.32 ns, and the
+  sign-off's electrical check failed (col-signoff-2). With the route stage's repair of the tree, the third
+  layout's repair found that one violation and added 2 buffers (col-cluster-route-3). The tile leaves that
+  repair off: there it rebuffered 301 nets and the global route missed setup by 60.3 ps (col-top-route-3),
+  and the tile's enable tree meets the slew limits without it.
 
 .. image:: ../runs/dsp_cluster-col_route.png
    :width: 40%
@@ -1153,11 +1155,11 @@ the kit's 256x34 macro, which keeps a parity bit for each 16-bit half, and the i
 parity macro, ``u_imem.u_parity`` (``fakeram_512x8``). Its settings are ``flow/dsp_cluster/par.tcl`` and
 ``flow/jinghu_dsp/par.tcl``, read after the level's own by the row product's scripts. Two settings carry what
 the row product lacks: ``east_last_pins`` puts the cluster's ``perr`` after the configuration port, and
-``station_macros`` places the parity macro in the station column, adds it to the power grid's SRAMs and the hold
-strips, and gives its clock net a tree of its own. Everything not named here is as in the row product. The records are ``runs/par-cluster-route-1.rst``, ``runs/par-top-route-1.rst`` and
-``runs/par-top-route-2.rst``; the layouts in ``build/par`` are those of
-par-cluster-route-1 (settings of commit 4fd4ea8) and par-top-route-2 (commit 5356786, rebuilt byte for byte at
-90f3faf). The sign-off of the derivative is not recorded here.
+``station_macros`` places the parity macro in the station column, adds it to the power grid's SRAMs and the
+hold strips, and gives its clock net a tree of its own. Everything not named here is as in the row product. The
+records are ``runs/par-cluster-route-1.rst``, ``runs/par-top-route-1.rst`` and ``runs/par-top-route-2.rst``;
+the layouts of release 1.6 were those of par-cluster-route-1 (settings of commit 4fd4ea8) and par-top-route-2
+(commit 5356786, rebuilt byte for byte at 90f3faf). The sign-off of the derivative is not recorded here.
 
 .. image:: ../runs/jinghu_dsp-par_route.png
    :width: 100%
@@ -1224,8 +1226,8 @@ groups stand three across and five up as in the row cluster, from x = 16.6 um.
 Tile columns
 ~~~~~~~~~~~~
 
-The tile keeps the row tile's outline, pins and pin order, corridor and M9 straps, so that it abuts as
-revision 3 does. Each cluster is 2.592 um wider, and the spine gives the width up:
+The tile keeps the row tile's outline, pins and pin order, corridor and M9 straps, so that it abuts as the row
+product's tile does. Each cluster is 2.592 um wider, and the spine gives the width up:
 
 .. list-table::
    :header-rows: 1
@@ -1256,8 +1258,9 @@ The spine's centre stays at x = 143.100 um and the mirrored east clusters stand 
 as before. The banks are 0.57 um wider too, so the station column between the banks' pin edges is 6.32 um
 narrower than the row tile's (5.184 um of spine and 2 x 0.57 um of bank), and each lane beside the instruction
 memory 3.16 um narrower. The sign-off's frozen check holds the tile's pins, their order along each edge and its
-die and core to revision 3's final DEF (``signoff/jinghu_dsp-par.toml``). The grid writes 26 VDD and 27 VSS M9
-straps as supply pins, as in the row tile (par-top-route-2).
+die and core to the row product's final DEF, ``build/jinghu_dsp/backend/6_final.def``
+(``signoff/jinghu_dsp-par.toml``). The grid writes 26 VDD and 27 VSS M9 straps as supply pins, as in the row
+tile (par-top-route-2).
 
 Macros
 ~~~~~~

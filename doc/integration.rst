@@ -6,37 +6,33 @@ zero gap. Samples pass from tile to tile on the stream ports of the west and eas
 pin at the seam. Every tile takes its own core clock and reset at its south-west corner, its register port low
 on the west edge through a corridor that its west neighbour keeps free, and its scan on the south edge.
 
-Release 1.1 changed the top's layout, pins and abstract only, and kept the RTL and the cluster of release
-1.0. Release 1.2 adds spare cells to both levels, widens the cluster to 69.552 um within the same tile
-outline, and carries one metal-only ECO on the top, the layout revision in ``ID`` (:doc:`eco`). The tile's
-pins, corridor and supply pins are those of 1.1. The sign-off figures below come from run signoff-4, which
-built both levels in a clean clone of commit 952656f with ``make signoff``. It applies the ECO to each routed
-base, signs off the ECO'd cluster and then the ECO'd top as a whole, and runs every own check on the ECO'd
-layouts (``runs/signoff-4.rst``). The hand-off and flat timing figures (*Neighbouring tiles*, *Clock* and
-*Views*) come from run handoff-3, the hand-off set that ``make handoff`` built from the same ECO'd layouts,
-which also ran the abutment and seam checks (``runs/handoff-3.rst``). Figures that 1.2 did not change keep the
-run that gave them. Each figure names its run, and the earlier runs are listed in ``runs/README.rst``. Ports,
-registers and protocols are in :doc:`interface` and :doc:`spec`, and the budgets are derived in
-:doc:`constraints`. Release 1.3 adds a 1.0 GHz speed grade beside the 900 MHz product (*Speed grades*), and
-release 1.4 a column derivative for tiles stacked north to south (*Column derivative*). The figures of this
-document are the 900 MHz row product's where they do not name the grade or the derivative. Release 1.5 adds
-revision 3 of the row product, a metal-only ECO that gives every cluster a clip flag (*Revision 3 of the row
-product*). It is the row product's layout that is handed off from release 1.5 on, and where a figure below
-differs between revisions 2 and 3 that section gives both. Release 1.6 adds the parity derivative, which stands in
-the row tile's slots with parity in every SRAM and an error log at each level (*Parity derivative*).
+Every product is laid out from its RTL. The row product's RTL is the frozen RTL with the clip flag's patch, so
+it reads ``ID`` 0x4A480003 and has ``CLIP`` (*Row product*). Release 1.1 changed the top's layout, pins and
+abstract only, and kept the RTL and the cluster of release 1.0. Release 1.2 added spare cells to both levels
+(:doc:`eco`) and widened the cluster to 69.552 um within the same tile outline. The tile's pins, corridor and
+supply pins are those of 1.1. Release 1.3 added a 1.0 GHz speed grade beside the 900 MHz product (*Speed
+grades*), release 1.4 a column derivative for tiles stacked north to south (*Column derivative*), and release
+1.6 the parity derivative, which stands in the row tile's slots with parity in every SRAM and an error log at
+each level (*Parity derivative*). The figures of this document are the 900 MHz row product's where they do not
+name the grade or a derivative. The row product's sign-off figures come from run signoff-4, which signed off
+the ECO'd layouts of release 1.2 in a clean clone of commit 952656f (``runs/signoff-4.rst``), and its hand-off
+and flat timing figures (*Neighbouring tiles*, *Clock* and *Views*) from run handoff-3, the hand-off set of the
+same layouts, which also ran the abutment and seam checks (``runs/handoff-3.rst``). Figures that 1.2 did not
+change keep the run that gave them. Each figure names its run, and the earlier runs are listed in
+``runs/README.rst``. Ports, registers and protocols are in :doc:`interface` and :doc:`spec`, and the budgets
+are derived in :doc:`constraints`.
 
 Speed grades
 ------------
 
 The 900 MHz product (``clk`` at 1111 ps) and the 1.0 GHz grade (``clk`` at 1000 ps) are built from the same
-frozen RTL, constraint files and flow. ``VARIANT`` (named ``GRADE`` before release 1.4) picks one for a make
-call: ``make VARIANT=1ghz ...`` builds the grade into ``build/1ghz`` and signs it off with
-``signoff/<level>-1ghz.toml``, and the period comes from the grade's locked limits (*Speed grades and the clk
-period* in :doc:`constraints`). The grade is laid out again from the RTL and carries no ECO, so its hand-off
-takes its routed base layouts, the cluster of run 1ghz-cluster-route-1 and the top of run 1ghz-top-route-2.
-Both levels passed their whole sign-off at the grade in run 1ghz-signoff-1 (SIGNOFF PASS ``dsp_cluster-1ghz``
-and ``jinghu_dsp-1ghz``), and ``make VARIANT=1ghz handoff`` builds the grade's set, which run 1ghz-handoff-1
-built.
+constraint files and flow, the grade from the frozen RTL without the clip flag. ``VARIANT`` (named ``GRADE``
+before release 1.4) picks one for a make call: ``make VARIANT=1ghz ...`` builds the grade into ``build/1ghz``
+and signs it off with ``signoff/<level>-1ghz.toml``, and the period comes from the grade's locked limits
+(*Speed grades and the clk period* in :doc:`constraints`). The grade's hand-off takes its routed layouts in
+``build/1ghz/<level>/backend``. Both levels passed their whole sign-off at the grade in run 1ghz-signoff-1
+(SIGNOFF PASS ``dsp_cluster-1ghz`` and ``jinghu_dsp-1ghz``), and ``make VARIANT=1ghz handoff`` builds the
+grade's set, which run 1ghz-handoff-1 built.
 
 .. list-table:: What differs between the grades
    :header-rows: 1
@@ -57,12 +53,15 @@ built.
        same)
      - 628 / 578 ps
      - 517 / 467 ps
+   * - RTL
+     - the frozen RTL with the clip flag, ``ID`` 0x4A480003, ``CLIP`` at cluster address 0x270
+     - the frozen RTL, ``ID`` 0x4A480001, 0x270 unmapped
    * - layouts handed off
-     - ECO'd: the cluster of base-2, the top of eco-1, ``ID`` 0x4A480002
-     - base: 1ghz-cluster-route-1, 1ghz-top-route-2, ``ID`` 0x4A480001
+     - ``build/<level>/backend``
+     - ``build/1ghz/<level>/backend``
    * - hand-off set: Liberty models, SPEF, stand-alone SDCs, netlists, GDS and abstracts
-     - ``build/handoff`` (handoff-3), SDCs with ``clk_period`` 1111
-     - ``build/1ghz/handoff`` (1ghz-handoff-1), SDCs with ``clk_period`` 1000
+     - ``build/handoff``, SDCs with ``clk_period`` 1111
+     - ``build/1ghz/handoff``, SDCs with ``clk_period`` 1000
    * - sign-off, setup at SS / hold at FF, cluster and top
      - +50.1 / +8.9 ps, +156.9 / +7.5 ps (signoff-4)
      - +51.0 / +6.7 ps, +67.4 / +13.6 ps (1ghz-signoff-1)
@@ -99,12 +98,12 @@ built.
 
 The cells by flavour are counted in the final DEFs by ``scripts/grade_figures.py``, as the SLVT share check
 counts them, against the sign-off reports that signed those DEFs off. The 900 MHz counts are those of the
-routed bases, which the ECO of signoff-4 leaves unchanged (it adds, removes and resizes no cell). Most of the
-grade's extra power is the SRAMs', whose power the grade's locked limits scale with the clock (3.34 and
-8.89 mW for each macro against 3.0 and 8.0 mW). Leakage changes by 1.3% or less: the grade's cluster has 111
-more SLVT cells and its top 318 fewer. The grade's ALU loop closes by threshold voltage
-and sizing (``flow/vt_policy.tcl``): its cells go to SLVT before timing-driven placement and repair gives back
-what the slack allows (``runs/1ghz-cluster-place-1.rst``).
+routed bases of release 1.2, which the ECO of signoff-4 left unchanged (it added, removed and resized no cell).
+Most of the grade's extra power is the SRAMs', whose power the grade's locked limits scale with the clock (3.34
+and 8.89 mW for each macro against 3.0 and 8.0 mW). Leakage changes by 1.3% or less: the grade's cluster has
+111 more SLVT cells and its top 318 fewer. The grade's ALU loop closes by threshold voltage and sizing
+(``flow/vt_policy.tcl``): its cells go to SLVT before timing-driven placement and repair gives back what the
+slack allows (``runs/1ghz-cluster-place-1.rst``).
 
 The grades share everything else that integration sees:
 
@@ -120,8 +119,7 @@ The grades share everything else that integration sees:
   violations and the seam check passed;
 * the clock's entry, hand-placed trunk and H-tree (*Clock*), the port budgets of the tile, the clock
   uncertainty and the derates;
-* the register map. ``ID`` reads 0x4A480001 on both grades' base layouts, so it does not tell the grades
-  apart. The 900 MHz product's ECO'd layout reads 0x4A480002 (:doc:`interface`).
+* the register map but for ``ID`` and ``CLIP`` (:doc:`interface`).
 
 A tile of the grade needs ``clk`` at 1000 ps, and its views are only those of ``build/1ghz/handoff``: the
 Liberty models, SPEF, stand-alone SDCs, netlists and GDS of the 900 MHz set describe other layouts. On the set
@@ -134,13 +132,12 @@ at the ``clk`` pin.
 Column derivative
 -----------------
 
-Release 1.4 adds a column derivative beside the row product and its grade: the same frozen RTL at 900 MHz,
-laid out again for tiles stacked north to south (*Column derivative* in :doc:`floorplan`). ``VARIANT=col``
-picks it for a make call: ``make VARIANT=col ...`` builds it into ``build/col`` and signs it off with
-``signoff/dsp_cluster-col.toml`` and ``signoff/jinghu_dsp-col.toml``, which include its locked limits, and
-``make VARIANT=col handoff`` builds its hand-off set in ``build/col/handoff``. The derivative carries no ECO, so
-its hand-off takes its routed base layouts, the cluster of run col-cluster-route-3 and the tile of run
-col-top-route-4. Both levels passed their whole sign-off in run col-signoff-3 (SIGNOFF PASS
+Release 1.4 added a column derivative beside the row product and its grade: the frozen RTL without the clip
+flag at 900 MHz, laid out for tiles stacked north to south (*Column derivative* in :doc:`floorplan`).
+``VARIANT=col`` picks it for a make call: ``make VARIANT=col ...`` builds it into ``build/col`` and signs it
+off with ``signoff/dsp_cluster-col.toml`` and ``signoff/jinghu_dsp-col.toml``, which include its locked limits,
+and ``make VARIANT=col handoff`` builds its hand-off set in ``build/col/handoff`` from its routed layouts in
+``build/col/<level>/backend``. Both levels passed their whole sign-off in run col-signoff-3 (SIGNOFF PASS
 ``dsp_cluster-col``, 28 checks passed, and ``jinghu_dsp-col``, 29 passed), and run col-handoff-1 built the set
 and ran its checks, the abutment and seam checks of two tiles stacked north to south included. The records are
 ``runs/col-cluster-route-1.rst``, ``runs/col-top-route-1.rst``, ``runs/col-signoff-1.rst`` and
@@ -182,12 +179,15 @@ and ran its checks, the abutment and seam checks of two tiles stacked north to s
    * - bump points of the drop analysis
      - 6 x 4 sites of 50 um centred on the die (``signoff/jinghu_dsp.row.toml``)
      - 4 x 6 sites of 50 um centred on the die (``signoff/jinghu_dsp-col.toml``)
+   * - RTL
+     - the frozen RTL with the clip flag, ``ID`` 0x4A480003, ``CLIP`` at cluster address 0x270
+     - the frozen RTL, ``ID`` 0x4A480001, 0x270 unmapped
    * - layouts handed off
-     - ECO'd: the cluster of base-2, the top of eco-1, ``ID`` 0x4A480002
-     - base: col-cluster-route-3, col-top-route-4, ``ID`` 0x4A480001
+     - ``build/<level>/backend``
+     - ``build/col/<level>/backend``
    * - hand-off set
-     - ``build/handoff`` (handoff-3)
-     - ``build/col/handoff`` (col-handoff-1)
+     - ``build/handoff``
+     - ``build/col/handoff``
    * - sign-off, setup at SS / hold at FF, cluster and top
      - +50.1 / +8.9 ps, +156.9 / +7.5 ps (signoff-4)
      - +35.0 / +9.6 ps, +76.3 / +13.8 ps (col-signoff-3)
@@ -218,9 +218,7 @@ and ran its checks, the abutment and seam checks of two tiles stacked north to s
 
 The derivative shares with the row product everything else that integration sees:
 
-* the frozen RTL (commit 6699c7e), with no patch, and so the register map and ``ID``: the derivative's layout
-  reads 0x4A480001 like the base layouts of the row product and its grade, and software cannot tell it from
-  them by ``ID`` (:doc:`interface`);
+* the register map but for ``ID`` and ``CLIP`` (:doc:`interface`);
 * the clocks and modes: ``clk`` at 1111 ps in ``func``, ``reg_clk`` at 5 ns, both at 10 ns in ``shift``;
 * the constraint files, the clock uncertainty and the derates, and the port budgets of the tile (*Port
   budgets*);
@@ -477,27 +475,22 @@ share their x, so one bump grid over a column has the same offset across every t
 and each tile of a column sees its bumps at its own offset. The drop has to be read again for the offsets that
 the SoC uses, with the supply points of ``[power]`` set to the bumps over each tile.
 
-Revision 3 of the row product
------------------------------
+Row product
+-----------
 
-Revision 3 of the 900 MHz row product reads ``ID`` 0x4A480003. Every cluster gains the clip flag ``CLIP`` at
-configuration address 0x270, so that firmware can see whether a filter's gains saturate (*Clip flag* in
-:doc:`spec`). The change is a metal-only ECO on revision 2's routed layouts of both levels, from spare cells
-that the base layers carry since release 1.2, so revision 3 keeps the base layers of release 1.2 and its masks
-differ from revision 2's only in metal and vias where the change lands (:doc:`eco`). In each cluster the ECO
-builds a clip register next to each ALU and the sticky flag, all on the ungated ``clk``, and the read term
-into the ``cfg_rdata`` register. At the top it adds 0x270 to the decode that forwards configuration registers
-to the clusters, and it steps ``ID`` by moving back the two pins that revision 2 moved. All four cluster
-instances take the ECO'd cluster.
+The 900 MHz row product reads ``ID`` 0x4A480003. Its RTL is the frozen RTL with the clip flag's patch
+(``eco/clip_flag/design.patch``), which gives every cluster the flag ``CLIP`` at configuration address 0x270, so
+that firmware can see whether a filter's gains saturate (*Clip flag* in :doc:`spec`). make applies the patch
+to a copy of the sources in ``build/src`` (``flow/variant.mk``), and both levels are synthesized from that copy
+and laid out to GDS in ``build/<level>/backend``. They sign off with ``signoff/dsp_cluster.toml`` and
+``signoff/jinghu_dsp.toml``, and ``make handoff`` builds their set in ``build/handoff``. Software tells the row
+product by ``ID`` and must not expect ``CLIP`` on the 1.0 GHz grade or the column derivative. A register-port
+reset that cuts a read of ``CLIP`` in flight loses that one report (:doc:`interface`).
 
-Revision 3 builds into ``build/<level>/rev3`` from revision 2's routed databases (``make eco-rev3``) and signs
-off with ``signoff/dsp_cluster-rev3.toml`` and ``signoff/jinghu_dsp-rev3.toml``, which include the locked
-900 MHz limits and freeze the base layers, pins, pin order and outline against each level's base layout. Both
-levels passed their whole sign-off in rev3-signoff-1, and every own check passed. ``make REVISION=3 handoff``
-builds its hand-off set in ``build/handoff-rev3`` (run rev3-handoff-1). Revision 2, the 1.0 GHz grade and the
-column derivative are built byte for byte as released, and their hand-off sets and the figures above stand.
+Release 1.5 built the flag as revision 3, a metal-only ECO of revision 2's routed layouts (:doc:`eco`). On
+those layouts it changed the following.
 
-.. list-table:: What differs between revision 2 and revision 3
+.. list-table:: Revision 3 against revision 2, release 1.5
    :header-rows: 1
 
    * - figure
@@ -539,24 +532,23 @@ column derivative are built byte for byte as released, and their hand-off sets a
      - 8.905 / 77.96 mW
      - 8.916 / 78.00 mW (rev3-signoff-1)
 
-What did not change: the pins, pin order, outline and abstract of both levels (the cluster's LEF is the base's
-byte for byte, and ``frozen`` holds the tile's), the clocks and their insertion, the port and partition budgets
-(the cluster's ports against 778 ps: +47.3 ps at the worst at SS, +7.4 ps of hold at FF), the latencies, the
-supply and the drop (0.22% and 1.51%), and the arrangement in a row with its abutment figures
-(*Neighbouring tiles*). Software tells revision 3 by ``ID`` and must not expect ``CLIP`` on any other layout.
-A register-port reset that cuts a read of ``CLIP`` in flight loses that one report (:doc:`interface`).
+The ECO kept the pins, pin order, outline and abstract of both levels (the cluster's LEF was the base's byte
+for byte), the clocks and their insertion, the port and partition budgets (the cluster's ports against 778 ps:
++47.3 ps at the worst at SS, +7.4 ps of hold at FF), the latencies, the supply and the drop (0.22% and 1.51%),
+and the arrangement in a row with its abutment figures (*Neighbouring tiles*).
 
 Parity derivative
 -----------------
 
 The parity derivative reads ``ID`` 0x4A480101. It is the row product with a parity bit for each 16-bit half of
 every data SRAM word and each 16-bit slice of every instruction, an error log at the top and in each cluster,
-and revision 3's clip flag, all in its RTL (*Parity derivative* in :doc:`spec`). It is laid out again from that
+and the row product's clip flag, all in its RTL (*Parity derivative* in :doc:`spec`). It is laid out from that
 RTL in the row tile's outline, with the row tile's pins, pin order, corridor and M9 straps, so an SoC can put it
-in any slot of a row, beside revision 3's tiles or in place of one. It builds into ``build/par``
+in any slot of a row, beside the row product's tiles or in place of one. It builds into ``build/par``
 (``make VARIANT=par ...``), signs off with ``signoff/dsp_cluster-par.toml`` and ``signoff/jinghu_dsp-par.toml``,
-which include its locked limits and hold the top's pins, pin order and outline to revision 3's final tile, and
-hands off with ``make VARIANT=par handoff`` into ``build/par/handoff`` (run par-handoff-1).
+which include its locked limits and hold the top's pins, pin order and outline to the row product's final tile
+(``build/jinghu_dsp/backend/6_final.def``), and hands off with ``make VARIANT=par handoff`` into
+``build/par/handoff``.
 
 What an SoC keeps
 ~~~~~~~~~~~~~~~~~
@@ -569,9 +561,10 @@ When a row tile is swapped for the derivative, the SoC keeps everything at the t
   are those of the row product, with the derivative's own figures in its hand-off set;
 * the programs, every cycle count and the throughput, since checking never changes data or timing.
 
-A derivative tile in a row of revision 3's tiles routes like one of them. The abutment check of the hand-off
-routes two derivative tiles side by side and a derivative tile on either side of a revision 3 tile, and times
-the stream hop between them with each tile's own model:
+A derivative tile in a row of the row product's tiles routes like one of them. The abutment check of the
+hand-off routes two derivative tiles side by side and a derivative tile on either side of a row product's tile,
+whose hand-off set (``build/handoff``) must be there, and times the stream hop between them with each tile's
+own model:
 
 .. list-table::
    :header-rows: 1
@@ -584,23 +577,23 @@ the stream hop between them with each tile's own model:
      - 276 (34 joined pin to pin at the seam)
      - 0
      - +284.8 / +87.4 ps
-   * - revision 3 west, derivative east
+   * - row product west, derivative east
      - 276 (34 joined at the seam)
      - 0
      - +377.7 / +86.9 ps
-   * - derivative west, revision 3 east (par-handoff-1, *Mixed rows, both orders*)
+   * - derivative west, row product east (par-handoff-1, *Mixed rows, both orders*)
      - 276 (34 joined at the seam)
      - 0
      - +214.7 / +76.3 ps
-   * - two revision 3 tiles (rev3-handoff-1)
+   * - two row product tiles (rev3-handoff-1)
      - 276
      - 0
      - +308.1 / +86.6 ps
 
-The derivative west of a revision 3 tile is routed and timed in the same way, with the derivative's
-corridor (``check-abutment-mixed-west``). The seam check compares the derivative's routed edges with a copy of
-itself, and with revision 3's routed tile on each side (``check-seam-mixed``). In both orders the seam passes:
-70 straps and 153 pins stand at the two edges, and 171 shapes meet across the seam, all of them joined
+The derivative west of a row product's tile is routed and timed in the same way, with the derivative's corridor
+(``check-abutment-mixed-west``). The seam check compares the derivative's routed edges with a copy of itself,
+and with the row product's routed tile on each side (``check-seam-mixed``). In both orders the seam passes: 70
+straps and 153 pins stand at the two edges, and 171 shapes meet across the seam, all of them joined
 (par-handoff-1, *Mixed rows, both orders*).
 
 What changes inside
@@ -610,7 +603,7 @@ What changes inside
    :header-rows: 1
 
    * - figure
-     - revision 3
+     - row product
      - parity derivative
    * - macros
      - 17: 16 ``fakeram7_256x32``, one ``fakeram_256x128``
@@ -1429,12 +1422,12 @@ through the cluster's Liberty view.
 The 900 MHz figures are the sign-off's. The grade's are those of ``make VARIANT=1ghz port-slacks
 FINAL_LAYOUT=backend``: ``scripts/port_slacks.tcl`` opens each routed layout with the flow's SPEF in the
 router's timer at SS and at FF and gives the worst slack of each interface group. The cluster's outputs are
-given as the sign-off counts them, with the budget counted from the reference register's late arrival for
-setup and its early arrival for hold (without that the link outputs, for example, have 123.4 / 29.6 ps). The
-same script on the 900 MHz product's ECO'd layouts comes within 2.4 ps of signoff-4's figures for the cluster's
-inputs and within 3.1 ps for its outputs. Into the cluster pins it gives 7.4 to 14.5 ps less setup and 0 to
-3.7 ps more hold than signoff-4, whose extraction differs from the flow's SPEF, so up to that much of the
-difference between the two top columns comes from the timing and not from the layouts.
+given as the sign-off counts them, with the budget counted from the reference register's late arrival for setup
+and its early arrival for hold (without that the link outputs, for example, have 123.4 / 29.6 ps). On the
+900 MHz product's ECO'd layouts of release 1.2 the same script came within 2.4 ps of signoff-4's figures for
+the cluster's inputs and within 3.1 ps for its outputs. Into the cluster pins it gave 7.4 to 14.5 ps less setup
+and 0 to 3.7 ps more hold than signoff-4, whose extraction differs from the flow's SPEF, so up to that much of
+the difference between the two top columns comes from the timing and not from the layouts.
 
 The grade's cluster keeps the same 300 ps inside, and its input setup slacks lie within 21.3 ps of 1.2's. Its
 input hold at FF is lower on the operation, link and shared-memory inputs, the least 6.8 ps on ``op_in[79]``.
@@ -1449,11 +1442,12 @@ configuration inputs (``cfg_req``). Into the cluster pins the top's setup is at 
 configuration inputs, 81.7 ps less than the row product's sign-off figure, of which up to 14.5 ps can come
 from the timing as said above, and its hold at least +72.0 ps.
 
-Revision 3's ports, from ``make REVISION=3 port-slacks`` on the layouts signed off in rev3-signoff-1 with the
-cluster's outputs counted as above, all pass against the same 778 ps. The new read term ends at the
-``cfg_rdata`` register inside the cluster, so the configuration outputs keep their margin:
+The ports of revision 3, the row product with the clip flag of release 1.5, from the same script on the layouts
+signed off in rev3-signoff-1 with the cluster's outputs counted as above, all passed against the same 778 ps.
+The flag's read term ends at the ``cfg_rdata`` register inside the cluster, so the configuration outputs keep
+their margin:
 
-.. list-table:: Port slacks of revision 3, setup at SS / hold at FF (ps)
+.. list-table:: Port slacks of revision 3, release 1.5, setup at SS / hold at FF (ps)
    :header-rows: 1
 
    * - interface
@@ -1512,7 +1506,7 @@ Views
 
 ``make handoff`` builds the set that chip integration takes, one folder a level in ``build/handoff/``, from the
 routed layouts, the cluster's views and the flat timing logs of the same build. The figures below are from
-run handoff-3, built from the ECO'd layouts of release 1.2 (the cluster of run base-2, which the ECO keeps
+run handoff-3, built from the ECO'd layouts of release 1.2 (the cluster of run base-2, which the ECO kept
 whole, and the top of run eco-1).
 
 .. list-table::
@@ -1620,24 +1614,23 @@ The clock insertion and skew, the cycle latencies and the geometry do not depend
 Known limits
 ------------
 
-Both ECO'd levels passed their whole sign-off in signoff-4 (SIGNOFF PASS ``dsp_cluster-eco`` and
-``jinghu_dsp-eco``), and every own check of ``make checks CHECK_STAGE=final FINAL_LAYOUT=eco`` passed and
-failed its bad case as expected. At the 1.0 GHz grade both levels passed their whole sign-off in
-1ghz-signoff-1 (SIGNOFF PASS ``dsp_cluster-1ghz``, 28 checks passed, and ``jinghu_dsp-1ghz``, 29 passed). Not
-applicable there were ``frozen`` (the configuration freezes nothing, since the grade has no ECO), ``antenna``
-(the kit has no antenna rules), ``rebuilt`` and ``faults`` (no rebuilt view and no fault is listed),
-``record`` (the figures are written to ``runs/signoff.csv``, not compared), and in the cluster ``levels`` (it
-places no hardened block). The grade's own checks at the final stage
-(``make VARIANT=1ghz checks CHECK_STAGE=final FINAL_LAYOUT=backend``) passed: the scan shift of 4 and 8 chains,
-the four-state reset, the SLVT share, the cluster's utilization of 54.30%, the spare groups and the floorplan.
-The column derivative's levels passed their whole sign-off in col-signoff-3 (SIGNOFF PASS ``dsp_cluster-col``,
-28 checks passed, and ``jinghu_dsp-col``, 29 passed), with the same checks not applicable as at the grade.
-Its own checks at the final stage passed where they ran: the scan shift of 4 and 8 chains, the four-state
-reset, the SLVT share, the cluster's utilization of 53.78% and the channels, the bank latency, flat timing in
-both modes at SS and FF, the spare groups and the port slacks (col-signoff-3). Revision 3's levels passed
-their whole sign-off in rev3-signoff-1 (SIGNOFF PASS ``dsp_cluster-rev3``, 29 checks passed, and
-``jinghu_dsp-rev3``, 30 passed), and every own check of ``make REVISION=3 checks CHECK_STAGE=final`` passed and
-failed its bad case as expected. The limits below remain.
+The ECO'd levels of release 1.2 passed their whole sign-off in signoff-4 (SIGNOFF PASS ``dsp_cluster-eco`` and
+``jinghu_dsp-eco``), and every own check on them passed and failed its bad case as expected. At the 1.0 GHz
+grade both levels passed their whole sign-off in 1ghz-signoff-1 (SIGNOFF PASS ``dsp_cluster-1ghz``, 28 checks
+passed, and ``jinghu_dsp-1ghz``, 29 passed). Not applicable there were ``frozen`` (the configuration holds the
+grade to no other layout), ``antenna`` (the kit has no antenna rules), ``rebuilt`` and ``faults`` (no rebuilt
+view and no fault is listed), ``record`` (the figures are written to ``runs/signoff.csv``, not compared), and
+in the cluster ``levels`` (it places no hardened block). The grade's own checks at the final stage (``make
+VARIANT=1ghz checks CHECK_STAGE=final FINAL_LAYOUT=backend``) passed: the scan shift of 4 and 8 chains, the
+four-state reset, the SLVT share, the cluster's utilization of 54.30%, the spare groups and the floorplan. The
+column derivative's levels passed their whole sign-off in col-signoff-3 (SIGNOFF PASS ``dsp_cluster-col``, 28
+checks passed, and ``jinghu_dsp-col``, 29 passed), with the same checks not applicable as at the grade. Its own
+checks at the final stage passed where they ran: the scan shift of 4 and 8 chains, the four-state reset, the
+SLVT share, the cluster's utilization of 53.78% and the channels, the bank latency, flat timing in both modes
+at SS and FF, the spare groups and the port slacks (col-signoff-3). The levels of revision 3 (release 1.5)
+passed their whole sign-off in rev3-signoff-1 (SIGNOFF PASS ``dsp_cluster-rev3``, 29 checks passed, and
+``jinghu_dsp-rev3``, 30 passed), and every own check on them passed and failed its bad case as expected. The
+limits below remain.
 
 * ``bench_pause_stopped`` (``signoff/pending``): the bench cannot see ``STATUS.stopped`` rising a few cycles
   early, so that part of the pause protocol rests on the Murphi model alone.
@@ -1650,19 +1643,15 @@ failed its bad case as expected. The limits below remain.
   half a spacing from both edges instead, but for the edge pins and the straps (handoff-3). It judges the plain
   spacing of each layer, not its end-of-line or width-dependent rules. The check does not route the row's
   supply (the SoC's bumps land on the M9 straps) or the last tile's ``s_out``.
-* Revision 3's four spare flops in each cluster are outside the scan chains, so 112 stuck-at faults a cluster
-  on their cells and the gates around them are not observed in test (rev3-signoff-1, :doc:`eco`).
 * The drop is known only for the bump pattern at the tile's own origin.
 * The output delays of the stand-alone SDC name registers of the final netlist, so a timer that sees the tile
   only through its Liberty model cannot read them.
 * Power activity comes from a run without cell delays.
-* The 1.0 GHz grade is handed off as its routed base layouts, which read ``ID`` 0x4A480001 like the 900 MHz
-  product's base, so software cannot tell the grades apart from ``ID``. The grade's slack per tile interface
-  is not tabled (*Port budgets*).
-* The column derivative reads ``ID`` 0x4A480001 like the base layouts of the row product and its grade, so
-  software cannot tell it from them by ``ID``.
-* The derivative's drop is known only for the bump pattern at the tile's own origin, and each tile of a column
-  sees its bumps at another offset (*Supply of the column tile*).
+* The 1.0 GHz grade and the column derivative both read ``ID`` 0x4A480001, so software cannot tell them apart
+  by ``ID``.
+* The 1.0 GHz grade's slack per tile interface is not tabled (*Port budgets*).
+* The column derivative's drop is known only for the bump pattern at the tile's own origin, and each tile of
+  a column sees its bumps at another offset (*Supply of the column tile*).
 * In col-signoff-3, ``make VARIANT=col checks CHECK_STAGE=final FINAL_LAYOUT=backend`` stopped at the flat
   timing check's bad case, whose list of findings had been taken from an earlier column layout, and did not
   reach the bad case of the congestion reading and the derivative's own bad cases in that run. Commit 176475c
