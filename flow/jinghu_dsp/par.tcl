@@ -72,3 +72,9 @@ set spare_areas [list \
   [list $core_margin $core_margin $west_column [expr {$die_height - $core_margin}]] \
   [list $spine_west $core_margin $spine_east [expr {$die_height - $core_margin}]] \
   [list $east_strip $corridor_height [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]]
+
+# ENABLE TREE
+# The route stage repairs the scan enable's tree with the enable free (flow/route.tcl), as the cluster does: in
+# the release run of 1.7 the derivative's top kept 36 pins of that tree at 0.340 ns against the 0.32 ns limit
+# (rebuffer54/A, the sign-off's electrical check, signoff-10). The other tops passed that check without it.
+set repair_enable_tree 1
