@@ -3,7 +3,7 @@ Runs
 
 One row per run that reached a stage worth recording. Times are at the SS corner with 5% OCV and the mode's
 uncertainty unless a row says otherwise. Each run that decided something has its own record in this folder.
-The RTL is frozen at commit 6699c7e (:doc:`rtl-freeze`). Commands are given as they were run: the make
+The RTL was frozen at commit 6699c7e (:doc:`rtl-freeze`) and changed once since, for the reset and ``STATUS`` mends of release 1.7 (commits ef6827b and d2cd044). Commands are given as they were run: the make
 variable that chose the speed grade, ``GRADE``, was renamed ``VARIANT`` in release 1.4, so a record's
 ``make GRADE=1ghz ...`` is ``make VARIANT=1ghz ...`` now.
 
@@ -882,6 +882,28 @@ variable that chose the speed grade, ``GRADE``, was renamed ``VARIANT`` in relea
      - 0
      - as signoff-8; 6,544.9 (cluster) for the parity derivative
      - :doc:`signoff-9`
+   * - reset-status-bench-1
+     - top (bench)
+     - the bench's reset and ``STATUS`` tests on the RTL before and after the mends: fail on 34482b4 (``regs``,
+       ``core_reset``, ``reg_reset``, ``conflicts``, ``streams``), pass on the mended RTL of every product
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`reset-status-bench-1`
+   * - rtl-layout-1
+     - both, four products
+     - first layouts of the mended RTL: the cluster's scan enable over its slew limit (repaired with the enable
+       free), the row top one global-route edge over the reserve (routability-driven placement)
+     - +61.7 (row top, global route)
+     - 0
+     - n/a
+     - 1, then 0
+     - n/a
+     - n/a
+     - :doc:`rtl-layout-1`
 
 Own checks
 ----------
