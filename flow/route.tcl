@@ -24,6 +24,59 @@ repair_timing -hold -hold_margin $route_hold_margin
 if {[info exists repair_enable_tree] && $repair_enable_tree} {
   repair_design
 }
+
+# ENABLE TREE DRIVERS
+# A level that sets resize_enable_tree upsizes instead, with the enable free, each buffer or inverter of the
+# enable's tree that drives a pin over its slew limit, a step at a time, and leaves every other net as repair
+# left it. Repairing the whole design with the enable free cost a top 43 ps of setup (runs/signoff-10.rst).
+if {[info exists resize_enable_tree] && $resize_enable_tree} {
+  set block [ord::get_db_block]
+  set tree {}
+  set frontier [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $frontier] > 0} {
+    set frontier [lassign $frontier net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend tree [$inst getName]
+        lappend frontier [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set sizes {BUF {x2 x3 x4 x5 x6f x8 x10 x12f x16f} INV {x1 x2 x3 x4 x5 x6 x8 x11 x13}}
+  set resized 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    estimate_parasitics -global_routing
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set drivers {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)$} $text] {
+      set inst [$block findInst [string map {\\ ""} [file dirname $pin]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set net [[$inst findITerm [file tail $pin]] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] getName] in $tree && [[$iterm getInst] getName] ni $drivers} {
+          lappend drivers [[$iterm getInst] getName]
+        }
+      }
+    }
+    if {[llength $drivers] == 0} {
+      break
+    }
+    foreach name $drivers {
+      set master [[[$block findInst $name] getMaster] getName]
+      regexp {^(BUF|INV)(x[0-9a-z]+)_(.*)$} $master -> kind drive tail
+      set steps [dict get $sizes $kind]
+      set next [lindex $steps [expr {[lsearch $steps $drive] + 1}]]
+      if {$next ne ""} {
+        replace_cell $name ${kind}${next}_$tail
+        incr resized
+      }
+    }
+  }
+  puts "enable tree: [llength $tree] buffers and inverters, $resized steps of upsizing"
+}
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 

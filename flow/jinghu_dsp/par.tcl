@@ -74,7 +74,9 @@ set spare_areas [list \
   [list $east_strip $corridor_height [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]]
 
 # ENABLE TREE
-# The route stage repairs the scan enable's tree with the enable free (flow/route.tcl), as the cluster does: in
-# the release run of 1.7 the derivative's top kept 36 pins of that tree at 0.340 ns against the 0.32 ns limit
-# (rebuffer54/A, the sign-off's electrical check, signoff-10). The other tops passed that check without it.
-set repair_enable_tree 1
+# The route stage upsizes the drivers of the scan enable's tree where their loads exceed the slew limit with the
+# enable free (flow/route.tcl): in the release run of 1.7 the derivative's top kept 36 pins of that tree at
+# 0.340 ns against the 0.32 ns limit (rebuffer54/A, the sign-off's electrical check, signoff-10), and repairing
+# the whole top with the enable free, as the cluster does, left it 43 ps short of setup and one edge over the
+# reserve at global route. The other tops passed that check as laid out.
+set resize_enable_tree 1
