@@ -80,3 +80,9 @@ set spare_areas [list \
 # the whole top with the enable free, as the cluster does, left it 43 ps short of setup and one edge over the
 # reserve at global route. The other tops passed that check as laid out.
 set resize_enable_tree 1
+
+# HOLD
+# The flat timing of both levels times the stream inputs against the mean clock arrival of the whole tile, which
+# lies earlier than the top's own, and read s_in_data[4] into u_stream_in.data_q[4] 3.0 ps short of hold at FF
+# with the top's margin of 20 ps (release run signoff-10). The derivative's top keeps 30 ps.
+set top_hold_margin 30

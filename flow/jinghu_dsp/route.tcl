@@ -10,5 +10,5 @@ set route_reserve 0.10
 # HOLD
 # The scan input into the first flop of one chain (scan_in[2]) lost 6 ps of hold from global to detailed
 # route, and the sign-off reads 7 ps less on it than the flow does, so at a margin of 12 ps it missed by 0.8 ps
-# at FF (runs base-2 and base-3). The top's repair keeps 20 ps.
-set route_hold_margin 20
+# at FF (runs base-2 and base-3). The top's repair keeps 20 ps, or the product's own margin where it sets one.
+set route_hold_margin [expr {[info exists top_hold_margin] ? $top_hold_margin : 20}]
