@@ -18,13 +18,10 @@ was read in the same way, and its findings are rows M1 to M4.
 
 The last column names the test or run that covers each row and its result. The models are those described in
 :doc:`shared_memory`, and the layout and check runs are recorded in ``runs/``. The bench runs are those of the
-top-level testbench (``tb/README.rst``). All twelve passed at both levels on the RTL of release 1.6 in its
-release run signoff-9, and the eleven that existed at the time passed in the cluster's whole sign-off run
-cluster-route-2, whose gate simulation also passes them on the cluster's synthesized and final netlists. With
-the twelfth run (``test=patterns``) the bench caught 29 of 30 drawn mutants of the cluster and 29 of 30 of the
-top, and 20 of 20 control mutants at each level (signoff-9). Where a row says that a test passes on the RTL,
-that run is meant. The top's resets and ``STATUS`` changed after it (D13), and no bench run on the current RTL
-is recorded yet.
+top-level testbench (``tb/README.rst``). All twelve pass at every level of the four products on the RTL of
+release 1.7 in its release run signoff-10, whose gate simulation also passes them on the synthesized and final
+netlists, and the bench caught 29 of 30 drawn mutants and 20 of 20 control mutants at each level. Where a row
+says that a test passes on the RTL, that run is meant.
 
 .. list-table::
    :header-rows: 1
@@ -163,9 +160,11 @@ is recorded yet.
        up to that one is a normal transfer (*Resets* in :doc:`interface`). The outputs change only at clock
        edges, so a neighbour in a row never sees one fall inside a cycle. ``STATUS`` takes ``done`` and
        ``running`` from registers beside ``stopped``, so every value read is that of one core edge.
-     - the bench's reset tests in ``test=core_reset`` (``rst_n`` with ``s_in_valid`` high) and
-       ``test=reg_reset`` (``reg_ack``), and its ``STATUS`` test. Their evidence is the bench run that the
-       release records in ``runs/``, which is not there yet, so the row is not yet covered.
+     - the bench's reset tests in ``test=core_reset`` (``rst_n`` at five points of the cycle with words offered
+       and taken at both streams) and ``test=reg_reset`` (``reg_rst_n`` with a transfer waiting, an acknowledge
+       due and ``reg_ack`` high), and its ``STATUS`` test over 189 program ends in ``test=regs``: they fail on
+       the RTL of 34482b4 and pass on the mended RTL (``runs/reset-status-bench-1.rst``), and pass at every
+       level of the four products in signoff-10. The crossing check of the sign-off passes the synchronizers.
    * - D14
      - A scan flop at the ``scan_en`` pin loads chain data during shift, so the rest of the tile sees
        ``scan_en`` change under it.

@@ -19,7 +19,14 @@ the ECO'd layouts of release 1.2 in a clean clone of commit 952656f (``runs/sign
 and flat timing figures (*Neighbouring tiles*, *Clock* and *Views*) from run handoff-3, the hand-off set of the
 same layouts, which also ran the abutment and seam checks (``runs/handoff-3.rst``). Figures that 1.2 did not
 change keep the run that gave them. Each figure names its run, and the earlier runs are listed in
-``runs/README.rst``. Ports, registers and protocols are in :doc:`interface` and :doc:`spec`, and the budgets
+``runs/README.rst``.
+
+Release 1.7 laid out every product again from its mended RTL (release run signoff-10, hand-off sets
+handoff-5). Its figures, the sign-off slacks, flat timing, clock, port slacks, drop, power and abutment of
+every product, are in the README's targets and in :doc:`release-1.7`. A figure in this document that names a
+run before signoff-10 is that run's, on layouts that the 1.7 layouts replace, and was not measured again: the
+outlines, pins, corridor, straps and cycle counts stand, and the slacks, powers, cell counts and wire lengths
+differ by what the new layouts give. Ports, registers and protocols are in :doc:`interface` and :doc:`spec`, and the budgets
 are derived in :doc:`constraints`.
 
 Speed grades
