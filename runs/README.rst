@@ -904,6 +904,28 @@ variable that chose the speed grade, ``GRADE``, was renamed ``VARIANT`` in relea
      - n/a
      - n/a
      - :doc:`rtl-layout-1`
+   * - signoff-10
+     - both, four products
+     - release run of 1.7 from a clean clone of 69abd3c, continued after four fixes to 3c7b208: every product
+       from its mended RTL, whole sign-off PASS at all eight levels with lock and ``--record``
+     - +58.4 (cluster), +80.4 (top) for the row product
+     - 0
+     - +9.8, +12.7 for the row product
+     - 0
+     - 0
+     - 6,309.8 (cluster), 55,434 (tile)
+     - :doc:`signoff-10`
+   * - handoff-5
+     - both, four products
+     - hand-off sets of the four products: read-back, 12 SDC comparisons each, flat timing, abutments, seams,
+       manifests
+     - hop +386.3 (row), +364.7 (grade), +428.5 (column), +376.0 (parity)
+     - 0
+     - hop +97.6, +80.3, +87.8, +80.3
+     - 0
+     - 0
+     - n/a
+     - :doc:`handoff-5`
 
 Own checks
 ----------
@@ -984,3 +1006,8 @@ here too.
      - every own check on the four products' final layouts in the release run of 1.5 (``make signoff``)
      - all pass, as in signoff-6 for the released products and as in rev3-signoff-1 for revision 3; all 36 bad
        cases fail as expected
+   * - :doc:`signoff-10`
+     - every own check on the four products' final layouts in the release run of 1.7 (``make signoff``)
+     - all pass: scan shift 4 and 8 chains, reset (``CLIP`` on the row product, ``PERR`` too on the parity
+       derivative), bank latency, SLVT, utilization and channels, flat timing, spares; every bad case fails as
+       expected, the four-state reset check's new one included

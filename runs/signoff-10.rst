@@ -177,3 +177,10 @@ four-state reset check included.
      - 276 nets, +376.0 / +80.3; the row product's tile west of it +329.8 / +73.8, east of it +420.6 / +101.7
 
 The hand-off sets of the four products were built in the same clone (``runs/handoff-5.rst``).
+
+CI
+--
+
+A rehearsal of ``.ci/run`` in a fresh clone of 35d8ba9 (after this run's record was committed), with an empty
+environment and ``HOME``, passed 39 steps and failed none in 571 s. The ECO steps are gone from CI with the
+ECO stage, and the row product's sources are made first.
