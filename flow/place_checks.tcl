@@ -28,9 +28,7 @@ if {$unbounded <= 16} {
     set pin [get_pins -quiet [string map {\[ \\[ \] \\]} $endpoint]]
     set paths ""
     if {$pin ne ""} {
-      sta::redirect_string_begin
-      report_checks -to $pin -path_delay max -format end
-      set paths [sta::redirect_string_end]
+      with_output_to_variable paths [list report_checks -to $pin -path_delay max -format end]
     }
     if {[regexp {max_delay/setup group} $paths]} {
       puts "bounded by set_max_delay alone: $endpoint"
