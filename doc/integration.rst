@@ -426,7 +426,8 @@ early arrival for hold, as the sign-off counts it.
      - 74.4 (92.3)
 
 Every group passes at SS and FF on the layouts released in 1.6, which were built before the reset
-synchronizers changed, and the release run will replace these figures. In those layouts the output setup of the
+synchronizers changed. The figures are those of col-top-route-4 and col-signoff-3 on those layouts and were not
+measured on the 1.7 layouts. In those layouts the output setup of the
 sample input and of the sample output was set by a path from the core reset's synchronizer (``u_rst_sync``) to
 ``s_in_ready`` and ``s_out_valid``, and that of the register port by a path from its own reset synchronizer to
 ``reg_ack``. The current RTL has neither path. The least input hold is +13.9 ps, from ``reg_wdata[19]`` into
@@ -1096,8 +1097,8 @@ SS and hold +13.6 ps at FF over the whole top), and its slack per tile interface
      - signoff-4
 
 ``s_out_ready`` has no pin register and drives the load enables of the output registers, which makes it the
-tightest input. The table's figures are those of the layouts released in 1.6 (signoff-4), which were built before
-the reset synchronizers changed, and the release run will replace them. In those layouts the output setup of the
+tightest input. The table's figures are those of signoff-4 on the layouts released in 1.6, which were built before
+the reset synchronizers changed, and were not measured on the 1.7 layouts. In those layouts the output setup of the
 sample output was set by a path from the core reset's synchronizer to ``s_out_valid``, with 364.8 ps on the
 ``s_out_data`` bits, and from 1.2 that of the sample input by its path to ``s_in_ready`` (in 1.1,
 ``u_stream_in.ready_q`` with 356.2 ps, signoff-3). The register port's output setup was likewise a path from its
@@ -1124,22 +1125,23 @@ domain and is reached through a four-phase handshake.
 #. The bridge sees the request fall and drops the acknowledge. The port starts the next core transfer only
    once the synchronized acknowledge is low again.
 
-A core transfer ends within 16 ``reg_clk`` cycles with ``clk`` at its functional period and the core out of
-reset. The crossing is bounded, not cut. Paths from ``reg_clk`` registers to ``clk`` registers and back have
-``set_max_delay $clk_period -ignore_clock_latency``, one ``clk`` period (1111 ps at the 900 MHz product,
-1000 ps at the 1.0 GHz grade), and no hold check (*Exceptions* in :doc:`constraints`). The
-sign-off found 92 crossings on the layouts released in 1.6 (signoff-4) and accepted each by its listed scheme.
-They were 7 synchronized bits (request, acknowledge, core ready and four status bits), 49 transfer field bits
-and 32 read data bits qualified by them, and 4 reset paths of the RTL before the reset synchronizers changed,
-which the release run will count again. In 1.1 the port stays in the west column and the core side of the
-crossing moved to the spine, so these paths now cross the west channel. Outside, the port has 2.2 ns of the
-5 ns ``reg_clk`` period on each side, in both modes.
+A core transfer ends within 16 ``reg_clk`` cycles with ``clk`` at its functional period and the core out of reset.
+The crossing is bounded, not cut. Paths from ``reg_clk`` registers to ``clk`` registers and back have
+``set_max_delay $clk_period -ignore_clock_latency``, one ``clk`` period (1111 ps at the 900 MHz product, 1000 ps at
+the 1.0 GHz grade), and no hold check (*Exceptions* in :doc:`constraints`). The sign-off found 92 crossings on the
+layouts released in 1.6 (signoff-4) and accepted each by its listed scheme. They were 7 synchronized bits (request,
+acknowledge, core ready and four status bits), 49 transfer field bits and 32 read data bits qualified by them, and
+4 reset paths of the RTL before the reset synchronizers changed. These counts are those of signoff-4 on the 1.6
+layouts and were not taken on the 1.7 layouts. In 1.1 the port stays in the west column and the core side of the
+crossing moved to the spine, so these paths now cross the west channel. Outside, the port has 2.2 ns of the 5 ns
+``reg_clk`` period on each side, in both modes.
 
 Resets
 ------
 
-Both resets are active low and pass a synchronizer of their own clock, which must run during the reset
-(*Clocks, resets and modes* in :doc:`spec`, *Resets* in :doc:`interface`).
+Both resets are active low, are held low for at least the shortest reset that *Resets* in :doc:`interface`
+gives, and pass a synchronizer of their own clock, which must run during the reset (*Clocks, resets and modes*
+in :doc:`spec`).
 
 .. list-table::
    :header-rows: 1

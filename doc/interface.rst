@@ -439,8 +439,9 @@ synchronizer's output clears at *e3*, and stay low until the logic behind them h
 enters reset one edge later, at *e4*. Both happen one edge later when the first stage's sample at *e1*
 resolves late. A word taken or delivered, or a transfer acknowledged, at *e1*, *e2* or *e3* is therefore a
 normal transfer, and no edge shows ready, valid or an acknowledge from logic in reset. On release the logic
-leaves reset at the third edge that samples the pin high. The clocks must run during a reset, and after
-power-up the outputs are not defined before *e3*.
+leaves reset at the third edge that samples the pin high. The clocks must run during a reset. Each reset pin
+must be held low for at least five edges of its own clock. A shorter pulse is not allowed. After power-up the
+outputs are not defined before *e3*.
 
 Core reset
 ~~~~~~~~~~

@@ -42,7 +42,8 @@ The modes are ``func`` and ``shift`` (``scan_en`` = 1). In ``func`` mode ``clk``
 functional period but not slower than ``reg_clk``, and only the register port's 16-cycle bound needs the
 functional period.
 
-Both resets are active low. Each pin reaches only a two-stage synchronizer (``sync_2ff``) of its own clock,
+Both resets are active low, and each pin is held low for at least the shortest reset that *Resets* in
+:doc:`interface` gives. Each pin reaches only a two-stage synchronizer (``sync_2ff``) of its own clock,
 which samples it in both directions and has no asynchronous clear. The synchronizer's output clears the
 domain's handshake output registers, and the logic behind them takes that output ORed with a copy of it one
 edge later, so it enters reset one edge after the outputs clear and leaves it as the synchronizer releases
