@@ -43,7 +43,13 @@ if {[info exists resize_enable_tree] && $resize_enable_tree} {
       }
     }
   }
-  set sizes {BUF {x2 x3 x4 x5 x6f x8 x10 x12f x16f} INV {x1 x2 x3 x4 x5 x6 x8 x11 x13}}
+  # The next size up of each buffer and inverter: the ladders x2 x3 x4 x5 x6f x8 x10 x12f x16f and x1 x2 x3 x4 x5
+  # x6 x8 x11 x13, with BUFx4f and BUFx12 stepping to the ladder's next size above them. The largest sizes have
+  # none and stay.
+  set next_size {
+    BUF {x2 x3 x3 x4 x4 x5 x4f x5 x5 x6f x6f x8 x8 x10 x10 x12f x12 x12f x12f x16f}
+    INV {x1 x2 x2 x3 x3 x4 x4 x5 x5 x6 x6 x8 x8 x11 x11 x13}
+  }
   set resized 0
   for {set pass 0} {$pass < 4} {incr pass} {
     estimate_parasitics -global_routing
@@ -67,10 +73,8 @@ if {[info exists resize_enable_tree] && $resize_enable_tree} {
     foreach name $drivers {
       set master [[[$block findInst $name] getMaster] getName]
       regexp {^(BUF|INV)(x[0-9a-z]+)_(.*)$} $master -> kind drive tail
-      set steps [dict get $sizes $kind]
-      set next [lindex $steps [expr {[lsearch $steps $drive] + 1}]]
-      if {$next ne ""} {
-        replace_cell $name ${kind}${next}_$tail
+      if {[dict exists $next_size $kind $drive]} {
+        replace_cell $name ${kind}[dict get $next_size $kind $drive]_$tail
         incr resized
       }
     }
