@@ -926,6 +926,17 @@ variable that chose the speed grade, ``GRADE``, was renamed ``VARIANT`` in relea
      - 0
      - n/a
      - :doc:`handoff-5`
+   * - par-top-route-3
+     - both, parity derivative
+     - placement and route stages again after the enable-tree step's size table (00bd310), on the release run's
+       build: routed databases byte for byte signoff-10's, so the finish stages did not run
+     - as signoff-10
+     - 0
+     - as signoff-10
+     - 0
+     - n/a
+     - n/a
+     - :doc:`par-top-route-3`
 
 Own checks
 ----------
